@@ -24,6 +24,10 @@ if [ -z "${status:-}" ]; then
   ecppack --compress "$out/pleated_svm.config" "$out/pleated_svm.bit" > "$out/ecppack.log" 2>&1 || status=$?
 fi
 
+if [ -s "$out/placed.svg" ]; then
+  python3 scripts/placement_png.py "$out/placed.svg" "$out/placement.png" || status=${status:-1}
+fi
+
 python3 scripts/pnr_summary.py --log "$out/nextpnr.log" --report "$out/report.json" \
   --speed "$speed" --seed "$seed" --out "$out/summary.md" || status=${status:-1}
 exit ${status:-0}

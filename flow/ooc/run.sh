@@ -43,6 +43,10 @@ if [ -z "$fmax" ]; then
   exit 1
 fi
 echo "$fmax" | sed 's/^Info: *//'
+if ! python3 scripts/placement_png.py "$run/placed.svg" "$run/placement.png" >/dev/null; then
+  echo "FAIL: $top seed $seed, no placement picture"
+  exit 1
+fi
 if [ $status -ne 0 ]; then
   echo "FAIL: $top seed $seed at $frequency MHz (nextpnr status $status)"
   exit 1
