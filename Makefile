@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 TOP_FILES := $(foreach file,$(shell sed -e 's/\#.*//' rtl/top_files.f 2>/dev/null),$(if $(filter @files.f,$(file)),$(RTL_FILES),$(file)))
 
-.PHONY: test regs lint synth pack model clean
+.PHONY: test regs lint synth pack synth-hierarchy model clean
 
 test:
 	python3 scripts/run_checks.py
@@ -34,6 +34,14 @@ pack: synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/synth/pleated_svm.json \
 	  --lpf constraints/pleated_svm.lpf --pack-only > $(BUILD)/synth/pack.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/synth/pack.log; exit 1; }
+
+# cells by instance, outside CI (about 15 minutes)
+synth-hierarchy:
+	mkdir -p $(BUILD)/synth_hierarchy
+	TOP=pleated_svm_top OUTPUT=$(BUILD)/synth_hierarchy/stat.txt FILES="$(TOP_FILES)" \
+	  yosys -c flow/synth_hierarchy.tcl > $(BUILD)/synth_hierarchy/yosys.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/synth_hierarchy/yosys.log; exit 1; }
+	python3 scripts/hierarchy_stat.py $(BUILD)/synth_hierarchy/stat.txt --depth 4 | tee $(BUILD)/synth_hierarchy/table.md
 
 model:
 	$(MAKE) -C protocols OUT=$(BUILD)/model all selftest
