@@ -35,7 +35,7 @@ pack: synth
 	  --lpf constraints/pleated_svm.lpf --pack-only > $(BUILD)/synth/pack.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/synth/pack.log; exit 1; }
 
-# cells by instance, outside CI (about 15 minutes)
+# cells by instance, outside CI (about 9 minutes)
 synth-hierarchy:
 	mkdir -p $(BUILD)/synth_hierarchy
 	TOP=pleated_svm_top OUTPUT=$(BUILD)/synth_hierarchy/stat.txt FILES="$(TOP_FILES)" \

@@ -5,7 +5,7 @@
 every instance with `scripts/hierarchy_stat.py`. A logic cell here is a LUT4, two per CCU2C and two per
 DPR16X4. That is close to nextpnr's TRELLIS_COMB count but not the same, and synthesis across module
 boundaries is weaker with the hierarchy kept, so the totals differ from the flattened run of
-`runs/synth-full` (121,754 packed logic cells at 0c44bc0). The run took about 17 minutes.
+`runs/synth-full` (121,754 packed logic cells at 0c44bc0). Yosys reported 515.69 s and 1.7 GB at the end of the run.
 
 | Unit | Count | Logic cells each | FF each | DP16KD each | MULT18X18D each | Requirements' LUTs, RAMs, multipliers each |
 |---|---|---|---|---|---|---|
