@@ -49,8 +49,11 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - The top-level memory stall scenario (design review R11) is not built.
      - The core offers no legal way to force a stall mid-line. The SDRAM runs at a fixed CAS latency, refresh already falls mid-line in every scenario and register sets change only at boundaries. A simulation-only hold on the refill handshake in ``svm_core`` would be needed. The late skip in geometry passes the late case of ``geometry-rtl``, and the raster side passes the producer faults of ``tb-output``.
      - Open.
-   * - Full-size frames of the RTL are not run.
-     - ``tb-top`` runs short frames only. ``tb-top-full`` (one full-size seam frame of both views) has not been run, and no full-size edge or panorama scenario exists, so the 1080p panorama at one pixel a cycle is not shown in RTL.
+   * - The 1080p edge view underruns at full size.
+     - ``tb-top-full`` runs four full-size scenarios of both views (acaa281, ``runs/frame-full``). The seam views, the 1080p panorama with cameras at +-100 ppm and the seam views with camera 2 dropped for 30 ms pass: every compared frame equals the model, no pixel underruns or is late, and no channel carries more than 35.9% of peak over a frame against the 70% budget. In ``full_edge`` view 1 passes, but view 0 loses 87,539 to 90,681 pixels a frame on lines 560 to 975 (first at pixel (492,560)), with about 66,000 pixels underrun, 61,000 skipped as late and 30,000 discarded as late a frame. The channels carry 28.9% and the trace model predicts no stall for the same registers. A probe of the handshakes puts the stall in the view 0 tile cache, which accepts about 0.7 samples a cycle on those lines while its refills match the trace model.
+     - Open. The cause inside the tile cache must be found and fixed in the RTL, and ``full_edge`` run again.
+   * - Full-size runs cover one camera phase draw each.
+     - The ground-plane view, the capped seam case and the steep wide-band panorama have no full-size scenario, and the stripe-period peak of a channel is printed but not checked (71.1% in ``full_panorama``, over a window that can include the first line fill).
      - Open.
    * - Review cases that are not built.
      - Relinks swept over the worst phases (R4), outages of 5 to 34 ms in full-size frames (R6), the directed weight points on the RTL (R9), the level four-camera case in the model and the RTL (S1), and the ground-plane ranking point on the RTL (S2). The design review table names the runs that exist for each.

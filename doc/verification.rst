@@ -37,6 +37,8 @@ Testbench structure
      - Top-level scenario runner around ``svm_core``
    * - ``tb/scenarios/*.scn``
      - Top-level scenario descriptions
+   * - ``tb/scenarios/limits/*.scn``
+     - Short runs on which the underrun and channel budget checks must fail
    * - ``tb/unit/cache/``
      - Tile cache unit test
    * - ``tb/unit/memory/``
@@ -86,10 +88,13 @@ Device models
 
 The camera model counts byte clocks from its own start, so the camera keeps
 its frame timing while the link is down. A frame is ``line_clocks x
-frame_lines`` byte clocks (366 x 84 in the short configuration, 2,880 x 833
-at full size), VSYNC is active for the first line, the active lines start at
-line 2 (line 8 at full size) and HSYNC is active for the ``2 W`` data bytes of
-each active line, Y0 U Y1 V. Polarities and the launching edge follow the
+frame_lines`` byte clocks and a blank tail (366 x 84 in the short
+configuration, 2,880 x 833 and 960 at full size). Both give the nominal
+frame period of the link monitor (53,375 and 4,166,667 clk_mem cycles) to
+within a cycle, because the monitor accepts no more than the drift and a
+guard of a few cycles. VSYNC is active for the first line, the active lines
+start at line 2 (line 8 at full size) and HSYNC is active for the ``2 W``
+data bytes of each active line, Y0 U Y1 V. Polarities and the launching edge follow the
 camera's CAM_CONFIG. The IDDRX1F view of the port is modelled as the contract
 gives it: at each rising edge the core sees the pin value at that edge and at
 the previous falling edge. The edge that is not the sampling edge carries
@@ -527,6 +532,13 @@ camera, the newest complete frame that ended within one camera frame period
 before the boundary, or the marked gray through ``--dropped`` if there is
 none), the model program recomputes the frame, and the first differing
 pixel is reported with view, frame, position, expected and actual values.
+Every compared frame prints its pixel count, the number of differing pixels
+and the cameras taken as dropped.
+
+A camera whose link is down at the boundary is not shown, whatever its newest
+frame (memory chapter, frame rotation). The runner takes the link as down
+from the moment a ``link_drop`` event removes it until the camera's first
+VSYNC after the relink, at which the link monitor raises ``link_up`` again.
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +560,8 @@ pixel is reported with view, frame, position, expected and actual values.
    * - Boundary after a clk_mem reset
      - Only camera frames whose VSYNC comes at least 2 us after the release are in memory (clock
        and reset plan, clk_mem row). A VSYNC from 1 us before to 2 us after it is not compared.
+   * - Boundary within 2 us of a link loss or of the first VSYNC after a relink
+     - Not compared, because the link monitor decides within a few cycles
    * - Any other frame
      - Equal to the model bit for bit
 
@@ -644,17 +658,90 @@ Scenarios
    * - ``commit_pending_writes``
      - A second load while the commit is pending
      - R8
-   * - ``full_both_views``
-     - One full-size frame of both views
-     - release only
 
 A DOMAIN_RESET write takes 56 SCK periods (6.7 us), longer than the 2.1 us
 staging copy, so no reset sent over the bus can land inside the copy itself.
 ``reset_ctrl_during_copy`` therefore covers the wait for the boundary, and
 the copy case is left to the register file unit test.
 
-The runner reads no register yet, so counters, STICKY bits and STATUS are not
-compared.
+Full-size scenarios
+~~~~~~~~~~~~~~~~~~~
+
+The full-size build has cameras of 1280 x 800 and both views at 1920 x 1080
+and 1280 x 720. A scenario of ``frames N`` runs for N + 2 output frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Views
+     - Cameras
+     - Frames
+   * - ``full_both_views``
+     - Seam case: perspectives across the front and left cameras (view 0) and across the rear
+       and right cameras (view 1)
+     - Nominal clocks
+     - 3
+   * - ``full_panorama``
+     - Panorama case: 360 degree cylindrical panorama (view 0), front perspective of 110 degrees
+       (view 1)
+     - +100, -100, +100 and -100 ppm
+     - 3
+   * - ``full_edge``
+     - Edge case: perspectives of 130 degrees whose axes lie 65 degrees above the front (view 0)
+       and rear (view 1) camera axes, so the corners fall past the field limit
+     - As ``full_panorama``
+     - 3
+   * - ``full_dropped_link``
+     - Seam case
+     - As ``full_panorama``, and the link of camera 2 lost at 70 ms for 30 ms
+     - 5
+
+The edge case follows the edge views of the trace model chapter. Each
+full-size scenario sets ``channel_budget 70`` and ``no_underrun``.
+
+Counters and channel load
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the end of every run the runner reads the counter block from
+FRAME_COUNT to the last camera counter (0x008 to 0x02F) in one SPI frame. It
+prints, per view, VIEW_UNDERRUN, VIEW_LATE_SKIPPED, VIEW_LATE_DISCARDED,
+VIEW_SUBSTITUTED, VIEW_CAPPED and VIEW_GRAY, and per camera
+CAM_FRAMES_VALID, CAM_FRAMES_INVALID and CAM_DROPPED. The totals count from
+the last clk_mem reset. The video sinks capture nothing after the end, so the
+read adds no frame to the comparison.
+
+In full-size runs the block is also read at every VSYNC of view 0, and the
+read ends inside the vertical blanking. The difference of two reads gives the
+underrun and late-discarded counts of the frame between them exactly. Its
+geometry counts include the first lines of the next frame, which geometry
+computes during the blanking, so they equal one frame's counts only while the
+register set and the dropped cameras stay the same. Short runs read the block
+only after the end, because a read in the run would move their bus events.
+STICKY, STATUS and IRQ_STATUS are not read.
+
+Each SDRAM device counts its READ and WRITE commands, and every burst moves
+eight words over the data pins. The runner marks both channels' word totals
+at every VSYNC of view 0. The load of a channel over a frame is its words
+divided by the clk_mem cycles between two marks, so one word a cycle is the
+peak of 500 MB/s. The runner also prints the most words moved in any window of
+one stripe period, four camera lines at the fast drift limit (17,776 cycles at
+full size).
+
+Two scenario keys turn these figures into checks:
+
+* ``channel_budget P`` fails every frame in which a channel moves more than
+  P% of its peak. The full-size scenarios use 70, the budget of the sizing
+  chapter.
+* ``no_underrun`` fails a view whose VIEW_UNDERRUN, VIEW_LATE_SKIPPED or
+  VIEW_LATE_DISCARDED total is not zero.
+
+``tb-top-limits`` shows both checks failing on short runs. In
+``limits/budget_below_load`` the seam scenario, whose channels carry about
+24% of peak, runs with a budget of 20%. In ``limits/underrun_after_reset``
+the clk_mem reset of ``reset_mem_mid_traffic`` runs with ``no_underrun``, and
+both views underrun during and after the reset. Each target passes only when
+the runner fails with the matching message.
 
 Memory stall
 ~~~~~~~~~~~~
@@ -681,7 +768,7 @@ root::
     make -f tb/tb.mk BUILD=build/tb tb-memory    # eight memory scenarios
     make -f tb/tb.mk BUILD=build/tb tb-plant     # planted faults
     make -f tb/tb.mk BUILD=build/tb tb-top       # top-level scenarios, short configuration
-    make -f tb/tb.mk BUILD=build/tb tb-top-full  # full-size frame, release only
+    make -f tb/tb.mk BUILD=build/tb tb-top-full  # four full-size scenarios, release only
 
 The register file and output timing tests have their own fragment::
 
@@ -694,15 +781,27 @@ targets run from there. ``tb-control`` takes about 40 seconds a seed,
 ``tb-output`` under a minute in all.
 
 CI runs ``tb-cache``, ``tb-memory``, ``tb-plant`` and ``tb-top``. The unit
-tests take about a minute to build and seconds to run each. ``tb-top-full``
-runs at a release. The top-level targets build from ``rtl/files.f`` and fail
-with a message while it lists no ``svm_core``.
+tests take about a minute to build and seconds to run each. The top-level
+targets build from ``rtl/files.f`` and fail with a message while it lists no
+``svm_core``.
+
+``tb-top-full`` runs at a release. It first runs ``tb-top-limits``, then the
+four full-size scenarios side by side (``TB_FULL_JOBS``, 4 by default). Each
+run writes its log to ``runs/<scenario>.log`` under ``BUILD`` and prints its
+summary lines, and it fails unless the runner ends with ``PASS``. A simulated
+millisecond of the full-size build takes 10 to 13 s on one core, so the
+target takes about 48 minutes, most of it in ``full_dropped_link``. Verilator
+threads are set by ``TB_FULL_THREADS`` (1 by default). Two threads ran 1.6
+to 1.9 times as fast as one and four threads 1.5 times, so four
+single-thread runs side by side finish soonest within six cores. The short
+build has no threads.
 
 Results
 -------
 
-The results below come from the check list at the commits named. Each
-failing test stays in the list as a known miss until the RTL is fixed.
+The results below come from the check list, and the full-size rows from
+``tb-top-full``, at the commits named. Each failing test stays in the list as
+a known miss until the RTL is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -750,6 +849,42 @@ failing test stays in the list as a known miss until the RTL is fixed.
      - pass
      - 8c3659b
      - All three faults caught
+   * - ``tb-top``, all 15 short scenarios, runner with the counter read and
+       the link rule
+     - pass
+     - acaa281
+     - Outcome unchanged. The counters are printed, and only the clk_mem and
+       clk_pix0 reset scenarios show underrun or late counts
+   * - ``tb-top-limits``
+     - pass
+     - acaa281
+     - Both limit checks fail on their short runs with the expected message
+   * - ``full_both_views``
+     - pass
+     - acaa281
+     - 4 frames of each view equal to the model, no underrun or late pixel,
+       each channel at most 28.2% of peak over a frame
+   * - ``full_panorama``
+     - pass
+     - acaa281
+     - The 1080p panorama at one sample a cycle with drifting cameras,
+       4 frames of each view equal to the model, no underrun, each channel at
+       most 35.9% of peak over a frame
+   * - ``full_edge``
+     - fail
+     - acaa281
+     - View 1 equal to the model. View 0 underruns on lines 560 to 975, about
+       66,000 pixels a frame (``runs/frame-full``)
+   * - ``full_dropped_link``
+     - pass
+     - acaa281
+     - Camera 2 gray at the two boundaries after the loss and shown again at
+       the third, 6 frames of each view equal to the model, no underrun
+
+The full-size runs first failed because the camera model's frame was 1,667
+clk_mem cycles shorter than the link monitor's nominal period, and the
+monitor took the link down at every other VSYNC. The camera model was fixed
+(``runs/frame-full``).
 
 Before the fixes these tests found the short-raster line FIFO discarding
 in-time pixels, rejoin and boundary latencies outside the output chapter,
@@ -819,5 +954,11 @@ Not yet covered
   not exercised.
 * The two-wire masters and the serializer sideband are connected to device
   models but no transfer is started or checked.
+* The stripe-period window of the channel load is printed and not checked,
+  because it covers the whole frame with the first line fill after the
+  boundary. It reached 71.1% of peak in ``full_panorama``.
+* The full-size scenarios run once each with one draw of camera phases. The
+  ground-plane view, the capped seam case and the steep wide-band panorama
+  have no full-size scenario.
 * R1, R5 and S3 are trace-model and timing results and have no testbench
   here. R9 is a model result, and its RTL part needs the geometry unit.

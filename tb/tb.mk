@@ -97,6 +97,7 @@ tb-plant-memory-refresh:
 TB_CORE_FILES ?= tb/stubs/ecp5_stubs.sv $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 TB_CORE_SHORT ?= -GSHORT=1
 TB_MODEL_BUILD ?= build/pixel
+TB_FULL_THREADS ?= 1
 tb_top_scenarios = seam_both_views ground panorama seam_cap_exceeded drift_limits_no_gray falling_edge_camera \
   dropped_and_relink link_outage_splice reset_mem_mid_traffic reset_ctrl_during_copy reset_pix0_mid_frame \
   reset_pix1_mid_frame reset_pix0_then_pix1 reset_camera_mid_frame commit_pending_writes
@@ -126,7 +127,7 @@ $(BUILD)/top_$(1)/svm_runner: $(TB_CORE_FILES) tb/top/runner.cpp $(tb_model_head
 	  || { tail -n 30 $(BUILD)/top_$(1)/build.log; exit 1; }
 endef
 $(eval $(call tb_top_build,short,$(TB_CORE_SHORT)))
-$(eval $(call tb_top_build,full,))
+$(eval $(call tb_top_build,full,$(if $(filter-out 1,$(TB_FULL_THREADS)),--threads $(TB_FULL_THREADS))))
 
 define tb_top_run
 tb-top-$(1): $(BUILD)/top_short/svm_runner $(TB_MODEL_BUILD)/svm_model \
@@ -140,10 +141,40 @@ $(foreach scenario,$(tb_top_scenarios),$(eval $(call tb_top_run,$(scenario))))
 .PHONY: tb-top tb-top-full $(addprefix tb-top-,$(tb_top_scenarios))
 tb-top: $(addprefix tb-top-,$(tb_top_scenarios))
 
-# one full-size frame of both views, outside CI
-tb-top-full: $(BUILD)/top_full/svm_runner $(TB_MODEL_BUILD)/svm_model $(BUILD)/scenes_full/seam/registers.txt
-	rm -rf $(BUILD)/runs/full && mkdir -p $(BUILD)/runs/full
-	SCENES_FULL=$(abspath $(BUILD)/scenes_full) $(BUILD)/top_full/svm_runner tb/scenarios/full_both_views.scn \
-	  $(TB_MODEL_BUILD)/svm_model $(BUILD)/runs/full
+# full-size frames of both views, outside CI. Each run keeps its log and prints its summary lines at the
+# end, so that parallel runs do not interleave, and a missing PASS line fails the run.
+TB_FULL_JOBS ?= 4
+tb_full_scenarios = full_both_views full_panorama full_edge full_dropped_link
+tb_full_cases = seam panorama edge
+
+define tb_full_run
+tb-top-$(1): $(BUILD)/top_full/svm_runner $(TB_MODEL_BUILD)/svm_model \
+  $(foreach case,$(tb_full_cases),$(BUILD)/scenes_full/$(case)/registers.txt)
+	rm -rf $(BUILD)/runs/$(1) && mkdir -p $(BUILD)/runs/$(1)
+	SCENES_FULL=$(abspath $(BUILD)/scenes_full) $(BUILD)/top_full/svm_runner tb/scenarios/$(1).scn \
+	  $(TB_MODEL_BUILD)/svm_model $(BUILD)/runs/$(1) > $(BUILD)/runs/$(1).log 2>&1; status=$$$$?; \
+	  grep -E "^(FAIL|PASS)|frames compared|totals|camera [0-9]:|worst|simulated in" $(BUILD)/runs/$(1).log | \
+	  sed "s/^/$(1): /"; test $$$$status = 0 && grep -q "^PASS" $(BUILD)/runs/$(1).log
+endef
+$(foreach scenario,$(tb_full_scenarios),$(eval $(call tb_full_run,$(scenario))))
+
+# the limits must fail on short runs that break them
+define tb_limit_run
+tb-top-limits-$(1): $(BUILD)/top_short/svm_runner $(TB_MODEL_BUILD)/svm_model $(BUILD)/scenes/seam/registers.txt
+	rm -rf $(BUILD)/runs/limits_$(1) && mkdir -p $(BUILD)/runs/limits_$(1)
+	! SCENES=$(abspath $(BUILD)/scenes) $(BUILD)/top_short/svm_runner tb/scenarios/limits/$(1).scn \
+	  $(TB_MODEL_BUILD)/svm_model $(BUILD)/runs/limits_$(1) > $(BUILD)/runs/limits_$(1).log 2>&1
+	grep "$(2)" $(BUILD)/runs/limits_$(1).log
+endef
+$(eval $(call tb_limit_run,budget_below_load,^FAIL.*of peak from .* budget 20%))
+$(eval $(call tb_limit_run,underrun_after_reset,^FAIL.*pixels underran))
+
+.PHONY: tb-top-limits tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset $(addprefix tb-top-,$(tb_full_scenarios))
+tb-top-limits: tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset
+
+tb-top-full: tb-top-limits $(BUILD)/top_full/svm_runner $(TB_MODEL_BUILD)/svm_model \
+  $(foreach case,$(tb_full_cases),$(BUILD)/scenes_full/$(case)/registers.txt)
+	$(MAKE) -k -j $(TB_FULL_JOBS) -f tb/tb.mk BUILD=$(BUILD) TB_MODEL_BUILD=$(TB_MODEL_BUILD) \
+	  TB_FULL_THREADS=$(TB_FULL_THREADS) $(addprefix tb-top-,$(tb_full_scenarios))
 
 tb-unit: tb-cache tb-memory

@@ -75,7 +75,7 @@ release-netlist: $(RELEASE)/netlist/svm_core.v
 	  TB_MODEL_BUILD=$(RELEASE)/pixel TB_JOBS=$(RELEASE_JOBS) tb-top-seam_both_views
 
 # line coverage of the top-level scenarios
-release_scenarios := $(filter-out full_both_views,$(basename $(notdir $(wildcard tb/scenarios/*.scn))))
+release_scenarios := $(filter-out full_%,$(basename $(notdir $(wildcard tb/scenarios/*.scn))))
 release_coverage = $(RELEASE)/coverage
 # the forced include of the coverage hook comes before the precompiled header, which gcc then refuses,
 # so the generated files are built without it (each includes the header itself).

@@ -13,6 +13,7 @@ struct CameraFormat {
     unsigned vsync_lines = 1;
     unsigned first_active_line = 2;
     unsigned hsync_start = 60;
+    unsigned tail_clocks = 0;
 };
 
 // bytes in camera order Y0 U Y1 V, frame number visible in the content
@@ -52,7 +53,8 @@ public:
         bool vsync;
     };
 
-    uint64_t frame_clocks() const { return uint64_t(format.line_clocks) * format.frame_lines; }
+    // whole lines and a blank tail, so that the frame period can be the link monitor's nominal one
+    uint64_t frame_clocks() const { return uint64_t(format.line_clocks) * format.frame_lines + format.tail_clocks; }
 
     Pins pins_of(uint64_t count) const
     {

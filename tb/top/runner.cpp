@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <chrono>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -40,6 +41,8 @@ struct Scenario {
     int ppm[4] = {0, 0, 0, 0};
     bool falling_edge[4] = {false, false, false, false};
     std::vector<Event> events;
+    double channel_budget = 0;
+    bool no_underrun = false;
 };
 
 // $SCENES and $SCENES_FULL name the folders the scene renderer wrote
@@ -97,6 +100,10 @@ Scenario load(const std::string& path)
             ok = bool(fields >> camera) && camera >= 0 && camera < 4;
             if (ok)
                 scenario.falling_edge[camera] = true;
+        } else if (key == "channel_budget") {
+            ok = bool(fields >> scenario.channel_budget) && scenario.channel_budget > 0;
+        } else if (key == "no_underrun") {
+            scenario.no_underrun = true;
         } else if (key == "event") {
             Event event;
             ok = bool(fields >> event.at_us >> event.kind >> event.target >> event.length_us);
@@ -182,6 +189,64 @@ struct SetChange {
     bool uncertain;
 };
 
+struct LinkOutage {
+    unsigned camera;
+    uint64_t down_ps;
+    uint64_t relink_ps = UINT64_MAX;
+};
+
+// FRAME_COUNT to the last camera counter, read in one frame
+constexpr uint16_t COUNTER_FIRST = 0x008;
+constexpr size_t COUNTER_WORDS = 40;
+
+struct CounterRead {
+    size_t sequence;
+    uint64_t queued_ps;
+    uint64_t done_ps = 0;
+    std::vector<uint32_t> words;
+
+    uint32_t at(uint16_t address) const { return words[address - COUNTER_FIRST]; }
+};
+
+struct ViewCounts {
+    uint32_t underrun, substituted, late_skipped, capped, late_discarded, gray;
+};
+
+ViewCounts view_counts(const CounterRead& read, int view)
+{
+    uint16_t base = uint16_t(0x010 + 8 * view);
+    return {read.at(base), read.at(base + 1), read.at(base + 2), read.at(base + 3), read.at(base + 4),
+            read.at(base + 5)};
+}
+
+ViewCounts difference(const ViewCounts& later, const ViewCounts& earlier)
+{
+    return {later.underrun - earlier.underrun,         later.substituted - earlier.substituted,
+            later.late_skipped - earlier.late_skipped, later.capped - earlier.capped,
+            later.late_discarded - earlier.late_discarded, later.gray - earlier.gray};
+}
+
+// words on each channel's data pins, marked at every VSYNC of view 0
+struct LoadMark {
+    uint64_t at_ps;
+    uint64_t cycle;
+    uint64_t words[2];
+    uint64_t peak[2];
+};
+
+std::map<std::string, uint64_t> read_counters(const std::string& path)
+{
+    std::map<std::string, uint64_t> values;
+    std::ifstream file(path);
+    std::string line;
+    while (std::getline(file, line)) {
+        size_t equals = line.find('=');
+        if (equals != std::string::npos)
+            values[line.substr(0, equals)] = std::stoull(line.substr(equals + 1));
+    }
+    return values;
+}
+
 uint32_t register_value(const std::string& path, uint16_t wanted, uint32_t otherwise)
 {
     std::ifstream file(path);
@@ -211,6 +276,7 @@ int main(int argc, char** argv)
         std::fprintf(stderr, "usage: svm_runner SCENARIO MODEL_PROGRAM RUN_DIRECTORY\n");
         return 2;
     }
+    std::setvbuf(stdout, nullptr, _IOLBF, 0);
     Scenario scenario = load(argv[1]);
     std::string model = argv[2];
     std::string directory = argv[3];
@@ -218,7 +284,8 @@ int main(int argc, char** argv)
 
     CameraFormat format;
     if (scenario.full) {
-        format = {1280, 800, 2880, 833, 1, 8, 160};
+        // 833 lines of 40 us leave 960 byte clocks short of the 2,400,000 of a nominal frame
+        format = {1280, 800, 2880, 833, 1, 8, 160, 960};
     }
     Raster raster0 = scenario.full ? Raster{2000, 1920, 8, 32, 1125, 45, 4, 5} : Raster{240, 192, 8, 16, 120, 12, 2, 2};
     Raster raster1 = scenario.full ? Raster{1500, 1280, 48, 32, 750, 30, 3, 5} : Raster{160, 128, 8, 8, 90, 18, 2, 2};
@@ -254,7 +321,7 @@ int main(int argc, char** argv)
         scheduler.add(*camera_clocks[camera]);
         auto content = [&scene](unsigned c, uint64_t f, unsigned r, unsigned b) { return scene.byte(c, f, r, b); };
         cameras[camera] = std::make_unique<CameraPort>(camera, format, content,
-                                                       random.below(unsigned(format.line_clocks * format.frame_lines)),
+                                                       random.below(unsigned(format.line_clocks * format.frame_lines + format.tail_clocks)),
                                                        11 + camera);
         cameras[camera]->falling_edge = scenario.falling_edge[camera];
     }
@@ -302,8 +369,46 @@ int main(int argc, char** argv)
     uint64_t output_period_ps = uint64_t(raster0.h_total) * raster0.v_total * 1000000000000ull / 67500000;
     uint64_t end_ps = release_ps + uint64_t(scenario.frames + 2) * output_period_ps;
     size_t next_event = 0;
+    std::vector<LinkOutage> outages;
 
-    while (scheduler.now_ps < end_ps) {
+    // counters are read at every VSYNC of view 0 in full-size runs and once after the end in all runs,
+    // and the bus is left alone otherwise so that short scenarios keep their event timing
+    std::vector<CounterRead> counter_reads;
+    bool final_read_queued = false;
+    uint64_t give_up_ps = end_ps + 5000 * US;
+
+    // channel load over a sliding stripe period, four active lines at the fast drift limit
+    uint64_t window = uint64_t(8.0 * format.width * 125e6 / (72e6 * 1.0001));
+    std::vector<uint64_t> history[2] = {std::vector<uint64_t>(window), std::vector<uint64_t>(window)};
+    uint64_t memory_cycles = 0, interval_peak[2] = {0, 0};
+    std::vector<LoadMark> marks;
+    auto channel_words = [&sdram](int channel) {
+        return uint64_t(sdram[channel]->reads + sdram[channel]->writes) * uint64_t(sdram[channel]->timing.burst);
+    };
+
+    auto wall_start = std::chrono::steady_clock::now();
+    auto wall_seconds = [&wall_start]() {
+        return std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    };
+    uint64_t progress_ps = 10000 * US;
+
+    while (true) {
+        if (scheduler.now_ps >= end_ps && !final_read_queued) {
+            counter_reads.push_back({spi.read(COUNTER_FIRST, COUNTER_WORDS), scheduler.now_ps});
+            final_read_queued = true;
+        }
+        if (scheduler.now_ps >= end_ps && counter_reads.back().done_ps)
+            break;
+        if (scheduler.now_ps >= give_up_ps) {
+            check.fail("counter read did not finish %.0f us after the end", double(give_up_ps - end_ps) / US);
+            break;
+        }
+        if (scenario.full && scheduler.now_ps >= progress_ps) {
+            std::printf("%.0f ms simulated in %.0f s\n", double(progress_ps) / 1e9, wall_seconds());
+            std::fflush(stdout);
+            progress_ps += 10000 * US;
+        }
+
         auto edged = scheduler.advance();
         uint64_t now = scheduler.now_ps;
         if (now >= release_ps) {
@@ -313,13 +418,18 @@ int main(int argc, char** argv)
         }
 
         // scenario events on the time line
-        while (next_event < scenario.events.size() && now >= uint64_t(scenario.events[next_event].at_us * 1e6)) {
+        while (now < end_ps && next_event < scenario.events.size() &&
+               now >= uint64_t(scenario.events[next_event].at_us * 1e6)) {
             Event event = scenario.events[next_event++];
             if (event.kind == "link_drop") {
                 cameras[event.target]->link_up = false;
+                outages.push_back({unsigned(event.target), now});
                 scenario.events.push_back({event.at_us + event.length_us, "link_up", event.target, 0, ""});
             } else if (event.kind == "link_up") {
                 cameras[event.target]->link_up = true;
+                for (auto& outage : outages)
+                    if (outage.camera == unsigned(event.target) && outage.relink_ps == UINT64_MAX)
+                        outage.relink_ps = now;
             } else if (event.kind == "domain_reset") {
                 DomainReset reset;
                 reset.bit = event.target;
@@ -367,6 +477,11 @@ int main(int argc, char** argv)
                     if (now >= bus_quiet_until)
                         spi.step(top.spi_miso_oe ? top.spi_miso : true);
                     if (spi.finished != finished) {
+                        for (auto& read : counter_reads)
+                            if (read.sequence == spi.finished) {
+                                read.done_ps = now;
+                                read.words = spi.read_results.back();
+                            }
                         for (auto& commit : commits)
                             if (commit.sequence == spi.finished)
                                 commit.done_ps = now;
@@ -455,11 +570,26 @@ int main(int argc, char** argv)
                     pins.dq_out = uint32_t(field(top.sdram_dq_out, 32 * channel, 32));
                     pins.dq_oe = (top.sdram_dq_oe >> channel) & 1u;
                     dq_in |= uint64_t(sdram[channel]->clock(pins)) << (32 * channel);
+
+                    uint64_t words = channel_words(channel);
+                    uint64_t& oldest = history[channel][memory_cycles % window];
+                    if (memory_cycles >= window)
+                        interval_peak[channel] = std::max(interval_peak[channel], words - oldest);
+                    oldest = words;
                 }
+                memory_cycles++;
                 top.sdram_dq_in = dq_in;
-            } else if (clock == &clk_pix0 && now > release_ps) {
+            } else if (clock == &clk_pix0 && now > release_ps && now < end_ps) {
+                size_t vsyncs = sink0.vsync_ps.size();
                 sink0.clock(top.vid0_d, top.vid0_hsync, top.vid0_vsync, top.vid0_de, now);
-            } else if (clock == &clk_pix1 && now > release_ps) {
+                if (sink0.vsync_ps.size() != vsyncs) {
+                    marks.push_back({now, memory_cycles, {channel_words(0), channel_words(1)},
+                                     {interval_peak[0], interval_peak[1]}});
+                    interval_peak[0] = interval_peak[1] = 0;
+                    if (scenario.full)
+                        counter_reads.push_back({spi.read(COUNTER_FIRST, COUNTER_WORDS), now});
+                }
+            } else if (clock == &clk_pix1 && now > release_ps && now < end_ps) {
                 sink1.clock(top.vid1_d, top.vid1_hsync, top.vid1_vsync, top.vid1_de, now);
             }
         }
@@ -573,9 +703,12 @@ int main(int argc, char** argv)
     }
 
     // reference frames: per output frame and camera the newest complete frame within one camera period
-    uint64_t camera_period_ps = uint64_t(format.line_clocks) * format.frame_lines * 1000000ull / 72;
+    uint64_t camera_period_ps =
+        (uint64_t(format.line_clocks) * format.frame_lines + format.tail_clocks) * 1000000ull / 72;
     uint64_t load_start_ps = release_ps + 20 * US;
     uint64_t first_commit_ps = commits[0].done_ps;
+    size_t frames_compared[2] = {0, 0}, pixels_compared[2] = {0, 0}, pixels_differing[2] = {0, 0};
+    std::map<size_t, std::map<std::string, uint64_t>> compared_at[2];
     for (int view = 0; view < 2; view++) {
         VideoSink& sink = *sinks[view];
         for (size_t frame = 0; frame < sink.frames.size(); frame++) {
@@ -641,6 +774,24 @@ int main(int argc, char** argv)
                     chosen = nullptr;
                 }
 
+                // the link monitor takes the link down within a microsecond of the loss and up again at the
+                // first VSYNC seen after the relink, and a camera is shown only while its link is up
+                for (auto& outage : outages) {
+                    if (outage.camera != camera)
+                        continue;
+                    uint64_t up_ps = UINT64_MAX;
+                    for (auto& record : cameras[camera]->frames)
+                        if (record.vsync_ps >= outage.relink_ps) {
+                            up_ps = record.vsync_ps;
+                            break;
+                        }
+                    if (boundary + 2 * US < outage.down_ps || (up_ps != UINT64_MAX && boundary > up_ps + 2 * US))
+                        continue;
+                    if (boundary < outage.down_ps + 2 * US || (up_ps != UINT64_MAX && boundary + 2 * US > up_ps))
+                        uncertain = true;
+                    chosen = nullptr;
+                }
+
                 if (!chosen) {
                     // the model needs four files, a dropped camera's content is never read
                     dropped |= 1u << camera;
@@ -653,7 +804,8 @@ int main(int argc, char** argv)
             }
             write_file(base + "_rtl.yuv", actual);
             if (uncertain) {
-                std::printf("view %d frame %zu: a camera frame began while capture was being enabled, not compared\n",
+                std::printf("view %d frame %zu: a camera frame began while capture was being enabled, or a link "
+                            "changed near the boundary, not compared\n",
                             view, frame);
                 continue;
             }
@@ -669,7 +821,7 @@ int main(int argc, char** argv)
             if (!check.expect(expected.size() == actual.size(), "view %d frame %zu: model frame has %zu bytes, RTL %zu",
                               view, frame, expected.size(), actual.size()))
                 continue;
-            size_t substituted = 0;
+            size_t substituted = 0, differing = 0;
             for (size_t index = 0; index < actual.size(); index += 2) {
                 if (expected[index] == actual[index] && expected[index + 1] == actual[index + 1])
                     continue;
@@ -681,18 +833,123 @@ int main(int argc, char** argv)
                     substituted++;
                     continue;
                 }
-                check.fail("view %d frame %zu: first difference at pixel (%d,%d), expected Y %02x C %02x, actual Y "
-                           "%02x C %02x",
-                           view, frame, x, y, expected[index], expected[index + 1], actual[index], actual[index + 1]);
-                break;
+                if (!differing++)
+                    check.fail("view %d frame %zu: first difference at pixel (%d,%d), expected Y %02x C %02x, actual "
+                               "Y %02x C %02x",
+                               view, frame, x, y, expected[index], expected[index + 1], actual[index],
+                               actual[index + 1]);
             }
             if (cut)
                 std::printf("view %d frame %zu: cut by the clk_mem reset, %zu pixels substituted\n", view, frame,
                             substituted);
+            std::printf("view %d frame %zu: %zu pixels compared, %zu differ, cameras dropped %x\n", view, frame,
+                        actual.size() / 2, differing, dropped);
+            frames_compared[view]++;
+            pixels_compared[view] += actual.size() / 2;
+            pixels_differing[view] += differing;
+            compared_at[view][frame] = read_counters(base + "_model/counters.txt");
         }
         check.expect(sink.frames.size() >= size_t(scenario.frames), "view %d: %zu frames captured, expected %d", view,
                      sink.frames.size(), scenario.frames);
     }
+    for (int view = 0; view < 2; view++)
+        std::printf("view %d: %zu frames compared, %zu pixels, %zu differ\n", view, frames_compared[view],
+                    pixels_compared[view], pixels_differing[view]);
+
+    // counters of each frame, from the reads in the vertical blanking before and after it
+    std::vector<const CounterRead*> done;
+    for (auto& read : counter_reads)
+        if (read.done_ps && read.words.size() == COUNTER_WORDS)
+            done.push_back(&read);
+    for (int view = 0; scenario.full && view < 2; view++) {
+        VideoSink& sink = *sinks[view];
+        for (size_t frame = 0; frame < sink.frames.size(); frame++) {
+            uint64_t start = sink.frame_start_ps[frame];
+            const CounterRead *before = nullptr, *after = nullptr;
+            for (const CounterRead* read : done) {
+                if (read->queued_ps < start)
+                    before = read;
+                else if (!after)
+                    after = read;
+            }
+            if (!before || !after || before->done_ps > start || after->done_ps > start + output_period_ps) {
+                std::printf("view %d frame %zu counters: no read in the blanking on both sides\n", view, frame);
+                continue;
+            }
+            ViewCounts counts = difference(view_counts(*after, view), view_counts(*before, view));
+            std::printf("view %d frame %zu counters: underrun %u, late skipped %u, late discarded %u, substituted "
+                        "%u, capped %u, gray %u",
+                        view, frame, counts.underrun, counts.late_skipped, counts.late_discarded, counts.substituted,
+                        counts.capped, counts.gray);
+            auto model_counts = compared_at[view].find(frame);
+            if (model_counts != compared_at[view].end()) {
+                std::string prefix = "view" + std::to_string(view) + ".";
+                auto& values = model_counts->second;
+                std::printf("; model substituted %llu, capped %llu, gray %llu",
+                            (unsigned long long)values[prefix + "substituted"],
+                            (unsigned long long)values[prefix + "capped"], (unsigned long long)values[prefix + "gray"]);
+            }
+            std::printf("\n");
+        }
+    }
+
+    // totals since the last clk_mem reset
+    if (!done.empty() && done.back() == &counter_reads.back()) {
+        const CounterRead& last = counter_reads.back();
+        std::printf("frame boundaries since the clk_mem reset: %u\n", last.at(0x008));
+        for (int view = 0; view < 2; view++) {
+            ViewCounts counts = view_counts(last, view);
+            std::printf("view %d totals: underrun %u, late skipped %u, late discarded %u, substituted %u, capped %u, "
+                        "gray %u\n",
+                        view, counts.underrun, counts.late_skipped, counts.late_discarded, counts.substituted,
+                        counts.capped, counts.gray);
+            if (scenario.no_underrun) {
+                check.expect(counts.underrun == 0, "view %d: %u pixels underran", view, counts.underrun);
+                check.expect(counts.late_skipped == 0, "view %d: %u pixels skipped as late", view, counts.late_skipped);
+                check.expect(counts.late_discarded == 0, "view %d: %u late pixels discarded", view,
+                             counts.late_discarded);
+            }
+        }
+        for (uint16_t camera = 0; camera < 4; camera++)
+            std::printf("camera %u: %u frames valid, %u invalid, dropped from %u output frames\n", camera,
+                        last.at(uint16_t(0x020 + 4 * camera)), last.at(uint16_t(0x021 + 4 * camera)),
+                        last.at(uint16_t(0x022 + 4 * camera)));
+    } else {
+        check.fail("the counters were not read after the end");
+    }
+
+    // channel load between VSYNCs of view 0, one word a clk_mem cycle is the peak
+    const double budget = scenario.channel_budget;
+    for (int channel = 0; channel < 2; channel++) {
+        double worst = 0, worst_peak = 0;
+        for (size_t index = 1; index < marks.size(); index++) {
+            const LoadMark& from = marks[index - 1];
+            const LoadMark& to = marks[index];
+            uint64_t words = to.words[channel] - from.words[channel];
+            uint64_t cycles = to.cycle - from.cycle;
+            double load = 100.0 * double(words) / double(cycles);
+            double peak = 100.0 * double(to.peak[channel]) / double(window);
+            worst = std::max(worst, load);
+            worst_peak = std::max(worst_peak, peak);
+            std::printf("%s, %.3f to %.3f ms: %llu words in %llu cycles, %.1f%% of peak (%.1f MB/s), %.1f%% at most "
+                        "over %llu cycles\n",
+                        sdram[channel]->name.c_str(), double(from.at_ps) / 1e9, double(to.at_ps) / 1e9,
+                        (unsigned long long)words, (unsigned long long)cycles, load, load * 5.0, peak,
+                        (unsigned long long)window);
+            if (budget > 0)
+                check.expect(load <= budget, "%s: %.1f%% of peak from %.3f ms, budget %.0f%%",
+                             sdram[channel]->name.c_str(), load, double(from.at_ps) / 1e9, budget);
+        }
+        std::printf("%s: worst frame %.1f%% of peak, worst stripe period %.1f%%", sdram[channel]->name.c_str(), worst,
+                    worst_peak);
+        if (budget > 0)
+            std::printf(", budget %.0f%%", budget);
+        std::printf("\n");
+    }
+    if (budget > 0)
+        check.expect(marks.size() >= 2, "%zu VSYNCs of view 0 seen, the channel load needs two", marks.size());
+    std::printf("%.1f ms simulated in %.0f s\n", double(scheduler.now_ps) / 1e9, wall_seconds());
+
     for (auto* sink : sinks)
         check.expect(sink->check.failures == 0, "%s broke %ld raster rules", sink->name.c_str(),
                      sink->check.failures);

@@ -429,6 +429,10 @@ Scene make_scene(const std::string& name, bool full, Registers& registers)
     } else if (name == "ground") {
         first = ground_view(width0, height0, 0, 0, 32000);
         second = ground_view(width1, height1, 8500, 0, 12000);
+    } else if (name == "edge") {
+        // axes 65 degrees above the front and rear camera axes, corners past the field limit
+        first = perspective(width0, height0, POSES[0].yaw, POSES[0].pitch - 65, 130);
+        second = perspective(width1, height1, POSES[1].yaw, POSES[1].pitch - 65, 130);
     } else if (name == "panorama" || name == "capped") {
         first = panorama(width0, height0, 0.35, -1.2);
         second = perspective(width1, height1, 0, 25, 110);
@@ -717,7 +721,7 @@ int usage()
 {
     std::fprintf(stderr,
                  "usage: svm_scene CASE DIRECTORY [--full] [--drop MASK] [--no-cameras] [--no-reference]\n"
-                 "cases: seam ground panorama capped\n");
+                 "cases: seam ground panorama capped edge\n");
     return 2;
 }
 

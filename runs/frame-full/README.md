@@ -1,0 +1,122 @@
+# Full-size frames of the whole core
+
+The top-level runner drove `svm_core` in its full-size configuration (cameras of 1280 x 800, views of
+1920 x 1080 and 1280 x 720) in four scenarios, and compared every pixel of every frame with the model
+program. Command, from the repository root:
+
+    make -f tb/tb.mk BUILD=build/frame_full TB_MODEL_BUILD=build/frame_full/model tb-top-full
+
+The run was made at commit acaa281. `rtl/` and `model/` had no uncommitted change and are the same as at
+ebc495c. The testbench, scene renderer and make changes described below were not yet committed. The
+target runs the two limit self-tests on the short build, builds the full-size runner, renders the seam,
+panorama and edge cases and then runs the four scenarios side by side (`TB_FULL_JOBS` 4, one core each).
+It took 47 min 55 s of wall time, of which the longest scenario (`full_dropped_link`, 233 ms simulated)
+took 46 min. A simulated millisecond takes 10 to 13 s on one core.
+
+## Before the fix
+
+The first run of the same four scenarios simulated to the end but failed every compared frame with
+content. Every camera was shown as dropped in every output frame, and only two camera frames of each
+camera were valid in 167 ms:
+
+    view 0 frame 2: first difference at pixel (0,0), expected Y cb C 97, actual Y 40 C 80
+    view 0 frame 2: 2073600 pixels compared, 2073590 differ, cameras dropped 0
+    camera 0: 2 frames valid, 0 invalid, dropped from 6 output frames
+
+The camera model was at fault, not the RTL. At full size it sent 833 lines of 2,880 byte clocks, a frame
+of 2,399,040 byte clocks or 4,165,000 clk_mem cycles. The link monitor accepts a VSYNC period only
+within 432 cycles (100 ppm and a guard of 16) of its nominal 4,166,667, so every period was a link event.
+Two valid frames per camera and half the camera writes fit a link that fell at one VSYNC and rose at the
+next. The camera model
+now ends each frame with a blank tail of 960 byte clocks, which makes the frame 2,400,000 byte clocks
+at full size and leaves the short configuration (366 x 84, exactly 53,375 cycles) unchanged.
+
+| Scenario | Before: pixels differing, view 0 / view 1 | Valid frames a camera | After: pixels differing | Valid frames a camera |
+|---|---|---|---|---|
+| `full_both_views` | 6,220,770 / 2,764,794 | 2 | 0 / 0 | 4 |
+| `full_panorama` | 6,220,790 / 2,764,799 | 2 | 0 / 0 | 4 |
+| `full_edge` | 6,220,764 / 2,764,797 | 2 | 266,664 / 0 | 4 |
+| `full_dropped_link` | 8,302,743 / 4,607,990 | 3 | 0 / 0 | 6 (camera 2: 4, and 1 invalid) |
+
+Three other changes were made before the run. The runner now shows a camera only while its link is up
+at the boundary, as the memory chapter states. It reads the counter block over SPI at every VSYNC of
+view 0 and after the end, and it measures each channel's load at the SDRAM pins (verification chapter,
+section "Counters and channel load"). The release coverage target took every scenario file other than
+`full_both_views`, so it now leaves out every `full_` scenario.
+
+## Results
+
+Frame 0 of every run shows the reset values of the active set and is checked against the reset
+substitute value alone. Frame 1 has no complete camera frame yet, so every camera is gray, and it is
+compared with the model like the later frames. The counts are the
+differences of the counter reads around each frame. The load is the frame's words over its clk_mem
+cycles (one word a cycle is 500 MB/s, and the budget is 70%), and the window is the most words moved in
+any 17,776 cycles of the run.
+
+| Scenario | View | Frames compared | Pixels compared | Differ | Underrun | Late skipped | Late discarded | Substituted a frame | Capped | Gray a frame | Limits met |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| `full_both_views` (seam) | 0 | 4 | 8,294,400 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | yes |
+| | 1 | 4 | 3,686,400 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | yes |
+| `full_panorama` | 0 | 4 | 8,294,400 | 0 | 0 | 0 | 0 | 30,799 | 0 | 0 | yes |
+| | 1 | 4 | 3,686,400 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | yes |
+| `full_edge` | 0 | 4 | 8,294,400 | 266,664 | 199,802 | 184,542 | 89,332 | 909,571 to 911,301 | 0 | 0 | no |
+| | 1 | 4 | 3,686,400 | 0 | 0 | 0 | 0 | 388,825 | 0 | 0 | yes |
+| `full_dropped_link` (seam) | 0 | 6 | 12,441,600 | 0 | 0 | 0 | 0 | 0 | 0 | 1,032,610 and 1,030,886 in frames 3 and 4, else 0 | yes |
+| | 1 | 6 | 5,529,600 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | yes |
+
+| Scenario | Channel | Worst frame load | Window | Frame budget met |
+|---|---|---|---|---|
+| `full_both_views` | a, b | 28.2%, 28.2% (140.9 MB/s) | 51.8%, 50.7% | yes |
+| `full_panorama` | a, b | 35.9%, 35.9% (179.6 MB/s) | 71.1%, 70.0% | yes |
+| `full_edge` | a, b | 28.9%, 28.9% (144.6 MB/s) | 42.3%, 43.0% | yes |
+| `full_dropped_link` | a, b | 28.2%, 28.2% (140.8 MB/s) | 51.8%, 50.8% | yes |
+
+In `full_dropped_link` the link of camera 2 was lost from 70 ms to 100 ms. The boundaries at 100 ms and
+133 ms showed it gray (frames 3 and 4), the one at 166.7 ms showed it again from the frame that began at
+its first VSYNC after the relink, and camera 2 counted one invalid frame. Every camera of the drifting
+scenarios ran at +100 or -100 ppm with no false gray.
+
+## Miss: edge view at 1080p
+
+`full_edge` fails in view 0 only. In frames 2, 3 and 4 between 87,539 and 90,681 pixels differ from the
+model, all of them on lines 560 to 975 and every one of them the view's SUBSTITUTE_COLOR:
+
+    FAIL top full_edge: view 0 frame 2: first difference at pixel (492,560), expected Y be C 9a, actual Y 10 C f0
+    view 0 frame 2 counters: underrun 67553, late skipped 62249, late discarded 30835, substituted 911280, capped 0, gray 0; model substituted 913683, capped 0, gray 0
+
+The shortfall is not in the SDRAM channels or the cache capacity. The channels carry 28.9% of peak, and
+the trace model run on the same register set with the bit-exact geometry (`svm_trace --samples geometry
+--regs` of the edge case, 16 ways, pseudo-LRU, queue of 128) gives the same 0.289, a largest line
+footprint of 431 blocks and no stall, with at least 5,684 cycles of slack on every line. The failing lines need 2,260 to 2,650 samples each (662 to 729 of them
+second samples) and 347 to 414 blocks, which is inside the line budget of 3,703 samples and the 1,536
+blocks allowed. Lines 976 to 1079 need as many samples and pass.
+
+A second build of the same runner with the handshakes of the view 0 pipeline made readable (a Verilator
+configuration file outside the repository, not kept) counted them per millisecond over frame 2. On the
+failing lines geometry nearly always had a sample waiting, the tile cache held `sample_ready` low
+against it in up to a third of the cycles and passed 0.67 to 0.74 windows a cycle, and the resampler
+never held `window_ready` low. The refills agree with the trace model: each channel read about 180,800
+words a frame besides the camera writes, 22,601 blocks in all, against the 22,668 blocks that the trace
+model fetches for the two views. The stall is therefore in `svm_tile_cache` of view 0. Because it
+fetches as many blocks as the trace model, the cause lies in how it accepts samples (tag pipeline,
+in-order queue or refill timing) rather than in how much it fetches. Which condition holds the samples
+back has not been found.
+
+    probe ms cycles sample_blocked geometry_idle samples window_blocked windows pixels cache_idle_out
+    probe 82 125000 0 60220 64780 0 64780 64780 60220
+    probe 84 125000 41408 0 83592 0 83521 62716 41479
+    probe 87 125000 39438 0 85562 0 85562 65062 39438
+
+The RTL was not changed. The miss stays listed until the cache is fixed and `full_edge` passes.
+
+## Not run or not checked
+
+The stripe-period window is printed and not judged. It covers the whole frame, the first line fill after
+the boundary included, and in the panorama it reached 71.1% of peak on channel a, which is above the 70%
+that the sizing chapter allows for the aligned-stripe peak in active lines. Where in the frame that
+window lay was not recorded. The ground-plane view, the capped seam case and the steep wide-band
+panorama were not run at full size. Each scenario ran once, with one camera phase draw, and with the
+geometry counts of a frame read across the first lines of the next. Verilator's `--threads` was measured
+on the first 20 to 40 ms of `full_both_views`, side by side on the shared machine: two threads gave 1.6
+to 1.9 times the single-thread rate and four threads 1.5 times. Four single-thread runs side by side finish soonest within six cores, so the target keeps
+one thread (`TB_FULL_THREADS`).
