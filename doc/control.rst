@@ -133,17 +133,21 @@ while waiting for the boundary        and the active set is untouched. The reset
 clk_ctrl reset after the swap         The active set holds the new values. The acknowledge falls
                                       once clk_mem sees the request low, and ``commit_busy`` reads
                                       1 until then. No apply-done interrupt is raised.
-clk_mem reset                         Active and staging sets return to reset values (every enable
-                                      0, SUBSTITUTE_COLOR 0x108080, GRAY_COLOR 0x808080) and the
-                                      counters to 0. A pending commit stays pending and is copied
-                                      and applied at the first boundary after the reset ends.
+clk_mem reset                         The active set keeps its values and the counters return to
+                                      0. A pending commit stays pending and is copied and applied
+                                      at the first boundary after the reset ends. Only the board
+                                      reset returns the active set to its reset values (every
+                                      enable 0, SUBSTITUTE_COLOR 0x108080, GRAY_COLOR 0x808080).
 W1C write in the same cycle as a      The new cause stays set.
 new cause
 ===================================== ==================================================================
 
 CAM_CONFIG and LINK_CONTROL.pdb are reset only by the board reset (``reset_ctrl_board``, from RESET_N and
 the lock of PLL A) and keep their values through a reset of the clk_ctrl domain alone, because clearing them
-would power the links down and stop capture, and every camera would turn gray for several frames.
+would power the links down and stop capture, and every camera would turn gray for several frames. For the
+same reason the active register set is reset only by the board reset as seen in clk_mem
+(``reset_mem_board``), so after a reset of clk_mem alone the views return with the last applied
+calibration as soon as new camera frames are written, without a new COMMIT.
 
 A clk_ctrl reset clears the shadow with a sweep of 256 clk_ctrl cycles (5.1 us)
 that writes every word's reset value into both RAM copies. A read during the

@@ -66,6 +66,7 @@ Every register has one of four apply rules, given in the register table.
 A commit written in the same clk_mem cycle as a frame boundary applies at the
 following boundary, because the staging copy must be complete before the swap.
 A reset of the clk_ctrl domain alone keeps CAM_CONFIG and LINK_CONTROL.pdb, so capture and the links run on.
+A reset of the clk_mem domain alone keeps the active register set, so the views need no new COMMIT.
 A reset of clk_ctrl while a commit is pending clears the shadow and the commit
 request but leaves the active set untouched. The active set changes only by a
 whole swap.

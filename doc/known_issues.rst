@@ -55,9 +55,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Review cases that are not built.
      - Relinks swept over the worst phases (R4), outages of 5 to 34 ms in full-size frames (R6), the directed weight points on the RTL (R9), the level four-camera case in the model and the RTL (S1), and the ground-plane ranking point on the RTL (S2). The design review table names the runs that exist for each.
      - Open.
-   * - The active register set is lost on a clk_mem reset.
-     - After a clk_mem reset the active set returns to its reset values, as the control chapter states, and both views show the reset SUBSTITUTE_COLOR until the host commits again. Keeping the active set through the reset is recommended and has not been made.
-     - Open.
+   * - The active register set was lost on a clk_mem reset.
+     - Both views showed the reset SUBSTITUTE_COLOR after a reset of clk_mem alone until the host committed again. The active set now follows the board reset only, as the control chapter states; ``tb-control`` checks it on every clk_mem cycle and ``reset_mem_mid_traffic`` in ``tb-top`` expects the picture back without a new COMMIT.
+     - Closed.
    * - Whole-device place and route does not complete.
      - The first grade 8 run (``runs/pnr-grade8-first``) started the static placer at 145.57% of the logic cells and 119.23% of the block RAM and could not legalise the last 793 cells. No clock, hold or seed figure exists for the whole device, and grade 7 has not been started.
      - Open. It waits for a design that fits.

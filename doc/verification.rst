@@ -307,8 +307,13 @@ as they would at the top level.
      - clk_ctrl reset 0.3, 1 and 10 us after COMMIT, clk_ctrl reset after the swap, clk_mem reset while
        pending
      - Active set untouched and no apply-done after a clk_ctrl reset before the swap. After the swap
-       the new set stays and no apply-done. After a clk_mem reset the active set holds reset values,
+       the new set stays and no apply-done. After a clk_mem reset the active set is unchanged,
        ``commit_busy`` stays 1 and the commit applies at the first boundary after the reset
+     - R8
+   * - Board reset
+     - RESET_N with both domains, after a set was applied
+     - The active set returns to its reset values. Every clk_mem cycle checks that a reset of clk_mem
+       alone never changes the active set
      - R8
    * - Counters
      - DOMAIN_RESET.mem with events and a boundary inside the reset and one event on every input in the
@@ -503,14 +508,10 @@ The runner writes what a host would write around the register sets.
      - The other bits held at the time are written with it. The ``ctrl`` bit is written alone, and
        the bus stays idle for 10 us after it.
      - Register table, DOMAIN_RESET. Clock and reset plan, clk_ctrl row
-   * - clk_mem reset released
-     - COMMIT is written again
-     - Control chapter, commit and apply: the active set returns to its reset values and the shadow
-       is kept
-   * - clk_ctrl reset
+   * - clk_mem or clk_ctrl reset
      - Nothing is reloaded
      - Clock and reset plan, reset of one domain: the other domains run on with their active
-       settings, CAM_CONFIG among them
+       settings, CAM_CONFIG among them, and a clk_mem reset keeps the active register set
 
 Expected frames
 ~~~~~~~~~~~~~~~
@@ -520,7 +521,7 @@ active line less the vertical blanking lead). The register set in force
 there follows the control chapter: a COMMIT applies at the first boundary at
 least 2.5 us after it (3 us is used), a COMMIT written while another is
 pending has no effect, a clk_ctrl reset before the swap abandons it, and a
-clk_mem reset returns the active set to its reset values and delays a
+clk_mem reset keeps the active set and delays a
 pending swap to the first boundary after the copy that follows the reset.
 The camera frames are then chosen as the specification names them (per
 camera, the newest complete frame that ended within one camera frame period

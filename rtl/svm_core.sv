@@ -114,6 +114,14 @@ module svm_core
     .domain_reset(domain_reset_mem), .reset(reset_mem)
   );
 
+  // the active register set follows the board reset only
+  logic reset_mem_board;
+
+  svm_reset_sync mem_board_reset (
+    .clk(clk_mem), .board_reset_n(reset_n), .pll_lock(pll_mem_locked),
+    .domain_reset(1'b0), .reset(reset_mem_board)
+  );
+
   svm_reset_sync pix0_reset (
     .clk(clk_pix0), .board_reset_n(reset_n), .pll_lock(pll_pixel_locked),
     .domain_reset(domain_reset_pix0), .reset(reset_pix0)
@@ -145,7 +153,7 @@ module svm_core
   logic [5:0] link_pdb;
 
   svm_registers registers (
-    .clk_ctrl, .reset_ctrl, .reset_ctrl_board, .clk_mem, .reset_mem,
+    .clk_ctrl, .reset_ctrl, .reset_ctrl_board, .clk_mem, .reset_mem, .reset_mem_board,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe, .irq_n,
     .twi_scl_oe, .twi_sda_oe, .twi_scl_in, .twi_sda_in,
     .link_lock({ser_lock, cam_lock}), .link_pdb,

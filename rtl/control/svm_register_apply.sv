@@ -9,6 +9,7 @@ module svm_register_apply (
   // apply side, clk_mem
   input  logic                                 clk_mem,
   input  logic                                 reset,
+  input  logic                                 board_reset,
   input  logic                                 frame_boundary,
   output logic                                 commit_acknowledge,
   output logic                                 applied,
@@ -191,12 +192,13 @@ module svm_register_apply (
     end
   end
 
-  // active set, swapped in whole
+  // active set, swapped in whole. It keeps its values through a reset of clk_mem alone, so that
+  // the views come back with the last calibration and not with the substitute color.
   always_ff @(posedge clk_mem) begin
-    if (reset) begin
+    if (board_reset) begin
       camera_registers <= {svm_pkg::CAMERAS{CAMERA_RESET}};
       view_registers <= {svm_pkg::VIEWS{view_reset_value()}};
-    end else if (state == READY && request && frame_boundary) begin
+    end else if (!reset && state == READY && request && frame_boundary) begin
       camera_registers <= camera_staging;
       view_registers <= view_staging;
     end

@@ -6,6 +6,7 @@ module svm_registers #(
   input  logic                                          reset_ctrl_board,
   input  logic                                          clk_mem,
   input  logic                                          reset_mem,
+  input  logic                                          reset_mem_board,
 
   // register bus pins, clk_ctrl
   input  logic                                          spi_sck,
@@ -166,6 +167,7 @@ module svm_registers #(
     .commit_request,
     .clk_mem,
     .reset(reset_mem),
+    .board_reset(reset_mem_board),
     .frame_boundary,
     .commit_acknowledge,
     .applied(registers_applied),

@@ -343,10 +343,6 @@ int main(int argc, char** argv)
                 for (auto& reset : resets)
                     if (reset.bit == event.target && !reset.clear_sequence)
                         reset.clear_sequence = sequence;
-
-                // a clk_mem reset returns the active set to its reset values, so the host commits the shadow again
-                if (event.target == 0)
-                    commits.push_back({spi.write(0x001, {1}), 0, shadow});
             } else if (event.kind == "commit") {
                 spi.load_register_set(event.registers, 0x001, host_fields);
                 shadow = event.registers;
@@ -531,11 +527,9 @@ int main(int argc, char** argv)
     };
 
     // register set in force at each boundary. A COMMIT written while another is pending has no effect, a
-    // clk_ctrl reset before the swap abandons it, and a clk_mem reset delays it past its own release.
+    // clk_ctrl reset before the swap abandons it, and a clk_mem reset keeps the active set but delays a
+    // pending swap past its own release.
     std::vector<SetChange> changes{{0, "", false}};
-    for (auto& reset : resets)
-        if (reset.bit == 0 && reset.set_ps)
-            changes.push_back({reset.set_ps, "", false});
     uint64_t pending_until = 0;
     for (auto& commit : commits) {
         if (!commit.done_ps || commit.done_ps < pending_until)

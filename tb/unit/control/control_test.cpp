@@ -201,6 +201,7 @@ public:
 
     // clk_mem side
     bool reset_mem_external = true;
+    bool reset_board = true;
     int reset_mem_release = 0;
     bool reset_mem_level = true;
     std::vector<uint64_t> boundary_requests;
@@ -250,6 +251,7 @@ public:
         dut->reset_ctrl = 1;
         dut->reset_ctrl_board = 1;
         dut->reset_mem = 1;
+        dut->reset_mem_board = 1;
         set_period();
         dut->eval();
         active_now = sample_active();
@@ -302,9 +304,10 @@ public:
             mem_rose |= clock == &mem && mem.level;
         }
         bool mem_boundary_sampled = dut->frame_boundary, mem_reset_sampled = dut->reset_mem;
+        bool mem_board_sampled = dut->reset_mem_board;
         dut->eval();
         if (mem_rose)
-            after_mem_edge(mem_boundary_sampled, mem_reset_sampled);
+            after_mem_edge(mem_boundary_sampled, mem_reset_sampled, mem_board_sampled);
         if (ctrl_rose)
             after_ctrl_edge();
         dut->eval();
@@ -393,14 +396,16 @@ public:
     }
 
     // clk_mem edge, reset synchronizer, boundary, events and the active set
-    void after_mem_edge(bool boundary_sampled, bool reset_sampled)
+    void after_mem_edge(bool boundary_sampled, bool reset_sampled, bool board_sampled)
     {
-        // active set changes only by a whole swap at a boundary, or by a clk_mem reset
+        // active set changes only by a whole swap at a boundary, or by the board reset
         std::vector<uint32_t> active = sample_active();
         if (active != active_now) {
-            if (reset_sampled) {
+            if (board_sampled) {
                 check.expect(active == expected_active(reset_shadow()),
-                             "clk_mem reset did not return the active set to reset values");
+                             "board reset did not return the active set to reset values");
+            } else if (reset_sampled) {
+                check.fail("a reset of clk_mem alone changed the active set");
             } else {
                 check.expect(boundary_sampled, "active set changed without a frame boundary");
                 check.expect(swap_expected, "active set changed with no commit pending");
@@ -429,6 +434,7 @@ public:
 
         // reset synchronizer of clk_mem
         bool source = reset_mem_external || dut->domain_reset_mem;
+        dut->reset_mem_board = reset_board;
         if (source)
             reset_mem_release = 3;
         else if (reset_mem_release > 0)
@@ -902,14 +908,16 @@ void test_commit_resets(Bench& bench)
     check.expect((bench.read(0x005) & 1) == 0, "apply-done raised after a clk_ctrl reset that followed the swap");
     check.expect((bench.read(0x002) & 1) == 0, "commit_busy stuck after a clk_ctrl reset that followed the swap");
 
-    // clk_mem reset while a commit is pending, applied at the first boundary after it
+    // clk_mem reset alone while a commit is pending: the active set stays, the commit is applied at the
+    // first boundary after the reset
+    auto kept = bench.active_now;
     auto next = random_shadow();
     write_shadow(bench, next);
     bench.write(0x001, {1});
     bench.run_for(5 * US);
     bench.reset_mem_external = true;
     bench.run_for(2 * US);
-    check.expect(bench.active_now == expected_active(reset_shadow()), "clk_mem reset kept the active set");
+    check.expect(bench.active_now == kept, "a reset of clk_mem alone changed the active set");
     check.expect((bench.read(0x002) & 1) == 1, "commit_busy cleared by a clk_mem reset");
     bench.reset_mem_external = false;
     bench.active_expected = expected_active(masked(next));
@@ -920,6 +928,30 @@ void test_commit_resets(Bench& bench)
     bench.run_for(10 * US);
     check.expect(!bench.swap_expected, "pending commit not applied at the first boundary after clk_mem reset");
     check.expect(bench.wait_commit_done(20 * US), "commit did not end after clk_mem reset");
+}
+
+// the board reset returns the active set to its reset values, which a clk_mem reset alone does not
+void test_board_reset(Bench& bench)
+{
+    if (bench.active_now == expected_active(reset_shadow())) {
+        auto set = random_shadow();
+        write_shadow(bench, set);
+        bench.active_expected = expected_active(masked(set));
+        bench.swap_expected = true;
+        bench.write(0x001, {1});
+        bench.boundary_at(bench.now + 10 * US);
+        bench.run_for(30 * US);
+        check.expect(!bench.swap_expected, "set before the board reset not applied");
+    }
+    bench.reset_board = true;
+    bench.reset_ctrl_external = true;
+    bench.reset_mem_external = true;
+    bench.run_for(2 * US);
+    check.expect(bench.active_now == expected_active(reset_shadow()), "board reset kept the active set");
+    bench.reset_board = false;
+    bench.reset_ctrl_external = false;
+    bench.reset_mem_external = false;
+    bench.run_for(10 * US);
 }
 
 // counters, STICKY, STATUS and the interrupt through the snapshot crossing
@@ -1196,6 +1228,7 @@ int main(int argc, char** argv)
     bench.run_for(1 * US);
     bench.reset_ctrl_external = false;
     bench.reset_mem_external = false;
+    bench.reset_board = false;
     bench.run_for(10 * US);
 
     std::map<uint32_t, uint32_t> shadow;
@@ -1207,6 +1240,7 @@ int main(int argc, char** argv)
     test_counters(bench);
     test_twi(bench);
     test_ctrl_reset_access(bench);
+    test_board_reset(bench);
 
     std::printf("seed %llu, %.3f ms simulated, %ld swaps\n", (unsigned long long)seed, bench.now / 1e9, bench.swaps);
     bench.dut->final();

@@ -77,7 +77,7 @@ module control_smoke_tb;
   end
 
   svm_registers #(.TWI_QUARTER(8)) dut (
-    .clk_ctrl, .reset_ctrl, .reset_ctrl_board(reset_ctrl), .clk_mem, .reset_mem,
+    .clk_ctrl, .reset_ctrl, .reset_ctrl_board(reset_ctrl), .clk_mem, .reset_mem, .reset_mem_board(reset_mem),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe, .irq_n,
     .twi_scl_oe, .twi_sda_oe, .twi_scl_in, .twi_sda_in,
     .link_lock(6'b100101), .link_pdb, .cam_config,
