@@ -59,7 +59,7 @@ First review
      - A 720p ground-view point 1.8 m ahead and 0.6 m left passes 2:1 in the front camera 10 cm closer, so it is substituted or jumps by 74%. The weight steps by 3% where the side cameras swap, and divides by zero on a camera axis.
      - misses a requirement
      - Weight 1/max(a, ANGLE_MIN) - 1/a_cut clamped at zero, a_cut bounded by the third camera's angle, a factor from 1 to 0 between 1.75:1 and 2:1, and substitution only where every weight is zero.
-     - The weight tests of ``geometry-model`` pass 25 of 25 (29de7c0), among them continuity at the band edge, the 2:1 limit, a camera axis without a divide by zero and the swap of the second and third cameras. ``geometry-rtl`` matches the model on whole short views (24 of 24). The directed points of the weight tests have not been run on the RTL.
+     - The weight tests of ``geometry-model`` pass 25 of 25 (29de7c0), among them continuity at the band edge, the 2:1 limit, a camera axis without a divide by zero and the swap of the second and third cameras. ``geometry-rtl`` passes 60 of 60 at f4f06e1 and runs these points on the RTL in both short views, with the RTL equal to the model at every sample. At the ground point 1.8 m ahead and 0.6 m left (47.5 degrees, 1.995:1) the front camera keeps 52/2048 and the front-left camera at 1.484:1 takes the rest. Along the ground and panorama sweeps from 1.73:1 to beyond 2.01:1 the weight steps by at most 31/2048 between neighbours (bound 40) and is 0 beyond 2.01:1, and no pixel is substituted. An on-axis pixel is weighted 2048, or 1843 when a camera 15 degrees away shares it, at the principal point with ANGLE_MIN 5 degrees and 0. Across the swap of the second and third cameras the weight steps by at most 2/2048 (bound 24). The points are scaled to the short frames, as the verification chapter describes, and are not run at full size.
    * - R10
      - Against a measured period, a healthy camera whose measurement rounds down by one cycle turns gray for a frame, about every nine hours at 1 ppm.
      - risk
@@ -94,12 +94,12 @@ Four further cases were worked through the plan after the first review. Each cas
      - Four level cameras 90 degrees apart with the blend limit at the field edge (95 degrees). The second weight is above zero almost everywhere, a 1080p panorama line wants 1,920 second samples against the cap of 1,400, and with both views like this a channel carries 377.4 MB/s against 350. A limit of 56 degrees restores the load but substitutes every ray more than 56 degrees from its nearest axis.
      - misses a requirement
      - Separate registers for the blend band and coverage. a_cut_i = min(a_near + BLEND_BAND, a_third, FIELD_LIMIT_i), a camera covers a ray only inside FIELD_LIMIT, and a pixel is substituted for coverage only where every camera is beyond its limit. At 10 and 20 degree bands the loads are 60.0% and 63.1% of peak at the aligned-stripe peak.
-     - ``budgets.py`` S1 checks. BLEND_BAND and FIELD_LIMIT are separate in the model and the RTL, and ``geometry-model`` checks continuity at the band edge (29de7c0). Not built: the level four-camera case, in the model and in the RTL.
+     - ``budgets.py`` S1 checks. BLEND_BAND and FIELD_LIMIT are separate in the model and the RTL, and ``geometry-model`` checks continuity at the band edge (29de7c0). ``geometry-rtl`` runs the level four-camera panorama in both short views at f4f06e1, with the RTL equal to the model at every sample. At bands of 10 and 20 degrees the horizon line has 20 and 44 seam pixels of 192 (21.3 and 42.7 from the band's share) and 12 and 28 of 128 (14.2 and 28.4), with nothing capped or substituted. With the single limit at 95 degrees view 0 has 138 seam pixels a line against SECOND_CAP 140 and 5,508 capped pixels, as in the model. The cameras take 20 px/rad so that view 1 averages below one source pixel per output pixel. Not run: the case at full size.
    * - S2
      - Ground-plane view, front camera at (5, 0, 2) m facing +x, left camera at (-3, 2, 2) m facing +y, ground point (7, 4.5, 0). The front ray has z 2.0 at 67.9 degrees, the left ray z 2.5 at 76.2 degrees, so ranking by raw z picks the left camera.
      - misses a requirement
      - Cameras are ranked by z over the length of their own ray, compared as z_i L_j against z_j L_i so that no divide is needed.
-     - ``budgets.py`` S2 check. ``geometry-model`` ranks the front camera nearest at this point, at 67.9 against 76.2 degrees (29de7c0). The RTL matches the model on the short ground view in ``geometry-rtl`` (24 of 24) and in ``ground`` of ``tb-top`` (372a708). The point itself is run in the model only.
+     - ``budgets.py`` S2 check. ``geometry-model`` ranks the front camera nearest at this point, at 67.9 against 76.2 degrees (29de7c0). ``geometry-rtl`` puts the point on a pixel of both short ground views at f4f06e1. The RTL ranks the front camera nearest there (67.90 against 76.23 degrees), alone at a band of 5 degrees and with 1348/2048 at 20 degrees, and turns the pixel gray when the front camera is dropped. The same check misses on a set with the two cameras exchanged. The RTL also matches the model in ``ground`` of ``tb-top`` (372a708).
    * - S3
      - A 720p panorama over the same azimuth follows the same source path as the 1080p one and touches 1,260 blocks on a line, above the 768 allowed in a 1,024-block cache. Refetching costs 10,080 words per channel in a 5,556-cycle line, 181% of peak.
      - misses a requirement

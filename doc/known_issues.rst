@@ -53,7 +53,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - ``tb-top`` runs short frames only. ``tb-top-full`` (one full-size seam frame of both views) has not been run, and no full-size edge or panorama scenario exists, so the 1080p panorama at one pixel a cycle is not shown in RTL.
      - Open.
    * - Review cases that are not built.
-     - Relinks swept over the worst phases (R4), outages of 5 to 34 ms in full-size frames (R6), the directed weight points on the RTL (R9), the level four-camera case in the model and the RTL (S1), and the ground-plane ranking point on the RTL (S2). The design review table names the runs that exist for each.
+     - Relinks swept over the worst phases (R4) and outages of 5 to 34 ms in full-size frames (R6) are not built. The directed points of R9, S1 and S2 run on the RTL in ``geometry-rtl`` (60 of 60 at f4f06e1) in the short configuration only, with their geometry scaled to the short frames, and none of them is run at full size. The sizing chapter's 720p figures for S1 count the band alone. With the 386 px/rad lenses of the other review cases a 360 degree panorama over 1,280 columns averages 1.9 source pixels per output pixel, so there the 2:1 fade and not the band decides the seams. The design review table names the runs that exist for each case.
      - Open.
    * - The active register set is lost on a clk_mem reset.
      - After a clk_mem reset the active set returns to its reset values, as the control chapter states, and both views show the reset SUBSTITUTE_COLOR until the host commits again. Keeping the active set through the reset is recommended and has not been made.

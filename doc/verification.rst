@@ -45,6 +45,9 @@ Testbench structure
      - Register file unit test (``svm_registers``)
    * - ``tb/unit/output/``
      - Output timing unit test (``svm_output``), short and full-size builds
+   * - ``tb/unit/geometry/``
+     - Geometry unit test (``svm_geometry``) against the model, with the
+       directed review points
    * - ``tb/unit/control_output.mk``
      - Build, run and planted-fault targets of the two tests above
    * - ``tb/tb.mk``
@@ -428,6 +431,190 @@ The full-size build runs the start and three frames of traffic only, because
 each frame takes about eight seconds. Resets and producer faults run in the
 short build alone.
 
+Geometry unit test
+------------------
+
+``tb/unit/geometry/run.sh`` builds ``svm_geometry`` for each short view and
+compares every sample of a whole view with the model, as the geometry RTL
+chapter describes in its section "Verification". Beside the scene register
+sets it runs the directed points of design review cases R9, S1 and S2. Their
+register sets are kept in ``tests/cases/review/`` and are written by
+``tests/cases/review_points.cpp`` with the helpers of the model's weight tests.
+The script rebuilds them and fails if a committed set differs.
+
+A directed run compares every sample with the model as before, and then
+judges the RTL's own samples at a pixel or along one line or column of the
+view. ``--show X,Y`` prints the RTL's samples, the model's samples and the
+double-precision ranking of a pixel (angle, minification and weight of each
+camera). The options below fail the run when they are unmet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - The RTL must show
+   * - ``--expect-nearest X,Y,C``
+     - A fetched pixel whose first sample is camera C
+   * - ``--expect-gray X,Y,C``
+     - A gray pixel of camera C
+   * - ``--expect-axis X,Y,C``
+     - A fetched pixel within 0.001 rad of camera C's axis in double
+       precision, with camera C weighted above 0 and at most 2048 at its
+       principal point within 1/256 px
+   * - ``--expect-smooth X0,Y0,X1,Y1,C,B``
+     - Every pixel of the segment fetched, and camera C's weight never
+       changing by more than B/2048 between neighbours
+   * - ``--expect-fade X0,Y0,X1,Y1,C``
+     - Camera C's double-precision minification running from below 1.75:1 to
+       above 2.01:1 along the segment, its weight above 0 at some pixel from
+       1.8:1 to 1.95:1 and 0 at every pixel above 2.01:1, and every pixel
+       fetched
+   * - ``--expect-swap X0,Y0,X1,Y1,C,B``
+     - The double-precision ranking swapping the second and third cameras
+       between two neighbours of the segment, and the smooth rule for camera C
+   * - ``--expect-seams Y,L,H``
+     - No line with more two-sample pixels than SECOND_CAP, between L and H of
+       them on line Y, no substituted pixel in the view and the capped count
+       equal to the model's
+
+The short configuration has cameras of 128 x 80 and views of 192 x 108 and
+128 x 72, so the geometry of each case is scaled to show its effect there.
+The S2 and R9 ground cameras take the scene cases' 38.6 px/rad, a tenth of
+the full-size 386, and the weight tests' cameras a tenth of theirs. The 2:1
+sweeps keep the column step fine and let the row step alone set the
+minification, so the fade from 1.75:1 to 2:1 spans 98 to 166 pixels of the
+line. The S1 cameras take 20 px/rad, because at 38.6 px/rad a 360 degree
+panorama over the 128 columns of view 1 averages 1.9 source pixels per
+output pixel, beyond the one that the requirements allow, and the 2:1 fade
+instead of the band would decide its seams. The R9 sets raise SECOND_CAP to
+the line width, so that the cap does not end a sweep's seam halfway.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 34 30
+
+   * - Case
+     - Register set
+     - Setting and directed point
+     - Checked
+   * - S2
+     - ``s2_ground_ranking``
+     - Ground views of 50 mm a pixel. Front camera at (5, 0, 2) m facing +x,
+       left camera at (-3, 2, 2) m facing +y, ground point (7, 4.5, 0) m at
+       pixel (96, 54) of view 0 and (64, 36) of view 1. BLEND_BAND 5 degrees
+       in view 0 and 20 in view 1
+     - Front camera nearest, and gray of camera 0 with the front camera
+       dropped
+   * - R9
+     - ``r9_ground_fade``
+     - Front camera at (5.6, 0, 2.8) m pitched 10.6 degrees down, front-left
+       camera at (3.75, 1.2, 2.8) m yawed 60 degrees and pitched 45 down. The
+       point 1.8 m ahead and 0.6 m left of the front camera, at 47.5 degrees
+       and 1.995:1, is pixel (156, 54) of view 0 and (104, 36) of view 1. The
+       columns step 4 mm (view 0) or 6 mm (view 1) toward the front camera and
+       the rows 155.5 mm across
+     - Front camera nearest at the point, fade of camera 0 along the point's
+       line, steps of at most 40/2048
+   * - R9
+     - ``r9_panorama_fade``
+     - The weight tests' 2:1 sweep. Cameras 90 degrees apart at 30 and
+       25.6 px/rad, BLEND_BAND 90 degrees, line 0 from 47 to 71 degrees off
+       camera 0's axis at a row pitch of 0.0517 rad
+     - Fade of camera 0 along line 0, steps of at most 40/2048
+   * - R9
+     - ``r9_camera_axis``
+     - The weight tests' pair at 30 px/rad. The middle pixel lies on camera
+       0's axis, with ANGLE_MIN 5 degrees in view 0 and 0 in view 1
+     - Axis rule at the middle pixel, steps of at most 24/2048 along its line
+       and column
+   * - R9
+     - ``r9_camera_axis_shared``
+     - As above with a third camera 15 degrees from camera 0, so that the axis
+       pixel is shared
+     - As above
+   * - R9
+     - ``r9_second_third_swap``
+     - The weight tests' swap. Camera 0 level, cameras 1 and 2 yawed 60 degrees
+       and pitched 12 up and down, BLEND_BAND 60 degrees. Column 0 looks 25
+       degrees off camera 0 and crosses slope 0 between the middle lines
+     - Swap rule along column 0 with a bound of 24/2048
+   * - S1
+     - ``s1_level_band10``, ``s1_level_band20``, ``s1_level_single``
+     - Four level cameras 90 degrees apart at 20 px/rad, FIELD_LIMIT 95 degrees,
+       a 360 degree panorama with its horizon on the middle line, SECOND_CAP 140
+       and 128. BLEND_BAND 10, 20 and 95 degrees, the last being the single
+       limit at the field edge
+     - Seams rule, with BLEND_BAND/90 of the line within 4 pixels at 10 and
+       20 degrees, and 130 to 140 (118 to 128 in view 1) at 95
+
+The run at f4f06e1 gave the following, with the RTL equal to the model at
+every sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register set
+     - View 0
+     - View 1
+   * - ``s2_ground_ranking``
+     - Front camera at 67.90 degrees against 76.23, alone with weight 2048.
+       Gray of camera 0 when dropped
+     - Front camera first with 1348/2048, left camera 700. Gray of camera 0
+       when dropped
+   * - ``r9_ground_fade``
+     - At the point 47.49 degrees and 1.995:1, front camera 52/2048 and
+       front-left camera 1996 at 1.484:1. From 1.733:1 to 2.060:1 the front
+       camera is weighted at 89 of 89 pixels between 1.8:1 and 1.95:1 and at
+       0 of 27 beyond 2.01:1. Largest step 21
+     - At the point 47.50 degrees and 1.995:1, front camera 52/2048. Weighted
+       at 59 of 59 and 0 of 18 pixels. Largest step 31
+   * - ``r9_panorama_fade``
+     - From 1.740:1 to 2.031:1, weighted at 98 of 98 and 0 of 11 pixels.
+       Largest step 10
+     - From 1.740:1 to 2.030:1, weighted at 66 of 66 and 0 of 7 pixels.
+       Largest step 12
+   * - ``r9_camera_axis``
+     - Weight 2048 at (63.50, 39.50), no step
+     - Weight 2048 at (63.50, 39.50), no step
+   * - ``r9_camera_axis_shared``
+     - Camera 0 1843/2048 and camera 2 205 at (63.50, 39.50). Largest steps 4
+       along the line and 1 along the column
+     - Camera 0 alone with 2048 at (63.50, 39.50), because ANGLE_MIN 0 leaves
+       the axis term far above the other. Largest steps 12 and 2
+   * - ``r9_second_third_swap``
+     - Swap between lines 53 and 54, camera 0 at 2047/2048 on both sides.
+       Largest step 2
+     - Swap between lines 35 and 36, as in view 0. Largest step 2
+   * - ``s1_level_band10``
+     - 20 seam pixels on the horizon line (21.3 expected) and no more on any
+       other, none capped or substituted
+     - 12 seam pixels on the horizon line (14.2 expected) and no more on any
+       other, none capped or substituted
+   * - ``s1_level_band20``
+     - 44 seam pixels on the horizon line (42.7 expected) and no more on any
+       other, none capped or substituted
+     - 28 seam pixels on the horizon line (28.4 expected) and no more on any
+       other, none capped or substituted
+   * - ``s1_level_single``
+     - 138 seam pixels on the horizon line and no more on any other against
+       SECOND_CAP 140, 5,508 capped in the frame as in the model, none
+       substituted
+     - 124 seam pixels on the horizon line and no more on any other against
+       SECOND_CAP 128, none capped or substituted
+
+Each check also runs once on an input where it must be unmet while the RTL
+still equals the model, and that run passes only if the check reports the
+miss. The nearest and gray rules run on ``s2_ground_ranking_swapped``, where
+the two cameras' registers are exchanged. The fade rule runs on
+``r9_panorama_fade_narrow``, whose band of 10 degrees leaves camera 0 no
+weight in the ramp. The smooth rule runs with a bound of 8/2048 on the
+ground fade, the axis rule is asked of camera 1, the swap rule is given
+lines above the swap, and the seams rule is given the band-10 range on the
+band-20 set. The comparison of the register sets with their generator is
+shown to fail on a set that differs.
+
 Planted faults
 --------------
 
@@ -689,6 +876,12 @@ The register file and output timing tests have their own fragment::
     make -f tb/unit/control_output.mk BUILD=build/tb tb-output               # short build two seeds, full size one
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control-output-plant # planted faults
 
+The geometry unit test is a script, run from the repository root::
+
+    GEOMETRY_TB_BUILD=build/geometry_rtl tb/unit/geometry/run.sh rtl   # or standin
+
+Its 60 runs take about a minute and a half after the two Verilator builds.
+
 The control test reads ``doc/registers.csv`` from the repository root, so these
 targets run from there. ``tb-control`` takes about 40 seconds a seed,
 ``tb-output`` under a minute in all.
@@ -750,6 +943,12 @@ failing test stays in the list as a known miss until the RTL is fixed.
      - pass
      - 8c3659b
      - All three faults caught
+   * - ``geometry-rtl``, 60 checks
+     - pass
+     - f4f06e1
+     - Every sample of the 24 scene runs and the 34 review runs equal to the
+       model, every directed expectation met, the 14 runs that must miss one
+       missing it, and the review register sets equal to their generator's
 
 Before the fixes these tests found the short-raster line FIFO discarding
 in-time pixels, rejoin and boundary latencies outside the output chapter,
@@ -820,4 +1019,9 @@ Not yet covered
 * The two-wire masters and the serializer sideband are connected to device
   models but no transfer is started or checked.
 * R1, R5 and S3 are trace-model and timing results and have no testbench
-  here. R9 is a model result, and its RTL part needs the geometry unit.
+  here.
+* The directed points of R9, S1 and S2 run at the short size only, with the
+  geometry scaled as described under the geometry unit test. The seams rule
+  counts pixels with two samples, which excludes a second projection whose
+  weight came out 0, and it compares the capped count of the whole view with
+  the model, not line by line.
