@@ -73,6 +73,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Seam width above the supported 20 degrees can overload a channel.
      - SECOND_CAP protects the pipeline rate, not the channel. At 720p the cap is the full line (1,280). In the level four-camera case the aligned-stripe peak reaches 70% at a band of 41.5 degrees. Register values are not refused.
      - Accepted. Outputs keep sync, substitute and count beyond the supported range.
+   * - A capped pixel can be substituted although its second camera covers it.
+     - Once SECOND_CAP is reached on a line a pixel takes its nearest camera alone (datapath chapter, section "Pixel kinds", rule 4). Where that camera is past 2:1 its weight is zero and the pixel is substituted, while the second camera would resolve it below 2:1. This was seen in the model on a short panorama with a cap of 140 and follows the rule as written.
+     - Open. The rule could send the second camera alone when the nearest one has no weight.
    * - One LSB of k9 in CAM_POLY (s2.16) moves a point at 95 degrees by about 0.56 source pixel at 386 pixels per radian.
      - The 1/16 pixel check takes the register values as exact, so it is not affected. A calibration given in real numbers cannot be represented that closely.
      - Open. A per-coefficient format would need a change to the register map.
