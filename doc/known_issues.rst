@@ -56,11 +56,11 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - The ground-plane view, the capped seam case and the steep wide-band panorama have no full-size scenario, and the stripe-period peak of a channel is printed but not checked (71.1% in ``full_panorama``, over a window that can include the first line fill).
      - Open.
    * - Review cases that are not built.
-     - Relinks swept over the worst phases (R4), outages of 5 to 34 ms in full-size frames (R6), the directed weight points on the RTL (R9), the level four-camera case in the model and the RTL (S1), and the ground-plane ranking point on the RTL (S2). The design review table names the runs that exist for each.
+     - Relinks swept over the worst phases (R4) and outages of 5 to 34 ms in full-size frames (R6) are not built. The directed points of R9, S1 and S2 run on the RTL in ``geometry-rtl`` (60 of 60 at f4f06e1) in the short configuration only, with their geometry scaled to the short frames, and none of them is run at full size. The sizing chapter's 720p figures for S1 count the band alone. With the 386 px/rad lenses of the other review cases a 360 degree panorama over 1,280 columns averages 1.9 source pixels per output pixel, so there the 2:1 fade and not the band decides the seams. The design review table names the runs that exist for each case.
      - Open.
-   * - The active register set is lost on a clk_mem reset.
-     - After a clk_mem reset the active set returns to its reset values, as the control chapter states, and both views show the reset SUBSTITUTE_COLOR until the host commits again. Keeping the active set through the reset is recommended and has not been made.
-     - Open.
+   * - The active register set was lost on a clk_mem reset.
+     - Both views showed the reset SUBSTITUTE_COLOR after a reset of clk_mem alone until the host committed again. The active set now follows the board reset only, as the control chapter states; ``tb-control`` checks it on every clk_mem cycle and ``reset_mem_mid_traffic`` in ``tb-top`` expects the picture back without a new COMMIT.
+     - Closed.
    * - Whole-device place and route does not complete.
      - The first grade 8 run (``runs/pnr-grade8-first``) started the static placer at 145.57% of the logic cells and 119.23% of the block RAM and could not legalise the last 793 cells. No clock, hold or seed figure exists for the whole device, and grade 7 has not been started.
      - Open. It waits for a design that fits.
@@ -76,6 +76,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Seam width above the supported 20 degrees can overload a channel.
      - SECOND_CAP protects the pipeline rate, not the channel. At 720p the cap is the full line (1,280). In the level four-camera case the aligned-stripe peak reaches 70% at a band of 41.5 degrees. Register values are not refused.
      - Accepted. Outputs keep sync, substitute and count beyond the supported range.
+   * - A capped pixel can be substituted although its second camera covers it.
+     - Once SECOND_CAP is reached on a line a pixel takes its nearest camera alone (datapath chapter, section "Pixel kinds", rule 4). Where that camera is past 2:1 its weight is zero and the pixel is substituted, while the second camera would resolve it below 2:1. This was seen in the model on a short panorama with a cap of 140 and follows the rule as written.
+     - Open. The rule could send the second camera alone when the nearest one has no weight.
    * - One LSB of k9 in CAM_POLY (s2.16) moves a point at 95 degrees by about 0.56 source pixel at 386 pixels per radian.
      - The 1/16 pixel check takes the register values as exact, so it is not affected. A calibration given in real numbers cannot be represented that closely.
      - Open. A per-coefficient format would need a change to the register map.
