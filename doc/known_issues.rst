@@ -46,9 +46,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - ``projection-plant`` fails.
      - One of its six planted faults, every vectoring y path made one bit narrower than the derived width, is not caught by 40,000 projections. The derivation uses loose bounds on x, so the narrower width may still be exact. That has been neither proved nor refuted. The check is marked known-fail.
      - Open. The fault is probably equivalent and stays listed until that is shown.
-   * - The top-level memory stall scenario (design review R11) is not built.
-     - The core offers no legal way to force a stall mid-line. The SDRAM runs at a fixed CAS latency, refresh already falls mid-line in every scenario and register sets change only at boundaries. A simulation-only hold on the refill handshake in ``svm_core`` would be needed. The late skip in geometry passes the late case of ``geometry-rtl``, and the raster side passes the producer faults of ``tb-output``.
-     - Open.
+   * - After a memory stall the output is not back on time within a line (design review R11).
+     - ``memory_stall_mid_frame`` holds every refill request for 150 us in the middle of a short frame. The counts match and late pixels are skipped before their fetch, but the last substituted pixel comes 84.6 us (23.8 short lines) after the release in view 0 and 20.2 us (4.3 lines) in view 1. The cause has not been traced in the run. A likely one follows from the design: the late rule is applied only where geometry issues a pixel, so the samples already issued when memory stopped (up to the 256 of the output credit and the 128 of the cache queue) are still fetched after the release although they are late, and their refills come first. The full-size raster, whose line is 29.6 us, was not run.
+     - Open. The check ``tb-top-memory-stall`` is a known miss.
    * - The 1080p edge view underruns at full size.
      - ``tb-top-full`` runs four full-size scenarios of both views (acaa281, ``runs/frame-full``). The seam views, the 1080p panorama with cameras at +-100 ppm and the seam views with camera 2 dropped for 30 ms pass: every compared frame equals the model, no pixel underruns or is late, and no channel carries more than 35.9% of peak over a frame against the 70% budget. In ``full_edge`` view 1 passes, but view 0 loses 87,539 to 90,681 pixels a frame on lines 560 to 975 (first at pixel (492,560)), with about 66,000 pixels underrun, 61,000 skipped as late and 30,000 discarded as late a frame. The channels carry 28.9% and the trace model predicts no stall for the same registers. A probe of the handshakes puts the stall in the view 0 tile cache, which accepts about 0.7 samples a cycle on those lines while its refills match the trace model.
      - Open. The cause inside the tile cache must be found and fixed in the RTL, and ``full_edge`` run again.

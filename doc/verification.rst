@@ -846,6 +846,9 @@ Scenarios
    * - ``commit_pending_writes``
      - A second load while the commit is pending
      - R8
+   * - ``memory_stall_mid_frame``
+     - Every refill request held for 150 us mid-frame (kept out of ``tb-top``)
+     - R11
 
 A DOMAIN_RESET write takes 56 SCK periods (6.7 us), longer than the 2.1 us
 staging copy, so no reset sent over the bus can land inside the copy itself.
@@ -935,16 +938,23 @@ Memory stall
 ~~~~~~~~~~~~
 
 R11 asks for a memory stall forced mid-line, with the output back on time
-within a line and the counts matching. The core offers no legal way to force
-one, so there is no such scenario. The SDRAM runs at a fixed CAS latency, so
-the device cannot hold back data without breaking the I/O timing budget.
-Refresh is periodic, lasts nine cycles and already falls mid-line in every
-scenario. A register set changes only at a frame boundary, so an overload
-set cannot start or end mid-line. A clk_mem reset clears the pipeline rather
-than stalling it, and it is covered by ``reset_mem_mid_traffic``. The stall
-at the line FIFO is covered by the output timing unit test (producer
-faults). A top-level stall needs a simulation-only hold on the refill
-handshake in ``svm_core``, which does not exist yet.
+within a line and the counts matching. No legal stimulus at the ports can
+stall memory, because the SDRAM runs at a fixed CAS latency and refresh lasts
+nine cycles. ``svm_core`` therefore holds every refill request and its ready
+while ``refill_hold_request`` is set, a variable that exists only in
+simulation (synthesis ties the hold low) and that the runner writes through
+Verilator. The runner is built with ``-DTB_REFILL_HOLD`` from the RTL, and a
+netlist build (``TB_HOOKS=``) fails a scenario that asks for a hold.
+
+``memory_stall_mid_frame`` holds memory for 150 us from 100 us into the
+active lines of a short frame, longer than the line FIFO's lead of 16 lines
+in view 0 and 24 in view 1. From the start of the hold a pixel may show the
+substitute color, and every other pixel must equal the model. The run then
+checks that the VIEW_UNDERRUN total equals the substituted pixels, that
+VIEW_LATE_SKIPPED is above zero (late pixels skipped before their fetch) and
+that the last substituted pixel is at most one line after the release. The
+scenario is kept out of ``tb-top`` and runs as the check
+``tb-top-memory-stall``, which is a known miss (see results).
 
 Running
 -------
@@ -1074,6 +1084,14 @@ a known miss until the RTL is fixed.
      - acaa281
      - Camera 2 gray at the two boundaries after the loss and shown again at
        the third, 6 frames of each view equal to the model, no underrun
+   * - ``tb-top-memory-stall``
+     - known miss
+     - 84de16e with the hold
+     - Counts match (10,384 and 2,337 underruns, each a substituted pixel),
+       late pixels are skipped (9,757 and 1,871) and every other pixel and
+       the next frames equal the model, but the output is back on time only
+       23.8 lines (84.6 us) after the release in view 0 and 4.3 lines
+       (20.2 us) in view 1, against one line
    * - ``geometry-rtl``, 60 checks
      - pass
      - f4f06e1
@@ -1146,8 +1164,8 @@ Not yet covered
   a clk_ctrl reset that powers the deserializers down is not seen.
 * The new raster, alignment and SDRAM re-initialization checks have no
   planted fault yet.
-* A memory stall mid-line (R11) has no scenario, for the reason given under
-  memory stall.
+* The memory stall (R11) runs in the short configuration only, once, at one
+  position in the frame.
 * Arbiter priority is observed only through its outcome (no writer misses
   its deadline under a refill flood), not cycle by cycle.
 * A CAM_CONFIG change during traffic, which must apply at the next VSYNC, is

@@ -189,11 +189,26 @@ module svm_core
 
   // memory side
   logic [1:0][1:0] refill_request_valid, refill_request_ready, refill_response_valid, refill_response_last;
+  logic [1:0][1:0] memory_request_valid, memory_request_ready;
   block_address_t [1:0][1:0] refill_request_address;
   logic [1:0][1:0][31:0] refill_response_data;
   logic [1:0] cache_idle, cache_flush, cache_flush_done;
   logic frame_go;
   slot_t [3:0] locked_slot;
+
+  // The testbench can hold every refill request to put memory behind the raster. Synthesis ties
+  // the hold low.
+  logic refill_hold;
+`ifdef SYNTHESIS
+  assign refill_hold = 1'b0;
+`else
+  logic refill_hold_request /* verilator public_flat_rw */;
+  initial refill_hold_request = 1'b0;
+  assign refill_hold = refill_hold_request;
+`endif
+
+  assign memory_request_valid = refill_hold ? '0 : refill_request_valid;
+  assign refill_request_ready = refill_hold ? '0 : memory_request_ready;
 
   svm_memory #(
     .CAMERA_WIDTH(CAMERA_WIDTH), .CAMERA_HEIGHT(CAMERA_HEIGHT),
@@ -204,8 +219,8 @@ module svm_core
     .clk_mem, .reset(reset_mem),
     .cam_pclk, .cam_reset(reset_cam), .cam_data_rise, .cam_data_fall,
     .cam_hsync_rise, .cam_hsync_fall, .cam_vsync_rise, .cam_vsync_fall, .cam_lock, .cam_config,
-    .refill_request_valid, .refill_request_ready, .refill_request_address,
-    .refill_response_valid, .refill_response_data, .refill_response_last,
+    .refill_request_valid(memory_request_valid), .refill_request_ready(memory_request_ready),
+    .refill_request_address, .refill_response_valid, .refill_response_data, .refill_response_last,
     .frame_boundary, .cache_idle, .cache_flush, .cache_flush_done, .frame_go,
     .locked_slot, .camera_shown,
     .link_up, .cam_frames_valid, .cam_frames_invalid, .cam_dropped, .cam_period,

@@ -98,6 +98,8 @@ TB_CORE_FILES ?= tb/stubs/ecp5_stubs.sv $(shell sed -e 's/\#.*//' rtl/files.f 2>
 TB_CORE_SHORT ?= -GSHORT=1
 TB_MODEL_BUILD ?= build/pixel
 TB_FULL_THREADS ?= 1
+# the RTL build lets the runner hold the refill requests; a netlist build has no such signal
+TB_HOOKS ?= -DTB_REFILL_HOLD
 tb_top_scenarios = seam_both_views ground panorama seam_cap_exceeded drift_limits_no_gray falling_edge_camera \
   dropped_and_relink link_outage_splice reset_mem_mid_traffic reset_ctrl_during_copy reset_pix0_mid_frame \
   reset_pix1_mid_frame reset_pix0_then_pix1 reset_camera_mid_frame commit_pending_writes
@@ -122,7 +124,7 @@ define tb_top_build
 $(BUILD)/top_$(1)/svm_runner: $(TB_CORE_FILES) tb/top/runner.cpp $(tb_model_headers) tb/top/clocks.h
 	@test -n "$(TB_CORE_FILES)" || { echo "rtl/files.f lists no sources for svm_core"; exit 1; }
 	@mkdir -p $(BUILD)/top_$(1)
-	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_core $(2) -CFLAGS "$(TB_CXXFLAGS)" -Mdir $(BUILD)/top_$(1) \
+	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_core $(2) -CFLAGS "$(TB_CXXFLAGS) $(TB_HOOKS)" -Mdir $(BUILD)/top_$(1) \
 	  -o svm_runner $(TB_CORE_FILES) tb/top/runner.cpp > $(BUILD)/top_$(1)/build.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/top_$(1)/build.log; exit 1; }
 endef
@@ -140,6 +142,10 @@ $(foreach scenario,$(tb_top_scenarios),$(eval $(call tb_top_run,$(scenario))))
 
 .PHONY: tb-top tb-top-full $(addprefix tb-top-,$(tb_top_scenarios))
 tb-top: $(addprefix tb-top-,$(tb_top_scenarios))
+
+# memory held mid-frame (design review R11), a known miss kept apart from tb-top
+$(eval $(call tb_top_run,memory_stall_mid_frame))
+.PHONY: tb-top-memory_stall_mid_frame
 
 # full-size frames of both views, outside CI. Each run keeps its log and prints its summary lines at the
 # end, so that parallel runs do not interleave, and a missing PASS line fails the run.

@@ -72,7 +72,7 @@ $(RELEASE)/netlist/svm_core.json: $(RELEASE)/netlist/svm_core.v
 
 release-netlist: $(RELEASE)/netlist/svm_core.v
 	$(MAKE) -f tb/tb.mk BUILD=$(RELEASE)/netlist/tb TB_CORE_FILES=$< TB_CORE_SHORT= \
-	  TB_MODEL_BUILD=$(RELEASE)/pixel TB_JOBS=$(RELEASE_JOBS) tb-top-seam_both_views
+	  TB_MODEL_BUILD=$(RELEASE)/pixel TB_JOBS=$(RELEASE_JOBS) TB_HOOKS= tb-top-seam_both_views
 
 # line coverage of the top-level scenarios
 release_scenarios := $(filter-out full_%,$(basename $(notdir $(wildcard tb/scenarios/*.scn))))

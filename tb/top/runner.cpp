@@ -12,6 +12,10 @@
 
 #include "Vsvm_core.h"
 #include "verilated.h"
+#ifdef TB_REFILL_HOLD
+#include "Vsvm_core___024root.h"
+#include "Vsvm_core_svm_core.h"
+#endif
 
 #include "bits.h"
 #include "camera_port.h"
@@ -104,6 +108,7 @@ Scenario load(const std::string& path)
             ok = bool(fields >> scenario.channel_budget) && scenario.channel_budget > 0;
         } else if (key == "no_underrun") {
             scenario.no_underrun = true;
+
         } else if (key == "event") {
             Event event;
             ok = bool(fields >> event.at_us >> event.kind >> event.target >> event.length_us);
@@ -188,6 +193,25 @@ struct SetChange {
     std::string registers;
     bool uncertain;
 };
+
+// refill requests held in svm_core, memory behind the raster
+struct RefillHold {
+    uint64_t start_ps;
+    uint64_t end_ps;
+};
+
+// only the RTL build has the hold; a netlist build cannot run such a scenario
+bool set_refill_hold(Vsvm_core& top, bool on)
+{
+#ifdef TB_REFILL_HOLD
+    top.rootp->svm_core->refill_hold_request = on;
+    return true;
+#else
+    (void)top;
+    (void)on;
+    return false;
+#endif
+}
 
 struct LinkOutage {
     unsigned camera;
@@ -370,6 +394,7 @@ int main(int argc, char** argv)
     uint64_t end_ps = release_ps + uint64_t(scenario.frames + 2) * output_period_ps;
     size_t next_event = 0;
     std::vector<LinkOutage> outages;
+    std::vector<RefillHold> holds;
 
     // counters are read at every VSYNC of view 0 in full-size runs and once after the end in all runs,
     // and the bus is left alone otherwise so that short scenarios keep their event timing
@@ -425,6 +450,12 @@ int main(int argc, char** argv)
                 cameras[event.target]->link_up = false;
                 outages.push_back({unsigned(event.target), now});
                 scenario.events.push_back({event.at_us + event.length_us, "link_up", event.target, 0, ""});
+            } else if (event.kind == "refill_hold") {
+                check.expect(set_refill_hold(top, true), "refill_hold needs the RTL build of svm_core");
+                holds.push_back({now, now + uint64_t(event.length_us * 1e6)});
+                scenario.events.push_back({event.at_us + event.length_us, "refill_release", 0, 0, ""});
+            } else if (event.kind == "refill_release") {
+                set_refill_hold(top, false);
             } else if (event.kind == "link_up") {
                 cameras[event.target]->link_up = true;
                 for (auto& outage : outages)
@@ -703,6 +734,7 @@ int main(int argc, char** argv)
     uint64_t first_commit_ps = commits[0].done_ps;
     size_t frames_compared[2] = {0, 0}, pixels_compared[2] = {0, 0}, pixels_differing[2] = {0, 0};
     std::map<size_t, std::map<std::string, uint64_t>> compared_at[2];
+    std::map<size_t, size_t> held_pixels[2];
     for (int view = 0; view < 2; view++) {
         VideoSink& sink = *sinks[view];
         for (size_t frame = 0; frame < sink.frames.size(); frame++) {
@@ -815,7 +847,16 @@ int main(int argc, char** argv)
             if (!check.expect(expected.size() == actual.size(), "view %d frame %zu: model frame has %zu bytes, RTL %zu",
                               view, frame, expected.size(), actual.size()))
                 continue;
-            size_t substituted = 0, differing = 0;
+            // from the start of a hold a pixel may be substituted; how long after the release is judged below
+            uint64_t line_ps = pixel_time(view, uint64_t(rasters[view]->h_total));
+            uint64_t frame_end_ps = sink.frame_start_ps[frame] + pixel_time(view, uint64_t(sink.height()) *
+                                                                                     rasters[view]->h_total);
+            const RefillHold* hold = nullptr;
+            for (auto& candidate : holds)
+                if (candidate.start_ps < frame_end_ps && candidate.end_ps + line_ps > sink.frame_start_ps[frame])
+                    hold = &candidate;
+            size_t substituted = 0, differing = 0, held = 0;
+            uint64_t last_held_ps = 0;
             for (size_t index = 0; index < actual.size(); index += 2) {
                 if (expected[index] == actual[index] && expected[index + 1] == actual[index + 1])
                     continue;
@@ -827,6 +868,13 @@ int main(int argc, char** argv)
                     substituted++;
                     continue;
                 }
+                uint64_t shown_ps = sink.frame_start_ps[frame] +
+                                    pixel_time(view, uint64_t(y) * rasters[view]->h_total + uint64_t(x));
+                if (hold && substitute && shown_ps >= hold->start_ps) {
+                    held++;
+                    last_held_ps = std::max(last_held_ps, shown_ps);
+                    continue;
+                }
                 if (!differing++)
                     check.fail("view %d frame %zu: first difference at pixel (%d,%d), expected Y %02x C %02x, actual "
                                "Y %02x C %02x",
@@ -836,6 +884,17 @@ int main(int argc, char** argv)
             if (cut)
                 std::printf("view %d frame %zu: cut by the clk_mem reset, %zu pixels substituted\n", view, frame,
                             substituted);
+            // the output must be back on time within a line of the release
+            if (hold) {
+                double after = held ? (double(last_held_ps) - double(hold->end_ps)) / double(line_ps) : 0.0;
+                std::printf("view %d frame %zu: memory held %.1f us from %.1f us, %zu pixels substituted, the last "
+                            "%.2f lines (%.1f us) after the release\n",
+                            view, frame, double(hold->end_ps - hold->start_ps) / 1e6, double(hold->start_ps) / 1e6,
+                            held, after, after * double(line_ps) / 1e6);
+                check.expect(after <= 1.0, "view %d frame %zu: output back on time %.2f lines after the release, "
+                             "limit 1", view, frame, after);
+                held_pixels[view][frame] = held;
+            }
             std::printf("view %d frame %zu: %zu pixels compared, %zu differ, cameras dropped %x\n", view, frame,
                         actual.size() / 2, differing, dropped);
             frames_compared[view]++;
@@ -871,6 +930,8 @@ int main(int argc, char** argv)
                 continue;
             }
             ViewCounts counts = difference(view_counts(*after, view), view_counts(*before, view));
+
+
             std::printf("view %d frame %zu counters: underrun %u, late skipped %u, late discarded %u, substituted "
                         "%u, capped %u, gray %u",
                         view, frame, counts.underrun, counts.late_skipped, counts.late_discarded, counts.substituted,
@@ -897,6 +958,16 @@ int main(int argc, char** argv)
                         "gray %u\n",
                         view, counts.underrun, counts.late_skipped, counts.late_discarded, counts.substituted,
                         counts.capped, counts.gray);
+            // held memory: every substituted pixel is an underrun, and late pixels are skipped before their fetch
+            if (!holds.empty()) {
+                size_t held = 0;
+                for (auto& [frame, pixels] : held_pixels[view])
+                    held += pixels;
+                check.expect(held > 0, "view %d: memory was held and no pixel was substituted", view);
+                check.expect(counts.underrun == held, "view %d: %u underruns counted, %zu pixels substituted while "
+                             "memory was held", view, counts.underrun, held);
+                check.expect(counts.late_skipped > 0, "view %d: memory was held and no late pixel was skipped", view);
+            }
             if (scenario.no_underrun) {
                 check.expect(counts.underrun == 0, "view %d: %u pixels underran", view, counts.underrun);
                 check.expect(counts.late_skipped == 0, "view %d: %u pixels skipped as late", view, counts.late_skipped);
