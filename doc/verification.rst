@@ -1086,7 +1086,7 @@ a known miss until the RTL is fixed.
        the third, 6 frames of each view equal to the model, no underrun
    * - ``tb-top-memory-stall``
      - known miss
-     - 84de16e with the hold
+     - b0437a5
      - Counts match (10,384 and 2,337 underruns, each a substituted pixel),
        late pixels are skipped (9,757 and 1,871) and every other pixel and
        the next frames equal the model, but the output is back on time only
