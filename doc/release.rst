@@ -146,7 +146,7 @@ Line coverage
 -------------
 
 ``release-coverage`` builds the top-level runner with ``--coverage-line``, runs every
-scenario in ``tb/scenarios`` except ``full_both_views``, three at a time, and merges the
+scenario in ``tb/scenarios`` except the full-size ones (``full_*``), three at a time, and merges the
 results with ``verilator_coverage``. The runner writes no coverage file itself, so the
 build forces ``flow/release/coverage_hook.h`` into every file. It specializes the deleter
 of the model to write the counters to ``SVM_COVERAGE_FILE`` just before the model is

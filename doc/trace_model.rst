@@ -186,9 +186,9 @@ with exit code 2.
 Scenes
 ------
 
-The case generator (``tests/cases/svm_scene.cpp``) gives the seam, panorama and ground cases with its
-own calibration. It has no edge case and no pitch or band setting, so the sweep uses the stand-in scene
-of ``model/trace/scene.cpp`` for those: four 190 degree lenses of 386 px/rad on 1280 x 800, front, rear,
+The case generator (``tests/cases/svm_scene.cpp``) gives the seam, panorama, ground and edge cases
+with its own calibration. It has no pitch or band setting, so the sweep uses the stand-in scene of
+``model/trace/scene.cpp``: four 190 degree lenses of 386 px/rad on 1280 x 800, front, rear,
 left and right on a haul-truck-like body, all pitched down by the swept angle with small mounting
 errors. Its views are:
 
