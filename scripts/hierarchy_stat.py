@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Sum the cells of a hierarchical yosys stat by instance path.
 
-A logic cell is a LUT4, two per CCU2C and two per TRELLIS_DPR16X4, which is close
-to, but not the same as, nextpnr's TRELLIS_COMB count after packing.
+A logic cell is a LUT4, two per CCU2C and six per TRELLIS_DPR16X4, whose two RAM
+slices and write slice take six LUT sites after packing. The sum is close to, but
+not the same as, nextpnr's TRELLIS_COMB count.
 """
 import argparse
 import collections
@@ -26,10 +27,11 @@ def tally(text, depth):
             count, cell = int(match.group(1)), match.group(2)
             if cell == "LUT4":
                 totals[key]["logic"] += count
-            elif cell in ("CCU2C", "TRELLIS_DPR16X4"):
+            elif cell == "CCU2C":
                 totals[key]["logic"] += 2 * count
-                if cell == "TRELLIS_DPR16X4":
-                    totals[key]["dpr"] += count
+            elif cell == "TRELLIS_DPR16X4":
+                totals[key]["logic"] += 6 * count
+                totals[key]["dpr"] += count
             elif cell.startswith("TRELLIS_FF"):
                 totals[key]["ff"] += count
             elif cell == "DP16KD":
