@@ -60,7 +60,7 @@ tb-plant: tb-plant-cache-slot tb-plant-memory-fresh tb-plant-memory-refresh
 tb-plant-cache-slot:
 	rm -rf $(tb_plant_cache) && mkdir -p $(tb_plant_cache)/rtl
 	cp rtl/cache/*.sv $(tb_plant_cache)/rtl/
-	sed -i 's/locked_slot\[f_front.sample.camera\]/locked_slot[0]/' $(tb_plant_cache)/rtl/svm_tile_cache.sv
+	sed -i 's/locked_slot\[f_camera\]/locked_slot[0]/' $(tb_plant_cache)/rtl/svm_tile_cache.sv
 	! cmp -s rtl/cache/svm_tile_cache.sv $(tb_plant_cache)/rtl/svm_tile_cache.sv
 	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_tile_cache -GBLOCKS=512 -GCAMERA_WIDTH=128 -GCAMERA_HEIGHT=80 \
 	  -CFLAGS "$(TB_CXXFLAGS) -DBLOCKS=512" -Mdir $(tb_plant_cache)/obj -o cache_test rtl/svm_pkg.sv \

@@ -82,18 +82,30 @@ module svm_tile_cache
     logic need;
     block_index_t block_x;
     block_index_t block_y;
+  } block_t;
+
+  typedef struct packed {
+    logic need;
     set_t set;
     tag_t tag;
   } lookup_t;
 
+  // the sample itself stays in the input buffer until it commits
   typedef struct packed {
-    sample_t sample;
+    camera_t camera;
+    block_index_t base_x;
+    block_index_t base_y;
     logic [1:0] shift_x;
     logic [1:0] shift_y;
-    logic parity_x;
-    logic parity_y;
     lookup_t [3:0] lookup;
   } front_t;
+
+  typedef struct packed {
+    logic fetch;
+    camera_t camera;
+    logic [9:0] word_x;
+    logic [9:0] word_y;
+  } origin_t;
 
   typedef struct packed {
     sample_t sample;
@@ -102,7 +114,7 @@ module svm_tile_cache
     logic parity_x;
     logic parity_y;
     logic [3:0][QUADRANT_LINE_BITS-1:0] line;
-    logic [1:0][1:0] misses;
+    logic [1:0][1:0] misses;  // last, the queue keeps its low bits in flip-flops
   } queued_t;
 
   typedef struct packed {
@@ -189,8 +201,10 @@ module svm_tile_cache
     end
   end
 
-  // input buffer, holds every sample until it passes the tag check
+  // Input buffer, holds every sample until it passes the tag check. The tag check reads only
+  // the window position, from a narrow copy.
   sample_t input_buffer [BUFFER_DEPTH];
+  origin_t origin_buffer [BUFFER_DEPTH];
   logic [BUFFER_BITS:0] write_pointer;
   logic [BUFFER_BITS:0] issue_pointer;
   logic [BUFFER_BITS:0] commit_pointer;
@@ -203,8 +217,14 @@ module svm_tile_cache
   assign accept = sample_valid && sample_ready;
 
   always_ff @(posedge clk)
-    if (accept)
+    if (accept) begin
       input_buffer[write_pointer[BUFFER_BITS-1:0]] <= sample;
+      origin_buffer[write_pointer[BUFFER_BITS-1:0]] <= '{
+        fetch: sample.kind == KIND_FETCH,
+        camera: sample.camera,
+        word_x: 10'(sample.u >>> (COORD_FRACTION + 1)),
+        word_y: 10'(sample.v >>> COORD_FRACTION)};
+    end
 
   // samples held, with the room after this cycle worked out for both values of accept so that
   // accept only selects
@@ -238,8 +258,9 @@ module svm_tile_cache
   // front pipeline: s1 issue, a blocks, b keys, r tag read, m match, p prepare, d decide, e commit,
   // f write
   logic s1_valid, a_valid, b_valid, r_valid, m_valid, p_valid, d_valid, e_valid, f_valid;
-  sample_t s1_sample;
-  sample_t a_sample;
+  origin_t s1_origin;
+  logic a_fetch;
+  camera_t a_camera;
   logic [9:0] a_word_x;
   logic [9:0] a_word_y;
   front_t b_front, r_front, m_front, p_front, d_front, e_front;
@@ -269,57 +290,55 @@ module svm_tile_cache
   end
 
   always_ff @(posedge clk)
-    s1_sample <= input_buffer[issue_pointer[BUFFER_BITS-1:0]];
+    s1_origin <= origin_buffer[issue_pointer[BUFFER_BITS-1:0]];
 
   // window origin word
   always_ff @(posedge clk) begin
-    a_sample <= s1_sample;
-    a_word_x <= 10'(s1_sample.u >>> (COORD_FRACTION + 1)) - 10'd1;
-    a_word_y <= 10'(s1_sample.v >>> COORD_FRACTION) - 10'd1;
+    a_fetch <= s1_origin.fetch;
+    a_camera <= s1_origin.camera;
+    a_word_x <= s1_origin.word_x - 10'd1;
+    a_word_y <= s1_origin.word_y - 10'd1;
   end
 
   // blocks of the four quadrants
-  front_t a_front;
-  logic fetch;
   block_index_t base_x, base_y, next_x, next_y;
+  block_t [3:0] a_block, b_block;
 
-  assign fetch = a_sample.kind == KIND_FETCH;
   assign base_x = a_word_x[9:2];
   assign base_y = a_word_y[9:2];
   assign next_x = base_x + 1'b1;
   assign next_y = base_y + 1'b1;
 
-  always_comb begin
-    a_front.sample = a_sample;
-    a_front.shift_x = a_word_x[1:0];
-    a_front.shift_y = a_word_y[1:0];
-    a_front.parity_x = base_x[0];
-    a_front.parity_y = base_y[0];
+  always_comb
     for (int q = 0; q < 4; q++) begin
       logic own_x, own_y;
       own_x = base_x[0] == q[0];
       own_y = base_y[0] == q[1];
-      a_front.lookup[q].block_x = own_x ? base_x : next_x;
-      a_front.lookup[q].block_y = own_y ? base_y : next_y;
-      a_front.lookup[q].need = fetch && (own_x || a_word_x[1:0] != 2'd0)
-                                     && (own_y || a_word_y[1:0] != 2'd0);
-      a_front.lookup[q].set = '0;
-      a_front.lookup[q].tag = '0;
+      a_block[q].block_x = own_x ? base_x : next_x;
+      a_block[q].block_y = own_y ? base_y : next_y;
+      a_block[q].need = a_fetch && (own_x || a_word_x[1:0] != 2'd0) && (own_y || a_word_y[1:0] != 2'd0);
     end
-  end
 
   // set and tag of each block
   front_t b_keyed;
 
   always_comb begin
     b_keyed = b_front;
-    for (int q = 0; q < 4; q++)
-      {b_keyed.lookup[q].set, b_keyed.lookup[q].tag} = block_key(b_front.sample.camera,
-          b_front.lookup[q].block_x[7:1], b_front.lookup[q].block_y[7:1]);
+    for (int q = 0; q < 4; q++) begin
+      b_keyed.lookup[q].need = b_block[q].need;
+      {b_keyed.lookup[q].set, b_keyed.lookup[q].tag} = block_key(b_front.camera,
+          b_block[q].block_x[7:1], b_block[q].block_y[7:1]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    b_front <= a_front;
+    b_block <= a_block;
+    b_front.camera <= a_camera;
+    b_front.base_x <= base_x;
+    b_front.base_y <= base_y;
+    b_front.shift_x <= a_word_x[1:0];
+    b_front.shift_y <= a_word_y[1:0];
+    b_front.lookup <= '0;
     r_front <= b_keyed;
     m_front <= r_front;
     p_front <= m_front;
@@ -568,9 +587,12 @@ module svm_tile_cache
     h_way <= g_way;
   end
 
-  // hand-off to the request stores and the queue
+  // hand-off to the request stores and the queue, with the sample read back from the input buffer
   logic [3:0] f_miss;
-  front_t f_front;
+  sample_t f_sample;
+  camera_t f_camera;
+  block_index_t f_base_x, f_base_y, f_next_x, f_next_y;
+  logic [1:0] f_shift_x, f_shift_y;
   logic [3:0][QUADRANT_LINE_BITS-1:0] f_line;
 
   always_ff @(posedge clk) begin
@@ -579,7 +601,14 @@ module svm_tile_cache
     else
       f_valid <= commit;
     f_miss <= miss;
-    f_front <= e_front;
+    f_sample <= input_buffer[commit_pointer[BUFFER_BITS-1:0]];
+    f_camera <= e_front.camera;
+    f_base_x <= e_front.base_x;
+    f_base_y <= e_front.base_y;
+    f_shift_x <= e_front.shift_x;
+    f_shift_y <= e_front.shift_y;
+    f_next_x <= e_front.base_x + 1'b1;
+    f_next_y <= e_front.base_y + 1'b1;
     for (int q = 0; q < 4; q++)
       f_line[q] <= {e_front.lookup[q].set, e_way_number[q]};
   end
@@ -606,10 +635,10 @@ module svm_tile_cache
       for (int k = 0; k < 2; k++) begin
         int q;
         q = k == 0 ? first : second;
-        address[k].camera = f_front.sample.camera;
-        address[k].slot = locked_slot[f_front.sample.camera];
-        address[k].block_x = f_front.lookup[q].block_x;
-        address[k].block_y = f_front.lookup[q].block_y;
+        address[k].camera = f_camera;
+        address[k].slot = locked_slot[f_camera];
+        address[k].block_x = f_base_x[0] == q[0] ? f_base_x : f_next_x;
+        address[k].block_y = f_base_y[0] == q[1] ? f_base_y : f_next_y;
         line[k] = {2'(q), f_line[q]};
       end
       allocate[channel][0] = f_miss[first] || f_miss[second];
@@ -659,11 +688,11 @@ module svm_tile_cache
   logic [COUNT_BITS-1:0] queue_count;
 
   always_comb begin
-    queue_in.sample = f_front.sample;
-    queue_in.shift_x = f_front.shift_x;
-    queue_in.shift_y = f_front.shift_y;
-    queue_in.parity_x = f_front.parity_x;
-    queue_in.parity_y = f_front.parity_y;
+    queue_in.sample = f_sample;
+    queue_in.shift_x = f_shift_x;
+    queue_in.shift_y = f_shift_y;
+    queue_in.parity_x = f_base_x[0];
+    queue_in.parity_y = f_base_y[0];
     queue_in.line = f_line;
     queue_in.misses[0] = 2'(f_miss[0]) + 2'(f_miss[3]);
     queue_in.misses[1] = 2'(f_miss[1]) + 2'(f_miss[2]);
@@ -671,6 +700,7 @@ module svm_tile_cache
 
   svm_tile_cache_queue #(
     .WIDTH($bits(queued_t)),
+    .FAST_WIDTH(4),
     .DEPTH(QUEUE_DEPTH)
   ) queue (
     .clk,
@@ -744,19 +774,20 @@ module svm_tile_cache
 
   // data banks, read in the cycle after the head pops
   typedef struct packed {
-    sample_t sample;
+    logic fetch;
     logic [1:0] shift_x;
     logic [1:0] shift_y;
   } passing_t;
 
-  passing_t p0_entry, p1_entry, p2_entry, p3_entry;
+  passing_t p0_entry, p1_entry, p2_entry;
+  logic [3:0][1:0] p3_column_select, p3_row_select;
   logic [BLOCK_WORDS-1:0][31:0] p2_words, p3_words;
   logic [BLOCK_WORDS-1:0][LINE_BITS-1:0] read_line, p0_line;
 
-  // Two-entry output buffer. The slot load enables come from flip-flops only, and
+  // Two-entry output buffer in LUT RAM. The slot load enables come from flip-flops only, and
   // window_ready moves just the read slot and the two valid flags. The bank pipeline enable
   // is a flip-flop too, loaded with its value for the next cycle.
-  window_t [1:0] held;
+  (* ram_style = "distributed" *) window_t held [2];
   logic [1:0] held_valid, held_valid_next;
   logic read_slot, write_slot, write_slot_next;
   logic p3_valid_next;
@@ -825,30 +856,52 @@ module svm_tile_cache
   // the EBR rows alone can take 5 ns
   always_ff @(posedge clk) begin
     if (advance) begin
-      p0_entry <= '{sample: head.sample, shift_x: head.shift_x, shift_y: head.shift_y};
+      p0_entry <= '{fetch: head.sample.kind == KIND_FETCH, shift_x: head.shift_x, shift_y: head.shift_y};
       p0_line <= read_line;
       p1_entry <= p0_entry;
       p2_entry <= p1_entry;
-      p3_entry <= p2_entry;
-      p3_words <= p2_words;
+      p3_words <= p2_entry.fetch ? p2_words : '0;
+      for (int k = 0; k < 4; k++) begin
+        p3_column_select[k] <= 2'(k) + p2_entry.shift_x;
+        p3_row_select[k] <= 2'(k) + p2_entry.shift_y;
+      end
     end
   end
 
-  // rotate the bank words into window order
+  // Rotate the bank words into window order. Each column and each row has its own select
+  // register, so that no single flip-flop drives all 512 multiplexers.
   logic [BLOCK_WORDS-1:0][31:0] column_rotated;
   logic [BLOCK_WORDS-1:0][31:0] rotated;
 
   always_comb begin
     for (int row = 0; row < 4; row++)
       for (int column = 0; column < 4; column++)
-        column_rotated[row*4 + column] = p3_words[row*4 + ((column + 32'(p3_entry.shift_x)) % 4)];
+        column_rotated[row*4 + column] = p3_words[row*4 + 32'(p3_column_select[column])];
     for (int row = 0; row < 4; row++)
       for (int column = 0; column < 4; column++)
-        rotated[row*4 + column] = column_rotated[((row + 32'(p3_entry.shift_y)) % 4)*4 + column];
+        rotated[row*4 + column] = column_rotated[32'(p3_row_select[row])*4 + column];
   end
 
-  assign arriving.sample = p3_entry.sample;
-  assign arriving.words = p3_entry.sample.kind == KIND_FETCH ? rotated : '0;
+  // the samples pass the bank read in LUT RAM, written at pop and read at load
+  (* ram_style = "distributed" *) sample_t passing [8];
+  logic [2:0] passing_write, passing_read;
+
+  always_ff @(posedge clk)
+    if (pop)
+      passing[passing_write] <= head.sample;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      passing_write <= '0;
+      passing_read <= '0;
+    end else begin
+      passing_write <= passing_write + 3'(pop);
+      passing_read <= passing_read + 3'(load);
+    end
+  end
+
+  assign arriving.sample = passing[passing_read];
+  assign arriving.words = rotated;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -863,9 +916,8 @@ module svm_tile_cache
   end
 
   always_ff @(posedge clk)
-    for (int slot = 0; slot < 2; slot++)
-      if (load && write_slot == slot[0])
-        held[slot] <= arriving;
+    if (load)
+      held[write_slot] <= arriving;
 
   assign window_valid = held_valid[read_slot];
   assign window = held[read_slot];
@@ -896,7 +948,7 @@ module svm_tile_cache
       if (cache_flush)
         assert (cache_idle && channel_idle == 2'b11)
           else $error("cache flush while refills are outstanding or samples are inside");
-      if (a_valid && a_sample.kind == KIND_FETCH)
+      if (a_valid && a_fetch)
         assert (32'(a_word_x) + 3 <= CAMERA_WIDTH / 2 - 1
                 && 32'(a_word_y) + 3 <= CAMERA_HEIGHT - 1)
           else $error("fetch window outside the camera frame at word (%0d, %0d)", a_word_x, a_word_y);

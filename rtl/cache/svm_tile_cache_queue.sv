@@ -1,5 +1,6 @@
 module svm_tile_cache_queue #(
   parameter int WIDTH = 8,
+  parameter int FAST_WIDTH = 4,
   parameter int DEPTH = 128
 ) (
   input  logic clk,
@@ -20,12 +21,20 @@ module svm_tile_cache_queue #(
   logic [1:0] read_pending;
   logic read;
 
-  // four-entry output stage behind the two-cycle EBR read, so the read-ahead need not wait for pop
-  logic [3:0][WIDTH-1:0] output_data;
+  // Four-entry output stage behind the two-cycle EBR read, so the read-ahead need not wait for
+  // pop. It is held in LUT RAM, and pop moves only the read slot. The low FAST_WIDTH bits are
+  // also kept in flip-flops, because the pop decision reads them.
+  (* ram_style = "distributed" *) logic [WIDTH-1:FAST_WIDTH] output_data [4];
+  logic [3:0][FAST_WIDTH-1:0] output_fast;
+  logic [1:0] output_write;
+  logic [1:0] output_read;
   logic [2:0] output_count;
   logic [2:0] output_after_pop;
 
+  logic [ADDRESS_BITS:0] count_kept;
+
   assign output_after_pop = output_count - 3'(pop);
+  assign count_kept = count + (ADDRESS_BITS+1)'(push);
   assign read = write_pointer != read_pointer
              && output_count + 3'(read_pending[0]) + 3'(read_pending[1]) <= 3'd3;
 
@@ -119,30 +128,38 @@ module svm_tile_cache_queue #(
       read_pointer <= '0;
       read_pending <= '0;
       output_count <= '0;
+      output_write <= '0;
+      output_read <= '0;
       count <= '0;
     end else begin
       write_pointer <= write_pointer + (ADDRESS_BITS+1)'(push);
       read_pointer <= read_pointer + (ADDRESS_BITS+1)'(read);
       read_pending <= {read_pending[0], read};
       output_count <= output_after_pop + 3'(read_pending[1]);
-      count <= count + ($clog2(DEPTH)+1)'(push) - ($clog2(DEPTH)+1)'(pop);
+      output_write <= output_write + 2'(read_pending[1]);
+      output_read <= output_read + 2'(pop);
+      count <= pop ? count_kept - 1'b1 : count_kept;
     end
   end
 
-  // the arriving word is placed before the shift, so that pop only selects
-  logic [3:0][WIDTH-1:0] placed;
+  always_ff @(posedge clk)
+    if (read_pending[1])
+      output_data[output_write] <= read_data[WIDTH-1:FAST_WIDTH];
+
+  // the arriving bits are placed before the shift, so that pop only selects
+  logic [3:0][FAST_WIDTH-1:0] placed;
 
   always_comb begin
-    placed = output_data;
+    placed = output_fast;
     if (read_pending[1])
-      placed[output_count[1:0]] = read_data;
+      placed[output_count[1:0]] = read_data[FAST_WIDTH-1:0];
   end
 
   always_ff @(posedge clk)
-    output_data <= pop ? {placed[3], placed[3:1]} : placed;
+    output_fast <= pop ? {placed[3], placed[3:1]} : placed;
 
   assign head_valid = output_count != 3'd0;
-  assign head_data = output_data[0];
+  assign head_data = {output_data[output_read], output_fast[0]};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

@@ -46,8 +46,8 @@ plant evict svm_tile_cache.sv \
 
 # rows and columns of the window swapped in the rotation
 plant rotate svm_tile_cache.sv \
-  'p3_words\[row\*4 + ((column + 32'"'"'(p3_entry.shift_x))' \
-  'p3_words[row*4 + ((column + 32'"'"'(p3_entry.shift_y))' \
+  'p3_words\[row\*4 + 32'"'"'(p3_column_select\[column\])\]' \
+  'p3_words[row*4 + 32'"'"'(p3_row_select[column])]' \
   "window [0-9]* word"
 
 # stamps ignored, so a queued block can be replaced
