@@ -49,7 +49,8 @@ module svm_tile_cache
   localparam int CAMERA_STEP = SETS / 4;
   localparam logic [TAG_BITS-1:0] INVALID_TAG = {2'b00, 7'h7f, {(7-SET_BITS){1'b0}}};
 
-  // the invalid tag names block rows 254 and 255, which no frame reaches
+  // The invalid tag names block rows 254 and 255, which no frame reaches, so stage m tests
+  // only its seven row bits.
   if (WAYS < 2 || (1 << WAY_BITS) != WAYS) begin : ways_check
     $error("WAYS must be a power of two");
   end
@@ -107,6 +108,7 @@ module svm_tile_cache
     logic [9:0] word_y;
   } origin_t;
 
+  // the queue keeps every field after the sample in flip-flops as well
   typedef struct packed {
     sample_t sample;
     logic [1:0] shift_x;
@@ -114,7 +116,7 @@ module svm_tile_cache
     logic parity_x;
     logic parity_y;
     logic [3:0][QUADRANT_LINE_BITS-1:0] line;
-    logic [1:0][1:0] misses;  // last, the queue keeps its low bits in flip-flops
+    logic [1:0][1:0] misses;
   } queued_t;
 
   typedef struct packed {
@@ -452,7 +454,7 @@ module svm_tile_cache
         after_retire = entry.stamp >= pin_retire;
         before_issue = entry.stamp < pin_issue;
         m_match[q][w] = entry.tag == m_front.lookup[q].tag;
-        m_invalid[q][w] = entry.tag == INVALID_TAG;
+        m_invalid[q][w] = &entry.tag[TAG_BITS-3 -: 7];
         m_pinned[q][w] = (pin_wrapped ? after_retire || before_issue : after_retire && before_issue) && !m_invalid[q][w];
       end
     end
@@ -700,7 +702,7 @@ module svm_tile_cache
 
   svm_tile_cache_queue #(
     .WIDTH($bits(queued_t)),
-    .FAST_WIDTH(4),
+    .FAST_WIDTH($bits(queued_t) - $bits(sample_t)),
     .DEPTH(QUEUE_DEPTH)
   ) queue (
     .clk,
@@ -725,9 +727,11 @@ module svm_tile_cache
 
   // Blocks arrived and not yet claimed by the queue head. A block counts one cycle after its
   // last word is written. The count and the two flags that the head needs are worked out with
-  // and without a pop, and pop only selects.
+  // and without a pop, and pop only selects. The flags come from compares of the present count
+  // with small constants, so that no adder lies in front of them.
   logic [1:0][7:0] arrived;
   logic [1:0][7:0] arrived_kept, arrived_taken;
+  logic [1:0][4:0] arrived_at_least;
   logic [1:0] block_arrived;
   logic [1:0] arrived_one;
   logic [1:0] arrived_two;
@@ -742,7 +746,10 @@ module svm_tile_cache
   always_comb
     for (int channel = 0; channel < 2; channel++) begin
       arrived_kept[channel] = arrived[channel] + 8'(block_arrived[channel]);
-      arrived_taken[channel] = arrived_kept[channel] - 8'(head.misses[channel]);
+      arrived_taken[channel] = arrived[channel] + 8'(block_arrived[channel]) - 8'(head.misses[channel]);
+      arrived_at_least[channel][0] = 1'b1;
+      for (int k = 1; k < 5; k++)
+        arrived_at_least[channel][k] = arrived[channel] >= 8'(k);
     end
 
   always_ff @(posedge clk) begin
@@ -757,8 +764,10 @@ module svm_tile_cache
       block_arrived <= block_done;
       for (int channel = 0; channel < 2; channel++) begin
         arrived[channel] <= pop ? arrived_taken[channel] : arrived_kept[channel];
-        arrived_one[channel] <= pop ? arrived_taken[channel] != '0 : arrived_kept[channel] != '0;
-        arrived_two[channel] <= pop ? arrived_taken[channel] > 8'd1 : arrived_kept[channel] > 8'd1;
+        arrived_one[channel] <= pop ? arrived_at_least[channel][3'd1 + 3'(head.misses[channel]) - 3'(block_arrived[channel])]
+                                    : arrived_at_least[channel][3'd1 - 3'(block_arrived[channel])];
+        arrived_two[channel] <= pop ? arrived_at_least[channel][3'd2 + 3'(head.misses[channel]) - 3'(block_arrived[channel])]
+                                    : arrived_at_least[channel][3'd2 - 3'(block_arrived[channel])];
       end
       // A sample retires when p0 hands its address to the banks, not when it pops. A stall can
       // hold p0, and its lines must stay pinned until they have been read.

@@ -23,7 +23,7 @@ module svm_tile_cache_queue #(
 
   // Four-entry output stage behind the two-cycle EBR read, so the read-ahead need not wait for
   // pop. It is held in LUT RAM, and pop moves only the read slot. The low FAST_WIDTH bits are
-  // also kept in flip-flops, because the pop decision reads them.
+  // also kept in flip-flops, because the pop decision and the bank addresses read them.
   (* ram_style = "distributed" *) logic [WIDTH-1:FAST_WIDTH] output_data [4];
   logic [3:0][FAST_WIDTH-1:0] output_fast;
   logic [1:0] output_write;
@@ -31,12 +31,14 @@ module svm_tile_cache_queue #(
   logic [2:0] output_count;
   logic [2:0] output_after_pop;
 
+  // entries written and not yet read, with a flag kept beside the count for the read decision
+  logic [ADDRESS_BITS:0] unread;
+  logic unread_any;
   logic [ADDRESS_BITS:0] count_kept;
 
   assign output_after_pop = output_count - 3'(pop);
   assign count_kept = count + (ADDRESS_BITS+1)'(push);
-  assign read = write_pointer != read_pointer
-             && output_count + 3'(read_pending[0]) + 3'(read_pending[1]) <= 3'd3;
+  assign read = unread_any && output_count + 3'(read_pending[0]) + 3'(read_pending[1]) <= 3'd3;
 
 `ifdef SYNTHESIS
   // The block RAM is used as 512 x 36 and read through its output register, so the read
@@ -126,14 +128,20 @@ module svm_tile_cache_queue #(
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      unread <= '0;
+      unread_any <= 1'b0;
       read_pending <= '0;
       output_count <= '0;
       output_write <= '0;
       output_read <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer + (ADDRESS_BITS+1)'(push);
-      read_pointer <= read_pointer + (ADDRESS_BITS+1)'(read);
+      if (push)
+        write_pointer <= write_pointer + 1'b1;
+      if (read)
+        read_pointer <= read_pointer + 1'b1;
+      unread <= unread + (ADDRESS_BITS+1)'(push) - (ADDRESS_BITS+1)'(read);
+      unread_any <= read ? unread > (ADDRESS_BITS+1)'(1) || push : unread_any || push;
       read_pending <= {read_pending[0], read};
       output_count <= output_after_pop + 3'(read_pending[1]);
       output_write <= output_write + 2'(read_pending[1]);
@@ -168,6 +176,8 @@ module svm_tile_cache_queue #(
         else $error("queue overflow");
       assert (!(pop && !head_valid))
         else $error("queue pop while empty");
+      assert (unread == write_pointer - read_pointer && unread_any == (unread != '0))
+        else $error("queue unread count out of step");
     end
   end
 `endif
