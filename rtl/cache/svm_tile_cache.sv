@@ -108,7 +108,6 @@ module svm_tile_cache
     logic [9:0] word_y;
   } origin_t;
 
-  // the queue keeps every field after the sample in flip-flops as well
   typedef struct packed {
     sample_t sample;
     logic [1:0] shift_x;
@@ -116,7 +115,7 @@ module svm_tile_cache
     logic parity_x;
     logic parity_y;
     logic [3:0][QUADRANT_LINE_BITS-1:0] line;
-    logic [1:0][1:0] misses;
+    logic [1:0][1:0] misses;  // last, the queue keeps its low bits in flip-flops
   } queued_t;
 
   typedef struct packed {
@@ -702,7 +701,7 @@ module svm_tile_cache
 
   svm_tile_cache_queue #(
     .WIDTH($bits(queued_t)),
-    .FAST_WIDTH($bits(queued_t) - $bits(sample_t)),
+    .FAST_WIDTH(4),
     .DEPTH(QUEUE_DEPTH)
   ) queue (
     .clk,
@@ -737,11 +736,13 @@ module svm_tile_cache
   logic [1:0] arrived_two;
   logic head_ready;
   logic advance;
+  // !advance in a flip-flop of its own, so that pop does not wait on the fan-out of advance
+  logic bank_held;
   logic p0_valid, p1_valid, p2_valid, p3_valid;
 
   assign head_ready = (head.misses[0] == 2'd0 || (head.misses[0] == 2'd1 ? arrived_one[0] : arrived_two[0]))
                    && (head.misses[1] == 2'd0 || (head.misses[1] == 2'd1 ? arrived_one[1] : arrived_two[1]));
-  assign pop = head_valid && head_ready && advance;
+  assign pop = head_valid && head_ready && !bank_held;
 
   always_comb
     for (int channel = 0; channel < 2; channel++) begin
@@ -789,7 +790,7 @@ module svm_tile_cache
   } passing_t;
 
   passing_t p0_entry, p1_entry, p2_entry;
-  logic [3:0][1:0] p3_column_select, p3_row_select;
+  logic [3:0][1:0] p2_column_select, p3_row_select;
   logic [BLOCK_WORDS-1:0][31:0] p2_words, p3_words;
   logic [BLOCK_WORDS-1:0][LINE_BITS-1:0] read_line, p0_line;
 
@@ -850,6 +851,7 @@ module svm_tile_cache
       p2_valid <= 1'b0;
       p3_valid <= 1'b0;
       advance <= 1'b1;
+      bank_held <= 1'b0;
     end else begin
       if (advance) begin
         p0_valid <= pop;
@@ -858,46 +860,45 @@ module svm_tile_cache
       end
       p3_valid <= p3_valid_next;
       advance <= !p3_valid_next || !held_valid_next[write_slot_next];
+      bank_held <= p3_valid_next && held_valid_next[write_slot_next];
     end
   end
 
-  // p3 takes the bank words into fabric flip-flops before the rotation, because the route from
-  // the EBR rows alone can take 5 ns
+  // p3 takes the bank words into fabric flip-flops, turned into window column order, before the
+  // row rotation, because the route from the EBR rows alone can take 5 ns. Each column and
+  // row has its own select register, so that no single flip-flop drives all 512 multiplexers.
   always_ff @(posedge clk) begin
     if (advance) begin
       p0_entry <= '{fetch: head.sample.kind == KIND_FETCH, shift_x: head.shift_x, shift_y: head.shift_y};
       p0_line <= read_line;
       p1_entry <= p0_entry;
       p2_entry <= p1_entry;
-      p3_words <= p2_entry.fetch ? p2_words : '0;
+      for (int row = 0; row < 4; row++)
+        for (int column = 0; column < 4; column++)
+          p3_words[row*4 + column] <= p2_entry.fetch ? p2_words[row*4 + 32'(p2_column_select[column])] : '0;
       for (int k = 0; k < 4; k++) begin
-        p3_column_select[k] <= 2'(k) + p2_entry.shift_x;
+        p2_column_select[k] <= 2'(k) + p1_entry.shift_x;
         p3_row_select[k] <= 2'(k) + p2_entry.shift_y;
       end
     end
   end
 
-  // Rotate the bank words into window order. Each column and each row has its own select
-  // register, so that no single flip-flop drives all 512 multiplexers.
-  logic [BLOCK_WORDS-1:0][31:0] column_rotated;
+  // rows into window order, the columns were turned on the way into p3
   logic [BLOCK_WORDS-1:0][31:0] rotated;
 
-  always_comb begin
+  always_comb
     for (int row = 0; row < 4; row++)
       for (int column = 0; column < 4; column++)
-        column_rotated[row*4 + column] = p3_words[row*4 + 32'(p3_column_select[column])];
-    for (int row = 0; row < 4; row++)
-      for (int column = 0; column < 4; column++)
-        rotated[row*4 + column] = column_rotated[32'(p3_row_select[row])*4 + column];
-  end
+        rotated[row*4 + column] = p3_words[32'(p3_row_select[row])*4 + column];
 
-  // the samples pass the bank read in LUT RAM, written at pop and read at load
+  // The samples pass the bank read in LUT RAM, taken at pop and read at load. The slot after
+  // the last sample taken is free, so it is written in every cycle and pop moves only the
+  // pointer.
   (* ram_style = "distributed" *) sample_t passing [8];
   logic [2:0] passing_write, passing_read;
 
   always_ff @(posedge clk)
-    if (pop)
-      passing[passing_write] <= head.sample;
+    passing[passing_write] <= head.sample;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -947,7 +948,7 @@ module svm_tile_cache
     if (!reset) begin
       assert (sweep_more == (clearing && clear_set != set_t'(SETS - 1)) && sweep_stopped == !clearing)
         else $error("clear sweep state out of step");
-      assert (advance == (!p3_valid || !held_valid[write_slot]))
+      assert (advance == (!p3_valid || !held_valid[write_slot]) && bank_held == !advance)
         else $error("bank pipeline enable out of step");
       assert (held_samples == write_pointer - commit_pointer)
         else $error("input buffer count out of step");

@@ -23,20 +23,21 @@ module svm_tile_cache_queue #(
 
   // Four-entry output stage behind the two-cycle EBR read, so the read-ahead need not wait for
   // pop. It is held in LUT RAM, and pop moves only the read slot. The low FAST_WIDTH bits are
-  // also kept in flip-flops, because the pop decision and the bank addresses read them.
+  // also kept in flip-flops, because the pop decision reads them.
   (* ram_style = "distributed" *) logic [WIDTH-1:FAST_WIDTH] output_data [4];
   logic [3:0][FAST_WIDTH-1:0] output_fast;
   logic [1:0] output_write;
   logic [1:0] output_read;
   logic [2:0] output_count;
-  logic [2:0] output_after_pop;
+  logic [2:0] output_kept, output_taken;
 
   // entries written and not yet read, with a flag kept beside the count for the read decision
   logic [ADDRESS_BITS:0] unread;
   logic unread_any;
   logic [ADDRESS_BITS:0] count_kept;
 
-  assign output_after_pop = output_count - 3'(pop);
+  assign output_kept = output_count + 3'(read_pending[1]);
+  assign output_taken = output_count + 3'(read_pending[1]) - 3'd1;
   assign count_kept = count + (ADDRESS_BITS+1)'(push);
   assign read = unread_any && output_count + 3'(read_pending[0]) + 3'(read_pending[1]) <= 3'd3;
 
@@ -132,6 +133,7 @@ module svm_tile_cache_queue #(
       unread_any <= 1'b0;
       read_pending <= '0;
       output_count <= '0;
+      head_valid <= 1'b0;
       output_write <= '0;
       output_read <= '0;
       count <= '0;
@@ -143,7 +145,9 @@ module svm_tile_cache_queue #(
       unread <= unread + (ADDRESS_BITS+1)'(push) - (ADDRESS_BITS+1)'(read);
       unread_any <= read ? unread > (ADDRESS_BITS+1)'(1) || push : unread_any || push;
       read_pending <= {read_pending[0], read};
-      output_count <= output_after_pop + 3'(read_pending[1]);
+      // pop only selects, both results are worked out beforehand
+      output_count <= pop ? output_taken : output_kept;
+      head_valid <= pop ? output_taken != '0 : output_kept != '0;
       output_write <= output_write + 2'(read_pending[1]);
       output_read <= output_read + 2'(pop);
       count <= pop ? count_kept - 1'b1 : count_kept;
@@ -166,7 +170,6 @@ module svm_tile_cache_queue #(
   always_ff @(posedge clk)
     output_fast <= pop ? {placed[3], placed[3:1]} : placed;
 
-  assign head_valid = output_count != 3'd0;
   assign head_data = {output_data[output_read], output_fast[0]};
 
 `ifndef SYNTHESIS
@@ -178,6 +181,8 @@ module svm_tile_cache_queue #(
         else $error("queue pop while empty");
       assert (unread == write_pointer - read_pointer && unread_any == (unread != '0))
         else $error("queue unread count out of step");
+      assert (head_valid == (output_count != '0))
+        else $error("queue head flag out of step");
     end
   end
 `endif

@@ -46,8 +46,8 @@ plant evict svm_tile_cache.sv \
 
 # rows and columns of the window swapped in the rotation
 plant rotate svm_tile_cache.sv \
-  'p3_words\[row\*4 + 32'"'"'(p3_column_select\[column\])\]' \
-  'p3_words[row*4 + 32'"'"'(p3_row_select[column])]' \
+  'p2_words\[row\*4 + 32'"'"'(p2_column_select\[column\])\]' \
+  'p2_words[row*4 + 32'"'"'(p3_row_select[column])]' \
   "window [0-9]* word"
 
 # stamps ignored, so a queued block can be replaced
@@ -70,8 +70,8 @@ plant ahead svm_tile_cache.sv \
 
 # queue head taken one cycle before the block RAM data
 plant queue svm_tile_cache_queue.sv \
-  'output_count <= output_after_pop + 3'"'"'(read_pending\[1\]);' \
-  'output_count <= output_after_pop + 3'"'"'(read_pending[0]);' \
+  'output_count + 3'"'"'(read_pending\[1\])' \
+  'output_count + 3'"'"'(read_pending[0])' \
   "window [0-9]*\\|queue head releases"
 
 # idle in the cycle after a sample is accepted
