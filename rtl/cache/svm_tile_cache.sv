@@ -789,7 +789,9 @@ module svm_tile_cache
     logic [1:0] shift_y;
   } passing_t;
 
-  passing_t p0_entry, p1_entry, p2_entry;
+  passing_t p0_entry, p1_entry;
+  logic p2_fetch;
+  logic [1:0] p2_shift_y;
   logic [3:0][1:0] p2_column_select, p3_row_select;
   logic [BLOCK_WORDS-1:0][31:0] p2_words, p3_words;
   logic [BLOCK_WORDS-1:0][LINE_BITS-1:0] read_line, p0_line;
@@ -872,13 +874,14 @@ module svm_tile_cache
       p0_entry <= '{fetch: head.sample.kind == KIND_FETCH, shift_x: head.shift_x, shift_y: head.shift_y};
       p0_line <= read_line;
       p1_entry <= p0_entry;
-      p2_entry <= p1_entry;
+      p2_fetch <= p1_entry.fetch;
+      p2_shift_y <= p1_entry.shift_y;
       for (int row = 0; row < 4; row++)
         for (int column = 0; column < 4; column++)
-          p3_words[row*4 + column] <= p2_entry.fetch ? p2_words[row*4 + 32'(p2_column_select[column])] : '0;
+          p3_words[row*4 + column] <= p2_fetch ? p2_words[row*4 + 32'(p2_column_select[column])] : '0;
       for (int k = 0; k < 4; k++) begin
         p2_column_select[k] <= 2'(k) + p1_entry.shift_x;
-        p3_row_select[k] <= 2'(k) + p2_entry.shift_y;
+        p3_row_select[k] <= 2'(k) + p2_shift_y;
       end
     end
   end
