@@ -96,8 +96,6 @@ module svm_tile_cache
     camera_t camera;
     block_index_t base_x;
     block_index_t base_y;
-    logic [1:0] shift_x;
-    logic [1:0] shift_y;
     lookup_t [3:0] lookup;
   } front_t;
 
@@ -117,6 +115,15 @@ module svm_tile_cache
     logic [3:0][QUADRANT_LINE_BITS-1:0] line;
     logic [1:0][1:0] misses;  // last, the queue keeps its low bits in flip-flops
   } queued_t;
+
+  typedef struct packed {
+    sample_t sample;
+    logic parity_x;
+    logic parity_y;
+    set_t set;
+    way_t [3:0] way;
+    logic [1:0][1:0] misses;
+  } stored_t;
 
   typedef struct packed {
     logic same_set;
@@ -337,8 +344,6 @@ module svm_tile_cache
     b_front.camera <= a_camera;
     b_front.base_x <= base_x;
     b_front.base_y <= base_y;
-    b_front.shift_x <= a_word_x[1:0];
-    b_front.shift_y <= a_word_y[1:0];
     b_front.lookup <= '0;
     r_front <= b_keyed;
     m_front <= r_front;
@@ -593,7 +598,6 @@ module svm_tile_cache
   sample_t f_sample;
   camera_t f_camera;
   block_index_t f_base_x, f_base_y, f_next_x, f_next_y;
-  logic [1:0] f_shift_x, f_shift_y;
   logic [3:0][QUADRANT_LINE_BITS-1:0] f_line;
 
   always_ff @(posedge clk) begin
@@ -606,8 +610,6 @@ module svm_tile_cache
     f_camera <= e_front.camera;
     f_base_x <= e_front.base_x;
     f_base_y <= e_front.base_y;
-    f_shift_x <= e_front.shift_x;
-    f_shift_y <= e_front.shift_y;
     f_next_x <= e_front.base_x + 1'b1;
     f_next_y <= e_front.base_y + 1'b1;
     for (int q = 0; q < 4; q++)
@@ -681,8 +683,13 @@ module svm_tile_cache
   assign drain[0] = buffer_valid[0];
   assign drain[1] = buffer_valid[1] & ~buffer_valid[0];
 
-  // in-order queue
-  queued_t queue_in;
+  // In-order queue. The block RAM holds the set of quadrant 3 and the way numbers, and the
+  // other three sets and the window shifts are worked out again on the way out. Quadrant 3
+  // always holds the block (base_x, base_y) or its right or lower neighbour with the same half
+  // coordinates, so its set is that of (base_x >> 1, base_y >> 1). The parities are stored,
+  // so that the sums for the other quadrants only wait for the block RAM.
+  stored_t queue_in, queue_out;
+  queued_t expanded;
   queued_t head;
   logic head_valid;
   logic pop;
@@ -690,17 +697,37 @@ module svm_tile_cache
 
   always_comb begin
     queue_in.sample = f_sample;
-    queue_in.shift_x = f_shift_x;
-    queue_in.shift_y = f_shift_y;
     queue_in.parity_x = f_base_x[0];
     queue_in.parity_y = f_base_y[0];
-    queue_in.line = f_line;
+    queue_in.set = f_line[3][QUADRANT_LINE_BITS-1:WAY_BITS];
+    for (int q = 0; q < 4; q++)
+      queue_in.way[q] = f_line[q][WAY_BITS-1:0];
     queue_in.misses[0] = 2'(f_miss[0]) + 2'(f_miss[3]);
     queue_in.misses[1] = 2'(f_miss[1]) + 2'(f_miss[2]);
   end
 
+  always_comb begin
+    set_t set_right, set_lower, set_both;
+    set_right = queue_out.set + set_t'(1);
+    set_lower = queue_out.set + set_t'(9);
+    set_both = queue_out.set + set_t'(10);
+    expanded.sample = queue_out.sample;
+    expanded.shift_x = queue_out.sample.u[COORD_FRACTION+2:COORD_FRACTION+1] - 2'd1;
+    expanded.shift_y = queue_out.sample.v[COORD_FRACTION+1:COORD_FRACTION] - 2'd1;
+    expanded.parity_x = queue_out.parity_x;
+    expanded.parity_y = queue_out.parity_y;
+    expanded.line[3] = {queue_out.set, queue_out.way[3]};
+    expanded.line[2] = {queue_out.parity_x ? set_right : queue_out.set, queue_out.way[2]};
+    expanded.line[1] = {queue_out.parity_y ? set_lower : queue_out.set, queue_out.way[1]};
+    expanded.line[0] = {queue_out.parity_x ? (queue_out.parity_y ? set_both : set_right)
+                                           : (queue_out.parity_y ? set_lower : queue_out.set),
+                        queue_out.way[0]};
+    expanded.misses = queue_out.misses;
+  end
+
   svm_tile_cache_queue #(
-    .WIDTH($bits(queued_t)),
+    .WIDTH($bits(stored_t)),
+    .OUT_WIDTH($bits(queued_t)),
     .FAST_WIDTH(4),
     .DEPTH(QUEUE_DEPTH)
   ) queue (
@@ -708,6 +735,8 @@ module svm_tile_cache
     .reset,
     .push(f_valid),
     .push_data(queue_in),
+    .stored_data(queue_out),
+    .expanded_data(expanded),
     .pop,
     .head_valid,
     .head_data(head),

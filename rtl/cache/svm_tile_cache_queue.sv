@@ -1,5 +1,6 @@
 module svm_tile_cache_queue #(
   parameter int WIDTH = 8,
+  parameter int OUT_WIDTH = 8,
   parameter int FAST_WIDTH = 4,
   parameter int DEPTH = 128
 ) (
@@ -7,9 +8,11 @@ module svm_tile_cache_queue #(
   input  logic reset,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
+  output logic [WIDTH-1:0] stored_data,
+  input  logic [OUT_WIDTH-1:0] expanded_data,
   input  logic pop,
   output logic head_valid,
-  output logic [WIDTH-1:0] head_data,
+  output logic [OUT_WIDTH-1:0] head_data,
   output logic [$clog2(DEPTH):0] count
 );
 
@@ -22,9 +25,11 @@ module svm_tile_cache_queue #(
   logic read;
 
   // Four-entry output stage behind the two-cycle EBR read, so the read-ahead need not wait for
-  // pop. It is held in LUT RAM, and pop moves only the read slot. The low FAST_WIDTH bits are
-  // also kept in flip-flops, because the pop decision reads them.
-  (* ram_style = "distributed" *) logic [WIDTH-1:FAST_WIDTH] output_data [4];
+  // pop. An entry leaves the EBR as stored_data and enters the stage as expanded_data, which
+  // the parent works out from it in the same cycle. The stage is held in LUT RAM, and pop
+  // moves only the read slot. The low FAST_WIDTH bits are also kept in flip-flops, because the
+  // pop decision reads them.
+  (* ram_style = "distributed" *) logic [OUT_WIDTH-1:FAST_WIDTH] output_data [4];
   logic [3:0][FAST_WIDTH-1:0] output_fast;
   logic [1:0] output_write;
   logic [1:0] output_read;
@@ -154,9 +159,11 @@ module svm_tile_cache_queue #(
     end
   end
 
+  assign stored_data = read_data;
+
   always_ff @(posedge clk)
     if (read_pending[1])
-      output_data[output_write] <= read_data[WIDTH-1:FAST_WIDTH];
+      output_data[output_write] <= expanded_data[OUT_WIDTH-1:FAST_WIDTH];
 
   // the arriving bits are placed before the shift, so that pop only selects
   logic [3:0][FAST_WIDTH-1:0] placed;
@@ -164,7 +171,7 @@ module svm_tile_cache_queue #(
   always_comb begin
     placed = output_fast;
     if (read_pending[1])
-      placed[output_count[1:0]] = read_data[FAST_WIDTH-1:0];
+      placed[output_count[1:0]] = expanded_data[FAST_WIDTH-1:0];
   end
 
   always_ff @(posedge clk)
