@@ -78,7 +78,6 @@ module svm_tile_cache_channel
   assign complete_line = complete_pointer[0] ? odd_line[complete_pointer[POINTER_BITS-1:1]]
                                              : even_line[complete_pointer[POINTER_BITS-1:1]];
   assign request_valid = issue_pointer != allocate_pointer;
-  assign held = allocate_pointer - complete_pointer;
 
   logic [3:0] word_index;
 
@@ -87,8 +86,12 @@ module svm_tile_cache_channel
       allocate_pointer <= '0;
       issue_pointer <= '0;
       complete_pointer <= '0;
+      held <= '0;
       word_index <= '0;
     end else begin
+      // held is the distance of the two pointers, kept in a register for the throttle
+      held <= held + (POINTER_BITS+1)'(allocate[0]) + (POINTER_BITS+1)'(allocate[1])
+            - (POINTER_BITS+1)'(response_valid && word_index == 4'd15);
       allocate_pointer <= allocate_pointer + (POINTER_BITS+1)'(allocate[0]) + (POINTER_BITS+1)'(allocate[1]);
       if (request_valid && request_ready)
         issue_pointer <= issue_pointer + 1'b1;
@@ -134,6 +137,8 @@ module svm_tile_cache_channel
         else $error("second allocation without a first");
       assert (held <= (POINTER_BITS+1)'(REQUEST_DEPTH))
         else $error("request store overflow");
+      assert (held == allocate_pointer - complete_pointer)
+        else $error("held request count out of step");
     end
   end
 `endif
