@@ -20,9 +20,10 @@ Structure
 The data store has 16 banks of 32-bit words, one word per block line in each
 bank. Word ``(x, y)`` of a block is held in bank ``(x mod 4) + 4 (y mod 4)``,
 so every window reads one word from each bank in one cycle. The bank
-addresses are registered in the fabric (stage p0), the words pass the two
-registers of the EBR (p1 and p2) and one fabric register (p3), and they are
-then rotated into window order by ``x0 mod 4`` and ``y0 mod 4``.
+addresses are registered in the fabric (stage p0), and the words pass the two
+registers of the EBR (p1 and p2). They are turned into window column order by
+``x0 mod 4`` on their way into one fabric register (p3), and into window row
+order by ``y0 mod 4`` on their way from p3 into the output buffer.
 
 The lines are split into four quadrant arrays. A block of quadrant
 ``(block_x mod 2, block_y mod 2)`` can only live in that quadrant's lines, so
@@ -71,7 +72,7 @@ stalls. A replay empties every stage from s1 to e.
    * - Stage
      - Work
    * - s1
-     - Sample read from the input buffer
+     - Window position read from the input buffer
    * - a
      - Window origin and the block of each quadrant
    * - b
@@ -87,7 +88,7 @@ stalls. A replay empties every stage from s1 to e.
    * - e
      - Commit or replay
    * - f
-     - Tag, stamp and tree writes, request allocation, queue push
+     - Tag, stamp and tree writes, request allocation, queue push with the sample read back from the input buffer
 
 The tags, stamps and tree bits of a set are read in stage r and written in
 stage f, so the five samples ahead of a sample may have changed its set
@@ -107,10 +108,25 @@ it.
 
 The tags, stamps and tree bits are held in LUT RAM (``TRELLIS_DPR16X4``),
 one 32 x 20 bit memory per quadrant and way and one 32 x 1 bit memory per
-quadrant and tree node. The in-order queue of 128 entries is held in block
-RAM used as 512 x 36 bits and read through the output register of the block,
-so a queue read takes two cycles. The data banks are read through the
-output register of their EBR as well.
+quadrant and tree node. The data banks are read through the output register
+of their EBR.
+
+The in-order queue of 128 entries is held in block RAM used as 512 x 36 bits
+and read through the output register of the block, so a queue read takes two
+cycles. An entry holds the sample, the parities of ``bx0`` and ``by0``, the
+set of quadrant 3, the four way numbers and the miss count of each channel,
+108 bits in three EBR. Quadrant 3 always names the block with the half
+coordinates ``(bx0 >> 1, by0 >> 1)``, so the sets of quadrants 0, 1 and 2 are
+that set plus 1, 9 or 10 (mod ``SETS``), depending on the two parities. These
+sets, and ``x0 mod 4`` and ``y0 mod 4`` from the sample, are worked out again
+as an entry leaves the block RAM. The queue reads ahead into a four-entry output stage held in LUT
+RAM, and only the miss counts of that stage are kept in flip-flops as well,
+because the pop decision reads them.
+
+The input buffer, the samples between the queue head and the output buffer,
+and the two-entry output buffer are held in LUT RAM too. The tag check reads
+only the window position from a narrow copy of the input buffer, and the
+sample is read back from the buffer when it commits.
 
 .. list-table:: Memory use for 2,048 blocks
    :header-rows: 1
@@ -132,21 +148,35 @@ output register of their EBR as well.
      - 0
      - 120
    * - Queue
-     - 128 x 127 bits
-     - 4
+     - 128 x 108 bits
+     - 3
      - 0
+   * - Queue output stage
+     - 4 x 123 bits
+     - 0
+     - 31
+   * - Input buffer and its position copy
+     - 16 x 81 bits and 16 x 23 bits
+     - 0
+     - 27
+   * - Samples between queue head and output buffer
+     - 8 x 81 bits
+     - 0
+     - 21
+   * - Output buffer
+     - 2 x 593 bits
+     - 0
+     - 149
    * - Request stores
      - 2 x 32 requests
      - 0
-     - 53
+     - 32
    * - Total
      -
-     - 68
-     - 813
+     - 67
+     - 1,020
 
-The queue entry is 127 bits, so it takes four EBR in the 36-bit mode. The
-sizing chapter counts three EBR for the queue (entries of up to 96 bits), so
-this unit uses one EBR more than that chapter's 67.
+The unit uses the 67 EBR that the sizing chapter counts for it.
 
 Parameters
 ----------
@@ -212,7 +242,7 @@ high. Channel index 0 is SDRAM channel A.
    * - ``window``
      - out
      - ``window_t``
-     - The sample unchanged and its 16 words, index ``row x 4 + column``, selected from two registers
+     - The sample unchanged and its 16 words, index ``row x 4 + column``, read from the output buffer in LUT RAM
    * - ``refill_request_valid``, ``refill_request_ready``
      - out, in
      - 2
@@ -337,14 +367,14 @@ test runs of this RTL at 2,048 blocks, which follow curved lines, none of
 (``-GSPREAD=1 -GSEED=3``) 6,314 replays occurred for 21,323 samples, 322 of
 them in the all-pinned phase.
 
-The output buffer holds two windows, and ``window`` and ``window_valid`` are
-selected from it by a read slot flag. The load of each slot depends on
-flip-flops only, and ``window_ready`` moves only the read slot and the slot
-flags. With both slots full the bank read pipeline stops, with its last
-window waiting in the fabric register. The queue then fills and the stall
-reaches ``sample_ready``. Refill responses are still taken while the output
-is held. ``window`` does not change while ``window_valid`` is high and
-``window_ready`` is low.
+The output buffer holds two windows in LUT RAM. ``window`` is read from the
+slot that a read slot flag names, and ``window_valid`` is that slot's valid
+flag. The write of each slot depends on flip-flops only, and
+``window_ready`` moves only the read slot and the slot flags. With both slots
+full the bank read pipeline stops, with its last window waiting in the fabric
+register. The queue then fills and the stall reaches ``sample_ready``. Refill
+responses are still taken while the output is held. ``window`` does not
+change while ``window_valid`` is high and ``window_ready`` is low.
 
 Frame boundary
 --------------
@@ -401,13 +431,68 @@ Departures from the trace model
 -------------------------------
 
 The ways, set index, tree replacement and queue depth follow the trace model
-(section "Cache sizing for the RTL" of its reference). Four differences
+(section "Cache sizing for the RTL" of its reference). Three differences
 remain. A sample whose set has every way pinned is replayed from the input
 buffer, which costs about nine cycles, where the model holds it for one
 cycle. A sample that names another block of a set that one of the five
 samples ahead named is replayed as well, where the model has no pipeline.
-The pin rule is conservative in the two cases given under Structure. The
-queue takes four EBR, one more than the sizing chapter counts.
+The pin rule is conservative in the two cases given under Structure.
+
+Resources
+---------
+
+The figures below are for 2,048 blocks at commit 84b26d9. Synthesis is
+``synth_ecp5 -nowidelut`` with the hierarchy kept, and comb counts a LUT4 as
+one, a CCU2C as two and a ``TRELLIS_DPR16X4`` as two. The timing is from
+``flow/ooc/run.sh`` with the static placer at 167 MHz, as recorded in
+``runs/ooc-tile-cache``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Comb
+     - Flip-flops
+     - TRELLIS_DPR16X4
+     - DP16KD
+   * - Whole cache
+     - 10,561
+     - 5,287
+     - 1,020
+     - 67
+   * - Own body (tag check, replacement, rotation, output buffer)
+     - 9,930
+     - 3,748
+     - 957
+     - 0
+   * - Queue
+     - 171
+     - 59
+     - 31
+     - 3
+   * - Each refill channel
+     - 230
+     - 740
+     - 16
+     - 0
+   * - Data banks
+     - 0
+     - 0
+     - 0
+     - 64
+
+nextpnr packs the cache into 15,245 ``TRELLIS_COMB`` and 1,020
+``TRELLIS_RAMW``. It gives each LUT RAM four LUT sites where the comb figure
+counts two, so by its count the LUT RAM takes over a quarter of the LUT sites
+of the unit. Placed alone on the LFE5U-85F, the cache reaches 174.73 and
+183.42 MHz on seeds 1 and 2 at speed grade 8, and 146.78 MHz on seed 1 at
+speed grade 7.
+
+The unit stays above the customer's budget of 5,500 LUTs and 36 EBR. The 16
+data banks alone need 64 EBR, because 2,048 blocks of 64 bytes are 1 Mbit and
+every bank must read one word per cycle. The 16-way tags and stamps take
+2,688 comb for the LUT RAM and its set multiplexers, and the window rotation
+takes 2,048.
 
 Unit test
 ---------

@@ -4,8 +4,10 @@ The tile cache (`svm_tile_cache`) is placed and routed alone on the
 LFE5U-85F, CABGA554, with `nextpnr-ecp5 --out-of-context`, at 167 MHz on
 seeds 1 and 2 side by side. Runs 1 to 4 used 2,048 blocks in 8 ways and a
 queue of 64. From run 5 on the cache has the trace model's sizing (16 ways,
-32 sets per quadrant, queue of 128). The target is not met. The last netlist
-(run 6h) reaches 159.13 and 156.10 MHz at speed grade 8.
+32 sets per quadrant, queue of 128). Runs 1 to 6 missed the target, the last
+of them (run 6h) at 159.13 and 156.10 MHz. Run 7 made the cache smaller and
+meets 167 MHz at speed grade 8 on both seeds with the static placer (174.73
+and 183.42 MHz at 84b26d9). It misses it at grade 7 (146.78 MHz).
 
 The runs were made with the flow in `flow/ooc/`:
 
@@ -207,19 +209,144 @@ flight were pinned. The checks built into that version found its early
 relations equal to those of the run 5 merge on every valid sample of the
 run. Run 6 uses such compares in stage r.
 
+## Run 7: where the cells go, and 167 MHz
+
+Run 7 kept the behaviour at the ports and the trace model's sizing, and
+changed how the cache stores what it carries. The cells were counted with
+
+    yosys -p "read_slang -D SYNTHESIS --empty-blackboxes --keep-hierarchy -I rtl \
+      --top svm_tile_cache FILES; synth_ecp5 -nowidelut -noflatten -top svm_tile_cache; stat"
+
+on the files of the run command, and each LUT of the body was charged to the
+flip-flops or memories that it feeds, by a script in the build folder that
+is not kept. Comb counts a LUT4 as one and a CCU2C and a `TRELLIS_DPR16X4`
+as two each.
+
+| Part | Comb, ebc495c | Comb, 84b26d9 | FF, ebc495c | FF, 84b26d9 |
+|---|---|---|---|---|
+| Tags and stamps, their set multiplexers and read registers | 2,688 | 2,688 | 1,280 | 1,280 |
+| Window rotation, p3 and the two-slot output buffer | 2,645 | 2,347 | 1,698 | 512 |
+| Queue and its four-entry output stage | 812 | 171 | 537 | 59 |
+| Refill channels, both | 450 | 460 | 1,468 | 1,480 |
+| Everything else | 4,865 | 4,895 | 2,892 | 1,956 |
+| Whole cache | 11,460 | 10,561 | 7,875 | 5,287 |
+
+| Memory | ebc495c | 84b26d9 |
+|---|---|---|
+| TRELLIS_DPR16X4 | 813 | 1,020 |
+| DP16KD | 68 | 67 |
+
+The flip-flops were saved in three places. The two-slot output buffer (1,186
+flip-flops and a 593-bit read multiplexer) and the queue's output stage (508
+flip-flops and 788 LUTs of shifting) now sit in LUT RAM, and pop only moves a
+read slot. The sample no longer rides through the nine tag stages and the
+bank read. The tag check reads the window position from a narrow copy of the
+input buffer, the sample is read back from the buffer when it commits, and a
+small LUT RAM ring carries it from the queue head to the output buffer. The
+queue entry shrank from 127 to 108 bits, which fits three EBR in the 36-bit
+mode. It keeps the set of quadrant 3, the way numbers and the two parities,
+and the other three sets (plus 1, 9 or 10) and the window shifts are worked
+out again as the entry leaves the block RAM. The invalid tag is recognised by
+its seven row bits, which saved 111 LUTs.
+
+The LUT RAM moves trade LUT sites for flip-flops by nextpnr's count, which
+gives each `TRELLIS_DPR16X4` four LUT sites. After packing the cache takes
+15,245 `TRELLIS_COMB` against 15,290 at ebc495c, and 14,539 LUT4 against
+14,620. With the output buffer back in flip-flops (`ram_style = "logic"`),
+the 38be8ba tree packs into 14,869 `TRELLIS_COMB` and 6,489 flip-flops,
+against 15,193 and 5,303 with the buffer in LUT RAM.
+
+### Timing
+
+All runs below are `flow/ooc/run.sh` at 167 MHz with `PLACER=static`, seeds 1
+and 2 side by side at grade 8, with the run 5 command and the build folder
+named. A commit in parentheses holds the netlist's sources, and the other
+runs were made on working trees between commits.
+
+| Run | Build folder | Change | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|---|---|
+| 7a | `build/ooc0` | before, ebc495c | 159.59 MHz | 164.88 MHz | queue head miss count through pop into the queue output stage |
+| 7b | `build/ooc2` | output buffer and queue output stage in LUT RAM, sample read back at commit | 156.20 MHz | 150.99 MHz | LUT RAM head through pop into the queue count (1), p3 shift fan-out into the rotation (2) |
+| 7c | `build/ooc4` | miss counts of the output stage in flip-flops, a select register per rotation row and column | 160.13 MHz | 164.45 MHz | arrival count through two adders into its flags (1), rotation (2) |
+| 7d | `build/ooc6` | arrival flags from compares of the present count | 176.37 MHz | 154.94 MHz | p3 placed by the EBR, 3.21 ns into the rotation |
+| 7e | `build/ooc7` | lines of the output stage in flip-flops, queue read from a registered flag (3e8ced5) | 162.42 MHz | 168.38 MHz | rotation into the output buffer |
+| 7f | `build/ooc8` | column rotation on the way into p3, lines back in LUT RAM, pop from its own copy of the bank hold | 164.15 MHz | 161.11 MHz | pop into the queue output count |
+| 7g | `build/ooc9` | registered head flag, both output counts prepared, sample ring written in every cycle (38be8ba) | 175.53 MHz | 184.54 MHz | refill word index into the buffer enables (1), throttle (2) |
+| 7h | `build/ooc10` | queue in three EBR, sets rebuilt with two adders in series | 151.84 MHz | 152.72 MHz | queue EBR through the set adders into the output stage |
+| 7i | `build/ooc11` | parities stored, three adders side by side (daa74ab) | 170.27 MHz | 174.86 MHz | clear sweep start into the tree write registers (1), tag compare (2) |
+| 7j | `build/ooc12` | held request count in a register of its own (84b26d9) | 174.73 MHz | 183.42 MHz | queue output stage through the bank address multiplexers into p0 (1), queue count (2) |
+
+The grade 7 runs were made on seed 1 only, with `SPEED=7` and the same
+netlist as the grade 8 runs in the same folder:
+
+| Run | Seed 1, grade 7 | Worst path |
+|---|---|---|
+| 7i | 145.39 MHz | difference of the request pointers through the throttle compare, two carry chains in series |
+| 7j | 146.78 MHz | refill word index through the held request count, 1.96 ns logic and 4.85 ns routing |
+
+Lines from the run 7j seed 1 report at grade 8:
+
+    clk-to-q  0.40  0.40 Source queue.output_read_TRELLIS_FF_Q_1.Q
+    routing   1.64  2.04 Net queue.output_read[1] (55,30) -> (47,20)
+    setup     0.00  5.72 Source p0_line_TRELLIS_FF_Q_5.DI
+    1.12 ns logic, 4.61 ns routing
+    Max frequency for clock 'clk': 174.73 MHz (PASS at 167.00 MHz)
+    DP16KD:         67/   208    32%
+    TRELLIS_FF:   5287/ 83640     6%
+    TRELLIS_COMB: 15245/ 83640    18%
+    TRELLIS_RAMW:  1020/ 10455     9%
+
+Every failing result of run 7 had three or more logic levels and 4 to 5.5 ns
+of routing, so the fixes took logic levels out of the paths into and out of
+pop and the rotation. Pop had three LUT levels in
+front of it and fanned out to the queue stage, the arrival counts and the
+LUT RAM write enable. Its inputs are now the miss counts and flags in
+flip-flops, a registered head flag and a flip-flop of its own that holds
+`!advance`, and every register it steers has both results prepared. The
+rotation had four LUT levels behind p3, whose flip-flops the placer puts next
+to the EBR. The column half now lies in front of p3. Two other variants were
+placed and left. A fifth bank read stage behind the column rotation (one
+cycle more latency, 512 more flip-flops) gave 160.28 and 164.64 MHz, limited
+by a 5.67 ns route from p0 to an EBR address. The column rotation into p3
+with the lines of the output stage in flip-flops gave 185.74 and 163.59 MHz,
+limited by pop into those flip-flops.
+
+### Tests
+
+Every run 7 commit passed `tb-cache` at 512, 1,024 and 2,048 blocks (d9af006
+at 2,048 only) and the smoke test. The top-level scenarios (`tb-top`, 15 scenarios against the
+model) passed on 35ba66a, 38be8ba, daa74ab and 84b26d9, `tb-plant` on 35ba66a,
+3e8ced5 and 84b26d9, and the nine planted smoke-test faults of
+`tb/unit/cache_smoke/faults.sh` were all caught on daa74ab. Lint failed on
+38be8ba, on two column-shift bits of p2 that no longer had a reader, and
+d9af006 fixed it. `scripts/mutate.py --check` passed at e683e28 with M3, M6
+and M14 caught. M12 was gone with its line and M8 was already gone, so both
+were marked as such. M13, drawn next, was equivalent (queue address bit 7
+moved onto bit 8, both zero at 128 entries, in a branch that only synthesis
+reads), and M14 was drawn after it.
+
 ## Open
 
-* 167 MHz is not met, neither at grade 8 (159.13, 156.10 and, with the
-  static placer, 159.59 MHz) nor at grade 7 (143.16 MHz). The 125 MHz of
-  clk_mem is met in every run 6h result. The next paths are the arrival count
-  into the queue head flags, pop into the queue output stage, and the lowest
-  invalid way and tree walk of stage p, all with about 5 ns of routing. A
-  stored invalid flag per way would move the lowest invalid way into stage m.
+* The customer's budget of 5,500 LUTs and 36 EBR per cache is not met. The
+  64 data banks hold 1 Mbit with one read per bank and cycle, so 2,048 blocks
+  cannot fit in 36 EBR. The 16-way tags and stamps take 2,688 comb and 1,280
+  flip-flops and the rotation 2,048 LUTs, so the sizing chapter's separate
+  allowance for the tag arrays is needed as well. Moving the tags to block
+  RAM would take 36 EBR for 1,280 bits read per cycle.
+* Each refill channel keeps 16 words of 43 bits in flip-flops, although a
+  channel A word waits no cycle and a channel B word at most one. Two entries
+  per channel would save about 1,200 flip-flops and add about 500 LUTs of
+  write multiplexing. The 16-word buffer is the architecture's, so it was
+  left.
+* 167 MHz is not met at grade 7 (146.78 MHz on seed 1, against 143.16 MHz
+  for run 6h with the heap placer). Its worst paths are counters of the
+  refill channels and the throttle, with about 5 ns of routing.
+* Only the static placer on seeds 1 and 2 was run at grade 8 for run 7, and
+  only seed 1 at grade 7.
 * Replays on random blocks are much more frequent than in run 5. The cost
-  was measured only in the smoke test, not in the trace model.
+  was measured only in the smoke test, not in the trace model. Run 7 did not
+  change the tag check, and the smoke test counts are those of run 6.
 * The 36-bit mode of the queue EBR with both output registers was timed by
   nextpnr. It was not checked against a vendor simulation model, because none
   is installed.
 * The 1,024-block configuration was simulated but not placed.
-* Utilisation is over the plan's unit budget of 5,500 LUTs. The EBR count is
-  68 against about 70 in the plan and 67 in the sizing chapter.
