@@ -317,7 +317,10 @@ Every run 7 commit passed `tb-cache` at 512, 1,024 and 2,048 blocks (d9af006
 at 2,048 only) and the smoke test. The top-level scenarios (`tb-top`, 15 scenarios against the
 model) passed on 35ba66a, 38be8ba, daa74ab and 84b26d9, `tb-plant` on 35ba66a,
 3e8ced5 and 84b26d9, and the nine planted smoke-test faults of
-`tb/unit/cache_smoke/faults.sh` were all caught on daa74ab. Lint failed on
+`tb/unit/cache_smoke/faults.sh` were all caught on daa74ab. At 84b26d9 the
+smoke test with `-GBLOCKS=512 -GSPREAD=1 -GSEED=3` gives the 6,314 replays
+(322 in the all-pinned phase) and 650,754 stall cycles of run 6h, with every
+victim equal to the reference walk. Lint failed on
 38be8ba, on two column-shift bits of p2 that no longer had a reader, and
 d9af006 fixed it. `scripts/mutate.py --check` passed at e683e28 with M3, M6
 and M14 caught. M12 was gone with its line and M8 was already gone, so both
