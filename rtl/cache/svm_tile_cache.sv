@@ -758,7 +758,7 @@ module svm_tile_cache
   // and without a pop, and pop only selects. The flags come from compares of the present count
   // with small constants, so that no adder lies in front of them.
   logic [1:0][7:0] arrived;
-  logic [1:0][7:0] arrived_kept, arrived_taken;
+  logic [1:0][7:0] arrived_kept, arrived_taken, change_taken;
   logic [1:0][4:0] arrived_at_least;
   logic [1:0] block_arrived;
   logic [1:0] arrived_one;
@@ -775,8 +775,15 @@ module svm_tile_cache
 
   always_comb
     for (int channel = 0; channel < 2; channel++) begin
+      // the change on a pop comes from a table, so that a single adder follows the count
+      case ({block_arrived[channel], head.misses[channel]})
+        3'b0_01, 3'b1_10: change_taken[channel] = 8'hff;
+        3'b0_10: change_taken[channel] = 8'hfe;
+        3'b1_00: change_taken[channel] = 8'h01;
+        default: change_taken[channel] = 8'h00;
+      endcase
       arrived_kept[channel] = arrived[channel] + 8'(block_arrived[channel]);
-      arrived_taken[channel] = arrived[channel] + 8'(block_arrived[channel]) - 8'(head.misses[channel]);
+      arrived_taken[channel] = arrived[channel] + change_taken[channel];
       arrived_at_least[channel][0] = 1'b1;
       for (int k = 1; k < 5; k++)
         arrived_at_least[channel][k] = arrived[channel] >= 8'(k);
@@ -819,16 +826,18 @@ module svm_tile_cache
   } passing_t;
 
   passing_t p0_entry, p1_entry;
+  sample_t p0_sample, p1_sample, p2_sample, p3_sample;
   logic p2_fetch;
   logic [1:0] p2_shift_y;
   logic [3:0][1:0] p2_column_select, p3_row_select;
   logic [BLOCK_WORDS-1:0][31:0] p2_words, p3_words;
   logic [BLOCK_WORDS-1:0][LINE_BITS-1:0] read_line, p0_line;
 
-  // Two-entry output buffer in LUT RAM. The slot load enables come from flip-flops only, and
+  // Two-entry output buffer. The slot load enables come from flip-flops only, and
   // window_ready moves just the read slot and the two valid flags. The bank pipeline enable
-  // is a flip-flop too, loaded with its value for the next cycle.
-  (* ram_style = "distributed" *) window_t held [2];
+  // is a flip-flop too, loaded with its value for the next cycle. The slots are flip-flops,
+  // because a LUT RAM of 596 bits takes more LUT sites than the read multiplexer.
+  (* ram_style = "logic" *) window_t held [2];
   logic [1:0] held_valid, held_valid_next;
   logic read_slot, write_slot, write_slot_next;
   logic p3_valid_next;
@@ -903,6 +912,10 @@ module svm_tile_cache
       p0_entry <= '{fetch: head.sample.kind == KIND_FETCH, shift_x: head.shift_x, shift_y: head.shift_y};
       p0_line <= read_line;
       p1_entry <= p0_entry;
+      p0_sample <= head.sample;
+      p1_sample <= p0_sample;
+      p2_sample <= p1_sample;
+      p3_sample <= p2_sample;
       p2_fetch <= p1_entry.fetch;
       p2_shift_y <= p1_entry.shift_y;
       for (int row = 0; row < 4; row++)
@@ -923,26 +936,7 @@ module svm_tile_cache
       for (int column = 0; column < 4; column++)
         rotated[row*4 + column] = p3_words[32'(p3_row_select[row])*4 + column];
 
-  // The samples pass the bank read in LUT RAM, taken at pop and read at load. The slot after
-  // the last sample taken is free, so it is written in every cycle and pop moves only the
-  // pointer.
-  (* ram_style = "distributed" *) sample_t passing [8];
-  logic [2:0] passing_write, passing_read;
-
-  always_ff @(posedge clk)
-    passing[passing_write] <= head.sample;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      passing_write <= '0;
-      passing_read <= '0;
-    end else begin
-      passing_write <= passing_write + 3'(pop);
-      passing_read <= passing_read + 3'(load);
-    end
-  end
-
-  assign arriving.sample = passing[passing_read];
+  assign arriving.sample = p3_sample;
   assign arriving.words = rotated;
 
   always_ff @(posedge clk) begin

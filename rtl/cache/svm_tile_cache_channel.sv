@@ -80,6 +80,7 @@ module svm_tile_cache_channel
   assign request_valid = issue_pointer != allocate_pointer;
 
   logic [3:0] word_index;
+  logic last_word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -88,16 +89,18 @@ module svm_tile_cache_channel
       complete_pointer <= '0;
       held <= '0;
       word_index <= '0;
+      last_word <= 1'b0;
     end else begin
       // held is the distance of the two pointers, kept in a register for the throttle
       held <= held + (POINTER_BITS+1)'(allocate[0]) + (POINTER_BITS+1)'(allocate[1])
-            - (POINTER_BITS+1)'(response_valid && word_index == 4'd15);
+            - (POINTER_BITS+1)'(response_valid && last_word);
       allocate_pointer <= allocate_pointer + (POINTER_BITS+1)'(allocate[0]) + (POINTER_BITS+1)'(allocate[1]);
       if (request_valid && request_ready)
         issue_pointer <= issue_pointer + 1'b1;
       if (response_valid) begin
         word_index <= word_index + 1'b1;
-        if (word_index == 4'd15)
+        last_word <= word_index == 4'd14;
+        if (last_word)
           complete_pointer <= complete_pointer + 1'b1;
       end
     end
@@ -137,7 +140,7 @@ module svm_tile_cache_channel
         else $error("second allocation without a first");
       assert (held <= (POINTER_BITS+1)'(REQUEST_DEPTH))
         else $error("request store overflow");
-      assert (held == allocate_pointer - complete_pointer)
+      assert (held == allocate_pointer - complete_pointer && last_word == (word_index == 4'd15))
         else $error("held request count out of step");
     end
   end
