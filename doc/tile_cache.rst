@@ -123,10 +123,12 @@ as an entry leaves the block RAM. The queue reads ahead into a four-entry output
 RAM, and only the miss counts of that stage are kept in flip-flops as well,
 because the pop decision reads them.
 
-The input buffer, the samples between the queue head and the output buffer,
-and the two-entry output buffer are held in LUT RAM too. The tag check reads
-only the window position from a narrow copy of the input buffer, and the
-sample is read back from the buffer when it commits.
+The input buffer is held in LUT RAM as well. The tag check reads only the
+window position from a narrow copy of it, and the sample is read back from
+the buffer when it commits. The output buffer and the samples of the bank
+read stages are kept in flip-flops. After packing, a LUT RAM takes about six
+LUT sites for 64 bits, so for these two it would cost more LUT sites than the
+read multiplexer that it saves.
 
 .. list-table:: Memory use for 2,048 blocks
    :header-rows: 1
@@ -159,14 +161,6 @@ sample is read back from the buffer when it commits.
      - 16 x 81 bits and 16 x 23 bits
      - 0
      - 27
-   * - Samples between queue head and output buffer
-     - 8 x 81 bits
-     - 0
-     - 21
-   * - Output buffer
-     - 2 x 593 bits
-     - 0
-     - 149
    * - Request stores
      - 2 x 32 requests
      - 0
@@ -174,7 +168,7 @@ sample is read back from the buffer when it commits.
    * - Total
      -
      - 67
-     - 1,020
+     - 850
 
 The unit uses the 67 EBR that the sizing chapter counts for it.
 
@@ -242,7 +236,7 @@ high. Channel index 0 is SDRAM channel A.
    * - ``window``
      - out
      - ``window_t``
-     - The sample unchanged and its 16 words, index ``row x 4 + column``, read from the output buffer in LUT RAM
+     - The sample unchanged and its 16 words, index ``row x 4 + column``, selected from two registers
    * - ``refill_request_valid``, ``refill_request_ready``
      - out, in
      - 2
@@ -367,14 +361,14 @@ test runs of this RTL at 2,048 blocks, which follow curved lines, none of
 (``-GSPREAD=1 -GSEED=3``) 6,314 replays occurred for 21,323 samples, 322 of
 them in the all-pinned phase.
 
-The output buffer holds two windows in LUT RAM. ``window`` is read from the
-slot that a read slot flag names, and ``window_valid`` is that slot's valid
-flag. The write of each slot depends on flip-flops only, and
-``window_ready`` moves only the read slot and the slot flags. With both slots
-full the bank read pipeline stops, with its last window waiting in the fabric
-register. The queue then fills and the stall reaches ``sample_ready``. Refill
-responses are still taken while the output is held. ``window`` does not
-change while ``window_valid`` is high and ``window_ready`` is low.
+The output buffer holds two windows, and ``window`` and ``window_valid`` are
+selected from it by a read slot flag. The load of each slot depends on
+flip-flops only, and ``window_ready`` moves only the read slot and the slot
+flags. With both slots full the bank read pipeline stops, with its last
+window waiting in the fabric register. The queue then fills and the stall
+reaches ``sample_ready``. Refill responses are still taken while the output
+is held. ``window`` does not change while ``window_valid`` is high and
+``window_ready`` is low.
 
 Frame boundary
 --------------
@@ -441,7 +435,7 @@ The pin rule is conservative in the two cases given under Structure.
 Resources
 ---------
 
-The figures below are for 2,048 blocks at commit 84b26d9. Synthesis is
+The figures below are for 2,048 blocks at commit 76b9f6d. Synthesis is
 ``synth_ecp5 -nowidelut`` with the hierarchy kept, and comb counts a LUT4 as
 one, a CCU2C as two and a ``TRELLIS_DPR16X4`` as two. The timing is from
 ``flow/ooc/run.sh`` with the static placer at 167 MHz, as recorded in
@@ -456,14 +450,14 @@ one, a CCU2C as two and a ``TRELLIS_DPR16X4`` as two. The timing is from
      - TRELLIS_DPR16X4
      - DP16KD
    * - Whole cache
-     - 10,561
-     - 5,287
-     - 1,020
+     - 10,814
+     - 6,793
+     - 850
      - 67
    * - Own body (tag check, replacement, rotation, output buffer)
-     - 9,930
-     - 3,748
-     - 957
+     - 10,169
+     - 5,252
+     - 787
      - 0
    * - Queue
      - 171
@@ -471,8 +465,8 @@ one, a CCU2C as two and a ``TRELLIS_DPR16X4`` as two. The timing is from
      - 31
      - 3
    * - Each refill channel
-     - 230
-     - 740
+     - 237
+     - 741
      - 16
      - 0
    * - Data banks
@@ -481,11 +475,11 @@ one, a CCU2C as two and a ``TRELLIS_DPR16X4`` as two. The timing is from
      - 0
      - 64
 
-nextpnr packs the cache into 15,245 ``TRELLIS_COMB`` and 1,020
-``TRELLIS_RAMW``. It gives each LUT RAM four LUT sites where the comb figure
-counts two, so by its count the LUT RAM takes over a quarter of the LUT sites
-of the unit. Placed alone on the LFE5U-85F, the cache reaches 174.73 and
-183.42 MHz on seeds 1 and 2 at speed grade 8, and 146.78 MHz on seed 1 at
+nextpnr packs the cache into 14,820 ``TRELLIS_COMB`` and 850
+``TRELLIS_RAMW``. A LUT RAM takes about six LUT sites there, where the comb
+figure counts two, so the tags and tree bits take about a third of the LUT
+sites of the unit. Placed alone on the LFE5U-85F, the cache reaches 173.94
+and 175.07 MHz on seeds 1 and 2 at speed grade 8, and 154.75 MHz on seed 1 at
 speed grade 7.
 
 The unit stays above the customer's budget of 5,500 LUTs and 36 EBR. The 16

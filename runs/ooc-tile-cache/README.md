@@ -6,8 +6,8 @@ seeds 1 and 2 side by side. Runs 1 to 4 used 2,048 blocks in 8 ways and a
 queue of 64. From run 5 on the cache has the trace model's sizing (16 ways,
 32 sets per quadrant, queue of 128). Runs 1 to 6 missed the target, the last
 of them (run 6h) at 159.13 and 156.10 MHz. Run 7 made the cache smaller and
-meets 167 MHz at speed grade 8 on both seeds with the static placer (174.73
-and 183.42 MHz at 84b26d9). It misses it at grade 7 (146.78 MHz).
+meets 167 MHz at speed grade 8 on both seeds with the static placer (173.94
+and 175.07 MHz at 76b9f6d). It misses it at grade 7 (154.75 MHz).
 
 The runs were made with the flow in `flow/ooc/`:
 
@@ -222,39 +222,41 @@ flip-flops or memories that it feeds, by a script in the build folder that
 is not kept. Comb counts a LUT4 as one and a CCU2C and a `TRELLIS_DPR16X4`
 as two each.
 
-| Part | Comb, ebc495c | Comb, 84b26d9 | FF, ebc495c | FF, 84b26d9 |
+| Part | Comb, ebc495c | Comb, 76b9f6d | FF, ebc495c | FF, 76b9f6d |
 |---|---|---|---|---|
 | Tags and stamps, their set multiplexers and read registers | 2,688 | 2,688 | 1,280 | 1,280 |
-| Window rotation, p3 and the two-slot output buffer | 2,645 | 2,347 | 1,698 | 512 |
+| Window rotation, p3 and the two-slot output buffer | 2,645 | 2,643 | 1,698 | 1,698 |
 | Queue and its four-entry output stage | 812 | 171 | 537 | 59 |
-| Refill channels, both | 450 | 460 | 1,468 | 1,480 |
-| Everything else | 4,865 | 4,895 | 2,892 | 1,956 |
-| Whole cache | 11,460 | 10,561 | 7,875 | 5,287 |
+| Refill channels, both | 450 | 474 | 1,468 | 1,482 |
+| Everything else | 4,865 | 4,838 | 2,892 | 2,274 |
+| Whole cache | 11,460 | 10,814 | 7,875 | 6,793 |
 
-| Memory | ebc495c | 84b26d9 |
-|---|---|---|
-| TRELLIS_DPR16X4 | 813 | 1,020 |
-| DP16KD | 68 | 67 |
+| Memory and packing | ebc495c | 84b26d9 | 76b9f6d |
+|---|---|---|---|
+| TRELLIS_DPR16X4 | 813 | 1,020 | 850 |
+| DP16KD | 68 | 67 | 67 |
+| Comb as counted above | 11,460 | 10,561 | 10,814 |
+| Flip-flops | 7,875 | 5,287 | 6,793 |
+| TRELLIS_COMB after packing | 15,290 | 15,245 | 14,820 |
 
-The flip-flops were saved in three places. The two-slot output buffer (1,186
-flip-flops and a 593-bit read multiplexer) and the queue's output stage (508
-flip-flops and 788 LUTs of shifting) now sit in LUT RAM, and pop only moves a
-read slot. The sample no longer rides through the nine tag stages and the
-bank read. The tag check reads the window position from a narrow copy of the
-input buffer, the sample is read back from the buffer when it commits, and a
-small LUT RAM ring carries it from the queue head to the output buffer. The
-queue entry shrank from 127 to 108 bits, which fits three EBR in the 36-bit
-mode. It keeps the set of quadrant 3, the way numbers and the two parities,
+The queue's output stage (508 flip-flops and 788 LUTs of shifting) now sits
+in LUT RAM, and pop only moves a read slot. The sample no longer rides
+through the nine tag stages. The tag check reads the window position from a
+narrow copy of the input buffer, and the sample is read back from the buffer
+when it commits. The queue entry shrank from 127 to 108 bits, which fits
+three EBR in the 36-bit mode. It keeps the set of quadrant 3, the way numbers and the two parities,
 and the other three sets (plus 1, 9 or 10) and the window shifts are worked
 out again as the entry leaves the block RAM. The invalid tag is recognised by
 its seven row bits, which saved 111 LUTs.
 
-The LUT RAM moves trade LUT sites for flip-flops by nextpnr's count, which
-gives each `TRELLIS_DPR16X4` four LUT sites. After packing the cache takes
-15,245 `TRELLIS_COMB` against 15,290 at ebc495c, and 14,539 LUT4 against
-14,620. With the output buffer back in flip-flops (`ram_style = "logic"`),
-the 38be8ba tree packs into 14,869 `TRELLIS_COMB` and 6,489 flip-flops,
-against 15,193 and 5,303 with the buffer in LUT RAM.
+At 84b26d9 the output buffer and the samples of the bank read stages sat in
+LUT RAM as well, which gave the lowest comb and flip-flop counts (10,561 and
+5,287). After packing, though, nextpnr gives a `TRELLIS_DPR16X4` about six LUT
+sites, not two, and that tree took 15,245 `TRELLIS_COMB`, hardly fewer than
+the 15,290 of ebc495c. The output buffer alone back in flip-flops
+(`ram_style = "logic"`) took 14,957 and 6,473, and with the samples too
+(76b9f6d) 14,820 and 6,793. The device runs out of LUT sites long before it
+runs out of flip-flops, so 76b9f6d keeps both in flip-flops.
 
 ### Timing
 
@@ -275,6 +277,10 @@ runs were made on working trees between commits.
 | 7h | `build/ooc10` | queue in three EBR, sets rebuilt with two adders in series | 151.84 MHz | 152.72 MHz | queue EBR through the set adders into the output stage |
 | 7i | `build/ooc11` | parities stored, three adders side by side (daa74ab) | 170.27 MHz | 174.86 MHz | clear sweep start into the tree write registers (1), tag compare (2) |
 | 7j | `build/ooc12` | held request count in a register of its own (84b26d9) | 174.73 MHz | 183.42 MHz | queue output stage through the bank address multiplexers into p0 (1), queue count (2) |
+| 7k | `build/ooc13` | output buffer in flip-flops | 173.28 MHz | 172.50 MHz | not examined |
+| 7l | `build/varV2/build/ooc` | bank-read samples in flip-flops as well | 177.46 MHz | 155.50 MHz | refill word index through the held request count, 2.69 ns route |
+| 7m | `build/ooc15` | flag for the last word of a response | 160.36 MHz | 187.30 MHz | block arrival through two adders in series into the arrival count |
+| 7n | `build/ooc16` | change of the arrival count on a pop from a table (76b9f6d) | 173.94 MHz | 175.07 MHz | stage m pin compare (1), bank write select into an EBR address (2) |
 
 The grade 7 runs were made on seed 1 only, with `SPEED=7` and the same
 netlist as the grade 8 runs in the same folder:
@@ -283,24 +289,26 @@ netlist as the grade 8 runs in the same folder:
 |---|---|---|
 | 7i | 145.39 MHz | difference of the request pointers through the throttle compare, two carry chains in series |
 | 7j | 146.78 MHz | refill word index through the held request count, 1.96 ns logic and 4.85 ns routing |
+| 7m | 154.30 MHz | block arrival through the arrival count |
+| 7n | 154.75 MHz | issue count through the stamp compare of stage m into the pin flags |
 
-Lines from the run 7j seed 1 report at grade 8:
+Lines from the run 7n seed 1 report at grade 8:
 
-    clk-to-q  0.40  0.40 Source queue.output_read_TRELLIS_FF_Q_1.Q
-    routing   1.64  2.04 Net queue.output_read[1] (55,30) -> (47,20)
-    setup     0.00  5.72 Source p0_line_TRELLIS_FF_Q_5.DI
-    1.12 ns logic, 4.61 ns routing
-    Max frequency for clock 'clk': 174.73 MHz (PASS at 167.00 MHz)
+    clk-to-q  0.40  0.40 Source pin_issue_TRELLIS_FF_Q_6.Q
+    routing   2.72  3.11 Net pin_issue[6] (77,50) -> (94,42)
+    setup     0.00  5.75 Source p_pinned_TRELLIS_FF_Q_17.DI
+    1.44 ns logic, 4.31 ns routing
+    Max frequency for clock 'clk': 173.94 MHz (PASS at 167.00 MHz)
     DP16KD:         67/   208    32%
-    TRELLIS_FF:   5287/ 83640     6%
-    TRELLIS_COMB: 15245/ 83640    18%
-    TRELLIS_RAMW:  1020/ 10455     9%
+    TRELLIS_FF:   6793/ 83640     8%
+    TRELLIS_COMB: 14820/ 83640    17%
+    TRELLIS_RAMW:   850/ 10455     8%
 
 Every failing result of run 7 had three or more logic levels and 4 to 5.5 ns
 of routing, so the fixes took logic levels out of the paths into and out of
-pop and the rotation. Pop had three LUT levels in
-front of it and fanned out to the queue stage, the arrival counts and the
-LUT RAM write enable. Its inputs are now the miss counts and flags in
+pop, the counts and the rotation. Pop had three LUT levels in front of it and
+fanned out to the queue stage, the arrival counts and, while the bank-read
+samples sat in LUT RAM, their write enable. Its inputs are now the miss counts and flags in
 flip-flops, a registered head flag and a flip-flop of its own that holds
 `!advance`, and every register it steers has both results prepared. The
 rotation had four LUT levels behind p3, whose flip-flops the placer puts next
@@ -314,19 +322,21 @@ limited by pop into those flip-flops.
 ### Tests
 
 Every run 7 commit passed `tb-cache` at 512, 1,024 and 2,048 blocks (d9af006
-at 2,048 only) and the smoke test. The top-level scenarios (`tb-top`, 15 scenarios against the
-model) passed on 35ba66a, 38be8ba, daa74ab and 84b26d9, `tb-plant` on 35ba66a,
-3e8ced5 and 84b26d9, and the nine planted smoke-test faults of
-`tb/unit/cache_smoke/faults.sh` were all caught on daa74ab. At 84b26d9 the
-smoke test with `-GBLOCKS=512 -GSPREAD=1 -GSEED=3` gives the 6,314 replays
-(322 in the all-pinned phase) and 650,754 stall cycles of run 6h, with every
-victim equal to the reference walk. Lint failed on
-38be8ba, on two column-shift bits of p2 that no longer had a reader, and
-d9af006 fixed it. `scripts/mutate.py --check` passed at e683e28 with M3, M6
-and M14 caught. M12 was gone with its line and M8 was already gone, so both
-were marked as such. M13, drawn next, was equivalent (queue address bit 7
-moved onto bit 8, both zero at 128 entries, in a branch that only synthesis
-reads), and M14 was drawn after it.
+at 2,048 only) and the smoke test. The top-level scenarios (`tb-top`, 15
+scenarios against the model) passed on 35ba66a, 38be8ba, daa74ab, 84b26d9 and
+76b9f6d, and `tb-plant` on 35ba66a, 3e8ced5, 84b26d9 and 76b9f6d. The nine
+planted smoke-test faults of `tb/unit/cache_smoke/faults.sh` were all caught
+on daa74ab and on 76b9f6d. At 84b26d9 and at 76b9f6d the smoke test with `-GBLOCKS=512
+-GSPREAD=1 -GSEED=3` gives the 6,314 replays (322 in the all-pinned phase)
+and 650,754 stall cycles of run 6h, with every victim equal to the reference
+walk. Lint failed on 38be8ba, on two column-shift bits of p2 that no longer
+had a reader, and d9af006 fixed it.
+
+`scripts/mutate.py --check` passed at a1588f8 with M3, M6 and M15 caught. M12
+was gone with its line and M8 was already gone, so both were marked as such.
+M13, drawn next, was equivalent (queue address bit 7 moved onto bit 8, both
+zero at 128 entries, in a branch that only synthesis reads). M14 was caught at
+e683e28 and then gone with its line at 76b9f6d, and M15 was drawn after it.
 
 ## Open
 
@@ -338,12 +348,13 @@ reads), and M14 was drawn after it.
   RAM would take 36 EBR for 1,280 bits read per cycle.
 * Each refill channel keeps 16 words of 43 bits in flip-flops, although a
   channel A word waits no cycle and a channel B word at most one. Two entries
-  per channel would save about 1,200 flip-flops and add about 500 LUTs of
-  write multiplexing. The 16-word buffer is the architecture's, so it was
-  left.
-* 167 MHz is not met at grade 7 (146.78 MHz on seed 1, against 143.16 MHz
-  for run 6h with the heap placer). Its worst paths are counters of the
-  refill channels and the throttle, with about 5 ns of routing.
+  per channel would save about 1,200 flip-flops for an estimated 500 LUTs of
+  write multiplexing, which was not built. The 16-word buffer is the
+  architecture's, so it was left.
+* 167 MHz is not met at grade 7 (154.75 MHz on seed 1 at 76b9f6d, against
+  143.16 MHz for run 6h with the heap placer). Its worst paths were the stamp
+  compare of stage m and the counters of the refill channels and of the
+  arrivals, each with about 5 ns of routing.
 * Only the static placer on seeds 1 and 2 was run at grade 8 for run 7, and
   only seed 1 at grade 7.
 * Replays on random blocks are much more frequent than in run 5. The cost
