@@ -49,7 +49,8 @@ module svm_tile_cache
   localparam int CAMERA_STEP = SETS / 4;
   localparam logic [TAG_BITS-1:0] INVALID_TAG = {2'b00, 7'h7f, {(7-SET_BITS){1'b0}}};
 
-  // the invalid tag names block rows 254 and 255, which no frame reaches
+  // The invalid tag names block rows 254 and 255, which no frame reaches, so stage m tests
+  // only its seven row bits.
   if (WAYS < 2 || (1 << WAY_BITS) != WAYS) begin : ways_check
     $error("WAYS must be a power of two");
   end
@@ -82,18 +83,28 @@ module svm_tile_cache
     logic need;
     block_index_t block_x;
     block_index_t block_y;
+  } block_t;
+
+  typedef struct packed {
+    logic need;
     set_t set;
     tag_t tag;
   } lookup_t;
 
+  // the sample itself stays in the input buffer until it commits
   typedef struct packed {
-    sample_t sample;
-    logic [1:0] shift_x;
-    logic [1:0] shift_y;
-    logic parity_x;
-    logic parity_y;
+    camera_t camera;
+    block_index_t base_x;
+    block_index_t base_y;
     lookup_t [3:0] lookup;
   } front_t;
+
+  typedef struct packed {
+    logic fetch;
+    camera_t camera;
+    logic [9:0] word_x;
+    logic [9:0] word_y;
+  } origin_t;
 
   typedef struct packed {
     sample_t sample;
@@ -102,8 +113,17 @@ module svm_tile_cache
     logic parity_x;
     logic parity_y;
     logic [3:0][QUADRANT_LINE_BITS-1:0] line;
-    logic [1:0][1:0] misses;
+    logic [1:0][1:0] misses;  // last, the queue keeps its low bits in flip-flops
   } queued_t;
+
+  typedef struct packed {
+    sample_t sample;
+    logic parity_x;
+    logic parity_y;
+    set_t set;
+    way_t [3:0] way;
+    logic [1:0][1:0] misses;
+  } stored_t;
 
   typedef struct packed {
     logic same_set;
@@ -189,8 +209,10 @@ module svm_tile_cache
     end
   end
 
-  // input buffer, holds every sample until it passes the tag check
+  // Input buffer, holds every sample until it passes the tag check. The tag check reads only
+  // the window position, from a narrow copy.
   sample_t input_buffer [BUFFER_DEPTH];
+  origin_t origin_buffer [BUFFER_DEPTH];
   logic [BUFFER_BITS:0] write_pointer;
   logic [BUFFER_BITS:0] issue_pointer;
   logic [BUFFER_BITS:0] commit_pointer;
@@ -203,8 +225,14 @@ module svm_tile_cache
   assign accept = sample_valid && sample_ready;
 
   always_ff @(posedge clk)
-    if (accept)
+    if (accept) begin
       input_buffer[write_pointer[BUFFER_BITS-1:0]] <= sample;
+      origin_buffer[write_pointer[BUFFER_BITS-1:0]] <= '{
+        fetch: sample.kind == KIND_FETCH,
+        camera: sample.camera,
+        word_x: 10'(sample.u >>> (COORD_FRACTION + 1)),
+        word_y: 10'(sample.v >>> COORD_FRACTION)};
+    end
 
   // samples held, with the room after this cycle worked out for both values of accept so that
   // accept only selects
@@ -238,8 +266,9 @@ module svm_tile_cache
   // front pipeline: s1 issue, a blocks, b keys, r tag read, m match, p prepare, d decide, e commit,
   // f write
   logic s1_valid, a_valid, b_valid, r_valid, m_valid, p_valid, d_valid, e_valid, f_valid;
-  sample_t s1_sample;
-  sample_t a_sample;
+  origin_t s1_origin;
+  logic a_fetch;
+  camera_t a_camera;
   logic [9:0] a_word_x;
   logic [9:0] a_word_y;
   front_t b_front, r_front, m_front, p_front, d_front, e_front;
@@ -269,57 +298,53 @@ module svm_tile_cache
   end
 
   always_ff @(posedge clk)
-    s1_sample <= input_buffer[issue_pointer[BUFFER_BITS-1:0]];
+    s1_origin <= origin_buffer[issue_pointer[BUFFER_BITS-1:0]];
 
   // window origin word
   always_ff @(posedge clk) begin
-    a_sample <= s1_sample;
-    a_word_x <= 10'(s1_sample.u >>> (COORD_FRACTION + 1)) - 10'd1;
-    a_word_y <= 10'(s1_sample.v >>> COORD_FRACTION) - 10'd1;
+    a_fetch <= s1_origin.fetch;
+    a_camera <= s1_origin.camera;
+    a_word_x <= s1_origin.word_x - 10'd1;
+    a_word_y <= s1_origin.word_y - 10'd1;
   end
 
   // blocks of the four quadrants
-  front_t a_front;
-  logic fetch;
   block_index_t base_x, base_y, next_x, next_y;
+  block_t [3:0] a_block, b_block;
 
-  assign fetch = a_sample.kind == KIND_FETCH;
   assign base_x = a_word_x[9:2];
   assign base_y = a_word_y[9:2];
   assign next_x = base_x + 1'b1;
   assign next_y = base_y + 1'b1;
 
-  always_comb begin
-    a_front.sample = a_sample;
-    a_front.shift_x = a_word_x[1:0];
-    a_front.shift_y = a_word_y[1:0];
-    a_front.parity_x = base_x[0];
-    a_front.parity_y = base_y[0];
+  always_comb
     for (int q = 0; q < 4; q++) begin
       logic own_x, own_y;
       own_x = base_x[0] == q[0];
       own_y = base_y[0] == q[1];
-      a_front.lookup[q].block_x = own_x ? base_x : next_x;
-      a_front.lookup[q].block_y = own_y ? base_y : next_y;
-      a_front.lookup[q].need = fetch && (own_x || a_word_x[1:0] != 2'd0)
-                                     && (own_y || a_word_y[1:0] != 2'd0);
-      a_front.lookup[q].set = '0;
-      a_front.lookup[q].tag = '0;
+      a_block[q].block_x = own_x ? base_x : next_x;
+      a_block[q].block_y = own_y ? base_y : next_y;
+      a_block[q].need = a_fetch && (own_x || a_word_x[1:0] != 2'd0) && (own_y || a_word_y[1:0] != 2'd0);
     end
-  end
 
   // set and tag of each block
   front_t b_keyed;
 
   always_comb begin
     b_keyed = b_front;
-    for (int q = 0; q < 4; q++)
-      {b_keyed.lookup[q].set, b_keyed.lookup[q].tag} = block_key(b_front.sample.camera,
-          b_front.lookup[q].block_x[7:1], b_front.lookup[q].block_y[7:1]);
+    for (int q = 0; q < 4; q++) begin
+      b_keyed.lookup[q].need = b_block[q].need;
+      {b_keyed.lookup[q].set, b_keyed.lookup[q].tag} = block_key(b_front.camera,
+          b_block[q].block_x[7:1], b_block[q].block_y[7:1]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    b_front <= a_front;
+    b_block <= a_block;
+    b_front.camera <= a_camera;
+    b_front.base_x <= base_x;
+    b_front.base_y <= base_y;
+    b_front.lookup <= '0;
     r_front <= b_keyed;
     m_front <= r_front;
     p_front <= m_front;
@@ -433,7 +458,7 @@ module svm_tile_cache
         after_retire = entry.stamp >= pin_retire;
         before_issue = entry.stamp < pin_issue;
         m_match[q][w] = entry.tag == m_front.lookup[q].tag;
-        m_invalid[q][w] = entry.tag == INVALID_TAG;
+        m_invalid[q][w] = &entry.tag[TAG_BITS-3 -: 7];
         m_pinned[q][w] = (pin_wrapped ? after_retire || before_issue : after_retire && before_issue) && !m_invalid[q][w];
       end
     end
@@ -568,9 +593,11 @@ module svm_tile_cache
     h_way <= g_way;
   end
 
-  // hand-off to the request stores and the queue
+  // hand-off to the request stores and the queue, with the sample read back from the input buffer
   logic [3:0] f_miss;
-  front_t f_front;
+  sample_t f_sample;
+  camera_t f_camera;
+  block_index_t f_base_x, f_base_y, f_next_x, f_next_y;
   logic [3:0][QUADRANT_LINE_BITS-1:0] f_line;
 
   always_ff @(posedge clk) begin
@@ -579,7 +606,12 @@ module svm_tile_cache
     else
       f_valid <= commit;
     f_miss <= miss;
-    f_front <= e_front;
+    f_sample <= input_buffer[commit_pointer[BUFFER_BITS-1:0]];
+    f_camera <= e_front.camera;
+    f_base_x <= e_front.base_x;
+    f_base_y <= e_front.base_y;
+    f_next_x <= e_front.base_x + 1'b1;
+    f_next_y <= e_front.base_y + 1'b1;
     for (int q = 0; q < 4; q++)
       f_line[q] <= {e_front.lookup[q].set, e_way_number[q]};
   end
@@ -606,10 +638,10 @@ module svm_tile_cache
       for (int k = 0; k < 2; k++) begin
         int q;
         q = k == 0 ? first : second;
-        address[k].camera = f_front.sample.camera;
-        address[k].slot = locked_slot[f_front.sample.camera];
-        address[k].block_x = f_front.lookup[q].block_x;
-        address[k].block_y = f_front.lookup[q].block_y;
+        address[k].camera = f_camera;
+        address[k].slot = locked_slot[f_camera];
+        address[k].block_x = f_base_x[0] == q[0] ? f_base_x : f_next_x;
+        address[k].block_y = f_base_y[0] == q[1] ? f_base_y : f_next_y;
         line[k] = {2'(q), f_line[q]};
       end
       allocate[channel][0] = f_miss[first] || f_miss[second];
@@ -651,32 +683,60 @@ module svm_tile_cache
   assign drain[0] = buffer_valid[0];
   assign drain[1] = buffer_valid[1] & ~buffer_valid[0];
 
-  // in-order queue
-  queued_t queue_in;
+  // In-order queue. The block RAM holds the set of quadrant 3 and the way numbers, and the
+  // other three sets and the window shifts are worked out again on the way out. Quadrant 3
+  // always holds the block (base_x, base_y) or its right or lower neighbour with the same half
+  // coordinates, so its set is that of (base_x >> 1, base_y >> 1). The parities are stored,
+  // so that the sums for the other quadrants only wait for the block RAM.
+  stored_t queue_in, queue_out;
+  queued_t expanded;
   queued_t head;
   logic head_valid;
   logic pop;
   logic [COUNT_BITS-1:0] queue_count;
 
   always_comb begin
-    queue_in.sample = f_front.sample;
-    queue_in.shift_x = f_front.shift_x;
-    queue_in.shift_y = f_front.shift_y;
-    queue_in.parity_x = f_front.parity_x;
-    queue_in.parity_y = f_front.parity_y;
-    queue_in.line = f_line;
+    queue_in.sample = f_sample;
+    queue_in.parity_x = f_base_x[0];
+    queue_in.parity_y = f_base_y[0];
+    queue_in.set = f_line[3][QUADRANT_LINE_BITS-1:WAY_BITS];
+    for (int q = 0; q < 4; q++)
+      queue_in.way[q] = f_line[q][WAY_BITS-1:0];
     queue_in.misses[0] = 2'(f_miss[0]) + 2'(f_miss[3]);
     queue_in.misses[1] = 2'(f_miss[1]) + 2'(f_miss[2]);
   end
 
+  always_comb begin
+    set_t set_right, set_lower, set_both;
+    set_right = queue_out.set + set_t'(1);
+    set_lower = queue_out.set + set_t'(9);
+    set_both = queue_out.set + set_t'(10);
+    expanded.sample = queue_out.sample;
+    expanded.shift_x = queue_out.sample.u[COORD_FRACTION+2:COORD_FRACTION+1] - 2'd1;
+    expanded.shift_y = queue_out.sample.v[COORD_FRACTION+1:COORD_FRACTION] - 2'd1;
+    expanded.parity_x = queue_out.parity_x;
+    expanded.parity_y = queue_out.parity_y;
+    expanded.line[3] = {queue_out.set, queue_out.way[3]};
+    expanded.line[2] = {queue_out.parity_x ? set_right : queue_out.set, queue_out.way[2]};
+    expanded.line[1] = {queue_out.parity_y ? set_lower : queue_out.set, queue_out.way[1]};
+    expanded.line[0] = {queue_out.parity_x ? (queue_out.parity_y ? set_both : set_right)
+                                           : (queue_out.parity_y ? set_lower : queue_out.set),
+                        queue_out.way[0]};
+    expanded.misses = queue_out.misses;
+  end
+
   svm_tile_cache_queue #(
-    .WIDTH($bits(queued_t)),
+    .WIDTH($bits(stored_t)),
+    .OUT_WIDTH($bits(queued_t)),
+    .FAST_WIDTH(4),
     .DEPTH(QUEUE_DEPTH)
   ) queue (
     .clk,
     .reset,
     .push(f_valid),
     .push_data(queue_in),
+    .stored_data(queue_out),
+    .expanded_data(expanded),
     .pop,
     .head_valid,
     .head_data(head),
@@ -695,24 +755,38 @@ module svm_tile_cache
 
   // Blocks arrived and not yet claimed by the queue head. A block counts one cycle after its
   // last word is written. The count and the two flags that the head needs are worked out with
-  // and without a pop, and pop only selects.
+  // and without a pop, and pop only selects. The flags come from compares of the present count
+  // with small constants, so that no adder lies in front of them.
   logic [1:0][7:0] arrived;
-  logic [1:0][7:0] arrived_kept, arrived_taken;
+  logic [1:0][7:0] arrived_kept, arrived_taken, change_taken;
+  logic [1:0][4:0] arrived_at_least;
   logic [1:0] block_arrived;
   logic [1:0] arrived_one;
   logic [1:0] arrived_two;
   logic head_ready;
   logic advance;
+  // !advance in a flip-flop of its own, so that pop does not wait on the fan-out of advance
+  logic bank_held;
   logic p0_valid, p1_valid, p2_valid, p3_valid;
 
   assign head_ready = (head.misses[0] == 2'd0 || (head.misses[0] == 2'd1 ? arrived_one[0] : arrived_two[0]))
                    && (head.misses[1] == 2'd0 || (head.misses[1] == 2'd1 ? arrived_one[1] : arrived_two[1]));
-  assign pop = head_valid && head_ready && advance;
+  assign pop = head_valid && head_ready && !bank_held;
 
   always_comb
     for (int channel = 0; channel < 2; channel++) begin
+      // the change on a pop comes from a table, so that a single adder follows the count
+      case ({block_arrived[channel], head.misses[channel]})
+        3'b0_01, 3'b1_10: change_taken[channel] = 8'hff;
+        3'b0_10: change_taken[channel] = 8'hfe;
+        3'b1_00: change_taken[channel] = 8'h01;
+        default: change_taken[channel] = 8'h00;
+      endcase
       arrived_kept[channel] = arrived[channel] + 8'(block_arrived[channel]);
-      arrived_taken[channel] = arrived_kept[channel] - 8'(head.misses[channel]);
+      arrived_taken[channel] = arrived[channel] + change_taken[channel];
+      arrived_at_least[channel][0] = 1'b1;
+      for (int k = 1; k < 5; k++)
+        arrived_at_least[channel][k] = arrived[channel] >= 8'(k);
     end
 
   always_ff @(posedge clk) begin
@@ -727,8 +801,10 @@ module svm_tile_cache
       block_arrived <= block_done;
       for (int channel = 0; channel < 2; channel++) begin
         arrived[channel] <= pop ? arrived_taken[channel] : arrived_kept[channel];
-        arrived_one[channel] <= pop ? arrived_taken[channel] != '0 : arrived_kept[channel] != '0;
-        arrived_two[channel] <= pop ? arrived_taken[channel] > 8'd1 : arrived_kept[channel] > 8'd1;
+        arrived_one[channel] <= pop ? arrived_at_least[channel][3'd1 + 3'(head.misses[channel]) - 3'(block_arrived[channel])]
+                                    : arrived_at_least[channel][3'd1 - 3'(block_arrived[channel])];
+        arrived_two[channel] <= pop ? arrived_at_least[channel][3'd2 + 3'(head.misses[channel]) - 3'(block_arrived[channel])]
+                                    : arrived_at_least[channel][3'd2 - 3'(block_arrived[channel])];
       end
       // A sample retires when p0 hands its address to the banks, not when it pops. A stall can
       // hold p0, and its lines must stay pinned until they have been read.
@@ -744,19 +820,24 @@ module svm_tile_cache
 
   // data banks, read in the cycle after the head pops
   typedef struct packed {
-    sample_t sample;
+    logic fetch;
     logic [1:0] shift_x;
     logic [1:0] shift_y;
   } passing_t;
 
-  passing_t p0_entry, p1_entry, p2_entry, p3_entry;
+  passing_t p0_entry, p1_entry;
+  sample_t p0_sample, p1_sample, p2_sample, p3_sample;
+  logic p2_fetch;
+  logic [1:0] p2_shift_y;
+  logic [3:0][1:0] p2_column_select, p3_row_select;
   logic [BLOCK_WORDS-1:0][31:0] p2_words, p3_words;
   logic [BLOCK_WORDS-1:0][LINE_BITS-1:0] read_line, p0_line;
 
   // Two-entry output buffer. The slot load enables come from flip-flops only, and
   // window_ready moves just the read slot and the two valid flags. The bank pipeline enable
-  // is a flip-flop too, loaded with its value for the next cycle.
-  window_t [1:0] held;
+  // is a flip-flop too, loaded with its value for the next cycle. The slots are flip-flops,
+  // because a LUT RAM of 596 bits takes more LUT sites than the read multiplexer.
+  (* ram_style = "logic" *) window_t held [2];
   logic [1:0] held_valid, held_valid_next;
   logic read_slot, write_slot, write_slot_next;
   logic p3_valid_next;
@@ -810,6 +891,7 @@ module svm_tile_cache
       p2_valid <= 1'b0;
       p3_valid <= 1'b0;
       advance <= 1'b1;
+      bank_held <= 1'b0;
     end else begin
       if (advance) begin
         p0_valid <= pop;
@@ -818,37 +900,44 @@ module svm_tile_cache
       end
       p3_valid <= p3_valid_next;
       advance <= !p3_valid_next || !held_valid_next[write_slot_next];
+      bank_held <= p3_valid_next && held_valid_next[write_slot_next];
     end
   end
 
-  // p3 takes the bank words into fabric flip-flops before the rotation, because the route from
-  // the EBR rows alone can take 5 ns
+  // p3 takes the bank words into fabric flip-flops, turned into window column order, before the
+  // row rotation, because the route from the EBR rows alone can take 5 ns. Each column and
+  // row has its own select register, so that no single flip-flop drives all 512 multiplexers.
   always_ff @(posedge clk) begin
     if (advance) begin
-      p0_entry <= '{sample: head.sample, shift_x: head.shift_x, shift_y: head.shift_y};
+      p0_entry <= '{fetch: head.sample.kind == KIND_FETCH, shift_x: head.shift_x, shift_y: head.shift_y};
       p0_line <= read_line;
       p1_entry <= p0_entry;
-      p2_entry <= p1_entry;
-      p3_entry <= p2_entry;
-      p3_words <= p2_words;
+      p0_sample <= head.sample;
+      p1_sample <= p0_sample;
+      p2_sample <= p1_sample;
+      p3_sample <= p2_sample;
+      p2_fetch <= p1_entry.fetch;
+      p2_shift_y <= p1_entry.shift_y;
+      for (int row = 0; row < 4; row++)
+        for (int column = 0; column < 4; column++)
+          p3_words[row*4 + column] <= p2_fetch ? p2_words[row*4 + 32'(p2_column_select[column])] : '0;
+      for (int k = 0; k < 4; k++) begin
+        p2_column_select[k] <= 2'(k) + p1_entry.shift_x;
+        p3_row_select[k] <= 2'(k) + p2_shift_y;
+      end
     end
   end
 
-  // rotate the bank words into window order
-  logic [BLOCK_WORDS-1:0][31:0] column_rotated;
+  // rows into window order, the columns were turned on the way into p3
   logic [BLOCK_WORDS-1:0][31:0] rotated;
 
-  always_comb begin
+  always_comb
     for (int row = 0; row < 4; row++)
       for (int column = 0; column < 4; column++)
-        column_rotated[row*4 + column] = p3_words[row*4 + ((column + 32'(p3_entry.shift_x)) % 4)];
-    for (int row = 0; row < 4; row++)
-      for (int column = 0; column < 4; column++)
-        rotated[row*4 + column] = column_rotated[((row + 32'(p3_entry.shift_y)) % 4)*4 + column];
-  end
+        rotated[row*4 + column] = p3_words[32'(p3_row_select[row])*4 + column];
 
-  assign arriving.sample = p3_entry.sample;
-  assign arriving.words = p3_entry.sample.kind == KIND_FETCH ? rotated : '0;
+  assign arriving.sample = p3_sample;
+  assign arriving.words = rotated;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -863,9 +952,8 @@ module svm_tile_cache
   end
 
   always_ff @(posedge clk)
-    for (int slot = 0; slot < 2; slot++)
-      if (load && write_slot == slot[0])
-        held[slot] <= arriving;
+    if (load)
+      held[write_slot] <= arriving;
 
   assign window_valid = held_valid[read_slot];
   assign window = held[read_slot];
@@ -886,7 +974,7 @@ module svm_tile_cache
     if (!reset) begin
       assert (sweep_more == (clearing && clear_set != set_t'(SETS - 1)) && sweep_stopped == !clearing)
         else $error("clear sweep state out of step");
-      assert (advance == (!p3_valid || !held_valid[write_slot]))
+      assert (advance == (!p3_valid || !held_valid[write_slot]) && bank_held == !advance)
         else $error("bank pipeline enable out of step");
       assert (held_samples == write_pointer - commit_pointer)
         else $error("input buffer count out of step");
@@ -896,7 +984,7 @@ module svm_tile_cache
       if (cache_flush)
         assert (cache_idle && channel_idle == 2'b11)
           else $error("cache flush while refills are outstanding or samples are inside");
-      if (a_valid && a_sample.kind == KIND_FETCH)
+      if (a_valid && a_fetch)
         assert (32'(a_word_x) + 3 <= CAMERA_WIDTH / 2 - 1
                 && 32'(a_word_y) + 3 <= CAMERA_HEIGHT - 1)
           else $error("fetch window outside the camera frame at word (%0d, %0d)", a_word_x, a_word_y);

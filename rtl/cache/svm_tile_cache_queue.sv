@@ -1,14 +1,18 @@
 module svm_tile_cache_queue #(
   parameter int WIDTH = 8,
+  parameter int OUT_WIDTH = 8,
+  parameter int FAST_WIDTH = 4,
   parameter int DEPTH = 128
 ) (
   input  logic clk,
   input  logic reset,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
+  output logic [WIDTH-1:0] stored_data,
+  input  logic [OUT_WIDTH-1:0] expanded_data,
   input  logic pop,
   output logic head_valid,
-  output logic [WIDTH-1:0] head_data,
+  output logic [OUT_WIDTH-1:0] head_data,
   output logic [$clog2(DEPTH):0] count
 );
 
@@ -20,14 +24,27 @@ module svm_tile_cache_queue #(
   logic [1:0] read_pending;
   logic read;
 
-  // four-entry output stage behind the two-cycle EBR read, so the read-ahead need not wait for pop
-  logic [3:0][WIDTH-1:0] output_data;
+  // Four-entry output stage behind the two-cycle EBR read, so the read-ahead need not wait for
+  // pop. An entry leaves the EBR as stored_data and enters the stage as expanded_data, which
+  // the parent works out from it in the same cycle. The stage is held in LUT RAM, and pop
+  // moves only the read slot. The low FAST_WIDTH bits are also kept in flip-flops, because the
+  // pop decision reads them.
+  (* ram_style = "distributed" *) logic [OUT_WIDTH-1:FAST_WIDTH] output_data [4];
+  logic [3:0][FAST_WIDTH-1:0] output_fast;
+  logic [1:0] output_write;
+  logic [1:0] output_read;
   logic [2:0] output_count;
-  logic [2:0] output_after_pop;
+  logic [2:0] output_kept, output_taken;
 
-  assign output_after_pop = output_count - 3'(pop);
-  assign read = write_pointer != read_pointer
-             && output_count + 3'(read_pending[0]) + 3'(read_pending[1]) <= 3'd3;
+  // entries written and not yet read, with a flag kept beside the count for the read decision
+  logic [ADDRESS_BITS:0] unread;
+  logic unread_any;
+  logic [ADDRESS_BITS:0] count_kept;
+
+  assign output_kept = output_count + 3'(read_pending[1]);
+  assign output_taken = output_count + 3'(read_pending[1]) - 3'd1;
+  assign count_kept = count + (ADDRESS_BITS+1)'(push);
+  assign read = unread_any && output_count + 3'(read_pending[0]) + 3'(read_pending[1]) <= 3'd3;
 
 `ifdef SYNTHESIS
   // The block RAM is used as 512 x 36 and read through its output register, so the read
@@ -117,32 +134,50 @@ module svm_tile_cache_queue #(
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      unread <= '0;
+      unread_any <= 1'b0;
       read_pending <= '0;
       output_count <= '0;
+      head_valid <= 1'b0;
+      output_write <= '0;
+      output_read <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer + (ADDRESS_BITS+1)'(push);
-      read_pointer <= read_pointer + (ADDRESS_BITS+1)'(read);
+      if (push)
+        write_pointer <= write_pointer + 1'b1;
+      if (read)
+        read_pointer <= read_pointer + 1'b1;
+      unread <= unread + (ADDRESS_BITS+1)'(push) - (ADDRESS_BITS+1)'(read);
+      unread_any <= read ? unread > (ADDRESS_BITS+1)'(1) || push : unread_any || push;
       read_pending <= {read_pending[0], read};
-      output_count <= output_after_pop + 3'(read_pending[1]);
-      count <= count + ($clog2(DEPTH)+1)'(push) - ($clog2(DEPTH)+1)'(pop);
+      // pop only selects, both results are worked out beforehand
+      output_count <= pop ? output_taken : output_kept;
+      head_valid <= pop ? output_taken != '0 : output_kept != '0;
+      output_write <= output_write + 2'(read_pending[1]);
+      output_read <= output_read + 2'(pop);
+      count <= pop ? count_kept - 1'b1 : count_kept;
     end
   end
 
-  // the arriving word is placed before the shift, so that pop only selects
-  logic [3:0][WIDTH-1:0] placed;
+  assign stored_data = read_data;
+
+  always_ff @(posedge clk)
+    if (read_pending[1])
+      output_data[output_write] <= expanded_data[OUT_WIDTH-1:FAST_WIDTH];
+
+  // the arriving bits are placed before the shift, so that pop only selects
+  logic [3:0][FAST_WIDTH-1:0] placed;
 
   always_comb begin
-    placed = output_data;
+    placed = output_fast;
     if (read_pending[1])
-      placed[output_count[1:0]] = read_data;
+      placed[output_count[1:0]] = expanded_data[FAST_WIDTH-1:0];
   end
 
   always_ff @(posedge clk)
-    output_data <= pop ? {placed[3], placed[3:1]} : placed;
+    output_fast <= pop ? {placed[3], placed[3:1]} : placed;
 
-  assign head_valid = output_count != 3'd0;
-  assign head_data = output_data[0];
+  assign head_data = {output_data[output_read], output_fast[0]};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -151,6 +186,10 @@ module svm_tile_cache_queue #(
         else $error("queue overflow");
       assert (!(pop && !head_valid))
         else $error("queue pop while empty");
+      assert (unread == write_pointer - read_pointer && unread_any == (unread != '0))
+        else $error("queue unread count out of step");
+      assert (head_valid == (output_count != '0))
+        else $error("queue head flag out of step");
     end
   end
 `endif
