@@ -1132,11 +1132,14 @@ M4     tile cache                           gone        line rewritten for the 1
 M5     tile cache                           gone        line rewritten by the tag pipeline rework
 M6     frame rotation                       caught      write time-out one cycle late
 M7     tile cache                           gone        drawn from an uncommitted copy, so a clean clone lacks it
-M8     resampler                            caught      product width one bit wider in a delay stage
+M8     resampler                            gone        line moved two places by the netlist phase change (a07e41e)
 M9     tile cache                           equivalent  a cast wider than the register it is assigned to
 M10    tile cache                           equivalent  a part-select bit that the function argument truncates
 M11    tile cache                           equivalent  an elaboration check whose sides are never equal
-M12    tile cache                           caught      a tag pipeline condition with or turned into and
+M12    tile cache                           gone        line rewritten by the cache timing work
+M13    tile cache queue                     equivalent  an address bit of the synthesis-only branch, zero at 128 entries
+M14    tile cache refill channel            gone        caught, then its line rewritten by the cache timing work
+M15    tile cache assertion block           caught      the arrival-flag assertion compared with unequal, so it fires
 =====  ===================================  ==========  =========================================================
 
 Not yet covered
