@@ -47,7 +47,7 @@ module svm_geometry #(
   localparam logic signed [20:0] TWO_PI_Q16 = 21'sd411775;
   localparam logic [17:0] PITCH_MAX = 18'h3ffff;
 
-  if (VIEW < 0 || VIEW > 1 || VIEW_WIDTH > 2047 || VIEW_HEIGHT > 2047 || LATE_MARGIN >= H_TOTAL ||
+  if (VIEW < 0 || VIEW > 1 || VIEW_WIDTH > 2047 || VIEW_HEIGHT > 2047 || LATE_MARGIN >= H_TOTAL || VIEW_WIDTH > H_TOTAL ||
       V_ACTIVE_START + VIEW_HEIGHT > V_TOTAL || CAMERA_WIDTH % 8 != 0 || CAMERA_HEIGHT % 4 != 0) begin : parameter_check
     $error("svm_geometry: unsupported sizes");
   end
@@ -1156,15 +1156,37 @@ module svm_geometry #(
   logic        slot_issue;
   logic        second_slot;
   logic [11:0] line_seconds;
-  logic                   position_valid_1;
-  logic [LINE_BITS-1:0]   position_line_1;
-  logic [COLUMN_BITS-1:0] position_column_1;
 
-  // the raster position is registered once more before the late rule
+  // late rule thresholds, registered from the raster position alone: the raster line and the
+  // line after it, the lines from two ahead to half a frame ahead, and the column limits of the
+  // same and the next line. The position line is below V_TOTAL.
+  function automatic logic [LINE_BITS-1:0] line_ahead(input logic [LINE_BITS-1:0] line, input int lines);
+    logic [LINE_BITS:0]   sum;
+    logic [LINE_BITS-1:0] wrapped;
+    sum = (LINE_BITS+1)'(line) + (LINE_BITS+1)'(lines);
+    wrapped = line + LINE_BITS'(lines - V_TOTAL);
+    return (sum >= (LINE_BITS+1)'(V_TOTAL)) ? wrapped : LINE_BITS'(sum);
+  endfunction
+
+  logic                          late_check;
+  logic [LINE_BITS-1:0]          line_now;
+  logic [LINE_BITS-1:0]          line_next;
+  logic [LINE_BITS-1:0]          range_first;
+  logic [LINE_BITS-1:0]          range_end;
+  logic                          range_wraps;
+  logic signed [COLUMN_BITS+1:0] column_now;
+  logic signed [COLUMN_BITS+1:0] column_next;
+
   always_ff @(posedge clk) begin
-    position_valid_1 <= position_valid;
-    position_line_1 <= position_line;
-    position_column_1 <= position_column;
+    late_check <= position_valid;
+    line_now <= position_line;
+    line_next <= line_ahead(position_line, 1);
+    range_first <= line_ahead(position_line, 2);
+    range_end <= line_ahead(position_line, V_TOTAL / 2);
+    range_wraps <= (LINE_BITS+1)'(position_line) + (LINE_BITS+1)'(V_TOTAL / 2) >= (LINE_BITS+1)'(V_TOTAL) &&
+                   (LINE_BITS+1)'(position_line) + (LINE_BITS+1)'(2) < (LINE_BITS+1)'(V_TOTAL);
+    column_now <= (COLUMN_BITS+2)'(position_column) + (COLUMN_BITS+2)'(LATE_MARGIN);
+    column_next <= (COLUMN_BITS+2)'(position_column) + (COLUMN_BITS+2)'(LATE_MARGIN - H_TOTAL);
   end
 
   // the decision of a pixel is a register: it is formed for the head of the queue while the
@@ -1179,22 +1201,21 @@ module svm_geometry #(
     logic         last_column;
   } decision_t;
 
-  // late rule: the pixel's raster time is less than LATE_MARGIN columns ahead of the raster;
-  // the pixel's raster line is below V_TOTAL, so the difference only ever wraps from below
-  function automatic decision_t decide(input pixel_head_t entry, input logic [11:0] seconds);
+  // late rule: the pixel's raster time is less than LATE_MARGIN columns ahead of the raster.
+  // below_cap says whether the line's count of second projections is below SECOND_CAP.
+  function automatic decision_t decide(input pixel_head_t entry, input logic below_cap);
     decision_t                     result;
-    logic signed [LINE_BITS+1:0]   lines_ahead;
-    logic signed [COLUMN_BITS+1:0] column_gap;
+    logic signed [COLUMN_BITS+1:0] column;
+    logic                          in_range;
     logic                          late;
     logic                          candidate;
-    lines_ahead = (LINE_BITS+2)'(entry.raster_line) - (LINE_BITS+2)'(position_line_1);
-    if (lines_ahead < 0)
-      lines_ahead = lines_ahead + (LINE_BITS+2)'(V_TOTAL);
-    column_gap = (COLUMN_BITS+2)'(entry.x) - (COLUMN_BITS+2)'(position_column_1);
-    late = position_valid_1 &&
-           !((lines_ahead == 0 && column_gap >= (COLUMN_BITS+2)'(LATE_MARGIN)) ||
-             (lines_ahead == 1 && column_gap >= (COLUMN_BITS+2)'(LATE_MARGIN - H_TOTAL)) ||
-             (lines_ahead >= 2 && lines_ahead < (LINE_BITS+2)'(V_TOTAL / 2)));
+    column = (COLUMN_BITS+2)'(entry.x);
+    in_range = range_wraps ? (entry.raster_line >= range_first || entry.raster_line < range_end)
+                           : (entry.raster_line >= range_first && entry.raster_line < range_end);
+    late = late_check &&
+           !((entry.raster_line == line_now && column >= column_now) ||
+             (entry.raster_line == line_next && column >= column_next) ||
+             (V_TOTAL / 2 > 2 && in_range));
     result.kind = KIND_FETCH;
     result.counted = 1'b0;
     candidate = entry.usable_count >= 3'd2 && camera_shown[entry.second] && entry.second_weighted;
@@ -1209,27 +1230,38 @@ module svm_geometry #(
       result.kind = KIND_GRAY;
       result.counted = 1'b1;
     end
-    result.pair = result.kind == KIND_FETCH && candidate && seconds < view.second_cap;
-    result.capped = result.kind == KIND_FETCH && candidate && !(seconds < view.second_cap);
+    result.pair = result.kind == KIND_FETCH && candidate && below_cap;
+    result.capped = result.kind == KIND_FETCH && candidate && !below_cap;
     result.first_column = entry.first_column;
     result.last_column = entry.last_column;
     return result;
   endfunction
 
-  decision_t   decision;
-  logic [11:0] seconds_before;
-  logic [11:0] seconds_after;
+  decision_t decision;
+  logic      cap_open;
+  logic      below_cap;
 
-  // the seconds of the line after the pixel that leaves: a pair has counted its own already
-  assign seconds_before = decision.first_column ? '0 : line_seconds;
-  assign seconds_after = second_slot ? line_seconds : seconds_before;
+  // SECOND_CAP comparisons, registered for the count that line_seconds holds in the next cycle
+  always_ff @(posedge clk) begin
+    cap_open <= view.second_cap != '0;
+    if (reset || frame_go)
+      below_cap <= view.second_cap != '0;
+    else if (slot_issue && !second_slot && decision.first_column)
+      below_cap <= decision.pair ? view.second_cap > 12'd1 : view.second_cap != '0;
+    else if (slot_issue && !second_slot && decision.pair)
+      below_cap <= 13'(line_seconds) + 13'd1 < 13'(view.second_cap);
+    else
+      below_cap <= line_seconds < view.second_cap;
+  end
 
-  // a new frame clears the count of the line
+  // the count is zero at the first column and in the cycle of a new frame; after a pop it is
+  // also zero when the pixel that leaves was alone in the first column
   always_ff @(posedge clk)
     if (pixel_pop)
-      decision <= decide(head_next, (head_next.first_column || frame_go) ? '0 : seconds_after);
+      decision <= decide(head_next, (head_next.first_column || frame_go || (!second_slot && decision.first_column))
+                                    ? cap_open : below_cap);
     else
-      decision <= decide(head, (head.first_column || frame_go) ? '0 : line_seconds);
+      decision <= decide(head, (head.first_column || frame_go) ? cap_open : below_cap);
 
   assign slot_issue = !pixel_empty && output_credit != '0;
   assign pixel_pop = slot_issue && (second_slot || !decision.pair);
@@ -1310,7 +1342,7 @@ module svm_geometry #(
     end else if (slot_issue) begin
       second_slot <= decision.pair && !second_slot;
       if (!second_slot) begin
-        line_seconds <= seconds_before + 12'(decision.pair);
+        line_seconds <= (decision.first_column ? '0 : line_seconds) + 12'(decision.pair);
       end
     end
   end
