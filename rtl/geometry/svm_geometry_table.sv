@@ -69,9 +69,8 @@ module svm_geometry_interpolate #(
 );
 
   // T[j] +- rnd(|T[j+1] - T[j]| f, FRACTION_BITS), or T[j] alone while hold is set, six cycles
-  // after the index. The block RAM output is registered before any logic, and the shift-and-add
-  // product is split over two stages, four terms at a time.
-  localparam int GROUPS = (FRACTION_BITS + 3) / 4;
+  // after the index. The block RAM output is registered before any logic, and the product runs
+  // on a MULT18X18D with its own input and output registers.
   localparam int PRODUCT_BITS = STEP_BITS + FRACTION_BITS;
 
   logic [17:0] value_1;
@@ -89,8 +88,7 @@ module svm_geometry_interpolate #(
   logic [17:0]              value_s [2:5];
   logic [17:0]              next_2;
   logic [STEP_BITS-1:0]     step_3;
-  logic [PRODUCT_BITS-1:0]  group_4 [GROUPS];
-  logic [PRODUCT_BITS-FRACTION_BITS:0] rounded_5;
+  logic [PRODUCT_BITS-1:0]  product_5;
 
   always_ff @(posedge clk) begin
     fraction_s[1] <= fraction;
@@ -109,28 +107,27 @@ module svm_geometry_interpolate #(
       step_3 <= '0;
     else
       step_3 <= DESCENDING ? STEP_BITS'(value_s[2] - next_2) : STEP_BITS'(next_2 - value_s[2]);
-
-    // each group and the total are summed as trees of pairs
-    for (int group = 0; group < GROUPS; group++) begin
-      logic [PRODUCT_BITS-1:0] term [4];
-      for (int position = 0; position < 4; position++) begin
-        int bit_index;
-        bit_index = 4 * group + position;
-        term[position] = (bit_index < FRACTION_BITS && fraction_s[3][bit_index % FRACTION_BITS])
-                         ? PRODUCT_BITS'(step_3) << bit_index : '0;
-      end
-      group_4[group] <= (term[0] + term[1]) + (term[2] + term[3]);
-    end
-
-    begin
-      logic [PRODUCT_BITS:0] term [4];
-      for (int group = 0; group < 4; group++)
-        term[group] = group < GROUPS ? (PRODUCT_BITS+1)'(group_4[group % GROUPS]) : '0;
-      term[3] = term[3] + ((PRODUCT_BITS+1)'(1) << (FRACTION_BITS - 1));
-      rounded_5 <= (PRODUCT_BITS-FRACTION_BITS+1)'(((term[0] + term[1]) + (term[2] + term[3])) >> FRACTION_BITS);
-    end
-
-    result <= DESCENDING ? value_s[5] - 18'(rounded_5) : value_s[5] + 18'(rounded_5);
   end
+
+  svm_resampler_multiplier #(.A_BITS(STEP_BITS), .B_BITS(FRACTION_BITS), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) step_product (
+    .clk(clk),
+    .a(step_3),
+    .b(fraction_s[3]),
+    .product(product_5)
+  );
+
+  // the rounding half rides below the entry, so one addition both rounds and applies the step:
+  // T + floor((p + h) / 2^F) is floor((T 2^F + h + p) / 2^F), and T - floor((p + h) / 2^F) is
+  // floor((T 2^F + h - 1 - p) / 2^F)
+  localparam logic [FRACTION_BITS-1:0] HALF = FRACTION_BITS'(1) << (FRACTION_BITS - 1);
+  localparam logic [FRACTION_BITS-1:0] BELOW = DESCENDING ? HALF - 1'b1 : HALF;
+
+  logic [17+FRACTION_BITS:0] sum_5;
+
+  assign sum_5 = DESCENDING ? {value_s[5], BELOW} - (18 + FRACTION_BITS)'(product_5)
+                            : {value_s[5], BELOW} + (18 + FRACTION_BITS)'(product_5);
+
+  always_ff @(posedge clk)
+    result <= sum_5[17+FRACTION_BITS:FRACTION_BITS];
 
 endmodule

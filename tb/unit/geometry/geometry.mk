@@ -3,7 +3,8 @@ GEOMETRY_TB_VERILATOR ?= verilator
 GEOMETRY_TB_CFLAGS = -O2 -std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/model/tables -I$(CURDIR)/model/geometry
 GEOMETRY_TB_VFLAGS = --cc --exe --build -j 3 -O2 --assert -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O2
 
-geometry_rtl_sources = rtl/svm_pkg.sv rtl/geometry/svm_geometry_math.sv rtl/geometry/svm_geometry_table.sv \
+geometry_rtl_sources = rtl/svm_pkg.sv rtl/resample/svm_resampler_multiplier.sv \
+	rtl/geometry/svm_geometry_math.sv rtl/geometry/svm_geometry_table.sv \
 	rtl/geometry/svm_geometry_fifo.sv rtl/geometry/svm_geometry_root.sv rtl/geometry/svm_geometry_divider.sv \
 	rtl/geometry/svm_geometry.sv
 geometry_projection_sources = $(filter-out rtl/geometry/svm_projection_standin.sv,$(wildcard rtl/geometry/svm_projection*.sv))
