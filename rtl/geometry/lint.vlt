@@ -14,6 +14,8 @@ lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry.sv" -match "*'turned'*"
 lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry.sv" -match "*'shifted'*"
 lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry_root.sv" -match "*'shifted'*"
 lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry_root.sv" -match "*'mantissa_2'*"
+// the interpolation sum keeps only the bits above the fraction
+lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry_table.sv" -match "*'sum_5'*"
 // the delay ring sits in the file of the queue
 lint_off -rule DECLFILENAME -file "*/svm_geometry_fifo.sv" -match "*svm_geometry_delay*"
 lint_off -rule DECLFILENAME -file "*/svm_geometry_table.sv" -match "*svm_geometry_interpolate*"
