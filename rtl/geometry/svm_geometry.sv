@@ -351,27 +351,51 @@ module svm_geometry #(
   logic [23:0] azimuth;
 
   // issue only inside the line FIFO's window and with room in the pixel queue. The window test
-  // is a register, made a cycle ahead for the pixel that will then be next; it sees the window
-  // end of a cycle before, which only ever lags behind.
+  // is a register, made a cycle ahead for the pixel that will then be next, against limits
+  // registered from the window end, so it sees the window end of two cycles before, which only
+  // ever lags behind. The window end lies inside the view.
   logic line_end;
   logic frame_end;
   logic window_ahead;
+  logic pixel_room;
 
-  function automatic logic window_holds(input position_t x, input position_t y);
-    logic [11:0] rows_before;
-    rows_before = 12'(window_end_y) - 12'(y);
-    if ($signed(rows_before) < 0)
-      rows_before = rows_before + 12'(VIEW_HEIGHT);
-    return (rows_before == '0 && x < window_end_x) || (rows_before != '0 && rows_before < 12'(VIEW_HEIGHT / 2));
+  function automatic position_t line_before(input position_t line, input logic [11:0] lines);
+    logic signed [12:0] difference;
+    difference = 13'(line) - 13'(lines);
+    return position_t'(difference < 0 ? difference + 13'(VIEW_HEIGHT) : difference);
+  endfunction
+
+  // the window holds the end line up to the end column and whole lines from half a view before
+  // it; the limits are kept for the pixel itself and for the next column or the next line
+  logic [1:0]             window_wraps;
+  position_t              window_lines [2];
+  position_t              window_starts [2];
+  logic signed [11:0]     window_columns [2];
+
+  always_ff @(posedge clk)
+    for (int step = 0; step < 2; step++) begin
+      window_lines[step] <= line_before(window_end_y, 12'(step));
+      window_starts[step] <= line_before(window_end_y, 12'(VIEW_HEIGHT / 2 - 1 + step));
+      window_wraps[step] <= line_before(window_end_y, 12'(VIEW_HEIGHT / 2 - 1 + step)) > line_before(window_end_y, 12'(step));
+      window_columns[step] <= 12'(window_end_x) - 12'(step);
+    end
+
+  function automatic logic window_holds(input position_t y, input logic line_step, input logic signed [11:0] x,
+                                        input logic column_step);
+    logic earlier;
+    earlier = VIEW_HEIGHT / 2 > 1 &&
+             (window_wraps[line_step] ? (y >= window_starts[line_step] || y < window_lines[line_step])
+                                      : (y >= window_starts[line_step] && y < window_lines[line_step]));
+    return (y == window_lines[line_step] && x < window_columns[column_step]) || earlier;
   endfunction
 
   always_ff @(posedge clk)
     if (issue)
-      window_ahead <= line_end ? window_holds('0, issue_y + 1'b1) : window_holds(issue_x + 1'b1, issue_y);
+      window_ahead <= line_end ? window_holds(issue_y, 1'b1, 12'sd0, 1'b0) : window_holds(issue_y, 1'b0, 12'(issue_x), 1'b1);
     else
-      window_ahead <= window_holds(issue_x, issue_y);
+      window_ahead <= window_holds(issue_y, 1'b0, 12'(issue_x), 1'b0);
 
-  assign issue_allowed = state == RUN && window_open && window_ahead && pixel_credit != '0;
+  assign issue_allowed = state == RUN && window_open && window_ahead && pixel_room;
   assign issue = issue_allowed;
   assign frame_end = line_end && issue_y == position_t'(VIEW_HEIGHT - 1);
 
@@ -579,11 +603,11 @@ module svm_geometry #(
   localparam int STAGE_ROOT = 8;
   localparam int STAGE_PRODUCT = STAGE_ROOT + 2;
   localparam int STAGE_Z = STAGE_PRODUCT + 1;
-  localparam int STAGE_ROUNDED = STAGE_Z + 2;
+  localparam int STAGE_ROUNDED = STAGE_Z + 3;
   localparam int STAGE_KEY = STAGE_ROUNDED + 2;
   localparam int STAGE_SORTED = STAGE_KEY + 2;
   localparam int STAGE_THETA = STAGE_SORTED + 6;
-  localparam int STAGE_PITCH = STAGE_SORTED + 5;
+  localparam int STAGE_PITCH = STAGE_SORTED + 6;
   localparam int STAGE_CUT = STAGE_THETA + 2;
   localparam int STAGE_RECIPROCAL = STAGE_CUT + 9;
   localparam int FRONT_LATENCY = STAGE_RECIPROCAL + 1;
@@ -705,24 +729,36 @@ module svm_geometry #(
   // shared multipliers: panorama z rows of every camera, or in ground views the step length
   // times the inverse root of the nearest two after the sort
   logic signed [17:0] shared_a [CAMERA_COUNT][2];
-  logic signed [18:0] shared_b [CAMERA_COUNT][2];
+  logic [17:0]        shared_b [CAMERA_COUNT][2];
+  logic [35:0]        shared_raw [CAMERA_COUNT][2];
   logic signed [36:0] shared_product [CAMERA_COUNT][2];
   logic [17:0]        rank_inverse [2];
 
-  always_ff @(posedge clk) begin
+  always_comb
     for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
-      shared_a[camera][0] <= camera_rotation(camera, 6);
-      shared_b[camera][0] <= $signed({1'b0, across[0]});
-      shared_a[camera][1] <= camera_rotation(camera, 7);
-      shared_b[camera][1] <= $signed({1'b0, across[1]});
+      shared_a[camera][0] = camera_rotation(camera, 6);
+      shared_b[camera][0] = across[0];
+      shared_a[camera][1] = camera_rotation(camera, 7);
+      shared_b[camera][1] = across[1];
       if (ground && camera < 2) begin
-        shared_a[camera][0] <= $signed(rank_inverse[camera] - 18'h20000);
-        shared_b[camera][0] <= $signed({1'b0, ground_step[17:0]});
-        shared_a[camera][1] <= $signed(rank_inverse[camera] - 18'h20000);
-        shared_b[camera][1] <= $signed({13'd0, ground_step[23:18]});
+        shared_a[camera][0] = $signed(rank_inverse[camera] - 18'h20000);
+        shared_b[camera][0] = ground_step[17:0];
+        shared_a[camera][1] = $signed(rank_inverse[camera] - 18'h20000);
+        shared_b[camera][1] = 18'(ground_step[23:18]);
       end
-      for (int lane = 0; lane < 2; lane++)
-        shared_product[camera][lane] <= shared_a[camera][lane] * shared_b[camera][lane];
+    end
+
+  // the operands and the product are held in the multiplier's own registers
+  for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : shared_multipliers
+    for (genvar lane = 0; lane < 2; lane++) begin : lanes
+      svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b1), .B_SIGNED(1'b0)) multiplier (
+        .clk(clk),
+        .a(shared_a[camera][lane]),
+        .b(shared_b[camera][lane]),
+        .product(shared_raw[camera][lane])
+      );
+
+      assign shared_product[camera][lane] = 37'($signed(shared_raw[camera][lane]));
     end
   end
 
@@ -752,13 +788,23 @@ module svm_geometry #(
   logic [17:0] inverse_sort [CAMERA_COUNT];
   logic [5:0]  half_sort [CAMERA_COUNT];
 
-  svm_geometry_delay #(.WIDTH(CAMERA_COUNT * 6), .DEPTH(STAGE_Z - STAGE_ROOT)) half_delay (
+  logic [5:0]  half_product [CAMERA_COUNT];
+  logic [6:0]  z_limit [CAMERA_COUNT];
+
+  svm_geometry_delay #(.WIDTH(CAMERA_COUNT * 6), .DEPTH(STAGE_Z - 1 - STAGE_ROOT)) half_delay (
     .clk(clk),
     .in_data({half[0], half[1], half[2], half[3]}),
-    .out_data({half_rounding[0], half_rounding[1], half_rounding[2], half_rounding[3]})
+    .out_data({half_product[0], half_product[1], half_product[2], half_product[3]})
   );
 
-  svm_geometry_delay #(.WIDTH(CAMERA_COUNT * 18), .DEPTH(STAGE_ROUNDED - STAGE_ROOT)) inverse_delay (
+  // z must fit 19 + e/2 bits, so its magnitude must stay below bit e/2 + 18
+  always_ff @(posedge clk)
+    for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
+      half_rounding[camera] <= half_product[camera];
+      z_limit[camera] <= 7'(half_product[camera]) + 7'd18;
+    end
+
+  svm_geometry_delay #(.WIDTH(CAMERA_COUNT * 18), .DEPTH(STAGE_ROUNDED - 1 - STAGE_ROOT)) inverse_delay (
     .clk(clk),
     .in_data({inverse[0], inverse[1], inverse[2], inverse[3]}),
     .out_data({inverse_key[0], inverse_key[1], inverse_key[2], inverse_key[3]})
@@ -771,34 +817,75 @@ module svm_geometry #(
                inverse_sort[2], half_sort[2], inverse_sort[3], half_sort[3]})
   );
 
+  // a magnitude fits below bit L when no bit from L up is set. The test takes two stages: the
+  // ors of the 8-bit groups and the bits of group L / 8 are registered, then combined.
+  function automatic logic [7:0] group_ors(input logic [63:0] magnitude);
+    logic [7:0] result;
+    for (int group = 0; group < 8; group++)
+      result[group] = |magnitude[8 * group +: 8];
+    return result;
+  endfunction
+
+  function automatic logic [7:0] limit_group(input logic [63:0] magnitude, input logic [3:0] group);
+    return group[3] ? '0 : magnitude[8 * group[2:0] +: 8];
+  endfunction
+
+  function automatic logic reaches_limit(input logic [7:0] groups, input logic [7:0] border, input logic [6:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int group = 0; group < 8; group++)
+      if (!limit[6] && 3'(group) > limit[5:3] && groups[group])
+        result = 1'b1;
+    for (int position = 0; position < 8; position++)
+      if (3'(position) >= limit[2:0] && border[position])
+        result = 1'b1;
+    return result;
+  endfunction
+
   // z rounded to the root's scale and saturated to 18 bits, as ((2 z) >>> e/2 + 1) >>> 1, so
-  // only the low 20 bits of the shift are needed once z is known to fit 19 + e/2 bits; the
-  // shift and the bit length take one stage, the comparisons the next
+  // only the low 20 bits of the shift are needed once z is known to fit 19 + e/2 bits. The
+  // shift takes a stage for the steps of eight bits and one for the rest.
+  logic signed [26:0] z_coarse [CAMERA_COUNT];
+  logic [2:0]         z_fine [CAMERA_COUNT];
+  logic [7:0]         z_groups [CAMERA_COUNT];
+  logic [7:0]         z_border [CAMERA_COUNT];
+  logic [6:0]         z_cut [CAMERA_COUNT];
   logic signed [19:0] z_low [CAMERA_COUNT];
   logic [CAMERA_COUNT-1:0] z_over;
-  logic [CAMERA_COUNT-1:0] z_negative;
+  logic [CAMERA_COUNT-1:0] z_negative [2];
   logic signed [17:0] z_rounded [CAMERA_COUNT];
   row_t               z_sort [CAMERA_COUNT];
 
   always_ff @(posedge clk)
     for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
-      logic [5:0] significant;
-      z_low[camera] <= 20'(shift_down(128'(z_full[camera]) <<< 1, 7'(half_rounding[camera])));
-      significant = 6'(bit_length(64'(z_full[camera][ROW_BITS-2:0] ^ {(ROW_BITS-1){z_full[camera][ROW_BITS-1]}})));
-      z_over[camera] <= 7'(significant) > 7'(half_rounding[camera]) + 7'd18;
-      z_negative[camera] <= z_full[camera][ROW_BITS-1];
+      logic [63:0] magnitude;
+      z_coarse[camera] <= 27'(shift_down(128'(z_full[camera]) <<< 1, {1'b0, half_rounding[camera][5:3], 3'b000}));
+      z_fine[camera] <= half_rounding[camera][2:0];
+      magnitude = 64'(z_full[camera][ROW_BITS-2:0] ^ {(ROW_BITS-1){z_full[camera][ROW_BITS-1]}});
+      z_groups[camera] <= group_ors(magnitude);
+      z_border[camera] <= limit_group(magnitude, z_limit[camera][6:3]);
+      z_cut[camera] <= z_limit[camera];
+      z_negative[0][camera] <= z_full[camera][ROW_BITS-1];
     end
 
   always_ff @(posedge clk)
+    for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
+      z_low[camera] <= 20'(z_coarse[camera] >>> z_fine[camera]);
+      z_over[camera] <= reaches_limit(z_groups[camera], z_border[camera], z_cut[camera]);
+      z_negative[1][camera] <= z_negative[0][camera];
+    end
+
+  // the rounded z goes straight into the key multiplier's input register
+  always_comb
     for (int camera = 0; camera < CAMERA_COUNT; camera++)
       if (z_over[camera])
-        z_rounded[camera] <= z_negative[camera] ? -18'sd131072 : 18'sd131071;
+        z_rounded[camera] = z_negative[1][camera] ? -18'sd131072 : 18'sd131071;
       else if (z_low[camera] >= 20'sd262143)
-        z_rounded[camera] <= 18'sd131071;
+        z_rounded[camera] = 18'sd131071;
       else if (z_low[camera] <= -20'sd262146)
-        z_rounded[camera] <= -18'sd131072;
+        z_rounded[camera] = -18'sd131072;
       else
-        z_rounded[camera] <= 18'((z_low[camera] + 20'sd1) >>> 1);
+        z_rounded[camera] = 18'((z_low[camera] + 20'sd1) >>> 1);
 
   svm_geometry_delay #(.WIDTH(CAMERA_COUNT * ROW_BITS), .DEPTH(STAGE_SORTED - 1 - STAGE_Z)) z_full_delay (
     .clk(clk),
@@ -807,15 +894,23 @@ module svm_geometry #(
   );
 
   // keys, s1.16, the inverse root entering its multiplier unsigned
-  logic signed [36:0] key_product [CAMERA_COUNT];
+  logic [35:0]        key_raw [CAMERA_COUNT];
   logic signed [17:0] key [CAMERA_COUNT];
   logic [CAMERA_COUNT-1:0] usable_s [STAGE_ROOT+1:STAGE_KEY];
+
+  for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : key_multipliers
+    svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b1), .B_SIGNED(1'b0)) multiplier (
+      .clk(clk),
+      .a(z_rounded[camera]),
+      .b(inverse_key[camera]),
+      .product(key_raw[camera])
+    );
+  end
 
   always_ff @(posedge clk) begin
     for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
       logic signed [36:0] rounded;
-      key_product[camera] <= z_rounded[camera] * $signed({1'b0, inverse_key[camera]});
-      rounded = (key_product[camera] + 37'sd65536) >>> 17;
+      rounded = (37'($signed(key_raw[camera])) + 37'sd65536) >>> 17;
       key[camera] <= (rounded > 65536) ? 18'sd65536 : (rounded < -65536) ? -18'sd65536 : 18'(rounded);
     end
     // a zero length leaves the root's half shift at all ones
@@ -931,9 +1026,15 @@ module svm_geometry #(
   // camera take (rs - 2^17) times the low 18 and the top six bits of S, and S 2^17 is added
   localparam int PITCH_OPERANDS = STAGE_SORTED + 1;
 
-  logic [5:0]  pitch_half_s [PITCH_OPERANDS:STAGE_PITCH-2][2];
+  logic [5:0]  pitch_half_s [PITCH_OPERANDS:STAGE_PITCH-3][2];
   logic [17:0] pitch_inverse_s [PITCH_OPERANDS:PITCH_OPERANDS+1][2];
+  logic [6:0]  pitch_limit [2];
   logic [41:0] pitch_product [2];
+  logic [26:0] pitch_coarse [2];
+  logic [2:0]  pitch_fine [2];
+  logic [7:0]  pitch_groups [2];
+  logic [7:0]  pitch_border [2];
+  logic [6:0]  pitch_cut [2];
   logic [19:0] pitch_shifted [2];
   logic [1:0]  pitch_over;
   logic [17:0] pitch [2];
@@ -942,7 +1043,7 @@ module svm_geometry #(
   always_ff @(posedge clk) begin
     pitch_half_s[PITCH_OPERANDS] <= rank_half;
     pitch_inverse_s[PITCH_OPERANDS] <= rank_inverse;
-    for (int stage = PITCH_OPERANDS + 1; stage <= STAGE_PITCH - 2; stage++)
+    for (int stage = PITCH_OPERANDS + 1; stage <= STAGE_PITCH - 3; stage++)
       pitch_half_s[stage] <= pitch_half_s[stage-1];
     pitch_inverse_s[PITCH_OPERANDS+1] <= pitch_inverse_s[PITCH_OPERANDS];
     for (int position = 0; position < 2; position++) begin
@@ -951,11 +1052,16 @@ module svm_geometry #(
                                        (48'(ground_step) << 17));
       else
         pitch_product[position] <= 42'(pitch_inverse_s[PITCH_OPERANDS+1][position]) << 24;
-      // the shifted value reaches 2^19 exactly when its bit length exceeds 19
-      pitch_shifted[position] <= 20'(shift_down(128'({pitch_product[position], 4'b0000}),
-                                                7'(pitch_half_s[STAGE_PITCH-2][position])));
-      pitch_over[position] <= 8'(bit_length(64'(pitch_product[position]))) + 8'd4
-                              >= 8'(pitch_half_s[STAGE_PITCH-2][position]) + 8'd20;
+      // the shift reaches 2^19 exactly when the product has a bit at e/2 + 15 or above
+      pitch_limit[position] <= 7'(pitch_half_s[STAGE_PITCH-4][position]) + 7'd15;
+      pitch_coarse[position] <= 27'(shift_down(128'({pitch_product[position], 4'b0000}),
+                                               {1'b0, pitch_half_s[STAGE_PITCH-3][position][5:3], 3'b000}));
+      pitch_fine[position] <= pitch_half_s[STAGE_PITCH-3][position][2:0];
+      pitch_groups[position] <= group_ors(64'(pitch_product[position]));
+      pitch_border[position] <= limit_group(64'(pitch_product[position]), pitch_limit[position][6:3]);
+      pitch_cut[position] <= pitch_limit[position];
+      pitch_shifted[position] <= 20'(pitch_coarse[position] >> pitch_fine[position]);
+      pitch_over[position] <= reaches_limit(pitch_groups[position], pitch_border[position], pitch_cut[position]);
       if (panorama)
         pitch[position] <= line_pitch;
       else if (pitch_over[position] || pitch_shifted[position] == 20'h7ffff)
@@ -1073,17 +1179,24 @@ module svm_geometry #(
 
   // pixel queue
 
-  // the issue decision reads only the head of an entry, the rest follows a cycle later
+  // an entry is kept in three parts: the fields of the issue decision, the head of the slot and
+  // the body, which follows a cycle later
+  typedef struct packed {
+    logic [LINE_BITS-1:0]   raster_line;
+    logic [COLUMN_BITS+1:0] column;
+    logic                   first_column;
+    logic                   last_column;
+    logic [2:0]             usable_count;
+    logic [1:0]             nearest;
+    logic [1:0]             second;
+    logic                   second_weighted;
+  } pixel_fields_t;
+
   typedef struct packed {
     position_t   x;
     position_t   y;
-    logic [LINE_BITS-1:0] raster_line;
-    logic        first_column;
-    logic        last_column;
-    logic [2:0]  usable_count;
     logic [1:0]  nearest;
     logic [1:0]  second;
-    logic        second_weighted;
   } pixel_head_t;
 
   typedef struct packed {
@@ -1100,23 +1213,27 @@ module svm_geometry #(
     logic [1:0]  across_negative;
   } pixel_body_t;
 
-  pixel_head_t head_in;
-  pixel_body_t body_in;
-  pixel_head_t head;
-  pixel_head_t head_next;
-  pixel_body_t body;
-  logic        pixel_empty;
+  pixel_fields_t fields_in;
+  pixel_head_t   head_in;
+  pixel_body_t   body_in;
+  pixel_fields_t fields [3];
+  pixel_head_t   head;
+  pixel_body_t   body;
+  logic          pixel_empty;
 
   always_comb begin
+    fields_in.raster_line = LINE_BITS'(y_front) + LINE_BITS'(V_ACTIVE_START);
+    fields_in.column = (COLUMN_BITS+2)'(x_front);
+    fields_in.first_column = x_front == '0;
+    fields_in.last_column = x_front == position_t'(VIEW_WIDTH - 1);
+    fields_in.usable_count = rank_front.usable_count;
+    fields_in.nearest = rank_front.nearest;
+    fields_in.second = rank_front.second;
+    fields_in.second_weighted = raw[1] != '0;
     head_in.x = x_front;
     head_in.y = y_front;
-    head_in.raster_line = LINE_BITS'(y_front) + LINE_BITS'(V_ACTIVE_START);
-    head_in.first_column = x_front == '0;
-    head_in.last_column = x_front == position_t'(VIEW_WIDTH - 1);
-    head_in.usable_count = rank_front.usable_count;
     head_in.nearest = rank_front.nearest;
     head_in.second = rank_front.second;
-    head_in.second_weighted = raw[1] != '0;
     body_in.nearest_z = rank_front.nearest_z;
     body_in.second_z = rank_front.second_z;
     body_in.nearest_theta = theta_front[0];
@@ -1130,29 +1247,39 @@ module svm_geometry #(
     body_in.across_negative = across_negative_front;
   end
 
-  svm_geometry_split_fifo #(.HEAD_WIDTH($bits(pixel_head_t)), .BODY_WIDTH($bits(pixel_body_t)), .DEPTH(PIXEL_DEPTH)) pixel_queue (
+  svm_geometry_split_fifo #(.HEAD_WIDTH($bits(pixel_head_t)), .STATUS_WIDTH($bits(pixel_fields_t)),
+                            .BODY_WIDTH($bits(pixel_body_t)), .DEPTH(PIXEL_DEPTH)) pixel_queue (
     .clk(clk),
     .reset(reset),
     .write(valid_s[FRONT_LATENCY]),
     .write_head(head_in),
+    .write_status(fields_in),
     .write_body(body_in),
     .read(pixel_pop),
     .empty(pixel_empty),
     .head(head),
-    .head_next(head_next),
+    .status(fields),
     .body(body)
   );
 
+  logic [$clog2(PIXEL_DEPTH):0] pixel_credit_next;
+
+  assign pixel_credit_next = pixel_credit - issue + pixel_pop;
+
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       pixel_credit <= ($clog2(PIXEL_DEPTH)+1)'(PIXEL_DEPTH);
-    else
-      pixel_credit <= pixel_credit - issue + pixel_pop;
+      pixel_room <= 1'b1;
+    end else begin
+      pixel_credit <= pixel_credit_next;
+      pixel_room <= pixel_credit_next != '0;
+    end
   end
 
   // projection issue
 
   logic [$clog2(OUTPUT_DEPTH):0] output_credit;
+  logic        credit_open;
   logic        slot_issue;
   logic        second_slot;
   logic [11:0] line_seconds;
@@ -1189,6 +1316,46 @@ module svm_geometry #(
     column_next <= (COLUMN_BITS+2)'(position_column) + (COLUMN_BITS+2)'(LATE_MARGIN - H_TOTAL);
   end
 
+  // what the decision needs of the head and the two entries after it, registered: the late rule's
+  // comparisons against the thresholds and the pixel kind without the late rule
+  typedef struct packed {
+    logic check;
+    logic same_line;
+    logic same_in_time;
+    logic next_line;
+    logic next_in_time;
+    logic later_line;
+    logic first_column;
+    logic last_column;
+    logic none_usable;
+    logic nearest_shown;
+    logic candidate;
+  } queued_t;
+
+  function automatic queued_t queued(input pixel_fields_t entry);
+    queued_t result;
+    result.check = late_check;
+    result.same_line = entry.raster_line == line_now;
+    result.same_in_time = $signed(entry.column) >= column_now;
+    result.next_line = entry.raster_line == line_next;
+    result.next_in_time = $signed(entry.column) >= column_next;
+    result.later_line = V_TOTAL / 2 > 2 &&
+                        (range_wraps ? (entry.raster_line >= range_first || entry.raster_line < range_end)
+                                     : (entry.raster_line >= range_first && entry.raster_line < range_end));
+    result.first_column = entry.first_column;
+    result.last_column = entry.last_column;
+    result.none_usable = entry.usable_count == '0;
+    result.nearest_shown = camera_shown[entry.nearest];
+    result.candidate = entry.usable_count >= 3'd2 && camera_shown[entry.second] && entry.second_weighted;
+    return result;
+  endfunction
+
+  queued_t queued_s [3];
+
+  always_ff @(posedge clk)
+    for (int offset = 0; offset < 3; offset++)
+      queued_s[offset] <= queued(fields[offset]);
+
   // the decision of a pixel is a register: it is formed for the head of the queue while the
   // head waits, and for the entry after it in the cycle the head leaves, so the pop and the
   // slot follow from registers alone
@@ -1203,35 +1370,26 @@ module svm_geometry #(
 
   // late rule: the pixel's raster time is less than LATE_MARGIN columns ahead of the raster.
   // below_cap says whether the line's count of second projections is below SECOND_CAP.
-  function automatic decision_t decide(input pixel_head_t entry, input logic below_cap);
-    decision_t                     result;
-    logic signed [COLUMN_BITS+1:0] column;
-    logic                          in_range;
-    logic                          late;
-    logic                          candidate;
-    column = (COLUMN_BITS+2)'(entry.x);
-    in_range = range_wraps ? (entry.raster_line >= range_first || entry.raster_line < range_end)
-                           : (entry.raster_line >= range_first && entry.raster_line < range_end);
-    late = late_check &&
-           !((entry.raster_line == line_now && column >= column_now) ||
-             (entry.raster_line == line_next && column >= column_next) ||
-             (V_TOTAL / 2 > 2 && in_range));
+  function automatic decision_t decide(input queued_t entry, input logic below_cap);
+    decision_t result;
+    logic      late;
+    late = entry.check && !((entry.same_line && entry.same_in_time) || (entry.next_line && entry.next_in_time) ||
+                            entry.later_line);
     result.kind = KIND_FETCH;
     result.counted = 1'b0;
-    candidate = entry.usable_count >= 3'd2 && camera_shown[entry.second] && entry.second_weighted;
     if (late)
       result.kind = KIND_LATE;
     else if (!view_active)
       result.kind = KIND_SUBSTITUTE;
-    else if (entry.usable_count == '0) begin
+    else if (entry.none_usable) begin
       result.kind = KIND_SUBSTITUTE;
       result.counted = 1'b1;
-    end else if (!camera_shown[entry.nearest]) begin
+    end else if (!entry.nearest_shown) begin
       result.kind = KIND_GRAY;
       result.counted = 1'b1;
     end
-    result.pair = result.kind == KIND_FETCH && candidate && below_cap;
-    result.capped = result.kind == KIND_FETCH && candidate && !below_cap;
+    result.pair = result.kind == KIND_FETCH && entry.candidate && below_cap;
+    result.capped = result.kind == KIND_FETCH && entry.candidate && !below_cap;
     result.first_column = entry.first_column;
     result.last_column = entry.last_column;
     return result;
@@ -1240,6 +1398,7 @@ module svm_geometry #(
   decision_t decision;
   logic      cap_open;
   logic      below_cap;
+  logic      popped_before;
 
   // SECOND_CAP comparisons, registered for the count that line_seconds holds in the next cycle
   always_ff @(posedge clk) begin
@@ -1254,16 +1413,33 @@ module svm_geometry #(
       below_cap <= line_seconds < view.second_cap;
   end
 
-  // the count is zero at the first column and in the cycle of a new frame; after a pop it is
-  // also zero when the pixel that leaves was alone in the first column
-  always_ff @(posedge clk)
-    if (pixel_pop)
-      decision <= decide(head_next, (head_next.first_column || frame_go || (!second_slot && decision.first_column))
-                                    ? cap_open : below_cap);
-    else
-      decision <= decide(head, (head.first_column || frame_go) ? cap_open : below_cap);
+  // the registered fields were read a cycle ago, so the head is one entry further on if that
+  // cycle popped. The count is zero at the first column and in the cycle of a new frame, and
+  // after a pop also when the pixel that leaves was alone in the first column.
+  always_ff @(posedge clk) begin
+    decision_t candidates [4];
+    logic      left_first;
+    left_first = !second_slot && decision.first_column;
+    for (int offset = 0; offset < 3; offset++) begin
+      logic zero_head;
+      logic zero_next;
+      zero_head = queued_s[offset].first_column || frame_go;
+      zero_next = zero_head || left_first;
+      if (offset < 2)
+        candidates[offset] = decide(queued_s[offset], zero_head ? cap_open : below_cap);
+      if (offset > 0)
+        candidates[offset + 1] = decide(queued_s[offset], zero_next ? cap_open : below_cap);
+    end
+    popped_before <= pixel_pop && !reset;
+    case ({popped_before, pixel_pop})
+      2'b00: decision <= candidates[0];
+      2'b01: decision <= candidates[2];
+      2'b10: decision <= candidates[1];
+      default: decision <= candidates[3];
+    endcase
+  end
 
-  assign slot_issue = !pixel_empty && output_credit != '0;
+  assign slot_issue = !pixel_empty && credit_open;
   assign pixel_pop = slot_issue && (second_slot || !decision.pair);
 
   // projection slot: camera, x and y rows from the issue-side accumulators, z row from the queue
@@ -1348,8 +1524,7 @@ module svm_geometry #(
   end
 
   // stage 2: panorama x and y rows of the projected camera
-  logic signed [17:0] row_a_2 [2][2];
-  logic signed [18:0] row_b_2 [2];
+  logic [35:0]        row_raw [2][2];
   logic signed [36:0] row_product_3 [2][2];
   logic [1:0]  camera_s [2:8];
   logic        project_s [2:8];
@@ -1357,15 +1532,21 @@ module svm_geometry #(
   row_t        ray_s [2:3][3];
   logic [1:0]  across_negative_s3 [2:3];
 
+  // the operands enter the multipliers' own registers at stage 2
+  for (genvar axis = 0; axis < 2; axis++) begin : row_multipliers
+    for (genvar lane = 0; lane < 2; lane++) begin : lanes
+      svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b1), .B_SIGNED(1'b0)) multiplier (
+        .clk(clk),
+        .a(camera_rotation(int'(slot_1.camera), axis * 3 + lane)),
+        .b(lane == 0 ? body.across_cosine : body.across_sine),
+        .product(row_raw[axis][lane])
+      );
+
+      assign row_product_3[axis][lane] = 37'($signed(row_raw[axis][lane]));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 2; axis++)
-      for (int lane = 0; lane < 2; lane++)
-        row_a_2[axis][lane] <= camera_rotation(int'(slot_1.camera), axis * 3 + lane);
-    row_b_2[0] <= $signed({1'b0, body.across_cosine});
-    row_b_2[1] <= $signed({1'b0, body.across_sine});
-    for (int axis = 0; axis < 2; axis++)
-      for (int lane = 0; lane < 2; lane++)
-        row_product_3[axis][lane] <= row_a_2[axis][lane] * row_b_2[lane];
     camera_s[2] <= slot_1.camera;
     project_s[2] <= slot_1.project;
     slot_valid_s[2] <= slot_valid_1 && !reset;
@@ -1572,21 +1753,23 @@ module svm_geometry #(
 
   // per radian scale; the 18-bit operands of these products are unsigned
   logic [17:0] scale_camera;
-  logic [17:0] per_a;
-  logic [17:0] per_b;
   logic [35:0] per_product;
+
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) per_multiplier (
+    .clk(clk),
+    .a(scale_camera),
+    .b(back_slot_1.pitch),
+    .product(per_product)
+  );
+
   logic [19:0] per;
   logic [19:0] per_bound;
 
   assign scale_camera = (cameras[back_slot_1.camera].scale_x > cameras[back_slot_1.camera].scale_y)
                         ? cameras[back_slot_1.camera].scale_x : cameras[back_slot_1.camera].scale_y;
 
-  always_ff @(posedge clk) begin
-    per_a <= scale_camera;
-    per_b <= back_slot_1.pitch;
-    per_product <= per_a * per_b;
+  always_ff @(posedge clk)
     per <= 20'((per_product + 36'd32768) >> 16);
-  end
 
   svm_geometry_delay #(.WIDTH(20), .DEPTH(BACK_LENS - BACK_PER)) per_delay (
     .clk(clk),
@@ -1595,32 +1778,40 @@ module svm_geometry #(
   );
 
   // lens scale
-  logic [17:0] lens_a;
-  logic [17:0] lens_b;
   logic [35:0] lens_product;
+
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) lens_multiplier (
+    .clk(clk),
+    .a(h_ratio),
+    .b(ratio),
+    .product(lens_product)
+  );
+
   logic [17:0] lens;
 
-  always_ff @(posedge clk) begin
-    lens_a <= h_ratio;
-    lens_b <= ratio;
-    lens_product <= lens_a * lens_b;
+  always_ff @(posedge clk)
     lens <= 18'((lens_product + 36'd65536) >> 17);
-  end
 
   // minification bound and its factor; the top two bits of the 20-bit scale go through shifts
   // and adds beside the multiplier
   logic [17:0] bound_a;
-  logic [19:0] bound_b;
+  logic [1:0]  bound_top;
   logic [35:0] bound_product;
+
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) bound_multiplier (
+    .clk(clk),
+    .a(lens),
+    .b(per_bound[17:0]),
+    .product(bound_product)
+  );
   logic [37:0] bound_high;
   logic [22:0] bound;
   logic [8:0]  factor;
 
   always_ff @(posedge clk) begin
     bound_a <= lens;
-    bound_b <= per_bound;
-    bound_product <= bound_a * bound_b[17:0];
-    bound_high <= 38'(scale_unsigned(36'(bound_a), 12'(bound_b[19:18]))) << 18;
+    bound_top <= per_bound[19:18];
+    bound_high <= 38'(scale_unsigned(36'(bound_a), 12'(bound_top))) << 18;
     bound <= 23'((38'(bound_product) + bound_high + 38'd32768) >> 16);
     if (bound >= 23'd8192)
       factor <= '0;
@@ -1857,11 +2048,18 @@ module svm_geometry #(
 
   assign returned = divided_valid && divided.slots == 2'd2 && emit_count == 2'd1;
 
+  logic [$clog2(OUTPUT_DEPTH):0] output_credit_next;
+
+  assign output_credit_next = output_credit - slot_issue + output_pop + returned;
+
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       output_credit <= ($clog2(OUTPUT_DEPTH)+1)'(OUTPUT_DEPTH);
-    else
-      output_credit <= output_credit - slot_issue + output_pop + returned;
+      credit_open <= 1'b1;
+    end else begin
+      output_credit <= output_credit_next;
+      credit_open <= output_credit_next != '0;
+    end
   end
 
   // events

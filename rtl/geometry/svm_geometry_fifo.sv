@@ -97,68 +97,83 @@ endmodule
 
 module svm_geometry_split_fifo #(
   parameter int HEAD_WIDTH = 8,
+  parameter int STATUS_WIDTH = 8,
   parameter int BODY_WIDTH = 8,
   parameter int DEPTH = 32
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  write,
-  input  logic [HEAD_WIDTH-1:0] write_head,
-  input  logic [BODY_WIDTH-1:0] write_body,
-  input  logic                  read,
-  output logic                  empty,
-  output logic [HEAD_WIDTH-1:0] head,
-  output logic [HEAD_WIDTH-1:0] head_next,
-  output logic [BODY_WIDTH-1:0] body
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    write,
+  input  logic [HEAD_WIDTH-1:0]   write_head,
+  input  logic [STATUS_WIDTH-1:0] write_status,
+  input  logic [BODY_WIDTH-1:0]   write_body,
+  input  logic                    read,
+  output logic                    empty,
+  output logic [HEAD_WIDTH-1:0]   head,
+  output logic [STATUS_WIDTH-1:0] status [3],
+  output logic [BODY_WIDTH-1:0]   body
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
-  // the head and the entry after it are read at once from two copies in distributed RAM, and
-  // the body of the head follows a cycle later from block RAM, whose address is the read
-  // pointer itself
-  logic [HEAD_WIDTH-1:0] heads [0:DEPTH-1];
-  logic [HEAD_WIDTH-1:0] next_heads [0:DEPTH-1];
-  logic [BODY_WIDTH-1:0] bodies [0:DEPTH-1];
-  logic [ADDRESS_BITS:0] write_pointer;
-  logic [ADDRESS_BITS:0] visible_pointer;
-  logic [ADDRESS_BITS:0] read_pointer;
-  logic [ADDRESS_BITS:0] next_pointer;
+  // the head's own fields, and the decision fields of the head and the two entries after it, are
+  // read at once from copies in distributed RAM. The body of the head follows a cycle later from
+  // block RAM, whose address is the read pointer itself. An entry becomes visible two cycles
+  // after its write, because the reader registers what it derives from the decision fields
+  // before it decides on them.
+  logic [HEAD_WIDTH-1:0]   heads [0:DEPTH-1];
+  logic [BODY_WIDTH-1:0]   bodies [0:DEPTH-1];
+  logic [ADDRESS_BITS:0]   write_pointer;
+  logic [ADDRESS_BITS:0]   visible_pointer [2];
+  logic [ADDRESS_BITS:0]   read_pointer [3];
+  logic                    popped;
 
-  assign empty = visible_pointer == read_pointer;
-  assign head = heads[read_pointer[ADDRESS_BITS-1:0]];
-  assign head_next = next_heads[next_pointer[ADDRESS_BITS-1:0]];
+  assign popped = read && !empty;
+  assign head = heads[read_pointer[0][ADDRESS_BITS-1:0]];
+
+  for (genvar copy = 0; copy < 3; copy++) begin : copies
+    logic [STATUS_WIDTH-1:0] statuses [0:DEPTH-1];
+
+    assign status[copy] = statuses[read_pointer[copy][ADDRESS_BITS-1:0]];
+
+    always_ff @(posedge clk)
+      if (write)
+        statuses[write_pointer[ADDRESS_BITS-1:0]] <= write_status;
+  end
 
   always_ff @(posedge clk) begin
     if (write) begin
       heads[write_pointer[ADDRESS_BITS-1:0]] <= write_head;
-      next_heads[write_pointer[ADDRESS_BITS-1:0]] <= write_head;
       bodies[write_pointer[ADDRESS_BITS-1:0]] <= write_body;
     end
-    body <= bodies[read_pointer[ADDRESS_BITS-1:0]];
+    body <= bodies[read_pointer[0][ADDRESS_BITS-1:0]];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
-      visible_pointer <= '0;
-      read_pointer <= '0;
-      next_pointer <= (ADDRESS_BITS+1)'(1);
+      visible_pointer <= '{default: '0};
+      for (int copy = 0; copy < 3; copy++)
+        read_pointer[copy] <= (ADDRESS_BITS+1)'(copy);
+      empty <= 1'b1;
     end else begin
       if (write)
         write_pointer <= write_pointer + 1'b1;
-      visible_pointer <= write_pointer;
-      if (read && !empty) begin
-        read_pointer <= next_pointer;
-        next_pointer <= next_pointer + 1'b1;
+      visible_pointer[0] <= write_pointer;
+      visible_pointer[1] <= visible_pointer[0];
+      if (popped) begin
+        read_pointer[0] <= read_pointer[1];
+        read_pointer[1] <= read_pointer[2];
+        read_pointer[2] <= read_pointer[2] + 1'b1;
       end
+      empty <= visible_pointer[0] == (popped ? read_pointer[1] : read_pointer[0]);
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!reset && write && !(read && !empty))
-      assert (write_pointer - read_pointer < (ADDRESS_BITS+1)'(DEPTH))
+    if (!reset && write && !popped)
+      assert (write_pointer - read_pointer[0] < (ADDRESS_BITS+1)'(DEPTH))
         else $error("svm_geometry_split_fifo: write to a full queue");
 `endif
 
