@@ -575,6 +575,28 @@ module svm_geometry #(
 
   // ray lengths by second differences, started by the frame setup
   length_t   length_delta [CAMERA_COUNT];
+  length_t   length_pixel_next [CAMERA_COUNT];
+  length_t   length_column_next [CAMERA_COUNT];
+
+  // the accumulators step by one of two differences chosen inside their carry cells
+  for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : length_steps
+    svm_geometry_select_add #(.WIDTH(LENGTH_BITS)) pixel_step (
+      .value(length_pixel[camera]),
+      .first(length_delta[camera]),
+      .second(length_column[camera]),
+      .select(line_end),
+      .sum(length_pixel_next[camera])
+    );
+
+    svm_geometry_select_add #(.WIDTH(LENGTH_BITS)) column_step (
+      .value(length_column[camera]),
+      .first(length_column_wrap),
+      .second(length_column_column),
+      .select(line_end),
+      .sum(length_column_next[camera])
+    );
+  end
+
 
   always_ff @(posedge clk) begin
     if (state == FRAME && dot_done && dot_phase == PHASE_CAMERA)
@@ -588,8 +610,8 @@ module svm_geometry #(
       azimuth <= view.azimuth;
     end else if (issue) begin
       for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
-        length_pixel[camera] <= length_pixel[camera] + (line_end ? length_delta[camera] : length_column[camera]);
-        length_column[camera] <= length_column[camera] + (line_end ? length_column_wrap : length_column_column);
+        length_pixel[camera] <= length_pixel_next[camera];
+        length_column[camera] <= length_column_next[camera];
         if (line_end)
           length_delta[camera] <= length_delta[camera] + length_delta_step;
       end
@@ -631,6 +653,18 @@ module svm_geometry #(
       enabled_s[stage] <= enabled_s[stage-1];
   end
 
+  row_t z_pixel_next [CAMERA_COUNT];
+
+  for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : z_steps
+    svm_geometry_select_add #(.WIDTH(ROW_BITS)) step (
+      .value(z_pixel[camera]),
+      .first(row_delta[camera][2]),
+      .second(row_column_step[camera][2]),
+      .select(line_end_s[STAGE_PRODUCT]),
+      .sum(z_pixel_next[camera])
+    );
+  end
+
   // the z rows advance as each pixel passes the panorama products, where they join the
   // panorama terms, so they need no delay line
   always_ff @(posedge clk) begin
@@ -638,8 +672,7 @@ module svm_geometry #(
       z_pixel[dot_camera] <= ROW_BITS'(dot_result);
     else if (valid_s[STAGE_PRODUCT])
       for (int camera = 0; camera < CAMERA_COUNT; camera++)
-        z_pixel[camera] <= z_pixel[camera] + (line_end_s[STAGE_PRODUCT] ? row_delta[camera][2]
-                                                                         : row_column_step[camera][2]);
+        z_pixel[camera] <= z_pixel_next[camera];
   end
 
   svm_geometry_delay #(.WIDTH(2 * $bits(position_t)), .DEPTH(FRONT_LATENCY)) position_delay (
@@ -1444,6 +1477,19 @@ module svm_geometry #(
 
   // projection slot: camera, x and y rows from the issue-side accumulators, z row from the queue
   row_t issue_row [CAMERA_COUNT][2];
+  row_t issue_row_next [CAMERA_COUNT][2];
+
+  for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : row_steps
+    for (genvar axis = 0; axis < 2; axis++) begin : axes
+      svm_geometry_select_add #(.WIDTH(ROW_BITS)) step (
+        .value(issue_row[camera][axis]),
+        .first(row_delta[camera][axis]),
+        .second(row_column_step[camera][axis]),
+        .select(decision.last_column),
+        .sum(issue_row_next[camera][axis])
+      );
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == ROOT_SEARCH) begin
@@ -1453,8 +1499,7 @@ module svm_geometry #(
     end else if (pixel_pop) begin
       for (int camera = 0; camera < CAMERA_COUNT; camera++)
         for (int axis = 0; axis < 2; axis++)
-          issue_row[camera][axis] <= issue_row[camera][axis] + (decision.last_column ? row_delta[camera][axis]
-                                                                                     : row_column_step[camera][axis]);
+          issue_row[camera][axis] <= issue_row_next[camera][axis];
     end
   end
 

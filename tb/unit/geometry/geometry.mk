@@ -6,7 +6,7 @@ GEOMETRY_TB_VFLAGS = --cc --exe --build -j 3 -O2 --assert -Wno-fatal -Wno-lint -
 geometry_rtl_sources = rtl/svm_pkg.sv rtl/resample/svm_resampler_multiplier.sv \
 	rtl/geometry/svm_geometry_math.sv rtl/geometry/svm_geometry_table.sv \
 	rtl/geometry/svm_geometry_fifo.sv rtl/geometry/svm_geometry_root.sv rtl/geometry/svm_geometry_divider.sv \
-	rtl/geometry/svm_geometry.sv
+	rtl/geometry/svm_geometry_select_add.sv rtl/geometry/svm_geometry.sv
 geometry_projection_sources = $(filter-out rtl/geometry/svm_projection_standin.sv,$(wildcard rtl/geometry/svm_projection*.sv))
 geometry_model_sources = $(CURDIR)/model/geometry/geometry.cpp $(CURDIR)/model/geometry/double.cpp \
 	$(CURDIR)/model/geometry/registers.cpp
