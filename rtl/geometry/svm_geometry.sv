@@ -210,76 +210,105 @@ module svm_geometry #(
       origin_column[axis] <= (origin[axis] <<< 1) + column_vector[axis];
     end
 
-  always_comb begin
-    for (int lane = 0; lane < 3; lane++) begin
-      dot_a[lane] = '0;
-      dot_b[lane] = '0;
-    end
+  // operand sources of the three lanes, chosen by one-hot selects registered a cycle after the
+  // product changes, well before its load
+  typedef enum int {
+    A_CENTER, A_ORIGIN, A_COLUMN, A_TURN, A_ORIGIN_COLUMN, A_DELTA, A_COLUMN_TWICE, A_ROW_TWICE,
+    A_AZIMUTH, A_SLOPE, A_COSINE, A_SOURCES
+  } a_source_t;
+
+  typedef enum int {
+    B_VIEW_ROW, B_CAMERA_ROW = B_VIEW_ROW + 3, B_ORIGIN = B_CAMERA_ROW + 3, B_COLUMN, B_TURN, B_ROW,
+    B_TWO_PI, B_COSINE, B_PITCH, B_SOURCES
+  } b_source_t;
+
+  logic [A_SOURCES-1:0] a_select;
+  logic [B_SOURCES-1:0] b_select;
+
+  always_ff @(posedge clk) begin
+    a_select <= '0;
+    b_select <= '0;
     case (dot_phase)
       PHASE_VIEW: begin
-        dot_a[0] = -OPERAND_BITS'($signed({1'b0, view.center_x}));
-        dot_a[1] = -OPERAND_BITS'($signed({1'b0, view.center_y}));
-        dot_a[2] = OPERAND_BITS'($signed({1'b0, view.focal}));
-        // a case on the row keeps the index arithmetic out of the multipliers
-        for (int lane = 0; lane < 3; lane++)
-          case (dot_operation[1:0])
-            2'd0: dot_b[lane] = OPERAND_BITS'(view_rotation(lane));
-            2'd1: dot_b[lane] = OPERAND_BITS'(view_rotation(3 + lane));
-            default: dot_b[lane] = OPERAND_BITS'(view_rotation(6 + lane));
-          endcase
+        a_select[A_CENTER] <= 1'b1;
+        case (dot_operation[1:0])
+          2'd0: b_select[B_VIEW_ROW] <= 1'b1;
+          2'd1: b_select[B_VIEW_ROW + 1] <= 1'b1;
+          default: b_select[B_VIEW_ROW + 2] <= 1'b1;
+        endcase
       end
-      PHASE_CAMERA: begin
-        for (int lane = 0; lane < 3; lane++) begin
-          case (dot_operation)
-            4'd0, 4'd1, 4'd2: dot_a[lane] = origin[lane];
-            4'd3, 4'd4, 4'd5: dot_a[lane] = column_vector[lane];
-            4'd6, 4'd7, 4'd8: dot_a[lane] = turn_vector[lane];
-            4'd9: dot_a[lane] = origin[lane];
-            4'd10: dot_a[lane] = origin_column[lane];
-            default: dot_a[lane] = delta_vector[lane];
-          endcase
-          case (dot_operation)
-            4'd0, 4'd3, 4'd6: dot_b[lane] = OPERAND_BITS'(camera_rotation(int'(dot_camera), lane));
-            4'd1, 4'd4, 4'd7: dot_b[lane] = OPERAND_BITS'(camera_rotation(int'(dot_camera), 3 + lane));
-            4'd2, 4'd5, 4'd8: dot_b[lane] = OPERAND_BITS'(camera_rotation(int'(dot_camera), 6 + lane));
-            4'd9: dot_b[lane] = origin[lane];
-            4'd10: dot_b[lane] = column_vector[lane];
-            default: dot_b[lane] = turn_vector[lane];
-          endcase
-        end
-      end
-      PHASE_SHARED: begin
-        for (int lane = 0; lane < 3; lane++) begin
-          case (dot_operation)
-            4'd0: begin dot_a[lane] = column_vector[lane] <<< 1; dot_b[lane] = column_vector[lane]; end
-            4'd1: begin dot_a[lane] = column_vector[lane] <<< 1; dot_b[lane] = turn_vector[lane]; end
-            4'd2: begin dot_a[lane] = row_vector[lane] <<< 1; dot_b[lane] = row_vector[lane]; end
-            default: begin dot_a[lane] = row_vector[lane] <<< 1; dot_b[lane] = turn_vector[lane]; end
-          endcase
-        end
-        if (dot_operation == 4'd4) begin
-          for (int lane = 0; lane < 3; lane++) begin
-            dot_a[lane] = '0;
-            dot_b[lane] = '0;
-          end
-          dot_a[0] = $signed(view.azimuth_step[23]) ? -OPERAND_BITS'($signed(view.azimuth_step))
-                                                    : OPERAND_BITS'($signed(view.azimuth_step));
-          dot_b[0] = OPERAND_BITS'(TWO_PI_Q16);
-        end
-      end
-      default: begin
+      PHASE_CAMERA:
+        case (dot_operation)
+          4'd0, 4'd1, 4'd2: begin a_select[A_ORIGIN] <= 1'b1; b_select[B_CAMERA_ROW + int'(dot_operation) % 3] <= 1'b1; end
+          4'd3, 4'd4, 4'd5: begin a_select[A_COLUMN] <= 1'b1; b_select[B_CAMERA_ROW + int'(dot_operation) % 3] <= 1'b1; end
+          4'd6, 4'd7, 4'd8: begin a_select[A_TURN] <= 1'b1; b_select[B_CAMERA_ROW + int'(dot_operation) % 3] <= 1'b1; end
+          4'd9: begin a_select[A_ORIGIN] <= 1'b1; b_select[B_ORIGIN] <= 1'b1; end
+          4'd10: begin a_select[A_ORIGIN_COLUMN] <= 1'b1; b_select[B_COLUMN] <= 1'b1; end
+          default: begin a_select[A_DELTA] <= 1'b1; b_select[B_TURN] <= 1'b1; end
+        endcase
+      PHASE_SHARED:
+        case (dot_operation)
+          4'd0: begin a_select[A_COLUMN_TWICE] <= 1'b1; b_select[B_COLUMN] <= 1'b1; end
+          4'd1: begin a_select[A_COLUMN_TWICE] <= 1'b1; b_select[B_TURN] <= 1'b1; end
+          4'd2: begin a_select[A_ROW_TWICE] <= 1'b1; b_select[B_ROW] <= 1'b1; end
+          4'd3: begin a_select[A_ROW_TWICE] <= 1'b1; b_select[B_TURN] <= 1'b1; end
+          default: begin a_select[A_AZIMUTH] <= 1'b1; b_select[B_TWO_PI] <= 1'b1; end
+        endcase
+      default:
         if (dot_operation == 4'd0) begin
-          dot_a[0] = $signed(view.slope_step[23]) ? -(OPERAND_BITS'($signed(view.slope_step)) <<< 4)
-                                                  : (OPERAND_BITS'($signed(view.slope_step)) <<< 4);
-          dot_b[0] = OPERAND_BITS'($signed({1'b0, line_cosine}));
+          a_select[A_SLOPE] <= 1'b1;
+          b_select[B_COSINE] <= 1'b1;
         end else begin
-          dot_a[0] = OPERAND_BITS'($signed({1'b0, line_cosine}));
-          dot_b[0] = (slope_pitch > 28'(azimuth_pitch)) ? OPERAND_BITS'($signed({1'b0, slope_pitch}))
-                                                        : OPERAND_BITS'($signed({1'b0, azimuth_pitch}));
+          a_select[A_COSINE] <= 1'b1;
+          b_select[B_PITCH] <= 1'b1;
         end
-      end
     endcase
   end
+
+  always_comb
+    for (int lane = 0; lane < 3; lane++) begin
+      operand_t a_sources [A_SOURCES];
+      operand_t b_sources [B_SOURCES];
+      a_sources = '{default: '0};
+      b_sources = '{default: '0};
+      a_sources[A_CENTER] = lane == 0 ? -OPERAND_BITS'($signed({1'b0, view.center_x}))
+                          : lane == 1 ? -OPERAND_BITS'($signed({1'b0, view.center_y}))
+                                      : OPERAND_BITS'($signed({1'b0, view.focal}));
+      a_sources[A_ORIGIN] = origin[lane];
+      a_sources[A_COLUMN] = column_vector[lane];
+      a_sources[A_TURN] = turn_vector[lane];
+      a_sources[A_ORIGIN_COLUMN] = origin_column[lane];
+      a_sources[A_DELTA] = delta_vector[lane];
+      a_sources[A_COLUMN_TWICE] = column_vector[lane] <<< 1;
+      a_sources[A_ROW_TWICE] = row_vector[lane] <<< 1;
+      if (lane == 0) begin
+        a_sources[A_AZIMUTH] = $signed(view.azimuth_step[23]) ? -OPERAND_BITS'($signed(view.azimuth_step))
+                                                             : OPERAND_BITS'($signed(view.azimuth_step));
+        a_sources[A_SLOPE] = $signed(view.slope_step[23]) ? -(OPERAND_BITS'($signed(view.slope_step)) <<< 4)
+                                                         : (OPERAND_BITS'($signed(view.slope_step)) <<< 4);
+        a_sources[A_COSINE] = OPERAND_BITS'($signed({1'b0, line_cosine}));
+      end
+      for (int row = 0; row < 3; row++) begin
+        b_sources[B_VIEW_ROW + row] = OPERAND_BITS'(view_rotation(3 * row + lane));
+        b_sources[B_CAMERA_ROW + row] = OPERAND_BITS'(camera_rotation(int'(dot_camera), 3 * row + lane));
+      end
+      b_sources[B_ORIGIN] = origin[lane];
+      b_sources[B_COLUMN] = column_vector[lane];
+      b_sources[B_TURN] = turn_vector[lane];
+      b_sources[B_ROW] = row_vector[lane];
+      if (lane == 0) begin
+        b_sources[B_TWO_PI] = OPERAND_BITS'(TWO_PI_Q16);
+        b_sources[B_COSINE] = OPERAND_BITS'($signed({1'b0, line_cosine}));
+        b_sources[B_PITCH] = (slope_pitch > 28'(azimuth_pitch)) ? OPERAND_BITS'($signed({1'b0, slope_pitch}))
+                                                               : OPERAND_BITS'($signed({1'b0, azimuth_pitch}));
+      end
+      dot_a[lane] = '0;
+      dot_b[lane] = '0;
+      for (int source = 0; source < A_SOURCES; source++)
+        dot_a[lane] = dot_a[lane] | (a_sources[source] & {OPERAND_BITS{a_select[source]}});
+      for (int source = 0; source < B_SOURCES; source++)
+        dot_b[lane] = dot_b[lane] | (b_sources[source] & {OPERAND_BITS{b_select[source]}});
+    end
 
   // serial engine, one bit of each lane's b a cycle from the top, which is the sign bit and is
   // subtracted. The selected a of the three lanes are summed a stage ahead of the accumulator,
