@@ -37,6 +37,11 @@ module svm_geometry #(
   localparam int CAMERA_COUNT = svm_pkg::CAMERAS;
   localparam int ROW_BITS = 59;
   localparam int LENGTH_BITS = 80;
+  localparam int COLUMN_STEP_BITS = 45;
+  localparam int ROW_DELTA_BITS = 56;
+  localparam int SQUARE_STEP_BITS = 54;
+  localparam int CROSS_STEP_BITS = 65;
+  localparam int LENGTH_COLUMN_BITS = 68;
   localparam int OPERAND_BITS = 42;
   localparam int PRODUCT_BITS = 86;
   localparam int PIXEL_DEPTH = 64;
@@ -128,12 +133,12 @@ module svm_geometry #(
   // frame results; a row or a length steps by its column difference along the line, and from the
   // last pixel of a line straight to the first pixel of the next by its own line difference
   row_t                  row_line [CAMERA_COUNT][2];
-  row_t                  row_column_step [CAMERA_COUNT][3];
-  row_t                  row_delta [CAMERA_COUNT][3];
-  length_t               length_column_column;
-  length_t               length_column_wrap;
-  length_t               length_row_row;
-  length_t               length_delta_step;
+  logic signed [COLUMN_STEP_BITS-1:0]   row_column_step [CAMERA_COUNT][3];
+  logic signed [ROW_DELTA_BITS-1:0]     row_delta [CAMERA_COUNT][3];
+  logic signed [SQUARE_STEP_BITS-1:0]   length_column_column;
+  logic signed [CROSS_STEP_BITS-1:0]    length_column_wrap;
+  logic signed [SQUARE_STEP_BITS-1:0]   length_row_row;
+  logic signed [CROSS_STEP_BITS-1:0]    length_delta_step;
   logic [26:0]           azimuth_pitch;
   logic [23:0]           ground_step;
   logic [17:0]           line_pitch;
@@ -376,7 +381,7 @@ module svm_geometry #(
 
   row_t      z_pixel [CAMERA_COUNT];
   length_t   length_pixel [CAMERA_COUNT];
-  length_t   length_column [CAMERA_COUNT];
+  logic signed [LENGTH_COLUMN_BITS-1:0] length_column [CAMERA_COUNT];
   logic [23:0] azimuth;
 
   // issue only inside the line FIFO's window and with room in the pixel queue. The window test
@@ -465,17 +470,17 @@ module svm_geometry #(
               PHASE_CAMERA: begin
                 case (dot_operation)
                   4'd0, 4'd1: row_line[dot_camera][dot_operation[0]] <= ROW_BITS'(dot_result);
-                  4'd3, 4'd4, 4'd5: row_column_step[dot_camera][2'(dot_operation - 4'd3)] <= ROW_BITS'(dot_result);
-                  4'd6, 4'd7, 4'd8: row_delta[dot_camera][2'(dot_operation - 4'd6)] <= ROW_BITS'(dot_result);
+                  4'd3, 4'd4, 4'd5: row_column_step[dot_camera][2'(dot_operation - 4'd3)] <= COLUMN_STEP_BITS'(dot_result);
+                  4'd6, 4'd7, 4'd8: row_delta[dot_camera][2'(dot_operation - 4'd6)] <= ROW_DELTA_BITS'(dot_result);
                   default: ;
                 endcase
               end
               default: begin
                 case (dot_operation)
-                  4'd0: length_column_column <= LENGTH_BITS'(dot_result);
-                  4'd1: length_column_wrap <= LENGTH_BITS'(dot_result);
-                  4'd2: length_row_row <= LENGTH_BITS'(dot_result);
-                  4'd3: length_delta_step <= LENGTH_BITS'(dot_result);
+                  4'd0: length_column_column <= SQUARE_STEP_BITS'(dot_result);
+                  4'd1: length_column_wrap <= CROSS_STEP_BITS'(dot_result);
+                  4'd2: length_row_row <= SQUARE_STEP_BITS'(dot_result);
+                  4'd3: length_delta_step <= CROSS_STEP_BITS'(dot_result);
                   default: azimuth_pitch <= 27'((dot_result + 86'sd32768) >>> 16);
                 endcase
               end
@@ -598,6 +603,31 @@ module svm_geometry #(
 
   assign ground_step = root_value;
 
+`ifndef SYNTHESIS
+  // the frame steps are kept in the widths derived for every register value; check that each
+  // result of the setup fits its register
+  function automatic logic fits(input logic signed [PRODUCT_BITS-1:0] value, input int bits);
+    return (value >>> (bits - 1)) == (value >>> (PRODUCT_BITS - 1));
+  endfunction
+
+  always_ff @(posedge clk)
+    if (!reset && state == FRAME && dot_done) begin
+      int bits;
+      bits = PRODUCT_BITS;
+      if (dot_phase == PHASE_CAMERA && dot_operation >= 4'd3 && dot_operation <= 4'd5)
+        bits = COLUMN_STEP_BITS;
+      else if (dot_phase == PHASE_CAMERA && dot_operation >= 4'd6 && dot_operation <= 4'd8)
+        bits = ROW_DELTA_BITS;
+      else if (dot_phase == PHASE_CAMERA && dot_operation == 4'd10)
+        bits = LENGTH_COLUMN_BITS;
+      else if (dot_phase == PHASE_SHARED && (dot_operation == 4'd0 || dot_operation == 4'd2))
+        bits = SQUARE_STEP_BITS;
+      else if (dot_phase == PHASE_SHARED && (dot_operation == 4'd1 || dot_operation == 4'd3))
+        bits = CROSS_STEP_BITS;
+      assert (fits(dot_result, bits)) else $error("svm_geometry: frame step does not fit %0d bits", bits);
+    end
+`endif
+
   // the clamp of the line pitch takes the cycle after the rounding
   always_ff @(posedge clk)
     line_pitch <= (line_rounded > 58'(PITCH_MAX)) ? PITCH_MAX : 18'(line_rounded);
@@ -605,22 +635,22 @@ module svm_geometry #(
   // ray lengths by second differences, started by the frame setup
   length_t   length_delta [CAMERA_COUNT];
   length_t   length_pixel_next [CAMERA_COUNT];
-  length_t   length_column_next [CAMERA_COUNT];
+  logic signed [LENGTH_COLUMN_BITS-1:0] length_column_next [CAMERA_COUNT];
 
   // the accumulators step by one of two differences chosen inside their carry cells
   for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : length_steps
     svm_geometry_select_add #(.WIDTH(LENGTH_BITS)) pixel_step (
       .value(length_pixel[camera]),
       .first(length_delta[camera]),
-      .second(length_column[camera]),
+      .second(LENGTH_BITS'(length_column[camera])),
       .select(line_end),
       .sum(length_pixel_next[camera])
     );
 
-    svm_geometry_select_add #(.WIDTH(LENGTH_BITS)) column_step (
+    svm_geometry_select_add #(.WIDTH(LENGTH_COLUMN_BITS)) column_step (
       .value(length_column[camera]),
-      .first(length_column_wrap),
-      .second(length_column_column),
+      .first(LENGTH_COLUMN_BITS'(length_column_wrap)),
+      .second(LENGTH_COLUMN_BITS'(length_column_column)),
       .select(line_end),
       .sum(length_column_next[camera])
     );
@@ -631,7 +661,7 @@ module svm_geometry #(
     if (state == FRAME && dot_done && dot_phase == PHASE_CAMERA)
       case (dot_operation)
         4'd9: length_pixel[dot_camera] <= LENGTH_BITS'(dot_result) + (panorama ? LENGTH_BITS'(1) <<< 40 : '0);
-        4'd10: length_column[dot_camera] <= LENGTH_BITS'(dot_result);
+        4'd10: length_column[dot_camera] <= LENGTH_COLUMN_BITS'(dot_result);
         4'd11: length_delta[dot_camera] <= LENGTH_BITS'(dot_result);
         default: ;
       endcase
@@ -642,7 +672,7 @@ module svm_geometry #(
         length_pixel[camera] <= length_pixel_next[camera];
         length_column[camera] <= length_column_next[camera];
         if (line_end)
-          length_delta[camera] <= length_delta[camera] + length_delta_step;
+          length_delta[camera] <= length_delta[camera] + LENGTH_BITS'(length_delta_step);
       end
       azimuth <= line_end ? view.azimuth : azimuth + view.azimuth_step;
     end
@@ -687,8 +717,8 @@ module svm_geometry #(
   for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : z_steps
     svm_geometry_select_add #(.WIDTH(ROW_BITS)) step (
       .value(z_pixel[camera]),
-      .first(row_delta[camera][2]),
-      .second(row_column_step[camera][2]),
+      .first(ROW_BITS'(row_delta[camera][2])),
+      .second(ROW_BITS'(row_column_step[camera][2])),
       .select(line_end_s[STAGE_PRODUCT]),
       .sum(z_pixel_next[camera])
     );
@@ -1512,8 +1542,8 @@ module svm_geometry #(
     for (genvar axis = 0; axis < 2; axis++) begin : axes
       svm_geometry_select_add #(.WIDTH(ROW_BITS)) step (
         .value(issue_row[camera][axis]),
-        .first(row_delta[camera][axis]),
-        .second(row_column_step[camera][axis]),
+        .first(ROW_BITS'(row_delta[camera][axis])),
+        .second(ROW_BITS'(row_column_step[camera][axis])),
         .select(decision.last_column),
         .sum(issue_row_next[camera][axis])
       );
