@@ -360,6 +360,10 @@ module svm_geometry #(
   logic [17:0] line_inverse;
   logic [5:0]  line_half_shift;
   logic [3:0]  root_wait;
+  logic        line_high;
+  logic [5:0]  line_down;
+  logic [5:0]  line_up;
+  logic [31:0] line_round;
 
   // ground step length by bit-serial square root of the longer step
   logic [47:0] root_radicand;
@@ -545,11 +549,14 @@ module svm_geometry #(
           if (!panorama)
             state <= RUN;
           else if (root_wait == 4'd9) begin
-            // cosine of the slope, 2^-24
-            if (line_half_shift >= 6'd27)
-              line_cosine <= 25'((32'(line_inverse) + ((32'(1) << (line_half_shift - 6'd27)) >> 1)) >> (line_half_shift - 6'd27));
-            else
-              line_cosine <= 25'(45'(line_inverse) << (6'd27 - line_half_shift));
+            line_high <= line_half_shift >= 6'd27;
+            line_down <= line_half_shift - 6'd27;
+            line_up <= 6'd27 - line_half_shift;
+          end else if (root_wait == 4'd10) begin
+            line_round <= 32'(line_inverse) + ((32'(1) << line_down) >> 1);
+          end else if (root_wait == 4'd11) begin
+            // cosine of the slope, 2^-24, the rounding and the shift in two cycles of their own
+            line_cosine <= line_high ? 25'(line_round >> line_down) : 25'(45'(line_inverse) << line_up);
             state <= LINE_DOT;
             dot_phase <= PHASE_LINE;
             dot_operation <= '0;
@@ -685,10 +692,10 @@ module svm_geometry #(
   localparam int STAGE_PRODUCT = STAGE_ROOT + 2;
   localparam int STAGE_Z = STAGE_PRODUCT + 1;
   localparam int STAGE_ROUNDED = STAGE_Z + 3;
-  localparam int STAGE_KEY = STAGE_ROUNDED + 2;
+  localparam int STAGE_KEY = STAGE_ROUNDED + 3;
   localparam int STAGE_SORTED = STAGE_KEY + 2;
   localparam int STAGE_THETA = STAGE_SORTED + 6;
-  localparam int STAGE_PITCH = STAGE_SORTED + 6;
+  localparam int STAGE_PITCH = STAGE_SORTED + 7;
   localparam int STAGE_CUT = STAGE_THETA + 2;
   localparam int STAGE_RECIPROCAL = STAGE_CUT + 9;
   localparam int FRONT_LATENCY = STAGE_RECIPROCAL + 1;
@@ -795,15 +802,21 @@ module svm_geometry #(
   logic [1:0]  across_negative;
   logic [17:0] across_front [2];
   logic [1:0]  across_negative_front;
-  logic [1:0]  across_negative_product;
+
+  logic [17:0] across_next [2];
+  logic [1:0]  across_negative_next;
+
+  always_comb
+    case (quadrant_s[STAGE_ROOT-1])
+      2'd0: begin across_next[0] = cosine; across_next[1] = sine; across_negative_next = 2'b00; end
+      2'd1: begin across_next[0] = sine; across_next[1] = cosine; across_negative_next = 2'b01; end
+      2'd2: begin across_next[0] = cosine; across_next[1] = sine; across_negative_next = 2'b11; end
+      default: begin across_next[0] = sine; across_next[1] = cosine; across_negative_next = 2'b10; end
+    endcase
 
   always_ff @(posedge clk) begin
-    case (quadrant_s[STAGE_ROOT-1])
-      2'd0: begin across[0] <= cosine; across[1] <= sine; across_negative <= 2'b00; end
-      2'd1: begin across[0] <= sine; across[1] <= cosine; across_negative <= 2'b01; end
-      2'd2: begin across[0] <= cosine; across[1] <= sine; across_negative <= 2'b11; end
-      default: begin across[0] <= sine; across[1] <= cosine; across_negative <= 2'b10; end
-    endcase
+    across <= across_next;
+    across_negative <= across_negative_next;
   end
 
   svm_geometry_delay #(.WIDTH(38), .DEPTH(FRONT_LATENCY - STAGE_ROOT)) across_delay (
@@ -812,14 +825,18 @@ module svm_geometry #(
     .out_data({across_front[0], across_front[1], across_negative_front})
   );
 
-  svm_geometry_delay #(.WIDTH(2), .DEPTH(STAGE_PRODUCT - STAGE_ROOT)) across_sign_delay (
-    .clk(clk),
-    .in_data(across_negative),
-    .out_data(across_negative_product)
-  );
+  logic [1:0] across_negative_s [STAGE_ROOT+1:STAGE_PRODUCT];
+
+  always_ff @(posedge clk) begin
+    across_negative_s[STAGE_ROOT+1] <= across_negative;
+    for (int stage = STAGE_ROOT + 2; stage <= STAGE_PRODUCT; stage++)
+      across_negative_s[stage] <= across_negative_s[stage-1];
+  end
 
   // shared multipliers: panorama z rows of every camera, or in ground views the step length
-  // times the inverse root of the nearest two after the sort
+  // times the inverse root of the nearest two after the sort. The panorama operands enter a
+  // stage early, at the stage of the roots, so that the products can be turned in a stage of
+  // their own before they join the z rows.
   logic signed [17:0] shared_a [CAMERA_COUNT][2];
   logic [17:0]        shared_b [CAMERA_COUNT][2];
   logic [35:0]        shared_raw [CAMERA_COUNT][2];
@@ -829,9 +846,9 @@ module svm_geometry #(
   always_comb
     for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
       shared_a[camera][0] = camera_rotation(camera, 6);
-      shared_b[camera][0] = across[0];
+      shared_b[camera][0] = across_next[0];
       shared_a[camera][1] = camera_rotation(camera, 7);
-      shared_b[camera][1] = across[1];
+      shared_b[camera][1] = across_next[1];
       if (ground && camera < 2) begin
         shared_a[camera][0] = $signed(rank_inverse[camera] - 18'h20000);
         shared_b[camera][0] = ground_step[17:0];
@@ -854,25 +871,33 @@ module svm_geometry #(
     end
   end
 
-  // base + 4 (+-first +-second) as two carry chains, each taking its subtraction below the LSB;
-  // the magnitudes (C, S) enter the multipliers unsigned, so the products need no correction
-  function automatic row_t add_turned(input row_t base, input logic signed [36:0] first,
-                                      input logic signed [36:0] second, input logic [1:0] negative);
-    logic       flip;
+  // base + 4 (+-first +-second) as two carry chains in two stages, each taking its subtraction
+  // below the LSB; the magnitudes (C, S) enter the multipliers unsigned, so the products need
+  // no correction
+  function automatic logic signed [37:0] turn(input logic signed [36:0] first, input logic signed [36:0] second,
+                                             input logic [1:0] negative);
+    logic        flip;
     logic [38:0] turned;
-    logic [ROW_BITS:0] sum;
     flip = negative[0] ^ negative[1];
     turned = {38'(first), 1'b1} + {38'(second) ^ {38{flip}}, flip};
-    sum = {base, 1'b1} + {(ROW_BITS'($signed(turned[38:1])) <<< 2) ^ {ROW_BITS{negative[0]}}, negative[0]};
+    return turned[38:1];
+  endfunction
+
+  function automatic row_t add_turned(input row_t base, input logic signed [37:0] turned, input logic negative);
+    logic [ROW_BITS:0] sum;
+    sum = {base, 1'b1} + {(ROW_BITS'(turned) <<< 2) ^ {ROW_BITS{negative}}, negative};
     return sum[ROW_BITS:1];
   endfunction
 
-  row_t z_full [CAMERA_COUNT];
+  logic signed [37:0] z_turned [CAMERA_COUNT];
+  row_t               z_full [CAMERA_COUNT];
 
   always_ff @(posedge clk)
-    for (int camera = 0; camera < CAMERA_COUNT; camera++)
-      z_full[camera] <= panorama ? add_turned(z_pixel[camera], shared_product[camera][0], shared_product[camera][1],
-                                              across_negative_product) : z_pixel[camera];
+    for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
+      z_turned[camera] <= turn(shared_product[camera][0], shared_product[camera][1], across_negative_s[STAGE_PRODUCT-1]);
+      z_full[camera] <= panorama ? add_turned(z_pixel[camera], z_turned[camera], across_negative_s[STAGE_PRODUCT][0])
+                                 : z_pixel[camera];
+    end
 
   // roots reach the rounding, the keys and the sort
   logic [5:0]  half_rounding [CAMERA_COUNT];
@@ -999,11 +1024,14 @@ module svm_geometry #(
     );
   end
 
+  // the rounding takes a stage of its own after the multiplier, the clamp the next
+  logic signed [19:0] key_rounded [CAMERA_COUNT];
+
   always_ff @(posedge clk) begin
     for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
-      logic signed [36:0] rounded;
-      rounded = (37'($signed(key_raw[camera])) + 37'sd65536) >>> 17;
-      key[camera] <= (rounded > 65536) ? 18'sd65536 : (rounded < -65536) ? -18'sd65536 : 18'(rounded);
+      key_rounded[camera] <= 20'((37'($signed(key_raw[camera])) + 37'sd65536) >>> 17);
+      key[camera] <= (key_rounded[camera] > 20'sd65536) ? 18'sd65536
+                     : (key_rounded[camera] < -20'sd65536) ? -18'sd65536 : 18'(key_rounded[camera]);
     end
     // a zero length leaves the root's half shift at all ones
     for (int camera = 0; camera < CAMERA_COUNT; camera++)
@@ -1121,6 +1149,8 @@ module svm_geometry #(
   logic [5:0]  pitch_half_s [PITCH_OPERANDS:STAGE_PITCH-3][2];
   logic [17:0] pitch_inverse_s [PITCH_OPERANDS:PITCH_OPERANDS+1][2];
   logic [6:0]  pitch_limit [2];
+  logic [47:0] pitch_low [2];
+  logic signed [23:0] pitch_high [2];
   logic [41:0] pitch_product [2];
   logic [26:0] pitch_coarse [2];
   logic [2:0]  pitch_fine [2];
@@ -1139,11 +1169,15 @@ module svm_geometry #(
       pitch_half_s[stage] <= pitch_half_s[stage-1];
     pitch_inverse_s[PITCH_OPERANDS+1] <= pitch_inverse_s[PITCH_OPERANDS];
     for (int position = 0; position < 2; position++) begin
-      if (ground)
-        pitch_product[position] <= 42'((48'(shared_product[position][0]) + (48'(shared_product[position][1]) << 18)) +
-                                       (48'(ground_step) << 17));
-      else
-        pitch_product[position] <= 42'(pitch_inverse_s[PITCH_OPERANDS+1][position]) << 24;
+      // the two products are summed over two stages, the constant S 2^17 joining the first
+      if (ground) begin
+        pitch_low[position] <= 48'(shared_product[position][0]) + (48'(ground_step) << 17);
+        pitch_high[position] <= 24'(shared_product[position][1]);
+      end else begin
+        pitch_low[position] <= 48'(pitch_inverse_s[PITCH_OPERANDS+1][position]) << 24;
+        pitch_high[position] <= '0;
+      end
+      pitch_product[position] <= 42'(pitch_low[position] + (48'(pitch_high[position]) << 18));
       // the shift reaches 2^19 exactly when the product has a bit at e/2 + 15 or above
       pitch_limit[position] <= 7'(pitch_half_s[STAGE_PITCH-4][position]) + 7'd15;
       pitch_coarse[position] <= 27'(shift_down(128'({pitch_product[position], 4'b0000}),
@@ -1289,6 +1323,9 @@ module svm_geometry #(
     position_t   y;
     logic [1:0]  nearest;
     logic [1:0]  second;
+    logic [17:0] across_cosine;
+    logic [17:0] across_sine;
+    logic [1:0]  across_negative;
   } pixel_head_t;
 
   typedef struct packed {
@@ -1300,9 +1337,6 @@ module svm_geometry #(
     logic [17:0] second_pitch;
     logic [32:0] nearest_raw;
     logic [32:0] second_raw;
-    logic [17:0] across_cosine;
-    logic [17:0] across_sine;
-    logic [1:0]  across_negative;
   } pixel_body_t;
 
   pixel_fields_t fields_in;
@@ -1326,6 +1360,9 @@ module svm_geometry #(
     head_in.y = y_front;
     head_in.nearest = rank_front.nearest;
     head_in.second = rank_front.second;
+    head_in.across_cosine = across_front[0];
+    head_in.across_sine = across_front[1];
+    head_in.across_negative = across_negative_front;
     body_in.nearest_z = rank_front.nearest_z;
     body_in.second_z = rank_front.second_z;
     body_in.nearest_theta = theta_front[0];
@@ -1334,9 +1371,6 @@ module svm_geometry #(
     body_in.second_pitch = pitch_front[1];
     body_in.nearest_raw = raw[0];
     body_in.second_raw = raw[1];
-    body_in.across_cosine = across_front[0];
-    body_in.across_sine = across_front[1];
-    body_in.across_negative = across_negative_front;
   end
 
   svm_geometry_split_fifo #(.HEAD_WIDTH($bits(pixel_head_t)), .STATUS_WIDTH($bits(pixel_fields_t)),
@@ -1627,26 +1661,30 @@ module svm_geometry #(
     end
   end
 
-  // stage 2: panorama x and y rows of the projected camera
+  // panorama x and y rows of the projected camera: the operands come with the head and enter
+  // the multipliers' own registers at stage 1, the products are turned at stage 3
+  logic [1:0]         slot_camera;
   logic [35:0]        row_raw [2][2];
-  logic signed [36:0] row_product_3 [2][2];
+  logic signed [36:0] row_product [2][2];
+  logic signed [37:0] row_turned [2];
   logic [1:0]  camera_s [2:8];
   logic        project_s [2:8];
   logic        slot_valid_s [2:8];
   row_t        ray_s [2:3][3];
-  logic [1:0]  across_negative_s3 [2:3];
+  logic [1:0]  slot_negative_s [1:3];
 
-  // the operands enter the multipliers' own registers at stage 2
+  assign slot_camera = second_slot ? head.second : head.nearest;
+
   for (genvar axis = 0; axis < 2; axis++) begin : row_multipliers
     for (genvar lane = 0; lane < 2; lane++) begin : lanes
       svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b1), .B_SIGNED(1'b0)) multiplier (
         .clk(clk),
-        .a(camera_rotation(int'(slot_1.camera), axis * 3 + lane)),
-        .b(lane == 0 ? body.across_cosine : body.across_sine),
+        .a(camera_rotation(int'(slot_camera), axis * 3 + lane)),
+        .b(lane == 0 ? head.across_cosine : head.across_sine),
         .product(row_raw[axis][lane])
       );
 
-      assign row_product_3[axis][lane] = 37'($signed(row_raw[axis][lane]));
+      assign row_product[axis][lane] = 37'($signed(row_raw[axis][lane]));
     end
   end
 
@@ -1657,14 +1695,17 @@ module svm_geometry #(
     ray_s[2][0] <= ray_1[0];
     ray_s[2][1] <= ray_1[1];
     ray_s[2][2] <= slot_1.pair_second ? body.second_z : body.nearest_z;
-    across_negative_s3[2] <= body.across_negative;
+    slot_negative_s[1] <= head.across_negative;
     for (int stage = 3; stage <= 8; stage++) begin
       camera_s[stage] <= camera_s[stage-1];
       project_s[stage] <= project_s[stage-1];
       slot_valid_s[stage] <= slot_valid_s[stage-1] && !reset;
     end
     ray_s[3] <= ray_s[2];
-    across_negative_s3[3] <= across_negative_s3[2];
+    for (int stage = 2; stage <= 3; stage++)
+      slot_negative_s[stage] <= slot_negative_s[stage-1];
+    for (int axis = 0; axis < 2; axis++)
+      row_turned[axis] <= turn(row_product[axis][0], row_product[axis][1], slot_negative_s[2]);
   end
 
   // stage 4: camera ray Q
@@ -1672,8 +1713,7 @@ module svm_geometry #(
 
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 2; axis++)
-      ray_4[axis] <= panorama ? add_turned(ray_s[3][axis], row_product_3[axis][0], row_product_3[axis][1],
-                                           across_negative_s3[3]) : ray_s[3][axis];
+      ray_4[axis] <= panorama ? add_turned(ray_s[3][axis], row_turned[axis], slot_negative_s[3][0]) : ray_s[3][axis];
     ray_4[2] <= ray_s[3][2];
   end
 
@@ -1915,8 +1955,9 @@ module svm_geometry #(
   always_ff @(posedge clk) begin
     bound_a <= lens;
     bound_top <= per_bound[19:18];
-    bound_high <= 38'(scale_unsigned(36'(bound_a), 12'(bound_top))) << 18;
-    bound <= 23'((38'(bound_product) + bound_high + 38'd32768) >> 16);
+    // the rounding half fills the empty low bits of the shifted term
+    bound_high <= (38'(scale_unsigned(36'(bound_a), 12'(bound_top))) << 18) | 38'd32768;
+    bound <= 23'((38'(bound_product) + bound_high) >> 16);
     if (bound >= 23'd8192)
       factor <= '0;
     else if (bound <= 23'd7168)
@@ -2098,6 +2139,19 @@ module svm_geometry #(
     end
   end
 
+  // the samples of a pixel are registered once after the divider, away from its far end
+  logic       emitted_valid;
+  sample_t    emitted [2];
+  logic [1:0] emitted_count;
+  logic       emitted_returns;
+
+  always_ff @(posedge clk) begin
+    emitted_valid <= divided_valid && !reset;
+    emitted <= emit;
+    emitted_count <= emit_count;
+    emitted_returns <= divided.slots == 2'd2 && emit_count == 2'd1;
+  end
+
   // a pair can put two samples out in one cycle, one right after its empty first slot, so
   // one held sample is enough to write one a cycle
   logic    pending_valid;
@@ -2108,8 +2162,8 @@ module svm_geometry #(
   logic    output_pop;
 
   always_comb begin
-    output_write = pending_valid || divided_valid;
-    output_data = pending_valid ? pending : emit[0];
+    output_write = pending_valid || emitted_valid;
+    output_data = pending_valid ? pending : emitted[0];
   end
 
   always_ff @(posedge clk) begin
@@ -2117,20 +2171,20 @@ module svm_geometry #(
       pending_valid <= 1'b0;
     end else begin
       pending_valid <= 1'b0;
-      if (divided_valid && pending_valid) begin
+      if (emitted_valid && pending_valid) begin
         pending_valid <= 1'b1;
-        pending <= emit[0];
-      end else if (divided_valid && emit_count == 2'd2) begin
+        pending <= emitted[0];
+      end else if (emitted_valid && emitted_count == 2'd2) begin
         pending_valid <= 1'b1;
-        pending <= emit[1];
+        pending <= emitted[1];
       end
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!reset && divided_valid && pending_valid)
-      assert (emit_count == 2'd1) else $error("svm_geometry: more than one sample held");
+    if (!reset && emitted_valid && pending_valid)
+      assert (emitted_count == 2'd1) else $error("svm_geometry: more than one sample held");
 `endif
 
   svm_geometry_fifo #(.WIDTH($bits(sample_t)), .DEPTH(OUTPUT_DEPTH)) output_queue (
@@ -2150,7 +2204,7 @@ module svm_geometry #(
   // pixel sends fewer samples than it took slots
   logic returned;
 
-  assign returned = divided_valid && divided.slots == 2'd2 && emit_count == 2'd1;
+  assign returned = emitted_valid && emitted_returns;
 
   logic [$clog2(OUTPUT_DEPTH):0] output_credit_next;
 
