@@ -548,13 +548,13 @@ module svm_geometry #(
           root_wait <= root_wait + 1'b1;
           if (!panorama)
             state <= RUN;
-          else if (root_wait == 4'd9) begin
+          else if (root_wait == 4'd10) begin
             line_high <= line_half_shift >= 6'd27;
             line_down <= line_half_shift - 6'd27;
             line_up <= 6'd27 - line_half_shift;
-          end else if (root_wait == 4'd10) begin
-            line_round <= 32'(line_inverse) + ((32'(1) << line_down) >> 1);
           end else if (root_wait == 4'd11) begin
+            line_round <= 32'(line_inverse) + ((32'(1) << line_down) >> 1);
+          end else if (root_wait == 4'd12) begin
             // cosine of the slope, 2^-24, the rounding and the shift in two cycles of their own
             line_cosine <= line_high ? 25'(line_round >> line_down) : 25'(45'(line_inverse) << line_up);
             state <= LINE_DOT;
@@ -688,7 +688,7 @@ module svm_geometry #(
   // ranking pipeline
   // stage n holds a pixel issued n cycles earlier
 
-  localparam int STAGE_ROOT = 8;
+  localparam int STAGE_ROOT = 9;
   localparam int STAGE_PRODUCT = STAGE_ROOT + 2;
   localparam int STAGE_Z = STAGE_PRODUCT + 1;
   localparam int STAGE_ROUNDED = STAGE_Z + 3;
@@ -763,27 +763,28 @@ module svm_geometry #(
   assign line_inverse = inverse[0];
   assign line_half_shift = half[0];
 
-  // panorama direction from the quarter-wave sine, six cycles of interpolation from stage 1
+  // panorama direction from the quarter-wave sine, six cycles of interpolation from stage 2
   logic [21:0] position_1;
   logic [1:0]  quadrant_s [1:STAGE_ROOT-1];
+  logic [21:0] sine_position;
   logic [22:0] cosine_position;
   logic [17:0] sine;
   logic [17:0] cosine;
 
   always_ff @(posedge clk) begin
     position_1 <= azimuth[21:0];
+    sine_position <= position_1;
+    cosine_position <= 23'h400000 - 23'(position_1);
     quadrant_s[1] <= azimuth[23:22];
     for (int stage = 2; stage <= STAGE_ROOT - 1; stage++)
       quadrant_s[stage] <= quadrant_s[stage-1];
   end
 
-  assign cosine_position = 23'h400000 - 23'(position_1);
-
   svm_geometry_interpolate #(.FILE({TABLES, "geometry_sine.mem"}), .ENTRIES(1025), .LAST(18'd262143),
                              .FRACTION_BITS(12), .STEP_BITS(9), .DESCENDING(1'b0)) sine_table (
     .clk(clk),
-    .index(11'(position_1 >> 12)),
-    .fraction(position_1[11:0]),
+    .index(11'(sine_position >> 12)),
+    .fraction(sine_position[11:0]),
     .hold(1'b0),
     .result(sine)
   );
@@ -1667,9 +1668,9 @@ module svm_geometry #(
   logic [35:0]        row_raw [2][2];
   logic signed [36:0] row_product [2][2];
   logic signed [37:0] row_turned [2];
-  logic [1:0]  camera_s [2:8];
-  logic        project_s [2:8];
-  logic        slot_valid_s [2:8];
+  logic [1:0]  camera_s [2:9];
+  logic        project_s [2:9];
+  logic        slot_valid_s [2:9];
   row_t        ray_s [2:3][3];
   logic [1:0]  slot_negative_s [1:3];
 
@@ -1696,7 +1697,7 @@ module svm_geometry #(
     ray_s[2][1] <= ray_1[1];
     ray_s[2][2] <= slot_1.pair_second ? body.second_z : body.nearest_z;
     slot_negative_s[1] <= head.across_negative;
-    for (int stage = 3; stage <= 8; stage++) begin
+    for (int stage = 3; stage <= 9; stage++) begin
       camera_s[stage] <= camera_s[stage-1];
       project_s[stage] <= project_s[stage-1];
       slot_valid_s[stage] <= slot_valid_s[stage-1] && !reset;
@@ -1717,37 +1718,54 @@ module svm_geometry #(
     ray_4[2] <= ray_s[3][2];
   end
 
-  // stages 5 to 8: block normalization to 24 bits; the bit length of the largest magnitude is
-  // that of the three magnitudes ored together
+  // stages 5 to 9: block normalization to 24 bits; the bit length of the largest magnitude is
+  // that of the three magnitudes ored together, found over two stages from 8-bit groups
   logic [ROW_BITS-1:0] combined_5;
   row_t                ray_s2 [5:6][3];
-  logic [6:0]          length_6;
-  logic                zero_ray_s [6:8];
+  logic [7:0]          group_set_6;
+  logic [3:0]          group_length_6 [8];
+  logic                zero_ray_s [6:9];
 
   always_ff @(posedge clk) begin
     logic [ROW_BITS-1:0] combined;
+    logic [63:0]         padded;
     combined = '0;
     for (int axis = 0; axis < 3; axis++)
       combined = combined | (ray_4[axis] < 0 ? ROW_BITS'(-ray_4[axis]) : ROW_BITS'(ray_4[axis]));
     combined_5 <= combined;
     ray_s2[5] <= ray_4;
-    length_6 <= bit_length(64'(combined_5));
+    padded = 64'(combined_5);
+    for (int group = 0; group < 8; group++) begin
+      group_set_6[group] <= |padded[8 * group +: 8];
+      group_length_6[group] <= 4'(bit_length(64'(padded[8 * group +: 8])));
+    end
     zero_ray_s[6] <= combined_5 == '0;
     ray_s2[6] <= ray_s2[5];
-    zero_ray_s[7] <= zero_ray_s[6];
-    zero_ray_s[8] <= zero_ray_s[7];
+    for (int stage = 7; stage <= 9; stage++)
+      zero_ray_s[stage] <= zero_ray_s[stage-1];
   end
 
   // rnd(Q, n) as ((2 Q) >>> n + 1) >>> 1, taken as ((Q << 24) >>> b + 1) >>> 1 with b the bit
-  // length, which is also the exact left shift when n is not positive; it lies within 2^24
-  logic signed [25:0] low_7 [3];
-  logic signed [23:0] normal_8 [3];
+  // length, which is also the exact left shift when n is not positive; it lies within 2^24. The
+  // shift by b = 8 g + r takes the steps of eight bits at stage 7 and the rest at stage 8.
+  logic signed [33:0] coarse_7 [3];
+  logic [3:0]         fine_7;
+  logic signed [25:0] low_8 [3];
+  logic signed [23:0] normal_9 [3];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    logic [2:0] top;
+    top = '0;
+    for (int group = 0; group < 8; group++)
+      if (group_set_6[group])
+        top = 3'(group);
+    fine_7 <= group_length_6[top];
     for (int axis = 0; axis < 3; axis++) begin
-      low_7[axis] <= 26'(shift_down(128'(ray_s2[6][axis]) <<< 24, length_6));
-      normal_8[axis] <= (low_7[axis] >= 26'sd16777215) ? 24'sd8388607 : 24'((low_7[axis] + 26'sd1) >>> 1);
+      coarse_7[axis] <= 34'(shift_down(128'(ray_s2[6][axis]) <<< 24, {1'b0, top, 3'b000}));
+      low_8[axis] <= 26'(coarse_7[axis] >>> fine_7);
+      normal_9[axis] <= (low_8[axis] >= 26'sd16777215) ? 24'sd8388607 : 24'((low_8[axis] + 26'sd1) >>> 1);
     end
+  end
 
   // every slot goes through the projection so that the order holds; a slot without a ray
   // sends the camera axis and ignores the result. The slot itself waits in the side queue from
@@ -1763,7 +1781,7 @@ module svm_geometry #(
   logic [7:0]              received_tag;
   logic                    send_ray;
 
-  assign send_ray = project_s[8] && !zero_ray_s[8];
+  assign send_ray = project_s[9] && !zero_ray_s[9];
 
   svm_projection #(
     .CAMERA_WIDTH(CAMERA_WIDTH),
@@ -1773,11 +1791,11 @@ module svm_geometry #(
   ) projection (
     .clk(clk),
     .reset(reset),
-    .in_valid(slot_valid_s[8]),
-    .in_camera(camera_s[8]),
-    .in_nx(send_ray ? normal_8[0] : '0),
-    .in_ny(send_ray ? normal_8[1] : '0),
-    .in_nz(send_ray ? normal_8[2] : 24'sd4194304),
+    .in_valid(slot_valid_s[9]),
+    .in_camera(camera_s[9]),
+    .in_nx(send_ray ? normal_9[0] : '0),
+    .in_ny(send_ray ? normal_9[1] : '0),
+    .in_nz(send_ray ? normal_9[2] : 24'sd4194304),
     .in_tag({send_ray, sent_tag}),
     .cameras(cameras),
     .out_valid(projection_valid),
@@ -1810,7 +1828,7 @@ module svm_geometry #(
       sent_tag <= '0;
       received_tag <= '0;
     end else begin
-      if (slot_valid_s[8])
+      if (slot_valid_s[9])
         sent_tag <= sent_tag + 1'b1;
       if (projection_valid)
         received_tag <= received_tag + 1'b1;
