@@ -697,7 +697,7 @@ module svm_geometry #(
   localparam int STAGE_THETA = STAGE_SORTED + 6;
   localparam int STAGE_PITCH = STAGE_SORTED + 7;
   localparam int STAGE_CUT = STAGE_THETA + 2;
-  localparam int STAGE_RECIPROCAL = STAGE_CUT + 9;
+  localparam int STAGE_RECIPROCAL = STAGE_CUT + 10;
   localparam int FRONT_LATENCY = STAGE_RECIPROCAL + 1;
 
   logic                    valid_s [1:FRONT_LATENCY];
@@ -1249,7 +1249,7 @@ module svm_geometry #(
       cut = (field_limit[position] < near_cut) ? field_limit[position] : near_cut;
       reciprocal_input[2 * position] <= clamped[position];
       reciprocal_input[2 * position + 1] <= cut;
-      below_cut[position] <= clamped[position] < cut;
+      below_cut[position] <= clamped[position] < field_limit[position] && clamped[position] < near_cut;
     end
 
   svm_geometry_delay #(.WIDTH(36), .DEPTH(FRONT_LATENCY - STAGE_THETA)) theta_delay (
@@ -1258,34 +1258,48 @@ module svm_geometry #(
     .out_data({theta_front[0], theta_front[1]})
   );
 
-  // reciprocals 2^32 / g: the bit length, the normalized mantissa, six cycles of
-  // interpolation and the final shift
+  // reciprocals 2^32 / g: the bit length from 8-bit groups over two stages, the normalized
+  // mantissa, six cycles of interpolation and the final shift
   logic [32:0] reciprocal [4];
 
   for (genvar term = 0; term < 4; term++) begin : reciprocals
-    logic [20:0] input_1;
-    logic [4:0]  shift_s [1:8];
-    logic [17:0] mantissa_2;
-    logic [17:0] value_8;
+    logic [20:0] input_s [1:2];
+    logic [2:0]  group_set_1;
+    logic [3:0]  group_length_1 [3];
+    logic [4:0]  shift_s [2:9];
+    logic [17:0] mantissa_3;
+    logic [17:0] value_9;
 
     // m = g << s with s = 18 - bitlength(g) is the top 18 bits of g << (21 - bitlength(g)), and
     // the result v << (s - 2) is (v << (21 - bitlength(g))) >> 5
     always_ff @(posedge clk) begin
-      input_1 <= reciprocal_input[term];
-      shift_s[1] <= 5'd21 - 5'(bit_length(64'(reciprocal_input[term])));
-      mantissa_2 <= 18'(shift_up(128'(input_1), 7'(shift_s[1])) >> 3);
-      for (int stage = 2; stage <= 8; stage++)
+      logic [23:0] padded;
+      logic [4:0]  length;
+      input_s[1] <= reciprocal_input[term];
+      padded = 24'(reciprocal_input[term]);
+      for (int group = 0; group < 3; group++) begin
+        group_set_1[group] <= |padded[8 * group +: 8];
+        group_length_1[group] <= 4'(bit_length(64'(padded[8 * group +: 8])));
+      end
+      input_s[2] <= input_s[1];
+      length = '0;
+      for (int group = 0; group < 3; group++)
+        if (group_set_1[group])
+          length = 5'(8 * group) + 5'(group_length_1[group]);
+      shift_s[2] <= 5'd21 - length;
+      mantissa_3 <= 18'(shift_up(128'(input_s[2]), 7'(shift_s[2])) >> 3);
+      for (int stage = 3; stage <= 9; stage++)
         shift_s[stage] <= shift_s[stage-1];
-      reciprocal[term] <= 33'(shift_up(128'(value_8), 7'(shift_s[8])) >> 5);
+      reciprocal[term] <= 33'(shift_up(128'(value_9), 7'(shift_s[9])) >> 5);
     end
 
     svm_geometry_interpolate #(.FILE({TABLES, "geometry_reciprocal.mem"}), .ENTRIES(1025), .LAST(18'd65536),
                                .FRACTION_BITS(7), .STEP_BITS(8), .DESCENDING(1'b1)) table_reciprocal (
       .clk(clk),
-      .index(11'((mantissa_2 - 18'h20000) >> 7)),
-      .fraction(mantissa_2[6:0]),
+      .index(11'((mantissa_3 - 18'h20000) >> 7)),
+      .fraction(mantissa_3[6:0]),
       .hold(1'b0),
-      .result(value_8)
+      .result(value_9)
     );
   end
 
