@@ -130,4 +130,22 @@ module geometry_tb #(
   assign events = {view_events.underrun, view_events.substituted, view_events.late_skipped,
                    view_events.capped, view_events.late_discarded, view_events.gray};
 
+  // cycles from frame_go to the first pixel issued, for the frame setup budget
+  int unsigned setup_cycles;
+  logic        setup_running;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      setup_running <= 1'b0;
+    end else if (frame_go) begin
+      setup_running <= 1'b1;
+      setup_cycles <= 1;
+    end else if (setup_running) begin
+      setup_cycles <= setup_cycles + 1;
+      if (geometry.issue) begin
+        setup_running <= 1'b0;
+        $display("setup: %0d cycles from frame_go to the first pixel issued", setup_cycles);
+      end
+    end
+
 endmodule
