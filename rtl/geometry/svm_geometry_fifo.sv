@@ -116,11 +116,11 @@ module svm_geometry_split_fifo #(
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
-  // the head's own fields, and the decision fields of the head and the two entries after it, are
-  // read at once from copies in distributed RAM. The body of the head follows a cycle later from
-  // block RAM, whose address is the read pointer itself. An entry becomes visible two cycles
-  // after its write, because the reader registers what it derives from the decision fields
-  // before it decides on them.
+  // the decision fields of the head and the two entries after it are read at once from copies
+  // in distributed RAM, and the head's own fields are a register, read ahead from their own.
+  // The body of the head follows a cycle later from block RAM, whose address is the read
+  // pointer itself. An entry becomes visible two cycles after its write, because the reader
+  // registers what it derives from the decision fields before it decides on them.
   logic [HEAD_WIDTH-1:0]   heads [0:DEPTH-1];
   logic [BODY_WIDTH-1:0]   bodies [0:DEPTH-1];
   logic [ADDRESS_BITS:0]   write_pointer;
@@ -129,7 +129,6 @@ module svm_geometry_split_fifo #(
   logic                    popped;
 
   assign popped = read && !empty;
-  assign head = heads[read_pointer[0][ADDRESS_BITS-1:0]];
 
   for (genvar copy = 0; copy < 3; copy++) begin : copies
     logic [STATUS_WIDTH-1:0] statuses [0:DEPTH-1];
@@ -147,6 +146,7 @@ module svm_geometry_split_fifo #(
       bodies[write_pointer[ADDRESS_BITS-1:0]] <= write_body;
     end
     body <= bodies[read_pointer[0][ADDRESS_BITS-1:0]];
+    head <= heads[popped ? read_pointer[1][ADDRESS_BITS-1:0] : read_pointer[0][ADDRESS_BITS-1:0]];
   end
 
   always_ff @(posedge clk) begin
