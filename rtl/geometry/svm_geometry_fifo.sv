@@ -121,7 +121,7 @@ module svm_geometry_split_fifo #(
   // The body of the head follows a cycle later from block RAM, whose address is the read
   // pointer itself. An entry becomes visible two cycles after its write, because the reader
   // registers what it derives from the decision fields before it decides on them.
-  logic [HEAD_WIDTH-1:0]   heads [0:DEPTH-1];
+  (* ram_style = "distributed" *) logic [HEAD_WIDTH-1:0] heads [0:DEPTH-1];
   logic [BODY_WIDTH-1:0]   bodies [0:DEPTH-1];
   logic [ADDRESS_BITS:0]   write_pointer;
   logic [ADDRESS_BITS:0]   visible_pointer [2];
