@@ -468,28 +468,7 @@ module svm_geometry #(
               dot_operation == 4'd0 && dot_digit == 6'd63)
             dot_request <= 1'b1;
           if (dot_done) begin
-            // store the result and start the next product
-            case (dot_phase)
-              PHASE_VIEW: view_origin[dot_operation[1:0]] <= OPERAND_BITS'(dot_result);
-              PHASE_CAMERA: begin
-                case (dot_operation)
-                  4'd0, 4'd1: row_line[dot_camera][dot_operation[0]] <= ROW_BITS'(dot_result);
-                  4'd3, 4'd4, 4'd5: row_column_step[dot_camera][2'(dot_operation - 4'd3)] <= COLUMN_STEP_BITS'(dot_result);
-                  4'd6, 4'd7, 4'd8: row_delta[dot_camera][2'(dot_operation - 4'd6)] <= ROW_DELTA_BITS'(dot_result);
-                  default: ;
-                endcase
-              end
-              default: begin
-                case (dot_operation)
-                  4'd0: length_column_column <= SQUARE_STEP_BITS'(dot_result);
-                  4'd1: length_column_wrap <= CROSS_STEP_BITS'(dot_result);
-                  4'd2: length_row_row <= SQUARE_STEP_BITS'(dot_result);
-                  4'd3: length_delta_step <= CROSS_STEP_BITS'(dot_result);
-                  default: azimuth_pitch <= 27'((dot_result + 86'sd32768) >>> 16);
-                endcase
-              end
-            endcase
-
+            // start the next product; the result is stored in the next cycle
             dot_request <= 1'b1;
             case (dot_phase)
               PHASE_VIEW: begin
@@ -610,6 +589,55 @@ module svm_geometry #(
 
   assign ground_step = root_value;
 
+  // results are stored a cycle after their product is done, under enables registered with it,
+  // so that the decode of the product does not reach the wide result registers
+  logic [2:0]              store_view;
+  logic [11:0]             store_camera;
+  logic [4:0]              store_shared;
+  logic [CAMERA_COUNT-1:0] store_target;
+
+  always_ff @(posedge clk) begin
+    for (int operation = 0; operation < 3; operation++)
+      store_view[operation] <= !reset && state == FRAME && dot_done && dot_phase == PHASE_VIEW &&
+                               dot_operation == 4'(operation);
+    for (int operation = 0; operation < 12; operation++)
+      store_camera[operation] <= !reset && state == FRAME && dot_done && dot_phase == PHASE_CAMERA &&
+                                 dot_operation == 4'(operation);
+    for (int operation = 0; operation < 5; operation++)
+      store_shared[operation] <= !reset && state == FRAME && dot_done && dot_phase == PHASE_SHARED &&
+                                 dot_operation == 4'(operation);
+    for (int camera = 0; camera < CAMERA_COUNT; camera++)
+      store_target[camera] <= dot_camera == 2'(camera);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int operation = 0; operation < 3; operation++)
+      if (store_view[operation])
+        view_origin[operation] <= OPERAND_BITS'(dot_result);
+    for (int camera = 0; camera < CAMERA_COUNT; camera++)
+      if (store_target[camera]) begin
+        for (int row = 0; row < 2; row++)
+          if (store_camera[row])
+            row_line[camera][row] <= ROW_BITS'(dot_result);
+        for (int row = 0; row < 3; row++) begin
+          if (store_camera[3 + row])
+            row_column_step[camera][row] <= COLUMN_STEP_BITS'(dot_result);
+          if (store_camera[6 + row])
+            row_delta[camera][row] <= ROW_DELTA_BITS'(dot_result);
+        end
+      end
+    if (store_shared[0])
+      length_column_column <= SQUARE_STEP_BITS'(dot_result);
+    if (store_shared[1])
+      length_column_wrap <= CROSS_STEP_BITS'(dot_result);
+    if (store_shared[2])
+      length_row_row <= SQUARE_STEP_BITS'(dot_result);
+    if (store_shared[3])
+      length_delta_step <= CROSS_STEP_BITS'(dot_result);
+    if (store_shared[4])
+      azimuth_pitch <= 27'((dot_result + 86'sd32768) >>> 16);
+  end
+
 `ifndef SYNTHESIS
   // the frame steps are kept in the widths derived for every register value; check that each
   // result of the setup fits its register
@@ -665,13 +693,15 @@ module svm_geometry #(
 
 
   always_ff @(posedge clk) begin
-    if (state == FRAME && dot_done && dot_phase == PHASE_CAMERA)
-      case (dot_operation)
-        4'd9: length_pixel[dot_camera] <= LENGTH_BITS'(dot_result) + (panorama ? LENGTH_BITS'(1) <<< 40 : '0);
-        4'd10: length_column[dot_camera] <= LENGTH_COLUMN_BITS'(dot_result);
-        4'd11: length_delta[dot_camera] <= LENGTH_BITS'(dot_result);
-        default: ;
-      endcase
+    for (int camera = 0; camera < CAMERA_COUNT; camera++)
+      if (store_target[camera]) begin
+        if (store_camera[9])
+          length_pixel[camera] <= LENGTH_BITS'(dot_result) + (panorama ? LENGTH_BITS'(1) <<< 40 : '0);
+        if (store_camera[10])
+          length_column[camera] <= LENGTH_COLUMN_BITS'(dot_result);
+        if (store_camera[11])
+          length_delta[camera] <= LENGTH_BITS'(dot_result);
+      end
     if (state == ROOT_SEARCH) begin
       azimuth <= view.azimuth;
     end else if (issue) begin
@@ -734,10 +764,10 @@ module svm_geometry #(
   // the z rows advance as each pixel passes the panorama products, where they join the
   // panorama terms, so they need no delay line
   always_ff @(posedge clk) begin
-    if (state == FRAME && dot_done && dot_phase == PHASE_CAMERA && dot_operation == 4'd2)
-      z_pixel[dot_camera] <= ROW_BITS'(dot_result);
-    else if (valid_s[STAGE_PRODUCT])
-      for (int camera = 0; camera < CAMERA_COUNT; camera++)
+    for (int camera = 0; camera < CAMERA_COUNT; camera++)
+      if (store_camera[2] && store_target[camera])
+        z_pixel[camera] <= ROW_BITS'(dot_result);
+      else if (valid_s[STAGE_PRODUCT])
         z_pixel[camera] <= z_pixel_next[camera];
   end
 
