@@ -435,6 +435,16 @@ module svm_geometry #(
 
   assign issue_allowed = state == RUN && window_open && window_ahead && pixel_room;
   assign issue = issue_allowed;
+
+  // the accumulators step a cycle after the issue, from registers, because their enable reaches
+  // about a thousand flip-flops across the unit
+  logic stepped;
+  logic stepped_line_end;
+
+  always_ff @(posedge clk) begin
+    stepped <= issue && !reset;
+    stepped_line_end <= line_end;
+  end
   assign frame_end = line_end && issue_y == position_t'(VIEW_HEIGHT - 1);
 
   always_ff @(posedge clk) begin
@@ -527,13 +537,13 @@ module svm_geometry #(
           root_wait <= root_wait + 1'b1;
           if (!panorama)
             state <= RUN;
-          else if (root_wait == 4'd10) begin
+          else if (root_wait == 4'd11) begin
             line_high <= line_half_shift >= 6'd27;
             line_down <= line_half_shift - 6'd27;
             line_up <= 6'd27 - line_half_shift;
-          end else if (root_wait == 4'd11) begin
-            line_round <= 32'(line_inverse) + ((32'(1) << line_down) >> 1);
           end else if (root_wait == 4'd12) begin
+            line_round <= 32'(line_inverse) + ((32'(1) << line_down) >> 1);
+          end else if (root_wait == 4'd13) begin
             // cosine of the slope, 2^-24, the rounding and the shift in two cycles of their own
             line_cosine <= line_high ? 25'(line_round >> line_down) : 25'(45'(line_inverse) << line_up);
             state <= LINE_DOT;
@@ -678,7 +688,7 @@ module svm_geometry #(
       .value(length_pixel[camera]),
       .first(length_delta[camera]),
       .second(LENGTH_BITS'(length_column[camera])),
-      .select(line_end),
+      .select(stepped_line_end),
       .sum(length_pixel_next[camera])
     );
 
@@ -686,7 +696,7 @@ module svm_geometry #(
       .value(length_column[camera]),
       .first(LENGTH_COLUMN_BITS'(length_column_wrap)),
       .second(LENGTH_COLUMN_BITS'(length_column_column)),
-      .select(line_end),
+      .select(stepped_line_end),
       .sum(length_column_next[camera])
     );
   end
@@ -704,19 +714,19 @@ module svm_geometry #(
       end
     if (state == ROOT_SEARCH) begin
       azimuth <= view.azimuth;
-    end else if (issue) begin
+    end else if (stepped) begin
       for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
         length_pixel[camera] <= length_pixel_next[camera];
         length_column[camera] <= length_column_next[camera];
-        if (line_end)
+        if (stepped_line_end)
           length_delta[camera] <= length_delta[camera] + LENGTH_BITS'(length_delta_step);
       end
-      azimuth <= line_end ? view.azimuth : azimuth + view.azimuth_step;
+      azimuth <= stepped_line_end ? view.azimuth : azimuth + view.azimuth_step;
     end
   end
 
   // ranking pipeline
-  // stage n holds a pixel issued n cycles earlier
+  // stage n holds a pixel that stepped the accumulators n cycles earlier, a cycle after its issue
 
   localparam int STAGE_ROOT = 9;
   localparam int STAGE_PRODUCT = STAGE_ROOT + 2;
@@ -737,8 +747,8 @@ module svm_geometry #(
   position_t               y_front;
 
   always_ff @(posedge clk) begin
-    valid_s[1] <= issue && !reset;
-    line_end_s[1] <= line_end;
+    valid_s[1] <= stepped && !reset;
+    line_end_s[1] <= stepped_line_end;
     for (int camera = 0; camera < CAMERA_COUNT; camera++)
       enabled_s[1][camera] <= cameras[camera].enable;
     for (int stage = 2; stage <= FRONT_LATENCY; stage++)
@@ -771,7 +781,7 @@ module svm_geometry #(
         z_pixel[camera] <= z_pixel_next[camera];
   end
 
-  svm_geometry_delay #(.WIDTH(2 * $bits(position_t)), .DEPTH(FRONT_LATENCY)) position_delay (
+  svm_geometry_delay #(.WIDTH(2 * $bits(position_t)), .DEPTH(FRONT_LATENCY + 1)) position_delay (
     .clk(clk),
     .in_data({issue_x, issue_y}),
     .out_data({x_front, y_front})
