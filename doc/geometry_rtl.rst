@@ -97,31 +97,37 @@ follows the projection's results. Every stage ends in registers, and stage
    :header-rows: 1
 
    * - Stages
-     - Front part (from pixel issue)
+     - Front part (from the cycle after the pixel issue)
    * - 0
-     - accumulators hold the squared ray lengths and the panorama azimuth
-   * - 1 to 8
-     - inverse roots of the four squared lengths (bit length, normalization, six cycles of table interpolation), sine and cosine of the azimuth (stages 1 to 7) and ``(C, S)`` at stage 8
-   * - 9, 10
-     - panorama z products on the shared multipliers; the z rows advance as the pixel passes stage 10
-   * - 11
+     - accumulators hold the squared ray lengths and the panorama azimuth, and step at the end of the stage
+   * - 1 to 9
+     - inverse roots of the four squared lengths (leading zero pairs per group of eight pairs, shift by whole groups, shift inside the top group, six cycles of table interpolation)
+   * - 2 to 9
+     - sine and cosine of the azimuth (positions registered at stage 2, interpolation to stage 8), ``(C, S)`` at stage 9
+   * - 9 to 11
+     - panorama z products: ``(C, S)`` enters the multipliers' input registers at stage 9, the products are turned at stage 11, where the z rows advance
+   * - 12
      - z rows with the panorama terms
-   * - 12, 13
-     - z rounded to the root's scale and saturated
-   * - 14, 15
-     - key products and keys
-   * - 16, 17
+   * - 13 to 15
+     - z shifted to the root's scale in two steps and its fit tested on 8-bit groups, then rounded and saturated into the key multiplier's input register
+   * - 16 to 18
+     - key products, rounding, clamp
+   * - 19, 20
      - ranks, then the nearest three selected with their z rows and roots
-   * - 18 to 23
+   * - 21 to 26
      - arc cosines of the nearest three
-   * - 18 to 22
-     - minification pitch of the nearest two
-   * - 24, 25
+   * - 21 to 27
+     - minification pitch of the nearest two (ground products summed over two stages, shift and fit test over two more)
+   * - 27, 28
      - cut and clamped angle of the nearest two
-   * - 26 to 34
-     - four reciprocals (bit length, mantissa, six cycles of interpolation, shift)
-   * - 35
+   * - 29 to 38
+     - four reciprocals (bit length from 8-bit groups over two stages, mantissa, six cycles of interpolation, shift)
+   * - 39
      - angular terms, pixel queue write (64 entries)
+
+The accumulators step a cycle after the issue, under a registered copy of
+it, because their enable reaches about a thousand flip-flops across the
+unit.
 
 The issue part reads the pixel queue, decides the pixel kind, applies the
 late rule and the SECOND_CAP count, and sends one slot a cycle: the nearest
@@ -135,22 +141,33 @@ the nearest two.
 
    * - Stages
      - Issue part (from the queue's head)
+   * - 0
+     - decision register and head register; the panorama x and y operands of the slot's camera enter their multipliers
    * - 1
-     - slot from the decision register and the head of the queue entry
+     - slot, x and y rows of the slot's camera
    * - 2
-     - the rest of the entry, which the queue delivers a cycle later; the slot is written to the side queue
-   * - 2 to 4
-     - panorama x and y rows on four multipliers, camera ray ``Q``
-   * - 5 to 8
-     - magnitudes, bit length, shift and rounding of the block normalization, then ``svm_projection``
+     - the body of the entry, which the queue delivers a cycle later; the slot is written to the side queue; panorama products
+   * - 3, 4
+     - panorama products turned, then the camera ray ``Q``
+   * - 5 to 9
+     - block normalization: magnitudes ored, bit lengths of 8-bit groups, shift by whole groups, shift inside the group, rounding; then ``svm_projection``
 
-The decision of a pixel (kind, pair or capped) is a register. It is formed
-for the head of the queue while the head waits, and for the entry after it in
-the cycle the head leaves, so the pop, the slot and the x and y accumulators
-follow from registers alone. The pixel loop likewise tests the line FIFO's
-window a cycle ahead, for the pixel that will then be next, with the window
-end of the cycle before. While the window end only moves forward, the test
-holds a pixel back by at most a cycle.
+The decision of a pixel is a register. The pixel queue delivers the
+decision fields of the head and of the two entries after it at once, and
+each cycle their comparisons against the late-rule thresholds and their
+kind without the late rule are registered. The decision is then formed from
+the registered fields of the entry that will be the head in the next cycle,
+which is one of the three because the registered fields are a cycle old
+and at most one entry leaves a cycle. The pop, the slot and the x and y
+accumulators follow from registers alone.
+
+The pixel loop tests the line FIFO's window a cycle ahead, for the pixel
+that will then be next, against limits registered from the window end (the
+end line, the line before it, the first line of the half view before each,
+and the end column and the column before it). The test therefore sees the
+window end of two cycles before. While the window end only moves forward,
+the test holds a pixel back by at most two cycles. The window end must lie
+inside the view, as ``svm_line_fifo`` delivers it.
 
 A slot without a ray (gray, substitute, late, a zero ray) sends the camera
 axis and its result is ignored, so that the order and the slot count stay
@@ -176,17 +193,43 @@ projection's latency.
    * - 17, 18
      - the two samples of a seam pixel paired, then the dividend of the pair
    * - 19 to 30
-     - share of the nearest camera, one quotient bit a stage, then the output queue
+     - share of the nearest camera, one quotient bit a stage
+   * - 31
+     - samples registered, then the output queue
 
 Delays of four stages or more are rings in distributed RAM with a registered
 read address and a registered output. The write address of a ring has no
 reset and starts at zero from its initial value. Without it a four-state
 simulation keeps the address unknown, and with it the slot flags and tags
-that pass the ring. A table interpolation reads the block
-RAM, registers its output before any logic, takes the difference of the two
-entries, and forms the product of the difference and the fraction in two
-stages of four terms each. The shift-and-add products of the weights are
-trees of pairs, and no stage holds more than two adders in series.
+that pass the ring.
+
+A table interpolation reads the block RAM and registers its output before
+any logic. It takes the difference of the two entries in the next stage and
+multiplies it by the fraction on a MULT18X18D with its own input and output
+registers. The rounding half is placed below the entry, so that one addition
+both rounds the product and applies it, and the result leaves six cycles
+after the index. For an ascending table ``T + floor((p + h) / 2^F)`` is
+``floor((T 2^F + h + p) / 2^F)``, and for a descending one
+``T - floor((p + h) / 2^F)`` is ``floor((T 2^F + h - 1 - p) / 2^F)``, with
+``h = 2^(F-1)``.
+
+Every product of the unit outside the projection runs on a MULT18X18D with
+its input and output registers (``svm_resampler_multiplier``), and no fabric
+copy of those registers is kept. Where an operand is the result of logic
+(the rounded z, the ``(C, S)`` of the quadrant, the scale of the camera),
+that logic feeds the input register directly. The remaining shift-and-add
+products (the weight and the top two bits of the minification bound) are
+trees of pairs, and no stage holds more than two adders in series. Where a
+value is normalized, the ors and bit lengths of its 8-bit groups are
+registered first, and the shift is split into a step of whole groups and a
+step inside the group.
+
+The length, z row and x and y row accumulators step by one of two
+differences (the column difference along a line, the line difference at its
+end). The choice sits in the carry cells (``svm_geometry_select_add``): each
+CCU2C takes the select on D and forms ``A ^ (D ? B : C)`` in its own LUT,
+whose carry generate is A, so no multiplexer stands in front of the adders.
+In simulation the module is a behavioural select and add.
 
 Frame start
 -----------
@@ -199,8 +242,11 @@ operands of the three lanes, and adds the sum a stage later to one 86-bit
 accumulator. The top bit is the sign bit and its term is subtracted. A
 product takes 42 cycles. The operand vectors are registers, and a product is
 loaded three cycles after it is requested, which gives them time to settle
-after the camera changes. A product takes about 48 cycles from one to the
-next.
+after the camera changes. The operands of each lane are chosen by and-or
+trees under one-hot selects, which are registered from the phase and the
+product a cycle after they change. A result is stored in the cycle after its
+product is done, under enables registered with the product, while the
+accumulator still holds it. A product takes 48 cycles from one to the next.
 
 .. list-table::
    :header-rows: 1
@@ -234,20 +280,24 @@ line change. ``W - 1`` is a constant in signed digits (1919 is
 view whose origin ray is (0, 0, PS) and whose row step is (0, 0, PSS), with
 2^40 added to the squared length.
 
-There are 56 products, about 2,700 cycles, followed by the ground step
-length (a 24-step square root). The short configuration of view 0 has about
+There are 56 products of 48 cycles, followed by the ground step length (a
+24-step square root). In the unit testbench the first pixel is issued 2,715
+cycles after ``frame_go`` with the perspective and ground registers, and
+2,824 cycles after it with the panorama registers of view 0, which include
+the wait of the first line. The short configuration of view 0 has about
 5,300 clk_mem cycles of vertical blanking, so the setup ends before its
 first line. A panorama line waits for the inverse root of its squared length
-(root 0, whose input is the line's squared length at that point) and two
-more products for the line pitch, about 110 cycles. Perspective and ground
-lines need no wait. Pixels of an unfinished frame that are already in the
+(root 0, whose input is the line's squared length at that point), three
+cycles for the rounding and shift of the cosine of the slope, and two more
+products for the line pitch, about 110 cycles. Perspective and ground lines
+need no wait. Pixels of an unfinished frame that are already in the
 queues still leave after ``frame_go``, so they arrive late at the line FIFO
 and are discarded there.
 
-The panorama line pitch is read at stage 21 without a delay line. It changes
+The panorama line pitch is read at stage 27 without a delay line. It changes
 a cycle after the line wait ends, about 110 cycles after the last pixel of
 the line before was issued and long after that pixel left the front part
-(35 stages). A testbench assertion checks that no pixel is past stage 1
+(39 stages). A testbench assertion checks that no pixel is past stage 1
 when it changes.
 
 Widths
@@ -280,9 +330,41 @@ every value that is used fits it, whatever the intermediate steps are. With
 The perspective bound uses ``|256 x - VCX| < 2^20`` and ``VF < 2^20``, the
 ground bound the 24-bit origin and steps and ``|256 P| <= 2^23``. The camera
 rows are therefore held in 59 bits and the squared lengths in 80, for every
-register value and not only the supported ranges. The line steps and
-differences are stored modulo the same widths. The inverse root normalizes
-80 bits, so its half shift lies between 0 and 39.
+register value and not only the supported ranges. The inverse root
+normalizes 80 bits, so its half shift lies between 0 and 39.
+
+The steps and differences are constants of the frame or values whose own
+bound is smaller, so each is held in the width of its bound and
+sign-extended where it is added. With ``|C_k|, |R_k| <= 2^25`` in
+perspective views and ``2^23`` in ground views, ``C = 0`` and
+``R = (0, 0, PSS)`` in panorama views, and ``|V_k| <= 2047 2^25 < 2^36``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bound
+     - Bits
+   * - column step of a camera row, ``C . R_k``
+     - ``3 2^25 2^17 < 2^44``
+     - 45
+   * - line difference of a camera row, ``V . R_k``
+     - ``3 2^36 2^17 < 2^55``
+     - 56
+   * - ``2 C . C`` and ``2 R . R``
+     - ``6 2^50 < 2^53``
+     - 54
+   * - ``2 C . V`` and ``2 R . V``
+     - ``6 2^25 2^36 < 2^64``
+     - 65
+   * - column difference of a squared length, ``C . (2 W + C)``
+     - ``3 2^25 (6 2^37 + 2^25) < 2^67``
+     - 68
+
+The column difference is that of the current pixel, whose ray keeps the
+bound of the table above up to the first pixel of line ``VIEW_HEIGHT``,
+where the accumulators stop. In simulation an assertion checks every result
+of the setup against the width of its register.
 
 Stall and credit
 ----------------
@@ -295,16 +377,33 @@ output credit is above zero. The output credit starts at the depth of the
 output queue (256), falls with every slot and rises when a sample leaves
 the unit or when a seam pixel ends with a single sample. The side queue has
 the same depth, so neither queue can overflow (a testbench assertion in
-the queues checks this).
+the queues checks this). Each credit keeps whether it is above zero as a
+register of its own, loaded with the next count.
 
-The queues read their block RAM synchronously. An entry becomes visible one
-cycle after it is written, so the read never meets a write to the same
-address and needs no bypass. The pixel queue keeps the fields of the issue
-decision (position, raster line, first and last column, usable count,
-nearest and second camera, and whether the second has an angular term) in
-two copies of distributed RAM, read at once for the head and the entry after
-it, and the rest of the entry in block RAM at the read pointer, which arrives
-a cycle later.
+The queues read their block RAM synchronously. An entry of the side and
+output queues becomes visible one cycle after it is written, so the read
+never meets a write to the same address and needs no bypass. The pixel queue
+keeps an entry in three parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Fields
+     - Storage
+   * - decision fields
+     - raster line, column, first and last column, usable count, nearest and second camera, whether the second has an angular term
+     - three copies in distributed RAM, read at the read pointer and the two entries after it
+   * - head
+     - position, nearest and second camera, ``(C, S)`` magnitudes and signs
+     - distributed RAM, read into the head register for the entry that will be the head
+   * - body
+     - z rows, ranking angles, pitches and angular terms of the nearest two
+     - block RAM at the read pointer, a cycle after the head
+
+An entry of the pixel queue becomes visible two cycles after it is written,
+because the decision fields are registered once before the decision is made
+from them. This adds two cycles to a queue that was empty.
 
 A seam pixel can put two samples out in one cycle, but always right after
 its own empty first slot, so one held sample is enough to write the output
@@ -323,9 +422,19 @@ in time when ``lines_ahead`` is 0 and ``gap >= LATE_MARGIN``, when
 ``KIND_LATE`` (camera 0, u = v = 0, weight 2048) without a projection and is
 counted in ``late_skipped``. A late pixel takes no second projection, so it
 does not count against SECOND_CAP. The test is skipped while
-``position_valid`` is low. The position is registered once more and the
-decision is made a cycle ahead, so the test sees the raster position of two
-cycles before, and the pixel's raster line is stored with it in the queue.
+``position_valid`` is low.
+
+The thresholds are registered from the raster position alone: the
+position's line and the line after it, the lines from two to half a frame
+ahead with their wrap, and the columns ``LATE_MARGIN`` and
+``LATE_MARGIN - H_TOTAL`` after the position's column. The position's line
+must be below ``V_TOTAL`` and ``VIEW_WIDTH`` must not exceed ``H_TOTAL``.
+The comparisons of a queued pixel with the thresholds are registered, and
+the decision is made from them a cycle ahead, so the test sees the raster
+position of three cycles before. The pixel's raster line is stored with it
+in the queue. Whether the line's count of second projections is below
+SECOND_CAP is a register kept for the count of the next cycle, and zero
+counts compare as ``SECOND_CAP > 0``.
 
 Verification
 ------------
@@ -341,7 +450,14 @@ holds the raster at line 10, column 96 of the view and expects exactly the
 pixels that the rule above marks late. Two planted changes on the model
 side (one LSB of a view rotation element, 64 LSBs of BLEND_BAND) must make
 the comparison fail. The argument ``standin`` replaces ``svm_projection`` by
-a simulation-only module that calls the model's projection through DPI.
+a simulation-only module that calls the model's projection through DPI. The
+testbench prints the cycles from ``frame_go`` to the first pixel issued.
+
+Before the simulations, ``tb/unit/geometry/select_add_proof.sh`` proves with
+a yosys SAT run and yosys's own ECP5 cell models that the carry-cell form of
+``svm_geometry_select_add`` equals its behavioural form at widths 3, 4, 59
+and 80, and that a copy with one LUT bit changed is not proved equal. The
+run script counts the proof as its first check, so it reports 25 checks.
 
 The register sets lie inside the supported ranges, so the width bounds above
 for other register values rest on the derivation and not on a run. The
@@ -353,13 +469,15 @@ not simulated.
 Resources
 ---------
 
-The unit uses 19 MULT18X18D outside the projection: eight for the panorama
-z rows (four of them also form the ground step times the inverse root of the
-nearest two in ground views), four for the keys, four for the panorama x and y rows of the
-projected camera, and three for the minification bound. An unsigned 18-bit
-operand enters a multiplier as a zero-extended 19-bit value, which maps to a
-MULT18X18D with that input unsigned, so no correction terms are added.
-Products with an operand of 12 bits or less are written as shifts and adds.
+The unit uses 33 MULT18X18D outside the projection, every one with its own
+input and output registers: 14 for the table interpolations (four inverse
+roots, sine, cosine, three arc cosines, four reciprocals, angle over sine),
+eight for the panorama z rows (four of them also form the ground step times
+the inverse root of the nearest two in ground views), four for the keys,
+four for the panorama x and y rows of the projected camera, and three for
+the minification bound. An unsigned 18-bit operand enters a multiplier with
+that input unsigned, so no correction terms are added. The weight and the
+top two bits of the minification bound are shifts and adds.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +501,8 @@ Products with an operand of 12 bits or less are written as shifts and adds.
      - 1
      - back part
    * - pixel queue
-     - 9
-     - body of the entry, 290 bits by 64
+     - 8
+     - body of the entry, 256 bits by 64
    * - side queue, output queue
      - 3 each
      - 256 entries each
