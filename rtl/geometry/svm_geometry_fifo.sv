@@ -117,11 +117,12 @@ module svm_geometry_split_fifo #(
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
   // the decision fields of the head and the two entries after it are read at once from copies
-  // in distributed RAM, and the head's own fields are a register, read ahead from their own.
+  // in distributed RAM, and the head's own fields are a register, loaded from two copies of
+  // their own read at the head and the entry after it, so that the pop only selects between them.
   // The body of the head follows a cycle later from block RAM, whose address is the read
   // pointer itself. An entry becomes visible two cycles after its write, because the reader
   // registers what it derives from the decision fields before it decides on them.
-  (* ram_style = "distributed" *) logic [HEAD_WIDTH-1:0] heads [0:DEPTH-1];
+  logic [HEAD_WIDTH-1:0]   head_read [2];
   logic [BODY_WIDTH-1:0]   bodies [0:DEPTH-1];
   logic [ADDRESS_BITS:0]   write_pointer;
   logic [ADDRESS_BITS:0]   visible_pointer [2];
@@ -129,6 +130,16 @@ module svm_geometry_split_fifo #(
   logic                    popped;
 
   assign popped = read && !empty;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : head_copies
+    (* ram_style = "distributed" *) logic [HEAD_WIDTH-1:0] heads [0:DEPTH-1];
+
+    assign head_read[copy] = heads[read_pointer[copy][ADDRESS_BITS-1:0]];
+
+    always_ff @(posedge clk)
+      if (write)
+        heads[write_pointer[ADDRESS_BITS-1:0]] <= write_head;
+  end
 
   for (genvar copy = 0; copy < 3; copy++) begin : copies
     logic [STATUS_WIDTH-1:0] statuses [0:DEPTH-1];
@@ -142,11 +153,10 @@ module svm_geometry_split_fifo #(
 
   always_ff @(posedge clk) begin
     if (write) begin
-      heads[write_pointer[ADDRESS_BITS-1:0]] <= write_head;
       bodies[write_pointer[ADDRESS_BITS-1:0]] <= write_body;
     end
     body <= bodies[read_pointer[0][ADDRESS_BITS-1:0]];
-    head <= heads[popped ? read_pointer[1][ADDRESS_BITS-1:0] : read_pointer[0][ADDRESS_BITS-1:0]];
+    head <= popped ? head_read[1] : head_read[0];
   end
 
   always_ff @(posedge clk) begin
