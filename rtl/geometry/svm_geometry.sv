@@ -365,7 +365,13 @@ module svm_geometry #(
   logic [5:0]  line_up;
   logic [31:0] line_round;
 
-  // ground step length by bit-serial square root of the longer step
+  // ground step length by bit-serial square root of the longer step; the comparison of the
+  // two steps is a register, because both are stored long before the root starts
+  logic        column_longer;
+
+  always_ff @(posedge clk)
+    column_longer <= length_column_column > length_row_row;
+
   logic [47:0] root_radicand;
   logic [47:0] root_remainder;
   logic [23:0] root_value;
@@ -503,8 +509,7 @@ module svm_geometry #(
                 if (dot_operation == 4'd4) begin
                   dot_request <= 1'b0;
                   state <= ROOT_SEARCH;
-                  root_radicand <= (length_column_column > length_row_row) ? 48'(length_column_column >>> 1)
-                                                                          : 48'(length_row_row >>> 1);
+                  root_radicand <= column_longer ? 48'(length_column_column >>> 1) : 48'(length_row_row >>> 1);
                   root_remainder <= '0;
                   root_value <= '0;
                   root_bit <= '0;
@@ -1831,6 +1836,13 @@ module svm_geometry #(
   logic                    projection_covered;
   logic [17:0]             projection_h;
   logic [8:0]              projection_tag;
+  logic                    result_valid;
+  camera_t                 result_camera;
+  coord_t                  result_u;
+  coord_t                  result_v;
+  logic                    result_covered;
+  logic [17:0]             result_h;
+  logic [8:0]              result_tag;
   logic [7:0]              sent_tag;
   logic [7:0]              received_tag;
   logic                    send_ray;
@@ -1852,14 +1864,26 @@ module svm_geometry #(
     .in_nz(send_ray ? normal_9[2] : 24'sd4194304),
     .in_tag({send_ray, sent_tag}),
     .cameras(cameras),
-    .out_valid(projection_valid),
-    .out_camera(projection_camera),
-    .out_u(projection_u),
-    .out_v(projection_v),
-    .out_covered(projection_covered),
-    .out_h(projection_h),
-    .out_tag(projection_tag)
+    .out_valid(result_valid),
+    .out_camera(result_camera),
+    .out_u(result_u),
+    .out_v(result_v),
+    .out_covered(result_covered),
+    .out_h(result_h),
+    .out_tag(result_tag)
   );
+
+  // the results are registered once before they read the side queue, whose read address
+  // follows the valid bit
+  always_ff @(posedge clk) begin
+    projection_valid <= result_valid && !reset;
+    projection_camera <= result_camera;
+    projection_u <= result_u;
+    projection_v <= result_v;
+    projection_covered <= result_covered;
+    projection_h <= result_h;
+    projection_tag <= result_tag;
+  end
 
   slot_t side;
   logic  side_empty;
