@@ -179,7 +179,7 @@ projection's latency.
    :header-rows: 1
 
    * - Stages
-     - Back part (from the projection's result)
+     - Back part (from the projection's result, registered once)
    * - 1 to 7
      - angle over sine of the ranking angle
    * - 2 to 4
@@ -196,6 +196,9 @@ projection's latency.
      - share of the nearest camera, one quotient bit a stage
    * - 31
      - samples registered, then the output queue
+
+The projection's results are registered once before their valid bit reads
+the side queue, whose read address it drives.
 
 Delays of four stages or more are rings in distributed RAM with a registered
 read address and a registered output. The write address of a ring has no
@@ -281,10 +284,10 @@ view whose origin ray is (0, 0, PS) and whose row step is (0, 0, PSS), with
 2^40 added to the squared length.
 
 There are 56 products of 48 cycles, followed by the ground step length (a
-24-step square root). In the unit testbench the first pixel is issued 2,715
-cycles after ``frame_go`` with the perspective and ground registers, and
-2,824 cycles after it with the panorama registers of view 0, which include
-the wait of the first line. The short configuration of view 0 has about
+24-step square root), whose choice of the longer step is a register. In the
+unit testbench the first pixel is issued 2,715 cycles after ``frame_go``
+with the perspective and ground registers, and 2,824 cycles after it with
+the panorama registers of view 0, which include the wait of the first line. The short configuration of view 0 has about
 5,300 clk_mem cycles of vertical blanking, so the setup ends before its
 first line. A panorama line waits for the inverse root of its squared length
 (root 0, whose input is the line's squared length at that point), three
@@ -396,7 +399,7 @@ keeps an entry in three parts:
      - three copies in distributed RAM, read at the read pointer and the two entries after it
    * - head
      - position, nearest and second camera, ``(C, S)`` magnitudes and signs
-     - distributed RAM, read into the head register for the entry that will be the head
+     - two copies in distributed RAM, read at the read pointer and the entry after it, one of them loaded into the head register
    * - body
      - z rows, ranking angles, pitches and angular terms of the nearest two
      - block RAM at the read pointer, a cycle after the head
