@@ -3,8 +3,13 @@
 This record covers the area and timing work on `svm_geometry` outside the
 projection (`svm_geometry*.sv`). The unit still reproduces
 `ViewGeometry::pixel()` bit for bit: every RTL state listed below passed the
-equivalence harness with 24 passed and 0 failed. Of the targets of this part
-only the multiplier count is met, and the whole unit does not meet 167 MHz.
+equivalence harness (24 checks, and 25 with the carry-cell proof from commit
+64b8a37 on), and the top-level scenarios passed at 3974ac4, 1df2060,
+724ddd5, 7a1fd50 and 619835b (15 of 15 each). None of the targets of
+this part is met. The multiplier count was met up to run 20 and is exceeded
+since the table interpolations moved to MULT18X18D (33 outside the
+projection against 20), which two units leave room for in the device (144
+of 156). The whole unit does not meet 167 MHz.
 
 ## Measuring the part alone
 
@@ -52,9 +57,33 @@ after one synthesis:
 | 13 | 13 | 19,739 | 6,499 | 37,169 | 22,689 | 32 | 30 | 46.60 MHz | 50.37 MHz |
 | 19 | 19 | 20,009 | 6,564 | 38,099 | 22,849 | 32 | 30 | 72.14 MHz | 70.33 MHz |
 | 20 | 20 | 19,910 | 6,458 | 37,740 | 22,819 | 32 | 30 | 83.15 MHz | 80.39 MHz |
+| 21 | c4096ec | 19,946 | 6,501 | 37,894 | 22,881 | 32 | 30 | 95.51 MHz | 89.24 MHz |
+| 22 | 1df2060 | 18,425 | 6,155 | 35,739 | 21,639 | 32 | 44 | 99.06 MHz | 93.11 MHz |
+| 23 | 724ddd5 | 17,016 | 6,137 | 34,534 | 21,920 | 31 | 44 | 94.88 MHz | 102.44 MHz |
+| 24 | 4d5ad22 | 17,019 | 6,119 | 34,075 | 22,591 | 33 | 44 | 95.17 MHz | 94.02 MHz |
+| 25 | 7a1fd50 | 17,148 | 6,118 | 34,586 | 22,526 | 31 | 44 | 90.42 MHz | 112.74 MHz |
+| 26 | 1afef03 | 17,133 | 6,116 | 34,565 | 22,552 | 31 | 44 | 113.55 MHz | 108.45 MHz |
+| 27 | a43277a | 17,323 | 6,117 | 35,143 | 22,552 | 31 | 44 | 120.03 MHz | 111.68 MHz |
+| 28 | 619835b | 17,287 | 6,119 | 35,109 | 22,616 | 31 | 44 | 124.22 MHz | 101.01 MHz |
 
 The projection in these runs is `svm_projection*.sv` as committed at the
-time of each run.
+time of each run. From run 21 on, the sources were taken from the named
+commit with `git archive`. The file list adds the multiplier wrapper and its
+port list from run 21 on and the select-and-add from run 23 on, and the
+grade 7 run reuses the netlist of the grade 8 runs:
+
+    F="rtl/svm_pkg.sv rtl/resample/mult18x18d_blackbox.sv rtl/resample/svm_resampler_multiplier.sv \
+       rtl/geometry/svm_geometry_math.sv rtl/geometry/svm_geometry_table.sv rtl/geometry/svm_geometry_fifo.sv \
+       rtl/geometry/svm_geometry_root.sv rtl/geometry/svm_geometry_divider.sv rtl/geometry/svm_geometry_select_add.sv \
+       rtl/geometry/svm_projection.sv rtl/geometry/svm_projection_add_subtract.sv \
+       rtl/geometry/svm_projection_adder_tree.sv rtl/geometry/svm_projection_delay.sv rtl/geometry/svm_geometry.sv"
+    PLACER=static flow/ooc/run.sh build/ooc/run28/out svm_geometry 167 1 $F
+    PLACER=static flow/ooc/run.sh build/ooc/run28/out svm_geometry 167 2 $F
+    SPEED=7 PLACER=static flow/ooc/run.sh build/ooc/run28/out svm_geometry 167 1 $F
+
+| Grade 7, seed 1 | Run 25 | Run 26 | Run 27 | Run 28 |
+|---|---|---|---|---|
+| Fmax at 167 MHz | 73.61 MHz, FAIL | 95.47 MHz, FAIL | 110.71 MHz, FAIL | not finished |
 
 ## Causes and fixes
 
@@ -69,7 +98,8 @@ whose output alone takes 4.26 ns:
 
 Every table interpolation is now one module (`svm_geometry_interpolate`)
 that registers the block RAM output, takes the difference in its own stage
-and sums the product in two stages of four terms, six cycles in all. The
+and sums the product in two stages of four terms, six cycles in all (from
+b01b1f0 on the product runs on a MULT18X18D, with the same latency). The
 roots, the rounding of z, the sort, the cut, the reciprocal normalization,
 the block normalization, the minification bound, the weight and the pair
 sum were each split so that no stage holds more than two adders in series.
@@ -116,15 +146,184 @@ stage before the decision register:
     setup    0.00 12.03 Source decision_TRELLIS_FF_Q_3.DI
     ERROR: Max frequency for clock 'clk': 83.15 MHz (FAIL at 167.00 MHz)
 
-This was not fixed. The next step is to form the late rule's thresholds from
-the raster position alone in registers (the line and the line after it,
-the range of two lines to half a frame ahead with its wrap, and the two
-column limits), so that the pixel's raster line and column only meet
-comparators, and to register the SECOND_CAP comparisons from the count.
-Further failing paths behind this one are not known, because nextpnr
-reports only the worst path of the clock.
+Run 21 forms the late rule's thresholds from the raster position alone in
+registers and keeps whether the line's count is below SECOND_CAP as a
+register. Seed 1 still failed on the decision, now on the distributed RAM
+read, the column comparison and the kind logic (10.47 ns, 7.60 ns of it
+routing), and seed 2 on the fit test of z, a 58-bit bit length and its
+comparison in one stage:
+
+    clk-to-q 0.40  0.40 Source z_full[2]_TRELLIS_FF_Q_28.Q
+    ...
+    setup    0.00 11.21 Source z_over_TRELLIS_FF_Q_2.DI
+    ERROR: Max frequency for clock 'clk': 89.24 MHz (FAIL at 167.00 MHz)
+
+For run 22 the comparisons of the head and the two entries after it are
+registered a cycle before the decision, which picks the entry that will be
+the head from them (a third copy of the decision fields in distributed RAM),
+and the pop, the empty flag and both credits became single registers. Every
+fit test (z, pitch) and the window test were split over two stages, and the
+19 multipliers of the body moved their operands and products into the
+MULT18X18D's own registers. Run 22 failed on the key, from the multiplier's
+output register through the rounding and the clamp (2.83 ns of routing out
+of the DSP), and on the divider's quotient through the choice of samples to
+the output credit:
+
+    clk-to-q 0.58  0.58 Source key_multipliers[0].multiplier.multiplier.P17
+    routing  2.83  3.40 Net key_raw[125]
+    ...
+    ERROR: Max frequency for clock 'clk': 99.06 MHz (FAIL at 167.00 MHz)
+
+For run 23 the key rounding and clamp, the ground pitch sum, the turn of the
+panorama products (for z and for the x and y rows), the samples after the
+divider and the cosine of the line slope each got a stage of their own.
+Moving the x and y operands to the queue head put a distributed RAM read,
+the choice of the slot's camera and the rotation multiplexer in front of the
+multipliers, which failed on both seeds (94.88 and 102.44 MHz). Run 24 reads
+the head into a register a cycle ahead, and also finds the bit lengths of
+the inverse roots, the block normalization and the reciprocals from 8-bit
+groups over two stages. Synthesis then put the head copy into block RAM,
+whose output (4.10 ns) failed on the same path:
+
+    clk-to-q 4.10  4.10 Source pixel_queue.heads.0.1.DOA2
+    ...
+    setup    0.04 10.51 Source row_multipliers[0].lanes[1].multiplier.multiplier.A3
+    ERROR: Max frequency for clock 'clk': 95.17 MHz (FAIL at 167.00 MHz)
+
+Run 25 keeps the head in distributed RAM. Seed 1 failed on the enable of the
+front accumulators: the issue, an and of the state, the window and the
+credit, reached about a thousand flip-flops spread over the die (9 ns of
+routing). Seed 2 failed on the decode of the finished product into the
+enables of the setup's result registers:
+
+    clk-to-q 0.40  0.40 Source state_TRELLIS_FF_Q_3.Q
+    routing  4.40  5.93 Net window_open_LUT4_A_Z[0]
+    ...
+    setup    0.00 11.06 Source length_pixel[2]_TRELLIS_FF_Q_62.CE
+    ERROR: Max frequency for clock 'clk': 90.42 MHz (FAIL at 167.00 MHz)
+
+Run 26 steps the accumulators a cycle after the issue under a registered
+copy of it, and stores each setup result a cycle after its product under
+enables registered with it. Both seeds then failed on the pop in front of
+the head register: the choice of the read address, the distributed RAM read
+and its bank multiplexer:
+
+    clk-to-q 0.40  0.40 Source pixel_queue.empty_TRELLIS_FF_Q.Q
+    ...
+    routing  2.61  6.76 Net window_open_LUT4_A_Z_LUT4_D_1_Z[2]
+    ...
+    setup    0.00  8.81 Source pixel_queue.head_TRELLIS_FF_Q_4.DI
+    ERROR: Max frequency for clock 'clk': 113.55 MHz (FAIL at 167.00 MHz)
+
+Run 27 keeps two copies of the head fields, read at the head and at the
+entry after it, so that the pop only chooses between the two reads. Seed 1
+then failed on the choice of the longer ground step, a 54-bit comparison in
+front of the radicand of the step root, and seed 2 on the projection's valid
+bit, which drives the side queue's read address into its block RAM:
+
+    clk-to-q 0.40  0.40 Source length_column_column_TRELLIS_FF_Q_2.Q
+    ...
+    setup    0.00  8.33 Source root_radicand_TRELLIS_FF_Q_47.DI
+    ERROR: Max frequency for clock 'clk': 120.03 MHz (FAIL at 167.00 MHz)
+
+    clk-to-q 0.40  0.40 Source projection.blank_TRELLIS_FF_Q.Q
+    ...
+    setup    0.00  8.95 Source side_queue.entries.0.0_DOB17_TRELLIS_FF_Q.DI
+    ERROR: Max frequency for clock 'clk': 111.68 MHz (FAIL at 167.00 MHz)
+
+Run 28 registers the comparison of the two ground steps, and registers the
+projection's results once before they read the side queue (the back part is
+a stage longer). Run 28, the RTL as it stands, fails on both seeds. Seed 1
+fails on the camera choice of the setup engine's second operand, from the
+camera counter through the rotation multiplexer and the one-hot and-or tree
+into the lane shift register, and seed 2 on the decision, where the pop,
+which also enables the 472 flip-flops of the issue-side x and y
+accumulators, selects among the registered candidates:
+
+    clk-to-q 0.40  0.40 Source dot_camera_TRELLIS_FF_Q_1.Q
+    routing  2.95  3.35 Net dot_camera[1]
+    ...
+    setup    0.00  8.05 Source lane_b[0]_TRELLIS_FF_Q_90.DI
+    ERROR: Max frequency for clock 'clk': 124.22 MHz (FAIL at 167.00 MHz)
+
+    clk-to-q 0.40  0.40 Source decision_TRELLIS_FF_Q_1.Q
+    routing  2.68  3.85 Net slot_1_TRELLIS_FF_Q_5_DI[0]
+    routing  3.09  7.11 Net cap_open_LUT4_C_Z[3]
+    ...
+    setup    0.00  9.90 Source decision_TRELLIS_FF_Q_1.DI
+    ERROR: Max frequency for clock 'clk': 101.01 MHz (FAIL at 167.00 MHz)
+
+These were not fixed. The next steps are a register copy of the rotation of
+the camera in setup (it changes only between products), and stepping the
+issue-side accumulators a cycle after the pop, as the front accumulators
+step a cycle after the issue, so that the pop drives only the queue and the
+decision. Every run since 21 moved the worst path to a different place, and
+nextpnr reports only the worst path, so how many paths stand between
+101 MHz and 167 MHz is not known.
 
 ## Area
+
+From commit ebc495c on, each step was counted with a hierarchical synthesis
+of the whole unit, projection included (`read_slang --best-effort-hierarchy`,
+`synth_ecp5 -nowidelut -noflatten`, yosys `stat` per module), with comb =
+LUT4 + 2 CCU2C + 2 DPR16X4. These counts differ from the flattened ones of
+the runs above, where synthesis also optimizes across module boundaries.
+
+| Step | Commit | comb | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| starting point | ebc495c | 35,152 | 23,611 | 32 | 30 |
+| decision thresholds and interpolation products on MULT18X18D | b01b1f0 | 32,643 | 23,055 | 32 | 44 |
+| timing (decision, fit tests, window) and multipliers with their own registers | 1df2060 | 32,970 | 22,415 | 32 | 44 |
+| accumulators choose their step in the carry cells | 64b8a37 | 31,904 | 22,415 | 32 | 44 |
+| setup operands under registered one-hot selects | a094cb5 | 31,635 | 22,439 | 32 | 44 |
+| frame steps in their derived widths | b22956d | 31,494 | 22,105 | 32 | 44 |
+| timing (key, pitch, panorama rows, samples, line cosine) | 724ddd5 | 31,646 | 22,696 | 31 | 44 |
+| timing (roots, normalization, reciprocals, head register) | 7a1fd50 | 31,790 | 23,302 | 31 | 44 |
+| timing (result stores, accumulator step) | 1afef03 | 31,767 | 23,328 | 31 | 44 |
+| timing (pixel queue head from two copies) | a43277a | 32,087 | 23,328 | 31 | 44 |
+| timing (ground step comparison, projection results) | 619835b | 32,065 | 23,392 | 31 | 44 |
+
+The decision thresholds alone added 148 comb cells and 46 flip-flops to the
+body of the unit. The 14 interpolation products on MULT18X18D saved 2,657
+comb cells and 602 flip-flops, each interpolation keeping its six-cycle
+latency. Moving the operands and products of the body's 19 multipliers into
+the MULT18X18D registers removed about 1,300 flip-flops by the count of the
+registers removed, of which the timing changes of the same commit took back
+about half. The select-and-add in the carry cells removed the multiplexers
+in front of 20 accumulator adders of 59 to 80 bits (1,066 cells). The
+one-hot operand selects of the setup engine saved 269 cells, and the derived
+widths of the frame steps 334 flip-flops. The timing stages of the last five steps cost about 1,300
+flip-flops and 600 comb cells.
+
+By module, at ebc495c and at 619835b (comb, then flip-flops):
+
+| Part | ebc495c | 619835b |
+|---|---|---|
+| body of `svm_geometry` | 19,664, 10,729 | 17,118, 10,942 |
+| select-and-add of the accumulators | in the body | 1,328, 0 |
+| `svm_projection` | 7,818, 6,636 | 7,834, 6,636 |
+| inverse roots (four) | 1,936, 1,264 | 1,315, 1,324 |
+| reciprocals (four) | 972, 672 | 364, 524 |
+| arc cosines (three) | 816, 540 | 288, 408 |
+| sine and cosine | 792, 422 | 186, 296 |
+| angle over sine | 300, 182 | 89, 138 |
+| divider | 897, 1,030 | 897, 1,030 |
+| pixel queue | 775, 636 | 1,460, 620 |
+| delay rings of the body | 890, 1,060 | 894, 1,034 |
+| side and output queues | 292, 440 | 292, 440 |
+
+The setup engine keeps its serial form. Replacing the three 42-bit lanes by a
+MULT18X18D multiply-accumulate over 18-bit limbs was considered and not
+done: the 14 interpolations take all 14 multipliers that the device leaves
+for each unit, and the limb multiplexers would take as many inputs as the
+present operand multiplexers, so only the cycle count would fall. Removing the operand vectors `2 O + C` and
+`2 O + R + (W - 1) C` by linearity was measured by deleting them from a copy
+(708 comb cells, 251 flip-flops), but a split product needs an 80-bit partial
+sum register and adder, which would take back about half. The setup takes
+2,715 cycles from `frame_go` to the first pixel with the perspective and
+ground registers and 2,824 with the panorama registers of view 0 (unit
+testbench, printed by the testbench), against about 5,300 of vertical
+blanking in the short configuration.
 
 The flip-flops of the long delay lines are now rings in distributed RAM,
 the divider keeps 35 bits of partial remainder and passes its tag through a
@@ -167,24 +366,39 @@ the model was built.
 
 ## Not run or not checked
 
-- Speed grade 7 was not run.
+- Every run from 21 to 26 fails 167 MHz. nextpnr reports only the worst path
+  of a clock, so the paths behind the last reported ones are not known.
+- The hierarchical counts above are of yosys `stat` before packing; the
+  TRELLIS_COMB of the runs is from nextpnr's packing of the flattened netlist.
 - The synthesis-only path of `svm_geometry_table` (reading only the first
   `2^k` entries of a memory image) is not simulated. Simulation reads the
   whole image and asserts that the parameter `LAST` equals its last entry.
+- The carry-cell select-and-add is proved equal to its behavioural form at
+  widths 3, 4, 59 and 80 only; the unit uses 59, 68 and 80. Its synthesized
+  form is not simulated in the unit testbench, which runs the behavioural
+  branch.
 - The width bounds for register values outside the supported ranges rest on
-  the derivation, not on a run.
-- The frame setup now takes about 2,700 cycles. That it ends within the
-  vertical blanking of the short configuration was estimated from the
-  raster, not checked in a top-level run.
-- The late rule and the window test now see the raster position and the
-  window end one or two cycles later than before. The harness holds the
-  raster in its late case, so it does not cover this.
+  the derivation, not on a run. The assertion on the frame steps was seen to
+  fire with the column step cut to 30 bits, and holds on the register sets
+  of the unit testbench.
+- The setup cycle count (2,715 and 2,824) is from the unit testbench at the
+  short view sizes; it does not depend on the view size, but no top-level
+  run measured it.
+- The late rule now sees the raster position of three cycles before and the
+  window test the window end of two cycles before (one and one before run
+  21). The harness holds the raster in its late case, so it does not cover
+  this.
 - In the cycle of `frame_go` the decision register takes the line's count of
-  second projections as zero. The harness starts each view with empty
-  queues, so a `frame_go` with pixels still queued is not covered.
-- A queue entry becomes visible a cycle after its write, which adds a cycle
-  to a queue that was empty.
+  second projections as zero, and a change of SECOND_CAP reaches the
+  registered comparison a cycle later. The harness starts each view with
+  empty queues, so a `frame_go` with pixels still queued is not covered.
+- An entry of the pixel queue becomes visible two cycles after its write,
+  which adds two cycles to a queue that was empty.
 - The projection is instantiated with a 9-bit tag (8 before), whose top bit
   says whether the slot had a ray, so its tag ring is one bit wider.
-- The groups of cells counted by name are approximate, because synthesis
-  names a cell after one of the nets it drives.
+- The groups of cells counted by name for state 19 are approximate, because
+  synthesis names a cell after one of the nets it drives.
+- `scripts/mutate.py --check` was not run, because no row of
+  `tests/mutants.tsv` names a file changed here. Neither the whole check
+  list (`make test`), the whole-device synthesis nor the release checks
+  (netlist smoke test, four-state run) were run on these commits.
