@@ -83,7 +83,7 @@ grade 7 run reuses the netlist of the grade 8 runs:
 
 | Grade 7, seed 1 | Run 25 | Run 26 | Run 27 | Run 28 |
 |---|---|---|---|---|
-| Fmax at 167 MHz | 73.61 MHz, FAIL | 95.47 MHz, FAIL | 110.71 MHz, FAIL | not finished |
+| Fmax at 167 MHz | 73.61 MHz, FAIL | 95.47 MHz, FAIL | 110.71 MHz, FAIL | 108.72 MHz, FAIL |
 
 ## Causes and fixes
 
@@ -253,8 +253,12 @@ accumulators, selects among the registered candidates:
     setup    0.00  9.90 Source decision_TRELLIS_FF_Q_1.DI
     ERROR: Max frequency for clock 'clk': 101.01 MHz (FAIL at 167.00 MHz)
 
+At grade 7 run 28 fails on the decode of the product number into the
+one-hot operand selects of the setup engine (9.20 ns, 108.72 MHz).
+
 These were not fixed. The next steps are a register copy of the rotation of
-the camera in setup (it changes only between products), and stepping the
+the camera in setup (it changes only between products), the one-hot selects
+decoded a cycle earlier from the next product number, and stepping the
 issue-side accumulators a cycle after the pop, as the front accumulators
 step a cycle after the issue, so that the pop drives only the queue and the
 decision. Every run since 21 moved the worst path to a different place, and
