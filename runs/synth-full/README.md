@@ -30,3 +30,21 @@ ranking and weights need only 12-bit results but read five interpolated tables p
 both ports of a block RAM, and 80-bit length accumulators; a key comparison in place of the third
 camera's angle and tables without interpolation would remove most of that, at a cost in weight accuracy
 that the model's accuracy and weight tests must measure before the RTL follows.
+
+## Second synthesis (1fc9b55)
+
+The check list's `synth-pack` on a clean clone at 1fc9b55, after the geometry and tile cache work, took
+656.87 s of yosys time and 2.4 GB, and packed without error:
+
+| Cell | 0c44bc0 | 1fc9b55 | Available | Share at 1fc9b55 |
+|---|---|---|---|---|
+| TRELLIS_COMB | 121,754 | 115,859 | 83,640 | 138% |
+| TRELLIS_FF | 78,542 | 76,088 | 83,640 | 90% |
+| TRELLIS_RAMW | 2,674 | 3,024 | 10,455 | 28% |
+| DP16KD | 248 | 244 | 208 | 117% |
+| MULT18X18D | 116 | 144 | 156 | 92% |
+
+Yosys counted 57,928 LUT4, 16,445 CCU2C, 3,024 DPR16X4 and 76,364 flip-flops. The design still does not
+fit, and no placement was tried. The bit-exact trimming of the geometry units gave about 3,000 logic cells
+each, far from the 24,000 each that a fit needs, so the change of the geometry arithmetic described above
+is still the next step (`runs/synth-hierarchy`).

@@ -37,3 +37,19 @@ sets alone take 5,512.
 The figures set the order of the next work: the geometry units first (bit-exact trimming and timing,
 then a change of the arithmetic), then the tile caches. Neither the block RAM nor the flip-flops fit
 unless both shrink.
+
+## After the geometry and tile cache work (1fc9b55)
+
+The same target at 1fc9b55, after the bit-exact geometry work (interpolations on MULT18X18D, step choice
+inside the carry cells, timing stages) and the tile cache work (queue in three EBR, shorter paths), with
+the same counting:
+
+| Unit | ebc495c logic cells, FF, DP16KD, MULT18X18D | 1fc9b55 logic cells, FF, DP16KD, MULT18X18D |
+|---|---|---|
+| Geometry, each | 37,178, 23,657, 32, 30 | 34,767, 23,392, 31, 44 |
+| Tile cache, each | 14,712, 7,875, 68, 0 | 14,218, 6,793, 67, 0 |
+| Whole device | 118,897, 81,615, 248, 116 | 113,080, 78,921, 244, 144 |
+
+Yosys reported 453.19 s. The geometry units still take 61% of the logic cells, and the design is 35% over
+the device's LUT sites by this count. The 14 multipliers added to each geometry unit leave 12 of the
+device's 156.
