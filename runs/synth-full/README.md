@@ -45,6 +45,6 @@ The check list's `synth-pack` on a clean clone at 1fc9b55, after the geometry an
 | MULT18X18D | 116 | 144 | 156 | 92% |
 
 Yosys counted 57,928 LUT4, 16,445 CCU2C, 3,024 DPR16X4 and 76,364 flip-flops. The design still does not
-fit, and no placement was tried. The bit-exact trimming of the geometry units gave about 3,000 logic cells
-each, far from the 24,000 each that a fit needs, so the change of the geometry arithmetic described above
+fit, and no placement was tried. The bit-exact trimming of the geometry units gave about 2,400 logic cells
+each, far from the roughly 22,000 each that a fit at 85% of the device would need, so the change of the geometry arithmetic described above
 is still the next step (`runs/synth-hierarchy`).
