@@ -11,7 +11,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Reason
      - Status
    * - The design does not fit the LFE5U-85F.
-     - Packed at 0c44bc0 the design takes 121,754 logic cells (TRELLIS_COMB) against 83,640, 78,542 flip-flops against 83,640, 248 DP16KD against 208 and 116 MULT18X18D against 156 (``runs/synth-full``). The two geometry units are the cause, each about 29,300 logic cells and 32 EBR outside the projection and about 8,500 cells inside it (0c44bc0, f3ac691).
+     - Packed at 1fc9b55 the design takes 115,859 logic cells (TRELLIS_COMB) against 83,640, 76,088 flip-flops, 244 DP16KD against 208 and 144 MULT18X18D against 156 (``runs/synth-full``), against 121,754, 78,542, 248 and 116 at 0c44bc0. Counted by unit at 1fc9b55 each geometry unit takes about 34,800 logic cells, 31 EBR and 44 multipliers and each tile cache about 14,200 and 67 EBR (``runs/synth-hierarchy``). Bit-exact trimming of the geometry saved about 2,400 cells a unit, while a fit at 85% of the device needs about 22,000 less a unit.
      - Open. The geometry arithmetic must be reduced in the model and then in the RTL, as the synthesis record describes.
    * - LUTs: 44,800 in the requirements' table, 51,712 estimated.
      - The table gives 4 x 700 + 2 x 1,500 + 1,800 + 2 x 7,500 + 2 x 5,500 + 2 x 4,000 + 2 x 600 + 2,000 = 44,800. The estimate adds 6,912 LUT sites for the tag arrays of both caches in LUT RAM, because tags read for every way in one cycle would need 16 EBR per cache (230 EBR in all, over the device). The synthesized design is above both figures (first row).
@@ -20,19 +20,19 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - The table gives 4 x 10 + 2 x 2 + 4 + 2 x 4 + 2 x 36 + 2 x 3 + 2 = 136. The estimate adds 2 x (67 - 36) = 62 for the two tile caches of 2,048 blocks, which a panorama footprint of 1,260 blocks a line needs, and leaves 10 of the device's 208 for growth at grade 7. The synthesized 270 is the sum of the unit runs: 2 x 43 for geometry (e996437), 2 x 68 for the caches (74fcbc7), 40 for the memory side (d5aa373), 6 for output and 2 for the register file (8c3659b). The geometry units take 86 EBR against 8 in the table, more than the 62 by which the total exceeds the device.
      - Open. The requirements' figure is kept.
    * - Multipliers: 108 in the requirements' table, 120 estimated, 118 synthesized.
-     - The table gives 2 x 14 + 2 x 40 = 108. The estimate gives each geometry unit 20 (against 14) so that a panorama pixel is projected every cycle, 108 + 2 x 6 = 120. Synthesis gives 2 x 31 + 2 x 28 = 118, with 31 in each geometry unit (e996437, 11 of them in the projection) and 28 in each resampler (11796cf). The total fits the device's 156 and exceeds the table.
+     - The table gives 2 x 14 + 2 x 40 = 108. The estimate gives each geometry unit 20 (against 14) so that a panorama pixel is projected every cycle, 108 + 2 x 6 = 120. Synthesis gives 2 x 44 + 2 x 28 = 144 at 1fc9b55, with 44 in each geometry unit (11 of them in the projection and 14 in the table interpolations) and 28 in each resampler. The total fits the device's 156 with 12 to spare and exceeds the table.
      - Open. The requirements' figure is kept.
    * - Units over their LUT allowance.
-     - The capture unit synthesizes to 720 LUTs against 700 (memory side run, d5aa373). The register file takes 2,411 against the 2,000 allowed for registers, two-wire masters and link monitors together, and the output unit 870 a view against 600 (8c3659b). The tile cache takes 15,923 LUT sites after packing (10,153 LUT4 and 725 DPR16X4, 74fcbc7) against 5,500 plus the 3,456 estimated for its tags. The geometry unit is in the first row.
+     - The capture unit synthesizes to 720 LUTs against 700 (memory side run, d5aa373). The register file takes 2,411 against the 2,000 allowed for registers, two-wire masters and link monitors together, and the output unit 870 a view against 600 (8c3659b). The tile cache takes 14,820 LUT sites after packing (76b9f6d) against 5,500 plus the 3,456 estimated for its tags; its 16-way tags and stamps alone take about 2,700 logic cells and the window rotation about 2,000 (``runs/ooc-tile-cache``). The geometry unit is in the first row.
      - Open.
-   * - The tile cache misses 167 MHz alone.
-     - It reaches 159.13 and 156.10 MHz on two seeds at grade 8 and 143.16 MHz at grade 7 (44806c9), which meets clk_mem's own 125 MHz but not the third above it that the full device takes back. The worst paths are the arrival count into the queue head flags, the pop into the queue output stage and the lowest invalid way, each with about 5 ns of routing.
-     - Open.
+   * - The tile cache missed 167 MHz alone.
+     - It reached 159.13 and 156.10 MHz at 44806c9. With the pop reading only registered inputs, the sample read back at commit and half of the window rotation ahead of its register it reaches 173.94 and 175.07 MHz at grade 8 (76b9f6d, ``runs/ooc-tile-cache``).
+     - Closed at grade 8.
    * - The geometry unit is over its area budget and misses its clock alone.
-     - Each unit takes about 37,800 logic cells, 32 EBR and 30 multipliers (0c44bc0 and f3ac691) against 7,500 LUTs, 4 RAMs and 14 multipliers in the requirements' table. The whole unit reaches 83.15 and 80.39 MHz alone (0c44bc0), below clk_mem's 125 MHz; the worst path runs from the next pixel queue entry through the late rule and the cap compare. The projection alone reaches 167.93 and 160.13 MHz (f3ac691).
+     - Each unit takes about 35,100 packed logic cells, 31 EBR and 44 multipliers (619835b) against 7,500 LUTs, 4 RAMs and 14 multipliers in the requirements' table. The whole unit reaches 124.22 and 101.01 MHz alone at grade 8 (619835b, 83.15 and 80.39 at 0c44bc0); the last worst paths are the camera choice of the setup engine's second operand and the pop that enables the issue-side accumulators (``runs/ooc-geometry``). The projection alone reaches 167.93 and 160.13 MHz (f3ac691).
      - Open. The arithmetic change that also reduces the area comes first.
    * - Grade 7 misses in several units.
-     - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), and 93.16 MHz in the tile cache (74fcbc7). The resampler meets grade 7 (180.15 and 176.15 MHz, 11796cf). The projection and the geometry unit have not been run at grade 7, and the whole device has not been started on it.
+     - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), 154.75 MHz in the tile cache (76b9f6d) and 108.72 MHz in the geometry unit (619835b). The resampler meets grade 7 (180.15 and 176.15 MHz, 11796cf). The projection has not been run at grade 7 alone, and the whole device has not been started on it.
      - Open. Grade 7 follows the grade 8 closure.
    * - A steep wide-band panorama misses in the trace model.
      - The panorama at 60 degrees pitch with a 0.30 rad (17.2 degree) band touches 1,610 blocks a line against the 1,536 allowed and underruns at every cache setting of the trace sizing run (11796cf, bit-exact geometry). Both values lie inside the supported ranges (pitch up to 60 degrees, band up to 20 degrees). The footprint exceeds three quarters of any 2,048-block cache, so more ways cannot help. A band of 0.17 rad at the same pitch passes.
