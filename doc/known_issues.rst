@@ -16,10 +16,10 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - LUTs: 44,800 in the requirements' table, 51,712 estimated.
      - The table gives 4 x 700 + 2 x 1,500 + 1,800 + 2 x 7,500 + 2 x 5,500 + 2 x 4,000 + 2 x 600 + 2,000 = 44,800. The estimate adds 6,912 LUT sites for the tag arrays of both caches in LUT RAM, because tags read for every way in one cycle would need 16 EBR per cache (230 EBR in all, over the device). The synthesized design is above both figures (first row).
      - Open. The requirements' figure is kept.
-   * - EBR: 136 in the requirements' table, 198 estimated, 270 synthesized.
-     - The table gives 4 x 10 + 2 x 2 + 4 + 2 x 4 + 2 x 36 + 2 x 3 + 2 = 136. The estimate adds 2 x (67 - 36) = 62 for the two tile caches of 2,048 blocks, which a panorama footprint of 1,260 blocks a line needs, and leaves 10 of the device's 208 for growth at grade 7. The synthesized 270 is the sum of the unit runs: 2 x 43 for geometry (e996437), 2 x 68 for the caches (74fcbc7), 40 for the memory side (d5aa373), 6 for output and 2 for the register file (8c3659b). The geometry units take 86 EBR against 8 in the table, more than the 62 by which the total exceeds the device.
+   * - EBR: 136 in the requirements' table, 198 estimated, 244 synthesized.
+     - The table gives 4 x 10 + 2 x 2 + 4 + 2 x 4 + 2 x 36 + 2 x 3 + 2 = 136. The estimate adds 2 x (67 - 36) = 62 for the two tile caches of 2,048 blocks, which a panorama footprint of 1,260 blocks a line needs, and leaves 10 of the device's 208 for growth at grade 7. The whole-device synthesis at 1fc9b55 gives 244: 2 x 31 for geometry, 2 x 67 for the caches, 40 for the memory side, 6 for output and 2 for the register file (``runs/synth-hierarchy``). The geometry units take 62 EBR against 8 in the table, more than the 36 by which the total exceeds the device.
      - Open. The requirements' figure is kept.
-   * - Multipliers: 108 in the requirements' table, 120 estimated, 118 synthesized.
+   * - Multipliers: 108 in the requirements' table, 120 estimated, 144 synthesized.
      - The table gives 2 x 14 + 2 x 40 = 108. The estimate gives each geometry unit 20 (against 14) so that a panorama pixel is projected every cycle, 108 + 2 x 6 = 120. Synthesis gives 2 x 44 + 2 x 28 = 144 at 1fc9b55, with 44 in each geometry unit (11 of them in the projection and 14 in the table interpolations) and 28 in each resampler. The total fits the device's 156 with 12 to spare and exceeds the table.
      - Open. The requirements' figure is kept.
    * - Units over their LUT allowance.
