@@ -19,7 +19,7 @@ First review
      - A 360 degree 1080p panorama from four 190 degree lenses pitched 30 to 60 degrees down touches 956 to 1,260 blocks on one line. A 1,024-block cache replayed at 6 to 11 bytes a pixel against 3.75 budgeted, so every line underruns.
      - misses a requirement
      - 1080p cache of 2,048 blocks with at least eight ways (16 after the trace sizing). A line's footprint stays under three quarters of the capacity.
-     - ``budgets.py`` footprint and ways checks. The trace sizing run (``trace-full``, bit-exact geometry, 11796cf) meets every limit on 22 of 23 full-size scenes at 16 ways, with line footprints up to 1,306 of the 1,536 blocks allowed. The panorama at 60 degrees pitch with a 0.30 rad band touches 1,610 blocks a line and underruns at every cache setting, which is listed in the known issues. Not built: a full-frame 1080p panorama run of the RTL.
+     - ``budgets.py`` footprint and ways checks. The trace sizing run (``trace-full``, bit-exact geometry, 11796cf) meets every limit on 22 of 23 full-size scenes at 16 ways, with line footprints up to 1,306 of the 1,536 blocks allowed. The panorama at 60 degrees pitch with a 0.30 rad band touches 1,610 blocks a line and underruns at every cache setting, which is listed in the known issues. ``full_panorama`` (``tb-top-full``, acaa281) runs full-size frames of the 1080p and 720p panoramas with drifting cameras, equal to the model with no underrun. ``full_edge`` underruns in its 1080p view, which is listed.
    * - R2
      - With 190 degree lenses pitched 30 degrees every panorama pixel has two cameras in coverage. A 1080p line needs 3,840 projections in 3,704 cycles and the line FIFO empties after 45 lines.
      - misses a requirement
@@ -29,7 +29,7 @@ First review
      - Ranking four cameras and projecting one takes about 20 products, so 14 multipliers need two cycles a panorama pixel. The panorama column tables could not pass through the register shadow.
      - misses a requirement
      - 20 multipliers per geometry unit with the row term hoisted, and a fixed interpolated cos and sin table for the azimuth.
-     - ``budgets.py`` multiplier check. ``panorama`` in ``tb-top`` passes at 372a708 on short frames. The projection alone reaches 167.93 and 160.13 MHz on two seeds at f3ac691, so one seed misses 167 MHz. Not built: the geometry unit timed alone at 167 MHz, and a full 1080p panorama frame at one pixel a cycle.
+     - ``budgets.py`` multiplier check. ``panorama`` in ``tb-top`` passes at 372a708 on short frames. The projection alone reaches 167.93 and 160.13 MHz on two seeds at f3ac691, so one seed misses 167 MHz. ``full_panorama`` (acaa281) shows full-size 1080p panorama frames at one pixel a cycle with no underrun. The geometry unit alone reaches 124.22 and 101.01 MHz at 619835b, so 167 MHz is not met.
    * - R4
      - A link that returns just after a camera VSYNC waits 33.3 ms for the next one, the frame is written by 65.5 ms, and a just-missed boundary puts recovery at 98.8 ms, the third output frame.
      - misses a requirement
@@ -44,7 +44,7 @@ First review
      - A link drops after line 699 and returns 14.7 ms into the next frame. Lines 367 to 466 of that frame are counted as 700 to 799 and a spliced frame is shown.
      - safety defect
      - A frame starts only at a VSYNC seen with the link up. Any link monitor event invalidates the frame, and the time from VSYNC to the last line is checked.
-     - ``link_outage_splice`` in ``tb-top`` (camera 2 lost for 256 us from a line gap) passes at 372a708. ``splice``, ``splice-short``, ``splice-long`` and ``splice-noise`` in ``tb-memory`` pass, with outages of 64 to 435 us from a line gap and one with the pixel clock running on noise. Both tests use the short camera frame. Not built: outages of 5 to 34 ms in full-size frames.
+     - ``link_outage_splice`` in ``tb-top`` (camera 2 lost for 256 us from a line gap) passes at 372a708. ``splice``, ``splice-short``, ``splice-long`` and ``splice-noise`` in ``tb-memory`` pass, with outages of 64 to 435 us from a line gap and one with the pixel clock running on noise. Both tests use the short camera frame. ``full_dropped_link`` (acaa281) drops camera 2 for 30 ms in full-size frames, and no spliced frame is shown (every compared frame equals the model). Not built: outages of 5 to 34 ms started in a line gap at full size.
    * - R7
      - clk_pix0 is held in reset for 100 us at 1080p line 600. The 720p raster restarts with it and sends a 402-line frame, and no boundary occurs while clk_pix0 is held.
      - safety defect
