@@ -24,7 +24,7 @@ First review
      - With 190 degree lenses pitched 30 degrees every panorama pixel has two cameras in coverage. A 1080p line needs 3,840 projections in 3,704 cycles and the line FIFO empties after 45 lines.
      - misses a requirement
      - The second camera is projected only where its weight is above zero. SECOND_CAP limits a line to 1,400 second samples at 1080p, the rest take the nearest camera and are counted.
-     - ``budgets.py`` stall-margin checks. The SECOND_CAP test of ``geometry-model`` passes (29de7c0). ``geometry-rtl`` passes 24 of 24 with capped views among them, the capped, substituted and gray counts equal to the model's. ``seam_cap_exceeded`` in ``tb-top`` passes at 372a708 with every compared frame equal to the model. The top-level runner reads no register, so VIEW_CAPPED itself is not compared.
+     - ``budgets.py`` stall-margin checks. The SECOND_CAP test of ``geometry-model`` passes (29de7c0). ``geometry-rtl`` passes 61 of 61 at 1fc9b55 with capped views among them, the capped, substituted and gray counts equal to the model's. ``seam_cap_exceeded`` in ``tb-top`` passes at 372a708 with every compared frame equal to the model. The top-level runner reads no register, so VIEW_CAPPED itself is not compared.
    * - R3
      - Ranking four cameras and projecting one takes about 20 products, so 14 multipliers need two cycles a panorama pixel. The panorama column tables could not pass through the register shadow.
      - misses a requirement
