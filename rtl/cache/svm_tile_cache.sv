@@ -475,8 +475,8 @@ module svm_tile_cache
   end
 
   // prepare: tree walk, lowest invalid way, ways of the samples ahead with the same block
-  logic [3:0] p_hit_any, p_found, p_invalid_any, p_block_rest, p_set_any;
-  ways_t [3:0] p_first, p_victim, p_forward_rest;
+  logic [3:0] p_hit_any, p_found, p_invalid_any, p_block_rest, p_set_any, p_hit_rest_clear;
+  ways_t [3:0] p_first, p_victim, p_forward_rest, p_taken_rest;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -509,10 +509,17 @@ module svm_tile_cache
                      || p_relation[q][4].same_block || p_relation[q][5].same_block;
       p_set_any[q] = p_relation[q][1].same_set || p_relation[q][2].same_set || p_relation[q][3].same_set
                   || p_relation[q][4].same_set || p_relation[q][5].same_set;
+
+      p_taken_rest[q] = (p_relation[q][2].same_set ? e_way[q] : '0)
+                      | (p_relation[q][3].same_set ? f_way[q] : '0)
+                      | (p_relation[q][4].same_set ? g_way[q] : '0)
+                      | (p_relation[q][5].same_set ? h_way[q] : '0);
+      p_hit_rest_clear[q] = (p_match[q] & p_taken_rest[q]) == '0;
     end
   end
 
   logic [3:0] d_hit_any, d_found, d_invalid_any, d_block_rest, d_set_any, d_block_previous;
+  logic [3:0] d_set_previous, d_hit_rest_clear;
   ways_t [3:0] d_match, d_first, d_victim, d_forward_rest;
 
   always_ff @(posedge clk) begin
@@ -525,8 +532,11 @@ module svm_tile_cache
     d_victim <= p_victim;
     d_invalid_any <= p_invalid_any;
     d_forward_rest <= p_forward_rest;
-    for (int q = 0; q < 4; q++)
+    d_hit_rest_clear <= p_hit_rest_clear;
+    for (int q = 0; q < 4; q++) begin
       d_block_previous[q] <= p_relation[q][1].same_block;
+      d_set_previous[q] <= p_relation[q][1].same_set;
+    end
   end
 
   // decide, taking the way of the sample one ahead from stage e
@@ -534,14 +544,18 @@ module svm_tile_cache
   logic [3:0] d_miss;
   logic [3:0] d_passes;
 
+  // A hit in a set that a sample ahead named stands unless that sample has just filled the
+  // hit way, because only a fill changes a tag. A miss there is replayed, as its victim
+  // depends on stamps and tree bits that the samples ahead have not written yet.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      logic forwarded;
+      logic forwarded, hit_stands;
       forwarded = d_block_previous[q] || d_block_rest[q];
+      hit_stands = d_hit_any[q] && d_hit_rest_clear[q] && !(d_set_previous[q] && (d_match[q] & e_way[q]) != '0);
       d_way[q] = (d_block_previous[q] ? e_way[q] : '0) | d_forward_rest[q]
                | (forwarded ? '0 : d_hit_any[q] ? d_match[q] : d_invalid_any[q] ? d_first[q] : d_victim[q]);
       d_miss[q] = !forwarded && !d_hit_any[q];
-      d_passes[q] = !d_front.lookup[q].need || forwarded || (!d_set_any[q] && (d_hit_any[q] || d_found[q]));
+      d_passes[q] = !d_front.lookup[q].need || forwarded || hit_stands || (!d_set_any[q] && d_found[q]);
     end
   end
 
