@@ -95,11 +95,13 @@ stage f, so the five samples ahead of a sample may have changed its set
 unseen. For each quadrant, stage r therefore compares the set and block with
 those of the five samples ahead, and the results travel with the sample. A
 sample that names the same block as one of them takes that sample's way as a
-hit, whether the block hit or was allocated there. A sample that names
-another block of a set that one of them named is replayed (see Stalls). Every
-other hit and every victim comes from a set that no sample in flight has
-changed, so every choice equals the one that a cache with an instant update
-would make in sample order.
+hit, whether the block hit or was allocated there. A sample that hits
+another block of a set that one of them named keeps its hit, because only a
+fill changes a tag, unless one of them has just filled the hit way. In that
+case, and when it misses in such a set, the sample is replayed (see Stalls).
+Every other victim comes from a set that no sample in flight has changed, so
+every choice equals the one that a cache with an instant update would make in
+sample order.
 
 Each tree node has its own memory, and a touch writes only the nodes on the
 path of its way. A hit that takes its way from a sample ahead has read the
@@ -352,14 +354,24 @@ order of windows is unchanged. The wait for an unpinned way ends because the
 samples ahead drain from the queue.
 
 A sample is replayed in the same way when, in some quadrant, it names another
-block of a set that one of the five samples ahead named in that quadrant,
-whether it hit or missed. When it comes back, the samples ahead have written
-the set. A replay costs about nine cycles. Along a source line the blocks of
-one quadrant fall into consecutive sets, so replays are rare there. In smoke
-test runs of this RTL at 2,048 blocks, which follow curved lines, none of
-21,299 samples was replayed. With random blocks at 512 blocks
-(``-GSPREAD=1 -GSEED=3``) 6,314 replays occurred for 21,323 samples, 322 of
-them in the all-pinned phase.
+block of a set that one of the five samples ahead named in that quadrant and
+either misses there or hits a way that one of them has just filled. When it
+comes back, the samples ahead have written the set. A replay costs about
+nine cycles. Along a source line the blocks of one
+quadrant fall into consecutive sets, so replays are rare there. In smoke test
+runs of this RTL at 2,048 blocks, which follow curved lines, none of 21,299
+samples was replayed. With random blocks at 512 blocks (``-GSPREAD=1
+-GSEED=3``) 5,141 replays occurred for 21,299 samples at d56ec8a, 327 of
+them in the all-pinned phase, against 6,314 before the hit exception.
+
+Seam pixels are where the rule matters. Their two samples come from two
+cameras whose blocks lie far apart in the frames, so in about one quadrant
+check in 32 the two blocks share a set, and then they do so for every pixel
+of the stretch. Before the hit exception was added, every such sample was
+replayed, hits included. In the 1080p edge view at full size this gave up to
+194 replays a line, 34,360 on lines 560 to 975 of one frame, and the view fell
+behind its raster. With the exception the same lines took 68 replays
+(d56ec8a, ``runs/frame-full``).
 
 The output buffer holds two windows, and ``window`` and ``window_valid`` are
 selected from it by a read slot flag. The load of each slot depends on
@@ -428,8 +440,9 @@ The ways, set index, tree replacement and queue depth follow the trace model
 (section "Cache sizing for the RTL" of its reference). Three differences
 remain. A sample whose set has every way pinned is replayed from the input
 buffer, which costs about nine cycles, where the model holds it for one
-cycle. A sample that names another block of a set that one of the five
-samples ahead named is replayed as well, where the model has no pipeline.
+cycle. A sample that misses in a set that one of the five samples ahead
+named in another block, or hits a way that one of them has just filled, is
+replayed as well, where the model has no pipeline.
 The pin rule is conservative in the two cases given under Structure.
 
 Resources
@@ -481,6 +494,13 @@ figure counts two, so the tags and tree bits take about a third of the LUT
 sites of the unit. Placed alone on the LFE5U-85F, the cache reaches 173.94
 and 175.07 MHz on seeds 1 and 2 at speed grade 8, and 154.75 MHz on seed 1 at
 speed grade 7.
+
+The hit exception of d56ec8a adds 279 LUT4 and 8 flip-flops (7,921 LUT4 and
+6,801 flip-flops for the whole cache). With it the cache reaches 164.88 and
+169.81 MHz on seeds 1 and 2 at speed grade 8, so seed 1 misses 167 MHz. Its
+worst path runs from the p2 column select to the p3 bank word registers, with
+5.49 ns of routing, and does not pass the changed logic. Grade 7 has not been
+placed at d56ec8a (``runs/frame-full``).
 
 The unit stays above the customer's budget of 5,500 LUTs and 36 EBR. The 16
 data banks alone need 64 EBR, because 2,048 blocks of 64 bytes are 1 Mbit and

@@ -99,15 +99,71 @@ never held `window_ready` low. The refills agree with the trace model: each chan
 words a frame besides the camera writes, 22,601 blocks in all, against the 22,668 blocks that the trace
 model fetches for the two views. The stall is therefore in `svm_tile_cache` of view 0. Because it
 fetches as many blocks as the trace model, the cause lies in how it accepts samples (tag pipeline,
-in-order queue or refill timing) rather than in how much it fetches. Which condition holds the samples
-back has not been found.
+in-order queue or refill timing) rather than in how much it fetches.
 
     probe ms cycles sample_blocked geometry_idle samples window_blocked windows pixels cache_idle_out
     probe 82 125000 0 60220 64780 0 64780 64780 60220
     probe 84 125000 41408 0 83592 0 83521 62716 41479
     probe 87 125000 39438 0 85562 0 85562 65062 39438
 
-The RTL was not changed. The miss stays listed until the cache is fixed and `full_edge` passes.
+The samples are held back by set replays in the tag check. A third build of the runner at 80cc016
+carried counters inside `svm_tile_cache` (a copy of the RTL under build/, not kept) and classified every
+cycle in which `sample_ready` was low against a waiting sample, and every replay, over frame 2. On lines
+560 to 975 of view 0 there were 308,346 such cycles. In every one of them the input buffer held 16
+samples within twelve cycles of a replay. The queue never held more than 106 samples and a request store
+never more than 7 requests, so the issue throttle never acted, and no sample met a set with every way
+pinned. All 34,360 replays on those lines were set replays, in which a sample named another block of a
+set that a sample ahead had named in the same quadrant, and in every one of them the sample ahead was
+from the other camera (34,163 times the sample directly ahead). A replay held `sample_ready` low for about
+nine cycles (308,346 cycles for 34,360 replays). Lines from the probe output, some fields left out:
+
+    probe line 560 accepted 2582 blocked 1431 full 1431 thr_queue 0 thr_req 0 squash 159 sq_set 159 sq_set_cam 159 sq_pinned 0
+    probe line 600 accepted 2584 blocked 1368 full 1368 thr_queue 0 thr_req 0 squash 152 sq_set 152 sq_set_cam 152 sq_pinned 0
+    probe line 800 accepted 2612 blocked 0 full 0 thr_queue 0 thr_req 0 squash 0 sq_set 0 sq_set_cam 0 sq_pinned 0
+
+The replays follow the seam. A seam pixel sends two samples from two cameras whose blocks lie far apart
+in their frames, and the camera term of the set index does not keep them apart. In about one quadrant
+check in 32 the two blocks share a set, and they keep sharing it while neither sample crosses into
+another block. Every sample of such a stretch was replayed, hits included. Lines 520 to 975 took up to
+194 replays a line (1,746 of the line's 3,703 cycles), lines 760 to 800 almost none, and lines 0 to 510
+none, because they have no seam pixels. Lines 976 to 1079 took 8,400 replays, at most 132 a line,
+and kept up. A count of the same rule on the bit-exact geometry of the trace model, without the cache
+(a small program, not kept), gives 138 to 189 replays a line on lines 559 to 639 and 50,943 over the
+frame, every one between samples of two cameras.
+
+The trace model looks a sample up in one step and never replays, which is why it showed no stall. The
+tile cache chapter lists the replay as a departure from the model, but a hit did not need it. A sample
+ahead that hits changes no tag, and one that misses changes only the way that it fills. From d56ec8a a
+hit in a set that a sample ahead named stands unless that sample filled the hit way, and a miss there is
+still replayed, because its victim depends on stamps and tree bits not yet written. The smoke test's
+reference walk still finds every victim equal to the tree walk of a cache updated one sample at a time,
+and with either half of the new condition removed the smoke test fails on a wrong window word
+(`-GBLOCKS=512 -GSPREAD=1 -GSEED=3`). The same probe on d56ec8a counted 68 replays and 216 held cycles
+on lines 560 to 975.
+
+`full_edge` was run again at d56ec8a with `make -f tb/tb.mk BUILD=build/frame
+TB_MODEL_BUILD=build/frame/model TB_FULL_THREADS=2 TB_JOBS=2 tb-top-full_edge` in 23 min 45 s of wall
+time, the runner build included, and it passes:
+
+    full_edge: view 0: 4 frames compared, 8294400 pixels, 0 differ
+    full_edge: view 0 totals: underrun 0, late skipped 0, late discarded 0, substituted 2742226, capped 0, gray 2073600
+    full_edge: sdram a: worst frame 28.9% of peak, worst stripe period 42.0%, budget 70%
+    full_edge: PASS top full_edge: 58 checks, 0 failures
+
+| View 0 of `full_edge` | Before | After, d56ec8a |
+|---|---|---|
+| Pixels differing in frames 2 to 4 (before: run at acaa281) | 266,664 | 0 |
+| Underrun, late skipped, late discarded (before: run at acaa281) | 199,802, 184,542, 89,332 | 0, 0, 0 |
+| Replays on lines 560 to 975 of frame 2 (probe, before: 80cc016) | 34,360 | 68 |
+| Cycles with `sample_ready` held low there (probe, before: 80cc016) | 308,346 | 216 |
+| Worst frame load, channels a and b | 28.9%, 28.9% | 28.9%, 28.9% |
+| Limits met | no | yes |
+
+The change costs 279 LUT4 and 8 flip-flops in the cache (7,921 LUT4 and 6,801 flip-flops alone). Placed
+alone with `flow/ooc/run.sh` at 167 MHz, the static placer and speed grade 8, the cache reached 164.88
+MHz on seed 1 and 169.81 MHz on seed 2, against 173.94 and 175.07 MHz at 76b9f6d, whose cache is the
+same as that of 80cc016. Seed 1 misses 167 MHz. Its worst path runs from the column select of p2 to the
+bank word registers of p3 (0.57 ns logic, 5.49 ns routing), which the change does not touch.
 
 ## Not run or not checked
 
@@ -120,3 +176,14 @@ geometry counts of a frame read across the first lines of the next. Verilator's 
 on the first 20 to 40 ms of `full_both_views`, side by side on the shared machine: two threads gave 1.6
 to 1.9 times the single-thread rate and four threads 1.5 times. Four single-thread runs side by side finish soonest within six cores, so the target keeps
 one thread (`TB_FULL_THREADS`).
+
+At d56ec8a only `full_edge` was run again. The other three full-size scenarios were not, and neither
+was the limit self-test pair of `tb-top-full`. The probe runs were stopped after frame 2 and were not
+compared with the model. Before the commit, `tb-cache`, `tb/unit/cache_smoke/run.sh`, `tb-plant`,
+`make lint` and the 15 scenarios of `tb-top` passed on the changed RTL, with `tb-top` at two jobs. The
+smoke test's planted fault `evict` in `tb/unit/cache_smoke/faults.sh` no longer applies, because it edits
+the replay condition that changed, and it is reported as missed. The fault that it stood for, a hit kept
+although a sample ahead filled its way, was planted by hand in both halves of the new condition, and
+the smoke test failed on a wrong window word each time. The planted fault M15 of `tests/mutants.tsv`
+names line 982 of `svm_tile_cache.sv`, which moved to line 996, so the mutation check will count it as
+gone. Neither file was changed here. Grade 7 was not placed after the change.
