@@ -182,7 +182,8 @@ was the limit self-test pair of `tb-top-full`. The probe runs were stopped after
 compared with the model. Before the commit, `tb-cache`, `tb/unit/cache_smoke/run.sh`, `tb-plant`,
 `make lint` and the 15 scenarios of `tb-top` passed on the changed RTL, with `tb-top` at two jobs. The
 smoke test's planted fault `evict` in `tb/unit/cache_smoke/faults.sh` no longer applies, because it edits
-the replay condition that changed, and it is reported as missed. The fault that it stood for, a hit kept
+the replay condition that changed, so `faults.sh` at d56ec8a ends with one of its nine faults not
+caught and fails. The other eight are caught. The fault that it stood for, a hit kept
 although a sample ahead filled its way, was planted by hand in both halves of the new condition, and
 the smoke test failed on a wrong window word each time. The planted fault M15 of `tests/mutants.tsv`
 names line 982 of `svm_tile_cache.sv`, which moved to line 996, so the mutation check will count it as
