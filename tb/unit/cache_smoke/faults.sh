@@ -38,10 +38,10 @@ plant drain svm_tile_cache.sv \
   'assign drain[1] = buffer_valid[1] \& ~buffer_valid[0] \& {8{2'"'"'b01}};' \
   "overwritten before it reached its bank"
 
-# a hit taken from a set that a sample in flight has changed
+# a hit taken from a set whose hit way a sample in flight has just filled
 plant evict svm_tile_cache.sv \
-  '(!d_set_any\[q\] && (d_hit_any\[q\] || d_found\[q\]))' \
-  '(d_hit_any[q] || !d_set_any[q] \&\& d_found[q])' \
+  'hit_stands = d_hit_any\[q\] && d_hit_rest_clear\[q\] && .*;' \
+  'hit_stands = d_hit_any[q];' \
   "window [0-9]* word" -GBLOCKS=256 -GSPREAD=1
 
 # rows and columns of the window swapped in the rotation
