@@ -25,9 +25,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Units over their LUT allowance.
      - The capture unit synthesizes to 720 LUTs against 700 (memory side run, d5aa373). The register file takes 2,411 against the 2,000 allowed for registers, two-wire masters and link monitors together, and the output unit 870 a view against 600 (8c3659b). The tile cache takes 14,820 LUT sites after packing (76b9f6d) against 5,500 plus the 3,456 estimated for its tags; its 16-way tags and stamps alone take about 2,700 logic cells and the window rotation about 2,000 (``runs/ooc-tile-cache``). The geometry unit is in the first row.
      - Open.
-   * - The tile cache missed 167 MHz alone.
-     - It reached 159.13 and 156.10 MHz at 44806c9. With the pop reading only registered inputs, the sample read back at commit and half of the window rotation ahead of its register it reaches 173.94 and 175.07 MHz at grade 8 (76b9f6d, ``runs/ooc-tile-cache``).
-     - Closed at grade 8.
+   * - The tile cache misses 167 MHz alone on one seed.
+     - It reached 159.13 and 156.10 MHz at 44806c9. With the pop reading only registered inputs, the sample read back at commit and half of the window rotation ahead of its register it reached 173.94 and 175.07 MHz at grade 8 (76b9f6d, ``runs/ooc-tile-cache``). The replay fix for the edge view added the hit rule to stages p and d, and at d56ec8a it reaches 164.88 and 169.81 MHz. The worst path of seed 1 runs from the p2 column select to the p3 bank words (5.49 ns of routing), outside the changed logic.
+     - Open.
    * - The geometry unit is over its area budget and misses its clock alone.
      - Each unit takes about 35,100 packed logic cells, 31 EBR and 44 multipliers (619835b) against 7,500 LUTs, 4 RAMs and 14 multipliers in the requirements' table. The whole unit reaches 124.22 and 101.01 MHz alone at grade 8 (619835b, 83.15 and 80.39 at 0c44bc0); the last worst paths are the camera choice of the setup engine's second operand and the pop that enables the issue-side accumulators (``runs/ooc-geometry``). The projection alone reaches 167.93 and 160.13 MHz (f3ac691).
      - Open. The arithmetic change that also reduces the area comes first.

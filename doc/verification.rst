@@ -1139,7 +1139,9 @@ M11    tile cache                           equivalent  an elaboration check who
 M12    tile cache                           gone        line rewritten by the cache timing work
 M13    tile cache queue                     equivalent  an address bit of the synthesis-only branch, zero at 128 entries
 M14    tile cache refill channel            gone        caught, then its line rewritten by the cache timing work
-M15    tile cache assertion block           caught      the arrival-flag assertion compared with unequal, so it fires
+M15    tile cache assertion block           gone        caught, then its line moved by the replay fix (d56ec8a)
+M16    tile cache assertion block           equivalent  two terms that always hold turned into their or, which cannot fire
+M17    tile cache refill channel            caught      a block counted done before its last word drains
 =====  ===================================  ==========  =========================================================
 
 Not yet covered
