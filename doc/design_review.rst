@@ -69,7 +69,7 @@ First review
      - A line ends 600 cycles late. Blanking absorbs 148 and the next 244 pixels are late too, and because late pixels are still fetched the underrun lasts while memory is short.
      - risk
      - The raster position is carried into clk_mem as a Gray-coded count, and geometry substitutes without a fetch any pixel whose deadline has passed.
-     - The late case of ``geometry-rtl`` passes, with late pixels skipped before the fetch and counted. The producer faults of ``tb-output`` pass, with held and late pixels substituted and counted at the line FIFO. ``memory_stall_mid_frame`` (check ``tb-top-memory-stall``) holds every refill request in ``svm_core`` for 150 us mid-frame in the short configuration: the underrun counts equal the substituted pixels, late pixels are skipped and the next frames equal the model, but the output is back on time only 23.8 lines after the release in view 0 and 4.3 lines in view 1, against one line. It is a known miss.
+     - The late case of ``geometry-rtl`` passes, with late pixels skipped before the fetch and counted. The producer faults of ``tb-output`` pass, with held and late pixels substituted and counted at the line FIFO. ``memory_stall_mid_frame`` (check ``tb-top-memory-stall``) holds every refill request in ``svm_core`` for 150 us mid-frame in the short configuration: the underrun counts equal the substituted pixels, late pixels are skipped and the next frames equal the model, but the output is back on time only 23.7 lines after the release in view 0 and 4.3 lines in view 1, against one line. It is a known miss.
    * - R12
      - A window that misses on a 2 by 2 group gets two blocks from each channel in step, and all 16 words collide on the same banks while SDR read data cannot be held.
      - risk

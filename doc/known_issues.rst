@@ -47,7 +47,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - One of its six planted faults, every vectoring y path made one bit narrower than the derived width, is not caught by 40,000 projections. The derivation uses loose bounds on x, so the narrower width may still be exact. That has been neither proved nor refuted. The check is marked known-fail.
      - Open. The fault is probably equivalent and stays listed until that is shown.
    * - After a memory stall the output is not back on time within a line (design review R11).
-     - ``memory_stall_mid_frame`` holds every refill request for 150 us in the middle of a short frame. The counts match and late pixels are skipped before their fetch, but the last substituted pixel comes 84.6 us (23.8 short lines) after the release in view 0 and 20.2 us (4.3 lines) in view 1. The cause has not been traced in the run. A likely one follows from the design: the late rule is applied only where geometry issues a pixel, so the samples already issued when memory stopped (up to the 256 of the output credit and the 128 of the cache queue) are still fetched after the release although they are late, and their refills come first. The full-size raster, whose line is 29.6 us, was not run.
+     - ``memory_stall_mid_frame`` holds every refill request for 150 us in the middle of a short frame. The counts match and late pixels are skipped before their fetch, but the last substituted pixel comes 84.3 us (23.7 short lines) after the release in view 0 (538804b) and 20.2 us (4.3 lines) in view 1. The cause has not been traced in the run. A likely one follows from the design: the late rule is applied only where geometry issues a pixel, so the samples already issued when memory stopped (up to the 256 of the output credit and the 128 of the cache queue) are still fetched after the release although they are late, and their refills come first. The full-size raster, whose line is 29.6 us, was not run.
      - Open. The check ``tb-top-memory-stall`` is a known miss.
    * - The 1080p edge view underran at full size.
      - The other three full-size scenarios pass (acaa281, ``runs/frame-full``). In ``full_edge`` view 0 lost 87,539 to 90,681 pixels a frame on lines 560 to 975, with about 66,000 pixels underrun a frame, while the channels carried 28.9% and the trace model predicted no stall. A probe inside the view 0 tile cache at 80cc016 traced every held ``sample_ready`` cycle on those lines to set replays (34,360 replays and 308,346 held cycles in frame 2). Each was a seam sample whose block shared a set with the other camera's block one to five samples ahead, and nearly all of them hit, so the replay was not needed. The trace model has no such replay. From d56ec8a a hit in such a set stands unless the sample ahead filled the hit way, and only a miss there is replayed. The probe then counted 68 replays, and ``full_edge`` passes with no pixel differing, underrun or late. The change adds 279 LUT4, and the cache placed alone at grade 8 with the static placer reached 164.88 and 169.81 MHz on seeds 1 and 2, against 173.94 and 175.07 MHz before.

@@ -1086,11 +1086,11 @@ a known miss until the RTL is fixed.
        the third, 6 frames of each view equal to the model, no underrun
    * - ``tb-top-memory-stall``
      - known miss
-     - b0437a5
-     - Counts match (10,384 and 2,337 underruns, each a substituted pixel),
-       late pixels are skipped (9,757 and 1,871) and every other pixel and
+     - 538804b
+     - Counts match (10,366 and 2,337 underruns, each a substituted pixel),
+       late pixels are skipped (9,763 and 1,870) and every other pixel and
        the next frames equal the model, but the output is back on time only
-       23.8 lines (84.6 us) after the release in view 0 and 4.3 lines
+       23.7 lines (84.3 us) after the release in view 0 and 4.3 lines
        (20.2 us) in view 1, against one line
    * - ``geometry-rtl``, 60 checks
      - pass

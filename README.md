@@ -58,7 +58,7 @@ Figures below name the commit and run that made them.
 | Whole design fits the LFE5U-85F | Not met: packed at 1fc9b55 it takes 115,859 of 83,640 logic cells (138%), 76,088 flip-flops (90%), 244 of 208 block RAMs and 144 of 156 multipliers (`runs/synth-full`). The two geometry units take 61% of the logic (`runs/synth-hierarchy`); bit-exact trimming gave about 2,400 cells each, so the geometry arithmetic itself must change. |
 | Place and route on grade 8, every clock met | Not met: the design does not fit, see `runs/pnr-grade8-first`. |
 | Grade 7 at the same rates | Not started for the whole device. Alone at grade 7: tile cache 154.75 MHz (76b9f6d), geometry unit 108.72 MHz (619835b), resampler 180/176 MHz; the others as in the known issues. |
-| Design review findings | Each has a row in `doc/design_review.rst`. The directed points of R9, S1 and S2 run on the RTL (`geometry-rtl`, 60 checks). The memory stall of R11 runs (`tb-top-memory-stall`): counts match and late pixels are skipped, but the output is back on time 23.8 lines after the release in view 0, a known miss. |
+| Design review findings | Each has a row in `doc/design_review.rst`. The directed points of R9, S1 and S2 run on the RTL (`geometry-rtl`, 60 checks). The memory stall of R11 runs (`tb-top-memory-stall`): counts match and late pixels are skipped, but the output is back on time 23.7 lines after the release in view 0, a known miss. |
 | Pins and banks | 227 ports on their balls and I/O standards, checked against the Trellis package data in CI. |
 | External interface timing budgets | Every margin positive at both grades with the assumed figures marked (`doc/io_timing.rst`). |
 | Planted faults caught by CI | Three active rows (pin table, frame rotation, tile cache refill channel) caught; six rows shown equivalent and eight gone with their lines (`tests/mutants.tsv`). |
