@@ -65,7 +65,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - The first grade 8 run (``runs/pnr-grade8-first``) started the static placer at 145.57% of the logic cells and 119.23% of the block RAM and could not legalise the last 793 cells. No clock, hold or seed figure exists for the whole device, and grade 7 has not been started.
      - Open. It waits for a design that fits.
    * - A CI run takes about 21 minutes.
-     - On a clean clone at 1fc9b55 ``.ci/run`` took 20 min 55 s with the whole-device synthesis and packing in a lane of its own (11 min 55 s), so a run is just over the 20 minutes it aims at and well inside its limit.
+     - On a clean clone at 538804b ``.ci/run`` took 21 min 24 s with the whole-device synthesis and packing in a lane of its own (12 min 0 s), so a run is just over the 20 minutes it aims at and well inside its limit.
      - Accepted until the design shrinks, which shortens the synthesis.
    * - The I/O timing budget rests on assumed figures.
      - ``io-budget`` gives a positive margin on every interface at grades 8 and 7 with the figures marked assumed in the I/O timing budget chapter (section "Assumed figures"), among them the SDRAM tAC and the clock network delay of the camera ports. The smallest margin is the SDRAM read setup at grade 7, 0.369 ns. SPI reads miss the master's setup at 12.5 MHz, so SCK is limited to 10 MHz, while the control chapter and the clock and reset plan still name 12.5 MHz.
