@@ -1179,7 +1179,7 @@ Not yet covered
   models but no transfer is started or checked.
 * The stripe-period window of the channel load is printed and not checked,
   because it covers the whole frame with the first line fill after the
-  boundary. It reached 71.1% of peak in ``full_panorama``.
+  boundary. It reached 71.1% of peak in ``full_panorama`` at acaa281 and 71.7% at 2d5d0ee.
 * The full-size scenarios run once each with one draw of camera phases. The
   ground-plane view, the capped seam case and the steep wide-band panorama
   have no full-size scenario.

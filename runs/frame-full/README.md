@@ -76,7 +76,7 @@ In `full_dropped_link` the link of camera 2 was lost from 70 ms to 100 ms. The b
 its first VSYNC after the relink, and camera 2 counted one invalid frame. Every camera of the drifting
 scenarios ran at +100 or -100 ppm with no false gray.
 
-## Miss: edge view at 1080p
+## Edge view at 1080p: the miss and its fix
 
 `full_edge` fails in view 0 only. In frames 2, 3 and 4 between 87,539 and 90,681 pixels differ from the
 model, all of them on lines 560 to 975 and every one of them the view's SUBSTITUTE_COLOR:
@@ -164,6 +164,21 @@ alone with `flow/ooc/run.sh` at 167 MHz, the static placer and speed grade 8, th
 MHz on seed 1 and 169.81 MHz on seed 2, against 173.94 and 175.07 MHz at 76b9f6d, whose cache is the
 same as that of 80cc016. Seed 1 misses 167 MHz. Its worst path runs from the column select of p2 to the
 bank word registers of p3 (0.57 ns logic, 5.49 ns routing), which the change does not touch.
+
+## Rerun of the other scenarios after the fix
+
+`full_both_views`, `full_panorama` and `full_dropped_link` were run again at 2d5d0ee, which holds the
+replay fix, with `make -j3 -f tb/tb.mk BUILD=build/frame_full3 TB_MODEL_BUILD=build/frame_full3/model
+TB_FULL_THREADS=2` and the three targets, in 36 min 19 s of wall time. All three pass with the same
+outcome as before the fix:
+
+| Scenario | Frames compared, view 0 / view 1 | Differ | Underrun, late skipped, late discarded | Worst frame load, a / b | Window, a / b |
+|---|---|---|---|---|---|
+| `full_both_views` | 4 / 4 | 0 | 0, 0, 0 | 28.2% / 28.2% | 51.8% / 50.7% |
+| `full_panorama` | 4 / 4 | 0 | 0, 0, 0 | 35.9% / 35.9% | 71.7% / 70.7% |
+| `full_dropped_link` | 6 / 6 | 0 | 0, 0, 0 | 28.2% / 28.2% | 51.8% / 50.8% |
+
+The stripe-period window of the panorama reached 71.7% on channel a in this run.
 
 ## Not run or not checked
 
