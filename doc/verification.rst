@@ -1065,23 +1065,24 @@ a known miss until the RTL is fixed.
      - Both limit checks fail on their short runs with the expected message
    * - ``full_both_views``
      - pass
-     - acaa281
+     - acaa281, 2d5d0ee
      - 4 frames of each view equal to the model, no underrun or late pixel,
        each channel at most 28.2% of peak over a frame
    * - ``full_panorama``
      - pass
-     - acaa281
+     - acaa281, 2d5d0ee
      - The 1080p panorama at one sample a cycle with drifting cameras,
        4 frames of each view equal to the model, no underrun, each channel at
        most 35.9% of peak over a frame
    * - ``full_edge``
-     - fail
-     - acaa281
-     - View 1 equal to the model. View 0 underruns on lines 560 to 975, about
-       66,000 pixels a frame (``runs/frame-full``)
+     - pass
+     - d56ec8a
+     - 4 frames of each view equal to the model, no underrun or late pixel.
+       At acaa281 view 0 underran on lines 560 to 975, about 66,000 pixels a
+       frame, from tile cache replays of hits (``runs/frame-full``)
    * - ``full_dropped_link``
      - pass
-     - acaa281
+     - acaa281, 2d5d0ee
      - Camera 2 gray at the two boundaries after the loss and shown again at
        the third, 6 frames of each view equal to the model, no underrun
    * - ``tb-top-memory-stall``
