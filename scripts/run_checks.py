@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run the check list and print one line per check and a closing count."""
 import argparse
+import collections
 import os
 import pathlib
 import shlex
@@ -103,15 +104,11 @@ def main():
     for thread in threads:
         thread.join()
 
-    passed = sum(outcome.get(check["name"]) == "ok" for check in checks)
-    known = sum(outcome.get(check["name"]) == "known" for check in checks)
-    fixed = sum(outcome.get(check["name"]) == "fixed" for check in checks)
-    failed = sum(outcome.get(check["name"]) == "failed" for check in checks)
-    if len(outcome) != len(checks):
-        failed += len(checks) - len(outcome)
-    failed += fixed
-    print(f"known misses: {known}")
-    print(f"{passed} passed, {failed} failed")
+    # a check whose lane died before it ran counts as failed
+    counts = collections.Counter(outcome.get(check["name"], "failed") for check in checks)
+    failed = counts["failed"] + counts["fixed"]
+    print(f"known misses: {counts['known']}")
+    print(f"{counts['ok']} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

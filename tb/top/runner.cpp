@@ -734,7 +734,7 @@ int main(int argc, char** argv)
     uint64_t first_commit_ps = commits[0].done_ps;
     size_t frames_compared[2] = {0, 0}, pixels_compared[2] = {0, 0}, pixels_differing[2] = {0, 0};
     std::map<size_t, std::map<std::string, uint64_t>> compared_at[2];
-    std::map<size_t, size_t> held_pixels[2];
+    size_t held_pixels[2] = {0, 0};
     for (int view = 0; view < 2; view++) {
         VideoSink& sink = *sinks[view];
         for (size_t frame = 0; frame < sink.frames.size(); frame++) {
@@ -893,7 +893,7 @@ int main(int argc, char** argv)
                             held, after, after * double(line_ps) / 1e6);
                 check.expect(after <= 1.0, "view %d frame %zu: output back on time %.2f lines after the release, "
                              "limit 1", view, frame, after);
-                held_pixels[view][frame] = held;
+                held_pixels[view] += held;
             }
             std::printf("view %d frame %zu: %zu pixels compared, %zu differ, cameras dropped %x\n", view, frame,
                         actual.size() / 2, differing, dropped);
@@ -960,12 +960,9 @@ int main(int argc, char** argv)
                         counts.capped, counts.gray);
             // held memory: every substituted pixel is an underrun, and late pixels are skipped before their fetch
             if (!holds.empty()) {
-                size_t held = 0;
-                for (auto& [frame, pixels] : held_pixels[view])
-                    held += pixels;
-                check.expect(held > 0, "view %d: memory was held and no pixel was substituted", view);
-                check.expect(counts.underrun == held, "view %d: %u underruns counted, %zu pixels substituted while "
-                             "memory was held", view, counts.underrun, held);
+                check.expect(held_pixels[view] > 0, "view %d: memory was held and no pixel was substituted", view);
+                check.expect(counts.underrun == held_pixels[view], "view %d: %u underruns counted, %zu pixels "
+                             "substituted while memory was held", view, counts.underrun, held_pixels[view]);
                 check.expect(counts.late_skipped > 0, "view %d: memory was held and no late pixel was skipped", view);
             }
             if (scenario.no_underrun) {
