@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 TOP_FILES := $(foreach file,$(shell sed -e 's/\#.*//' rtl/top_files.f 2>/dev/null),$(if $(filter @files.f,$(file)),$(RTL_FILES),$(file)))
 
-.PHONY: test regs lint synth pack synth-hierarchy model clean
+.PHONY: test regs lint synth pack synth-hierarchy unit-area model clean
 
 test:
 	python3 scripts/run_checks.py
@@ -42,6 +42,11 @@ synth-hierarchy:
 	  yosys -c flow/synth_hierarchy.tcl > $(BUILD)/synth_hierarchy/yosys.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/synth_hierarchy/yosys.log; exit 1; }
 	python3 scripts/hierarchy_stat.py $(BUILD)/synth_hierarchy/stat.txt --depth 4 | tee $(BUILD)/synth_hierarchy/table.md
+
+# every unit synthesized and packed alone against its area ceiling, outside CI (about 2 minutes)
+unit-area:
+	mkdir -p $(BUILD)/unit_area
+	python3 scripts/unit_area.py --jobs 4 --out $(BUILD)/unit_area/table.md
 
 model:
 	$(MAKE) -C protocols OUT=$(BUILD)/model all selftest

@@ -102,6 +102,21 @@ INPUTS = {
         "Registers, two-wire masters, link monitors": [1, 2000, 2, 0],
     },
     "requirement_totals": [44800, 136, 108],
+
+    # area budget per unit synthesized alone: count, logic cells, flip-flops, EBR, multipliers,
+    # and the requirements' LUTs, RAMs and multipliers for the same unit
+    "ceilings": {
+        "Camera capture, tile writer and link monitor": [4, 1000, 600, 10, 0, 700, 10, 0],
+        "SDRAM controller and arbiter port": [2, 900, 500, 0, 0, 1500, 2, 0],
+        "Frame rotation": [1, 800, 400, 0, 0, 1800, 4, 0],
+        "Geometry, with projection, tables, setup and queues": [2, 11000, 9000, 8, 44, 7500, 4, 14],
+        "Tile cache and prefetcher, 2,048 blocks": [2, 10000, 7000, 67, 0, 5500, 36, 0],
+        "Resampler and seam blender": [2, 3000, 3500, 0, 28, 4000, 0, 40],
+        "Output timing and line FIFO": [2, 900, 650, 3, 0, 600, 3, 0],
+        "Registers, two-wire masters, counters": [1, 2500, 6600, 2, 0, 2000, 2, 0],
+    },
+    # whole-device pack limits: logic cells, flip-flops, EBR, multipliers
+    "pack_limits": {"8": [62000, 58000, 204, 150], "7": [68000, 58000, 204, 150]},
     "growth": 0.10,
     "device": {"luts": 83640, "ebr": 208, "multipliers": 156, "pins": 259},
     "ebr_bytes": 2048,
@@ -558,6 +573,46 @@ def derive(p):
     b.check("grown_luts", "LUTs after growth by a tenth", grown[0], device["luts"])
     b.check("grown_multipliers", "Multipliers after growth by a tenth", grown[2], device["multipliers"])
 
+    # area budget
+    group = "area"
+    ceiling = [0, 0, 0, 0]
+    required = [0, 0, 0]
+    b.ceiling_rows = []
+    for unit, (count, cells, flops, ebr, multipliers, luts, rams, products) in p["ceilings"].items():
+        b.ceiling_rows.append((unit, count, cells, flops, ebr, multipliers))
+        for index, value in enumerate((cells, flops, ebr, multipliers)):
+            ceiling[index] += count * value
+        for index, value in enumerate((luts, rams, products)):
+            required[index] += count * value
+    b.ceiling_totals = ceiling
+    limit8, limit7 = p["pack_limits"]["8"], p["pack_limits"]["7"]
+    b.add(group, "ceiling_cells", "Logic cells, sum of ceilings", ceiling[0])
+    b.add(group, "ceiling_share", "Logic cells, sum of ceilings against the device", 100 * ceiling[0] / device["luts"],
+          "%", 1)
+    b.add(group, "ceiling_ff", "Flip-flops, sum of ceilings", ceiling[1])
+    b.add(group, "ceiling_ebr", "EBR, sum of ceilings", ceiling[2])
+    b.add(group, "ceiling_multipliers", "Multipliers, sum of ceilings", ceiling[3])
+    grown_cells = math.ceil(ceiling[0] * (1 + p["growth"]) - 1e-6)
+    b.add(group, "ceiling_grown", "Logic cells with every unit grown by a tenth", grown_cells)
+    for grade, limit in (("8", limit8), ("7", limit7)):
+        b.add(group, f"pack_cells_{grade}", f"Pack limit, grade {grade}, logic cells", limit[0])
+    b.add(group, "pack_ff", "Pack limit, flip-flops", limit8[1])
+    b.add(group, "pack_ebr", "Pack limit, EBR", limit8[2])
+    b.add(group, "pack_multipliers", "Pack limit, multipliers", limit8[3])
+    for index, (name, unit) in enumerate((("LUTs", "logic cells"), ("RAMs", "EBR"), ("multipliers", "multipliers"))):
+        source = ceiling[0] if index == 0 else ceiling[index + 1]
+        b.add(group, f"difference_{index}", f"Sum of ceilings over the requirements' {required[index]:,} {name}",
+              f"{source - required[index]:+,}", unit)
+    b.required_totals = required
+    names = ("cells", "ff", "ebr", "multipliers")
+    for index, name in enumerate(names):
+        b.check(f"ceiling_{name}", f"Sum of {name} ceilings against the grade 8 pack limit", ceiling[index],
+                limit8[index])
+        device_limit = (device["luts"], device["luts"], device["ebr"], device["multipliers"])[index]
+        b.check(f"pack_{name}", f"Grade 8 pack limit of {name} against the device", limit8[index], device_limit)
+    b.check("ceiling_grown", "Ceilings grown by a tenth against the grade 7 pack limit", grown_cells, limit7[0])
+    b.check("pack_grade7", "Grade 7 pack limit of logic cells against the device", limit7[0], device["luts"])
+
     # pins
     group = "pins"
     used = collections.Counter()
@@ -780,7 +835,7 @@ GROUPS = collections.OrderedDict([
     ("memory", "SDRAM and memory map"), ("loads", "Channel loads"), ("latency", "Refill latency"),
     ("cache", "Tile caches"), ("line", "Line budget"), ("lead", "Frame boundary lead"),
     ("recovery", "Relink recovery"), ("error", "Coordinate error budget"), ("resources", "Resources"),
-    ("pins", "Pins"), ("s1", "Blend band and coverage"), ("s2", "Ground-plane ranking"),
+    ("area", "Area budget"), ("pins", "Pins"), ("s1", "Blend band and coverage"), ("s2", "Ground-plane ranking"),
     ("s4", "Pixel-domain resets"),
 ])
 
@@ -799,7 +854,13 @@ def group_rows(b, group):
 
 
 def rst_block(b, group):
-    if group == "units":
+    if group == "ceilings":
+        rows = [(unit, count, f"{cells:,}", f"{flops:,}", ebr, multipliers)
+                for unit, count, cells, flops, ebr, multipliers in b.ceiling_rows]
+        total = b.ceiling_totals
+        rows.append(("Sum, each ceiling times its count", "", f"{total[0]:,}", f"{total[1]:,}", total[2], total[3]))
+        lines = table(rows, ("Unit", "Count", "Logic cells", "Flip-flops", "EBR", "Multipliers"))
+    elif group == "units":
         rows = [(unit, count, f"{luts:,}", ebr, multipliers) for unit, count, luts, ebr, multipliers in b.unit_rows]
         rows.append(("Total", "", f"{b.totals[0]:,}", b.totals[1], b.totals[2]))
         lines = table(rows, ("Unit", "Count", "LUTs each", "EBR each", "Multipliers each"))
@@ -841,7 +902,7 @@ block_pattern = re.compile(r"^\.\. budgets (\w+)\n(.*?)^\.\. end budgets\n", re.
 def doc_render(b, text):
     def replace(match):
         group = match.group(1)
-        if group != "units" and group not in GROUPS:
+        if group not in ("units", "ceilings") and group not in GROUPS:
             raise SystemExit(f"unknown budgets group {group}")
         return f".. budgets {group}\n\n" + "\n".join(rst_block(b, group)) + "\n\n.. end budgets\n"
     rendered, count = block_pattern.subn(replace, text)
@@ -900,6 +961,12 @@ SELFTESTS = [
     ("tag arrays in EBR", lambda p: p.update(tag_storage="ebr"), "device_ebr"),
     ("geometry at 40,000 LUTs", lambda p: p["units"]["Ray, rotation and fisheye geometry"].__setitem__(1, 40000),
      "device_luts"),
+    ("geometry ceiling of 13,000 logic cells",
+     lambda p: p["ceilings"]["Geometry, with projection, tables, setup and queues"].__setitem__(1, 13000),
+     "ceiling_cells"),
+    ("cache ceiling of 71 EBR", lambda p: p["ceilings"]["Tile cache and prefetcher, 2,048 blocks"].__setitem__(3, 71),
+     "ceiling_ebr"),
+    ("grade 7 limit of 64,000 logic cells", lambda p: p["pack_limits"]["7"].__setitem__(0, 64000), "ceiling_grown"),
     ("a third video port", lambda p: p["interfaces"].append(["Video", 20, 1, {"4": 1}]), "bank_4"),
     ("queue of 64 samples", lambda p: p.update(queue_depth=64), "queue_depth"),
     ("error shares over 1/16", lambda p: p["error_shares"].update(polynomial=8.0), "error_budget"),

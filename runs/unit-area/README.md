@@ -1,0 +1,33 @@
+# Units alone against their area ceilings
+
+`make unit-area` (scripts/unit_area.py) synthesizes every unit alone with `synth_ecp5 -nowidelut`, packs
+it with `nextpnr-ecp5 --out-of-context --pack-only` and sets the packed figures beside the ceilings of
+the sizing chapter. A unit made of two modules (capture with its link monitor, SDRAM controller with its
+arbiter port) is the sum of both, and `svm_output`, which holds the output timing of both views, is
+counted as two units.
+
+## Baseline at 69fc591
+
+Before the geometry and tile cache redesign. The run took 1 min 40 s with three jobs.
+
+| Unit | Count | Logic cells | FF | EBR | MULT18X18D | Result |
+|---|---|---|---|---|---|---|
+| Camera capture, tile writer and link monitor | 4 | 1,037 of 1,000 | 563 of 600 | 10 of 10 | 0 of 0 | OVER |
+| SDRAM controller and arbiter port | 2 | 862 of 900 | 464 of 500 | 0 of 0 | 0 of 0 | within |
+| Frame rotation | 1 | 724 of 800 | 371 of 400 | 0 of 0 | 0 of 0 | within |
+| Geometry, view 0 | 1 | 35,176 of 11,000 | 22,616 of 9,000 | 31 of 8 | 44 of 44 | OVER |
+| Geometry, view 1 | 1 | 35,097 of 11,000 | 22,612 of 9,000 | 31 of 8 | 44 of 44 | OVER |
+| Tile cache and prefetcher, 2,048 blocks | 2 | 15,099 of 10,000 | 6,801 of 7,000 | 67 of 67 | 0 of 0 | OVER |
+| Resampler and seam blender | 2 | 2,949 of 3,000 | 3,290 of 3,500 | 0 of 0 | 28 of 28 | within |
+| Output timing and line FIFO | 2 | 874 of 900 | 599 of 650 | 3 of 3 | 0 of 0 | within |
+| Registers, two-wire masters, counters | 1 | 2,423 of 2,500 | 6,545 of 6,600 | 2 of 2 | 0 of 0 | within |
+| Sum of units | | 117,136 | 76,704 | 244 | 144 | |
+
+The script exits 1 on this run, which names the four units over their ceilings. The sum is close to the
+whole-device pack of the same commit (116,386 logic cells in the CI run at 538804b), so packing the units
+alone neither hides nor adds much logic. The first two runs failed before any figure: yosys's ECP5 black
+boxes lack DP16KD, so the script now reads `rtl/cache/dp16kd_blackbox.sv` first, as the whole-device flow
+does.
+
+The capture unit is 37 logic cells over its ceiling of 1,000, the only unit outside the geometry and the
+caches.
