@@ -110,3 +110,43 @@ Four further cases were worked through the plan after the first review. Each cas
      - safety defect
      - Raster 0 starts by itself whenever raster 1 is not running, raster 1 starts by itself only while raster 0 is in reset, and otherwise a raster joins the other at its next frame start. Both decisions are taken in one place in clk_mem.
      - ``budgets.py`` state search (no stuck state, no unaligned state). ``reset_pix0_then_pix1`` in ``tb-top`` passes at 372a708. ``tb-output`` passes with single and overlapping resets of the two pixel domains.
+
+Review of the geometry and resource revision
+--------------------------------------------
+
+The first whole-device synthesis packed at 138% of the logic cells, so the geometry arithmetic and the resource budget were revised (datapath chapter, section "Geometry", and sizing chapter, section "Area budget"). The revised plan was reviewed in the same way before the new geometry was built. Four findings were taken into the plan and one was shown wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 25 34
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The tile cache measured about 14,200 logic cells and its ceiling was cut to 10,000 for the same 2,048 blocks, 16 ways and four quadrant tag arrays. With the geometry at its ceiling and the caches as measured the device packs at about 65,500 logic cells, over the 62,000 limit.
+     - misses a requirement
+     - The cache ceiling is met by a change of design (tags and stamps in distributed RAM, pinning by sequence number against the queue's retire pointer, fewer ways if every trace scene passes, a shared tag compare in the 720p cache), chosen by synthesis, and the whole-device limit governs where a unit stays over its ceiling.
+     - ``make unit-area`` (``runs/unit-area``) packs each cache alone against its ceiling: 15,099 logic cells at 69fc591, before the change. The cache timed alone (``runs/ooc-tile-cache``) and ``pack-limits`` on the whole device judge the result.
+   * - R14
+     - A wide blend band fills every 1080p line to its cap of about 1,400 second samples, 1.73 samples a pixel against the 1.25 behind the read rate. With four camera stripes aligned a channel carries about 13,400 words in 17,750 cycles, 75% of peak.
+     - misses a requirement
+     - SECOND_CAP is derived from the channel budget as well as from the line's cycle budget.
+     - Not built yet: the cap derived from the channel budget, and the trace model run with the widest blend band the registers allow.
+   * - R15
+     - The ceilings summed to 58,900 logic cells, and a tenth more is 64,790, over the 62,000 limit that was meant to hold the growth allowed at grade 7.
+     - risk
+     - 62,000 is the grade 8 pack limit and grade 7 has its own limit of 68,000 logic cells, while EBR and multipliers do not grow. The difference to the requirements' 44,800 LUTs is recorded with its arithmetic in the sizing chapter.
+     - ``budgets.py`` checks the ceilings, grown by a tenth, against the grade 7 limit, with a planted limit of 64,000 caught by ``budgets-selftest``. ``scripts/pack_limits.py --grade 7`` judges a grade 7 pack, and ``pack-limits-selftest`` shows it failing on logic, EBR and missing or unparsed lines.
+   * - R16
+     - Each camera's panorama z row is m20 cos a + m21 sin a + m22 t, and cos a is not linear in the column, so ranking four cameras costs eight products a pixel and the projected camera's rows four more, beside the projection's. The plan had said that the pixel loop only adds.
+     - risk
+     - The plan says which views only add and names the phase form A cos(a - phi) as a cheaper ranking. The datapath chapter counts the products and their widths for each view type against the ceiling of 44 multipliers a unit.
+     - The multiplier count per view type in the datapath chapter, and the geometry unit synthesized alone within its ceiling (``make unit-area``).
+   * - R17
+     - The finding computed 40 products for a separable bicubic filter on two components and concluded that 28 multipliers cannot serve the 1080p rate.
+     - wrong
+     - None. The resampler is built and equals the model bit for bit at full size.
+     - ``resampler-rtl`` and the full-size frames (``runs/frame-full``). Alone the resampler packs at 2,949 logic cells and 28 MULT18X18D (``runs/unit-area``, 69fc591) and reached 206 and 207 MHz (``runs/ooc-resampler``).
