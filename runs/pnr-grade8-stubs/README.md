@@ -1,8 +1,8 @@
 # Whole device with the geometry and tile caches stubbed, grade 8
 
 While the geometry and the tile caches were being redesigned, the rest of the device was placed and
-routed once to find top-level timing faults early. The run used the RTL of b47ad2d (the same as 69fc591
-outside the docs) copied outside the repository, with `svm_geometry` replaced by a counter that sends one
+routed once to find top-level timing faults early. The run used the RTL of b47ad2d (unchanged since 69fc591) copied
+outside the repository, with `svm_geometry` replaced by a counter that sends one
 sample a cycle and `svm_tile_cache` by a one-stage pass-through that issues a refill request for one sample
 in eight and keeps the last refill words. Everything else (capture, link monitors, frame rotation, both
 SDRAM controllers and arbiters, resamplers, output timing, registers, I/O registers and clocks) is the
