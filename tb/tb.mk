@@ -102,7 +102,7 @@ TB_FULL_THREADS ?= 1
 TB_HOOKS ?= -DTB_REFILL_HOLD
 tb_top_scenarios = seam_both_views ground panorama seam_cap_exceeded drift_limits_no_gray falling_edge_camera \
   dropped_and_relink link_outage_splice reset_mem_mid_traffic reset_ctrl_during_copy reset_pix0_mid_frame \
-  reset_pix1_mid_frame reset_pix0_then_pix1 reset_camera_mid_frame commit_pending_writes
+  reset_pix1_mid_frame reset_pix0_then_pix1 reset_camera_mid_frame commit_pending_writes relink_phases
 tb_scene_cases = seam ground panorama capped
 
 $(BUILD)/svm_scene: tests/cases/svm_scene.cpp
@@ -150,8 +150,9 @@ $(eval $(call tb_top_run,memory_stall_mid_frame))
 # full-size frames of both views, outside CI. Each run keeps its log and prints its summary lines at the
 # end, so that parallel runs do not interleave, and a missing PASS line fails the run.
 TB_FULL_JOBS ?= 4
-tb_full_scenarios = full_both_views full_panorama full_edge full_dropped_link
-tb_full_cases = seam panorama edge
+tb_full_scenarios = full_both_views full_panorama full_edge full_dropped_link full_ground full_seam_capped \
+  full_relink_phases full_outages
+tb_full_cases = seam panorama edge ground capped
 
 define tb_full_run
 tb-top-$(1): $(BUILD)/top_full/svm_runner $(TB_MODEL_BUILD)/svm_model \

@@ -33,6 +33,7 @@ struct Event {
     int target = 0;
     double length_us = 0;
     std::string registers;
+    std::string phase;
 };
 
 // scenario file: one "key value..." a line, '#' starts a comment
@@ -112,7 +113,10 @@ Scenario load(const std::string& path)
         } else if (key == "event") {
             Event event;
             ok = bool(fields >> event.at_us >> event.kind >> event.target >> event.length_us);
-            fields >> event.registers;
+            if (event.kind == "link_drop" || event.kind == "link_relink")
+                fields >> event.phase;
+            else
+                fields >> event.registers;
             scenario.events.push_back(event);
         } else
             ok = false;
@@ -217,6 +221,44 @@ struct LinkOutage {
     unsigned camera;
     uint64_t down_ps;
     uint64_t relink_ps = UINT64_MAX;
+    std::string phase;
+};
+
+// a link change that waits for a point of the camera's own frame: a line gap, the middle of an active
+// line, just after the VSYNC pulse, just before the next VSYNC or the middle of the frame
+struct PhaseAction {
+    unsigned camera;
+    bool up;
+    uint64_t earliest_ps;
+    double length_us;
+    std::string phase;
+    uint64_t last_offset = UINT64_MAX;
+};
+
+bool phase_target(const CameraFormat& format, uint64_t frame_clocks, const std::string& phase, uint64_t offset,
+                  uint64_t last)
+{
+    auto crossed = [&](uint64_t target) { return last != UINT64_MAX && last < target && offset >= target; };
+    unsigned line = unsigned(offset / format.line_clocks), column = unsigned(offset % format.line_clocks);
+    bool active = line >= format.first_active_line && line < format.first_active_line + format.height;
+    if (phase == "gap")
+        return active && column == format.hsync_start + 2 * format.width + 2;
+    if (phase == "midline")
+        return active && column == format.hsync_start + format.width;
+    if (phase == "after_vsync")
+        return crossed(uint64_t(format.vsync_lines) * format.line_clocks + 144);
+    if (phase == "before_vsync")
+        return crossed(frame_clocks - 144);
+    if (phase == "mid_frame")
+        return crossed(frame_clocks / 2);
+    return false;
+}
+
+// cameras that an output frame shows, by the reference rule that its comparison with the model checked
+struct ShownMask {
+    uint64_t boundary_ps;
+    unsigned dropped;
+    bool uncertain;
 };
 
 // FRAME_COUNT to the last camera counter, read in one frame
@@ -394,6 +436,7 @@ int main(int argc, char** argv)
     uint64_t end_ps = release_ps + uint64_t(scenario.frames + 2) * output_period_ps;
     size_t next_event = 0;
     std::vector<LinkOutage> outages;
+    std::vector<PhaseAction> pending_phases;
     std::vector<RefillHold> holds;
 
     // counters are read at every VSYNC of view 0 in full-size runs and once after the end in all runs,
@@ -442,14 +485,51 @@ int main(int argc, char** argv)
             top.pll_pixel_locked = 1;
         }
 
+        // link changes waiting for a point of the camera frame
+        for (size_t index = 0; index < pending_phases.size();) {
+            PhaseAction& action = pending_phases[index];
+            CameraPort& port = *cameras[action.camera];
+            uint64_t offset = port.byte_count % port.frame_clocks();
+            bool due = now >= action.earliest_ps &&
+                       phase_target(port.format, port.frame_clocks(), action.phase, offset, action.last_offset);
+            action.last_offset = now >= action.earliest_ps ? offset : UINT64_MAX;
+            if (!due) {
+                index++;
+                continue;
+            }
+            if (action.up) {
+                port.link_up = true;
+                for (auto& outage : outages)
+                    if (outage.camera == action.camera && outage.relink_ps == UINT64_MAX)
+                        outage.relink_ps = now;
+            } else {
+                port.link_up = false;
+                outages.push_back({action.camera, now, UINT64_MAX, action.phase});
+                scenario.events.push_back({double(now) / 1e6 + action.length_us, "link_up", int(action.camera), 0, "",
+                                           ""});
+                std::stable_sort(scenario.events.begin() + long(next_event), scenario.events.end(),
+                                 [](const Event& a, const Event& b) { return a.at_us < b.at_us; });
+            }
+            std::printf("camera %u: link %s at %.3f us (%s)\n", action.camera, action.up ? "back" : "lost",
+                        double(now) / 1e6, action.phase.c_str());
+            pending_phases.erase(pending_phases.begin() + long(index));
+        }
+
         // scenario events on the time line
         while (now < end_ps && next_event < scenario.events.size() &&
                now >= uint64_t(scenario.events[next_event].at_us * 1e6)) {
             Event event = scenario.events[next_event++];
-            if (event.kind == "link_drop") {
+            if (event.kind == "link_drop" && !event.phase.empty()) {
+                pending_phases.push_back({unsigned(event.target), false, now, event.length_us, event.phase});
+            } else if (event.kind == "link_drop") {
                 cameras[event.target]->link_up = false;
                 outages.push_back({unsigned(event.target), now});
-                scenario.events.push_back({event.at_us + event.length_us, "link_up", event.target, 0, ""});
+                scenario.events.push_back({event.at_us + event.length_us, "link_up", event.target, 0, "", ""});
+            } else if (event.kind == "link_relink") {
+                cameras[event.target]->link_up = false;
+                outages.push_back({unsigned(event.target), now, UINT64_MAX, event.phase});
+                pending_phases.push_back({unsigned(event.target), true, now + uint64_t(event.length_us * 1e6), 0,
+                                          event.phase});
             } else if (event.kind == "refill_hold") {
                 check.expect(set_refill_hold(top, true), "refill_hold needs the RTL build of svm_core");
                 holds.push_back({now, now + uint64_t(event.length_us * 1e6)});
@@ -735,6 +815,7 @@ int main(int argc, char** argv)
     size_t frames_compared[2] = {0, 0}, pixels_compared[2] = {0, 0}, pixels_differing[2] = {0, 0};
     std::map<size_t, std::map<std::string, uint64_t>> compared_at[2];
     size_t held_pixels[2] = {0, 0};
+    std::vector<ShownMask> shown_masks[2];
     for (int view = 0; view < 2; view++) {
         VideoSink& sink = *sinks[view];
         for (size_t frame = 0; frame < sink.frames.size(); frame++) {
@@ -829,6 +910,7 @@ int main(int argc, char** argv)
                            scene.frame_bytes(camera, chosen->frame, format.height));
             }
             write_file(base + "_rtl.yuv", actual);
+            shown_masks[view].push_back({boundary, dropped, uncertain});
             if (uncertain) {
                 std::printf("view %d frame %zu: a camera frame began while capture was being enabled, or a link "
                             "changed near the boundary, not compared\n",
@@ -908,6 +990,53 @@ int main(int argc, char** argv)
     for (int view = 0; view < 2; view++)
         std::printf("view %d: %zu frames compared, %zu pixels, %zu differ\n", view, frames_compared[view],
                     pixels_compared[view], pixels_differing[view]);
+
+    // a lost camera is gray within two output frames, and shown again within two frames of its first VSYNC
+    // with the link up; the bound counted from the relink itself is three frames
+    for (auto& outage : outages) {
+        if (outage.relink_ps == UINT64_MAX || outage.relink_ps < outage.down_ps + 2 * output_period_ps / 10)
+            continue;
+        uint64_t up_ps = UINT64_MAX;
+        for (auto& record : cameras[outage.camera]->frames)
+            if (record.vsync_ps >= outage.relink_ps) {
+                up_ps = record.vsync_ps;
+                break;
+            }
+        for (int view = 0; view < 2; view++) {
+            uint64_t gray_ps = UINT64_MAX, shown_ps = UINT64_MAX;
+            bool blind = false;
+            for (auto& mask : shown_masks[view]) {
+                bool gray = (mask.dropped >> outage.camera) & 1;
+                if (mask.boundary_ps > outage.down_ps && gray_ps == UINT64_MAX) {
+                    blind |= mask.uncertain;
+                    if (gray && !mask.uncertain)
+                        gray_ps = mask.boundary_ps;
+                }
+                if (up_ps != UINT64_MAX && mask.boundary_ps > up_ps && shown_ps == UINT64_MAX) {
+                    blind |= mask.uncertain;
+                    if (!gray && !mask.uncertain)
+                        shown_ps = mask.boundary_ps;
+                }
+            }
+            double gray_frames = gray_ps == UINT64_MAX ? -1 : double(gray_ps - outage.down_ps) / output_period_ps;
+            double shown_frames = shown_ps == UINT64_MAX ? -1 : double(shown_ps - up_ps) / output_period_ps;
+            double relink_frames = shown_ps == UINT64_MAX ? -1 : double(shown_ps - outage.relink_ps) / output_period_ps;
+            std::printf("view %d camera %u: link lost at %.3f ms, back at %.3f ms (%s), first VSYNC with the link up "
+                        "at %.3f ms; gray %.2f frames after the loss, shown again %.2f frames after that VSYNC and "
+                        "%.2f after the relink%s\n",
+                        view, outage.camera, double(outage.down_ps) / 1e9, double(outage.relink_ps) / 1e9,
+                        outage.phase.empty() ? "at a set time" : outage.phase.c_str(),
+                        up_ps == UINT64_MAX ? -1.0 : double(up_ps) / 1e9, gray_frames, shown_frames, relink_frames,
+                        blind ? ", a frame on the way was not compared" : "");
+            check.expect(gray_ps != UINT64_MAX && gray_frames <= 2.0, "view %d camera %u: not gray within two frames "
+                         "of the link loss", view, outage.camera);
+            check.expect(up_ps != UINT64_MAX && shown_ps != UINT64_MAX && shown_frames <= 2.0,
+                         "view %d camera %u: not shown again within two frames of the first VSYNC with the link up",
+                         view, outage.camera);
+            check.expect(shown_ps != UINT64_MAX && relink_frames <= 3.0, "view %d camera %u: not shown again within "
+                         "three frames of the relink", view, outage.camera);
+        }
+    }
 
     // counters of each frame, from the reads in the vertical blanking before and after it
     std::vector<const CounterRead*> done;
