@@ -150,3 +150,58 @@ The first whole-device synthesis packed at 138% of the logic cells, so the geome
      - wrong
      - None. The resampler is built and equals the model bit for bit at full size.
      - ``resampler-rtl`` and the full-size frames (``runs/frame-full``). Alone the resampler packs at 2,949 logic cells and 28 MULT18X18D (``runs/unit-area``, 69fc591) and reached 206 and 207 MHz (``runs/ooc-resampler``).
+
+Review of the table-and-multiplier geometry
+-------------------------------------------
+
+The geometry arithmetic was then redesigned (datapath chapter, section "Geometry"): composed frame terms from a setup engine in vertical blanking, 40-bit rows, exact lengths by forward differences, interpolated tables for the keys and the weights, and a projection of products and table reads instead of CORDICs. The redesigned chapter was reviewed by a reviewer who had no part in it and read only the requirements, that chapter and the sizing chapter's budgets. The review ran while the RTL of the new geometry was being written, and its fixes went into the model and the chapter before the RTL took them up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 25 34
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The sizing chapter supported any increasing odd polynomial with FX and FY from 200 to 800, the datapath chapter an equidistant to equisolid family with FX and FY from 256 to 768. A stereographic series lens (k = 1, 1/12, 1/120, ...) at FX 360 saturates the lens term from 90 degrees on and lands 67.5 px off at 95 degrees, and a lens with k3 = 0.2 overflows the Horner step (61 px at 80 degrees).
+     - misses a requirement
+     - Both chapters state the datapath chapter's family and ranges, which are the ones the accuracy check covers, and the datapath chapter names the formats that bound them. Values outside give the defined, saturated result with no accuracy promised.
+     - ``geometry-model`` over the supported calibrations: worst 0.0105 px (geometry-model branch, 4e81140). Lenses outside the family are not run.
+   * - G2
+     - With BLEND_BAND 0 every weight is zero and the whole view is substituted. With BLEND_BAND 2 degrees and ANGLE_MIN 5 degrees a disc of 3 degrees around each camera axis is substituted, and so is a triple point where three cameras are at the same angle.
+     - misses a requirement
+     - The nearest camera's raw weight is at least 1 while it is inside its field limit, so it is used alone there.
+     - Three weight checks of ``geometry-model`` (BLEND_BAND 0 over a seam, BLEND_BAND 2 degrees near an axis, a triple point), each failing without the fix (1,920 of 1,920, 1,605 of 1,920 and 1 of 1 pixels substituted).
+   * - G3
+     - Four cameras pitched 60 degrees down (the steepest supported) with 386 px/rad. On the panorama horizon the nearest camera at 60 degrees projects above its 800-row frame and does not cover the ray, while the next camera at 90 degrees covers it at (1246.3, 400.0) with a raw weight of zero, so 83.6 of 360 degrees of the horizon are substituted.
+     - misses a requirement
+     - Not made in this revision. The planned fix projects the next camera when the nearest camera's window does not cover the ray (counted against SECOND_CAP) and fades the weight over the last pixels of the window.
+     - Not covered. Listed in the known issues.
+   * - G4
+     - Ground view, camera 2 m high, ground point 18 m ahead, 30 degrees off axis, FX 700, steps of 2 mm along the columns and 50 mm along the rows. The bound M = F h (a / sin a) S / abs(W) gives 2.02, so the camera is dropped, while the true minification is 0.21 radially and 0.08 tangentially.
+     - misses a requirement
+     - Not made in this revision. The planned fix takes the per-step pitch abs(W x G) / abs(W)^2 from a dot product W . G that is linear along the line.
+     - Not covered. Listed in the known issues.
+   * - G5
+     - A DP16KD gives at most 18 bits a port in true dual-port mode, so a 36-bit table word is read through one port of a pseudo-dual-port block. With one block per read the ground view needs 10 EBR, the panorama 8 and a unit serving all three view types 12, against the ceiling of 8.
+     - misses a requirement
+     - The datapath chapter counts one block per 36-bit read. The RTL keeps the smaller tables in distributed ROM so that the unit stays within the whole-device limit of 204 EBR.
+     - ``make unit-area`` for the geometry alone and ``pack-limits`` for the whole device.
+   * - G6
+     - Folded to one projection every second cycle, a full-seam 720p line at SECOND_CAP 1,280 leaves 436 of 5,556 cycles, 7.8%, under the 10% stall margin, although the chapter said that folding changes no result.
+     - risk
+     - The 720p instance is not folded. A folded variant needs SECOND_CAP of 1,200 or less.
+     - The line budget of the sizing chapter (``budgets.py``). The RTL instantiates the same unfolded unit for both views.
+   * - G7
+     - The arc cosine is up to 0.0078 rad off within 3 degrees of a camera axis. At theta_1 0.8 degrees, theta_2 10 degrees, BLEND_BAND 10 degrees and ANGLE_MIN 5 degrees the share is 1,986 against 1,916 from the double mapping, 70/2048.
+     - risk
+     - The weight bounds are stated for theta_1 of 3 degrees or more. A finer arc cosine table near the axis is the fix, not yet made.
+     - ``geometry-model`` prints the share error near an axis (worst 71.2/2048 below 3 degrees, 1.3/2048 from 3 to 5 degrees). Listed in the known issues.
+   * - G8
+     - A ground row step of 32.8 m, legal but unsupported, drives the setup engine's line-start product out of its operand range, and the model stopped although results are defined for every register value.
+     - risk
+     - The ground line point D + y GR is saturated to 25 bits per axis and the squared ground length to 2^48 - 1.
+     - The full-range check of ``geometry-model`` now covers frame setup and line terms on four lines with register fields at their extremes, and stops without the saturation.
