@@ -34,8 +34,12 @@ std::vector<Check> evaluate(const RunConfig& config, const RunResult& result, co
     rate(tag + "_average", channel.average, limits.channel_share, channel.average < limits.channel_share,
         "words a cycle over the frame");
     rate(tag + "_peak", channel.peak, limits.channel_share, channel.peak < limits.channel_share,
-        "words a cycle in the worst " + std::to_string(channel.window) + "-cycle window of active lines, from cycle " +
-            std::to_string(channel.peak_start));
+        "words asked a cycle in the worst " + std::to_string(channel.window) +
+            "-cycle window of active lines, from cycle " + std::to_string(channel.peak_start));
+    rate(tag + "_refill_burst", channel.refill_peak, limits.refill_burst_share,
+        channel.refill_peak <= limits.refill_burst_share,
+        "refill words asked a cycle in the worst " + std::to_string(channel.burst_window) +
+            "-cycle window of active lines, from cycle " + std::to_string(channel.refill_peak_start));
   }
 
   add("writer_deadline", double(result.writer.late), 0, result.writer.late == 0 && result.writer.stripes > 0,

@@ -10,6 +10,7 @@ struct Limits {
   double overfetch = 1.8;         // view 0 only
   double footprint_share = 0.75;  // of the cache blocks, every line of both views
   double channel_share = 0.70;    // of one word a cycle, average and stripe-window peak
+  double refill_burst_share = 0.520;  // refill words a cycle before the writer priority point
   bool judge_rates = true;        // false skips overfetch and channel limits, which hold at full size only
 };
 

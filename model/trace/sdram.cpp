@@ -14,11 +14,18 @@ SdramAddress block_sdram_address(int camera, int slot, int block_x, int block_y)
 }
 
 Channel::Channel(const SdramTiming& timing, int64_t cycles)
-    : words(size_t(cycles) + 64, 0), timing_(timing), refresh_due_(timing.refresh_interval) {}
+    : words(size_t(cycles) + 64, 0), demand(size_t(cycles) + 64, 0), refill_demand(size_t(cycles) + 64, 0),
+      timing_(timing), refresh_due_(timing.refresh_interval) {}
 
 void Channel::account(int64_t start, int count) {
   for (int k = 0; k < count; ++k)
     if (size_t(start + k) < words.size()) ++words[size_t(start + k)];
+}
+
+void Channel::ask(int64_t at, bool write) {
+  if (at < 0 || size_t(at) >= demand.size()) return;
+  demand[size_t(at)] += uint16_t(2 * timing_.burst);
+  if (!write) refill_demand[size_t(at)] += uint16_t(2 * timing_.burst);
 }
 
 // all banks precharged, one auto refresh, banks left closed

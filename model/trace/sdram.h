@@ -63,6 +63,9 @@ class Channel {
 
   ChannelStats stats;
   std::vector<uint8_t> words;  // data words on the bus per cycle
+  // words asked for per cycle, refills when the tag check sends them and writers when the stripe is complete
+  std::vector<uint16_t> demand, refill_demand;
+  void ask(int64_t at, bool write);
 
  private:
   struct Bank {

@@ -35,12 +35,14 @@ struct QueueEntry {
 
 class ViewModel {
  public:
-  ViewModel(int index, const RunConfig& config, SampleSource& source, Channel* channels)
-      : index_(index), config_(config), source_(source), channels_(channels), cache_(config.cache[index]) {
+  ViewModel(int index, const RunConfig& config, SampleSource& source, Channel* channels, double* credit)
+      : index_(index), config_(config), source_(source), channels_(channels), cache_(config.cache[index]),
+        credit_(credit) {
     const Raster& raster = config.size.raster[index];
     result.width = raster.width;
     result.height = raster.height;
     result.footprint.assign(raster.height, 0);
+    result.refills.assign(raster.height, 0);
     result.line_slack.assign(raster.height, never);
     cycles_per_pixel_ = config.memory_clock_mhz / raster.pixel_clock_mhz;
     blocks_x_ = config.size.camera_width / 8;
@@ -84,6 +86,14 @@ class ViewModel {
     }
 
     const PixelSamples& pixel = pixels_[pixel_ % result.width];
+    int line = pixel_ / result.width;
+    if (sample_ == 0) {
+      count_ = pixel.count;
+      if (count_ == 2 && config_.credit_rate > 0 && std::min(credit_[0], credit_[1]) < config_.credit_reserve) {
+        count_ = 1;
+        ++result.credit_capped;
+      }
+    }
     QueueEntry entry;
     entry.pixel = pixel_;
     if (sample_ == 0 && now >= deadline(pixel_)) {
@@ -96,16 +106,24 @@ class ViewModel {
       BlockName blocks[4];
       bool missed[4];
       int count = window_blocks(pixel.sample[sample_], blocks);
+      if (config_.credit_rate > 0) {
+        int need[2] = {0, 0};
+        for (int k = 0; k < count; ++k) ++need[block_channel(blocks[k].x, blocks[k].y)];
+        if (credit_[0] < need[0] || credit_[1] < need[1]) {
+          ++result.stall_credit;
+          result.stall_credit_active += active;
+          return;
+        }
+      }
       if (!cache_.issue(blocks, count, now, entry.ways, missed)) {
         ++result.stall_set;
         result.stall_set_active += active;
         return;
       }
       entry.count = uint8_t(count);
-      entry.last = sample_ + 1 == pixel.count;
+      entry.last = sample_ + 1 == count_;
       ++result.samples;
       if (sample_ == 1) ++result.second_samples;
-      int line = pixel_ / result.width;
       for (int k = 0; k < count; ++k) {
         size_t slot = (size_t(blocks[k].camera) * blocks_y_ + blocks[k].y) * blocks_x_ + blocks[k].x;
         if (stamp_[slot] != line) {
@@ -121,8 +139,12 @@ class ViewModel {
         request.source = index_;
         request.way = entry.ways[k];
         request.issued = now;
-        channels_[block_channel(blocks[k].x, blocks[k].y)].refill[index_].push_back(request);
+        int number = block_channel(blocks[k].x, blocks[k].y);
+        channels_[number].refill[index_].push_back(request);
+        channels_[number].ask(now, false);
+        credit_[number] -= 1;
         ++result.fetched_blocks;
+        ++result.refills[line];
       }
     }
     if (entry.last && pixel.capped && entry.count) ++result.capped;
@@ -191,7 +213,8 @@ class ViewModel {
   std::vector<int> stamp_;
   std::vector<PixelSamples> pixels_;
   std::deque<QueueEntry> queue_;
-  int pixel_ = 0, sample_ = 0;
+  int pixel_ = 0, sample_ = 0, count_ = 0;
+  double* credit_;
   int finished_pixels_ = 0;
   double latency_sum_ = 0;
   uint64_t latency_count_ = 0;
@@ -216,7 +239,9 @@ RunResult simulate(const RunConfig& config, SampleSource& source) {
   channels.emplace_back(config.timing, limit);
   channels.emplace_back(config.timing, limit);
 
-  ViewModel views[2] = {ViewModel(0, config, source, channels.data()), ViewModel(1, config, source, channels.data())};
+  double credit[2] = {config.credit_depth, config.credit_depth};
+  ViewModel views[2] = {ViewModel(0, config, source, channels.data(), credit),
+                        ViewModel(1, config, source, channels.data(), credit)};
 
   // refill data return
   for (int c = 0; c < 2; ++c)
@@ -269,10 +294,12 @@ RunResult simulate(const RunConfig& config, SampleSource& source) {
           request.urgent_at = ready + stripe_period / 2;
           request.stripe = int(stripes.size() - 1);
           channels[block_channel(x, row)].writes[camera].push_back(request);
+          channels[block_channel(x, row)].ask(ready, true);
         }
       }
     }
     for (auto& channel : channels) channel.step(now);
+    for (double& channel_credit : credit) channel_credit = std::min(config.credit_depth, channel_credit + config.credit_rate);
     for (auto& view : views) {
       view.retire(now);
       view.issue(now);
@@ -287,35 +314,40 @@ RunResult simulate(const RunConfig& config, SampleSource& source) {
     views[v].finish();
     result.view[v] = views[v].result;
   }
-  int window = int(std::lround(142.0 * config.memory_clock_mhz * size.camera_width / 1280));
+  // one stripe period of four active lines at the fast drift limit, refill bursts up to the writer priority point
+  int window = int(8.0 * size.camera_width * config.memory_clock_mhz / (config.camera_clock_mhz * 1.0001));
+  int burst_window = window / 2;
 
   // the frame-start fill lies in vertical blanking, so peaks are judged from the later first active line on
   int64_t active_start = 0;
   for (int v = 0; v < 2; ++v)
     active_start = std::max(active_start, views[v].deadline(0));
+  // worst window of every series that starts in active lines
+  auto worst = [&](const auto& series, int length, int64_t from, int64_t& start) {
+    int64_t sum = 0, best = 0;
+    for (int64_t t = 0; t < frame; ++t) {
+      sum += series[size_t(t)];
+      if (t >= length) sum -= series[size_t(t - length)];
+      if (t - length + 1 >= from && sum > best) {
+        best = sum;
+        start = t - length + 1;
+      }
+    }
+    return double(best) / length;
+  };
   for (int c = 0; c < 2; ++c) {
     ChannelResult& out = result.channel[c];
     out.stats = channels[c].stats;
     out.window = window;
-    const std::vector<uint8_t>& words = channels[c].words;
+    out.burst_window = burst_window;
     uint64_t total = 0;
-    for (int64_t t = 0; t < frame; ++t) total += words[size_t(t)];
+    for (int64_t t = 0; t < frame; ++t) total += channels[c].words[size_t(t)];
     out.average = double(total) / double(frame);
-    int64_t sum = 0, best = 0, best_any = 0;
-    for (int64_t t = 0; t < frame; ++t) {
-      sum += words[size_t(t)];
-      if (t >= window) sum -= words[size_t(t - window)];
-      if (sum > best_any) {
-        best_any = sum;
-        out.peak_any_start = std::max<int64_t>(0, t - window + 1);
-      }
-      if (t - window + 1 >= active_start && sum > best) {
-        best = sum;
-        out.peak_start = t - window + 1;
-      }
-    }
-    out.peak = double(best) / window;
-    out.peak_any = double(best_any) / window;
+    out.peak = worst(channels[c].demand, window, active_start, out.peak_start);
+
+    out.refill_peak = worst(channels[c].refill_demand, burst_window, active_start, out.refill_peak_start);
+    out.served_peak = worst(channels[c].words, window, active_start, out.served_peak_start);
+    out.peak_any = worst(channels[c].words, window, 0, out.peak_any_start);
   }
   result.writer = writer;
   return result;

@@ -25,7 +25,7 @@ $(BUILD)/trace_unit: $(trace_sources) tests/model/trace_unit.cpp $(trace_headers
 	@mkdir -p $(BUILD)
 	$(TRACE_CXX) $(TRACE_FLAGS) -o $@ $(trace_sources) tests/model/trace_unit.cpp
 
-.PHONY: trace trace-test trace-full
+.PHONY: trace trace-test trace-full trace-channels
 trace: $(BUILD)/svm_trace
 
 trace-test: $(BUILD)/svm_trace $(BUILD)/trace_unit
@@ -34,3 +34,7 @@ trace-test: $(BUILD)/svm_trace $(BUILD)/trace_unit
 
 trace-full: $(BUILD)/svm_trace
 	tests/model/trace_full.sh $(BUILD) $(BUILD)/full
+
+# widest blend band and the steep panorama, with and without the SECOND_CAP clamp and the refill credit
+trace-channels: $(BUILD)/svm_trace
+	tests/model/trace_channels.sh $(BUILD) $(BUILD)/channels

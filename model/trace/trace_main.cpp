@@ -14,6 +14,7 @@
 #include "samples.h"
 #include "scene.h"
 #include "simulator.h"
+#include "svm_regs.h"
 
 using namespace svm::trace;
 
@@ -23,7 +24,8 @@ void usage() {
   std::cerr << "usage: svm_trace [--size full|short] [--kind edge|seam|panorama] [--pitch DEG] [--band RAD]\n"
                "                 [--regs FILE] [--write-regs FILE] [--ways N] [--blocks N] [--replacement lru|plru]\n"
                "                 [--row-factor K] [--camera-factor K] [--queue-depth N] [--camera-phase CYCLES]\n"
-               "                 [--samples standin|geometry] [--judge auto|all|functional] [--name TEXT] [--report FILE] [--csv FILE] [--lines FILE]\n";
+               "                 [--samples standin|geometry] [--judge auto|all|functional] [--cap-clamp on|off]\n"
+               "                 [--credit RATE,DEPTH,RESERVE|off] [--second-cap CAP0,CAP1] [--name TEXT] [--report FILE] [--csv FILE] [--lines FILE]\n";
 }
 
 std::string format(double value, int digits = 3) {
@@ -42,7 +44,9 @@ int main(int argc, char** argv) {
     int ways = 16, blocks = 2048;
     Replacement replacement = Replacement::plru;
     int row_factor = 9, camera_factor = 0;
-    std::string judge = "auto", hash = "add", samples = "standin";
+    std::string judge = "auto", hash = "add", samples = "standin", cap_clamp = "on";
+    bool credit_given = false;
+    int forced_cap[2] = {-1, -1};
 
     for (int k = 1; k < argc; ++k) {
       std::string option = argv[k];
@@ -74,6 +78,23 @@ int main(int argc, char** argv) {
       else if (option == "--name") name = value();
       else if (option == "--judge") judge = value();
       else if (option == "--samples") samples = value();
+      else if (option == "--cap-clamp") {
+        cap_clamp = value();
+        if (cap_clamp != "on" && cap_clamp != "off") throw std::runtime_error("unknown cap clamp " + cap_clamp);
+      } else if (option == "--credit") {
+        credit_given = true;
+        std::string text = value();
+        if (text == "off") config.credit_rate = config.credit_depth = 0;
+        else if (std::sscanf(text.c_str(), "%lf,%lf,%lf", &config.credit_rate, &config.credit_depth,
+                             &config.credit_reserve) != 3 || config.credit_rate < 0 || config.credit_depth < 4 ||
+                 config.credit_reserve < 0 || config.credit_reserve > config.credit_depth)
+          throw std::runtime_error("--credit needs RATE,DEPTH,RESERVE (depth at least 4) or off");
+      } else if (option == "--second-cap") {
+        std::string text = value();
+        size_t comma = text.find(',');
+        forced_cap[0] = std::stoi(text.substr(0, comma));
+        forced_cap[1] = comma == std::string::npos ? forced_cap[0] : std::stoi(text.substr(comma + 1));
+      }
       else if (option == "--report") report_path = value();
       else if (option == "--csv") csv_path = value();
       else if (option == "--lines") lines_path = value();
@@ -83,8 +104,15 @@ int main(int argc, char** argv) {
       }
     }
 
-    if (size_name == "full") config.size = Size::full();
-    else if (size_name == "short") {
+    if (size_name == "full") {
+      config.size = Size::full();
+      // refill credit of the full-size design, in blocks of one channel
+      if (!credit_given) {
+        config.credit_rate = 1451.0 / 65536;
+        config.credit_depth = 64;
+        config.credit_reserve = 32;
+      }
+    } else if (size_name == "short") {
       config.size = Size::short_ci();
       options.second_cap[0] = 140;
       options.second_cap[1] = 128;
@@ -112,6 +140,20 @@ int main(int argc, char** argv) {
     }
     if (name.empty()) name = scene_name;
 
+    // SECOND_CAP values above the full-size clamp act as the clamp
+    const int clamp[2] = {800, 500};
+    int second_cap[2];
+    for (int view = 0; view < 2; ++view) {
+      uint32_t address = view * svm::regs::SECOND_CAP_STRIDE + svm::regs::SECOND_CAP_ADDR;
+      if (forced_cap[view] >= 0) set[address] = uint32_t(forced_cap[view]);
+      int written = set.count(address) ? int(set[address] & 0xfff) : 0;
+      second_cap[view] = written;
+      if (cap_clamp == "on" && size_name == "full" && written > clamp[view]) {
+        set[address] = uint32_t(clamp[view]);
+        second_cap[view] = clamp[view];
+      }
+    }
+
     Scene scene = decode(set);
     std::unique_ptr<SampleSource> source;
     if (samples == "standin") source = std::make_unique<StandInProjection>(scene, config.size);
@@ -138,17 +180,20 @@ int main(int argc, char** argv) {
            << blocks / 4 / ways << " replacement " << (replacement == Replacement::lru ? "lru" : "plru")
            << " hash " << hash << " row_factor " << row_factor << " camera_factor " << (camera_factor ? camera_factor : std::max(1, blocks / 16 / ways))
            << " queue_depth " << config.queue_depth << "\n";
+    report << "second_cap view0 " << second_cap[0] << " view1 " << second_cap[1] << " clamp " << cap_clamp
+           << " credit_rate " << format(config.credit_rate, 5) << " credit_depth " << format(config.credit_depth, 0)
+           << " credit_reserve " << format(config.credit_reserve, 0) << "\n";
     report << "frame_cycles " << result.cycles << "\n";
     for (int v = 0; v < 2; ++v) {
       const ViewResult& view = result.view[v];
       report << "view " << v << " " << view.width << "x" << view.height << " samples " << view.samples
              << " second " << view.second_samples << " capped " << view.capped << " substituted "
-             << view.substituted << "\n";
+             << view.substituted << " credit_capped " << view.credit_capped << "\n";
       report << "view " << v << " fetched_blocks " << view.fetched_blocks << " hits " << view.hits
              << " overfetch " << format(view.overfetch) << "\n";
       report << "view " << v << " footprint_max " << view.footprint_max << " at_line " << view.footprint_line
              << " queue_max " << view.queue_max << " stall_set " << view.stall_set << " stall_queue "
-             << view.stall_queue << "\n";
+             << view.stall_queue << " stall_credit " << view.stall_credit << "\n";
       report << "view " << v << " active queue_max " << view.queue_max_active << " stall_set " << view.stall_set_active
              << " stall_queue " << view.stall_queue_active << " refill_latency mean " << format(view.latency_mean, 1)
              << " max " << view.latency_max << " max_active " << view.latency_max_active << "\n";
@@ -160,7 +205,11 @@ int main(int argc, char** argv) {
       const ChannelResult& channel = result.channel[c];
       report << "channel " << char('a' + c) << " average " << format(channel.average) << " peak "
              << format(channel.peak) << " window " << channel.window << " from " << channel.peak_start
-             << " peak_with_blanking " << format(channel.peak_any) << " from " << channel.peak_any_start << "\n";
+             << " refill_burst " << format(channel.refill_peak) << " window " << channel.burst_window << " from "
+             << channel.refill_peak_start << "\n";
+      report << "channel " << char('a' + c) << " served_peak " << format(channel.served_peak) << " from "
+             << channel.served_peak_start << " served_peak_with_blanking " << format(channel.peak_any) << " from "
+             << channel.peak_any_start << "\n";
       report << "channel " << char('a' + c) << " reads " << channel.stats.read_blocks << " writes "
              << channel.stats.write_blocks << " row_hits " << channel.stats.row_hits << " row_empty "
              << channel.stats.row_empty << " row_conflicts " << channel.stats.row_conflicts << " refreshes "
@@ -187,29 +236,32 @@ int main(int argc, char** argv) {
       if (fresh)
         out << "name,ways,replacement,queue_depth,overfetch0,overfetch1,footprint0,footprint1,queue0,queue1,"
                "stall0,stall1,underrun0,underrun1,second0,capped0,a_average,a_peak,b_average,b_peak,"
-               "a_row_hits,a_row_empty,a_row_conflicts,writer_late,writer_margin,result\n";
+               "a_row_hits,a_row_empty,a_row_conflicts,writer_late,writer_margin,a_refill_burst,b_refill_burst,"
+               "credit_capped0,credit_capped1,result\n";
       out << name << "," << ways << "," << (replacement == Replacement::lru ? "lru" : "plru") << ","
           << config.queue_depth << "," << format(result.view[0].overfetch) << ","
           << format(result.view[1].overfetch) << "," << result.view[0].footprint_max << ","
           << result.view[1].footprint_max << "," << result.view[0].queue_max << "," << result.view[1].queue_max
-          << "," << result.view[0].stall_set + result.view[0].stall_queue << ","
-          << result.view[1].stall_set + result.view[1].stall_queue << "," << result.view[0].underrun_pixels << ","
+          << "," << result.view[0].stall_set + result.view[0].stall_queue + result.view[0].stall_credit << ","
+          << result.view[1].stall_set + result.view[1].stall_queue + result.view[1].stall_credit << "," << result.view[0].underrun_pixels << ","
           << result.view[1].underrun_pixels << "," << result.view[0].second_samples << ","
           << result.view[0].capped << "," << format(result.channel[0].average) << ","
           << format(result.channel[0].peak) << "," << format(result.channel[1].average) << ","
           << format(result.channel[1].peak) << "," << result.channel[0].stats.row_hits << ","
           << result.channel[0].stats.row_empty << "," << result.channel[0].stats.row_conflicts << ","
-          << result.writer.late << "," << result.writer.worst_margin << "," << (pass ? "PASS" : "FAIL") << "\n";
+          << result.writer.late << "," << result.writer.worst_margin << "," << format(result.channel[0].refill_peak)
+          << "," << format(result.channel[1].refill_peak) << "," << result.view[0].credit_capped << ","
+          << result.view[1].credit_capped << "," << (pass ? "PASS" : "FAIL") << "\n";
     }
 
     if (!lines_path.empty()) {
       std::ofstream out(lines_path);
       if (!out) throw std::runtime_error("cannot write " + lines_path);
-      out << "view,line,footprint,slack\n";
+      out << "view,line,footprint,slack,refills\n";
       for (int v = 0; v < 2; ++v)
         for (int line = 0; line < result.view[v].height; ++line)
           out << v << "," << line << "," << result.view[v].footprint[line] << "," << result.view[v].line_slack[line]
-              << "\n";
+              << "," << result.view[v].refills[line] << "\n";
     }
     return pass ? 0 : 1;
   } catch (const std::exception& error) {

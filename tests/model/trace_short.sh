@@ -9,7 +9,7 @@ failures=0
 
 note() { echo "$1 $2"; [ "$1" = pass ] || failures=$((failures + 1)); }
 
-# run NAME EXPECTED_EXIT ARGS...; the report must end in a result line and hold all twelve checks
+# run NAME EXPECTED_EXIT ARGS...; the report must end in a result line and hold all fourteen checks
 run() {
   name=$1
   expected=$2
@@ -23,7 +23,7 @@ run() {
   fi
   [ "$expected" -eq 2 ] && { note pass "$name: refused"; return 0; }
   checks=$(grep -c '^check [a-z0-9_]* \(PASS\|FAIL\|SKIP\) value ' "$out/$name.txt")
-  if [ "$checks" -ne 12 ] || ! grep -q '^result \(PASS\|FAIL\)$' "$out/$name.txt"; then
+  if [ "$checks" -ne 14 ] || ! grep -q '^result \(PASS\|FAIL\)$' "$out/$name.txt"; then
     note FAIL "$name: report incomplete ($checks checks)"
     return 1
   fi
@@ -54,9 +54,18 @@ if run small_cache 1 --size short --kind panorama --blocks 64 --ways 2; then
   grep -q '^check footprint_view0 FAIL' "$out/small_cache.txt" && note pass "64-block cache fails footprint" ||
     note FAIL "64-block cache passed the footprint check"
 fi
-if run direct_mapped 1 --size full --kind panorama --pitch 45 --ways 1 --queue-depth 128; then
+# the credit throttles refills, so the cache is judged without it
+if run direct_mapped 1 --size full --kind panorama --pitch 45 --ways 1 --queue-depth 128 --credit off; then
   grep -q '^check overfetch_view0 FAIL' "$out/direct_mapped.txt" && note pass "direct-mapped cache fails overfetch" ||
     note FAIL "direct-mapped cache passed the overfetch check"
+fi
+
+# the channel checks must catch the widest band with the line's caps and no refill credit
+if run widest_band 1 --size full --kind panorama --pitch 30 --band 3.99998 --cap-clamp off --credit off; then
+  grep -q '^check channel_a_peak FAIL' "$out/widest_band.txt" && note pass "widest band without clamp or credit fails the channel peak" ||
+    note FAIL "widest band without clamp or credit passed the channel peak"
+  grep -q '^check channel_a_refill_burst FAIL' "$out/widest_band.txt" && note pass "same run fails the refill burst" ||
+    note FAIL "widest band without clamp or credit passed the refill burst"
 fi
 
 # bad input is refused
