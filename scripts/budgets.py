@@ -53,6 +53,7 @@ INPUTS = {
     "buffers": 3,
     "stripe_lines": 4,
     "stripes": 2,
+    "writer_priority_share": 0.5,
 
     # view read model
     "overfetch": 1.5,
@@ -88,6 +89,16 @@ INPUTS = {
     "fifo_ebr": 3,
     "fifo_ebr_entries": 1024,
 
+    # second-sample cap applied by the hardware, register values above it are clamped
+    "second_cap_clamp": {"1080p": 800, "720p": 500},
+    # r14: seam share of the 720p line beside a capped 1080p line
+    "r14_share_720p": 0.5,
+
+    # refill credit per channel: rate in 1/65536 block a cycle, depth in blocks, and the samples in the
+    # cache input buffer, which geometry has passed before their misses are counted
+    "credit_rate_65536": 1451,
+    "credit_depth": 64,
+    "input_buffer_samples": 16,
 
     # resources: count, luts, ebr, multipliers
     "units": {
@@ -312,7 +323,8 @@ def derive(p):
     b.add(group, "stripe_cycles", "Writer deadline", b.stripe_cycles, "clk_mem cycles")
     b.writes_aligned = words_per_stripe * p["cameras"]
     b.add(group, "writes_aligned", "Four stripes aligned, per channel", b.writes_aligned, "words")
-    priority_cycles = b.stripe_cycles // 2
+    b.priority_at = math.floor(b.stripe_cycles * p["writer_priority_share"])
+    priority_cycles = b.stripe_cycles - b.priority_at
     b.add(group, "writer_priority_cycles", "Writer priority window (second half)", priority_cycles, "clk_mem cycles")
     writer_capacity = math.floor(priority_cycles * p["efficiency"])
     b.add(group, "writer_capacity", "Words a channel moves in that window at 70%", writer_capacity, "words")
@@ -468,6 +480,18 @@ def derive(p):
     lead_pixels = (lag_cycles + b.refill_latency) / ratio
     b.add(group, "lead_pixels", "Lead the FIFO must hold, 1080p", lead_pixels, "pixels")
     b.check("fifo_lead", "Lead needed against the line FIFO, pixels", lead_pixels, entries)
+    b.fifo_entries = entries
+    b.lead_pixels = {}
+    for view in p["rasters"]:
+        ratio = p["mem_mhz"] / p["rasters"][view][4]
+        cycles = math.floor(b.line_cycles[view])
+        cap = b.caps[view]
+        stall = cycles - b.active_width[view] - cap
+        lag = max(0.0, 2 * cap + stall - cap * ratio)
+        b.lead_pixels[view] = (lag + b.refill_latency) / ratio
+
+    channel_window(p, b, block_words)
+    second_cap(p, b, block_words)
 
     # frame boundary lead
     group = "lead"
@@ -634,6 +658,118 @@ def derive(p):
 
     review_cases(p, b)
     return b
+
+
+def channel_window(p, b, block_words):
+    group = "window"
+    b.add(group, "window_stripe", "Writer deadline, one stripe period", b.stripe_cycles, "clk_mem cycles")
+    b.add(group, "window_writes", "Four stripes aligned, per channel", b.writes_aligned, "words")
+    queue_slack = p["queue_depth"] - b.refill_latency
+    b.add(group, "window_queue", "Refill queue beyond the refill latency", queue_slack, "clk_mem cycles")
+    spare = {}
+    for view in p["rasters"]:
+        ratio = p["mem_mhz"] / p["rasters"][view][4]
+        spare[view] = (b.fifo_entries - b.lead_pixels[view]) * ratio
+        b.add(group, f"window_fifo_{view}", f"Line FIFO beyond the line budget's lead, {view}",
+              spare[view], "clk_mem cycles")
+    b.refill_hold = queue_slack + min(spare.values())
+    b.add(group, "window_hold", "Longest refill hold without an underrun", b.refill_hold, "clk_mem cycles")
+    b.add(group, "window_priority", "Writers take priority after", b.priority_at, "clk_mem cycles")
+    finish = b.priority_at + b.refill_hold
+    b.add(group, "window_finish", "Latest end of an aligned stripe set", finish, "clk_mem cycles")
+    shortest = b.writes_aligned / p["efficiency"]
+    b.add(group, "window_shortest", "Shortest window an aligned stripe set alone keeps under 70%", shortest,
+          "clk_mem cycles")
+    b.window = b.stripe_cycles
+    b.add(group, "window", "Window of the 70% budget", b.window, "clk_mem cycles")
+    b.add(group, "window_us", "Window of the 70% budget", b.window / p["mem_mhz"], "us", 2)
+    b.check("window_writes", "Aligned stripe set alone against 70% of the window, words", b.writes_aligned,
+            p["efficiency"] * b.window)
+    b.check("window_deadline", "Writer priority point plus the refill hold against the writer deadline, cycles",
+            finish, b.stripe_cycles)
+
+    # refills ahead of the priority point delay the writers, whose rest then holds the refills
+    b.half = b.priority_at
+    b.burst_limit = p["efficiency"] * (b.priority_at + b.refill_hold) - b.writes_aligned
+    b.add(group, "window_half", "Refill burst window (to the priority point)", b.half, "clk_mem cycles")
+    b.add(group, "window_burst", "Refill words per channel allowed in that window", b.burst_limit, "words")
+    b.add(group, "window_burst_share", "Same, as a share of the window's peak", b.burst_limit / b.half * 100,
+          "% of peak", 1)
+    b.add(group, "window_read_words", "Words per channel of a sample at the read model's overfetch",
+          p["bytes_per_pixel"] * p["overfetch"] / p["word_bytes"] / p["channels"], "words", 3)
+    nominal = sum(b.active_rate[view] * b.half / (p["mem_mhz"] * 1e6) * (1 + p["second_share"])
+                  * p["bytes_per_pixel"] * p["overfetch"] / p["word_bytes"] / p["channels"] for view in p["rasters"])
+    b.add(group, "window_burst_nominal", "Refills in that window at the read model", nominal, "words")
+    b.check("refill_burst", "Refills at the read model before the priority point against the burst limit, words",
+            nominal, b.burst_limit)
+
+
+def second_cap(p, b, block_words):
+    group = "cap"
+    per_sample = p["bytes_per_pixel"] * p["overfetch"] / p["word_bytes"] / p["channels"]
+    refills = p["efficiency"] * b.stripe_cycles - b.writes_aligned
+    b.add(group, "cap_refills", "Refill words per channel in a stripe period at 70%", refills, "words")
+    pixels = {view: b.active_rate[view] * b.stripe_s for view in p["rasters"]}
+    for view in p["rasters"]:
+        b.add(group, f"cap_pixels_{view}", f"Pixels in a stripe period, {view}", pixels[view])
+    samples = refills / per_sample
+    share = samples / sum(pixels.values()) - 1
+    b.add(group, "cap_samples", "Samples per channel budget in a stripe period", samples)
+    b.add(group, "cap_share", "Second samples per pixel, both views alike", share, "", 3)
+    b.cap_clamp = {}
+    for view in p["rasters"]:
+        channel = min(b.active_width[view],
+                      math.floor(share * b.active_width[view] / p["cap_step"]) * p["cap_step"])
+        derived = min(channel, b.caps[view])
+        b.cap_clamp[view] = p["second_cap_clamp"][view]
+        b.add(group, f"cap_channel_{view}", f"Second-sample cap from the channel budget, {view}", channel, "samples")
+        b.add(group, f"cap_line_{view}", f"Second-sample cap from the line budget, {view}", b.caps[view], "samples")
+        b.add(group, f"cap_clamp_{view}", f"SECOND_CAP clamp, {view}", b.cap_clamp[view], "samples")
+        b.check(f"cap_clamp_{view}", f"SECOND_CAP clamp against the smaller derived cap, {view}",
+                b.cap_clamp[view], derived)
+    at_caps = {view: b.cap_clamp[view] / b.active_width[view] for view in p["rasters"]}
+    _, aligned, _ = loads(p, b, at_caps, {view: p["overfetch"] for view in p["rasters"]})
+    b.add(group, "cap_aligned", "Aligned-stripe peak, every line at its clamp", aligned * 100, "% of peak", 1)
+    b.check("cap_aligned", "Aligned-stripe load with every line at its SECOND_CAP clamp", aligned, p["efficiency"])
+    burst = sum(pixels[view] * b.half / b.stripe_cycles * (1 + at_caps[view]) * per_sample for view in p["rasters"])
+    b.add(group, "cap_burst", "Refills before the priority point, every line at its clamp", burst, "words")
+    b.check("cap_burst", "Refills at the clamps before the priority point against the burst limit, words",
+            burst, b.burst_limit)
+
+    # r14: the line cap alone
+    r14 = {"1080p": b.caps["1080p"] / b.active_width["1080p"], "720p": p["r14_share_720p"]}
+    _, aligned, reads = loads(p, b, r14, {view: p["overfetch"] for view in p["rasters"]})
+    b.add(group, "cap_r14", f"1080p at the line cap, 720p at {p['r14_share_720p']:g} of its pixels",
+          f"{b.writes_aligned + reads:,.0f} words, {aligned * 100:.1f}% of peak")
+    b.cases.append(("R14 line cap alone breaks the aligned-stripe peak", aligned > p["efficiency"]))
+
+    # refill credit
+    group = "credit"
+    budget = refills / block_words
+    b.add(group, "credit_budget", "Refill blocks per channel in a stripe period at 70%", budget, "blocks", 1)
+    depth = p["credit_depth"]
+    b.add(group, "credit_depth", "Credit depth", depth, "blocks")
+    highest = (budget - depth) / b.stripe_cycles
+    b.add(group, "credit_highest", "Highest rate, budget less the depth over a stripe period", highest,
+          "blocks a cycle", 5)
+    rate = p["credit_rate_65536"] / 65536
+    b.add(group, "credit_rate", f"Credit rate, {p['credit_rate_65536']}/65536", rate, "blocks a cycle", 5)
+    most = rate * b.stripe_cycles + depth
+    b.add(group, "credit_most", "Most refill words per channel in a stripe period", most * block_words, "words")
+    b.add(group, "credit_share", "Same, with the aligned stripe set", (most * block_words + b.writes_aligned)
+          / b.stripe_cycles * 100, "% of peak", 1)
+    b.check("credit_rate", "Refill blocks the credit lets through in a stripe period against the budget",
+            most, budget)
+    # a window of two by two blocks holds two blocks of each channel
+    per_sample = 2
+    reserve = p["input_buffer_samples"] * per_sample
+    b.add(group, "credit_reserve", "Reserve, input buffer of samples past geometry", reserve, "blocks")
+    b.check("credit_depth", "Reserve and one sample's blocks against the credit depth, blocks",
+            reserve + per_sample, depth)
+    burst = (rate * b.half + depth) * block_words
+    b.add(group, "credit_burst", "Most refill words per channel before the priority point", burst, "words")
+    b.check("credit_burst", "Refill words the credit lets through before the priority point against the burst limit",
+            burst, b.burst_limit)
 
 
 def review_cases(p, b):
@@ -833,7 +969,8 @@ def depth(parent, state):
 GROUPS = collections.OrderedDict([
     ("camera", "Camera timing"), ("raster", "Output rasters"), ("writer", "Stripe RAM and tile writer"),
     ("memory", "SDRAM and memory map"), ("loads", "Channel loads"), ("latency", "Refill latency"),
-    ("cache", "Tile caches"), ("line", "Line budget"), ("lead", "Frame boundary lead"),
+    ("cache", "Tile caches"), ("line", "Line budget"), ("window", "Channel load window"),
+    ("cap", "Second-sample cap and the channels"), ("credit", "Refill credit"), ("lead", "Frame boundary lead"),
     ("recovery", "Relink recovery"), ("error", "Coordinate error budget"), ("resources", "Resources"),
     ("area", "Area budget"), ("pins", "Pins"), ("s1", "Blend band and coverage"), ("s2", "Ground-plane ranking"),
     ("s4", "Pixel-domain resets"),
@@ -976,6 +1113,13 @@ SELFTESTS = [
     ("both overfetch limits 1.8", lambda p: p["overfetch_limit"].update({"720p": 1.8}), "overfetch_limits"),
     ("earlier rule for the rasters", lambda p: p.update(raster_rule="earlier"), "s4_deadlock"),
     ("supported band 45 deg", lambda p: p.update(band_supported_deg=45.0), "s1_band_supported"),
+    ("line FIFO of one EBR", lambda p: p.update(fifo_ebr=1), "refill_burst"),
+    ("writers urgent at 0.8 of the deadline", lambda p: p.update(writer_priority_share=0.8), "window_deadline"),
+    ("SECOND_CAP clamp of 1,400 at 1080p", lambda p: p["second_cap_clamp"].update({"1080p": 1400}),
+     "cap_clamp_1080p"),
+    ("SECOND_CAP clamp of 1,280 at 720p", lambda p: p["second_cap_clamp"].update({"720p": 1280}), "cap_aligned"),
+    ("credit rate of 1,600/65536", lambda p: p.update(credit_rate_65536=1600), "credit_rate"),
+    ("credit depth of 32 blocks", lambda p: p.update(credit_depth=32), "credit_depth"),
 ]
 
 
