@@ -68,7 +68,16 @@ camera weight rules of the contract: ranking by off-axis angle, a_cut from the b
 and the field limit, the minification factor from 1.75:1 to 2:1, the window coverage test and the
 second-sample cap. ``--samples geometry`` switches to the bit-exact geometry of ``model/geometry`` when
 the model is built with ``TRACE_GEOMETRY=yes``. The full-size record was driven by the stand-in,
-because the bit-exact geometry had no sources in the tree when it was run.
+because the bit-exact geometry had no sources in the tree when it was run. The runs of the channel
+budget were driven by the bit-exact geometry.
+
+At full size the model applies two rules of the sizing chapter (sections "Second-sample cap and the channels"
+and "Refill credit"). SECOND_CAP values above 800 in view 0 and 500 in view 1 are replaced by the clamp
+before the samples are made. Each channel has a refill credit that grows by 1,451/65,536 of a block a cycle
+up to 64 blocks and loses one block for every refill. A sample waits while its window needs more blocks of
+a channel than that channel's credit, and a pixel takes no second sample while either credit is below 32
+blocks (``credit_capped`` in the report). ``--cap-clamp off`` and ``--credit off`` remove the rules, and
+``--credit RATE,DEPTH,RESERVE`` sets other figures. The short configuration runs without them.
 
 SDRAM channels
 --------------
@@ -141,8 +150,12 @@ Measures and limits
      - data words on the bus / cycles of the output frame
    * - channel_a_peak, channel_b_peak
      - under 0.70
-     - largest count of data words in a 17,750-cycle (142 us) window that starts after the first
-       active line, / 17,750
+     - largest count of words asked of the channel in a 17,776-cycle window (one stripe period) that starts
+       at or after the first active line, / 17,776
+   * - channel_a_refill_burst, channel_b_refill_burst
+     - at most 0.520
+     - largest count of refill words asked in an 8,888-cycle window (to the writers' priority point) that
+       starts at or after the first active line, / 8,888
    * - writer_deadline
      - 0
      - stripes whose last block was written after the stripe deadline
@@ -150,9 +163,13 @@ Measures and limits
      - 0
      - blocks replaced while a queued sample named them
 
-The channel peak is judged from the first active line on, because the cold fill of both caches after
-the frame boundary lies in vertical blanking. The report also gives the peak over all windows
-(peak_with_blanking). The queue depth is chosen from the largest queue occupancy reached after the first
+The window lengths and limits come from the sizing chapter (section "Channel load window"). A refill is
+counted in the cycle in which the tag check sends it and a stripe set in the cycle in which it is complete,
+because those are the words the channel must carry within their deadlines. The channel peaks are judged
+from the first active line on, because the cold fill of both caches after the frame boundary lies in
+vertical blanking and is covered by the frame boundary lead. The report also gives the words on the bus in
+the same windows (served_peak) and over all windows (served_peak_with_blanking). Words on the bus can run
+above the words asked where the channel catches up on writes that it deferred. The queue depth is chosen from the largest queue occupancy reached after the first
 active pixel with an unbounded queue, together with the stall cycles and underruns of runs at depths 64
 and 128.
 
@@ -177,10 +194,19 @@ Running
      - full-size sweep of 161 runs on three cores (``TRACE_JOBS``), summary in
        ``build/trace/full/summary.txt``, fails when a run cannot run or the chosen sizing misses a target
      - about 3 min
+   * - ``make -f model/trace/trace.mk BUILD=build/trace trace-channels``
+     - every stand-in scene at the widest band that BLEND_BAND holds (3.99998 rad) and the steep panorama,
+       once with the clamp and the credit and once without, summary in ``build/trace/channels/summary.txt``,
+       fails when a run cannot run, a run with the rules misses a target or no run without them breaks the
+       channel peak
+     - about 1 min
 
-The self-tests run a 64-block cache, which must fail footprint_view0, and a direct-mapped 2,048-block
-cache on a full-size panorama, which must fail overfetch_view0 (3.19 against 1.8 in the run that set
-this test up). An unknown option and a bad register set are refused
+``TRACE_SAMPLES=geometry`` with ``TRACE_GEOMETRY=yes`` drives either sweep from the bit-exact geometry.
+
+The self-tests run a 64-block cache, which must fail footprint_view0, a direct-mapped 2,048-block
+cache on a full-size panorama without the credit, which must fail overfetch_view0 (3.19 against 1.8 in the
+run that set this test up), and the full-size panorama at 30 degrees pitch and the widest band without the
+clamp and the credit, which must fail channel_a_peak and channel_a_refill_burst. An unknown option and a bad register set are refused
 with exit code 2.
 
 Scenes
@@ -214,12 +240,16 @@ view is a perspective).
 Known misses and limits of the model
 ------------------------------------
 
-The panorama with cameras pitched 60 degrees and a band of 0.30 rad misses footprint (1,604 blocks on
-line 254 against 1,536), underruns and passes 0.70 on both channels at 16 ways. The line touches more
-blocks than three quarters of the cache at any associativity, so no way count fixes it. It needs the
-band or SECOND_CAP reduced for steep camera pitch, and the specification has to state that limit.
-At 8 ways the panoramas at pitch 45 with band 0.30 and at pitch 60 with band 0.17 also pass 0.70 at the
-stripe peak (0.711 and 0.762), so the sizing uses 16 ways rather than eight.
+Before the SECOND_CAP clamp and the refill credit, the panorama with cameras pitched 60 degrees and a band
+of 0.30 rad missed footprint (1,604 blocks on line 254 against 1,536), underran and passed 0.70 on both
+channels at 16 ways. At 8 ways the panoramas at pitch 45 with band 0.30 and at pitch 60 with band 0.17 also
+passed 0.70 at the stripe peak (0.711 and 0.762), so the sizing uses 16 ways rather than eight. With the
+clamp the steep panorama's largest line touches under 1,500 blocks and nothing underruns, and with the
+credit both channels stay under 0.70 (``runs/trace-sizing``).
+
+The credit also lets smaller caches pass. With it every cache setting of the sweep meets every limit, and
+the cost of a weaker cache shows as second samples dropped by the credit rather than as a failed check
+(``runs/trace-sizing``). The sizing for the RTL was set before the credit and stays as it is.
 
 The model leaves out these effects:
 
@@ -229,4 +259,7 @@ The model leaves out these effects:
   a read burst ends,
 * the 16-word refill buffers and their write scheduler in front of the cache banks,
 * drifting camera clocks and a dropped link (the cameras are aligned, which is the channel worst case),
-* ground-plane views of the stand-in scene (the case generator's ground case is run).
+* ground-plane views of the stand-in scene (the case generator's ground case is run),
+* the order in which geometry learns of the credit. The model drops the second sample of a pixel when its
+  first sample reaches the tag check, while geometry would decide before it projects the pixel, up to the
+  16 samples of the cache input buffer earlier.

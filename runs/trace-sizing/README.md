@@ -102,3 +102,97 @@ stall cycles that stay inside the line. The miss is a limit of the supported ran
 cache: at that pitch and band a line touches 1,610 blocks, more than three quarters of any cache of
 2,048 blocks, so it stays listed in the known issues until the supported band is narrowed at steep
 pitches or the scene is shown to need it.
+
+## Channel window, SECOND_CAP clamp and refill credit
+
+The sizing chapter now derives the window of the 70% channel budget from the stripe RAM, the refill queue
+and the line FIFO (one stripe period, 17,776 cycles, with refills limited to 4,626 words a channel in the
+8,888 cycles to the writers' priority point), clamps SECOND_CAP at 800 in view 0 and 500 in view 1, and
+adds a refill credit per channel (1,451/65,536 of a block a cycle, 64 blocks deep, second samples stop
+below 32). The trace model at 70e0460 judges the words asked of each channel over those windows from the
+first active line and applies the clamp and the credit at full size. Its samples came from the bit-exact
+geometry, whose arithmetic is that of 88ac7bc. Commands, from the repository root:
+
+    TRACE_SAMPLES=geometry TRACE_JOBS=1 make -f model/trace/trace.mk BUILD=build/trace_run TRACE_GEOMETRY=yes trace-channels
+    TRACE_SAMPLES=geometry TRACE_JOBS=1 make -f model/trace/trace.mk BUILD=build/trace_run TRACE_GEOMETRY=yes trace-full
+
+They took 2 min 5 s and 14 min 30 s on one core and both ended with PASS.
+
+Before the change the model counted words on the bus over 17,750 cycles. Counting them let a window
+collect writes that the arbiter had deferred from the stripe before, so a run could show more than 70%
+while asking for less. The window now counts a refill when the tag check sends it and a stripe set when
+it is complete, and the old figure is kept as `served_peak`.
+
+### Widest blend band
+
+`trace-channels` runs the 12 stand-in scenes at the widest band that BLEND_BAND holds (3.99998 rad), where
+every pixel two cameras cover asks for a second sample, and the steep panorama. Each runs once as designed
+and once with the line's caps (1,400 and 1,280) and no credit (`channels-summary.txt`):
+
+    design panorama-p60-widest 0.667 0.677 0.421 0.419 994850 33201 0 0 1519 PASS
+    design panorama-p60-b0.30 0.671 0.672 0.419 0.414 75235 7105 0 0 1473 PASS
+    line-cap panorama-p45-widest 1.031 1.051 0.905 0.904 446893 0 0 466789 1693 FAIL
+    line-cap panorama-p60-b0.30 1.007 1.181 0.938 0.938 0 0 0 33983 1610 FAIL
+
+(fields: peak a, peak b, refill burst a, refill burst b, capped and credit-capped pixels of view 0,
+credit-capped pixels of view 1, underrun pixels, largest 1080p footprint, result)
+
+| Worst over the 13 scenes | Line's caps, no credit | Clamp and credit |
+|---|---|---|
+| Channel peak, words asked over 17,776 cycles | 1.181 (steep panorama) | 0.677 |
+| Refill burst over 8,888 cycles (limit 0.520) | 1.010 | 0.421 |
+| Underrun pixels in one scene | 809,982 | 0 |
+| Largest 1080p line footprint (limit 1,536) | 1,771 | 1,519 |
+| Scenes passing | 8 of 13 | 13 of 13 |
+
+The edge and seam scenes pass either way. The five panoramas fail without the rules, with channel peaks
+from 0.724 at pitch 15 to 1.181 in the steep panorama, and four of them underrun.
+
+### Steep panorama
+
+| Panorama, pitch 60, band 0.30 rad, 16 ways | Before (11796cf) | Clamp alone | Clamp and credit (70e0460) |
+|---|---|---|---|
+| Largest 1080p line footprint | 1,610 | 1,487 | 1,473 |
+| Underrun pixels, view 0 | 33,983 | 0 | 0 |
+| Channel a / b, words asked, worst stripe period | not measured | 0.775 / 0.782 | 0.671 / 0.672 |
+| Channel a / b, words on the bus, worst stripe period | 0.945 / 0.951 (17,750 cycles) | 0.752 / 0.778 | 0.671 / 0.665 |
+| Refill burst a / b (limit 0.520) | not measured | 0.536 / 0.572 | 0.419 / 0.414 |
+| Second samples, view 0 | 804,261 | 741,707 | 734,602 |
+| Capped by SECOND_CAP / by the credit, view 0 | 0 / none | 75,235 / none | 75,235 / 7,105 |
+| Cycles the tag check waited for credit, view 0 | none | none | 4,086 |
+| Result | fail | fail (channel peak) | pass |
+
+The clamp-alone column comes from a run of the same build with `--credit off`. The clamp brings the footprint under three quarters of the cache and ends the underrun. The
+channels stay above 70% until the credit holds the refills, at the cost of 7,105 second samples in a frame.
+
+### Sweep
+
+With the clamp and the credit every setting of the sweep passes all 23 scenes (`summary-window.txt`), so the
+pass count no longer separates cache settings. The second samples dropped by the credit do:
+
+| Setting | Scenes passing, before / now | Worst channel peak, now | Second samples dropped by the credit |
+|---|---|---|---|
+| 4 ways, LRU | 19 / 23 | 0.680 | 788,132 |
+| 8 ways, pseudo-LRU | 20 / 23 | 0.676 | 162,028 |
+| 16 ways, pseudo-LRU, queue 128 (chosen) | 22 / 23 | 0.672 | 58,608 |
+
+At the chosen setting (`window-plru-w16-q128.csv`) the worst figures are an overfetch of 1.003 at 1080p
+and 1.171 at 720p, line footprints of 1,473 and 1,168 blocks, a refill burst of 0.419 and no underrun.
+The clamp caps 212,358 seam pixels of the stand-in seam view at pitch 60 and 21,014 of the edge view at
+pitch 60, which kept their second samples under the line's cap of 1,400. The credit drops second samples
+even in light scenes, 2,184 in view 0 of the case generator's seam scene at a channel peak of 0.364.
+
+### Not checked
+
+The clamp and the credit exist only in the trace model. The bit-exact geometry did not apply them itself:
+the model rewrote SECOND_CAP before the geometry read it, and dropped the second sample of a pixel that
+geometry had already made. No RTL run has either rule. The depth of 64 and the reserve of 32 were chosen
+and not tuned against seam quality. Each scene ran with one camera phase, aligned cameras and the SDRAM
+timing assumed in the trace model chapter.
+
+### Files
+
+`window-plru-w16-q128.csv` and `summary-window.txt` were written by `tests/model/trace_full.sh` in the
+sweep above, and `channels-design.csv`, `channels-line-cap.csv` and `channels-summary.txt` by
+`tests/model/trace_channels.sh`. The columns after `writer_margin` are the refill bursts of both channels
+and the second samples dropped by the credit in each view.
