@@ -19,7 +19,7 @@ First review
      - A 360 degree 1080p panorama from four 190 degree lenses pitched 30 to 60 degrees down touches 956 to 1,260 blocks on one line. A 1,024-block cache replayed at 6 to 11 bytes a pixel against 3.75 budgeted, so every line underruns.
      - misses a requirement
      - 1080p cache of 2,048 blocks with at least eight ways (16 after the trace sizing). A line's footprint stays under three quarters of the capacity.
-     - ``budgets.py`` footprint and ways checks. The trace sizing run (``trace-full``, bit-exact geometry, 11796cf) meets every limit on 22 of 23 full-size scenes at 16 ways, with line footprints up to 1,306 of the 1,536 blocks allowed. The panorama at 60 degrees pitch with a 0.30 rad band touches 1,610 blocks a line and underruns at every cache setting, which is listed in the known issues. ``full_panorama`` (``tb-top-full``, acaa281) runs full-size frames of the 1080p and 720p panoramas with drifting cameras, equal to the model with no underrun. ``full_edge`` underruns in its 1080p view, which is listed.
+     - ``budgets.py`` footprint and ways checks. The trace sizing run (``trace-full``, bit-exact geometry, 11796cf) meets every limit on 22 of 23 full-size scenes at 16 ways, with line footprints up to 1,306 of the 1,536 blocks allowed. The panorama at 60 degrees pitch with a 0.30 rad band touched 1,610 blocks a line and underran at every cache setting. With the SECOND_CAP clamp and the refill credit of the sizing chapter it touches at most 1,473 blocks and does not underrun (``trace-full``, 70e0460), but neither rule is built in the RTL (known issues). ``full_panorama`` (``tb-top-full``, acaa281) runs full-size frames of the 1080p and 720p panoramas with drifting cameras, equal to the model with no underrun. ``full_edge`` underruns in its 1080p view, which is listed.
    * - R2
      - With 190 degree lenses pitched 30 degrees every panorama pixel has two cameras in coverage. A 1080p line needs 3,840 projections in 3,704 cycles and the line FIFO empties after 45 lines.
      - misses a requirement
@@ -39,7 +39,7 @@ First review
      - With four stripes aligned and both views in active lines, a 1080p overfetch of 2.0 puts a channel at 72% of peak. The real limit is an overfetch of 1.876.
      - risk
      - Channel peaks are computed from active-line rates. The trace model's limits are 1.8 at 1080p and 1.65 at 720p.
-     - ``budgets.py`` channel-load and overfetch checks. In the trace sizing run (11796cf) the 22 passing scenes reach at worst an overfetch of 0.969 at 1080p and 1.171 at 720p, and a channel peak of 0.679 against 0.70. The failing scene of R1 reaches a peak of 0.951.
+     - ``budgets.py`` channel-load and overfetch checks. In the trace sizing run (11796cf) the 22 passing scenes reach at worst an overfetch of 0.969 at 1080p and 1.171 at 720p, and a channel peak of 0.679 against 0.70. The failing scene of R1 reached a peak of 0.951. At 70e0460, with the window of one stripe period derived in the sizing chapter judged on the words asked and the SECOND_CAP clamp and refill credit applied, all 23 scenes stay under 0.70 (worst 0.672) with overfetches of at most 1.003 and 1.171.
    * - R6
      - A link drops after line 699 and returns 14.7 ms into the next frame. Lines 367 to 466 of that frame are counted as 700 to 799 and a spliced frame is shown.
      - safety defect
@@ -133,8 +133,8 @@ The first whole-device synthesis packed at 138% of the logic cells, so the geome
    * - R14
      - A wide blend band fills every 1080p line to its cap of about 1,400 second samples, 1.73 samples a pixel against the 1.25 behind the read rate. With four camera stripes aligned a channel carries about 13,400 words in 17,750 cycles, 75% of peak.
      - misses a requirement
-     - SECOND_CAP is derived from the channel budget as well as from the line's cycle budget.
-     - Not built yet: the cap derived from the channel budget, and the trace model run with the widest blend band the registers allow.
+     - SECOND_CAP is derived from the channel budget as well as from the line's cycle budget. Values above 800 at 1080p and 500 at 720p are clamped, and a refill credit per channel drops second samples where their refills would break the budget (sizing chapter, sections "Second-sample cap and the channels" and "Refill credit").
+     - ``budgets.py`` cap, credit and window checks, with planted clamps of 1,400 and 1,280, a credit rate of 1,600/65,536 and a depth of 32 caught by ``budgets-selftest``. ``trace-channels`` (bit-exact geometry, 70e0460) runs the 12 stand-in scenes at the widest band BLEND_BAND holds (3.99998 rad) and the steep panorama: with the clamp and the credit every channel stays under 70% in every 17,776-cycle window of active lines (worst 0.677) and no pixel underruns, and without them five panoramas break the channel peak (up to 1.18). The trace model's widest-band self-test fails without the clamp and the credit. Not built: the clamp and the credit in the geometry and cache RTL and in the bit-exact model, so no RTL run covers them.
    * - R15
      - The ceilings summed to 58,900 logic cells, and a tenth more is 64,790, over the 62,000 limit that was meant to hold the growth allowed at grade 7.
      - risk

@@ -34,9 +34,15 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Grade 7 misses in several units.
      - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), 154.75 MHz in the tile cache (76b9f6d) and 108.72 MHz in the geometry unit (619835b). The resampler meets grade 7 (180.15 and 176.15 MHz, 11796cf). The projection has not been run at grade 7 alone, and the whole device has not been started on it.
      - Open. Grade 7 follows the grade 8 closure.
-   * - A steep wide-band panorama misses in the trace model.
-     - The panorama at 60 degrees pitch with a 0.30 rad (17.2 degree) band touches 1,610 blocks a line against the 1,536 allowed and underruns at every cache setting of the trace sizing run (11796cf, bit-exact geometry). Both values lie inside the supported ranges (pitch up to 60 degrees, band up to 20 degrees). The footprint exceeds three quarters of any 2,048-block cache, so more ways cannot help. A band of 0.17 rad at the same pitch passes.
-     - Open. A narrower band or SECOND_CAP at steep pitch must be specified and run again.
+   * - The SECOND_CAP clamp and the refill credit are specified but not built.
+     - The panorama at 60 degrees pitch with a 0.30 rad band touched 1,610 blocks a line against the 1,536 allowed and underran at every cache setting of the trace sizing run (11796cf). The sizing chapter now clamps SECOND_CAP at 800 (1080p) and 500 (720p) and adds a refill credit per channel. With both in the trace model (70e0460, bit-exact geometry) the scene touches at most 1,473 blocks a line, nothing underruns and both channels stay under 70% in every stripe period of active lines, and so do the 12 stand-in scenes at the widest band. Neither rule is in the RTL or the bit-exact model. The geometry RTL and model need the clamp on the SECOND_CAP value they compare with the line's count, and an input that stops second samples while the credit is low, counted in VIEW_CAPPED. The credit itself (a counter per channel beside the port arbiter, fed by the refill requests of both caches) and the wait of a sample at the tag check belong to the memory side and the tile cache. The datapath chapter's SECOND_CAP paragraph does not state the clamp yet.
+     - Open. The RTL and the model follow the sizing chapter, and the full-size scenarios are run again with them.
+   * - The refill credit drops second samples where the channels are far from their budget.
+     - The credit is 64 blocks deep, so a short run of misses, for example where a seam enters another camera, takes it below the reserve of 32 blocks. In the trace sweep at the chosen sizing (70e0460) light scenes lose some second samples, for example the case generator's seam scene (channel peak 0.36). A deeper credit lets bursts through only with a lower rate, because rate times a stripe period plus depth is held to the budget. The dropped pixels depend on refill timing, so the bit-exact model cannot predict them from the registers alone.
+     - Open. The depth and the reserve were chosen, not derived from the scenes, and the cost in seam quality has not been judged.
+   * - The channel caps assume the read model's overfetch.
+     - The caps of 800 and 500 follow from an overfetch of 1.5 a sample, the requirements' figure. The trace model's overfetch limit of 1.8 counts blocks per pixel, both samples together, so it is about 1.25 times stricter per sample than the budget's. A scene that fetches more per sample than 1.5 is held by the refill credit, not by the caps.
+     - Accepted.
    * - ``tb-cache`` failed.
      - It found ``cache_idle`` high in the cycle after a sample was accepted. The cache was fixed and the test follows the chapter's 16 ways and 19-cycle latency (44806c9), and it passes at all three sizes and both seeds.
      - Closed.
@@ -74,8 +80,8 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Only complete frames are shown. A link that returns just after a VSYNC waits up to 33.34 ms for the next one, the frame is written 32.15 ms later and the next boundary can be 33.33 ms after that. Counted from the first VSYNC with the link up, recovery is 65.48 ms, inside two frames. ``dropped_and_relink`` in ``tb-top`` passes at 372a708, and relinks at the worst phases are not swept.
      - Accepted. The specification's two-frame limit is met from the first VSYNC with the link up.
    * - Seam width above the supported 20 degrees can overload a channel.
-     - SECOND_CAP protects the pipeline rate, not the channel. At 720p the cap is the full line (1,280). In the level four-camera case the aligned-stripe peak reaches 70% at a band of 41.5 degrees. Register values are not refused.
-     - Accepted. Outputs keep sync, substitute and count beyond the supported range.
+     - The line's caps protect the pipeline rate, not the channel. In the level four-camera case the aligned-stripe peak reaches 70% at a band of 41.5 degrees. The SECOND_CAP clamp (800 and 500) and the refill credit of the sizing chapter hold the channels at any band, and the trace model shows it at the widest band BLEND_BAND holds (70e0460). Register values are not refused.
+     - Accepted in the specification. The clamp and the credit are not built (row above).
    * - A capped pixel can be substituted although its second camera covers it.
      - Once SECOND_CAP is reached on a line a pixel takes its nearest camera alone (datapath chapter, section "Pixel kinds", rule 4). Where that camera is past 2:1 its weight is zero and the pixel is substituted, while the second camera would resolve it below 2:1. This was seen in the model on a short panorama with a cap of 140 and follows the rule as written.
      - Open. The rule could send the second camera alone when the nearest one has no weight.
@@ -96,10 +102,10 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Assumption.
    * - Overfetch limit is 1.8 at 1080p and 1.65 at 720p, not 1.8 on every view.
      - With both views at 1.8 and four stripes aligned a channel reaches 70.9% of peak, and the split limits give 69.8%. In the trace sizing run (11796cf) the 22 passing scenes reach at worst 0.969 at 1080p, 1.171 at 720p and a channel peak of 0.679.
-     - Accepted. Both limits are met outside the steep wide-band panorama listed above.
+     - Accepted. Both limits are met in every scene of the sweep with the SECOND_CAP clamp and the refill credit (70e0460).
    * - Tile cache sizing (2,048 blocks in both views, 16 ways, queue of 128).
      - The trace sizing run (11796cf, bit-exact geometry) set 16 ways with the additive set index and tree pseudo-LRU, because 8 ways left 3 of 23 scenes failing. The worst line footprints are 1,306 blocks at 1080p and 1,029 at 720p of 1,536, and every passing scene passes with a queue of 128.
-     - Closed, apart from the steep wide-band panorama listed above.
+     - Closed. The refill credit lets weaker caches pass the sweep too, at the cost of dropped second samples (``runs/trace-sizing``), so the sweep no longer separates cache settings by pass or fail.
    * - Ground-plane ranking by z over ray length and the third camera's angle in a_cut.
      - Both are in the model and the RTL. ``geometry-model`` ranks the front camera nearest in the S2 case (29de7c0), and ``geometry-rtl`` matches the model on the short ground view. Their multipliers are counted in the multiplier row.
      - Closed.

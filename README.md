@@ -51,7 +51,7 @@ Figures below name the commit and run that made them.
 |---|---|
 | RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation. The 15 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera, spliced outage, a reset of each domain alone, overlapping pixel-domain resets, writes during a pending commit) pass at 1fc9b55 (CI run on a clean clone). At full size every compared frame of the seam, panorama, dropped-link (2d5d0ee) and edge (d56ec8a) scenarios equals the model bit for bit in both views (`runs/frame-full`). |
 | Model coordinates within 1/16 source pixel of the double-precision mapping | Met: worst 0.0073 px over 792 calibration and view cases (`geometry-model`, 29de7c0). |
-| Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on 22 of 23 full-size scenes (worst 0.969, 1,306 of 1,536 blocks, 0.679), driven by the bit-exact geometry (`runs/trace-sizing`). One steep wide-band panorama misses and is listed. |
+| Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on all 23 full-size scenes and on the 12 scenes at the widest blend band, driven by the bit-exact geometry at 70e0460 (`runs/trace-sizing`), with the SECOND_CAP clamp and refill credit of the sizing chapter: worst overfetch 1.003, 1,519 of 1,536 blocks, 0.677 of peak asked over a stripe period. Without the two rules the steep wide-band panorama and four widest-band panoramas miss. Neither rule is built in the RTL yet. |
 | Protocol models of frame rotation and the tile cache | Done: no error at 2.2 and 2.4 million states, ten planted bugs caught (`runs/models-murphi`). |
 | Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made (`runs/frame-full`). The edge view (+-100 ppm) at d56ec8a, after the tile cache stopped replaying hits, and seam, panorama (cameras at +-100 ppm) and seam with camera 2 dropped for 30 ms at 2d5d0ee: every compared frame equals the model, no underrun or late pixel, each channel at most 35.9% of peak over a frame against 70%. The stripe-period peak reached 71.7% in the panorama and is not judged yet. |
 | Every unit timed alone a third above its clock (167 MHz for clk_mem) at grade 8 | Met by the memory side (179/171 MHz, c6ad182), register file and output timing (8c3659b) and resampler (206/207 MHz, 11796cf). Missed by the tile cache on one seed (164.88/169.81 MHz at d56ec8a, after 173.94/175.07 MHz at 76b9f6d before the replay fix), the projection (168/160 MHz, f3ac691) and the geometry unit as a whole (124.22/101.01 MHz, 619835b). |
