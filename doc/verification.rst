@@ -915,24 +915,47 @@ Each SDRAM device counts its READ and WRITE commands, and every burst moves
 eight words over the data pins. The runner marks both channels' word totals
 at every VSYNC of view 0. The load of a channel over a frame is its words
 divided by the clk_mem cycles between two marks, so one word a cycle is the
-peak of 500 MB/s. The runner also prints the most words moved in any window of
+peak of 500 MB/s. The runner also finds the most words moved in any window of
 one stripe period, four camera lines at the fast drift limit (17,776 cycles at
-full size).
+full size), and the most READ words in any window of half that length (8,888
+cycles). Both windows count only while they lie in the active lines of view 0:
+a window must start at or after the first active pixel of view 0 that follows
+a VSYNC and end before the last active pixel of the same frame. The cold fill
+after the frame boundary is therefore left out, as in the trace model.
 
 Two scenario keys turn these figures into checks:
 
 * ``channel_budget P`` fails every frame in which a channel moves more than
-  P% of its peak. The full-size scenarios use 70, the budget of the sizing
-  chapter.
+  P% of its peak, and every frame in which a stripe-period window in active
+  lines reaches P%. In full-size runs it also fails a frame whose READ words
+  in a half window exceed 0.01 P x (8,888 + 5,034) - 5,120 words, 52.0% of
+  the half window at P = 70 (sizing chapter, section "Channel load window").
+  The full-size scenarios use 70, the budget of the sizing chapter.
 * ``no_underrun`` fails a view whose VIEW_UNDERRUN, VIEW_LATE_SKIPPED or
   VIEW_LATE_DISCARDED total is not zero.
 
-``tb-top-limits`` shows both checks failing on short runs. In
+``tb-top-limits`` shows both checks failing on short runs, and the frame load
+and the stripe-period window each failing at a budget of 20%. In
 ``limits/budget_below_load`` the seam scenario, whose channels carry about
 24% of peak, runs with a budget of 20%. In ``limits/underrun_after_reset``
 the clk_mem reset of ``reset_mem_mid_traffic`` runs with ``no_underrun``, and
 both views underrun during and after the reset. Each target passes only when
 the runner fails with the matching message.
+
+The same budget is checked outside the testbench, where the runs are cheaper
+and reach the widest band:
+
+* ``budgets`` recomputes the window, the refill burst limit, the SECOND_CAP
+  clamp and the refill credit of the sizing chapter, and ``budgets-selftest``
+  shows ``--check`` failing on a line FIFO of one EBR, writers made urgent at
+  0.8 of their deadline, clamps of 1,400 and 1,280, a credit rate of
+  1,600/65,536 and a credit depth of 32 blocks.
+* ``trace-model`` (``trace-test``) runs the full-size panorama at 30 degrees
+  pitch and the widest band without the clamp and the credit, and fails
+  unless channel_a_peak and channel_a_refill_burst fail.
+* ``trace-channels``, outside CI, runs every stand-in scene at the widest
+  band and the steep panorama with and without the two rules (trace model
+  chapter, section "Running").
 
 Memory stall
 ~~~~~~~~~~~~
@@ -1178,9 +1201,15 @@ Not yet covered
   not exercised.
 * The two-wire masters and the serializer sideband are connected to device
   models but no transfer is started or checked.
-* The stripe-period window of the channel load is printed and not checked,
-  because it covers the whole frame with the first line fill after the
-  boundary. It reached 71.1% of peak in ``full_panorama`` at acaa281 and 71.7% at 2d5d0ee.
+* The runner's stripe-period window counts words on the bus, which can run
+  above the words asked where the channel catches up on deferred writes, so it
+  can fail a frame that the trace model's measure of words asked would pass.
+  Before it was restricted to active lines it reached 71.1% of peak in
+  ``full_panorama`` at acaa281 and 71.7% at 2d5d0ee, over windows that could
+  include the first line fill.
+* The refill burst is judged at the pins by READ commands, which includes
+  nothing but refills, and only in full-size runs, because its limit uses the
+  full-size stripe set and refill hold.
 * The full-size scenarios run once each with one draw of camera phases. The
   ground-plane view, the capped seam case and the steep wide-band panorama
   have no full-size scenario.

@@ -175,8 +175,13 @@ endef
 $(eval $(call tb_limit_run,budget_below_load,^FAIL.*of peak from .* budget 20%))
 $(eval $(call tb_limit_run,underrun_after_reset,^FAIL.*pixels underran))
 
-.PHONY: tb-top-limits tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset $(addprefix tb-top-,$(tb_full_scenarios))
-tb-top-limits: tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset
+# the same run must also fail the stripe-period window in active lines
+tb-top-limits-window: tb-top-limits-budget_below_load
+	grep "^FAIL.*of peak over a stripe period before .* budget 20%" $(BUILD)/runs/limits_budget_below_load.log
+
+.PHONY: tb-top-limits tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset tb-top-limits-window \
+  $(addprefix tb-top-,$(tb_full_scenarios))
+tb-top-limits: tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset tb-top-limits-window
 
 tb-top-full: tb-top-limits $(BUILD)/top_full/svm_runner $(TB_MODEL_BUILD)/svm_model \
   $(foreach case,$(tb_full_cases),$(BUILD)/scenes_full/$(case)/registers.txt)

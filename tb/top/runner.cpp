@@ -256,6 +256,7 @@ struct LoadMark {
     uint64_t cycle;
     uint64_t words[2];
     uint64_t peak[2];
+    uint64_t burst[2];
 };
 
 std::map<std::string, uint64_t> read_counters(const std::string& path)
@@ -402,14 +403,24 @@ int main(int argc, char** argv)
     bool final_read_queued = false;
     uint64_t give_up_ps = end_ps + 5000 * US;
 
-    // channel load over a sliding stripe period, four active lines at the fast drift limit
+    // channel load over a sliding stripe period, four active lines at the fast drift limit, and refill words up to
+    // the writer priority point half way through it
     uint64_t window = uint64_t(8.0 * format.width * 125e6 / (72e6 * 1.0001));
+    uint64_t half = window / 2;
     std::vector<uint64_t> history[2] = {std::vector<uint64_t>(window), std::vector<uint64_t>(window)};
-    uint64_t memory_cycles = 0, interval_peak[2] = {0, 0};
+    std::vector<uint64_t> read_history[2] = {std::vector<uint64_t>(half), std::vector<uint64_t>(half)};
+    uint64_t memory_cycles = 0, interval_peak[2] = {0, 0}, interval_burst[2] = {0, 0};
     std::vector<LoadMark> marks;
     auto channel_words = [&sdram](int channel) {
         return uint64_t(sdram[channel]->reads + sdram[channel]->writes) * uint64_t(sdram[channel]->timing.burst);
     };
+    auto read_words = [&sdram](int channel) {
+        return uint64_t(sdram[channel]->reads) * uint64_t(sdram[channel]->timing.burst);
+    };
+
+    // only windows that start at or after the first active pixel of view 0 in a frame count, and a window counts
+    // once a later active pixel of the same frame shows that it ended inside the active lines
+    uint64_t active_from = UINT64_MAX, pending_peak[2] = {0, 0}, pending_burst[2] = {0, 0};
 
     auto wall_start = std::chrono::steady_clock::now();
     auto wall_seconds = [&wall_start]() {
@@ -600,19 +611,35 @@ int main(int argc, char** argv)
 
                     uint64_t words = channel_words(channel);
                     uint64_t& oldest = history[channel][memory_cycles % window];
-                    if (memory_cycles >= window)
-                        interval_peak[channel] = std::max(interval_peak[channel], words - oldest);
+                    if (active_from != UINT64_MAX && memory_cycles + 1 >= active_from + window)
+                        pending_peak[channel] = std::max(pending_peak[channel], words - oldest);
                     oldest = words;
+                    uint64_t reads = read_words(channel);
+                    uint64_t& oldest_read = read_history[channel][memory_cycles % half];
+                    if (active_from != UINT64_MAX && memory_cycles + 1 >= active_from + half)
+                        pending_burst[channel] = std::max(pending_burst[channel], reads - oldest_read);
+                    oldest_read = reads;
                 }
                 memory_cycles++;
                 top.sdram_dq_in = dq_in;
             } else if (clock == &clk_pix0 && now > release_ps && now < end_ps) {
                 size_t vsyncs = sink0.vsync_ps.size();
                 sink0.clock(top.vid0_d, top.vid0_hsync, top.vid0_vsync, top.vid0_de, now);
+                if (top.vid0_de) {
+                    if (active_from == UINT64_MAX)
+                        active_from = memory_cycles;
+                    for (int channel = 0; channel < 2; channel++) {
+                        interval_peak[channel] = std::max(interval_peak[channel], pending_peak[channel]);
+                        interval_burst[channel] = std::max(interval_burst[channel], pending_burst[channel]);
+                        pending_peak[channel] = pending_burst[channel] = 0;
+                    }
+                }
                 if (sink0.vsync_ps.size() != vsyncs) {
                     marks.push_back({now, memory_cycles, {channel_words(0), channel_words(1)},
-                                     {interval_peak[0], interval_peak[1]}});
-                    interval_peak[0] = interval_peak[1] = 0;
+                                     {interval_peak[0], interval_peak[1]}, {interval_burst[0], interval_burst[1]}});
+                    interval_peak[0] = interval_peak[1] = interval_burst[0] = interval_burst[1] = 0;
+                    pending_peak[0] = pending_peak[1] = pending_burst[0] = pending_burst[1] = 0;
+                    active_from = UINT64_MAX;
                     if (scenario.full)
                         counter_reads.push_back({spi.read(COUNTER_FIRST, COUNTER_WORDS), now});
                 }
@@ -980,10 +1007,12 @@ int main(int argc, char** argv)
         check.fail("the counters were not read after the end");
     }
 
-    // channel load between VSYNCs of view 0, one word a clk_mem cycle is the peak
+    // channel load between VSYNCs of view 0, one word a clk_mem cycle is the peak; the refill burst limit holds
+    // at full size, where an aligned stripe set is 5,120 words a channel and a refill may wait 5,034 cycles
     const double budget = scenario.channel_budget;
+    const double burst_budget = 100.0 * (budget / 100.0 * double(half + 5034) - 5120.0) / double(half);
     for (int channel = 0; channel < 2; channel++) {
-        double worst = 0, worst_peak = 0;
+        double worst = 0, worst_peak = 0, worst_burst = 0;
         for (size_t index = 1; index < marks.size(); index++) {
             const LoadMark& from = marks[index - 1];
             const LoadMark& to = marks[index];
@@ -991,21 +1020,32 @@ int main(int argc, char** argv)
             uint64_t cycles = to.cycle - from.cycle;
             double load = 100.0 * double(words) / double(cycles);
             double peak = 100.0 * double(to.peak[channel]) / double(window);
+            double burst = 100.0 * double(to.burst[channel]) / double(half);
             worst = std::max(worst, load);
             worst_peak = std::max(worst_peak, peak);
-            std::printf("%s, %.3f to %.3f ms: %llu words in %llu cycles, %.1f%% of peak (%.1f MB/s), %.1f%% at most "
-                        "over %llu cycles\n",
+            worst_burst = std::max(worst_burst, burst);
+            std::printf("%s, %.3f to %.3f ms: %llu words in %llu cycles, %.1f%% of peak (%.1f MB/s), in active lines "
+                        "%.1f%% at most over %llu cycles and refills %.1f%% at most over %llu cycles\n",
                         sdram[channel]->name.c_str(), double(from.at_ps) / 1e9, double(to.at_ps) / 1e9,
                         (unsigned long long)words, (unsigned long long)cycles, load, load * 5.0, peak,
-                        (unsigned long long)window);
-            if (budget > 0)
+                        (unsigned long long)window, burst, (unsigned long long)half);
+            if (budget > 0) {
                 check.expect(load <= budget, "%s: %.1f%% of peak from %.3f ms, budget %.0f%%",
                              sdram[channel]->name.c_str(), load, double(from.at_ps) / 1e9, budget);
+                check.expect(peak < budget, "%s: %.1f%% of peak over a stripe period before %.3f ms, budget %.0f%%",
+                             sdram[channel]->name.c_str(), peak, double(to.at_ps) / 1e9, budget);
+            }
+            if (budget > 0 && scenario.full)
+                check.expect(burst <= burst_budget,
+                             "%s: refills %.1f%% of peak over half a stripe period before %.3f ms, limit %.1f%%",
+                             sdram[channel]->name.c_str(), burst, double(to.at_ps) / 1e9, burst_budget);
         }
-        std::printf("%s: worst frame %.1f%% of peak, worst stripe period %.1f%%", sdram[channel]->name.c_str(), worst,
-                    worst_peak);
+        std::printf("%s: worst frame %.1f%% of peak, worst stripe period in active lines %.1f%%, worst refill burst "
+                    "%.1f%%", sdram[channel]->name.c_str(), worst, worst_peak, worst_burst);
         if (budget > 0)
             std::printf(", budget %.0f%%", budget);
+        if (budget > 0 && scenario.full)
+            std::printf(", refill burst limit %.1f%%", burst_budget);
         std::printf("\n");
     }
     if (budget > 0)
