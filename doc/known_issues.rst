@@ -59,7 +59,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - The other three full-size scenarios pass (acaa281, ``runs/frame-full``). In ``full_edge`` view 0 lost 87,539 to 90,681 pixels a frame on lines 560 to 975, with about 66,000 pixels underrun a frame, while the channels carried 28.9% and the trace model predicted no stall. A probe inside the view 0 tile cache at 80cc016 traced every held ``sample_ready`` cycle on those lines to set replays (34,360 replays and 308,346 held cycles in frame 2). Each was a seam sample whose block shared a set with the other camera's block one to five samples ahead, and nearly all of them hit, so the replay was not needed. The trace model has no such replay. From d56ec8a a hit in such a set stands unless the sample ahead filled the hit way, and only a miss there is replayed. The probe then counted 68 replays, and ``full_edge`` passes with no pixel differing, underrun or late. The change adds 279 LUT4, and the cache placed alone at grade 8 with the static placer reached 164.88 and 169.81 MHz on seeds 1 and 2, against 173.94 and 175.07 MHz before.
      - Closed for the edge view. The cache timing at d56ec8a misses 167 MHz on seed 1.
    * - Full-size runs cover one camera phase draw each.
-     - The ground-plane view, the capped seam case and the steep wide-band panorama have no full-size scenario, and the stripe-period peak of a channel is printed but not checked (71.1% in ``full_panorama`` at acaa281 and 71.7% at 2d5d0ee, over a window that can include the first line fill).
+     - The ground-plane view, the capped seam case and the steep wide-band panorama have no full-size scenario. The stripe-period window of a channel is judged in active lines from d565bc5. ``full_panorama`` passes with it at 47.7% of peak (it reached 71.7% at 2d5d0ee over windows that included the first line fill in vertical blanking), and the other three full-size scenarios have not been run with it.
      - Open.
    * - Review cases that are not built.
      - Relinks swept over the worst phases (R4) and outages of 5 to 34 ms in full-size frames (R6) are not built. The directed points of R9, S1 and S2 run on the RTL in ``geometry-rtl`` (60 of 60 at f4f06e1) in the short configuration only, with their geometry scaled to the short frames, and none of them is run at full size. The sizing chapter's 720p figures for S1 count the band alone. With the 386 px/rad lenses of the other review cases a 360 degree panorama over 1,280 columns averages 1.9 source pixels per output pixel, so there the 2:1 fade and not the band decides the seams. The design review table names the runs that exist for each case.

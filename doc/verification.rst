@@ -1084,8 +1084,9 @@ a known miss until the RTL is fixed.
        clk_pix0 reset scenarios show underrun or late counts
    * - ``tb-top-limits``
      - pass
-     - acaa281
-     - Both limit checks fail on their short runs with the expected message
+     - acaa281, d565bc5
+     - Both limit checks fail on their short runs with the expected message,
+       and at d565bc5 the stripe-period window fails at 20% as well
    * - ``full_both_views``
      - pass
      - acaa281, 2d5d0ee
@@ -1093,10 +1094,11 @@ a known miss until the RTL is fixed.
        each channel at most 28.2% of peak over a frame
    * - ``full_panorama``
      - pass
-     - acaa281, 2d5d0ee
+     - acaa281, 2d5d0ee, d565bc5
      - The 1080p panorama at one sample a cycle with drifting cameras,
        4 frames of each view equal to the model, no underrun, each channel at
-       most 35.9% of peak over a frame
+       most 35.9% of peak over a frame, and at d565bc5 at most 47.7% over a
+       stripe period in active lines and 22.1% of READ words over half of one
    * - ``full_edge``
      - pass
      - d56ec8a
@@ -1206,7 +1208,8 @@ Not yet covered
   can fail a frame that the trace model's measure of words asked would pass.
   Before it was restricted to active lines it reached 71.1% of peak in
   ``full_panorama`` at acaa281 and 71.7% at 2d5d0ee, over windows that could
-  include the first line fill.
+  include the first line fill, and 47.7% in active lines at d565bc5. The
+  other three full-size scenarios have not been run with the new window.
 * The refill burst is judged at the pins by READ commands, which includes
   nothing but refills, and only in full-size runs, because its limit uses the
   full-size stripe set and refill hold.

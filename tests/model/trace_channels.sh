@@ -1,6 +1,5 @@
 #!/bin/sh
-# full-size runs of the channel budget: every stand-in scene at the widest blend band the register holds, and the
-# steep panorama, with the SECOND_CAP clamp and the refill credit (design) and with neither (line cap only)
+# channel budget at the widest blend band and on the steep panorama
 set -u
 build=${1:?usage: trace_channels.sh BUILD OUT}
 out=${2:?usage: trace_channels.sh BUILD OUT}

@@ -53,7 +53,7 @@ Figures below name the commit and run that made them.
 | Model coordinates within 1/16 source pixel of the double-precision mapping | Met: worst 0.0073 px over 792 calibration and view cases (`geometry-model`, 29de7c0). |
 | Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on all 23 full-size scenes and on the 12 scenes at the widest blend band, driven by the bit-exact geometry at 70e0460 (`runs/trace-sizing`), with the SECOND_CAP clamp and refill credit of the sizing chapter: worst overfetch 1.003, 1,519 of 1,536 blocks, 0.677 of peak asked over a stripe period. Without the two rules the steep wide-band panorama and four widest-band panoramas miss. Neither rule is built in the RTL yet. |
 | Protocol models of frame rotation and the tile cache | Done: no error at 2.2 and 2.4 million states, ten planted bugs caught (`runs/models-murphi`). |
-| Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made (`runs/frame-full`). The edge view (+-100 ppm) at d56ec8a, after the tile cache stopped replaying hits, and seam, panorama (cameras at +-100 ppm) and seam with camera 2 dropped for 30 ms at 2d5d0ee: every compared frame equals the model, no underrun or late pixel, each channel at most 35.9% of peak over a frame against 70%. The stripe-period peak reached 71.7% in the panorama and is not judged yet. |
+| Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made (`runs/frame-full`). The edge view (+-100 ppm) at d56ec8a, after the tile cache stopped replaying hits, and seam, panorama (cameras at +-100 ppm) and seam with camera 2 dropped for 30 ms at 2d5d0ee: every compared frame equals the model, no underrun or late pixel, each channel at most 35.9% of peak over a frame against 70%. The stripe-period window in active lines, judged from d565bc5, reached 47.7% in the panorama, where the whole-frame figure of 71.7% had come from the first line fill in blanking. The other three scenarios have not been run with it. |
 | Every unit timed alone a third above its clock (167 MHz for clk_mem) at grade 8 | Met by the memory side (179/171 MHz, c6ad182), register file and output timing (8c3659b) and resampler (206/207 MHz, 11796cf). Missed by the tile cache on one seed (164.88/169.81 MHz at d56ec8a, after 173.94/175.07 MHz at 76b9f6d before the replay fix), the projection (168/160 MHz, f3ac691) and the geometry unit as a whole (124.22/101.01 MHz, 619835b). |
 | Whole design fits the LFE5U-85F | Not met: packed at 1fc9b55 it takes 115,859 of 83,640 logic cells (138%), 76,088 flip-flops (90%), 244 of 208 block RAMs and 144 of 156 multipliers (`runs/synth-full`), and 116,386 logic cells at 538804b after the cache replay fix (CI run on a clean clone). The two geometry units take 61% of the logic (`runs/synth-hierarchy`); bit-exact trimming gave about 2,400 cells each, so the geometry arithmetic itself must change. |
 | Place and route on grade 8, every clock met | Not met: the design does not fit, see `runs/pnr-grade8-first`. |

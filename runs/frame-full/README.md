@@ -203,3 +203,31 @@ although a sample ahead filled its way, was planted by hand in both halves of th
 the smoke test failed on a wrong window word each time. The planted fault M15 of `tests/mutants.tsv`
 names line 982 of `svm_tile_cache.sv`, which moved to line 996, so the mutation check will count it as
 gone. Neither file was changed here. Grade 7 was not placed after the change.
+
+## Stripe-period window in active lines
+
+The runner's channel check at d565bc5 counts a stripe-period window (17,776 cycles) and a half-window of
+READ words (8,888 cycles) only while it lies in the active lines of view 0, and `channel_budget 70` now
+judges both, the READ words against 52.0% (sizing chapter, section "Channel load window"). `full_panorama`
+was run again with the runner of d565bc5 and the RTL of 99f3ef9, one scenario on two Verilator threads:
+
+    make -f tb/tb.mk BUILD=build/frame TB_MODEL_BUILD=build/frame/model TB_FULL_THREADS=2 TB_JOBS=2 tb-top-full_panorama
+
+It took 29 min 46 s, the runner build included, and passes with 74 checks:
+
+    full_panorama: sdram a: worst frame 35.9% of peak, worst stripe period in active lines 47.7%, worst refill burst 21.8%, budget 70%, refill burst limit 52.0%
+    full_panorama: sdram b: worst frame 35.9% of peak, worst stripe period in active lines 47.3%, worst refill burst 22.1%, budget 70%, refill burst limit 52.0%
+    full_panorama: PASS top full_panorama: 74 checks, 0 failures
+
+| `full_panorama`, channel a / b | 2d5d0ee, whole frame | d565bc5, active lines |
+|---|---|---|
+| Worst frame load | 35.9% / 35.9% | 35.9% / 35.9% |
+| Worst stripe-period window | 71.7% / 70.7% (not judged) | 47.7% / 47.3% |
+| Worst READ words over half a stripe period | not measured | 21.8% / 22.1% |
+| Pixels differing, underrun | 0, 0 | 0, 0 |
+
+The windows of 71% and more therefore lay in vertical blanking, where the caches fill their first lines
+after the frame boundary. That fill is covered by the frame boundary lead, not by the window.
+`full_both_views`, `full_edge`, `full_dropped_link` and the limit self-tests at full size were not run
+again. The short `tb-top-limits` passed at d565bc5 and shows the window failing at a budget of 20%. The
+SECOND_CAP clamp and the refill credit are not in the RTL, so this run does not cover them.
