@@ -1079,9 +1079,10 @@ a known miss until the RTL is fixed.
    * - ``tb-top``, all 15 short scenarios, runner with the counter read and
        the link rule
      - pass
-     - acaa281
+     - acaa281, d565bc5
      - Outcome unchanged. The counters are printed, and only the clk_mem and
-       clk_pix0 reset scenarios show underrun or late counts
+       clk_pix0 reset scenarios show underrun or late counts. At d565bc5 the
+       runner with the active-line windows passes all 15 again
    * - ``tb-top-limits``
      - pass
      - acaa281, d565bc5
