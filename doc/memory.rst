@@ -89,14 +89,16 @@ otherwise.
      - out
      - clk_mem
      - Link monitor state (STATUS.link_up)
-   * - ``cam_frames_valid[c]``, ``cam_frames_invalid[c]``, ``cam_dropped[c]``, ``cam_period[c]``
+   * - ``cam_period[c]``
      - out
      - clk_mem
-     - 32-bit counters and the last measured frame period (CAM_FRAMES_VALID, CAM_FRAMES_INVALID, CAM_DROPPED, CAM_PERIOD)
-   * - ``frame_invalid_event[c]``, ``camera_dropped_event[c]``
+     - Last measured frame period in clk_mem cycles (CAM_PERIOD)
+   * - ``frame_valid_event[c]``, ``frame_invalid_event[c]``, ``camera_dropped_event[c]``
      - out
      - clk_mem
-     - One-cycle pulses that set the STICKY bits
+     - One-cycle pulse per camera frame published, per camera frame made invalid and per output frame
+       with the camera dropped. The register file counts them (CAM_FRAMES_VALID, CAM_FRAMES_INVALID,
+       CAM_DROPPED) and sets the STICKY bits from the last two
    * - ``sdram_cke[h]``, ``sdram_cs_n[h]``, ``sdram_ras_n[h]``, ``sdram_cas_n[h]``, ``sdram_we_n[h]``
      - out
      - clk_mem
@@ -235,8 +237,8 @@ Frame validity
 A frame starts at a VSYNC while the link monitor reports the link up (the
 VSYNC that brings the link up counts) and capture is enabled. It is granted
 the free buffer that frame rotation offers, at once or, when none is free, as
-soon as one is (see Grant wait below). The frame is valid, published and counted in
-CAM_FRAMES_VALID when its last stripe arrives and all of these hold:
+soon as one is (see Grant wait below). The frame is valid and published, with one
+``frame_valid_event`` pulse, when its last stripe arrives and all of these hold:
 
 * every one of its ``CAMERA_HEIGHT`` lines carried exactly ``2 * CAMERA_WIDTH`` bytes,
 * its stripes arrived in order with block rows 0 to ``CAMERA_HEIGHT / 4 - 1``,
@@ -253,8 +255,7 @@ instead. The line tolerance is
 cycles.
 
 A frame that fails any test is made invalid at the first cycle the failure is
-known, counted in CAM_FRAMES_INVALID with one ``frame_invalid_event`` pulse,
-and its buffer is returned free. It is never published. A VSYNC that arrives
+known, with one ``frame_invalid_event`` pulse, and its buffer is returned free. It is never published. A VSYNC that arrives
 before a started frame is complete makes that frame invalid.
 
 Grant wait
@@ -308,6 +309,18 @@ with LOCK high and the clock active, without a new period measurement, and
 the frame that starts at that VSYNC can be shown. CAM_PERIOD holds the last
 interval between two VSYNCs seen with the clock active, in clk_mem cycles.
 
+Camera events
+-------------
+
+The memory side keeps no event totals. A frame published, a frame made
+invalid and an output frame with the camera dropped each leave as one
+``frame_valid_event``, ``frame_invalid_event`` or ``camera_dropped_event``
+pulse in clk_mem, and the status counters of the register file, also in
+clk_mem, count each pulse once. The pulses are decided in clk_mem from the
+VSYNC, line and stripe toggles of the capture unit, so no event crosses a
+clock domain as a level. A clk_mem reset clears the counts in the register
+file, and the memory side sends no pulse while it is in reset.
+
 Frame rotation
 --------------
 
@@ -330,8 +343,8 @@ frame (or keeps its previous lock when there is none) and decides
 ended no more than
 ``FRAME_PERIOD_NOMINAL + FRAME_PERIOD_NOMINAL * DRIFT_PPM / 10^6 + GUARD_CYCLES``
 cycles before the boundary. The age is measured by a saturating counter from
-the cycle the frame became complete. A camera that is not shown is counted in
-CAM_DROPPED and pulses ``camera_dropped_event``.
+the cycle the frame became complete. A camera that is not shown gets one
+``camera_dropped_event`` pulse.
 
 After the boundary the unit waits until both ``cache_idle`` inputs are high
 and every newly locked slot is written. It then pulses ``cache_flush`` to both
@@ -347,8 +360,7 @@ writer keeps its deadline of one stripe period the time-out is never reached.
 If it is reached, every camera whose locked slot is still not written is
 taken out of the output frame, and with both caches idle ``frame_go``
 follows the boundary by exactly the time-out plus 4 cycles. Its ``camera_shown`` goes low with
-``frame_go``, it is counted in CAM_DROPPED with one ``camera_dropped_event``
-pulse, and the views draw it as a dropped camera (the marked gray) for that
+``frame_go``, it gets one ``camera_dropped_event`` pulse, and the views draw it as a dropped camera (the marked gray) for that
 output frame while the other cameras are shown as usual. Its slot stays held
 until the next ``frame_go``. The camera is shown again from the next boundary
 whose newest frame is written and fresh. A time-out costs the frame boundary
@@ -485,9 +497,8 @@ device configuration until the first reset edge.
      - zero
 
 A reset of clk_mem alone returns every unit of the memory side to its reset
-state. Every slot becomes free, no camera is shown, the counters are cleared
-(as the register file clears its status counts on the same reset) and
-``refill_request_ready`` stays low. Each SDRAM controller restarts its
+state. Every slot becomes free, no camera is shown, no event pulse is sent
+and ``refill_request_ready`` stays low. Each SDRAM controller restarts its
 power-up sequence with CKE low and DQM high, and the SDRAM contents are
 not relied on afterwards. ``ack`` is low in reset, so every capture unit drops
 ``alive``, stops its frame and clears its toggles. The clk_mem side follows
@@ -731,7 +742,8 @@ models that check the command protocol, two caches that read blocks of the
 locked frames through the whole output frame and a lock outage of camera 2.
 It checks every word read against the camera pattern, that no frame is torn
 (every word of one camera in one output frame carries the same frame number),
-the frame counters, the outage and the recovery. It was seen to fail with
+the frame counts that it keeps from the event pulses, the outage and the
+recovery. It was seen to fail with
 ``READ_LATENCY`` changed to 5 and with frame rotation ignoring the held
 lock.
 
@@ -798,11 +810,6 @@ Open points
   treated as a link event.
 * A polarity change through CAM_CONFIG can cost one frame, because the VSYNC
   edge that applies it is detected with the old polarity.
-* The unit test ``make -f tb/tb.mk tb-memory`` fails its memory-reset
-  scenario on one check. It expects at least six valid frames counted per
-  camera in ten output frames, but the counters are cleared by the clk_mem
-  reset and only five camera frames start after that reset and end before
-  the run does. The scenario's other checks pass.
 * The grant that falls in the cycle its frame is made invalid, and so is
   cancelled by frame rotation, is not reached by any test.
 * frame_go waits for ``cache_idle`` with no time-out, so a cache that never

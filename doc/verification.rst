@@ -251,7 +251,12 @@ Checked in every scenario: every SDRAM rule above, ready only with valid and
 never during reset, 16 words with ``last`` on the sixteenth and no word
 without a request, ``cache_flush`` on both views together and only while
 both are idle, ``frame_go`` only after both flushes, ``locked_slot`` and
-``camera_shown`` changing only with ``frame_go``, and the memory map. For
+``camera_shown`` changing only with ``frame_go``, every event output
+(``frame_valid_event``, ``frame_invalid_event``, ``camera_dropped_event``) a
+single-cycle pulse, and the memory map. The bench counts the pulses as the
+register file does and clears its counts on a clk_mem reset. A camera must
+count no more valid and invalid frames than the camera model sent plus one,
+and no more drops than there were boundaries. For
 each output frame and shown camera every block must come from one camera
 frame that ended before the boundary and no more than the freshness limit
 (``FRAME_PERIOD_NOMINAL`` plus the drift and guard) before it. That frame

@@ -147,9 +147,8 @@ module svm_core
   logic [1:0] view_running;
   logic frame_boundary;
   logic [3:0] link_up, camera_shown;
-  logic [3:0][31:0] cam_frames_valid, cam_frames_invalid, cam_dropped, cam_period;
-  logic [3:0][31:0] frames_valid_seen, frames_invalid_seen, dropped_seen;
-  logic [3:0] frame_valid_pulse, frame_invalid_pulse, dropped_pulse;
+  logic [3:0][31:0] cam_period;
+  logic [3:0] frame_valid_event, frame_invalid_event, camera_dropped_event;
   logic [5:0] link_pdb;
 
   svm_registers registers (
@@ -160,32 +159,13 @@ module svm_core
     .cam_config, .domain_reset_mem, .domain_reset_pix0, .domain_reset_pix1,
     .domain_reset_cam, .domain_reset_ctrl,
     .frame_boundary, .view_events, .view_running,
-    .cam_frame_valid(frame_valid_pulse), .cam_frame_invalid(frame_invalid_pulse),
-    .cam_dropped(dropped_pulse), .cam_period, .link_up, .camera_shown,
+    .cam_frame_valid(frame_valid_event), .cam_frame_invalid(frame_invalid_event),
+    .cam_dropped(camera_dropped_event), .cam_period, .link_up, .camera_shown,
     .camera_registers, .view_registers, .registers_applied()
   );
 
   assign cam_pdb = link_pdb[3:0];
   assign ser_pdb = link_pdb[5:4];
-
-  // the memory side keeps totals, the register file counts pulses
-  always_ff @(posedge clk_mem) begin
-    if (reset_mem) begin
-      frames_valid_seen <= '0;
-      frames_invalid_seen <= '0;
-      dropped_seen <= '0;
-    end else begin
-      frames_valid_seen <= cam_frames_valid;
-      frames_invalid_seen <= cam_frames_invalid;
-      dropped_seen <= cam_dropped;
-    end
-  end
-
-  for (genvar camera = 0; camera < 4; camera++) begin : camera_events
-    assign frame_valid_pulse[camera] = cam_frames_valid[camera] != frames_valid_seen[camera];
-    assign frame_invalid_pulse[camera] = cam_frames_invalid[camera] != frames_invalid_seen[camera];
-    assign dropped_pulse[camera] = cam_dropped[camera] != dropped_seen[camera];
-  end
 
   // memory side
   logic [1:0][1:0] refill_request_valid, refill_request_ready, refill_response_valid, refill_response_last;
@@ -223,8 +203,7 @@ module svm_core
     .refill_request_address, .refill_response_valid, .refill_response_data, .refill_response_last,
     .frame_boundary, .cache_idle, .cache_flush, .cache_flush_done, .frame_go,
     .locked_slot, .camera_shown,
-    .link_up, .cam_frames_valid, .cam_frames_invalid, .cam_dropped, .cam_period,
-    .frame_invalid_event(), .camera_dropped_event(),
+    .link_up, .cam_period, .frame_valid_event, .frame_invalid_event, .camera_dropped_event,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
   );

@@ -38,8 +38,6 @@ module svm_capture #(
   input  logic [1:0]           write_data_pop,
   output logic [1:0][31:0]     write_data,
 
-  output logic [31:0]          frames_valid,
-  output logic [31:0]          frames_invalid,
   output logic                 frame_invalid_event
 );
 
@@ -484,8 +482,6 @@ module svm_capture #(
     if (reset) begin
       frame_active <= 1'b0;
       frame_granted <= 1'b0;
-      frames_valid <= '0;
-      frames_invalid <= '0;
       write_flag <= '0;
       write_waiting <= '0;
       vsync_event_q <= 1'b0;
@@ -519,11 +515,6 @@ module svm_capture #(
         if (arrived_belongs)
           next_row <= next_row + 1'b1;
       end
-
-      if (frame_invalid_event)
-        frames_invalid <= frames_invalid + 1'b1;
-      if (frame_complete)
-        frames_valid <= frames_valid + 1'b1;
 
       // a frame without a grant has no slot to hand back. a grant in the same cycle is
       // kept out of the invalidate path and sent with the abandon, which cancels it

@@ -24,7 +24,6 @@ module svm_frame_rotation #(
   output svm_pkg::slot_t [3:0]       locked_slot,
   output logic [3:0]                 camera_shown,
 
-  output logic [3:0][31:0]           dropped,
   output logic [3:0]                 camera_dropped_event
 );
 
@@ -160,7 +159,6 @@ module svm_frame_rotation #(
       next_shown <= '0;
       locked_slot <= '0;
       camera_shown <= '0;
-      dropped <= '0;
       flush_done_seen <= '0;
       write_wait <= '0;
       write_expired <= 1'b0;
@@ -175,10 +173,8 @@ module svm_frame_rotation #(
               next_valid[c] <= newest_valid[c];
               held_next[c] <= newest_valid[c] ? 3'(1 << newest_slot[c]) : 3'b000;
               next_shown[c] <= link_up[c] && newest_valid[c] && newest_age[c] <= AGE_BITS'(FRESH_LIMIT);
-              if (!(link_up[c] && newest_valid[c] && newest_age[c] <= AGE_BITS'(FRESH_LIMIT))) begin
-                dropped[c] <= dropped[c] + 1'b1;
+              if (!(link_up[c] && newest_valid[c] && newest_age[c] <= AGE_BITS'(FRESH_LIMIT)))
                 camera_dropped_event[c] <= 1'b1;
-              end
             end
             sequence_state <= SEQUENCE_WAIT;
           end
@@ -194,7 +190,6 @@ module svm_frame_rotation #(
             for (int c = 0; c < 4; c++)
               if (!locks_written[c]) begin
                 next_shown[c] <= 1'b0;
-                dropped[c] <= dropped[c] + 1'b1;
                 camera_dropped_event[c] <= 1'b1;
               end
             cache_flush <= 2'b11;

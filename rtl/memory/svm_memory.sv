@@ -48,10 +48,8 @@ module svm_memory #(
   output logic [3:0]                         camera_shown,
 
   output logic [3:0]                         link_up,
-  output logic [3:0][31:0]                   cam_frames_valid,
-  output logic [3:0][31:0]                   cam_frames_invalid,
-  output logic [3:0][31:0]                   cam_dropped,
   output logic [3:0][31:0]                   cam_period,
+  output logic [3:0]                         frame_valid_event,
   output logic [3:0]                         frame_invalid_event,
   output logic [3:0]                         camera_dropped_event,
 
@@ -123,8 +121,6 @@ module svm_memory #(
       .write_urgent(write_urgent[c]),
       .write_data_pop(write_data_pop[c]),
       .write_data(write_data[c]),
-      .frames_valid(cam_frames_valid[c]),
-      .frames_invalid(cam_frames_invalid[c]),
       .frame_invalid_event(frame_invalid_event[c])
     );
 
@@ -167,9 +163,10 @@ module svm_memory #(
     .frame_go(frame_go),
     .locked_slot(locked_slot),
     .camera_shown(camera_shown),
-    .dropped(cam_dropped),
     .camera_dropped_event(camera_dropped_event)
   );
+
+  assign frame_valid_event = frame_complete;
 
   // channels
   for (genvar h = 0; h < 2; h++) begin : channel

@@ -162,6 +162,10 @@ public:
     std::map<uint64_t, uint64_t> go_delay_ps;
     uint64_t current_output_frame = 0;
     long blocks_read = 0;
+
+    // event pulses counted as the register file counts them, cleared by a clk_mem reset
+    uint32_t frames_valid[4] = {0, 0, 0, 0}, frames_invalid[4] = {0, 0, 0, 0}, dropped[4] = {0, 0, 0, 0};
+    unsigned events_previous = 0;
     long words_unmatched = 0;
     unsigned previous_ready = 0;
 
@@ -328,6 +332,22 @@ public:
                 port.outstanding[channel].push_back(request);
                 port.holding[channel] = false;
             }
+
+        // each event is a single-cycle pulse, never a level
+        unsigned events = unsigned(top.frame_valid_event) | unsigned(top.frame_invalid_event) << 4 |
+                          unsigned(top.camera_dropped_event) << 8;
+        check.expect((events & events_previous) == 0, "cycle %lu: event outputs %03x high for a second cycle", cycle,
+                     events & events_previous);
+        events_previous = events;
+        for (unsigned camera = 0; camera < 4; camera++) {
+            if (was_reset) {
+                frames_valid[camera] = frames_invalid[camera] = dropped[camera] = 0;
+                continue;
+            }
+            frames_valid[camera] += (top.frame_valid_event >> camera) & 1u;
+            frames_invalid[camera] += (top.frame_invalid_event >> camera) & 1u;
+            dropped[camera] += (top.camera_dropped_event >> camera) & 1u;
+        }
 
         top.clk_mem = 1;
         top.eval();
@@ -755,10 +775,10 @@ int main(int argc, char** argv)
         std::printf("  %5.2f ms  boundaries %lu  shown %x  link %x  valid %u %u %u %u  invalid %u %u %u %u  dropped %u "
                     "%u %u %u  blocks read %ld\n",
                     bench.scheduler.now_ps * 1e-9, bench.boundaries, bench.shown, unsigned(top.link_up),
-                    top.cam_frames_valid[0], top.cam_frames_valid[1], top.cam_frames_valid[2],
-                    top.cam_frames_valid[3], top.cam_frames_invalid[0], top.cam_frames_invalid[1],
-                    top.cam_frames_invalid[2], top.cam_frames_invalid[3], top.cam_dropped[0], top.cam_dropped[1],
-                    top.cam_dropped[2], top.cam_dropped[3], bench.blocks_read);
+                    bench.frames_valid[0], bench.frames_valid[1], bench.frames_valid[2],
+                    bench.frames_valid[3], bench.frames_invalid[0], bench.frames_invalid[1],
+                    bench.frames_invalid[2], bench.frames_invalid[3], bench.dropped[0], bench.dropped[1],
+                    bench.dropped[2], bench.dropped[3], bench.blocks_read);
     }
     bench.run(end_ps);
     bench.judge();
@@ -774,10 +794,10 @@ int main(int argc, char** argv)
         bool affected = int(camera) == scenario.drop_camera || int(camera) == scenario.reset_camera ||
                         scenario.reset_memory;
         if (!affected)
-            check.expect(top.cam_frames_invalid[camera] == 0, "camera %u: %u frames invalid in undisturbed traffic",
-                         camera, top.cam_frames_invalid[camera]);
+            check.expect(bench.frames_invalid[camera] == 0, "camera %u: %u frames invalid in undisturbed traffic",
+                         camera, bench.frames_invalid[camera]);
         else if (!scenario.reset_memory)
-            check.expect(top.cam_frames_invalid[camera] >= 1, "camera %u: disturbance left no invalid frame counted",
+            check.expect(bench.frames_invalid[camera] >= 1, "camera %u: disturbance left no invalid frame counted",
                          camera);
         // a clk_mem reset clears the counts, so only frames begun after it and its SDRAM start count, and
         // the first of them may meet the stripe handshake still restarting
@@ -789,8 +809,18 @@ int main(int argc, char** argv)
                 after += record.ended && record.vsync_ps > restart_ps;
             required = after > 0 ? after - 1 : 0;
         }
-        check.expect(top.cam_frames_valid[camera] >= required,
-                     "camera %u: only %u frames valid, %u expected", camera, top.cam_frames_valid[camera], required);
+        check.expect(bench.frames_valid[camera] >= required,
+                     "camera %u: only %u frames valid, %u expected", camera, bench.frames_valid[camera], required);
+
+        // no frame counted twice: at most every camera frame that ended, and one drop per boundary
+        uint32_t ended = 0;
+        for (auto& record : bench.cameras[camera]->frames)
+            ended += record.ended;
+        check.expect(bench.frames_valid[camera] + bench.frames_invalid[camera] <= ended + 1,
+                     "camera %u: %u valid and %u invalid frames counted, %u camera frames sent", camera,
+                     bench.frames_valid[camera], bench.frames_invalid[camera], ended);
+        check.expect(bench.dropped[camera] <= bench.boundaries, "camera %u: %u drops counted at %lu boundaries",
+                     camera, bench.dropped[camera], bench.boundaries);
         uint32_t period = top.cam_period[camera];
         check.expect(period >= FRAME_PERIOD - 15 && period <= FRAME_PERIOD + 15,
                      "camera %u: CAM_PERIOD %u, expected %d within the drift", camera, period, FRAME_PERIOD);
@@ -818,7 +848,7 @@ int main(int argc, char** argv)
         }
         check.expect(back && counted <= 2, "camera %u: shown again %lu output frames after the first VSYNC with link up",
                      camera, counted);
-        check.expect(top.cam_dropped[camera] >= 1, "camera %u: link drop counted in no CAM_DROPPED", camera);
+        check.expect(bench.dropped[camera] >= 1, "camera %u: link drop counted in no CAM_DROPPED", camera);
     }
     for (int channel = 0; channel < 2; channel++) {
         SdramDevice& device = *bench.sdram[channel];

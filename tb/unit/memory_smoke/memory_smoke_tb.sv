@@ -345,6 +345,7 @@ module memory_smoke_tb #(
   logic [3:0][31:0]                   frames_invalid;
   logic [3:0][31:0]                   dropped;
   logic [3:0][31:0]                   period;
+  logic [3:0]                         frame_valid_event;
   logic [3:0]                         frame_invalid_event;
   logic [3:0]                         camera_dropped_event;
   logic [1:0]                         sdram_cke;
@@ -397,10 +398,8 @@ module memory_smoke_tb #(
     .locked_slot(locked_slot),
     .camera_shown(camera_shown),
     .link_up(link_up),
-    .cam_frames_valid(frames_valid),
-    .cam_frames_invalid(frames_invalid),
-    .cam_dropped(dropped),
     .cam_period(period),
+    .frame_valid_event(frame_valid_event),
     .frame_invalid_event(frame_invalid_event),
     .camera_dropped_event(camera_dropped_event),
     .sdram_cke(sdram_cke),
@@ -415,6 +414,19 @@ module memory_smoke_tb #(
     .sdram_dq_oe(sdram_dq_oe),
     .sdram_dq_in(sdram_dq_in)
   );
+
+  // event counts, cleared by a clk_mem reset as the register file clears them
+  always_ff @(posedge clk_mem)
+    for (int c = 0; c < 4; c++)
+      if (reset) begin
+        frames_valid[c] <= '0;
+        frames_invalid[c] <= '0;
+        dropped[c] <= '0;
+      end else begin
+        frames_valid[c] <= frames_valid[c] + 32'(frame_valid_event[c]);
+        frames_invalid[c] <= frames_invalid[c] + 32'(frame_invalid_event[c]);
+        dropped[c] <= dropped[c] + 32'(camera_dropped_event[c]);
+      end
 
   for (genvar h = 0; h < 2; h++) begin : sdram
     memory_smoke_sdram #(
