@@ -1027,10 +1027,10 @@ The limit for reads is 12.41 MHz at grade 8 and 12.35 MHz at grade 7, where writ
 could run at 21 MHz. At 12.5 MHz MISO misses the master's setup by 0.558 ns at grade 8 and
 0.948 ns at grade 7. The fixed part of a read is the 60 ns of the synchronizer and the
 output register, so 12.5 MHz (80 ns) would leave 20 ns for both pads, both flights, the
-slew and the master's setup, and this is not met with the figures above. The interface
-chapter's 10 MHz stands. The 12.5 MHz in the control chapter and in the crossing table of
-the clock and reset plan must be read as 10 MHz. At 10 MHz the MISO setup margin is
-19.4 ns, which covers a master setup of up to 29 ns.
+slew and the master's setup, and this is not met with the figures above. SCK is therefore
+limited to 10 MHz, and the interface chapter, the control chapter and the clock and reset
+plan state that limit. At 10 MHz the MISO setup margin is 19.4 ns, which covers a master
+setup of up to 29 ns.
 
 Two-wire buses
 --------------
@@ -1321,7 +1321,9 @@ read data have no capture edge or the edge disagrees with the device top's
 ``SDRAM_READ_LATENCY``, when a forwarded clock is not an inverted ODDRX1F on its clock, when
 an I/O register lacks ``syn_useioff`` or sits in another clock, when the camera inputs lack
 their IDDRX1F cells, when a table in this chapter differs from what the script computes,
-and when the database, the device top or a figure cannot be read. ``--rst INTERFACE`` prints
+when the interface chapter, the control chapter or the clock and reset plan gives SCK a rate
+other than the one the SPI rows are computed at, or gives none, and when the database, the
+device top or a figure cannot be read. ``--rst INTERFACE`` prints
 one table, and ``--figures`` lists every figure with its source.
 
 ``scripts/io_budget.py --selftest`` first runs ``--check`` on the committed files, which
@@ -1336,6 +1338,7 @@ sdram_long_input_hold           tIH of 3.5 ns
 camera_slow_clock_network       clock network delay of up to 5.5 ns
 video_receiver_setup            head unit setup of 6.0 ns
 spi_sck_12_5                    SCK stated as 12.5 MHz
+control_sck_12_5                the control chapter's crossing table gives SCK 12.5 MHz
 twi_slow_rise                   rise time of 2.5 us
 lock_glitch                     LOCK low pulse of 10 ns
 unknown_figure                  a figure name the script does not know
@@ -1357,7 +1360,7 @@ Results
 Command                                            Result
 =================================================  =============================================
 ``scripts/io_budget.py --check``                   pass, every margin positive at grades 8 and 7
-``scripts/io_budget.py --selftest``                15 of 15 as expected, and 15 of 16 (exit 1) with a harmless case added
+``scripts/io_budget.py --selftest``                16 of 16 as expected, and 16 of 17 (exit 1) with a harmless chapter edit added
 =================================================  =============================================
 
 Open points
@@ -1367,6 +1370,5 @@ Open points
   the camera budget shows only that the opposite edge works for any delay up to the figure in
   the summary.
 * The SDRAM read setup at grade 7 rests on the assumed I/O cell skew and tAC.
-* The control chapter and the clock and reset plan still name 12.5 MHz for SCK.
 * The budget does not cover the camera syncs separately, since they share the data path.
 * No check compares these figures with a timing run, because nextpnr does not time the pads.

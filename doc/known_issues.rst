@@ -68,7 +68,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - On a clean clone at 538804b ``.ci/run`` took 21 min 24 s with the whole-device synthesis and packing in a lane of its own (12 min 0 s), so a run is just over the 20 minutes it aims at and well inside its limit.
      - Accepted until the design shrinks, which shortens the synthesis.
    * - The I/O timing budget rests on assumed figures.
-     - ``io-budget`` gives a positive margin on every interface at grades 8 and 7 with the figures marked assumed in the I/O timing budget chapter (section "Assumed figures"), among them the SDRAM tAC and the clock network delay of the camera ports. The smallest margin is the SDRAM read setup at grade 7, 0.369 ns. SPI reads miss the master's setup at 12.5 MHz, so SCK is limited to 10 MHz, while the control chapter and the clock and reset plan still name 12.5 MHz.
+     - ``io-budget`` gives a positive margin on every interface at grades 8 and 7 with the figures marked assumed in the I/O timing budget chapter (section "Assumed figures"), among them the SDRAM tAC and the clock network delay of the camera ports. The smallest margin is the SDRAM read setup at grade 7, 0.369 ns. SPI reads miss the master's setup at 12.5 MHz, so SCK is limited to 10 MHz in the interface and control chapters and the clock and reset plan, which ``io-budget`` compares with the budget.
      - Assumption, to be replaced by the figures of the chosen parts and board.
    * - Recovery from a mid-frame relink takes up to three output frames (98.8 ms).
      - Only complete frames are shown. A link that returns just after a VSYNC waits up to 33.34 ms for the next one, the frame is written 32.15 ms later and the next boundary can be 33.33 ms after that. Counted from the first VSYNC with the link up, recovery is 65.48 ms, inside two frames. ``dropped_and_relink`` in ``tb-top`` passes at 372a708, and relinks at the worst phases are not swept.

@@ -1153,9 +1153,8 @@ M17    tile cache refill channel            caught      a block counted done bef
 Not yet covered
 ---------------
 
-* The register file test does not check the SPI slave at 12.5 MHz, the
-  rate the clock and reset plan assumes for its crossing, because the
-  interface chapter limits SCK to 10 MHz. It does not check the held shadow
+* The register file test runs SPI at the interface limit of 10 MHz only and
+  not at a slower or uneven SCK. It does not check the held shadow
   write during the reset sweep with a write that completes inside the sweep,
   since a frame that starts after the reset cannot complete a word in it.
   ``link_up``, ``camera_shown`` and ``view_running`` are checked through

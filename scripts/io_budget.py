@@ -12,6 +12,7 @@ RTL = ROOT / "rtl"
 TOP = "pleated_svm_top.sv"
 CONFIG_PACKAGE = "svm_config_pkg.sv"
 DOC = ROOT / "doc" / "io_timing.rst"
+SCK_CHAPTERS = ("doc/interface.rst", "doc/control.rst", "doc/clocks.rst")
 CASES = ROOT / "tests" / "io_budget"
 GRADES = (8, 7)
 
@@ -633,6 +634,38 @@ def all_tables(results, notes):
     return tables
 
 
+def sck_statements(text):
+    # every figure in MHz that a sentence gives after naming SCK
+    flat = " ".join(text.split())
+    rates = []
+    for sentence in re.split(r"(?<=[a-z)])\. ", flat):
+        for match in re.finditer(r"\bsck\b(.*)", sentence, re.IGNORECASE):
+            rates += [float(rate) for rate in re.findall(r"(\d+(?:\.\d+)?) MHz", match.group(1))]
+    return rates
+
+
+def sck_faults(stated, edits):
+    faults = []
+    for name in SCK_CHAPTERS:
+        path = ROOT / name
+        if not path.exists():
+            faults.append(f"{name} is missing")
+            continue
+        text = path.read_text()
+        for chapter, old, new in edits:
+            if chapter == name:
+                if old not in text:
+                    raise Fault(f"case edit target not found in {name}: {old!r}")
+                text = text.replace(old, new, 1)
+        rates = sck_statements(text)
+        if not rates:
+            faults.append(f"{name} states no SCK limit")
+        for rate in sorted(set(rates)):
+            if rate != stated:
+                faults.append(f"{name} states SCK at {rate:g} MHz, the budget is computed at {stated:g} MHz")
+    return faults
+
+
 def run(case=None, database_override=None):
     case = case or {}
     sources = {str(path.relative_to(RTL)): path.read_text() for path in sorted(RTL.rglob("*.sv"))}
@@ -648,6 +681,7 @@ def run(case=None, database_override=None):
                                    or database_override)
     tables = figure_table(load_database(directory), case.get("figures", {}))
     results, notes, faults = evaluate(tables, facts)
+    faults += sck_faults(FIGURES["spi_sck_stated"][0], case.get("chapter_edit", []))
 
     doc = DOC.read_text() if DOC.exists() else None
     for old, new in case.get("doc_edit", []):
