@@ -190,6 +190,7 @@ module svm_core
   assign memory_request_valid = refill_hold ? '0 : refill_request_valid;
   assign refill_request_ready = refill_hold ? '0 : memory_request_ready;
 
+
   svm_memory #(
     .CAMERA_WIDTH(CAMERA_WIDTH), .CAMERA_HEIGHT(CAMERA_HEIGHT),
     .LINE_PERIOD_NOMINAL(LINE_PERIOD), .FRAME_PERIOD_NOMINAL(FRAME_PERIOD),
@@ -290,5 +291,23 @@ module svm_core
       view_events[view].late_discarded = late_discarded[view];
     end
   end
+
+`ifndef SYNTHESIS
+  // port probes, read by the top-level runner
+  logic [7:0] probe_resets /* verilator public_flat_rd */;
+  logic [3:0] probe_refill_valid /* verilator public_flat_rd */;
+  logic [3:0] probe_refill_ready /* verilator public_flat_rd */;
+  logic [1:0] probe_pixel_valid /* verilator public_flat_rd */;
+  logic [3:0] probe_capture_write /* verilator public_flat_rd */;
+
+  assign probe_resets = {reset_cam, reset_pix1, reset_pix0, reset_mem, reset_ctrl};
+  assign probe_refill_valid = memory_request_valid;
+  assign probe_refill_ready = memory_request_ready;
+  assign probe_pixel_valid = pixel_valid;
+
+  for (genvar camera = 0; camera < 4; camera++) begin : capture_probe
+    assign probe_capture_write[camera] = memory.camera[camera].capture.ram_write;
+  end
+`endif
 
 endmodule

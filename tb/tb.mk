@@ -175,6 +175,18 @@ endef
 $(eval $(call tb_limit_run,budget_below_load,^FAIL.*of peak from .* budget 20%))
 $(eval $(call tb_limit_run,underrun_after_reset,^FAIL.*pixels underran))
 
+# faults that the port and reset checks of the runner must catch, outside CI (about 4 minutes)
+tb_port_plant = $(BUILD)/plant_top
+
+.PHONY: tb-top-port-plant
+tb-top-port-plant: $(TB_MODEL_BUILD)/svm_model $(foreach case,$(tb_scene_cases),$(BUILD)/scenes/$(case)/registers.txt)
+	python3 tb/top/port_faults.py --plant $(tb_port_plant)/rtl
+	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_core $(TB_CORE_SHORT) -CFLAGS "$(TB_CXXFLAGS) $(TB_HOOKS)" \
+	  -Mdir $(tb_port_plant)/obj -o svm_runner $(patsubst rtl/%,$(tb_port_plant)/rtl/%,$(TB_CORE_FILES)) \
+	  tb/top/runner.cpp > $(tb_port_plant)/build.log 2>&1 || { tail -n 30 $(tb_port_plant)/build.log; exit 1; }
+	SCENES=$(abspath $(BUILD)/scenes) TB_JOBS=$(TB_JOBS) python3 tb/top/port_faults.py --run \
+	  $(tb_port_plant)/obj/svm_runner $(TB_MODEL_BUILD)/svm_model $(tb_port_plant)
+
 .PHONY: tb-top-limits tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset $(addprefix tb-top-,$(tb_full_scenarios))
 tb-top-limits: tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset
 

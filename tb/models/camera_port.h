@@ -42,6 +42,8 @@ public:
     bool hsync_low = false;
     bool vsync_low = false;
     bool link_up = true;
+    // LOCK low while the pixel clock and data run on
+    bool lock_lost = false;
 
     uint64_t byte_count;
     Random random;
@@ -125,7 +127,7 @@ private:
             frames.push_back({frame, now_ps, 0, link_up, false});
         if (!frames.empty() && frames.back().frame == frame) {
             CameraFrameRecord& entry = frames.back();
-            if (!link_up)
+            if (!link_up || lock_lost)
                 entry.link_whole = false;
             unsigned last_active = (format.first_active_line + format.height - 1) * format.line_clocks +
                                    format.hsync_start + 2 * format.width - 1;

@@ -84,6 +84,9 @@ public:
 
     bool idle() const { return queue.empty() && !active; }
 
+    // the next frame starts at the next step, without the gap after the last one
+    void skip_gap() { gap = 0; }
+
     // one clk_ctrl cycle; miso is the slave's output in this cycle
     void step(bool miso)
     {

@@ -1,6 +1,9 @@
 #pragma once
 #include <cstdint>
+#include <cstdio>
 #include <map>
+#include <string>
+#include <vector>
 
 // two-wire device behind a deserializer or serializer, one register byte per address
 class TwiSlave {
@@ -11,14 +14,25 @@ public:
     std::map<uint8_t, uint8_t> registers;
     bool present = true;
     long writes = 0, reads = 0, protocol_errors = 0;
+    std::vector<std::string> errors;
+
+    // standard-mode limits of the I2C-bus specification in ps, checked when step is given the time
+    static constexpr uint64_t LOW_MIN = 4700000, HIGH_MIN = 4000000, DATA_SETUP_MIN = 250000,
+                              START_HOLD_MIN = 4000000, START_SETUP_MIN = 4700000, STOP_SETUP_MIN = 4000000,
+                              BUS_FREE_MIN = 4700000;
 
     // open-drain lines after the master's pull-downs, returns whether the slave pulls SDA low
-    bool step(bool scl, bool sda)
+    bool step(bool scl, bool sda, uint64_t now_ps = 0)
     {
         bool start = previous_scl && scl && previous_sda && !sda;
         bool stop = previous_scl && scl && !previous_sda && sda;
         bool rising = !previous_scl && scl;
         bool falling = previous_scl && !scl;
+        if (now_ps)
+            check_timing(start, stop, rising, falling, sda != previous_sda, now_ps);
+        // a START or STOP follows the first SCL rise after an acknowledge, so bit 1 is allowed
+        if ((start || stop) && state != IDLE && bit_count > 1 && bit_count < 8 && !acking)
+            error(now_ps, "START or STOP after bit %d of a byte", bit_count);
         previous_scl = scl;
         previous_sda = sda;
         if (start) {
@@ -70,6 +84,53 @@ public:
     }
 
 private:
+    uint64_t scl_rise_ps = 0, scl_fall_ps = 0, sda_change_ps = 0, start_ps = 0, stop_ps = 0;
+    bool timed = false;
+
+    template <typename... Args>
+    void error(uint64_t now_ps, const char* format, Args... args)
+    {
+        protocol_errors++;
+        if (errors.size() >= 10)
+            return;
+        char text[200];
+        int used = std::snprintf(text, sizeof text, "device %02x at %.3f us: ", address, double(now_ps) / 1e6);
+        std::snprintf(text + used, sizeof text - size_t(used), format, args...);
+        errors.push_back(text);
+    }
+
+    void check_timing(bool start, bool stop, bool rising, bool falling, bool sda_changed, uint64_t now_ps)
+    {
+        // the first edges after power-up have no earlier edge to measure from
+        if (timed && state != IDLE) {
+            if (rising && now_ps - scl_fall_ps < LOW_MIN)
+                error(now_ps, "SCL low for %.3f us", double(now_ps - scl_fall_ps) / 1e6);
+            if (rising && sda_change_ps > scl_fall_ps && now_ps - sda_change_ps < DATA_SETUP_MIN)
+                error(now_ps, "SDA set up %.3f us before SCL rises", double(now_ps - sda_change_ps) / 1e6);
+            if (falling && now_ps - scl_rise_ps < HIGH_MIN)
+                error(now_ps, "SCL high for %.3f us", double(now_ps - scl_rise_ps) / 1e6);
+            if (falling && start_ps > scl_rise_ps && now_ps - start_ps < START_HOLD_MIN)
+                error(now_ps, "START held for %.3f us", double(now_ps - start_ps) / 1e6);
+            if (stop && now_ps - scl_rise_ps < STOP_SETUP_MIN)
+                error(now_ps, "STOP set up for %.3f us", double(now_ps - scl_rise_ps) / 1e6);
+            if (start && now_ps - scl_rise_ps < START_SETUP_MIN)
+                error(now_ps, "repeated START set up for %.3f us", double(now_ps - scl_rise_ps) / 1e6);
+        }
+        if (timed && start && state == IDLE && stop_ps && now_ps - stop_ps < BUS_FREE_MIN)
+            error(now_ps, "bus free for %.3f us before START", double(now_ps - stop_ps) / 1e6);
+        timed = true;
+        if (rising)
+            scl_rise_ps = now_ps;
+        if (falling)
+            scl_fall_ps = now_ps;
+        if (sda_changed)
+            sda_change_ps = now_ps;
+        if (start)
+            start_ps = now_ps;
+        if (stop)
+            stop_ps = now_ps;
+    }
+
     enum State { IDLE, ADDRESS, REGISTER, DATA } state = IDLE;
     bool previous_scl = true, previous_sda = true;
     bool pull = false, acking = false, driving_read = false, master_ack_pending = false;

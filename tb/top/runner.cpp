@@ -47,6 +47,7 @@ struct Scenario {
     std::vector<Event> events;
     double channel_budget = 0;
     bool no_underrun = false;
+    bool pdb = false;
 };
 
 // $SCENES and $SCENES_FULL name the folders the scene renderer wrote
@@ -108,6 +109,8 @@ Scenario load(const std::string& path)
             ok = bool(fields >> scenario.channel_budget) && scenario.channel_budget > 0;
         } else if (key == "no_underrun") {
             scenario.no_underrun = true;
+        } else if (key == "pdb") {
+            scenario.pdb = true;
 
         } else if (key == "event") {
             Event event;
@@ -212,6 +215,48 @@ bool set_refill_hold(Vsvm_core& top, bool on)
     return false;
 #endif
 }
+
+// reset levels and port handshakes inside svm_core, from the probes of the RTL build
+struct Probes {
+    bool present = false;
+    unsigned resets = 0, refill_valid = 0, refill_ready = 0, pixel_valid = 0, capture_write = 0;
+};
+
+Probes read_probes(Vsvm_core& top)
+{
+    Probes probes;
+#ifdef TB_REFILL_HOLD
+    const auto& core = *top.rootp->svm_core;
+    probes.present = true;
+    probes.resets = core.probe_resets;
+    probes.refill_valid = core.probe_refill_valid;
+    probes.refill_ready = core.probe_refill_ready;
+    probes.pixel_valid = core.probe_pixel_valid;
+    probes.capture_write = core.probe_capture_write;
+#else
+    (void)top;
+#endif
+    return probes;
+}
+
+// bits of the probed reset word
+constexpr unsigned RESET_CTRL = 0, RESET_MEM = 1, RESET_PIX0 = 2, RESET_PIX1 = 3, RESET_CAM0 = 4;
+
+// one reset of one domain as the probe saw it
+struct ResetSpan {
+    unsigned bit;
+    uint64_t rise_ps;
+    uint64_t fall_ps = UINT64_MAX;
+};
+
+// a register read whose value the runner knows in advance
+struct ReadExpect {
+    size_t sequence;
+    uint16_t address;
+    uint32_t mask, value;
+    std::string what;
+    bool done = false;
+};
 
 struct LinkOutage {
     unsigned camera;
@@ -368,6 +413,13 @@ int main(int argc, char** argv)
     std::vector<Commit> commits;
     std::vector<DomainReset> resets;
     std::string shadow = scenario.registers;
+    std::string camera_settings = scenario.registers;
+    std::vector<ReadExpect> expects;
+
+    // the host powers every link through LINK_CONTROL.pdb before it loads a set
+    if (scenario.pdb)
+        for (uint16_t link = 0; link < 6; link++)
+            spi.write(uint16_t(0x042 + 4 * link), {1});
     if (!check.expect(spi.load_register_set(scenario.registers, 0x001, host_fields), "cannot load %s",
                       scenario.registers.c_str()))
         return check.finish();
@@ -378,6 +430,27 @@ int main(int argc, char** argv)
     std::vector<TwiSlave> twi;
     for (int index = 0; index < 6; index++)
         twi.emplace_back(uint8_t(0x40 + index));
+    struct TwiExpect {
+        unsigned master;
+        uint8_t register_address, data;
+        bool write;
+    };
+    std::vector<TwiExpect> twi_expects;
+
+    // links powered and locked as the scenario and the PDB pins say
+    bool link_wanted[4] = {true, true, true, true};
+    bool pdb_seen[6] = {false, false, false, false, false, false};
+
+    // probes: reset spans, port checks made in reset, the first clk_ctrl cycle after a reset
+    Probes probes = read_probes(top);
+    std::vector<ResetSpan> spans;
+    unsigned resets_seen = 0;
+    long cycles_checked_in_reset[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    bool ctrl_reset_previous = false;
+    size_t first_cycle_sequence = 0;
+    uint64_t first_refill_after_reset_ps = 0;
+    std::vector<std::pair<unsigned, uint64_t>> capture_after_release;
+    std::map<std::string, long> port_faults;
 
     VideoSink sink0("view 0", raster0), sink1("view 1", raster1);
     VideoSink* sinks[2] = {&sink0, &sink1};
@@ -436,6 +509,7 @@ int main(int argc, char** argv)
 
         auto edged = scheduler.advance();
         uint64_t now = scheduler.now_ps;
+        Probes before = read_probes(top);
         if (now >= release_ps) {
             top.reset_n = 1;
             top.pll_mem_locked = 1;
@@ -446,10 +520,59 @@ int main(int argc, char** argv)
         while (now < end_ps && next_event < scenario.events.size() &&
                now >= uint64_t(scenario.events[next_event].at_us * 1e6)) {
             Event event = scenario.events[next_event++];
+            auto expect_read = [&](uint16_t address, uint32_t mask, uint32_t value, std::string what) {
+                expects.push_back({spi.read(address, 1), address, mask, value, std::move(what)});
+            };
             if (event.kind == "link_drop") {
-                cameras[event.target]->link_up = false;
+                link_wanted[event.target] = false;
                 outages.push_back({unsigned(event.target), now});
                 scenario.events.push_back({event.at_us + event.length_us, "link_up", event.target, 0, ""});
+            } else if (event.kind == "lock_drop") {
+                // LOCK falls while the pixel clock and data run on, the monitor alone must see it
+                cameras[event.target]->lock_lost = true;
+                outages.push_back({unsigned(event.target), now});
+                scenario.events.push_back({event.at_us + event.length_us, "lock_up", event.target, 0, ""});
+                scenario.events.push_back({event.at_us + event.length_us / 2, "lock_status", event.target, 0, ""});
+            } else if (event.kind == "lock_up") {
+                cameras[event.target]->lock_lost = false;
+                for (auto& outage : outages)
+                    if (outage.camera == unsigned(event.target) && outage.relink_ps == UINT64_MAX)
+                        outage.relink_ps = now;
+            } else if (event.kind == "lock_status") {
+                unsigned camera = unsigned(event.target);
+                expect_read(uint16_t(0x042 + 4 * camera), 0x101, scenario.pdb ? 0x001u : 0x000u,
+                            "LINK_CONTROL " + std::to_string(camera) + " while LOCK is low");
+                expect_read(0x002, 0x10u << camera, 0, "STATUS.link_up of camera " + std::to_string(camera) +
+                                                           " while LOCK is low");
+            } else if (event.kind == "twi_write" || event.kind == "twi_read" || event.kind == "twi_absent") {
+                unsigned master = unsigned(event.target);
+                bool read = event.kind == "twi_read";
+                uint8_t register_address = uint8_t((read ? 0x20 : 0x10) + master);
+                uint8_t data = uint8_t(0xA0 + master);
+                if (read)
+                    twi[master].registers[register_address] = uint8_t(0x3C + master);
+                if (event.kind == "twi_absent")
+                    twi[master].present = false;
+                else
+                    twi_expects.push_back({master, register_address, data, !read});
+                spi.write(uint16_t(0x040 + 4 * master), {0x80000000u | uint32_t(data) << 16 |
+                                                         uint32_t(register_address) << 8 | (read ? 0x80u : 0u) |
+                                                         (0x40u + master)});
+                // busy clear, nack for the absent device, the read data otherwise
+                uint32_t value = event.kind == "twi_absent" ? 0x200u : read ? uint32_t(0x3C + master) : 0u;
+                scenario.events.push_back({event.at_us + event.length_us, "twi_status", event.target, 0,
+                                           std::to_string(value)});
+            } else if (event.kind == "twi_status") {
+                unsigned master = unsigned(event.target);
+                uint32_t value = uint32_t(std::stoul(event.registers));
+                expect_read(uint16_t(0x041 + 4 * master), value & 0x200u ? 0x300u : 0x3FFu, value,
+                            "TWI_STATUS " + std::to_string(master));
+            } else if (event.kind == "commit_again") {
+                // COMMIT alone, of the shadow already loaded
+                spi.write(0x001, {1});
+                commits.push_back({spi.queued, 0, shadow});
+            } else if (event.kind == "commit_busy") {
+                expect_read(0x002, 0x1, uint32_t(event.target), "STATUS.commit_busy " + std::to_string(event.target));
             } else if (event.kind == "refill_hold") {
                 check.expect(set_refill_hold(top, true), "refill_hold needs the RTL build of svm_core");
                 holds.push_back({now, now + uint64_t(event.length_us * 1e6)});
@@ -457,7 +580,7 @@ int main(int argc, char** argv)
             } else if (event.kind == "refill_release") {
                 set_refill_hold(top, false);
             } else if (event.kind == "link_up") {
-                cameras[event.target]->link_up = true;
+                link_wanted[event.target] = true;
                 for (auto& outage : outages)
                     if (outage.camera == unsigned(event.target) && outage.relink_ps == UINT64_MAX)
                         outage.relink_ps = now;
@@ -487,6 +610,7 @@ int main(int argc, char** argv)
             } else if (event.kind == "commit") {
                 spi.load_register_set(event.registers, 0x001, host_fields);
                 shadow = event.registers;
+                camera_settings = event.registers;
                 commits.push_back({spi.queued, 0, shadow});
             }
             std::stable_sort(scenario.events.begin() + long(next_event), scenario.events.end(),
@@ -499,11 +623,50 @@ int main(int argc, char** argv)
                 top.clk_mem = rise;
             } else if (clock == &clk_ctrl) {
                 // the bus stays idle until the clk_ctrl domain is out of reset and its shadow sweep is done
+                // a write whose CS_N falls at the first clk_ctrl edge after a clk_ctrl reset ends
+                bool ctrl_reset = (before.resets >> RESET_CTRL) & 1u;
+                bool first_cycle = rise && before.present && ctrl_reset_previous && !ctrl_reset && now > release_ps + 20 * US;
+                if (rise && before.present)
+                    ctrl_reset_previous = ctrl_reset;
+                if (first_cycle) {
+                    if (check.expect(spi.idle(), "the bus was busy when the clk_ctrl reset ended, no first-cycle "
+                                                 "access was made")) {
+                        first_cycle_sequence = spi.write(0x004, {0x5});
+                        spi.skip_gap();
+                        std::printf("clk_ctrl reset ended at %.3f us, IRQ_ENABLE written with CS_N falling at the "
+                                    "first edge after it\n", double(now) / 1e6);
+                    }
+                }
                 if (rise && now > release_ps + 20 * US) {
                     size_t finished = spi.finished;
-                    if (now >= bus_quiet_until)
+                    if (now >= bus_quiet_until || first_cycle || (first_cycle_sequence && spi.finished + 1 ==
+                                                                  first_cycle_sequence))
                         spi.step(top.spi_miso_oe ? top.spi_miso : true);
                     if (spi.finished != finished) {
+                        for (auto& expect : expects)
+                            if (expect.sequence == spi.finished) {
+                                uint32_t value = spi.read_results.back().at(0);
+                                expect.done = true;
+                                check.expect((value & expect.mask) == expect.value,
+                                             "%s: register 0x%03x read %08x, expected %08x under mask %08x",
+                                             expect.what.c_str(), expect.address, value, expect.value, expect.mask);
+                            }
+                        // what the reset left: the written word, the shadow swept, the capture and link settings
+                        if (first_cycle_sequence && spi.finished == first_cycle_sequence) {
+                            auto expect_read = [&](uint16_t address, uint32_t mask, uint32_t value, std::string what) {
+                                expects.push_back({spi.read(address, 1), address, mask, value, std::move(what)});
+                            };
+                            expect_read(0x004, 0xF, 0x5, "IRQ_ENABLE written in the first cycle after the reset");
+                            expect_read(0x200, 0xFFFFFFFF, 0, "VIEW_MODE 0 after the clk_ctrl reset swept the shadow");
+                            for (uint16_t camera = 0; camera < 4; camera++)
+                                expect_read(uint16_t(0x060 + camera), 0xF,
+                                            host_fields(uint16_t(0x060 + camera),
+                                                        register_value(camera_settings, uint16_t(0x060 + camera), 0)),
+                                            "CAM_CONFIG " + std::to_string(camera) + " kept through the clk_ctrl reset");
+                            for (uint16_t link = 0; scenario.pdb && link < 6; link++)
+                                expect_read(uint16_t(0x042 + 4 * link), 0x1, 0x1,
+                                            "LINK_CONTROL.pdb " + std::to_string(link) + " kept through the clk_ctrl reset");
+                        }
                         for (auto& read : counter_reads)
                             if (read.sequence == spi.finished) {
                                 read.done_ps = now;
@@ -540,12 +703,13 @@ int main(int argc, char** argv)
                     for (int index = 0; index < 6; index++) {
                         bool scl = !((top.twi_scl_oe >> index) & 1u);
                         bool sda = !((top.twi_sda_oe >> index) & 1u);
-                        bool pull = twi[size_t(index)].step(scl, sda);
+                        bool pull = twi[size_t(index)].step(scl, sda, now);
                         scl_in |= unsigned(scl) << index;
                         sda_in |= unsigned(sda && !pull) << index;
                     }
                     top.twi_scl_in = uint8_t(scl_in);
                     top.twi_sda_in = uint8_t(sda_in);
+                    top.ser_lock = uint8_t(scenario.pdb ? top.ser_pdb : 0x3);
                 }
                 top.clk_ctrl = rise;
             } else if (clock == &clk_pix0) {
@@ -558,6 +722,8 @@ int main(int argc, char** argv)
                     camera++;
                 unsigned bit = 1u << camera;
                 CameraPort& port = *cameras[camera];
+                // a deserializer held in power-down has no clock and no LOCK
+                port.link_up = link_wanted[camera] && (!scenario.pdb || ((top.cam_pdb >> camera) & 1u));
                 if (!rise) {
                     top.cam_pclk &= ~bit;
                 } else if (!port.link_up) {
@@ -573,10 +739,103 @@ int main(int argc, char** argv)
                     top.cam_pclk |= bit;
                 }
                 unsigned lock = top.cam_lock;
-                top.cam_lock = uint8_t(port.link_up ? (lock | bit) : (lock & ~bit));
+                top.cam_lock = uint8_t(port.link_up && !port.lock_lost ? (lock | bit) : (lock & ~bit));
             }
         }
         top.eval();
+
+        // no port takes a transfer while the logic behind it is in reset: handshakes are judged on the
+        // levels sampled at the edge, registered outputs after it
+        Probes after = read_probes(top);
+        for (unsigned bit = 0; after.present && bit < 8; bit++) {
+            bool level = (after.resets >> bit) & 1u, was = (resets_seen >> bit) & 1u;
+            if (level && !was)
+                spans.push_back({bit, now});
+            if (!level && was)
+                for (auto& span : spans)
+                    if (span.bit == bit && span.fall_ps == UINT64_MAX)
+                        span.fall_ps = now;
+        }
+        resets_seen = after.resets;
+        // each kind of port fault is printed once and counted every time
+        static const char* domain_names_short[4] = {"capture 0", "capture 1", "capture 2", "capture 3"};
+        auto port_expect = [&check, &port_faults](bool condition, const char* kind, const char* format, auto... args) {
+            check.checks++;
+            if (condition)
+                return;
+            if (port_faults[kind]++ == 0)
+                check.fail(format, args...);
+            else
+                check.failures++;
+        };
+        for (Clock* clock : edged) {
+            if (!clock->level || !before.present)
+                continue;
+            auto in_reset = [&before](unsigned bit) { return bool((before.resets >> bit) & 1u); };
+            if (clock == &clk_mem) {
+                if (in_reset(RESET_MEM)) {
+                    cycles_checked_in_reset[RESET_MEM]++;
+                    port_expect(before.refill_ready == 0, "refill", "%.3f us: refill ready %x while clk_mem is in reset",
+                                 double(now) / 1e6, before.refill_ready);
+                    port_expect(before.pixel_valid == 0, "line FIFO", "%.3f us: line FIFO write %x while clk_mem is in reset",
+                                 double(now) / 1e6, before.pixel_valid);
+                    port_expect(top.sdram_cke == 0 && top.sdram_cs_n == 3 && top.sdram_dq_oe == 0, "SDRAM",
+                                 "%.3f us: SDRAM CKE %x, CS_N %x, DQ enable %x while clk_mem is in reset",
+                                 double(now) / 1e6, unsigned(top.sdram_cke), unsigned(top.sdram_cs_n),
+                                 unsigned(top.sdram_dq_oe));
+                } else if (!first_refill_after_reset_ps && (before.refill_valid & before.refill_ready)) {
+                    for (auto& span : spans)
+                        if (span.bit == RESET_MEM && span.rise_ps > release_ps && span.fall_ps < now)
+                            first_refill_after_reset_ps = now;
+                }
+            } else if (clock == &clk_ctrl) {
+                if (in_reset(RESET_CTRL)) {
+                    cycles_checked_in_reset[RESET_CTRL]++;
+                    port_expect(!top.spi_miso_oe && !top.twi_scl_oe && !top.twi_sda_oe, "clk_ctrl",
+                                 "%.3f us: MISO enable %d, SCL pulls %x, SDA pulls %x while clk_ctrl is in reset",
+                                 double(now) / 1e6, int(top.spi_miso_oe), unsigned(top.twi_scl_oe),
+                                 unsigned(top.twi_sda_oe));
+                }
+                // LINK_CONTROL.pdb follows the board reset only
+                for (unsigned link = 0; scenario.pdb && link < 6; link++) {
+                    bool pin = link < 4 ? (top.cam_pdb >> link) & 1u : (top.ser_pdb >> (link - 4)) & 1u;
+                    if (pdb_seen[link] && !pin) {
+                        check.fail("%.3f us: PDB of link %u fell", double(now) / 1e6, link);
+                        pdb_seen[link] = false;
+                    }
+                    pdb_seen[link] |= pin;
+                }
+            } else if (clock == &clk_pix0 || clock == &clk_pix1) {
+                int view = clock == &clk_pix0 ? 0 : 1;
+                if (in_reset(RESET_PIX0 + unsigned(view))) {
+                    cycles_checked_in_reset[RESET_PIX0 + unsigned(view)]++;
+                    bool idle = view == 0 ? !top.vid0_de && !top.vid0_hsync && !top.vid0_vsync && top.vid0_d == 0x1080
+                                          : !top.vid1_de && !top.vid1_hsync && !top.vid1_vsync && top.vid1_d == 0x1080;
+                    port_expect(idle, view == 0 ? "video 0" : "video 1", "%.3f us: video port %d not blank while clk_pix%d is in reset",
+                                 double(now) / 1e6, view, view);
+                }
+            } else {
+                unsigned camera = 0;
+                while (camera < 4 && camera_clocks[camera].get() != clock)
+                    camera++;
+                bool write = (after.capture_write >> camera) & 1u;
+                if (in_reset(RESET_CAM0 + camera)) {
+                    cycles_checked_in_reset[RESET_CAM0 + camera]++;
+                    port_expect(!write, domain_names_short[camera], "%.3f us: capture %u wrote its stripe RAM while cam %u is in reset",
+                                 double(now) / 1e6, camera, camera);
+                } else if (write) {
+                    // the first pixel taken after each release of this camera
+                    for (auto& span : spans)
+                        if (span.bit == RESET_CAM0 + camera && span.fall_ps < now) {
+                            bool known = false;
+                            for (auto& entry : capture_after_release)
+                                known |= entry.first == camera && entry.second > span.fall_ps;
+                            if (!known)
+                                capture_after_release.push_back({camera, now});
+                        }
+                }
+            }
+        }
 
         // registered outputs of the edges just taken
         for (Clock* clock : edged) {
@@ -620,6 +879,91 @@ int main(int argc, char** argv)
                 sink1.clock(top.vid1_d, top.vid1_hsync, top.vid1_vsync, top.vid1_de, now);
             }
         }
+    }
+
+    // reset spans of the domain resets, the board reset left out
+    std::vector<ResetSpan> domain_spans;
+    for (auto& span : spans)
+        if (span.rise_ps > release_ps)
+            domain_spans.push_back(span);
+    const char* domain_names[8] = {"clk_ctrl", "clk_mem", "clk_pix0", "clk_pix1", "cam 0", "cam 1", "cam 2", "cam 3"};
+    if (!probes.present)
+        std::printf("no port probes in this build: ports in reset, first-cycle accesses and camera resets not "
+                    "checked\n");
+    for (auto& reset : resets) {
+        if (!probes.present || !reset.set_ps)
+            continue;
+        unsigned bit = reset.bit == 8 ? RESET_CTRL : reset.bit == 0 ? RESET_MEM : reset.bit < 3 ? reset.bit + 1 : reset.bit;
+        bool seen = false;
+        for (auto& span : domain_spans)
+            seen |= span.bit == bit;
+        check.expect(seen && cycles_checked_in_reset[bit] > 0, "%s: DOMAIN_RESET written, %s reset seen, %ld port "
+                     "checks in reset", domain_names[bit], seen ? "" : "no", cycles_checked_in_reset[bit]);
+    }
+    for (auto& [kind, count] : port_faults)
+        std::printf("port check %s failed in %ld cycles\n", kind.c_str(), count);
+    for (auto& span : domain_spans)
+        std::printf("%s in reset from %.3f to %.3f us, ports checked in %ld cycles of this domain's resets\n",
+                    domain_names[span.bit], double(span.rise_ps) / 1e6, double(span.fall_ps) / 1e6,
+                    cycles_checked_in_reset[span.bit]);
+    if (first_cycle_sequence)
+        check.expect(first_cycle_sequence <= spi.finished, "the first-cycle write did not leave the bus");
+    if (first_refill_after_reset_ps)
+        for (auto& span : domain_spans)
+            if (span.bit == RESET_MEM && span.fall_ps < first_refill_after_reset_ps)
+                std::printf("first refill accepted %.0f clk_mem cycles after the clk_mem reset\n",
+                            double(first_refill_after_reset_ps - span.fall_ps) / 8000.0);
+
+    // a camera reset: link down from the reset to the first VSYNC after it, the frame it cut is invalid and
+    // no pixel is taken before that VSYNC
+    for (auto& span : domain_spans) {
+        if (span.bit < RESET_CAM0 || span.fall_ps == UINT64_MAX)
+            continue;
+        unsigned camera = span.bit - RESET_CAM0;
+        outages.push_back({camera, span.rise_ps, span.fall_ps});
+        const CameraFrameRecord* next = nullptr;
+        for (auto& record : cameras[camera]->frames)
+            if (record.vsync_ps > span.fall_ps) {
+                next = &record;
+                break;
+            }
+        uint64_t taken = 0;
+        for (auto& entry : capture_after_release)
+            if (entry.first == camera && entry.second > span.fall_ps && !taken)
+                taken = entry.second;
+        uint64_t period = camera_clocks[camera]->period_ps();
+        if (!check.expect(next != nullptr, "cam %u: no VSYNC after the reset ended", camera))
+            continue;
+        std::printf("cam %u: reset ended %.0f camera cycles before the next VSYNC, first pixel taken %.0f cycles "
+                    "after that VSYNC\n", camera, double(next->vsync_ps - span.fall_ps) / double(period),
+                    taken ? (double(taken) - double(next->vsync_ps)) / double(period) : -1.0);
+        check.expect(!taken || taken > next->vsync_ps, "cam %u: pixel taken at %.3f us, before the first VSYNC after "
+                     "the reset at %.3f us", camera, double(taken) / 1e6, double(next->vsync_ps) / 1e6);
+    }
+
+    // TWI transfers, what each device saw and its protocol checks
+    for (auto& expect : twi_expects) {
+        TwiSlave& device = twi[expect.master];
+        if (expect.write)
+            check.expect(device.writes == 1 && device.registers[expect.register_address] == expect.data,
+                         "two-wire master %u: %ld writes, register %02x holds %02x, expected one write of %02x",
+                         expect.master, device.writes, expect.register_address,
+                         device.registers[expect.register_address], expect.data);
+        else
+            check.expect(device.reads == 1, "two-wire master %u: %ld reads, expected one", expect.master,
+                         device.reads);
+    }
+    for (auto& device : twi) {
+        for (auto& error : device.errors)
+            check.fail("two-wire protocol: %s", error.c_str());
+        if (device.writes || device.reads || device.protocol_errors)
+            std::printf("two-wire device %02x: %ld writes, %ld reads, %ld protocol errors\n", device.address,
+                        device.writes, device.reads, device.protocol_errors);
+    }
+    for (auto& expect : expects) {
+        check.expect(expect.done, "%s: the read did not finish", expect.what.c_str());
+        if (expect.done)
+            std::printf("read 0x%03x under mask %08x: %s\n", expect.address, expect.mask, expect.what.c_str());
     }
 
     // frame starts, from VSYNC less the front porch and the three-cycle port delay
@@ -784,6 +1128,14 @@ int main(int argc, char** argv)
                     if (record.ended && record.link_whole && record.end_ps < boundary &&
                         boundary - record.end_ps <= camera_period_ps + camera_period_ps / 5000)
                         chosen = &record;
+
+                // a frame that a camera reset cut is invalid, and a VSYNC just after the release may be missed
+                for (auto& span : domain_spans)
+                    if (chosen && span.bit == RESET_CAM0 + camera && chosen->vsync_ps < span.fall_ps + 2 * US &&
+                        chosen->end_ps + US > span.rise_ps) {
+                        uncertain |= chosen->vsync_ps > span.fall_ps;
+                        chosen = nullptr;
+                    }
 
                 // capture starts at the first VSYNC after CAM_CONFIG enables it, which the register load
                 // writes somewhere between the start of the bus traffic and the commit
