@@ -50,6 +50,10 @@ $(foreach scenario,$(tb_memory_scenarios),$(eval $(call tb_memory_run,$(scenario
 .PHONY: tb-memory $(addprefix tb-memory-,$(tb_memory_scenarios))
 tb-memory: $(addprefix tb-memory-,$(tb_memory_scenarios))
 
+# a camera reset released at the edge of a VSYNC, a known miss kept apart from tb-memory
+$(eval $(call tb_memory_run,camera-reset-vsync))
+.PHONY: tb-memory-camera-reset-vsync
+
 # planted faults, each run must fail or the checks are blind to it
 tb_plant_cache = $(BUILD)/plant_cache
 tb_plant_memory = $(BUILD)/plant_memory

@@ -82,6 +82,9 @@ struct Scenario {
     uint64_t drop_at_frame = 3;
     int reset_camera = -1;
     uint64_t reset_camera_at_ps = 0;
+    // the release waits until the edge that brings the camera's VSYNC is release_lead edges away
+    bool release_at_vsync = false;
+    unsigned release_lead = 0;
     bool noisy_drop = false;
     bool reset_memory = false;
     uint64_t reset_memory_at_ps = 0;
@@ -281,8 +284,31 @@ public:
             std::printf("  camera %u reset at %.3f ms for 5 us, line %u\n", camera, now * 1e-9,
                         cameras[camera]->current_line());
         }
-        if (camera_reset_done && camera_reset && now >= camera_reset_end_ps)
-            camera_reset = 0;
+        if (camera_reset_done && camera_reset && now >= camera_reset_end_ps) {
+            CameraPort& port = *cameras[scenario.reset_camera];
+            if (!scenario.release_at_vsync) {
+                camera_reset = 0;
+            } else if ((port.byte_count + scenario.release_lead) % port.frame_clocks() == 0) {
+                // the next rising edge samples the reset low, and with no lead it carries the first VSYNC byte
+                camera_reset = 0;
+                dut->cam_reset = 0;
+                vsync_frame = (port.byte_count + scenario.release_lead) / port.frame_clocks();
+                vsync_valid_before = frames_valid[scenario.reset_camera];
+                std::printf("  camera %d reset released for the edge of the VSYNC of its frame %lu\n",
+                            scenario.reset_camera, (unsigned long)vsync_frame);
+            }
+        }
+        // that frame is published once its last stripe is written, four lines into the next frame
+        if (vsync_frame && !vsync_judged) {
+            CameraPort& port = *cameras[scenario.reset_camera];
+            if (port.current_frame() > vsync_frame && port.current_line() >= 6) {
+                vsync_judged = true;
+                uint32_t published = frames_valid[scenario.reset_camera] - vsync_valid_before;
+                check.expect(published == 1, "camera %d: the frame whose VSYNC came in the first cycle after the "
+                             "reset was not published (%u frames counted valid since)", scenario.reset_camera,
+                             published);
+            }
+        }
         if (scenario.reset_memory && !memory_reset_done && now >= scenario.reset_memory_at_ps) {
             memory_reset_done = true;
             reset = true;
@@ -299,6 +325,9 @@ public:
         }
     }
     uint64_t camera_reset_end_ps = 0;
+    uint64_t vsync_frame = 0;
+    uint32_t vsync_valid_before = 0;
+    bool vsync_judged = false;
     bool first_cycle_after_reset = false;
     bool in_reset_seen = false;
 
@@ -716,6 +745,11 @@ Scenario pick(const std::string& name)
         scenario.frames = 10;
         scenario.reset_camera = 1;
         scenario.reset_camera_at_ps = 4 * OUTPUT_FRAME_PS + 150000000;
+    } else if (name == "camera-reset-vsync") {
+        scenario.frames = 10;
+        scenario.reset_camera = 0;
+        scenario.reset_camera_at_ps = 4 * OUTPUT_FRAME_PS + 150000000;
+        scenario.release_at_vsync = true;
     } else if (name == "memory-reset") {
         scenario.frames = 10;
         scenario.flood = true;
@@ -735,6 +769,7 @@ int main(int argc, char** argv)
     std::string name = "steady";
     uint64_t seed = 1;
     uint64_t release_gap_ps = 0;
+    unsigned release_lead = 0;
     int read_latency = READ_LATENCY;
     for (int index = 1; index < argc; index++) {
         if (!std::strcmp(argv[index], "--seed") && index + 1 < argc)
@@ -745,8 +780,11 @@ int main(int argc, char** argv)
             read_latency = std::atoi(argv[++index]);
         else if (!std::strcmp(argv[index], "--release-gap-ns") && index + 1 < argc)
             release_gap_ps = std::strtoull(argv[++index], nullptr, 0) * 1000;
+        else if (!std::strcmp(argv[index], "--release-lead") && index + 1 < argc)
+            release_lead = unsigned(std::atoi(argv[++index]));
     }
     Scenario scenario = pick(name);
+    scenario.release_lead = release_lead;
     std::printf("memory side, scenario %s, seed %lu, SDRAM read data %d cycles after READ\n", name.c_str(), seed,
                 read_latency);
     Bench bench(scenario, seed, read_latency);
@@ -790,6 +828,8 @@ int main(int argc, char** argv)
     Vsvm_memory& top = *bench.dut;
     Checker& check = bench.check;
     check.expect(bench.boundaries >= uint64_t(scenario.frames) - 1, "only %lu boundaries", bench.boundaries);
+    if (scenario.release_at_vsync)
+        check.expect(bench.vsync_judged, "camera %d: the release at a VSYNC was not reached", scenario.reset_camera);
     for (unsigned camera = 0; camera < 4; camera++) {
         bool affected = int(camera) == scenario.drop_camera || int(camera) == scenario.reset_camera ||
                         scenario.reset_memory;
