@@ -638,6 +638,41 @@ int main(int argc, char** argv)
         check_join(bench, view, released, view == 0 ? "clk_pix0 reset alone" : "clk_pix1 reset alone");
     }
 
+    // the other raster's frame start in the first and second cycle after a release, joined at once
+    for (int view = 0; view < 2; view++) {
+        int other = 1 - view;
+        uint64_t period = view == 0 ? bench.pix0.period_ps() : bench.pix1.period_ps();
+        for (uint64_t lead = 2; lead <= 3; lead++) {
+            // the next frame start, from the last two, because frame holds rounded periods
+            uint64_t start = bench.next_start(other, 2 * frame);
+            const Port& port = bench.ports[other];
+            uint64_t next = 2 * start - port.start_time(port.frame_starts[port.frame_starts.size() - 2]);
+            bench.run_until(start + frame / 2);
+            bench.set_reset(view, true);
+            bench.run_until(next - lead * period);
+            bench.set_reset(view, false);
+            uint64_t released = bench.now;
+
+            // the edge after the one that takes the request is the first to sample the reset low
+            while (bench.reset_pix_level[view])
+                bench.step();
+            size_t edges = bench.ports[view].cycle_time.size();
+            while (bench.ports[view].cycle_time.size() == edges)
+                bench.step();
+            uint64_t first = bench.now;
+            bench.run_for(frame + frame / 4);
+
+            auto theirs = starts_after(bench.ports[other], released);
+            long cycle = theirs.empty() || theirs[0] < first ? -1 : long((theirs[0] - first) / period);
+            std::printf("raster %d released with raster %d's frame start in its cycle %ld after the reset\n", view,
+                        other, cycle);
+            check.expect(cycle == long(lead) - 2, "raster %d: the frame start of raster %d fell in cycle %ld after "
+                         "the reset, meant for cycle %ld", view, other, cycle, long(lead) - 2);
+            check_join(bench, view, released, lead == 2 ? "frame start in the first cycle after the reset"
+                                                        : "frame start in the second cycle after the reset");
+        }
+    }
+
     // one domain released, the other reset before the first has joined, in both orders
     for (int first = 0; first < 2; first++) {
         int second = 1 - first;
