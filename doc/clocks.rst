@@ -258,8 +258,12 @@ nextpnr smoke run                 grade 8 and grade 7, PLL outputs derived as ab
                                   every clock passes, the bitstream packs
 ================================= ==================================================
 
-Nothing here was simulated. The reset synchronizer, the raster start rule and the
-crossings have no testbench yet. The EHXPLLL stub in ``tb/stubs/ecp5_stubs.sv`` drives no
+The reset of each domain alone runs in the top-level runner, with every port behind
+the domain checked while it is in reset and an access in the first cycle after it where
+the top level can place one, and the remaining first-cycle cases run in the unit tests
+(verification chapter, section "Resets of one domain"). The raster start rule runs in the
+output unit test and the top-level runner. The crossings have no testbench of their own,
+and the EHXPLLL cells and ``svm_clocks`` are not simulated. The EHXPLLL stub in ``tb/stubs/ecp5_stubs.sv`` drives no
 clocks, so testbenches drive the domain clocks and the lock signals directly. The stub
 IDDRX1F presents the rising-edge sample on Q0 and the following falling-edge sample on
 Q1 at the next rising edge, and the stub ODDRX1F sends D0 in the high phase and D1 in

@@ -64,6 +64,12 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Whole-device place and route does not complete.
      - The first grade 8 run (``runs/pnr-grade8-first``) started the static placer at 145.57% of the logic cells and 119.23% of the block RAM and could not legalise the last 793 cells. No clock, hold or seed figure exists for the whole device, and grade 7 has not been started.
      - Open. It waits for a design that fits.
+   * - A VSYNC in the first camera cycles after a camera reset is lost.
+     - The clock and reset plan serves an access in the first cycle after a reset as in normal operation. After a reset of one camera domain the capture unit first repeats its handshake with clk_mem, and a VSYNC that reaches the capture unit before the handshake ends starts no frame and does not bring the link up. ``tb-memory-camera-reset-vsync`` releases camera 0 at the edge of a VSYNC and finds that frame not published. With ``--release-lead`` the frame is lost for a release up to 10 edges before the VSYNC and published from 11 edges on. The camera is then shown one camera frame later than the rule allows. A fix needs the handshake to finish before the first VSYNC can arrive, or the VSYNC to be held until it has, which is a change to the capture unit and its protocol model, not made here.
+     - Open. The check ``tb-memory-camera-first-cycle`` is a known miss.
+   * - Planted fault M18 survives.
+     - M6 left the active rows when the frame rotation counters were removed, and M18 was drawn in its place: ``buffer_half[0] == h[0]`` turned into ``!=`` in the urgency of the capture unit's tile writer. ``memory-smoke`` passes with it, and so do ``tb-memory`` ``steady`` and ``flood`` (run by hand). The fault changes only when the last block of a half stops counting towards urgency, and no test loads the writers until a half's timer reaches two line periods, so none can see it. It is not shown to be equivalent.
+     - Open. ``planted-faults`` fails and is listed as a known miss until a loaded writer test catches M18 or it is shown equivalent.
    * - A CI run takes about 21 minutes.
      - On a clean clone at 538804b ``.ci/run`` took 21 min 24 s with the whole-device synthesis and packing in a lane of its own (12 min 0 s), so a run is just over the 20 minutes it aims at and well inside its limit.
      - Accepted until the design shrinks, which shortens the synthesis.

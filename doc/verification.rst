@@ -112,6 +112,21 @@ every stored word name its frame, or a scene renderer file modified per frame
 (luma XOR a per-frame pattern, and the frame number in the luma of the first
 32 pixels of row 0), so a stale or spliced frame changes the output.
 
+The two-wire device model answers at its own address with one register byte
+per address. Given the time of each step it also checks the master against
+the standard-mode limits of the I2C-bus specification: SCL low at least
+4.7 us and high at least 4.0 us, SDA set up 250 ns before SCL rises, START
+held and STOP set up 4.0 us, a repeated START set up 4.7 us and 4.7 us of
+bus free time before a START. A START or STOP after the second bit of a byte
+is a protocol error. The register file unit test steps it without time, so
+there only the byte rule applies.
+
+In the top-level runner a camera can also lose LOCK alone (``lock_drop``),
+with its pixel clock and data running on, so that only the LOCK input tells
+the link monitor. With the scenario key ``pdb`` each deserializer model has
+no clock and no LOCK while its PDB pin is low, and each serializer's LOCK
+follows its PDB pin.
+
 The SDRAM device sits at the core's registered pins. A READ launched at edge
 k returns word i at the capture register at edge ``k + READ_LATENCY + i``
 with ``READ_LATENCY`` 4, as the I/O timing budget of the memory chapter
@@ -245,6 +260,11 @@ camera frame it came from.
    * - ``memory-reset``
      - clk_mem reset for 2 us with both views flooding, a request in the first cycle after
      - No refill accepted during reset, a request in the first cycle after it served, capture resumes and cameras are shown again
+     -
+   * - ``camera-reset-vsync``
+     - cam 0 domain reset for at least 5 us, released so that the first edge sampling it low carries
+       the first byte of a VSYNC (``--release-lead N`` moves the release N edges earlier)
+     - The frame that begins at that VSYNC is published. Kept out of ``tb-memory`` as a known miss
      -
 
 Checked in every scenario: every SDRAM rule above, ready only with valid and
@@ -404,6 +424,12 @@ substituted and are counted as uncertain.
      - The other raster runs on with contiguous frames and boundaries, the reset one joins 2 to 3 own
        cycles after the other's next frame start
      - R7
+   * - Frame start in the first cycle
+     - Each pixel domain reset at mid-frame and released so that the other raster's frame start falls
+       in the first cycle after the reset ends, then in the second
+     - The frame start falls in the cycle intended, and the raster joins that frame start 2 to 3 own
+       cycles after it
+     -
    * - Release then reset
      - One pixel domain reset for 40 us and released, the other reset 30 us later for 40 us, in both
        orders
@@ -661,6 +687,37 @@ matching test fails on it.
      - View 0 built with ``H_SYNC_0`` 15 (a parameter fault)
      - HSYNC position check
 
+``make -f tb/tb.mk tb-top-port-plant`` (outside CI, about 2 minutes with three
+jobs) copies ``rtl/`` with the faults of ``tb/top/port_faults.py`` planted,
+builds the runner from the copy, runs the five scenarios concerned and
+passes only if each fault is reported with its message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Scenario and message
+   * - Raster sends D 0x0000 in reset
+     - ``reset_pix0_mid_frame``, video port not blank in reset
+   * - LINK_CONTROL.pdb cleared by the clk_ctrl reset
+     - ``reset_ctrl_during_copy``, PDB fell
+   * - SPI slave held in reset for 8 more cycles
+     - ``reset_ctrl_during_copy``, the first-cycle IRQ_ENABLE write lost
+   * - Capture frame state not reset by the camera reset
+     - ``reset_camera_mid_frame``, stripe RAM written in reset
+   * - ``TWI_QUARTER`` 60 (a parameter fault)
+     - ``dropped_and_relink``, SCL low for less than 4.7 us
+   * - Link monitor ignores LOCK
+     - ``dropped_and_relink``, STATUS.link_up read 1 while LOCK is low
+   * - SDRAM CKE high in reset
+     - ``reset_mem_mid_traffic``, SDRAM pins in reset
+
+The first-cycle raster check of ``tb-output`` was seen to fail once on a copy
+of ``svm_raster`` whose ``in_reset`` stays high for four cycles after the
+reset, where the raster joined one frame late. The memory unit test's pulse
+and count checks were seen to fail on a copy of ``svm_memory`` that holds
+``frame_valid_event`` for two cycles. Neither run is part of CI.
+
 The last three belong to ``tb-control-output-plant`` in
 ``tb/unit/control_output.mk``. Because the output test fails on the present
 RTL, the raster fault counts as caught only when the run also prints a HSYNC
@@ -709,6 +766,13 @@ The runner writes what a host would write around the register sets.
      - Nothing is reloaded
      - Clock and reset plan, reset of one domain: the other domains run on with their active
        settings, CAM_CONFIG among them, and a clk_mem reset keeps the active register set
+   * - Scenario key ``pdb``
+     - LINK_CONTROL.pdb written to 1 for all six links before the register set
+     - Register table, LINK_CONTROL
+   * - End of a clk_ctrl reset
+     - IRQ_ENABLE written in a frame whose CS_N falls at the first clk_ctrl edge after the reset,
+       without the 10 us of idle bus, then read back with the words listed under resets of one domain
+     - Clock and reset plan, reset of one domain
 
 Expected frames
 ~~~~~~~~~~~~~~~
@@ -794,6 +858,66 @@ cut by the reset is dropped, since every buffer is freed. A CKE fall while
 the devices are not armed fails, and so does an armed device that sees no
 new power-up sequence by the end of the run.
 
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL build of ``svm_core`` carries simulation-only probes (``probe_resets``,
+``probe_refill_valid``, ``probe_refill_ready``, ``probe_pixel_valid`` and
+``probe_capture_write``), which the runner reads through Verilator. They give
+the reset level of every domain as its own synchronizer drives it, so the
+runner times each reset to the cycle and does not depend on the bus timing
+for these checks. A netlist build has no probes and prints that these checks
+were not made.
+
+While a domain is in reset, every port behind it is checked at every edge of
+its clock. A handshake is judged on the levels sampled at the edge, a
+registered output just after it. Each kind of port fault is printed once and
+counted every time. A DOMAIN_RESET write that shows no reset, or a reset with
+no port check, fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Domain
+     - Scenario
+     - In reset
+     - Effect and the first cycle after it
+   * - clk_mem
+     - ``reset_mem_mid_traffic``
+     - Refill ready low on all four ports, no line FIFO write, SDRAM CKE low, CS_N high
+       and DQ not driven on both channels
+     - Each SDRAM device sees a new power-up sequence, every frame equals the model
+       with the cameras that memory holds, the active set is kept. A COMMIT written
+       just before the reset reads busy in STATUS during the reset and is applied
+       after it (STATUS read 0 at 2.6 ms). The clocks of the first refill accepted
+       after the reset are printed. The cache leaves the same reset, so no refill
+       can be offered in the first cycle at the top level, and that case is left to
+       ``tb-memory-reset``
+   * - clk_ctrl
+     - ``reset_ctrl_during_copy``
+     - MISO not driven, no SCL or SDA pulled, PDB pins held high
+     - The commit behind the reset is abandoned. IRQ_ENABLE written in a frame whose
+       CS_N falls at the first edge after the reset reads back 5. VIEW_MODE 0 reads 0
+       (shadow swept), the four CAM_CONFIG words read what the host wrote and all six
+       LINK_CONTROL.pdb bits read 1
+   * - clk_pix0
+     - ``reset_pix0_mid_frame``, ``reset_pix0_then_pix1``
+     - Video port 0 blank (DE, HSYNC and VSYNC low, D 0x1080)
+     - One stop, rejoined within a frame, frame starts aligned. The raster start in
+       the first cycle after the reset is checked in ``tb-output``
+   * - clk_pix1
+     - ``reset_pix1_mid_frame``, ``reset_pix0_then_pix1``
+     - Video port 1 blank
+     - As for clk_pix0
+   * - cam 2
+     - ``reset_camera_mid_frame``
+     - No write to the stripe RAM
+     - Camera 2 is taken as down from the reset to its first VSYNC after it, and the
+       frame the reset cut is never shown. No pixel is taken before that VSYNC, which
+       covers the pixel in the first cycle after the reset. A VSYNC in the first
+       cycle is checked in ``tb-memory-camera-reset-vsync``
+
 Scenarios
 ~~~~~~~~~
 
@@ -822,18 +946,22 @@ Scenarios
      - Camera 2 launches on the other edge and CAM_CONFIG 2 has ``falling_edge`` set
      -
    * - ``dropped_and_relink``
-     - Camera 1 lost for 900 us
+     - Camera 1 lost for 900 us. With ``pdb``: a two-wire write on master 0, a read on master 4
+       (serializer of view 0) and a write to an absent device on master 2, each TWI_STATUS read
+       1.5 ms later (busy 0, nack 0 with the read data, or nack 1), and LOCK of camera 3 lost for
+       300 us with its clock running, LINK_CONTROL.lock and STATUS.link_up read 0 halfway
      - R4
    * - ``link_outage_splice``
      - Camera 2 lost in a line gap for 256 us
      - R6
    * - ``reset_mem_mid_traffic``
-     - clk_mem reset for 20 us at 1.9 ms, COMMIT written again after it
+     - clk_mem reset for 20 us at 1.9 ms, a COMMIT of the loaded set written 7 us before the reset
+       lands
      -
    * - ``reset_ctrl_during_copy``
      - The ground-plane set loaded and committed over the seam set, and a clk_ctrl reset written
        behind the COMMIT. It lands about 7 us after the COMMIT, while the apply side waits for the
-       boundary, so the seam set must stay in force.
+       boundary, so the seam set must stay in force. The links are powered through ``pdb``.
      - R8
    * - ``reset_pix0_mid_frame``
      - clk_pix0 reset for 100 us
@@ -971,6 +1099,8 @@ root::
     make -f tb/tb.mk BUILD=build/tb tb-memory    # eight memory scenarios
     make -f tb/tb.mk BUILD=build/tb tb-plant     # planted faults
     make -f tb/tb.mk BUILD=build/tb tb-top       # top-level scenarios, short configuration
+    make -f tb/tb.mk BUILD=build/tb tb-top-port-plant            # faults of the port checks, outside CI
+    make -f tb/tb.mk BUILD=build/tb tb-memory-camera-reset-vsync # known miss, kept out of tb-memory
     make -f tb/tb.mk BUILD=build/tb tb-top-full  # four full-size scenarios, release only
 
 The register file and output timing tests have their own fragment::
@@ -1098,6 +1228,41 @@ a known miss until the RTL is fixed.
        the next frames equal the model, but the output is back on time only
        23.7 lines (84.3 us) after the release in view 0 and 4.3 lines
        (20.2 us) in view 1, against one line
+   * - ``tb-top``, all 15 short scenarios with the port probes
+     - pass
+     - 77066c0
+     - Every compared frame equal to the model. Ports checked in reset for 2,630 clk_mem,
+       56 clk_ctrl, 6,823 and 4,123 clk_pix0, 3,414 and 2,064 clk_pix1 and 798 cam 2 cycles,
+       none failing. The first-cycle IRQ_ENABLE write and the 12 reads after the clk_ctrl
+       reset, the two STATUS reads around the clk_mem reset and the five two-wire and LOCK
+       reads as expected. One write and one read on the two-wire devices with no protocol
+       error, and camera 3 gray at the two compared boundaries after its LOCK loss. The
+       runs took 5 min 8 s with three jobs after a 59 s build. The changed scenarios took
+       74, 60 and 59 s (``dropped_and_relink``, ``reset_ctrl_during_copy``,
+       ``reset_mem_mid_traffic``) against 76, 61 and 59 s at 69fc591, run side by side
+   * - ``tb-top-port-plant``
+     - 7 of 7 caught
+     - 77066c0
+     - 2 min 4 s with three jobs, including the build
+   * - ``tb-memory``, seven scenarios, and ``tb-memory-reset``
+     - pass
+     - c5f83b2
+     - With the event pulses counted by the bench, 5.5 s for the seven runs with three
+       jobs and 1.7 s for the reset
+   * - ``tb-memory-camera-first-cycle``
+     - known miss
+     - c5f83b2
+     - The frame whose VSYNC comes in the first camera cycle after the reset is not
+       published. 1.3 s
+   * - ``tb-output``, short seeds 1 and 2, full size seed 1
+     - pass
+     - 266ea03
+     - The other raster's frame start placed in the first and in the second cycle after
+       each release and joined 2 to 3 cycles after it. 22.8 s in all
+   * - ``planted-faults``
+     - known miss
+     - 78a361c
+     - M3 and M17 caught, M18 survives (70.3 s)
    * - ``geometry-rtl``, 60 checks
      - pass
      - f4f06e1
@@ -1136,7 +1301,7 @@ M2     tile cache assertion block           equivalent  the fault only turns the
 M3     pin table                            caught      I/O standard of a 3.3 V port set to 1.8 V
 M4     tile cache                           gone        line rewritten for the 16-way sizing
 M5     tile cache                           gone        line rewritten by the tag pipeline rework
-M6     frame rotation                       caught      write time-out one cycle late
+M6     frame rotation                       gone        line moved when the frame rotation counters were removed
 M7     tile cache                           gone        drawn from an uncommitted copy, so a clean clone lacks it
 M8     resampler                            gone        line moved two places by the netlist phase change (a07e41e)
 M9     tile cache                           equivalent  a cast wider than the register it is assigned to
@@ -1148,6 +1313,7 @@ M14    tile cache refill channel            gone        caught, then its line re
 M15    tile cache assertion block           gone        caught, then its line moved by the replay fix (d56ec8a)
 M16    tile cache assertion block           equivalent  two terms that always hold turned into their or, which cannot fire
 M17    tile cache refill channel            caught      a block counted done before its last word drains
+M18    capture unit                         survived    urgency of a half's last buffered block, see known issues
 =====  ===================================  ==========  =========================================================
 
 Not yet covered
@@ -1170,8 +1336,16 @@ Not yet covered
   CAM_CONFIG write instead. Its reset and commit windows carry margins of
   0.5 to 2 us, because it times every write by its CS_N and not inside the
   core.
-* The camera model ignores PDB, and no register set writes LINK_CONTROL, so
-  a clk_ctrl reset that powers the deserializers down is not seen.
+* Only ``reset_ctrl_during_copy`` and ``dropped_and_relink`` power the links
+  through PDB, and no scenario powers a link down on purpose.
+* At the top level a refill cannot be offered in the first clk_mem cycle after
+  a reset, because the caches leave the same reset. A raster start and a
+  camera VSYNC cannot be placed to the cycle through the bus. These three
+  first-cycle cases run in the unit tests (``tb-memory-reset``, ``tb-output``
+  and ``tb-memory-camera-reset-vsync``), and the top level checks the pixel
+  in the first camera cycle and the SPI frame in the first clk_ctrl cycle.
+* An SPI frame cut by the clk_ctrl reset is checked in the register file test
+  only. Only camera 2 is reset alone at the top level.
 * The new raster, alignment and SDRAM re-initialization checks have no
   planted fault yet.
 * The memory stall (R11) runs in the short configuration only, once, at one
@@ -1180,8 +1354,11 @@ Not yet covered
   its deadline under a refill flood), not cycle by cycle.
 * A CAM_CONFIG change during traffic, which must apply at the next VSYNC, is
   not exercised.
-* The two-wire masters and the serializer sideband are connected to device
-  models but no transfer is started or checked.
+* The two-wire transfers at the top level are one write, one read and one
+  absent device. A NACK on a data byte, clock stretching and a transfer cut
+  by a clk_ctrl reset run in the register file test only. The model checks
+  the master's timing only as far as the standard-mode limits listed under
+  device models, with SCL and SDA rising at once.
 * The stripe-period window of the channel load is printed and not checked,
   because it covers the whole frame with the first line fill after the
   boundary. It reached 71.1% of peak in ``full_panorama`` at acaa281 and 71.7% at 2d5d0ee.

@@ -17,8 +17,11 @@ Test command: `make test`
 `N passed, N failed`. The whole-device synthesis and packing run in a lane
 of their own beside the other checks. On a clean clone at 538804b with an
 empty HOME, `.ci/run` took 21 min 24 s (31 passed, 0 failed, 2 known misses),
-of which the synthesis and packing lane took 12 min 0 s. A check listed as a
-known miss still runs and is reported; it does not fail the run. Other
+of which the synthesis and packing lane took 12 min 0 s. The list has since
+gained `tb-memory-camera-first-cycle` (about 2 s after the memory test build),
+and `planted-faults` has become a known miss; a whole CI run has not been
+repeated. A check listed as a known miss still runs and is reported; it does
+not fail the run. Other
 targets: `make lint`, `make model` (Murphi protocol models, outside CI),
 `make synth` and `make pack` (whole device), `make synth-hierarchy` (cells by
 unit) and `make -f tb/tb.mk tb-top-full` (full-size frames, about 48 minutes).
@@ -49,7 +52,7 @@ Figures below name the commit and run that made them.
 
 | Requirement or target | State |
 |---|---|
-| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation. The 15 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera, spliced outage, a reset of each domain alone, overlapping pixel-domain resets, writes during a pending commit) pass at 1fc9b55 (CI run on a clean clone). At full size every compared frame of the seam, panorama, dropped-link (2d5d0ee) and edge (d56ec8a) scenarios equals the model bit for bit in both views (`runs/frame-full`). |
+| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation. The 15 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera, spliced outage, a reset of each domain alone, overlapping pixel-domain resets, writes during a pending commit) pass at 1fc9b55 (CI run on a clean clone). At 77066c0 they also check every port behind a domain while it is in reset, an SPI write in the first clk_ctrl cycle after a reset, what each reset keeps, two-wire transfers and a LOCK loss (`tb-top`, run with three jobs). At full size every compared frame of the seam, panorama, dropped-link (2d5d0ee) and edge (d56ec8a) scenarios equals the model bit for bit in both views (`runs/frame-full`). |
 | Model coordinates within 1/16 source pixel of the double-precision mapping | Met: worst 0.0073 px over 792 calibration and view cases (`geometry-model`, 29de7c0). |
 | Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on 22 of 23 full-size scenes (worst 0.969, 1,306 of 1,536 blocks, 0.679), driven by the bit-exact geometry (`runs/trace-sizing`). One steep wide-band panorama misses and is listed. |
 | Protocol models of frame rotation and the tile cache | Done: no error at 2.2 and 2.4 million states, ten planted bugs caught (`runs/models-murphi`). |
@@ -61,7 +64,7 @@ Figures below name the commit and run that made them.
 | Design review findings | Each has a row in `doc/design_review.rst`. The directed points of R9, S1 and S2 run on the RTL (`geometry-rtl`, 60 checks). The memory stall of R11 runs (`tb-top-memory-stall`): counts match and late pixels are skipped, but the output is back on time 23.7 lines after the release in view 0, a known miss. |
 | Pins and banks | 227 ports on their balls and I/O standards, checked against the Trellis package data in CI. |
 | External interface timing budgets | Every margin positive at both grades with the assumed figures marked (`doc/io_timing.rst`). |
-| Planted faults caught by CI | Three active rows (pin table, frame rotation, tile cache refill channel) caught; six rows shown equivalent and eight gone with their lines (`tests/mutants.tsv`). |
+| Planted faults caught by CI | Not met: the pin table and tile cache refill channel rows are caught, but M18, drawn in the capture unit when the frame rotation row's line moved, survives, so `planted-faults` is a known miss; six rows shown equivalent and nine gone with their lines (`tests/mutants.tsv`). |
 | Release checks (crossings, four-state run, netlist smoke test, line coverage, four seeds) | Built (`make release`): line coverage of the top-level scenarios 91.1%, the four-state run and the netlist smoke test pass (a07e41e, not rerun since); the routed crossing check and the four seeds wait for a design that fits. |
 
 ## Known issues
