@@ -33,7 +33,7 @@ tb-cache: tb-cache-2048 tb-cache-1024 tb-cache-512
 # memory side against the SDRAM device and camera models
 tb_memory_parameters = -GCAMERA_WIDTH=128 -GCAMERA_HEIGHT=80 -GLINE_PERIOD_NOMINAL=635 \
   -GFRAME_PERIOD_NOMINAL=53375 -GDRIFT_PPM=100 -GGUARD_CYCLES=48 -GINIT_CYCLES=1000
-tb_memory_scenarios = steady flood splice splice-short splice-long splice-noise camera-reset memory-reset
+tb_memory_scenarios = steady flood splice splice-short splice-long splice-noise camera-reset camera-reset-phases memory-reset
 
 $(BUILD)/memory/memory_test: $(tb_memory_sources) tb/unit/memory/memory_test.cpp $(tb_model_headers) tb/top/clocks.h
 	@mkdir -p $(BUILD)/memory

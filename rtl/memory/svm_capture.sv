@@ -304,10 +304,10 @@ module svm_capture #(
   logic       writer_busy;
 
   logic mem_running;
-  wire [1:0] arrival_now = mem_running ? done_sync ^ done_seen : 2'b00;
+  wire [1:0] arrival_now = mem_running && alive_sync ? done_sync ^ done_seen : 2'b00;
   logic [1:0] arrival;
   logic line_event;
-  wire overflow_event = mem_running && (overflow_sync != overflow_seen);
+  wire overflow_event = mem_running && alive_sync && (overflow_sync != overflow_seen);
   assign ack = mem_running;
 
   // the camera can drop and raise alive while clk_mem is still in reset, so the low phase
@@ -351,14 +351,14 @@ module svm_capture #(
       done_seen <= done_sync;
     end
 
-  assign vsync_event = mem_running && (vsync_sync != vsync_seen);
+  assign vsync_event = mem_running && alive_sync && (vsync_sync != vsync_seen);
 
   // line starts are counted one cycle after the edge, which shifts every line alike
   always_ff @(posedge clk_mem)
     if (reset)
       line_event <= 1'b0;
     else
-      line_event <= mem_running && (line_sync != line_seen);
+      line_event <= mem_running && alive_sync && (line_sync != line_seen);
 
   // frame checks
   logic                   vsync_event_q;

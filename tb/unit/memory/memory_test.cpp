@@ -82,6 +82,9 @@ struct Scenario {
     uint64_t drop_at_frame = 3;
     int reset_camera = -1;
     uint64_t reset_camera_at_ps = 0;
+    // further resets of the same camera, each this far after the previous
+    int reset_camera_count = 1;
+    uint64_t reset_camera_spacing_ps = 0;
     // the release waits until the edge that brings the camera's VSYNC is release_lead edges away
     bool release_at_vsync = false;
     unsigned release_lead = 0;
@@ -248,6 +251,8 @@ public:
     uint64_t drop_end_ps = 0;
     uint64_t relink_ps = 0;
     bool camera_reset_done = false;
+    int camera_resets = 0;
+    std::vector<uint64_t> camera_releases;
     bool memory_reset_done = false;
     uint64_t memory_reset_end_ps = 0;
 
@@ -274,12 +279,14 @@ public:
                             port.current_line());
             }
         }
-        if (scenario.reset_camera >= 0 && !camera_reset_done && now >= scenario.reset_camera_at_ps) {
+        if (scenario.reset_camera >= 0 && camera_resets < scenario.reset_camera_count &&
+            now >= scenario.reset_camera_at_ps + uint64_t(camera_resets) * scenario.reset_camera_spacing_ps) {
             camera_reset_done = true;
+            camera_resets++;
             unsigned camera = unsigned(scenario.reset_camera);
             camera_reset |= 1u << camera;
             uint64_t end = now + 5000000;
-            disturbed[camera].push_back({now - FRAME_PERIOD * MEM_PS, end + FRAME_PERIOD * MEM_PS / 8});
+            disturbed[camera].push_back({now, end + FRAME_PERIOD * MEM_PS / 8});
             camera_reset_end_ps = end;
             std::printf("  camera %u reset at %.3f ms for 5 us, line %u\n", camera, now * 1e-9,
                         cameras[camera]->current_line());
@@ -288,6 +295,7 @@ public:
             CameraPort& port = *cameras[scenario.reset_camera];
             if (!scenario.release_at_vsync) {
                 camera_reset = 0;
+                camera_releases.push_back(now);
             } else if ((port.byte_count + scenario.release_lead) % port.frame_clocks() == 0) {
                 // the next rising edge samples the reset low, and with no lead it carries the first VSYNC byte
                 camera_reset = 0;
@@ -745,6 +753,14 @@ Scenario pick(const std::string& name)
         scenario.frames = 10;
         scenario.reset_camera = 1;
         scenario.reset_camera_at_ps = 4 * OUTPUT_FRAME_PS + 150000000;
+    } else if (name == "camera-reset-phases") {
+        // six resets whose phase in the camera frame steps by one stripe, so that the stripe toggles
+        // meet the reset in each of their states
+        scenario.frames = 18;
+        scenario.reset_camera = 1;
+        scenario.reset_camera_at_ps = 4 * OUTPUT_FRAME_PS + 150000000;
+        scenario.reset_camera_count = 6;
+        scenario.reset_camera_spacing_ps = 2 * OUTPUT_FRAME_PS + 20333333;  // and four lines of 366 byte clocks
     } else if (name == "camera-reset-vsync") {
         scenario.frames = 10;
         scenario.reset_camera = 0;
@@ -770,6 +786,7 @@ int main(int argc, char** argv)
     uint64_t seed = 1;
     uint64_t release_gap_ps = 0;
     unsigned release_lead = 0;
+    uint64_t camera_reset_ps = 0;
     int read_latency = READ_LATENCY;
     for (int index = 1; index < argc; index++) {
         if (!std::strcmp(argv[index], "--seed") && index + 1 < argc)
@@ -782,9 +799,13 @@ int main(int argc, char** argv)
             release_gap_ps = std::strtoull(argv[++index], nullptr, 0) * 1000;
         else if (!std::strcmp(argv[index], "--release-lead") && index + 1 < argc)
             release_lead = unsigned(std::atoi(argv[++index]));
+        else if (!std::strcmp(argv[index], "--camera-reset-ns") && index + 1 < argc)
+            camera_reset_ps = std::strtoull(argv[++index], nullptr, 0) * 1000;
     }
     Scenario scenario = pick(name);
     scenario.release_lead = release_lead;
+    if (camera_reset_ps && scenario.reset_camera >= 0)
+        scenario.reset_camera_at_ps = camera_reset_ps;
     std::printf("memory side, scenario %s, seed %lu, SDRAM read data %d cycles after READ\n", name.c_str(), seed,
                 read_latency);
     Bench bench(scenario, seed, read_latency);
@@ -830,6 +851,21 @@ int main(int argc, char** argv)
     check.expect(bench.boundaries >= uint64_t(scenario.frames) - 1, "only %lu boundaries", bench.boundaries);
     if (scenario.release_at_vsync)
         check.expect(bench.vsync_judged, "camera %d: the release at a VSYNC was not reached", scenario.reset_camera);
+
+    // after each camera reset: a VSYNC within a frame, that frame written, then the next boundary
+    for (uint64_t release : bench.camera_releases) {
+        unsigned camera = unsigned(scenario.reset_camera);
+        int boundaries_after = 0;
+        bool back = false;
+        for (auto& [frame, time] : bench.boundary_times) {
+            if (time < release || !bench.shown_at.count(frame) || boundaries_after == 3)
+                continue;
+            boundaries_after++;
+            back |= (bench.shown_at[frame] >> camera) & 1u;
+        }
+        check.expect(back || boundaries_after < 3, "camera %u: not shown at the three boundaries after its reset "
+                     "ended at %.3f ms", camera, release * 1e-9);
+    }
     for (unsigned camera = 0; camera < 4; camera++) {
         bool affected = int(camera) == scenario.drop_camera || int(camera) == scenario.reset_camera ||
                         scenario.reset_memory;
@@ -842,6 +878,8 @@ int main(int argc, char** argv)
         // a clk_mem reset clears the counts, so only frames begun after it and its SDRAM start count, and
         // the first of them may meet the stripe handshake still restarting
         uint32_t required = uint32_t(scenario.frames) - 4;
+        if (int(camera) == scenario.reset_camera)
+            required -= uint32_t(2 * scenario.reset_camera_count);
         if (scenario.reset_memory) {
             uint64_t restart_ps = scenario.reset_memory_at_ps + 2000000 + uint64_t(INIT_CYCLES) * MEM_PS;
             uint32_t after = 0;
