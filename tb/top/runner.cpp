@@ -451,6 +451,7 @@ int main(int argc, char** argv)
     uint64_t first_refill_after_reset_ps = 0;
     std::vector<std::pair<unsigned, uint64_t>> capture_after_release;
     std::map<std::string, long> port_faults;
+    unsigned awaiting_pixel = 0;
 
     VideoSink sink0("view 0", raster0), sink1("view 1", raster1);
     VideoSink* sinks[2] = {&sink0, &sink1};
@@ -753,8 +754,11 @@ int main(int argc, char** argv)
                 spans.push_back({bit, now});
             if (!level && was)
                 for (auto& span : spans)
-                    if (span.bit == bit && span.fall_ps == UINT64_MAX)
+                    if (span.bit == bit && span.fall_ps == UINT64_MAX) {
                         span.fall_ps = now;
+                        if (bit >= RESET_CAM0 && span.rise_ps > release_ps)
+                            awaiting_pixel |= 1u << (bit - RESET_CAM0);
+                    }
         }
         resets_seen = after.resets;
         // each kind of port fault is printed once and counted every time
@@ -823,16 +827,10 @@ int main(int argc, char** argv)
                     cycles_checked_in_reset[RESET_CAM0 + camera]++;
                     port_expect(!write, domain_names_short[camera], "%.3f us: capture %u wrote its stripe RAM while cam %u is in reset",
                                  double(now) / 1e6, camera, camera);
-                } else if (write) {
+                } else if (write && ((awaiting_pixel >> camera) & 1u)) {
                     // the first pixel taken after each release of this camera
-                    for (auto& span : spans)
-                        if (span.bit == RESET_CAM0 + camera && span.fall_ps < now) {
-                            bool known = false;
-                            for (auto& entry : capture_after_release)
-                                known |= entry.first == camera && entry.second > span.fall_ps;
-                            if (!known)
-                                capture_after_release.push_back({camera, now});
-                        }
+                    capture_after_release.push_back({camera, now});
+                    awaiting_pixel &= ~(1u << camera);
                 }
             }
         }
