@@ -67,6 +67,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - A VSYNC in the first camera cycles after a camera reset is lost.
      - The clock and reset plan serves an access in the first cycle after a reset as in normal operation. After a reset of one camera domain the capture unit first repeats its handshake with clk_mem, and a VSYNC that reaches the capture unit before the handshake ends starts no frame and does not bring the link up. ``tb-memory-camera-reset-vsync`` releases camera 0 at the edge of a VSYNC and finds that frame not published. With ``--release-lead`` the frame is lost for a release up to 10 edges before the VSYNC and published from 11 edges on. The camera is then shown one camera frame later than the rule allows. A fix needs the handshake to finish before the first VSYNC can arrive, or the VSYNC to be held until it has, which is a change to the capture unit and its protocol model, not made here.
      - Open. The check ``tb-memory-camera-first-cycle`` is a known miss.
+   * - A camera reset could lose the camera until a clk_mem reset.
+     - Found by ``reset_camera_mid_frame`` once it reset each camera in turn: camera 1 stayed gray for the rest of the run. The memory unit test, swept over 60 reset times in 0.47 ms, lost the camera for 12 of them. clk_mem took a stripe toggle that the camera side cleared with its reset as the arrival of a half, and the writer then waited for good for the other half. From 7a80d05 the capture unit takes no event while ``alive`` is seen low, all 60 reset times pass and ``tb-memory`` runs six resets at stepped phases (``camera-reset-phases``). The fix assumes that ``alive`` and the toggles leave their synchronizer in the same cycle (memory chapter, Open points).
+     - Closed in simulation, with the synchronizer assumption open.
    * - Planted fault M18 survives.
      - M6 left the active rows when the frame rotation counters were removed, and M18 was drawn in its place: ``buffer_half[0] == h[0]`` turned into ``!=`` in the urgency of the capture unit's tile writer. ``memory-smoke`` passes with it, and so do ``tb-memory`` ``steady`` and ``flood`` (run by hand). The fault changes only when the last block of a half stops counting towards urgency, and no test loads the writers until a half's timer reaches two line periods, so none can see it. It is not shown to be equivalent.
      - Open. ``planted-faults`` fails and is listed as a known miss until a loaded writer test catches M18 or it is shown equivalent.

@@ -519,6 +519,23 @@ cycles. The camera is shown as dropped until a frame that started at a VSYNC
 seen with the link up has been written. The other cameras, the views and
 the SDRAM traffic continue.
 
+The camera side clears its VSYNC, line, overflow and stripe toggles in the
+cycle that it drops ``alive``, so a toggle can fall from 1 in the same
+clk_mem cycle that shows ``alive`` low. The clk_mem side therefore takes no
+event while ``alive_sync`` is low, even in the cycle before ``mem_running``
+falls. A completion toggle taken in that cycle was a half that never arrived.
+When it was not the half the writer expected, the writer waited for the
+other half for good, the handshake never completed and the camera stayed
+dropped until a clk_mem reset. The fix relies on ``alive`` and the toggles
+leaving one synchronizer in the same cycle.
+
+A VSYNC that reaches the capture unit before the handshake after a camera
+reset has completed, up to 10 camera cycles after the release in the unit
+test, starts no frame and does not bring the link up. The camera is then
+shown one camera frame later. This departs from the clock and reset plan,
+which serves an access in the first cycle after a reset as in normal
+operation, and is a known issue.
+
 Where requests meet
 -------------------
 
@@ -776,7 +793,9 @@ The testbench then places its own frame boundaries for directed cases:
    * - Camera 0 reset in mid-frame
      - 625 cycles of camera reset. The cut frame is counted invalid, camera 0
        is shown again within four frames and the other cameras count no
-       invalid frame.
+       invalid frame. A single reset time does not meet the lost half
+       described under Resets. The memory unit test's ``camera-reset-phases``
+       does.
    * - SDRAM power-up pins
      - CKE low, DQM high and RAS_N, CAS_N and WE_N high before the first
        clock edge, and DQM high whenever CKE is low.
@@ -810,6 +829,11 @@ Open points
   treated as a link event.
 * A polarity change through CAM_CONFIG can cost one frame, because the VSYNC
   edge that applies it is detected with the old polarity.
+* The event gating after a camera reset holds only while ``alive`` and the
+  toggles leave their synchronizer in the same clk_mem cycle. A toggle that
+  resolves one cycle before ``alive`` would bring back the lost half. Moving
+  the toggle clear one camera cycle after the fall of ``alive`` would remove
+  this dependence and was not done.
 * The grant that falls in the cycle its frame is made invalid, and so is
   cancelled by frame rotation, is not reached by any test.
 * frame_go waits for ``cache_idle`` with no time-out, so a cache that never

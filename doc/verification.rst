@@ -261,6 +261,12 @@ camera frame it came from.
      - clk_mem reset for 2 us with both views flooding, a request in the first cycle after
      - No refill accepted during reset, a request in the first cycle after it served, capture resumes and cameras are shown again
      -
+   * - ``camera-reset-phases``
+     - cam 1 domain reset six times for 5 us, each two output frames and four camera lines after the
+       previous, so that the reset meets the stripe toggles in each of their states
+     - As ``camera-reset``, and camera 1 shown again at one of the three boundaries after each reset.
+       Fails on the capture unit before 7a80d05
+     -
    * - ``camera-reset-vsync``
      - cam 0 domain reset for at least 5 us, released so that the first edge sampling it low carries
        the first byte of a VSYNC (``--release-lead N`` moves the release N edges earlier)
@@ -687,7 +693,7 @@ matching test fails on it.
      - View 0 built with ``H_SYNC_0`` 15 (a parameter fault)
      - HSYNC position check
 
-``make -f tb/tb.mk tb-top-port-plant`` (outside CI, about 2 minutes with three
+``make -f tb/tb.mk tb-top-port-plant`` (outside CI, about 2.5 minutes with three
 jobs) copies ``rtl/`` with the faults of ``tb/top/port_faults.py`` planted,
 builds the runner from the copy, runs the five scenarios concerned and
 passes only if each fault is reported with its message.
@@ -707,6 +713,10 @@ passes only if each fault is reported with its message.
      - ``reset_camera_mid_frame``, stripe RAM written in reset
    * - ``TWI_QUARTER`` 60 (a parameter fault)
      - ``dropped_and_relink``, SCL low for less than 4.7 us
+   * - Two-wire write data taken one bit low in TWI_CONTROL
+     - ``dropped_and_relink``, the device register holds the wrong byte
+   * - Capture left capturing after a camera reset
+     - ``reset_camera_mid_frame``, a pixel taken before the first VSYNC after the reset
    * - Link monitor ignores LOCK
      - ``dropped_and_relink``, STATUS.link_up read 1 while LOCK is low
    * - SDRAM CKE high in reset
@@ -910,10 +920,10 @@ no port check, fails the run.
      - ``reset_pix1_mid_frame``, ``reset_pix0_then_pix1``
      - Video port 1 blank
      - As for clk_pix0
-   * - cam 2
+   * - cam 0 to 3
      - ``reset_camera_mid_frame``
      - No write to the stripe RAM
-     - Camera 2 is taken as down from the reset to its first VSYNC after it, and the
+     - Each camera is reset alone in turn. It is taken as down from the reset to its first VSYNC after it, and the
        frame the reset cut is never shown. No pixel is taken before that VSYNC, which
        covers the pixel in the first cycle after the reset. A VSYNC in the first
        cycle is checked in ``tb-memory-camera-reset-vsync``
@@ -974,7 +984,7 @@ Scenarios
        30 us. Raster 0 starts alone and raster 1 joins it.
      - S4
    * - ``reset_camera_mid_frame``
-     - cam 2 domain reset for 10 us
+     - cam 2, 0, 1 and 3 domain resets for 10 us, 400 us apart
      -
    * - ``commit_pending_writes``
      - A second load while the commit is pending
@@ -1096,7 +1106,7 @@ Running
 root::
 
     make -f tb/tb.mk BUILD=build/tb tb-cache     # three cache builds, two seeds each
-    make -f tb/tb.mk BUILD=build/tb tb-memory    # eight memory scenarios
+    make -f tb/tb.mk BUILD=build/tb tb-memory    # nine memory scenarios
     make -f tb/tb.mk BUILD=build/tb tb-plant     # planted faults
     make -f tb/tb.mk BUILD=build/tb tb-top       # top-level scenarios, short configuration
     make -f tb/tb.mk BUILD=build/tb tb-top-port-plant            # faults of the port checks, outside CI
@@ -1231,24 +1241,34 @@ a known miss until the RTL is fixed.
    * - ``tb-top``, all 15 short scenarios with the port probes
      - pass
      - 77066c0
+     - As below, with camera 2 alone reset in ``reset_camera_mid_frame``. The runs took
+       5 min 8 s with three jobs after a 59 s build
+   * - ``tb-top``, all 15 short scenarios, each camera reset in turn
+     - pass
+     - 7a80d05
      - Every compared frame equal to the model. Ports checked in reset for 2,630 clk_mem,
-       56 clk_ctrl, 6,823 and 4,123 clk_pix0, 3,414 and 2,064 clk_pix1 and 798 cam 2 cycles,
-       none failing. The first-cycle IRQ_ENABLE write and the 12 reads after the clk_ctrl
+       56 clk_ctrl, 6,823 and 4,123 clk_pix0, 3,414 and 2,064 clk_pix1 and 798 cycles of
+       each camera domain, none failing. Each camera's first pixel after its reset taken
+       796 cycles after the next VSYNC. The first-cycle IRQ_ENABLE write and the 12 reads after the clk_ctrl
        reset, the two STATUS reads around the clk_mem reset and the five two-wire and LOCK
        reads as expected. One write and one read on the two-wire devices with no protocol
        error, and camera 3 gray at the two compared boundaries after its LOCK loss. The
-       runs took 5 min 8 s with three jobs after a 59 s build. The changed scenarios took
+       runs took 4 min 50 s with three jobs. The changed scenarios took
        74, 60 and 59 s (``dropped_and_relink``, ``reset_ctrl_during_copy``,
-       ``reset_mem_mid_traffic``) against 76, 61 and 59 s at 69fc591, run side by side
+       ``reset_mem_mid_traffic``) against 76, 61 and 59 s at 69fc591, run side by side at
+       77066c0. ``reset_camera_mid_frame`` with four camera resets took 71 s at 7a80d05 and
+       55 s, as at 69fc591, once the runner marked the first pixel after a release
+       without a search (run alone)
    * - ``tb-top-port-plant``
-     - 7 of 7 caught
-     - 77066c0
-     - 2 min 4 s with three jobs, including the build
-   * - ``tb-memory``, seven scenarios, and ``tb-memory-reset``
+     - 7 of 7 caught, then 9 of 9
+     - 77066c0, 7a80d05 with the two faults added
+     - 2 min 4 s and 2 min 27 s with three jobs, including the build
+   * - ``tb-memory``, eight scenarios, and ``tb-memory-reset``
      - pass
-     - c5f83b2
-     - With the event pulses counted by the bench, 5.5 s for the seven runs with three
-       jobs and 1.7 s for the reset
+     - 7a80d05
+     - With the event pulses counted by the bench and ``camera-reset-phases`` added,
+       14.7 s for the nine runs with two jobs (``camera-reset-phases`` alone 4.4 s). At
+       c5f83b2 the seven runs of ``tb-memory`` took 5.5 s with three jobs
    * - ``tb-memory-camera-first-cycle``
      - known miss
      - c5f83b2
@@ -1345,7 +1365,9 @@ Not yet covered
   and ``tb-memory-camera-reset-vsync``), and the top level checks the pixel
   in the first camera cycle and the SPI frame in the first clk_ctrl cycle.
 * An SPI frame cut by the clk_ctrl reset is checked in the register file test
-  only. Only camera 2 is reset alone at the top level.
+  only.
+* Camera resets at the top level come at one phase each. The stepped phases
+  run in the memory unit test only.
 * The new raster, alignment and SDRAM re-initialization checks have no
   planted fault yet.
 * The memory stall (R11) runs in the short configuration only, once, at one
