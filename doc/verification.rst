@@ -747,8 +747,12 @@ The runner loads a scenario file, renders nothing itself and takes the
 camera pictures from the scene renderer in ``tests/cases/``. It loads the
 register set over SPI and commits it, drives the cameras, both SDRAM devices,
 six two-wire devices and both video sinks, and applies timed events: a link
-drop, a DOMAIN_RESET bit held for a time, and a register load with COMMIT,
-of the scenario's set or of another one. Bus writes go out in the order they
+drop, a LOCK loss with the clock running (``lock_drop``), a DOMAIN_RESET bit
+held for a time, a register load with COMMIT, of the scenario's set or of
+another one, a COMMIT alone (``commit_again``), a STATUS read of
+``commit_busy`` (``commit_busy``), and a two-wire write, read or transfer to
+an absent device (``twi_write``, ``twi_read``, ``twi_absent``) with its
+TWI_STATUS read after the given time. Bus writes go out in the order they
 are queued, so an event takes effect when the frames queued before it have
 left the bus. The runner takes the time of every write from the rise of its
 CS_N and bases its expectations on those times.
@@ -1249,20 +1253,20 @@ a known miss until the RTL is fixed.
      - Every compared frame equal to the model. Ports checked in reset for 2,630 clk_mem,
        56 clk_ctrl, 6,823 and 4,123 clk_pix0, 3,414 and 2,064 clk_pix1 and 798 cycles of
        each camera domain, none failing. Each camera's first pixel after its reset taken
-       796 cycles after the next VSYNC. The first-cycle IRQ_ENABLE write and the 12 reads after the clk_ctrl
-       reset, the two STATUS reads around the clk_mem reset and the five two-wire and LOCK
-       reads as expected. One write and one read on the two-wire devices with no protocol
-       error, and camera 3 gray at the two compared boundaries after its LOCK loss. The
-       runs took 4 min 50 s with three jobs. The changed scenarios took
-       74, 60 and 59 s (``dropped_and_relink``, ``reset_ctrl_during_copy``,
-       ``reset_mem_mid_traffic``) against 76, 61 and 59 s at 69fc591, run side by side at
-       77066c0. ``reset_camera_mid_frame`` with four camera resets took 71 s at 7a80d05 and
-       55 s, as at 69fc591, once the runner marked the first pixel after a release
-       without a search (run alone)
+       796 cycles after the next VSYNC. The first-cycle IRQ_ENABLE write and the 12 reads
+       after the clk_ctrl reset, the two STATUS reads around the clk_mem reset and the
+       five two-wire and LOCK reads as expected. One write and one read on the two-wire
+       devices with no protocol error, and camera 3 gray at the two compared boundaries
+       after its LOCK loss. The runs took 4 min 50 s with three jobs. Run three side by
+       side at 77066c0, ``dropped_and_relink``, ``reset_ctrl_during_copy`` and
+       ``reset_mem_mid_traffic`` took 74, 60 and 59 s against 76, 61 and 59 s at 69fc591.
+       ``reset_camera_mid_frame`` with four camera resets took 71 s at 7a80d05 and 55 s at
+       0caa591, where the runner marks the first pixel after a release without a search,
+       against 55 s with one reset at 69fc591
    * - ``tb-top-port-plant``
      - 7 of 7 caught, then 9 of 9
-     - 77066c0, 7a80d05 with the two faults added
-     - 2 min 4 s and 2 min 27 s with three jobs, including the build
+     - 77066c0, 0caa591 with the two faults added
+     - 2 min 4 s and 2 min 3 s with three jobs, including the build
    * - ``tb-memory``, eight scenarios, and ``tb-memory-reset``
      - pass
      - 7a80d05
