@@ -530,8 +530,8 @@ dropped until a clk_mem reset. The fix relies on ``alive`` and the toggles
 leaving one synchronizer in the same cycle.
 
 A VSYNC that reaches the capture unit before the handshake after a camera
-reset has completed, up to 10 camera cycles after the release in the unit
-test, starts no frame and does not bring the link up. The camera is then
+reset has completed, within the first 11 camera cycles after the release in
+the unit test, starts no frame and does not bring the link up. The camera is then
 shown one camera frame later. This departs from the clock and reset plan,
 which serves an access in the first cycle after a reset as in normal
 operation, and is a known issue.

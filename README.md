@@ -52,7 +52,7 @@ Figures below name the commit and run that made them.
 
 | Requirement or target | State |
 |---|---|
-| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation. The 15 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera, spliced outage, a reset of each domain alone, overlapping pixel-domain resets, writes during a pending commit) pass at 1fc9b55 (CI run on a clean clone). At 77066c0 they also check every port behind a domain while it is in reset, an SPI write in the first clk_ctrl cycle after a reset, what each reset keeps, two-wire transfers and a LOCK loss, and at 7a80d05 each camera domain is reset in turn, which found a camera lost for good after its reset, now fixed (`tb-top`, run with three jobs). A VSYNC in the first ten camera cycles after a camera reset is still lost (`tb-memory-camera-first-cycle`, a known miss). At full size every compared frame of the seam, panorama, dropped-link (2d5d0ee) and edge (d56ec8a) scenarios equals the model bit for bit in both views (`runs/frame-full`). |
+| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation. The 15 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera, spliced outage, a reset of each domain alone, overlapping pixel-domain resets, writes during a pending commit) pass at 1fc9b55 (CI run on a clean clone). At 77066c0 they also check every port behind a domain while it is in reset, an SPI write in the first clk_ctrl cycle after a reset, what each reset keeps, two-wire transfers and a LOCK loss, and at 7a80d05 each camera domain is reset in turn, which found a camera lost for good after its reset, now fixed (`tb-top`, run with three jobs). A VSYNC in the first 11 camera cycles after a camera reset is still lost (`tb-memory-camera-first-cycle`, a known miss). At full size every compared frame of the seam, panorama, dropped-link (2d5d0ee) and edge (d56ec8a) scenarios equals the model bit for bit in both views (`runs/frame-full`). |
 | Model coordinates within 1/16 source pixel of the double-precision mapping | Met: worst 0.0073 px over 792 calibration and view cases (`geometry-model`, 29de7c0). |
 | Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on 22 of 23 full-size scenes (worst 0.969, 1,306 of 1,536 blocks, 0.679), driven by the bit-exact geometry (`runs/trace-sizing`). One steep wide-band panorama misses and is listed. |
 | Protocol models of frame rotation and the tile cache | Done: no error at 2.2 and 2.4 million states, ten planted bugs caught (`runs/models-murphi`). |
