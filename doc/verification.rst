@@ -1263,6 +1263,11 @@ a known miss until the RTL is fixed.
        ``reset_camera_mid_frame`` with four camera resets took 71 s at 7a80d05 and 55 s at
        0caa591, where the runner marks the first pixel after a release without a search,
        against 55 s with one reset at 69fc591
+   * - ``tb-top``, all 15 short scenarios
+     - pass
+     - 03ab262
+     - Outcome as at 7a80d05 with the runner of 0caa591. 7 min 27 s with two jobs
+       beside a synthesis run
    * - ``tb-top-port-plant``
      - 7 of 7 caught, then 9 of 9
      - 77066c0, 0caa591 with the two faults added
