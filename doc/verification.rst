@@ -35,6 +35,8 @@ Testbench structure
      - Clock scheduler on a picosecond time line
    * - ``tb/top/runner.cpp``
      - Top-level scenario runner around ``svm_core``
+   * - ``tb/top/port_faults.py``
+     - Faults planted in a copy of ``rtl/`` for the runner's port and reset checks
    * - ``tb/scenarios/*.scn``
      - Top-level scenario descriptions
    * - ``tb/scenarios/limits/*.scn``
@@ -1290,8 +1292,8 @@ a known miss until the RTL is fixed.
        each release and joined 2 to 3 cycles after it. 22.8 s in all
    * - ``planted-faults``
      - known miss
-     - 78a361c
-     - M3 and M17 caught, M18 survives (70.3 s)
+     - 78a361c, 270dcdc
+     - M3 and M17 caught, M18 survives (70.3 s, and 83.5 s at 270dcdc)
    * - ``geometry-rtl``, 60 checks
      - pass
      - f4f06e1
