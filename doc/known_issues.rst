@@ -11,7 +11,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Reason
      - Status
    * - The design does not fit the LFE5U-85F.
-     - Packed at 1fc9b55 the design takes 115,859 logic cells (TRELLIS_COMB) against 83,640, 76,088 flip-flops, 244 DP16KD against 208 and 144 MULT18X18D against 156 (``runs/synth-full``), against 121,754, 78,542, 248 and 116 at 0c44bc0. Counted by unit at 1fc9b55 each geometry unit takes about 34,800 logic cells, 31 EBR and 44 multipliers and each tile cache about 14,200 and 67 EBR (``runs/synth-hierarchy``). Bit-exact trimming of the geometry saved about 2,400 cells a unit, while a fit at 85% of the device needs about 22,000 less a unit.
+     - Packed at 1fc9b55 the design takes 115,859 logic cells (TRELLIS_COMB) against 83,640, 76,088 flip-flops, 244 DP16KD against 208 and 144 MULT18X18D against 156 (``runs/synth-full``), against 121,754, 78,542, 248 and 116 at 0c44bc0. At 03ab262, with the memory side's twelve 32-bit event counters removed, ``make pack`` gives 115,539 logic cells and 75,340 flip-flops with the same block RAMs and multipliers, 847 logic cells fewer than at 538804b. Counted by unit at 1fc9b55 each geometry unit takes about 34,800 logic cells, 31 EBR and 44 multipliers and each tile cache about 14,200 and 67 EBR (``runs/synth-hierarchy``). Bit-exact trimming of the geometry saved about 2,400 cells a unit, while a fit at 85% of the device needs about 22,000 less a unit.
      - Open. The geometry arithmetic must be reduced in the model and then in the RTL, as the synthesis record describes.
    * - LUTs: 44,800 in the requirements' table, 51,712 estimated.
      - The table gives 4 x 700 + 2 x 1,500 + 1,800 + 2 x 7,500 + 2 x 5,500 + 2 x 4,000 + 2 x 600 + 2,000 = 44,800. The estimate adds 6,912 LUT sites for the tag arrays of both caches in LUT RAM, because tags read for every way in one cycle would need 16 EBR per cache (230 EBR in all, over the device). The synthesized design is above both figures (first row).
@@ -70,11 +70,20 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Whole-device place and route does not complete.
      - The first grade 8 run (``runs/pnr-grade8-first``) started the static placer at 145.57% of the logic cells and 119.23% of the block RAM and could not legalise the last 793 cells. No clock, hold or seed figure exists for the whole device, and grade 7 has not been started.
      - Open. It waits for a design that fits.
+   * - A VSYNC in the first camera cycles after a camera reset is lost.
+     - The clock and reset plan serves an access in the first cycle after a reset as in normal operation. After a reset of one camera domain the capture unit first repeats its handshake with clk_mem, and a VSYNC that reaches the capture unit before the handshake ends starts no frame and does not bring the link up. ``tb-memory-camera-reset-vsync`` releases camera 0 at the edge of a VSYNC and finds that frame not published. With ``--release-lead`` the frame is lost for a release up to 10 edges before the VSYNC and published from 11 edges on. The camera is then shown one camera frame later than the rule allows. A fix needs the handshake to finish before the first VSYNC can arrive, or the VSYNC to be held until it has, which is a change to the capture unit and its protocol model, not made here.
+     - Open. The check ``tb-memory-camera-first-cycle`` is a known miss.
+   * - A camera reset could lose the camera until a clk_mem reset.
+     - Found by ``reset_camera_mid_frame`` once it reset each camera in turn: camera 1 stayed gray for the rest of the run. The memory unit test, swept over 60 reset times in 0.47 ms, lost the camera for 12 of them. clk_mem took a stripe toggle that the camera side cleared with its reset as the arrival of a half, and the writer then waited for good for the other half. From 7a80d05 the capture unit takes no event while ``alive`` is seen low, all 60 reset times pass and ``tb-memory`` runs six resets at stepped phases (``camera-reset-phases``). The fix assumes that ``alive`` and the toggles leave their synchronizer in the same cycle (memory chapter, Open points).
+     - Closed in simulation, with the synchronizer assumption open.
+   * - Planted fault M18 survives.
+     - M6 left the active rows when the frame rotation counters were removed, and M18 was drawn in its place: ``buffer_half[0] == h[0]`` turned into ``!=`` in the urgency of the capture unit's tile writer. ``memory-smoke`` passes with it, and so do ``tb-memory`` ``steady`` and ``flood`` (run by hand). The fault changes only when the last block of a half stops counting towards urgency, and no test loads the writers until a half's timer reaches two line periods, so none can see it. It is not shown to be equivalent.
+     - Open. ``planted-faults`` fails and is listed as a known miss until a loaded writer test catches M18 or it is shown equivalent.
    * - A CI run takes about 21 minutes.
-     - On a clean clone at 538804b ``.ci/run`` took 21 min 24 s with the whole-device synthesis and packing in a lane of its own (12 min 0 s), so a run is just over the 20 minutes it aims at and well inside its limit.
+     - On a clean clone at 538804b ``.ci/run`` took 21 min 24 s with the whole-device synthesis and packing in a lane of its own (12 min 0 s), so a run is just over the 20 minutes it aims at and well inside its limit. The checks added or changed since, each timed alone on this machine, add a few seconds: ``camera-reset-phases`` in ``tb-memory`` 4.4 s, ``tb-memory-camera-first-cycle`` 1.3 s, the first-cycle raster cases 0.6 s over both seeds of ``tb-output``, and ``io-budget-selftest`` one case of about 0.1 s, while the changed ``tb-top`` scenarios take as long as before within 2 s (verification chapter, Results). A whole CI run was not repeated.
      - Accepted until the design shrinks, which shortens the synthesis.
    * - The I/O timing budget rests on assumed figures.
-     - ``io-budget`` gives a positive margin on every interface at grades 8 and 7 with the figures marked assumed in the I/O timing budget chapter (section "Assumed figures"), among them the SDRAM tAC and the clock network delay of the camera ports. The smallest margin is the SDRAM read setup at grade 7, 0.369 ns. SPI reads miss the master's setup at 12.5 MHz, so SCK is limited to 10 MHz, while the control chapter and the clock and reset plan still name 12.5 MHz.
+     - ``io-budget`` gives a positive margin on every interface at grades 8 and 7 with the figures marked assumed in the I/O timing budget chapter (section "Assumed figures"), among them the SDRAM tAC and the clock network delay of the camera ports. The smallest margin is the SDRAM read setup at grade 7, 0.369 ns. SPI reads miss the master's setup at 12.5 MHz, so SCK is limited to 10 MHz in the interface and control chapters and the clock and reset plan, which ``io-budget`` compares with the budget.
      - Assumption, to be replaced by the figures of the chosen parts and board.
    * - Recovery from a mid-frame relink takes up to three output frames (98.8 ms).
      - Only complete frames are shown. A link that returns just after a VSYNC waits up to 33.34 ms for the next one, the frame is written 32.15 ms later and the next boundary can be 33.33 ms after that. Counted from the first VSYNC with the link up, recovery is 65.48 ms, inside two frames. ``dropped_and_relink`` in ``tb-top`` passes at 372a708, and relinks at the worst phases are not swept.

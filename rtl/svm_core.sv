@@ -147,9 +147,8 @@ module svm_core
   logic [1:0] view_running;
   logic frame_boundary;
   logic [3:0] link_up, camera_shown;
-  logic [3:0][31:0] cam_frames_valid, cam_frames_invalid, cam_dropped, cam_period;
-  logic [3:0][31:0] frames_valid_seen, frames_invalid_seen, dropped_seen;
-  logic [3:0] frame_valid_pulse, frame_invalid_pulse, dropped_pulse;
+  logic [3:0][31:0] cam_period;
+  logic [3:0] frame_valid_event, frame_invalid_event, camera_dropped_event;
   logic [5:0] link_pdb;
 
   svm_registers registers (
@@ -160,32 +159,13 @@ module svm_core
     .cam_config, .domain_reset_mem, .domain_reset_pix0, .domain_reset_pix1,
     .domain_reset_cam, .domain_reset_ctrl,
     .frame_boundary, .view_events, .view_running,
-    .cam_frame_valid(frame_valid_pulse), .cam_frame_invalid(frame_invalid_pulse),
-    .cam_dropped(dropped_pulse), .cam_period, .link_up, .camera_shown,
+    .cam_frame_valid(frame_valid_event), .cam_frame_invalid(frame_invalid_event),
+    .cam_dropped(camera_dropped_event), .cam_period, .link_up, .camera_shown,
     .camera_registers, .view_registers, .registers_applied()
   );
 
   assign cam_pdb = link_pdb[3:0];
   assign ser_pdb = link_pdb[5:4];
-
-  // the memory side keeps totals, the register file counts pulses
-  always_ff @(posedge clk_mem) begin
-    if (reset_mem) begin
-      frames_valid_seen <= '0;
-      frames_invalid_seen <= '0;
-      dropped_seen <= '0;
-    end else begin
-      frames_valid_seen <= cam_frames_valid;
-      frames_invalid_seen <= cam_frames_invalid;
-      dropped_seen <= cam_dropped;
-    end
-  end
-
-  for (genvar camera = 0; camera < 4; camera++) begin : camera_events
-    assign frame_valid_pulse[camera] = cam_frames_valid[camera] != frames_valid_seen[camera];
-    assign frame_invalid_pulse[camera] = cam_frames_invalid[camera] != frames_invalid_seen[camera];
-    assign dropped_pulse[camera] = cam_dropped[camera] != dropped_seen[camera];
-  end
 
   // memory side
   logic [1:0][1:0] refill_request_valid, refill_request_ready, refill_response_valid, refill_response_last;
@@ -210,6 +190,7 @@ module svm_core
   assign memory_request_valid = refill_hold ? '0 : refill_request_valid;
   assign refill_request_ready = refill_hold ? '0 : memory_request_ready;
 
+
   svm_memory #(
     .CAMERA_WIDTH(CAMERA_WIDTH), .CAMERA_HEIGHT(CAMERA_HEIGHT),
     .LINE_PERIOD_NOMINAL(LINE_PERIOD), .FRAME_PERIOD_NOMINAL(FRAME_PERIOD),
@@ -223,8 +204,7 @@ module svm_core
     .refill_request_address, .refill_response_valid, .refill_response_data, .refill_response_last,
     .frame_boundary, .cache_idle, .cache_flush, .cache_flush_done, .frame_go,
     .locked_slot, .camera_shown,
-    .link_up, .cam_frames_valid, .cam_frames_invalid, .cam_dropped, .cam_period,
-    .frame_invalid_event(), .camera_dropped_event(),
+    .link_up, .cam_period, .frame_valid_event, .frame_invalid_event, .camera_dropped_event,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
   );
@@ -311,5 +291,23 @@ module svm_core
       view_events[view].late_discarded = late_discarded[view];
     end
   end
+
+`ifndef SYNTHESIS
+  // port probes, read by the top-level runner
+  logic [7:0] probe_resets /* verilator public_flat_rd */;
+  logic [3:0] probe_refill_valid /* verilator public_flat_rd */;
+  logic [3:0] probe_refill_ready /* verilator public_flat_rd */;
+  logic [1:0] probe_pixel_valid /* verilator public_flat_rd */;
+  logic [3:0] probe_capture_write /* verilator public_flat_rd */;
+
+  assign probe_resets = {reset_cam, reset_pix1, reset_pix0, reset_mem, reset_ctrl};
+  assign probe_refill_valid = memory_request_valid;
+  assign probe_refill_ready = memory_request_ready;
+  assign probe_pixel_valid = pixel_valid;
+
+  for (genvar camera = 0; camera < 4; camera++) begin : capture_probe
+    assign probe_capture_write[camera] = memory.camera[camera].capture.ram_write;
+  end
+`endif
 
 endmodule

@@ -33,7 +33,7 @@ tb-cache: tb-cache-2048 tb-cache-1024 tb-cache-512
 # memory side against the SDRAM device and camera models
 tb_memory_parameters = -GCAMERA_WIDTH=128 -GCAMERA_HEIGHT=80 -GLINE_PERIOD_NOMINAL=635 \
   -GFRAME_PERIOD_NOMINAL=53375 -GDRIFT_PPM=100 -GGUARD_CYCLES=48 -GINIT_CYCLES=1000
-tb_memory_scenarios = steady flood splice splice-short splice-long splice-noise camera-reset memory-reset
+tb_memory_scenarios = steady flood splice splice-short splice-long splice-noise camera-reset camera-reset-phases memory-reset
 
 $(BUILD)/memory/memory_test: $(tb_memory_sources) tb/unit/memory/memory_test.cpp $(tb_model_headers) tb/top/clocks.h
 	@mkdir -p $(BUILD)/memory
@@ -49,6 +49,10 @@ $(foreach scenario,$(tb_memory_scenarios),$(eval $(call tb_memory_run,$(scenario
 
 .PHONY: tb-memory $(addprefix tb-memory-,$(tb_memory_scenarios))
 tb-memory: $(addprefix tb-memory-,$(tb_memory_scenarios))
+
+# a camera reset released at the edge of a VSYNC, a known miss kept apart from tb-memory
+$(eval $(call tb_memory_run,camera-reset-vsync))
+.PHONY: tb-memory-camera-reset-vsync
 
 # planted faults, each run must fail or the checks are blind to it
 tb_plant_cache = $(BUILD)/plant_cache
@@ -183,6 +187,19 @@ tb-top-limits-window: tb-top-limits-budget_below_load
 .PHONY: tb-top-limits tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset tb-top-limits-window \
   $(addprefix tb-top-,$(tb_full_scenarios))
 tb-top-limits: tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset tb-top-limits-window
+
+# faults that the port and reset checks of the runner must catch, outside CI (about 4 minutes)
+tb_port_plant = $(BUILD)/plant_top
+
+.PHONY: tb-top-port-plant
+tb-top-port-plant: $(TB_MODEL_BUILD)/svm_model $(foreach case,$(tb_scene_cases),$(BUILD)/scenes/$(case)/registers.txt)
+	python3 tb/top/port_faults.py --plant $(tb_port_plant)/rtl
+	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_core $(TB_CORE_SHORT) -CFLAGS "$(TB_CXXFLAGS) $(TB_HOOKS)" \
+	  -Mdir $(tb_port_plant)/obj -o svm_runner $(patsubst rtl/%,$(tb_port_plant)/rtl/%,$(TB_CORE_FILES)) \
+	  tb/top/runner.cpp > $(tb_port_plant)/build.log 2>&1 || { tail -n 30 $(tb_port_plant)/build.log; exit 1; }
+	SCENES=$(abspath $(BUILD)/scenes) TB_JOBS=$(TB_JOBS) python3 tb/top/port_faults.py --run \
+	  $(tb_port_plant)/obj/svm_runner $(TB_MODEL_BUILD)/svm_model $(tb_port_plant)
+
 
 tb-top-full: tb-top-limits $(BUILD)/top_full/svm_runner $(TB_MODEL_BUILD)/svm_model \
   $(foreach case,$(tb_full_cases),$(BUILD)/scenes_full/$(case)/registers.txt)

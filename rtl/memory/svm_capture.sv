@@ -38,8 +38,6 @@ module svm_capture #(
   input  logic [1:0]           write_data_pop,
   output logic [1:0][31:0]     write_data,
 
-  output logic [31:0]          frames_valid,
-  output logic [31:0]          frames_invalid,
   output logic                 frame_invalid_event
 );
 
@@ -306,10 +304,10 @@ module svm_capture #(
   logic       writer_busy;
 
   logic mem_running;
-  wire [1:0] arrival_now = mem_running ? done_sync ^ done_seen : 2'b00;
+  wire [1:0] arrival_now = mem_running && alive_sync ? done_sync ^ done_seen : 2'b00;
   logic [1:0] arrival;
   logic line_event;
-  wire overflow_event = mem_running && (overflow_sync != overflow_seen);
+  wire overflow_event = mem_running && alive_sync && (overflow_sync != overflow_seen);
   assign ack = mem_running;
 
   // the camera can drop and raise alive while clk_mem is still in reset, so the low phase
@@ -353,14 +351,14 @@ module svm_capture #(
       done_seen <= done_sync;
     end
 
-  assign vsync_event = mem_running && (vsync_sync != vsync_seen);
+  assign vsync_event = mem_running && alive_sync && (vsync_sync != vsync_seen);
 
   // line starts are counted one cycle after the edge, which shifts every line alike
   always_ff @(posedge clk_mem)
     if (reset)
       line_event <= 1'b0;
     else
-      line_event <= mem_running && (line_sync != line_seen);
+      line_event <= mem_running && alive_sync && (line_sync != line_seen);
 
   // frame checks
   logic                   vsync_event_q;
@@ -484,8 +482,6 @@ module svm_capture #(
     if (reset) begin
       frame_active <= 1'b0;
       frame_granted <= 1'b0;
-      frames_valid <= '0;
-      frames_invalid <= '0;
       write_flag <= '0;
       write_waiting <= '0;
       vsync_event_q <= 1'b0;
@@ -519,11 +515,6 @@ module svm_capture #(
         if (arrived_belongs)
           next_row <= next_row + 1'b1;
       end
-
-      if (frame_invalid_event)
-        frames_invalid <= frames_invalid + 1'b1;
-      if (frame_complete)
-        frames_valid <= frames_valid + 1'b1;
 
       // a frame without a grant has no slot to hand back. a grant in the same cycle is
       // kept out of the invalidate path and sent with the abandon, which cancels it

@@ -82,6 +82,12 @@ struct Scenario {
     uint64_t drop_at_frame = 3;
     int reset_camera = -1;
     uint64_t reset_camera_at_ps = 0;
+    // further resets of the same camera, each this far after the previous
+    int reset_camera_count = 1;
+    uint64_t reset_camera_spacing_ps = 0;
+    // the release waits until the edge that brings the camera's VSYNC is release_lead edges away
+    bool release_at_vsync = false;
+    unsigned release_lead = 0;
     bool noisy_drop = false;
     bool reset_memory = false;
     uint64_t reset_memory_at_ps = 0;
@@ -162,6 +168,10 @@ public:
     std::map<uint64_t, uint64_t> go_delay_ps;
     uint64_t current_output_frame = 0;
     long blocks_read = 0;
+
+    // event pulses counted as the register file counts them, cleared by a clk_mem reset
+    uint32_t frames_valid[4] = {0, 0, 0, 0}, frames_invalid[4] = {0, 0, 0, 0}, dropped[4] = {0, 0, 0, 0};
+    unsigned events_previous = 0;
     long words_unmatched = 0;
     unsigned previous_ready = 0;
 
@@ -241,6 +251,8 @@ public:
     uint64_t drop_end_ps = 0;
     uint64_t relink_ps = 0;
     bool camera_reset_done = false;
+    int camera_resets = 0;
+    std::vector<uint64_t> camera_releases;
     bool memory_reset_done = false;
     uint64_t memory_reset_end_ps = 0;
 
@@ -267,18 +279,44 @@ public:
                             port.current_line());
             }
         }
-        if (scenario.reset_camera >= 0 && !camera_reset_done && now >= scenario.reset_camera_at_ps) {
+        if (scenario.reset_camera >= 0 && camera_resets < scenario.reset_camera_count &&
+            now >= scenario.reset_camera_at_ps + uint64_t(camera_resets) * scenario.reset_camera_spacing_ps) {
             camera_reset_done = true;
+            camera_resets++;
             unsigned camera = unsigned(scenario.reset_camera);
             camera_reset |= 1u << camera;
             uint64_t end = now + 5000000;
-            disturbed[camera].push_back({now - FRAME_PERIOD * MEM_PS, end + FRAME_PERIOD * MEM_PS / 8});
+            disturbed[camera].push_back({now, end + FRAME_PERIOD * MEM_PS / 8});
             camera_reset_end_ps = end;
             std::printf("  camera %u reset at %.3f ms for 5 us, line %u\n", camera, now * 1e-9,
                         cameras[camera]->current_line());
         }
-        if (camera_reset_done && camera_reset && now >= camera_reset_end_ps)
-            camera_reset = 0;
+        if (camera_reset_done && camera_reset && now >= camera_reset_end_ps) {
+            CameraPort& port = *cameras[scenario.reset_camera];
+            if (!scenario.release_at_vsync) {
+                camera_reset = 0;
+                camera_releases.push_back(now);
+            } else if ((port.byte_count + scenario.release_lead) % port.frame_clocks() == 0) {
+                // the next rising edge samples the reset low, and with no lead it carries the first VSYNC byte
+                camera_reset = 0;
+                dut->cam_reset = 0;
+                vsync_frame = (port.byte_count + scenario.release_lead) / port.frame_clocks();
+                vsync_valid_before = frames_valid[scenario.reset_camera];
+                std::printf("  camera %d reset released for the edge of the VSYNC of its frame %lu\n",
+                            scenario.reset_camera, (unsigned long)vsync_frame);
+            }
+        }
+        // that frame is published once its last stripe is written, four lines into the next frame
+        if (vsync_frame && !vsync_judged) {
+            CameraPort& port = *cameras[scenario.reset_camera];
+            if (port.current_frame() > vsync_frame && port.current_line() >= 6) {
+                vsync_judged = true;
+                uint32_t published = frames_valid[scenario.reset_camera] - vsync_valid_before;
+                check.expect(published == 1, "camera %d: the frame whose VSYNC came in the first cycle after the "
+                             "reset was not published (%u frames counted valid since)", scenario.reset_camera,
+                             published);
+            }
+        }
         if (scenario.reset_memory && !memory_reset_done && now >= scenario.reset_memory_at_ps) {
             memory_reset_done = true;
             reset = true;
@@ -295,6 +333,9 @@ public:
         }
     }
     uint64_t camera_reset_end_ps = 0;
+    uint64_t vsync_frame = 0;
+    uint32_t vsync_valid_before = 0;
+    bool vsync_judged = false;
     bool first_cycle_after_reset = false;
     bool in_reset_seen = false;
 
@@ -328,6 +369,22 @@ public:
                 port.outstanding[channel].push_back(request);
                 port.holding[channel] = false;
             }
+
+        // each event is a single-cycle pulse, never a level
+        unsigned events = unsigned(top.frame_valid_event) | unsigned(top.frame_invalid_event) << 4 |
+                          unsigned(top.camera_dropped_event) << 8;
+        check.expect((events & events_previous) == 0, "cycle %lu: event outputs %03x high for a second cycle", cycle,
+                     events & events_previous);
+        events_previous = events;
+        for (unsigned camera = 0; camera < 4; camera++) {
+            if (was_reset) {
+                frames_valid[camera] = frames_invalid[camera] = dropped[camera] = 0;
+                continue;
+            }
+            frames_valid[camera] += (top.frame_valid_event >> camera) & 1u;
+            frames_invalid[camera] += (top.frame_invalid_event >> camera) & 1u;
+            dropped[camera] += (top.camera_dropped_event >> camera) & 1u;
+        }
 
         top.clk_mem = 1;
         top.eval();
@@ -696,6 +753,19 @@ Scenario pick(const std::string& name)
         scenario.frames = 10;
         scenario.reset_camera = 1;
         scenario.reset_camera_at_ps = 4 * OUTPUT_FRAME_PS + 150000000;
+    } else if (name == "camera-reset-phases") {
+        // six resets whose phase in the camera frame steps by one stripe, so that the stripe toggles
+        // meet the reset in each of their states
+        scenario.frames = 18;
+        scenario.reset_camera = 1;
+        scenario.reset_camera_at_ps = 4 * OUTPUT_FRAME_PS + 150000000;
+        scenario.reset_camera_count = 6;
+        scenario.reset_camera_spacing_ps = 2 * OUTPUT_FRAME_PS + 20333333;  // and four lines of 366 byte clocks
+    } else if (name == "camera-reset-vsync") {
+        scenario.frames = 10;
+        scenario.reset_camera = 0;
+        scenario.reset_camera_at_ps = 4 * OUTPUT_FRAME_PS + 150000000;
+        scenario.release_at_vsync = true;
     } else if (name == "memory-reset") {
         scenario.frames = 10;
         scenario.flood = true;
@@ -715,6 +785,8 @@ int main(int argc, char** argv)
     std::string name = "steady";
     uint64_t seed = 1;
     uint64_t release_gap_ps = 0;
+    unsigned release_lead = 0;
+    uint64_t camera_reset_ps = 0;
     int read_latency = READ_LATENCY;
     for (int index = 1; index < argc; index++) {
         if (!std::strcmp(argv[index], "--seed") && index + 1 < argc)
@@ -725,8 +797,15 @@ int main(int argc, char** argv)
             read_latency = std::atoi(argv[++index]);
         else if (!std::strcmp(argv[index], "--release-gap-ns") && index + 1 < argc)
             release_gap_ps = std::strtoull(argv[++index], nullptr, 0) * 1000;
+        else if (!std::strcmp(argv[index], "--release-lead") && index + 1 < argc)
+            release_lead = unsigned(std::atoi(argv[++index]));
+        else if (!std::strcmp(argv[index], "--camera-reset-ns") && index + 1 < argc)
+            camera_reset_ps = std::strtoull(argv[++index], nullptr, 0) * 1000;
     }
     Scenario scenario = pick(name);
+    scenario.release_lead = release_lead;
+    if (camera_reset_ps && scenario.reset_camera >= 0)
+        scenario.reset_camera_at_ps = camera_reset_ps;
     std::printf("memory side, scenario %s, seed %lu, SDRAM read data %d cycles after READ\n", name.c_str(), seed,
                 read_latency);
     Bench bench(scenario, seed, read_latency);
@@ -755,10 +834,10 @@ int main(int argc, char** argv)
         std::printf("  %5.2f ms  boundaries %lu  shown %x  link %x  valid %u %u %u %u  invalid %u %u %u %u  dropped %u "
                     "%u %u %u  blocks read %ld\n",
                     bench.scheduler.now_ps * 1e-9, bench.boundaries, bench.shown, unsigned(top.link_up),
-                    top.cam_frames_valid[0], top.cam_frames_valid[1], top.cam_frames_valid[2],
-                    top.cam_frames_valid[3], top.cam_frames_invalid[0], top.cam_frames_invalid[1],
-                    top.cam_frames_invalid[2], top.cam_frames_invalid[3], top.cam_dropped[0], top.cam_dropped[1],
-                    top.cam_dropped[2], top.cam_dropped[3], bench.blocks_read);
+                    bench.frames_valid[0], bench.frames_valid[1], bench.frames_valid[2],
+                    bench.frames_valid[3], bench.frames_invalid[0], bench.frames_invalid[1],
+                    bench.frames_invalid[2], bench.frames_invalid[3], bench.dropped[0], bench.dropped[1],
+                    bench.dropped[2], bench.dropped[3], bench.blocks_read);
     }
     bench.run(end_ps);
     bench.judge();
@@ -770,18 +849,37 @@ int main(int argc, char** argv)
     Vsvm_memory& top = *bench.dut;
     Checker& check = bench.check;
     check.expect(bench.boundaries >= uint64_t(scenario.frames) - 1, "only %lu boundaries", bench.boundaries);
+    if (scenario.release_at_vsync)
+        check.expect(bench.vsync_judged, "camera %d: the release at a VSYNC was not reached", scenario.reset_camera);
+
+    // after each camera reset: a VSYNC within a frame, that frame written, then the next boundary
+    for (uint64_t release : bench.camera_releases) {
+        unsigned camera = unsigned(scenario.reset_camera);
+        int boundaries_after = 0;
+        bool back = false;
+        for (auto& [frame, time] : bench.boundary_times) {
+            if (time < release || !bench.shown_at.count(frame) || boundaries_after == 3)
+                continue;
+            boundaries_after++;
+            back |= (bench.shown_at[frame] >> camera) & 1u;
+        }
+        check.expect(back || boundaries_after < 3, "camera %u: not shown at the three boundaries after its reset "
+                     "ended at %.3f ms", camera, release * 1e-9);
+    }
     for (unsigned camera = 0; camera < 4; camera++) {
         bool affected = int(camera) == scenario.drop_camera || int(camera) == scenario.reset_camera ||
                         scenario.reset_memory;
         if (!affected)
-            check.expect(top.cam_frames_invalid[camera] == 0, "camera %u: %u frames invalid in undisturbed traffic",
-                         camera, top.cam_frames_invalid[camera]);
+            check.expect(bench.frames_invalid[camera] == 0, "camera %u: %u frames invalid in undisturbed traffic",
+                         camera, bench.frames_invalid[camera]);
         else if (!scenario.reset_memory)
-            check.expect(top.cam_frames_invalid[camera] >= 1, "camera %u: disturbance left no invalid frame counted",
+            check.expect(bench.frames_invalid[camera] >= 1, "camera %u: disturbance left no invalid frame counted",
                          camera);
         // a clk_mem reset clears the counts, so only frames begun after it and its SDRAM start count, and
         // the first of them may meet the stripe handshake still restarting
         uint32_t required = uint32_t(scenario.frames) - 4;
+        if (int(camera) == scenario.reset_camera)
+            required -= uint32_t(2 * scenario.reset_camera_count);
         if (scenario.reset_memory) {
             uint64_t restart_ps = scenario.reset_memory_at_ps + 2000000 + uint64_t(INIT_CYCLES) * MEM_PS;
             uint32_t after = 0;
@@ -789,8 +887,18 @@ int main(int argc, char** argv)
                 after += record.ended && record.vsync_ps > restart_ps;
             required = after > 0 ? after - 1 : 0;
         }
-        check.expect(top.cam_frames_valid[camera] >= required,
-                     "camera %u: only %u frames valid, %u expected", camera, top.cam_frames_valid[camera], required);
+        check.expect(bench.frames_valid[camera] >= required,
+                     "camera %u: only %u frames valid, %u expected", camera, bench.frames_valid[camera], required);
+
+        // no frame counted twice: at most every camera frame that ended, and one drop per boundary
+        uint32_t ended = 0;
+        for (auto& record : bench.cameras[camera]->frames)
+            ended += record.ended;
+        check.expect(bench.frames_valid[camera] + bench.frames_invalid[camera] <= ended + 1,
+                     "camera %u: %u valid and %u invalid frames counted, %u camera frames sent", camera,
+                     bench.frames_valid[camera], bench.frames_invalid[camera], ended);
+        check.expect(bench.dropped[camera] <= bench.boundaries, "camera %u: %u drops counted at %lu boundaries",
+                     camera, bench.dropped[camera], bench.boundaries);
         uint32_t period = top.cam_period[camera];
         check.expect(period >= FRAME_PERIOD - 15 && period <= FRAME_PERIOD + 15,
                      "camera %u: CAM_PERIOD %u, expected %d within the drift", camera, period, FRAME_PERIOD);
@@ -818,7 +926,7 @@ int main(int argc, char** argv)
         }
         check.expect(back && counted <= 2, "camera %u: shown again %lu output frames after the first VSYNC with link up",
                      camera, counted);
-        check.expect(top.cam_dropped[camera] >= 1, "camera %u: link drop counted in no CAM_DROPPED", camera);
+        check.expect(bench.dropped[camera] >= 1, "camera %u: link drop counted in no CAM_DROPPED", camera);
     }
     for (int channel = 0; channel < 2; channel++) {
         SdramDevice& device = *bench.sdram[channel];
