@@ -40,7 +40,9 @@ module svm_tile_cache
   localparam int QUADRANT_LINE_BITS = SET_BITS + WAY_BITS;
   localparam int LINE_BITS = 2 + QUADRANT_LINE_BITS;
   localparam int TAG_BITS = 2 + 7 + (7 - SET_BITS);
-  localparam int STAMP_BITS = 9;
+  localparam int SEQUENCE_BITS = 9;
+  localparam int STAMP_SHIFT = 4;
+  localparam int STAMP_BITS = SEQUENCE_BITS - STAMP_SHIFT;
   localparam int BUFFER_DEPTH = 16;
   localparam int BUFFER_BITS = $clog2(BUFFER_DEPTH);
   localparam int FRONT_STAGES = 9;
@@ -60,7 +62,7 @@ module svm_tile_cache
   if (CAMERA_HEIGHT / 4 > 254 || CAMERA_WIDTH / 8 > 256) begin : frame_check
     $error("camera frame too large for the block index");
   end
-  if (QUEUE_DEPTH + BUFFER_DEPTH + FRONT_STAGES >= (1 << STAMP_BITS)) begin : stamp_check
+  if (QUEUE_DEPTH + BUFFER_DEPTH + FRONT_STAGES + 2 * (1 << STAMP_SHIFT) >= (1 << SEQUENCE_BITS)) begin : stamp_check
     $error("stamp too narrow for the queue");
   end
   if (REQUEST_DEPTH < 2 * FRONT_STAGES + 8) begin : request_check
@@ -69,6 +71,7 @@ module svm_tile_cache
 
   typedef logic [SET_BITS-1:0] set_t;
   typedef logic [TAG_BITS-1:0] tag_t;
+  typedef logic [SEQUENCE_BITS-1:0] sequence_t;
   typedef logic [STAMP_BITS-1:0] stamp_t;
   typedef logic [WAY_BITS-1:0] way_t;
   typedef logic [WAYS-1:0] ways_t;
@@ -435,18 +438,23 @@ module svm_tile_cache
     p_relation <= m_relation;
   end
 
-  // Stage m compares every way. The sequence counts come from registers one cycle older. That
-  // only widens the pin, and every stamp that stage r can read is below the older issue count.
-  stamp_t issue_sequence;
-  stamp_t retire_sequence;
+  // Stage m compares every way. A stamp keeps only the high bits of the sequence number of the
+  // last user, so a way stays pinned until the retire count leaves that group of 16 samples. With
+  // nothing committed and unretired no way is pinned, because a set whose every stamp lay in the
+  // group of both counts would otherwise replay forever. The counts come from registers one
+  // cycle older, which only widens the pin, and every stamp that stage r can read is at or below
+  // the group of the older issue count.
+  sequence_t issue_sequence;
+  sequence_t retire_sequence;
   stamp_t pin_issue, pin_retire;
-  logic pin_wrapped;
+  logic pin_wrapped, pin_busy;
   ways_t [3:0] m_match, m_invalid, m_pinned;
 
   always_ff @(posedge clk) begin
-    pin_issue <= issue_sequence;
-    pin_retire <= retire_sequence;
-    pin_wrapped <= issue_sequence < retire_sequence;
+    pin_issue <= issue_sequence[SEQUENCE_BITS-1:STAMP_SHIFT];
+    pin_retire <= retire_sequence[SEQUENCE_BITS-1:STAMP_SHIFT];
+    pin_wrapped <= issue_sequence[SEQUENCE_BITS-1:STAMP_SHIFT] < retire_sequence[SEQUENCE_BITS-1:STAMP_SHIFT];
+    pin_busy <= issue_sequence != retire_sequence;
   end
 
   always_comb begin
@@ -456,10 +464,11 @@ module svm_tile_cache
         logic after_retire, before_issue;
         entry = m_entries[q][w];
         after_retire = entry.stamp >= pin_retire;
-        before_issue = entry.stamp < pin_issue;
+        before_issue = entry.stamp <= pin_issue;
         m_match[q][w] = entry.tag == m_front.lookup[q].tag;
         m_invalid[q][w] = &entry.tag[TAG_BITS-3 -: 7];
-        m_pinned[q][w] = (pin_wrapped ? after_retire || before_issue : after_retire && before_issue) && !m_invalid[q][w];
+        m_pinned[q][w] = (pin_wrapped ? after_retire || before_issue : after_retire && before_issue)
+                      && pin_busy && !m_invalid[q][w];
       end
     end
   end
@@ -596,7 +605,7 @@ module svm_tile_cache
         f_node_bit[q] <= '0;
       end else begin
         f_set[q] <= e_front.lookup[q].set;
-        f_entry[q] <= '{tag: e_front.lookup[q].tag, stamp: issue_sequence};
+        f_entry[q] <= '{tag: e_front.lookup[q].tag, stamp: issue_sequence[SEQUENCE_BITS-1:STAMP_SHIFT]};
         f_node_bit[q] <= away(e_way[q]);
       end
       f_touch[q] <= !reset && commit && e_need[q];
@@ -826,8 +835,8 @@ module svm_tile_cache
         issue_sequence <= '0;
         retire_sequence <= '0;
       end else begin
-        issue_sequence <= issue_sequence + stamp_t'(commit);
-        retire_sequence <= retire_sequence + stamp_t'(advance && p0_valid);
+        issue_sequence <= issue_sequence + sequence_t'(commit);
+        retire_sequence <= retire_sequence + sequence_t'(advance && p0_valid);
       end
     end
   end
@@ -843,7 +852,8 @@ module svm_tile_cache
   sample_t p0_sample, p1_sample, p2_sample, p3_sample;
   logic p2_fetch;
   logic [1:0] p2_shift_y;
-  logic [3:0][1:0] p2_column_select, p3_row_select;
+  logic [3:0][1:0] p2_shift_x, p3_shift_y;
+  logic [3:0][3:0][31:0] p2_half_turned, p3_half_turned;
   logic [BLOCK_WORDS-1:0][31:0] p2_words, p3_words;
   logic [BLOCK_WORDS-1:0][LINE_BITS-1:0] read_line, p0_line;
 
@@ -919,8 +929,10 @@ module svm_tile_cache
   end
 
   // p3 takes the bank words into fabric flip-flops, turned into window column order, before the
-  // row rotation, because the route from the EBR rows alone can take 5 ns. Each column and
-  // row has its own select register, so that no single flip-flop drives all 512 multiplexers.
+  // row rotation, because the route from the EBR rows alone can take 5 ns. Each bank row has its
+  // own copy of the column shift and each column its own copy of the row shift, marked keep
+  // because synthesis merges equal flip-flops. A single copy drove 512 multiplexers and took
+  // 5.2 ns to reach them.
   always_ff @(posedge clk) begin
     if (advance) begin
       p0_entry <= '{fetch: head.sample.kind == KIND_FETCH, shift_x: head.shift_x, shift_y: head.shift_y};
@@ -934,13 +946,23 @@ module svm_tile_cache
       p2_shift_y <= p1_entry.shift_y;
       for (int row = 0; row < 4; row++)
         for (int column = 0; column < 4; column++)
-          p3_words[row*4 + column] <= p2_fetch ? p2_words[row*4 + 32'(p2_column_select[column])] : '0;
-      for (int k = 0; k < 4; k++) begin
-        p2_column_select[k] <= 2'(k) + p1_entry.shift_x;
-        p3_row_select[k] <= 2'(k) + p2_shift_y;
-      end
+          p3_words[row*4 + column] <= p2_fetch ? (p2_shift_x[row][1] ? p2_half_turned[row][(column + 2) % 4]
+                                                                      : p2_half_turned[row][column]) : '0;
     end
   end
+
+  (* keep *) always_ff @(posedge clk)
+    if (advance)
+      for (int k = 0; k < 4; k++) begin
+        p2_shift_x[k] <= p1_entry.shift_x;
+        p3_shift_y[k] <= p2_shift_y;
+      end
+
+  // each rotation turns by one and then by two
+  always_comb
+    for (int row = 0; row < 4; row++)
+      for (int column = 0; column < 4; column++)
+        p2_half_turned[row][column] = p2_shift_x[row][0] ? p2_words[row*4 + (column + 1) % 4] : p2_words[row*4 + column];
 
   // rows into window order, the columns were turned on the way into p3
   logic [BLOCK_WORDS-1:0][31:0] rotated;
@@ -948,7 +970,12 @@ module svm_tile_cache
   always_comb
     for (int row = 0; row < 4; row++)
       for (int column = 0; column < 4; column++)
-        rotated[row*4 + column] = p3_words[32'(p3_row_select[row])*4 + column];
+        p3_half_turned[row][column] = p3_shift_y[column][0] ? p3_words[((row + 1) % 4)*4 + column] : p3_words[row*4 + column];
+
+  always_comb
+    for (int row = 0; row < 4; row++)
+      for (int column = 0; column < 4; column++)
+        rotated[row*4 + column] = p3_shift_y[column][1] ? p3_half_turned[(row + 2) % 4][column] : p3_half_turned[row][column];
 
   assign arriving.sample = p3_sample;
   assign arriving.words = rotated;

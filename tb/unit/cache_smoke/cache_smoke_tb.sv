@@ -271,11 +271,13 @@ module cache_smoke_tb
 
   // Replacement reference. Lines are pinned by a true count of queued users. The victim of
   // every miss must equal the tree walk over the lines in commit order, with the cache's own
-  // pin rule: a true pin, or a stamp inside the window of sequence numbers that stage m
-  // compares against, taken four cycles before the commit.
+  // pin rule: a true pin, or a stamp (the sequence number over 16) inside the window of groups
+  // that stage m compares against, taken four cycles before the commit, while that window holds
+  // a sample.
   localparam int WAYS = 16;
   localparam int SETS = BLOCKS / (4 * WAYS);
-  localparam int STAMP_MASK = 511;
+  localparam int STAMP_SHIFT = 4;
+  localparam int STAMP_MASK = 31;
 
   int pins [4][SETS][WAYS];
   bit line_valid [4][SETS][WAYS];
@@ -350,7 +352,7 @@ module cache_smoke_tb
             int s, w, span;
             s = int'(dut.e_front.lookup[q].set);
             w = int'(dut.e_way_number[q]);
-            span = (issue_4 - retire_4) & STAMP_MASK;
+            span = ((issue_4 >> STAMP_SHIFT) - (retire_4 >> STAMP_SHIFT)) & STAMP_MASK;
             if (dut.e_miss[q]) begin
               bit [WAYS-1:0] exact, conservative;
               int victim;
@@ -358,8 +360,9 @@ module cache_smoke_tb
                 $fatal(1, "pinned line replaced: quadrant %0d set %0d way %0d, %0d users queued", q, s, w, pins[q][s][w]);
               for (int v = 0; v < WAYS; v++) begin
                 exact[v] = pins[q][s][v] != 0;
-                conservative[v] = exact[v] || (line_valid[q][s][v]
-                                  && ((line_stamp[q][s][v] - retire_4) & STAMP_MASK) < span);
+                conservative[v] = exact[v] || (line_valid[q][s][v] && issue_4 != retire_4
+                                  && (((line_stamp[q][s][v] >> STAMP_SHIFT) - (retire_4 >> STAMP_SHIFT))
+                                      & STAMP_MASK) <= span);
               end
               victim = walk(q, s, conservative);
               if (victim != w)

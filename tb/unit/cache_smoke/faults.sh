@@ -44,16 +44,22 @@ plant evict svm_tile_cache.sv \
   'hit_stands = d_hit_any[q];' \
   "window [0-9]* word" -GBLOCKS=256 -GSPREAD=1
 
-# rows and columns of the window swapped in the rotation
+# second step of the column rotation turns by one instead of two
 plant rotate svm_tile_cache.sv \
-  'p2_words\[row\*4 + 32'"'"'(p2_column_select\[column\])\]' \
-  'p2_words[row*4 + 32'"'"'(p3_row_select[column])]' \
+  'p2_half_turned\[row\]\[(column + 2) % 4\]' \
+  'p2_half_turned[row][(column + 1) % 4]' \
   "window [0-9]* word"
 
 # stamps ignored, so a queued block can be replaced
 plant pin svm_tile_cache.sv \
-  'm_pinned\[q\]\[w\] = (pin_wrapped ? .*;' \
-  'm_pinned[q][w] = 1'"'"'b0;' \
+  'm_pinned\[q\]\[w\] = (pin_wrapped ? .*$' \
+  'm_pinned[q][w] = 1'"'"'b0' \
+  "pinned line replaced\\|the reference walk gives" -GBLOCKS=256 -GSPREAD=1
+
+# the stamp group of the issue count taken as unpinned
+plant group svm_tile_cache.sv \
+  'before_issue = entry.stamp <= pin_issue;' \
+  'before_issue = entry.stamp < pin_issue;' \
   "pinned line replaced" -GBLOCKS=256 -GSPREAD=1
 
 # tree bits point towards the way just used
