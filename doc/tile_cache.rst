@@ -39,20 +39,31 @@ spread. The tag holds the camera, ``byh`` and the bits of ``bxh`` above the set
 index, 11 bits at 32 sets. A line is a ``(quadrant, set, way)`` triple, which is
 also its word address in every data bank.
 
-Each way also holds a 9-bit stamp, the sequence number of the last sample
-that named it. Samples are numbered as they pass the tag check and retired in
-the same order when stage p0 hands their bank addresses to the EBR. A way is
-pinned while its stamp lies between the retired and the issued count, that
-is while its last user is queued or waiting for its bank read, and a pinned
-way is never replaced. A way holding the invalid tag is never pinned.
-Because samples retire in order, this is the same as a reference count per
-way that is not zero, with two conservative exceptions. The counts are
-registered one cycle before stage m compares them, four cycles before the
-sample commits, so a way whose last user retired in those cycles is still
-taken as pinned. A stamp more than 512 samples old can also fall inside the
-window of queued samples, and the way is then taken as pinned until the
-queue moves on. Both only change a replacement choice or add a replay, and
-never let a queued block be replaced.
+Samples are numbered by a 9-bit issue count as they pass the tag check, and
+a retire count follows them in the same order when stage p0 hands their bank
+addresses to the EBR. Each way holds a 5-bit stamp, the upper five bits of
+the number of the last sample that named it, so one stamp value stands for a
+group of 16 samples. A way is pinned while its stamp lies between the groups
+of the retire and the issue count, both included, and the two counts differ.
+A pinned way is never replaced, and a way holding the invalid tag is never
+pinned. Because samples retire in order, every way whose last user is queued
+or waiting for its bank read is pinned. The rule pins more ways than a
+reference count per way would, in three cases:
+
+* a way whose last user has retired stays pinned while the retire count is
+  still in that user's group, for at most 15 samples,
+* the counts are registered one cycle before stage m compares them, four
+  cycles before the sample commits, so a way whose last user retired in
+  those cycles is still taken as pinned,
+* a stamp more than 512 samples old can fall inside the window of groups,
+  and the way is then taken as pinned until the retire count leaves that
+  group.
+
+Each of them only changes a replacement choice or adds a replay, and none
+lets a queued block be replaced. No way is pinned when the counts are equal.
+Without that term a miss in a set whose every stamp lay in the group of both
+counts would be replayed for ever, because the issue count moves only when a
+sample commits.
 
 Replacement takes the lowest invalid way first. Otherwise it walks the 15-bit
 pseudo-LRU tree of the set from the root. At each node it follows the node's
@@ -109,8 +120,9 @@ tree before that sample's touch, and writing back a whole tree would undo
 it.
 
 The tags, stamps and tree bits are held in LUT RAM (``TRELLIS_DPR16X4``),
-one 32 x 20 bit memory per quadrant and way and one 32 x 1 bit memory per
-quadrant and tree node. The data banks are read through the output register
+one 32 x 16 bit memory per quadrant and way and one 32 x 1 bit memory per
+quadrant and tree node. The 11-bit tag and the 5-bit stamp fill four LUT RAMs
+of each 16 sets exactly. The data banks are read through the output register
 of their EBR.
 
 The in-order queue of 128 entries is held in block RAM used as 512 x 36 bits
@@ -144,9 +156,9 @@ read multiplexer that it saves.
      - 64
      - 0
    * - Tags and stamps
-     - 4 x 16 ways x 32 sets x 20 bits
+     - 4 x 16 ways x 32 sets x 16 bits
      - 0
-     - 640
+     - 512
    * - Tree bits
      - 4 x 15 nodes x 32 sets x 1 bit
      - 0
@@ -170,7 +182,7 @@ read multiplexer that it saves.
    * - Total
      -
      - 67
-     - 850
+     - 722
 
 The unit uses the 67 EBR that the sizing chapter counts for it.
 
@@ -361,8 +373,9 @@ nine cycles. Along a source line the blocks of one
 quadrant fall into consecutive sets, so replays are rare there. In smoke test
 runs of this RTL at 2,048 blocks, which follow curved lines, none of 21,299
 samples was replayed. With random blocks at 512 blocks (``-GSPREAD=1
--GSEED=3``) 5,141 replays occurred for 21,299 samples at d56ec8a, 327 of
-them in the all-pinned phase, against 6,314 before the hit exception.
+-GSEED=3``) 5,086 replays occurred for 21,311 samples at e63abc5, 323 of
+them in the all-pinned phase, against 5,141 of 21,299 with the 9-bit stamps
+of d56ec8a and 6,314 before the hit exception.
 
 Seam pixels are where the rule matters. Their two samples come from two
 cameras whose blocks lie far apart in the frames, so in about one quadrant
@@ -443,16 +456,16 @@ buffer, which costs about nine cycles, where the model holds it for one
 cycle. A sample that misses in a set that one of the five samples ahead
 named in another block, or hits a way that one of them has just filled, is
 replayed as well, where the model has no pipeline.
-The pin rule is conservative in the two cases given under Structure.
+The pin rule is conservative in the three cases given under Structure, where
+the model pins by a count of queued users, so a victim can differ from the
+model's choice.
 
 Resources
 ---------
 
-The figures below are for 2,048 blocks at commit 76b9f6d. Synthesis is
+The figures below are for 2,048 blocks at commit e63abc5. Synthesis is
 ``synth_ecp5 -nowidelut`` with the hierarchy kept, and comb counts a LUT4 as
-one, a CCU2C as two and a ``TRELLIS_DPR16X4`` as two. The timing is from
-``flow/ooc/run.sh`` with the static placer at 167 MHz, as recorded in
-``runs/ooc-tile-cache``.
+one, a CCU2C as two and a ``TRELLIS_DPR16X4`` as two.
 
 .. list-table::
    :header-rows: 1
@@ -463,14 +476,14 @@ one, a CCU2C as two and a ``TRELLIS_DPR16X4`` as two. The timing is from
      - TRELLIS_DPR16X4
      - DP16KD
    * - Whole cache
-     - 10,814
-     - 6,793
-     - 850
+     - 10,284
+     - 6,538
+     - 722
      - 67
    * - Own body (tag check, replacement, rotation, output buffer)
-     - 10,169
-     - 5,252
-     - 787
+     - 9,639
+     - 4,997
+     - 659
      - 0
    * - Queue
      - 171
@@ -488,25 +501,45 @@ one, a CCU2C as two and a ``TRELLIS_DPR16X4`` as two. The timing is from
      - 0
      - 64
 
-nextpnr packs the cache into 14,820 ``TRELLIS_COMB`` and 850
-``TRELLIS_RAMW``. A LUT RAM takes about six LUT sites there, where the comb
-figure counts two, so the tags and tree bits take about a third of the LUT
-sites of the unit. Placed alone on the LFE5U-85F, the cache reaches 173.94
-and 175.07 MHz on seeds 1 and 2 at speed grade 8, and 154.75 MHz on seed 1 at
-speed grade 7.
+Synthesized flat and packed by nextpnr, the cache takes 13,739
+``TRELLIS_COMB``, 6,538 ``TRELLIS_FF``, 722 ``TRELLIS_RAMW``, 67 DP16KD and no
+multiplier. A LUT RAM takes six logic cells after packing, four for its bits
+and two for its write port, and the 423 CCU2C take 1,552 logic cells, 706
+more than twice their count. The parts that grow with the block count and the
+window take most of the logic cells:
 
-The hit exception of d56ec8a adds 279 LUT4 and 8 flip-flops (7,921 LUT4 and
-6,801 flip-flops for the whole cache). With it the cache reaches 164.88 and
-169.81 MHz on seeds 1 and 2 at speed grade 8, so seed 1 misses 167 MHz. Its
-worst path runs from the p2 column select to the p3 bank word registers, with
-5.49 ns of routing, and does not pass the changed logic. Grade 7 has not been
-placed at d56ec8a (``runs/frame-full``).
+.. list-table:: Packed logic cells at e63abc5
+   :header-rows: 1
 
-The unit stays above the customer's budget of 5,500 LUTs and 36 EBR. The 16
-data banks alone need 64 EBR, because 2,048 blocks of 64 bytes are 1 Mbit and
-every bank must read one word per cycle. The 16-way tags and stamps take
-2,688 comb for the LUT RAM and its set multiplexers, and the window rotation
-takes 2,048.
+   * - Part
+     - logic cells
+   * - Tag and stamp LUT RAMs (512 x 6)
+     - 3,072
+   * - Tag and stamp read multiplexers, one LUT per bit read
+     - 1,024
+   * - Window rotation into p3 and into the output buffer, and the output slot multiplexer
+     - 2,643
+   * - Tree bit LUT RAMs (120 x 6)
+     - 720
+   * - Data bank write multiplexers of the two channels
+     - 700
+   * - Request stores, queue output stage, input buffer and its copy in LUT RAM (90 x 6)
+     - 540
+   * - Everything else (pin compares, tree walk, forwarding and replay, counters, control)
+     - 5,040
+
+The cache stays above the ceiling of 10,000 logic cells. The parts listed
+by name come to 8,699 logic cells on their own, and they are set by the 2,048
+blocks of 16 ways, by the one window per cycle and by the 16 banks that
+every window reads. At 8 ways the cache would take 12,612 (see
+``runs/ooc-tile-cache``, run 8), and 8 ways fail two more trace model
+scenes. It uses the 67 EBR that the sizing chapter counts for it, and it
+stays within 7,000 flip-flops.
+
+Placed alone on the LFE5U-85F with the static placer at 167 MHz, the cache
+reaches 177.34 and 181.42 MHz on seeds 1 and 2 at speed grade 8, and
+159.69 and 160.26 MHz at speed grade 7, which misses 167 MHz
+(``flow/ooc/run.sh``, recorded in ``runs/ooc-tile-cache``).
 
 Unit test
 ---------
@@ -562,4 +595,4 @@ stamp rule.
    * - ``tb/unit/cache_smoke/run.sh BUILD [-GBLOCKS=N] [-GSPREAD=1] [-GSEED=N]``
      - one configuration, prints ``PASS`` and the counts
    * - ``tb/unit/cache_smoke/faults.sh BUILD``
-     - nine planted faults, each must fail with its expected message
+     - ten planted faults, each must fail with its expected message
