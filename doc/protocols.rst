@@ -227,7 +227,7 @@ another form that behaves the same, as the last column says.
    * - pin counts
      - per way: number of queued samples that name it
      - tag check (+1), queue exit (-1)
-     - a stamp per way, pinned while its last user is queued
+     - a stamp per way, see TC-4
    * - sample queue
      - per sample: the way of each quadrant it touches
      - tag check (push), exit (pop)
@@ -301,7 +301,14 @@ TC-4
    never replaced. The pins used by the tag check are those at the start of
    the cycle, so the sample leaving the queue in the same cycle still pins
    its ways. Any unpinned way may be the victim. A pending way is always
-   pinned.
+   pinned. The cache pins by stamps instead of counts. A stamp is the group
+   of the last user's sequence number, a group being a run of samples in
+   issue order, and groups are counted modulo a small number. A way is
+   pinned while its stamp lies between the groups of the oldest queued
+   sample and of the issue count and the queue is not empty. This pins
+   every way that a count would, and possibly more. The model keeps both,
+   chooses victims by the stamps and checks that every way with queued
+   users is pinned by its stamp.
 
 TC-5
    A sample leaves only after the cycle in which its last block became
@@ -520,8 +527,13 @@ included, took 3 min 38 s.
      - 8,311,587
      - 57 s
 
-Other runs of the tile cache the same day took 39 s to 115 s as the load
-changed. Its first version, with a start delay of up to two cycles, a
+The tile cache row is the model without stamps. With the stamps of TC-4
+the tile cache model was run again alone on 2026-12-21 at e63abc5, on three
+threads while other jobs shared the machine. It explored 17,816,514 states
+and fired 59,048,355 rules in 1,237 s with no error, and every cover was
+hit, among them a stamp that pins a way no queued sample names. Because of
+that growth ``make model`` allows each model 1,800 s. Other runs of the
+tile cache without stamps took 39 s to 115 s as the load changed. Its first version, with a start delay of up to two cycles, a
 liveness property and a progress counter, had explored more than 15
 million states after 285 s and was cut down to the size above. The frame
 rotation model spends most of its time on the two liveness properties.
@@ -540,9 +552,13 @@ The tile cache model leaves out two quadrants and every set but one, the
 set index, ways beyond two, the replacement policy (any unpinned way may be
 chosen), the prefetcher, late-pixel substitution, the resampler and the
 bank read latency (TC-8). It checks the single-cycle form of the tag
-check, so the merges of the cache's tag pipeline, the replay, the stamps
-and their aliasing, the input buffer, the issue throttle and the output
-back-pressure are not covered by it. Blocks have two words instead of
+check, so the merges of the cache's tag pipeline, the replay, the input
+buffer, the issue throttle and the output back-pressure are not covered by
+it. Its stamps use groups of two samples counted modulo three, against 16
+samples modulo 32 in the cache, which is the smallest form in which a
+stamp can age out of the window and come back into it. The one-cycle-old
+counts of the cache's stage m, and the time between the queue exit and the
+bank read, are not modelled. Blocks have two words instead of
 sixteen, and TC-6 for sixteen words rests on the argument given there.
 Refill data of a channel returns in request order, and the SDRAM
 controller and arbiter are abstracted into a start delay of zero or one
@@ -553,8 +569,11 @@ Self-test
 
 ``make selftest`` plants one fault at a time into a copy of a model and
 fails unless rumur reports the expected violation. Each copy is checked
-with one thread, so its counterexample is the shortest. All ten were
-caught in the run above.
+with one thread, so its counterexample is the shortest, unless the fault
+names its own count. The first ten were caught in the run above, and the
+two stamp faults in the run of the tile cache with stamps below. One thread
+had not reached the deadlock of ``pin_when_empty`` after 8.3 million states
+and 1,358 s, so that fault is checked with two threads.
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +609,12 @@ caught in the run above.
      - tile cache
      - sample reads a word never refilled
    * - miss_request_dropped: the miss of quadrant 1 sends no request
+     - tile cache
+     - deadlock
+   * - pin_skips_issue_group: a stamp in the group of the issue count is not pinned
+     - tile cache
+     - stamp rule misses a queued way
+   * - pin_when_empty: ways stay pinned by their stamps while the queue is empty
      - tile cache
      - deadlock
 

@@ -1,5 +1,5 @@
 OUT ?= $(abspath ../build/model)
-TIMEOUT ?= 300
+TIMEOUT ?= 1800
 
 RUMUR = rumur
 RUMUR_FLAGS = --colour off --deadlock-detection stuttering
@@ -12,7 +12,7 @@ MODELS = frame_rotation tile_cache
 SELFTESTS = release_before_drain relock_releases_lock grant_ignores_release \
             fresh_limit_nominal fresh_limit_late read_start_ignores_failure \
             replace_pinned_way flush_with_queued_samples present_on_first_word \
-            miss_request_dropped
+            miss_request_dropped pin_skips_issue_group pin_when_empty
 
 release_before_drain.model = frame_rotation
 release_before_drain.edit = s/RELEASE_AFTER_DRAIN: true/RELEASE_AFTER_DRAIN: false/
@@ -54,6 +54,16 @@ miss_request_dropped.model = tile_cache
 miss_request_dropped.edit = s/add_request(c, q, incoming.part\[q\].way, incoming.part\[q\].block);/if q = 0 then add_request(c, q, incoming.part[q].way, incoming.part[q].block); end;/
 miss_request_dropped.expect = deadlock
 
+pin_skips_issue_group.model = tile_cache
+pin_skips_issue_group.edit = s/PIN_ISSUE_GROUP: true/PIN_ISSUE_GROUP: false/
+pin_skips_issue_group.expect = stamp rule misses a queued way|queued block not held|sample reads another block
+
+pin_when_empty.model = tile_cache
+pin_when_empty.edit = s/UNPIN_WHEN_EMPTY: true/UNPIN_WHEN_EMPTY: false/
+pin_when_empty.expect = deadlock
+# one thread had found no deadlock after 8 million states and 1,358 s, two threads find one
+pin_when_empty.threads = 2
+
 .PHONY: all check selftest clean
 .SECONDARY:
 .SECONDEXPANSION:
@@ -72,9 +82,9 @@ $(OUT)/%.c: %.m
 	mkdir -p $(OUT)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
-# one thread, so that the counterexample is the shortest one
+# one thread, so that the counterexample is the shortest one, unless the fault sets its own
 $(OUT)/selftest/%.c: $(OUT)/selftest/%.m
-	$(RUMUR) $(RUMUR_FLAGS) --threads 1 --output $@ $<
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(or $($*.threads),1) --output $@ $<
 
 $(OUT)/selftest/%.m: $$($$*.model).m
 	mkdir -p $(OUT)/selftest

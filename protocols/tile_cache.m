@@ -8,6 +8,11 @@ const
   REQUEST_DEPTH: 2 * QUEUE_DEPTH;
   LATENCY_MAX: 1;
   PIN_QUEUED_BLOCKS: true;
+  -- stamps keep the group of STAMP_GROUP sequence numbers, counted modulo STAMP_GROUPS
+  STAMP_GROUP: 2;
+  STAMP_GROUPS: 3;
+  PIN_ISSUE_GROUP: true;
+  UNPIN_WHEN_EMPTY: true;
   FLUSH_WAITS_FOR_QUEUE: true;
   PRESENT_AFTER_LAST_WORD: true;
 
@@ -20,6 +25,8 @@ type
   channel_id: 0..CHANNELS-1;
   queue_index: 0..QUEUE_DEPTH-1;
   request_index: 0..REQUEST_DEPTH-1;
+  stamp_age: 0..STAMP_GROUPS-1;
+  issue_phase: 0..STAMP_GROUP-1;
 
   tag_state: enum { INVALID, PENDING, PRESENT };
 
@@ -61,6 +68,12 @@ var
     block: block_id;
   end;
   pin: array[quadrant_id] of array[way_id] of 0..QUEUE_DEPTH;
+
+  -- Stamp of the last user of each way, kept as its age in groups behind the group of the
+  -- issue count, so that equal histories give equal states. The retire count is the issue
+  -- count less the queued samples.
+  age: array[quadrant_id] of array[way_id] of stamp_age;
+  phase: issue_phase;
 
   -- data banks, word k of every block in bank k
   bank: array[quadrant_id] of array[way_id] of array[word_id] of label;
@@ -122,9 +135,31 @@ begin
   return exists w: way_id do tag[q][w].state != INVALID & tag[q][w].block = b end;
 end;
 
+-- groups between the retire count and the issue count
+function retire_age(count: 0..QUEUE_DEPTH; p: issue_phase): 0..QUEUE_DEPTH;
+begin
+  return (count + STAMP_GROUP - 1 - p) / STAMP_GROUP;
+end;
+
+-- the stamp rule of the RTL: a valid way whose stamp lies between the retire and the issue
+-- group, both included, is pinned while some sample is queued
+function stamp_pinned(state: tag_state; a: stamp_age; count: 0..QUEUE_DEPTH; p: issue_phase): boolean;
+begin
+  if state = INVALID | count = 0 & UNPIN_WHEN_EMPTY then
+    return false;
+  end;
+  return a <= retire_age(count, p) & (PIN_ISSUE_GROUP | a > 0);
+end;
+
 function can_replace(q: quadrant_id; w: way_id): boolean;
 begin
-  return pin[q][w] = 0 | !PIN_QUEUED_BLOCKS;
+  if !PIN_QUEUED_BLOCKS then
+    return true;
+  end;
+  if tag[q][w].state = INVALID then
+    return true;
+  end;
+  return !stamp_pinned(tag[q][w].state, age[q][w], queue.count, phase);
 end;
 
 function queued_users(q: quadrant_id; w: way_id): 0..QUEUE_DEPTH;
@@ -251,9 +286,11 @@ begin
       assert pin[q][w] = 0 "flush with a pinned way";
       tag[q][w].state := INVALID;
       undefine tag[q][w].block;
+      undefine age[q][w];
     end;
   end;
   undefine bank;
+  phase := 0;
 
   -- anything still in flight now belongs to the old frame
   for c: channel_id do
@@ -283,8 +320,10 @@ begin
       tag[q][w].state := INVALID;
       undefine tag[q][w].block;
       pin[q][w] := 0;
+      undefine age[q][w];
     end;
   end;
+  phase := 0;
   undefine bank;
   held.full := false;
   undefine held.sample;
@@ -334,6 +373,8 @@ var
     block: block_id;
   end;
   start_pin: array[quadrant_id] of array[way_id] of 0..QUEUE_DEPTH;
+  start_age: array[quadrant_id] of array[way_id] of stamp_age;
+  start_phase: issue_phase;
   start_count: 0..QUEUE_DEPTH;
   start_refill_idle: boolean;
   leaving: boolean;
@@ -346,6 +387,8 @@ var
 begin
   start_tag := tag;
   start_pin := pin;
+  start_age := age;
+  start_phase := phase;
   start_count := queue.count;
   start_refill_idle := refill_idle();
   victim[0] := victim0;
@@ -445,12 +488,14 @@ begin
            end then
           incoming.part[q].way := hit_way(q, incoming.part[q].block);
           cover "hit on a block still in flight" start_tag[q][incoming.part[q].way].state = PENDING;
-        elsif start_pin[q][victim[q]] = 0 | !PIN_QUEUED_BLOCKS then
+        elsif !PIN_QUEUED_BLOCKS | start_tag[q][victim[q]].state = INVALID
+              | !stamp_pinned(start_tag[q][victim[q]].state, start_age[q][victim[q]], start_count, start_phase) then
           miss[q] := true;
           incoming.part[q].way := victim[q];
           cover "miss replaces a present block" start_tag[q][victim[q]].state = PRESENT;
         else
           cover "set with every way pinned stalls the tag check" true;
+          cover "stamp pins a way that no queued sample names" start_pin[q][victim[q]] = 0;
           accept := false;
         end;
       end;
@@ -470,7 +515,22 @@ begin
         end;
         if incoming.part[q].used then
           pin[q][incoming.part[q].way] := pin[q][incoming.part[q].way] + 1;
+          age[q][incoming.part[q].way] := 0;
         end;
+      end;
+
+      -- the issue count moves on, and at a group boundary every stamp ages by one group
+      if phase = STAMP_GROUP - 1 then
+        phase := 0;
+        for q: quadrant_id do
+          for w: way_id do
+            if !isundefined(age[q][w]) then
+              age[q][w] := (age[q][w] + 1) % STAMP_GROUPS;
+            end;
+          end;
+        end;
+      else
+        phase := phase + 1;
       end;
       incoming.current := true;
       incoming.parity := next_parity;
@@ -504,6 +564,13 @@ invariant "pin count disagrees with the queue"
   forall q: quadrant_id do
     forall w: way_id do
       pin[q][w] = queued_users(q, w)
+    end
+  end;
+
+invariant "stamp rule misses a queued way"
+  forall q: quadrant_id do
+    forall w: way_id do
+      pin[q][w] > 0 -> stamp_pinned(tag[q][w].state, age[q][w], queue.count, phase)
     end
   end;
 

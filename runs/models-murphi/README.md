@@ -18,3 +18,42 @@ protocol chapter (FR-1 event order per camera, FR-2 event FIFO of three, FR-6 gr
 release) and a directed RTL test there. The RTL differs from FR-6: a VSYNC that finds no free buffer
 is counted invalid rather than waiting, which is listed in the known issues. The tile cache RTL's
 forwarding and replay pipeline is not covered by the model.
+
+## Tile cache model with group stamps (e63abc5)
+
+The cache's stamps were cut to the group of 16 samples, so the tile cache model was extended to
+choose its victims by the same rule. Each way carries its stamp as an age in groups behind the issue
+count, with groups of two samples counted modulo three, and the pin counts stay for the invariants.
+A new invariant checks that every way with queued users is pinned by its stamp. The model was run
+alone on three threads, while other jobs shared the machine:
+
+    make -C protocols OUT=$PWD/build/model TIMEOUT=1500 \
+      RUMUR_FLAGS="--colour off --deadlock-detection stuttering --threads 3" check-tile_cache
+
+| Model | States | Rules fired | Time |
+|---|---|---|---|
+| tile cache with stamps (2 quadrants, 1 set of 2 ways, queue of 2, 2 channels) | 17,816,514 | 59,048,355 | 1,237 s |
+
+No error was found and every cover was hit, among them "stamp pins a way that no queued sample
+names" (6,359,824 times). The model is seven times larger than without stamps, so `make model` now
+allows 1,800 s a model. A first run with groups counted modulo four, and without the term below, was
+stopped by the 300 s limit at about 8 million states with no result.
+
+The first stamp rule of the cache had no term for an empty queue. Working out the rule for the model
+showed that its window of groups is never empty, so that a miss in a set whose stamps all lay in the
+current group would wait for ever once the queue had drained. The term was added to the cache and
+the model before the run above. The six tile cache self-tests were run on the extended model:
+
+| Fault | Report | States | Time |
+|---|---|---|---|
+| replace_pinned_way | invariant "queued block not held" | 106 | 0 s |
+| flush_with_queued_samples | flush with a pinned way | 252,466 | 32 s |
+| present_on_first_word | sample reads a word never refilled | 130,658 | 9 s |
+| miss_request_dropped | deadlock | 3,128 | 0 s |
+| pin_skips_issue_group (new) | invariant "stamp rule misses a queued way" | 1 | 0 s |
+| pin_when_empty (new, the rule without the term) | deadlock | 2,249,084 | 129 s |
+
+`pin_when_empty` on one thread had not reached the deadlock after 8.3 million states and 1,358 s
+and was stopped, so it now runs on two threads. The frame rotation model and its six self-tests did
+not change and were not run again. The model still leaves out the cache's tag pipeline and replay,
+the one-cycle-old counts of stage m and the retire at the bank read rather than at the queue exit.
