@@ -23,16 +23,16 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - The table gives 2 x 14 + 2 x 40 = 108. The estimate gives each geometry unit 20 (against 14) so that a panorama pixel is projected every cycle, 108 + 2 x 6 = 120. Synthesis gives 2 x 44 + 2 x 28 = 144 at 1fc9b55, with 44 in each geometry unit (11 of them in the projection and 14 in the table interpolations) and 28 in each resampler. The total fits the device's 156 with 12 to spare and exceeds the table.
      - Open. The requirements' figure is kept.
    * - Units over their LUT allowance.
-     - The capture unit synthesizes to 720 LUTs against 700 (memory side run, d5aa373). The register file takes 2,411 against the 2,000 allowed for registers, two-wire masters and link monitors together, and the output unit 870 a view against 600 (8c3659b). The tile cache takes 14,820 LUT sites after packing (76b9f6d) against 5,500 plus the 3,456 estimated for its tags; its 16-way tags and stamps alone take about 2,700 logic cells and the window rotation about 2,000 (``runs/ooc-tile-cache``). The geometry unit is in the first row.
+     - The capture unit synthesizes to 720 LUTs against 700 (memory side run, d5aa373). The register file takes 2,411 against the 2,000 allowed for registers, two-wire masters and link monitors together, and the output unit 870 a view against 600 (8c3659b). The tile cache takes 13,739 logic cells after packing (e63abc5) against the ceiling of 10,000, and against 5,500 plus the 3,456 estimated for its tags. Its tag and stamp LUT RAMs with their read multiplexers take 4,096 of them and the window rotation with the output buffer 2,643 (``runs/ooc-tile-cache``, run 8). The geometry unit is in the first row.
      - Open.
-   * - The tile cache misses 167 MHz alone on one seed.
-     - It reached 159.13 and 156.10 MHz at 44806c9. With the pop reading only registered inputs, the sample read back at commit and half of the window rotation ahead of its register it reached 173.94 and 175.07 MHz at grade 8 (76b9f6d, ``runs/ooc-tile-cache``). The replay fix for the edge view added the hit rule to stages p and d, and at d56ec8a it reaches 164.88 and 169.81 MHz. The worst path of seed 1 runs from the p2 column select to the p3 bank words (5.49 ns of routing), outside the changed logic.
-     - Open.
+   * - The tile cache missed 167 MHz alone on one seed.
+     - It reached 159.13 and 156.10 MHz at 44806c9. With the pop reading only registered inputs, the sample read back at commit and half of the window rotation ahead of its register it reached 173.94 and 175.07 MHz at grade 8 (76b9f6d, ``runs/ooc-tile-cache``). The replay fix for the edge view added the hit rule to stages p and d, and at d56ec8a it reached 164.88 and 169.81 MHz. The worst path of seed 1 ran from the p2 column select, which synthesis had merged into one pair of flip-flops, to the p3 bank words (5.49 ns of routing). With a copy of each rotation shift per bank row and column it reaches 177.34 and 181.42 MHz at e63abc5.
+     - Closed at grade 8 (e63abc5).
    * - The geometry unit is over its area budget and misses its clock alone.
      - Each unit takes about 35,100 packed logic cells, 31 EBR and 44 multipliers (619835b) against 7,500 LUTs, 4 RAMs and 14 multipliers in the requirements' table. The whole unit reaches 124.22 and 101.01 MHz alone at grade 8 (619835b, 83.15 and 80.39 at 0c44bc0); the last worst paths are the camera choice of the setup engine's second operand and the pop that enables the issue-side accumulators (``runs/ooc-geometry``). The projection alone reaches 167.93 and 160.13 MHz (f3ac691).
      - Open. The arithmetic change that also reduces the area comes first.
    * - Grade 7 misses in several units.
-     - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), 154.75 MHz in the tile cache (76b9f6d) and 108.72 MHz in the geometry unit (619835b). The resampler meets grade 7 (180.15 and 176.15 MHz, 11796cf). The projection has not been run at grade 7 alone, and the whole device has not been started on it.
+     - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), 159.69 and 160.26 MHz in the tile cache (e63abc5) and 108.72 MHz in the geometry unit (619835b). The resampler meets grade 7 (180.15 and 176.15 MHz, 11796cf). The projection has not been run at grade 7 alone, and the whole device has not been started on it.
      - Open. Grade 7 follows the grade 8 closure.
    * - A steep wide-band panorama misses in the trace model.
      - The panorama at 60 degrees pitch with a 0.30 rad (17.2 degree) band touches 1,610 blocks a line against the 1,536 allowed and underruns at every cache setting of the trace sizing run (11796cf, bit-exact geometry). Both values lie inside the supported ranges (pitch up to 60 degrees, band up to 20 degrees). The footprint exceeds three quarters of any 2,048-block cache, so more ways cannot help. A band of 0.17 rad at the same pitch passes.

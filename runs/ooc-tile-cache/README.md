@@ -7,7 +7,11 @@ queue of 64. From run 5 on the cache has the trace model's sizing (16 ways,
 32 sets per quadrant, queue of 128). Runs 1 to 6 missed the target, the last
 of them (run 6h) at 159.13 and 156.10 MHz. Run 7 made the cache smaller and
 meets 167 MHz at speed grade 8 on both seeds with the static placer (173.94
-and 175.07 MHz at 76b9f6d). It misses it at grade 7 (154.75 MHz).
+and 175.07 MHz at 76b9f6d). It misses it at grade 7 (154.75 MHz). Run 8
+shortened the stamps to bring the cache towards its area ceiling of 10,000
+logic cells. It packs into 13,739 logic cells, against 15,099 at d56ec8a, and
+reaches 177.34 and 181.42 MHz at grade 8 and 159.69 and 160.26 MHz at grade 7
+(e63abc5).
 
 The runs were made with the flow in `flow/ooc/`:
 
@@ -338,28 +342,194 @@ M13, drawn next, was equivalent (queue address bit 7 moved onto bit 8, both
 zero at 128 entries, in a branch that only synthesis reads). M14 was caught at
 e683e28 and then gone with its line at 76b9f6d, and M15 was drawn after it.
 
+## Run 8: group stamps, and the area ceiling
+
+The specification's area budget allows each cache 10,000 packed logic cells
+(`TRELLIS_COMB`), 7,000 flip-flops, 67 EBR and no multiplier, synthesized
+alone with `synth_ecp5 -nowidelut` and packed by nextpnr. At d56ec8a the cache
+packed into 15,099 logic cells, 6,801 flip-flops and 67 DP16KD, and placed
+alone it reached 164.88 and 169.81 MHz, so seed 1 missed 167 MHz. The trials
+below were synthesized and packed, not placed, with
+
+    yosys -p "read_slang -D SYNTHESIS --empty-blackboxes -I rtl [-G WAYS=8] \
+      --top svm_tile_cache FILES; synth_ecp5 -nowidelut -top svm_tile_cache \
+      -json build/TRIAL/svm_tile_cache.json; stat"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+      --json build/TRIAL/svm_tile_cache.json --pack-only
+
+on the files of the run command. The working trees between d56ec8a and
+e63abc5 are named by their change.
+
+| Trial | LUT4 | CCU2C | TRELLIS_DPR16X4 | Flip-flops | TRELLIS_COMB packed |
+|---|---|---|---|---|---|
+| d56ec8a, before | 7,921 | 684 | 850 | 6,801 | 15,099 |
+| d56ec8a with `-G WAYS=8` | 7,595 | 431 | 842 | 5,663 | 13,967 |
+| 5-bit group stamps | 7,790 | 426 | 722 | 6,533 | 13,684 |
+| 5-bit group stamps with `-G WAYS=8` | 7,278 | 298 | 714 | 5,523 | 12,612 |
+| group stamps, nothing pinned with nothing in flight | 7,845 | 426 | 722 | 6,534 | 13,739 |
+| shifts copied per bank row and column (e63abc5) | 7,855 | 423 | 722 | 6,538 | 13,739 |
+
+Every trial used 67 DP16KD and no multiplier. A LUT RAM packs into six logic
+cells, four for its bits and two for its write port, and the carry chains
+take about 706 cells more than twice their CCU2C count.
+
+Of the plan's candidates, the tags and stamps were already in LUT RAM and
+the pins already compared stamps with the retire count. That left fewer
+ways and the width of what each way stores. Eight ways saved 1,132 cells,
+mostly in the per-way compares, the victim choice and the forwarding, but
+no LUT RAM, because the same 2,048 entries sit in 64 sets. The trace sizing
+run passed 20 of 23 scenes at 8 ways with tree pseudo-LRU and 22 of 23 at 16
+ways (`runs/trace-sizing`), so 8 ways were not taken and the trace model was
+not run again. Even with group stamps, 8 ways would leave the cache at
+12,612 cells.
+
+The stamp was the sequence number of the last user, 9 bits, so a way entry of
+11 tag bits and 9 stamp bits took five LUT RAMs per 16 sets. A stamp now keeps
+the upper five bits, the group of 16 samples, and an entry fills four LUT
+RAMs. The tags take 512 LUT RAMs instead of 640, and the read multiplexers,
+the read registers and the stage m compares shrink with them. A way stays
+pinned while its stamp lies between the groups of the retire and issue
+counts, both included, which pins every way that the exact stamps pinned.
+The first version had no other term, and working out the stamp rule in the
+Murphi model showed that its window of groups is never empty. Once the
+queue had drained, a miss in a set whose 16 stamps all lay in the group of
+both counts would be replayed for ever, because only a commit moves the
+issue count. No way is pinned now while the counts are equal, which costs 55
+cells. The self-test `pin_when_empty` of the model plants the old rule.
+
+Placed, the version without that term reached 171.73 and 170.44 MHz, and
+the version with it 148.32 MHz on seed 1, limited by the column shift of p2:
+
+    clk-to-q  0.40  0.40 Source p2_column_select_TRELLIS_FF_Q.Q
+    routing   5.21  5.61 Net p2_column_select[0] (88,21) -> (43,21)
+    0.75 ns logic, 5.99 ns routing
+
+The select register per column of run 7c had been merged by synthesis into
+one pair of flip-flops, which drove all 512 multiplexers of the first step,
+and the seed 1 miss at d56ec8a ran from the same register. A copy of the
+shift per bank row (column rotation) and per window column (row rotation)
+now sits in an `always_ff` marked `keep`, and each rotation is written as a
+step by one and a step by two, so that synthesis keeps the two-LUT form. A
+first try with a copy per window word lost that form and took 14,750 cells.
+
+| Run | Build folder | Change | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|---|---|
+| d56ec8a | recorded in `runs/frame-full` | before | 164.88 MHz | 169.81 MHz | p2 column select into the p3 bank word registers, 5.49 ns routing |
+| 8a | `build/ooc-s5` | 5-bit group stamps | 171.73 MHz | 170.44 MHz | not examined |
+| 8b | `build/ooc-s5b` | nothing pinned with nothing in flight | 148.32 MHz | not run | p2 column select, 5.21 ns route, into the column rotation |
+| 8c | `build/ooc-r8a` | shift copies, rotations in two explicit steps | 177.34 MHz | 181.42 MHz | as 8d |
+| 8d | `build/ooc-r8` | e63abc5 | 177.34 MHz | 181.42 MHz | stage p lowest invalid way into `d_found`, six LUT levels (1.48 ns logic, 4.16 and 4.04 ns routing) |
+
+All runs are `flow/ooc/run.sh` at 167 MHz with `PLACER=static`, seeds side by
+side. Run 8c used a working tree that differs from e63abc5 in comments and
+line breaks only, and gave the same figures. At grade 7 (`SPEED=7`, same
+netlist as 8d) the cache reached 159.69 MHz on seed 1 and 160.26 MHz on seed
+2, against 154.75 MHz on seed 1 at 76b9f6d. Both grade 7 paths run from
+`e_way` through the test of stage d whether the sample one ahead filled the
+hit way, and the AND of the four quadrants, into `e_passes` (1.50 ns logic,
+4.76 and 4.74 ns routing in six LUT levels).
+
+Lines from the run 8d seed 1 report at grade 8:
+
+    clk-to-q  0.40  0.40 Source p_invalid_TRELLIS_FF_Q_51.Q
+    setup     0.00  5.64 Source d_found_TRELLIS_FF_Q_3.DI
+    1.48 ns logic, 4.16 ns routing
+    Max frequency for clock 'clk': 177.34 MHz (PASS at 167.00 MHz)
+    DP16KD:          67/   208    32%
+    TRELLIS_FF:    6538/ 83640     7%
+    TRELLIS_COMB: 13739/ 83640    16%
+    TRELLIS_RAMW:   722/ 10455     6%
+
+`placement-run8-seed1.png` is the placement of run 8d seed 1, drawn by the
+flow.
+
+| Figure | d56ec8a | e63abc5 | Ceiling or target |
+|---|---|---|---|
+| Packed logic cells (`TRELLIS_COMB`) | 15,099 | 13,739 | 10,000 |
+| Flip-flops | 6,801 | 6,538 | 7,000 |
+| DP16KD | 67 | 67 | 67 |
+| Multipliers | 0 | 0 | 0 |
+| `TRELLIS_DPR16X4` | 850 | 722 | |
+| Grade 8, seeds 1 and 2 | 164.88, 169.81 MHz | 177.34, 181.42 MHz | 167 MHz |
+| Grade 7, seed 1 (seed 2) | not placed (154.75 MHz at 76b9f6d) | 159.69 (160.26) MHz | 167 MHz |
+| Smoke test at 512 random blocks: replays, of them all-pinned | 5,141, 327 | 5,086, 323 | |
+| Same run: requests, stall cycles | 32,593, 655,513 | 32,053, 648,556 | |
+| Same run: victims that exact pins would change | 40 of 32,593 | 81 of 32,053 | |
+| Smoke test at 1,024 random blocks: replays, requests, stall cycles | 1,686, 11,375, 215,681 | 1,714, 11,354, 218,304 | |
+| Same run: victims that exact pins would change | 792 of 11,375 | 1,036 of 11,354 | |
+
+### Where the cells go
+
+The cache stays 3,739 logic cells above its ceiling. Charged by the script
+of run 7 to the registers and memories that they feed, the packed cells of
+e63abc5 are:
+
+| Part | Logic cells |
+|---|---|
+| Tag and stamp LUT RAMs (512 x 6) | 3,072 |
+| Tag and stamp read multiplexers (two sets per LUT RAM address) | 1,024 |
+| Rotation into p3 and into the output buffer, and the output slot multiplexer | 2,643 |
+| Tree bit LUT RAMs (120 x 6) | 720 |
+| Bank write multiplexers of the two channels | 700 |
+| Request stores, queue output stage, input buffer and its copy (90 LUT RAMs x 6) | 540 |
+| Everything else | 5,040 |
+
+The first six rows come to 8,699 cells and are set by 2,048 blocks in 16
+ways of four quadrant arrays, one window per cycle and 16 banks. The 67 EBR
+hold the data and the queue, so the tags can only be in LUT RAM or
+flip-flops. The stage m pin compares alone are 256 CCU2C in 128 carry
+chains.
+
+### Tests
+
+At e63abc5 `tb-cache` passed at 2,048, 1,024 and 512 blocks on seeds 1 and 7,
+the smoke test passed at 2,048 blocks and at 512 and 1,024 random blocks
+(`-GSPREAD=1 -GSEED=3`) with every victim equal to the reference walk of the
+group rule, and `make lint` passed. `tb/unit/cache_smoke/faults.sh` caught
+nine of ten planted faults in its first run. The stamps-ignored fault was
+missed because its pattern no longer matched the split line. With the
+pattern fixed it was caught, by the reference walk before any pinned line
+was replaced, and its expected message now allows both. The new fault, the
+issue group taken as unpinned, was caught as a replaced pinned line.
+
+The 15 short top-level scenarios of `tb-top` passed against the model at
+e63abc5 (run on one core, 18 minutes). `scripts/mutate.py --check` caught M3,
+M6 and M17, the only active rows. The Murphi model of the cache loop was
+extended to the group stamps and run again (`runs/models-murphi`).
+
+With the heap placer, the default of `flow/ooc/run.sh`, the same netlist
+reached 168.46 MHz on seed 1 and 154.85 MHz on seed 2. Seed 1 runs from
+`sample_ready` through `accept` into the input buffer count (2.19 and 2.31 ns
+routes), and seed 2 from the queue EBR (placed at row 70, 2.70 ns route)
+through the set adders into the LUT RAM of the queue output stage. Neither
+path passes logic that run 8 changed.
+
 ## Open
 
-* The customer's budget of 5,500 LUTs and 36 EBR per cache is not met. The
-  64 data banks hold 1 Mbit with one read per bank and cycle, so 2,048 blocks
-  cannot fit in 36 EBR. The 16-way tags and stamps take 2,688 comb and 1,280
-  flip-flops and the rotation 2,048 LUTs, so the sizing chapter's separate
-  allowance for the tag arrays is needed as well. Moving the tags to block
-  RAM would take 36 EBR for 1,280 bits read per cycle.
+* The ceiling of 10,000 logic cells per cache is missed by 3,739 at
+  e63abc5, and the customer's budget of 5,500 LUTs and 36 EBR by more. The
+  64 data banks hold 1 Mbit with one read per bank and cycle, so 2,048
+  blocks cannot fit in 36 EBR, and the 67 EBR leave none for the tags. The
+  parts named in run 8 take 8,699 cells before any control logic. Whole-tree
+  writes of the tree bits, with the trees of the five samples ahead
+  forwarded, would save an estimated 380 cells for about 320 flip-flops, and
+  were not built.
 * Each refill channel keeps 16 words of 43 bits in flip-flops, although a
   channel A word waits no cycle and a channel B word at most one. Two entries
   per channel would save about 1,200 flip-flops for an estimated 500 LUTs of
   write multiplexing, which was not built. The 16-word buffer is the
   architecture's, so it was left.
-* 167 MHz is not met at grade 7 (154.75 MHz on seed 1 at 76b9f6d, against
-  143.16 MHz for run 6h with the heap placer). Its worst paths were the stamp
-  compare of stage m and the counters of the refill channels and of the
-  arrivals, each with about 5 ns of routing.
-* Only the static placer on seeds 1 and 2 was run at grade 8 for run 7, and
-  only seed 1 at grade 7.
-* Replays on random blocks are much more frequent than in run 5. The cost
-  was measured only in the smoke test, not in the trace model. Run 7 did not
-  change the tag check, and the smoke test counts are those of run 6.
+* 167 MHz is not met at grade 7 (159.69 and 160.26 MHz at e63abc5). Both
+  worst paths run from the way of the sample one ahead through the hit test
+  of stage d and the AND of the four quadrants into `e_passes`.
+* Only the static placer on seeds 1 and 2 was run at grade 8 for runs 7 and
+  8. With the heap placer seed 2 misses at e63abc5 (154.85 MHz), on the queue
+  EBR placed far from its output stage.
+* The group stamps change replacement choices against the trace model, which
+  pins by exact counts. The effect was measured only in the smoke test. With
+  exact pins 81 of 32,053 victims at 512 random blocks would differ and 1,036
+  of 11,354 at 1,024, against 40 and 792 with the 9-bit stamps. The trace
+  model and the full-size frames were not run with group stamps.
 * The 36-bit mode of the queue EBR with both output registers was timed by
   nextpnr. It was not checked against a vendor simulation model, because none
   is installed.
