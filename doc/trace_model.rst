@@ -41,7 +41,9 @@ and 8 ways), because a curve whose slope matches the hash maps every block to on
 
 Replacement takes an invalid way first. Otherwise it walks the tree of 15 bits of the set, and at each
 node it turns away from a half whose ways are all pinned. A way is pinned while any queued sample names
-it. A set whose 16 ways are all pinned stalls the tag check. True LRU over 16 ways gave up to 14% less
+it. With ``--stamp-group 16`` it is pinned as in the RTL instead, while the group of 16 sample numbers
+of its last user lies between the groups of the oldest queued sample and of the next one issued and
+the queue is not empty. A set whose 16 ways are all pinned stalls the tag check. True LRU over 16 ways gave up to 14% less
 overfetch on the heavy panoramas but needs an age matrix per set, and both passed the same runs.
 
 Model

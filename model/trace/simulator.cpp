@@ -64,6 +64,7 @@ class ViewModel {
     for (int k = 0; k < head.count; ++k)
       if (cache_.ready(head.ways[k]) > now) return;
     for (int k = 0; k < head.count; ++k) cache_.release(head.ways[k]);
+    cache_.count_retire();
     if (head.last) complete(head.pixel, now + config_.pipeline_latency);
     queue_.pop_front();
   }
@@ -128,6 +129,7 @@ class ViewModel {
     if (entry.last && pixel.capped && entry.count) ++result.capped;
 
     queue_.push_back(entry);
+    cache_.count_issue();
     result.queue_max = std::max(result.queue_max, queue_.size());
     if (active) result.queue_max_active = std::max(result.queue_max_active, queue_.size());
     if (entry.last) {

@@ -10,6 +10,8 @@ TileCache::TileCache(const CacheConfig& config) : config_(config) {
     throw std::runtime_error("cache blocks must be a multiple of four times the ways");
   sets_ = config.blocks / 4 / config.ways;
   if (sets_ & (sets_ - 1)) throw std::runtime_error("sets per quadrant must be a power of two");
+  if (config.stamp_group < 0 || config.stamp_groups < 2 || (config.stamp_groups & (config.stamp_groups - 1)))
+    throw std::runtime_error("stamp groups must be a power of two");
   if (config.replacement == Replacement::plru && (config.ways & (config.ways - 1)))
     throw std::runtime_error("pseudo-LRU needs a power-of-two way count");
   camera_factor_ = config.camera_factor ? config.camera_factor : std::max(1, sets_ / 4);
@@ -31,6 +33,17 @@ int TileCache::find(int quadrant, int set, const BlockName& block) const {
   return -1;
 }
 
+bool TileCache::pinned(const Entry& e) const {
+  if (config_.stamp_group <= 0) return e.pins > 0;
+  int64_t mask = config_.stamp_groups - 1;
+  int64_t stamp = (e.stamp / config_.stamp_group) & mask;
+  int64_t retire = (retired_ / config_.stamp_group) & mask;
+  int64_t issue = (issued_ / config_.stamp_group) & mask;
+  bool in_window = e.valid && issued_ != retired_ && ((stamp - retire) & mask) <= ((issue - retire) & mask);
+  if (e.pins > 0 && !in_window) throw std::logic_error("stamp rule leaves a queued block unpinned");
+  return in_window;
+}
+
 // invalid ways first, then the replacement order among unpinned ways
 int TileCache::victim(int quadrant, int set) const {
   for (int way = 0; way < config_.ways; ++way)
@@ -40,7 +53,7 @@ int TileCache::victim(int quadrant, int set) const {
     int best = -1;
     for (int way = 0; way < config_.ways; ++way) {
       const Entry& e = entries_[index(quadrant, set, way)];
-      if (e.pins) continue;
+      if (pinned(e)) continue;
       if (best < 0 || e.used < entries_[index(quadrant, set, best)].used) best = way;
     }
     return best;
@@ -50,7 +63,7 @@ int TileCache::victim(int quadrant, int set) const {
   const uint8_t* bits = &tree_[index(quadrant, set, 0)];
   auto free_in = [&](int first, int count) {
     for (int way = first; way < first + count; ++way)
-      if (!entries_[index(quadrant, set, way)].pins) return true;
+      if (!pinned(entries_[index(quadrant, set, way)])) return true;
     return false;
   };
   if (!free_in(0, config_.ways)) return -1;
@@ -109,6 +122,7 @@ bool TileCache::issue(const BlockName* blocks, int count, int64_t now, Way* ways
       ++hits;
     }
     ++e.pins;
+    e.stamp = issued_;
     touch(ways[k].quadrant, ways[k].set, ways[k].way);
   }
   (void)now;
@@ -130,6 +144,7 @@ bool TileCache::holds(const BlockName& block) const {
 void TileCache::invalidate() {
   for (Entry& e : entries_) e = Entry{};
   std::fill(tree_.begin(), tree_.end(), 0);
+  issued_ = retired_ = 0;
 }
 
 }  // namespace svm::trace

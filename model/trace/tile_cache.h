@@ -31,6 +31,11 @@ struct CacheConfig {
   int row_factor = 9;     // set = (x/2 + row_factor * y/2 + camera_factor * camera) mod sets
   int camera_factor = 0;  // 0 means a quarter of the sets
   bool xor_rows = false;  // set = (x/2 xor row_factor * y/2) + camera_factor * camera
+  // 0 pins a way while a queued sample names it. Otherwise a way is pinned while the group of its
+  // last user's sequence number (the number over stamp_group, modulo stamp_groups) lies between
+  // the groups of the retire and issue counts and the two counts differ, as in the RTL.
+  int stamp_group = 0;
+  int stamp_groups = 32;
 };
 
 // tags only, four quadrant arrays, block (x, y) in quadrant (x mod 2) + 2 (y mod 2)
@@ -45,13 +50,16 @@ class TileCache {
   // looks up all blocks of a window at once and pins them, or changes nothing
   bool issue(const BlockName* blocks, int count, int64_t now, Way* ways, bool* missed);
   void release(const Way& way);
+  // sequence counts of the stamp rule, once for every sample that enters or leaves the queue
+  void count_issue() { ++issued_; }
+  void count_retire() { ++retired_; }
   void set_ready(const Way& way, int64_t time);
   int64_t ready(const Way& way) const { return entry(way).ready; }
   int pins(const Way& way) const { return entry(way).pins; }
   bool holds(const BlockName& block) const;
   void invalidate();
 
-  uint64_t hits = 0, misses = 0, evictions = 0, pinned_evictions = 0;
+  uint64_t hits = 0, misses = 0, evictions = 0, pinned_evictions = 0, stamp_pinned_victims = 0;
 
  private:
   struct Entry {
@@ -60,12 +68,14 @@ class TileCache {
     int pins = 0;
     int64_t ready = never;
     uint64_t used = 0;
+    int64_t stamp = 0;
   };
   Entry& entry(const Way& way) { return entries_[index(way.quadrant, way.set, way.way)]; }
   const Entry& entry(const Way& way) const { return entries_[index(way.quadrant, way.set, way.way)]; }
   size_t index(int quadrant, int set, int way) const { return (size_t(quadrant) * sets_ + set) * config_.ways + way; }
   int find(int quadrant, int set, const BlockName& block) const;
   int victim(int quadrant, int set) const;
+  bool pinned(const Entry& e) const;
   void touch(int quadrant, int set, int way);
 
   CacheConfig config_;
@@ -74,6 +84,7 @@ class TileCache {
   std::vector<Entry> entries_;
   std::vector<uint8_t> tree_;  // pseudo-LRU bits, ways - 1 a set
   uint64_t clock_ = 0;
+  int64_t issued_ = 0, retired_ = 0;
 };
 
 }  // namespace svm::trace

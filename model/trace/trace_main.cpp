@@ -23,6 +23,7 @@ void usage() {
   std::cerr << "usage: svm_trace [--size full|short] [--kind edge|seam|panorama] [--pitch DEG] [--band RAD]\n"
                "                 [--regs FILE] [--write-regs FILE] [--ways N] [--blocks N] [--replacement lru|plru]\n"
                "                 [--row-factor K] [--camera-factor K] [--queue-depth N] [--camera-phase CYCLES]\n"
+               "                 [--stamp-group N]\n"
                "                 [--samples standin|geometry] [--judge auto|all|functional] [--name TEXT] [--report FILE] [--csv FILE] [--lines FILE]\n";
 }
 
@@ -41,7 +42,7 @@ int main(int argc, char** argv) {
     std::string size_name = "full", regs, write_regs, report_path, csv_path, lines_path, name;
     int ways = 16, blocks = 2048;
     Replacement replacement = Replacement::plru;
-    int row_factor = 9, camera_factor = 0;
+    int row_factor = 9, camera_factor = 0, stamp_group = 0;
     std::string judge = "auto", hash = "add", samples = "standin";
 
     for (int k = 1; k < argc; ++k) {
@@ -65,6 +66,7 @@ int main(int argc, char** argv) {
         else throw std::runtime_error("unknown replacement " + text);
       } else if (option == "--row-factor") row_factor = std::stoi(value());
       else if (option == "--camera-factor") camera_factor = std::stoi(value());
+      else if (option == "--stamp-group") stamp_group = std::stoi(value());
       else if (option == "--hash") {
         hash = value();
         if (hash != "add" && hash != "xor") throw std::runtime_error("unknown hash " + hash);
@@ -96,6 +98,7 @@ int main(int argc, char** argv) {
       cache.row_factor = row_factor;
       cache.camera_factor = camera_factor;
       cache.xor_rows = hash == "xor";
+      cache.stamp_group = stamp_group;
     }
 
     // scene from a register set or from the stand-in calibration
@@ -137,7 +140,7 @@ int main(int argc, char** argv) {
     report << "cache blocks " << blocks << " ways " << ways << " sets_per_quadrant "
            << blocks / 4 / ways << " replacement " << (replacement == Replacement::lru ? "lru" : "plru")
            << " hash " << hash << " row_factor " << row_factor << " camera_factor " << (camera_factor ? camera_factor : std::max(1, blocks / 16 / ways))
-           << " queue_depth " << config.queue_depth << "\n";
+           << " queue_depth " << config.queue_depth << " stamp_group " << stamp_group << "\n";
     report << "frame_cycles " << result.cycles << "\n";
     for (int v = 0; v < 2; ++v) {
       const ViewResult& view = result.view[v];

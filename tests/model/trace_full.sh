@@ -40,6 +40,7 @@ sweep() {
   for ways in 8 16; do sweep "plru-w$ways" --ways "$ways" --replacement plru --queue-depth 1048576; done
   sweep plru-w16-q64 --ways 16 --replacement plru --queue-depth 64
   sweep plru-w16-q128 --ways 16 --replacement plru --queue-depth 128
+  sweep plru-w16-q128-g16 --ways 16 --replacement plru --queue-depth 128 --stamp-group 16
 } > "$out/jobs.txt"
 
 # one job: SET SCENE OPTIONS...; exit 2 (cannot run) is kept for the summary
@@ -67,7 +68,8 @@ done
 expected=$(wc -l < "$out/jobs.txt")
 ran=$(wc -l < "$out/exit.txt")
 errors=$(awk '$3 >= 2' "$out/exit.txt" | wc -l)
-chosen=plru-w16-q128
+# the sizing of the RTL, whose stamps keep the group of 16 samples
+chosen=plru-w16-q128-g16
 misses=$(awk -v chosen=$chosen '$1 == chosen && $3 != 0' "$out/exit.txt" | wc -l)
 {
   echo "samples $samples"

@@ -132,6 +132,61 @@ void test_cache(Replacement replacement) {
   expect(way.way == held[3].way && pinned.pinned_evictions == 0, "only the unpinned way was chosen" + tag);
 }
 
+// stamp groups as in the RTL: a way stays pinned until the retire count leaves its group, and
+// nothing is pinned with the queue empty
+void test_stamp_groups() {
+  CacheConfig config;
+  config.blocks = 2048;
+  config.ways = 8;
+  config.stamp_group = 4;
+  TileCache cache(config);
+  BlockName base{1, 30, 40};
+  Way held[8];
+  for (int k = 0; k < 8; ++k) {
+    BlockName block = k == 0 ? base : same_set(cache, base, k - 1);
+    bool miss;
+    expect(cache.issue(&block, 1, k, &held[k], &miss), "stamp group: fill way " + std::to_string(k));
+    cache.count_issue();
+  }
+  BlockName extra = same_set(cache, base, 7);
+  Way way;
+  bool miss;
+  cache.release(held[0]);
+  cache.count_retire();
+  expect(!cache.issue(&extra, 1, 10, &way, &miss), "stamp group: a way retired inside the group stays pinned");
+  for (int k = 1; k < 4; ++k) {
+    cache.release(held[k]);
+    cache.count_retire();
+  }
+  expect(cache.issue(&extra, 1, 11, &way, &miss) && miss && way.way < 4,
+         "stamp group: ways of a retired group are free");
+
+  // eight ways used and retired inside one group of 16
+  CacheConfig wide = config;
+  wide.stamp_group = 16;
+  TileCache drained(wide);
+  for (int k = 0; k < 8; ++k) {
+    BlockName block = k == 0 ? base : same_set(drained, base, k - 1);
+    expect(drained.issue(&block, 1, k, &held[k], &miss), "stamp group: fill way " + std::to_string(k) + " of one group");
+    drained.count_issue();
+  }
+  for (int k = 0; k < 8; ++k) {
+    drained.release(held[k]);
+    drained.count_retire();
+  }
+  expect(drained.issue(&extra, 1, 12, &way, &miss) && miss, "stamp group: nothing pinned with the queue empty");
+
+  CacheConfig odd = config;
+  odd.stamp_groups = 24;
+  bool refused = false;
+  try {
+    TileCache bad(odd);
+  } catch (const std::exception&) {
+    refused = true;
+  }
+  expect(refused, "stamp group: a group count that is not a power of two is refused");
+}
+
 // window of the contract
 
 void test_window() {
@@ -185,6 +240,7 @@ int main() {
   test_sdram();
   test_cache(Replacement::lru);
   test_cache(Replacement::plru);
+  test_stamp_groups();
   test_window();
   test_checks();
   std::printf("%s, %d failures\n", failures ? "FAIL" : "PASS", failures);
