@@ -458,7 +458,11 @@ named in another block, or hits a way that one of them has just filled, is
 replayed as well, where the model has no pipeline.
 The pin rule is conservative in the three cases given under Structure, where
 the model pins by a count of queued users, so a victim can differ from the
-model's choice.
+model's choice. The model's ``--stamp-group 16`` applies the cache's rule
+without the pipeline. With it the trace sizing run at c3efeea passed the
+same 22 of 23 scenes, with a worst 1080p overfetch of 0.972 against 0.969
+and channel peaks of 0.641 and 0.601 against 0.679 and 0.659
+(``runs/trace-sizing``).
 
 Resources
 ---------

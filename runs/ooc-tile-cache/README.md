@@ -525,11 +525,12 @@ path passes logic that run 8 changed.
 * Only the static placer on seeds 1 and 2 was run at grade 8 for runs 7 and
   8. With the heap placer seed 2 misses at e63abc5 (154.85 MHz), on the queue
   EBR placed far from its output stage.
-* The group stamps change replacement choices against the trace model, which
-  pins by exact counts. The effect was measured only in the smoke test. With
-  exact pins 81 of 32,053 victims at 512 random blocks would differ and 1,036
+* The group stamps change replacement choices. In the smoke test 81 of
+  32,053 victims at 512 random blocks would differ with exact pins and 1,036
   of 11,354 at 1,024, against 40 and 792 with the 9-bit stamps. The trace
-  model and the full-size frames were not run with group stamps.
+  model with the same rule (`--stamp-group 16`, c3efeea) passes the same 22
+  of 23 full-size scenes as with exact pins (`runs/trace-sizing`). The
+  full-size RTL frames were not run with group stamps.
 * The 36-bit mode of the queue EBR with both output registers was timed by
   nextpnr. It was not checked against a vendor simulation model, because none
   is installed.

@@ -102,3 +102,33 @@ stall cycles that stay inside the line. The miss is a limit of the supported ran
 cache: at that pitch and band a line touches 1,610 blocks, more than three quarters of any cache of
 2,048 blocks, so it stays listed in the known issues until the supported band is narrowed at steep
 pitches or the scene is shown to need it.
+
+## Stamp groups of the RTL
+
+The tile cache RTL now pins a way by the group of 16 sample numbers of its last user, and keeps it
+pinned until the retire count leaves that group (reference manual, "Tile cache and prefetcher",
+Structure). The trace model gained the same rule as `--stamp-group 16`, and `trace_full.sh` runs it as
+the set `plru-w16-q128-g16`, which is now the sizing that the script judges. The whole sweep was run
+again with the bit-exact geometry at c3efeea:
+
+    TRACE_SAMPLES=geometry TRACE_JOBS=3 make -f model/trace/trace.mk BUILD=build/trace_geo TRACE_GEOMETRY=yes trace-full
+
+It took 4 min 34 s on three cores for 184 runs. Every set that ran before gave the same figures as at
+11796cf, and `summary-geometry.txt` is this run's summary. The 8-way sets pass 20 of 23 scenes again,
+failing the panoramas at pitch 45 with band 0.30 and at pitch 60 with bands 0.17 and 0.30. With stamp
+groups (`geometry-plru-w16-q128-g16.csv`) the same 22 scenes pass and the same panorama misses, on its
+footprint of 1,624 blocks, but without underrun. Over the 22 passing scenes:
+
+| Figure | Exact pins | Stamp groups | Limit |
+|---|---|---|---|
+| 1080p overfetch | 0.969 | 0.972 | 1.8 |
+| 720p overfetch | 1.171 | 1.173 | 1.65 |
+| Line footprint, 1080p and 720p cache | 1,306 and 1,029 blocks | 1,306 and 1,029 blocks | 1,536 |
+| Channel a peak (aligned stripes) | 0.679 | 0.641 | 0.70 |
+| Channel b peak (aligned stripes) | 0.659 | 0.601 | 0.70 |
+| Largest stall of the tag check, view 0 and view 1 | 6,946 and 7,085 cycles | 6,946 and 7,085 cycles | |
+| Underrun pixels | 0 | 0 | 0 |
+
+The model's stamp rule has no pipeline, so it does not include the one-cycle-old counts of the RTL's
+stage m, and its retire is the queue exit rather than the bank read. The command still exits with its
+failure, on the one panorama.
