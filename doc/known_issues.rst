@@ -11,7 +11,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Reason
      - Status
    * - The design does not fit the LFE5U-85F.
-     - Packed at 1fc9b55 the design takes 115,859 logic cells (TRELLIS_COMB) against 83,640, 76,088 flip-flops, 244 DP16KD against 208 and 144 MULT18X18D against 156 (``runs/synth-full``), against 121,754, 78,542, 248 and 116 at 0c44bc0. Counted by unit at 1fc9b55 each geometry unit takes about 34,800 logic cells, 31 EBR and 44 multipliers and each tile cache about 14,200 and 67 EBR (``runs/synth-hierarchy``). Bit-exact trimming of the geometry saved about 2,400 cells a unit, while a fit at 85% of the device needs about 22,000 less a unit.
+     - Packed at 1fc9b55 the design takes 115,859 logic cells (TRELLIS_COMB) against 83,640, 76,088 flip-flops, 244 DP16KD against 208 and 144 MULT18X18D against 156 (``runs/synth-full``), against 121,754, 78,542, 248 and 116 at 0c44bc0. Counted by unit at 1fc9b55 each geometry unit takes about 34,800 logic cells, 31 EBR and 44 multipliers and each tile cache about 14,200 and 67 EBR (``runs/synth-hierarchy``). With the caches' group stamps the design packs into 113,683 logic cells at e63abc5 (``runs/ooc-tile-cache``). Bit-exact trimming of the geometry saved about 2,400 cells a unit, while a fit at 85% of the device needs about 22,000 less a unit.
      - Open. The geometry arithmetic must be reduced in the model and then in the RTL, as the synthesis record describes.
    * - LUTs: 44,800 in the requirements' table, 51,712 estimated.
      - The table gives 4 x 700 + 2 x 1,500 + 1,800 + 2 x 7,500 + 2 x 5,500 + 2 x 4,000 + 2 x 600 + 2,000 = 44,800. The estimate adds 6,912 LUT sites for the tag arrays of both caches in LUT RAM, because tags read for every way in one cycle would need 16 EBR per cache (230 EBR in all, over the device). The synthesized design is above both figures (first row).

@@ -55,7 +55,7 @@ Figures below name the commit and run that made them.
 | Protocol models of frame rotation and the tile cache | Done: no error at 2.2 million states (frame rotation) and 17.8 million (tile cache with group stamps, e63abc5), twelve planted bugs caught (`runs/models-murphi`). |
 | Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made (`runs/frame-full`). The edge view (+-100 ppm) at d56ec8a, after the tile cache stopped replaying hits, and seam, panorama (cameras at +-100 ppm) and seam with camera 2 dropped for 30 ms at 2d5d0ee: every compared frame equals the model, no underrun or late pixel, each channel at most 35.9% of peak over a frame against 70%. The stripe-period peak reached 71.7% in the panorama and is not judged yet. |
 | Every unit timed alone a third above its clock (167 MHz for clk_mem) at grade 8 | Met by the memory side (179/171 MHz, c6ad182), register file and output timing (8c3659b) and resampler (206/207 MHz, 11796cf). Met by the tile cache (177.34/181.42 MHz, e63abc5, after a miss on one seed at d56ec8a). Missed by the projection (168/160 MHz, f3ac691) and the geometry unit as a whole (124.22/101.01 MHz, 619835b). |
-| Whole design fits the LFE5U-85F | Not met: packed at 1fc9b55 it takes 115,859 of 83,640 logic cells (138%), 76,088 flip-flops (90%), 244 of 208 block RAMs and 144 of 156 multipliers (`runs/synth-full`), and 116,386 logic cells at 538804b after the cache replay fix (CI run on a clean clone). The two geometry units take 61% of the logic (`runs/synth-hierarchy`); bit-exact trimming gave about 2,400 cells each, so the geometry arithmetic itself must change. |
+| Whole design fits the LFE5U-85F | Not met: packed at 1fc9b55 it takes 115,859 of 83,640 logic cells (138%), 76,088 flip-flops (90%), 244 of 208 block RAMs and 144 of 156 multipliers (`runs/synth-full`), and 116,386 logic cells at 538804b after the cache replay fix (CI run on a clean clone). With the tile cache's group stamps `make pack` gives 113,683 logic cells, 75,578 flip-flops, 244 block RAMs and 144 multipliers at e63abc5 (`runs/ooc-tile-cache`, run 8). The two geometry units take 61% of the logic (`runs/synth-hierarchy`); bit-exact trimming gave about 2,400 cells each, so the geometry arithmetic itself must change. |
 | Place and route on grade 8, every clock met | Not met: the design does not fit, see `runs/pnr-grade8-first`. |
 | Grade 7 at the same rates | Not started for the whole device. Alone at grade 7: tile cache 159.69/160.26 MHz (e63abc5), geometry unit 108.72 MHz (619835b), resampler 180/176 MHz; the others as in the known issues. |
 | Design review findings | Each has a row in `doc/design_review.rst`. The directed points of R9, S1 and S2 run on the RTL (`geometry-rtl`, 60 checks). The memory stall of R11 runs (`tb-top-memory-stall`): counts match and late pixels are skipped, but the output is back on time 23.7 lines after the release in view 0, a known miss. |

@@ -497,6 +497,11 @@ e63abc5 (run on one core, 18 minutes). `scripts/mutate.py --check` caught M3,
 M6 and M17, the only active rows. The Murphi model of the cache loop was
 extended to the group stamps and run again (`runs/models-murphi`).
 
+`make pack` of the whole device at e63abc5 gives 113,683 `TRELLIS_COMB`,
+75,578 flip-flops, 244 DP16KD and 144 MULT18X18D, against 116,386 logic cells
+at 538804b. The two caches account for the difference of 2,703. The device
+still does not fit.
+
 With the heap placer, the default of `flow/ooc/run.sh`, the same netlist
 reached 168.46 MHz on seed 1 and 154.85 MHz on seed 2. Seed 1 runs from
 `sample_ready` through `accept` into the input buffer count (2.19 and 2.31 ns
