@@ -368,8 +368,13 @@ e63abc5 are named by their change.
 | 5-bit group stamps with `-G WAYS=8` | 7,278 | 298 | 714 | 5,523 | 12,612 |
 | group stamps, nothing pinned with nothing in flight | 7,845 | 426 | 722 | 6,534 | 13,739 |
 | shifts copied per bank row and column (e63abc5) | 7,855 | 423 | 722 | 6,538 | 13,739 |
+| e63abc5 with whole-tree writes, not taken | 8,093 | 420 | 634 | 6,998 | 13,439 |
 
-Every trial used 67 DP16KD and no multiplier. A LUT RAM packs into six logic
+Every trial used 67 DP16KD and no multiplier. The last trial kept the tree
+of a set in one LUT RAM per quadrant, written whole at every touch, with the
+trees of the five samples ahead in flip-flops to forward the nearest one in
+the same set. It saved 300 cells for 460 flip-flops, two below the ceiling
+of 7,000, and was neither placed nor simulated. A LUT RAM packs into six logic
 cells, four for its bits and two for its write port, and the carry chains
 take about 706 cells more than twice their CCU2C count.
 
@@ -516,9 +521,8 @@ path passes logic that run 8 changed.
   64 data banks hold 1 Mbit with one read per bank and cycle, so 2,048
   blocks cannot fit in 36 EBR, and the 67 EBR leave none for the tags. The
   parts named in run 8 take 8,699 cells before any control logic. Whole-tree
-  writes of the tree bits, with the trees of the five samples ahead
-  forwarded, would save an estimated 380 cells for about 320 flip-flops, and
-  were not built.
+  writes of the tree bits saved 300 cells in a synthesis trial but took the
+  flip-flops to 6,998.
 * Each refill channel keeps 16 words of 43 bits in flip-flops, although a
   channel A word waits no cycle and a channel B word at most one. Two entries
   per channel would save about 1,200 flip-flops for an estimated 500 LUTs of
