@@ -60,10 +60,10 @@ reference count per way would, in three cases:
   group.
 
 Each of them only changes a replacement choice or adds a replay, and none
-lets a queued block be replaced. No way is pinned when the counts are equal.
-Without that term a miss in a set whose every stamp lay in the group of both
-counts would be replayed for ever, because the issue count moves only when a
-sample commits.
+lets a queued block be replaced. The test that the counts differ is needed
+because the window of groups is never empty. Without it a miss in a set
+whose every stamp lay in the group of both counts would be replayed for
+ever, as the issue count moves only when a sample commits.
 
 Replacement takes the lowest invalid way first. Otherwise it walks the 15-bit
 pseudo-LRU tree of the set from the root. At each node it follows the node's
