@@ -495,7 +495,10 @@ nine of ten planted faults in its first run. The stamps-ignored fault was
 missed because its pattern no longer matched the split line. With the
 pattern fixed it was caught, by the reference walk before any pinned line
 was replaced, and its expected message now allows both. The new fault, the
-issue group taken as unpinned, was caught as a replaced pinned line.
+issue group taken as unpinned, was caught as a replaced pinned line. A
+second full run on the RTL of e63abc5 caught all ten, and `cache-smoke`,
+`tb-planted`, `tb-cache`, `trace-model` and `lint` passed through
+`scripts/run_checks.py --only`.
 
 The 15 short top-level scenarios of `tb-top` passed against the model at
 e63abc5 (run on one core, 18 minutes). `scripts/mutate.py --check` caught M3,
