@@ -533,9 +533,10 @@ threads while other jobs shared the machine. It explored 17,816,514 states
 and fired 59,048,355 rules in 1,237 s with no error, and every cover was
 hit, among them a stamp that pins a way no queued sample names. Because of
 that growth ``make model`` allows each model 1,800 s. Other runs of the
-tile cache without stamps took 39 s to 115 s as the load changed. Its first version, with a start delay of up to two cycles, a
-liveness property and a progress counter, had explored more than 15
-million states after 285 s and was cut down to the size above. The frame
+tile cache without stamps took 39 s to 115 s as the load changed. Its first
+version, with a start delay of up to two cycles, a liveness property and a
+progress counter, had explored more than 15 million states after 285 s and
+was cut down to the size above. The frame
 rotation model spends most of its time on the two liveness properties.
 
 What the models leave out
@@ -570,8 +571,8 @@ Self-test
 ``make selftest`` plants one fault at a time into a copy of a model and
 fails unless rumur reports the expected violation. Each copy is checked
 with one thread, so its counterexample is the shortest, unless the fault
-names its own count. The first ten were caught in the run above, and the
-two stamp faults in the run of the tile cache with stamps below. One thread
+names its own count. The first ten were caught in the 2026-12-20 run, and
+the two stamp faults with the tile cache model with stamps. One thread
 had not reached the deadlock of ``pin_when_empty`` after 8.3 million states
 and 1,358 s, so that fault is checked with two threads.
 

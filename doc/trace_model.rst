@@ -43,8 +43,9 @@ Replacement takes an invalid way first. Otherwise it walks the tree of 15 bits o
 node it turns away from a half whose ways are all pinned. A way is pinned while any queued sample names
 it. With ``--stamp-group 16`` it is pinned as in the RTL instead, while the group of 16 sample numbers
 of its last user lies between the groups of the oldest queued sample and of the next one issued and
-the queue is not empty. A set whose 16 ways are all pinned stalls the tag check. True LRU over 16 ways gave up to 14% less
-overfetch on the heavy panoramas but needs an age matrix per set, and both passed the same runs.
+the queue is not empty. A set whose 16 ways are all pinned stalls the tag check. True LRU over 16 ways
+gave up to 14% less overfetch on the heavy panoramas but needs an age matrix per set, and both passed
+the same runs.
 
 Model
 -----
