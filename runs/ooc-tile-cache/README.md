@@ -432,7 +432,13 @@ netlist as 8d) the cache reached 159.69 MHz on seed 1 and 160.26 MHz on seed
 2, against 154.75 MHz on seed 1 at 76b9f6d. Both grade 7 paths run from
 `e_way` through the test of stage d whether the sample one ahead filled the
 hit way, and the AND of the four quadrants, into `e_passes` (1.50 ns logic,
-4.76 and 4.74 ns routing in six LUT levels).
+4.76 and 4.74 ns routing in six LUT levels). A trial on a copy of e63abc5
+kept the four pass flags in flip-flops of their own, with the AND in
+`commit`, and wrote the lowest invalid way as a flat OR per way. It behaved
+as e63abc5 in the smoke test at 512 random blocks, and at grade 7 it
+reached 147.58 and 156.57 MHz, limited now by the pin flags of stage p
+through the tree walk into `d_victim` (5.28 and 4.89 ns routing). It was not
+taken.
 
 Lines from the run 8d seed 1 report at grade 8:
 
@@ -533,7 +539,8 @@ path passes logic that run 8 changed.
   architecture's, so it was left.
 * 167 MHz is not met at grade 7 (159.69 and 160.26 MHz at e63abc5). Both
   worst paths run from the way of the sample one ahead through the hit test
-  of stage d and the AND of the four quadrants into `e_passes`.
+  of stage d and the AND of the four quadrants into `e_passes`, and with
+  those cut the tree walk of stage p is next (run 8 trial).
 * Only the static placer on seeds 1 and 2 was run at grade 8 for runs 7 and
   8. With the heap placer seed 2 misses at e63abc5 (154.85 MHz), on the queue
   EBR placed far from its output stage.
