@@ -24,7 +24,7 @@ void usage() {
   std::cerr << "usage: svm_trace [--size full|short] [--kind edge|seam|panorama] [--pitch DEG] [--band RAD]\n"
                "                 [--regs FILE] [--write-regs FILE] [--ways N] [--blocks N] [--replacement lru|plru]\n"
                "                 [--row-factor K] [--camera-factor K] [--queue-depth N] [--camera-phase CYCLES]\n"
-               "                 [--samples standin|geometry] [--judge auto|all|functional] [--cap-clamp on|off]\n"
+               "                 [--stamp-group N] [--samples standin|geometry] [--judge auto|all|functional] [--cap-clamp on|off]\n"
                "                 [--credit RATE,DEPTH,RESERVE|off] [--second-cap CAP0,CAP1] [--name TEXT] [--report FILE] [--csv FILE] [--lines FILE]\n";
 }
 
@@ -43,7 +43,7 @@ int main(int argc, char** argv) {
     std::string size_name = "full", regs, write_regs, report_path, csv_path, lines_path, name;
     int ways = 16, blocks = 2048;
     Replacement replacement = Replacement::plru;
-    int row_factor = 9, camera_factor = 0;
+    int row_factor = 9, camera_factor = 0, stamp_group = 0;
     std::string judge = "auto", hash = "add", samples = "standin", cap_clamp = "on";
     bool credit_given = false;
     int forced_cap[2] = {-1, -1};
@@ -69,6 +69,7 @@ int main(int argc, char** argv) {
         else throw std::runtime_error("unknown replacement " + text);
       } else if (option == "--row-factor") row_factor = std::stoi(value());
       else if (option == "--camera-factor") camera_factor = std::stoi(value());
+      else if (option == "--stamp-group") stamp_group = std::stoi(value());
       else if (option == "--hash") {
         hash = value();
         if (hash != "add" && hash != "xor") throw std::runtime_error("unknown hash " + hash);
@@ -124,6 +125,7 @@ int main(int argc, char** argv) {
       cache.row_factor = row_factor;
       cache.camera_factor = camera_factor;
       cache.xor_rows = hash == "xor";
+      cache.stamp_group = stamp_group;
     }
 
     // scene from a register set or from the stand-in calibration
@@ -179,7 +181,7 @@ int main(int argc, char** argv) {
     report << "cache blocks " << blocks << " ways " << ways << " sets_per_quadrant "
            << blocks / 4 / ways << " replacement " << (replacement == Replacement::lru ? "lru" : "plru")
            << " hash " << hash << " row_factor " << row_factor << " camera_factor " << (camera_factor ? camera_factor : std::max(1, blocks / 16 / ways))
-           << " queue_depth " << config.queue_depth << "\n";
+           << " queue_depth " << config.queue_depth << " stamp_group " << stamp_group << "\n";
     report << "second_cap view0 " << second_cap[0] << " view1 " << second_cap[1] << " clamp " << cap_clamp
            << " credit_rate " << format(config.credit_rate, 5) << " credit_depth " << format(config.credit_depth, 0)
            << " credit_reserve " << format(config.credit_reserve, 0) << "\n";
