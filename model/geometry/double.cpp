@@ -40,10 +40,18 @@ double poly_slope(const std::array<int32_t, 5>& poly, double angle)
     return sum;
 }
 
+double poly_ratio(const std::array<int32_t, 5>& poly, double square)
+{
+    double sum = 0;
+    for (int term = 4; term >= 0; --term)
+        sum = sum * square + poly[term] / 65536.0;
+    return sum;
+}
+
 DoubleProjection ViewGeometry::project_double(int camera, int x, int y) const
 {
     DoubleProjection result;
-    const Camera& source = cameras_[camera];
+    const CameraRegisters& source = cameras_[camera];
 
     // ray in the vehicle frame
     double vehicle[3] = {0, 0, 0};
@@ -154,64 +162,78 @@ DoublePixel ViewGeometry::map_double(int x, int y) const
 ViewGeometry::StageErrors ViewGeometry::stage_errors(int camera, int x, int y) const
 {
     StageErrors errors;
-    const Camera& source = cameras_[camera];
-    Ray fixed = ray(x, y, camera);
-    Projection projection = project(camera, fixed);
-    if (!projection.valid)
+    const CameraRegisters& source = cameras_[camera];
+    Ray fixed = ray(camera, x, y);
+    if (!fixed.valid)
+        return errors;
+    ProjectionDetail detail = project_detail(source, fixed.rows, camera_width_, camera_height_, fault_);
+    if (!detail.valid)
         return errors;
 
-    // exact ray for this pixel and the sensitivity of the source position to its direction
-    double exact[3] = {0, 0, 0};
-    double scale = 1;
+    // exact ray for this pixel, and for a panorama also the ray of the interpolated sine
+    double exact[3] = {0, 0, 0}, table[3] = {0, 0, 0};
     if (mode_ == ViewMode::perspective) {
         double view[3] = {x - center_x_ / 256.0, y - center_y_ / 256.0, focal_ / 256.0};
         for (int row = 0; row < 3; ++row)
             for (int column = 0; column < 3; ++column)
                 exact[row] += view_rotation_[row * 3 + column] / 65536.0 * view[column];
-        scale = std::ldexp(1.0, -24);
     } else if (mode_ == ViewMode::ground) {
         for (int axis = 0; axis < 2; ++axis)
             exact[axis] = (ground_origin_[axis] + double(x) * ground_column_[axis] + double(y) * ground_row_[axis]) / 256.0 -
                           source.position[axis];
         exact[2] = -double(source.position[2]);
-        scale = 1.0 / 256;
     } else {
-        double turns = double((int64_t(azimuth_) + int64_t(x) * azimuth_step_) & 0xffffff) / 16777216.0;
+        uint32_t azimuth = uint32_t(int64_t(azimuth_) + int64_t(x) * azimuth_step_) & 0xffffff;
+        double turns = double(azimuth) / 16777216.0;
+        double slope = double(saturate(int64_t(slope_) + int64_t(y) * slope_step_, 24)) / 1048576.0;
         exact[0] = std::cos(2 * pi * turns);
         exact[1] = std::sin(2 * pi * turns);
-        exact[2] = (double(slope_) + double(y) * slope_step_) / 1048576.0;
-        scale = std::ldexp(1.0, -20);
+        exact[2] = slope;
+        int64_t position = azimuth & 0x3fffff;
+        double sine = sine_quarter(position) / 262144.0, cosine = sine_quarter((int64_t(1) << 22) - position) / 262144.0;
+        double across[4][2] = {{cosine, sine}, {-sine, cosine}, {-cosine, -sine}, {sine, -cosine}};
+        table[0] = across[azimuth >> 22][0];
+        table[1] = across[azimuth >> 22][1];
+        table[2] = slope;
     }
-    double vehicle[3], camera_ray[3], normal[3];
-    for (int axis = 0; axis < 3; ++axis) {
-        vehicle[axis] = double(fixed.vehicle[axis]) * scale;
-        camera_ray[axis] = double(projection.camera[axis]);
-        normal[axis] = double(projection.normal[axis]);
+    double camera_exact[3] = {0, 0, 0}, camera_table[3] = {0, 0, 0}, normal[3];
+    for (int row = 0; row < 3; ++row) {
+        for (int column = 0; column < 3; ++column) {
+            camera_exact[row] += source.rotation[row * 3 + column] / 65536.0 * exact[column];
+            camera_table[row] += source.rotation[row * 3 + column] / 65536.0 * table[column];
+        }
+        normal[row] = detail.negative[row] ? -double(detail.normal[row]) : double(detail.normal[row]);
     }
+    const double* reference = mode_ == ViewMode::panorama ? camera_table : camera_exact;
+
+    // sensitivity of the source position to the ray direction
     double focal = std::max(source.scale_x, source.scale_y) / 256.0;
     double angle = std::atan2(std::hypot(normal[0], normal[1]), normal[2]);
     double radius = poly_radius(source.poly, angle);
     double slope = std::abs(poly_slope(source.poly, angle));
     double across = angle > 1e-9 ? std::abs(radius / std::sin(angle)) : source.poly[0] / 65536.0;
     double sensitivity = focal * std::max(slope, across);
+    errors.ray = mode_ == ViewMode::panorama ? angle_between(camera_table, camera_exact) * sensitivity : 0;
+    errors.rotation = angle_between(normal, reference) * sensitivity;
 
-    errors.ray = angle_between(vehicle, exact) * sensitivity;
-    errors.rotation = angle_between(normal, camera_ray) * sensitivity;
-
-    double angle_fixed = projection.angle18 / 131072.0;
-    double azimuth = std::atan2(normal[1], normal[0]);
-    double azimuth_fixed = std::atan2(double(projection.replay_y), double(projection.replay_x));
-    double turn = std::remainder(azimuth_fixed - azimuth, 2 * pi);
-    double radius_fixed = std::ldexp(double(projection.radius), -35);
-    double replay = std::hypot(double(projection.replay_x), double(projection.replay_y)) / 268435456.0;
-    errors.angle = std::abs(angle_fixed - angle) * focal * slope + std::abs(turn) * focal * std::abs(radius) +
-                   std::abs(replay - radius_fixed) * focal;
-
-    errors.polynomial = std::abs(radius_fixed - poly_radius(source.poly, angle_fixed)) * focal;
-
-    double u = source.center_x / 256.0 + source.scale_x / 256.0 * projection.replay_x / 268435456.0;
-    double v = source.center_y / 256.0 + source.scale_y / 256.0 * projection.replay_y / 268435456.0;
-    errors.scale = std::max(std::abs(projection.u / 256.0 - u), std::abs(projection.v / 256.0 - v));
+    // the projection from the normalized ray, with each group's fixed-point result put in turn
+    double length = norm(normal);
+    double over_sine = angle > 1e-9 ? angle / std::sin(angle) : 1.0;
+    double root = std::ldexp(double(detail.root), -18 - detail.half_exponent);
+    double square = std::ldexp(double(detail.quarter), -16);
+    double over_fixed = std::ldexp(double(detail.over_sine), -17);
+    double ratio_fixed = std::ldexp(double(detail.ratio), -18);
+    double scale[2] = {source.scale_x / 256.0, source.scale_y / 256.0};
+    double center[2] = {source.center_x / 256.0, source.center_y / 256.0};
+    double result[2] = {detail.u / 256.0, detail.v / 256.0};
+    for (int axis = 0; axis < 2; ++axis) {
+        double ideal = scale[axis] * normal[axis] / length * over_sine * poly_ratio(source.poly, angle * angle);
+        double angled = scale[axis] * normal[axis] * root * over_fixed * poly_ratio(source.poly, square);
+        double evaluated = scale[axis] * normal[axis] * root * over_fixed * ratio_fixed;
+        errors.angle = std::max(errors.angle, std::abs(angled - ideal));
+        errors.polynomial = std::max(errors.polynomial, std::abs(evaluated - angled));
+        errors.scale = std::max(errors.scale, std::abs(result[axis] - center[axis] - evaluated));
+    }
     return errors;
 }
 

@@ -9,37 +9,28 @@
 
 namespace svm::geometry {
 
-namespace {
-
-constexpr int64_t angle_infinite = int64_t(1) << 20;
-
-int64_t field(uint32_t word, unsigned width, bool is_signed)
-{
-    uint64_t value = word & ((uint64_t(1) << width) - 1);
-    if (is_signed && (value >> (width - 1)))
-        return int64_t(value) - (int64_t(1) << width);
-    return int64_t(value);
-}
-
-// round half up, then arithmetic shift; a negative shift is an exact left shift
 int64_t round_shift(int64_t value, int shift)
 {
     if (shift <= 0)
         return value * (int64_t(1) << -shift);
+    if (shift >= 63)
+        return 0;
     return (value + (int64_t(1) << (shift - 1))) >> shift;
-}
-
-wide round_shift(wide value, int shift)
-{
-    if (shift <= 0)
-        return value * (wide(1) << -shift);
-    return (value + (wide(1) << (shift - 1))) >> shift;
 }
 
 int64_t saturate(int64_t value, int bits)
 {
     int64_t high = (int64_t(1) << (bits - 1)) - 1;
     return std::clamp(value, -high - 1, high);
+}
+
+int64_t wrap(wide value, int bits)
+{
+    unsigned __int128 mask = ((unsigned __int128)1 << bits) - 1;
+    unsigned __int128 low = (unsigned __int128)value & mask;
+    if (low >> (bits - 1))
+        return int64_t(wide(low) - (wide(1) << bits));
+    return int64_t(low);
 }
 
 int bit_length(unsigned __int128 value)
@@ -52,72 +43,100 @@ int bit_length(unsigned __int128 value)
     return length;
 }
 
-wide magnitude(wide value) { return value < 0 ? -value : value; }
-
-// one MULT18X18D, each operand 18-bit signed or 18-bit unsigned
 int64_t multiply(int64_t a, int64_t b)
 {
-    auto fits = [](int64_t operand) { return operand >= -(int64_t(1) << 17) && operand < (int64_t(1) << 18); };
+    auto fits = [](int64_t operand) { return operand >= -(operand_limit / 2) && operand < operand_limit; };
     if (!fits(a) || !fits(b))
         throw std::logic_error("multiplier operand out of 18 bits");
     return a * b;
 }
 
-// two MULT18X18D, 18 bits by at most 36 bits
 int64_t multiply_long(int64_t a, int64_t b)
 {
-    if (a < -(int64_t(1) << 17) || a >= (int64_t(1) << 18) || b < -(int64_t(1) << 35) || b >= (int64_t(1) << 35))
+    if (a < -(operand_limit / 2) || a >= operand_limit || b < -(int64_t(1) << 35) || b >= (int64_t(1) << 36))
         throw std::logic_error("multiplier operand out of 18 by 36 bits");
     return a * b;
 }
 
-int32_t sine_quarter(uint32_t position)
+Normalized normalize(uint64_t value)
 {
-    uint32_t index = position >> 12;
-    if (index >= 1024)
-        return tables::sine[1024];
-    int32_t base = tables::sine[index];
-    int64_t delta = tables::sine[index + 1] - base;
-    return base + int32_t(round_shift(multiply(delta, position & 0xfff), 12));
+    Normalized result;
+    result.shift = std::max(bit_length(value) - 18, 0);
+    result.value = round_shift(int64_t(value), result.shift);
+    if (result.value == operand_limit) {
+        result.value = operand_limit / 2;
+        ++result.shift;
+    }
+    return result;
 }
 
-struct Root {
-    int64_t inverse = 0;
-    int shift = 0;
+namespace {
+
+constexpr int64_t angle_infinite = int64_t(1) << 20;
+constexpr int64_t operand_top = operand_limit - 1;
+
+int64_t field(uint32_t word, unsigned width, bool is_signed)
+{
+    uint64_t value = word & ((uint64_t(1) << width) - 1);
+    if (is_signed && (value >> (width - 1)))
+        return int64_t(value) - (int64_t(1) << width);
+    return int64_t(value);
+}
+
+// the frame setup engine's sequential product, 25 by 41 bits, exact
+wide engine_multiply(int64_t a, int64_t b)
+{
+    if (a < -(int64_t(1) << 24) || a >= (int64_t(1) << 24) || b < -(int64_t(1) << 40) || b >= (int64_t(1) << 40))
+        throw std::logic_error("setup engine operand out of 25 by 41 bits");
+    return wide(a) * b;
+}
+
+wide round_shift(wide value, int shift)
+{
+    if (shift <= 0)
+        return value * (wide(1) << -shift);
+    return (value + (wide(1) << (shift - 1))) >> shift;
+}
+
+// interpolation between the base and the end of one pair, the step unsigned
+int64_t falling(const tables::Pair& pair, int64_t fraction, int bits)
+{
+    return pair.base - round_shift(multiply(pair.step, fraction), bits);
+}
+
+int64_t rising(const tables::Pair& pair, int64_t fraction, int bits)
+{
+    return pair.base + round_shift(multiply(pair.step, fraction), bits);
+}
+
+struct KeyRoot {
+    int64_t root = 0;
+    int exponent = 0;
 };
 
-// inverse ~ 2^33 / sqrt(m) with m = (length2 << 32) >> shift in [2^32, 2^34), shift even
-Root inverse_root(wide length2)
+// root ~ 2^17 / sqrt(m) with length = m 2^exponent, m in [1, 4), exponent even
+KeyRoot key_root(uint64_t length)
 {
-    unsigned __int128 scaled = (unsigned __int128)length2 << 32;
-    int shift = bit_length(scaled) - 34;
-    if (shift & 1)
-        shift += 1;
-    uint64_t mantissa = shift >= 0 ? uint64_t(scaled >> shift) : uint64_t(scaled << -shift);
-    int index = int((mantissa - (uint64_t(1) << 32)) >> 24);
-    int64_t fraction = (mantissa >> 16) & 0xff;
-    int64_t base = tables::rsqrt[index];
-    int64_t step = base - tables::rsqrt[index + 1];
-    return {base - round_shift(multiply(step, fraction), 8), shift};
+    KeyRoot result;
+    result.exponent = (bit_length(length) - 1) & ~1;
+    uint64_t mantissa = result.exponent >= 24 ? length >> (result.exponent - 24) : length << (24 - result.exponent);
+    bool upper = mantissa >= (uint64_t(1) << 25);
+    int index = upper ? 128 + int((mantissa - (uint64_t(1) << 25)) >> 18) : int((mantissa - (uint64_t(1) << 24)) >> 17);
+    int64_t fraction = int64_t(mantissa >> (upper ? 8 : 7)) & 1023;
+    result.root = falling(tables::key_rsqrt[index], fraction, 10);
+    return result;
 }
 
-// s1.16 cosine estimate of z over sqrt(length2 << 32)
-int64_t cosine(wide z, const Root& root)
+// u2.16 arc cosine of an s1.16 key, fine above 7/8
+int64_t arc_cosine(int64_t key)
 {
-    int64_t scaled = int64_t(std::clamp<wide>(round_shift(z, root.shift / 2), -(wide(1) << 40), wide(1) << 40));
-    scaled = saturate(scaled, 18);
-    return std::clamp<int64_t>(round_shift(multiply(scaled, root.inverse), 17), -65536, 65536);
-}
-
-int64_t arc_cosine(int64_t cosine_value)
-{
-    int64_t position = cosine_value + 65536;
-    int64_t index = position >> 6;
-    if (index >= 2048)
-        return tables::acos[2048];
-    int64_t base = tables::acos[index];
-    int64_t step = base - tables::acos[index + 1];
-    return base - round_shift(multiply(step, position & 63), 6);
+    key = std::clamp<int64_t>(key, -8192, 65536);
+    if (key < 57344) {
+        int64_t position = key + 8192;
+        return falling(tables::acos[position >> 9], position & 511, 9);
+    }
+    int64_t position = key - 57344;
+    return falling(tables::acos[128 + (position >> 5)], position & 31, 5);
 }
 
 // 2^32 / angle for a positive u2.16 angle
@@ -125,29 +144,8 @@ int64_t reciprocal(int64_t angle)
 {
     int shift = 18 - bit_length(uint64_t(angle));
     int64_t mantissa = shift >= 0 ? angle << shift : angle >> -shift;
-    int64_t index = (mantissa - (int64_t(1) << 17)) >> 7;
-    int64_t base = tables::reciprocal[index];
-    int64_t step = base - tables::reciprocal[index + 1];
-    int64_t value = base - round_shift(multiply(step, mantissa & 127), 7);
+    int64_t value = falling(tables::reciprocal[(mantissa - (int64_t(1) << 17)) >> 10], mantissa & 1023, 10);
     return shift >= 2 ? value << (shift - 2) : value >> (2 - shift);
-}
-
-int64_t angle_over_sine(int64_t angle)
-{
-    if (angle >= (int64_t(1) << 17))
-        return tables::angle_over_sine[512];
-    int64_t index = angle >> 8;
-    int64_t base = tables::angle_over_sine[index];
-    int64_t step = tables::angle_over_sine[index + 1] - base;
-    return base + round_shift(multiply(step, angle & 255), 8);
-}
-
-// value * 2^shift rounded half up, clamped to an unsigned 18-bit operand
-int64_t scale_pitch(int64_t value, int shift)
-{
-    if (shift > 30)
-        return (int64_t(1) << 18) - 1;
-    return std::min<int64_t>(round_shift(value, -shift), (int64_t(1) << 18) - 1);
 }
 
 int64_t isqrt(uint64_t value)
@@ -160,7 +158,153 @@ int64_t isqrt(uint64_t value)
     return int64_t(root);
 }
 
+// keep ten significant bits of every row, for the planted ray fault
+void coarsen(std::array<int64_t, 3>& rows)
+{
+    int64_t largest = 0;
+    for (int64_t row : rows)
+        largest = std::max(largest, row < 0 ? -row : row);
+    int drop = bit_length(uint64_t(largest)) - 10;
+    if (drop > 0)
+        for (int64_t& row : rows)
+            row = (row >> drop) << drop;
+}
+
 }  // namespace
+
+int64_t sine_quarter(int64_t position)
+{
+    if (position >= (int64_t(1) << 22))
+        return operand_top;
+    int64_t value = rising(tables::sine[position >> 13], position & 8191, 13);
+    return std::min(round_shift(value, 4), operand_top);
+}
+
+CameraRegisters CameraRegisters::read(const Registers& registers, int index)
+{
+    using namespace regs;
+    CameraRegisters camera;
+    uint32_t base = uint32_t(index) * CAM_ROTATION_STRIDE;
+    for (int element = 0; element < 9; ++element)
+        camera.rotation[element] = int32_t(field(registers.read(CAM_ROTATION_ADDR + base + element), 18, true));
+    camera.center_x = int32_t(field(registers.read(CAM_CENTER_X_ADDR + base), 20, false));
+    camera.center_y = int32_t(field(registers.read(CAM_CENTER_Y_ADDR + base), 20, false));
+    camera.scale_x = int32_t(field(registers.read(CAM_SCALE_X_ADDR + base), 18, false));
+    camera.scale_y = int32_t(field(registers.read(CAM_SCALE_Y_ADDR + base), 18, false));
+    for (int term = 0; term < 5; ++term)
+        camera.poly[term] = int32_t(field(registers.read(CAM_POLY_ADDR + base + term), 18, true));
+    for (int axis = 0; axis < 3; ++axis)
+        camera.position[axis] = int32_t(field(registers.read(CAM_POSITION_ADDR + base + axis), 16, true));
+    camera.field_limit = int32_t(field(registers.read(CAM_FIELD_LIMIT_ADDR + base), 18, false));
+    camera.enabled = registers.read(CAM_ENABLE_ADDR + base) & 1;
+    return camera;
+}
+
+ProjectionDetail project_detail(const CameraRegisters& camera, const std::array<int64_t, 3>& rows, int camera_width,
+                                int camera_height, ViewGeometry::Fault fault)
+{
+    ProjectionDetail result;
+
+    // block normalization to 18-bit magnitudes
+    std::array<uint64_t, 3> magnitude{};
+    for (int axis = 0; axis < 3; ++axis) {
+        int64_t row = wrap(rows[axis], row_bits);
+        result.negative[axis] = row < 0;
+        magnitude[axis] = uint64_t(row < 0 ? -row : row);
+    }
+    uint64_t largest = std::max({magnitude[0], magnitude[1], magnitude[2]});
+    if (largest == 0)
+        return result;
+    int normal_shift = bit_length(largest) - 18;
+    for (int axis = 0; axis < 3; ++axis)
+        result.normal[axis] = std::min(round_shift(int64_t(magnitude[axis]), normal_shift), operand_top);
+    if (fault == ViewGeometry::Fault::rotation)
+        for (int64_t& component : result.normal)
+            component = (component >> 10) << 10;
+    const int64_t nx = result.normal[0], ny = result.normal[1], nz = result.normal[2];
+
+    // inverse root of the squared length, mantissa in [1, 4)
+    result.length = multiply(nx, nx) + multiply(ny, ny) + multiply(nz, nz);
+    int exponent = result.length >= (int64_t(1) << 36) ? 36 : 34;
+    result.half_exponent = exponent / 2;
+    int64_t mantissa = result.length >> (exponent - 34);
+    bool upper = mantissa >= (int64_t(1) << 35);
+    int index = upper ? 256 + int((mantissa - (int64_t(1) << 35)) >> 27) : int((mantissa - (int64_t(1) << 34)) >> 26);
+    int64_t fraction = (mantissa >> (upper ? 9 : 8)) & operand_top;
+    result.root = std::min(round_shift(falling(tables::rsqrt[index], fraction, 18), 3), operand_top);
+    if (fault == ViewGeometry::Fault::angle)
+        result.root = (result.root >> 8) << 8;
+
+    // cosine of the off-axis angle, 2^-20
+    int64_t cosine = std::min(round_shift(multiply(nz, result.root), result.half_exponent - 2), int64_t(1) << 20);
+    result.cosine = result.negative[2] ? -cosine : cosine;
+
+    // a^2 / 4 and a / sin a, both tables read at the same place
+    int64_t position = std::max<int64_t>(result.cosine + (int64_t(1) << 17), 0);
+    int row;
+    int64_t part;
+    if (position < 5 * (int64_t(1) << 17)) {
+        row = int(position >> 12);
+        part = position & 4095;
+    } else {
+        row = 160 + int((position - 5 * (int64_t(1) << 17)) >> 13);
+        part = (position >> 1) & 4095;
+    }
+    result.quarter = std::min(round_shift(falling(tables::angle_square[row], part, 12), 2), operand_top);
+    result.over_sine = std::min(round_shift(falling(tables::angle_over_sine[row], part, 12), 3), operand_top);
+
+    // odd polynomial as r / a, Horner in b = a^2 / 4 so that every step shrinks the rounding error
+    const std::array<int32_t, 5>& k = camera.poly;
+    int64_t partial = saturate(int64_t(k[4]) << 10, 18);
+    for (int term = 3; term >= 1; --term)
+        partial = saturate((int64_t(k[term]) << (2 * term + 2)) + round_shift(multiply(result.quarter, partial), 18), 18);
+    int64_t tail = saturate(round_shift(multiply(result.quarter, partial), 18), 18);
+    if (fault == ViewGeometry::Fault::polynomial)
+        tail = (tail >> 8) << 8;
+    result.ratio = int64_t(k[0]) * 4 + tail;
+
+    // lens term r / sin a exact in 2^-35, h enters the multiplier less one half
+    int64_t ratio_part = std::clamp<int64_t>(result.ratio - (int64_t(1) << 17), 0, operand_top);
+    int64_t lens = multiply(result.over_sine, ratio_part) + (result.over_sine << 17);
+    result.lens = std::min(round_shift(lens, 18), operand_top);
+
+    // scale per unit of the normalized ray, rounded once
+    result.gain = normalize(uint64_t(multiply_long(result.root, lens)));
+    int64_t gain_x = multiply(camera.scale_x, result.gain.value);
+    int64_t gain_y = multiply(camera.scale_y, result.gain.value);
+    if (fault == ViewGeometry::Fault::scale) {
+        gain_x = (gain_x >> 24) << 24;
+        gain_y = (gain_y >> 24) << 24;
+    }
+
+    // source coordinates, s12.8
+    int shift = 53 + result.half_exponent - result.gain.shift;
+    int64_t offset_u = round_shift(multiply_long(nx, gain_x), shift);
+    int64_t offset_v = round_shift(multiply_long(ny, gain_y), shift);
+    int64_t u = camera.center_x + (result.negative[0] ? -offset_u : offset_u);
+    int64_t v = camera.center_y + (result.negative[1] ? -offset_v : offset_v);
+    int64_t limit = int64_t(1) << 20;
+    bool in_range = u >= -limit && u < limit && v >= -limit && v < limit;
+    result.u = int32_t(saturate(u, 21));
+    result.v = int32_t(saturate(v, 21));
+    int64_t word = result.u >> 9, line = result.v >> 8;
+    result.inside = in_range && word >= 1 && word + 2 <= camera_width / 2 - 1 && line >= 1 &&
+                    line + 2 <= camera_height - 1;
+    result.valid = true;
+    return result;
+}
+
+ProjectionResult project_rows(const Registers& registers, int camera, int64_t qx, int64_t qy, int64_t qz,
+                              int camera_width, int camera_height)
+{
+    if (camera < 0 || camera >= cameras)
+        throw std::invalid_argument("camera must be 0 to 3");
+    ProjectionDetail detail = project_detail(CameraRegisters::read(registers, camera), {qx, qy, qz}, camera_width,
+                                             camera_height, ViewGeometry::Fault::none);
+    if (!detail.valid)
+        return {};
+    return {detail.u, detail.v, detail.inside, int32_t(detail.lens)};
+}
 
 ViewGeometry::ViewGeometry(const Registers& registers, int view, int camera_width, int camera_height,
                            unsigned dropped_mask)
@@ -170,22 +314,8 @@ ViewGeometry::ViewGeometry(const Registers& registers, int view, int camera_widt
         throw std::invalid_argument("view must be 0 or 1");
     using namespace regs;
 
-    for (int index = 0; index < cameras; ++index) {
-        Camera& camera = cameras_[index];
-        uint32_t base = uint32_t(index) * CAM_ROTATION_STRIDE;
-        for (int element = 0; element < 9; ++element)
-            camera.rotation[element] = int32_t(field(registers.read(CAM_ROTATION_ADDR + base + element), 18, true));
-        camera.center_x = int32_t(field(registers.read(CAM_CENTER_X_ADDR + base), 20, false));
-        camera.center_y = int32_t(field(registers.read(CAM_CENTER_Y_ADDR + base), 20, false));
-        camera.scale_x = int32_t(field(registers.read(CAM_SCALE_X_ADDR + base), 18, false));
-        camera.scale_y = int32_t(field(registers.read(CAM_SCALE_Y_ADDR + base), 18, false));
-        for (int term = 0; term < 5; ++term)
-            camera.poly[term] = int32_t(field(registers.read(CAM_POLY_ADDR + base + term), 18, true));
-        for (int axis = 0; axis < 3; ++axis)
-            camera.position[axis] = int32_t(field(registers.read(CAM_POSITION_ADDR + base + axis), 16, true));
-        camera.field_limit = int32_t(field(registers.read(CAM_FIELD_LIMIT_ADDR + base), 18, false));
-        camera.enabled = registers.read(CAM_ENABLE_ADDR + base) & 1;
-    }
+    for (int index = 0; index < cameras; ++index)
+        cameras_[index] = CameraRegisters::read(registers, index);
 
     uint32_t base = uint32_t(view) * VIEW_MODE_STRIDE;
     uint32_t mode_word = registers.read(VIEW_MODE_ADDR + base);
@@ -210,185 +340,100 @@ ViewGeometry::ViewGeometry(const Registers& registers, int view, int camera_widt
     blend_band_ = int32_t(field(registers.read(BLEND_BAND_ADDR + base), 18, false));
     angle_min_ = int32_t(field(registers.read(ANGLE_MIN_ADDR + base), 18, false));
 
+    // frame terms of every camera, start A, column B and line C of each row
+    for (int index = 0; index < cameras; ++index) {
+        const std::array<int32_t, 9>& r = cameras_[index].rotation;
+        for (int row = 0; row < 3; ++row) {
+            if (mode_ == ViewMode::perspective) {
+                int64_t composed[3];
+                for (int column = 0; column < 3; ++column) {
+                    int64_t sum = 0;
+                    for (int k = 0; k < 3; ++k)
+                        sum += multiply(r[row * 3 + k], view_rotation_[k * 3 + column]);
+                    composed[column] = round_shift(sum, 8);
+                }
+                column_[index][row] = composed[0];
+                line_step_[index][row] = composed[1];
+                wide start = engine_multiply(focal_, composed[2]) - engine_multiply(center_x_, composed[0]) -
+                             engine_multiply(center_y_, composed[1]);
+                start_[index][row] = wrap(round_shift(start, 8), row_bits);
+            } else if (mode_ == ViewMode::ground) {
+                const std::array<int32_t, 3>& position = cameras_[index].position;
+                int64_t offset[3] = {int64_t(ground_origin_[0]) - 256 * position[0],
+                                     int64_t(ground_origin_[1]) - 256 * position[1], -256 * int64_t(position[2])};
+                wide column = 0, line = 0, start = 0;
+                for (int k = 0; k < 2; ++k) {
+                    column += engine_multiply(r[row * 3 + k], ground_column_[k]);
+                    line += engine_multiply(r[row * 3 + k], ground_row_[k]);
+                }
+                for (int k = 0; k < 3; ++k)
+                    start += engine_multiply(r[row * 3 + k], offset[k]);
+                column_[index][row] = wrap(round_shift(column, 2), row_bits);
+                line_step_[index][row] = wrap(round_shift(line, 2), row_bits);
+                start_[index][row] = wrap(round_shift(start, 2), row_bits);
+            }
+        }
+        field_reciprocal_[index] = reciprocal(std::max<int64_t>(cameras_[index].field_limit, 1));
+    }
+
     // ground step length, worst of column and row, floor of the root
     uint64_t column2 = uint64_t(int64_t(ground_column_[0]) * ground_column_[0] + int64_t(ground_column_[1]) * ground_column_[1]);
     uint64_t row2 = uint64_t(int64_t(ground_row_[0]) * ground_row_[0] + int64_t(ground_row_[1]) * ground_row_[1]);
-    ground_step_ = isqrt(std::max(column2, row2));
+    ground_step_ = std::min(isqrt(std::max(column2, row2)), operand_top);
 }
 
-ViewGeometry::Ray ViewGeometry::ray(int x, int y, int camera) const
+ViewGeometry::Ray ViewGeometry::ray(int camera, int x, int y) const
 {
     Ray result;
+    const std::array<int32_t, 9>& r = cameras_[camera].rotation;
     switch (mode_) {
-    case ViewMode::perspective: {
-        int64_t view[3] = {int64_t(x) * 256 - center_x_, int64_t(y) * 256 - center_y_, focal_};
+    case ViewMode::perspective:
+    case ViewMode::ground:
         for (int row = 0; row < 3; ++row)
-            for (int column = 0; column < 3; ++column)
-                result.vehicle[row] += wide(view_rotation_[row * 3 + column]) * view[column];
+            result.rows[row] = wrap(wide(start_[camera][row]) + wide(y) * line_step_[camera][row] +
+                                        wide(x) * column_[camera][row], row_bits);
         break;
-    }
-    case ViewMode::ground: {
-        const Camera& source = cameras_[camera];
-        for (int axis = 0; axis < 2; ++axis)
-            result.vehicle[axis] = wide(ground_origin_[axis]) + wide(x) * ground_column_[axis] +
-                                   wide(y) * ground_row_[axis] - wide(source.position[axis]) * 256;
-        result.vehicle[2] = -wide(source.position[2]) * 256;
-        break;
-    }
     case ViewMode::panorama: {
         uint32_t azimuth = uint32_t(int64_t(azimuth_) + int64_t(x) * azimuth_step_) & 0xffffff;
         uint32_t quadrant = azimuth >> 22;
-        uint32_t position = azimuth & 0x3fffff;
-        int64_t sine = sine_quarter(position);
-        int64_t cosine_value = sine_quarter((uint32_t(1) << 22) - position);
-        int64_t across[4][2] = {{cosine_value, sine}, {-sine, cosine_value}, {-cosine_value, -sine}, {sine, -cosine_value}};
-        int64_t slope = int64_t(slope_) + int64_t(y) * slope_step_;
-        result.vehicle = {wide(across[quadrant][0]) * 4, wide(across[quadrant][1]) * 4, wide(slope)};
-        result.length2 = (wide(1) << 40) + wide(slope) * slope;
+        int64_t position = azimuth & 0x3fffff;
+        int64_t sine = sine_quarter(position), cosine = sine_quarter((int64_t(1) << 22) - position);
+        if (fault_ == Fault::ray) {
+            sine = (sine >> 10) << 10;
+            cosine = (cosine >> 10) << 10;
+        }
+        // magnitudes and signs of C and S by quadrant
+        const int64_t magnitude[4][2] = {{cosine, sine}, {sine, cosine}, {cosine, sine}, {sine, cosine}};
+        const int sign[4][2] = {{1, 1}, {-1, 1}, {-1, -1}, {1, -1}};
+        int64_t slope = saturate(int64_t(slope_) + int64_t(y) * slope_step_, 24);
+        for (int row = 0; row < 3; ++row) {
+            int64_t across = sign[quadrant][0] * multiply(r[row * 3], magnitude[quadrant][0]) +
+                             sign[quadrant][1] * multiply(r[row * 3 + 1], magnitude[quadrant][1]);
+            result.rows[row] = wrap(wide(4) * across + engine_multiply(r[row * 3 + 2], slope), row_bits);
+        }
+        result.length = (uint64_t(1) << 40) + uint64_t(slope * slope);
         break;
     }
     }
+    if (fault_ == Fault::ray && mode_ != ViewMode::panorama)
+        coarsen(result.rows);
 
-    if (fault_ == Fault::ray) {
-        wide largest = std::max({magnitude(result.vehicle[0]), magnitude(result.vehicle[1]), magnitude(result.vehicle[2])});
-        int drop = bit_length((unsigned __int128)largest) - 10;
-        for (wide& component : result.vehicle)
-            if (drop > 0)
-                component = (component >> drop) << drop;
+    // squared lengths, exact, 2^-16 px^2, 2^-16 mm^2 (48-bit, wrapping) or 2^-40
+    if (mode_ == ViewMode::perspective) {
+        int64_t across = int64_t(x) * 256 - center_x_, down = int64_t(y) * 256 - center_y_;
+        result.length = uint64_t(across * across) + uint64_t(down * down) + uint64_t(int64_t(focal_) * focal_);
+    } else if (mode_ == ViewMode::ground) {
+        const std::array<int32_t, 3>& position = cameras_[camera].position;
+        wide offset[3] = {wide(ground_origin_[0]) + wide(x) * ground_column_[0] + wide(y) * ground_row_[0] - 256 * wide(position[0]),
+                          wide(ground_origin_[1]) + wide(x) * ground_column_[1] + wide(y) * ground_row_[1] - 256 * wide(position[1]),
+                          -256 * wide(position[2])};
+        unsigned __int128 sum = 0;
+        for (wide component : offset)
+            sum += (unsigned __int128)(component * component);
+        result.length = uint64_t(sum & (((unsigned __int128)1 << 48) - 1));
     }
-
-    if (mode_ != ViewMode::panorama)
-        result.length2 = result.vehicle[0] * result.vehicle[0] + result.vehicle[1] * result.vehicle[1] +
-                         result.vehicle[2] * result.vehicle[2];
-    result.valid = result.length2 > 0;
+    result.valid = result.length > 0;
     return result;
-}
-
-ViewGeometry::Projection ViewGeometry::project(int camera, const Ray& ray) const
-{
-    Projection result;
-    const Camera& source = cameras_[camera];
-
-    // rotation into the camera frame
-    for (int row = 0; row < 3; ++row)
-        for (int column = 0; column < 3; ++column)
-            result.camera[row] += wide(source.rotation[row * 3 + column]) * ray.vehicle[column];
-    wide largest = std::max({magnitude(result.camera[0]), magnitude(result.camera[1]), magnitude(result.camera[2])});
-    if (!ray.valid || largest == 0)
-        return result;
-
-    // block normalization to 24 bits
-    int shift = bit_length((unsigned __int128)largest) - 23;
-    for (int axis = 0; axis < 3; ++axis)
-        result.normal[axis] = shift > 0 ? saturate(int64_t(round_shift(result.camera[axis], shift)), 24)
-                                        : int64_t(result.camera[axis] << -shift);
-    if (fault_ == Fault::rotation)
-        for (int64_t& component : result.normal)
-            component = (component >> 10) << 10;
-
-    project_normal(camera, result);
-    return result;
-}
-
-void ViewGeometry::project_normal(int camera, Projection& result) const
-{
-    const Camera& source = cameras_[camera];
-    const int iterations = tables::cordic_iterations;
-
-    // azimuth, vectoring with the decisions kept for the replay
-    int64_t x = result.normal[0] * 16, y = result.normal[1] * 16;
-    bool flip = x < 0;
-    if (flip) {
-        x = -x;
-        y = -y;
-    }
-    std::array<bool, tables::cordic_iterations> up{};
-    for (int k = 0; k < iterations; ++k) {
-        up[k] = y >= 0;
-        int64_t next_x = up[k] ? x + (y >> k) : x - (y >> k);
-        int64_t next_y = up[k] ? y - (x >> k) : y + (x >> k);
-        x = next_x;
-        y = next_y;
-    }
-    int64_t radial = x;
-
-    // off-axis angle, the axial term takes the azimuth gain
-    int64_t axial = round_shift(result.normal[2] * 16 * tables::cordic_gain_q24, 24);
-    int64_t angle = 0;
-    if (axial >= 0) {
-        x = axial;
-        y = radial;
-    } else {
-        x = radial;
-        y = -axial;
-        angle = tables::half_pi_q24;
-    }
-    for (int k = 0; k < iterations; ++k) {
-        bool positive = y >= 0;
-        int64_t next_x = positive ? x + (y >> k) : x - (y >> k);
-        int64_t next_y = positive ? y - (x >> k) : y + (x >> k);
-        angle += positive ? tables::arctangent[k] : -tables::arctangent[k];
-        x = next_x;
-        y = next_y;
-    }
-    angle = std::max<int64_t>(angle, 0);
-    if (fault_ == Fault::angle)
-        angle = (angle >> 12) << 12;
-    result.angle18 = std::min<int64_t>(round_shift(angle, 7), (int64_t(1) << 18) - 1);
-
-    // odd polynomial, Horner in a quarter of a squared so that every step shrinks the rounding error
-    int64_t quarter = std::min<int64_t>(round_shift(multiply(result.angle18, result.angle18), 18), (int64_t(1) << 18) - 1);
-    int64_t partial = saturate(int64_t(source.poly[4]) << 10, 18);
-    for (int term = 3; term >= 1; --term)
-        partial = saturate((int64_t(source.poly[term]) << (2 * term + 2)) + round_shift(multiply(quarter, partial), 18), 18);
-    int64_t correction = saturate(round_shift(multiply(quarter, partial), 18), 18);
-    if (fault_ == Fault::polynomial)
-        correction = (correction >> 8) << 8;
-    result.half = std::clamp<int64_t>(int64_t(source.poly[0]) * 2 + round_shift(correction, 1), 0, (int64_t(1) << 18) - 1);
-    result.radius = multiply(source.poly[0], result.angle18) * 4 + multiply(result.angle18, correction);
-
-    // replay the azimuth decisions on the radius
-    x = round_shift(result.radius * tables::cordic_inverse_gain_q24, 31);
-    y = 0;
-    for (int k = 0; k < iterations; ++k) {
-        int64_t next_x = up[k] ? x - (y >> k) : x + (y >> k);
-        int64_t next_y = up[k] ? y + (x >> k) : y - (x >> k);
-        x = next_x;
-        y = next_y;
-    }
-    if (flip) {
-        x = -x;
-        y = -y;
-    }
-    if (fault_ == Fault::scale) {
-        x = (x >> 16) << 16;
-        y = (y >> 16) << 16;
-    }
-    result.replay_x = x;
-    result.replay_y = y;
-
-    // scale about the principal point, s12.8
-    int64_t u = source.center_x + round_shift(multiply_long(source.scale_x, x), 28);
-    int64_t v = source.center_y + round_shift(multiply_long(source.scale_y, y), 28);
-    int64_t limit = int64_t(1) << 20;
-    bool in_range = u >= -limit && u < limit && v >= -limit && v < limit;
-    result.u = int32_t(saturate(u, 21));
-    result.v = int32_t(saturate(v, 21));
-    int64_t word = result.u >> 9, row = result.v >> 8;
-    result.inside = in_range && word >= 1 && word + 2 <= camera_width_ / 2 - 1 && row >= 1 && row + 2 <= camera_height_ - 1;
-    result.valid = true;
-}
-
-ProjectionResult project_normalized(const Registers& registers, int camera, int nx, int ny, int nz,
-                                    int camera_width, int camera_height)
-{
-    if (camera < 0 || camera >= cameras)
-        throw std::invalid_argument("camera must be 0 to 3");
-    ViewGeometry geometry(registers, 0, camera_width, camera_height);
-    ViewGeometry::Projection projection;
-    projection.normal = {nx, ny, nz};
-    geometry.project_normal(camera, projection);
-    return {projection.u, projection.v, projection.inside, int32_t(projection.half)};
 }
 
 void ViewGeometry::line_start(int y)
@@ -403,12 +448,12 @@ void ViewGeometry::line_start(int y)
         return;
 
     // angular pitch of the panorama line, 2^-20 rad per output pixel
-    int64_t slope = int64_t(slope_) + int64_t(y) * slope_step_;
-    Root root = inverse_root((wide(1) << 40) + wide(slope) * slope);
-    int64_t cosine_slope = round_shift(root.inverse, root.shift / 2 - 27);
-    int64_t column = round_shift(int64_t(std::abs(azimuth_step_)) * tables::two_pi_q16, 16);
-    int64_t row = round_shift(int64_t(std::abs(slope_step_)) * 16 * cosine_slope, 24);
-    line_pitch_ = std::min<int64_t>(round_shift(cosine_slope * std::max(column, row), 28), (int64_t(1) << 18) - 1);
+    int64_t slope = saturate(int64_t(slope_) + int64_t(y) * slope_step_, 24);
+    KeyRoot root = key_root((uint64_t(1) << 40) + uint64_t(slope * slope));
+    int64_t cosine_slope = round_shift(root.root, root.exponent / 2 - 20);
+    int64_t column = int64_t(round_shift(engine_multiply(std::abs(azimuth_step_), tables::two_pi_q16), 20));
+    int64_t row = int64_t(round_shift(engine_multiply(std::abs(slope_step_), cosine_slope), 17));
+    line_pitch_ = std::min(int64_t(round_shift(engine_multiply(cosine_slope, std::max(column, row)), 17)), operand_top);
 }
 
 PixelSamples ViewGeometry::pixel(int x, int y)
@@ -423,30 +468,26 @@ PixelSamples ViewGeometry::pixel(int x, int y)
     if (!view_enabled_)
         return result;
 
-    // rank the enabled cameras by cosine of the off-axis angle
-    Ray shared;
-    if (mode_ != ViewMode::ground)
-        shared = ray(x, y, 0);
+    // rank the enabled cameras by the cosine of the off-axis angle
+    const int unit = mode_ == ViewMode::ground ? 14 : 16;
     std::array<Ray, cameras> rays;
-    std::array<Root, cameras> roots;
+    std::array<KeyRoot, cameras> roots;
     std::array<int64_t, cameras> key{}, theta{};
     std::array<int, cameras> order{};
     int enabled = 0;
     for (int camera = 0; camera < cameras; ++camera) {
         if (!cameras_[camera].enabled)
             continue;
-        rays[camera] = mode_ == ViewMode::ground ? ray(x, y, camera) : shared;
+        rays[camera] = ray(camera, x, y);
         if (!rays[camera].valid)
             continue;
-        roots[camera] = inverse_root(rays[camera].length2);
-        wide z = 0;
-        for (int column = 0; column < 3; ++column)
-            z += wide(cameras_[camera].rotation[6 + column]) * rays[camera].vehicle[column];
-        key[camera] = cosine(z, roots[camera]);
+        roots[camera] = key_root(rays[camera].length);
+        int64_t z = saturate(round_shift(rays[camera].rows[2], roots[camera].exponent / 2 + unit - 16), 18);
+        key[camera] = std::clamp<int64_t>(round_shift(multiply(z, roots[camera].root), 17), -65536, 65536);
         order[enabled++] = camera;
     }
     std::stable_sort(order.begin(), order.begin() + enabled, [&](int a, int b) { return key[a] > key[b]; });
-    for (int rank = 0; rank < enabled; ++rank)
+    for (int rank = 0; rank < std::min(enabled, 3); ++rank)
         theta[order[rank]] = arc_cosine(key[order[rank]]);
     if (enabled == 0) {
         ++counters_.substituted;
@@ -461,47 +502,55 @@ PixelSamples ViewGeometry::pixel(int x, int y)
         return result;
     }
 
+    // the cut's reciprocal is the larger of the shared one and the camera's field limit
     int64_t third = enabled >= 3 ? theta[order[2]] : angle_infinite;
+    int64_t shared_cut = std::min(theta[nearest] + blend_band_, third);
+    int64_t shared_reciprocal = reciprocal(std::max<int64_t>(shared_cut, 1));
     auto angular = [&](int camera) -> int64_t {
-        int64_t cut = std::min({theta[nearest] + blend_band_, third, int64_t(cameras_[camera].field_limit)});
+        int64_t cut = std::min<int64_t>(shared_cut, cameras_[camera].field_limit);
         int64_t angle = std::max({theta[camera], int64_t(angle_min_), int64_t(1)});
-        return angle < cut ? reciprocal(angle) - reciprocal(cut) : 0;
+        if (angle >= cut)
+            return 0;
+        return std::max<int64_t>(reciprocal(angle) - std::max(shared_reciprocal, field_reciprocal_[camera]), 0);
     };
 
-    auto weight = [&](int camera, const Projection& projection, int64_t raw) -> int64_t {
+    auto weight = [&](int camera, const ProjectionDetail& projection, int64_t raw) -> int64_t {
         if (!projection.valid || !projection.inside || raw <= 0)
             return 0;
-        const Camera& source = cameras_[camera];
-        const Root& root = roots[camera];
+        const CameraRegisters& source = cameras_[camera];
+        const KeyRoot& root = roots[camera];
         int64_t pitch = 0;
         if (mode_ == ViewMode::perspective)
-            pitch = scale_pitch(root.inverse, 27 - root.shift / 2);
+            pitch = std::min(round_shift(root.root, root.exponent / 2 - 11), operand_top);
         else if (mode_ == ViewMode::ground)
-            pitch = scale_pitch(multiply_long(root.inverse, ground_step_), 3 - root.shift / 2);
+            pitch = std::min(round_shift(multiply(ground_step_, root.root), root.exponent / 2 - 3), operand_top);
         else
             pitch = line_pitch_;
         int64_t scale = std::max(source.scale_x, source.scale_y);
-        int64_t per_radian = round_shift(multiply(scale, pitch), 16);
-        int64_t lens = round_shift(multiply(projection.half, angle_over_sine(theta[camera])), 17);
-        int64_t minification = round_shift(multiply_long(lens, per_radian), 16);
+        int64_t per_radian = std::min(round_shift(multiply(scale, pitch), 16), operand_top);
+        int64_t minification = round_shift(multiply(projection.lens, per_radian), 17);
         int64_t factor = minification >= 8192 ? 0 : minification <= 7168 ? 256 : (8192 - minification) >> 2;
         return (raw * factor) >> 8;
     };
 
+    auto project = [&](int camera) {
+        return project_detail(cameras_[camera], rays[camera].rows, camera_width_, camera_height_, fault_);
+    };
+
     int64_t first_raw = angular(nearest);
-    Projection first = project(nearest, rays[nearest]);
+    ProjectionDetail first = project(nearest);
     int64_t first_weight = weight(nearest, first, first_raw);
 
     int second = -1;
     int64_t second_weight = 0;
-    Projection other;
+    ProjectionDetail other;
     if (enabled >= 2 && !((dropped_ >> order[1]) & 1)) {
         int64_t second_raw = angular(order[1]);
         if (second_raw > 0) {
             if (line_seconds_ < second_cap_) {
                 ++line_seconds_;
                 second = order[1];
-                other = project(second, rays[second]);
+                other = project(second);
                 second_weight = weight(second, other, second_raw);
             } else {
                 result.capped = true;

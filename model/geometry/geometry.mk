@@ -20,11 +20,16 @@ $(BUILD)/geometry_accuracy: tests/model/geometry_accuracy.cpp tests/model/geomet
 $(BUILD)/geometry_weights: tests/model/geometry_weights.cpp tests/model/geometry_cases.h $(BUILD)/libgeometry.a
 	$(GEOMETRY_CXX) $(GEOMETRY_FLAGS) -Itests/model -o $@ $< $(BUILD)/libgeometry.a
 
+$(BUILD)/projection_accuracy: model/geometry/projection_accuracy.cpp tests/model/geometry_cases.h $(BUILD)/libgeometry.a
+	$(GEOMETRY_CXX) $(GEOMETRY_FLAGS) -Itests/model -o $@ $< $(BUILD)/libgeometry.a
+
 .PHONY: geometry geometry-test geometry-tables-check
 geometry: $(BUILD)/libgeometry.a
 
 # the self-test plants one fault per stage and passes only when the accuracy check fails on each
-geometry-test: $(BUILD)/geometry_accuracy $(BUILD)/geometry_weights geometry-tables-check
+geometry-test: $(BUILD)/geometry_accuracy $(BUILD)/geometry_weights $(BUILD)/projection_accuracy geometry-tables-check
+	$(BUILD)/projection_accuracy
+	$(BUILD)/projection_accuracy --self-test
 	$(BUILD)/geometry_accuracy
 	$(BUILD)/geometry_accuracy --self-test
 	$(BUILD)/geometry_weights
@@ -34,5 +39,5 @@ geometry-tables-check:
 	python3 model/tables/gen_geometry_tables.py --header $(BUILD)/geometry_tables/geometry_tables.h \
 		--memories $(BUILD)/geometry_tables
 	diff -q $(BUILD)/geometry_tables/geometry_tables.h model/tables/geometry_tables.h
-	for memory in model/tables/geometry_*.mem; do \
-		diff -q $(BUILD)/geometry_tables/$$(basename $$memory) $$memory || exit 1; done
+	for memory in model/tables/geometry_*.mem $(BUILD)/geometry_tables/geometry_*.mem; do \
+		diff -q $(BUILD)/geometry_tables/$$(basename $$memory) model/tables/$$(basename $$memory) || exit 1; done

@@ -67,18 +67,30 @@ struct DoublePixel {
     int enabled = 0;
 };
 
-// projection of one block-normalized camera ray, u and v s12.8, h u1.17
+// register values of one camera, sign-extended where the format is signed
+struct CameraRegisters {
+    bool enabled = false;
+    std::array<int32_t, 9> rotation{};
+    int32_t center_x = 0, center_y = 0, scale_x = 0, scale_y = 0;
+    std::array<int32_t, 5> poly{};
+    std::array<int32_t, 3> position{};
+    int32_t field_limit = 0;
+
+    static CameraRegisters read(const Registers& registers, int camera);
+};
+
+// u and v s12.8, lens u1.17 (r / sin a of the lens, saturated)
 struct ProjectionResult {
     int32_t u = 0;
     int32_t v = 0;
     bool covered = false;
-    int32_t h = 0;
+    int32_t lens = 0;
 };
 
-// same arithmetic as ViewGeometry::pixel() from the azimuth CORDIC on, with covered set by the
-// range and window rule alone (the field limit is not applied)
-ProjectionResult project_normalized(const Registers& registers, int camera, int nx, int ny, int nz,
-                                    int camera_width, int camera_height);
+// projection of one camera ray given as its three 40-bit rows (x, y, z), with covered set by the
+// range and window rule alone (the field limit is not applied); a zero ray is not covered
+ProjectionResult project_rows(const Registers& registers, int camera, int64_t qx, int64_t qy, int64_t qz,
+                              int camera_width, int camera_height);
 
 class ViewGeometry {
 public:
@@ -105,25 +117,17 @@ public:
     void plant(Fault fault) { fault_ = fault; }
 
 private:
-    struct Camera {
-        bool enabled = false;
-        std::array<int32_t, 9> rotation{};
-        int32_t center_x = 0, center_y = 0, scale_x = 0, scale_y = 0;
-        std::array<int32_t, 5> poly{};
-        std::array<int32_t, 3> position{};
-        int32_t field_limit = 0;
+    struct Ray {
+        bool valid = false;
+        std::array<int64_t, 3> rows{};
+        uint64_t length = 0;
     };
-    struct Ray;
-    struct Projection;
 
-    Ray ray(int x, int y, int camera) const;
-    Projection project(int camera, const Ray& ray) const;
-    void project_normal(int camera, Projection& result) const;
-    friend ProjectionResult project_normalized(const Registers&, int, int, int, int, int, int);
+    Ray ray(int camera, int x, int y) const;
     DoubleProjection project_double(int camera, int x, int y) const;
     void line_start(int y);
 
-    std::array<Camera, cameras> cameras_{};
+    std::array<CameraRegisters, cameras> cameras_{};
     ViewMode mode_ = ViewMode::perspective;
     bool view_enabled_ = false;
     int camera_width_ = 0;
@@ -140,6 +144,11 @@ private:
     uint32_t second_cap_ = 0;
     int32_t blend_band_ = 0, angle_min_ = 0;
 
+    // frame terms of the setup engine, per camera and row
+    std::array<std::array<int64_t, 3>, cameras> start_{}, column_{}, line_step_{};
+    std::array<int64_t, cameras> field_reciprocal_{};
+
+    // line terms
     int line_ = -1;
     int next_x_ = 0;
     uint32_t line_seconds_ = 0;
