@@ -109,10 +109,37 @@ int64_t rising(const tables::Pair& pair, int64_t fraction, int bits)
     return pair.base + round_shift(multiply(pair.step, fraction), bits);
 }
 
-struct KeyRoot {
-    int64_t root = 0;
-    int exponent = 0;
-};
+int64_t isqrt(uint64_t value)
+{
+    uint64_t root = uint64_t(std::sqrt(double(value)));
+    while (root * root > value)
+        --root;
+    while ((root + 1) * (root + 1) <= value)
+        ++root;
+    return int64_t(root);
+}
+
+// keep ten significant bits of every row, for the planted ray fault
+void coarsen(std::array<int64_t, 3>& rows)
+{
+    int64_t largest = 0;
+    for (int64_t row : rows)
+        largest = std::max(largest, row < 0 ? -row : row);
+    int drop = bit_length(uint64_t(largest)) - 10;
+    if (drop > 0)
+        for (int64_t& row : rows)
+            row = (row >> drop) << drop;
+}
+
+}  // namespace
+
+int64_t sine_quarter(int64_t position)
+{
+    if (position >= (int64_t(1) << 22))
+        return operand_top;
+    int64_t value = rising(tables::sine[position >> 13], position & 8191, 13);
+    return std::min(round_shift(value, 4), operand_top);
+}
 
 // root ~ 2^17 / sqrt(m) with length = m 2^exponent, m in [1, 4), exponent even
 KeyRoot key_root(uint64_t length)
@@ -146,38 +173,6 @@ int64_t reciprocal(int64_t angle)
     int64_t mantissa = shift >= 0 ? angle << shift : angle >> -shift;
     int64_t value = falling(tables::reciprocal[(mantissa - (int64_t(1) << 17)) >> 10], mantissa & 1023, 10);
     return shift >= 2 ? value << (shift - 2) : value >> (2 - shift);
-}
-
-int64_t isqrt(uint64_t value)
-{
-    uint64_t root = uint64_t(std::sqrt(double(value)));
-    while (root * root > value)
-        --root;
-    while ((root + 1) * (root + 1) <= value)
-        ++root;
-    return int64_t(root);
-}
-
-// keep ten significant bits of every row, for the planted ray fault
-void coarsen(std::array<int64_t, 3>& rows)
-{
-    int64_t largest = 0;
-    for (int64_t row : rows)
-        largest = std::max(largest, row < 0 ? -row : row);
-    int drop = bit_length(uint64_t(largest)) - 10;
-    if (drop > 0)
-        for (int64_t& row : rows)
-            row = (row >> drop) << drop;
-}
-
-}  // namespace
-
-int64_t sine_quarter(int64_t position)
-{
-    if (position >= (int64_t(1) << 22))
-        return operand_top;
-    int64_t value = rising(tables::sine[position >> 13], position & 8191, 13);
-    return std::min(round_shift(value, 4), operand_top);
 }
 
 CameraRegisters CameraRegisters::read(const Registers& registers, int index)
@@ -265,7 +260,7 @@ ProjectionDetail project_detail(const CameraRegisters& camera, const std::array<
 
     // lens term r / sin a exact in 2^-35, h enters the multiplier less one half
     int64_t ratio_part = std::clamp<int64_t>(result.ratio - (int64_t(1) << 17), 0, operand_top);
-    int64_t lens = multiply(result.over_sine, ratio_part) + (result.over_sine << 17);
+    int64_t lens = std::min(multiply(result.over_sine, ratio_part) + (result.over_sine << 17), (int64_t(1) << 36) - 1);
     result.lens = std::min(round_shift(lens, 18), operand_top);
 
     // scale per unit of the normalized ray, rounded once

@@ -47,6 +47,17 @@ struct ProjectionDetail {
 ProjectionDetail project_detail(const CameraRegisters& camera, const std::array<int64_t, 3>& rows, int camera_width,
                                 int camera_height, ViewGeometry::Fault fault);
 
+// root ~ 2^17 / sqrt(m) with length = m 2^exponent, m in [1, 4), exponent even
+struct KeyRoot {
+    int64_t root = 0;
+    int exponent = 0;
+};
+KeyRoot key_root(uint64_t length);
+
+// u2.16 arc cosine of an s1.16 key, and 2^32 / angle for a positive u2.16 angle
+int64_t arc_cosine(int64_t key);
+int64_t reciprocal(int64_t angle);
+
 // quarter-wave sine magnitude u0.18 of a 22-bit position, 2^22 giving 2^18 - 1
 int64_t sine_quarter(int64_t position);
 

@@ -91,6 +91,71 @@ void run(int calibrations, ViewGeometry::Fault fault, Result& result)
     }
 }
 
+// every register value and every row value must give a result, so the model never stops on an
+// operand out of range; returns the number of projections and pixels formed
+long full_range(int draws)
+{
+    std::mt19937_64 random(20261222);
+    long formed = 0;
+    for (int draw = 0; draw < draws; ++draw) {
+        svm::geometry::Registers registers;
+        for (uint32_t address = 0x100; address < 0x180; ++address)
+            registers.write(address, uint32_t(random()));
+        for (uint32_t address = 0x200; address < 0x21c; ++address)
+            registers.write(address, uint32_t(random()));
+        registers.write(0x200, (draw % 3) | 0x10);
+        for (int camera = 0; camera < 4; ++camera)
+            for (int ray = 0; ray < 2000; ++ray) {
+                int bits = int(random() % 41);
+                auto row = [&]() { return bits == 0 ? 0 : int64_t(random() >> (64 - bits)) - (int64_t(1) << (bits - 1)); };
+                svm::geometry::project_rows(registers, camera, row(), row(), row(), camera_width, camera_height);
+                ++formed;
+            }
+        ViewGeometry geometry(registers, 0, camera_width, camera_height, unsigned(draw & 15));
+        for (int line = 0; line < 4; ++line)
+            for (int x = 0; x < 1920; ++x) {
+                geometry.pixel(x, line * 359);
+                ++formed;
+            }
+    }
+    return formed;
+}
+
+// the weight group's tables against their functions, every input value
+bool table_accuracy()
+{
+    using namespace svm::geometry;
+    const double bands[5] = {0, 3, 5, 95, 97.2};
+    double angle_worst[4] = {0, 0, 0, 0};
+    for (int64_t key = -8192; key <= 65536; ++key) {
+        double exact = std::acos(key / 65536.0);
+        double error = std::abs(arc_cosine(key) / 65536.0 - exact);
+        for (int band = 0; band < 4; ++band)
+            if (exact / degree >= bands[band] && exact / degree < bands[band + 1])
+                angle_worst[band] = std::max(angle_worst[band], error);
+    }
+    double reciprocal_worst = 0;
+    for (int64_t angle = 1 << 10; angle < (1 << 17); ++angle)
+        reciprocal_worst = std::max(reciprocal_worst, std::abs(reciprocal(angle) * (angle / 4294967296.0) - 1));
+    double root_worst = 0;
+    for (uint64_t length = uint64_t(1) << 30; length < (uint64_t(1) << 32); length += 4093) {
+        KeyRoot root = key_root(length);
+        root_worst = std::max(root_worst, std::abs(std::ldexp(double(root.root), -17 - root.exponent / 2) *
+                                                        std::sqrt(double(length)) - 1));
+    }
+    double sine_worst = 0;
+    for (int64_t position = 0; position <= (int64_t(1) << 22); ++position)
+        sine_worst = std::max(sine_worst, std::abs(sine_quarter(position) / 262144.0 -
+                                                       std::sin(pi / 2 * double(position) / 4194304.0)));
+    std::printf("acos table: worst %.6f rad below 3 deg, %.6f from 3 to 5, %.6f from 5 to 95 (limit 0.0001), "
+                "%.6f from 95 to 97.2\n", angle_worst[0], angle_worst[1], angle_worst[2], angle_worst[3]);
+    std::printf("reciprocal table: worst relative %.2e up to 2 rad, key_rsqrt table: worst relative %.2e (limit 3.05e-05 each)\n",
+                reciprocal_worst, root_worst);
+    std::printf("sine table: worst %.2e (limit 3.82e-06)\n", sine_worst);
+    return angle_worst[2] <= 1e-4 && reciprocal_worst <= std::ldexp(1.0, -15) && root_worst <= std::ldexp(1.0, -15) &&
+           sine_worst <= std::ldexp(1.0, -18);
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -108,12 +173,15 @@ int main(int argc, char** argv)
         }
     }
     try {
+        if (!self_test)
+            std::printf("full register and row range: %ld projections and pixels formed\n", full_range(300));
+        bool tables = self_test || table_accuracy();
         Result result;
         run(self_test ? 8 : calibrations, self_test ? ViewGeometry::Fault::angle : ViewGeometry::Fault::none, result);
         std::printf("projection alone: %ld covered rays over %d calibrations, worst %.5f px (limit %.3f)\n",
                     result.samples, self_test ? 8 : calibrations, result.worst, limit);
         std::printf("worst at %s\n", result.where.c_str());
-        bool failed = result.samples == 0 || result.worst > limit;
+        bool failed = result.samples == 0 || result.worst > limit || !tables;
         if (self_test) {
             std::printf(failed ? "PASS: planted angle fault caught\n" : "FAIL: planted angle fault missed\n");
             return failed ? 0 : 1;
