@@ -2,11 +2,12 @@ Geometry
 ========
 
 The geometry unit turns each output pixel of a view into one or two samples
-for the tile cache. It forms the pixel's ray, ranks the enabled cameras by
-the off-axis angle of that ray, projects the nearest camera and, where its
-weight is above zero, the second camera through the fisheye model, and
-weights the two. It runs in clk_mem and makes one camera projection per
-cycle, so a pixel with one sample takes one cycle and a seam pixel two.
+for the tile cache. It forms the ray of the pixel in the frame of every
+enabled camera, ranks the cameras by the off-axis angle of that ray, projects
+the nearest camera and, where its weight is above zero, the second camera
+through the fisheye model, and weights the two. It runs in clk_mem and makes
+one camera projection per cycle, so a pixel with one sample takes one cycle
+and a seam pixel two.
 
 The arithmetic below is the reference for the RTL, which must reproduce it
 bit for bit. The C++ model in ``model/geometry/`` (API in
@@ -15,6 +16,11 @@ where this text is unclear. The model also holds a double-precision twin of
 the mapping that reads the same register values as real numbers and applies
 the same formulas without rounding. No floating point is used in the
 bit-exact path.
+
+Only the source coordinates are held to the accuracy of the error budget.
+The ranking keys, the angles that feed the weights and the minification
+have to give an 11-bit blend share and a continuous seam, and they carry
+about 14 to 16 bits.
 
 Conventions
 -----------
@@ -35,6 +41,16 @@ geometry needs no other axis convention.
 
 Every register field is read as the integer it holds, sign-extended where
 its format is signed. All values below are integers with the unit stated.
+``R_i`` is CAM_ROTATION of camera ``i`` (s2.16) and ``R_i[r][k]`` its
+element in row ``r`` and column ``k``, ``VR`` is VIEW_ROTATION (s2.16),
+``VF``, ``VCX`` and ``VCY`` the perspective focal length and centre
+(u12.8 output pixels), ``GO``, ``GC`` and ``GR`` the ground origin, column
+step and row step (s16.8 mm), ``P_i`` the camera position (s16 mm), ``PA``
+and ``PAS`` the panorama azimuth and its step (u0.24 and s0.24 turns),
+``PS`` and ``PSS`` the panorama slope and its step (s4.20), ``k1`` to
+``k9`` the lens polynomial (s2.16), ``FX``, ``FY``, ``CX`` and ``CY`` the
+camera scale (u10.8) and centre (u12.8). ``FL_i`` (CAM_FIELD_LIMIT),
+BLEND_BAND and ANGLE_MIN are angles in u2.16 radians.
 
 Rounding and operands
 ~~~~~~~~~~~~~~~~~~~~~
@@ -42,180 +58,404 @@ Rounding and operands
 ``rnd(v, s)`` is round half up followed by an arithmetic shift:
 ``(v + 2^(s-1)) >> s`` for ``s > 0``. For ``s <= 0`` it is the exact left
 shift ``v << -s``. ``>>`` alone is an arithmetic shift (floor).
-``sat(v, n)`` clamps ``v`` to the n-bit signed range. Every product marked
-M18 has two operands that each fit an 18-bit signed or an 18-bit unsigned
-MULT18X18D input, and every product marked M36 has one 18-bit operand and
-one of at most 36 bits (two MULT18X18D). The model checks both at run time
-and stops if an operand is out of range.
+``sat(v, n)`` clamps ``v`` to the n-bit signed range and ``wrap(v, n)``
+reduces it modulo ``2^n`` into that range. ``bits(v)`` is the bit length of
+a non-negative integer, 0 for 0.
 
-Ray
----
-
-The ray ``W`` is held exactly in wide integers, so the ray stage adds no
-error in perspective and ground views.
+Each product is marked with the resource that forms it.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Ray ``W``
-     - Unit
-   * - Perspective (0)
-     - ``W = VR (256 x - VCX, 256 y - VCY, VF)``, one ray for all cameras
-     - 2^-24 output pixel
-   * - Ground (1)
-     - ``W_i = (GO_x + x GC_x + y GR_x - 256 P_ix, GO_y + x GC_y + y GR_y - 256 P_iy, -256 P_iz)``, one ray per camera
-     - 2^-8 mm
-   * - Panorama (2)
-     - ``W = (4 C, 4 S, T)`` with ``T = PS + y PSS``, one ray for all cameras
-     - 2^-20
+   * - Mark
+     - Product
+   * - M18
+     - one MULT18X18D, each operand 18-bit signed or 18-bit unsigned
+   * - M36
+     - two MULT18X18D, one operand of 18 bits and one of at most 36 bits
+   * - E
+     - the frame setup engine, exact, operands of at most 25 and 41 bits
+   * - T
+     - an interpolation or product of the weight group, which may be a LUT
+       multiplier because both operands are short
 
-VR is VIEW_ROTATION, VCX, VCY and VF the perspective centre and focal
-length, GO, GC and GR the ground origin, column step and row step, P_i the
-camera position, PS and PSS the panorama slope and slope step. The
-perspective and ground rays are linear in ``x``, so the RTL adds the column
-term once per pixel and needs no multiplier per pixel. Its line start value
-is formed in horizontal blanking.
+The model checks the operands of every M18, M36 and E product at run time
+and stops if one is out of range.
+
+Every table holds one pair ``(B_j, D_j)`` per interval ``j``, in one 36-bit
+word with the base above the step, and ``D_j`` is never negative. A falling
+table is read as ``B_j - rnd(D_j f, F)`` and a rising one as
+``B_j + rnd(D_j f, F)``, with ``f`` the F-bit position inside the interval.
+One block RAM port therefore gives one interpolated value per cycle. The
+contents are listed under "Tables".
+
+Frame setup
+-----------
+
+At the start of each frame a sequential setup engine forms three terms for
+every camera ``i`` and row ``r`` of x, y and z: a start ``A_ir``, a column
+term ``B_ir`` and a line term ``C_ir``. It runs in vertical blanking on one
+or two multipliers or by shift-add. Its results are exact and rounded only
+where written, and every term is a 40-bit two's complement value.
+
+A perspective view (mode 0) composes the two rotations first and then folds
+in the centre and focal length, so the rows are in 2^-24 output pixel::
+
+    m_irc = rnd(R_i[r][x] VR[x][c] + R_i[r][y] VR[y][c] + R_i[r][z] VR[z][c], 8)   M18, 2^-24
+    B_ir  = m_irx,  C_ir = m_iry
+    A_ir  = wrap(rnd(VF m_irz - VCX m_irx - VCY m_iry, 8), 40)                      E
+
+A ground view (mode 1) has rows in 2^-22 mm::
+
+    D_i  = (GO_x - 256 P_ix, GO_y - 256 P_iy, -256 P_iz)                           2^-8 mm
+    B_ir = wrap(rnd(R_i[r][x] GC_x + R_i[r][y] GC_y, 2), 40)                        E
+    C_ir = wrap(rnd(R_i[r][x] GR_x + R_i[r][y] GR_y, 2), 40)                        E
+    A_ir = wrap(rnd(R_i[r][x] D_ix + R_i[r][y] D_iy + R_i[r][z] D_iz, 2), 40)       E
+
+A panorama (mode 2) has no frame terms for its rows. The engine also forms
+``rec(max(FL_i, 1))`` of every camera (see "Angular term") and, for a ground
+view, the step length ``S`` (see "Minification").
+
+At the start of line ``y`` the engine forms the line's values from the frame
+terms and the line number, never by adding line after line, so rounding
+cannot build up over a frame::
+
+    A_ir(y) = wrap(A_ir + y C_ir, 40)                                              E, perspective and ground
+    T(y)    = sat(PS + y PSS, 24)                                                   panorama, s4.20
+    E_ir(y) = R_i[r][z] T(y)                                                        E, panorama, 2^-36
+
+For a panorama it also forms the line's length ``L`` and pitch ``delta``
+(see "Lengths" and "Minification").
+
+Pixel rows
+----------
+
+In perspective and ground views each row is kept by one 40-bit adder along
+the line. ``Q_ir(0, y) = A_ir(y)`` and ``Q_ir(x + 1, y) = wrap(Q_ir(x, y) +
+B_ir, 40)``, which equals ``wrap(A_ir + y C_ir + x B_ir, 40)``. Four cameras
+take 12 adders and no multiplier.
+
+A panorama ray is ``W = (4 C, 4 S, T)`` in 2^-20, with ``C`` and ``S`` the
+cosine and sine of the azimuth, and it is not linear along the line.
 
 Panorama azimuth
 ~~~~~~~~~~~~~~~~
 
 The azimuth is ``A = (PA + x PAS) mod 2^24`` in turns, exact. Its top two
 bits are the quadrant ``q`` and the other 22 bits the position ``p`` in the
-quadrant. A quarter-wave sine table (``sine``, 1025 entries, u0.18, the
-last entry clamped to ``2^18 - 1``) is read with linear interpolation::
+quadrant. The ``sine`` table (rising, 512 intervals) gives::
 
-    sinq(p) = T[p >> 12] + rnd((T[(p >> 12) + 1] - T[p >> 12]) * (p & 0xfff), 12)    M18
-    s = sinq(p),  c = sinq(2^22 - p)      (p >> 12 = 1024 reads T[1024] alone)
+    sinq(p) = min(rnd(B_j + rnd(D_j (p & 8191), 13), 4), 2^18 - 1),  j = p >> 13   M18, u0.18
+    s = sinq(p),  c = sinq(2^22 - p),  sinq(2^22) = 2^18 - 1
 
 ``(C, S)`` is ``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for
-``q`` = 0, 1, 2, 3. C and S are handled as an unsigned magnitude and a
-sign, so the magnitudes enter the multipliers as 18-bit unsigned operands.
+``q`` = 0, 1, 2, 3. The two values come from the two ports of one block
+RAM. ``C`` and ``S`` are carried as an unsigned magnitude and a sign, so
+they enter the multipliers as 18-bit unsigned operands. The rows are::
+
+    Q_ir = wrap(4 (R_i[r][x] C + R_i[r][y] S) + E_ir(y), 40)                        M18 x 2, 2^-36
+
+The z rows of the four cameras take 8 products a pixel. The x and y rows
+are needed only for a projected camera and take 4 products a projection.
+
+Widths
+~~~~~~
+
+A row holds the camera ray scaled by its unit. The largest ray in the
+supported ranges (see "Supported ranges") gives the width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Largest ray
+     - Largest row
+     - Margin below 2^39
+   * - Perspective
+     - ``(1919, 1079, 4000)`` output pixels, 4,566 px
+     - 2^36.2
+     - 7.2
+   * - Ground
+     - 30 m plus 8.5 m of camera offset across, 4 m up, 38.7 m
+     - 2^37.2
+     - 3.4
+   * - Panorama
+     - ``(cos, sin, 2)``, length 2.24
+     - 2^37.2
+     - 3.6
+
+The composed rotation of a perspective view and the encoded camera rotation
+keep every row norm within 2^-15 of one, which does not change these
+figures. No row wraps in the supported ranges. Outside them a row wraps
+modulo 2^40, and the result is defined but carries no accuracy.
+
+Lengths
+-------
+
+The squared ray lengths feed the ranking keys and the minification pitch.
+The projection does not use them. They are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``L``
+     - Unit
+     - Width
+   * - Perspective
+     - ``(256 x - VCX)^2 + (256 y - VCY)^2 + VF^2``, one for all cameras
+     - 2^-16 px^2
+     - 42 bits, each term below 2^40, never wraps
+   * - Ground
+     - ``L_i = |GO + x GC + y GR - 256 P_i|^2`` with the ground point at
+       ``z = 0``, one per camera
+     - 2^-16 mm^2
+     - 48 bits, wraps modulo 2^48, at most 2^46.5 in the supported ranges
+       (margin 2.9)
+   * - Panorama
+     - ``2^40 + T(y)^2``, one for all cameras, per line
+     - 2^-40
+     - 47 bits, never wraps
+
+The perspective and ground lengths are quadratics in ``x`` kept by forward
+differences along the line. A perspective line starts from ``(256 y -
+VCY)^2 + VCX^2 + VF^2`` with first difference ``2^16 - 512 VCX``, and the
+second difference is ``2^17``. A ground line starts, for every camera, from
+``|D_i + y (GR_x, GR_y, 0)|^2`` with first difference ``2 (D_i + y GR) . GC
++ |GC|^2``, both formed by the engine, and the second difference is
+``2 |GC|^2``. The ground length is the one accumulator wider than 40 bits.
 
 Ranking
 -------
 
-Cameras are ranked by an estimate of the cosine of the off-axis angle,
-``key_i = Z_i / |W_i|``, where ``Z_i`` is the z row of CAM_ROTATION applied
-to the camera's ray. In the perspective and panorama views every camera
-sees the same ray length, and in the ground view each camera's ray has its
-own length, so raw z is never compared.
+Cameras are ranked by ``key_i = Z_i / |W_i|``, an estimate of the cosine of
+the off-axis angle, with ``Z_i = Q_iz(x, y)`` the camera's z row and
+``|W_i|`` the length of its ray. In perspective and panorama views every
+camera has the same length, and in the ground view each camera has its own,
+so raw z is never compared.
 
-``Z_i = R_i,z . W_i`` is exact. In perspective and ground views it is linear
-in ``x`` and kept by adders. In panorama views it is ``4 (R_i20 C + R_i21
-S) + R_i22 T``, two M18 products per camera with the T term formed once per
-line. The squared length ``L_i = |W_i|^2`` is exact: a quadratic in ``x``
-kept by forward differences in perspective and ground views, and
-``2^40 + T^2`` per line in panorama views.
+The inverse root of ``L`` comes from the ``key_rsqrt`` table (falling, 256
+intervals over ``[1, 4)``) after an even shift ``e``::
 
-The inverse root is found from ``m``, the value ``L_i << 32`` shifted right
-by the even amount ``e`` that puts it in ``[2^32, 2^34)`` (floor; a negative
-``e`` is a left shift)::
+    e  = (bits(L) - 1) & ~1,  M = L >> (e - 24)          (a left shift for e < 24), 2^24 <= M < 2^26
+    j  = (M - 2^24) >> 17,  f = (M >> 7) & 1023           M < 2^25
+    j  = 128 + ((M - 2^25) >> 18),  f = (M >> 8) & 1023   M >= 2^25
+    rk = B_j - rnd(D_j f, 10)                                                      T
 
-    j  = (m - 2^32) >> 24,  f = (m >> 16) & 0xff
-    rs = Q[j] - rnd((Q[j] - Q[j+1]) f, 8)                                   M18
-    key = clamp(rnd(sat(rnd(Z, e/2), 18) rs, 17), -2^16, 2^16)              M18, s1.16
+so that ``1 / sqrt(L) = rk 2^(-17 - e/2)`` within 1.8e-5. The key scales
+``Z`` by the same exponent::
 
-with the ``rsqrt`` table ``Q[j] = rnd(2^33 / sqrt(2^32 + 2^24 j))``, 769
-entries. The enabled cameras are sorted by decreasing key, and equal keys
-keep the lower camera index first. The ranking angle is read from the
-``acos`` table (2049 entries, u2.16 of ``acos((64 j - 2^16) / 2^16)``)::
+    z   = sat(rnd(Z, e/2 + U - 16), 18)                  U = 14 (ground), 16 (perspective, panorama)
+    key = clamp(rnd(z rk, 17), -2^16, 2^16)                                         M18, s1.16
 
-    position = key + 2^16,  j = position >> 6
-    theta = A[j] - rnd((A[j] - A[j+1]) (position & 63), 6)                  M18, u2.16
+``U`` is the difference between the units of ``Z`` and ``sqrt(L)``. The
+enabled cameras with ``L > 0`` are sorted by decreasing key, and equal keys
+keep the lower camera index first. A camera with ``L = 0`` takes no part.
 
-with ``theta = 0`` when ``j = 2048``. The ranking angle drives the weights,
-the field limit test and the minification lens term. The coordinates come
-from the projection below, which has its own angle.
+The ranking angles of the nearest three cameras come from the ``acos``
+table (falling, 128 intervals over ``[-1/8, 7/8)`` and 256 over
+``[7/8, 1]``)::
 
-The slope of the arc cosine is unbounded at 1, so the interpolated angle is
-coarse near a camera axis. Evaluated over every key, it is up to 0.011 rad
-off below 3 degrees, 0.0008 rad at 3 degrees and below 0.0002 rad from 5
-degrees on. An ANGLE_MIN of 5 degrees or more hides this from the angular
-term, but ``theta_1 + BLEND_BAND`` still moves by it.
+    key' = max(key, -2^13)
+    j = (key' + 2^13) >> 9,  f = (key' + 2^13) & 511,  theta = B_j - rnd(D_j f, 9)   key' < 57344
+    j = 128 + ((key' - 57344) >> 5),  f = key' & 31,  theta = B_j - rnd(D_j f, 5)    otherwise
+
+``theta`` is u2.16 radians and ``key = 2^16`` gives 0. The ranking angle
+drives the weights, the field limit and the cut. The coordinates come from
+the projection, which has its own angle. The slope of the arc cosine is
+unbounded at 1, so the table is coarse near a camera axis. Evaluated over
+every key, it is within 6.6e-5 rad of the arc cosine from 5 to 95 degrees,
+1.5e-4 rad from 3 to 5 degrees and 0.0078 rad below 3 degrees. An
+ANGLE_MIN of 5 degrees or more hides the last from the angular term, but
+``theta_1 + BLEND_BAND`` still moves by it. Keys below -1/8 (angles beyond
+97.2 degrees) read -1/8, and no accuracy is promised there, which lies
+beyond the largest supported FIELD_LIMIT.
 
 Projection
 ----------
 
-Rotation and normalization
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The projection takes camera ``i`` and its three rows ``Q = (Q_x, Q_y,
+Q_z)`` and gives the source coordinates, the coverage and the lens term
+after a fixed latency. It divides by neither the ray length nor the
+off-axis angle. The off-axis angle ``a`` enters only through the two smooth
+functions ``a^2`` and ``a / sin a`` of its cosine, and the polynomial is
+evaluated as ``r / a``, so the form needs no azimuth and stays well
+conditioned on the camera axis::
 
-The camera ray ``Q = R_i W`` is exact. In perspective and ground views all
-three rows are linear in ``x`` and kept by adders for every camera. In
-panorama views the x and y rows of the projected camera take four M18
-products per projection and the z row comes from the ranking. ``Q`` is then
-block-normalized to 24 bits: with ``b`` the bit length of
-``max(|Q_x|, |Q_y|, |Q_z|)`` and ``n = b - 23``, each component becomes
-``N = sat(rnd(Q, n), 24)`` for ``n > 0`` and ``Q << -n`` otherwise. A zero
-ray gives no projection.
+    u = CX + FX (Q_x / |Q|) (a / sin a) (r / a)
 
-Azimuth CORDIC
-~~~~~~~~~~~~~~
+Normalization
+~~~~~~~~~~~~~
 
-The vectoring CORDIC starts from ``(x, y) = (16 N_x, 16 N_y)``, which gives
-four guard bits. If ``x < 0`` both are negated and the flip is remembered.
-It runs 22 iterations, ``k = 0 .. 21``::
+The rows are block-normalized to 18-bit magnitudes, and their signs are
+kept apart::
 
-    d_k = (y >= 0)
-    d_k:  x' = x + (y >> k),  y' = y - (x >> k)
-    else: x' = x - (y >> k),  y' = y + (x >> k)
+    n   = bits(max(|Q_x|, |Q_y|, |Q_z|)) - 18
+    N_r = min(rnd(|Q_r|, n), 2^18 - 1)                   (a left shift for n < 0)
 
-The decisions ``d_k`` are kept for the replay. The final ``x`` is the
-radial length ``rho`` times the gain ``K = 1.6467602...`` of 22 iterations.
-The azimuth angle itself is never formed.
+A zero ray gives no projection. It is not covered and has ``u = v = 0`` and
+lens 0.
 
-Off-axis CORDIC
+Inverse root and cosine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``L = N_x^2 + N_y^2 + N_z^2`` (M18 x 3, exact) lies in ``[2^34, 3 2^36)``.
+Its inverse root comes from the ``rsqrt`` table (falling, 256 intervals
+over ``[1, 2)`` and 256 over ``[2, 4)``)::
+
+    e  = 36 if L >= 2^36, else 34,  m = L >> (e - 34)                              2^34 <= m < 2^36
+    j  = (m - 2^34) >> 26,  f = (m >> 8) & (2^18 - 1)                              m < 2^35
+    j  = 256 + ((m - 2^35) >> 27),  f = (m >> 9) & (2^18 - 1)                       m >= 2^35
+    rs = min(rnd(B_j - rnd(D_j f, 18), 3), 2^18 - 1)                               M18, u0.18
+    c  = min(rnd(N_z rs, e/2 - 2), 2^20),  negated if Q_z < 0                      M18, s1.20
+
+so that ``1 / |N| = rs 2^(-18 - e/2)``, and ``c`` is the cosine of the
+off-axis angle.
+
+Angle functions
 ~~~~~~~~~~~~~~~
 
-The axial component takes the same gain, ``z = rnd(16 N_z Kq, 24)`` with
-``Kq = cordic_gain_q24 = 27628053`` (a constant multiplier). If ``z >= 0``
-the vectoring starts from ``(z, rho)`` at angle 0, otherwise from
-``(rho, -z)`` at angle ``half_pi_q24 = 26353589``. It runs 22 iterations as
-above and adds ``+E_k`` when ``y >= 0`` and ``-E_k`` otherwise, with
-``E_k = rnd(2^24 atan(2^-k))`` from the ``arctangent`` table. The angle is
-clamped at 0 and rounded to ``a = min(rnd(angle, 7), 2^18 - 1)``, u1.17.
+The ``angle_square`` and ``angle_over_sine`` tables (falling, 160 intervals
+over ``[-1/8, 1/2)`` and 64 over ``[1/2, 1]``, one closing pair each) are
+read at the same place::
+
+    p = max(c + 2^17, 0)
+    j = p >> 12,  f = p & 4095                                                      p < 5 2^17
+    j = 160 + ((p - 5 2^17) >> 13),  f = (p >> 1) & 4095                            p >= 5 2^17
+    b = min(rnd(B_j - rnd(D_j f, 12), 2), 2^18 - 1)          angle_square           M18, u0.18, a^2 / 4
+    g = min(rnd(B_j - rnd(D_j f, 12), 3), 2^18 - 1)          angle_over_sine        M18, u1.17, a / sin a
+
+Both functions are smooth at ``c = 1``. The two tables share one block RAM,
+one port each. A cosine below -1/8 reads ``p = 0``, so a ray more than 97.2
+degrees off axis gets coordinates without accuracy.
 
 Polynomial
 ~~~~~~~~~~
 
-The polynomial ``r = k1 a + k3 a^3 + k5 a^5 + k7 a^7 + k9 a^9`` is
-evaluated in ``b = a^2 / 4`` rather than ``a^2``, because every Horner step
-then multiplies the earlier rounding error by at most 0.69 instead of
-amplifying it up to 2.75 times. The coefficients scale by exact shifts::
+``h = r / a = k1 + k3 a^2 + k5 a^4 + k7 a^6 + k9 a^8`` is evaluated in
+``b = a^2 / 4`` rather than ``a^2``, because every Horner step then
+multiplies the earlier rounding error by at most 0.72 instead of amplifying
+it up to 2.9 times. The coefficients scale by exact shifts::
 
-    b = min(rnd(a a, 18), 2^18 - 1)                                         M18, u0.18
-    P = sat(k9 << 10, 18)                                                   2^-18
-    P = sat((k7 << 8) + rnd(b P, 18), 18)                                   M18
-    P = sat((k5 << 6) + rnd(b P, 18), 18)                                   M18
-    P = sat((k3 << 4) + rnd(b P, 18), 18)                                   M18
-    t = sat(rnd(b P, 18), 18)                                               M18, a^2 Q(a^2) in 2^-18
-    r = 4 (k1 a) + a t                                                      2 x M18, 2^-35
-    h = clamp(2 k1 + rnd(t, 1), 0, 2^18 - 1)                                u1.17, r / a
+    P = sat(k9 << 10, 18)                                                           2^-18
+    P = sat((k7 << 8) + rnd(b P, 18), 18)                                           M18
+    P = sat((k5 << 6) + rnd(b P, 18), 18)                                           M18
+    P = sat((k3 << 4) + rnd(b P, 18), 18)                                           M18
+    t = sat(rnd(b P, 18), 18)                                                       M18, h - k1 in 2^-18
+    h = 4 k1 + t                                                                    2^-18, 19 bits
 
-``h`` is used only by the minification measure.
+``b`` is an unsigned and ``P`` a signed operand.
 
-Replay and scale
-~~~~~~~~~~~~~~~~
+Lens and scale
+~~~~~~~~~~~~~~
 
-The radius is divided by the gain, ``x = rnd(r Kinv, 31)`` with
-``Kinv = cordic_inverse_gain_q24 = 10188014`` (a constant multiplier), and
-rotated back through the kept decisions with ``y = 0``::
+``h`` needs 19 bits, but ``h - 1/2`` fits an unsigned operand for every
+supported lens (``h`` from 0.76 to 1.14), so the lens term is formed with
+the half added back as a shift and ``h`` loses no bit::
 
-    d_k:  x' = x - (y >> k),  y' = y + (x >> k)
-    else: x' = x + (y >> k),  y' = y - (x >> k)
+    h'   = clamp(h - 2^17, 0, 2^18 - 1)
+    V    = min(g h' + (g << 17), 2^36 - 1)                                          M18, 2^-35, r / sin a
+    lens = min(rnd(V, 18), 2^18 - 1)                                                u1.17
+    k, s = norm(rs V)                                                               M36
+    u    = CX + sign_x rnd(N_x (FX k), 53 + e/2 - s)                               M18, M36, s12.8
+    v    = CY + sign_y rnd(N_y (FY k), 53 + e/2 - s)                               M18, M36
 
-for ``k = 0 .. 21``, then both are negated if the flip was taken. This gives
-``(X, Y) = r (cos phi, sin phi)`` in 2^-28 without a division and without
-forming ``phi``, and near the camera axis, where the azimuth is poorly
-defined, the error shrinks with ``r``. The source coordinates are::
-
-    u = CX + rnd(FX X, 28),  v = CY + rnd(FY Y, 28)                          M36 each, s12.8
+``norm(P)`` takes ``s = max(bits(P) - 18, 0)`` and ``k = rnd(P, s)``, and
+where the rounding reaches ``2^18`` it gives ``k = 2^17`` and ``s + 1``.
+``sign_x`` is -1 where ``Q_x < 0`` and +1 otherwise, and ``sign_y`` follows
+``Q_y``. The products ``FX k`` and ``FY k`` stay whole (36 bits), and ``V``
+is not rounded before ``rs V``, so ``k`` is the only rounding between the
+tables and the output. Each 18-bit rounding of a normalized value costs up
+to 2^-18 of the radius, 0.0027 px at the 704 px half-width of the frame, and
+the three wide products that remove two such roundings cost three
+multipliers.
 
 A result outside the 21-bit range is saturated and the camera does not
-cover the sample. Otherwise coverage follows the window rule of the
-tile cache: with ``c = u >> 9`` and ``q = v >> 8``, the camera covers the
-sample only if ``c >= 1``, ``c + 2 <= W/2 - 1``, ``q >= 1`` and
-``q + 2 <= H - 1``.
+cover the sample. Otherwise coverage follows the window rule of the tile
+cache: with ``c = u >> 9`` and ``q = v >> 8``, the camera covers the sample
+only if ``c >= 1``, ``c + 2 <= W/2 - 1``, ``q >= 1`` and ``q + 2 <= H - 1``.
+The field limit is applied by the weights, not here.
+
+Module
+~~~~~~
+
+The projection is the module ``svm_projection`` with the parameters
+``CAMERA_WIDTH`` (1280), ``CAMERA_HEIGHT`` (800) and ``TABLES``, the folder
+of the memory images. It is free running, accepts one ray every cycle and
+has no stall input, and its latency is the constant
+``svm_projection_pkg::LATENCY``. The front end issues a ray only while the
+output queue has room for every ray in flight, so no stall enable fans out
+across the pipeline. The model function ``project_rows()`` gives the same
+result from the same inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``, ``reset``
+     - in
+     - 1
+     - clk_mem and its synchronous reset
+   * - ``cameras``
+     - in
+     - ``camera_registers_t`` x 4
+     - camera registers, stable for the frame
+   * - ``in_valid``
+     - in
+     - 1
+     - a ray is presented
+   * - ``in_camera``
+     - in
+     - 2
+     - camera ``i``
+   * - ``in_q``
+     - in
+     - 40 x 3, signed
+     - rows ``Q_x``, ``Q_y``, ``Q_z``
+   * - ``out_valid``
+     - out
+     - 1
+     - result of the ray presented ``LATENCY`` cycles earlier
+   * - ``out_u``, ``out_v``
+     - out
+     - 21, signed
+     - ``u`` and ``v``, s12.8
+   * - ``out_covered``
+     - out
+     - 1
+     - range and window rule met
+   * - ``out_lens``
+     - out
+     - 18
+     - ``lens``, u1.17
+
+Options weighed
+~~~~~~~~~~~~~~~
+
+Three forms of the projection were weighed against the ceiling of the unit
+(11,000 logic cells, 8 EBR and 44 MULT18X18D).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Cost
+     - Outcome
+   * - Three 22-iteration CORDICs for the azimuth, the off-axis angle and
+       the replay, the arithmetic before this one
+     - 8,492 logic cells, 6,031 FF and 11 MULT18X18D measured alone (camera
+       projection timing record, run 6)
+     - about three quarters of the unit's logic ceiling for one part of it
+   * - The same CORDICs cut to 18 iterations with two guard bits
+     - still several thousand logic cells by estimate, 0.0144 px worst
+       error in a trial on 16 corner and 40 random calibrations
+     - leaves too little of the error budget for the other stages
+   * - Tables and multipliers (this arithmetic)
+     - 20 MULT18X18D, 2 EBR and an estimated 1,500 logic cells
+     - chosen
 
 Weights
 -------
@@ -227,68 +467,75 @@ With ``theta_1`` the nearest camera's ranking angle and ``theta_3`` that of
 the third-nearest enabled camera (``2^20`` if fewer than three are
 enabled), camera ``i`` of the nearest two has::
 
-    cut_i = min(theta_1 + BLEND_BAND, theta_3, FIELD_LIMIT_i)
+    cut_i = min(theta_1 + BLEND_BAND, theta_3, FL_i)
     g_i   = max(theta_i, ANGLE_MIN, 1)
-    raw_i = rec(g_i) - rec(cut_i)   if g_i < cut_i,   else 0
+    raw_i = max(rec(g_i) - rec(cut_i), 0)   if g_i < cut_i,   else 0
 
-``rec`` is ``2^32 / g`` from the ``reciprocal`` table (1025 entries,
-``rnd(2^34 / (2^17 + 128 j))``). With ``s = 18 - bitlength(g)`` and
-``m = g << s`` (a right shift for negative ``s``, floor)::
+``rec`` is monotone non-increasing, so ``rec(cut_i) = max(rec(min(theta_1 +
+BLEND_BAND, theta_3)), rec(max(FL_i, 1)))``, the second term a frame
+constant, and a pixel needs three reciprocals (two angles and one cut).
+``rec`` is ``2^32 / g`` from the ``reciprocal`` table (falling, 128
+intervals over ``[1, 2)``). With ``s = 18 - bits(g)`` and ``m = g << s`` (a
+right shift for negative ``s``, floor)::
 
-    j = (m - 2^17) >> 7
-    v = R[j] - rnd((R[j] - R[j+1]) (m & 127), 7)                            M18
-    rec = v << (s - 2)   if s >= 2,   else v >> (2 - s)
+    j = (m - 2^17) >> 10
+    w = B_j - rnd(D_j (m & 1023), 10)                                               T
+    rec = w << (s - 2)   if s >= 2,   else w >> (2 - s)
 
 The ANGLE_MIN clamp and the floor of one LSB keep the reciprocal finite on
-a camera axis. Because every camera's term is a continuous, piecewise linear
-function of its key, and ``cut`` follows ``theta_1`` and ``theta_3``, the
-weight is continuous across the band edge and where the second and third
-cameras swap, up to the quantization of the tables.
+a camera axis. The weight-group tables (``key_rsqrt``, ``acos`` and
+``reciprocal``) are continuous at their interval ends, so every camera's
+term is a continuous, piecewise linear function of its key, and ``cut``
+follows ``theta_1`` and ``theta_3``. The weight is therefore continuous
+across the band edge and where the second and third cameras swap, up to
+the quantization of the tables.
 
 Minification
 ~~~~~~~~~~~~
 
 The local minification of a camera is the analytic bound
-``M = F h (theta / sin theta) delta``. ``F = max(FX, FY)`` is the camera's
-scale, ``h (theta / sin theta)`` is the largest source scale of the lens
-(``r / sin a``, the tangential scale, which is not below the radial scale
-``dr/da`` for the supported lenses), and ``delta`` is the angular pitch of
-the output grid in radians per output pixel. No state from earlier pixels or
-lines is used, so the first pixel of a line is not a special case.
+``M = F lens delta``. ``F = max(FX, FY)`` is the camera's scale, ``lens`` is
+the projection's ``r / sin a``, the largest source scale of the lens (the
+tangential scale, which is not below the radial scale ``dr/da`` for the
+supported lenses), and ``delta`` is the angular pitch of the output grid in
+radians per output pixel. No state from earlier pixels or lines is used, so
+the first pixel of a line is not a special case.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``delta`` (2^-20 rad, clamped to ``2^18 - 1``)
+     - ``delta`` (2^-20 rad, at most ``2^18 - 1``)
    * - Perspective
-     - ``1 / |W|``: ``rs << (27 - e/2)``
+     - ``1 / |W|``, formed as ``rnd(rk, e/2 - 11)`` from the key's inverse
+       root
    * - Ground
-     - ``S / |W_i|`` with ``S = isqrt(max(GC_x^2 + GC_y^2, GR_x^2 + GR_y^2))`` per frame: ``(S rs) << (3 - e/2)`` (M36)
+     - ``S / |W_i|``, formed as ``rnd(S rk_i, e_i/2 - 3)`` (M18) with the camera's
+       inverse root and ``S = min(isqrt(max(GC_x^2 + GC_y^2, GR_x^2 +
+       GR_y^2)), 2^18 - 1)`` per frame
    * - Panorama
-     - per line, ``rho = rnd(rs, e/2 - 27)``, ``col = rnd(|PAS| two_pi_q16, 16)``, ``row = rnd(16 |PSS| rho, 24)``, ``delta = rnd(rho max(col, row), 28)``
+     - per line, from the inverse root of ``2^40 + T^2``, as
+       ``rho = rnd(rk, e/2 - 20)``, ``col = rnd(|PAS| two_pi_q16, 20)``,
+       ``row = rnd(|PSS| rho, 17)``, ``delta = rnd(rho max(col, row), 17)``
+       (all E)
 
-The unit of 2^-20 rad lets ``delta`` reach 0.25 rad per output pixel, which the short simulation configuration needs, because its coarse output grid has ten times the angular pitch of a full-size view. ``rs`` and ``e`` are those of the camera's ranking root (for the panorama,
-of ``2^40 + T^2``), ``<<`` by a negative amount is ``rnd`` and
-``two_pi_q16 = 411775``. Then::
+``rho`` is the cosine of the line's slope in 2^-17 and ``two_pi_q16 =
+411775``. The unit of 2^-20 rad lets ``delta`` reach 0.25 rad per output
+pixel, which the short simulation configuration needs, because its coarse
+output grid has ten times the angular pitch of a full-size view. Then::
 
-    G     = angle_over_sine(theta)                                          M18 interpolation, u2.16
-    per   = rnd(F delta, 16)                                                M18, 2^-12
-    lens  = rnd(h G, 17)                                                    M18, 2^-16
-    M     = rnd(lens per, 16)                                               M36, 2^-12
-    m     = 256 if M <= 7168,  0 if M >= 8192,  else (8192 - M) >> 2        u1.8
+    per = min(rnd(F delta, 16), 2^18 - 1)                                           M18, 2^-12
+    M   = rnd(lens per, 17)                                                         M18, 2^-12
+    m   = 256 if M <= 7168,  0 if M >= 8192,  else (8192 - M) >> 2                  u1.8
 
-The ``angle_over_sine`` table holds ``rnd(2^16 a / sin a)`` for
-``a = j / 256``, 513 entries, read as ``G[j] + rnd((G[j+1] - G[j]) (theta &
-255), 8)`` with ``j = theta >> 8``, and ``G[512]`` from 2 rad up. ``M`` is
-an upper bound. It is exact for a tangential step, and it overstates the
-minification of a ground step seen at a grazing angle, so a ground view can
-lose a camera's weight somewhat before the true 2:1 point.
+``M`` is an upper bound. It is exact for a tangential step, and it
+overstates the minification of a ground step seen at a grazing angle, so a
+ground view can lose a camera's weight somewhat before the true 2:1 point.
 
 Combination
 ~~~~~~~~~~~
 
-A camera's weight is ``W_i = (raw_i m_i) >> 8`` if the projection covers
+A camera's weight is ``W_i = (raw_i m_i) >> 8`` (T) if the projection covers
 the sample and 0 otherwise. With ``W_1`` and ``W_2`` for the nearest and
 second camera and ``T = W_1 + W_2``, the nearest camera's share is
 ``w = (2048 W_1 + (T >> 1)) / T`` (integer division, 12 quotient bits).
@@ -300,8 +547,8 @@ The pixel is decided in this order:
 
 1. A disabled view (VIEW_MODE enable clear, or mode 3) sends the substitute
    value and counts nothing.
-2. With no enabled camera the pixel is substituted and counted in
-   VIEW_SUBSTITUTED.
+2. With no enabled camera of non-zero length the pixel is substituted and
+   counted in VIEW_SUBSTITUTED.
 3. The nearest camera is found among the enabled cameras whatever their
    link state. If it is dropped, the pixel is gray (KIND_GRAY, counted in
    VIEW_GRAY) and no projection is made.
@@ -327,45 +574,76 @@ Tables
 
 Every table is generated by ``model/tables/gen_geometry_tables.py``, which
 writes ``model/tables/geometry_tables.h`` for the model and one memory image
-per table (``model/tables/geometry_<name>.mem``, one hexadecimal entry per
-line) for the RTL. Both are committed, and ``make geometry-tables-check``
-regenerates them and compares.
+per table (``model/tables/geometry_<name>.mem``, one 36-bit word of nine
+hexadecimal digits per line, base above step) for the RTL. Both are
+committed, and ``make geometry-tables-check`` regenerates them and fails on
+any difference or on a missing or extra image.
 
 .. list-table::
    :header-rows: 1
 
    * - Table
-     - Entries
-     - Width
-     - Content
+     - Function
+     - Points ``x_j``
+     - Pairs
+     - Base, step
+     - Scale
    * - ``sine``
-     - 1025
-     - u0.18
-     - ``min(rnd(2^18 sin(pi j / 2048)), 2^18 - 1)``
+     - ``sin(pi x / 2)``, rising
+     - ``j / 512``
+     - 512
+     - 22, 14 bits
+     - 2^22
    * - ``rsqrt``
-     - 769
-     - u18
-     - ``rnd(2^33 / sqrt(2^32 + 2^24 j))``
-   * - ``acos``
-     - 2049
-     - u2.16
-     - ``rnd(2^16 acos((64 j - 2^16) / 2^16))``
-   * - ``reciprocal``
-     - 1025
-     - u18
-     - ``rnd(2^34 / (2^17 + 128 j))``
+     - ``1 / sqrt(x)``
+     - ``1 + j / 256``, then ``2 + (j - 256) / 128``
+     - 512
+     - 22, 14 bits
+     - 2^21
+   * - ``angle_square``
+     - ``acos(x)^2 / 4``
+     - ``-1/8 + j / 256``, then ``1/2 + (j - 160) / 128``
+     - 225
+     - 20, 14 bits
+     - 2^20
    * - ``angle_over_sine``
-     - 513
-     - u2.16
-     - ``rnd(2^16 a / sin a)``, ``a = j / 256``, 1 at ``j = 0``
-   * - ``arctangent``
-     - 22
-     - 24 bits
-     - ``rnd(2^24 atan(2^-k))``
+     - ``acos(x) / sin(acos(x))``, 1 at ``x = 1``
+     - as ``angle_square``
+     - 225
+     - 21, 14 bits
+     - 2^20
+   * - ``key_rsqrt``
+     - ``1 / sqrt(x)``
+     - ``1 + j / 128``, then ``2 + (j - 128) / 64``
+     - 256
+     - 18, 10 bits
+     - 2^17
+   * - ``acos``
+     - ``acos(x)``
+     - ``-1/8 + j / 128``, then ``7/8 + (j - 128) / 2048``
+     - 385
+     - 18, 12 bits
+     - 2^16
+   * - ``reciprocal``
+     - ``1 / x``
+     - ``1 + j / 128``
+     - 128
+     - 18, 10 bits
+     - 2^17
 
-``rnd`` of a real value here is ``floor(value + 0.5)`` in double precision.
-The generator also writes the constants ``cordic_gain_q24``,
-``cordic_inverse_gain_q24``, ``half_pi_q24`` and ``two_pi_q16``.
+Every table except ``sine`` is falling. The pair of interval ``j`` is
+``B_j = rnd(S (f(x_j) - d_j))`` and ``D_j = |B_j - rnd(S (f(x_(j+1)) -
+d_j))|``, where ``S`` is the scale, ``x_(j+1)`` the next point (the end of
+the segment for the last interval of a segment) and ``rnd`` of a real value
+``floor(value + 0.5)`` in double precision. The tables of the coordinate
+path (``sine``, ``rsqrt``, ``angle_square``, ``angle_over_sine``) lower the
+chord by half its deviation at the midpoint, ``d_j = ((f(x_j) +
+f(x_(j+1))) / 2 - f((x_j + x_(j+1)) / 2)) / 2``, which halves the
+interpolation error but leaves steps of a few units between neighbouring
+intervals. The weight-group tables take ``d_j = 0`` and are continuous.
+``angle_square``, ``angle_over_sine`` and ``acos`` end with a closing pair
+``(rnd(S f(1)), 0)`` that is read at ``x = 1``. The generator also writes
+``two_pi_q16``.
 
 Supported ranges
 ----------------
@@ -380,6 +658,8 @@ kinds are defined for every register value.
      - Range
    * - Camera frame
      - 1280 x 800
+   * - Output view
+     - up to 1920 x 1080
    * - Off-axis angle of a covered sample
      - up to 95 degrees (field up to 190 degrees), CAM_FIELD_LIMIT at most 1.658 rad
    * - Lens
@@ -404,14 +684,15 @@ kinds are defined for every register value.
 Error budget
 ------------
 
-The errors of the stages add, so the 1/16 source pixel limit is shared out
-between them. The measured figures come from ``build/geometry/geometry_accuracy``
-run by ``make geometry-test`` (64 corner and 200 random calibrations with
-seed 20261220, each with a perspective, a ground and a panorama view, 7 lines
-of 1920 pixels per view, 9.0 million covered samples). A stage's error is
-measured from that stage's own fixed-point input, and an angular error is
-converted to source pixels with the local scale
-``F max(|dr/da|, r / sin a)``.
+The errors of the stages add, so the limit of 1/16 source pixel is shared
+out between them, and the shares keep 46% of it in reserve. A stage's
+error is measured from that stage's own fixed-point input, and an angular
+error is converted to source pixels with the local scale
+``F max(|dr/da|, r / sin a)``. The measured figures come from
+``build/geometry/geometry_accuracy`` run by ``make geometry-test`` at commit
+eace93e (64 corner and 200 random calibrations with seed 20261220, each
+with a perspective, a ground and a panorama view, 7 lines of 1920 pixels
+per view, 9.0 million covered samples).
 
 .. list-table::
    :header-rows: 1
@@ -420,45 +701,55 @@ converted to source pixels with the local scale
      - Error source
      - Share (px)
      - Measured worst (px)
+     - Margin (px)
    * - Ray
-     - panorama sine table and its interpolation (perspective and ground exact)
-     - 0.010
-     - 0.0043
-   * - Rotation
-     - block normalization to 24 bits
+     - panorama ``sine`` table (the perspective and ground rows are formed
+       without a ray)
      - 0.004
-     - 0.0002
+     - 0.0029
+     - 0.0011
+   * - Rotation and normalization
+     - composed rotation and frame terms, 18-bit block normalization
+     - 0.008
+     - 0.0060
+     - 0.0020
    * - Angle
-     - both vectoring CORDICs, the replay and the rounding of ``a`` to u1.17
-     - 0.014
-     - 0.0046
+     - ``rs``, ``c``, ``a^2 / 4`` and ``a / sin a``
+     - 0.010
+     - 0.0059
+     - 0.0041
    * - Polynomial
      - Horner rounding in 2^-18
-     - 0.012
-     - 0.0053
+     - 0.006
+     - 0.0033
+     - 0.0027
    * - Scale
-     - output rounding to 1/256 px and the 2^-28 replay result
-     - 0.004
-     - 0.0020
+     - rounding of ``k`` and of the output to 1/256 px
+     - 0.006
+     - 0.0044
+     - 0.0016
    * - Total
-     - shares add to 0.044, leaving 0.018 in reserve
+     - shares add to 0.034
      - 0.0625
-     - 0.0073
+     - 0.0105
+     - 0.0520
 
-The worst total error was 0.0073 px, in a panorama view of random
-calibration 124 at pixel (115, 899), camera 2. The worst figures of the
+The worst total error was 0.0105 px, in a panorama view of random
+calibration 122 at pixel (1135, 899), camera 3. The worst figures of the
 stages come from different samples, so they do not add up to the total.
+The projection alone, fed with exact rows of 21 to 40 bits at off-axis
+angles up to 95 degrees on 264 calibrations, stayed within 0.0094 px over
+3.6 million covered rays (``projection_accuracy``, same run).
 
 Resources
 ---------
 
-The multipliers per geometry unit implied by the arithmetic are counted
-below for the busiest view type, the panorama. A pixel takes at most one
-ranking per cycle and one projection per cycle, so the per-pixel and the
-per-projection groups each need their own multipliers. Line and frame terms
-(row terms of the rays, line start values of the accumulators, the
-panorama pitch, the ground step length) are formed in blanking on the same
-multipliers.
+A pixel takes one ranking a cycle and each projection takes a cycle, so the
+per-pixel and the per-projection groups each need their own multipliers.
+Line and frame terms are formed by the setup engine in blanking. The
+groups marked T are short enough for LUT multipliers (a 9 or 10-bit
+position by a 10 to 12-bit step, and the 9-bit factor of the weight), and
+the totals count them there.
 
 .. list-table::
    :header-rows: 1
@@ -471,80 +762,125 @@ multipliers.
      - 0
      - 0
      - 2
-   * - Ranking z rows
+   * - Camera z rows, four cameras
      - 0
      - 0
      - 8
-   * - Inverse root interpolation
+   * - Projected camera's x and y rows
+     - 0
+     - 0
+     - 4
+   * - Key inverse root (T)
      - 1
      - 4
-     - 0
+     - 0 (per line)
    * - Key products
      - 4
      - 4
      - 4
-   * - Arc cosine, nearest three
+   * - Arc cosine, nearest three (T)
      - 3
      - 3
      - 3
-   * - Candidate x and y rows
+   * - Projection (lengths 3, table reads 3, cosine 1, Horner 4, lens 1,
+       ``rs V`` 2, ``FX k`` and ``FY k`` 2, coordinates 4)
+     - 20
+     - 20
+     - 20
+   * - Minification (ground pitch, ``F delta``, ``lens per``)
+     - 2
+     - 3
+     - 2
+   * - Reciprocal, three (T)
+     - 3
+     - 3
+     - 3
+   * - Weight times factor (T)
+     - 2
+     - 2
+     - 2
+   * - MULT18X18D with the T groups in LUTs
+     - 26
+     - 27
+     - 40
+
+The panorama is the busiest view type with 40 of the ceiling of 44. With
+its eight T products in MULT18X18D it would need 48, so at least four of
+them must be LUT multipliers. A unit that keeps the panorama's 14 products
+apart from those of the other view types needs 41 with every T group in
+LUTs.
+
+The tables need 7 EBR, one under the ceiling of 8, because every lookup of
+a cycle needs its own port. The queues sit in LUT RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - EBR
+     - Ports used, perspective
+     - Ground
+     - Panorama
+   * - ``sine``
+     - 1
      - 0
      - 0
-     - 4
-   * - Polynomial
-     - 7
-     - 7
-     - 7
-   * - Scale (two M36)
-     - 4
-     - 4
-     - 4
-   * - Minification (lens, pitch, bound)
-     - 5
-     - 7
-     - 5
-   * - Reciprocal interpolation (two angles, two cuts)
-     - 4
-     - 4
-     - 4
-   * - Weight times factor
+     - 2
+   * - ``rsqrt``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``angle_square`` and ``angle_over_sine``
+     - 1
      - 2
      - 2
      - 2
+   * - ``key_rsqrt``, two copies
+     - 2
+     - 1
+     - 4
+     - 1 a line
+   * - ``acos``, two copies
+     - 2
+     - 3
+     - 3
+     - 3
+   * - ``reciprocal``, three copies in distributed ROM
+     - 0
+     - 3
+     - 3
+     - 3
    * - Total
-     - 30
-     - 35
-     - 43
+     - 7
+     -
+     -
+     -
 
-This is well above the plan's 20 multipliers per unit (and the 14 of the
-customer's table), so the arithmetic does not meet the multiplier budget as
-it stands. The coordinate path alone is 11 multipliers in perspective and
-ground views and 19 in panorama views (sine, the candidate's three rows,
-polynomial and scale). It is the ranking and the weights that exceed the
-budget, and they need only 12-bit results, so they can move to MULT9X9D
-halves, to LUT multipliers or to larger tables without interpolation. Each
-of these changes the bit-exact arithmetic and must be made in the model and
-in this text first. The two CORDIC gain constants are counted as LUT
-constant multipliers. By estimate (not synthesized), the six tables need
-about 7 EBR with the read ports that one pixel per cycle requires, against 4
-in the plan.
-
-The three 22-iteration CORDICs with 28 to 32-bit paths are the largest LUT
-cost, estimated at roughly 4,000 LUTs. The accuracy margin allows less. A
-trial with 18 iterations and two guard bits (not the committed arithmetic)
-measured a worst error of 0.0144 px on 16 corner and 40 random
-calibrations.
+The logic cell figure of the projection (about 1,500) and of the whole unit
+are estimates. Neither has been synthesized with this arithmetic.
 
 Verification
 ------------
 
 ``make geometry-test`` (from the fragment ``model/geometry/geometry.mk``)
-runs three checks:
+runs five checks:
 
+- ``projection_accuracy`` runs the projection alone on 264 calibrations
+  and fails if a covered ray is more than 0.030 px off (the shares of the
+  projection's stages), if the ``acos`` table is more than 1e-4 rad off from
+  5 to 95 degrees, if the ``reciprocal`` or ``key_rsqrt`` table is more
+  than 2^-15 off, or if the ``sine`` table is more than 2^-18 off. It also
+  feeds 300 random full-range register sets and rows of every width through
+  the projection and the pixel path and fails if an operand leaves its
+  range. A build with one corrupted ``acos`` pair made it fail at
+  eace93e.
+- ``projection_accuracy --self-test`` plants the angle fault and passes only
+  if the check fails.
 - ``geometry_accuracy`` compares every covered sample with the double
   mapping and fails if any coordinate is more than 1/16 px off, or if a view
   type produced no covered sample. It prints the worst case with its
-  calibration and pixel.
+  calibration and pixel, and the worst error of every stage.
 - ``geometry_accuracy --self-test`` plants a fault in each stage (ray,
   rotation, angle, polynomial, scale) and passes only if the accuracy check
   fails on every one of them.
@@ -562,7 +898,7 @@ runs three checks:
      - pass
    * - Seam band, panorama across two cameras 90 degrees apart
      - step 24/2048 between neighbours, 8/2048 from double
-     - 7 and 0.6
+     - 6 and 0.7
    * - 2:1 limit, weight fading between 1.75:1 and 2:1
      - step 40/2048, 12/2048 from double, zero beyond 2:1
      - 8 and 2.3
@@ -571,7 +907,7 @@ runs three checks:
      - pass
    * - Second and third camera swap
      - step 24/2048, 8/2048 from double
-     - 16 and 1.4
+     - 17 and 1.3
    * - SECOND_CAP of 100 on a 431-pixel seam line
      - 100 second samples, 331 capped, cap restarts per line
      - pass
@@ -579,11 +915,10 @@ runs three checks:
      - never blended, its own area gray and counted
      - pass
 
-A weight step at the frame edge is not covered by these bounds. The
-coverage rule drops a camera's weight to zero where its window leaves the
-frame, so a seam that reaches a frame edge steps there (913/2048 in a trial
-run of the 2:1 setup with camera 0 at 768 px per unit radius, where the fade
-lay outside the frame). This follows the coverage rule.
+The measured figures are from the same run at eace93e. A weight step at the
+frame edge is not covered by these bounds. The coverage rule drops a
+camera's weight to zero where its window leaves the frame, so a seam that
+reaches a frame edge steps there. This follows the coverage rule.
 
 Resampling and blending
 =======================
