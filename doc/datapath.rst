@@ -864,7 +864,7 @@ Verification
 ------------
 
 ``make geometry-test`` (from the fragment ``model/geometry/geometry.mk``)
-runs five checks:
+runs six checks:
 
 - ``projection_accuracy`` runs the projection alone on 264 calibrations
   and fails if a covered ray is more than 0.030 px off (the shares of the
@@ -886,6 +886,14 @@ runs five checks:
   fails on every one of them.
 - ``geometry_weights`` checks the weight rules against the double mapping
   and for continuity.
+- ``tests/cases/review_model.sh`` judges the directed points of design
+  review cases R9, S1 and S2 (register sets in ``tests/cases/review/``) on
+  the model's own samples, with the options and bounds of the geometry unit
+  test. It passes only if every expectation of the pass cases is met and
+  every case meant to be unmet is reported unmet, and it fails if a
+  committed register set differs from what ``tests/cases/review_points.cpp``
+  writes. With the model of eace93e all 35 of its checks passed and no register set
+  changed.
 
 .. list-table::
    :header-rows: 1

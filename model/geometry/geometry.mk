@@ -33,6 +33,7 @@ geometry-test: $(BUILD)/geometry_accuracy $(BUILD)/geometry_weights $(BUILD)/pro
 	$(BUILD)/geometry_accuracy
 	$(BUILD)/geometry_accuracy --self-test
 	$(BUILD)/geometry_weights
+	tests/cases/review_model.sh $(BUILD)/review
 
 geometry-tables-check:
 	@mkdir -p $(BUILD)/geometry_tables
