@@ -866,9 +866,9 @@ Verification
 ``make geometry-test`` (from the fragment ``model/geometry/geometry.mk``)
 runs six checks:
 
-- ``projection_accuracy`` runs the projection alone on 264 calibrations
-  and fails if a covered ray is more than 0.030 px off (the shares of the
-  projection's stages), if the ``acos`` table is more than 1e-4 rad off from
+- ``projection_accuracy`` (``model/geometry/projection_test.cpp``) runs
+  the projection alone on 264 calibrations and fails if a covered ray is
+  more than 0.030 px off (the shares of the projection's stages), if the ``acos`` table is more than 1e-4 rad off from
   5 to 95 degrees, if the ``reciprocal`` or ``key_rsqrt`` table is more
   than 2^-15 off, or if the ``sine`` table is more than 2^-18 off. It also
   feeds 300 random full-range register sets and rows of every width through
@@ -892,8 +892,8 @@ runs six checks:
   test. It passes only if every expectation of the pass cases is met and
   every case meant to be unmet is reported unmet, and it fails if a
   committed register set differs from what ``tests/cases/review_points.cpp``
-  writes. With the model of eace93e all 35 of its checks passed and no register set
-  changed.
+  writes. With the model of eace93e all 35 of its checks passed and no
+  register set changed.
 
 .. list-table::
    :header-rows: 1

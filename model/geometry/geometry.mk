@@ -20,7 +20,7 @@ $(BUILD)/geometry_accuracy: tests/model/geometry_accuracy.cpp tests/model/geomet
 $(BUILD)/geometry_weights: tests/model/geometry_weights.cpp tests/model/geometry_cases.h $(BUILD)/libgeometry.a
 	$(GEOMETRY_CXX) $(GEOMETRY_FLAGS) -Itests/model -o $@ $< $(BUILD)/libgeometry.a
 
-$(BUILD)/projection_accuracy: model/geometry/projection_accuracy.cpp tests/model/geometry_cases.h $(BUILD)/libgeometry.a
+$(BUILD)/projection_accuracy: model/geometry/projection_test.cpp tests/model/geometry_cases.h $(BUILD)/libgeometry.a
 	$(GEOMETRY_CXX) $(GEOMETRY_FLAGS) -Itests/model -o $@ $< $(BUILD)/libgeometry.a
 
 .PHONY: geometry geometry-test geometry-tables-check
