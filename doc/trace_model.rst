@@ -67,8 +67,9 @@ Samples come from a stand-in double-precision projection (``model/trace/samples.
 camera weight rules of the contract: ranking by off-axis angle, a_cut from the band, the third camera
 and the field limit, the minification factor from 1.75:1 to 2:1, the window coverage test and the
 second-sample cap. ``--samples geometry`` switches to the bit-exact geometry of ``model/geometry`` when
-the model is built with ``TRACE_GEOMETRY=yes``. The full-size record was driven by the stand-in,
-because the bit-exact geometry had no sources in the tree when it was run.
+the model is built with ``TRACE_GEOMETRY=yes``. The sizing sweep of the full-size record was first
+driven by the stand-in and then repeated with the bit-exact geometry, last at commit 3bfde5f with the
+table-and-multiplier arithmetic of the data path chapter. That run is the one given below.
 
 SDRAM channels
 --------------
@@ -177,6 +178,9 @@ Running
      - full-size sweep of 161 runs on three cores (``TRACE_JOBS``), summary in
        ``build/trace/full/summary.txt``, fails when a run cannot run or the chosen sizing misses a target
      - about 3 min
+   * - ``make release-trace``
+     - the same sweep driven by the bit-exact geometry
+     - about 3.5 min
 
 The self-tests run a 64-block cache, which must fail footprint_view0, and a direct-mapped 2,048-block
 cache on a full-size panorama, which must fail overfetch_view0 (3.19 against 1.8 in the run that set
@@ -211,20 +215,47 @@ errors. Its views are:
 Both panorama views read at once, which is heavier than the case generator's panorama case (its 720p
 view is a perspective).
 
+Results with the bit-exact geometry
+-----------------------------------
+
+With the chosen sizing and the samples of the bit-exact geometry (``make release-trace`` at 3bfde5f,
+record ``runs/trace-sizing``), 22 of the 23 scenes meet every limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure over the 22 passing scenes
+     - Worst
+     - Limit
+   * - overfetch_view0
+     - 0.969 (panorama, pitch 45, band 0.30)
+     - 1.8
+   * - footprint_view0, footprint_view1
+     - 1,306 and 1,028 blocks
+     - 1,536
+   * - channel_a_peak, channel_b_peak
+     - 0.678 and 0.658 (panorama, pitch 60, band 0.17)
+     - 0.70
+   * - underrun_view0, underrun_view1, writer_deadline
+     - 0
+     - 0
+
 Known misses and limits of the model
 ------------------------------------
 
-The panorama with cameras pitched 60 degrees and a band of 0.30 rad misses footprint (1,604 blocks on
-line 254 against 1,536), underruns and passes 0.70 on both channels at 16 ways. The line touches more
-blocks than three quarters of the cache at any associativity, so no way count fixes it. It needs the
-band or SECOND_CAP reduced for steep camera pitch, and the specification has to state that limit.
+The panorama with cameras pitched 60 degrees and a band of 0.30 rad misses footprint (1,609 blocks on
+line 263 against 1,536 with the bit-exact geometry, 1,604 on line 254 with the stand-in), underruns
+(37,885 pixels) and passes 0.70 on both channels (0.937 and 0.950) at 16 ways. Its overfetch of 1.306 is
+within 1.8. The line touches more blocks than three quarters of the cache at any associativity, so no
+way count fixes it. It needs the band or SECOND_CAP reduced for steep camera pitch, and the
+specification has to state that limit.
 At 8 ways the panoramas at pitch 45 with band 0.30 and at pitch 60 with band 0.17 also pass 0.70 at the
 stripe peak (0.711 and 0.762), so the sizing uses 16 ways rather than eight.
 
 The model leaves out these effects:
 
-* the bit-exact geometry (the stand-in differs from it by well under a pixel, but per-line second
-  sample counts can differ near band edges),
+* the bit-exact geometry in the stand-in runs (the stand-in differs from it by well under a pixel, but
+  per-line second sample counts can differ near band edges), which ``make release-trace`` uses instead,
 * command-bus conflicts between activates and column commands, and the precharge that can start before
   a read burst ends,
 * the 16-word refill buffers and their write scheduler in front of the cache banks,

@@ -84,7 +84,8 @@ built with `TRACE_GEOMETRY=yes`) at commit 11796cf, whose geometry arithmetic is
 
 The outcome is the same as with the stand-in projection. At 16 ways, tree pseudo-LRU and a 128-sample
 queue, 22 of 23 scenes meet every limit, and the panorama at 60 degrees pitch with a 0.30 rad band misses
-again (the command exits with its failure). Over the 22 passing scenes (`geometry-plru-w16-q128.csv`):
+again (the command exits with its failure). Over the 22 passing scenes (`geometry-plru-w16-q128.csv` as
+committed by e67a4a5):
 
 | Figure | Worst | Limit |
 |---|---|---|
@@ -102,3 +103,44 @@ stall cycles that stay inside the line. The miss is a limit of the supported ran
 cache: at that pitch and band a line touches 1,610 blocks, more than three quarters of any cache of
 2,048 blocks, so it stays listed in the known issues until the supported band is narrowed at steep
 pitches or the scene is shown to need it.
+
+## Rerun with the table-and-multiplier geometry
+
+The geometry arithmetic was replaced by the table-and-multiplier form of the data path chapter
+(section "Geometry"), which moves the source coordinates by hundredths of a pixel at most. The same 161 runs were repeated with it at commit 3bfde5f, three at a time:
+
+    make release-trace
+
+which runs `TRACE_SAMPLES=geometry make -f model/trace/trace.mk BUILD=build/trace TRACE_GEOMETRY=yes
+trace-full`. It took 3 min 31 s. `summary-geometry.txt` and `geometry-plru-w16-q128.csv` now hold this
+run. The outcome is unchanged: 22 of 23 scenes meet every limit at the chosen sizing, and the command
+exits with the same miss.
+
+| Figure over the 22 passing scenes | Geometry of 88ac7bc (run at 11796cf) | Geometry of 3bfde5f | Limit |
+|---|---|---|---|
+| 1080p overfetch | 0.969 | 0.969 | 1.8 |
+| 720p overfetch | 1.171 | 1.171 | 1.65 |
+| Line footprint, 1080p cache | 1,306 blocks | 1,306 blocks | 1,536 |
+| Line footprint, 720p cache | 1,029 blocks | 1,028 blocks | 1,536 |
+| Channel a peak (aligned stripes) | 0.679 | 0.678 | 0.70 |
+| Channel b peak (aligned stripes) | 0.659 | 0.658 | 0.70 |
+| Underrun pixels | 0 | 0 | 0 |
+| Late writer stripes | 0 | 0 | 0 |
+
+Both channel peaks and the 1080p footprint come from the panorama at 60 degrees pitch with a 0.17 rad
+band. The ground case still needs 151 queue entries with an unbounded queue and passes with 128.
+
+The panorama at 60 degrees pitch with a 0.30 rad band misses again, with the new geometry as with the
+old. Its 1080p overfetch (1.306) is within 1.8, but a line touches more than three quarters of the
+cache and both channels pass 0.70 at the stripe peak:
+
+    view 0 footprint_max 1609 at_line 263 queue_max 128 stall_set 0 stall_queue 107388
+    view 0 underrun_pixels 37885 late_lines 38 late_skipped 28434 worst_slack -3489 at_line 282
+    check footprint_view0 FAIL value 1609.000 limit 1536.000 (largest line footprint in blocks, line 263)
+    check channel_a_peak FAIL value 0.937 limit 0.700 (words a cycle in the worst 17750-cycle window of active lines, from cycle 1315835)
+    check channel_b_peak FAIL value 0.950 limit 0.700 (words a cycle in the worst 17750-cycle window of active lines, from cycle 1097304)
+
+The criteria were not changed. The scene stays listed as a miss until the supported band is narrowed at
+steep pitches or the scene is shown to need it. As before, drifting camera clocks, a dropped link and a
+ground view of the stand-in scene were not run.
+
