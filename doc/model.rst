@@ -246,7 +246,7 @@ Results
 ~~~~~~~
 
 These figures are from ``make -f model/model.mk BUILD=build/pixel
-svm-model-test`` and ``svm-model-full`` on the current tree, each program on
+svm-model-test`` and ``svm-model-full`` at commit c3b66ec, each program on
 one core. The errors are mean absolute luma errors in output levels over the
 pixels that the reference fetches, given for view 0 and view 1.
 
@@ -254,32 +254,28 @@ pixels that the reference fetches, given for view 0 and view 1.
 Scene              Bit-exact,       Double path,     Bit-exact,
                    reference        reference        scene
 =================  ===============  ===============  ==============
-seam, short        0.242 / 0.237    0.242 / 0.237    9.02 / 9.25
-ground, short      0.387 / 0.234    0.246 / 0.234    8.70 / 6.89
-panorama, short    0.237 / 0.245    0.237 / 0.245    7.10 / 6.52
+seam, short        0.241 / 0.237    0.242 / 0.237    9.02 / 9.25
+ground, short      0.259 / 0.234    0.246 / 0.234    8.58 / 6.89
+panorama, short    0.237 / 0.246    0.237 / 0.245    7.10 / 6.52
 capped, short      0.235 / 0.233    0.235 / 0.232    7.18 / 6.86
 seam, short,       0.236 / 0.237    0.237 / 0.237    9.10 / 9.25
 camera 0 dropped
-ground, short,     0.348 / 0.225    0.216 / 0.225    7.90 / 6.92
+ground, short,     0.238 / 0.225    0.216 / 0.225    7.80 / 6.92
 camera 3 dropped
-seam, full         0.090 / 0.082    not run          3.67 / 3.40
-ground, full       0.053 / 0.035    not run          1.88 / 1.05
+seam, full         0.089 / 0.082    not run          3.67 / 3.40
+ground, full       0.054 / 0.035    not run          1.88 / 1.05
 panorama, full     0.070 / 0.088    not run          2.56 / 2.59
-capped, full       0.067 / 0.070    not run          2.58 / 2.73
+capped, full       0.066 / 0.070    not run          2.58 / 2.73
 =================  ===============  ===============  ==============
 
-The end-to-end test passed 51 of 53 checks. Both misses are view 0 of the
-ground case at short size, bit-exact, with and without camera 3. There the
-geometry's fixed-point path keeps a camera's weight at pixels where its own
-double twin estimates a minification of 2.0 to 2.04 and gives zero weight,
-so 1,278 pixels are substituted against 1,799 in the reference (the double
-path gives 1,800). The luma errors of those two runs pass their bounds. At
-full size every check of the four cases passed (12 of 12).
+The end-to-end test passed 53 of 53 checks. In view 0 of the short ground
+case the bit-exact geometry substitutes 1,802 pixels against 1,799 in the
+reference (1,800 on the double path), and 1,383 against 1,381 with camera 3
+dropped. At full size every check of the four cases passed (12 of 12).
 
-The full-size model took 2.4 to 3.0 s for view 0 and 0.9 to 1.5 s for
-view 1, 3.4 to 4.3 s for both views of one frame including file reads and
-writes, on one core of a host shared with other jobs. Almost all of it is
-geometry, which uses 128-bit integers.
+The full-size model took 1.4 to 1.7 s for view 0 and 0.5 to 0.9 s for
+view 1, 1.9 to 2.6 s for both views of one frame including file reads and
+writes, on one core of a host shared with other jobs.
 
 Limits of the checks
 ~~~~~~~~~~~~~~~~~~~~
