@@ -223,7 +223,7 @@ VCY)^2 + VCX^2 + VF^2`` with first difference ``2^16 - 512 VCX``, and the
 second difference is ``2^17``. A ground line starts, for every camera, from
 ``|D_i + y (GR_x, GR_y, 0)|^2`` with first difference ``2 (D_i + y GR) . GC
 + |GC|^2``, both formed by the engine, and the second difference is
-``2 |GC|^2``. The ground length is the one accumulator wider than 40 bits.
+``2 |GC|^2``. The length accumulators are the only ones wider than 40 bits.
 
 Ranking
 -------
@@ -342,15 +342,15 @@ it up to 2.9 times. The coefficients scale by exact shifts::
     P = sat((k5 << 6) + rnd(b P, 18), 18)                                           M18
     P = sat((k3 << 4) + rnd(b P, 18), 18)                                           M18
     t = sat(rnd(b P, 18), 18)                                                       M18, h - k1 in 2^-18
-    h = 4 k1 + t                                                                    2^-18, 19 bits
+    h = 4 k1 + t                                                                    2^-18, 20 bits signed
 
 ``b`` is an unsigned and ``P`` a signed operand.
 
 Lens and scale
 ~~~~~~~~~~~~~~
 
-``h`` needs 19 bits, but ``h - 1/2`` fits an unsigned operand for every
-supported lens (``h`` from 0.76 to 1.14), so the lens term is formed with
+``h`` needs 19 bits for every supported lens (``h`` from 0.76 to 1.14),
+but ``h - 1/2`` fits an unsigned operand, so the lens term is formed with
 the half added back as a shift and ``h`` loses no bit::
 
     h'   = clamp(h - 2^17, 0, 2^18 - 1)
@@ -398,7 +398,7 @@ result from the same inputs.
    * - ``clk``, ``reset``
      - in
      - 1
-     - clk_mem and its synchronous reset
+     - clk_mem and its reset
    * - ``cameras``
      - in
      - ``camera_registers_t`` x 4
@@ -782,7 +782,7 @@ the totals count them there.
      - 3
      - 3
      - 3
-   * - Projection (lengths 3, table reads 3, cosine 1, Horner 4, lens 1,
+   * - Projection (squares 3, table reads 3, cosine 1, Horner 4, lens 1,
        ``rs V`` 2, ``FX k`` and ``FY k`` 2, coordinates 4)
      - 20
      - 20
