@@ -385,8 +385,10 @@ of the memory images. It is free running, accepts one ray every cycle and
 has no stall input, and its latency is the constant
 ``svm_projection_pkg::LATENCY``. The front end issues a ray only while the
 output queue has room for every ray in flight, so no stall enable fans out
-across the pipeline. The model function ``project_rows()`` gives the same
-result from the same inputs.
+across the pipeline. The 720p instance may fold the pipeline to one
+projection every second cycle if that saves area, which changes no result.
+The model function ``project_rows()`` gives the same result from the same
+inputs.
 
 .. list-table::
    :header-rows: 1
