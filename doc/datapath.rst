@@ -473,9 +473,11 @@ enabled), camera ``i`` of the nearest two has::
     g_i   = max(theta_i, ANGLE_MIN, 1)
     raw_i = max(rec(g_i) - rec(cut_i), 0)   if g_i < cut_i,   else 0
 
-``rec`` is monotone non-increasing, so ``rec(cut_i) = max(rec(min(theta_1 +
-BLEND_BAND, theta_3)), rec(max(FL_i, 1)))``, the second term a frame
-constant, and a pixel needs three reciprocals (two angles and one cut).
+``rec`` is monotone non-increasing, so ``rec(cut_i) = max(rec(max(min(theta_1
++ BLEND_BAND, theta_3), 1)), rec(max(FL_i, 1)))``, the second term a frame
+constant, and a pixel needs three reciprocals (two angles and one cut). The
+floor of 1 only keeps the argument valid, because a cut below 1 gives
+``raw = 0`` anyway.
 ``rec`` is ``2^32 / g`` from the ``reciprocal`` table (falling, 128
 intervals over ``[1, 2)``). With ``s = 18 - bits(g)`` and ``m = g << s`` (a
 right shift for negative ``s``, floor)::
