@@ -385,9 +385,12 @@ of the memory images. It is free running, accepts one ray every cycle and
 has no stall input, and its latency is the constant
 ``svm_projection_pkg::LATENCY``. The front end issues a ray only while the
 output queue has room for every ray in flight, so no stall enable fans out
-across the pipeline. The 720p instance may fold the pipeline to one
-projection every second cycle if that saves area, which changes no result.
-The model function ``project_rows()`` gives the same result from the same
+across the pipeline. Both instances take one projection every cycle, and
+the 720p instance is not folded. A folded 720p pipeline (one projection
+every second cycle) would spend 2 x (1,280 + 1,280) = 5,120 of the 5,556
+cycles of a full-seam line at SECOND_CAP 1,280 and leave 7.8%, below the
+10% stall margin, so such a variant must limit SECOND_CAP to 1,200 or less
+(4,960 cycles, 10.7% left). The model function ``project_rows()`` gives the same result from the same
 inputs.
 
 .. list-table::
