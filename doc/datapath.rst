@@ -475,6 +475,17 @@ enabled), camera ``i`` of the nearest two has::
     cut_i = min(theta_1 + BLEND_BAND, theta_3, FL_i)
     g_i   = max(theta_i, ANGLE_MIN, 1)
     raw_i = max(rec(g_i) - rec(cut_i), 0)   if g_i < cut_i,   else 0
+    raw_1 = max(raw_1, 1)                   if theta_1 < FL_1
+
+A BLEND_BAND of 0, a BLEND_BAND below ANGLE_MIN near a camera axis and a
+triple point (``theta_1 = theta_2 = theta_3``) all put the cut at or below
+``g_1``, and without the last line every weight would be zero there. The
+floor of one LSB sends the nearest camera alone in these cases. It applies
+only where ``raw_1`` would be zero, and because ``theta_2 >= theta_1`` the
+second camera's ``raw`` is then zero as well unless ANGLE_MIN is at or
+above ``FL_1``, so the share does not step. Note that ``W_1 = (1 m_1) >>
+8`` is zero once ``m_1`` falls below 256, so where the floor applies the
+nearest camera is dropped at 1.75:1 instead of fading out by 2:1.
 
 ``rec`` is monotone non-increasing, so ``rec(cut_i) = max(rec(max(min(theta_1
 + BLEND_BAND, theta_3), 1)), rec(max(FL_i, 1)))``, the second term a frame
@@ -928,6 +939,11 @@ runs six checks:
      - pass
    * - Dropped second camera
      - never blended, its own area gray and counted
+     - pass
+   * - Nearest camera alone: BLEND_BAND 0 across the panorama seam, BLEND_BAND
+       2 degrees with ANGLE_MIN 5 degrees across a camera axis, and a triple
+       point of cameras on the x, y and z axes (54.7 degrees each)
+     - every pixel fetched from the nearest camera alone with weight 2048
      - pass
 
 The measured figures are from the same run at eace93e. A weight step at the

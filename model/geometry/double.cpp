@@ -142,10 +142,13 @@ DoublePixel ViewGeometry::map_double(int x, int y) const
         const DoubleProjection& projection = result.camera[camera];
         double cut = std::min({theta[nearest] + blend_band_ / 65536.0, third, cameras_[camera].field_limit / 65536.0});
         double angle = std::max({theta[camera], angle_min_ / 65536.0, 1.0 / 65536.0});
-        if (!projection.covered || angle >= cut)
+        if (!projection.covered)
             return 0.0;
+        double raw = angle < cut ? 1.0 / angle - 1.0 / cut : 0.0;
+        if (camera == nearest && theta[camera] < cameras_[camera].field_limit / 65536.0)
+            raw = std::max(raw, 1.0 / 65536.0);
         double factor = std::clamp((2.0 - projection.minification) / 0.25, 0.0, 1.0);
-        return (1.0 / angle - 1.0 / cut) * factor;
+        return raw * factor;
     };
     double first = weight(nearest);
     double second = 0;

@@ -504,9 +504,15 @@ PixelSamples ViewGeometry::pixel(int x, int y)
     auto angular = [&](int camera) -> int64_t {
         int64_t cut = std::min<int64_t>(shared_cut, cameras_[camera].field_limit);
         int64_t angle = std::max({theta[camera], int64_t(angle_min_), int64_t(1)});
-        if (angle >= cut)
-            return 0;
-        return std::max<int64_t>(reciprocal(angle) - std::max(shared_reciprocal, field_reciprocal_[camera]), 0);
+        int64_t raw = 0;
+        if (angle < cut)
+            raw = std::max<int64_t>(reciprocal(angle) - std::max(shared_reciprocal, field_reciprocal_[camera]), 0);
+
+        // a zero band, a band below ANGLE_MIN or a triple point leaves every cut at theta_1, so the
+        // nearest camera keeps one LSB inside its field limit and the pixel is not substituted
+        if (camera == nearest && theta[camera] < cameras_[camera].field_limit)
+            raw = std::max<int64_t>(raw, 1);
+        return raw;
     };
 
     auto weight = [&](int camera, const ProjectionDetail& projection, int64_t raw) -> int64_t {

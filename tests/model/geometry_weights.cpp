@@ -1,4 +1,5 @@
 #include "geometry_cases.h"
+#include "geometry_internal.h"
 
 #include <cstdio>
 #include <functional>
@@ -238,6 +239,61 @@ void second_third_swap()
     check(result.largest_deviation <= 8, "weight within 8/2048 of the double-precision weight");
 }
 
+// every pixel is fetched from the nearest camera alone with full weight
+bool nearest_alone(ViewGeometry& geometry, int count, const std::function<std::pair<int, int>(int)>& position,
+                   const char* name)
+{
+    int substituted = 0, other = 0;
+    for (int index = 0; index < count; ++index) {
+        auto [x, y] = position(index);
+        PixelSamples pixel = geometry.pixel(x, y);
+        DoublePixel exact = geometry.map_double(x, y);
+        if (pixel.kind != Kind::fetch)
+            ++substituted;
+        else if (pixel.count != 1 || pixel.sample[0].weight != 2048)
+            ++other;
+        else if (pixel.sample[0].camera != exact.order[0] &&
+                 exact.camera[pixel.sample[0].camera].angle - exact.camera[exact.order[0]].angle > 1e-3)
+            ++other;
+    }
+    std::printf("%s: %d of %d pixels not fetched, %d not from the nearest camera alone\n", name, substituted, count,
+                other);
+    return substituted == 0 && other == 0;
+}
+
+void zero_band()
+{
+    ViewSetting seam = panorama(0, 0.25 / 1920, -0.1);
+    seam.blend_band = 0;
+    ViewGeometry across(make_registers(horizontal_pair(), seam), 0, camera_width, camera_height);
+    check(nearest_alone(across, 1920, [](int index) { return std::make_pair(index, 0); }, "BLEND_BAND 0 over a seam"),
+          "BLEND_BAND 0 sends the nearest camera alone across the seam, nothing substituted");
+
+    ViewSetting axis = panorama(-0.01, 0.02 / 1920, 0);
+    axis.blend_band = 2 * degree;
+    axis.angle_min = 5 * degree;
+    ViewGeometry near(make_registers(horizontal_pair(), axis), 0, camera_width, camera_height);
+    check(nearest_alone(near, 1920, [](int index) { return std::make_pair(index, 0); },
+                        "BLEND_BAND 2 degrees, ANGLE_MIN 5 degrees near the axis"),
+          "BLEND_BAND below ANGLE_MIN keeps the nearest camera near its axis, nothing substituted");
+
+    // cameras on the x, y and z axes and a ray with equal components give three equal keys
+    std::array<CameraSetting, 4> cameras;
+    cameras[0].rotation = camera_rotation(0, 0, 0);
+    cameras[1].rotation = camera_rotation(90 * degree, 0, 0);
+    cameras[2].rotation = camera_rotation(0, 90 * degree, 0);
+    cameras[3].enabled = false;
+    for (CameraSetting& camera : cameras)
+        camera.scale_x = camera.scale_y = 300;
+    double component = 4.0 * double(svm::geometry::sine_quarter(int64_t(1) << 21)) / 1048576.0;
+    ViewGeometry triple(make_registers(cameras, panorama(0.125, 0, component)), 0, camera_width, camera_height);
+    DoublePixel exact = triple.map_double(0, 0);
+    std::printf("triple point: %.4f, %.4f and %.4f deg off axis\n", exact.camera[0].angle / degree,
+                exact.camera[1].angle / degree, exact.camera[2].angle / degree);
+    check(nearest_alone(triple, 1, [](int) { return std::make_pair(0, 0); }, "triple point"),
+          "triple point sends the nearest camera alone, not the substitute");
+}
+
 void cap_and_counters()
 {
     ViewSetting view = panorama(0, 0.25 / 1920, -0.1);
@@ -296,6 +352,7 @@ int main()
         minification_limit();
         camera_axis();
         second_third_swap();
+        zero_band();
         cap_and_counters();
     } catch (const std::exception& error) {
         check(false, std::string("exception: ") + error.what());
