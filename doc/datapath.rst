@@ -80,7 +80,9 @@ Each product is marked with the resource that forms it.
        multiplier because both operands are short
 
 The model checks the operands of every M18, M36 and E product at run time
-and stops if one is out of range.
+and stops if one is out of range. An operand that a legal register value
+outside the supported ranges could push out of range is saturated first, so
+no register value stops the model.
 
 Every table holds one pair ``(B_j, D_j)`` per interval ``j``, in one 36-bit
 word with the base above the step, and ``D_j`` is never negative. A falling
@@ -121,8 +123,14 @@ terms and the line number, never by adding line after line, so rounding
 cannot build up over a frame::
 
     A_ir(y) = wrap(A_ir + y C_ir, 40)                                              E, perspective and ground
+    G_i(y)  = (sat(D_ix + y GR_x, 25), sat(D_iy + y GR_y, 25), D_iz)              E, ground, 2^-8 mm
     T(y)    = sat(PS + y PSS, 24)                                                   panorama, s4.20
     E_ir(y) = R_i[r][z] T(y)                                                        E, panorama, 2^-36
+
+``G_i(y)`` is the ground point at the start of the line seen from camera
+``i`` and is an operand of the length terms. It stays below 2^23.3 in the
+supported ranges. A legal row step far outside them (32.8 m gives ``y GR``
+near 2^33) would overflow the 25-bit engine operand, so it is saturated.
 
 For a panorama it also forms the line's length ``L`` and pitch ``delta``
 (see "Lengths" and "Minification").
@@ -210,8 +218,8 @@ The projection does not use them. They are exact.
      - ``L_i = |GO + x GC + y GR - 256 P_i|^2`` with the ground point at
        ``z = 0``, one per camera
      - 2^-16 mm^2
-     - 48 bits, wraps modulo 2^48, at most 2^46.5 in the supported ranges
-       (margin 2.9)
+     - 48 bits, saturates at 2^48 - 1, at most 2^46.5 in the supported
+       ranges (margin 2.9)
    * - Panorama
      - ``2^40 + T(y)^2``, one for all cameras, per line
      - 2^-40
@@ -221,9 +229,18 @@ The perspective and ground lengths are quadratics in ``x`` kept by forward
 differences along the line. A perspective line starts from ``(256 y -
 VCY)^2 + VCX^2 + VF^2`` with first difference ``2^16 - 512 VCX``, and the
 second difference is ``2^17``. A ground line starts, for every camera, from
-``|D_i + y (GR_x, GR_y, 0)|^2`` with first difference ``2 (D_i + y GR) . GC
-+ |GC|^2``, both formed by the engine, and the second difference is
-``2 |GC|^2``. The length accumulators are the only ones wider than 40 bits.
+``|G_i(y)|^2`` with first difference ``2 G_i(y) . (GC_x, GC_y, 0) +
+|GC|^2``, both formed by the engine, and the second difference is
+``2 |GC|^2``. The ground length is therefore::
+
+    L_i = min(|G_i(y) + x (GC_x, GC_y, 0)|^2, 2^48 - 1)
+
+The forward differences give exactly this value for every register value
+when the length accumulator has 50 bits and the difference accumulator 51
+bits (signed), and both hold once the length reaches 2^48 with a
+non-negative difference, because the length only grows from there to the
+end of the line. The length accumulators are the only ones wider than 40
+bits.
 
 Ranking
 -------
@@ -667,7 +684,8 @@ Supported ranges
 ----------------
 
 The coordinate accuracy holds for the following settings. The weights and
-kinds are defined for every register value.
+kinds are defined for every register value, and no operand leaves its range
+for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -890,9 +908,13 @@ runs six checks:
   5 to 95 degrees, if the ``reciprocal`` or ``key_rsqrt`` table is more
   than 2^-15 off, or if the ``sine`` table is more than 2^-18 off. It also
   feeds 300 random full-range register sets and rows of every width through
-  the projection and the pixel path and fails if an operand leaves its
-  range. A build with one corrupted ``acos`` pair made it fail at
-  eace93e.
+  the projection, and the same register sets through the frame setup, the
+  line terms and the pixel path on lines 0, 359, 718 and 1079. Every fourth
+  set has the ground origin and steps, the panorama steps and slope and the
+  focal length at the ends of their fields. It fails if an operand leaves
+  its range. A build with one corrupted ``acos`` pair made it fail at
+  eace93e, and a build without the saturation of ``G_i(y)`` stopped on a
+  setup engine operand.
 - ``projection_accuracy --self-test`` plants the angle fault and passes only
   if the check fails.
 - ``geometry_accuracy`` compares every covered sample with the double

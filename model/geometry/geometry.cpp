@@ -83,6 +83,9 @@ int64_t field(uint32_t word, unsigned width, bool is_signed)
     return int64_t(value);
 }
 
+constexpr int engine_bits = 25;
+constexpr wide length_cap = (wide(1) << 48) - 1;
+
 // the frame setup engine's sequential product, 25 by 41 bits, exact
 wide engine_multiply(int64_t a, int64_t b)
 {
@@ -384,9 +387,10 @@ ViewGeometry::Ray ViewGeometry::ray(int camera, int x, int y) const
     switch (mode_) {
     case ViewMode::perspective:
     case ViewMode::ground:
-        for (int row = 0; row < 3; ++row)
-            result.rows[row] = wrap(wide(start_[camera][row]) + wide(y) * line_step_[camera][row] +
-                                        wide(x) * column_[camera][row], row_bits);
+        for (int row = 0; row < 3; ++row) {
+            int64_t line = wrap(wide(start_[camera][row]) + engine_multiply(y, line_step_[camera][row]), row_bits);
+            result.rows[row] = wrap(wide(line) + wide(x) * column_[camera][row], row_bits);
+        }
         break;
     case ViewMode::panorama: {
         uint32_t azimuth = uint32_t(int64_t(azimuth_) + int64_t(x) * azimuth_step_) & 0xffffff;
@@ -413,19 +417,28 @@ ViewGeometry::Ray ViewGeometry::ray(int camera, int x, int y) const
     if (fault_ == Fault::ray && mode_ != ViewMode::panorama)
         coarsen(result.rows);
 
-    // squared lengths, exact, 2^-16 px^2, 2^-16 mm^2 (48-bit, wrapping) or 2^-40
+    // squared lengths, exact, 2^-16 px^2, 2^-16 mm^2 (saturated to 48 bits) or 2^-40
     if (mode_ == ViewMode::perspective) {
         int64_t across = int64_t(x) * 256 - center_x_, down = int64_t(y) * 256 - center_y_;
         result.length = uint64_t(across * across) + uint64_t(down * down) + uint64_t(int64_t(focal_) * focal_);
     } else if (mode_ == ViewMode::ground) {
+        // the line's ground point is an engine operand, so a row step beyond the supported range
+        // saturates it instead of overflowing the engine
         const std::array<int32_t, 3>& position = cameras_[camera].position;
-        wide offset[3] = {wide(ground_origin_[0]) + wide(x) * ground_column_[0] + wide(y) * ground_row_[0] - 256 * wide(position[0]),
-                          wide(ground_origin_[1]) + wide(x) * ground_column_[1] + wide(y) * ground_row_[1] - 256 * wide(position[1]),
-                          -256 * wide(position[2])};
-        unsigned __int128 sum = 0;
-        for (wide component : offset)
-            sum += (unsigned __int128)(component * component);
-        result.length = uint64_t(sum & (((unsigned __int128)1 << 48) - 1));
+        int64_t point[3] = {int64_t(ground_origin_[0]) - 256 * int64_t(position[0]),
+                            int64_t(ground_origin_[1]) - 256 * int64_t(position[1]), -256 * int64_t(position[2])};
+        for (int axis = 0; axis < 2; ++axis)
+            point[axis] = saturate(point[axis] + int64_t(engine_multiply(y, ground_row_[axis])), engine_bits);
+
+        // line start and first difference from the engine, second difference 2 |GC|^2
+        int64_t column2 = int64_t(ground_column_[0]) * ground_column_[0] + int64_t(ground_column_[1]) * ground_column_[1];
+        wide begin = 0, first = column2;
+        for (int axis = 0; axis < 3; ++axis)
+            begin += engine_multiply(point[axis], point[axis]);
+        for (int axis = 0; axis < 2; ++axis)
+            first += 2 * engine_multiply(point[axis], ground_column_[axis]);
+        wide sum = begin + wide(x) * first + wide(x) * (x - 1) * column2;
+        result.length = uint64_t(std::min(sum, length_cap));
     }
     result.valid = result.length > 0;
     return result;

@@ -104,6 +104,16 @@ long full_range(int draws)
         for (uint32_t address = 0x200; address < 0x21c; ++address)
             registers.write(address, uint32_t(random()));
         registers.write(0x200, (draw % 3) | 0x10);
+
+        // every fourth draw puts the view's steps, origin, slope and focal length at their extremes
+        if (draw % 4 == 3) {
+            using namespace svm::regs;
+            for (uint32_t address = GROUND_ORIGIN_ADDR; address < PANO_AZIMUTH_ADDR; ++address)
+                registers.write(address, random() & 1 ? 0x7fffff : 0x800000);
+            for (uint32_t address = PANO_AZIMUTH_STEP_ADDR; address <= PANO_SLOPE_STEP_ADDR; ++address)
+                registers.write(address, random() & 1 ? 0x7fffff : 0x800000);
+            registers.write(VIEW_FOCAL_ADDR, 0xfffff);
+        }
         for (int camera = 0; camera < 4; ++camera)
             for (int ray = 0; ray < 2000; ++ray) {
                 int bits = int(random() % 41);
@@ -114,7 +124,7 @@ long full_range(int draws)
         ViewGeometry geometry(registers, 0, camera_width, camera_height, unsigned(draw & 15));
         for (int line = 0; line < 4; ++line)
             for (int x = 0; x < 1920; ++x) {
-                geometry.pixel(x, line * 359);
+                geometry.pixel(x, line == 3 ? 1079 : line * 359);
                 ++formed;
             }
     }
