@@ -294,6 +294,40 @@ void zero_band()
           "triple point sends the nearest camera alone, not the substitute");
 }
 
+// the arc cosine table is coarse within 3 degrees of an axis, so this is reported, not bounded
+void near_axis_share()
+{
+    std::array<CameraSetting, 4> cameras = horizontal_pair();
+    cameras[1].rotation = camera_rotation(10.8 * degree, 0, 0);
+    ViewSetting view = panorama(0.8 / 360, 4.2 / 360 / 1920, 0);
+    view.blend_band = 10 * degree;
+    view.angle_min = 5 * degree;
+    ViewGeometry geometry(make_registers(cameras, view), 0, camera_width, camera_height);
+    double worst[2] = {0, 0}, at = 0;
+    int share = 0;
+    double exact_share = 0;
+    for (int x = 0; x < 1920; ++x) {
+        PixelSamples pixel = geometry.pixel(x, 0);
+        DoublePixel exact = geometry.map_double(x, 0);
+        double angle = exact.camera[0].angle / degree;
+        double deviation = std::abs(weight_of(pixel, 0) - exact.camera[0].weight * 2048);
+        if (x == 0) {
+            share = weight_of(pixel, 0);
+            exact_share = exact.camera[0].weight * 2048;
+        }
+        int band = angle < 3 ? 0 : 1;
+        if (deviation > worst[band]) {
+            worst[band] = deviation;
+            if (band == 0)
+                at = angle;
+        }
+    }
+    std::printf("near the axis, cameras 10.8 degrees apart, BLEND_BAND 10 and ANGLE_MIN 5 degrees: share %d against %.1f "
+                "at theta_1 0.8 degrees, worst deviation %.1f below 3 degrees (at %.2f) and %.1f from 3 to 5 degrees "
+                "(reported, not bounded)\n",
+                share, exact_share, worst[0], at, worst[1]);
+}
+
 void cap_and_counters()
 {
     ViewSetting view = panorama(0, 0.25 / 1920, -0.1);
@@ -353,6 +387,7 @@ int main()
         camera_axis();
         second_third_swap();
         zero_band();
+        near_axis_share();
         cap_and_counters();
     } catch (const std::exception& error) {
         check(false, std::string("exception: ") + error.what());
