@@ -284,7 +284,15 @@ unbounded at 1, so the table is coarse near a camera axis. Evaluated over
 every key, it is within 6.6e-5 rad of the arc cosine from 5 to 95 degrees,
 1.5e-4 rad from 3 to 5 degrees and 0.0078 rad below 3 degrees. An
 ANGLE_MIN of 5 degrees or more hides the last from the angular term, but
-``theta_1 + BLEND_BAND`` still moves by it. Keys below -1/8 (angles beyond
+``theta_1 + BLEND_BAND`` still moves by it, so the weight bounds under
+"Verification" hold only for ``theta_1`` of 3 degrees or more. With two
+cameras 10.8 degrees apart, BLEND_BAND 10 degrees and ANGLE_MIN 5 degrees,
+the nearest camera's share at ``theta_1`` = 0.8 degrees (``theta_2`` = 10
+degrees) is 1,986 against 1,916 from the double mapping, 70/2048 off, and
+the worst over 0.8 to 3 degrees is 71/2048 (``geometry_weights`` at
+d8705bd). From 3 to 5 degrees the same sweep stays within 1.3/2048. A finer
+``acos`` table near the axis is the fix and has not been made, because the
+table format is kept as it is for the RTL now being written. Keys below -1/8 (angles beyond
 97.2 degrees) read -1/8, and no accuracy is promised there, which lies
 beyond the largest supported FIELD_LIMIT.
 
