@@ -88,8 +88,10 @@ Every table holds one pair ``(B_j, D_j)`` per interval ``j``, in one 36-bit
 word with the base above the step, and ``D_j`` is never negative. A falling
 table is read as ``B_j - rnd(D_j f, F)`` and a rising one as
 ``B_j + rnd(D_j f, F)``, with ``f`` the F-bit position inside the interval.
-One block RAM port therefore gives one interpolated value per cycle. The
-contents are listed under "Tables".
+A DP16KD gives at most 18 bits per port in true dual-port mode, so a
+36-bit word is read through the one read port of a PDPW16KD (512 x 36).
+Every table read in a cycle therefore takes a block of its own, which gives
+one interpolated value per cycle. The contents are listed under "Tables".
 
 Frame setup
 -----------
@@ -157,9 +159,9 @@ quadrant. The ``sine`` table (rising, 512 intervals) gives::
     s = sinq(p),  c = sinq(2^22 - p),  sinq(2^22) = 2^18 - 1
 
 ``(C, S)`` is ``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for
-``q`` = 0, 1, 2, 3. The two values come from the two ports of one block
-RAM. ``C`` and ``S`` are carried as an unsigned magnitude and a sign, so
-they enter the multipliers as 18-bit unsigned operands. The rows are::
+``q`` = 0, 1, 2, 3. The two values are read from two copies of the table.
+``C`` and ``S`` are carried as an unsigned magnitude and a sign, so they
+enter the multipliers as 18-bit unsigned operands. The rows are::
 
     Q_ir = wrap(4 (R_i[r][x] C + R_i[r][y] S) + E_ir(y), 40)                        M18 x 2, 2^-36
 
@@ -350,9 +352,9 @@ read at the same place::
     b = min(rnd(B_j - rnd(D_j f, 12), 2), 2^18 - 1)          angle_square           M18, u0.18, a^2 / 4
     g = min(rnd(B_j - rnd(D_j f, 12), 3), 2^18 - 1)          angle_over_sine        M18, u1.17, a / sin a
 
-Both functions are smooth at ``c = 1``. The two tables share one block RAM,
-one port each. A cosine below -1/8 reads ``p = 0``, so a ray more than 97.2
-degrees off axis gets coordinates without accuracy.
+Both functions are smooth at ``c = 1``. The two tables are read in the same
+cycle and take one block each. A cosine below -1/8 reads ``p = 0``, so a
+ray more than 97.2 degrees off axis gets coordinates without accuracy.
 
 Polynomial
 ~~~~~~~~~~
@@ -484,7 +486,7 @@ Three forms of the projection were weighed against the ceiling of the unit
        error in a trial on 16 corner and 40 random calibrations
      - leaves too little of the error budget for the other stages
    * - Tables and multipliers (this arithmetic)
-     - 20 MULT18X18D, 2 EBR and an estimated 1,500 logic cells
+     - 20 MULT18X18D, 3 EBR and an estimated 1,500 logic cells
      - chosen
 
 Weights
@@ -854,52 +856,67 @@ them must be LUT multipliers. A unit that keeps the panorama's 14 products
 apart from those of the other view types needs 41 with every T group in
 LUTs.
 
-The tables need 7 EBR, one under the ceiling of 8, because every lookup of
-a cycle needs its own port. The queues sit in LUT RAM.
+Every table read in a cycle takes one EBR (see "Rounding and operands"),
+and the queues sit in LUT RAM.
 
 .. list-table::
    :header-rows: 1
 
    * - Table
-     - EBR
-     - Ports used, perspective
+     - Words
+     - EBR, perspective
      - Ground
      - Panorama
    * - ``sine``
-     - 1
+     - 512
      - 0
      - 0
      - 2
    * - ``rsqrt``
+     - 512
      - 1
      - 1
      - 1
+   * - ``angle_square``
+     - 225
      - 1
-   * - ``angle_square`` and ``angle_over_sine``
      - 1
-     - 2
-     - 2
-     - 2
-   * - ``key_rsqrt``, two copies
-     - 2
+     - 1
+   * - ``angle_over_sine``
+     - 225
+     - 1
+     - 1
+     - 1
+   * - ``key_rsqrt``
+     - 256
      - 1
      - 4
-     - 1 a line
-   * - ``acos``, two copies
-     - 2
+     - 0 (one read a line)
+   * - ``acos``
+     - 385
      - 3
      - 3
      - 3
    * - ``reciprocal``, three copies in distributed ROM
+     - 128
      - 0
-     - 3
-     - 3
-     - 3
+     - 0
+     - 0
    * - Total
+     -
      - 7
-     -
-     -
-     -
+     - 10
+     - 8
+
+The panorama's figure assumes that its one ``key_rsqrt`` read a line is
+made in horizontal blanking from a block shared with ``angle_square``
+(481 words together). The ground view needs 10 EBR, above the ceiling of 8.
+The panorama is at the ceiling and the perspective view is one under it.
+One unit serves whichever view type VIEW_MODE selects, and the full
+``sine`` blocks cannot hold another table, so the unit as specified needs
+12 EBR: the ten blocks that a ground pixel reads and the two ``sine``
+copies. The geometry unit therefore does not meet its EBR ceiling with this
+arithmetic. This is open, and the arithmetic has not been changed for it.
 
 The logic cell figure of the projection (about 1,500) and of the whole unit
 are estimates. Neither has been synthesized with this arithmetic.
