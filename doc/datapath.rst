@@ -727,6 +727,18 @@ for any of them.
    * - Minification
      - up to 2:1 locally (the weight is zero beyond)
 
+Three formats of the projection bound the lens family. ``h'`` must fit its
+18 unsigned bits, so ``h = r / a`` must lie between 0.5 and 1.5. ``V`` must
+stay below 2^36, that is ``h (a / sin a) < 2``, which allows ``h`` up to
+1.20 at 95 degrees (``a / sin a`` = 1.664). Every Horner partial sum ``P``
+and the tail ``t`` must stay within 1/2 in magnitude (18 signed bits in
+2^-18), which bounds ``4 k3``, ``16 k5``, ``64 k7`` and ``256 k9`` and the
+sums formed from them. Over the supported lenses and angles ``h`` lies from
+0.76 to 1.14, ``h (a / sin a)`` reaches 1.89 and the partial sums reach
+0.23 (real-valued evaluation of the family on a grid, outside the test
+suite). A register value outside these ranges saturates at the format and
+gives a defined result without accuracy.
+
 Error budget
 ------------
 
