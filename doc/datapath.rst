@@ -1005,7 +1005,10 @@ runs six checks:
      - every pixel fetched from the nearest camera alone with weight 2048
      - pass
 
-The measured figures are from the same run at eace93e. A weight step at the
+The measured figures are from the same run at eace93e. The row for the
+nearest camera alone is from ``make geometry-test`` at 4e81140, which gave
+the same figures for the other rows, passed all six checks and left the
+worst coordinate errors of every stage unchanged. A weight step at the
 frame edge is not covered by these bounds. The coverage rule drops a
 camera's weight to zero where its window leaves the frame, so a seam that
 reaches a frame edge steps there. This follows the coverage rule.
