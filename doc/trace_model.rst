@@ -70,9 +70,10 @@ Samples come from a stand-in double-precision projection (``model/trace/samples.
 camera weight rules of the contract: ranking by off-axis angle, a_cut from the band, the third camera
 and the field limit, the minification factor from 1.75:1 to 2:1, the window coverage test and the
 second-sample cap. ``--samples geometry`` switches to the bit-exact geometry of ``model/geometry`` when
-the model is built with ``TRACE_GEOMETRY=yes``. The full-size record was driven by the stand-in,
-because the bit-exact geometry had no sources in the tree when it was run. The runs of the channel
-budget were driven by the bit-exact geometry.
+the model is built with ``TRACE_GEOMETRY=yes``. The sizing sweep of the full-size record was first
+driven by the stand-in and then repeated with the bit-exact geometry, last at commit 3bfde5f with the
+table-and-multiplier arithmetic of the data path chapter. That run is the one given below. The runs of the channel
+budget were driven by the bit-exact geometry as well.
 
 At full size the model applies two rules of the sizing chapter (sections "Second-sample cap and the channels"
 and "Refill credit"). SECOND_CAP values above 800 in view 0 and 500 in view 1 are replaced by the clamp
@@ -203,6 +204,9 @@ Running
        fails when a run cannot run, a run with the rules misses a target or no run without them breaks the
        channel peak
      - about 1 min
+   * - ``make release-trace``
+     - the same sweep driven by the bit-exact geometry
+     - about 3.5 min
 
 ``TRACE_SAMPLES=geometry`` with ``TRACE_GEOMETRY=yes`` drives either sweep from the bit-exact geometry.
 
@@ -240,6 +244,31 @@ errors. Its views are:
 Both panorama views read at once, which is heavier than the case generator's panorama case (its 720p
 view is a perspective).
 
+Results with the bit-exact geometry
+-----------------------------------
+
+With the chosen sizing and the samples of the bit-exact geometry (``make release-trace`` at 3bfde5f,
+record ``runs/trace-sizing``), 22 of the 23 scenes meet every limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure over the 22 passing scenes
+     - Worst
+     - Limit
+   * - overfetch_view0
+     - 0.969 (panorama, pitch 45, band 0.30)
+     - 1.8
+   * - footprint_view0, footprint_view1
+     - 1,306 and 1,028 blocks
+     - 1,536
+   * - channel_a_peak, channel_b_peak
+     - 0.678 and 0.658 (panorama, pitch 60, band 0.17)
+     - 0.70
+   * - underrun_view0, underrun_view1, writer_deadline
+     - 0
+     - 0
+
 Known misses and limits of the model
 ------------------------------------
 
@@ -256,8 +285,8 @@ the cost of a weaker cache shows as second samples dropped by the credit rather 
 
 The model leaves out these effects:
 
-* the bit-exact geometry (the stand-in differs from it by well under a pixel, but per-line second
-  sample counts can differ near band edges),
+* the bit-exact geometry in the stand-in runs (the stand-in differs from it by well under a pixel, but
+  per-line second sample counts can differ near band edges), which ``make release-trace`` uses instead,
 * command-bus conflicts between activates and column commands, and the precharge that can start before
   a read burst ends,
 * the 16-word refill buffers and their write scheduler in front of the cache banks,
