@@ -268,3 +268,27 @@ The criteria were not changed. The scene stays listed as a miss until the suppor
 steep pitches or the scene is shown to need it. As before, drifting camera clocks, a dropped link and a
 ground view of the stand-in scene were not run.
 
+
+## All rules together at 2eb2298
+
+After the table-and-multiplier geometry, the group stamps and the channel rules met in one tree, both
+sweeps were run again from the repository root at 2eb2298, driven by the bit-exact geometry:
+
+    TRACE_SAMPLES=geometry TRACE_JOBS=3 make -f model/trace/trace.mk BUILD=build/trace_final TRACE_GEOMETRY=yes trace-full
+    TRACE_SAMPLES=geometry TRACE_JOBS=3 make -f model/trace/trace.mk BUILD=build/trace_final TRACE_GEOMETRY=yes trace-channels
+
+Both ended with PASS, in about 4 and 1 minutes on three cores. `summary-geometry.txt`,
+`geometry-plru-w16-q128-g16.csv` and the three `channels-*` files were replaced by this run's output.
+With the SECOND_CAP clamp and the refill credit every set passes all 23 scenes, the steep wide-band
+panorama included. At the RTL's sizing (16 ways, pseudo-LRU, queue of 128, stamp groups of 16):
+
+| Figure | Worst over 23 scenes | Limit |
+|---|---|---|
+| 1080p overfetch | 0.999 | 1.8 |
+| Line footprint, 1080p and 720p cache | 1,487 and 1,168 blocks | 1,536 |
+| Channel peak, words asked over a stripe period | 0.653 | 0.70 |
+| Underrun pixels | 0 | 0 |
+
+At the widest blend band (`channels-summary.txt`) every design run passes, with a worst channel peak of
+0.673 and a refill burst of 0.419, and five panoramas fail with the line's caps and no credit, as before.
+The clamp and the credit are rules of the trace model only; the RTL has neither.
