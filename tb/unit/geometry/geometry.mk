@@ -1,12 +1,12 @@
 GEOMETRY_TB_BUILD ?= build/geometry_rtl
+GEOMETRY_TB_TABLES ?= model/tables/
 GEOMETRY_TB_VERILATOR ?= verilator
 GEOMETRY_TB_CFLAGS = -O2 -std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/model/tables -I$(CURDIR)/model/geometry
 GEOMETRY_TB_VFLAGS = --cc --exe --build -j 3 -O2 --assert -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O2
 
 geometry_rtl_sources = rtl/svm_pkg.sv rtl/resample/svm_resampler_multiplier.sv \
-	rtl/geometry/svm_geometry_math.sv rtl/geometry/svm_geometry_table.sv \
-	rtl/geometry/svm_geometry_fifo.sv rtl/geometry/svm_geometry_root.sv rtl/geometry/svm_geometry_divider.sv \
-	rtl/geometry/svm_geometry_select_add.sv rtl/geometry/svm_geometry.sv
+	rtl/geometry/svm_geometry_math.sv rtl/geometry/svm_geometry_lookup.sv \
+	rtl/geometry/svm_geometry_fifo.sv rtl/geometry/svm_geometry_divider.sv rtl/geometry/svm_geometry.sv
 geometry_projection_sources = $(filter-out rtl/geometry/svm_projection_standin.sv,$(wildcard rtl/geometry/svm_projection*.sv))
 geometry_model_sources = $(CURDIR)/model/geometry/geometry.cpp $(CURDIR)/model/geometry/double.cpp \
 	$(CURDIR)/model/geometry/registers.cpp
@@ -24,7 +24,7 @@ $(GEOMETRY_TB_BUILD)/$(2)_view$(1)/geometry_test: $(geometry_rtl_sources) $(geom
 		$(if $(filter standin,$(2)),tb/unit/geometry/svm_projection_standin.sv tb/unit/geometry/projection_standin.cpp,$(geometry_projection_sources))
 	@mkdir -p $$(dir $$@)
 	$(GEOMETRY_TB_VERILATOR) $(GEOMETRY_TB_VFLAGS) --top-module geometry_tb $(geometry_view$(1)) \
-	  -GLATE_MARGIN=64 -GCAMERA_WIDTH=128 -GCAMERA_HEIGHT=80 \
+	  -GLATE_MARGIN=64 -GCAMERA_WIDTH=128 -GCAMERA_HEIGHT=80 -GTABLES='"$(GEOMETRY_TB_TABLES)"' \
 	  -CFLAGS "$(GEOMETRY_TB_CFLAGS) $(geometry_define$(1)) -DCAMERA_WIDTH=128 -DCAMERA_HEIGHT=80 -DLATE_MARGIN=64" \
 	  -Mdir $(GEOMETRY_TB_BUILD)/$(2)_view$(1) -o geometry_test $(geometry_rtl_sources) \
 	  $(if $(filter standin,$(2)),tb/unit/geometry/svm_projection_standin.sv $(CURDIR)/tb/unit/geometry/projection_standin.cpp,$(geometry_projection_sources)) \

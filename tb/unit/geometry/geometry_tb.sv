@@ -8,7 +8,8 @@ module geometry_tb #(
   parameter int H_TOTAL = 240,
   parameter int V_TOTAL = 120,
   parameter int V_ACTIVE_START = 12,
-  parameter int LATE_MARGIN = 64
+  parameter int LATE_MARGIN = 64,
+  parameter string TABLES = "model/tables/"
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -99,7 +100,8 @@ module geometry_tb #(
     .H_TOTAL(H_TOTAL),
     .V_TOTAL(V_TOTAL),
     .V_ACTIVE_START(V_ACTIVE_START),
-    .LATE_MARGIN(LATE_MARGIN)
+    .LATE_MARGIN(LATE_MARGIN),
+    .TABLES(TABLES)
   ) geometry (
     .clk(clk),
     .reset(reset),

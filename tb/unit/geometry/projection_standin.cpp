@@ -23,10 +23,31 @@ int64_t saturate(int64_t value, int bits)
 
 }  // namespace
 
-extern "C" void projection_standin(int nx, int ny, int nz, int k1, int k3, int k5, int k7, int k9, int center_x,
+extern "C" void projection_standin(long long qx, long long qy, long long qz, int k1, int k3, int k5, int k7, int k9, int center_x,
                                    int center_y, int scale_x, int scale_y, int width, int height, int* u_out,
                                    int* v_out, int* covered_out, int* h_out)
 {
+    // block normalization of the 40-bit rows to 24 bits, then the projection of the old model
+    __int128 rows[3] = {qx, qy, qz};
+    __int128 largest = 0;
+    for (auto row : rows)
+        largest = std::max(largest, row < 0 ? -row : row);
+    if (largest == 0) {
+        *u_out = 0;
+        *v_out = 0;
+        *covered_out = 0;
+        *h_out = 0;
+        return;
+    }
+    int length = 0;
+    for (__int128 value = largest; value; value >>= 1)
+        ++length;
+    int shift = length - 23;
+    int64_t normal[3];
+    for (int axis = 0; axis < 3; ++axis)
+        normal[axis] = shift > 0 ? saturate(int64_t((rows[axis] + (__int128(1) << (shift - 1))) >> shift), 24)
+                                 : int64_t(rows[axis] * (__int128(1) << -shift));
+    int nx = int(normal[0]), ny = int(normal[1]), nz = int(normal[2]);
     using namespace svm::geometry;
     const int iterations = tables::cordic_iterations;
     const int32_t poly[5] = {k1, k3, k5, k7, k9};
@@ -98,5 +119,15 @@ extern "C" void projection_standin(int nx, int ny, int nz, int k1, int k3, int k
     *u_out = int(u21);
     *v_out = int(v21);
     *covered_out = in_range && word >= 1 && word + 2 <= width / 2 - 1 && row >= 1 && row + 2 <= height - 1;
-    *h_out = int(half);
+    // lens ~ r / sin a from h and the angle of this projection
+    int64_t theta = angle18 >> 1;
+    int64_t ratio;
+    if (theta >= (int64_t(1) << 17)) {
+        ratio = tables::angle_over_sine[512];
+    } else {
+        int64_t index = theta >> 8;
+        int64_t base = tables::angle_over_sine[index];
+        ratio = base + round_shift((tables::angle_over_sine[index + 1] - base) * (theta & 255), 8);
+    }
+    *h_out = int(round_shift(half * ratio, 17));
 }
