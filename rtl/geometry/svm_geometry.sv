@@ -37,7 +37,7 @@ module svm_geometry #(
   localparam int CAMERA_COUNT = svm_pkg::CAMERAS;
   localparam int ROW_BITS = 40;
   localparam int LENGTH_BITS = 48;
-  localparam int LANE_BITS = 56;
+  localparam int LANE_BITS = 48;
   localparam int SERIAL_BITS = 26;
   localparam int PIXEL_DEPTH = 32;
   localparam int OUTPUT_DEPTH = 64;
@@ -127,19 +127,19 @@ module svm_geometry #(
   logic [1:0]                  last_term;
 
   // frame terms, per row and camera
-  row_t    row_start [3][CAMERA_COUNT];
   row_t    row_column [3][CAMERA_COUNT];
-  row_t    row_line [3][CAMERA_COUNT];
-  row_t    depth_column [3];
-  lane_t   length_base [CAMERA_COUNT];
-  lane_t   length_line [CAMERA_COUNT];
-  lane_t   step_base [CAMERA_COUNT];
+  row_t    column_term [3];
+  row_t    depth_term [3];
+  row_t    start_read [3];
+  row_t    line_read [3];
+  lane_t   length_read [3];
+  logic [23:0] front_square;
   lane_t   length_square;
   lane_t   step_line;
   length_t step_step;
   length_t step_first;
   logic signed [24:0] slope_value;
-  logic [19:0] azimuth_pitch;
+  logic [22:0] azimuth_pitch;
   logic [23:0] ground_step;
   logic [32:0] limit_reciprocal [CAMERA_COUNT];
 
@@ -173,7 +173,7 @@ module svm_geometry #(
   logic [17:0] probe_inverse;
   logic [5:0]  probe_half;
   logic [18:0] line_cosine;
-  logic [17:0] slope_pitch;
+  logic [23:0] slope_pitch;
 
   // operands of the current term, registered at PHASE_LOAD
   always_comb begin
@@ -202,15 +202,15 @@ module svm_geometry #(
         for (int lane = 0; lane < 3; lane++)
           case (term)
             2'd0: begin
-              operand_a[lane] = LANE_BITS'(depth_column[lane]);
+              operand_a[lane] = LANE_BITS'(depth_term[lane]);
               operand_b[lane] = SERIAL_BITS'({1'b0, view.focal});
             end
             2'd1: begin
-              operand_a[lane] = -LANE_BITS'(row_column[lane][step_camera]);
+              operand_a[lane] = -LANE_BITS'(column_term[lane]);
               operand_b[lane] = SERIAL_BITS'({1'b0, view.center_x});
             end
             default: begin
-              operand_a[lane] = -LANE_BITS'(row_line[lane][step_camera]);
+              operand_a[lane] = -LANE_BITS'(line_read[lane]);
               operand_b[lane] = SERIAL_BITS'({1'b0, view.center_y});
             end
           endcase
@@ -275,9 +275,9 @@ module svm_geometry #(
         // A + y C
         operand_bits = 5'd12;
         for (int lane = 0; lane < 3; lane++) begin
-          operand_a[lane] = LANE_BITS'(row_line[lane][step_camera]);
+          operand_a[lane] = LANE_BITS'(line_read[lane]);
           operand_b[lane] = SERIAL_BITS'(line);
-          operand_base[lane] = LANE_BITS'(row_start[lane][step_camera]);
+          operand_base[lane] = LANE_BITS'(start_read[lane]);
         end
       end
       STEP_SLOPE: begin
@@ -301,29 +301,29 @@ module svm_geometry #(
         end else if (ground) begin
           operand_bits = 5'd23;
           last_term = 2'd1;
-          operand_a[0] = term == 2'd0 ? length_line[step_camera] : length_square;
-          operand_b[0] = term == 2'd0 ? SERIAL_BITS'(line) : SERIAL_BITS'(24'(line) * 24'(line));
-          operand_base[0] = length_base[step_camera];
+          operand_a[0] = term == 2'd0 ? length_read[1] : length_square;
+          operand_b[0] = term == 2'd0 ? SERIAL_BITS'(line) : SERIAL_BITS'(front_square);
+          operand_base[0] = length_read[0];
           operand_a[1] = term == 2'd0 ? step_line : '0;
           operand_b[1] = SERIAL_BITS'(line);
-          operand_base[1] = step_base[step_camera];
+          operand_base[1] = length_read[2];
         end else begin
           logic signed [21:0] centred;
           centred = 22'(line) * 22'sd256 - 22'($signed({1'b0, view.center_y}));
           operand_bits = 5'd22;
           operand_a[0] = LANE_BITS'(centred);
           operand_b[0] = SERIAL_BITS'(centred);
-          operand_base[0] = length_base[0];
+          operand_base[0] = length_read[0];
         end
       end
       STEP_SLOPE_PITCH: begin
         operand_bits = 5'd20;
-        operand_a[0] = LANE_BITS'({1'b0, view.slope_step[23] ? -view.slope_step : view.slope_step}) <<< 4;
+        operand_a[0] = LANE_BITS'({1'b0, view.slope_step[23] ? -view.slope_step : view.slope_step});
         operand_b[0] = SERIAL_BITS'({1'b0, line_cosine});
       end
       STEP_LINE_PITCH: begin
         operand_bits = 5'd20;
-        operand_a[0] = LANE_BITS'({1'b0, (slope_pitch > 18'(azimuth_pitch)) ? slope_pitch : 18'(azimuth_pitch)});
+        operand_a[0] = LANE_BITS'({1'b0, (slope_pitch > 24'(azimuth_pitch)) ? slope_pitch : 24'(azimuth_pitch)});
         operand_b[0] = SERIAL_BITS'({1'b0, line_cosine});
       end
       default: ;
@@ -337,7 +337,7 @@ module svm_geometry #(
       logic  negate;
       negate = bit_count == 5'd1;
       addend = lane_b[lane][0] ? lane_a[lane] : '0;
-      lane_sum[lane] = negate ? lane_result[lane] - addend : lane_result[lane] + addend;
+      lane_sum[lane] = lane_result[lane] + (addend ^ {LANE_BITS{negate}}) + LANE_BITS'(negate);
     end
 
   function automatic lane_t round_lane(input lane_t value, input int shift);
@@ -368,6 +368,16 @@ module svm_geometry #(
   logic [3:0] wait_count;
 
   // pixel loop state
+  position_t issue_x;
+  position_t issue_y;
+  logic      issue;
+  logic      line_end;
+  logic      frame_end;
+  logic      window_ahead;
+  logic      pixel_room;
+  logic [$clog2(PIXEL_DEPTH):0] pixel_credit;
+  logic      pixel_pop;
+
   typedef enum logic [1:0] {
     LOOP_IDLE,
     LOOP_SETUP,
@@ -595,49 +605,31 @@ module svm_geometry #(
     if (phase == PHASE_STORE)
       case (step)
         STEP_PERSPECTIVE_COLUMN:
-          for (int lane = 0; lane < 3; lane++)
+          for (int lane = 0; lane < 3; lane++) begin
             row_column[lane][step_camera] <= ROW_BITS'(round_lane(lane_result[lane], 8));
-        STEP_PERSPECTIVE_LINE:
-          for (int lane = 0; lane < 3; lane++)
-            row_line[lane][step_camera] <= ROW_BITS'(round_lane(lane_result[lane], 8));
+            column_term[lane] <= ROW_BITS'(round_lane(lane_result[lane], 8));
+          end
         STEP_PERSPECTIVE_DEPTH:
           for (int lane = 0; lane < 3; lane++)
-            depth_column[lane] <= ROW_BITS'(round_lane(lane_result[lane], 8));
-        STEP_PERSPECTIVE_START:
-          for (int lane = 0; lane < 3; lane++)
-            row_start[lane][step_camera] <= ROW_BITS'(round_lane(lane_result[lane], 8));
+            depth_term[lane] <= ROW_BITS'(round_lane(lane_result[lane], 8));
         STEP_PERSPECTIVE_LENGTH: begin
-          length_base[0] <= lane_result[0];
           step_first <= LENGTH_BITS'(65536) - (LENGTH_BITS'(view.center_x) << 9);
           step_step <= LENGTH_BITS'(131072);
         end
         STEP_GROUND_COLUMN:
           for (int lane = 0; lane < 3; lane++)
             row_column[lane][step_camera] <= ROW_BITS'(round_lane(lane_result[lane], 2));
-        STEP_GROUND_LINE:
-          for (int lane = 0; lane < 3; lane++)
-            row_line[lane][step_camera] <= ROW_BITS'(round_lane(lane_result[lane], 2));
-        STEP_GROUND_START:
-          for (int lane = 0; lane < 3; lane++)
-            row_start[lane][step_camera] <= ROW_BITS'(round_lane(lane_result[lane], 2));
-        STEP_GROUND_LENGTH: begin
-          length_base[step_camera] <= lane_result[0];
-          length_line[step_camera] <= lane_result[1];
-          step_base[step_camera] <= lane_result[2];
-        end
         STEP_GROUND_SHARED: begin
           length_square <= lane_result[0];
           step_line <= lane_result[1];
           step_step <= LENGTH_BITS'(lane_result[2]);
         end
         STEP_AZIMUTH_PITCH: begin
-          azimuth_pitch <= 20'(round_lane(lane_result[0], 16));
+          azimuth_pitch <= 23'(round_lane(lane_result[0], 20));
           step_step <= '0;
           for (int lane = 0; lane < 3; lane++)
-            for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
+            for (int camera = 0; camera < CAMERA_COUNT; camera++)
               row_column[lane][camera] <= '0;
-              row_line[lane][camera] <= '0;
-            end
         end
         STEP_SLOPE:
           slope_value <= 25'(saturate_slope(lane_result[0]));
@@ -658,33 +650,54 @@ module svm_geometry #(
             step_next[0] <= step_first;
         end
         STEP_SLOPE_PITCH:
-          slope_pitch <= (lane_result[0] + 56'sd8388608) >>> 24 > 56'sd262143 ? PITCH_MAX
-                         : 18'((lane_result[0] + 56'sd8388608) >>> 24);
+          slope_pitch <= 24'(round_lane(lane_result[0], 17));
         STEP_LINE_PITCH:
-          line_pitch_next <= (lane_result[0] + 56'sd134217728) >>> 28 > 56'sd262143 ? PITCH_MAX
-                             : 18'((lane_result[0] + 56'sd134217728) >>> 28);
+          line_pitch_next <= round_lane(lane_result[0], 17) > LANE_BITS'(PITCH_MAX) ? PITCH_MAX
+                             : 18'(round_lane(lane_result[0], 17));
         default: ;
       endcase
 
   assign ground_step = root_value;
 
-  // cosine of the panorama slope in 2^-24 from the probe root: rnd(rs, e/2 - 27)
+  // frame terms read by camera in the line jobs, in distributed RAM: start and line terms of each
+  // row, and the ground length terms (lane 0 |D|^2, lane 1 2 D . R, lane 2 2 D . C + |C|^2)
+  for (genvar lane = 0; lane < 3; lane++) begin : lane_terms
+    row_t  starts [CAMERA_COUNT];
+    row_t  lines [CAMERA_COUNT];
+    lane_t lengths [CAMERA_COUNT];
+    row_t  rounded;
+
+    assign rounded = ROW_BITS'(ground ? round_lane(lane_result[lane], 2) : round_lane(lane_result[lane], 8));
+
+    always_ff @(posedge clk)
+      if (phase == PHASE_STORE) begin
+        if (step == STEP_PERSPECTIVE_START || step == STEP_GROUND_START)
+          starts[step_camera] <= rounded;
+        if (step == STEP_PERSPECTIVE_LINE || step == STEP_GROUND_LINE)
+          lines[step_camera] <= rounded;
+        if (step == STEP_GROUND_LENGTH || step == STEP_PERSPECTIVE_LENGTH)
+          lengths[step_camera] <= lane_result[lane];
+      end
+
+    assign start_read[lane] = starts[step_camera];
+    assign line_read[lane] = lines[step_camera];
+    assign length_read[lane] = lengths[step_camera];
+  end
+
+  // y^2 of the front line for the ground lengths
+  always_ff @(posedge clk)
+    if (frame_go)
+      front_square <= '0;
+    else if (front_taken)
+      front_square <= front_square + {11'd0, front_line, 1'b0} + 24'd1;
+
+  // cosine of the panorama slope from the probe root, rnd(root, e/2 - 20)
   always_ff @(posedge clk)
     if (step == STEP_LINE_ROOT && wait_count == 4'd13)
-      line_cosine <= probe_half >= 6'd27 ? 19'((34'(probe_inverse) + ((34'(1) << (probe_half - 6'd27)) >> 1)) >> (probe_half - 6'd27))
-                                         : 19'(34'(probe_inverse) << (6'd27 - probe_half));
+      line_cosine <= probe_half >= 6'd20 ? 19'((34'(probe_inverse) + ((34'(1) << (probe_half - 6'd20)) >> 1)) >> (probe_half - 6'd20))
+                                         : 19'(34'(probe_inverse) << (6'd20 - probe_half));
 
   // pixel loop
-
-  position_t issue_x;
-  position_t issue_y;
-  logic      issue;
-  logic      line_end;
-  logic      frame_end;
-  logic      window_ahead;
-  logic      pixel_room;
-  logic [$clog2(PIXEL_DEPTH):0] pixel_credit;
-  logic      pixel_pop;
 
   function automatic position_t line_before(input position_t line, input logic [11:0] lines);
     logic signed [12:0] difference;
@@ -821,7 +834,7 @@ module svm_geometry #(
   // quarter-wave sine, sine on one port and cosine on the other
   logic [8:0]  sine_index [2];
   logic [12:0] sine_fraction [2];
-  logic [17:0] sine_value [2];
+  logic [22:0] sine_value [2];
   logic [1:0]  quadrant_s [STAGE_AZIMUTH+1:STAGE_ACROSS-1];
   logic [1:0]  cosine_end_s [STAGE_AZIMUTH+1:STAGE_ACROSS-1];
 
@@ -840,13 +853,20 @@ module svm_geometry #(
     end
   end
 
-  svm_geometry_lookup #(.FILE({TABLES, "geometry_sine.mem"}), .ENTRIES(512), .BASE_BITS(18), .DELTA_BITS(12),
-                        .FRACTION_BITS(13), .PORTS(2), .BLOCK(1'b1), .DSP(1'b1)) sine_table (
+  svm_geometry_lookup #(.FILE({TABLES, "geometry_sine.mem"}), .ENTRIES(512), .BASE_BITS(22), .STEP_BITS(14),
+                        .FRACTION_BITS(13), .FALLING(1'b0), .PORTS(2), .DSP(1'b1)) sine_table (
     .clk(clk),
     .index(sine_index),
     .fraction(sine_fraction),
     .result(sine_value)
   );
+
+  // min(rnd(value, 4), 2^18 - 1)
+  function automatic logic [17:0] quarter_sine(input logic [22:0] value);
+    logic [18:0] rounded;
+    rounded = 19'((24'(value) + 24'd8) >> 4);
+    return rounded[18] ? 18'h3ffff : rounded[17:0];
+  endfunction
 
   // (C, S) as magnitudes and signs by quadrant
   logic [17:0] across [2];
@@ -854,13 +874,15 @@ module svm_geometry #(
   logic [1:0]  across_negative_s [STAGE_ACROSS+1:STAGE_Z];
 
   always_ff @(posedge clk) begin
+    logic [17:0] sine;
     logic [17:0] cosine;
-    cosine = cosine_end_s[STAGE_ACROSS-1][1] ? 18'h3ffff : sine_value[1];
+    sine = quarter_sine(sine_value[0]);
+    cosine = cosine_end_s[STAGE_ACROSS-1][1] ? 18'h3ffff : quarter_sine(sine_value[1]);
     case (quadrant_s[STAGE_ACROSS-1])
-      2'd0: begin across[0] <= cosine; across[1] <= sine_value[0]; across_negative <= 2'b00; end
-      2'd1: begin across[0] <= sine_value[0]; across[1] <= cosine; across_negative <= 2'b01; end
-      2'd2: begin across[0] <= cosine; across[1] <= sine_value[0]; across_negative <= 2'b11; end
-      default: begin across[0] <= sine_value[0]; across[1] <= cosine; across_negative <= 2'b10; end
+      2'd0: begin across[0] <= cosine; across[1] <= sine; across_negative <= 2'b00; end
+      2'd1: begin across[0] <= sine; across[1] <= cosine; across_negative <= 2'b01; end
+      2'd2: begin across[0] <= cosine; across[1] <= sine; across_negative <= 2'b11; end
+      default: begin across[0] <= sine; across[1] <= cosine; across_negative <= 2'b10; end
     endcase
     across_negative_s[STAGE_ACROSS+1] <= across_negative;
     for (int stage = STAGE_ACROSS + 2; stage <= STAGE_Z; stage++)
@@ -936,7 +958,7 @@ module svm_geometry #(
       end
 
   // inverse roots: m = (L << 32) >> e in [2^32, 2^34) with e even, rs ~ 2^33 / sqrt(m)
-  logic [17:0] inverse [CAMERA_COUNT];
+  logic [18:0] inverse [CAMERA_COUNT];
   logic [5:0]  half [CAMERA_COUNT];
   logic [7:0]  root_index [CAMERA_COUNT];
   logic [9:0]  root_fraction [CAMERA_COUNT];
@@ -945,7 +967,7 @@ module svm_geometry #(
   for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : roots
     logic [LENGTH_BITS-1:0] length_1;
     logic [5:0]             pairs_1;
-    logic [17:0]            mantissa_2;
+    logic [25:0]            mantissa_2;
     logic [5:0]             pairs_2;
 
     always_ff @(posedge clk) begin
@@ -955,10 +977,10 @@ module svm_geometry #(
       pairs = 6'((bits + 7'd1) >> 1);
       length_1 <= length[camera];
       pairs_1 <= pairs;
-      mantissa_2 <= 18'((64'(length_1) << (7'd64 - {pairs_1, 1'b0})) >> 46);
+      mantissa_2 <= 26'({length_1, 24'd0} >> {pairs_1 - 6'd1, 1'b0});
       pairs_2 <= pairs_1;
-      root_index[camera] <= 8'((mantissa_2 - 18'h10000) >> 10);
-      root_fraction[camera] <= mantissa_2[9:0];
+      root_index[camera] <= mantissa_2[25] ? {1'b1, mantissa_2[24:18]} : {1'b0, mantissa_2[23:17]};
+      root_fraction[camera] <= mantissa_2[25] ? mantissa_2[17:8] : mantissa_2[16:7];
       half_s[STAGE_LENGTH+3][camera] <= pairs_2 == '0 ? 6'h3f : pairs_2 - 6'd1;
     end
   end
@@ -967,16 +989,16 @@ module svm_geometry #(
     for (int stage = STAGE_LENGTH + 4; stage <= STAGE_ROOT; stage++)
       half_s[stage] <= half_s[stage-1];
 
-  svm_geometry_lookup #(.FILE({TABLES, "geometry_rsqrt.mem"}), .ENTRIES(192), .BASE_BITS(18), .DELTA_BITS(12),
-                        .FRACTION_BITS(10), .PORTS(2), .BLOCK(1'b1), .DSP(1'b0)) rsqrt_low (
+  svm_geometry_lookup #(.FILE({TABLES, "geometry_key_rsqrt.mem"}), .ENTRIES(256), .BASE_BITS(18), .STEP_BITS(10),
+                        .FRACTION_BITS(10), .FALLING(1'b1), .PORTS(2), .DSP(1'b0)) rsqrt_low (
     .clk(clk),
     .index('{root_index[0], root_index[1]}),
     .fraction('{root_fraction[0], root_fraction[1]}),
     .result('{inverse[0], inverse[1]})
   );
 
-  svm_geometry_lookup #(.FILE({TABLES, "geometry_rsqrt.mem"}), .ENTRIES(192), .BASE_BITS(18), .DELTA_BITS(12),
-                        .FRACTION_BITS(10), .PORTS(2), .BLOCK(1'b1), .DSP(1'b0)) rsqrt_high (
+  svm_geometry_lookup #(.FILE({TABLES, "geometry_key_rsqrt.mem"}), .ENTRIES(256), .BASE_BITS(18), .STEP_BITS(10),
+                        .FRACTION_BITS(10), .FALLING(1'b1), .PORTS(2), .DSP(1'b0)) rsqrt_high (
     .clk(clk),
     .index('{root_index[2], root_index[3]}),
     .fraction('{root_fraction[2], root_fraction[3]}),
@@ -994,7 +1016,7 @@ module svm_geometry #(
   logic [17:0]        inverse_key [CAMERA_COUNT];
   logic [17:0]        inverse_wait [CAMERA_COUNT];
   logic [5:0]         half_wait [CAMERA_COUNT];
-  logic signed [ROW_BITS:0] z_coarse [CAMERA_COUNT];
+  logic signed [ROW_BITS+2:0] z_coarse [CAMERA_COUNT];
   logic [2:0]         z_fine [CAMERA_COUNT];
   logic signed [17:0] z_rounded [CAMERA_COUNT];
   logic [CAMERA_COUNT-1:0] enabled_s [STAGE_ROOT+1:STAGE_KEY];
@@ -1002,16 +1024,16 @@ module svm_geometry #(
   always_ff @(posedge clk)
     for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
       logic [5:0] shift;
-      shift = ground ? (half[camera] >= 6'd2 ? half[camera] - 6'd2 : '0) : half[0];
+      shift = ground ? half[camera] : half[0] + 6'd2;
       inverse_wait[camera] <= ground ? inverse[camera] : inverse[0];
       half_wait[camera] <= ground ? half[camera] : half[0];
-      z_coarse[camera] <= (ROW_BITS+1)'(shift_down(128'(z_full[camera]) <<< 1, {1'b0, shift[5:3], 3'b000}));
+      z_coarse[camera] <= $signed({z_full[camera], 3'b000}) >>> {shift[5:3], 3'b000};
       z_fine[camera] <= shift[2:0];
       inverse_key[camera] <= inverse_wait[camera];
       begin
-        logic signed [ROW_BITS:0] low;
+        logic signed [ROW_BITS+2:0] low;
         low = z_coarse[camera] >>> z_fine[camera];
-        low = (low + 1'sb1) >>> 1;
+        low = (low + (ROW_BITS+3)'(1)) >>> 1;
         z_rounded[camera] <= low > 131071 ? 18'sd131071 : low < -131072 ? -18'sd131072 : 18'(low);
       end
     end
@@ -1109,30 +1131,30 @@ module svm_geometry #(
   end
 
   // arc cosines of the nearest three: key in [-1/8, 7/8) by steps of 2^-7, [7/8, 1] by 2^-10
-  logic [7:0]  acos_index [3];
+  logic [8:0]  acos_index [3];
   logic [8:0]  acos_fraction [3];
   logic [2:0]  acos_end;
   logic [2:0]  acos_end_s [STAGE_SORTED+2:STAGE_THETA];
-  logic [17:0] acos_value [3];
+  logic [18:0] acos_value [3];
   logic [17:0] theta [3];
 
+  // the fine fraction of five bits enters as f << 4, which rounds the same at nine
   always_ff @(posedge clk)
     for (int position = 0; position < 3; position++) begin
-      logic signed [18:0] shifted;
-      shifted = 19'(rank_key[position]) + 19'sd8192;
-      acos_end[position] <= rank_key[position] >= 18'sd65536;
-      if (shifted < 0) begin
+      logic signed [18:0] coarse;
+      logic [17:0]        fine;
+      coarse = 19'(rank_key[position]) + 19'sd8192;
+      fine = 18'(rank_key[position]) - 18'd57344;
+      acos_end[position] <= 1'b0;
+      if (coarse < 0) begin
         acos_index[position] <= '0;
         acos_fraction[position] <= '0;
       end else if (rank_key[position] < 18'sd57344) begin
-        acos_index[position] <= 8'(shifted >>> 9);
-        acos_fraction[position] <= shifted[8:0];
-      end else if (rank_key[position] >= 18'sd65536) begin
-        acos_index[position] <= 8'd255;
-        acos_fraction[position] <= '0;
+        acos_index[position] <= 9'(coarse >>> 9);
+        acos_fraction[position] <= coarse[8:0];
       end else begin
-        acos_index[position] <= 8'd128 + 8'((rank_key[position] - 18'sd57344) >>> 6);
-        acos_fraction[position] <= {rank_key[position][5:0], 3'b000};
+        acos_index[position] <= 9'd128 + 9'(fine >> 5);
+        acos_fraction[position] <= {fine[4:0], 4'b0000};
       end
     end
 
@@ -1142,16 +1164,16 @@ module svm_geometry #(
       acos_end_s[stage] <= acos_end_s[stage-1];
   end
 
-  svm_geometry_lookup #(.FILE({TABLES, "geometry_acos.mem"}), .ENTRIES(256), .BASE_BITS(18), .DELTA_BITS(14),
-                        .FRACTION_BITS(9), .PORTS(2), .BLOCK(1'b1), .DSP(1'b1)) acos_near (
+  svm_geometry_lookup #(.FILE({TABLES, "geometry_acos.mem"}), .ENTRIES(385), .BASE_BITS(18), .STEP_BITS(12),
+                        .FRACTION_BITS(9), .FALLING(1'b1), .PORTS(2), .DSP(1'b1)) acos_near (
     .clk(clk),
     .index('{acos_index[0], acos_index[1]}),
     .fraction('{acos_fraction[0], acos_fraction[1]}),
     .result('{acos_value[0], acos_value[1]})
   );
 
-  svm_geometry_lookup #(.FILE({TABLES, "geometry_acos.mem"}), .ENTRIES(256), .BASE_BITS(18), .DELTA_BITS(14),
-                        .FRACTION_BITS(9), .PORTS(1), .BLOCK(1'b1), .DSP(1'b1)) acos_third (
+  svm_geometry_lookup #(.FILE({TABLES, "geometry_acos.mem"}), .ENTRIES(385), .BASE_BITS(18), .STEP_BITS(12),
+                        .FRACTION_BITS(9), .FALLING(1'b1), .PORTS(1), .DSP(1'b0)) acos_third (
     .clk(clk),
     .index('{acos_index[2]}),
     .fraction('{acos_fraction[2]}),
@@ -1188,16 +1210,17 @@ module svm_geometry #(
     );
   end
 
-  function automatic logic [17:0] scale_pitch(input logic [47:0] value, input int shift);
-    logic [111:0] scaled;
-    if (shift > 30)
-      return PITCH_MAX;
+  // value 2^shift, rounded, saturated to 18 bits; the shift lies between -24 and 11
+  function automatic logic [17:0] scale_pitch(input logic [35:0] value, input logic signed [6:0] shift);
+    logic [47:0] scaled;
     if (shift >= 0) begin
-      scaled = 112'(value) << shift;
+      scaled = 48'(value) << shift[3:0];
     end else begin
-      scaled = (112'(value) + ((112'(1) << (-shift)) >> 1)) >> (-shift);
+      logic [4:0] down;
+      down = 5'(-shift);
+      scaled = (48'(value) + ((48'd1 << down) >> 1)) >> down;
     end
-    return scaled > 112'(PITCH_MAX) ? PITCH_MAX : 18'(scaled);
+    return scaled > 48'(PITCH_MAX) ? PITCH_MAX : 18'(scaled);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -1213,10 +1236,10 @@ module svm_geometry #(
       if (panorama)
         pitch[position] <= line_pitch_s[STAGE_SORTED+2];
       else if (ground)
-        pitch[position] <= scale_pitch(48'(pitch_product[position]), 3 - int'(pitch_half_s[STAGE_SORTED+2][position]));
+        pitch[position] <= scale_pitch(pitch_product[position], 7'sd3 - 7'(pitch_half_s[STAGE_SORTED+2][position]));
       else
-        pitch[position] <= scale_pitch(48'(pitch_inverse_s[STAGE_SORTED+2][position]),
-                                       11 - int'(pitch_half_s[STAGE_SORTED+2][position]));
+        pitch[position] <= scale_pitch(36'(pitch_inverse_s[STAGE_SORTED+2][position]),
+                                       7'sd11 - 7'(pitch_half_s[STAGE_SORTED+2][position]));
   end
 
   svm_geometry_delay #(.WIDTH(36), .DEPTH(FRONT_LATENCY - STAGE_PITCH)) pitch_delay (
@@ -1253,18 +1276,20 @@ module svm_geometry #(
   end
 
   always_ff @(posedge clk) begin
-    reciprocal_input[0] <= limit_probing ? 21'(cameras[probe_count[1:0]].field_limit) : clamped[0];
+    reciprocal_input[0] <= limit_probing ? (cameras[probe_count[1:0]].field_limit == '0 ? 21'd1
+                                                                        : 21'(cameras[probe_count[1:0]].field_limit))
+                                         : clamped[0];
     reciprocal_input[1] <= clamped[1];
-    reciprocal_input[2] <= near_cut;
+    reciprocal_input[2] <= near_cut == '0 ? 21'd1 : near_cut;
     for (int position = 0; position < 2; position++)
       below_cut[position] <= clamped[position] < field_limit[position] && clamped[position] < near_cut;
   end
 
   // reciprocals 2^32 / g: m = g << s with s = 18 - bitlength(g), rec = v << (s - 2)
   logic [32:0] reciprocal [3];
-  logic [7:0]  reciprocal_index [3];
-  logic [8:0]  reciprocal_fraction [3];
-  logic [17:0] reciprocal_value [3];
+  logic [6:0]  reciprocal_index [3];
+  logic [9:0]  reciprocal_fraction [3];
+  logic [18:0] reciprocal_value [3];
   logic [5:0]  reciprocal_shift [3];
 
   for (genvar term_index = 0; term_index < 3; term_index++) begin : reciprocals
@@ -1276,9 +1301,10 @@ module svm_geometry #(
       logic [17:0] mantissa;
       input_1 <= reciprocal_input[term_index];
       length_1 <= 6'(bit_length(64'(reciprocal_input[term_index])));
-      mantissa = length_1 <= 6'd18 ? 18'(input_1 << (6'd18 - length_1)) : 18'(input_1 >> (length_1 - 6'd18));
-      reciprocal_index[term_index] <= 8'((mantissa - 18'h20000) >> 9);
-      reciprocal_fraction[term_index] <= mantissa[8:0];
+      // a mantissa of 18 bits from an input of at most 21
+      mantissa = 18'({input_1, 18'd0} >> length_1);
+      reciprocal_index[term_index] <= mantissa[16:10];
+      reciprocal_fraction[term_index] <= mantissa[9:0];
       shift_s[2] <= 6'd18 - length_1;
       for (int stage = 3; stage <= 2 + LOOKUP_LATENCY; stage++)
         shift_s[stage] <= shift_s[stage-1];
@@ -1289,21 +1315,21 @@ module svm_geometry #(
     always_ff @(posedge clk) begin
       logic signed [6:0] shift;
       shift = 7'($signed(reciprocal_shift[term_index]));
-      reciprocal[term_index] <= shift >= 7'sd2 ? 33'(64'(reciprocal_value[term_index]) << (shift - 7'sd2))
-                                               : 33'(64'(reciprocal_value[term_index]) >> (7'sd2 - shift));
+      reciprocal[term_index] <= shift >= 7'sd2 ? 33'({14'd0, reciprocal_value[term_index]} << (shift[3:0] - 4'd2))
+                                               : 33'(reciprocal_value[term_index] >> (3'd2 - shift[2:0]));
     end
   end
 
-  svm_geometry_lookup #(.FILE({TABLES, "geometry_reciprocal.mem"}), .ENTRIES(256), .BASE_BITS(18), .DELTA_BITS(12),
-                        .FRACTION_BITS(9), .PORTS(2), .BLOCK(1'b1), .DSP(1'b0)) reciprocal_angles (
+  svm_geometry_lookup #(.FILE({TABLES, "geometry_reciprocal.mem"}), .ENTRIES(128), .BASE_BITS(18), .STEP_BITS(10),
+                        .FRACTION_BITS(10), .FALLING(1'b1), .PORTS(2), .DSP(1'b0)) reciprocal_angles (
     .clk(clk),
     .index('{reciprocal_index[0], reciprocal_index[1]}),
     .fraction('{reciprocal_fraction[0], reciprocal_fraction[1]}),
     .result('{reciprocal_value[0], reciprocal_value[1]})
   );
 
-  svm_geometry_lookup #(.FILE({TABLES, "geometry_reciprocal.mem"}), .ENTRIES(256), .BASE_BITS(18), .DELTA_BITS(12),
-                        .FRACTION_BITS(9), .PORTS(1), .BLOCK(1'b1), .DSP(1'b0)) reciprocal_cut (
+  svm_geometry_lookup #(.FILE({TABLES, "geometry_reciprocal.mem"}), .ENTRIES(128), .BASE_BITS(18), .STEP_BITS(10),
+                        .FRACTION_BITS(10), .FALLING(1'b1), .PORTS(1), .DSP(1'b0)) reciprocal_cut (
     .clk(clk),
     .index('{reciprocal_index[2]}),
     .fraction('{reciprocal_fraction[2]}),
@@ -1338,7 +1364,8 @@ module svm_geometry #(
       cut_reciprocal[position] <= limit > reciprocal[2] ? limit : reciprocal[2];
       angle_reciprocal[position] <= reciprocal[position];
       below_final[position] <= below_cut_s[STAGE_RECIPROCAL][position];
-      raw[position] <= below_final[position] ? angle_reciprocal[position] - cut_reciprocal[position] : '0;
+      raw[position] <= below_final[position] && angle_reciprocal[position] > cut_reciprocal[position]
+                       ? angle_reciprocal[position] - cut_reciprocal[position] : '0;
     end
   end
 
@@ -1806,15 +1833,12 @@ module svm_geometry #(
     .out_data({raw_factor, fetch_factor})
   );
 
-  // M = rnd(rnd(F delta, 16) lens, 16) with F = max(FX, FY)
+  // M = rnd(lens min(rnd(F pitch, 16), 2^18 - 1), 17) with F = max(FX, FY)
   logic [17:0] scale_camera;
   logic [35:0] per_product;
-  logic [19:0] per;
+  logic [17:0] per;
   logic [35:0] bound_product;
-  logic [17:0] per_low;
-  logic [1:0]  per_high_s [BACK_PER+1:BACK_PER+2];
-  logic [17:0] lens_bound_s [BACK_PER+1:BACK_PER+2];
-  logic [22:0] bound;
+  logic [18:0] bound;
   logic [8:0]  factor;
 
   assign scale_camera = (cameras[back_1.slot.camera].scale_x > cameras[back_1.slot.camera].scale_y)
@@ -1827,31 +1851,27 @@ module svm_geometry #(
     .product(per_product)
   );
 
-  always_ff @(posedge clk)
-    per <= 20'((per_product + 36'd32768) >> 16);
-
-  assign per_low = per[17:0];
+  always_ff @(posedge clk) begin
+    logic [20:0] rounded;
+    rounded = 21'((37'(per_product) + 37'd32768) >> 16);
+    per <= rounded > 21'(PITCH_MAX) ? PITCH_MAX : 18'(rounded);
+  end
 
   svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) bound_multiplier (
     .clk(clk),
     .a(lens_s[BACK_PER]),
-    .b(per_low),
+    .b(per),
     .product(bound_product)
   );
 
   always_ff @(posedge clk) begin
-    per_high_s[BACK_PER+1] <= per[19:18];
-    per_high_s[BACK_PER+2] <= per_high_s[BACK_PER+1];
-    lens_bound_s[BACK_PER+1] <= lens_s[BACK_PER];
-    lens_bound_s[BACK_PER+2] <= lens_bound_s[BACK_PER+1];
-    bound <= 23'((38'(bound_product) + (38'(scale_unsigned(36'(lens_bound_s[BACK_PER+2]), 12'(per_high_s[BACK_PER+2]))) << 18)
-                  + 38'd32768) >> 16);
-    if (bound >= 23'd8192)
+    bound <= 19'((37'(bound_product) + 37'd65536) >> 17);
+    if (bound >= 19'd8192)
       factor <= '0;
-    else if (bound <= 23'd7168)
+    else if (bound <= 19'd7168)
       factor <= 9'd256;
     else
-      factor <= 9'((23'd8192 - bound) >> 2);
+      factor <= 9'((19'd8192 - bound) >> 2);
   end
 
   // camera weight, the nine terms of the factor in three groups and then their sum

@@ -2,83 +2,83 @@ module svm_geometry_lookup #(
   parameter string FILE = "geometry_sine.mem",
   parameter int ENTRIES = 512,
   parameter int BASE_BITS = 18,
-  parameter int DELTA_BITS = 12,
-  parameter int FRACTION_BITS = 8,
+  parameter int STEP_BITS = 10,
+  parameter int FRACTION_BITS = 10,
+  parameter bit FALLING = 1'b1,
   parameter int PORTS = 2,
-  parameter bit BLOCK = 1'b1,
   parameter bit DSP = 1'b0
 ) (
   input  logic                         clk,
   input  logic [$clog2(ENTRIES)-1:0]   index [PORTS],
   input  logic [FRACTION_BITS-1:0]     fraction [PORTS],
-  output logic [BASE_BITS-1:0]         result [PORTS]
+  output logic [BASE_BITS:0]           result [PORTS]
 );
 
-  // base + rnd(delta f, FRACTION_BITS) from one word {delta, base} per interval, the delta signed,
-  // LATENCY cycles after the index
-  localparam int INDEX_BITS = $clog2(ENTRIES);
-  localparam int WORD_BITS = BASE_BITS + DELTA_BITS;
-  localparam int PRODUCT_BITS = DELTA_BITS + FRACTION_BITS + 1;
+  // base -+ rnd(step f, FRACTION_BITS) from one word {base, step} per interval, the step unsigned,
+  // five cycles after the index; a rising result can reach 2^BASE_BITS
+  localparam int WORD_BITS = BASE_BITS + STEP_BITS;
+  localparam int PRODUCT_BITS = STEP_BITS + FRACTION_BITS;
   localparam int LOW = FRACTION_BITS / 2;
 
-  logic [WORD_BITS-1:0] word_1 [PORTS];
+  logic [PORTS-1:0][WORD_BITS-1:0] word_1;
 
   // every port reads the same memory, so that synthesis gives it one read port each
-  if (BLOCK) begin : block_read
-    (* rom_style = "block" *) logic [WORD_BITS-1:0] words [0:ENTRIES-1];
+  (* rom_style = "block" *) logic [WORD_BITS-1:0] words [0:ENTRIES-1];
 
-    initial $readmemh(FILE, words);
+  initial $readmemh(FILE, words);
 
-    always_ff @(posedge clk)
-      for (int port = 0; port < PORTS; port++)
-        word_1[port] <= words[index[port]];
-  end else begin : logic_read
-    (* rom_style = "logic" *) logic [WORD_BITS-1:0] words [0:ENTRIES-1];
-
-    initial $readmemh(FILE, words);
-
-    always_ff @(posedge clk)
-      for (int port = 0; port < PORTS; port++)
-        word_1[port] <= words[index[port]];
-  end
+  always_ff @(posedge clk)
+    for (int port = 0; port < PORTS; port++)
+      word_1[port] <= words[index[port]];
 
   for (genvar port = 0; port < PORTS; port++) begin : ports
-    logic [WORD_BITS-1:0]            word_2;
-    logic [FRACTION_BITS-1:0]        fraction_s [1:2];
-    logic [BASE_BITS-1:0]            base_s [3:4];
-    logic signed [PRODUCT_BITS-1:0]  product_4;
+    logic [WORD_BITS-1:0]     word_2;
+    logic [FRACTION_BITS-1:0] fraction_1;
+    logic [FRACTION_BITS-1:0] fraction_2;
+    logic [BASE_BITS-1:0]     base_3;
+    logic [BASE_BITS-1:0]     base_4;
+    logic [PRODUCT_BITS-1:0]  product_4;
 
     always_ff @(posedge clk) begin
       word_2 <= word_1[port];
-      fraction_s[1] <= fraction[port];
-      fraction_s[2] <= fraction_s[1];
-      base_s[3] <= word_2[BASE_BITS-1:0];
-      base_s[4] <= base_s[3];
+      fraction_1 <= fraction[port];
+      fraction_2 <= fraction_1;
+      base_3 <= word_2[WORD_BITS-1:STEP_BITS];
+      base_4 <= base_3;
     end
 
     if (DSP) begin : dsp_product
-      logic [35:0] raw;
+      logic [STEP_BITS+FRACTION_BITS-1:0] raw;
 
-      svm_resampler_multiplier #(.A_BITS(DELTA_BITS), .B_BITS(FRACTION_BITS), .A_SIGNED(1'b1), .B_SIGNED(1'b0))
+      svm_resampler_multiplier #(.A_BITS(STEP_BITS), .B_BITS(FRACTION_BITS), .A_SIGNED(1'b0), .B_SIGNED(1'b0))
         multiplier (
           .clk(clk),
-          .a(word_2[WORD_BITS-1:BASE_BITS]),
-          .b(fraction_s[2]),
-          .product(raw[DELTA_BITS+FRACTION_BITS-1:0])
+          .a(word_2[STEP_BITS-1:0]),
+          .b(fraction_2),
+          .product(raw)
         );
 
-      assign raw[35:DELTA_BITS+FRACTION_BITS] = '0;
-      assign product_4 = PRODUCT_BITS'($signed(raw[DELTA_BITS+FRACTION_BITS-1:0]));
+      assign product_4 = raw;
     end else begin : lut_product
-      // two half products, then their sum
-      logic signed [PRODUCT_BITS-1:0] low_3;
-      logic signed [PRODUCT_BITS-1:0] high_3;
+      // shifts and adds in two halves, then their sum, so that synthesis keeps them off the DSPs
+      logic [PRODUCT_BITS-1:0] low_3;
+      logic [PRODUCT_BITS-1:0] high_3;
 
       always_ff @(posedge clk) begin
-        logic signed [DELTA_BITS-1:0] delta;
-        delta = $signed(word_2[WORD_BITS-1:BASE_BITS]);
-        low_3 <= PRODUCT_BITS'(delta * $signed({1'b0, fraction_s[2][LOW-1:0]}));
-        high_3 <= PRODUCT_BITS'(delta * $signed({1'b0, fraction_s[2][FRACTION_BITS-1:LOW]})) <<< LOW;
+        logic [PRODUCT_BITS-1:0] step;
+        logic [PRODUCT_BITS-1:0] low;
+        logic [PRODUCT_BITS-1:0] high;
+        step = PRODUCT_BITS'(word_2[STEP_BITS-1:0]);
+        low = '0;
+        high = '0;
+        for (int bit_index = 0; bit_index < LOW; bit_index++)
+          if (fraction_2[bit_index])
+            low = low + (step << bit_index);
+        for (int bit_index = LOW; bit_index < FRACTION_BITS; bit_index++)
+          if (fraction_2[bit_index])
+            high = high + (step << bit_index);
+        low_3 <= low;
+        high_3 <= high;
       end
 
       always_ff @(posedge clk)
@@ -86,9 +86,9 @@ module svm_geometry_lookup #(
     end
 
     always_ff @(posedge clk) begin
-      logic signed [PRODUCT_BITS-1:0] rounded;
-      rounded = (product_4 + PRODUCT_BITS'(1 << (FRACTION_BITS - 1))) >>> FRACTION_BITS;
-      result[port] <= base_s[4] + BASE_BITS'(rounded);
+      logic [PRODUCT_BITS-1:0] rounded;
+      rounded = (product_4 + PRODUCT_BITS'(1 << (FRACTION_BITS - 1))) >> FRACTION_BITS;
+      result[port] <= FALLING ? {1'b0, base_4} - (BASE_BITS+1)'(rounded) : {1'b0, base_4} + (BASE_BITS+1)'(rounded);
     end
   end
 
