@@ -31,9 +31,7 @@ rtl/geometry/svm_geometry.sv
 rtl/geometry/svm_geometry_divider.sv
 rtl/geometry/svm_geometry_fifo.sv
 rtl/geometry/svm_geometry_math.sv
-rtl/geometry/svm_geometry_root.sv
-rtl/geometry/svm_geometry_select_add.sv
-rtl/geometry/svm_geometry_table.sv
+rtl/geometry/svm_geometry_lookup.sv
 rtl/geometry/svm_projection_add_subtract.sv
 rtl/geometry/svm_projection.sv
 rtl/geometry/svm_projection_adder_tree.sv

@@ -5,8 +5,8 @@ RELEASE := $(BUILD)/release
 
 release_rtl := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 
-# yosys elaborates these two only on their synthesis branch, every other file on its simulation branch
-release_wrapped := rtl/geometry/svm_geometry_table.sv rtl/resample/svm_resampler.sv
+# yosys elaborates this one only on its synthesis branch, every other file on its simulation branch
+release_wrapped := rtl/resample/svm_resampler.sv
 release_plain := $(filter-out $(release_wrapped),$(release_rtl))
 
 .PHONY: release-checks release-selftest release-crossings release-crossings-selftest release-fourstate \

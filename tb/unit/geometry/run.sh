@@ -53,12 +53,6 @@ check() {
   grep -E "^(show|expect) " "$log" | sed 's/^/  /'
 }
 
-if sh tb/unit/geometry/select_add_proof.sh "$build/proof" > "$build/proof.log" 2>&1; then
-  passed=$((passed + 1)); echo "PASS: carry-cell select-and-add proved equal to the behavioural one"
-else
-  failed=$((failed + 1)); echo "FAIL: carry-cell select-and-add proof"; tail -n 5 "$build/proof.log"
-fi
-
 for view in 0 1; do
   for name in seam panorama ground capped; do
     check pass $view --registers $cases/${name}_short.txt --seed 3
