@@ -773,7 +773,7 @@ module svm_geometry #(
   localparam int STAGE_KEY = STAGE_KEY_IN + 4;
   localparam int STAGE_SORTED = STAGE_KEY + 2;
   localparam int STAGE_THETA = STAGE_SORTED + 1 + LOOKUP_LATENCY;
-  localparam int STAGE_PITCH = STAGE_SORTED + 3;
+  localparam int STAGE_PITCH = STAGE_SORTED + 1;
   localparam int STAGE_CUT = STAGE_THETA + 2;
   localparam int STAGE_RECIPROCAL = STAGE_CUT + 2 + LOOKUP_LATENCY + 1;
   localparam int FRONT_LATENCY = STAGE_RECIPROCAL + 2;
@@ -1193,58 +1193,18 @@ module svm_geometry #(
     .out_data({camera_theta[0], camera_theta[1], usable_theta})
   );
 
-  // minification pitch of the nearest two: rs << (27 - e/2), (S rs) << (3 - e/2), or the line's
-  logic [35:0] pitch_product [2];
-  logic [5:0]  pitch_half_s [STAGE_SORTED+1:STAGE_SORTED+2][2];
-  logic [17:0] pitch_inverse_s [STAGE_SORTED+1:STAGE_SORTED+2][2];
-  logic [17:0] pitch [2];
-  logic [17:0] pitch_front [2];
-  logic [17:0] line_pitch_s [STAGE_SORTED+1:STAGE_SORTED+2];
+  // what the pitch of the nearest two is made of: the root and its half exponent, or the
+  // panorama line's pitch, which the back part turns into the slot's pitch
+  logic [23:0] pitch_source [2];
+  logic [23:0] pitch_front [2];
 
-  for (genvar position = 0; position < 2; position++) begin : pitch_multipliers
-    svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) multiplier (
-      .clk(clk),
-      .a(rank_inverse[position]),
-      .b(ground_step > 24'h3ffff ? 18'h3ffff : ground_step[17:0]),
-      .product(pitch_product[position])
-    );
-  end
-
-  // value 2^shift, rounded, saturated to 18 bits; the shift lies between -24 and 11
-  function automatic logic [17:0] scale_pitch(input logic [35:0] value, input logic signed [6:0] shift);
-    logic [47:0] scaled;
-    if (shift >= 0) begin
-      scaled = 48'(value) << shift[3:0];
-    end else begin
-      logic [4:0] down;
-      down = 5'(-shift);
-      scaled = (48'(value) + ((48'd1 << down) >> 1)) >> down;
-    end
-    return scaled > 48'(PITCH_MAX) ? PITCH_MAX : 18'(scaled);
-  endfunction
-
-  always_ff @(posedge clk) begin
-    pitch_half_s[STAGE_SORTED+1] <= rank_half;
-    pitch_inverse_s[STAGE_SORTED+1] <= rank_inverse;
-    line_pitch_s[STAGE_SORTED+1] <= line_pitch_sorted;
-    for (int stage = STAGE_SORTED + 2; stage <= STAGE_SORTED + 2; stage++) begin
-      pitch_half_s[stage] <= pitch_half_s[stage-1];
-      pitch_inverse_s[stage] <= pitch_inverse_s[stage-1];
-    end
-    line_pitch_s[STAGE_SORTED+2] <= line_pitch_s[STAGE_SORTED+1];
+  always_ff @(posedge clk)
     for (int position = 0; position < 2; position++)
-      if (panorama)
-        pitch[position] <= line_pitch_s[STAGE_SORTED+2];
-      else if (ground)
-        pitch[position] <= scale_pitch(pitch_product[position], 7'sd3 - 7'(pitch_half_s[STAGE_SORTED+2][position]));
-      else
-        pitch[position] <= scale_pitch(36'(pitch_inverse_s[STAGE_SORTED+2][position]),
-                                       7'sd11 - 7'(pitch_half_s[STAGE_SORTED+2][position]));
-  end
+      pitch_source[position] <= panorama ? {line_pitch_sorted, 6'd0} : {rank_inverse[position], rank_half[position]};
 
-  svm_geometry_delay #(.WIDTH(36), .DEPTH(FRONT_LATENCY - STAGE_PITCH)) pitch_delay (
+  svm_geometry_delay #(.WIDTH(48), .DEPTH(FRONT_LATENCY - STAGE_PITCH)) pitch_delay (
     .clk(clk),
-    .in_data({pitch[0], pitch[1]}),
+    .in_data({pitch_source[0], pitch_source[1]}),
     .out_data({pitch_front[0], pitch_front[1]})
   );
 
@@ -1412,8 +1372,8 @@ module svm_geometry #(
   } pixel_head_t;
 
   typedef struct packed {
-    logic [17:0] nearest_pitch;
-    logic [17:0] second_pitch;
+    logic [23:0] nearest_pitch;
+    logic [23:0] second_pitch;
     logic [32:0] nearest_raw;
     logic [32:0] second_raw;
   } pixel_body_t;
@@ -1658,7 +1618,7 @@ module svm_geometry #(
     position_t   x;
     position_t   y;
     logic [32:0] raw;
-    logic [17:0] pitch;
+    logic [23:0] pitch;
   } slot_t;
 
   slot_t slot_1;
@@ -1784,7 +1744,8 @@ module svm_geometry #(
 
   // weights
 
-  localparam int BACK_PER = 4;
+  localparam int BACK_PITCH = 5;
+  localparam int BACK_PER = BACK_PITCH + 3;
   localparam int BACK_BOUND = BACK_PER + 4;
   localparam int BACK_WEIGHT = BACK_BOUND + 2;
 
@@ -1800,7 +1761,7 @@ module svm_geometry #(
   logic [32:0] raw_factor;
   logic        fetch_factor;
   logic        back_valid_s [1:BACK_WEIGHT];
-  logic [17:0] lens_s [1:BACK_PER];
+  logic [17:0] lens_s;
 
   always_ff @(posedge clk) begin
     back_valid_s[1] <= side_valid && !reset;
@@ -1808,9 +1769,6 @@ module svm_geometry #(
     back_1.u <= result_u;
     back_1.v <= result_v;
     fetch_1 <= side.project && result_valid && result_covered && side.raw != '0;
-    lens_s[1] <= result_lens;
-    for (int stage = 2; stage <= BACK_PER; stage++)
-      lens_s[stage] <= lens_s[stage-1];
     for (int stage = 2; stage <= BACK_WEIGHT; stage++)
       back_valid_s[stage] <= back_valid_s[stage-1] && !reset;
   end
@@ -1820,6 +1778,12 @@ module svm_geometry #(
     if (!reset && result_valid)
       assert (side_valid && side.project) else $error("svm_geometry: projection result without its slot");
 `endif
+
+  svm_geometry_delay #(.WIDTH(18), .DEPTH(BACK_PER)) lens_delay (
+    .clk(clk),
+    .in_data(result_lens),
+    .out_data(lens_s)
+  );
 
   svm_geometry_delay #(.WIDTH($bits(back_t)), .DEPTH(BACK_WEIGHT - 1)) back_delay (
     .clk(clk),
@@ -1833,21 +1797,65 @@ module svm_geometry #(
     .out_data({raw_factor, fetch_factor})
   );
 
+  // pitch of the slot's camera: min(rnd(root, e/2 - 11), 2^18 - 1) in perspective views,
+  // min(rnd(S root, e/2 - 3), 2^18 - 1) in ground views, the line's in panorama views
+  logic [35:0] ground_product;
+  logic [23:0] source_s [2:3];
+  logic        left_4;
+  logic        over_4;
+  logic [36:0] shifted_4;
+  logic [17:0] pitch;
+
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) ground_multiplier (
+    .clk(clk),
+    .a(back_1.slot.pitch[23:6]),
+    .b(ground_step > 24'h3ffff ? 18'h3ffff : ground_step[17:0]),
+    .product(ground_product)
+  );
+
+  // the shift in two stages: left with an overflow test, or right keeping the rounding bit
+  always_ff @(posedge clk) begin
+    source_s[2] <= back_1.slot.pitch;
+    source_s[3] <= source_s[2];
+    begin
+      logic [35:0]       value;
+      logic signed [6:0] amount;
+      value = ground ? ground_product : 36'(source_s[3][23:6]);
+      amount = (ground ? 7'sd3 : 7'sd11) - 7'(source_s[3][5:0]);
+      left_4 <= amount >= 0;
+      over_4 <= amount >= 0 && (value >> (5'd18 - 5'(amount))) != '0;
+      shifted_4 <= amount >= 0 ? 37'(value) << amount[3:0] : 37'({value, 1'b0} >> 6'(-amount));
+    end
+    if (panorama)
+      pitch <= source_s[3][23:6];
+    else if (left_4)
+      pitch <= over_4 ? PITCH_MAX : 18'(shifted_4);
+    else
+      pitch <= 37'((shifted_4 + 37'd1) >> 1) > 37'(PITCH_MAX) ? PITCH_MAX : 18'((shifted_4 + 37'd1) >> 1);
+  end
+
   // M = rnd(lens min(rnd(F pitch, 16), 2^18 - 1), 17) with F = max(FX, FY)
   logic [17:0] scale_camera;
+  logic [1:0]  back_camera_s [2:BACK_PITCH];
   logic [35:0] per_product;
   logic [17:0] per;
   logic [35:0] bound_product;
   logic [18:0] bound;
   logic [8:0]  factor;
 
-  assign scale_camera = (cameras[back_1.slot.camera].scale_x > cameras[back_1.slot.camera].scale_y)
-                        ? cameras[back_1.slot.camera].scale_x : cameras[back_1.slot.camera].scale_y;
+  always_ff @(posedge clk) begin
+    back_camera_s[2] <= back_1.slot.camera;
+    for (int stage = 3; stage <= BACK_PITCH; stage++)
+      back_camera_s[stage] <= back_camera_s[stage-1];
+  end
+
+  assign scale_camera = (cameras[back_camera_s[BACK_PITCH]].scale_x > cameras[back_camera_s[BACK_PITCH]].scale_y)
+                        ? cameras[back_camera_s[BACK_PITCH]].scale_x : cameras[back_camera_s[BACK_PITCH]].scale_y;
 
   svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) per_multiplier (
     .clk(clk),
     .a(scale_camera),
-    .b(back_1.slot.pitch),
+    .b(pitch),
     .product(per_product)
   );
 
@@ -1859,7 +1867,7 @@ module svm_geometry #(
 
   svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) bound_multiplier (
     .clk(clk),
-    .a(lens_s[BACK_PER]),
+    .a(lens_s),
     .b(per),
     .product(bound_product)
   );
