@@ -121,6 +121,7 @@ module svm_geometry #(
   lane_t                       lane_sum [3];
   lane_t                       lane_result [3];
   lane_t                       operand_a [3];
+  logic [2:0]                  lane_term_negate;
   logic signed [SERIAL_BITS-1:0] operand_b [3];
   lane_t                       operand_base [3];
   logic [4:0]                  operand_bits;
@@ -175,167 +176,214 @@ module svm_geometry #(
   logic [18:0] line_cosine;
   logic [23:0] slope_pitch;
 
-  // operands of the current term, registered at PHASE_LOAD
+  // operands of the current term, registered at PHASE_LOAD. A value that every lane takes is
+  // chosen once (shared_a, shared_b), a lane chooses only among that, its own rotation element
+  // and the few wide terms of its row, and a subtracted term sets negate rather than
+  // passing through a negation.
+  typedef enum logic [2:0] {
+    A_SHARED,
+    A_TWICE_ROW,
+    A_TWICE_COLUMN,
+    A_COLUMN,
+    A_DEPTH,
+    A_COLUMN_TERM,
+    A_LINE_TERM,
+    A_WIDE
+  } a_choice_t;
+
+  typedef enum logic [2:0] {
+    B_SHARED,
+    B_ROTATION,
+    B_ROTATION_DEPTH,
+    B_COLUMN_STEP,
+    B_ROW_STEP
+  } b_choice_t;
+
+  typedef enum logic [1:0] {
+    BASE_ZERO,
+    BASE_START,
+    BASE_LENGTH,
+    BASE_SHARED
+  } base_choice_t;
+
+  logic signed [25:0] shared_a;
+  logic signed [25:0] shared_b;
+  lane_t              shared_base;
+  a_choice_t          a_choice [3];
+  b_choice_t          b_choice [3];
+  base_choice_t       base_choice [3];
+  logic [2:0]         term_negate;
+  logic [2:0]         lane_negate;
+  lane_t              wide_a [3];
+
   always_comb begin
     logic [11:0] line;
+    logic [1:0]  column;
     line = job_line;
+    column = step == STEP_PERSPECTIVE_COLUMN ? 2'd0 : step == STEP_PERSPECTIVE_LINE ? 2'd1 : 2'd2;
     operand_bits = 5'd18;
     last_term = 2'd0;
-    for (int lane = 0; lane < 3; lane++) begin
-      operand_a[lane] = '0;
-      operand_b[lane] = '0;
-      operand_base[lane] = '0;
-    end
-    case (step)
+    shared_a = '0;
+    shared_b = '0;
+    shared_base = '0;
+    a_choice = '{default: A_SHARED};
+    b_choice = '{default: B_SHARED};
+    base_choice = '{default: BASE_ZERO};
+    term_negate = '0;
+    wide_a[0] = '0;
+    wide_a[1] = '0;
+    wide_a[2] = '0;
+    unique case (step)
       STEP_PERSPECTIVE_COLUMN, STEP_PERSPECTIVE_LINE, STEP_PERSPECTIVE_DEPTH: begin
-        int column;
-        column = step == STEP_PERSPECTIVE_COLUMN ? 0 : step == STEP_PERSPECTIVE_LINE ? 1 : 2;
         last_term = 2'd2;
-        for (int lane = 0; lane < 3; lane++) begin
-          operand_a[lane] = LANE_BITS'($signed(view.rotation[3 * int'(term) + column]));
-          operand_b[lane] = SERIAL_BITS'(rotation(int'(step_camera), lane, int'(term)));
-        end
+        shared_a = 26'($signed(view.rotation[3 * int'(term) + int'(column)]));
+        b_choice = '{default: B_ROTATION};
       end
       STEP_PERSPECTIVE_START: begin
         operand_bits = 5'd21;
         last_term = 2'd2;
-        for (int lane = 0; lane < 3; lane++)
-          case (term)
-            2'd0: begin
-              operand_a[lane] = LANE_BITS'(depth_term[lane]);
-              operand_b[lane] = SERIAL_BITS'({1'b0, view.focal});
-            end
-            2'd1: begin
-              operand_a[lane] = -LANE_BITS'(column_term[lane]);
-              operand_b[lane] = SERIAL_BITS'({1'b0, view.center_x});
-            end
-            default: begin
-              operand_a[lane] = -LANE_BITS'(line_read[lane]);
-              operand_b[lane] = SERIAL_BITS'({1'b0, view.center_y});
-            end
-          endcase
+        shared_b = term == 2'd0 ? 26'({1'b0, view.focal}) : term == 2'd1 ? 26'({1'b0, view.center_x})
+                                                                        : 26'({1'b0, view.center_y});
+        a_choice = term == 2'd0 ? '{default: A_DEPTH} : term == 2'd1 ? '{default: A_COLUMN_TERM}
+                                                                     : '{default: A_LINE_TERM};
+        term_negate = term != 2'd0 ? '1 : '0;
       end
       STEP_PERSPECTIVE_LENGTH: begin
         operand_bits = 5'd21;
         last_term = 2'd1;
-        operand_a[0] = term == 2'd0 ? LANE_BITS'({1'b0, view.center_x}) : LANE_BITS'({1'b0, view.focal});
-        operand_b[0] = term == 2'd0 ? SERIAL_BITS'({1'b0, view.center_x}) : SERIAL_BITS'({1'b0, view.focal});
+        shared_a = term == 2'd0 ? 26'({1'b0, view.center_x}) : 26'({1'b0, view.focal});
+        shared_b = shared_a;
       end
       STEP_GROUND_COLUMN, STEP_GROUND_LINE: begin
         last_term = 2'd1;
-        for (int lane = 0; lane < 3; lane++) begin
-          operand_a[lane] = step == STEP_GROUND_COLUMN ? LANE_BITS'($signed(view.ground_column_step[term[0]]))
-                                                       : LANE_BITS'($signed(view.ground_row_step[term[0]]));
-          operand_b[lane] = SERIAL_BITS'(rotation(int'(step_camera), lane, int'(term)));
-        end
+        shared_a = step == STEP_GROUND_COLUMN ? 26'($signed(view.ground_column_step[term[0]]))
+                                              : 26'($signed(view.ground_row_step[term[0]]));
+        b_choice = '{default: B_ROTATION};
       end
       STEP_GROUND_START: begin
         last_term = 2'd2;
-        for (int lane = 0; lane < 3; lane++) begin
-          operand_a[lane] = LANE_BITS'(offset[term]);
-          operand_b[lane] = SERIAL_BITS'(rotation(int'(step_camera), lane, int'(term)));
-        end
+        shared_a = 26'(offset[term]);
+        b_choice = '{default: B_ROTATION};
       end
       STEP_GROUND_LENGTH: begin
         // |D|^2, 2 D . R and 2 D . C + |C|^2 of the camera
         operand_bits = 5'd25;
         last_term = 2'd3;
-        if (term != 2'd3) begin
-          operand_a[0] = LANE_BITS'(offset[term]);
-          operand_b[0] = SERIAL_BITS'(offset[term]);
-        end
-        if (term < 2'd2) begin
-          operand_a[1] = LANE_BITS'($signed(view.ground_row_step[term[0]])) <<< 1;
-          operand_b[1] = SERIAL_BITS'(offset[term]);
-          operand_a[2] = LANE_BITS'($signed(view.ground_column_step[term[0]])) <<< 1;
-          operand_b[2] = SERIAL_BITS'(offset[term]);
-        end else begin
-          operand_a[2] = LANE_BITS'($signed(view.ground_column_step[term[0]]));
-          operand_b[2] = SERIAL_BITS'($signed(view.ground_column_step[term[0]]));
-        end
+        shared_a = term == 2'd3 ? '0 : 26'(offset[term]);
+        shared_b = term == 2'd3 ? '0 : 26'(offset[term]);
+        a_choice[1] = term[1] ? A_WIDE : A_TWICE_ROW;
+        a_choice[2] = term[1] ? A_COLUMN : A_TWICE_COLUMN;
+        b_choice[2] = term[1] ? B_COLUMN_STEP : B_SHARED;
       end
       STEP_GROUND_SHARED: begin
         // |R|^2, 2 R . C and 2 |C|^2
         operand_bits = 5'd24;
         last_term = 2'd1;
-        operand_a[0] = LANE_BITS'($signed(view.ground_row_step[term[0]]));
-        operand_b[0] = SERIAL_BITS'($signed(view.ground_row_step[term[0]]));
-        operand_a[1] = LANE_BITS'($signed(view.ground_row_step[term[0]])) <<< 1;
-        operand_b[1] = SERIAL_BITS'($signed(view.ground_column_step[term[0]]));
-        operand_a[2] = LANE_BITS'($signed(view.ground_column_step[term[0]])) <<< 1;
-        operand_b[2] = SERIAL_BITS'($signed(view.ground_column_step[term[0]]));
+        shared_a = 26'($signed(view.ground_row_step[term[0]]));
+        a_choice[1] = A_TWICE_ROW;
+        a_choice[2] = A_TWICE_COLUMN;
+        b_choice = '{B_ROW_STEP, B_COLUMN_STEP, B_COLUMN_STEP};
       end
       STEP_AZIMUTH_PITCH: begin
         operand_bits = 5'd21;
-        operand_a[0] = $signed(view.azimuth_step[23]) ? -LANE_BITS'($signed(view.azimuth_step))
-                                                     : LANE_BITS'($signed(view.azimuth_step));
-        operand_b[0] = SERIAL_BITS'(TWO_PI_Q16);
+        shared_a = 26'({1'b0, view.azimuth_step[23] ? -view.azimuth_step : view.azimuth_step});
+        shared_b = 26'(TWO_PI_Q16);
       end
       STEP_ROW: begin
         // A + y C
         operand_bits = 5'd12;
-        for (int lane = 0; lane < 3; lane++) begin
-          operand_a[lane] = LANE_BITS'(line_read[lane]);
-          operand_b[lane] = SERIAL_BITS'(line);
-          operand_base[lane] = LANE_BITS'(start_read[lane]);
-        end
+        shared_b = 26'(line);
+        a_choice = '{default: A_LINE_TERM};
+        base_choice = '{default: BASE_START};
       end
       STEP_SLOPE: begin
         operand_bits = 5'd12;
-        operand_a[0] = LANE_BITS'($signed(view.slope_step));
-        operand_b[0] = SERIAL_BITS'(line);
-        operand_base[0] = LANE_BITS'($signed(view.slope));
+        shared_a = 26'($signed(view.slope_step));
+        shared_b = 26'(line);
+        shared_base = LANE_BITS'($signed(view.slope));
+        base_choice[0] = BASE_SHARED;
       end
       STEP_SLOPE_ROW: begin
-        for (int lane = 0; lane < 3; lane++) begin
-          operand_a[lane] = LANE_BITS'(slope_value);
-          operand_b[lane] = SERIAL_BITS'(rotation(int'(step_camera), lane, 2));
-        end
+        shared_a = 26'(slope_value);
+        b_choice = '{default: B_ROTATION_DEPTH};
       end
       STEP_LENGTH: begin
         if (panorama) begin
           operand_bits = 5'd25;
-          operand_a[0] = LANE_BITS'(slope_value);
-          operand_b[0] = SERIAL_BITS'(slope_value);
-          operand_base[0] = LANE_BITS'(1) <<< 40;
+          shared_a = 26'(slope_value);
+          shared_b = 26'(slope_value);
+          shared_base = LANE_BITS'(1) <<< 40;
+          base_choice[0] = BASE_SHARED;
         end else if (ground) begin
           operand_bits = 5'd23;
           last_term = 2'd1;
-          operand_a[0] = term == 2'd0 ? length_read[1] : length_square;
-          operand_b[0] = term == 2'd0 ? SERIAL_BITS'(line) : SERIAL_BITS'(front_square);
-          operand_base[0] = length_read[0];
-          operand_a[1] = term == 2'd0 ? step_line : '0;
-          operand_b[1] = SERIAL_BITS'(line);
-          operand_base[1] = length_read[2];
+          shared_b = term == 2'd0 ? 26'(line) : 26'(front_square);
+          a_choice[0] = A_WIDE;
+          a_choice[1] = A_WIDE;
+          wide_a[0] = term == 2'd0 ? length_read[1] : length_square;
+          wide_a[1] = term == 2'd0 ? step_line : '0;
+          base_choice[0] = BASE_LENGTH;
+          base_choice[1] = BASE_LENGTH;
         end else begin
           logic signed [21:0] centred;
-          centred = 22'(line) * 22'sd256 - 22'($signed({1'b0, view.center_y}));
+          centred = $signed({1'b0, line, 8'd0}) - $signed({2'b00, view.center_y});
           operand_bits = 5'd22;
-          operand_a[0] = LANE_BITS'(centred);
-          operand_b[0] = SERIAL_BITS'(centred);
-          operand_base[0] = length_read[0];
+          shared_a = 26'(centred);
+          shared_b = shared_a;
+          base_choice[0] = BASE_LENGTH;
         end
       end
       STEP_SLOPE_PITCH: begin
         operand_bits = 5'd20;
-        operand_a[0] = LANE_BITS'({1'b0, view.slope_step[23] ? -view.slope_step : view.slope_step});
-        operand_b[0] = SERIAL_BITS'({1'b0, line_cosine});
+        shared_a = 26'({1'b0, view.slope_step[23] ? -view.slope_step : view.slope_step});
+        shared_b = 26'({1'b0, line_cosine});
       end
       STEP_LINE_PITCH: begin
         operand_bits = 5'd20;
-        operand_a[0] = LANE_BITS'({1'b0, (slope_pitch > 24'(azimuth_pitch)) ? slope_pitch : 24'(azimuth_pitch)});
-        operand_b[0] = SERIAL_BITS'({1'b0, line_cosine});
+        shared_a = 26'({1'b0, (slope_pitch > 24'(azimuth_pitch)) ? slope_pitch : 24'(azimuth_pitch)});
+        shared_b = 26'({1'b0, line_cosine});
       end
       default: ;
     endcase
   end
+
+  // lane choices among their few sources
+  always_comb
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_t base_length;
+      base_length = lane == 0 ? length_read[0] : length_read[2];
+      unique case (a_choice[lane])
+        A_TWICE_ROW: operand_a[lane] = LANE_BITS'($signed(view.ground_row_step[term[0]])) <<< 1;
+        A_TWICE_COLUMN: operand_a[lane] = LANE_BITS'($signed(view.ground_column_step[term[0]])) <<< 1;
+        A_COLUMN: operand_a[lane] = LANE_BITS'($signed(view.ground_column_step[term[0]]));
+        A_DEPTH: operand_a[lane] = LANE_BITS'(depth_term[lane]);
+        A_COLUMN_TERM: operand_a[lane] = LANE_BITS'(column_term[lane]);
+        A_LINE_TERM: operand_a[lane] = LANE_BITS'(line_read[lane]);
+        A_WIDE: operand_a[lane] = wide_a[lane];
+        default: operand_a[lane] = LANE_BITS'(shared_a);
+      endcase
+      unique case (b_choice[lane])
+        B_ROTATION: operand_b[lane] = SERIAL_BITS'(rotation(int'(step_camera), lane, int'(term)));
+        B_ROTATION_DEPTH: operand_b[lane] = SERIAL_BITS'(rotation(int'(step_camera), lane, 2));
+        B_COLUMN_STEP: operand_b[lane] = SERIAL_BITS'($signed(view.ground_column_step[term[0]]));
+        B_ROW_STEP: operand_b[lane] = SERIAL_BITS'($signed(view.ground_row_step[term[0]]));
+        default: operand_b[lane] = SERIAL_BITS'(shared_b);
+      endcase
+      unique case (base_choice[lane])
+        BASE_START: operand_base[lane] = LANE_BITS'(start_read[lane]);
+        BASE_LENGTH: operand_base[lane] = base_length;
+        BASE_SHARED: operand_base[lane] = shared_base;
+        default: operand_base[lane] = '0;
+      endcase
+      lane_negate[lane] = term_negate[lane];
+    end
 
   // one serial bit a cycle; the top bit of the operand is its sign
   always_comb
     for (int lane = 0; lane < 3; lane++) begin
       lane_t addend;
       logic  negate;
-      negate = bit_count == 5'd1;
+      negate = (bit_count == 5'd1) ^ lane_term_negate[lane];
       addend = lane_b[lane][0] ? lane_a[lane] : '0;
       lane_sum[lane] = lane_result[lane] + (addend ^ {LANE_BITS{negate}}) + LANE_BITS'(negate);
     end
@@ -439,6 +487,7 @@ module svm_geometry #(
       case (phase)
         PHASE_LOAD: begin
           if (step != STEP_IDLE && step != STEP_GROUND_ROOT && step != STEP_FIELD_LIMITS && step != STEP_LINE_ROOT) begin
+            lane_term_negate <= lane_negate;
             for (int lane = 0; lane < 3; lane++) begin
               lane_a[lane] <= operand_a[lane];
               lane_b[lane] <= operand_b[lane];
