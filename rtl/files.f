@@ -27,6 +27,7 @@ rtl/cache/svm_tile_cache.sv
 rtl/cache/svm_tile_cache_bank.sv
 rtl/cache/svm_tile_cache_channel.sv
 rtl/cache/svm_tile_cache_queue.sv
+rtl/geometry/svm_projection_pkg.sv
 rtl/geometry/svm_geometry.sv
 rtl/geometry/svm_geometry_divider.sv
 rtl/geometry/svm_geometry_fifo.sv
@@ -36,8 +37,8 @@ rtl/geometry/svm_geometry_select_add.sv
 rtl/geometry/svm_geometry_table.sv
 rtl/geometry/svm_projection_add_subtract.sv
 rtl/geometry/svm_projection.sv
-rtl/geometry/svm_projection_adder_tree.sv
 rtl/geometry/svm_projection_delay.sv
+rtl/geometry/svm_projection_table.sv
 rtl/resample/svm_resampler.sv
 rtl/resample/svm_resampler_multiplier.sv
 rtl/resample/svm_resampler_shift_add.sv

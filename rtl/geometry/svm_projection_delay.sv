@@ -1,6 +1,7 @@
 module svm_projection_delay #(
   parameter int WIDTH = 1,
-  parameter int DEPTH = 1
+  parameter int DEPTH = 1,
+  parameter bit REGISTERS = 1'b0
 ) (
   input logic clk,
   input logic [WIDTH-1:0] in_data,
@@ -8,13 +9,14 @@ module svm_projection_delay #(
 );
 
   // long delays are kept in distributed RAM as a ring, which costs a few LUTs a bit
-  // instead of one flip-flop a stage
+  // instead of one flip-flop a stage, and a ring of one or two bits costs more logic than
+  // its flip-flops, so those ask for REGISTERS
   localparam int RING_LIMIT = 8;
   localparam int ADDRESS_BITS = DEPTH > 3 ? $clog2(DEPTH - 2) : 1;
 
   if (DEPTH < 1) begin : g_invalid
     $error("svm_projection_delay needs DEPTH of at least 1");
-  end else if (DEPTH <= RING_LIMIT) begin : g_registers
+  end else if (REGISTERS || DEPTH <= RING_LIMIT) begin : g_registers
     logic [WIDTH-1:0] stages [DEPTH];
 
     always_ff @(posedge clk) begin
@@ -28,7 +30,7 @@ module svm_projection_delay #(
     // so no carry chain and no long route sits between the ring and its consumer
     localparam logic [ADDRESS_BITS-1:0] READ_OFFSET = ADDRESS_BITS'(DEPTH - 3);
 
-    logic [WIDTH-1:0] ring [2**ADDRESS_BITS];
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] ring [2**ADDRESS_BITS];
     logic [ADDRESS_BITS-1:0] write_address;
     logic [ADDRESS_BITS-1:0] read_address;
     logic [WIDTH-1:0] read_data;

@@ -4,8 +4,8 @@ PROJECTION_JOBS ?= 3
 PROJECTION_COUNT ?= 200000
 PROJECTION_SEED ?= 1
 
-projection_rtl = rtl/svm_pkg.sv rtl/geometry/svm_projection_add_subtract.sv rtl/geometry/svm_projection_delay.sv \
-	rtl/geometry/svm_projection_adder_tree.sv rtl/geometry/svm_projection.sv
+projection_rtl = rtl/svm_pkg.sv rtl/geometry/svm_projection_pkg.sv rtl/resample/svm_resampler_multiplier.sv \
+	rtl/geometry/svm_projection_delay.sv rtl/geometry/svm_projection_table.sv rtl/geometry/svm_projection.sv
 projection_model = model/geometry/geometry.cpp model/geometry/double.cpp model/geometry/registers.cpp
 projection_headers = model/include/svm_geometry.h model/include/svm_regs.h model/geometry/geometry_internal.h \
 	model/tables/geometry_tables.h tests/model/geometry_cases.h tb/models/bits.h
@@ -14,7 +14,7 @@ projection_flags = -O2 -std=c++17 -I$(CURDIR)/tb/models -I$(CURDIR)/model/includ
 
 # $(1) folder, $(2) width, $(3) height, $(4) RTL files
 projection_verilate = $(PROJECTION_VERILATOR) --cc --exe --build -j $(PROJECTION_JOBS) -O2 --assert \
-	--top-module svm_projection -GCAMERA_WIDTH=$(2) -GCAMERA_HEIGHT=$(3) -GTAG_BITS=20 \
+	--top-module svm_projection -GCAMERA_WIDTH=$(2) -GCAMERA_HEIGHT=$(3) \
 	-GTABLES='"$(CURDIR)/model/tables/"' -CFLAGS "$(projection_flags) -DCAMERA_WIDTH=$(2) -DCAMERA_HEIGHT=$(3)" \
 	-MAKEFLAGS OPT_FAST=-O2 -Mdir $(1) -o projection_test $(4) $(CURDIR)/tb/unit/projection/projection_test.cpp \
 	$(addprefix $(CURDIR)/,$(projection_model)) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }

@@ -24,9 +24,6 @@
 #ifndef CAMERA_HEIGHT
 #define CAMERA_HEIGHT 800
 #endif
-#ifndef TAG_BITS
-#define TAG_BITS 20
-#endif
 
 namespace {
 
@@ -35,6 +32,8 @@ using namespace geometry_cases;
 
 constexpr int latency = Vsvm_projection_svm_projection::LATENCY;
 constexpr double pi_value = 3.14159265358979323846;
+constexpr int64_t row_mask = (int64_t(1) << 40) - 1;
+constexpr int32_t coordinate_high = (1 << 20) - 1;
 
 // camera_registers_t, least significant field first
 constexpr int camera_bits = 395;
@@ -48,16 +47,17 @@ constexpr int center_x_lsb = 212;
 constexpr int rotation_lsb = 232;
 constexpr int enable_lsb = 394;
 
+using Rows = std::array<int64_t, 3>;
+
 struct Expected {
     uint64_t cycle;
     int camera;
-    uint32_t tag;
-    int nx, ny, nz;
+    Rows rows;
     svm::geometry::ProjectionResult result;
 };
 
-enum class RayKind { sphere, axis, wide, zero, extreme, raw, count };
-const char* ray_names[] = {"sphere", "axis", "wide", "zero", "extreme", "raw"};
+enum class RayKind { supported, sphere, axis, wide, zero, ends, small, raw, count };
+const char* ray_names[] = {"supported", "sphere", "axis", "wide", "zero", "ends", "small", "raw"};
 
 enum class CalibrationKind { random, lens_corner, scale_corner, full_range, count };
 const char* calibration_names[] = {"random", "lens corner", "scale corner", "full range"};
@@ -124,26 +124,26 @@ public:
         }
     }
 
-    void issue(int camera, int nx, int ny, int nz)
+    void issue(int camera, const Rows& rows)
     {
         while (random.chance(gap_percent)) {
             dut->in_valid = 0;
             tick();
         }
-        uint32_t tag = uint32_t(random.next()) & ((1u << TAG_BITS) - 1);
         dut->in_valid = 1;
         dut->in_camera = uint8_t(camera);
-        dut->in_nx = uint32_t(nx) & 0xffffff;
-        dut->in_ny = uint32_t(ny) & 0xffffff;
-        dut->in_nz = uint32_t(nz) & 0xffffff;
-        dut->in_tag = tag;
-        Expected expected{cycle + latency, camera, tag, nx, ny, nz,
-                          svm::geometry::project_normalized(registers, camera, nx, ny, nz, CAMERA_WIDTH, CAMERA_HEIGHT)};
+        for (int row = 0; row < 3; row++)
+            dut->in_q[row] = uint64_t(rows[row] & row_mask);
+        Expected expected{cycle + latency, camera, rows,
+                          svm::geometry::project_rows(registers, camera, rows[0], rows[1], rows[2], CAMERA_WIDTH,
+                                                      CAMERA_HEIGHT)};
         pending.push_back(expected);
         tick();
         dut->in_valid = 0;
         issued++;
         covered += expected.result.covered;
+        const auto& result = expected.result;
+        saturated += std::abs(result.u) >= coordinate_high || std::abs(result.v) >= coordinate_high;
     }
 
     void collect()
@@ -157,17 +157,17 @@ public:
         pending.pop_front();
         int32_t u = int32_t(sign_extend(dut->out_u, 21));
         int32_t v = int32_t(sign_extend(dut->out_v, 21));
-        bool same = cycle == expected.cycle && dut->out_camera == expected.camera && dut->out_tag == expected.tag &&
-                    u == expected.result.u && v == expected.result.v && bool(dut->out_covered) == expected.result.covered &&
-                    int32_t(dut->out_h) == expected.result.h;
+        const auto& result = expected.result;
+        bool same = cycle == expected.cycle && u == result.u && v == result.v &&
+                    bool(dut->out_covered) == result.covered && int32_t(dut->out_lens) == result.lens;
         compared++;
         check.expect(same,
-                     "calibration %d (%s), camera %d, N (%d, %d, %d): cycle %llu/%llu tag %x/%x camera %d/%d "
-                     "u %d/%d v %d/%d covered %d/%d h %d/%d (rtl/model)",
-                     calibration, calibration_names[int(calibration_kind)], expected.camera, expected.nx, expected.ny,
-                     expected.nz, (unsigned long long)cycle, (unsigned long long)expected.cycle, dut->out_tag,
-                     expected.tag, dut->out_camera, expected.camera, u, expected.result.u, v, expected.result.v,
-                     dut->out_covered, expected.result.covered, dut->out_h, expected.result.h);
+                     "calibration %d (%s), camera %d, Q (%lld, %lld, %lld): cycle %llu/%llu u %d/%d v %d/%d "
+                     "covered %d/%d lens %d/%d (rtl/model)",
+                     calibration, calibration_names[int(calibration_kind)], expected.camera,
+                     (long long)expected.rows[0], (long long)expected.rows[1], (long long)expected.rows[2],
+                     (unsigned long long)cycle, (unsigned long long)expected.cycle, u, result.u, v, result.v,
+                     dut->out_covered, result.covered, dut->out_lens, result.lens);
     }
 
     Random random;
@@ -182,6 +182,7 @@ public:
     long issued = 0;
     long compared = 0;
     long covered = 0;
+    long saturated = 0;
     int calibration = 0;
     CalibrationKind calibration_kind = CalibrationKind::random;
 };
@@ -257,62 +258,84 @@ Registers make_calibration(Bench& bench, CalibrationKind kind, int index)
     return registers;
 }
 
-// a direction at the given off-axis angle, block-normalized so the largest component has 23 bits
-std::array<int, 3> normalized(std::mt19937_64& draw, double angle, double azimuth)
+// rows of a direction at the given off-axis angle whose largest component has the given size,
+// supported views giving 2^30 to 2^38
+Rows direction_rows(double angle, double azimuth, double largest_size)
 {
     double direction[3] = {std::sin(angle) * std::cos(azimuth), std::sin(angle) * std::sin(azimuth), std::cos(angle)};
     double largest = std::max({std::abs(direction[0]), std::abs(direction[1]), std::abs(direction[2])});
-    double target = uniform(draw, 4194304.0, 8388607.0);
-    std::array<int, 3> result;
+    Rows rows;
     for (int axis = 0; axis < 3; axis++)
-        result[axis] = int(std::lround(direction[axis] / largest * target));
-    return result;
+        rows[axis] = std::llround(direction[axis] / largest * largest_size);
+    return rows;
 }
 
-std::array<int, 3> make_ray(Bench& bench, RayKind kind)
+double supported_size(std::mt19937_64& draw) { return std::exp2(uniform(draw, 30, 38)); }
+
+int64_t row_at_end(Random& random)
+{
+    int length = int(random.below(41));
+    int64_t value;
+    switch (random.below(5)) {
+    case 0: value = length == 0 ? 0 : int64_t(1) << (length - 1); break;
+    case 1: value = (int64_t(1) << length) - 1; break;
+    case 2: value = (int64_t(1) << 39) - 1; break;
+    case 3: value = (length == 0 ? 0 : int64_t(1) << (length - 1)) + 1; break;
+    default: value = int64_t(random.next() & row_mask) >> (40 - std::max(length, 1)); break;
+    }
+    value = std::min<int64_t>(value, (int64_t(1) << 39) - 1);
+    if (random.chance(50))
+        value = value == (int64_t(1) << 39) - 1 && random.chance(30) ? -(int64_t(1) << 39) : -value;
+    return value;
+}
+
+Rows make_ray(Bench& bench, RayKind kind)
 {
     std::mt19937_64& draw = bench.draw;
     Random& random = bench.random;
+    double azimuth = uniform(draw, -pi_value, pi_value);
     switch (kind) {
+    case RayKind::supported:
+        return direction_rows(uniform(draw, 0, 97 * pi_value / 180), azimuth, supported_size(draw));
     case RayKind::sphere:
-        return normalized(draw, std::acos(uniform(draw, -1, 1)), uniform(draw, -pi_value, pi_value));
+        return direction_rows(std::acos(uniform(draw, -1, 1)), azimuth, supported_size(draw));
     case RayKind::axis: {
+        // exactly on the axis, or within 10^-7 to 0.03 rad of it on either side
+        if (random.chance(20)) {
+            int64_t size = std::llround(supported_size(draw));
+            return {0, 0, random.chance(50) ? size : -size};
+        }
         double angle = std::pow(10.0, uniform(draw, -7, -1.5));
-        return normalized(draw, random.chance(50) ? angle : pi_value - angle, uniform(draw, -pi_value, pi_value));
+        return direction_rows(random.chance(70) ? angle : pi_value - angle, azimuth, supported_size(draw));
     }
-    case RayKind::wide:
-        return normalized(draw, uniform(draw, 85, 180) * pi_value / 180, uniform(draw, -pi_value, pi_value));
+    case RayKind::wide: {
+        // around 95 degrees and past the clamp of the angle tables at c = -1/8
+        double angle = random.chance(70) ? uniform(draw, 93, 99) : uniform(draw, 85, 180);
+        return direction_rows(angle * pi_value / 180, azimuth, supported_size(draw));
+    }
     case RayKind::zero: {
-        // one or two components exactly zero, the others of either sign
-        std::array<int, 3> ray = normalized(draw, std::acos(uniform(draw, -1, 1)), uniform(draw, -pi_value, pi_value));
-        int pattern = int(random.below(6));
+        if (random.chance(30))
+            return {0, 0, 0};
+        Rows rows = direction_rows(std::acos(uniform(draw, -1, 1)), azimuth, supported_size(draw));
         static const int zeros[6][3] = {{1, 0, 0}, {0, 1, 0}, {0, 0, 1}, {1, 1, 0}, {1, 0, 1}, {0, 1, 1}};
+        int pattern = int(random.below(6));
         for (int axis = 0; axis < 3; axis++)
             if (zeros[pattern][axis])
-                ray[axis] = 0;
-        if (ray[0] == 0 && ray[1] == 0 && ray[2] == 0)
-            ray[2] = 8388607;
-        int largest = std::max({std::abs(ray[0]), std::abs(ray[1]), std::abs(ray[2])});
-        for (int& component : ray)
-            component = int(int64_t(component) * 8388607 / largest);
-        return ray;
+                rows[axis] = 0;
+        return rows;
     }
-    case RayKind::extreme: {
-        static const int values[] = {-8388608, 8388607, -8388607, -1, 0, 1, 4194304, -4194304};
-        std::array<int, 3> ray;
-        do {
-            for (int& component : ray)
-                component = values[random.below(8)];
-        } while (ray[0] == 0 && ray[1] == 0 && ray[2] == 0);
-        return ray;
+    case RayKind::ends:
+        return {row_at_end(random), row_at_end(random), row_at_end(random)};
+    case RayKind::small: {
+        // fewer than 18 bits, so that block normalization shifts left
+        double size = std::exp2(uniform(draw, 0, 18));
+        return direction_rows(std::acos(uniform(draw, -1, 1)), azimuth, size);
     }
     default: {
-        std::array<int, 3> ray;
-        do {
-            for (int& component : ray)
-                component = int(sign_extend(random.next(), 24));
-        } while (ray[0] == 0 && ray[1] == 0 && ray[2] == 0);
-        return ray;
+        Rows rows;
+        for (int64_t& row : rows)
+            row = sign_extend(random.next(), 40);
+        return rows;
     }
     }
 }
@@ -356,25 +379,23 @@ int main(int argc, char** argv)
         calibration_counts[int(kind)]++;
 
         for (int index = 0; index < per_calibration && done < count; index++, done++) {
-            static const int shares[] = {40, 15, 20, 10, 5, 10};
+            static const int shares[] = {35, 10, 10, 15, 5, 10, 5, 10};
             int pick = int(bench.random.below(100));
             int ray = 0;
             while (pick >= shares[ray]) {
                 pick -= shares[ray];
                 ray++;
             }
-            std::array<int, 3> normal = make_ray(bench, RayKind(ray));
+            Rows rows = make_ray(bench, RayKind(ray));
             ray_counts[ray]++;
-            bench.issue(int(bench.random.below(4)), normal[0], normal[1], normal[2]);
+            bench.issue(int(bench.random.below(4)), rows);
         }
 
         // one reset in mid-traffic, whose projections in flight must vanish
         if (bench.calibration == 3) {
             bench.drain();
-            for (int index = 0; index < latency / 2; index++) {
-                std::array<int, 3> normal = make_ray(bench, RayKind::sphere);
-                bench.issue(0, normal[0], normal[1], normal[2]);
-            }
+            for (int index = 0; index < latency / 2; index++)
+                bench.issue(0, make_ray(bench, RayKind::supported));
             bench.reset(3);
             for (int index = 0; index < latency + 2; index++)
                 bench.tick();
@@ -384,15 +405,16 @@ int main(int argc, char** argv)
     bench.drain();
 
     for (int kind = 0; kind < int(RayKind::count); kind++)
-        std::printf("  rays %-8s %ld\n", ray_names[kind], ray_counts[kind]);
+        std::printf("  rays %-10s %ld\n", ray_names[kind], ray_counts[kind]);
     for (int kind = 0; kind < int(CalibrationKind::count); kind++)
         std::printf("  calibrations %-12s %ld\n", calibration_names[kind], calibration_counts[kind]);
-    std::printf("  compared %ld of %ld issued (%ld before the reset dropped), %ld covered\n", bench.compared,
-                bench.issued, bench.issued - bench.compared, bench.covered);
+    std::printf("  compared %ld of %ld issued (%ld before the reset dropped), %ld covered, %ld saturated\n",
+                bench.compared, bench.issued, bench.issued - bench.compared, bench.covered, bench.saturated);
 
     bench.check.expect(bench.compared >= count, "only %ld of %ld projections compared", bench.compared, count);
     bench.check.expect(bench.covered > 0 && bench.covered < bench.compared, "coverage never changed (%ld covered)",
                        bench.covered);
+    bench.check.expect(bench.saturated > 0, "no projection saturated");
     bench.dut->final();
     return bench.check.finish();
 }
