@@ -20,14 +20,12 @@ module svm_projection #(
 
   import svm_projection_pkg::*;
 
-  localparam int LATENCY /*verilator public*/ = svm_projection_pkg::LATENCY;
 
-
-  // table words hold the entry above its step to the next entry, every table descending
-  localparam int ROOT_FRACTION_BITS = 10;
-  localparam int ROOT_STEP_BITS = 11;
-  localparam int ANGLE_FRACTION_BITS = 9;
-  localparam int ANGLE_STEP_BITS = 12;
+  // table words hold the base above its unsigned step to the end of the interval
+  localparam int STEP_BITS = 14;
+  localparam int ROOT_BASE_BITS = 22;
+  localparam int SQUARE_BASE_BITS = 20;
+  localparam int RATIO_BASE_BITS = 21;
 
   // valid, with the outputs of before a reset held back for LATENCY cycles
   logic delayed_valid;
@@ -155,61 +153,62 @@ module svm_projection #(
     length <= 38'(partial) + 38'(square_z);
   end
 
-  // reciprocal root of the length taken to [1, 4) by an even shift
+  // reciprocal root, the length taken to a mantissa in [2^34, 2^36) by an even shift
   logic high_12;
   logic [8:0] root_index;
-  logic [ROOT_FRACTION_BITS-1:0] root_fraction_12;
-  wire [37:0] mantissa = length[37:36] != 2'b00 ? length : length << 2;
+  logic [17:0] root_fraction_12;
+  wire [35:0] mantissa = length[37:36] != 2'b00 ? length[37:2] : length[35:0];
 
   always_ff @(posedge clk) begin
     high_12 <= length[37:36] != 2'b00;
-    root_index <= {mantissa[37:36] - 2'd1, mantissa[35:29]};
-    root_fraction_12 <= mantissa[28:29-ROOT_FRACTION_BITS];
+    root_index <= {mantissa[35], mantissa[35] ? mantissa[34:27] : mantissa[33:26]};
+    root_fraction_12 <= mantissa[35] ? mantissa[26:9] : mantissa[25:8];
   end
 
   logic [35:0] root_word;
-  logic [ROOT_FRACTION_BITS-1:0] root_fraction [2];
-  logic [17:0] root_base [2];
-  logic [ROOT_STEP_BITS+ROOT_FRACTION_BITS-1:0] root_step;
+  logic [17:0] root_fraction [2];
+  logic [ROOT_BASE_BITS-1:0] root_base [2];
+  logic [STEP_BITS+17:0] root_step;
+  logic [ROOT_BASE_BITS-1:0] root_falling;
   logic [17:0] root;
 
-  svm_projection_table #(.FILE({TABLES, "projection_rsqrt.mem"})) root_table (
+  svm_projection_table #(.FILE({TABLES, "geometry_rsqrt.mem"})) root_table (
     .clk(clk), .address(root_index), .data(root_word)
   );
 
   always_ff @(posedge clk) begin
     root_fraction[0] <= root_fraction_12;
     root_fraction[1] <= root_fraction[0];
-    root_base[0] <= root_word[35:18];
+    root_base[0] <= root_word[STEP_BITS +: ROOT_BASE_BITS];
     root_base[1] <= root_base[0];
   end
 
-  svm_resampler_multiplier #(
-    .A_BITS(ROOT_STEP_BITS), .B_BITS(ROOT_FRACTION_BITS), .A_SIGNED(1'b0), .B_SIGNED(1'b0)
-  ) root_product (
-    .clk(clk), .a(root_word[ROOT_STEP_BITS-1:0]), .b(root_fraction[1]), .product(root_step)
+  svm_resampler_multiplier #(.A_BITS(STEP_BITS), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) root_multiplier (
+    .clk(clk), .a(root_word[STEP_BITS-1:0]), .b(root_fraction[1]), .product(root_step)
   );
 
   // T - rnd(s f, F) is floor((T 2^F + 2^(F-1) - 1 - s f) / 2^F), one carry chain
-  localparam logic [ROOT_FRACTION_BITS-1:0] ROOT_BELOW = ROOT_FRACTION_BITS'((1 << (ROOT_FRACTION_BITS - 1)) - 1);
-  wire [17+ROOT_FRACTION_BITS:0] root_sum = {root_base[1], ROOT_BELOW} - (18 + ROOT_FRACTION_BITS)'(root_step);
+  wire [ROOT_BASE_BITS+17:0] root_difference = {root_base[1], 18'h1ffff} - (ROOT_BASE_BITS + 18)'(root_step);
+  wire [18:0] root_rounded = 19'(root_falling[ROOT_BASE_BITS-1:3]) + 19'(root_falling[2]);
 
-  always_ff @(posedge clk) root <= root_sum[17+ROOT_FRACTION_BITS:ROOT_FRACTION_BITS];
+  always_ff @(posedge clk) begin
+    root_falling <= root_difference[ROOT_BASE_BITS+17:18];
+    root <= root_rounded[18] ? 18'h3ffff : root_rounded[17:0];
+  end
 
-  // cosine of the off-axis angle, u1.17
+  // cosine of the off-axis angle in 2^-20
   logic [17:0] normal_z_late;
   logic [35:0] cosine_product;
-  logic high_19;
-  logic [18:0] cosine_rounded;
-  logic [17:0] cosine;
-  logic [17:0] position;
+  logic high_20;
+  logic [21:0] cosine_rounded;
+  logic [20:0] cosine;
 
   svm_projection_delay #(.WIDTH(18), .DEPTH(STAGE_ROOT - STAGE_NORMAL)) normal_z_delay (
     .clk(clk), .in_data(normal_7[2]), .out_data(normal_z_late)
   );
 
   svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_COSINE_PRODUCT - STAGE_ROOT_INDEX), .REGISTERS(1'b1)) high_delay (
-    .clk(clk), .in_data(high_12), .out_data(high_19)
+    .clk(clk), .in_data(high_12), .out_data(high_20)
   );
 
   svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) cosine_multiplier (
@@ -217,65 +216,71 @@ module svm_projection #(
   );
 
   // rnd(p, s) is (p >> s) + p[s-1], so a variable s costs a multiplexer ahead of one incrementer
-  wire [18:0] cosine_shifted = high_19 ? 19'(cosine_product[35:18]) : cosine_product[35:17];
+  wire [21:0] cosine_shifted = high_20 ? 22'(cosine_product[35:15]) : cosine_product[35:14];
 
   always_ff @(posedge clk) begin
-    cosine_rounded <= 19'(cosine_shifted[18:1]) + 19'(cosine_shifted[0]);
-    cosine <= cosine_rounded > 19'(1 << 17) ? 18'(1 << 17) : 18'(cosine_rounded);
+    cosine_rounded <= 22'(cosine_shifted[21:1]) + 22'(cosine_shifted[0]);
+    cosine <= cosine_rounded > 22'(1 << 20) ? 21'(1 << 20) : 21'(cosine_rounded);
   end
 
-  // table position of c + 1/8, clamped at c = -1/8
+  // table row and part of c + 1/8, 2^-8 rows below c = 1/2 and 2^-7 rows above, clamped at
+  // c = -1/8
+  logic [7:0] angle_row;
+  logic [11:0] angle_part_23;
+  wire upper = !sign_z && cosine[20:19] != 2'b00;
+  wire [20:0] position = !sign_z ? 21'(1 << 17) + cosine : cosine >= 21'(1 << 17) ? '0 : 21'(1 << 17) - cosine;
+
   always_ff @(posedge clk) begin
-    if (!sign_z) position <= 18'(1 << 14) + cosine;
-    else if (cosine >= 18'(1 << 14)) position <= '0;
-    else position <= 18'(1 << 14) - cosine;
+    angle_row <= upper ? 8'(cosine[20:13]) + 8'd96 : 8'(position[19:12]);
+    angle_part_23 <= upper ? cosine[12:1] : position[11:0];
   end
 
-  // a^2 / 4 and a / sin a from their tables
+  // a^2 / 4 and a / sin a, read at the same place
   logic [35:0] square_word, ratio_word;
-  logic [ANGLE_FRACTION_BITS-1:0] angle_fraction [2];
-  logic [17:0] square_base [2];
-  logic [17:0] ratio_base [2];
-  logic [ANGLE_STEP_BITS+ANGLE_FRACTION_BITS-1:0] square_step, ratio_step;
+  logic [11:0] angle_part [2];
+  logic [SQUARE_BASE_BITS-1:0] square_base [2];
+  logic [RATIO_BASE_BITS-1:0] ratio_base [2];
+  logic [STEP_BITS+11:0] square_step, ratio_step;
+  logic [SQUARE_BASE_BITS-1:0] square_falling;
+  logic [RATIO_BASE_BITS-1:0] ratio_falling;
   logic [17:0] quarter [STAGE_ANGLE:STAGE_ANGLE+HORNER_STEPS*HORNER_STRIDE];
-  logic [17:0] angle_ratio;
+  logic [17:0] over_sine;
 
-  svm_projection_table #(.FILE({TABLES, "projection_angle_square.mem"})) square_table (
-    .clk(clk), .address(position[17:ANGLE_FRACTION_BITS]), .data(square_word)
+  svm_projection_table #(.FILE({TABLES, "geometry_angle_square.mem"}), .ADDRESS_BITS(8)) square_table (
+    .clk(clk), .address(angle_row), .data(square_word)
   );
 
-  svm_projection_table #(.FILE({TABLES, "projection_angle_ratio.mem"})) ratio_table (
-    .clk(clk), .address(position[17:ANGLE_FRACTION_BITS]), .data(ratio_word)
+  svm_projection_table #(.FILE({TABLES, "geometry_angle_over_sine.mem"}), .ADDRESS_BITS(8)) ratio_table (
+    .clk(clk), .address(angle_row), .data(ratio_word)
   );
 
   always_ff @(posedge clk) begin
-    angle_fraction[0] <= position[ANGLE_FRACTION_BITS-1:0];
-    angle_fraction[1] <= angle_fraction[0];
-    square_base[0] <= square_word[35:18];
+    angle_part[0] <= angle_part_23;
+    angle_part[1] <= angle_part[0];
+    square_base[0] <= square_word[STEP_BITS +: SQUARE_BASE_BITS];
     square_base[1] <= square_base[0];
-    ratio_base[0] <= ratio_word[35:18];
+    ratio_base[0] <= ratio_word[STEP_BITS +: RATIO_BASE_BITS];
     ratio_base[1] <= ratio_base[0];
   end
 
-  svm_resampler_multiplier #(
-    .A_BITS(ANGLE_STEP_BITS), .B_BITS(ANGLE_FRACTION_BITS), .A_SIGNED(1'b0), .B_SIGNED(1'b0)
-  ) square_product (
-    .clk(clk), .a(square_word[ANGLE_STEP_BITS-1:0]), .b(angle_fraction[1]), .product(square_step)
+  svm_resampler_multiplier #(.A_BITS(STEP_BITS), .B_BITS(12), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) square_multiplier (
+    .clk(clk), .a(square_word[STEP_BITS-1:0]), .b(angle_part[1]), .product(square_step)
   );
 
-  svm_resampler_multiplier #(
-    .A_BITS(ANGLE_STEP_BITS), .B_BITS(ANGLE_FRACTION_BITS), .A_SIGNED(1'b0), .B_SIGNED(1'b0)
-  ) ratio_product (
-    .clk(clk), .a(ratio_word[ANGLE_STEP_BITS-1:0]), .b(angle_fraction[1]), .product(ratio_step)
+  svm_resampler_multiplier #(.A_BITS(STEP_BITS), .B_BITS(12), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) ratio_multiplier (
+    .clk(clk), .a(ratio_word[STEP_BITS-1:0]), .b(angle_part[1]), .product(ratio_step)
   );
 
-  localparam logic [ANGLE_FRACTION_BITS-1:0] ANGLE_BELOW = ANGLE_FRACTION_BITS'((1 << (ANGLE_FRACTION_BITS - 1)) - 1);
-  wire [17+ANGLE_FRACTION_BITS:0] square_interpolated = {square_base[1], ANGLE_BELOW} - (18 + ANGLE_FRACTION_BITS)'(square_step);
-  wire [17+ANGLE_FRACTION_BITS:0] ratio_interpolated = {ratio_base[1], ANGLE_BELOW} - (18 + ANGLE_FRACTION_BITS)'(ratio_step);
+  wire [SQUARE_BASE_BITS+11:0] square_difference = {square_base[1], 12'h7ff} - (SQUARE_BASE_BITS + 12)'(square_step);
+  wire [RATIO_BASE_BITS+11:0] ratio_difference = {ratio_base[1], 12'h7ff} - (RATIO_BASE_BITS + 12)'(ratio_step);
+  wire [18:0] square_rounded = 19'(square_falling[SQUARE_BASE_BITS-1:2]) + 19'(square_falling[1]);
+  wire [18:0] ratio_rounded = 19'(ratio_falling[RATIO_BASE_BITS-1:3]) + 19'(ratio_falling[2]);
 
   always_ff @(posedge clk) begin
-    quarter[STAGE_ANGLE] <= square_interpolated[17+ANGLE_FRACTION_BITS:ANGLE_FRACTION_BITS];
-    angle_ratio <= ratio_interpolated[17+ANGLE_FRACTION_BITS:ANGLE_FRACTION_BITS];
+    square_falling <= square_difference[SQUARE_BASE_BITS+11:12];
+    ratio_falling <= ratio_difference[RATIO_BASE_BITS+11:12];
+    quarter[STAGE_ANGLE] <= square_rounded[18] ? 18'h3ffff : square_rounded[17:0];
+    over_sine <= ratio_rounded[18] ? 18'h3ffff : ratio_rounded[17:0];
     for (int stage = STAGE_ANGLE + 1; stage <= STAGE_ANGLE + HORNER_STEPS * HORNER_STRIDE; stage++)
       quarter[stage] <= quarter[stage-1];
   end
@@ -286,10 +291,9 @@ module svm_projection #(
     return value[17:0];
   endfunction
 
+  logic signed [17:0] highest;
   logic signed [17:0] horner [HORNER_STEPS+1];
   logic signed [35:0] horner_product [HORNER_STEPS+1];
-
-  logic signed [17:0] highest;
 
   always_ff @(posedge clk) begin
     highest <= cameras[camera[STAGE_ANGLE-2]].poly[4];
@@ -318,102 +322,176 @@ module svm_projection #(
     end
   end
 
-  logic signed [17:0] term;
+  // r / a in 2^-18 less one half, held to [0, 2^18 - 1]
+  logic signed [17:0] tail;
   logic signed [17:0] linear;
-  logic signed [19:0] ratio_sum;
-  logic [17:0] ratio;
+  logic signed [20:0] linear_offset;
+  logic signed [21:0] ratio;
+  logic [17:0] ratio_part;
 
   always_ff @(posedge clk) begin
-    term <= $signed(horner_product[HORNER_STEPS][35:18]) + 18'(horner_product[HORNER_STEPS][17]);
-    linear <= cameras[camera[STAGE_TERM-1]].poly[0];
-    ratio_sum <= 20'($signed({linear, 1'b0})) + 20'(term >>> 1) + 20'(term[0]);
-    if (ratio_sum[19]) ratio <= '0;
-    else if (ratio_sum[18]) ratio <= 18'h3ffff;
-    else ratio <= ratio_sum[17:0];
+    tail <= $signed(horner_product[HORNER_STEPS][35:18]) + 18'(horner_product[HORNER_STEPS][17]);
+    linear <= cameras[camera[STAGE_TAIL-2]].poly[0];
+    linear_offset <= $signed({linear, 2'b00}) - 21'sd131072;
+    ratio <= 22'(linear_offset) + 22'(tail);
+    if (ratio[21]) ratio_part <= '0;
+    else if (ratio[20:18] != '0) ratio_part <= 18'h3ffff;
+    else ratio_part <= ratio[17:0];
   end
 
-  // lens term r / sin a
-  logic [17:0] angle_ratio_late;
+  // lens term r / sin a in 2^-35, held below 2^36
+  logic [17:0] over_sine_late [3];
   logic [35:0] lens_product;
-  logic [18:0] lens_rounded;
-  logic [17:0] lens;
+  logic [36:0] lens_sum;
+  logic [35:0] lens;
+  logic [17:0] lens_rounded;
 
-  svm_projection_delay #(.WIDTH(18), .DEPTH(STAGE_RATIO - STAGE_ANGLE)) angle_ratio_delay (
-    .clk(clk), .in_data(angle_ratio), .out_data(angle_ratio_late)
+  svm_projection_delay #(.WIDTH(18), .DEPTH(STAGE_RATIO_PART - STAGE_ANGLE)) over_sine_delay (
+    .clk(clk), .in_data(over_sine), .out_data(over_sine_late[0])
   );
 
   svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) lens_multiplier (
-    .clk(clk), .a(angle_ratio_late), .b(ratio), .product(lens_product)
+    .clk(clk), .a(over_sine_late[0]), .b(ratio_part), .product(lens_product)
   );
 
+  wire [18:0] lens_top = 19'(lens[35:18]) + 19'(lens[17]);
+
   always_ff @(posedge clk) begin
-    lens_rounded <= lens_product[35:17] + 19'(lens_product[16]);
-    lens <= lens_rounded[18] ? 18'h3ffff : lens_rounded[17:0];
+    over_sine_late[1] <= over_sine_late[0];
+    over_sine_late[2] <= over_sine_late[1];
+    lens_sum <= 37'(lens_product) + {2'b00, over_sine_late[2], 17'd0};
+    lens <= lens_sum[36] ? '1 : lens_sum[35:0];
+    lens_rounded <= lens_top[18] ? 18'h3ffff : lens_top[17:0];
   end
 
-  // gain over |N| and the focal scales
+  // gain over |N|, normalized to 18 bits, as an 18 x 36 product on two multipliers
   logic [17:0] root_late;
-  logic [35:0] gain_product;
+  logic [35:0] gain_low, gain_high;
+  logic [35:0] gain_sum;
+  logic [18:0] gain_window;
+  logic [1:0] gain_extra_window;
   logic [17:0] gain;
-  logic [17:0] scale_x, scale_y;
-  logic [35:0] focal_product_x, focal_product_y;
-  logic [17:0] focal_x, focal_y;
+  logic [1:0] gain_extra;
 
   svm_projection_delay #(.WIDTH(18), .DEPTH(STAGE_LENS - STAGE_ROOT)) root_delay (
     .clk(clk), .in_data(root), .out_data(root_late)
   );
 
-  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) gain_multiplier (
-    .clk(clk), .a(root_late), .b(lens), .product(gain_product)
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) gain_multiplier_low (
+    .clk(clk), .a(root_late), .b(lens[17:0]), .product(gain_low)
   );
 
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) gain_multiplier_high (
+    .clk(clk), .a(root_late), .b(lens[35:18]), .product(gain_high)
+  );
+
+  // The root is at least 2^17 and the lens at least 2^34, so the product has 52 to 54 bits
+  // and the normalizing shift is 34 to 36. The sum holds product bits 53 to 18.
   always_ff @(posedge clk) begin
-    gain <= gain_product[35:18] + 18'(gain_product[17]);
+    gain_sum <= gain_high + 36'(gain_low[35:18]);
+    if (gain_sum[35]) begin
+      gain_window <= gain_sum[35:17];
+      gain_extra_window <= 2'd2;
+    end else if (gain_sum[34]) begin
+      gain_window <= gain_sum[34:16];
+      gain_extra_window <= 2'd1;
+    end else begin
+      gain_window <= gain_sum[33:15];
+      gain_extra_window <= 2'd0;
+    end
+    if (&gain_window) begin
+      gain <= 18'h20000;
+      gain_extra <= gain_extra_window + 2'd1;
+    end else begin
+      gain <= gain_window[18:1] + 18'(gain_window[0]);
+      gain_extra <= gain_extra_window;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // nonzero rays in flight, for the assertions alone
+  logic [STAGE_GAIN_SUM:1] checked;
+
+  always_ff @(posedge clk) begin
+    checked <= {checked[STAGE_GAIN_SUM-1:1], in_valid && (in_q[0] != '0 || in_q[1] != '0 || in_q[2] != '0)};
+    if (checked[STAGE_GAIN_SUM]) assert (gain_sum[35:33] != '0) else $error("svm_projection: gain below 2^51");
+  end
+`endif
+
+  // focal scales, each gain an 18 x 36 product again
+  logic [17:0] scale_x, scale_y;
+  logic [35:0] focal_x, focal_y;
+  logic high_late;
+  logic [2:0] offset_shift [STAGE_GAIN+1:STAGE_OFFSET_SUM];
+
+  always_ff @(posedge clk) begin
     scale_x <= cameras[camera[STAGE_GAIN-1]].scale_x;
     scale_y <= cameras[camera[STAGE_GAIN-1]].scale_y;
   end
 
   svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) focal_multiplier_x (
-    .clk(clk), .a(scale_x), .b(gain), .product(focal_product_x)
+    .clk(clk), .a(scale_x), .b(gain), .product(focal_x)
   );
 
   svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) focal_multiplier_y (
-    .clk(clk), .a(scale_y), .b(gain), .product(focal_product_y)
+    .clk(clk), .a(scale_y), .b(gain), .product(focal_y)
+  );
+
+  // offsets round by 53 + half exponent - gain shift, 33 to 37, kept as that less 33
+  svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_GAIN - STAGE_COSINE_PRODUCT), .REGISTERS(1'b1)) high_late_delay (
+    .clk(clk), .in_data(high_20), .out_data(high_late)
   );
 
   always_ff @(posedge clk) begin
-    focal_x <= focal_product_x[35:18] + 18'(focal_product_x[17]);
-    focal_y <= focal_product_y[35:18] + 18'(focal_product_y[17]);
+    offset_shift[STAGE_GAIN+1] <= 3'd3 + 3'(high_late) - 3'(gain_extra);
+    for (int stage = STAGE_GAIN + 2; stage <= STAGE_OFFSET_SUM; stage++) offset_shift[stage] <= offset_shift[stage-1];
   end
 
   // offsets from the principal point
   logic [17:0] normal_x_late, normal_y_late;
-  logic high_late;
-  logic [35:0] offset_product_x, offset_product_y;
-  logic [20:0] offset_x, offset_y;
+  logic [35:0] offset_low_x, offset_high_x, offset_low_y, offset_high_y;
+  logic [35:0] offset_sum_x, offset_sum_y;
+  logic [21:0] offset_window_x, offset_window_y;
+  logic [21:0] offset_x, offset_y;
 
-  svm_projection_delay #(.WIDTH(36), .DEPTH(STAGE_FOCAL - STAGE_NORMAL)) normal_delay (
+  svm_projection_delay #(.WIDTH(36), .DEPTH(STAGE_FOCAL_PRODUCTS - STAGE_NORMAL)) normal_delay (
     .clk(clk), .in_data({normal_7[1], normal_7[0]}), .out_data({normal_y_late, normal_x_late})
   );
 
-  svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_OFFSET_PRODUCTS - STAGE_COSINE_PRODUCT), .REGISTERS(1'b1)) high_late_delay (
-    .clk(clk), .in_data(high_19), .out_data(high_late)
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) offset_multiplier_low_x (
+    .clk(clk), .a(normal_x_late), .b(focal_x[17:0]), .product(offset_low_x)
   );
 
-  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) offset_multiplier_x (
-    .clk(clk), .a(normal_x_late), .b(focal_x), .product(offset_product_x)
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) offset_multiplier_high_x (
+    .clk(clk), .a(normal_x_late), .b(focal_x[35:18]), .product(offset_high_x)
   );
 
-  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) offset_multiplier_y (
-    .clk(clk), .a(normal_y_late), .b(focal_y), .product(offset_product_y)
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) offset_multiplier_low_y (
+    .clk(clk), .a(normal_y_late), .b(focal_y[17:0]), .product(offset_low_y)
   );
 
-  wire [20:0] offset_shifted_x = high_late ? 21'(offset_product_x[35:16]) : offset_product_x[35:15];
-  wire [20:0] offset_shifted_y = high_late ? 21'(offset_product_y[35:16]) : offset_product_y[35:15];
+  svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) offset_multiplier_high_y (
+    .clk(clk), .a(normal_y_late), .b(focal_y[35:18]), .product(offset_high_y)
+  );
+
+  // the sums hold product bits 53 to 18, and rnd(p, s) is (p >> (s - 1) + 1) >> 1
+  function automatic logic [21:0] offset_bits(input logic [35:0] sum, input logic [2:0] shift);
+    case (shift)
+      3'd0: return sum[35:14];
+      3'd1: return 22'(sum[35:15]);
+      3'd2: return 22'(sum[35:16]);
+      3'd3: return 22'(sum[35:17]);
+      default: return 22'(sum[35:18]);
+    endcase
+  endfunction
 
   always_ff @(posedge clk) begin
-    offset_x <= 21'(offset_shifted_x[20:1]) + 21'(offset_shifted_x[0]);
-    offset_y <= 21'(offset_shifted_y[20:1]) + 21'(offset_shifted_y[0]);
+    offset_sum_x <= offset_high_x + 36'(offset_low_x[35:18]);
+    offset_sum_y <= offset_high_y + 36'(offset_low_y[35:18]);
+    offset_window_x <= offset_bits(offset_sum_x, offset_shift[STAGE_OFFSET_SUM]);
+    offset_window_y <= offset_bits(offset_sum_y, offset_shift[STAGE_OFFSET_SUM]);
+    offset_x <= 22'(offset_window_x[21:1]) + 22'(offset_window_x[0]);
+    offset_y <= 22'(offset_window_y[21:1]) + 22'(offset_window_y[0]);
   end
 
   // source coordinates, saturation and the window rule of the tile cache
@@ -435,8 +513,8 @@ module svm_projection #(
     return value[20:0];
   endfunction
 
-  svm_projection_delay #(.WIDTH(18), .DEPTH(STAGE_SATURATED - STAGE_LENS)) lens_delay (
-    .clk(clk), .in_data(lens), .out_data(lens_late)
+  svm_projection_delay #(.WIDTH(18), .DEPTH(STAGE_SATURATED - STAGE_LENS_ROUNDED)) lens_delay (
+    .clk(clk), .in_data(lens_rounded), .out_data(lens_late)
   );
 
   always_ff @(posedge clk) begin

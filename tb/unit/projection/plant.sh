@@ -35,18 +35,22 @@ plant() {
 plant normalization "s/aligned_6\[row\]\[18:1\] + 18'(aligned_6\[row\]\[0\])/aligned_6[row][18:1]/"
 # no clamp where the normalization rounds up to 2^18
 plant clamp "s/normal_7\[row\] <= &aligned_6\[row\] ?/normal_7[row] <= 1'b0 ?/"
-# cosines below -1/8 no longer held at the end of the angle tables
-plant angle-clamp "s/else if (cosine >= 18'(1 << 14)) position <= '0;/else if (cosine >= 18'(1 << 15)) position <= '0;/"
+# inverse root truncated instead of rounded to 18 bits
+plant root "s/19'(root_falling\[2\])/19'(1'b0)/"
+# cosines below -1\/8 no longer held at the end of the angle tables
+plant angle-clamp "s/cosine >= 21'(1 << 17) ? '0/cosine >= 21'(1 << 18) ? '0/"
 # rounding half of a Horner step dropped
-plant horner "s/SHIFT'(0), 1'b1, 17'd0/SHIFT'(0), 1'b0, 17'd0/"
-# r \/ a no longer held at zero when the polynomial goes negative
-plant ratio "s/if (ratio_sum < 0) ratio <= '0;/if (1'b0) ratio <= '0;/"
-# lens term wraps instead of saturating
-plant lens "s/lens <= lens_rounded\[18\] ? 18'h3ffff : lens_rounded\[17:0\];/lens <= lens_rounded[17:0];/"
+plant horner "s/28'(horner_product\[step\]\[17\])/28'(1'b0)/"
+# r \/ a below one half no longer held at one half
+plant ratio "s/if (ratio\[21\]) ratio_part <= '0;/if (1'b0) ratio_part <= '0;/"
+# lens term wraps at 2^36 instead of saturating
+plant lens "s/lens <= lens_sum\[36\] ? '1 : lens_sum\[35:0\];/lens <= lens_sum[35:0];/"
+# gain rounded up to 2^18 kept in 18 bits instead of renormalized
+plant gain "s/if (&gain_window) begin/if (1'b0) begin/"
 # the length's shift flag reaches the offsets one projection late
-plant shift "s/DEPTH(STAGE_OFFSET_PRODUCTS - STAGE_COSINE_PRODUCT)/DEPTH(STAGE_OFFSET_PRODUCTS - STAGE_COSINE_PRODUCT + 1)/"
+plant shift "s/DEPTH(STAGE_GAIN - STAGE_COSINE_PRODUCT)/DEPTH(STAGE_GAIN - STAGE_COSINE_PRODUCT + 1)/"
 # saturation one below the top of the range
-plant saturation "s/if (value > 23'sd1048575) return 21'sd1048575;/if (value > 23'sd1048574) return 21'sd1048574;/"
+plant saturation "s/return {value\[22\], {20{!value\[22\]}}};/return {value[22], {19{!value[22]}}, 1'b0};/"
 # window one row too deep at the bottom edge
 plant window "s/LAST_ROW = CAMERA_HEIGHT - 3/LAST_ROW = CAMERA_HEIGHT - 2/"
 

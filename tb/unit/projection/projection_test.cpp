@@ -10,7 +10,7 @@
 #include <string>
 
 #include "Vsvm_projection.h"
-#include "Vsvm_projection_svm_projection.h"
+#include "Vsvm_projection_svm_projection_pkg.h"
 #include "verilated.h"
 
 #include "bits.h"
@@ -30,7 +30,7 @@ namespace {
 using svm::geometry::Registers;
 using namespace geometry_cases;
 
-constexpr int latency = Vsvm_projection_svm_projection::LATENCY;
+constexpr int latency = Vsvm_projection_svm_projection_pkg::LATENCY;
 constexpr double pi_value = 3.14159265358979323846;
 constexpr int64_t row_mask = (int64_t(1) << 40) - 1;
 constexpr int32_t coordinate_high = (1 << 20) - 1;
