@@ -61,23 +61,29 @@ module svm_projection #(
   logic [2:0] sign_2;
   logic [39:0] magnitude_2 [3];
   logic [39:0] magnitude_3 [3];
-  logic [39:0] combined_3;
 
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 3; row++) begin
+  for (genvar row = 0; row < 3; row++) begin : g_magnitude
+    logic signed [39:0] negated;
+
+    // -(-2^39) wraps to 2^39, which is the right magnitude read unsigned
+    svm_projection_add_subtract #(.WIDTH(40)) magnitude (
+      .value('0), .step(q_1[row]), .operation(q_1[row][39]), .sum(negated)
+    );
+
+    always_ff @(posedge clk) begin
       q_1[row] <= in_q[row];
       sign_2[row] <= q_1[row][39];
-      magnitude_2[row] <= q_1[row][39] ? 40'(-q_1[row]) : 40'(q_1[row]);
+      magnitude_2[row] <= negated;
       magnitude_3[row] <= magnitude_2[row];
     end
-    combined_3 <= magnitude_2[0] | magnitude_2[1] | magnitude_2[2];
   end
 
   // block normalization, the largest magnitude's top bit taken to bit 39 by whole bytes and
   // then by bits, so that bits 39 to 21 hold floor(|Q| / 2^(n-1))
-  logic [4:0] occupied_4;
-  logic [2:0] byte_zeros_4 [5];
-  logic [39:0] magnitude_4 [3];
+  wire [39:0] combined = magnitude_2[0] | magnitude_2[1] | magnitude_2[2];
+  logic [4:0] top_byte;
+  logic [2:0] byte_zeros [5];
+  logic zero_3;
 
   function automatic logic [2:0] leading_zeros(input logic [7:0] value);
     for (int bit_index = 7; bit_index > 0; bit_index--)
@@ -87,35 +93,40 @@ module svm_projection #(
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 5; index++) begin
-      occupied_4[index] <= combined_3[8*index +: 8] != '0;
-      byte_zeros_4[index] <= leading_zeros(combined_3[8*index +: 8]);
+      top_byte[index] <= combined[8*index +: 8] != '0 && (combined >> (8 * index + 8)) == '0;
+      byte_zeros[index] <= leading_zeros(combined[8*index +: 8]);
     end
-    magnitude_4 <= magnitude_3;
+    zero_3 <= combined == '0;
   end
 
-  logic [25:0] coarse_5 [3];
-  logic [2:0] fine_5;
-  logic zero_5;
+  logic [25:0] coarse [3];
+  logic [2:0] fine;
+  logic [25:0] coarse_4 [3];
+  logic [2:0] fine_4;
+
+  always_comb begin
+    fine = '0;
+    for (int index = 0; index < 5; index++)
+      if (top_byte[index]) fine = fine | byte_zeros[index];
+    for (int row = 0; row < 3; row++) begin
+      coarse[row] = '0;
+      for (int index = 0; index < 5; index++)
+        if (top_byte[index]) coarse[row] = coarse[row] | 26'((magnitude_3[row] << 8 * (4 - index)) >> 14);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    zero_5 <= occupied_4 == '0;
-    fine_5 <= byte_zeros_4[0];
-    for (int row = 0; row < 3; row++) coarse_5[row] <= '0;
-    for (int index = 0; index < 5; index++) begin
-      if (occupied_4[index]) begin
-        fine_5 <= byte_zeros_4[index];
-        for (int row = 0; row < 3; row++) coarse_5[row] <= 26'((magnitude_4[row] << 8 * (4 - index)) >> 14);
-      end
-    end
+    fine_4 <= fine;
+    coarse_4 <= coarse;
   end
 
-  logic [18:0] aligned_6 [3];
-  logic [17:0] normal_7 [3];
+  logic [18:0] aligned_5 [3];
+  logic [17:0] normal_6 [3];
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 3; row++) begin
-      aligned_6[row] <= 19'((coarse_5[row] << fine_5) >> 7);
-      normal_7[row] <= &aligned_6[row] ? aligned_6[row][18:1] : aligned_6[row][18:1] + 18'(aligned_6[row][0]);
+      aligned_5[row] <= 19'((coarse_4[row] << fine_4) >> 7);
+      normal_6[row] <= aligned_5[row][18:1] + 18'(aligned_5[row][0] && !(&aligned_5[row][18:1]));
     end
   end
 
@@ -123,8 +134,8 @@ module svm_projection #(
   logic [1:0] sign_late;
   logic sign_z;
 
-  svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_SATURATED - STAGE_COARSE), .REGISTERS(1'b1)) zero_delay (
-    .clk(clk), .in_data(zero_5), .out_data(zero)
+  svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_SATURATED - STAGE_BYTES), .REGISTERS(1'b1)) zero_delay (
+    .clk(clk), .in_data(zero_3), .out_data(zero)
   );
 
   svm_projection_delay #(.WIDTH(2), .DEPTH(STAGE_OFFSET - STAGE_MAGNITUDE), .REGISTERS(1'b1)) sign_delay (
@@ -143,7 +154,7 @@ module svm_projection #(
 
   for (genvar row = 0; row < 3; row++) begin : g_square
     svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) multiplier (
-      .clk(clk), .a(normal_7[row]), .b(normal_7[row]), .product(square[row])
+      .clk(clk), .a(normal_6[row]), .b(normal_6[row]), .product(square[row])
     );
   end
 
@@ -204,7 +215,7 @@ module svm_projection #(
   logic [20:0] cosine;
 
   svm_projection_delay #(.WIDTH(18), .DEPTH(STAGE_ROOT - STAGE_NORMAL)) normal_z_delay (
-    .clk(clk), .in_data(normal_7[2]), .out_data(normal_z_late)
+    .clk(clk), .in_data(normal_6[2]), .out_data(normal_z_late)
   );
 
   svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_COSINE_PRODUCT - STAGE_ROOT_INDEX), .REGISTERS(1'b1)) high_delay (
@@ -228,7 +239,12 @@ module svm_projection #(
   logic [7:0] angle_row;
   logic [11:0] angle_part_23;
   wire upper = !sign_z && cosine[20:19] != 2'b00;
-  wire [20:0] position = !sign_z ? 21'(1 << 17) + cosine : cosine >= 21'(1 << 17) ? '0 : 21'(1 << 17) - cosine;
+  logic signed [21:0] position_sum;
+  wire [20:0] position = position_sum[21] ? '0 : position_sum[20:0];
+
+  svm_projection_add_subtract #(.WIDTH(22)) position_add (
+    .value(22'sd131072), .step(22'(cosine)), .operation(sign_z), .sum(position_sum)
+  );
 
   always_ff @(posedge clk) begin
     angle_row <= upper ? 8'(cosine[20:13]) + 8'd96 : 8'(position[19:12]);
@@ -455,7 +471,7 @@ module svm_projection #(
   logic [21:0] offset_x, offset_y;
 
   svm_projection_delay #(.WIDTH(36), .DEPTH(STAGE_FOCAL_PRODUCTS - STAGE_NORMAL)) normal_delay (
-    .clk(clk), .in_data({normal_7[1], normal_7[0]}), .out_data({normal_y_late, normal_x_late})
+    .clk(clk), .in_data({normal_6[1], normal_6[0]}), .out_data({normal_y_late, normal_x_late})
   );
 
   svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) offset_multiplier_low_x (
@@ -501,11 +517,21 @@ module svm_projection #(
   logic in_range;
   logic [17:0] lens_late;
 
+  logic signed [22:0] coordinate_sum_u, coordinate_sum_v;
+
+  svm_projection_add_subtract #(.WIDTH(23)) coordinate_add_u (
+    .value(23'(center_x)), .step(23'(offset_x)), .operation(sign_late[0]), .sum(coordinate_sum_u)
+  );
+
+  svm_projection_add_subtract #(.WIDTH(23)) coordinate_add_v (
+    .value(23'(center_y)), .step(23'(offset_y)), .operation(sign_late[1]), .sum(coordinate_sum_v)
+  );
+
   always_ff @(posedge clk) begin
     center_x <= cameras[camera[STAGE_OFFSET-1]].center_x;
     center_y <= cameras[camera[STAGE_OFFSET-1]].center_y;
-    coordinate_u <= sign_late[0] ? 23'(center_x) - 23'(offset_x) : 23'(center_x) + 23'(offset_x);
-    coordinate_v <= sign_late[1] ? 23'(center_y) - 23'(offset_y) : 23'(center_y) + 23'(offset_y);
+    coordinate_u <= coordinate_sum_u;
+    coordinate_v <= coordinate_sum_v;
   end
 
   function automatic logic signed [20:0] saturate_21(input logic signed [22:0] value);

@@ -14,6 +14,9 @@ module svm_projection_delay #(
   localparam int RING_LIMIT = 8;
   localparam int ADDRESS_BITS = DEPTH > 3 ? $clog2(DEPTH - 2) : 1;
 
+  // a ring of more than 16 entries needs a read multiplexer, so longer delays chain rings
+  localparam int LONGEST_RING = 18;
+
   if (DEPTH < 1) begin : g_invalid
     $error("svm_projection_delay needs DEPTH of at least 1");
   end else if (REGISTERS || DEPTH <= RING_LIMIT) begin : g_registers
@@ -25,6 +28,16 @@ module svm_projection_delay #(
     end
 
     assign out_data = stages[DEPTH-1];
+  end else if (DEPTH > LONGEST_RING) begin : g_chain
+    logic [WIDTH-1:0] middle;
+
+    svm_projection_delay #(.WIDTH(WIDTH), .DEPTH(LONGEST_RING)) first (
+      .clk(clk), .in_data(in_data), .out_data(middle)
+    );
+
+    svm_projection_delay #(.WIDTH(WIDTH), .DEPTH(DEPTH - LONGEST_RING)) rest (
+      .clk(clk), .in_data(middle), .out_data(out_data)
+    );
   end else begin : g_ring
     // the read address is a register of its own and the read data passes two registers,
     // so no carry chain and no long route sits between the ring and its consumer

@@ -7,11 +7,10 @@ package svm_projection_pkg;
   // register stages, the input registers being stage 1
   localparam int STAGE_INPUT = 1;
   localparam int STAGE_MAGNITUDE = 2;
-  localparam int STAGE_COMBINED = 3;
-  localparam int STAGE_BYTES = 4;
-  localparam int STAGE_COARSE = 5;
-  localparam int STAGE_ALIGNED = 6;
-  localparam int STAGE_NORMAL = 7;
+  localparam int STAGE_BYTES = 3;
+  localparam int STAGE_COARSE = 4;
+  localparam int STAGE_ALIGNED = 5;
+  localparam int STAGE_NORMAL = 6;
 
   localparam int STAGE_SQUARES = STAGE_NORMAL + PRODUCT;
   localparam int STAGE_PARTIAL = STAGE_SQUARES + 1;

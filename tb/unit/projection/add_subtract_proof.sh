@@ -9,7 +9,7 @@ command -v yosys >/dev/null || { echo "FAIL: yosys not found"; exit 1; }
 status=0
 file=rtl/geometry/svm_projection_add_subtract.sv
 
-for width in $(seq 11 32); do
+for width in $(seq 11 32) 40; do
   for invert in 0 1; do
     name=width$width-invert$invert
     cat > "$build/$name.ys" <<SCRIPT

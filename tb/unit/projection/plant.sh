@@ -21,7 +21,7 @@ plant() {
     return
   fi
   make -s -f tb/unit/projection/projection.mk BUILD="$folder" \
-    projection_rtl="rtl/svm_pkg.sv $folder/rtl/svm_projection_pkg.sv rtl/resample/svm_resampler_multiplier.sv $folder/rtl/svm_projection_delay.sv $folder/rtl/svm_projection_table.sv $folder/rtl/svm_projection.sv" \
+    projection_rtl="rtl/svm_pkg.sv $folder/rtl/svm_projection_pkg.sv rtl/resample/svm_resampler_multiplier.sv $folder/rtl/svm_projection_add_subtract.sv $folder/rtl/svm_projection_delay.sv $folder/rtl/svm_projection_table.sv $folder/rtl/svm_projection.sv" \
     "$folder/full/projection_test" > "$folder/make.log" 2>&1 || { echo "FAIL: plant $name does not build"; status=1; return; }
   if "$folder/full/projection_test" --seed 3 --count 40000 > "$folder/run.log" 2>&1; then
     echo "FAIL: plant $name was not caught"
@@ -32,13 +32,13 @@ plant() {
 }
 
 # rounding bit of the block normalization dropped
-plant normalization "s/aligned_6\[row\]\[18:1\] + 18'(aligned_6\[row\]\[0\])/aligned_6[row][18:1]/"
+plant normalization "s/18'(aligned_5\[row\]\[0\] \&\& /18'(1'b0 \&\& /"
 # no clamp where the normalization rounds up to 2^18
-plant clamp "s/normal_7\[row\] <= &aligned_6\[row\] ?/normal_7[row] <= 1'b0 ?/"
+plant clamp "s/aligned_5\[row\]\[0\] \&\& !(\&aligned_5\[row\]\[18:1\])/aligned_5[row][0]/"
 # inverse root truncated instead of rounded to 18 bits
 plant root "s/19'(root_falling\[2\])/19'(1'b0)/"
 # cosines below -1\/8 no longer held at the end of the angle tables
-plant angle-clamp "s/cosine >= 21'(1 << 17) ? '0/cosine >= 21'(1 << 18) ? '0/"
+plant angle-clamp "s/position_sum\[21\] ? '0 :/1'b0 ? '0 :/"
 # rounding half of a Horner step dropped
 plant horner "s/28'(horner_product\[step\]\[17\])/28'(1'b0)/"
 # r \/ a below one half no longer held at one half

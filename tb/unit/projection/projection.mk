@@ -5,7 +5,8 @@ PROJECTION_COUNT ?= 200000
 PROJECTION_SEED ?= 1
 
 projection_rtl = rtl/svm_pkg.sv rtl/geometry/svm_projection_pkg.sv rtl/resample/svm_resampler_multiplier.sv \
-	rtl/geometry/svm_projection_delay.sv rtl/geometry/svm_projection_table.sv rtl/geometry/svm_projection.sv
+	rtl/geometry/svm_projection_add_subtract.sv rtl/geometry/svm_projection_delay.sv rtl/geometry/svm_projection_table.sv \
+	rtl/geometry/svm_projection.sv
 projection_model = model/geometry/geometry.cpp model/geometry/double.cpp model/geometry/registers.cpp
 projection_headers = model/include/svm_geometry.h model/include/svm_regs.h model/geometry/geometry_internal.h \
 	model/tables/geometry_tables.h tests/model/geometry_cases.h tb/models/bits.h
