@@ -211,7 +211,8 @@ module svm_projection #(
   logic [17:0] normal_z_late;
   logic [35:0] cosine_product;
   logic high_20;
-  logic [21:0] cosine_rounded;
+  logic [20:0] cosine_rounded;
+  logic cosine_over;
   logic [20:0] cosine;
 
   svm_projection_delay #(.WIDTH(18), .DEPTH(STAGE_ROOT - STAGE_NORMAL)) normal_z_delay (
@@ -226,12 +227,14 @@ module svm_projection #(
     .clk(clk), .a(normal_z_late), .b(root), .product(cosine_product)
   );
 
-  // rnd(p, s) is (p >> s) + p[s-1], so a variable s costs a multiplexer ahead of one incrementer
+  // rnd(p, s) is (p >> s) + p[s-1], so a variable s costs a multiplexer ahead of one incrementer.
+  // The result exceeds 2^20 exactly when the selected bits do, so the clamp is decided from them.
   wire [21:0] cosine_shifted = high_20 ? 22'(cosine_product[35:15]) : cosine_product[35:14];
 
   always_ff @(posedge clk) begin
-    cosine_rounded <= 22'(cosine_shifted[21:1]) + 22'(cosine_shifted[0]);
-    cosine <= cosine_rounded > 22'(1 << 20) ? 21'(1 << 20) : 21'(cosine_rounded);
+    cosine_rounded <= cosine_shifted[21:1] + 21'(cosine_shifted[0]);
+    cosine_over <= cosine_shifted[21] && cosine_shifted[20:0] != '0;
+    cosine <= cosine_over ? 21'(1 << 20) : cosine_rounded;
   end
 
   // table row and part of c + 1/8, 2^-8 rows below c = 1/2 and 2^-7 rows above, clamped at
