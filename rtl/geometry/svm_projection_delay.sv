@@ -1,6 +1,7 @@
 module svm_projection_delay #(
   parameter int WIDTH = 1,
-  parameter int DEPTH = 1
+  parameter int DEPTH = 1,
+  parameter bit REGISTERS = 1'b0
 ) (
   input logic clk,
   input logic [WIDTH-1:0] in_data,
@@ -8,13 +9,17 @@ module svm_projection_delay #(
 );
 
   // long delays are kept in distributed RAM as a ring, which costs a few LUTs a bit
-  // instead of one flip-flop a stage
+  // instead of one flip-flop a stage, and a ring of one or two bits costs more logic than
+  // its flip-flops, so those ask for REGISTERS
   localparam int RING_LIMIT = 8;
   localparam int ADDRESS_BITS = DEPTH > 3 ? $clog2(DEPTH - 2) : 1;
 
+  // a ring of more than 16 entries needs a read multiplexer, so longer delays chain rings
+  localparam int LONGEST_RING = 18;
+
   if (DEPTH < 1) begin : g_invalid
     $error("svm_projection_delay needs DEPTH of at least 1");
-  end else if (DEPTH <= RING_LIMIT) begin : g_registers
+  end else if (REGISTERS || DEPTH <= RING_LIMIT) begin : g_registers
     logic [WIDTH-1:0] stages [DEPTH];
 
     always_ff @(posedge clk) begin
@@ -23,12 +28,22 @@ module svm_projection_delay #(
     end
 
     assign out_data = stages[DEPTH-1];
+  end else if (DEPTH > LONGEST_RING) begin : g_chain
+    logic [WIDTH-1:0] middle;
+
+    svm_projection_delay #(.WIDTH(WIDTH), .DEPTH(LONGEST_RING)) first (
+      .clk(clk), .in_data(in_data), .out_data(middle)
+    );
+
+    svm_projection_delay #(.WIDTH(WIDTH), .DEPTH(DEPTH - LONGEST_RING)) rest (
+      .clk(clk), .in_data(middle), .out_data(out_data)
+    );
   end else begin : g_ring
     // the read address is a register of its own and the read data passes two registers,
     // so no carry chain and no long route sits between the ring and its consumer
     localparam logic [ADDRESS_BITS-1:0] READ_OFFSET = ADDRESS_BITS'(DEPTH - 3);
 
-    logic [WIDTH-1:0] ring [2**ADDRESS_BITS];
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] ring [2**ADDRESS_BITS];
     logic [ADDRESS_BITS-1:0] write_address;
     logic [ADDRESS_BITS-1:0] read_address;
     logic [WIDTH-1:0] read_data;
