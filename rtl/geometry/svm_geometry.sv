@@ -1723,6 +1723,7 @@ module svm_geometry #(
   logic [1:0]         slot_negative_s [1:3];
   logic               slot_valid_s [3:4];
   logic               project_s [3:4];
+
   logic [1:0]         camera_s [3:4];
 
   assign slot_camera = second_slot ? head.second : head.nearest;
@@ -1751,6 +1752,7 @@ module svm_geometry #(
     slot_valid_s[3] <= slot_valid_2 && !reset;
     slot_valid_s[4] <= slot_valid_s[3] && !reset;
     project_s[3] <= slot_2.project;
+
     project_s[4] <= project_s[3];
     camera_s[3] <= slot_2.camera;
     camera_s[4] <= camera_s[3];
@@ -1849,7 +1851,7 @@ module svm_geometry #(
   // pitch of the slot's camera: min(rnd(root, e/2 - 11), 2^18 - 1) in perspective views,
   // min(rnd(S root, e/2 - 3), 2^18 - 1) in ground views, the line's in panorama views
   logic [35:0] ground_product;
-  logic [23:0] source_s [2:3];
+  logic [23:0] source_s [2:4];
   logic        left_4;
   logic        over_4;
   logic [36:0] shifted_4;
@@ -1866,6 +1868,7 @@ module svm_geometry #(
   always_ff @(posedge clk) begin
     source_s[2] <= back_1.slot.pitch;
     source_s[3] <= source_s[2];
+    source_s[4] <= source_s[3];
     begin
       logic [35:0]       value;
       logic signed [6:0] amount;
@@ -1876,7 +1879,7 @@ module svm_geometry #(
       shifted_4 <= amount >= 0 ? 37'(value) << amount[3:0] : 37'({value, 1'b0} >> 6'(-amount));
     end
     if (panorama)
-      pitch <= source_s[3][23:6];
+      pitch <= source_s[4][23:6];
     else if (left_4)
       pitch <= over_4 ? PITCH_MAX : 18'(shifted_4);
     else
