@@ -58,12 +58,10 @@ module svm_geometry #(
   typedef logic signed [LANE_BITS-1:0] lane_t;
 
   logic view_active;
-  logic perspective;
   logic ground;
   logic panorama;
 
   assign view_active = view.enable && view.mode != 2'd3;
-  assign perspective = view.mode == MODE_PERSPECTIVE || view.mode == 2'd3;
   assign ground = view.mode == MODE_GROUND;
   assign panorama = view.mode == MODE_PANORAMA;
 
@@ -217,9 +215,11 @@ module svm_geometry #(
   lane_t              wide_a [3];
 
   always_comb begin
-    logic [11:0] line;
-    logic [1:0]  column;
+    logic [11:0]        line;
+    logic [1:0]         column;
+    logic signed [21:0] centred;
     line = job_line;
+    centred = $signed({1'b0, line, 8'd0}) - $signed({2'b00, view.center_y});
     column = step == STEP_PERSPECTIVE_COLUMN ? 2'd0 : step == STEP_PERSPECTIVE_LINE ? 2'd1 : 2'd2;
     operand_bits = 5'd18;
     last_term = 2'd0;
@@ -325,8 +325,6 @@ module svm_geometry #(
           base_choice[0] = BASE_LENGTH;
           base_choice[1] = BASE_LENGTH;
         end else begin
-          logic signed [21:0] centred;
-          centred = $signed({1'b0, line, 8'd0}) - $signed({2'b00, view.center_y});
           operand_bits = 5'd22;
           shared_a = 26'(centred);
           shared_b = shared_a;
@@ -393,9 +391,9 @@ module svm_geometry #(
   endfunction
 
   function automatic row_t saturate_slope(input lane_t value);
-    if (value > 56'sd8388607)
+    if (value > 48'sd8388607)
       return 40'sd8388607;
-    if (value < -56'sd8388608)
+    if (value < -48'sd8388608)
       return -40'sd8388608;
     return ROW_BITS'(value);
   endfunction
@@ -409,7 +407,6 @@ module svm_geometry #(
   assign root_trial = {root_remainder, root_radicand[47:46]} - {24'(0), root_value, 2'b01};
 
   // field limit reciprocals through reciprocal unit 0 before the first pixel
-  logic [20:0] limit_probe;
   logic        limit_probing;
   logic [3:0]  probe_count;
 
@@ -445,7 +442,7 @@ module svm_geometry #(
   endfunction
 
   // the job after a line result is stored: the front line first, then the issue line
-  function automatic step_t line_step(input logic for_issue);
+  function automatic step_t line_step();
     if (panorama)
       return STEP_SLOPE;
     return STEP_ROW;
@@ -625,12 +622,12 @@ module svm_geometry #(
       // next line job, front first
       if (step == STEP_IDLE && phase == PHASE_LOAD && setup_done && !frame_go) begin
         if (!front_ready && !front_taken) begin
-          step <= line_step(1'b0);
+          step <= line_step();
           job_issue <= 1'b0;
           job_line <= front_line;
           step_camera <= '0;
         end else if (!issue_ready && !issue_taken) begin
-          step <= line_step(1'b1);
+          step <= line_step();
           job_issue <= 1'b1;
           job_line <= issue_line;
           step_camera <= '0;
@@ -1016,7 +1013,7 @@ module svm_geometry #(
   for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : roots
     logic [LENGTH_BITS-1:0] length_1;
     logic [5:0]             pairs_1;
-    logic [25:0]            mantissa_2;
+    logic [25:7]            mantissa_2;
     logic [5:0]             pairs_2;
 
     always_ff @(posedge clk) begin
@@ -1026,7 +1023,7 @@ module svm_geometry #(
       pairs = 6'((bits + 7'd1) >> 1);
       length_1 <= length[camera];
       pairs_1 <= pairs;
-      mantissa_2 <= 26'({length_1, 24'd0} >> {pairs_1 - 6'd1, 1'b0});
+      mantissa_2 <= 19'(({length_1, 24'd0} >> {pairs_1 - 6'd1, 1'b0}) >> 7);
       pairs_2 <= pairs_1;
       root_index[camera] <= mantissa_2[25] ? {1'b1, mantissa_2[24:18]} : {1'b0, mantissa_2[23:17]};
       root_fraction[camera] <= mantissa_2[25] ? mantissa_2[17:8] : mantissa_2[16:7];
@@ -1058,7 +1055,7 @@ module svm_geometry #(
     for (int camera = 0; camera < CAMERA_COUNT; camera++)
       half[camera] = half_s[STAGE_ROOT][camera];
 
-  assign probe_inverse = inverse[3];
+  assign probe_inverse = 18'(inverse[3]);
   assign probe_half = half[3];
 
   // z scaled to the root: sat(rnd(z, e/2), 18), the shift split in two stages
@@ -1074,7 +1071,7 @@ module svm_geometry #(
     for (int camera = 0; camera < CAMERA_COUNT; camera++) begin
       logic [5:0] shift;
       shift = ground ? half[camera] : half[0] + 6'd2;
-      inverse_wait[camera] <= ground ? inverse[camera] : inverse[0];
+      inverse_wait[camera] <= 18'(ground ? inverse[camera] : inverse[0]);
       half_wait[camera] <= ground ? half[camera] : half[0];
       z_coarse[camera] <= $signed({z_full[camera], 3'b000}) >>> {shift[5:3], 3'b000};
       z_fine[camera] <= shift[2:0];
@@ -1182,8 +1179,6 @@ module svm_geometry #(
   // arc cosines of the nearest three: key in [-1/8, 7/8) by steps of 2^-7, [7/8, 1] by 2^-10
   logic [8:0]  acos_index [3];
   logic [8:0]  acos_fraction [3];
-  logic [2:0]  acos_end;
-  logic [2:0]  acos_end_s [STAGE_SORTED+2:STAGE_THETA];
   logic [18:0] acos_value [3];
   logic [17:0] theta [3];
 
@@ -1194,7 +1189,6 @@ module svm_geometry #(
       logic [17:0]        fine;
       coarse = 19'(rank_key[position]) + 19'sd8192;
       fine = 18'(rank_key[position]) - 18'd57344;
-      acos_end[position] <= 1'b0;
       if (coarse < 0) begin
         acos_index[position] <= '0;
         acos_fraction[position] <= '0;
@@ -1207,11 +1201,6 @@ module svm_geometry #(
       end
     end
 
-  always_ff @(posedge clk) begin
-    acos_end_s[STAGE_SORTED+2] <= acos_end;
-    for (int stage = STAGE_SORTED + 3; stage <= STAGE_THETA; stage++)
-      acos_end_s[stage] <= acos_end_s[stage-1];
-  end
 
   svm_geometry_lookup #(.FILE({TABLES, "geometry_acos.mem"}), .ENTRIES(385), .BASE_BITS(18), .STEP_BITS(12),
                         .FRACTION_BITS(9), .FALLING(1'b1), .PORTS(2), .DSP(1'b1)) acos_near (
@@ -1231,7 +1220,7 @@ module svm_geometry #(
 
   always_comb
     for (int position = 0; position < 3; position++)
-      theta[position] = acos_end_s[STAGE_THETA][position] ? '0 : acos_value[position];
+      theta[position] = 18'(acos_value[position]);
 
   logic [1:0] camera_theta [2];
   logic [2:0] usable_theta;
@@ -1307,11 +1296,11 @@ module svm_geometry #(
     logic [5:0]  shift_s [2:2+LOOKUP_LATENCY];
 
     always_ff @(posedge clk) begin
-      logic [17:0] mantissa;
+      logic [16:0] mantissa;
       input_1 <= reciprocal_input[term_index];
       length_1 <= 6'(bit_length(64'(reciprocal_input[term_index])));
       // a mantissa of 18 bits from an input of at most 21
-      mantissa = 18'({input_1, 18'd0} >> length_1);
+      mantissa = 17'({input_1, 18'd0} >> length_1);
       reciprocal_index[term_index] <= mantissa[16:10];
       reciprocal_fraction[term_index] <= mantissa[9:0];
       shift_s[2] <= 6'd18 - length_1;
