@@ -1203,7 +1203,7 @@ module svm_geometry #(
 
 
   svm_geometry_lookup #(.FILE({TABLES, "geometry_acos.mem"}), .ENTRIES(385), .BASE_BITS(18), .STEP_BITS(12),
-                        .FRACTION_BITS(9), .FALLING(1'b1), .PORTS(2), .DSP(1'b1)) acos_near (
+                        .FRACTION_BITS(9), .FALLING(1'b1), .PORTS(2), .DSP(1'b0)) acos_near (
     .clk(clk),
     .index('{acos_index[0], acos_index[1]}),
     .fraction('{acos_fraction[0], acos_fraction[1]}),
