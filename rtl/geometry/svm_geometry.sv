@@ -412,6 +412,13 @@ module svm_geometry #(
 
   logic [3:0] wait_count;
 
+  // restart at the line after the raster's line when the head pixel is late
+  logic        restart;
+  logic [11:0] restart_line;
+  logic        restart_end;
+  logic [4:0]  square_count;
+  logic [11:0] square_line;
+
   // pixel loop state
   position_t issue_x;
   position_t issue_y;
@@ -457,6 +464,17 @@ module svm_geometry #(
       front_ready <= 1'b0;
       issue_ready <= 1'b0;
       limit_probing <= 1'b0;
+    end else if (restart && !frame_go) begin
+      step <= STEP_IDLE;
+      phase <= PHASE_LOAD;
+      step_camera <= '0;
+      term <= '0;
+      loop_state <= restart_end ? LOOP_IDLE : LOOP_SETUP;
+      front_ready <= 1'b0;
+      issue_ready <= 1'b0;
+      front_line <= restart_line;
+      issue_line <= restart_line;
+      job_issue <= 1'b0;
     end else if (frame_go) begin
       step <= first_step();
       phase <= PHASE_LOAD;
@@ -732,10 +750,20 @@ module svm_geometry #(
 
   // y^2 of the front line for the ground lengths
   always_ff @(posedge clk)
-    if (frame_go)
+    if (frame_go) begin
       front_square <= '0;
-    else if (front_taken)
+      square_count <= '0;
+    end else if (restart) begin
+      front_square <= '0;
+      square_line <= restart_line;
+      square_count <= 5'd12;
+    end else if (square_count != '0) begin
+      square_count <= square_count - 1'b1;
+      if (square_line[4'(square_count - 5'd1)])
+        front_square <= front_square + (24'(restart_line) << (square_count - 5'd1));
+    end else if (front_taken) begin
       front_square <= front_square + {11'd0, front_line, 1'b0} + 24'd1;
+    end
 
   // cosine of the panorama slope from the probe root, rnd(root, e/2 - 20)
   always_ff @(posedge clk)
@@ -795,6 +823,10 @@ module svm_geometry #(
       issue_x <= '0;
       issue_y <= '0;
       line_end <= VIEW_WIDTH == 1;
+    end else if (restart) begin
+      issue_x <= '0;
+      issue_y <= position_t'(restart_line);
+      line_end <= VIEW_WIDTH == 1;
     end else if (issue) begin
       issue_x <= issue_x + 1'b1;
       line_end <= issue_x == position_t'(VIEW_WIDTH - 2);
@@ -835,14 +867,14 @@ module svm_geometry #(
   position_t y_front;
 
   always_ff @(posedge clk) begin
-    valid_s[0] <= issue && !reset;
+    valid_s[0] <= issue && !reset && !restart;
     line_end_s[0] <= line_end;
     prime_s[0] <= prime && !reset;
     for (int stage = 1; stage <= FRONT_LATENCY; stage++)
-      valid_s[stage] <= valid_s[stage-1] && !reset;
+      valid_s[stage] <= valid_s[stage-1] && !reset && !restart;
     for (int stage = 1; stage <= STAGE_Z; stage++) begin
       line_end_s[stage] <= line_end_s[stage-1];
-      prime_s[stage] <= prime_s[stage-1] && !reset;
+      prime_s[stage] <= prime_s[stage-1] && !reset && !restart;
     end
   end
 
@@ -1449,7 +1481,7 @@ module svm_geometry #(
   svm_geometry_split_fifo #(.HEAD_WIDTH($bits(pixel_head_t)), .STATUS_WIDTH($bits(pixel_fields_t)),
                             .BODY_WIDTH($bits(pixel_body_t)), .DEPTH(PIXEL_DEPTH)) pixel_queue (
     .clk(clk),
-    .reset(reset),
+    .reset(reset || restart),
     .write(valid_s[FRONT_LATENCY]),
     .write_head(head_in),
     .write_status(fields_in),
@@ -1466,7 +1498,7 @@ module svm_geometry #(
   assign pixel_credit_next = pixel_credit - issue + pixel_pop;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || restart) begin
       pixel_credit <= ($clog2(PIXEL_DEPTH)+1)'(PIXEL_DEPTH);
       pixel_room <= 1'b1;
     end else begin
@@ -1586,7 +1618,7 @@ module svm_geometry #(
 
   always_ff @(posedge clk) begin
     cap_open <= view.second_cap != '0;
-    if (reset || frame_go)
+    if (reset || frame_go || restart)
       below_cap <= view.second_cap != '0;
     else if (slot_issue && !second_slot && decision.first_column)
       below_cap <= decision.pair ? view.second_cap > 12'd1 : view.second_cap != '0;
@@ -1620,8 +1652,54 @@ module svm_geometry #(
   end
 
   // the pixel that ends a line leaves only once the next line's rows are ready
-  assign slot_issue = !pixel_empty && credit_open && (!decision.last_column || issue_ready || (decision.pair && !second_slot));
+  assign slot_issue = !pixel_empty && credit_open && !restart &&
+                      (!decision.last_column || issue_ready || (decision.pair && !second_slot));
   assign pixel_pop = slot_issue && (second_slot || !decision.pair);
+
+  // A late head pixel restarts the loop at the line after the raster's line, when that line lies
+  // ahead of the pixel, instead of sending every missed pixel as late one a cycle, which gains
+  // on the raster only by the difference of the two clocks. The pixels left out are not sent,
+  // the line FIFO substitutes them, and late_skipped counts them.
+  localparam int INDEX_BITS = $clog2(VIEW_WIDTH * VIEW_HEIGHT + 1);
+
+  function automatic logic [INDEX_BITS-1:0] line_index(input logic [11:0] line);
+    logic [INDEX_BITS-1:0] sum;
+    sum = '0;
+    for (int bit_index = 0; bit_index < 12; bit_index++)
+      if (((VIEW_WIDTH >> bit_index) & 1) != 0)
+        sum = sum + (INDEX_BITS'(line) << bit_index);
+    return sum;
+  endfunction
+
+  logic signed [12:0]    raster_view_line;
+  logic [INDEX_BITS-1:0] popped_index;
+  logic [INDEX_BITS-1:0] restart_index;
+  logic [INDEX_BITS-1:0] skipped;
+
+  always_ff @(posedge clk)
+    raster_view_line <= 13'(line_next) - 13'(V_ACTIVE_START);
+
+  always_ff @(posedge clk) begin
+    restart <= 1'b0;
+    if (reset || frame_go) begin
+      popped_index <= '0;
+    end else if (restart) begin
+      popped_index <= restart_index;
+    end else begin
+      if (pixel_pop)
+        popped_index <= popped_index + 1'b1;
+      if (slot_issue && !second_slot && decision.kind == KIND_LATE && late_check &&
+          raster_view_line > 13'(head.y) && (loop_state == LOOP_RUN || loop_state == LOOP_IDLE)) begin
+        restart <= 1'b1;
+        restart_end <= raster_view_line >= 13'(VIEW_HEIGHT);
+        restart_line <= raster_view_line >= 13'(VIEW_HEIGHT) ? 12'(VIEW_HEIGHT) : 12'(raster_view_line);
+        restart_index <= raster_view_line >= 13'(VIEW_HEIGHT) ? line_index(12'(VIEW_HEIGHT))
+                                                              : line_index(12'(raster_view_line));
+      end
+    end
+  end
+
+  assign skipped = restart_index - popped_index;
 
   // issue rows of every camera, a cycle behind the pop
   row_t issue_row [3][CAMERA_COUNT];
@@ -1692,7 +1770,7 @@ module svm_geometry #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset || frame_go) begin
+    if (reset || frame_go || restart) begin
       second_slot <= 1'b0;
       line_seconds <= '0;
     end else if (slot_issue) begin
@@ -2232,18 +2310,19 @@ module svm_geometry #(
     end
   end
 
-  // events; a late pixel at the exit and one at the issue in the same cycle give two pulses
-  logic late_owed;
+  // events; late pixels from the issue, the exit and a restart are owed and pulsed one a cycle
+  logic [INDEX_BITS:0] late_owed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       events <= '0;
-      late_owed <= 1'b0;
+      late_owed <= '0;
     end else begin
-      late_owed <= (late_event && exit_late_event) || (late_owed && (late_event || exit_late_event));
+      late_owed <= late_owed + (INDEX_BITS+1)'(late_event) + (INDEX_BITS+1)'(exit_late_event) +
+                   (restart ? (INDEX_BITS+1)'(skipped) : '0) - (INDEX_BITS+1)'(late_owed != '0);
       events.underrun <= 1'b0;
       events.late_discarded <= 1'b0;
-      events.late_skipped <= late_event || exit_late_event || late_owed;
+      events.late_skipped <= late_owed != '0;
       events.capped <= capped_event;
       events.substituted <= divided_valid && divided.kind == KIND_SUBSTITUTE && divided.counted;
       events.gray <= divided_valid && divided.kind == KIND_GRAY;

@@ -293,7 +293,7 @@ int main(int argc, char** argv)
     std::vector<Outcome> rtl(VIEW_WIDTH * VIEW_HEIGHT), modelled(VIEW_WIDTH * VIEW_HEIGHT);
     std::deque<Expected> expected;
     int next_x = 0, next_y = 0, output_y = 0;
-    uint64_t samples = 0, mismatches = 0, pixels = 0, late_expected = 0;
+    uint64_t samples = 0, mismatches = 0, pixels = 0, late_expected = 0, left_out = 0;
     uint64_t capped = 0, substituted = 0, gray = 0, late_skipped = 0, other_events = 0;
     const uint64_t limit = uint64_t(VIEW_WIDTH) * VIEW_HEIGHT * 60 + 200000;
     const int total = VIEW_WIDTH * VIEW_HEIGHT;
@@ -301,7 +301,8 @@ int main(int argc, char** argv)
     while (pixels < uint64_t(total) && cycle < limit) {
         top.window_open = 1;
         top.window_end_x = 0;
-        top.window_end_y = (output_y + 4) % VIEW_HEIGHT;
+        // with the raster held, the window reaches past the raster's line as the line FIFO's would
+        top.window_end_y = ((options.late ? std::max(output_y, late_line + 1) : output_y) + 4) % VIEW_HEIGHT;
         top.position_valid = 1;
         if (options.late) {
             top.position_line = late_line + V_ACTIVE_START;
@@ -331,6 +332,23 @@ int main(int argc, char** argv)
         if (!taken)
             continue;
 
+        // a restart of the pixel loop leaves out pixels up to the start of the line after the
+        // raster's line, every one of them late or on the raster's own line
+        if (expected.empty() && options.late && x == 0 && y < VIEW_HEIGHT && y > next_y) {
+            for (; next_y < y; next_x = 0, ++next_y)
+                for (; next_x < VIEW_WIDTH; ++next_x) {
+                    if (!is_late(next_x, next_y) && next_y != late_line) {
+                        if (mismatches < 20)
+                            std::printf("mismatch at (%d, %d): left out by the RTL but in time and not on the raster's "
+                                        "line\n", next_x, next_y);
+                        ++mismatches;
+                    }
+                    ++late_expected;
+                    ++left_out;
+                    ++pixels;
+                }
+            output_y = next_y;
+        }
         if (expected.empty()) {
             if (next_y >= VIEW_HEIGHT) {
                 std::printf("mismatch: sample beyond the last pixel\n");
@@ -402,11 +420,11 @@ int main(int argc, char** argv)
                 options.late ? " late" : "", (unsigned long long)pixels, (unsigned long long)samples,
                 (unsigned long long)mismatches, (unsigned long long)cycle);
     std::printf("events rtl capped %llu substituted %llu gray %llu late_skipped %llu, model capped %llu substituted "
-                "%llu gray %llu, late expected %llu\n",
+                "%llu gray %llu, late expected %llu (%llu left out)\n",
                 (unsigned long long)capped, (unsigned long long)substituted, (unsigned long long)gray,
                 (unsigned long long)late_skipped, (unsigned long long)counters.capped,
                 (unsigned long long)counters.substituted, (unsigned long long)counters.gray,
-                (unsigned long long)late_expected);
+                (unsigned long long)late_expected, (unsigned long long)left_out);
 
     for (const auto& point : options.show) {
         int x = point[0], y = point[1];
