@@ -120,6 +120,12 @@ module svm_geometry #(
   lane_t                       lane_result [3];
   lane_t                       operand_a [3];
   logic [2:0]                  lane_term_negate;
+  logic                        load_armed;
+  lane_t                       a_held [3];
+  logic signed [SERIAL_BITS-1:0] b_held [3];
+  lane_t                       base_held [3];
+  logic [4:0]                  bits_held;
+  logic [2:0]                  negate_held;
   logic signed [SERIAL_BITS-1:0] operand_b [3];
   lane_t                       operand_base [3];
   logic [4:0]                  operand_bits;
@@ -236,7 +242,7 @@ module svm_geometry #(
     unique case (step)
       STEP_PERSPECTIVE_COLUMN, STEP_PERSPECTIVE_LINE, STEP_PERSPECTIVE_DEPTH: begin
         last_term = 2'd2;
-        shared_a = 26'($signed(view.rotation[3 * int'(term) + int'(column)]));
+        shared_a = 26'($signed(view.rotation[{term, 1'b0} + {2'b00, term} + {2'b00, column}]));
         b_choice = '{default: B_ROTATION};
       end
       STEP_PERSPECTIVE_START: begin
@@ -376,6 +382,14 @@ module svm_geometry #(
       lane_negate[lane] = term_negate[lane];
     end
 
+  always_ff @(posedge clk) begin
+    a_held <= operand_a;
+    b_held <= operand_b;
+    base_held <= operand_base;
+    bits_held <= operand_bits;
+    negate_held <= lane_negate;
+  end
+
   // one serial bit a cycle; the top bit of the operand is its sign
   always_comb
     for (int lane = 0; lane < 3; lane++) begin
@@ -460,6 +474,7 @@ module svm_geometry #(
     if (reset) begin
       step <= STEP_IDLE;
       phase <= PHASE_LOAD;
+      load_armed <= 1'b0;
       loop_state <= LOOP_IDLE;
       front_ready <= 1'b0;
       issue_ready <= 1'b0;
@@ -467,6 +482,7 @@ module svm_geometry #(
     end else if (restart && !frame_go) begin
       step <= STEP_IDLE;
       phase <= PHASE_LOAD;
+      load_armed <= 1'b0;
       step_camera <= '0;
       term <= '0;
       loop_state <= restart_end ? LOOP_IDLE : LOOP_SETUP;
@@ -478,6 +494,7 @@ module svm_geometry #(
     end else if (frame_go) begin
       step <= first_step();
       phase <= PHASE_LOAD;
+      load_armed <= 1'b0;
       step_camera <= '0;
       term <= '0;
       loop_state <= LOOP_SETUP;
@@ -500,17 +517,21 @@ module svm_geometry #(
       end
 
       case (phase)
+        // the operands are registered a cycle before they load
         PHASE_LOAD: begin
           if (step != STEP_IDLE && step != STEP_GROUND_ROOT && step != STEP_FIELD_LIMITS && step != STEP_LINE_ROOT) begin
-            lane_term_negate <= lane_negate;
-            for (int lane = 0; lane < 3; lane++) begin
-              lane_a[lane] <= operand_a[lane];
-              lane_b[lane] <= operand_b[lane];
-              if (term == '0)
-                lane_result[lane] <= operand_base[lane];
+            load_armed <= !load_armed;
+            if (load_armed) begin
+              lane_term_negate <= negate_held;
+              for (int lane = 0; lane < 3; lane++) begin
+                lane_a[lane] <= a_held[lane];
+                lane_b[lane] <= b_held[lane];
+                if (term == '0)
+                  lane_result[lane] <= base_held[lane];
+              end
+              bit_count <= bits_held;
+              phase <= PHASE_RUN;
             end
-            bit_count <= operand_bits;
-            phase <= PHASE_RUN;
           end
         end
 
