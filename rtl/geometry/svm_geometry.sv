@@ -1709,7 +1709,8 @@ module svm_geometry #(
     end else begin
       if (pixel_pop)
         popped_index <= popped_index + 1'b1;
-      if (slot_issue && !second_slot && decision.kind == KIND_LATE && late_check &&
+      // the head is tested whether or not the output queue has room, so a stall ends in a restart
+      if (!pixel_empty && !second_slot && decision.kind == KIND_LATE && late_check &&
           raster_view_line > 13'(head.y) && (loop_state == LOOP_RUN || loop_state == LOOP_IDLE)) begin
         restart <= 1'b1;
         restart_end <= raster_view_line >= 13'(VIEW_HEIGHT);
