@@ -80,14 +80,18 @@ Each product is marked with the resource that forms it.
        multiplier because both operands are short
 
 The model checks the operands of every M18, M36 and E product at run time
-and stops if one is out of range.
+and stops if one is out of range. An operand that a legal register value
+outside the supported ranges could push out of range is saturated first, so
+no register value stops the model.
 
 Every table holds one pair ``(B_j, D_j)`` per interval ``j``, in one 36-bit
 word with the base above the step, and ``D_j`` is never negative. A falling
 table is read as ``B_j - rnd(D_j f, F)`` and a rising one as
 ``B_j + rnd(D_j f, F)``, with ``f`` the F-bit position inside the interval.
-One block RAM port therefore gives one interpolated value per cycle. The
-contents are listed under "Tables".
+A DP16KD gives at most 18 bits per port in true dual-port mode, so a
+36-bit word is read through the one read port of a PDPW16KD (512 x 36).
+Every table read in a cycle therefore takes a block of its own, which gives
+one interpolated value per cycle. The contents are listed under "Tables".
 
 Frame setup
 -----------
@@ -121,8 +125,14 @@ terms and the line number, never by adding line after line, so rounding
 cannot build up over a frame::
 
     A_ir(y) = wrap(A_ir + y C_ir, 40)                                              E, perspective and ground
+    G_i(y)  = (sat(D_ix + y GR_x, 25), sat(D_iy + y GR_y, 25), D_iz)              E, ground, 2^-8 mm
     T(y)    = sat(PS + y PSS, 24)                                                   panorama, s4.20
     E_ir(y) = R_i[r][z] T(y)                                                        E, panorama, 2^-36
+
+``G_i(y)`` is the ground point at the start of the line seen from camera
+``i`` and is an operand of the length terms. It stays below 2^23.3 in the
+supported ranges. A legal row step far outside them (32.8 m gives ``y GR``
+near 2^33) would overflow the 25-bit engine operand, so it is saturated.
 
 For a panorama it also forms the line's length ``L`` and pitch ``delta``
 (see "Lengths" and "Minification").
@@ -149,9 +159,9 @@ quadrant. The ``sine`` table (rising, 512 intervals) gives::
     s = sinq(p),  c = sinq(2^22 - p),  sinq(2^22) = 2^18 - 1
 
 ``(C, S)`` is ``(c, s)``, ``(-s, c)``, ``(-c, -s)`` or ``(s, -c)`` for
-``q`` = 0, 1, 2, 3. The two values come from the two ports of one block
-RAM. ``C`` and ``S`` are carried as an unsigned magnitude and a sign, so
-they enter the multipliers as 18-bit unsigned operands. The rows are::
+``q`` = 0, 1, 2, 3. The two values are read from two copies of the table.
+``C`` and ``S`` are carried as an unsigned magnitude and a sign, so they
+enter the multipliers as 18-bit unsigned operands. The rows are::
 
     Q_ir = wrap(4 (R_i[r][x] C + R_i[r][y] S) + E_ir(y), 40)                        M18 x 2, 2^-36
 
@@ -210,8 +220,8 @@ The projection does not use them. They are exact.
      - ``L_i = |GO + x GC + y GR - 256 P_i|^2`` with the ground point at
        ``z = 0``, one per camera
      - 2^-16 mm^2
-     - 48 bits, wraps modulo 2^48, at most 2^46.5 in the supported ranges
-       (margin 2.9)
+     - 48 bits, saturates at 2^48 - 1, at most 2^46.5 in the supported
+       ranges (margin 2.9)
    * - Panorama
      - ``2^40 + T(y)^2``, one for all cameras, per line
      - 2^-40
@@ -221,9 +231,18 @@ The perspective and ground lengths are quadratics in ``x`` kept by forward
 differences along the line. A perspective line starts from ``(256 y -
 VCY)^2 + VCX^2 + VF^2`` with first difference ``2^16 - 512 VCX``, and the
 second difference is ``2^17``. A ground line starts, for every camera, from
-``|D_i + y (GR_x, GR_y, 0)|^2`` with first difference ``2 (D_i + y GR) . GC
-+ |GC|^2``, both formed by the engine, and the second difference is
-``2 |GC|^2``. The ground length is the one accumulator wider than 40 bits.
+``|G_i(y)|^2`` with first difference ``2 G_i(y) . (GC_x, GC_y, 0) +
+|GC|^2``, both formed by the engine, and the second difference is
+``2 |GC|^2``. The ground length is therefore::
+
+    L_i = min(|G_i(y) + x (GC_x, GC_y, 0)|^2, 2^48 - 1)
+
+The forward differences give exactly this value for every register value
+when the length accumulator has 50 bits and the difference accumulator 51
+bits (signed), and both hold once the length reaches 2^48 with a
+non-negative difference, because the length only grows from there to the
+end of the line. The length accumulators are the only ones wider than 40
+bits.
 
 Ranking
 -------
@@ -267,7 +286,15 @@ unbounded at 1, so the table is coarse near a camera axis. Evaluated over
 every key, it is within 6.6e-5 rad of the arc cosine from 5 to 95 degrees,
 1.5e-4 rad from 3 to 5 degrees and 0.0078 rad below 3 degrees. An
 ANGLE_MIN of 5 degrees or more hides the last from the angular term, but
-``theta_1 + BLEND_BAND`` still moves by it. Keys below -1/8 (angles beyond
+``theta_1 + BLEND_BAND`` still moves by it, so the weight bounds under
+"Verification" hold only for ``theta_1`` of 3 degrees or more. With two
+cameras 10.8 degrees apart, BLEND_BAND 10 degrees and ANGLE_MIN 5 degrees,
+the nearest camera's share at ``theta_1`` = 0.8 degrees (``theta_2`` = 10
+degrees) is 1,986 against 1,916 from the double mapping, 70/2048 off, and
+the worst over 0.8 to 3 degrees is 71/2048 (``geometry_weights`` at
+d8705bd). From 3 to 5 degrees the same sweep stays within 1.3/2048. A finer
+``acos`` table near the axis is the fix and has not been made, because the
+table format is kept as it is for the RTL now being written. Keys below -1/8 (angles beyond
 97.2 degrees) read -1/8, and no accuracy is promised there, which lies
 beyond the largest supported FIELD_LIMIT.
 
@@ -325,9 +352,9 @@ read at the same place::
     b = min(rnd(B_j - rnd(D_j f, 12), 2), 2^18 - 1)          angle_square           M18, u0.18, a^2 / 4
     g = min(rnd(B_j - rnd(D_j f, 12), 3), 2^18 - 1)          angle_over_sine        M18, u1.17, a / sin a
 
-Both functions are smooth at ``c = 1``. The two tables share one block RAM,
-one port each. A cosine below -1/8 reads ``p = 0``, so a ray more than 97.2
-degrees off axis gets coordinates without accuracy.
+Both functions are smooth at ``c = 1``. The two tables are read in the same
+cycle and take one block each. A cosine below -1/8 reads ``p = 0``, so a
+ray more than 97.2 degrees off axis gets coordinates without accuracy.
 
 Polynomial
 ~~~~~~~~~~
@@ -342,15 +369,15 @@ it up to 2.9 times. The coefficients scale by exact shifts::
     P = sat((k5 << 6) + rnd(b P, 18), 18)                                           M18
     P = sat((k3 << 4) + rnd(b P, 18), 18)                                           M18
     t = sat(rnd(b P, 18), 18)                                                       M18, h - k1 in 2^-18
-    h = 4 k1 + t                                                                    2^-18, 19 bits
+    h = 4 k1 + t                                                                    2^-18, 20 bits signed
 
 ``b`` is an unsigned and ``P`` a signed operand.
 
 Lens and scale
 ~~~~~~~~~~~~~~
 
-``h`` needs 19 bits, but ``h - 1/2`` fits an unsigned operand for every
-supported lens (``h`` from 0.76 to 1.14), so the lens term is formed with
+``h`` needs 19 bits for every supported lens (``h`` from 0.76 to 1.14),
+but ``h - 1/2`` fits an unsigned operand, so the lens term is formed with
 the half added back as a shift and ``h`` loses no bit::
 
     h'   = clamp(h - 2^17, 0, 2^18 - 1)
@@ -385,8 +412,13 @@ of the memory images. It is free running, accepts one ray every cycle and
 has no stall input, and its latency is the constant
 ``svm_projection_pkg::LATENCY``. The front end issues a ray only while the
 output queue has room for every ray in flight, so no stall enable fans out
-across the pipeline. The model function ``project_rows()`` gives the same
-result from the same inputs.
+across the pipeline. Both instances take one projection every cycle, and
+the 720p instance is not folded. A folded 720p pipeline (one projection
+every second cycle) would spend 2 x (1,280 + 1,280) = 5,120 of the 5,556
+cycles of a full-seam line at SECOND_CAP 1,280 and leave 7.8%, below the
+10% stall margin, so such a variant must limit SECOND_CAP to 1,200 or less
+(4,960 cycles, 10.7% left). The model function ``project_rows()`` gives the same result from the same
+inputs.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +430,7 @@ result from the same inputs.
    * - ``clk``, ``reset``
      - in
      - 1
-     - clk_mem and its synchronous reset
+     - clk_mem and its reset
    * - ``cameras``
      - in
      - ``camera_registers_t`` x 4
@@ -454,7 +486,7 @@ Three forms of the projection were weighed against the ceiling of the unit
        error in a trial on 16 corner and 40 random calibrations
      - leaves too little of the error budget for the other stages
    * - Tables and multipliers (this arithmetic)
-     - 20 MULT18X18D, 2 EBR and an estimated 1,500 logic cells
+     - 20 MULT18X18D, 3 EBR and an estimated 1,500 logic cells
      - chosen
 
 Weights
@@ -470,10 +502,23 @@ enabled), camera ``i`` of the nearest two has::
     cut_i = min(theta_1 + BLEND_BAND, theta_3, FL_i)
     g_i   = max(theta_i, ANGLE_MIN, 1)
     raw_i = max(rec(g_i) - rec(cut_i), 0)   if g_i < cut_i,   else 0
+    raw_1 = max(raw_1, 1)                   if theta_1 < FL_1
 
-``rec`` is monotone non-increasing, so ``rec(cut_i) = max(rec(min(theta_1 +
-BLEND_BAND, theta_3)), rec(max(FL_i, 1)))``, the second term a frame
-constant, and a pixel needs three reciprocals (two angles and one cut).
+A BLEND_BAND of 0, a BLEND_BAND below ANGLE_MIN near a camera axis and a
+triple point (``theta_1 = theta_2 = theta_3``) all put the cut at or below
+``g_1``, and without the last line every weight would be zero there. The
+floor of one LSB sends the nearest camera alone in these cases. It applies
+only where ``raw_1`` would be zero, and because ``theta_2 >= theta_1`` the
+second camera's ``raw`` is then zero as well unless ANGLE_MIN is at or
+above ``FL_1``, so the share does not step. Note that ``W_1 = (1 m_1) >>
+8`` is zero once ``m_1`` falls below 256, so where the floor applies the
+nearest camera is dropped at 1.75:1 instead of fading out by 2:1.
+
+``rec`` is monotone non-increasing, so ``rec(cut_i) = max(rec(max(min(theta_1
++ BLEND_BAND, theta_3), 1)), rec(max(FL_i, 1)))``, the second term a frame
+constant, and a pixel needs three reciprocals (two angles and one cut). The
+floor of 1 only keeps the argument valid, because a cut below 1 gives
+``raw = 0`` anyway.
 ``rec`` is ``2^32 / g`` from the ``reciprocal`` table (falling, 128
 intervals over ``[1, 2)``). With ``s = 18 - bits(g)`` and ``m = g << s`` (a
 right shift for negative ``s``, floor)::
@@ -649,7 +694,8 @@ Supported ranges
 ----------------
 
 The coordinate accuracy holds for the following settings. The weights and
-kinds are defined for every register value.
+kinds are defined for every register value, and no operand leaves its range
+for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -680,6 +726,18 @@ kinds are defined for every register value.
      - any PA, 0.25 to 1.5 turns across 1920 columns, slopes between -2 and 2
    * - Minification
      - up to 2:1 locally (the weight is zero beyond)
+
+Three formats of the projection bound the lens family. ``h'`` must fit its
+18 unsigned bits, so ``h = r / a`` must lie between 0.5 and 1.5. ``V`` must
+stay below 2^36, that is ``h (a / sin a) < 2``, which allows ``h`` up to
+1.20 at 95 degrees (``a / sin a`` = 1.664). Every Horner partial sum ``P``
+and the tail ``t`` must stay within 1/2 in magnitude (18 signed bits in
+2^-18), which bounds ``4 k3``, ``16 k5``, ``64 k7`` and ``256 k9`` and the
+sums formed from them. Over the supported lenses and angles ``h`` lies from
+0.76 to 1.14, ``h (a / sin a)`` reaches 1.89 and the partial sums reach
+0.23 (real-valued evaluation of the family on a grid, outside the test
+suite). A register value outside these ranges saturates at the format and
+gives a defined result without accuracy.
 
 Error budget
 ------------
@@ -782,7 +840,7 @@ the totals count them there.
      - 3
      - 3
      - 3
-   * - Projection (lengths 3, table reads 3, cosine 1, Horner 4, lens 1,
+   * - Projection (squares 3, table reads 3, cosine 1, Horner 4, lens 1,
        ``rs V`` 2, ``FX k`` and ``FY k`` 2, coordinates 4)
      - 20
      - 20
@@ -810,52 +868,67 @@ them must be LUT multipliers. A unit that keeps the panorama's 14 products
 apart from those of the other view types needs 41 with every T group in
 LUTs.
 
-The tables need 7 EBR, one under the ceiling of 8, because every lookup of
-a cycle needs its own port. The queues sit in LUT RAM.
+Every table read in a cycle takes one EBR (see "Rounding and operands"),
+and the queues sit in LUT RAM.
 
 .. list-table::
    :header-rows: 1
 
    * - Table
-     - EBR
-     - Ports used, perspective
+     - Words
+     - EBR, perspective
      - Ground
      - Panorama
    * - ``sine``
-     - 1
+     - 512
      - 0
      - 0
      - 2
    * - ``rsqrt``
+     - 512
      - 1
      - 1
      - 1
+   * - ``angle_square``
+     - 225
      - 1
-   * - ``angle_square`` and ``angle_over_sine``
      - 1
-     - 2
-     - 2
-     - 2
-   * - ``key_rsqrt``, two copies
-     - 2
+     - 1
+   * - ``angle_over_sine``
+     - 225
+     - 1
+     - 1
+     - 1
+   * - ``key_rsqrt``
+     - 256
      - 1
      - 4
-     - 1 a line
-   * - ``acos``, two copies
-     - 2
+     - 0 (one read a line)
+   * - ``acos``
+     - 385
      - 3
      - 3
      - 3
    * - ``reciprocal``, three copies in distributed ROM
+     - 128
      - 0
-     - 3
-     - 3
-     - 3
+     - 0
+     - 0
    * - Total
+     -
      - 7
-     -
-     -
-     -
+     - 10
+     - 8
+
+The panorama's figure assumes that its one ``key_rsqrt`` read a line is
+made in horizontal blanking from a block shared with ``angle_square``
+(481 words together). The ground view needs 10 EBR, above the ceiling of 8.
+The panorama is at the ceiling and the perspective view is one under it.
+One unit serves whichever view type VIEW_MODE selects, and the full
+``sine`` blocks cannot hold another table, so the unit as specified needs
+12 EBR: the ten blocks that a ground pixel reads and the two ``sine``
+copies. The geometry unit therefore does not meet its EBR ceiling with this
+arithmetic. This is open, and the arithmetic has not been changed for it.
 
 The logic cell figure of the projection (about 1,500) and of the whole unit
 are estimates. Neither has been synthesized with this arithmetic.
@@ -872,9 +945,13 @@ runs six checks:
   5 to 95 degrees, if the ``reciprocal`` or ``key_rsqrt`` table is more
   than 2^-15 off, or if the ``sine`` table is more than 2^-18 off. It also
   feeds 300 random full-range register sets and rows of every width through
-  the projection and the pixel path and fails if an operand leaves its
-  range. A build with one corrupted ``acos`` pair made it fail at
-  eace93e.
+  the projection, and the same register sets through the frame setup, the
+  line terms and the pixel path on lines 0, 359, 718 and 1079. Every fourth
+  set has the ground origin and steps, the panorama steps and slope and the
+  focal length at the ends of their fields. It fails if an operand leaves
+  its range. A build with one corrupted ``acos`` pair made it fail at
+  eace93e, and a build without the saturation of ``G_i(y)`` stopped on a
+  setup engine operand.
 - ``projection_accuracy --self-test`` plants the angle fault and passes only
   if the check fails.
 - ``geometry_accuracy`` compares every covered sample with the double
@@ -922,8 +999,16 @@ runs six checks:
    * - Dropped second camera
      - never blended, its own area gray and counted
      - pass
+   * - Nearest camera alone: BLEND_BAND 0 across the panorama seam, BLEND_BAND
+       2 degrees with ANGLE_MIN 5 degrees across a camera axis, and a triple
+       point of cameras on the x, y and z axes (54.7 degrees each)
+     - every pixel fetched from the nearest camera alone with weight 2048
+     - pass
 
-The measured figures are from the same run at eace93e. A weight step at the
+The measured figures are from the same run at eace93e. The row for the
+nearest camera alone is from ``make geometry-test`` at 4e81140, which gave
+the same figures for the other rows, passed all six checks and left the
+worst coordinate errors of every stage unchanged. A weight step at the
 frame edge is not covered by these bounds. The coverage rule drops a
 camera's weight to zero where its window leaves the frame, so a seam that
 reaches a frame edge steps there. This follows the coverage rule.
