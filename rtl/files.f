@@ -28,6 +28,7 @@ rtl/cache/svm_tile_cache_bank.sv
 rtl/cache/svm_tile_cache_channel.sv
 rtl/cache/svm_tile_cache_queue.sv
 rtl/geometry/svm_projection_pkg.sv
+rtl/geometry/svm_projection_tables.sv
 rtl/geometry/svm_geometry.sv
 rtl/geometry/svm_geometry_divider.sv
 rtl/geometry/svm_geometry_fifo.sv

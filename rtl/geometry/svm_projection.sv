@@ -183,7 +183,7 @@ module svm_projection #(
   logic [ROOT_BASE_BITS-1:0] root_falling;
   logic [17:0] root;
 
-  svm_projection_table #(.FILE({TABLES, "geometry_rsqrt.mem"})) root_table (
+  svm_projection_table #(.FILE({TABLES, "geometry_rsqrt.mem"}), .INIT(svm_projection_tables::ROOT_INIT)) root_table (
     .clk(clk), .address(root_index), .data(root_word)
   );
 
@@ -265,11 +265,15 @@ module svm_projection #(
   logic [17:0] quarter [STAGE_ANGLE:STAGE_ANGLE+HORNER_STEPS*HORNER_STRIDE];
   logic [17:0] over_sine;
 
-  svm_projection_table #(.FILE({TABLES, "geometry_angle_square.mem"}), .ADDRESS_BITS(8)) square_table (
+  svm_projection_table #(
+    .FILE({TABLES, "geometry_angle_square.mem"}), .INIT(svm_projection_tables::SQUARE_INIT), .ADDRESS_BITS(8)
+  ) square_table (
     .clk(clk), .address(angle_row), .data(square_word)
   );
 
-  svm_projection_table #(.FILE({TABLES, "geometry_angle_over_sine.mem"}), .ADDRESS_BITS(8)) ratio_table (
+  svm_projection_table #(
+    .FILE({TABLES, "geometry_angle_over_sine.mem"}), .INIT(svm_projection_tables::RATIO_INIT), .ADDRESS_BITS(8)
+  ) ratio_table (
     .clk(clk), .address(angle_row), .data(ratio_word)
   );
 

@@ -21,7 +21,7 @@ plant() {
     return
   fi
   make -s -f tb/unit/projection/projection.mk BUILD="$folder" \
-    projection_rtl="rtl/svm_pkg.sv $folder/rtl/svm_projection_pkg.sv rtl/resample/svm_resampler_multiplier.sv $folder/rtl/svm_projection_add_subtract.sv $folder/rtl/svm_projection_delay.sv $folder/rtl/svm_projection_table.sv $folder/rtl/svm_projection.sv" \
+    projection_rtl="rtl/svm_pkg.sv $folder/rtl/svm_projection_pkg.sv rtl/resample/svm_resampler_multiplier.sv $folder/rtl/svm_projection_add_subtract.sv $folder/rtl/svm_projection_delay.sv $folder/rtl/svm_projection_table.sv $folder/rtl/svm_projection_tables.sv $folder/rtl/svm_projection.sv" \
     "$folder/full/projection_test" > "$folder/make.log" 2>&1 || { echo "FAIL: plant $name does not build"; status=1; return; }
   if "$folder/full/projection_test" --seed 3 --count 40000 > "$folder/run.log" 2>&1; then
     echo "FAIL: plant $name was not caught"

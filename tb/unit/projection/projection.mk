@@ -6,7 +6,7 @@ PROJECTION_SEED ?= 1
 
 projection_rtl = rtl/svm_pkg.sv rtl/geometry/svm_projection_pkg.sv rtl/resample/svm_resampler_multiplier.sv \
 	rtl/geometry/svm_projection_add_subtract.sv rtl/geometry/svm_projection_delay.sv rtl/geometry/svm_projection_table.sv \
-	rtl/geometry/svm_projection.sv
+	rtl/geometry/svm_projection_tables.sv rtl/geometry/svm_projection.sv
 projection_model = model/geometry/geometry.cpp model/geometry/double.cpp model/geometry/registers.cpp
 projection_headers = model/include/svm_geometry.h model/include/svm_regs.h model/geometry/geometry_internal.h \
 	model/tables/geometry_tables.h tests/model/geometry_cases.h tb/models/bits.h
@@ -20,7 +20,8 @@ projection_verilate = $(PROJECTION_VERILATOR) --cc --exe --build -j $(PROJECTION
 	-MAKEFLAGS OPT_FAST=-O2 -Mdir $(1) -o projection_test $(4) $(CURDIR)/tb/unit/projection/projection_test.cpp \
 	$(addprefix $(CURDIR)/,$(projection_model)) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
-.PHONY: projection-test projection-full projection-short projection-plant projection-lint projection-proof projection-synth
+.PHONY: projection-test projection-full projection-short projection-plant projection-lint projection-proof projection-tables \
+	projection-synth
 
 $(BUILD)/full/projection_test: $(projection_rtl) tb/unit/projection/projection_test.cpp $(projection_model) $(projection_headers)
 	@mkdir -p $(BUILD)/full
@@ -36,7 +37,7 @@ projection-full: $(BUILD)/full/projection_test
 projection-short: $(BUILD)/short/projection_test
 	$(BUILD)/short/projection_test --seed $(PROJECTION_SEED) --count $(PROJECTION_COUNT)
 
-projection-test: projection-lint projection-proof projection-full projection-short
+projection-test: projection-lint projection-proof projection-tables projection-full projection-short
 
 # package warnings belong to the package, the waiver covers nothing else
 projection-lint:
@@ -46,6 +47,11 @@ projection-lint:
 projection-proof:
 	sh tb/unit/projection/add_subtract_proof.sh $(BUILD)/proof
 
+# the block RAM images against the memory files, as generated and as read back from the packed netlist
+projection-tables:
+	python3 tb/unit/projection/gen_projection_tables.py --check
+	python3 tb/unit/projection/table_image_check.py $(BUILD)/tables
+
 # each planted change must make the harness fail
 projection-plant:
 	sh tb/unit/projection/plant.sh $(BUILD)/plant
@@ -53,7 +59,7 @@ projection-plant:
 projection-synth:
 	@mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/yosys.log \
-	  -p 'read_slang -D SYNTHESIS --top svm_projection $(projection_rtl)' \
+	  -p 'read_slang -D SYNTHESIS --top svm_projection $(shell yosys-config --datdir)/ecp5/cells_bb.v $(projection_rtl)' \
 	  -p 'synth_ecp5 -nowidelut -top svm_projection -json $(BUILD)/synth/svm_projection.json' \
 	  -p 'tee -o $(BUILD)/synth/utilisation.txt stat'
-	@grep -E "LUT4|CCU2C|TRELLIS_FF|MULT18X18D|DPR16X4" $(BUILD)/synth/utilisation.txt | head -n 5
+	@grep -E "LUT4|CCU2C|TRELLIS_FF|MULT18X18D|DPR16X4|PDPW16KD" $(BUILD)/synth/utilisation.txt
