@@ -522,16 +522,17 @@ unit, out of context".
 Projection pipeline
 -------------------
 
-``svm_projection`` (``rtl/geometry/svm_projection.sv`` with its helpers
-``svm_projection_add_subtract.sv``, ``svm_projection_delay.sv`` and
-``svm_projection_adder_tree.sv``) maps one block-normalized camera ray ``N``
-to the source coordinates ``u`` and ``v``, the coverage flag and ``h``. It
-implements the datapath chapter, section "Geometry", from "Azimuth CORDIC"
-through "Replay and scale", and matches ``project_normalized()`` of the C++
-model bit for bit. It takes one projection a cycle in clk_mem and never
-stalls. The result leaves exactly ``LATENCY`` = 96 cycles after
-``in_valid``, in input order, with ``in_camera`` and ``in_tag`` passed
-through unchanged.
+``svm_projection`` (``rtl/geometry/svm_projection.sv`` with
+``svm_projection_pkg.sv``, ``svm_projection_table.sv``,
+``svm_projection_tables.sv``, ``svm_projection_delay.sv`` and
+``svm_projection_add_subtract.sv``) maps the
+three 40-bit rows of one camera ray to the source coordinates ``u`` and
+``v``, the coverage flag and the lens term ``r / sin a``. It implements the
+projection of the datapath chapter, section "Geometry", and matches
+``project_rows()`` of the C++ model bit for bit. It takes one ray a cycle in
+clk_mem and has no stall input. Every result leaves exactly ``LATENCY`` = 64
+cycles after its ``in_valid``, in input order. ``LATENCY`` is exported by
+``svm_projection_pkg``, together with the stage numbers below.
 
 .. list-table::
    :header-rows: 1
@@ -544,34 +545,34 @@ through unchanged.
      - in
      - 1
      - clk_mem, synchronous active-high reset, after which ``out_valid`` stays low for ``LATENCY`` cycles
-   * - ``in_valid``, ``in_camera``, ``in_tag``
-     - in
-     - 1, ``camera_t``, ``TAG_BITS``
-     - one projection request
-   * - ``in_nx``, ``in_ny``, ``in_nz``
-     - in
-     - signed 24
-     - block-normalized ray, never all zero
    * - ``cameras``
      - in
      - ``camera_registers_t [4]``
      - ``poly``, ``scale_x``, ``scale_y``, ``center_x`` and ``center_y`` are read
-   * - ``out_valid``, ``out_camera``, ``out_tag``
+   * - ``in_valid``, ``in_camera``
+     - in
+     - 1, 2
+     - one ray and the camera whose registers project it
+   * - ``in_q``
+     - in
+     - signed 40 x 3
+     - rows x, y and z of the ray in the camera frame, any value
+   * - ``out_valid``
      - out
-     - 1, ``camera_t``, ``TAG_BITS``
-     - the request's camera and tag
+     - 1
+     - one result
    * - ``out_u``, ``out_v``
      - out
-     - ``coord_t``
-     - s12.8, saturated to 21 bits
+     - signed 21
+     - s12.8, saturated to 21 bits, zero for a zero ray
    * - ``out_covered``
      - out
      - 1
-     - in range and inside the window rule of the tile cache (the field limit is not applied here)
-   * - ``out_h``
+     - in range and inside the window rule of the tile cache (the field limit is not applied here), never for a zero ray
+   * - ``out_lens``
      - out
      - 18
-     - u1.17, ``r / a`` for the minification bound
+     - u1.17, ``r / sin a`` for the minification pitch, zero for a zero ray
 
 .. list-table::
    :header-rows: 1
@@ -582,143 +583,175 @@ through unchanged.
    * - ``CAMERA_WIDTH``, ``CAMERA_HEIGHT``
      - 1280, 800
      - camera frame, for the window rule
-   * - ``TAG_BITS``
-     - 1
-     - width of the pass-through tag
    * - ``TABLES``
      - ``"model/tables/"``
-     - folder of ``geometry_arctangent.mem``, read with ``$readmemh``
+     - folder of ``geometry_rsqrt.mem``, ``geometry_angle_square.mem`` and ``geometry_angle_over_sine.mem``, read with ``$readmemh`` in simulation only
 
-The camera registers are read at several stages as the request passes, so
-they must not change while a projection is in flight. A change takes effect
-cleanly only after ``LATENCY`` cycles without ``in_valid``.
+The camera registers are read at several stages as a ray passes, so they
+must not change while a ray is in flight. A change takes effect cleanly
+only after ``LATENCY`` cycles without ``in_valid``. The module has no tag
+and does not return the camera number. The geometry unit keeps both in its
+own queue, which the fixed latency keeps aligned with the results.
 
 Stages
 ~~~~~~
 
-Every stage ends in registers. Stage 0 is the input register, and stage
-``s`` is loaded ``s`` clock edges after it.
+Every stage ends in registers. Stage 1 holds the input registers, and a
+value of stage ``s`` is loaded ``s`` clock edges after ``in_valid``. A
+product stage is two edges after its operands, because every multiplier
+uses its own input and output registers, and a table word is two edges
+after its address (the block's read register and its output register).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
-   * - 0
-     - input registers
    * - 1
-     - ``(16 N_x, 16 N_y)`` turned into the right half plane, flip kept
-   * - 2 to 23
-     - azimuth iterations 0 to 21, one a stage
-   * - 2 to 5
-     - ``rnd(16 N_z Kq, 24)`` as a four-level adder tree of the signed digits of Kq, in parallel
-   * - 24
-     - start of the off-axis vectoring, ``(z, rho)`` or ``(rho, -z)``, with the rounding half of ``rnd(angle, 7)`` in the start angle
-   * - 25 to 46
-     - off-axis iterations 0 to 21
-   * - 47
-     - ``a``, clamped at 0 and at ``2^18 - 1``
-   * - 48 to 58
-     - ``a`` waits in a ring, which holds ``LATENCY`` at 96
-   * - 59, 60
-     - ``a a`` on a multiplier, then ``b`` and the saturated ``k9 << 10``
-   * - 61 to 72
-     - four Horner products, each followed by a sum stage and a saturation stage, giving ``t``
-   * - 73, 74
-     - ``k1 a`` and ``a t`` on two multipliers, then ``r`` (``h`` follows one stage behind)
-   * - 75 to 79
-     - ``-r``, then ``rnd(r Kinv, 31)`` as a four-level adder tree of the signed digits of Kinv
-   * - 80 to 90
-     - replay iterations 0 to 21 with the kept decisions, two a stage
-   * - 91
-     - flip undone
-   * - 92 to 94
-     - ``FX X`` and ``FY Y`` as two 18 x 17 products each, their sum, then the principal point and the rounding in one addition
-   * - 95
-     - saturation and window rule, output registers
+     - input registers
+   * - 2
+     - signs and magnitudes of the three rows
+   * - 3
+     - the byte that holds the top bit of the largest magnitude, leading zeros of every byte
+   * - 4, 5
+     - the magnitudes shifted left by whole bytes, then by bits
+   * - 6
+     - ``N_r``, rounded and held at ``2^18 - 1``
+   * - 8 to 10
+     - three squares, then their sum ``L`` in two additions
+   * - 11
+     - exponent, table row and fraction of the inverse root
+   * - 13 to 17
+     - table word, step times fraction, interpolation, rounding to ``rs``
+   * - 19 to 21
+     - ``N_z rs``, rounded by 15 or 16 bits, held at ``2^20``
+   * - 22
+     - angle table row and part of ``c + 1/8``
+   * - 24 to 28
+     - both table words, both step products, interpolation, rounding to ``a^2 / 4`` and ``a / sin a``
+   * - 28 to 43
+     - ``sat(k9 << 10, 18)``, then four Horner products (stages 30, 34, 38 and 42), each but the last followed by a sum stage and a saturation stage, and the tail
+   * - 44, 45
+     - ``4 k1 + tail - 2^17``, held to ``[0, 2^18 - 1]``
+   * - 47 to 50
+     - lens product, the exact lens term, held below ``2^36``, and ``out_lens`` rounded from it
+   * - 51 to 54
+     - ``rs`` times the lens term on two multipliers, their sum, the window of the top bit, the gain value and shift
+   * - 56, 58
+     - ``FX`` and ``FY`` times the gain, then each offset as an 18 x 36 product on two multipliers
+   * - 59 to 61
+     - offset sums, the window of the rounding shift, the rounded offsets
+   * - 62 to 64
+     - principal point added or subtracted, saturation and range, window rule and output registers
 
-The x paths are 30 bits wide in the azimuth CORDIC and 31 in the off-axis
-CORDIC, the angle 27 bits and the replay 32. These hold every value for
-every 24-bit input and every register value, not only the supported ranges,
-because x stays below ``2^29`` and ``2^30``. The sum of the scaled
-coordinate and the principal point takes 51 bits, because ``FX`` of
-``2^18 - 1`` with the largest radius and ``CX`` of ``2^20 - 1`` overflow 50.
+Arithmetic
+~~~~~~~~~~
 
-The y path of both vectoring CORDICs narrows with the iteration. With x
-below ``2^(W-1)`` (W = 30 or 31) the register holding y after ``k``
-iterations is ``W + 2 - k`` bits wide from ``k = 2`` on, and ``W`` bits
-before. The bound follows from the iteration. Write ``s_k = x_k >> k``. x
-never decreases, and ``|y_{k+1}| = ||y_k| - s_k|``, which is at most the
-larger of ``|y_k| - s_k`` and ``s_k``. After the first iteration
-``|y_1| <= x_1`` holds exactly, and if ``|y_k| <= x_k 2^(1-k) + k`` then,
-because ``s_k > x_k 2^-k - 1``, ``|y_{k+1}| <= x_{k+1} 2^-k + k + 1``. Hence
-``|y_k| < 2^(W-k) + k``, which fits ``W + 2 - k`` signed bits for every
-``k`` up to 21. Each narrowed step computes its result modulo its own
-width from the low bits of its operands. In simulation an assertion
-compares every narrowed y with the full-width step.
+The block normalization ORs the three magnitudes, finds the top byte of the
+result and the leading zeros of each byte in one stage, and then shifts all
+three magnitudes by whole bytes and by bits, so that bits 39 to 21 hold
+``floor(|Q_r| / 2^(n-1))``. Adding bit 21 rounds, and the carry in is
+suppressed where the rounding would reach ``2^18``, which gives the clamp
+of the chapter without a multiplexer.
 
-Each add-or-subtract of the CORDICs is a chain of CCU2C cells
-instantiated directly (``svm_projection_add_subtract``). The operation bit
-enters every cell on C and the cell's own LUT forms ``A ^ B ^ C`` with
-``D = 1``, so each bit costs one carry half and nothing in front of it. The
-lowest half only generates the subtract carry from its A input, so the
-chain has no carry in. In simulation the module is a behavioural
-add-or-subtract. A yosys SAT proof with yosys's own ECP5 cell models shows
-that the two are equal at every width from 11 to 32 and for both
-polarities. The angle steps add the arctangent constants through the same
-cells.
+``rnd(p, s)`` is formed as ``(p >> s) + p[s-1]``, an incrementer on the
+kept bits. Where ``s`` depends on the ray (the cosine, the gain and the
+offsets) a multiplexer selects the bits first, so one incrementer serves
+every shift. An interpolation ``T - rnd(s f, F)`` is one subtraction,
+``floor((T 2^F + 2^(F-1) - 1 - s f) / 2^F)``. The rounding to 18 bits that
+follows each interpolation is a second stage.
 
-The replay runs two iterations a stage, the second chained behind the
-first. Its decisions are all known from the azimuth, so no decision waits
-for a carry chain. The 22 azimuth decisions are kept as the sign of y
-(the inverse of ``d_k``) in six rings four bits wide, one ring per group
-of four iterations. Each decision is first delayed to the stage of the
-last decision of its group, and the ring delay of group ``g`` is chosen so
-that its word arrives at replay stage ``2g``. The second pair of the group
-then waits one more register.
+The gain normalization relies on two bounds. The inverse root is at least
+``2^17`` and the lens term at least ``2^34``, because every value that the
+inverse root table and the ``a / sin a`` table interpolate is at least one
+(``2^17`` after rounding, the smallest at the end of an interval), and the
+lens term is below ``2^36`` by its clamp. The product therefore has 52 to
+54 bits, its normalizing shift is 34 to 36 (37 after a rounding overflow),
+and only three windows are selected. The offsets then round by 33 to 37
+bits. A simulation assertion checks the lower bound on every nonzero ray.
 
-Delays longer than eight stages are rings in distributed RAM (the
-decisions, the flip, ``z``, ``a`` on its way to the padding and to the
-radius products, ``h``, the camera, and the tag together with the valid
-bit). The read address is a register of its own and the read data passes
-two registers, to keep the ring's routing out of the critical path. The
-camera is kept in registers only from stage 58 to 71 and from 90 to 95,
-where the camera registers are read. Because the valid bit rides in a
-ring, a reset cannot clear the requests in flight, so ``out_valid`` is held
-low for ``LATENCY`` cycles after every reset cycle.
+The magnitudes, the table position and the coordinate sums use
+``svm_projection_add_subtract``, a chain of CCU2C cells instantiated
+directly with the operation bit on C and the XOR in the cells' own LUTs.
+The lowest half only generates the subtract carry from its A input, so
+the chain has no carry in. In simulation the module is a behavioural
+add-or-subtract, and a yosys SAT proof with yosys's own ECP5 cell models
+shows the two equal at every width from 11 to 32 and at 40, for both
+polarities.
+
+Delays of more than eight stages are rings in distributed RAM. A ring has
+at most 16 entries, so that no read multiplexer is needed, and longer
+delays chain rings. The read address is a register of its own and the read
+data passes two registers. The valid bit, the camera number, the signs,
+the zero flag and the exponent flag ride in flip-flops instead, because a
+ring one or two bits wide costs more logic than its flip-flops. Each
+camera register field is selected by the camera number one stage before
+its use, between stages 26 and 60.
 
 Resources
 ~~~~~~~~~
 
-The projection uses 11 MULT18X18D: one for ``a a``, four for the Horner
-products, two for ``k1 a`` and ``a t`` and four for the scale. An 18-bit
-unsigned operand enters a multiplier as a zero-extended 19-bit signed value,
-which synthesis maps to a single MULT18X18D with that input unsigned. The
-multipliers' own input and output registers are not used, because yosys
-does not pack registers into MULT18X18D. The two CORDIC gain constants are
-adder trees. Figures of the synthesis and of the out-of-context runs are
-recorded in ``runs/ooc-projection/README.md``.
+The projection uses 20 MULT18X18D, every one with its input and output
+registers: three squares, one inverse root interpolation, the cosine, two
+angle interpolations, four Horner products, the lens product, two for the
+gain, ``FX`` and ``FY`` times the gain, and two for each offset. The gain
+and the offsets are 18 x 36 products in the model, so they take two
+multipliers each, three more than single products would.
+
+The three tables take one block each, as a PDPW16KD of 512 x 36 read
+through its output register (``REGMODE`` ``OUTREG``). A block delivers at
+most 36 bits a cycle, and each of the three lookups of a ray needs a whole
+36-bit pair, so two blocks cannot serve them. Without the output register
+the block's clock-to-out (5.05 ns at speed grade 7 in nextpnr's timing
+data) and one route to a fabric register took most of the period. The
+DP16KD declaration that both flows read has no ``INITVAL`` parameters, so
+the pseudo-dual-port block of yosys's own declarations is used. Its
+contents are held in ``svm_projection_tables.sv``, which
+``tb/unit/projection/gen_projection_tables.py`` generates from the three
+memory images. In simulation the module reads the memory images instead,
+through two registers. The figures of the synthesis and of the
+out-of-context runs are recorded in the run record "Camera projection,
+out-of-context timing at 167 MHz".
 
 Verification of the projection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tb/unit/projection/`` drives ``svm_projection`` with Verilator and
-compares every output (camera, tag, ``u``, ``v``, coverage, ``h`` and the
-output cycle) with the model's ``project_normalized()`` for the same input.
-``make -f tb/unit/projection/projection.mk projection-test`` lints the module,
-runs the proof of the carry-cell add-or-subtract and runs 200,000
-projections at 1280 x 800 and 200,000 at 128 x 80. Rays are
-drawn over the whole sphere, near the axis, from 85 to 180 degrees off axis,
-with one or two components zero, from the extreme 24-bit values and at
-random over the full 24-bit range. Calibrations rotate through random and
-corner lenses, scales and principal points of the supported ranges (scaled
-to the frame size) and register values drawn over each field's full range.
-``in_valid`` has random gaps, and one synchronous reset in mid-traffic must
-drop the projections in flight. ``projection-plant`` builds six changed
-copies of the RTL (the rounding bit of ``u``, the flip on ``N_x = 0``, the
-window rule at the bottom edge, the Horner saturation level, a vectoring y
-one bit narrower than its bound, and a decision group one stage late) and
-passes only if the comparison fails on each. The narrower y is not caught,
-so ``projection-plant`` fails. The derivation uses the x bounds ``2^29``
-and ``2^30``, while x stays near ``2^28.3`` and ``2^29.3``, so one bit less
-is probably still exact, but no proof of that was made.
+compares every output (``u``, ``v``, coverage, lens term and the output
+cycle) with the model's ``project_rows()`` for the same rows.
+``make -f tb/unit/projection/projection.mk projection-test`` lints the
+module, runs the proof of the carry-cell add-or-subtract, checks the table
+images and runs 200,000 rays at 1280 x 800 and 200,000 at 128 x 80. Rays are drawn in eight
+kinds: directions up to 97 degrees off axis and over the whole sphere with
+the largest row between ``2^30`` and ``2^38`` (the range of the supported
+views), within ``10^-7`` to 0.03 rad of either end of the axis or exactly
+on it, from 93 to 99 degrees (past the clamp of the angle tables at
+``c = -1/8``) and from 85 to 180 degrees, the zero ray and rays with one
+or two rows zero, rows at the ends of their range (powers of two and one
+less or more, ``2^39 - 1`` and ``-2^39``), rows of at most 18 bits, and
+uniform 40-bit rows. Calibrations rotate through random and corner lenses,
+scales and principal points of the supported ranges (scaled to the frame
+size) and register values drawn over each field's full range, which
+saturate the coordinates. ``in_valid`` has random gaps, and one synchronous
+reset in mid-traffic must drop the rays in flight.
+
+``projection-plant`` builds eleven changed copies of the RTL and passes
+only if the comparison fails on each: the normalization rounding, the
+normalization clamp, the rounding of the inverse root, the clamp of the
+angle tables, the rounding of a Horner step, the clamp of ``r / a`` at one
+half, the clamp of the lens term, the renormalization of a gain that
+rounds up to ``2^18``, the exponent flag one ray late, the saturation level
+and the window rule at the bottom edge. The lens and angle clamps are
+caught by the gain assertion before the comparison sees them. The gain
+renormalization is caught by few rays, because a gain window of all ones
+is rare.
+
+The table images are checked twice by ``projection-tables``. The generator
+must reproduce ``svm_projection_tables.sv`` from the memory images, and a
+script synthesizes the projection, packs it with nextpnr and reads every
+table word back through the pins of its block. The reading of a 36-bit
+block (DOA from 18-bit word ``2w``, DOB from word ``2w + 1``) is first
+applied to a ROM that yosys maps by itself from the same image. Both
+checks were seen to fail on a memory image with one bit changed. The
+simulation reads the memory images and not the block images, so the
+comparison with the model does not cover the images.

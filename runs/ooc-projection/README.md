@@ -1,5 +1,138 @@
 # Camera projection, out-of-context timing at 167 MHz
 
+The projection (`svm_projection`) is now the table-and-multiplier pipeline
+of the chapter "Geometry RTL", section "Projection pipeline", which takes
+the three 40-bit rows of a camera ray and matches `project_rows()` of the
+model. Its runs are the first part of this record. The second part keeps
+runs 1 to 6 of the CORDIC projection it replaced.
+
+## Table-and-multiplier projection
+
+The projection (1280 x 800) was synthesized with `read_slang` and
+`synth_ecp5 -nowidelut` and placed and routed alone on the LFE5U-85F,
+CABGA554, with `nextpnr-ecp5 --out-of-context` and the heap placer, at
+167 MHz on seeds 1 and 2 side by side, at speed grades 8 and 7. The last
+run, D, was made at commit fe8bcaa with
+
+    flow/ooc/run.sh build/projection/ooc-r7 svm_projection 167 1 rtl/svm_pkg.sv \
+      rtl/geometry/svm_projection_pkg.sv $(yosys-config --datdir)/ecp5/cells_bb.v \
+      rtl/resample/svm_resampler_multiplier.sv rtl/geometry/svm_projection_add_subtract.sv \
+      rtl/geometry/svm_projection_delay.sv rtl/geometry/svm_projection_table.sv \
+      rtl/geometry/svm_projection_tables.sv rtl/geometry/svm_projection.sv
+
+and the same command with seed 2, and both again with `SPEED=7`. yosys's
+`cells_bb.v` supplies the declarations of MULT18X18D and PDPW16KD, as in
+the full-device flow. Runs A to C had `rtl/resample/mult18x18d_blackbox.sv`
+in its place and no `svm_projection_tables.sv`. The placement picture
+`placement-seed1.png` was drawn by `scripts/placement_png.py`, which
+`flow/ooc/run.sh` calls, from nextpnr's `--placed-svg` output of run D,
+grade 8, seed 1.
+
+| Run | Commit | Change | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 | Worst path, grade 8 |
+|---|---|---|---|---|---|---|---|
+| A | 4ddddfb | first RTL equal to `project_rows()` | 195.12 MHz | 194.86 MHz | not run | not run | table block output to the fabric data register |
+| B | d1d6bf0 | carry-cell negation and add-or-subtract, rings of 16 entries, top byte a stage earlier | 195.27 MHz | 193.20 MHz | 166.83 MHz | 161.52 MHz | block output (seed 1), cosine clamp on the flip-flops' LSR (seed 2) |
+| C | 76875d1 | cosine clamp decided from the selected bits | 184.77 MHz | 192.57 MHz | 161.39 MHz | 166.67 MHz | block output on both seeds |
+| D | fe8bcaa | tables as PDPW16KD read through the block output register | 206.14 MHz | 203.96 MHz | 177.71 MHz | 183.82 MHz | multiplier output to the cosine clamp (seed 1), magnitudes to the top byte (seed 2) |
+
+| Run | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF | DPR16X4 | MULT18X18D | Block RAM | Latency |
+|---|---|---|---|---|---|---|---|---|
+| A | 1,899 | 459 | 3,353 | 3,103 | 61 | 20 | 3 DP16KD | 65 |
+| B | 1,512 | 431 | 2,832 | 3,136 | 52 | 20 | 3 DP16KD | 64 |
+| C | 1,512 | 431 | 2,832 | 3,136 | 52 | 20 | 3 DP16KD | 64 |
+| D | 1,509 | 430 | 2,827 | 3,045 | 52 | 20 | 3 PDPW16KD | 64 |
+
+LUT4, CCU2C, TRELLIS_FF, DPR16X4, MULT18X18D and the blocks come from
+yosys `stat`, TRELLIS_COMB from nextpnr's utilisation. Before each commit
+the RTL compared equal with the model on every output: `projection-test`
+(200,000 rays at 1280 x 800 and 200,000 at 128 x 80) for runs A and D,
+40,000 rays at 1280 x 800 for run B and 100,000 for run C. The RTL of run
+D also passed `projection-plant` with all eleven plants caught.
+
+Lines from the run D reports:
+
+    Info: Max frequency for clock 'clk': 206.14 MHz (PASS at 167.00 MHz)
+    Info:   clk-to-q  0.58  0.58 Source cosine_multiplier.multiplier.P16
+    Info:    routing  1.66  2.24 Net cosine_product[16] (36,10) -> (56,8)
+    Info: 1.30 ns logic, 3.55 ns routing
+
+    Info: Max frequency for clock 'clk': 177.71 MHz (PASS at 167.00 MHz)
+    Info:   clk-to-q  0.46  0.46 Source magnitude_2[0]_TRELLIS_FF_Q_116.Q
+    Info:      setup  0.00  5.63 Source zero_3_TRELLIS_FF_Q.DI
+    Info: 1.71 ns logic, 3.92 ns routing
+
+and from run B, grade 7, seed 2:
+
+    ERROR: Max frequency for clock 'clk': 161.52 MHz (FAIL at 167.00 MHz)
+    Info:   clk-to-q  5.05  5.05 Source square_table.entries.0.0.DOB3
+    Info:      setup  0.00  6.19 Source square_table.data_TRELLIS_FF_Q_28.M
+
+### Causes and fixes
+
+The three tables were inferred from their memory files in runs A to C,
+and yosys does not use the block output register of a DP16KD. The read
+data then left the block 4.26 ns (grade 8) or 5.05 ns (grade 7) after the
+clock and crossed one route to a fabric register. That path met 167 MHz
+at grade 8 on every seed but missed it at grade 7 on both seeds of runs B
+and C. Run D instantiates each table as a PDPW16KD with `REGMODE` `OUTREG`.
+The DP16KD declaration in `rtl/cache/dp16kd_blackbox.sv`, which both flows
+read, has no `INITVAL` parameters, while yosys's own declaration of
+PDPW16KD has them, so the pseudo-dual-port block is used. Its contents
+are generated into `rtl/geometry/svm_projection_tables.sv` by
+`tb/unit/projection/gen_projection_tables.py`, and `projection-tables`
+reads every table back from nextpnr's packed netlist.
+
+In run B the clamp of the cosine at `2^20`, a comparison of the rounded
+value, was mapped onto the flip-flops' LSR six LUTs deep. The clamp is now
+a flag formed from the selected product bits beside the incrementer.
+
+Runs A and B differ in area only. The row magnitudes, the angle table
+position and the coordinate sums moved onto the carry-cell
+add-or-subtract, which holds the operation XOR in the carry cells' own
+LUTs. Deep delays chain 16-entry rings without a read multiplexer, and the
+one- and two-bit delays are flip-flops, because a ring costs about six
+TRELLIS_COMB for each DPR16X4 (measured on a 16-bit ring of 14 stages).
+
+### Before and after
+
+| | CORDIC, run 6 | Tables, run D | Aim |
+|---|---|---|---|
+| TRELLIS_COMB | 8,492 | 2,827 | about 2,000 |
+| TRELLIS_FF | 6,031 | 3,045 | |
+| DPR16X4 | 98 | 52 | |
+| MULT18X18D | 11 | 20 | 17 |
+| Block RAM | 0 | 3 | 2 |
+| Latency | 96 | 64 | |
+| Input | 24-bit normalized ray | three 40-bit rows | |
+| Grade 8, seeds 1 and 2 | 167.93 MHz, 160.13 MHz | 206.14 MHz, 203.96 MHz | 167 MHz |
+| Grade 7, seeds 1 and 2 | not run | 177.71 MHz, 183.82 MHz | recorded |
+
+### Not met and not checked
+
+The area aim is not met. The projection packs into 2,827 TRELLIS_COMB
+against about 2,000. By count of the widths, not measured per module,
+about 500 LUT4 select the camera register fields (166 bits, three LUT4
+each, because `-nowidelut` excludes the PFU multiplexers), the block
+normalization of three 40-bit rows takes about 400 and the rings about
+330 TRELLIS_COMB.
+
+The model forms the gain and both offsets as 18 x 36 products, so the
+projection uses 20 MULT18X18D, not 17. It uses three blocks, not two,
+because a block delivers at most 36 bits a cycle and each ray reads three
+36-bit table words.
+
+`projection-tables` compares the blocks with the memory files as the
+packed netlist holds them. The reading of the DP16KD image (DOA from word
+2w, DOB from word 2w + 1) is the one yosys uses for its own mapping, and
+the check confirms it on a ROM that yosys maps itself, but no bitstream
+was read back and nothing ran on a board.
+
+Seeds 3 and more were not run, and hold was not examined separately.
+The full-device synthesis was not run on this branch, because the
+geometry unit on it still instantiates the previous projection ports.
+
+## CORDIC projection, runs 1 to 6
+
 The camera projection (`svm_projection`, 1280 x 800, `TAG_BITS` 1) was
 synthesized with `read_slang` and `synth_ecp5 -nowidelut` and placed and
 routed alone on the LFE5U-85F, CABGA554, speed grade 8, with
@@ -16,7 +149,7 @@ and run 6 the same command with `rtl/geometry/svm_projection_add_subtract.sv`
 added after the package, each with seeds 1 and 2. Run 6 is the committed
 RTL. It meets 167 MHz on seed 1 only, by 0.03 ns, and fails on seed 2.
 
-## Results
+### Results
 
 | Run | Change | Seed 1 | Seed 2 | Worst path |
 |---|---|---|---|---|
@@ -60,7 +193,7 @@ Lines from the run 4 seed 1 report:
     routing  2.43 6.86 Net g_azimuth[2].decision_delay.g_ring.ring.0.4_DO_CCU2C_S0_S1[3] (17,24) -> (62,26)
     setup    0.00 7.16 Source g_azimuth[2].decision_delay.g_ring.output_register_TRELLIS_FF_Q.DI
 
-## Causes and fixes
+### Causes and fixes
 
 Yosys builds `up ? x + y : x - y` as an adder, a subtractor and a
 multiplexer. The CORDICs hold 66 such steps of 30 to 32 bits, so run 1 had
@@ -97,7 +230,7 @@ then pass, and the worst path on each is the multiplier again:
     Info: Max frequency for clock 'clk': 169.06 MHz (PASS at 167.00 MHz)
     3.46 ns logic, 2.45 ns routing
 
-## Run 6, area
+### Run 6, area
 
 The CORDICs held most of the logic, one LUT4 per bit for the operation
 XOR in front of the carry chain. Run 6 instantiates the CCU2C cells of
@@ -139,7 +272,7 @@ Lines from the run 6 seed 2 report:
     logic    3.07  4.65 Source product_angle_delay.g_ring.output_register_MULT18X18D_A9_1.P22
     routing  1.59  6.24 Net product_angle_delay.g_ring.output_register_MULT18X18D_A9_1_P9[22] (62,10) -> (62,25)
 
-## Not met and not checked
+### Not met and not checked
 
 Run 6 meets none of the area targets and has lost the timing of run 5.
 TRELLIS_COMB is 8,492 against 7,000, TRELLIS_FF 6,031 against 5,000, and
