@@ -528,8 +528,8 @@ Projection pipeline
 ``svm_projection_add_subtract.sv``) maps the
 three 40-bit rows of one camera ray to the source coordinates ``u`` and
 ``v``, the coverage flag and the lens term ``r / sin a``. It implements the
-projection of the datapath chapter, section "Geometry", and matches
-``project_rows()`` of the C++ model bit for bit. It takes one ray a cycle in
+datapath chapter, section "Projection", and matches ``project_rows()`` of
+the C++ model bit for bit. It takes one ray a cycle in
 clk_mem and has no stall input. Every result leaves exactly ``LATENCY`` = 64
 cycles after its ``in_valid``, in input order. ``LATENCY`` is exported by
 ``svm_projection_pkg``, together with the stage numbers below.
