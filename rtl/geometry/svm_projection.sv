@@ -20,14 +20,13 @@ module svm_projection #(
 
   import svm_projection_pkg::*;
 
-
   // table words hold the base above its unsigned step to the end of the interval
   localparam int STEP_BITS = 14;
   localparam int ROOT_BASE_BITS = 22;
   localparam int SQUARE_BASE_BITS = 20;
   localparam int RATIO_BASE_BITS = 21;
 
-  // valid, with the outputs of before a reset held back for LATENCY cycles
+  // the valid chain has no reset, so out_valid is held low for LATENCY cycles after one
   logic delayed_valid;
   logic [$clog2(LATENCY+1)-1:0] blank;
 
@@ -42,7 +41,7 @@ module svm_projection #(
 
   assign out_valid = delayed_valid && blank == '0;
 
-  // camera number, in a ring up to the polynomial and in registers from there
+  // camera number, for the register fields read along the pipe
   localparam int FIRST_CAMERA = STAGE_ANGLE - 2;
   localparam int LAST_CAMERA = STAGE_OFFSET - 1;
 
@@ -165,15 +164,15 @@ module svm_projection #(
   end
 
   // reciprocal root, the length taken to a mantissa in [2^34, 2^36) by an even shift
-  logic high_12;
+  logic exponent;  // set for an exponent of 36, clear for 34
   logic [8:0] root_index;
-  logic [17:0] root_fraction_12;
+  logic [17:0] root_fraction_11;
   wire [35:0] mantissa = length[37:36] != 2'b00 ? length[37:2] : length[35:0];
 
   always_ff @(posedge clk) begin
-    high_12 <= length[37:36] != 2'b00;
+    exponent <= length[37:36] != 2'b00;
     root_index <= {mantissa[35], mantissa[35] ? mantissa[34:27] : mantissa[33:26]};
-    root_fraction_12 <= mantissa[35] ? mantissa[26:9] : mantissa[25:8];
+    root_fraction_11 <= mantissa[35] ? mantissa[26:9] : mantissa[25:8];
   end
 
   logic [35:0] root_word;
@@ -188,7 +187,7 @@ module svm_projection #(
   );
 
   always_ff @(posedge clk) begin
-    root_fraction[0] <= root_fraction_12;
+    root_fraction[0] <= root_fraction_11;
     root_fraction[1] <= root_fraction[0];
     root_base[0] <= root_word[STEP_BITS +: ROOT_BASE_BITS];
     root_base[1] <= root_base[0];
@@ -210,7 +209,7 @@ module svm_projection #(
   // cosine of the off-axis angle in 2^-20
   logic [17:0] normal_z_late;
   logic [35:0] cosine_product;
-  logic high_20;
+  logic cosine_exponent;
   logic [20:0] cosine_rounded;
   logic cosine_over;
   logic [20:0] cosine;
@@ -219,8 +218,8 @@ module svm_projection #(
     .clk(clk), .in_data(normal_6[2]), .out_data(normal_z_late)
   );
 
-  svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_COSINE_PRODUCT - STAGE_ROOT_INDEX), .REGISTERS(1'b1)) high_delay (
-    .clk(clk), .in_data(high_12), .out_data(high_20)
+  svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_COSINE_PRODUCT - STAGE_ROOT_INDEX), .REGISTERS(1'b1)) exponent_delay (
+    .clk(clk), .in_data(exponent), .out_data(cosine_exponent)
   );
 
   svm_resampler_multiplier #(.A_BITS(18), .B_BITS(18), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) cosine_multiplier (
@@ -229,7 +228,7 @@ module svm_projection #(
 
   // rnd(p, s) is (p >> s) + p[s-1], so a variable s costs a multiplexer ahead of one incrementer.
   // The result exceeds 2^20 exactly when the selected bits do, so the clamp is decided from them.
-  wire [21:0] cosine_shifted = high_20 ? 22'(cosine_product[35:15]) : cosine_product[35:14];
+  wire [21:0] cosine_shifted = cosine_exponent ? 22'(cosine_product[35:15]) : cosine_product[35:14];
 
   always_ff @(posedge clk) begin
     cosine_rounded <= cosine_shifted[21:1] + 21'(cosine_shifted[0]);
@@ -240,7 +239,7 @@ module svm_projection #(
   // table row and part of c + 1/8, 2^-8 rows below c = 1/2 and 2^-7 rows above, clamped at
   // c = -1/8
   logic [7:0] angle_row;
-  logic [11:0] angle_part_23;
+  logic [11:0] angle_part_22;
   wire upper = !sign_z && cosine[20:19] != 2'b00;
   logic signed [21:0] position_sum;
   wire [20:0] position = position_sum[21] ? '0 : position_sum[20:0];
@@ -251,7 +250,7 @@ module svm_projection #(
 
   always_ff @(posedge clk) begin
     angle_row <= upper ? 8'(cosine[20:13]) + 8'd96 : 8'(position[19:12]);
-    angle_part_23 <= upper ? cosine[12:1] : position[11:0];
+    angle_part_22 <= upper ? cosine[12:1] : position[11:0];
   end
 
   // a^2 / 4 and a / sin a, read at the same place
@@ -278,7 +277,7 @@ module svm_projection #(
   );
 
   always_ff @(posedge clk) begin
-    angle_part[0] <= angle_part_23;
+    angle_part[0] <= angle_part_22;
     angle_part[1] <= angle_part[0];
     square_base[0] <= square_word[STEP_BITS +: SQUARE_BASE_BITS];
     square_base[1] <= square_base[0];
@@ -444,7 +443,7 @@ module svm_projection #(
   // focal scales, each gain an 18 x 36 product again
   logic [17:0] scale_x, scale_y;
   logic [35:0] focal_x, focal_y;
-  logic high_late;
+  logic offset_exponent;
   logic [2:0] offset_shift [STAGE_GAIN+1:STAGE_OFFSET_SUM];
 
   always_ff @(posedge clk) begin
@@ -461,12 +460,12 @@ module svm_projection #(
   );
 
   // offsets round by 53 + half exponent - gain shift, 33 to 37, kept as that less 33
-  svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_GAIN - STAGE_COSINE_PRODUCT), .REGISTERS(1'b1)) high_late_delay (
-    .clk(clk), .in_data(high_20), .out_data(high_late)
+  svm_projection_delay #(.WIDTH(1), .DEPTH(STAGE_GAIN - STAGE_COSINE_PRODUCT), .REGISTERS(1'b1)) offset_exponent_delay (
+    .clk(clk), .in_data(cosine_exponent), .out_data(offset_exponent)
   );
 
   always_ff @(posedge clk) begin
-    offset_shift[STAGE_GAIN+1] <= 3'd3 + 3'(high_late) - 3'(gain_extra);
+    offset_shift[STAGE_GAIN+1] <= 3'd3 + 3'(offset_exponent) - 3'(gain_extra);
     for (int stage = STAGE_GAIN + 2; stage <= STAGE_OFFSET_SUM; stage++) offset_shift[stage] <= offset_shift[stage-1];
   end
 
