@@ -440,7 +440,7 @@ module svm_projection #(
   end
 `endif
 
-  // focal scales, each gain an 18 x 36 product again
+  // focal scales, each product kept whole in 36 bits
   logic [17:0] scale_x, scale_y;
   logic [35:0] focal_x, focal_y;
   logic offset_exponent;

@@ -12,9 +12,9 @@ The projection (1280 x 800) was synthesized with `read_slang` and
 `synth_ecp5 -nowidelut` and placed and routed alone on the LFE5U-85F,
 CABGA554, with `nextpnr-ecp5 --out-of-context` and the heap placer, at
 167 MHz on seeds 1 and 2 side by side, at speed grades 8 and 7. The last
-run, D, was made at commit fe8bcaa with
+run, E, was made at commit 34d8eb2 with
 
-    flow/ooc/run.sh build/projection/ooc-r7 svm_projection 167 1 rtl/svm_pkg.sv \
+    flow/ooc/run.sh build/projection/ooc-r8 svm_projection 167 1 rtl/svm_pkg.sv \
       rtl/geometry/svm_projection_pkg.sv $(yosys-config --datdir)/ecp5/cells_bb.v \
       rtl/resample/svm_resampler_multiplier.sv rtl/geometry/svm_projection_add_subtract.sv \
       rtl/geometry/svm_projection_delay.sv rtl/geometry/svm_projection_table.sv \
@@ -23,10 +23,11 @@ run, D, was made at commit fe8bcaa with
 and the same command with seed 2, and both again with `SPEED=7`. yosys's
 `cells_bb.v` supplies the declarations of MULT18X18D and PDPW16KD, as in
 the full-device flow. Runs A to C had `rtl/resample/mult18x18d_blackbox.sv`
-in its place and no `svm_projection_tables.sv`. The placement picture
-`placement-seed1.png` was drawn by `scripts/placement_png.py`, which
-`flow/ooc/run.sh` calls, from nextpnr's `--placed-svg` output of run D,
-grade 8, seed 1.
+in its place and no `svm_projection_tables.sv`. Run E differs from run D
+in signal names only. After run E only comments changed in the RTL. The
+placement picture `placement-seed1.png` was drawn by
+`scripts/placement_png.py`, which `flow/ooc/run.sh` calls, from nextpnr's
+`--placed-svg` output of run E, grade 8, seed 1.
 
 | Run | Commit | Change | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 | Worst path, grade 8 |
 |---|---|---|---|---|---|---|---|
@@ -34,6 +35,7 @@ grade 8, seed 1.
 | B | d1d6bf0 | carry-cell negation and add-or-subtract, rings of 16 entries, top byte a stage earlier | 195.27 MHz | 193.20 MHz | 166.83 MHz | 161.52 MHz | block output (seed 1), cosine clamp on the flip-flops' LSR (seed 2) |
 | C | 76875d1 | cosine clamp decided from the selected bits | 184.77 MHz | 192.57 MHz | 161.39 MHz | 166.67 MHz | block output on both seeds |
 | D | fe8bcaa | tables as PDPW16KD read through the block output register | 206.14 MHz | 203.96 MHz | 177.71 MHz | 183.82 MHz | multiplier output to the cosine clamp (seed 1), magnitudes to the top byte (seed 2) |
+| E | 34d8eb2 | names of the exponent flag and of registers named by stage | 217.39 MHz | 208.25 MHz | 186.95 MHz | 183.15 MHz | normalization rounding (seed 1), magnitudes to the top byte (seed 2) |
 
 | Run | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF | DPR16X4 | MULT18X18D | Block RAM | Latency |
 |---|---|---|---|---|---|---|---|---|
@@ -41,25 +43,35 @@ grade 8, seed 1.
 | B | 1,512 | 431 | 2,832 | 3,136 | 52 | 20 | 3 DP16KD | 64 |
 | C | 1,512 | 431 | 2,832 | 3,136 | 52 | 20 | 3 DP16KD | 64 |
 | D | 1,509 | 430 | 2,827 | 3,045 | 52 | 20 | 3 PDPW16KD | 64 |
+| E | 1,509 | 430 | 2,827 | 3,045 | 52 | 20 | 3 PDPW16KD | 64 |
 
 LUT4, CCU2C, TRELLIS_FF, DPR16X4, MULT18X18D and the blocks come from
 yosys `stat`, TRELLIS_COMB from nextpnr's utilisation. Before each commit
 the RTL compared equal with the model on every output: `projection-test`
-(200,000 rays at 1280 x 800 and 200,000 at 128 x 80) for runs A and D,
-40,000 rays at 1280 x 800 for run B and 100,000 for run C. The RTL of run
-D also passed `projection-plant` with all eleven plants caught.
+(200,000 rays at 1280 x 800 and 200,000 at 128 x 80) for runs A, D and
+E, 40,000 rays at 1280 x 800 for run B and 100,000 for run C. The RTL of
+runs D and E also passed `projection-plant` with all eleven plants caught,
+and that of run D compared equal on two runs of 1,000,000 rays at
+1280 x 800 (seeds 11 and 12).
 
-Lines from the run D reports:
+Lines from the run E reports, grade 8 and grade 7, seed 1:
+
+    Info: Max frequency for clock 'clk': 217.39 MHz (PASS at 167.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source aligned_5[0]_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  4.60 Source normal_6[0]_TRELLIS_FF_Q_17.DI
+    Info: 2.03 ns logic, 2.57 ns routing
+
+    Info: Max frequency for clock 'clk': 186.95 MHz (PASS at 167.00 MHz)
+    Info:   clk-to-q  0.46  0.46 Source aligned_5[0]_TRELLIS_FF_Q_5.Q
+    Info:      setup  0.00  5.35 Source normal_6[0]_TRELLIS_FF_Q_17.DI
+    Info: 2.34 ns logic, 3.01 ns routing
+
+from run D, grade 8, seed 1:
 
     Info: Max frequency for clock 'clk': 206.14 MHz (PASS at 167.00 MHz)
     Info:   clk-to-q  0.58  0.58 Source cosine_multiplier.multiplier.P16
     Info:    routing  1.66  2.24 Net cosine_product[16] (36,10) -> (56,8)
     Info: 1.30 ns logic, 3.55 ns routing
-
-    Info: Max frequency for clock 'clk': 177.71 MHz (PASS at 167.00 MHz)
-    Info:   clk-to-q  0.46  0.46 Source magnitude_2[0]_TRELLIS_FF_Q_116.Q
-    Info:      setup  0.00  5.63 Source zero_3_TRELLIS_FF_Q.DI
-    Info: 1.71 ns logic, 3.92 ns routing
 
 and from run B, grade 7, seed 2:
 
@@ -95,7 +107,7 @@ TRELLIS_COMB for each DPR16X4 (measured on a 16-bit ring of 14 stages).
 
 ### Before and after
 
-| | CORDIC, run 6 | Tables, run D | Aim |
+| | CORDIC, run 6 | Tables, run E | Aim |
 |---|---|---|---|
 | TRELLIS_COMB | 8,492 | 2,827 | about 2,000 |
 | TRELLIS_FF | 6,031 | 3,045 | |
@@ -104,8 +116,8 @@ TRELLIS_COMB for each DPR16X4 (measured on a 16-bit ring of 14 stages).
 | Block RAM | 0 | 3 | 2 |
 | Latency | 96 | 64 | |
 | Input | 24-bit normalized ray | three 40-bit rows | |
-| Grade 8, seeds 1 and 2 | 167.93 MHz, 160.13 MHz | 206.14 MHz, 203.96 MHz | 167 MHz |
-| Grade 7, seeds 1 and 2 | not run | 177.71 MHz, 183.82 MHz | recorded |
+| Grade 8, seeds 1 and 2 | 167.93 MHz, 160.13 MHz | 217.39 MHz, 208.25 MHz | 167 MHz |
+| Grade 7, seeds 1 and 2 | not run | 186.95 MHz, 183.15 MHz | recorded |
 
 ### Not met and not checked
 
