@@ -743,8 +743,13 @@ half, the clamp of the lens term, the renormalization of a gain that
 rounds up to ``2^18``, the exponent flag one ray late, the saturation level
 and the window rule at the bottom edge. The lens and angle clamps are
 caught by the gain assertion before the comparison sees them. The gain
-renormalization is caught by few rays, because a gain window of all ones
-is rare.
+renormalization and the window rule are caught by few rays, because a
+gain window of all ones and a coordinate on the last row are rare. The
+clamp of the cosine at ``2^20`` has no plant, because removing it changes
+no output. On the axis the cosine exceeds ``2^20`` by at most 5 (every
+``N_z`` from ``2^17`` to ``2^18 - 1`` computed with the table), and up to
+``2^20 + 2^13 - 1`` the angle tables read their last pair, whose step is
+zero.
 
 The table images are checked twice by ``projection-tables``. The generator
 must reproduce ``svm_projection_tables.sv`` from the memory images, and a
