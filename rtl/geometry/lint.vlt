@@ -32,3 +32,5 @@ lint_off -rule UNUSEDSIGNAL -file "*/svm_projection.sv" -match "*'position'*"
 // the projection's angle table words are 34 and 35 bits wide in 36-bit entries
 lint_off -rule UNUSEDSIGNAL -file "*/svm_projection.sv" -match "*'square_word'*"
 lint_off -rule UNUSEDSIGNAL -file "*/svm_projection.sv" -match "*'ratio_word'*"
+// the projection table image is read in synthesis, the memory file in simulation
+lint_off -rule UNUSEDPARAM -file "*/svm_projection_table.sv" -match "*'INIT'*"

@@ -1306,6 +1306,7 @@ module svm_geometry #(
   logic [1:0]  limit_camera [2];
   logic [20:0] reciprocal_input [3];
   logic [1:0]  below_cut;
+  logic        inside_limit;
 
   always_ff @(posedge clk) begin
     logic [20:0] third;
@@ -1313,6 +1314,7 @@ module svm_geometry #(
     third = (usable_theta >= 3'd3) ? 21'(theta[2]) : 21'h100000;
     cut = 21'(theta[0]) + 21'(view.blend_band);
     near_cut <= (third < cut) ? third : cut;
+    inside_limit <= 18'(theta[0]) < cameras[camera_theta[0]].field_limit;
     for (int position = 0; position < 2; position++) begin
       logic [20:0] angle;
       angle = 21'(theta[position]);
@@ -1400,13 +1402,19 @@ module svm_geometry #(
   logic [32:0] cut_reciprocal [2];
   logic [32:0] angle_reciprocal [2];
   logic [1:0]  below_final;
+  logic        inside_final;
   logic [32:0] raw [2];
+  logic        inside_s [STAGE_CUT:STAGE_RECIPROCAL];
 
   always_ff @(posedge clk) begin
     below_cut_s[STAGE_CUT+1] <= below_cut;
     for (int stage = STAGE_CUT + 2; stage <= STAGE_RECIPROCAL; stage++)
       below_cut_s[stage] <= below_cut_s[stage-1];
     limit_camera_s[STAGE_CUT] <= limit_camera;
+    inside_s[STAGE_CUT] <= inside_limit;
+    for (int stage = STAGE_CUT + 1; stage <= STAGE_RECIPROCAL; stage++)
+      inside_s[stage] <= inside_s[stage-1];
+    inside_final <= inside_s[STAGE_RECIPROCAL];
     for (int stage = STAGE_CUT + 1; stage <= STAGE_RECIPROCAL; stage++)
       limit_camera_s[stage] <= limit_camera_s[stage-1];
     for (int position = 0; position < 2; position++) begin
@@ -1418,6 +1426,10 @@ module svm_geometry #(
       raw[position] <= below_final[position] && angle_reciprocal[position] > cut_reciprocal[position]
                        ? angle_reciprocal[position] - cut_reciprocal[position] : '0;
     end
+    // the nearest camera keeps one LSB inside its field limit, so a zero band or a triple point
+    // does not substitute the pixel
+    if (inside_final && !(below_final[0] && angle_reciprocal[0] > cut_reciprocal[0]))
+      raw[0] <= 33'd1;
   end
 
   // rank fields and (C, S) reach the queue with the pixel

@@ -53,7 +53,12 @@ check() {
   grep -E "^(show|expect) " "$log" | sed 's/^/  /'
 }
 
+# BLEND_BAND 0 puts every cut at the nearest camera's angle, which then keeps a weight of its own
+band0=$build/seam_band0.txt
+{ grep -iv "^02[15]a " $cases/seam_short.txt && printf '021A 00000000\n025A 00000000\n'; } > "$band0"
+
 for view in 0 1; do
+  check pass $view --registers "$band0"
   for name in seam panorama ground capped; do
     check pass $view --registers $cases/${name}_short.txt --seed 3
   done
