@@ -2279,9 +2279,27 @@ module svm_geometry #(
            !in_time(LINE_BITS'(entry.y) + LINE_BITS'(V_ACTIVE_START), (COLUMN_BITS+2)'(entry.x));
   endfunction
 
+  // the queue's head is registered once in the fabric before the test, since the block RAM's
+  // output alone takes most of the cycle
+  logic    near_valid;
+  sample_t near_sample;
+  logic    near_move;
+
   assign out_take = out_valid && (out_drop || sample_ready);
-  assign out_load = !output_empty && (!out_valid || out_take);
-  assign output_pop = out_load;
+  assign out_load = near_valid && (!out_valid || out_take);
+  assign near_move = !output_empty && (!near_valid || out_load);
+  assign output_pop = near_move;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      near_valid <= 1'b0;
+    end else if (near_move) begin
+      near_valid <= 1'b1;
+      near_sample <= output_head;
+    end else if (out_load) begin
+      near_valid <= 1'b0;
+    end
+
   assign open_next = out_take ? out_sample.last == 1'b0 && !out_late && !out_drop : pixel_open;
   assign drop_next = out_take ? out_sample.last == 1'b0 && out_late && !out_drop : out_drop && out_valid;
 
@@ -2296,9 +2314,9 @@ module svm_geometry #(
       pixel_open <= open_next;
       if (out_load) begin
         out_valid <= 1'b1;
-        out_sample <= output_head;
+        out_sample <= near_sample;
         out_drop <= drop_next;
-        out_late <= !drop_next && exit_late(output_head, !open_next);
+        out_late <= !drop_next && exit_late(near_sample, !open_next);
       end else begin
         if (out_take) begin
           out_valid <= 1'b0;
