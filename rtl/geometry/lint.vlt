@@ -11,6 +11,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry.sv" -match "*'entry'*"
 // carry chains with the operation bit below the LSB keep only their upper bits
 lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry.sv" -match "*'sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry.sv" -match "*'turned'*"
+lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry.sv" -match "*'low'*"
 // the interpolation keeps only the bits of the rounded step above the fraction
 lint_off -rule UNUSEDSIGNAL -file "*/svm_geometry_lookup.sv" -match "*'rounded'*"
 // the delay ring and the split queue sit in the file of the queue

@@ -43,7 +43,7 @@ module svm_geometry #(
   localparam int OUTPUT_DEPTH = 64;
   localparam int LINE_BITS = $clog2(V_TOTAL);
   localparam int COLUMN_BITS = $clog2(H_TOTAL);
-  localparam int LOOKUP_LATENCY = 5;
+  localparam int LOOKUP_LATENCY = 6;
 
   localparam logic [19:0] TWO_PI_Q16 = 20'd411775;
   localparam logic [17:0] PITCH_MAX = 18'h3ffff;
@@ -868,7 +868,7 @@ module svm_geometry #(
   localparam int STAGE_ROOT = STAGE_LENGTH + 3 + LOOKUP_LATENCY;
   localparam int STAGE_ACROSS = STAGE_AZIMUTH + 1 + LOOKUP_LATENCY + 1;
   localparam int STAGE_Z = STAGE_ACROSS + 3;
-  localparam int STAGE_KEY_IN = STAGE_Z + 3;
+  localparam int STAGE_KEY_IN = STAGE_Z + 4;
   localparam int STAGE_KEY = STAGE_KEY_IN + 4;
   localparam int STAGE_SORTED = STAGE_KEY + 2;
   localparam int STAGE_THETA = STAGE_SORTED + 1 + LOOKUP_LATENCY;
@@ -1111,11 +1111,13 @@ module svm_geometry #(
   assign probe_inverse = 18'(inverse[3]);
   assign probe_half = half[3];
 
-  // z scaled to the root: sat(rnd(z, e/2), 18), the shift split in two stages
+  // z scaled to the root: sat(rnd(z, e/2), 18), the shift in two stages and the rounding in a third
   logic [17:0]        inverse_key [CAMERA_COUNT];
   logic [17:0]        inverse_wait [CAMERA_COUNT];
   logic [5:0]         half_wait [CAMERA_COUNT];
   logic signed [ROW_BITS+2:0] z_coarse [CAMERA_COUNT];
+  logic signed [ROW_BITS+2:0] z_shifted [CAMERA_COUNT];
+  logic [17:0]        inverse_shifted [CAMERA_COUNT];
   logic [2:0]         z_fine [CAMERA_COUNT];
   logic signed [17:0] z_rounded [CAMERA_COUNT];
   logic [CAMERA_COUNT-1:0] enabled_s [STAGE_ROOT+1:STAGE_KEY];
@@ -1128,12 +1130,18 @@ module svm_geometry #(
       half_wait[camera] <= ground ? half[camera] : half[0];
       z_coarse[camera] <= $signed({z_full[camera], 3'b000}) >>> {shift[5:3], 3'b000};
       z_fine[camera] <= shift[2:0];
-      inverse_key[camera] <= inverse_wait[camera];
+      inverse_shifted[camera] <= inverse_wait[camera];
+      inverse_key[camera] <= inverse_shifted[camera];
+      z_shifted[camera] <= z_coarse[camera] >>> z_fine[camera];
       begin
-        logic signed [ROW_BITS+2:0] low;
-        low = z_coarse[camera] >>> z_fine[camera];
-        low = (low + (ROW_BITS+3)'(1)) >>> 1;
-        z_rounded[camera] <= low > 131071 ? 18'sd131071 : low < -131072 ? -18'sd131072 : 18'(low);
+        logic [18:0] low;
+        low = 19'(z_shifted[camera]) + 19'd1;
+        if (z_shifted[camera] > 43'sd262142)
+          z_rounded[camera] <= 18'sd131071;
+        else if (z_shifted[camera] < -43'sd262145)
+          z_rounded[camera] <= -18'sd131072;
+        else
+          z_rounded[camera] <= low[18:1];
       end
     end
 

@@ -15,10 +15,10 @@ module svm_geometry_lookup #(
 );
 
   // base -+ rnd(step f, FRACTION_BITS) from one word {base, step} per interval, the step unsigned,
-  // five cycles after the index; a rising result can reach 2^BASE_BITS
+  // six cycles after the index; a rising result can reach 2^BASE_BITS
   localparam int WORD_BITS = BASE_BITS + STEP_BITS;
   localparam int PRODUCT_BITS = STEP_BITS + FRACTION_BITS;
-  localparam int LOW = FRACTION_BITS / 2;
+  localparam int QUARTER = (FRACTION_BITS + 3) / 4;
 
   logic [PORTS-1:0][WORD_BITS-1:0] word_1;
 
@@ -37,7 +37,8 @@ module svm_geometry_lookup #(
     logic [FRACTION_BITS-1:0] fraction_2;
     logic [BASE_BITS-1:0]     base_3;
     logic [BASE_BITS-1:0]     base_4;
-    logic [PRODUCT_BITS-1:0]  product_4;
+    logic [BASE_BITS-1:0]     base_5;
+    logic [PRODUCT_BITS-1:0]  product_5;
 
     always_ff @(posedge clk) begin
       word_2 <= word_1[port];
@@ -45,6 +46,7 @@ module svm_geometry_lookup #(
       fraction_2 <= fraction_1;
       base_3 <= word_2[WORD_BITS-1:STEP_BITS];
       base_4 <= base_3;
+      base_5 <= base_4;
     end
 
     if (DSP) begin : dsp_product
@@ -58,37 +60,36 @@ module svm_geometry_lookup #(
           .product(raw)
         );
 
-      assign product_4 = raw;
+      always_ff @(posedge clk)
+        product_5 <= raw;
     end else begin : lut_product
-      // shifts and adds in two halves, then their sum, so that synthesis keeps them off the DSPs
-      logic [PRODUCT_BITS-1:0] low_3;
-      logic [PRODUCT_BITS-1:0] high_3;
+      // shifts and adds in four parts, summed in pairs over two stages, so that synthesis keeps
+      // them off the DSPs
+      logic [PRODUCT_BITS-1:0] part_3 [4];
+      logic [PRODUCT_BITS-1:0] pair_4 [2];
 
       always_ff @(posedge clk) begin
         logic [PRODUCT_BITS-1:0] step;
-        logic [PRODUCT_BITS-1:0] low;
-        logic [PRODUCT_BITS-1:0] high;
         step = PRODUCT_BITS'(word_2[STEP_BITS-1:0]);
-        low = '0;
-        high = '0;
-        for (int bit_index = 0; bit_index < LOW; bit_index++)
-          if (fraction_2[bit_index])
-            low = low + (step << bit_index);
-        for (int bit_index = LOW; bit_index < FRACTION_BITS; bit_index++)
-          if (fraction_2[bit_index])
-            high = high + (step << bit_index);
-        low_3 <= low;
-        high_3 <= high;
+        for (int part = 0; part < 4; part++) begin
+          logic [PRODUCT_BITS-1:0] sum;
+          sum = '0;
+          for (int bit_index = part * QUARTER; bit_index < (part + 1) * QUARTER && bit_index < FRACTION_BITS;
+               bit_index++)
+            if (fraction_2[bit_index])
+              sum = sum + (step << bit_index);
+          part_3[part] <= sum;
+        end
+        pair_4[0] <= part_3[0] + part_3[1];
+        pair_4[1] <= part_3[2] + part_3[3];
+        product_5 <= pair_4[0] + pair_4[1];
       end
-
-      always_ff @(posedge clk)
-        product_4 <= low_3 + high_3;
     end
 
     always_ff @(posedge clk) begin
       logic [PRODUCT_BITS-1:0] rounded;
-      rounded = (product_4 + PRODUCT_BITS'(1 << (FRACTION_BITS - 1))) >> FRACTION_BITS;
-      result[port] <= FALLING ? {1'b0, base_4} - (BASE_BITS+1)'(rounded) : {1'b0, base_4} + (BASE_BITS+1)'(rounded);
+      rounded = (product_5 + PRODUCT_BITS'(1 << (FRACTION_BITS - 1))) >> FRACTION_BITS;
+      result[port] <= FALLING ? {1'b0, base_5} - (BASE_BITS+1)'(rounded) : {1'b0, base_5} + (BASE_BITS+1)'(rounded);
     end
   end
 
