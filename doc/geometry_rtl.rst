@@ -2,12 +2,12 @@ Geometry RTL
 ============
 
 ``svm_geometry`` is the geometry unit of one view in clk_mem. It walks the
-view's pixels in raster order, ranks the cameras, hands one or two
-block-normalized rays per pixel to ``svm_projection`` and turns the results
-into the sample stream for the tile cache. The arithmetic is that of the
-datapath chapter, section "Geometry", and the unit reproduces
-``ViewGeometry::pixel()`` of the C++ model bit for bit. This chapter covers
-everything except the projection itself.
+view's pixels in raster order, ranks the cameras, hands the three 40-bit
+rows of the nearest camera, and for a seam pixel of the second camera, to
+``svm_projection`` and turns the results into the sample stream for the tile
+cache. The arithmetic is that of the datapath chapter, section "Geometry",
+and the unit reproduces ``ViewGeometry::pixel()`` of the C++ model bit for
+bit. This chapter covers everything except the projection itself.
 
 Ports
 -----
@@ -89,355 +89,281 @@ Pipeline
 --------
 
 The unit has three parts joined by queues. The front part takes one pixel a
-cycle, the issue part takes one projection a cycle, and the back part
-follows the projection's results. Every stage ends in registers, and stage
-``n`` of a part holds the work that entered it ``n`` cycles earlier.
+cycle and never stalls once a pixel is issued. The issue part takes one
+projection slot a cycle from the pixel queue. The back part follows the
+projection's results at the projection's fixed latency. No enable reaches
+across a part. The pixel loop issues a pixel only while the pixel queue has
+a credit for it, and the issue part sends a slot only while the output queue
+has a credit for it, so everything in flight always finds room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Depth
+     - Contents
+   * - pixel queue
+     - 32
+     - decision fields (three copies), head (two copies) and body of a pixel, distributed RAM
+   * - slot ring
+     - ``LATENCY + 2``
+     - slot fields waiting for the projection's result, a ring in distributed RAM
+   * - output queue
+     - 64, plus two registers
+     - samples for the tile cache, block RAM
+
+Stage ``n`` of the front part holds a pixel issued ``n + 1`` cycles earlier.
+The azimuth, the squared lengths and the z rows are accumulators that step at
+the stage which uses them, under the delayed valid bit, so that none of them
+needs a delay line. Fields that the issue part needs later (position, ranks,
+``(C, S)``, the pitch terms) travel in rings of distributed RAM.
 
 .. list-table::
    :header-rows: 1
 
    * - Stages
-     - Front part (from the cycle after the pixel issue)
+     - Front part
    * - 0
-     - accumulators hold the squared ray lengths and the panorama azimuth, and step at the end of the stage
-   * - 1 to 9
-     - inverse roots of the four squared lengths (leading zero pairs per group of eight pairs, shift by whole groups, shift inside the top group, six cycles of table interpolation)
-   * - 2 to 9
-     - sine and cosine of the azimuth (positions registered at stage 2, interpolation to stage 8), ``(C, S)`` at stage 9
-   * - 9 to 11
-     - panorama z products: ``(C, S)`` enters the multipliers' input registers at stage 9, the products are turned at stage 11, where the z rows advance
-   * - 12
-     - z rows with the panorama terms
-   * - 13 to 15
-     - z shifted to the root's scale in two steps and its fit tested on 8-bit groups, then rounded and saturated into the key multiplier's input register
-   * - 16 to 18
-     - key products, rounding, clamp
-   * - 19, 20
-     - ranks, then the nearest three selected with their z rows and roots
-   * - 21 to 26
+     - issue registered: position, line end
+   * - 3 to 11
+     - azimuth accumulator at stage 3, quarter-wave sine and cosine from one table (stages 4 to 10), ``(C, S)`` as magnitudes and signs at stage 11
+   * - 6 to 15
+     - squared lengths at stage 6, even normalization to a 26-bit mantissa (stages 7 to 9), inverse root table at stage 15
+   * - 12 to 15
+     - panorama z products, their signed sum, z accumulators at stage 14 and the full z rows at stage 15
+   * - 16 to 22
+     - z shifted to the root's half exponent (two stages), rounded and saturated to 18 bits, key products, rounding and clamp
+   * - 23, 24
+     - ranks, then the nearest three with their roots
+   * - 25 to 31
      - arc cosines of the nearest three
-   * - 21 to 27
-     - minification pitch of the nearest two (ground products summed over two stages, shift and fit test over two more)
-   * - 27, 28
-     - cut and clamped angle of the nearest two
-   * - 29 to 38
-     - four reciprocals (bit length from 8-bit groups over two stages, mantissa, six cycles of interpolation, shift)
-   * - 39
-     - angular terms, pixel queue write (64 entries)
+   * - 32, 33
+     - shared cut ``min(theta_1 + BLEND_BAND, theta_3)``, clamped angles and the comparisons with the cut
+   * - 34 to 42
+     - three reciprocals (mantissa, table, shift)
+   * - 43, 44
+     - cut reciprocal ``max(rec(shared cut), rec(FIELD_LIMIT))``, angular terms with the nearest camera's floor of one, pixel queue write
 
-The accumulators step a cycle after the issue, under a registered copy of
-it, because their enable reaches about a thousand flip-flops across the
-unit.
-
-The issue part reads the pixel queue, decides the pixel kind, applies the
-late rule and the SECOND_CAP count, and sends one slot a cycle: the nearest
-camera, then for a seam pixel the second camera in the next cycle. The x and
-y rows of the projected camera come from a second set of accumulators that
-follows the queue's output, so the front part carries only the z rows of
-the nearest two.
+The issue part forms one slot a cycle. The decision of a pixel is a
+register, formed from registered comparisons of the head and the two
+entries after it, so the pop, the slot and the issue rows follow from
+registers alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Stages
-     - Issue part (from the queue's head)
+     - Issue part
    * - 0
-     - decision register and head register; the panorama x and y operands of the slot's camera enter their multipliers
+     - decision and head registers, the panorama operands of the slot's camera enter six multipliers
    * - 1
-     - slot, x and y rows of the slot's camera
+     - slot, issue rows of the slot's camera
    * - 2
-     - the body of the entry, which the queue delivers a cycle later; the slot is written to the side queue; panorama products
+     - the body of the entry joins, the slot enters the ring, panorama products
    * - 3, 4
-     - panorama products turned, then the camera ray ``Q``
-   * - 5 to 9
-     - block normalization: magnitudes ored, bit lengths of 8-bit groups, shift by whole groups, shift inside the group, rounding; then ``svm_projection``
+     - panorama terms turned and added, the camera ray ``Q``, then ``svm_projection``
 
-The decision of a pixel is a register. The pixel queue delivers the
-decision fields of the head and of the two entries after it at once, and
-each cycle their comparisons against the late-rule thresholds and their
-kind without the late rule are registered. The decision is then formed from
-the registered fields of the entry that will be the head in the next cycle,
-which is one of the three because the registered fields are a cycle old
-and at most one entry leaves a cycle. The pop, the slot and the x and y
-accumulators follow from registers alone.
-
-The pixel loop tests the line FIFO's window a cycle ahead, for the pixel
-that will then be next, against limits registered from the window end (the
-end line, the line before it, the first line of the half view before each,
-and the end column and the column before it). The test therefore sees the
-window end of two cycles before. While the window end only moves forward,
-the test holds a pixel back by at most two cycles. The window end must lie
-inside the view, as ``svm_line_fifo`` delivers it.
-
-A slot without a ray (gray, substitute, late, a zero ray) sends the camera
-axis and its result is ignored, so that the order and the slot count stay
-fixed. Whether the slot had a ray travels in the projection's tag, and the
-slot itself waits in the side queue, so the unit does not depend on the
-projection's latency.
+The issue part keeps its own rows of every camera (12 accumulators of 40
+bits). They step a cycle after a pop, under a registered copy of it, and
+the slot reads them a cycle later.
 
 .. list-table::
    :header-rows: 1
 
    * - Stages
-     - Back part (from the projection's result, registered once)
-   * - 1 to 7
-     - angle over sine of the ranking angle
-   * - 2 to 4
-     - per radian scale ``F delta``
-   * - 8 to 10
-     - lens scale ``h G``
-   * - 11 to 14
-     - minification bound and its factor
+     - Back part (from the projection's result)
+   * - 1
+     - result and slot registered
+   * - 2 to 5
+     - pitch of the slot's camera: ``S root`` on a multiplier in ground views, then the shift in two stages
+   * - 6 to 8
+     - ``F pitch``, rounded and saturated to 18 bits
+   * - 9 to 12
+     - ``lens per``, rounded, the minification factor
+   * - 13, 14
+     - camera weight ``(raw m) >> 8`` from three groups of shifts and adds
    * - 15, 16
-     - camera weight
-   * - 17, 18
      - the two samples of a seam pixel paired, then the dividend of the pair
-   * - 19 to 30
+   * - 17 to 28
      - share of the nearest camera, one quotient bit a stage
-   * - 31
+   * - 29
      - samples registered, then the output queue
 
-The projection's results are registered once before their valid bit reads
-the side queue, whose read address it drives.
-
-Delays of four stages or more are rings in distributed RAM with a registered
-read address and a registered output. The write address of a ring has no
-reset and starts at zero from its initial value. Without it a four-state
-simulation keeps the address unknown, and with it the slot flags and tags
-that pass the ring.
-
-A table interpolation reads the block RAM and registers its output before
-any logic. It takes the difference of the two entries in the next stage and
-multiplies it by the fraction on a MULT18X18D with its own input and output
-registers. The rounding half is placed below the entry, so that one addition
-both rounds the product and applies it, and the result leaves six cycles
-after the index. For an ascending table ``T + floor((p + h) / 2^F)`` is
-``floor((T 2^F + h + p) / 2^F)``, and for a descending one
-``T - floor((p + h) / 2^F)`` is ``floor((T 2^F + h - 1 - p) / 2^F)``, with
-``h = 2^(F-1)``.
+A slot without a ray (gray, substitute, late) enters the ring but not the
+projection, and its sample leaves with the order unchanged. The back part
+relies on ``svm_projection_pkg::LATENCY`` being the exact latency of the
+projection, and a simulation assertion checks that every result meets a
+slot that was projected.
 
 Every product of the unit outside the projection runs on a MULT18X18D with
-its input and output registers (``svm_resampler_multiplier``), and no fabric
-copy of those registers is kept. Where an operand is the result of logic
-(the rounded z, the ``(C, S)`` of the quadrant, the scale of the camera),
-that logic feeds the input register directly. The remaining shift-and-add
-products (the weight and the top two bits of the minification bound) are
-trees of pairs, and no stage holds more than two adders in series. Where a
-value is normalized, the ors and bit lengths of its 8-bit groups are
-registered first, and the shift is split into a step of whole groups and a
-step inside the group.
+its input and output registers (``svm_resampler_multiplier``), except the
+table interpolations of the key roots, the arc cosines and the reciprocals,
+which are shifts and adds of the step over the fraction in two halves.
 
-The length, z row and x and y row accumulators step by one of two
-differences (the column difference along a line, the line difference at its
-end). The choice sits in the carry cells (``svm_geometry_select_add``): each
-CCU2C takes the select on D and forms ``A ^ (D ? B : C)`` in its own LUT,
-whose carry generate is A, so no multiplexer stands in front of the adders.
-In simulation the module is a behavioural select and add.
+Tables
+------
 
-Frame start
------------
-
-On ``frame_go`` the loop restarts at pixel (0, 0) and the frame setup runs.
-The frame terms of the accumulators are dot products of the register values.
-A serial engine forms them with three lanes of 42 bits. Each cycle it takes
-one bit of every lane's second operand from the top, sums the selected first
-operands of the three lanes, and adds the sum a stage later to one 86-bit
-accumulator. The top bit is the sign bit and its term is subtracted. A
-product takes 42 cycles. The operand vectors are registers, and a product is
-loaded three cycles after it is requested, which gives them time to settle
-after the camera changes. The operands of each lane are chosen by and-or
-trees under one-hot selects, which are registered from the phase and the
-product a cycle after they change. A result is stored in the cycle after its
-product is done, under enables registered with the product, while the
-accumulator still holds it. A product takes 48 cycles from one to the next.
+``svm_geometry_lookup`` reads one base-and-step word per interval from the
+memory images of ``model/tables/`` and forms ``base - rnd(step f, F)`` for a
+falling table or ``base + rnd(step f, F)`` for a rising one, six cycles
+after the index. The product runs on a MULT18X18D, or as shifts and adds in
+four parts summed in pairs over two stages. The step is unsigned. A rising result can reach
+``2^B`` for a base of ``B`` bits, so the result is one bit wider than the
+base. The fine segment of the arc cosine has a fraction of five bits, which
+enters as ``f << 4`` with ``F = 9`` and rounds the same.
 
 .. list-table::
    :header-rows: 1
 
-   * - Products
-     - Operands
-     - Result
-   * - 3
-     - view rotation rows and ``(-VCX, -VCY, VF)``
-     - perspective origin ray ``O``
-   * - 9 per camera
-     - camera rotation rows and ``O``, ``C``, ``V``
-     - start, column step and line step of each camera row
-   * - 3 per camera
-     - ``O . O``, ``(2 O + C) . C``, ``(2 O + R + (W - 1) C) . V``
-     - start, column difference and line difference of the squared length
-   * - 5
-     - ``C``, ``R`` and ``V``
-     - ``2 C . C``, ``2 C . V``, ``2 R . R``, ``2 R . V`` and the azimuth pitch
+   * - Table
+     - Words
+     - Lookups a cycle
+     - Product
+   * - ``geometry_sine``
+     - 512
+     - 2 (sine, cosine)
+     - MULT18X18D
+   * - ``geometry_key_rsqrt``
+     - 256
+     - 4 (two copies of two ports)
+     - shifts and adds
+   * - ``geometry_acos``
+     - 385
+     - 3
+     - shifts and adds
+   * - ``geometry_reciprocal``
+     - 128
+     - 3
+     - shifts and adds
 
-Here ``C`` and ``R`` are the column and row steps of the ray, ``W`` the view
-width and ``V = R - (W - 1) C``, the step from the last pixel of a line to
-the first pixel of the next. Every row and length therefore steps along the
-line by its column difference and from the end of a line straight to the
-start of the next by its own line difference, so no line start value is
-kept. The squared length has the line difference
-``V . (2 P + R + (W - 1) C)`` for a line starting at ``P``, which grows by
-``2 R . V`` a line, and the column difference grows by ``2 C . V`` at the
-line change. ``W - 1`` is a constant in signed digits (1919 is
-``2^11 - 2^7 - 1``). The three view types share one program: a panorama is a
-view whose origin ray is (0, 0, PS) and whose row step is (0, 0, PSS), with
-2^40 added to the squared length.
+An ECP5 block RAM reads 36-bit words on one port only (512 x 36 as
+PDPW16KD), and as a true dual-port block each port reads 18 bits. A lookup
+of one 36-bit word therefore takes a block of its own, and the 12 lookups
+take 12 DP16KD. Perspective views use 8 of them, ground views 10 and
+panorama views 9.
 
-There are 56 products of 48 cycles, followed by the ground step length (a
-24-step square root), whose choice of the longer step is a register. In the
-unit testbench the first pixel is issued 2,715 cycles after ``frame_go``
-with the perspective and ground registers, and 2,824 cycles after it with
-the panorama registers of view 0, which include the wait of the first line. The short configuration of view 0 has about
-5,300 clk_mem cycles of vertical blanking, so the setup ends before its
-first line. A panorama line waits for the inverse root of its squared length
-(root 0, whose input is the line's squared length at that point), three
-cycles for the rounding and shift of the cosine of the slope, and two more
-products for the line pitch, about 110 cycles. Perspective and ground lines
-need no wait. Pixels of an unfinished frame that are already in the
-queues still leave after ``frame_go``, so they arrive late at the line FIFO
-and are discarded there.
+Frame setup
+-----------
 
-The panorama line pitch is read at stage 27 without a delay line. It changes
-a cycle after the line wait ends, about 110 cycles after the last pixel of
-the line before was issued and long after that pixel left the front part
-(39 stages). A testbench assertion checks that no pixel is past stage 1
-when it changes.
-
-Widths
-------
-
-The accumulators are exact modulo their width, so a width is enough when
-every value that is used fits it, whatever the intermediate steps are. With
-``|VR|, |R| <= 2^17`` for every rotation element and ``x, y <= 2047``:
+On ``frame_go`` the pixel loop restarts at pixel (0, 0) and the setup engine
+forms the frame terms. The engine has three lanes, one per row x, y and z.
+Each lane is a serial multiply-accumulate of 48 bits that takes one bit of
+its second operand a cycle from the bottom, from operands registered a cycle
+before they load. The top bit is the sign and its
+term is subtracted, and a term that the arithmetic subtracts flips the lane's
+adder instead of being negated. A step loads a base, adds up to four terms
+and stores the rounded sum. Values that every lane multiplies by (the view
+rotation, the ground steps and offsets, the slope, the line number) are
+chosen once for all lanes, and each lane chooses only among them, its own
+rotation element and the few wide terms of its row.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Ray component ``|W_k|``
-     - Camera row ``|Q_k|``
-     - Squared length ``L``
+     - Steps per camera
+     - Once per frame
    * - Perspective
-     - ``3 2^17 2^20 = 3 2^37``
-     - ``9 2^54 < 2^58``
-     - ``27 2^74 < 2^79``
+     - composed rows ``m`` of the column and line terms and of the depth, then the start ``A``
+     - ``VCX^2 + VF^2``
    * - Ground
-     - ``2^23 (1 + 2 2047 + 1) = 2^35``
-     - ``3 2^52 < 2^54``
-     - ``3 2^70 < 2^72``
+     - column, line and start terms, then ``|D|^2``, ``2 D . R`` and ``2 D . C + |C|^2``
+     - ``|R|^2``, ``2 R . C``, ``2 |C|^2`` and the step length ``S``
    * - Panorama
-     - ``2^34`` (z), ``2^20`` (x, y)
-     - ``< 2^52``
-     - ``2^40 + 2^68 < 2^69``
+     - none
+     - ``rnd(|PAS| two_pi_q16, 20)``
 
-The perspective bound uses ``|256 x - VCX| < 2^20`` and ``VF < 2^20``, the
-ground bound the 24-bit origin and steps and ``|256 P| <= 2^23``. The camera
-rows are therefore held in 59 bits and the squared lengths in 80, for every
-register value and not only the supported ranges. The inverse root
-normalizes 80 bits, so its half shift lies between 0 and 39.
+The start and line terms of the rows and the ground length terms are kept
+in distributed RAM by camera, and the column terms in registers, because
+every accumulator adds its own column term each pixel. The ground step
+length is a bit-serial square root of 24 steps. The reciprocals of the four
+field limits pass reciprocal unit 0 before the first pixel.
 
-The steps and differences are constants of the frame or values whose own
-bound is smaller, so each is held in the width of its bound and
-sign-extended where it is added. With ``|C_k|, |R_k| <= 2^25`` in
-perspective views and ``2^23`` in ground views, ``C = 0`` and
-``R = (0, 0, PSS)`` in panorama views, and ``|V_k| <= 2047 2^25 < 2^36``:
+After the frame terms the engine serves two line jobs in turn, each formed
+from the frame terms and the line number and stored in registers that the
+accumulators load at the line change:
 
-.. list-table::
-   :header-rows: 1
+- the front line: the z rows ``A + y C`` of every camera (``R_i2 T`` in
+  panorama views), the squared length and its first difference at the
+  line start (``K0 + y K1 + y^2 K2`` and ``J0 + y J1`` per camera in ground
+  views, ``K0 + (256 y - VCY)^2`` in perspective views, ``2^40 + T^2`` in
+  panorama views) and in panorama views the line pitch, for which the
+  line's length is rooted through root unit 3;
+- the issue line: the x, y and z rows of every camera for the issue part.
 
-   * - Value
-     - Bound
-     - Bits
-   * - column step of a camera row, ``C . R_k``
-     - ``3 2^25 2^17 < 2^44``
-     - 45
-   * - line difference of a camera row, ``V . R_k``
-     - ``3 2^36 2^17 < 2^55``
-     - 56
-   * - ``2 C . C`` and ``2 R . R``
-     - ``6 2^50 < 2^53``
-     - 54
-   * - ``2 C . V`` and ``2 R . V``
-     - ``6 2^25 2^36 < 2^64``
-     - 65
-   * - column difference of a squared length, ``C . (2 W + C)``
-     - ``3 2^25 (6 2^37 + 2^25) < 2^67``
-     - 68
+The last pixel of a line is issued only once the next front line is
+ready, and the issue part pops the last pixel of a line only once the next
+issue line is ready. ``y^2`` of the front line is a register stepped with
+the line number. With the unit testbench's registers the first pixel is
+issued 1,252 cycles after ``frame_go`` in perspective views, 1,460 in
+ground views and 347 in panorama views. A term takes its bits plus two
+cycles (the registered operands, then the load), so the line jobs take
+about 90 (perspective), 270 (ground) and 200 (panorama) cycles for the front
+line and 64 or 104 cycles for the issue line. In the short configuration a
+line of view 0 lasts about 444 clk_mem cycles, so a ground view keeps the
+engine busy for about three quarters of it.
 
-The column difference is that of the current pixel, whose ray keeps the
-bound of the table above up to the first pixel of line ``VIEW_HEIGHT``,
-where the accumulators stop. In simulation an assertion checks every result
-of the setup against the width of its register.
+Widths
+------
 
-Stall and credit
-----------------
+Rows are 40-bit two's complement and wrap, as the datapath chapter defines.
+The lanes are 48 bits wide. The composed rotation ``m`` needs 37 bits before
+its rounding, the panorama slope ``PS + y PSS`` 36 bits before its
+saturation, and every other engine result is needed only modulo ``2^48``:
+the rows are taken modulo ``2^40`` after a rounding of at most 8 bits and
+the squared lengths are 48 bits. The ground length terms reach ``2^60`` in
+the product ``y^2 K2`` and wrap in the lane like the length they form.
 
-The pipeline itself never stalls. Two credit counters guard its queues.
-The pixel loop issues a pixel only while the pixel queue's credit (64 less
-the pixels in the front part and in the queue) is above zero and the pixel
-lies before the window end. The issue part sends a slot only while the
-output credit is above zero. The output credit starts at the depth of the
-output queue (256), falls with every slot and rises when a sample leaves
-the unit or when a seam pixel ends with a single sample. The side queue has
-the same depth, so neither queue can overflow (a testbench assertion in
-the queues checks this). Each credit keeps whether it is above zero as a
-register of its own, loaded with the next count.
+The model saturates the ground line point ``D + y GR`` to 25 bits and the
+ground length at ``2^48 - 1``. The unit forms the ground length exactly
+modulo ``2^48`` from ``K0 + y K1 + y^2 K2``, which equals the model wherever
+each component of ``D + y GR`` stays within 25 bits and the length below
+``2^48``, and so for every register value inside the supported ranges. For a
+row step far outside them the two differ. The unit does not follow the
+saturation yet, and no run covers such register values.
 
-The queues read their block RAM synchronously. An entry of the side and
-output queues becomes visible one cycle after it is written, so the read
-never meets a write to the same address and needs no bypass. The pixel queue
-keeps an entry in three parts:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Fields
-     - Storage
-   * - decision fields
-     - raster line, column, first and last column, usable count, nearest and second camera, whether the second has an angular term
-     - three copies in distributed RAM, read at the read pointer and the two entries after it
-   * - head
-     - position, nearest and second camera, ``(C, S)`` magnitudes and signs
-     - two copies in distributed RAM, read at the read pointer and the entry after it, one of them loaded into the head register
-   * - body
-     - z rows, ranking angles, pitches and angular terms of the nearest two
-     - block RAM at the read pointer, a cycle after the head
-
-An entry of the pixel queue becomes visible two cycles after it is written,
-because the decision fields are registered once before the decision is made
-from them. This adds two cycles to a queue that was empty.
-
-A seam pixel can put two samples out in one cycle, but always right after
-its own empty first slot, so one held sample is enough to write the output
-queue once a cycle. A testbench assertion checks that a second sample is
-never held.
-
-Late skip
+Late rule
 ---------
 
-When the issue part takes a pixel it compares the pixel's raster time with
-the raster position. With ``lines_ahead`` the raster lines from the
-position to the pixel's line and ``gap`` the column difference, the pixel is
-in time when ``lines_ahead`` is 0 and ``gap >= LATE_MARGIN``, when
-``lines_ahead`` is 1 and ``gap >= LATE_MARGIN - H_TOTAL``, or when
-``lines_ahead`` is between 2 and ``V_TOTAL / 2``. Any other pixel is sent as
-``KIND_LATE`` (camera 0, u = v = 0, weight 2048) without a projection and is
-counted in ``late_skipped``. A late pixel takes no second projection, so it
-does not count against SECOND_CAP. The test is skipped while
+A pixel is late when ``lines_ahead`` (the raster lines from the position to
+the pixel's line) and ``gap`` (the column difference) give neither
+``lines_ahead = 0`` and ``gap >= LATE_MARGIN``, nor ``lines_ahead = 1`` and
+``gap >= LATE_MARGIN - H_TOTAL``, nor ``lines_ahead`` from 2 to
+``V_TOTAL / 2``. The rule is applied twice:
+
+- when the issue part decides a pixel, which is then sent as ``KIND_LATE``
+  (camera 0, u = v = 0, weight 2048) without a projection and is counted in
+  ``late_skipped``;
+- when the first sample of a fetch pixel leaves the output queue for the
+  tile cache. A sample whose deadline has passed while it waited leaves as
+  ``KIND_LATE`` with ``last`` set, the second sample of that pixel is
+  dropped, and the pixel is counted in ``late_skipped``.
+
+Sending every missed pixel as late, one a cycle, gains on the raster only by
+the difference of clk_mem and the pixel clock (0.46 pixels a cycle at 1080p
+rates). When the decision of the head pixel is late and the line after the
+raster's line lies below that pixel's line, the unit therefore restarts
+there, whether or not the output queue has room for a slot. It flushes the front part and the pixel queue, and the pixel loop and
+both line jobs start again at that line from the frame terms and the line
+number, as after ``frame_go`` but without the frame setup. The pixels left
+out are not sent. The line FIFO substitutes them, and ``late_skipped``
+counts them: the unit owes one pulse for each and sends one a cycle. If the
+raster's next line lies beyond the view, the rest of the frame is left out
+and the loop stops. The pixels left out include the rest of the raster's own
+line, which may still be in time. Samples already in the projection, the
+back part or the output queue still leave, late ones by the rule at the
+exit.
+
+The thresholds are registered from the raster position. The head of the
+output queue passes a register before the output register, which tests the
+sample as it loads and re-tests a waiting sample every cycle, so a sample
+leaves on a decision at most two cycles old. The test is skipped while
 ``position_valid`` is low.
 
-The thresholds are registered from the raster position alone: the
-position's line and the line after it, the lines from two to half a frame
-ahead with their wrap, and the columns ``LATE_MARGIN`` and
-``LATE_MARGIN - H_TOTAL`` after the position's column. The position's line
-must be below ``V_TOTAL`` and ``VIEW_WIDTH`` must not exceed ``H_TOTAL``.
-The comparisons of a queued pixel with the thresholds are registered, and
-the decision is made from them a cycle ahead, so the test sees the raster
-position of three cycles before. The pixel's raster line is stored with it
-in the queue. Whether the line's count of second projections is below
-SECOND_CAP is a register kept for the count of the next cycle, and zero
-counts compare as ``SECOND_CAP > 0``.
+Whether the line's count of second projections is below SECOND_CAP is a
+register kept for the count of the next cycle, and zero counts compare as
+``SECOND_CAP > 0``. A late pixel takes no second projection, so it does not
+count against SECOND_CAP.
 
 Verification
 ------------
@@ -449,75 +375,24 @@ counters. It runs the four register sets of ``tests/cases/registers``
 (perspective seam, panorama, ground, capped) at 192 x 108 (view 0) and
 128 x 72 (view 1) with cameras of 128 x 80, each also with dropped cameras,
 and with the view disabled. The output is stalled at random. The late case
-holds the raster at line 10, column 96 of the view and expects exactly the
-pixels that the rule above marks late. Two planted changes on the model
-side (one LSB of a view rotation element, 64 LSBs of BLEND_BAND) must make
-the comparison fail. The argument ``standin`` replaces ``svm_projection`` by
-a simulation-only module that calls the model's projection through DPI. The
-testbench prints the cycles from ``frame_go`` to the first pixel issued.
+holds the raster at line 10, column 96 of the view. The unit then restarts at
+line 11, and the harness accepts a pixel left out only if the rule marks it
+late or it lies on the raster's line, counts those with the pixels sent as
+late, and expects ``late_skipped`` to equal the sum. Its window reaches four
+lines past the held raster. Two planted changes on the
+model side (one LSB of a view rotation element, 64 LSBs of BLEND_BAND)
+must make the comparison fail. The directed points of design review
+findings R9, S1 and S2 (``tests/cases/review``) run on the same harness,
+each with a changed register set or bound that must leave its expectation
+unmet. The argument ``standin`` replaces ``svm_projection`` by a
+simulation-only module that calls the model's projection of the three rows
+through DPI. The testbench prints the cycles from ``frame_go`` to the first
+pixel issued.
 
-Before the simulations, ``tb/unit/geometry/select_add_proof.sh`` proves with
-a yosys SAT run and yosys's own ECP5 cell models that the carry-cell form of
-``svm_geometry_select_add`` equals its behavioural form at widths 3, 4, 59
-and 80, and that a copy with one LUT bit changed is not proved equal. The
-run script counts the proof as its first check, so it reports 25 checks.
-
-The register sets lie inside the supported ranges, so the width bounds above
-for other register values rest on the derivation and not on a run. The
-tables keep their last entry as a parameter. Simulation reads the whole
-memory image and asserts that the parameter equals its last entry, while
-synthesis reads only the entries that fill the block RAM, and that path is
-not simulated.
-
-Resources
----------
-
-The unit uses 33 MULT18X18D outside the projection, every one with its own
-input and output registers: 14 for the table interpolations (four inverse
-roots, sine, cosine, three arc cosines, four reciprocals, angle over sine),
-eight for the panorama z rows (four of them also form the ground step times
-the inverse root of the nearest two in ground views), four for the keys,
-four for the panorama x and y rows of the projected camera, and three for
-the minification bound. An unsigned 18-bit operand enters a multiplier with
-that input unsigned, so no correction terms are added. The weight and the
-top two bits of the minification bound are shifts and adds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Block RAM
-     - DP16KD
-     - Use
-   * - ``rsqrt``
-     - 4
-     - one per inverse root
-   * - ``sine``
-     - 2
-     - sine and cosine
-   * - ``acos``
-     - 6
-     - nearest three, 2,048 entries each
-   * - ``reciprocal``
-     - 4
-     - two angles and two cuts
-   * - ``angle_over_sine``
-     - 1
-     - back part
-   * - pixel queue
-     - 8
-     - body of the entry, 256 bits by 64
-   * - side queue, output queue
-     - 3 each
-     - 256 entries each
-
-A table of ``2^k + 1`` entries keeps ``2^k`` of them in block RAM and its
-last entry as a constant. A lookup reads two 18-bit entries a cycle, which
-takes both ports of a block, and a lookup in the arc cosine table of 2,048
-entries two blocks. The budget of 8 DP16KD for this part therefore cannot be
-met with these tables: the eleven lookups a pixel of a ground view and the
-one a slot need 17 blocks before any queue. The figures of the synthesis
-and of the out-of-context runs are recorded in the run record "Geometry
-unit, out of context".
+Because the harness holds the raster still in its late case, a sample never
+becomes late while it waits, and the late rule at the output queue's exit
+is not exercised by the unit harness. The top-level scenario
+``memory_stall_mid_frame`` exercises it.
 
 Projection pipeline
 -------------------

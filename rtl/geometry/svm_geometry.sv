@@ -180,9 +180,9 @@ module svm_geometry #(
   logic [18:0] line_cosine;
   logic [23:0] slope_pitch;
 
-  // operands of the current term, registered at PHASE_LOAD. A value that every lane takes is
-  // chosen once (shared_a, shared_b), a lane chooses only among that, its own rotation element
-  // and the few wide terms of its row, and a subtracted term sets negate rather than
+  // operands of the current term, registered a cycle before they load. A value that every lane
+  // takes is chosen once (shared_a, shared_b), a lane chooses only among that, its own rotation
+  // element and the few wide terms of its row, and a subtracted term sets negate rather than
   // passing through a negation.
   typedef enum logic [2:0] {
     A_SHARED,
@@ -1056,7 +1056,7 @@ module svm_geometry #(
         length_step[camera] <= length_step[camera] + step_step;
       end
 
-  // inverse roots: m = (L << 32) >> e in [2^32, 2^34) with e even, rs ~ 2^33 / sqrt(m)
+  // key roots ~ 2^17 / sqrt(m) with L = m 2^e, e even, m in [1, 4) as a 26-bit mantissa
   logic [18:0] inverse [CAMERA_COUNT];
   logic [5:0]  half [CAMERA_COUNT];
   logic [7:0]  root_index [CAMERA_COUNT];
@@ -1237,7 +1237,7 @@ module svm_geometry #(
           end
   end
 
-  // arc cosines of the nearest three: key in [-1/8, 7/8) by steps of 2^-7, [7/8, 1] by 2^-10
+  // arc cosines of the nearest three: key in [-1/8, 7/8) by steps of 2^-7, [7/8, 1] by 2^-11
   logic [8:0]  acos_index [3];
   logic [8:0]  acos_fraction [3];
   logic [18:0] acos_value [3];
@@ -1362,7 +1362,7 @@ module svm_geometry #(
       logic [16:0] mantissa;
       input_1 <= reciprocal_input[term_index];
       length_1 <= 6'(bit_length(64'(reciprocal_input[term_index])));
-      // a mantissa of 18 bits from an input of at most 21
+      // the mantissa below its leading one, from an input of at most 21 bits
       mantissa = 17'({input_1, 18'd0} >> length_1);
       reciprocal_index[term_index] <= mantissa[16:10];
       reciprocal_fraction[term_index] <= mantissa[9:0];
