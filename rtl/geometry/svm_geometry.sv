@@ -120,7 +120,7 @@ module svm_geometry #(
   lane_t                       lane_result [3];
   lane_t                       operand_a [3];
   logic [2:0]                  lane_term_negate;
-  logic                        load_armed;
+  logic [1:0]                  load_armed;
   lane_t                       a_held [3];
   logic signed [SERIAL_BITS-1:0] b_held [3];
   lane_t                       base_held [3];
@@ -168,10 +168,19 @@ module svm_geometry #(
   // ground offsets D = G0 - 256 P of the camera in setup
   logic signed [24:0] offset [3];
 
+  // the camera in setup is copied a cycle after it changes, and a load waits for the copy
+  logic [8:0][17:0] setup_rotation;
+  logic [2:0][15:0] setup_position;
+
+  always_ff @(posedge clk) begin
+    setup_rotation <= cameras[step_camera].rotation;
+    setup_position <= cameras[step_camera].position;
+  end
+
   always_comb begin
     for (int axis = 0; axis < 2; axis++)
-      offset[axis] = 25'($signed(view.ground_origin[axis])) - (25'($signed(cameras[step_camera].position[axis])) <<< 8);
-    offset[2] = -(25'($signed(cameras[step_camera].position[2])) <<< 8);
+      offset[axis] = 25'($signed(view.ground_origin[axis])) - (25'($signed(setup_position[axis])) <<< 8);
+    offset[2] = -(25'($signed(setup_position[2])) <<< 8);
   end
 
   // line root and pitch of a panorama line, from the root unit of camera 3
@@ -367,8 +376,8 @@ module svm_geometry #(
         default: operand_a[lane] = LANE_BITS'(shared_a);
       endcase
       unique case (b_choice[lane])
-        B_ROTATION: operand_b[lane] = SERIAL_BITS'(rotation(int'(step_camera), lane, int'(term)));
-        B_ROTATION_DEPTH: operand_b[lane] = SERIAL_BITS'(rotation(int'(step_camera), lane, 2));
+        B_ROTATION: operand_b[lane] = SERIAL_BITS'($signed(setup_rotation[3 * lane + int'(term)]));
+        B_ROTATION_DEPTH: operand_b[lane] = SERIAL_BITS'($signed(setup_rotation[3 * lane + 2]));
         B_COLUMN_STEP: operand_b[lane] = SERIAL_BITS'($signed(view.ground_column_step[term[0]]));
         B_ROW_STEP: operand_b[lane] = SERIAL_BITS'($signed(view.ground_row_step[term[0]]));
         default: operand_b[lane] = SERIAL_BITS'(shared_b);
@@ -474,7 +483,7 @@ module svm_geometry #(
     if (reset) begin
       step <= STEP_IDLE;
       phase <= PHASE_LOAD;
-      load_armed <= 1'b0;
+      load_armed <= '0;
       loop_state <= LOOP_IDLE;
       front_ready <= 1'b0;
       issue_ready <= 1'b0;
@@ -482,7 +491,7 @@ module svm_geometry #(
     end else if (restart && !frame_go) begin
       step <= STEP_IDLE;
       phase <= PHASE_LOAD;
-      load_armed <= 1'b0;
+      load_armed <= '0;
       step_camera <= '0;
       term <= '0;
       loop_state <= restart_end ? LOOP_IDLE : LOOP_SETUP;
@@ -494,7 +503,7 @@ module svm_geometry #(
     end else if (frame_go) begin
       step <= first_step();
       phase <= PHASE_LOAD;
-      load_armed <= 1'b0;
+      load_armed <= '0;
       step_camera <= '0;
       term <= '0;
       loop_state <= LOOP_SETUP;
@@ -517,11 +526,11 @@ module svm_geometry #(
       end
 
       case (phase)
-        // the operands are registered a cycle before they load
+        // the camera copy and then the operands are registered before they load
         PHASE_LOAD: begin
           if (step != STEP_IDLE && step != STEP_GROUND_ROOT && step != STEP_FIELD_LIMITS && step != STEP_LINE_ROOT) begin
-            load_armed <= !load_armed;
-            if (load_armed) begin
+            load_armed <= load_armed == 2'd2 ? '0 : load_armed + 1'b1;
+            if (load_armed == 2'd2) begin
               lane_term_negate <= negate_held;
               for (int lane = 0; lane < 3; lane++) begin
                 lane_a[lane] <= a_held[lane];
@@ -770,6 +779,8 @@ module svm_geometry #(
   end
 
   // y^2 of the front line for the ground lengths
+  logic [23:0] square_addend;
+
   always_ff @(posedge clk)
     if (frame_go) begin
       front_square <= '0;
@@ -777,11 +788,14 @@ module svm_geometry #(
     end else if (restart) begin
       front_square <= '0;
       square_line <= restart_line;
+      square_addend <= {1'b0, restart_line, 11'd0};
       square_count <= 5'd12;
     end else if (square_count != '0) begin
       square_count <= square_count - 1'b1;
-      if (square_line[4'(square_count - 5'd1)])
-        front_square <= front_square + (24'(restart_line) << (square_count - 5'd1));
+      square_line <= square_line << 1;
+      square_addend <= square_addend >> 1;
+      if (square_line[11])
+        front_square <= front_square + square_addend;
     end else if (front_taken) begin
       front_square <= front_square + {11'd0, front_line, 1'b0} + 24'd1;
     end
