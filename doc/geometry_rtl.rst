@@ -346,9 +346,10 @@ Sending every missed pixel as late, one a cycle, gains on the raster only by
 the difference of clk_mem and the pixel clock (0.46 pixels a cycle at 1080p
 rates). When the decision of the head pixel is late and the line after the
 raster's line lies below that pixel's line, the unit therefore restarts
-there, whether or not the output queue has room for a slot. It flushes the front part and the pixel queue, and the pixel loop and
-both line jobs start again at that line from the frame terms and the line
-number, as after ``frame_go`` but without the frame setup. The pixels left
+there, whether or not the output queue has room for a slot. It flushes the
+front part and the pixel queue, and the pixel loop and both line jobs start
+again at that line from the frame terms and the line number, as after
+``frame_go`` but without the frame setup. The pixels left
 out are not sent. The line FIFO substitutes them, and ``late_skipped``
 counts them: the unit owes one pulse for each and sends one a cycle. If the
 raster's next line lies beyond the view, the rest of the frame is left out
@@ -382,9 +383,10 @@ holds the raster at line 10, column 96 of the view. The unit then restarts at
 line 11, and the harness accepts a pixel left out only if the rule marks it
 late or it lies on the raster's line, counts those with the pixels sent as
 late, and expects ``late_skipped`` to equal the sum. Its window reaches four
-lines past the held raster. Two planted changes on the
-model side (one LSB of a view rotation element, 64 LSBs of BLEND_BAND)
-must make the comparison fail. The directed points of design review
+lines past the held raster. The seam set with BLEND_BAND 0, written by the
+script into its build folder, checks the nearest camera's floor of one. Two
+planted changes on the model side (one LSB of a view rotation element, 64
+LSBs of BLEND_BAND) must make the comparison fail. The directed points of design review
 findings R9, S1 and S2 (``tests/cases/review``) run on the same harness,
 each with a changed register set or bound that must leave its expectation
 unmet. The argument ``standin`` replaces ``svm_projection`` by a

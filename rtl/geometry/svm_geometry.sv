@@ -120,7 +120,7 @@ module svm_geometry #(
   lane_t                       lane_result [3];
   lane_t                       operand_a [3];
   logic [2:0]                  lane_term_negate;
-  logic [1:0]                  load_armed;
+  logic [2:0]                  load_armed;
   lane_t                       a_held [3];
   logic signed [SERIAL_BITS-1:0] b_held [3];
   lane_t                       base_held [3];
@@ -177,10 +177,10 @@ module svm_geometry #(
     setup_position <= cameras[step_camera].position;
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int axis = 0; axis < 2; axis++)
-      offset[axis] = 25'($signed(view.ground_origin[axis])) - (25'($signed(setup_position[axis])) <<< 8);
-    offset[2] = -(25'($signed(setup_position[2])) <<< 8);
+      offset[axis] <= 25'($signed(view.ground_origin[axis])) - (25'($signed(setup_position[axis])) <<< 8);
+    offset[2] <= -(25'($signed(setup_position[2])) <<< 8);
   end
 
   // line root and pitch of a panorama line, from the root unit of camera 3
@@ -360,42 +360,65 @@ module svm_geometry #(
     endcase
   end
 
+  // the shared choice is registered before the lanes choose
+  logic signed [25:0] shared_a_r;
+  logic signed [25:0] shared_b_r;
+  lane_t              shared_base_r;
+  a_choice_t          a_choice_r [3];
+  b_choice_t          b_choice_r [3];
+  base_choice_t       base_choice_r [3];
+  logic [2:0]         term_negate_r;
+  logic [4:0]         operand_bits_r;
+  lane_t              wide_a_r [3];
+
+  always_ff @(posedge clk) begin
+    shared_a_r <= shared_a;
+    shared_b_r <= shared_b;
+    shared_base_r <= shared_base;
+    a_choice_r <= a_choice;
+    b_choice_r <= b_choice;
+    base_choice_r <= base_choice;
+    term_negate_r <= term_negate;
+    operand_bits_r <= operand_bits;
+    wide_a_r <= wide_a;
+  end
+
   // lane choices among their few sources
   always_comb
     for (int lane = 0; lane < 3; lane++) begin
       lane_t base_length;
       base_length = lane == 0 ? length_read[0] : length_read[2];
-      unique case (a_choice[lane])
+      unique case (a_choice_r[lane])
         A_TWICE_ROW: operand_a[lane] = LANE_BITS'($signed(view.ground_row_step[term[0]])) <<< 1;
         A_TWICE_COLUMN: operand_a[lane] = LANE_BITS'($signed(view.ground_column_step[term[0]])) <<< 1;
         A_COLUMN: operand_a[lane] = LANE_BITS'($signed(view.ground_column_step[term[0]]));
         A_DEPTH: operand_a[lane] = LANE_BITS'(depth_term[lane]);
         A_COLUMN_TERM: operand_a[lane] = LANE_BITS'(column_term[lane]);
         A_LINE_TERM: operand_a[lane] = LANE_BITS'(line_read[lane]);
-        A_WIDE: operand_a[lane] = wide_a[lane];
-        default: operand_a[lane] = LANE_BITS'(shared_a);
+        A_WIDE: operand_a[lane] = wide_a_r[lane];
+        default: operand_a[lane] = LANE_BITS'(shared_a_r);
       endcase
-      unique case (b_choice[lane])
+      unique case (b_choice_r[lane])
         B_ROTATION: operand_b[lane] = SERIAL_BITS'($signed(setup_rotation[3 * lane + int'(term)]));
         B_ROTATION_DEPTH: operand_b[lane] = SERIAL_BITS'($signed(setup_rotation[3 * lane + 2]));
         B_COLUMN_STEP: operand_b[lane] = SERIAL_BITS'($signed(view.ground_column_step[term[0]]));
         B_ROW_STEP: operand_b[lane] = SERIAL_BITS'($signed(view.ground_row_step[term[0]]));
-        default: operand_b[lane] = SERIAL_BITS'(shared_b);
+        default: operand_b[lane] = SERIAL_BITS'(shared_b_r);
       endcase
-      unique case (base_choice[lane])
+      unique case (base_choice_r[lane])
         BASE_START: operand_base[lane] = LANE_BITS'(start_read[lane]);
         BASE_LENGTH: operand_base[lane] = base_length;
-        BASE_SHARED: operand_base[lane] = shared_base;
+        BASE_SHARED: operand_base[lane] = shared_base_r;
         default: operand_base[lane] = '0;
       endcase
-      lane_negate[lane] = term_negate[lane];
+      lane_negate[lane] = term_negate_r[lane];
     end
 
   always_ff @(posedge clk) begin
     a_held <= operand_a;
     b_held <= operand_b;
     base_held <= operand_base;
-    bits_held <= operand_bits;
+    bits_held <= operand_bits_r;
     negate_held <= lane_negate;
   end
 
@@ -526,11 +549,12 @@ module svm_geometry #(
       end
 
       case (phase)
-        // the camera copy and then the operands are registered before they load
+        // the camera copy, its offsets, the shared choice and the operands are registered in turn
+        // before they load
         PHASE_LOAD: begin
           if (step != STEP_IDLE && step != STEP_GROUND_ROOT && step != STEP_FIELD_LIMITS && step != STEP_LINE_ROOT) begin
-            load_armed <= load_armed == 2'd2 ? '0 : load_armed + 1'b1;
-            if (load_armed == 2'd2) begin
+            load_armed <= load_armed == 3'd4 ? '0 : load_armed + 1'b1;
+            if (load_armed == 3'd4) begin
               lane_term_negate <= negate_held;
               for (int lane = 0; lane < 3; lane++) begin
                 lane_a[lane] <= a_held[lane];
