@@ -250,8 +250,9 @@ forms the frame terms. The engine has three lanes, one per row x, y and z.
 Each lane is a serial multiply-accumulate of 48 bits that takes one bit of
 its second operand a cycle from the bottom, from operands registered before
 they load. The rotation and position of the camera in setup are copied into
-registers a cycle after the camera changes, and the operands are formed from
-the copy. The top bit is the sign and its
+registers a cycle after the camera changes, the ground offsets are
+registered from the copy, and the shared choice is registered before the
+lanes choose, so that no long stage lies in the operand path. The top bit is the sign and its
 term is subtracted, and a term that the arithmetic subtracts flips the lane's
 adder instead of being negated. A step loads a base, adds up to four terms
 and stores the rounded sum. Values that every lane multiplies by (the view
@@ -297,14 +298,14 @@ The last pixel of a line is issued only once the next front line is
 ready, and the issue part pops the last pixel of a line only once the next
 issue line is ready. ``y^2`` of the front line is a register stepped with
 the line number. With the unit testbench's registers the first pixel is
-issued 1,311 cycles after ``frame_go`` in perspective views, 1,522 in
-ground views and 361 in panorama views. A term takes its bits plus three
-cycles (a copy of the camera's registers, the registered operands, then the
-load), so the line jobs take about 95 (perspective), 285 (ground) and 210
-(panorama) cycles for the front line and 68 or 110 cycles for the issue
-line. In the short configuration a
-line of view 0 lasts about 444 clk_mem cycles, so a ground view keeps the
-engine busy for about three quarters of it.
+issued 1,429 cycles after ``frame_go`` in perspective views, 1,646 in
+ground views and 389 in panorama views. A term takes its bits plus five
+cycles (the copy of the camera's registers, its offsets, the shared choice
+and the operands are registered in turn, then the load), so the line jobs
+take about 105 (perspective), 310 (ground) and 220 (panorama) cycles for the
+front line and 76 or 119 cycles for the issue line. In the short
+configuration a line of view 0 lasts about 444 clk_mem cycles, so a ground
+view keeps the engine busy for about 86% of it.
 
 Widths
 ------
