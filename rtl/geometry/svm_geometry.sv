@@ -901,9 +901,9 @@ module svm_geometry #(
   // stage n holds a pixel issued n + 1 cycles earlier; the accumulators of the azimuth, the
   // lengths and the z rows step at the stage that uses them, under the delayed valid bit
 
-  localparam int STAGE_AZIMUTH = 3;
+  localparam int STAGE_AZIMUTH = 4;
   localparam int STAGE_LENGTH = 6;
-  localparam int STAGE_ROOT = STAGE_LENGTH + 3 + LOOKUP_LATENCY;
+  localparam int STAGE_ROOT = STAGE_LENGTH + 4 + LOOKUP_LATENCY;
   localparam int STAGE_ACROSS = STAGE_AZIMUTH + 1 + LOOKUP_LATENCY + 1;
   localparam int STAGE_Z = STAGE_ACROSS + 3;
   localparam int STAGE_KEY_IN = STAGE_Z + 4;
@@ -1099,31 +1099,41 @@ module svm_geometry #(
   logic [5:0]  half [CAMERA_COUNT];
   logic [7:0]  root_index [CAMERA_COUNT];
   logic [9:0]  root_fraction [CAMERA_COUNT];
-  logic [5:0]  half_s [STAGE_LENGTH+3:STAGE_ROOT][CAMERA_COUNT];
+  logic [5:0]  half_s [STAGE_LENGTH+4:STAGE_ROOT][CAMERA_COUNT];
 
+  // the bit length from the set bits and lengths of 8-bit groups over two stages
   for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : roots
     logic [LENGTH_BITS-1:0] length_1;
-    logic [5:0]             pairs_1;
-    logic [25:7]            mantissa_2;
+    logic [LENGTH_BITS-1:0] length_2;
+    logic [5:0]             group_set_1;
+    logic [3:0]             group_length_1 [6];
     logic [5:0]             pairs_2;
+    logic [25:7]            mantissa_3;
+    logic [5:0]             pairs_3;
 
     always_ff @(posedge clk) begin
       logic [6:0] bits;
-      logic [5:0] pairs;
-      bits = bit_length(64'(length[camera]));
-      pairs = 6'((bits + 7'd1) >> 1);
       length_1 <= length[camera];
-      pairs_1 <= pairs;
-      mantissa_2 <= 19'(({length_1, 24'd0} >> {pairs_1 - 6'd1, 1'b0}) >> 7);
-      pairs_2 <= pairs_1;
-      root_index[camera] <= mantissa_2[25] ? {1'b1, mantissa_2[24:18]} : {1'b0, mantissa_2[23:17]};
-      root_fraction[camera] <= mantissa_2[25] ? mantissa_2[17:8] : mantissa_2[16:7];
-      half_s[STAGE_LENGTH+3][camera] <= pairs_2 == '0 ? 6'h3f : pairs_2 - 6'd1;
+      for (int group = 0; group < 6; group++) begin
+        group_set_1[group] <= |length[camera][8 * group +: 8];
+        group_length_1[group] <= 4'(bit_length(64'(length[camera][8 * group +: 8])));
+      end
+      bits = '0;
+      for (int group = 0; group < 6; group++)
+        if (group_set_1[group])
+          bits = 7'(8 * group) + 7'(group_length_1[group]);
+      length_2 <= length_1;
+      pairs_2 <= 6'((bits + 7'd1) >> 1);
+      mantissa_3 <= 19'(({length_2, 24'd0} >> {pairs_2 - 6'd1, 1'b0}) >> 7);
+      pairs_3 <= pairs_2;
+      root_index[camera] <= mantissa_3[25] ? {1'b1, mantissa_3[24:18]} : {1'b0, mantissa_3[23:17]};
+      root_fraction[camera] <= mantissa_3[25] ? mantissa_3[17:8] : mantissa_3[16:7];
+      half_s[STAGE_LENGTH+4][camera] <= pairs_3 == '0 ? 6'h3f : pairs_3 - 6'd1;
     end
   end
 
   always_ff @(posedge clk)
-    for (int stage = STAGE_LENGTH + 4; stage <= STAGE_ROOT; stage++)
+    for (int stage = STAGE_LENGTH + 5; stage <= STAGE_ROOT; stage++)
       half_s[stage] <= half_s[stage-1];
 
   svm_geometry_lookup #(.FILE({TABLES, "geometry_key_rsqrt.mem"}), .ENTRIES(256), .BASE_BITS(18), .STEP_BITS(10),
@@ -2211,7 +2221,17 @@ module svm_geometry #(
     .out_tag(divided)
   );
 
-  // samples out
+  // samples out, from the divider's result registered once
+
+  pixel_result_t shared_out;
+  logic          shared_out_valid;
+  logic [11:0]   share_out;
+
+  always_ff @(posedge clk) begin
+    shared_out_valid <= divided_valid && !reset;
+    shared_out <= divided;
+    share_out <= share;
+  end
 
   sample_t     emit [2];
   logic [1:0]  emit_count;
@@ -2220,30 +2240,30 @@ module svm_geometry #(
     emit[0] = '0;
     emit[1] = '0;
     emit_count = 2'd1;
-    emit[0].kind = divided.kind;
+    emit[0].kind = shared_out.kind;
     emit[0].last = 1'b1;
-    emit[0].camera = divided.first_camera;
+    emit[0].camera = shared_out.first_camera;
     emit[0].weight = 12'(WEIGHT_ONE);
-    emit[0].x = divided.x;
-    emit[0].y = divided.y;
-    if (divided.kind == KIND_FETCH) begin
-      if (!divided.first_weighted || (divided.second_weighted && share == '0)) begin
-        emit[0].camera = divided.second_camera;
-        emit[0].u = divided.second_u;
-        emit[0].v = divided.second_v;
+    emit[0].x = shared_out.x;
+    emit[0].y = shared_out.y;
+    if (shared_out.kind == KIND_FETCH) begin
+      if (!shared_out.first_weighted || (shared_out.second_weighted && share_out == '0)) begin
+        emit[0].camera = shared_out.second_camera;
+        emit[0].u = shared_out.second_u;
+        emit[0].v = shared_out.second_v;
       end else begin
-        emit[0].u = divided.first_u;
-        emit[0].v = divided.first_v;
-        if (divided.second_weighted && share != 12'(WEIGHT_ONE)) begin
+        emit[0].u = shared_out.first_u;
+        emit[0].v = shared_out.first_v;
+        if (shared_out.second_weighted && share_out != 12'(WEIGHT_ONE)) begin
           emit_count = 2'd2;
           emit[0].last = 1'b0;
-          emit[0].weight = share;
+          emit[0].weight = share_out;
           emit[1] = emit[0];
           emit[1].last = 1'b1;
-          emit[1].camera = divided.second_camera;
-          emit[1].u = divided.second_u;
-          emit[1].v = divided.second_v;
-          emit[1].weight = 12'(WEIGHT_ONE) - share;
+          emit[1].camera = shared_out.second_camera;
+          emit[1].u = shared_out.second_u;
+          emit[1].v = shared_out.second_v;
+          emit[1].weight = 12'(WEIGHT_ONE) - share_out;
         end
       end
     end
@@ -2255,10 +2275,10 @@ module svm_geometry #(
   logic       emitted_returns;
 
   always_ff @(posedge clk) begin
-    emitted_valid <= divided_valid && !reset;
+    emitted_valid <= shared_out_valid && !reset;
     emitted <= emit;
     emitted_count <= emit_count;
-    emitted_returns <= divided.slots == 2'd2 && emit_count == 2'd1;
+    emitted_returns <= shared_out.slots == 2'd2 && emit_count == 2'd1;
   end
 
   // a pair can put two samples out in one cycle, right after its own empty first slot, so one
@@ -2422,8 +2442,8 @@ module svm_geometry #(
       events.late_discarded <= 1'b0;
       events.late_skipped <= late_owed != '0;
       events.capped <= capped_event;
-      events.substituted <= divided_valid && divided.kind == KIND_SUBSTITUTE && divided.counted;
-      events.gray <= divided_valid && divided.kind == KIND_GRAY;
+      events.substituted <= shared_out_valid && shared_out.kind == KIND_SUBSTITUTE && shared_out.counted;
+      events.gray <= shared_out_valid && shared_out.kind == KIND_GRAY;
     end
   end
 
