@@ -400,6 +400,36 @@ becomes late while it waits, and the late rule at the output queue's exit
 is not exercised by the unit harness. The top-level scenario
 ``memory_stall_mid_frame`` exercises it.
 
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Outside the projection
+     - Use
+   * - MULT18X18D
+     - 23
+     - sine and cosine interpolation 2, panorama z rows 8, keys 4, panorama x, y and z rows of the slot 6, ground pitch 1, per-radian scale 1, minification bound 1
+   * - Block RAM
+     - 18
+     - table lookups 12 (sine 2, key roots 4, arc cosines 3, reciprocals 3), the slot ring and the output queue
+   * - DPR16X4
+     - most of 528
+     - pixel queue, delay rings, frame terms of the setup engine
+
+With the projection's 20 multipliers and 3 blocks the unit takes 43
+MULT18X18D, against a ceiling of 44, and 21 blocks, against 8. Each lookup
+needs a block of its own, as the section "Tables" explains, so the block
+ceiling cannot be met with this arithmetic. At def5b6a the unit with its
+projection packs into 29,153 logic cells and 17,590 flip-flops, against
+11,000 and 9,000, and reaches 117.14 and 116.04 MHz at grade 8 and 98.60
+and 97.23 MHz at grade 7 (seeds 1 and 2, run G) against 167 MHz. The
+figures of every run, the worst paths and the parts that take the area are
+in the run record "Geometry unit, out of context"
+(``runs/ooc-geometry/README.md``).
+
 Projection pipeline
 -------------------
 

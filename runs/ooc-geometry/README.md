@@ -1,17 +1,200 @@
 # Geometry unit, out of context
 
-This record covers the area and timing work on `svm_geometry` outside the
-projection (`svm_geometry*.sv`). The unit still reproduces
-`ViewGeometry::pixel()` bit for bit: every RTL state listed below passed the
-equivalence harness (24 checks, and 25 with the carry-cell proof from commit
-64b8a37 on), and the top-level scenarios passed at 3974ac4, 1df2060,
-724ddd5, 7a1fd50 and 619835b (15 of 15 each). None of the targets of
-this part is met. The multiplier count was met up to run 20 and is exceeded
-since the table interpolations moved to MULT18X18D (33 outside the
-projection against 20), which two units leave room for in the device (144
-of 156). The whole unit does not meet 167 MHz.
+This record covers the area and timing of `svm_geometry` with its
+projection, synthesized alone. The first section is the unit on the
+table-and-multiplier arithmetic of 40-bit rows (from d21fe33 on). The
+sections after it record the earlier arithmetic (59-bit rows, CORDIC
+projection) up to 619835b, with their own numbering of runs.
 
-## Measuring the part alone
+## Table-and-multiplier arithmetic
+
+Every run synthesized one commit, taken with `git archive` into the build
+folder, with `flow/ooc/run.sh` and the static placer, the two grade 8
+seeds side by side after one synthesis, then the two grade 7 seeds side by
+side on the same netlist. yosys's `cells_bb.v` declares MULT18X18D and
+PDPW16KD:
+
+    F="$(yosys-config --datdir)/ecp5/cells_bb.v rtl/svm_pkg.sv rtl/resample/svm_resampler_multiplier.sv \
+       rtl/geometry/svm_projection_pkg.sv rtl/geometry/svm_projection_tables.sv \
+       rtl/geometry/svm_geometry_math.sv rtl/geometry/svm_geometry_lookup.sv rtl/geometry/svm_geometry_fifo.sv \
+       rtl/geometry/svm_geometry_divider.sv rtl/geometry/svm_projection_add_subtract.sv \
+       rtl/geometry/svm_projection_delay.sv rtl/geometry/svm_projection_table.sv \
+       rtl/geometry/svm_projection.sv rtl/geometry/svm_geometry.sv"
+    PLACER=static flow/ooc/run.sh build/ooc/r5 svm_geometry 167 1 $F
+    PLACER=static flow/ooc/run.sh build/ooc/r5 svm_geometry 167 2 $F
+    SPEED=7 PLACER=static flow/ooc/run.sh build/ooc/r5 svm_geometry 167 1 $F
+    SPEED=7 PLACER=static flow/ooc/run.sh build/ooc/r5 svm_geometry 167 2 $F
+
+Runs A and B used `rtl/resample/mult18x18d_blackbox.sv` in place of
+`cells_bb.v` and no `svm_projection_tables.sv`, which the projection gained
+after them. The projection is that of its branch as merged at each commit:
+its run C state (76875d1) in A and B, its run E state (34d8eb2) from C on. Every commit listed passed `tb/unit/geometry/run.sh rtl` (60
+checks up to A, 62 from c86494b on) with no sample differing from
+`ViewGeometry::pixel()`.
+
+| Run | Commit | Change | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 | Worst path, grade 8 |
+|---|---|---|---|---|---|---|---|
+| A | f88708b | first unit on the projection RTL | 71.28 MHz | 77.86 MHz | not run | not run | term counter through a MULT18X18D made of `3 * term` into a lane's operand |
+| B | 2cae248 | index by shifts and adds, operands registered a cycle before they load | 81.88 MHz | 88.56 MHz | not run | not run | output queue block output through the late test at the exit |
+| C | 68929bd | head of the output queue registered in the fabric | 91.39 MHz | 90.40 MHz | 78.41 MHz | 77.24 MHz | interpolation half products (seed 1), z rounding (seed 2) |
+| D | 36f3411 | interpolations in four parts over two stages, z rounding in a stage of its own | 103.71 MHz | 103.54 MHz | 84.88 MHz | 90.01 MHz | camera choice into the held operands (seed 1), restart line into `y^2` (seed 2) |
+| E | 0e36c1f | registered copy of the camera in setup, `y^2` by a shifted addend | 100.19 MHz | 105.36 MHz | 91.37 MHz | 94.33 MHz | camera copy through the ground offsets and the operand choice |
+| F | 44c9077 | ground offsets and the shared operand choice registered | 115.58 MHz | 103.69 MHz | 102.67 MHz | 93.91 MHz | bit length of a squared length (seed 1), quotient through the choice of samples (seed 2) |
+| G | def5b6a | bit length from 8-bit groups, samples from the registered quotient | 117.14 MHz | 116.04 MHz | 98.60 MHz | 97.23 MHz | issue-ready flag through the slot issue into the credit (seed 1), pitch shift of the back part (seed 2) |
+
+| Run | LUT4 | CCU2C | DPR16X4 | Logic cells | Flip-flops | Blocks | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| A | 16,034 | 3,618 | 508 | 27,806 | 15,097 | 21 | 46 |
+| B | 16,573 | 3,756 | 508 | 28,705 | 15,645 | 21 | 43 |
+| C | 16,610 | 3,788 | 508 | 28,816 | 15,647 | 21 | 43 |
+| D | 16,635 | 3,819 | 528 | 29,025 | 16,635 | 21 | 43 |
+| E | 16,587 | 3,817 | 528 | 28,973 | 16,869 | 21 | 43 |
+| F | 16,675 | 3,817 | 528 | 29,061 | 17,145 | 21 | 43 |
+| G | 16,799 | 3,809 | 528 | 29,153 | 17,590 | 21 | 43 |
+
+LUT4, CCU2C and DPR16X4 come from yosys `stat`; logic cells
+(TRELLIS_COMB), flip-flops, blocks (DP16KD and PDPW16KD together) and
+multipliers from nextpnr's utilisation of the placed netlist.
+
+Before and after, the unit with its projection:
+
+| | Target | Earlier arithmetic, 619835b (run 28) | This arithmetic, def5b6a (run G) |
+|---|---|---|---|
+| Logic cells (TRELLIS_COMB) | at most 11,000 (aim 7,500) | 35,109 | 29,153 |
+| Flip-flops | at most 9,000 | 22,616 | 17,590 |
+| Block RAM | at most 8 | 31 | 21 |
+| MULT18X18D | at most 44 | 44 | 43 |
+| Grade 8, seeds 1 and 2 | at least 167 MHz | 124.22 and 101.01 MHz | 117.14 and 116.04 MHz |
+| Grade 7 | recorded | 108.72 MHz (seed 1) | 98.60 and 97.23 MHz |
+
+Only the multiplier ceiling is met.
+
+Lines from the reports:
+
+    run G, grade 8, seed 1
+    ERROR: Max frequency for clock 'clk': 117.14 MHz (FAIL at 167.00 MHz)
+    clk-to-q  0.40  0.40 Source issue_ready_TRELLIS_FF_Q.Q
+    routing  2.60  2.99 Net credit_open_LUT4_A_D[1] (78,53) -> (37,43)
+    setup  0.00  8.54 Source credit_open_TRELLIS_FF_Q.DI
+    1.94 ns logic, 6.59 ns routing
+
+    run G, grade 8, seed 2
+    ERROR: Max frequency for clock 'clk': 116.04 MHz (FAIL at 167.00 MHz)
+    clk-to-q  0.40  0.40 Source source_s[3]_TRELLIS_FF_Q.Q
+    setup  0.00  8.62 Source shifted_4_TRELLIS_FF_Q_2.DI
+    2.48 ns logic, 6.14 ns routing
+
+    run A, grade 8, seed 1
+    ERROR: Max frequency for clock 'clk': 71.28 MHz (FAIL at 167.00 MHz)
+    clk-to-q  0.40  0.40 Source term_TRELLIS_FF_Q.Q
+    logic  3.07  5.08 Source lane_terms[1].lines.0.4_DO_1_LUT4_C_Z_..._MULT18X18D_P3.P0
+    setup  0.00  14.03 Source lane_a[0]_TRELLIS_FF_Q_40.DI
+    5.55 ns logic, 8.48 ns routing
+
+The placement of run G, grade 8, seed 1, drawn by `flow/ooc/run.sh` from
+nextpnr's placed SVG, is `placement-seed1.png`.
+
+### Causes and fixes
+
+A first placement, of the working tree after d21fe33 with a registered
+stand-in in place of the projection and tables written for the trial (not
+a commit), reached 55.23 and 57.40 MHz. Its worst path was the
+minification pitch, a variable shift of the root, its rounding and
+saturation in one stage for each of the nearest two cameras. From 2e825c9
+the back part forms the pitch once per slot, the shift over two stages.
+
+Run A (f88708b) failed on the setup engine. Synthesis had turned the index
+`3 * term` of the view rotation into a MULT18X18D without registers, and the
+path ran from the term counter through it and the operand choice into a
+lane's shift register (14.03 ns, 8.48 ns of it routing). From 2cae248 the
+index is shifts and adds, and a lane loads operands that were registered a
+cycle earlier, one cycle more per term.
+
+Run B (2cae248) failed on the output queue: its block RAM output (4.10 ns
+clock to output) went through the late test of the exit into `out_late`.
+From 68929bd a register takes the queue's head first.
+
+Run C (68929bd) failed on seed 1 on a table interpolation, whose half
+products summed five shifted steps in one stage, and on seed 2 on the z
+rounding, a fine shift, a 43-bit rounding and the saturation compares in one
+stage. From 36f3411 an interpolation sums four parts in pairs over two
+stages (one cycle more), and z takes a stage for the shift and one for the
+rounding.
+
+Run D (36f3411) failed on the setup engine again: on seed 1 from the camera
+number through the choice of its rotation and position into the held
+operands (7.15 ns of routing), on seed 2 from the restart line through the
+shifted square into `front_square`. From 0e36c1f the engine reads a copy of
+the camera's registers made a cycle after the camera changes, and the
+square adds a shifted addend one bit a cycle. Run E (0e36c1f) failed on
+both seeds from that copy through the ground offsets and the operand choice
+(7.25 and 6.82 ns of routing). From 44c9077 the offsets and the shared
+choice are registers of their own, and a load waits four cycles.
+
+Run F (44c9077) failed on seed 1 on the bit length of a 48-bit squared
+length and its pair count in one stage, and on seed 2 on the divider's
+quotient through the choice of the samples into their registers (7.88 ns of
+routing). From def5b6a the bit length comes from 8-bit groups over two
+stages and the samples are formed from the divider's result registered once.
+
+Run G (def5b6a) is the committed RTL. It fails on seed 1 on the credit loop,
+from the flag that the next issue line is ready through the slot issue into
+the credit register (6.59 ns of routing), and on seed 2 on the pitch shift of
+the back part, the amount's subtraction and the overflow test in one stage.
+These were not fixed.
+
+### Area
+
+At run G the unit is about two and a half times the ceiling of 11,000 logic
+cells and takes 17,590 flip-flops against 9,000. The timing stages added
+since run A cost about 2,500 flip-flops and 1,350 logic cells. By yosys `stat`, cell names and the
+removal of parts in trial syntheses (not committed), the largest parts
+outside the projection are the setup engine's operand choice (about 3,400
+LUT4 before 5282285 chose the shared operands once, a trial with constant
+operands at that state), the four key roots with their normalization and
+interpolation and the four z roundings (about 3,500 cells in all), the
+issue part's twelve row accumulators with their next-line registers (960
+flip-flops, about 900 cells), the three reciprocals and three arc cosines
+on LUT products (about 2,500 cells), the divider of the share (about 900
+cells and 990 flip-flops) and the pixel queue and rings in distributed RAM
+(528 DPR16X4 in the unit). The projection is 2,827 logic cells and 3,045
+flip-flops alone (its record, run E). No part alone would bring the unit
+under the ceiling, so meeting it needs a smaller structure (for example a
+front part shared between cameras over two cycles, which 1080p does not
+leave time for) rather than trimming.
+
+The blocks cannot meet 8. A table lookup reads a 36-bit base-and-step word,
+which an ECP5 block gives on one port only (PDPW16KD), so each of the 12
+lookups of the unit (sine 2, key roots 4, arc cosines 3, reciprocals 3)
+takes a block of its own, and the projection adds 3; the output queue and
+the slot ring take the rest. A ground view alone needs 10 lookups a pixel.
+
+### Not run or not checked
+
+- Every run fails 167 MHz at both grades. nextpnr reports only the worst
+  path of a clock, so how many paths lie between each result and 167 MHz
+  is not known.
+- The area shares above are from trial syntheses and cell names, which
+  synthesis gives after one of the nets a cell drives, so they are
+  approximate.
+- The grade 7 runs of A and B were not made (B's was started after a merge
+  had changed the sources and failed in elaboration).
+- The whole-device synthesis and packing, `make test` and the release checks
+  were not run on these commits.
+
+## Earlier arithmetic, up to 619835b
+
+These sections cover the area and timing work on `svm_geometry` outside the
+projection (`svm_geometry*.sv`) on the earlier arithmetic. Every RTL state
+listed in them passed the equivalence harness of its time (24 checks, and 25
+with the carry-cell proof from commit 64b8a37 on), and the top-level
+scenarios passed at 3974ac4, 1df2060, 724ddd5, 7a1fd50 and 619835b (15 of 15
+each). None of the targets of this part was met. The multiplier count was
+met up to run 20 and exceeded after the table interpolations moved to
+MULT18X18D (33 outside the projection against 20). The whole unit did not
+meet 167 MHz.
+
+### Measuring the part alone
 
 A synthesis with `svm_projection` as a black box stops in yosys with
 "Module `svm_projection' is used with parameters but is not parametric", and
@@ -37,7 +220,7 @@ were used for the split by module. TRELLIS_COMB is from
 The committed RTL used 20 multipliers because `dot_operation * 3`, a row
 index, was mapped to a MULT18X18D. The other 19 are those of the design.
 
-## Whole unit
+### Whole unit
 
 The runs used `flow/ooc/run.sh` with the placer set to static, speed grade 8,
 on a copy of the sources in the build folder, the two seeds side by side
@@ -85,7 +268,7 @@ grade 7 run reuses the netlist of the grade 8 runs:
 |---|---|---|---|---|
 | Fmax at 167 MHz | 73.61 MHz, FAIL | 95.47 MHz, FAIL | 110.71 MHz, FAIL | 108.72 MHz, FAIL |
 
-## Causes and fixes
+### Causes and fixes
 
 Run 5 failed on the interpolation of the sine table. The shift-and-add
 product was a chain of twelve adders in one stage behind the block RAM,
@@ -265,7 +448,7 @@ decision. Every run since 21 moved the worst path to a different place, and
 nextpnr reports only the worst path, so how many paths stand between
 101 MHz and 167 MHz is not known.
 
-## Area
+### Area
 
 From commit ebc495c on, each step was counted with a hierarchical synthesis
 of the whole unit, projection included (`read_slang --best-effort-hierarchy`,
@@ -368,7 +551,7 @@ fit one port. Such changes move the ranking angles and the weights, not the
 coordinates. Their cost in accuracy was not measured, because no variant of
 the model was built.
 
-## Not run or not checked
+### Not run or not checked
 
 - Every run from 21 to 26 fails 167 MHz. nextpnr reports only the worst path
   of a clock, so the paths behind the last reported ones are not known.
