@@ -359,6 +359,16 @@ line, which may still be in time. Samples already in the projection, the
 back part or the output queue still leave, late ones by the rule at the
 exit.
 
+In the top-level scenario ``memory_stall_mid_frame`` (every refill held for
+150 us) at def5b6a, the output was back on time 2.12 lines after the release
+in view 0 and 0.45 lines in view 1, against one line, and the underruns
+counted equal the pixels substituted in both views (23.71 and 4.27 lines
+at 69fc591). View 0 therefore still misses. The restart lands only at a line
+start, and the time from the restart to the first new sample at the tile
+cache (the line jobs, the front part, the projection and the back part, a
+few hundred cycles) is a large part of a short line; whether this is the
+whole remaining cause was not traced.
+
 The thresholds are registered from the raster position. The head of the
 output queue passes a register before the output register, which tests the
 sample as it loads and re-tests a waiting sample every cycle, so a sample

@@ -28,9 +28,11 @@ PDPW16KD:
 Runs A and B used `rtl/resample/mult18x18d_blackbox.sv` in place of
 `cells_bb.v` and no `svm_projection_tables.sv`, which the projection gained
 after them. The projection is that of its branch as merged at each commit:
-its run C state (76875d1) in A and B, its run E state (34d8eb2) from C on. Every commit listed passed `tb/unit/geometry/run.sh rtl` (60
-checks up to A, 62 from c86494b on) with no sample differing from
-`ViewGeometry::pixel()`.
+its run C state (76875d1) in A and B, its run E state (34d8eb2) from C on. Every commit listed except B passed `tb/unit/geometry/run.sh rtl` (60
+checks at A, 62 from C on) with no sample differing from
+`ViewGeometry::pixel()`. B was committed after three of the harness's cases
+(view 0: seam, ground with the held raster, panorama) and lint. The 15 short
+top-level scenarios (`tb-top`) passed at C, D, E, F and G.
 
 | Run | Commit | Change | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 | Worst path, grade 8 |
 |---|---|---|---|---|---|---|---|
