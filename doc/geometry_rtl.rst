@@ -125,23 +125,23 @@ needs a delay line. Fields that the issue part needs later (position, ranks,
      - Front part
    * - 0
      - issue registered: position, line end
-   * - 3 to 11
-     - azimuth accumulator at stage 3, quarter-wave sine and cosine from one table (stages 4 to 10), ``(C, S)`` as magnitudes and signs at stage 11
-   * - 6 to 15
-     - squared lengths at stage 6, even normalization to a 26-bit mantissa (stages 7 to 9), inverse root table at stage 15
-   * - 12 to 15
-     - panorama z products, their signed sum, z accumulators at stage 14 and the full z rows at stage 15
-   * - 16 to 22
+   * - 4 to 12
+     - azimuth accumulator at stage 4, quarter-wave sine and cosine from one table (stages 5 to 11), ``(C, S)`` as magnitudes and signs at stage 12
+   * - 6 to 16
+     - squared lengths at stage 6, bit length from 8-bit groups (stages 7, 8), even normalization to a 26-bit mantissa (stages 9, 10), key root table at stage 16
+   * - 13 to 16
+     - panorama z products, their signed sum, z accumulators at stage 15 and the full z rows at stage 16
+   * - 17 to 23
      - z shifted to the root's half exponent (two stages), rounded and saturated to 18 bits, key products, rounding and clamp
-   * - 23, 24
+   * - 24, 25
      - ranks, then the nearest three with their roots
-   * - 25 to 31
+   * - 26 to 32
      - arc cosines of the nearest three
-   * - 32, 33
+   * - 33, 34
      - shared cut ``min(theta_1 + BLEND_BAND, theta_3)``, clamped angles and the comparisons with the cut
-   * - 34 to 42
+   * - 35 to 43
      - three reciprocals (mantissa, table, shift)
-   * - 43, 44
+   * - 44, 45
      - cut reciprocal ``max(rec(shared cut), rec(FIELD_LIMIT))``, angular terms with the nearest camera's floor of one, pixel queue write
 
 The issue part forms one slot a cycle. The decision of a pixel is a
@@ -186,8 +186,8 @@ the slot reads them a cycle later.
      - the two samples of a seam pixel paired, then the dividend of the pair
    * - 17 to 28
      - share of the nearest camera, one quotient bit a stage
-   * - 29
-     - samples registered, then the output queue
+   * - 29, 30
+     - quotient registered, then the samples, then the output queue
 
 A slot without a ray (gray, substitute, late) enters the ring but not the
 projection, and its sample leaves with the order unchanged. The back part
@@ -198,7 +198,7 @@ slot that was projected.
 Every product of the unit outside the projection runs on a MULT18X18D with
 its input and output registers (``svm_resampler_multiplier``), except the
 table interpolations of the key roots, the arc cosines and the reciprocals,
-which are shifts and adds of the step over the fraction in two halves.
+which are shifts and adds of the step over the fraction.
 
 Tables
 ------
@@ -207,9 +207,9 @@ Tables
 memory images of ``model/tables/`` and forms ``base - rnd(step f, F)`` for a
 falling table or ``base + rnd(step f, F)`` for a rising one, six cycles
 after the index. The product runs on a MULT18X18D, or as shifts and adds in
-four parts summed in pairs over two stages. The step is unsigned. A rising result can reach
-``2^B`` for a base of ``B`` bits, so the result is one bit wider than the
-base. The fine segment of the arc cosine has a fraction of five bits, which
+four parts summed in pairs over two stages. The step is unsigned. A rising
+result can reach ``2^B`` for a base of ``B`` bits, so the result is one bit
+wider than the base. The fine segment of the arc cosine has a fraction of five bits, which
 enters as ``f << 4`` with ``F = 9`` and rounds the same.
 
 .. list-table::
