@@ -2,12 +2,12 @@ Geometry RTL
 ============
 
 ``svm_geometry`` is the geometry unit of one view in clk_mem. It walks the
-view's pixels in raster order, ranks the cameras, hands one or two
-block-normalized rays per pixel to ``svm_projection`` and turns the results
-into the sample stream for the tile cache. The arithmetic is that of the
-datapath chapter, section "Geometry", and the unit reproduces
-``ViewGeometry::pixel()`` of the C++ model bit for bit. This chapter covers
-everything except the projection itself.
+view's pixels in raster order, ranks the cameras, hands the three 40-bit
+rows of the nearest camera, and for a seam pixel of the second camera, to
+``svm_projection`` and turns the results into the sample stream for the tile
+cache. The arithmetic is that of the datapath chapter, section "Geometry",
+and the unit reproduces ``ViewGeometry::pixel()`` of the C++ model bit for
+bit. This chapter covers everything except the projection itself.
 
 Ports
 -----
@@ -89,355 +89,296 @@ Pipeline
 --------
 
 The unit has three parts joined by queues. The front part takes one pixel a
-cycle, the issue part takes one projection a cycle, and the back part
-follows the projection's results. Every stage ends in registers, and stage
-``n`` of a part holds the work that entered it ``n`` cycles earlier.
+cycle and never stalls once a pixel is issued. The issue part takes one
+projection slot a cycle from the pixel queue. The back part follows the
+projection's results at the projection's fixed latency. No enable reaches
+across a part. The pixel loop issues a pixel only while the pixel queue has
+a credit for it, and the issue part sends a slot only while the output queue
+has a credit for it, so everything in flight always finds room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Depth
+     - Contents
+   * - pixel queue
+     - 32
+     - decision fields (three copies), head (two copies) and body of a pixel, distributed RAM
+   * - slot ring
+     - ``LATENCY + 2``
+     - slot fields waiting for the projection's result, a ring in distributed RAM
+   * - output queue
+     - 64, plus two registers
+     - samples for the tile cache, block RAM
+
+Stage ``n`` of the front part holds a pixel issued ``n + 1`` cycles earlier.
+The azimuth, the squared lengths and the z rows are accumulators that step at
+the stage which uses them, under the delayed valid bit, so that none of them
+needs a delay line. Fields that the issue part needs later (position, ranks,
+``(C, S)``, the pitch terms) travel in rings of distributed RAM.
 
 .. list-table::
    :header-rows: 1
 
    * - Stages
-     - Front part (from the cycle after the pixel issue)
+     - Front part
    * - 0
-     - accumulators hold the squared ray lengths and the panorama azimuth, and step at the end of the stage
-   * - 1 to 9
-     - inverse roots of the four squared lengths (leading zero pairs per group of eight pairs, shift by whole groups, shift inside the top group, six cycles of table interpolation)
-   * - 2 to 9
-     - sine and cosine of the azimuth (positions registered at stage 2, interpolation to stage 8), ``(C, S)`` at stage 9
-   * - 9 to 11
-     - panorama z products: ``(C, S)`` enters the multipliers' input registers at stage 9, the products are turned at stage 11, where the z rows advance
-   * - 12
-     - z rows with the panorama terms
-   * - 13 to 15
-     - z shifted to the root's scale in two steps and its fit tested on 8-bit groups, then rounded and saturated into the key multiplier's input register
-   * - 16 to 18
-     - key products, rounding, clamp
-   * - 19, 20
-     - ranks, then the nearest three selected with their z rows and roots
-   * - 21 to 26
+     - issue registered: position, line end
+   * - 4 to 12
+     - azimuth accumulator at stage 4, quarter-wave sine and cosine from one table (stages 5 to 11), ``(C, S)`` as magnitudes and signs at stage 12
+   * - 6 to 16
+     - squared lengths at stage 6, bit length from 8-bit groups (stages 7, 8), even normalization to a 26-bit mantissa (stages 9, 10), key root table at stage 16
+   * - 13 to 16
+     - panorama z products, their signed sum, z accumulators at stage 15 and the full z rows at stage 16
+   * - 17 to 23
+     - z shifted to the root's half exponent (two stages), rounded and saturated to 18 bits, key products, rounding and clamp
+   * - 24, 25
+     - ranks, then the nearest three with their roots
+   * - 26 to 32
      - arc cosines of the nearest three
-   * - 21 to 27
-     - minification pitch of the nearest two (ground products summed over two stages, shift and fit test over two more)
-   * - 27, 28
-     - cut and clamped angle of the nearest two
-   * - 29 to 38
-     - four reciprocals (bit length from 8-bit groups over two stages, mantissa, six cycles of interpolation, shift)
-   * - 39
-     - angular terms, pixel queue write (64 entries)
+   * - 33, 34
+     - shared cut ``min(theta_1 + BLEND_BAND, theta_3)``, clamped angles and the comparisons with the cut
+   * - 35 to 43
+     - three reciprocals (mantissa, table, shift)
+   * - 44, 45
+     - cut reciprocal ``max(rec(shared cut), rec(FIELD_LIMIT))``, angular terms with the nearest camera's floor of one, pixel queue write
 
-The accumulators step a cycle after the issue, under a registered copy of
-it, because their enable reaches about a thousand flip-flops across the
-unit.
-
-The issue part reads the pixel queue, decides the pixel kind, applies the
-late rule and the SECOND_CAP count, and sends one slot a cycle: the nearest
-camera, then for a seam pixel the second camera in the next cycle. The x and
-y rows of the projected camera come from a second set of accumulators that
-follows the queue's output, so the front part carries only the z rows of
-the nearest two.
+The issue part forms one slot a cycle. The decision of a pixel is a
+register, formed from registered comparisons of the head and the two
+entries after it, so the pop, the slot and the issue rows follow from
+registers alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Stages
-     - Issue part (from the queue's head)
+     - Issue part
    * - 0
-     - decision register and head register; the panorama x and y operands of the slot's camera enter their multipliers
+     - decision and head registers, the panorama operands of the slot's camera enter six multipliers
    * - 1
-     - slot, x and y rows of the slot's camera
+     - slot, issue rows of the slot's camera
    * - 2
-     - the body of the entry, which the queue delivers a cycle later; the slot is written to the side queue; panorama products
+     - the body of the entry joins, the slot enters the ring, panorama products
    * - 3, 4
-     - panorama products turned, then the camera ray ``Q``
-   * - 5 to 9
-     - block normalization: magnitudes ored, bit lengths of 8-bit groups, shift by whole groups, shift inside the group, rounding; then ``svm_projection``
+     - panorama terms turned and added, the camera ray ``Q``, then ``svm_projection``
 
-The decision of a pixel is a register. The pixel queue delivers the
-decision fields of the head and of the two entries after it at once, and
-each cycle their comparisons against the late-rule thresholds and their
-kind without the late rule are registered. The decision is then formed from
-the registered fields of the entry that will be the head in the next cycle,
-which is one of the three because the registered fields are a cycle old
-and at most one entry leaves a cycle. The pop, the slot and the x and y
-accumulators follow from registers alone.
-
-The pixel loop tests the line FIFO's window a cycle ahead, for the pixel
-that will then be next, against limits registered from the window end (the
-end line, the line before it, the first line of the half view before each,
-and the end column and the column before it). The test therefore sees the
-window end of two cycles before. While the window end only moves forward,
-the test holds a pixel back by at most two cycles. The window end must lie
-inside the view, as ``svm_line_fifo`` delivers it.
-
-A slot without a ray (gray, substitute, late, a zero ray) sends the camera
-axis and its result is ignored, so that the order and the slot count stay
-fixed. Whether the slot had a ray travels in the projection's tag, and the
-slot itself waits in the side queue, so the unit does not depend on the
-projection's latency.
+The issue part keeps its own rows of every camera (12 accumulators of 40
+bits). They step a cycle after a pop, under a registered copy of it, and
+the slot reads them a cycle later.
 
 .. list-table::
    :header-rows: 1
 
    * - Stages
-     - Back part (from the projection's result, registered once)
-   * - 1 to 7
-     - angle over sine of the ranking angle
-   * - 2 to 4
-     - per radian scale ``F delta``
-   * - 8 to 10
-     - lens scale ``h G``
-   * - 11 to 14
-     - minification bound and its factor
+     - Back part (from the projection's result)
+   * - 1
+     - result and slot registered
+   * - 2 to 5
+     - pitch of the slot's camera: ``S root`` on a multiplier in ground views, then the shift in two stages
+   * - 6 to 8
+     - ``F pitch``, rounded and saturated to 18 bits
+   * - 9 to 12
+     - ``lens per``, rounded, the minification factor
+   * - 13, 14
+     - camera weight ``(raw m) >> 8`` from three groups of shifts and adds
    * - 15, 16
-     - camera weight
-   * - 17, 18
      - the two samples of a seam pixel paired, then the dividend of the pair
-   * - 19 to 30
+   * - 17 to 28
      - share of the nearest camera, one quotient bit a stage
-   * - 31
-     - samples registered, then the output queue
+   * - 29, 30
+     - quotient registered, then the samples, then the output queue
 
-The projection's results are registered once before their valid bit reads
-the side queue, whose read address it drives.
-
-Delays of four stages or more are rings in distributed RAM with a registered
-read address and a registered output. The write address of a ring has no
-reset and starts at zero from its initial value. Without it a four-state
-simulation keeps the address unknown, and with it the slot flags and tags
-that pass the ring.
-
-A table interpolation reads the block RAM and registers its output before
-any logic. It takes the difference of the two entries in the next stage and
-multiplies it by the fraction on a MULT18X18D with its own input and output
-registers. The rounding half is placed below the entry, so that one addition
-both rounds the product and applies it, and the result leaves six cycles
-after the index. For an ascending table ``T + floor((p + h) / 2^F)`` is
-``floor((T 2^F + h + p) / 2^F)``, and for a descending one
-``T - floor((p + h) / 2^F)`` is ``floor((T 2^F + h - 1 - p) / 2^F)``, with
-``h = 2^(F-1)``.
+A slot without a ray (gray, substitute, late) enters the ring but not the
+projection, and its sample leaves with the order unchanged. The back part
+relies on ``svm_projection_pkg::LATENCY`` being the exact latency of the
+projection, and a simulation assertion checks that every result meets a
+slot that was projected.
 
 Every product of the unit outside the projection runs on a MULT18X18D with
-its input and output registers (``svm_resampler_multiplier``), and no fabric
-copy of those registers is kept. Where an operand is the result of logic
-(the rounded z, the ``(C, S)`` of the quadrant, the scale of the camera),
-that logic feeds the input register directly. The remaining shift-and-add
-products (the weight and the top two bits of the minification bound) are
-trees of pairs, and no stage holds more than two adders in series. Where a
-value is normalized, the ors and bit lengths of its 8-bit groups are
-registered first, and the shift is split into a step of whole groups and a
-step inside the group.
+its input and output registers (``svm_resampler_multiplier``), except the
+table interpolations of the key roots, the arc cosines and the reciprocals,
+which are shifts and adds of the step over the fraction.
 
-The length, z row and x and y row accumulators step by one of two
-differences (the column difference along a line, the line difference at its
-end). The choice sits in the carry cells (``svm_geometry_select_add``): each
-CCU2C takes the select on D and forms ``A ^ (D ? B : C)`` in its own LUT,
-whose carry generate is A, so no multiplexer stands in front of the adders.
-In simulation the module is a behavioural select and add.
+Tables
+------
 
-Frame start
------------
-
-On ``frame_go`` the loop restarts at pixel (0, 0) and the frame setup runs.
-The frame terms of the accumulators are dot products of the register values.
-A serial engine forms them with three lanes of 42 bits. Each cycle it takes
-one bit of every lane's second operand from the top, sums the selected first
-operands of the three lanes, and adds the sum a stage later to one 86-bit
-accumulator. The top bit is the sign bit and its term is subtracted. A
-product takes 42 cycles. The operand vectors are registers, and a product is
-loaded three cycles after it is requested, which gives them time to settle
-after the camera changes. The operands of each lane are chosen by and-or
-trees under one-hot selects, which are registered from the phase and the
-product a cycle after they change. A result is stored in the cycle after its
-product is done, under enables registered with the product, while the
-accumulator still holds it. A product takes 48 cycles from one to the next.
+``svm_geometry_lookup`` reads one base-and-step word per interval from the
+memory images of ``model/tables/`` and forms ``base - rnd(step f, F)`` for a
+falling table or ``base + rnd(step f, F)`` for a rising one, six cycles
+after the index. The product runs on a MULT18X18D, or as shifts and adds in
+four parts summed in pairs over two stages. The step is unsigned. A rising
+result can reach ``2^B`` for a base of ``B`` bits, so the result is one bit
+wider than the base. The fine segment of the arc cosine has a fraction of five bits, which
+enters as ``f << 4`` with ``F = 9`` and rounds the same.
 
 .. list-table::
    :header-rows: 1
 
-   * - Products
-     - Operands
-     - Result
-   * - 3
-     - view rotation rows and ``(-VCX, -VCY, VF)``
-     - perspective origin ray ``O``
-   * - 9 per camera
-     - camera rotation rows and ``O``, ``C``, ``V``
-     - start, column step and line step of each camera row
-   * - 3 per camera
-     - ``O . O``, ``(2 O + C) . C``, ``(2 O + R + (W - 1) C) . V``
-     - start, column difference and line difference of the squared length
-   * - 5
-     - ``C``, ``R`` and ``V``
-     - ``2 C . C``, ``2 C . V``, ``2 R . R``, ``2 R . V`` and the azimuth pitch
+   * - Table
+     - Words
+     - Lookups a cycle
+     - Product
+   * - ``geometry_sine``
+     - 512
+     - 2 (sine, cosine)
+     - MULT18X18D
+   * - ``geometry_key_rsqrt``
+     - 256
+     - 4 (two copies of two ports)
+     - shifts and adds
+   * - ``geometry_acos``
+     - 385
+     - 3
+     - shifts and adds
+   * - ``geometry_reciprocal``
+     - 128
+     - 3
+     - shifts and adds
 
-Here ``C`` and ``R`` are the column and row steps of the ray, ``W`` the view
-width and ``V = R - (W - 1) C``, the step from the last pixel of a line to
-the first pixel of the next. Every row and length therefore steps along the
-line by its column difference and from the end of a line straight to the
-start of the next by its own line difference, so no line start value is
-kept. The squared length has the line difference
-``V . (2 P + R + (W - 1) C)`` for a line starting at ``P``, which grows by
-``2 R . V`` a line, and the column difference grows by ``2 C . V`` at the
-line change. ``W - 1`` is a constant in signed digits (1919 is
-``2^11 - 2^7 - 1``). The three view types share one program: a panorama is a
-view whose origin ray is (0, 0, PS) and whose row step is (0, 0, PSS), with
-2^40 added to the squared length.
+An ECP5 block RAM reads 36-bit words on one port only (512 x 36 as
+PDPW16KD), and as a true dual-port block each port reads 18 bits. A lookup
+of one 36-bit word therefore takes a block of its own, and the 12 lookups
+take 12 DP16KD. Perspective views use 8 of them, ground views 10 and
+panorama views 9.
 
-There are 56 products of 48 cycles, followed by the ground step length (a
-24-step square root), whose choice of the longer step is a register. In the
-unit testbench the first pixel is issued 2,715 cycles after ``frame_go``
-with the perspective and ground registers, and 2,824 cycles after it with
-the panorama registers of view 0, which include the wait of the first line. The short configuration of view 0 has about
-5,300 clk_mem cycles of vertical blanking, so the setup ends before its
-first line. A panorama line waits for the inverse root of its squared length
-(root 0, whose input is the line's squared length at that point), three
-cycles for the rounding and shift of the cosine of the slope, and two more
-products for the line pitch, about 110 cycles. Perspective and ground lines
-need no wait. Pixels of an unfinished frame that are already in the
-queues still leave after ``frame_go``, so they arrive late at the line FIFO
-and are discarded there.
+Frame setup
+-----------
 
-The panorama line pitch is read at stage 27 without a delay line. It changes
-a cycle after the line wait ends, about 110 cycles after the last pixel of
-the line before was issued and long after that pixel left the front part
-(39 stages). A testbench assertion checks that no pixel is past stage 1
-when it changes.
-
-Widths
-------
-
-The accumulators are exact modulo their width, so a width is enough when
-every value that is used fits it, whatever the intermediate steps are. With
-``|VR|, |R| <= 2^17`` for every rotation element and ``x, y <= 2047``:
+On ``frame_go`` the pixel loop restarts at pixel (0, 0) and the setup engine
+forms the frame terms. The engine has three lanes, one per row x, y and z.
+Each lane is a serial multiply-accumulate of 48 bits that takes one bit of
+its second operand a cycle from the bottom, from operands registered before
+they load. The rotation and position of the camera in setup are copied into
+registers a cycle after the camera changes, the ground offsets are
+registered from the copy, and the shared choice is registered before the
+lanes choose, so that no long stage lies in the operand path. The top bit is the sign and its
+term is subtracted, and a term that the arithmetic subtracts flips the lane's
+adder instead of being negated. A step loads a base, adds up to four terms
+and stores the rounded sum. Values that every lane multiplies by (the view
+rotation, the ground steps and offsets, the slope, the line number) are
+chosen once for all lanes, and each lane chooses only among them, its own
+rotation element and the few wide terms of its row.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Ray component ``|W_k|``
-     - Camera row ``|Q_k|``
-     - Squared length ``L``
+     - Steps per camera
+     - Once per frame
    * - Perspective
-     - ``3 2^17 2^20 = 3 2^37``
-     - ``9 2^54 < 2^58``
-     - ``27 2^74 < 2^79``
+     - composed rows ``m`` of the column and line terms and of the depth, then the start ``A``
+     - ``VCX^2 + VF^2``
    * - Ground
-     - ``2^23 (1 + 2 2047 + 1) = 2^35``
-     - ``3 2^52 < 2^54``
-     - ``3 2^70 < 2^72``
+     - column, line and start terms, then ``|D|^2``, ``2 D . R`` and ``2 D . C + |C|^2``
+     - ``|R|^2``, ``2 R . C``, ``2 |C|^2`` and the step length ``S``
    * - Panorama
-     - ``2^34`` (z), ``2^20`` (x, y)
-     - ``< 2^52``
-     - ``2^40 + 2^68 < 2^69``
+     - none
+     - ``rnd(|PAS| two_pi_q16, 20)``
 
-The perspective bound uses ``|256 x - VCX| < 2^20`` and ``VF < 2^20``, the
-ground bound the 24-bit origin and steps and ``|256 P| <= 2^23``. The camera
-rows are therefore held in 59 bits and the squared lengths in 80, for every
-register value and not only the supported ranges. The inverse root
-normalizes 80 bits, so its half shift lies between 0 and 39.
+The start and line terms of the rows and the ground length terms are kept
+in distributed RAM by camera, and the column terms in registers, because
+every accumulator adds its own column term each pixel. The ground step
+length is a bit-serial square root of 24 steps. The reciprocals of the four
+field limits pass reciprocal unit 0 before the first pixel.
 
-The steps and differences are constants of the frame or values whose own
-bound is smaller, so each is held in the width of its bound and
-sign-extended where it is added. With ``|C_k|, |R_k| <= 2^25`` in
-perspective views and ``2^23`` in ground views, ``C = 0`` and
-``R = (0, 0, PSS)`` in panorama views, and ``|V_k| <= 2047 2^25 < 2^36``:
+After the frame terms the engine serves two line jobs in turn, each formed
+from the frame terms and the line number and stored in registers that the
+accumulators load at the line change:
 
-.. list-table::
-   :header-rows: 1
+- the front line: the z rows ``A + y C`` of every camera (``R_i2 T`` in
+  panorama views), the squared length and its first difference at the
+  line start (``K0 + y K1 + y^2 K2`` and ``J0 + y J1`` per camera in ground
+  views, ``K0 + (256 y - VCY)^2`` in perspective views, ``2^40 + T^2`` in
+  panorama views) and in panorama views the line pitch, for which the
+  line's length is rooted through root unit 3;
+- the issue line: the x, y and z rows of every camera for the issue part.
 
-   * - Value
-     - Bound
-     - Bits
-   * - column step of a camera row, ``C . R_k``
-     - ``3 2^25 2^17 < 2^44``
-     - 45
-   * - line difference of a camera row, ``V . R_k``
-     - ``3 2^36 2^17 < 2^55``
-     - 56
-   * - ``2 C . C`` and ``2 R . R``
-     - ``6 2^50 < 2^53``
-     - 54
-   * - ``2 C . V`` and ``2 R . V``
-     - ``6 2^25 2^36 < 2^64``
-     - 65
-   * - column difference of a squared length, ``C . (2 W + C)``
-     - ``3 2^25 (6 2^37 + 2^25) < 2^67``
-     - 68
+The last pixel of a line is issued only once the next front line is
+ready, and the issue part pops the last pixel of a line only once the next
+issue line is ready. ``y^2`` of the front line is a register stepped with
+the line number. With the unit testbench's registers the first pixel is
+issued 1,429 cycles after ``frame_go`` in perspective views, 1,646 in
+ground views and 389 in panorama views. A term takes its bits plus five
+cycles (the copy of the camera's registers, its offsets, the shared choice
+and the operands are registered in turn, then the load), so the line jobs
+take about 105 (perspective), 310 (ground) and 220 (panorama) cycles for the
+front line and 76 or 119 cycles for the issue line. In the short
+configuration a line of view 0 lasts about 444 clk_mem cycles, so a ground
+view keeps the engine busy for about 86% of it.
 
-The column difference is that of the current pixel, whose ray keeps the
-bound of the table above up to the first pixel of line ``VIEW_HEIGHT``,
-where the accumulators stop. In simulation an assertion checks every result
-of the setup against the width of its register.
+Widths
+------
 
-Stall and credit
-----------------
+Rows are 40-bit two's complement and wrap, as the datapath chapter defines.
+The lanes are 48 bits wide. The composed rotation ``m`` needs 37 bits before
+its rounding, the panorama slope ``PS + y PSS`` 36 bits before its
+saturation, and every other engine result is needed only modulo ``2^48``:
+the rows are taken modulo ``2^40`` after a rounding of at most 8 bits and
+the squared lengths are 48 bits. The ground length terms reach ``2^60`` in
+the product ``y^2 K2`` and wrap in the lane like the length they form.
 
-The pipeline itself never stalls. Two credit counters guard its queues.
-The pixel loop issues a pixel only while the pixel queue's credit (64 less
-the pixels in the front part and in the queue) is above zero and the pixel
-lies before the window end. The issue part sends a slot only while the
-output credit is above zero. The output credit starts at the depth of the
-output queue (256), falls with every slot and rises when a sample leaves
-the unit or when a seam pixel ends with a single sample. The side queue has
-the same depth, so neither queue can overflow (a testbench assertion in
-the queues checks this). Each credit keeps whether it is above zero as a
-register of its own, loaded with the next count.
+The model saturates the ground line point ``D + y GR`` to 25 bits and the
+ground length at ``2^48 - 1``. The unit forms the ground length exactly
+modulo ``2^48`` from ``K0 + y K1 + y^2 K2``, which equals the model wherever
+each component of ``D + y GR`` stays within 25 bits and the length below
+``2^48``, and so for every register value inside the supported ranges. For a
+row step far outside them the two differ. The unit does not follow the
+saturation yet, and no run covers such register values.
 
-The queues read their block RAM synchronously. An entry of the side and
-output queues becomes visible one cycle after it is written, so the read
-never meets a write to the same address and needs no bypass. The pixel queue
-keeps an entry in three parts:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Fields
-     - Storage
-   * - decision fields
-     - raster line, column, first and last column, usable count, nearest and second camera, whether the second has an angular term
-     - three copies in distributed RAM, read at the read pointer and the two entries after it
-   * - head
-     - position, nearest and second camera, ``(C, S)`` magnitudes and signs
-     - two copies in distributed RAM, read at the read pointer and the entry after it, one of them loaded into the head register
-   * - body
-     - z rows, ranking angles, pitches and angular terms of the nearest two
-     - block RAM at the read pointer, a cycle after the head
-
-An entry of the pixel queue becomes visible two cycles after it is written,
-because the decision fields are registered once before the decision is made
-from them. This adds two cycles to a queue that was empty.
-
-A seam pixel can put two samples out in one cycle, but always right after
-its own empty first slot, so one held sample is enough to write the output
-queue once a cycle. A testbench assertion checks that a second sample is
-never held.
-
-Late skip
+Late rule
 ---------
 
-When the issue part takes a pixel it compares the pixel's raster time with
-the raster position. With ``lines_ahead`` the raster lines from the
-position to the pixel's line and ``gap`` the column difference, the pixel is
-in time when ``lines_ahead`` is 0 and ``gap >= LATE_MARGIN``, when
-``lines_ahead`` is 1 and ``gap >= LATE_MARGIN - H_TOTAL``, or when
-``lines_ahead`` is between 2 and ``V_TOTAL / 2``. Any other pixel is sent as
-``KIND_LATE`` (camera 0, u = v = 0, weight 2048) without a projection and is
-counted in ``late_skipped``. A late pixel takes no second projection, so it
-does not count against SECOND_CAP. The test is skipped while
+A pixel is late when ``lines_ahead`` (the raster lines from the position to
+the pixel's line) and ``gap`` (the column difference) give neither
+``lines_ahead = 0`` and ``gap >= LATE_MARGIN``, nor ``lines_ahead = 1`` and
+``gap >= LATE_MARGIN - H_TOTAL``, nor ``lines_ahead`` from 2 to
+``V_TOTAL / 2``. The rule is applied twice:
+
+- when the issue part decides a pixel, which is then sent as ``KIND_LATE``
+  (camera 0, u = v = 0, weight 2048) without a projection and is counted in
+  ``late_skipped``;
+- when the first sample of a fetch pixel leaves the output queue for the
+  tile cache. A sample whose deadline has passed while it waited leaves as
+  ``KIND_LATE`` with ``last`` set, the second sample of that pixel is
+  dropped, and the pixel is counted in ``late_skipped``.
+
+Sending every missed pixel as late, one a cycle, gains on the raster only by
+the difference of clk_mem and the pixel clock (0.46 pixels a cycle at 1080p
+rates). When the decision of the head pixel is late and the line after the
+raster's line lies below that pixel's line, the unit therefore restarts
+there, whether or not the output queue has room for a slot. It flushes the
+front part and the pixel queue, and the pixel loop and both line jobs start
+again at that line from the frame terms and the line number, as after
+``frame_go`` but without the frame setup. The pixels left
+out are not sent. The line FIFO substitutes them, and ``late_skipped``
+counts them: the unit owes one pulse for each and sends one a cycle. If the
+raster's next line lies beyond the view, the rest of the frame is left out
+and the loop stops. The pixels left out include the rest of the raster's own
+line, which may still be in time. Samples already in the projection, the
+back part or the output queue still leave, late ones by the rule at the
+exit.
+
+In the top-level scenario ``memory_stall_mid_frame`` (every refill held for
+150 us) at def5b6a, the output was back on time 2.12 lines after the release
+in view 0 and 0.45 lines in view 1, against one line, and the underruns
+counted equal the pixels substituted in both views (23.71 and 4.27 lines
+at 69fc591). View 0 therefore still misses. The restart lands only at a line
+start, and the time from the restart to the first new sample at the tile
+cache (the line jobs, the front part, the projection and the back part, a
+few hundred cycles) is a large part of a short line; whether this is the
+whole remaining cause was not traced.
+
+The thresholds are registered from the raster position. The head of the
+output queue passes a register before the output register, which tests the
+sample as it loads and re-tests a waiting sample every cycle, so a sample
+leaves on a decision at most two cycles old. The test is skipped while
 ``position_valid`` is low.
 
-The thresholds are registered from the raster position alone: the
-position's line and the line after it, the lines from two to half a frame
-ahead with their wrap, and the columns ``LATE_MARGIN`` and
-``LATE_MARGIN - H_TOTAL`` after the position's column. The position's line
-must be below ``V_TOTAL`` and ``VIEW_WIDTH`` must not exceed ``H_TOTAL``.
-The comparisons of a queued pixel with the thresholds are registered, and
-the decision is made from them a cycle ahead, so the test sees the raster
-position of three cycles before. The pixel's raster line is stored with it
-in the queue. Whether the line's count of second projections is below
-SECOND_CAP is a register kept for the count of the next cycle, and zero
-counts compare as ``SECOND_CAP > 0``.
+Whether the line's count of second projections is below SECOND_CAP is a
+register kept for the count of the next cycle, and zero counts compare as
+``SECOND_CAP > 0``. A late pixel takes no second projection, so it does not
+count against SECOND_CAP.
 
 Verification
 ------------
@@ -449,89 +390,70 @@ counters. It runs the four register sets of ``tests/cases/registers``
 (perspective seam, panorama, ground, capped) at 192 x 108 (view 0) and
 128 x 72 (view 1) with cameras of 128 x 80, each also with dropped cameras,
 and with the view disabled. The output is stalled at random. The late case
-holds the raster at line 10, column 96 of the view and expects exactly the
-pixels that the rule above marks late. Two planted changes on the model
-side (one LSB of a view rotation element, 64 LSBs of BLEND_BAND) must make
-the comparison fail. The argument ``standin`` replaces ``svm_projection`` by
-a simulation-only module that calls the model's projection through DPI. The
-testbench prints the cycles from ``frame_go`` to the first pixel issued.
+holds the raster at line 10, column 96 of the view. The unit then restarts at
+line 11, and the harness accepts a pixel left out only if the rule marks it
+late or it lies on the raster's line, counts those with the pixels sent as
+late, and expects ``late_skipped`` to equal the sum. Its window reaches four
+lines past the held raster. The seam set with BLEND_BAND 0, written by the
+script into its build folder, checks the nearest camera's floor of one. Two
+planted changes on the model side (one LSB of a view rotation element, 64
+LSBs of BLEND_BAND) must make the comparison fail. The directed points of design review
+findings R9, S1 and S2 (``tests/cases/review``) run on the same harness,
+each with a changed register set or bound that must leave its expectation
+unmet. The argument ``standin`` replaces ``svm_projection`` by a
+simulation-only module that calls the model's projection of the three rows
+through DPI. The testbench prints the cycles from ``frame_go`` to the first
+pixel issued.
 
-Before the simulations, ``tb/unit/geometry/select_add_proof.sh`` proves with
-a yosys SAT run and yosys's own ECP5 cell models that the carry-cell form of
-``svm_geometry_select_add`` equals its behavioural form at widths 3, 4, 59
-and 80, and that a copy with one LUT bit changed is not proved equal. The
-run script counts the proof as its first check, so it reports 25 checks.
-
-The register sets lie inside the supported ranges, so the width bounds above
-for other register values rest on the derivation and not on a run. The
-tables keep their last entry as a parameter. Simulation reads the whole
-memory image and asserts that the parameter equals its last entry, while
-synthesis reads only the entries that fill the block RAM, and that path is
-not simulated.
+Because the harness holds the raster still in its late case, a sample never
+becomes late while it waits, and the late rule at the output queue's exit
+is not exercised by the unit harness. The top-level scenario
+``memory_stall_mid_frame`` exercises it.
 
 Resources
 ---------
 
-The unit uses 33 MULT18X18D outside the projection, every one with its own
-input and output registers: 14 for the table interpolations (four inverse
-roots, sine, cosine, three arc cosines, four reciprocals, angle over sine),
-eight for the panorama z rows (four of them also form the ground step times
-the inverse root of the nearest two in ground views), four for the keys,
-four for the panorama x and y rows of the projected camera, and three for
-the minification bound. An unsigned 18-bit operand enters a multiplier with
-that input unsigned, so no correction terms are added. The weight and the
-top two bits of the minification bound are shifts and adds.
-
 .. list-table::
    :header-rows: 1
 
-   * - Block RAM
-     - DP16KD
+   * - Resource
+     - Outside the projection
      - Use
-   * - ``rsqrt``
-     - 4
-     - one per inverse root
-   * - ``sine``
-     - 2
-     - sine and cosine
-   * - ``acos``
-     - 6
-     - nearest three, 2,048 entries each
-   * - ``reciprocal``
-     - 4
-     - two angles and two cuts
-   * - ``angle_over_sine``
-     - 1
-     - back part
-   * - pixel queue
-     - 8
-     - body of the entry, 256 bits by 64
-   * - side queue, output queue
-     - 3 each
-     - 256 entries each
+   * - MULT18X18D
+     - 23
+     - sine and cosine interpolation 2, panorama z rows 8, keys 4, panorama x, y and z rows of the slot 6, ground pitch 1, per-radian scale 1, minification bound 1
+   * - Block RAM
+     - 18
+     - table lookups 12 (sine 2, key roots 4, arc cosines 3, reciprocals 3), the slot ring and the output queue
+   * - DPR16X4
+     - most of 528
+     - pixel queue, delay rings, frame terms of the setup engine
 
-A table of ``2^k + 1`` entries keeps ``2^k`` of them in block RAM and its
-last entry as a constant. A lookup reads two 18-bit entries a cycle, which
-takes both ports of a block, and a lookup in the arc cosine table of 2,048
-entries two blocks. The budget of 8 DP16KD for this part therefore cannot be
-met with these tables: the eleven lookups a pixel of a ground view and the
-one a slot need 17 blocks before any queue. The figures of the synthesis
-and of the out-of-context runs are recorded in the run record "Geometry
-unit, out of context".
+With the projection's 20 multipliers and 3 blocks the unit takes 43
+MULT18X18D, against a ceiling of 44, and 21 blocks, against 8. Each lookup
+needs a block of its own, as the section "Tables" explains, so the block
+ceiling cannot be met with this arithmetic. At def5b6a the unit with its
+projection packs into 29,153 logic cells and 17,590 flip-flops, against
+11,000 and 9,000, and reaches 117.14 and 116.04 MHz at grade 8 and 98.60
+and 97.23 MHz at grade 7 (seeds 1 and 2, run G) against 167 MHz. The
+figures of every run, the worst paths and the parts that take the area are
+in the run record "Geometry unit, out of context"
+(``runs/ooc-geometry/README.md``).
 
 Projection pipeline
 -------------------
 
-``svm_projection`` (``rtl/geometry/svm_projection.sv`` with its helpers
-``svm_projection_add_subtract.sv``, ``svm_projection_delay.sv`` and
-``svm_projection_adder_tree.sv``) maps one block-normalized camera ray ``N``
-to the source coordinates ``u`` and ``v``, the coverage flag and ``h``. It
-implements the datapath chapter, section "Geometry", from "Azimuth CORDIC"
-through "Replay and scale", and matches ``project_normalized()`` of the C++
-model bit for bit. It takes one projection a cycle in clk_mem and never
-stalls. The result leaves exactly ``LATENCY`` = 96 cycles after
-``in_valid``, in input order, with ``in_camera`` and ``in_tag`` passed
-through unchanged.
+``svm_projection`` (``rtl/geometry/svm_projection.sv`` with
+``svm_projection_pkg.sv``, ``svm_projection_table.sv``,
+``svm_projection_tables.sv``, ``svm_projection_delay.sv`` and
+``svm_projection_add_subtract.sv``) maps the
+three 40-bit rows of one camera ray to the source coordinates ``u`` and
+``v``, the coverage flag and the lens term ``r / sin a``. It implements the
+datapath chapter, section "Projection", and matches ``project_rows()`` of
+the C++ model bit for bit. It takes one ray a cycle in
+clk_mem and has no stall input. Every result leaves exactly ``LATENCY`` = 64
+cycles after its ``in_valid``, in input order. ``LATENCY`` is exported by
+``svm_projection_pkg``, together with the stage numbers below.
 
 .. list-table::
    :header-rows: 1
@@ -544,34 +466,34 @@ through unchanged.
      - in
      - 1
      - clk_mem, synchronous active-high reset, after which ``out_valid`` stays low for ``LATENCY`` cycles
-   * - ``in_valid``, ``in_camera``, ``in_tag``
-     - in
-     - 1, ``camera_t``, ``TAG_BITS``
-     - one projection request
-   * - ``in_nx``, ``in_ny``, ``in_nz``
-     - in
-     - signed 24
-     - block-normalized ray, never all zero
    * - ``cameras``
      - in
      - ``camera_registers_t [4]``
      - ``poly``, ``scale_x``, ``scale_y``, ``center_x`` and ``center_y`` are read
-   * - ``out_valid``, ``out_camera``, ``out_tag``
+   * - ``in_valid``, ``in_camera``
+     - in
+     - 1, 2
+     - one ray and the camera whose registers project it
+   * - ``in_q``
+     - in
+     - signed 40 x 3
+     - rows x, y and z of the ray in the camera frame, any value
+   * - ``out_valid``
      - out
-     - 1, ``camera_t``, ``TAG_BITS``
-     - the request's camera and tag
+     - 1
+     - one result
    * - ``out_u``, ``out_v``
      - out
-     - ``coord_t``
-     - s12.8, saturated to 21 bits
+     - signed 21
+     - s12.8, saturated to 21 bits, zero for a zero ray
    * - ``out_covered``
      - out
      - 1
-     - in range and inside the window rule of the tile cache (the field limit is not applied here)
-   * - ``out_h``
+     - in range and inside the window rule of the tile cache (the field limit is not applied here), never for a zero ray
+   * - ``out_lens``
      - out
      - 18
-     - u1.17, ``r / a`` for the minification bound
+     - u1.17, ``r / sin a`` for the minification pitch, zero for a zero ray
 
 .. list-table::
    :header-rows: 1
@@ -582,143 +504,180 @@ through unchanged.
    * - ``CAMERA_WIDTH``, ``CAMERA_HEIGHT``
      - 1280, 800
      - camera frame, for the window rule
-   * - ``TAG_BITS``
-     - 1
-     - width of the pass-through tag
    * - ``TABLES``
      - ``"model/tables/"``
-     - folder of ``geometry_arctangent.mem``, read with ``$readmemh``
+     - folder of ``geometry_rsqrt.mem``, ``geometry_angle_square.mem`` and ``geometry_angle_over_sine.mem``, read with ``$readmemh`` in simulation only
 
-The camera registers are read at several stages as the request passes, so
-they must not change while a projection is in flight. A change takes effect
-cleanly only after ``LATENCY`` cycles without ``in_valid``.
+The camera registers are read at several stages as a ray passes, so they
+must not change while a ray is in flight. A change takes effect cleanly
+only after ``LATENCY`` cycles without ``in_valid``. The module has no tag
+and does not return the camera number. The geometry unit keeps both in its
+own queue, which the fixed latency keeps aligned with the results.
 
 Stages
 ~~~~~~
 
-Every stage ends in registers. Stage 0 is the input register, and stage
-``s`` is loaded ``s`` clock edges after it.
+Every stage ends in registers. Stage 1 holds the input registers, and a
+value of stage ``s`` is loaded ``s`` clock edges after ``in_valid``. A
+product stage is two edges after its operands, because every multiplier
+uses its own input and output registers, and a table word is two edges
+after its address (the block's read register and its output register).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
-   * - 0
-     - input registers
    * - 1
-     - ``(16 N_x, 16 N_y)`` turned into the right half plane, flip kept
-   * - 2 to 23
-     - azimuth iterations 0 to 21, one a stage
-   * - 2 to 5
-     - ``rnd(16 N_z Kq, 24)`` as a four-level adder tree of the signed digits of Kq, in parallel
-   * - 24
-     - start of the off-axis vectoring, ``(z, rho)`` or ``(rho, -z)``, with the rounding half of ``rnd(angle, 7)`` in the start angle
-   * - 25 to 46
-     - off-axis iterations 0 to 21
-   * - 47
-     - ``a``, clamped at 0 and at ``2^18 - 1``
-   * - 48 to 58
-     - ``a`` waits in a ring, which holds ``LATENCY`` at 96
-   * - 59, 60
-     - ``a a`` on a multiplier, then ``b`` and the saturated ``k9 << 10``
-   * - 61 to 72
-     - four Horner products, each followed by a sum stage and a saturation stage, giving ``t``
-   * - 73, 74
-     - ``k1 a`` and ``a t`` on two multipliers, then ``r`` (``h`` follows one stage behind)
-   * - 75 to 79
-     - ``-r``, then ``rnd(r Kinv, 31)`` as a four-level adder tree of the signed digits of Kinv
-   * - 80 to 90
-     - replay iterations 0 to 21 with the kept decisions, two a stage
-   * - 91
-     - flip undone
-   * - 92 to 94
-     - ``FX X`` and ``FY Y`` as two 18 x 17 products each, their sum, then the principal point and the rounding in one addition
-   * - 95
-     - saturation and window rule, output registers
+     - input registers
+   * - 2
+     - signs and magnitudes of the three rows
+   * - 3
+     - the byte that holds the top bit of the largest magnitude, leading zeros of every byte
+   * - 4, 5
+     - the magnitudes shifted left by whole bytes, then by bits
+   * - 6
+     - ``N_r``, rounded and held at ``2^18 - 1``
+   * - 8 to 10
+     - three squares, then their sum ``L`` in two additions
+   * - 11
+     - exponent, table row and fraction of the inverse root
+   * - 13 to 17
+     - table word, step times fraction, interpolation, rounding to ``rs``
+   * - 19 to 21
+     - ``N_z rs``, rounded by 15 or 16 bits, held at ``2^20``
+   * - 22
+     - angle table row and part of ``c + 1/8``
+   * - 24 to 28
+     - both table words, both step products, interpolation, rounding to ``a^2 / 4`` and ``a / sin a``
+   * - 28 to 43
+     - ``sat(k9 << 10, 18)``, then four Horner products (stages 30, 34, 38 and 42), each but the last followed by a sum stage and a saturation stage, and the tail
+   * - 44, 45
+     - ``4 k1 + tail - 2^17``, held to ``[0, 2^18 - 1]``
+   * - 47 to 50
+     - lens product, the exact lens term, held below ``2^36``, and ``out_lens`` rounded from it
+   * - 51 to 54
+     - ``rs`` times the lens term on two multipliers, their sum, the window of the top bit, the gain value and shift
+   * - 56, 58
+     - ``FX`` and ``FY`` times the gain, then each offset as an 18 x 36 product on two multipliers
+   * - 59 to 61
+     - offset sums, the window of the rounding shift, the rounded offsets
+   * - 62 to 64
+     - principal point added or subtracted, saturation and range, window rule and output registers
 
-The x paths are 30 bits wide in the azimuth CORDIC and 31 in the off-axis
-CORDIC, the angle 27 bits and the replay 32. These hold every value for
-every 24-bit input and every register value, not only the supported ranges,
-because x stays below ``2^29`` and ``2^30``. The sum of the scaled
-coordinate and the principal point takes 51 bits, because ``FX`` of
-``2^18 - 1`` with the largest radius and ``CX`` of ``2^20 - 1`` overflow 50.
+Arithmetic
+~~~~~~~~~~
 
-The y path of both vectoring CORDICs narrows with the iteration. With x
-below ``2^(W-1)`` (W = 30 or 31) the register holding y after ``k``
-iterations is ``W + 2 - k`` bits wide from ``k = 2`` on, and ``W`` bits
-before. The bound follows from the iteration. Write ``s_k = x_k >> k``. x
-never decreases, and ``|y_{k+1}| = ||y_k| - s_k|``, which is at most the
-larger of ``|y_k| - s_k`` and ``s_k``. After the first iteration
-``|y_1| <= x_1`` holds exactly, and if ``|y_k| <= x_k 2^(1-k) + k`` then,
-because ``s_k > x_k 2^-k - 1``, ``|y_{k+1}| <= x_{k+1} 2^-k + k + 1``. Hence
-``|y_k| < 2^(W-k) + k``, which fits ``W + 2 - k`` signed bits for every
-``k`` up to 21. Each narrowed step computes its result modulo its own
-width from the low bits of its operands. In simulation an assertion
-compares every narrowed y with the full-width step.
+The block normalization ORs the three magnitudes, finds the top byte of the
+result and the leading zeros of each byte in one stage, and then shifts all
+three magnitudes by whole bytes and by bits, so that bits 39 to 21 hold
+``floor(|Q_r| / 2^(n-1))``. Adding bit 21 rounds, and the carry in is
+suppressed where the rounding would reach ``2^18``, which gives the clamp
+of the chapter without a multiplexer.
 
-Each add-or-subtract of the CORDICs is a chain of CCU2C cells
-instantiated directly (``svm_projection_add_subtract``). The operation bit
-enters every cell on C and the cell's own LUT forms ``A ^ B ^ C`` with
-``D = 1``, so each bit costs one carry half and nothing in front of it. The
-lowest half only generates the subtract carry from its A input, so the
-chain has no carry in. In simulation the module is a behavioural
-add-or-subtract. A yosys SAT proof with yosys's own ECP5 cell models shows
-that the two are equal at every width from 11 to 32 and for both
-polarities. The angle steps add the arctangent constants through the same
-cells.
+``rnd(p, s)`` is formed as ``(p >> s) + p[s-1]``, an incrementer on the
+kept bits. Where ``s`` depends on the ray (the cosine, the gain and the
+offsets) a multiplexer selects the bits first, so one incrementer serves
+every shift. An interpolation ``T - rnd(s f, F)`` is one subtraction,
+``floor((T 2^F + 2^(F-1) - 1 - s f) / 2^F)``. The rounding to 18 bits that
+follows each interpolation is a second stage.
 
-The replay runs two iterations a stage, the second chained behind the
-first. Its decisions are all known from the azimuth, so no decision waits
-for a carry chain. The 22 azimuth decisions are kept as the sign of y
-(the inverse of ``d_k``) in six rings four bits wide, one ring per group
-of four iterations. Each decision is first delayed to the stage of the
-last decision of its group, and the ring delay of group ``g`` is chosen so
-that its word arrives at replay stage ``2g``. The second pair of the group
-then waits one more register.
+The gain normalization relies on two bounds. The inverse root is at least
+``2^17`` and the lens term at least ``2^34``, because every value that the
+inverse root table and the ``a / sin a`` table interpolate is at least one
+(``2^17`` after rounding, the smallest at the end of an interval), and the
+lens term is below ``2^36`` by its clamp. The product therefore has 52 to
+54 bits, its normalizing shift is 34 to 36 (37 after a rounding overflow),
+and only three windows are selected. The offsets then round by 33 to 37
+bits. A simulation assertion checks the lower bound on every nonzero ray.
 
-Delays longer than eight stages are rings in distributed RAM (the
-decisions, the flip, ``z``, ``a`` on its way to the padding and to the
-radius products, ``h``, the camera, and the tag together with the valid
-bit). The read address is a register of its own and the read data passes
-two registers, to keep the ring's routing out of the critical path. The
-camera is kept in registers only from stage 58 to 71 and from 90 to 95,
-where the camera registers are read. Because the valid bit rides in a
-ring, a reset cannot clear the requests in flight, so ``out_valid`` is held
-low for ``LATENCY`` cycles after every reset cycle.
+The magnitudes, the table position and the coordinate sums use
+``svm_projection_add_subtract``, a chain of CCU2C cells instantiated
+directly with the operation bit on C and the XOR in the cells' own LUTs.
+The lowest half only generates the subtract carry from its A input, so
+the chain has no carry in. In simulation the module is a behavioural
+add-or-subtract, and a yosys SAT proof with yosys's own ECP5 cell models
+shows the two equal at every width from 11 to 32 and at 40, for both
+polarities.
+
+Delays of more than eight stages are rings in distributed RAM. A ring has
+at most 16 entries, so that no read multiplexer is needed, and longer
+delays chain rings. The read address is a register of its own and the read
+data passes two registers. The valid bit, the camera number, the signs,
+the zero flag and the exponent flag ride in flip-flops instead, because a
+ring one or two bits wide costs more logic than its flip-flops. Each
+camera register field is selected by the camera number one stage before
+its use, between stages 26 and 60.
 
 Resources
 ~~~~~~~~~
 
-The projection uses 11 MULT18X18D: one for ``a a``, four for the Horner
-products, two for ``k1 a`` and ``a t`` and four for the scale. An 18-bit
-unsigned operand enters a multiplier as a zero-extended 19-bit signed value,
-which synthesis maps to a single MULT18X18D with that input unsigned. The
-multipliers' own input and output registers are not used, because yosys
-does not pack registers into MULT18X18D. The two CORDIC gain constants are
-adder trees. Figures of the synthesis and of the out-of-context runs are
-recorded in ``runs/ooc-projection/README.md``.
+The projection uses 20 MULT18X18D, every one with its input and output
+registers: three squares, one inverse root interpolation, the cosine, two
+angle interpolations, four Horner products, the lens product, two for the
+gain, ``FX`` and ``FY`` times the gain, and two for each offset. The gain
+and the offsets are 18 x 36 products in the model, so they take two
+multipliers each, three more than single products would.
+
+The three tables take one block each, as a PDPW16KD of 512 x 36 read
+through its output register (``REGMODE`` ``OUTREG``). A block delivers at
+most 36 bits a cycle, and each of the three lookups of a ray needs a whole
+36-bit pair, so two blocks cannot serve them. Without the output register
+the block's clock-to-out (5.05 ns at speed grade 7 in nextpnr's timing
+data) and one route to a fabric register took most of the period. The
+DP16KD declaration that both flows read has no ``INITVAL`` parameters, so
+the pseudo-dual-port block of yosys's own declarations is used. Its
+contents are held in ``svm_projection_tables.sv``, which
+``tb/unit/projection/gen_projection_tables.py`` generates from the three
+memory images. In simulation the module reads the memory images instead,
+through two registers. The figures of the synthesis and of the
+out-of-context runs are recorded in the run record "Camera projection,
+out-of-context timing at 167 MHz".
 
 Verification of the projection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tb/unit/projection/`` drives ``svm_projection`` with Verilator and
-compares every output (camera, tag, ``u``, ``v``, coverage, ``h`` and the
-output cycle) with the model's ``project_normalized()`` for the same input.
-``make -f tb/unit/projection/projection.mk projection-test`` lints the module,
-runs the proof of the carry-cell add-or-subtract and runs 200,000
-projections at 1280 x 800 and 200,000 at 128 x 80. Rays are
-drawn over the whole sphere, near the axis, from 85 to 180 degrees off axis,
-with one or two components zero, from the extreme 24-bit values and at
-random over the full 24-bit range. Calibrations rotate through random and
-corner lenses, scales and principal points of the supported ranges (scaled
-to the frame size) and register values drawn over each field's full range.
-``in_valid`` has random gaps, and one synchronous reset in mid-traffic must
-drop the projections in flight. ``projection-plant`` builds six changed
-copies of the RTL (the rounding bit of ``u``, the flip on ``N_x = 0``, the
-window rule at the bottom edge, the Horner saturation level, a vectoring y
-one bit narrower than its bound, and a decision group one stage late) and
-passes only if the comparison fails on each. The narrower y is not caught,
-so ``projection-plant`` fails. The derivation uses the x bounds ``2^29``
-and ``2^30``, while x stays near ``2^28.3`` and ``2^29.3``, so one bit less
-is probably still exact, but no proof of that was made.
+compares every output (``u``, ``v``, coverage, lens term and the output
+cycle) with the model's ``project_rows()`` for the same rows.
+``make -f tb/unit/projection/projection.mk projection-test`` lints the
+module, runs the proof of the carry-cell add-or-subtract, checks the table
+images and runs 200,000 rays at 1280 x 800 and 200,000 at 128 x 80. Rays are drawn in eight
+kinds: directions up to 97 degrees off axis and over the whole sphere with
+the largest row between ``2^30`` and ``2^38`` (the range of the supported
+views), within ``10^-7`` to 0.03 rad of either end of the axis or exactly
+on it, from 93 to 99 degrees (past the clamp of the angle tables at
+``c = -1/8``) and from 85 to 180 degrees, the zero ray and rays with one
+or two rows zero, rows at the ends of their range (powers of two and one
+less or more, ``2^39 - 1`` and ``-2^39``), rows of at most 18 bits, and
+uniform 40-bit rows. Calibrations rotate through random and corner lenses,
+scales and principal points of the supported ranges (scaled to the frame
+size) and register values drawn over each field's full range, which
+saturate the coordinates. ``in_valid`` has random gaps, and one synchronous
+reset in mid-traffic must drop the rays in flight.
+
+``projection-plant`` builds eleven changed copies of the RTL and passes
+only if the comparison fails on each: the normalization rounding, the
+normalization clamp, the rounding of the inverse root, the clamp of the
+angle tables, the rounding of a Horner step, the clamp of ``r / a`` at one
+half, the clamp of the lens term, the renormalization of a gain that
+rounds up to ``2^18``, the exponent flag one ray late, the saturation level
+and the window rule at the bottom edge. The lens and angle clamps are
+caught by the gain assertion before the comparison sees them. The gain
+renormalization and the window rule are caught by few rays, because a
+gain window of all ones and a coordinate on the last row are rare. The
+clamp of the cosine at ``2^20`` has no plant, because removing it changes
+no output. On the axis the cosine exceeds ``2^20`` by at most 5 (every
+``N_z`` from ``2^17`` to ``2^18 - 1`` computed with the table), and up to
+``2^20 + 2^13 - 1`` the angle tables read their last pair, whose step is
+zero.
+
+The table images are checked twice by ``projection-tables``. The generator
+must reproduce ``svm_projection_tables.sv`` from the memory images, and a
+script synthesizes the projection, packs it with nextpnr and reads every
+table word back through the pins of its block. The reading of a 36-bit
+block (DOA from 18-bit word ``2w``, DOB from word ``2w + 1``) is first
+applied to a ROM that yosys maps by itself from the same image. Both
+checks were seen to fail on a memory image with one bit changed. The
+simulation reads the memory images and not the block images, so the
+comparison with the model does not cover the images.

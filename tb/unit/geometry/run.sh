@@ -53,13 +53,12 @@ check() {
   grep -E "^(show|expect) " "$log" | sed 's/^/  /'
 }
 
-if sh tb/unit/geometry/select_add_proof.sh "$build/proof" > "$build/proof.log" 2>&1; then
-  passed=$((passed + 1)); echo "PASS: carry-cell select-and-add proved equal to the behavioural one"
-else
-  failed=$((failed + 1)); echo "FAIL: carry-cell select-and-add proof"; tail -n 5 "$build/proof.log"
-fi
+# BLEND_BAND 0 puts every cut at the nearest camera's angle, which then keeps a weight of its own
+band0=$build/seam_band0.txt
+{ grep -iv "^02[15]a " $cases/seam_short.txt && printf '021A 00000000\n025A 00000000\n'; } > "$band0"
 
 for view in 0 1; do
+  check pass $view --registers "$band0"
   for name in seam panorama ground capped; do
     check pass $view --registers $cases/${name}_short.txt --seed 3
   done
