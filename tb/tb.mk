@@ -155,7 +155,7 @@ $(eval $(call tb_top_run,memory_stall_mid_frame))
 # end, so that parallel runs do not interleave, and a missing PASS line fails the run.
 TB_FULL_JOBS ?= 4
 tb_full_scenarios = full_both_views full_panorama full_edge full_dropped_link full_ground full_seam_capped \
-  full_relink_phases full_outages
+  full_relink_phases full_outages full_memory_stall
 tb_full_cases = seam panorama edge ground capped
 
 define tb_full_run
