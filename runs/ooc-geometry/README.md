@@ -171,6 +171,36 @@ lookups of the unit (sine 2, key roots 4, arc cosines 3, reciprocals 3)
 takes a block of its own, and the projection adds 3; the output queue and
 the slot ring take the rest. A ground view alone needs 10 lookups a pixel.
 
+### Where the body's logic goes, measured at 0e36c1f
+
+A separate read-only analysis synthesized a copy of the unit at 0e36c1f with the hierarchy kept
+(`synth_ecp5 -noflatten`) and charged every flip-flop to its signal and every LUT to the registers it
+feeds, split evenly where logic is shared. The body of `svm_geometry` takes about 18,300 logic cells and
+9,500 flip-flops of the unit's 29,000 and 16,900; the projection takes 2,133 and 2,229, the pixel queue
+1,491 and 209, the divider 830 and 904, and each table lookup 430 to 520 logic cells.
+
+| Part of the body | LUT equivalents | Flip-flops |
+|---|---|---|
+| Setup engine operand choice (held operands, rotation and position selects) | 2,560 | 563 |
+| Setup engine lanes, ground root, frame and line terms | 2,036 | 2,654 |
+| z rows and their turn, z scale and key | 2,888 | 1,212 |
+| Lengths and root normalization | 2,076 | 1,152 |
+| Reciprocals, sort, arc cosine and cut | 2,274 | 1,069 |
+| Issue rows (12 accumulators) and issue ray | 2,227 | 961 |
+| Issue decision, late rule and restart | 728 | 308 |
+| Back part: pitch, bound, weight multiply, combine | 1,633 | 920 |
+| Output, exit, events and pixel loop | 951 | 627 |
+
+Its ranked list of changes that keep every result sums to about 3,000 to 4,000 logic cells. Only one was
+measured: carrying the z scale in 19 bits and a flag instead of 43 bits saves 517 logic cells and 152
+flip-flops, exact by argument and not simulated. The others are estimates: the setup engine's terms in one
+distributed RAM per lane (800 to 1,200), camera fields from a small per-camera RAM (300 to 400), a divider
+stepping every second cycle (350 and 570 flip-flops), one z adder per camera in the front (300), a narrower
+pitch shift (200). Reaching 11,000 therefore needs a different structure, most of all a setup engine on a
+multiplier instead of three bit-serial lanes with wide operand choices, and fewer per-camera lanes in the
+front part, whose four keys, roots and z roundings are needed only because the ground view gives every
+camera a length of its own.
+
 ### Not run or not checked
 
 - Every run fails 167 MHz at both grades. nextpnr reports only the worst
