@@ -11,8 +11,8 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Reason
      - Status
    * - The design does not fit the LFE5U-85F.
-     - Packed at 1fc9b55 the design takes 115,859 logic cells (TRELLIS_COMB) against 83,640, 76,088 flip-flops, 244 DP16KD against 208 and 144 MULT18X18D against 156 (``runs/synth-full``), against 121,754, 78,542, 248 and 116 at 0c44bc0. At 03ab262, with the memory side's twelve 32-bit event counters removed, ``make pack`` gives 115,539 logic cells and 75,340 flip-flops with the same block RAMs and multipliers, 847 logic cells fewer than at 538804b. With the caches' group stamps the design packs into 113,683 logic cells at e63abc5 (``runs/ooc-tile-cache``). Counted by unit at 1fc9b55 each geometry unit takes about 34,800 logic cells, 31 EBR and 44 multipliers and each tile cache about 14,200 and 67 EBR (``runs/synth-hierarchy``). Bit-exact trimming of the geometry saved about 2,400 cells a unit, while a fit at 85% of the device needs about 22,000 less a unit.
-     - Open. The geometry arithmetic must be reduced in the model and then in the RTL, as the synthesis record describes.
+     - The whole device must pack within 62,000 logic cells, 58,000 flip-flops, 204 EBR and 150 multipliers at grade 8 before place and route is tried (sizing chapter, "Area budget"). PACK_KI The units synthesized alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers (``runs/unit-area``). The two geometry units take 58,185 logic cells and 42 EBR of that and the two tile caches 27,478 logic cells. Earlier figures: 115,859 logic cells at 1fc9b55 with the earlier geometry (``runs/synth-full``).
+     - Open. ``pack-limits`` is a known miss in CI. The geometry needs a smaller structure (``runs/ooc-geometry``) and the cache a further change (``runs/ooc-tile-cache``).
    * - LUTs: 44,800 in the requirements' table, 51,712 estimated.
      - The table gives 4 x 700 + 2 x 1,500 + 1,800 + 2 x 7,500 + 2 x 5,500 + 2 x 4,000 + 2 x 600 + 2,000 = 44,800. The estimate adds 6,912 LUT sites for the tag arrays of both caches in LUT RAM, because tags read for every way in one cycle would need 16 EBR per cache (230 EBR in all, over the device). The synthesized design is above both figures (first row).
      - Open. The requirements' figure is kept.
@@ -22,17 +22,17 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Multipliers: 108 in the requirements' table, 120 estimated, 144 synthesized.
      - The table gives 2 x 14 + 2 x 40 = 108. The estimate gives each geometry unit 20 (against 14) so that a panorama pixel is projected every cycle, 108 + 2 x 6 = 120. Synthesis gives 2 x 44 + 2 x 28 = 144 at 1fc9b55, with 44 in each geometry unit (11 of them in the projection and 14 in the table interpolations) and 28 in each resampler. The total fits the device's 156 with 12 to spare and exceeds the table.
      - Open. The requirements' figure is kept.
-   * - Units over their LUT allowance.
-     - The capture unit synthesizes to 720 LUTs against 700 (memory side run, d5aa373). The register file takes 2,411 against the 2,000 allowed for registers, two-wire masters and link monitors together, and the output unit 870 a view against 600 (8c3659b). The tile cache takes 13,739 logic cells after packing (e63abc5) against the ceiling of 10,000, and against 5,500 plus the 3,456 estimated for its tags. Its tag and stamp LUT RAMs with their read multiplexers take 4,096 of them and the window rotation with the output buffer 2,643 (``runs/ooc-tile-cache``, run 8). The geometry unit is in the first row.
+   * - Units over their area ceiling.
+     - ``make unit-area`` (``runs/unit-area``): the geometry unit takes 29,153 logic cells, 17,590 flip-flops and 21 EBR against 11,000, 9,000 and 8, and the tile cache 13,739 logic cells against 10,000. Every other unit is within its ceiling. The cache's tag and stamp LUT RAMs with their read multiplexers take 4,096 of its logic cells and the window rotation with the output buffer 2,643 (run 8 of ``runs/ooc-tile-cache``), and fewer ways pass only 20 of 23 trace scenes without the refill credit. Against the requirements' table the capture unit is over 700 LUTs, the register file over 2,000 and the output unit over 600, as the sizing chapter's difference table records.
      - Open.
    * - The tile cache missed 167 MHz alone on one seed.
      - It reached 159.13 and 156.10 MHz at 44806c9. With the pop reading only registered inputs, the sample read back at commit and half of the window rotation ahead of its register it reached 173.94 and 175.07 MHz at grade 8 (76b9f6d, ``runs/ooc-tile-cache``). The replay fix for the edge view added the hit rule to stages p and d, and at d56ec8a it reached 164.88 and 169.81 MHz. The worst path of seed 1 ran from the p2 column select, which synthesis had merged into one pair of flip-flops, to the p3 bank words (5.49 ns of routing). With a copy of each rotation shift per bank row and column it reaches 177.34 and 181.42 MHz at e63abc5.
      - Closed at grade 8 (e63abc5).
-   * - The geometry unit is over its area budget and misses its clock alone.
-     - Each unit takes about 35,100 packed logic cells, 31 EBR and 44 multipliers (619835b) against 7,500 LUTs, 4 RAMs and 14 multipliers in the requirements' table. The whole unit reaches 124.22 and 101.01 MHz alone at grade 8 (619835b, 83.15 and 80.39 at 0c44bc0); the last worst paths are the camera choice of the setup engine's second operand and the pop that enables the issue-side accumulators (``runs/ooc-geometry``). The projection alone reaches 167.93 and 160.13 MHz (f3ac691).
-     - Open. The arithmetic change that also reduces the area comes first.
+   * - The geometry unit is over its area ceiling and misses its clock alone.
+     - With the table-and-multiplier arithmetic each unit takes 29,153 logic cells, 17,590 flip-flops, 21 EBR and 43 multipliers (def5b6a) and reaches 117.14 and 116.04 MHz alone at grade 8, against 35,109, 22,616, 31, 44 and 124.22/101.01 MHz before. Its worst paths are the issue-ready and credit loop and the back part's pitch shift. The measured split of its logic puts about 4,600 logic cells in the three bit-serial lanes of the setup engine and their operand choice and about 5,000 in the four per-camera keys, roots and z roundings (``runs/ooc-geometry``). Trims that keep every result save 3,000 to 4,000. The projection alone meets 167 MHz (217.39 and 208.25 MHz, 34d8eb2).
+     - Open. A setup engine on a multiplier and fewer per-camera lanes are the next change.
    * - Grade 7 misses in several units.
-     - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), 159.69 and 160.26 MHz in the tile cache (e63abc5) and 108.72 MHz in the geometry unit (619835b). The resampler meets grade 7 (180.15 and 176.15 MHz, 11796cf). The projection has not been run at grade 7 alone, and the whole device has not been started on it.
+     - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), 159.69 and 160.26 MHz in the tile cache (e63abc5) and 98.60 and 97.23 MHz in the geometry unit (def5b6a). The resampler (180.15 and 176.15 MHz, 11796cf) and the projection (186.95 and 183.15 MHz, 34d8eb2) meet grade 7. The whole device has not been started on it.
      - Open. Grade 7 follows the grade 8 closure.
    * - The SECOND_CAP clamp and the refill credit are specified but not built.
      - The panorama at 60 degrees pitch with a 0.30 rad band touched 1,610 blocks a line against the 1,536 allowed and underran at every cache setting of the trace sizing run (11796cf). The sizing chapter now clamps SECOND_CAP at 800 (1080p) and 500 (720p) and adds a refill credit per channel. With both in the trace model (70e0460, bit-exact geometry) the scene touches at most 1,473 blocks a line, nothing underruns and both channels stay under 70% in every stripe period of active lines, and so do the 12 stand-in scenes at the widest band. Neither rule is in the RTL or the bit-exact model. The geometry RTL and model need the clamp on the SECOND_CAP value they compare with the line's count, and an input that stops second samples while the credit is low, counted in VIEW_CAPPED. The credit itself (a counter per channel beside the port arbiter, fed by the refill requests of both caches) and the wait of a sample at the tag check belong to the memory side and the tile cache. The datapath chapter's SECOND_CAP paragraph does not state the clamp yet.
@@ -49,12 +49,21 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - ``tb-memory-reset`` failed.
      - The scenario expected as many valid frames as an undisturbed run, while a clk_mem reset clears the counters, as the memory and control chapters state. It now expects every camera frame begun after the reset and the SDRAM start to be counted valid, less one that may meet the restarting stripe handshake, and passes.
      - Closed.
-   * - ``projection-plant`` fails.
-     - One of its six planted faults, every vectoring y path made one bit narrower than the derived width, is not caught by 40,000 projections. The derivation uses loose bounds on x, so the narrower width may still be exact. That has been neither proved nor refuted. The check is marked known-fail.
-     - Open. The fault is probably equivalent and stays listed until that is shown.
+   * - ``projection-plant`` failed.
+     - One of the CORDIC projection's planted faults, a vectoring y path one bit narrower than derived, was not caught. The table-and-multiplier projection replaced the CORDICs, and its eleven planted faults are all caught (34d8eb2), two of them only by an RTL assertion and two by few rays (4 of 40,000 for the gain renormalization, 7 for the window rule).
+     - Closed. The check passes and is listed as such.
    * - After a memory stall the output is not back on time within a line (design review R11).
-     - ``memory_stall_mid_frame`` holds every refill request for 150 us in the middle of a short frame. The counts match and late pixels are skipped before their fetch, but the last substituted pixel comes 84.3 us (23.7 short lines) after the release in view 0 (538804b) and 20.2 us (4.3 lines) in view 1. The cause has not been traced in the run. A likely one follows from the design: the late rule is applied only where geometry issues a pixel, so the samples already issued when memory stopped (up to the 256 of the output credit and the 128 of the cache queue) are still fetched after the release although they are late, and their refills come first. The full-size raster, whose line is 29.6 us, was not run.
+     - ``memory_stall_mid_frame`` holds every refill request for 150 us in the middle of a short frame. A probed run at 69fc591 found the cause (``runs/memory-stall``): geometry walked every missed pixel and sent it as late, one a cycle, and so gained only 0.46 pixels a cycle on the raster. The new geometry restarts at the line after the raster's line when the pixel at its head is late, and also sends a sample late without a fetch when its deadline passes in the output queue. The output is now back on time 2.12 short lines after the release in view 0 and 0.45 in view 1 (def5b6a), against 23.7 and 4.3 before and the one line of the specification. The rest has not been traced; a restart lands only at a line start, and the latency from the restart to the FIFO is a large part of a 240-pixel short line. FULL_STALL LATE_MARGIN is still the value chosen earlier (256 at full size, 32 in the short configuration) and is not derived from the measured latency.
      - Open. The check ``tb-top-memory-stall`` is a known miss.
+   * - Review findings G3, G4 and G7 are not fixed.
+     - G3: a camera is ranked by angle whether or not its frame covers the ray, so with cameras pitched 60 degrees the nearest camera can miss the ray while the next covers it with no weight, and 83.6 of 360 degrees of a panorama horizon are substituted. G4: the ground view's minification bound can overstate the local minification up to ten times at grazing angles, so a camera is dropped well before 2:1. G7: the arc cosine is up to 0.0078 rad off within 3 degrees of a camera axis, which moves the cut and gives a share error up to 71.2/2048 there. Each fix is in ``doc/design_review.rst``.
+     - Open.
+   * - The geometry RTL wraps the ground length where the model saturates it.
+     - For register values outside the supported ranges the model saturates the ground line point to 25 bits and the squared ground length to 2^48 - 1 (review finding G8). The RTL keeps the 48-bit length modulo 2^48, which gives the same result for every value inside the supported ranges, but not outside them, so a legal register value far outside the supported ground range can give a result that differs from the model.
+     - Open. Following the model lengthens the ground line job to about 94% of a short line by estimate.
+   * - Each table read takes a block RAM of its own.
+     - An ECP5 block gives a 36-bit base-and-step word on one port only, so the twelve table lookups and the projection's three take 15 EBR and the queues the rest of the geometry unit's 21 (review finding G5).
+     - Open, with the area of the geometry.
    * - The 1080p edge view underran at full size.
      - The other three full-size scenarios pass (acaa281, ``runs/frame-full``). In ``full_edge`` view 0 lost 87,539 to 90,681 pixels a frame on lines 560 to 975, with about 66,000 pixels underrun a frame, while the channels carried 28.9% and the trace model predicted no stall. A probe inside the view 0 tile cache at 80cc016 traced every held ``sample_ready`` cycle on those lines to set replays (34,360 replays and 308,346 held cycles in frame 2). Each was a seam sample whose block shared a set with the other camera's block one to five samples ahead, and nearly all of them hit, so the replay was not needed. The trace model has no such replay. From d56ec8a a hit in such a set stands unless the sample ahead filled the hit way, and only a miss there is replayed. The probe then counted 68 replays, and ``full_edge`` passes with no pixel differing, underrun or late. The change adds 279 LUT4, and the cache placed alone at grade 8 with the static placer reached 164.88 and 169.81 MHz on seeds 1 and 2, against 173.94 and 175.07 MHz before.
      - Closed for the edge view. The cache timing at d56ec8a misses 167 MHz on seed 1.

@@ -111,6 +111,26 @@ synchronized running level, because the column jumps when a raster starts.
 The reported position lags the raster counter by at most one clk_pix cycle plus
 five clk_mem cycles (55 ns at 1080p, under four pixels) and never leads it.
 
+Recovery after memory falls behind
+----------------------------------
+
+When memory cannot serve the refills, the line FIFO empties and the raster
+substitutes and counts every pixel it does not find. Geometry compares each
+pixel's raster time with the raster position (the late rule of the geometry
+chapter, with LATE_MARGIN columns of lead). A pixel found late is sent
+without a fetch, and when the pixel at the head of geometry's queue is late,
+the pixel loop leaves its line and restarts at the first pixel of the line
+after the raster's line, so the missed pixels are neither fetched nor sent.
+A sample whose deadline passes while it waits in geometry's output queue
+leaves without a fetch as well.
+
+The output must be back on time at most one line of its view after memory
+serves again: no pixel later than one line period after the release of a
+memory stall is substituted. ``tb-top-memory-stall`` holds every refill
+request for 150 us and judges this limit together with the counts (every
+substituted pixel counted as an underrun, late pixels skipped before their
+fetch).
+
 Line FIFO
 ---------
 

@@ -52,20 +52,21 @@ Figures below name the commit and run that made them.
 
 | Requirement or target | State |
 |---|---|
-| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation. The 15 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera, spliced outage, a reset of each domain alone, overlapping pixel-domain resets, writes during a pending commit) pass at 1fc9b55 (CI run on a clean clone). At 77066c0 they also check every port behind a domain while it is in reset, an SPI write in the first clk_ctrl cycle after a reset, what each reset keeps, two-wire transfers and a LOCK loss, and at 7a80d05 each camera domain is reset in turn, which found a camera lost for good after its reset, now fixed (`tb-top`, run with three jobs). A VSYNC in the first 11 camera cycles after a camera reset is still lost (`tb-memory-camera-first-cycle`, a known miss). At full size every compared frame of the seam, panorama, dropped-link (2d5d0ee) and edge (d56ec8a) scenarios equals the model bit for bit in both views (`runs/frame-full`). |
-| Model coordinates within 1/16 source pixel of the double-precision mapping | Met: worst 0.0073 px over 792 calibration and view cases (`geometry-model`, 29de7c0). |
-| Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on all 23 full-size scenes and on the 12 scenes at the widest blend band, driven by the bit-exact geometry at 70e0460 (`runs/trace-sizing`), with the SECOND_CAP clamp and refill credit of the sizing chapter: worst overfetch 1.003, 1,519 of 1,536 blocks, 0.677 of peak asked over a stripe period. Without the two rules the steep wide-band panorama and four widest-band panoramas miss. Neither rule is built in the RTL yet. |
+| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation with the table-and-multiplier geometry. The 16 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera with two-wire transfers and a LOCK loss, spliced outage, relinks at three camera frame phases, a reset of each domain alone with every port behind it checked, overlapping pixel-domain resets, writes during a pending commit) pass CI_FIGURE. The geometry unit equals the model at every sample of its 62 cases, including the directed points of R9, S1 and S2 (`geometry-rtl`), and the projection on 400,000 rays (`projection-rtl`). Full-size frames of the new geometry: FULL_NEW. |
+| Model coordinates within 1/16 source pixel of the double-precision mapping | Met: worst 0.0105 px over 9.0 million covered samples of 64 corner and 200 random calibrations (`geometry-model`, 4e81140), with 46% of the limit kept as margin. |
+| Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on all 23 full-size scenes at the RTL's sizing, driven by the bit-exact geometry (2eb2298, `runs/trace-sizing`): worst overfetch 0.999, 1,487 of 1,536 blocks, 0.653 of peak over a stripe period, no underrun. This relies on the SECOND_CAP clamp and the refill credit of the sizing chapter, which the trace model applies and the RTL does not have yet. |
 | Protocol models of frame rotation and the tile cache | Done: no error at 2.2 million states (frame rotation) and 17.8 million (tile cache with group stamps, e63abc5), twelve planted bugs caught (`runs/models-murphi`). |
-| Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made (`runs/frame-full`). The edge view (+-100 ppm) at d56ec8a, after the tile cache stopped replaying hits, and seam, panorama (cameras at +-100 ppm) and seam with camera 2 dropped for 30 ms at 2d5d0ee: every compared frame equals the model, no underrun or late pixel, each channel at most 35.9% of peak over a frame against 70%. The stripe-period peak reached 71.7% in the panorama and is not judged yet. |
-| Every unit timed alone a third above its clock (167 MHz for clk_mem) at grade 8 | Met by the memory side (179/171 MHz, c6ad182), register file and output timing (8c3659b) and resampler (206/207 MHz, 11796cf). Met by the tile cache (177.34/181.42 MHz, e63abc5, after a miss on one seed at d56ec8a). Missed by the projection (168/160 MHz, f3ac691) and the geometry unit as a whole (124.22/101.01 MHz, 619835b). |
-| Whole design fits the LFE5U-85F | Not met: packed at 1fc9b55 it takes 115,859 of 83,640 logic cells (138%), 76,088 flip-flops (90%), 244 of 208 block RAMs and 144 of 156 multipliers (`runs/synth-full`), and 116,386 logic cells at 538804b after the cache replay fix (CI run on a clean clone). With the tile cache's group stamps `make pack` gives 113,683 logic cells, 75,578 flip-flops, 244 block RAMs and 144 multipliers at e63abc5 (`runs/ooc-tile-cache`, run 8). The two geometry units take 61% of the logic (`runs/synth-hierarchy`); bit-exact trimming gave about 2,400 cells each, so the geometry arithmetic itself must change. |
-| Place and route on grade 8, every clock met | Not met: the design does not fit, see `runs/pnr-grade8-first`. |
-| Grade 7 at the same rates | Not started for the whole device. Alone at grade 7: tile cache 159.69/160.26 MHz (e63abc5), geometry unit 108.72 MHz (619835b), resampler 180/176 MHz; the others as in the known issues. |
-| Design review findings | Each has a row in `doc/design_review.rst`. The directed points of R9, S1 and S2 run on the RTL (`geometry-rtl`, 60 checks). The memory stall of R11 runs (`tb-top-memory-stall`): counts match and late pixels are skipped, but the output is back on time 23.7 lines after the release in view 0, a known miss. |
+| Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made with the previous geometry (`runs/frame-full`): edge (d56ec8a), seam, panorama and dropped link (2d5d0ee), panorama again with the stripe-period window judged (47.7% of peak in active lines against 70%), and ground and capped seam views in both views with drifting cameras (c376a2a): every compared frame equals the model, no underrun. FULL_RELINK |
+| Every unit timed alone a third above its clock (167 MHz for clk_mem) at grade 8 | Met by the memory side (179/171 MHz, c6ad182), register file and output timing (8c3659b), resampler (206/207 MHz, 11796cf), tile cache (177.34/181.42 MHz, e63abc5) and projection (217.39/208.25 MHz, 34d8eb2). Missed by the geometry unit as a whole (117.14/116.04 MHz, def5b6a, `runs/ooc-geometry`). |
+| Every unit within its area ceiling (sizing chapter, "Area budget") | Met by every unit but two (`make unit-area`, `runs/unit-area`): the geometry takes 29,153 logic cells, 17,590 flip-flops, 21 EBR and 43 multipliers against 11,000, 9,000, 8 and 44, and the tile cache 13,739 logic cells against 10,000. |
+| Whole design fits the LFE5U-85F (62,000 logic cells, 58,000 flip-flops, 204 EBR, 150 multipliers at grade 8) | Not met: PACK_FIGURE. The units alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers. |
+| Place and route on grade 8, every clock met | Not started for the whole design, which does not fit. With the geometry and caches replaced by stubs, the rest of the device meets every clock on seed 1 (`runs/pnr-grade8-stubs`). |
+| Grade 7 at the same rates | Not started for the whole device. Alone at grade 7: tile cache 159.69/160.26 MHz (e63abc5), projection 186.95/183.15 MHz (34d8eb2), geometry unit 98.60/97.23 MHz (def5b6a), resampler 180/176 MHz. |
+| Design review findings | Each has a row in `doc/design_review.rst`, with the review of the resource revision (R13 to R17) and of the new geometry (G1 to G8). G3, G4 and G7 are not fixed. After the memory stall of R11 the output is back on time 2.12 lines after the release in view 0 and 0.45 in view 1 (def5b6a), against one line, so `tb-top-memory-stall` stays a known miss. |
 | Pins and banks | 227 ports on their balls and I/O standards, checked against the Trellis package data in CI. |
-| External interface timing budgets | Every margin positive at both grades with the assumed figures marked (`doc/io_timing.rst`). |
-| Planted faults caught by CI | Not met: the pin table and tile cache refill channel rows are caught, but M18, drawn in the capture unit when the frame rotation row's line moved, survives, so `planted-faults` is a known miss; six rows shown equivalent and nine gone with their lines (`tests/mutants.tsv`). |
-| Release checks (crossings, four-state run, netlist smoke test, line coverage, four seeds) | Built (`make release`): line coverage of the top-level scenarios 91.1%, the four-state run and the netlist smoke test pass (a07e41e, not rerun since); the routed crossing check and the four seeds wait for a design that fits. |
+| External interface timing budgets | Every margin positive at both grades with the assumed figures marked (`doc/io_timing.rst`), with one SPI clock limit of 10 MHz in every chapter. |
+| Planted faults caught by CI | Not met: the pin table and tile cache refill channel rows are caught, but M18 in the capture unit's writer urgency survives, so `planted-faults` is a known miss (`tests/mutants.tsv`). |
+| Release checks (crossings, four-state run, netlist smoke test, line coverage, four seeds) | Built (`make release`). Line coverage 91.1%, the four-state run and the netlist smoke test passed at a07e41e and were not rerun on the new geometry. The routed crossing check and the four seeds wait for a design that fits. |
 
 ## Known issues
 
