@@ -609,6 +609,9 @@ The pixel is decided in this order:
 
 The cap counts second projections, since each costs a cycle, so a second
 projection that finds its camera uncovered still counts against the cap.
+The cap in force is the smaller of SECOND_CAP and the channel budget's clamp
+of the sizing chapter, 800 in view 0 and 500 in view 1, so a larger register
+value acts as the clamp.
 Gray and substituted pixels carry one sample of their kind with
 ``u = v = 0`` and weight 2048. The model clears its counters when a lower
 line number than the last one arrives, which marks a new frame. Late pixels

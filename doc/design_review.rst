@@ -134,7 +134,7 @@ The first whole-device synthesis packed at 138% of the logic cells, so the geome
      - A wide blend band fills every 1080p line to its cap of about 1,400 second samples, 1.73 samples a pixel against the 1.25 behind the read rate. With four camera stripes aligned a channel carries about 13,400 words in 17,750 cycles, 75% of peak.
      - misses a requirement
      - SECOND_CAP is derived from the channel budget as well as from the line's cycle budget. Values above 800 at 1080p and 500 at 720p are clamped, and a refill credit per channel drops second samples where their refills would break the budget (sizing chapter, sections "Second-sample cap and the channels" and "Refill credit").
-     - ``budgets.py`` cap, credit and window checks, with planted clamps of 1,400 and 1,280, a credit rate of 1,600/65,536 and a depth of 32 caught by ``budgets-selftest``. ``trace-channels`` (bit-exact geometry, 70e0460) runs the 12 stand-in scenes at the widest band BLEND_BAND holds (3.99998 rad) and the steep panorama: with the clamp and the credit every channel stays under 70% in every 17,776-cycle window of active lines (worst 0.677) and no pixel underruns, and without them five panoramas break the channel peak (up to 1.18). The trace model's widest-band self-test fails without the clamp and the credit. Not built: the clamp and the credit in the geometry and cache RTL and in the bit-exact model, so no RTL run covers them.
+     - ``budgets.py`` cap, credit and window checks, with planted clamps of 1,400 and 1,280, a credit rate of 1,600/65,536 and a depth of 32 caught by ``budgets-selftest``. ``trace-channels`` (bit-exact geometry, 70e0460) runs the 12 stand-in scenes at the widest band BLEND_BAND holds (3.99998 rad) and the steep panorama: with the clamp and the credit every channel stays under 70% in every 17,776-cycle window of active lines (worst 0.677) and no pixel underruns, and without them five panoramas break the channel peak (up to 1.18). The trace model's widest-band self-test fails without the clamp and the credit. Not built: the clamp and the credit in the geometry and cache RTL and in the bit-exact model, so no RTL run covers them. The clamp is in the bit-exact model and the geometry RTL, and ``geometry-model`` checks 800 and 500 second samples on a wide-band line with SECOND_CAP 4095 and fails without the clamp. The refill credit is not built in the RTL.
    * - R15
      - The ceilings summed to 58,900 logic cells, and a tenth more is 64,790, over the 62,000 limit that was meant to hold the growth allowed at grade 7.
      - risk

@@ -334,7 +334,9 @@ ViewGeometry::ViewGeometry(const Registers& registers, int view, int camera_widt
     azimuth_step_ = int32_t(field(registers.read(PANO_AZIMUTH_STEP_ADDR + base), 24, true));
     slope_ = int32_t(field(registers.read(PANO_SLOPE_ADDR + base), 24, true));
     slope_step_ = int32_t(field(registers.read(PANO_SLOPE_STEP_ADDR + base), 24, true));
-    second_cap_ = uint32_t(field(registers.read(SECOND_CAP_ADDR + base), 12, false));
+    // the channel budget allows at most 800 second samples a 1080p line and 500 a 720p line
+    second_cap_ = std::min(uint32_t(field(registers.read(SECOND_CAP_ADDR + base), 12, false)),
+                           view == 0 ? 800u : 500u);
     blend_band_ = int32_t(field(registers.read(BLEND_BAND_ADDR + base), 18, false));
     angle_min_ = int32_t(field(registers.read(ANGLE_MIN_ADDR + base), 18, false));
 

@@ -1705,16 +1705,23 @@ module svm_geometry #(
   logic      below_cap;
   logic      popped_before;
 
+  // the channel budget allows at most 800 second samples a 1080p line and 500 a 720p line
+  localparam logic [11:0] SECOND_CAP_LIMIT = VIEW == 0 ? 12'd800 : 12'd500;
+  logic [11:0] second_cap;
+
+  always_ff @(posedge clk)
+    second_cap <= view.second_cap > SECOND_CAP_LIMIT ? SECOND_CAP_LIMIT : view.second_cap;
+
   always_ff @(posedge clk) begin
-    cap_open <= view.second_cap != '0;
+    cap_open <= second_cap != '0;
     if (reset || frame_go || restart)
-      below_cap <= view.second_cap != '0;
+      below_cap <= second_cap != '0;
     else if (slot_issue && !second_slot && decision.first_column)
-      below_cap <= decision.pair ? view.second_cap > 12'd1 : view.second_cap != '0;
+      below_cap <= decision.pair ? second_cap > 12'd1 : second_cap != '0;
     else if (slot_issue && !second_slot && decision.pair)
-      below_cap <= 13'(line_seconds) + 13'd1 < 13'(view.second_cap);
+      below_cap <= 13'(line_seconds) + 13'd1 < 13'(second_cap);
     else
-      below_cap <= line_seconds < view.second_cap;
+      below_cap <= line_seconds < second_cap;
   end
 
   always_ff @(posedge clk) begin

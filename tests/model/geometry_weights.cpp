@@ -348,6 +348,21 @@ void cap_and_counters()
         seconds += capped.pixel(x, 1).count == 2;
     check(seconds == 200, "the cap restarts on the next line");
 
+    // a register value above the channel budget's clamp acts as the clamp, 800 in view 0 and 500 in view 1
+    ViewSetting wide = panorama(0, 0.5 / 1920, -0.1);
+    wide.blend_band = 3.9;
+    wide.second_cap = 4095;
+    for (int index = 0; index < 2; ++index) {
+        ViewGeometry clamped(make_registers(horizontal_pair(), wide, index), index, camera_width, camera_height);
+        int pairs = 0;
+        for (int x = 0; x < 1920; ++x)
+            pairs += clamped.pixel(x, 0).count == 2;
+        int clamp = index == 0 ? 800 : 500;
+        std::printf("view %d, SECOND_CAP 4095 over a wide band: %d second samples, %llu capped\n", index, pairs,
+                    (unsigned long long)clamped.counters().capped);
+        check(pairs == clamp && clamped.counters().capped > 0, "SECOND_CAP above the clamp acts as the clamp");
+    }
+
     ViewGeometry dropped(make_registers(horizontal_pair(), panorama(0, 0.25 / 1920, -0.1)), 0, camera_width,
                          camera_height, 2);
     int gray = 0, alone = 0;
