@@ -332,6 +332,11 @@ module svm_resampler #(
 
   // stage 16: blend, a seam pixel's first sample waits in bias with the rounding half added
   logic [19:0] bias [2];
+  logic        pixel_ready;
+
+  // the synchronous reset clears the register one cycle late, so the port is gated with the reset too and
+  // the line FIFO sees no pixel in the first cycle of a clk_mem reset
+  assign pixel_valid = pixel_ready && !reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -343,7 +348,7 @@ module svm_resampler #(
                                                                            : 20'd1024;
     end
 
-    pixel_valid <= valid[15] && tag[15].last && !reset;
+    pixel_ready <= valid[15] && tag[15].last && !reset;
     pixel.kind_late <= tag[15].kind == KIND_LATE;
     pixel.x <= tag[15].x;
     pixel.y <= tag[15].y;
