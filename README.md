@@ -59,7 +59,7 @@ Figures below name the commit and run that made them.
 | Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made with the previous geometry (`runs/frame-full`): edge (d56ec8a), seam, panorama and dropped link (2d5d0ee), panorama again with the stripe-period window judged (47.7% of peak in active lines against 70%), and ground and capped seam views in both views with drifting cameras (c376a2a): every compared frame equals the model, no underrun. FULL_RELINK |
 | Every unit timed alone a third above its clock (167 MHz for clk_mem) at grade 8 | Met by the memory side (179/171 MHz, c6ad182), register file and output timing (8c3659b), resampler (206/207 MHz, 11796cf), tile cache (177.34/181.42 MHz, e63abc5) and projection (217.39/208.25 MHz, 34d8eb2). Missed by the geometry unit as a whole (117.14/116.04 MHz, def5b6a, `runs/ooc-geometry`). |
 | Every unit within its area ceiling (sizing chapter, "Area budget") | Met by every unit but two (`make unit-area`, `runs/unit-area`): the geometry takes 29,153 logic cells, 17,590 flip-flops, 21 EBR and 43 multipliers against 11,000, 9,000, 8 and 44, and the tile cache 13,739 logic cells against 10,000. |
-| Whole design fits the LFE5U-85F (62,000 logic cells, 58,000 flip-flops, 204 EBR, 150 multipliers at grade 8) | Not met: PACK_FIGURE. The units alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers. |
+| Whole design fits the LFE5U-85F (62,000 logic cells, 58,000 flip-flops, 204 EBR, 150 multipliers at grade 8) | Not met: packed at 8411ba1 (clean-clone CI run, `synth-pack`) the design takes 100,791 logic cells (120.5% of the device), 64,783 flip-flops, 224 of 208 EBR and 142 of 156 multipliers, against 115,859, 76,088, 244 and 144 at 1fc9b55, and `pack-limits` fails on the logic cells, flip-flops and EBR. The units alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers. |
 | Place and route on grade 8, every clock met | Not started for the whole design, which does not fit. With the geometry and caches replaced by stubs, the rest of the device meets every clock on seed 1 (`runs/pnr-grade8-stubs`). |
 | Grade 7 at the same rates | Not started for the whole device. Alone at grade 7: tile cache 159.69/160.26 MHz (e63abc5), projection 186.95/183.15 MHz (34d8eb2), geometry unit 98.60/97.23 MHz (def5b6a), resampler 180/176 MHz. |
 | Design review findings | Each has a row in `doc/design_review.rst`, with the review of the resource revision (R13 to R17) and of the new geometry (G1 to G8). G3, G4 and G7 are not fixed. After the memory stall of R11 the output is back on time 2.12 lines after the release in view 0 and 0.45 in view 1 (def5b6a), against one line, so `tb-top-memory-stall` stays a known miss. |

@@ -48,3 +48,22 @@ Yosys counted 57,928 LUT4, 16,445 CCU2C, 3,024 DPR16X4 and 76,364 flip-flops. Th
 fit, and no placement was tried. The bit-exact trimming of the geometry units gave about 2,400 logic cells
 each, far from the roughly 22,000 each that a fit at 85% of the device would need, so the change of the geometry arithmetic described above
 is still the next step (`runs/synth-hierarchy`).
+
+## With the table-and-multiplier geometry (8411ba1)
+
+The CI run on a clean clone at 8411ba1 synthesized and packed the whole device with the redesigned
+geometry, the tile cache's group stamps and the memory side's event counters moved to the register file
+(`synth-pack`, 608.6 s). `scripts/pack_limits.py` then judged the pack log against the grade 8 limits:
+
+| Resource | 1fc9b55 | 8411ba1 | Grade 8 pack limit | Device |
+|---|---|---|---|---|
+| Logic cells (TRELLIS_COMB) | 115,859 | 100,791 | 62,000 | 83,640 |
+| Flip-flops | 76,088 | 64,783 | 58,000 | 83,640 |
+| DP16KD | 244 | 224 | 204 | 208 |
+| MULT18X18D | 144 | 142 | 150 | 156 |
+
+    Result: TRELLIS_COMB 100791 over 62000; TRELLIS_FF 64783 over 58000; DP16KD 224 over 204
+
+The design is still 20% over the device's logic cells and over the block RAMs, so place and route was not
+tried. `runs/unit-area` gives the same picture unit by unit: the two geometry units (29,153 logic cells and
+21 EBR each) and the two caches (13,739 logic cells each) are the parts over their ceilings.
