@@ -231,3 +231,46 @@ after the frame boundary. That fill is covered by the frame boundary lead, not b
 `full_both_views`, `full_edge`, `full_dropped_link` and the limit self-tests at full size were not run
 again. The short `tb-top-limits` passed at d565bc5 and shows the window failing at a budget of 20%. The
 SECOND_CAP clamp and the refill credit are not in the RTL, so this run does not cover them.
+
+## Relinks, outages, ground and capped views (c376a2a)
+
+Four scenarios were added to `tb-top-full` and run side by side at c376a2a, with the previous geometry
+(the table-and-multiplier geometry was merged afterwards), every camera at +-100 ppm:
+
+    make -k -j4 -f tb/tb.mk BUILD=build/full1 TB_MODEL_BUILD=build/full1_model tb-top-full_relink_phases \
+      tb-top-full_outages tb-top-full_ground tb-top-full_seam_capped
+
+The runner can now drop a link at a point of the camera's own frame (a line gap or the middle of an active
+line) and bring it back at a worst phase (just after a VSYNC pulse, just before the next VSYNC, or mid-frame),
+and for every outage it judges the gray and recovery bounds of the specification: gray within two output
+frames of the loss, shown again within two frames of the first VSYNC with the link up, and within three of
+the relink. Every frame is compared with the model as before, which shows that no spliced or torn camera
+frame is shown and that every shown frame is the newest complete one within a camera period.
+
+| Scenario | Frames compared | Differing pixels | Result |
+|---|---|---|---|
+| `full_relink_phases`: cameras 0, 1, 2 lost at 70 ms, back after 20 ms or more just after a VSYNC, just before one, mid-frame | 9 + 9 | 0 | pass |
+| `full_outages`: cameras 0 and 1 lost for 5 ms from a line gap and from mid-line at 60 ms, cameras 2 and 3 for 34 ms at 130 ms | 9 + 9 | 0 | pass |
+| `full_ground`: ground views in both views | 4 + 4 | 0 | pass |
+| `full_seam_capped`: seam views capped by SECOND_CAP in both views | 4 + 4 | 0 | pass |
+
+Recovery figures, identical in both views, in output frames:
+
+| Outage | Gray after the loss | Shown again after the first VSYNC with the link up | Shown again after the relink |
+|---|---|---|---|
+| camera 0, back just after a VSYNC | 0.90 | 1.60 | 2.59 |
+| camera 1, back just before a VSYNC | 0.90 | 1.21 | 1.21 |
+| camera 2, back mid-frame | 0.90 | 1.39 | 1.89 |
+| camera 2, 34 ms from a line gap | 0.10 | 1.39 | 2.08 |
+| camera 3, 34 ms from mid-line | 0.10 | 1.56 | 2.08 |
+
+The relink just after a VSYNC is the worst case of the three-frame arithmetic of the specification: the
+camera's first VSYNC with the link up comes a whole camera frame after the relink, and it is shown 2.59
+frames after the relink. The 5 ms outages are shorter than the fifth of a frame below which the runner does
+not judge the bounds; the comparison shows cameras 0 and 1 gray in output frames 2 and 3 and shown again
+from frame 4. No pixel underran or was late in any of the four runs. The worst stripe period in active
+lines carried 47.5% of peak and the worst refill burst 22.7% (limits 70% and 52%). The 34 ms and relink
+runs simulated 335 ms each in about 90 minutes on one core.
+
+Not run: these four scenarios with the new geometry, other phases of the cameras against each other, and
+outages between a fifth of a frame and 5 ms at full size.
