@@ -34,7 +34,7 @@ First review
      - A link that returns just after a camera VSYNC waits 33.3 ms for the next one, the frame is written by 65.5 ms, and a just-missed boundary puts recovery at 98.8 ms, the third output frame.
      - misses a requirement
      - None possible while only complete frames are shown. Recovery is counted from the first VSYNC with the link up (two frames). The three-frame bound is recorded in the sizing chapter and the known issues.
-     - ``budgets.py`` recovery check. ``dropped_and_relink`` in ``tb-top`` (camera 1 lost for 900 us) passes at 372a708. ``splice`` in ``tb-memory`` passes and shows the camera again within two output frames of its first VSYNC with the link up. Not built: relinks swept over the worst phases.
+     - ``budgets.py`` recovery check. ``dropped_and_relink`` in ``tb-top`` (camera 1 lost for 900 us) passes at 372a708. ``splice`` in ``tb-memory`` passes and shows the camera again within two output frames of its first VSYNC with the link up. Not built: relinks swept over the worst phases. The relinks at the worst phases run at full size in ``full_relink_phases`` (c376a2a): back just after a VSYNC, just before one and mid-frame, each camera gray 0.90 frames after the loss and shown again 1.60, 1.21 and 1.39 frames after its first VSYNC with the link up, 2.59 frames after the relink in the worst case, with every frame equal to the model. ``relink_phases`` runs the same phases in the short configuration in CI.
    * - R5
      - With four stripes aligned and both views in active lines, a 1080p overfetch of 2.0 puts a channel at 72% of peak. The real limit is an overfetch of 1.876.
      - risk
@@ -44,7 +44,7 @@ First review
      - A link drops after line 699 and returns 14.7 ms into the next frame. Lines 367 to 466 of that frame are counted as 700 to 799 and a spliced frame is shown.
      - safety defect
      - A frame starts only at a VSYNC seen with the link up. Any link monitor event invalidates the frame, and the time from VSYNC to the last line is checked.
-     - ``link_outage_splice`` in ``tb-top`` (camera 2 lost for 256 us from a line gap) passes at 372a708. ``splice``, ``splice-short``, ``splice-long`` and ``splice-noise`` in ``tb-memory`` pass, with outages of 64 to 435 us from a line gap and one with the pixel clock running on noise. Both tests use the short camera frame. ``full_dropped_link`` (acaa281) drops camera 2 for 30 ms in full-size frames, and no spliced frame is shown (every compared frame equals the model). Not built: outages of 5 to 34 ms started in a line gap at full size.
+     - ``link_outage_splice`` in ``tb-top`` (camera 2 lost for 256 us from a line gap) passes at 372a708. ``splice``, ``splice-short``, ``splice-long`` and ``splice-noise`` in ``tb-memory`` pass, with outages of 64 to 435 us from a line gap and one with the pixel clock running on noise. Both tests use the short camera frame. ``full_dropped_link`` (acaa281) drops camera 2 for 30 ms in full-size frames, and no spliced frame is shown (every compared frame equals the model). Not built: outages of 5 to 34 ms started in a line gap at full size. ``full_outages`` (c376a2a) loses two links for 5 ms and two for 34 ms, starting in a line gap and mid-line, and every compared frame equals the model, which shows only complete camera frames within their period. The runner judges gray and recovery bounds for every outage of a fifth of a frame or more.
    * - R7
      - clk_pix0 is held in reset for 100 us at 1080p line 600. The 720p raster restarts with it and sends a 402-line frame, and no boundary occurs while clk_pix0 is held.
      - safety defect
