@@ -995,6 +995,11 @@ Scenarios
    * - ``commit_pending_writes``
      - A second load while the commit is pending
      - R8
+   * - ``relink_phases``
+     - Cameras 0, 1 and 2 lost at 1.2 ms and brought back at least 300 us later just after a VSYNC
+       pulse, just before the next VSYNC and mid-frame, and camera 3 lost for 100 us from the middle
+       of an active line. The gray and recovery bounds are judged for every outage.
+     - R4, R6
    * - ``memory_stall_mid_frame``
      - Every refill request held for 150 us mid-frame (kept out of ``tb-top``)
      - R11
@@ -1036,9 +1041,36 @@ and 1280 x 720. A scenario of ``frames N`` runs for N + 2 output frames.
      - Seam case
      - As ``full_panorama``, and the link of camera 2 lost at 70 ms for 30 ms
      - 5
+   * - ``full_ground``
+     - Ground case: ground-plane views in both views
+     - As ``full_panorama``
+     - 3
+   * - ``full_seam_capped``
+     - Capped case: the panorama with SECOND_CAP of a sixteenth of the line (view 0) and a
+       perspective with SECOND_CAP 0 (view 1)
+     - As ``full_panorama``
+     - 3
+   * - ``full_relink_phases``
+     - Panorama case
+     - As ``full_panorama``, and cameras 0, 1 and 2 lost at 70 ms and brought back at least 20 ms
+       later just after a VSYNC pulse, just before the next VSYNC and mid-frame
+     - 8
+   * - ``full_outages``
+     - Panorama case
+     - As ``full_panorama``, cameras 0 and 1 lost for 5 ms at 60 ms from a line gap and from
+       mid-line, cameras 2 and 3 for 34 ms at 130 ms in the same way
+     - 8
+   * - ``full_memory_stall``
+     - Seam case
+     - Nominal clocks, every refill request held for 150 us from 40 ms
+     - 3
 
 The edge case follows the edge views of the trace model chapter. Each
-full-size scenario sets ``channel_budget 70`` and ``no_underrun``.
+full-size scenario sets ``channel_budget 70``, and each but ``full_memory_stall``
+sets ``no_underrun``. For every link outage of a fifth of a frame or more the
+runner checks that the camera is gray within two output frames of the loss, is
+shown again within two frames of its first VSYNC with the link up, and within
+three frames of the relink itself.
 
 Counters and channel load
 ~~~~~~~~~~~~~~~~~~~~~~~~~
