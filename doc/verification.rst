@@ -1062,7 +1062,7 @@ and 1280 x 720. A scenario of ``frames N`` runs for N + 2 output frames.
      - 8
    * - ``full_memory_stall``
      - Seam case
-     - Nominal clocks, every refill request held for 150 us from 40 ms
+     - Nominal clocks, every refill request held for 150 us from 80 ms, in the first frame that shows the cameras
      - 3
 
 The edge case follows the edge views of the trace model chapter. Each

@@ -39,8 +39,8 @@ module svm_geometry #(
   localparam int LENGTH_BITS = 48;
   localparam int LANE_BITS = 48;
   localparam int SERIAL_BITS = 26;
-  localparam int PIXEL_DEPTH = 32;
-  localparam int OUTPUT_DEPTH = 64;
+  localparam int PIXEL_DEPTH = 64;
+  localparam int OUTPUT_DEPTH = 128;
   localparam int LINE_BITS = $clog2(V_TOTAL);
   localparam int COLUMN_BITS = $clog2(H_TOTAL);
   localparam int LOOKUP_LATENCY = 6;
