@@ -23,7 +23,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - The table gives 2 x 14 + 2 x 40 = 108. The estimate gives each geometry unit 20 (against 14) so that a panorama pixel is projected every cycle, 108 + 2 x 6 = 120. Synthesis gives 2 x 44 + 2 x 28 = 144 at 1fc9b55, with 44 in each geometry unit (11 of them in the projection and 14 in the table interpolations) and 28 in each resampler. The total fits the device's 156 with 12 to spare and exceeds the table.
      - Open. The requirements' figure is kept.
    * - Units over their area ceiling.
-     - ``make unit-area`` (``runs/unit-area``): the geometry unit takes 29,153 logic cells, 17,590 flip-flops and 21 EBR against 11,000, 9,000 and 8, and the tile cache 13,739 logic cells against 10,000. Every other unit is within its ceiling. The cache's tag and stamp LUT RAMs with their read multiplexers take 4,096 of its logic cells and the window rotation with the output buffer 2,643 (run 8 of ``runs/ooc-tile-cache``), and fewer ways pass only 20 of 23 trace scenes without the refill credit. Against the requirements' table the capture unit is over 700 LUTs, the register file over 2,000 and the output unit over 600, as the sizing chapter's difference table records.
+     - ``make unit-area`` (``runs/unit-area``): the geometry unit takes 29,888 logic cells, 17,735 flip-flops and 25 EBR against 11,000, 9,000 and 8 (bfda7a8, with the deeper queues; 29,153, 17,590 and 21 at def5b6a), and the tile cache 13,739 logic cells against 10,000. Every other unit is within its ceiling. The cache's tag and stamp LUT RAMs with their read multiplexers take 4,096 of its logic cells and the window rotation with the output buffer 2,643 (run 8 of ``runs/ooc-tile-cache``), and fewer ways pass only 20 of 23 trace scenes without the refill credit. Against the requirements' table the capture unit is over 700 LUTs, the register file over 2,000 and the output unit over 600, as the sizing chapter's difference table records.
      - Open.
    * - The tile cache missed 167 MHz alone on one seed.
      - It reached 159.13 and 156.10 MHz at 44806c9. With the pop reading only registered inputs, the sample read back at commit and half of the window rotation ahead of its register it reached 173.94 and 175.07 MHz at grade 8 (76b9f6d, ``runs/ooc-tile-cache``). The replay fix for the edge view added the hit rule to stages p and d, and at d56ec8a it reached 164.88 and 169.81 MHz. The worst path of seed 1 ran from the p2 column select, which synthesis had merged into one pair of flip-flops, to the p3 bank words (5.49 ns of routing). With a copy of each rotation shift per bank row and column it reaches 177.34 and 181.42 MHz at e63abc5.
@@ -62,7 +62,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - For register values outside the supported ranges the model saturates the ground line point to 25 bits and the squared ground length to 2^48 - 1 (review finding G8). The RTL keeps the 48-bit length modulo 2^48, which gives the same result for every value inside the supported ranges, but not outside them, so a legal register value far outside the supported ground range can give a result that differs from the model.
      - Open. Following the model lengthens the ground line job to about 94% of a short line by estimate.
    * - Each table read takes a block RAM of its own.
-     - An ECP5 block gives a 36-bit base-and-step word on one port only, so the twelve table lookups and the projection's three take 15 EBR and the queues the rest of the geometry unit's 21 (review finding G5).
+     - An ECP5 block gives a 36-bit base-and-step word on one port only, so the twelve table lookups and the projection's three take 15 EBR and the queues the rest of the geometry unit's 25 at bfda7a8 (review finding G5).
      - Open, with the area of the geometry.
    * - The 1080p edge view underran at full size.
      - The other three full-size scenarios pass (acaa281, ``runs/frame-full``). In ``full_edge`` view 0 lost 87,539 to 90,681 pixels a frame on lines 560 to 975, with about 66,000 pixels underrun a frame, while the channels carried 28.9% and the trace model predicted no stall. A probe inside the view 0 tile cache at 80cc016 traced every held ``sample_ready`` cycle on those lines to set replays (34,360 replays and 308,346 held cycles in frame 2). Each was a seam sample whose block shared a set with the other camera's block one to five samples ahead, and nearly all of them hit, so the replay was not needed. The trace model has no such replay. From d56ec8a a hit in such a set stands unless the sample ahead filled the hit way, and only a miss there is replayed. The probe then counted 68 replays, and ``full_edge`` passes with no pixel differing, underrun or late. The change adds 279 LUT4, and the cache placed alone at grade 8 with the static placer reached 164.88 and 169.81 MHz on seeds 1 and 2, against 173.94 and 175.07 MHz before.

@@ -56,9 +56,9 @@ Figures below name the commit and run that made them.
 | Model coordinates within 1/16 source pixel of the double-precision mapping | Met: worst 0.0105 px over 9.0 million covered samples of 64 corner and 200 random calibrations (`geometry-model`, 4e81140), with 46% of the limit kept as margin. |
 | Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on all 23 full-size scenes at the RTL's sizing, driven by the bit-exact geometry (2eb2298, `runs/trace-sizing`): worst overfetch 0.999, 1,487 of 1,536 blocks, 0.653 of peak over a stripe period, no underrun. This relies on the SECOND_CAP clamp and the refill credit of the sizing chapter, which the trace model applies and the RTL does not have yet. |
 | Protocol models of frame rotation and the tile cache | Done: no error at 2.2 million states (frame rotation) and 17.8 million (tile cache with group stamps, e63abc5), twelve planted bugs caught (`runs/models-murphi`). |
-| Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made with the previous geometry (`runs/frame-full`): edge (d56ec8a), seam, panorama and dropped link (2d5d0ee), panorama again with the stripe-period window judged (47.7% of peak in active lines against 70%), and ground and capped seam views in both views with drifting cameras (c376a2a): every compared frame equals the model, no underrun. FULL_RELINK |
+| Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made with the previous geometry (`runs/frame-full`): edge (d56ec8a), seam, panorama and dropped link (2d5d0ee), panorama again with the stripe-period window judged (47.7% of peak in active lines against 70%), and ground and capped seam views in both views with drifting cameras (c376a2a): every compared frame equals the model, no underrun. Relinks at three worst phases and outages of 5 and 34 ms from a line gap and mid-line pass at c376a2a, each camera gray within 0.90 frames and shown again within 1.60 frames of its first VSYNC with the link up (2.59 after a relink just after a VSYNC, inside the three-frame bound). |
 | Every unit timed alone a third above its clock (167 MHz for clk_mem) at grade 8 | Met by the memory side (179/171 MHz, c6ad182), register file and output timing (8c3659b), resampler (206/207 MHz, 11796cf), tile cache (177.34/181.42 MHz, e63abc5) and projection (217.39/208.25 MHz, 34d8eb2). Missed by the geometry unit as a whole (117.14/116.04 MHz, def5b6a, `runs/ooc-geometry`). |
-| Every unit within its area ceiling (sizing chapter, "Area budget") | Met by every unit but two (`make unit-area`, `runs/unit-area`): the geometry takes 29,153 logic cells, 17,590 flip-flops, 21 EBR and 43 multipliers against 11,000, 9,000, 8 and 44, and the tile cache 13,739 logic cells against 10,000. |
+| Every unit within its area ceiling (sizing chapter, "Area budget") | Met by every unit but two (`make unit-area`, `runs/unit-area`): the geometry takes 29,888 logic cells, 17,735 flip-flops, 25 EBR and 43 multipliers against 11,000, 9,000, 8 and 44 (bfda7a8), and the tile cache 13,739 logic cells against 10,000. |
 | Whole design fits the LFE5U-85F (62,000 logic cells, 58,000 flip-flops, 204 EBR, 150 multipliers at grade 8) | Not met: packed at 8411ba1 (clean-clone CI run, `synth-pack`) the design takes 100,791 logic cells (120.5% of the device), 64,783 flip-flops, 224 of 208 EBR and 142 of 156 multipliers, against 115,859, 76,088, 244 and 144 at 1fc9b55, and `pack-limits` fails on the logic cells, flip-flops and EBR. The units alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers. |
 | Place and route on grade 8, every clock met | Not started for the whole design, which does not fit. With the geometry and caches replaced by stubs, the rest of the device meets every clock on seed 1 (`runs/pnr-grade8-stubs`). |
 | Grade 7 at the same rates | Not started for the whole device. Alone at grade 7: tile cache 159.69/160.26 MHz (e63abc5), projection 186.95/183.15 MHz (34d8eb2), geometry unit 98.60/97.23 MHz (def5b6a), resampler 180/176 MHz. |

@@ -56,3 +56,11 @@ frame rotation fell from 724 to 567. The tile cache is 3,739 logic cells over it
 21 EBR, still about 2.6 times its ceiling; its block RAMs follow from one block per 36-bit table read
 (review finding G5), and `runs/ooc-geometry` lists where its logic goes. The sum is 122% of the device's
 logic cells and 224 of 208 EBR, so the whole device still does not fit.
+
+The geometry's pixel queue grew from 32 to 64 entries and its output queue from 64 to 128 at bfda7a8, so
+that the unit can issue one sample a cycle (`runs/frame-full`). Rerun for the geometry alone:
+
+| Unit | Count | Logic cells | FF | EBR | MULT18X18D | Result |
+|---|---|---|---|---|---|---|
+| Geometry, view 0 | 1 | 29,888 of 11,000 | 17,735 of 9,000 | 25 of 8 | 43 of 44 | OVER |
+| Geometry, view 1 | 1 | 29,749 of 11,000 | 17,716 of 9,000 | 25 of 8 | 43 of 44 | OVER |
