@@ -87,10 +87,11 @@ Icarus 13 cannot compile the RTL. It refuses named assignment patterns
 package import in a module body. The run therefore uses the core as ``read_slang``
 elaborates it in Yosys (``flow/release/fourstate.tcl``), flattened and written as Verilog
 without optimization. Every file is read on its simulation branch, so memories and
-multipliers are behavioural, except the geometry tables and the resampler, which only
-elaborate on their synthesis branch (``svm_geometry_table`` fills its ROM in a loop that
-``read_slang`` cannot evaluate, and ``svm_resampler`` calls ``$fatal`` in an initial
-block). A generated wrapper defines ``SYNTHESIS`` around those two files alone.
+multipliers are behavioural, except the resampler, which only elaborates on its synthesis
+branch (``svm_resampler`` calls ``$fatal`` in an initial block). A generated wrapper defines
+``SYNTHESIS`` around that file alone. With the table-and-multiplier geometry (merged after the
+last release run) the earlier geometry table module and its wrapping are gone, and the four-state
+run has not been repeated since.
 
 ``flow/release/fourstate_tb.sv`` runs the short configuration with every input at a known
 value and the camera clocks a few ppm apart. ``reset_n`` and both PLL locks fall at 100 ps,
@@ -239,7 +240,8 @@ Target                         Result    Figures
 
 Lowest line coverage per file: ``svm_twi_master.sv`` 17.6% (no two-wire transfer is
 started), ``svm_spi_slave.sv`` 62.7% and ``svm_registers.sv`` 73.6% (no register is read
-back), ``svm_resampler_multiplier.sv`` 71.4% and ``svm_geometry_table.sv`` 80.5%.
+back), ``svm_resampler_multiplier.sv`` 71.4% and ``svm_geometry_table.sv`` 80.5%, at a07e41e,
+before the geometry was redesigned.
 
 ============================================ ==========================================
 Self-test                                    Result
