@@ -11,7 +11,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Reason
      - Status
    * - The design does not fit the LFE5U-85F.
-     - The whole device must pack within 62,000 logic cells, 58,000 flip-flops, 204 EBR and 150 multipliers at grade 8 before place and route is tried (sizing chapter, "Area budget"). Packed at 8411ba1 (clean-clone CI run) it takes 100,791 logic cells, 64,783 flip-flops, 224 DP16KD and 142 MULT18X18D, so ``pack-limits`` fails on the first three. The units synthesized alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers (``runs/unit-area``). The two geometry units take 58,185 logic cells and 42 EBR of that and the two tile caches 27,478 logic cells. Earlier figures: 115,859 logic cells at 1fc9b55 with the earlier geometry (``runs/synth-full``).
+     - The whole device must pack within 62,000 logic cells, 58,000 flip-flops, 204 EBR and 150 multipliers at grade 8 before place and route is tried (sizing chapter, "Area budget"). Packed at bfda7a8 (clean-clone CI run) it takes 102,262 logic cells, 65,073 flip-flops, 232 DP16KD and 142 MULT18X18D, so ``pack-limits`` fails on the first three. The units synthesized alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers (``runs/unit-area``). The two geometry units take 58,185 logic cells and 42 EBR of that and the two tile caches 27,478 logic cells. Earlier figures: 115,859 logic cells at 1fc9b55 with the earlier geometry (``runs/synth-full``).
      - Open. ``pack-limits`` is a known miss in CI. The geometry needs a smaller structure (``runs/ooc-geometry``) and the cache a further change (``runs/ooc-tile-cache``).
    * - LUTs: 44,800 in the requirements' table, 51,712 estimated.
      - The table gives 4 x 700 + 2 x 1,500 + 1,800 + 2 x 7,500 + 2 x 5,500 + 2 x 4,000 + 2 x 600 + 2,000 = 44,800. The estimate adds 6,912 LUT sites for the tag arrays of both caches in LUT RAM, because tags read for every way in one cycle would need 16 EBR per cache (230 EBR in all, over the device). The synthesized design is above both figures (first row).
@@ -88,9 +88,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Planted fault M18 survives.
      - M6 left the active rows when the frame rotation counters were removed, and M18 was drawn in its place: ``buffer_half[0] == h[0]`` turned into ``!=`` in the urgency of the capture unit's tile writer. ``memory-smoke`` passes with it, and so do ``tb-memory`` ``steady`` and ``flood`` (run by hand). The fault changes only when the last block of a half stops counting towards urgency, and no test loads the writers until a half's timer reaches two line periods, so none can see it. It is not shown to be equivalent.
      - Open. ``planted-faults`` fails and is listed as a known miss until a loaded writer test catches M18 or it is shown equivalent.
-   * - A CI run takes about 21 minutes.
-     - On a clean clone at 538804b ``.ci/run`` took 21 min 24 s with the whole-device synthesis and packing in a lane of its own (12 min 0 s), so a run is just over the 20 minutes it aims at and well inside its limit. The checks added or changed since, each timed alone on this machine, add a few seconds: ``camera-reset-phases`` in ``tb-memory`` 4.4 s, ``tb-memory-camera-first-cycle`` 1.3 s, the first-cycle raster cases 0.6 s over both seeds of ``tb-output``, and ``io-budget-selftest`` one case of about 0.1 s, while the changed ``tb-top`` scenarios take as long as before within 2 s (verification chapter, Results). A whole CI run was not repeated.
-     - Accepted until the design shrinks, which shortens the synthesis.
+   * - A CI run takes about 22 minutes.
+     - On a clean clone at bfda7a8 ``.ci/run`` took 22 min 26 s (1472d28: 22 min 5 s), with the whole-device synthesis and packing in a lane of their own (10 min 4 s). The main lane is the longer one now: ``tb-top`` (16 scenarios, 276 s with four jobs), ``geometry-rtl`` (236 s) and the unit tests. A run is two minutes over the 20 it aims at and well inside its limit.
+     - Accepted. The geometry harness and the short scenarios are the candidates for a shorter run.
    * - The I/O timing budget rests on assumed figures.
      - ``io-budget`` gives a positive margin on every interface at grades 8 and 7 with the figures marked assumed in the I/O timing budget chapter (section "Assumed figures"), among them the SDRAM tAC and the clock network delay of the camera ports. The smallest margin is the SDRAM read setup at grade 7, 0.369 ns. SPI reads miss the master's setup at 12.5 MHz, so SCK is limited to 10 MHz in the interface and control chapters and the clock and reset plan, which ``io-budget`` compares with the budget.
      - Assumption, to be replaced by the figures of the chosen parts and board.

@@ -15,16 +15,17 @@ Test command: `make test`
 
 `make test` runs the check list `tests/checks.tsv` and ends with a line
 `N passed, N failed`. The whole-device synthesis and packing run in a lane
-of their own beside the other checks. On a clean clone at 538804b with an
-empty HOME, `.ci/run` took 21 min 24 s (31 passed, 0 failed, 2 known misses),
-of which the synthesis and packing lane took 12 min 0 s. The list has since
-gained `tb-memory-camera-first-cycle` (about 2 s after the memory test build),
-and `planted-faults` has become a known miss; a whole CI run has not been
-repeated. A check listed as a known miss still runs and is reported; it does
-not fail the run. Other
-targets: `make lint`, `make model` (Murphi protocol models, outside CI),
-`make synth` and `make pack` (whole device), `make synth-hierarchy` (cells by
-unit) and `make -f tb/tb.mk tb-top-full` (full-size frames, about 48 minutes).
+of their own beside the other checks. On a clean clone at bfda7a8 with an
+empty HOME, `.ci/run` took 22 min 26 s (32 passed, 0 failed, 4 known misses:
+`planted-faults`, `tb-memory-camera-first-cycle`, `pack-limits` and
+`tb-top-memory-stall`), of which the synthesis and packing lane took
+10 min 4 s. A check listed as a known miss still runs and is reported; it does
+not fail the run. Other targets: `make lint`, `make model` (Murphi protocol
+models, outside CI), `make synth` and `make pack` (whole device),
+`make unit-area` (every unit packed alone against its area ceiling, about
+2 minutes), `make synth-hierarchy` (cells by unit) and
+`make -f tb/tb.mk tb-top-full` (the nine full-size scenarios, about 90 minutes
+on nine cores).
 
 ## Layout
 
@@ -52,14 +53,14 @@ Figures below name the commit and run that made them.
 
 | Requirement or target | State |
 |---|---|
-| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation with the table-and-multiplier geometry. The 16 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera with two-wire transfers and a LOCK loss, spliced outage, relinks at three camera frame phases, a reset of each domain alone with every port behind it checked, overlapping pixel-domain resets, writes during a pending commit) pass CI_FIGURE. The geometry unit equals the model at every sample of its 62 cases, including the directed points of R9, S1 and S2 (`geometry-rtl`), and the projection on 400,000 rays (`projection-rtl`). Full-size frames of the new geometry: FULL_NEW. |
+| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation with the table-and-multiplier geometry. The 16 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera with two-wire transfers and a LOCK loss, spliced outage, relinks at three camera frame phases, a reset of each domain alone with every port behind it checked, overlapping pixel-domain resets, writes during a pending commit) pass on a clean clone at bfda7a8 (CI run). The geometry unit equals the model at every sample of its 62 cases, including the directed points of R9, S1 and S2 (`geometry-rtl`), and the projection on 400,000 rays (`projection-rtl`). Full-size frames of the new geometry: FULL_NEW. |
 | Model coordinates within 1/16 source pixel of the double-precision mapping | Met: worst 0.0105 px over 9.0 million covered samples of 64 corner and 200 random calibrations (`geometry-model`, 4e81140), with 46% of the limit kept as margin. |
 | Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on all 23 full-size scenes at the RTL's sizing, driven by the bit-exact geometry (2eb2298, `runs/trace-sizing`): worst overfetch 0.999, 1,487 of 1,536 blocks, 0.653 of peak over a stripe period, no underrun. This relies on the SECOND_CAP clamp and the refill credit of the sizing chapter, which the trace model applies and the RTL does not have yet. |
 | Protocol models of frame rotation and the tile cache | Done: no error at 2.2 million states (frame rotation) and 17.8 million (tile cache with group stamps, e63abc5), twelve planted bugs caught (`runs/models-murphi`). |
 | Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made with the previous geometry (`runs/frame-full`): edge (d56ec8a), seam, panorama and dropped link (2d5d0ee), panorama again with the stripe-period window judged (47.7% of peak in active lines against 70%), and ground and capped seam views in both views with drifting cameras (c376a2a): every compared frame equals the model, no underrun. Relinks at three worst phases and outages of 5 and 34 ms from a line gap and mid-line pass at c376a2a, each camera gray within 0.90 frames and shown again within 1.60 frames of its first VSYNC with the link up (2.59 after a relink just after a VSYNC, inside the three-frame bound). |
 | Every unit timed alone a third above its clock (167 MHz for clk_mem) at grade 8 | Met by the memory side (179/171 MHz, c6ad182), register file and output timing (8c3659b), resampler (206/207 MHz, 11796cf), tile cache (177.34/181.42 MHz, e63abc5) and projection (217.39/208.25 MHz, 34d8eb2). Missed by the geometry unit as a whole (117.14/116.04 MHz, def5b6a, `runs/ooc-geometry`). |
 | Every unit within its area ceiling (sizing chapter, "Area budget") | Met by every unit but two (`make unit-area`, `runs/unit-area`): the geometry takes 29,888 logic cells, 17,735 flip-flops, 25 EBR and 43 multipliers against 11,000, 9,000, 8 and 44 (bfda7a8), and the tile cache 13,739 logic cells against 10,000. |
-| Whole design fits the LFE5U-85F (62,000 logic cells, 58,000 flip-flops, 204 EBR, 150 multipliers at grade 8) | Not met: packed at 8411ba1 (clean-clone CI run, `synth-pack`) the design takes 100,791 logic cells (120.5% of the device), 64,783 flip-flops, 224 of 208 EBR and 142 of 156 multipliers, against 115,859, 76,088, 244 and 144 at 1fc9b55, and `pack-limits` fails on the logic cells, flip-flops and EBR. The units alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers. |
+| Whole design fits the LFE5U-85F (62,000 logic cells, 58,000 flip-flops, 204 EBR, 150 multipliers at grade 8) | Not met: packed at bfda7a8 (clean-clone CI run, `synth-pack`) the design takes 102,262 logic cells (122% of the device), 65,073 flip-flops, 232 of 208 EBR and 142 of 156 multipliers, against 115,859, 76,088, 244 and 144 at 1fc9b55, and `pack-limits` fails on the logic cells, flip-flops and EBR. The units alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers. |
 | Place and route on grade 8, every clock met | Not started for the whole design, which does not fit. With the geometry and caches replaced by stubs, the rest of the device meets every clock on seed 1 (`runs/pnr-grade8-stubs`). |
 | Grade 7 at the same rates | Not started for the whole device. Alone at grade 7: tile cache 159.69/160.26 MHz (e63abc5), projection 186.95/183.15 MHz (34d8eb2), geometry unit 98.60/97.23 MHz (def5b6a), resampler 180/176 MHz. |
 | Design review findings | Each has a row in `doc/design_review.rst`, with the review of the resource revision (R13 to R17) and of the new geometry (G1 to G8). G3, G4 and G7 are not fixed. After the memory stall of R11 the output is back on time 2.12 lines after the release in view 0 and 0.45 in view 1 (def5b6a), against one line, so `tb-top-memory-stall` stays a known miss. |
