@@ -89,7 +89,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - M6 left the active rows when the frame rotation counters were removed, and M18 was drawn in its place: ``buffer_half[0] == h[0]`` turned into ``!=`` in the urgency of the capture unit's tile writer. ``memory-smoke`` passes with it, and so do ``tb-memory`` ``steady`` and ``flood`` (run by hand). The fault changes only when the last block of a half stops counting towards urgency, and no test loads the writers until a half's timer reaches two line periods, so none can see it. It is not shown to be equivalent.
      - Open. ``planted-faults`` fails and is listed as a known miss until a loaded writer test catches M18 or it is shown equivalent.
    * - A CI run takes about 22 minutes.
-     - On a clean clone at bfda7a8 ``.ci/run`` took 22 min 26 s (1472d28: 22 min 5 s), with the whole-device synthesis and packing in a lane of their own (10 min 4 s). The main lane is the longer one now: ``tb-top`` (16 scenarios, 276 s with four jobs), ``geometry-rtl`` (236 s) and the unit tests. A run is two minutes over the 20 it aims at and well inside its limit.
+     - On a clean clone at bfda7a8 ``.ci/run`` took 22 min 26 s (1472d28: 22 min 5 s), with the whole-device synthesis and packing in a lane of their own (10 min 4 s). The main lane is the longer one now: ``tb-top`` (16 scenarios, 276 s with four jobs), ``geometry-rtl`` (214 s) and the unit tests. A run is two minutes over the 20 it aims at and well inside its limit.
      - Accepted. The geometry harness and the short scenarios are the candidates for a shorter run.
    * - The I/O timing budget rests on assumed figures.
      - ``io-budget`` gives a positive margin on every interface at grades 8 and 7 with the figures marked assumed in the I/O timing budget chapter (section "Assumed figures"), among them the SDRAM tAC and the clock network delay of the camera ports. The smallest margin is the SDRAM read setup at grade 7, 0.369 ns. SPI reads miss the master's setup at 12.5 MHz, so SCK is limited to 10 MHz in the interface and control chapters and the clock and reset plan, which ``io-budget`` compares with the budget.
