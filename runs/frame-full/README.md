@@ -274,3 +274,52 @@ runs simulated 335 ms each in about 90 minutes on one core.
 
 Not run: these four scenarios with the new geometry, other phases of the cameras against each other, and
 outages between a fifth of a frame and 5 ms at full size.
+
+## Table-and-multiplier geometry at full size (8411ba1 and bfda7a8)
+
+The full-size scenarios were run again on the redesigned geometry, five side by side at 8411ba1:
+
+    make -k -j5 -f tb/tb.mk BUILD=build/full2 TB_MODEL_BUILD=build/full2_model tb-top-full_both_views \
+      tb-top-full_panorama tb-top-full_edge tb-top-full_dropped_link tb-top-full_memory_stall
+
+`full_both_views` and `full_dropped_link` passed. `full_panorama` and `full_edge` failed in view 0 only,
+with pixels substituted where the model had content:
+
+    view 0 frame 3 counters: underrun 11795, late skipped 34917, late discarded 0, substituted 30665, capped 0, gray 0; model substituted 30799, capped 0, gray 0
+    FAIL top full_edge: view 0 frame 2: first difference at pixel (1536,327), expected Y b2 C 9d, actual Y 10 C f0
+    view 0 frame 2: 2073600 pixels compared, 226773 differ, cameras dropped 0
+
+The 1080p geometry fell behind the raster and skipped pixels as late. Its issue credits came back only
+when a pixel left the 32-entry pixel queue and a sample the 64-entry output queue, while the front part
+takes about 47 cycles from the pixel loop to the queue and the projection 64, so by the credit loop the
+unit could issue at most about 0.8 pixels and 0.87 samples a cycle. The short configuration did not show
+it, because its 16-line FIFO lead hides a slow line. bfda7a8 deepens the queues to 64 and 128 (744 logic
+cells and 4 EBR more, `runs/unit-area`). `full_memory_stall` of the first run did not stall, because at
+40 ms the first frame with cameras had not begun and nothing was fetched; from bfda7a8 the hold starts at
+80 ms. The three were run again at bfda7a8:
+
+    make -k -j3 -f tb/tb.mk BUILD=build/full3 TB_MODEL_BUILD=build/full3_model tb-top-full_panorama \
+      tb-top-full_edge tb-top-full_memory_stall
+
+| Scenario | Commit | Frames compared | Differing pixels | Underrun, late skipped | Worst stripe period | Result |
+|---|---|---|---|---|---|---|
+| `full_both_views` | 8411ba1 | 4 + 4 | 0 | 0, 0 | 35.7% | pass |
+| `full_dropped_link` | 8411ba1 | 6 + 6 | 0 | 0, 0 | 36.2% | pass |
+| `full_panorama` | 8411ba1 | 4 + 4 | 92,684 | 32,040, 93,086 | | fail |
+| `full_edge` | 8411ba1 | 4 + 4 | 679,174 | 695,487, 2,320,532 | | fail |
+| `full_panorama` | bfda7a8 | 4 + 4 | 0 | 0, 0 | 47.8% | pass |
+| `full_edge` | bfda7a8 | 4 + 4 | 0 | 0, 0 | 42.3% | pass |
+| `full_memory_stall` | bfda7a8 | 4 + 4 | 0 outside the stall | 8,592 and 2,531, as substituted | 35.8% | pass |
+
+In `full_panorama` at bfda7a8 the 720p view capped 684 pixels at the channel budget's clamp of 500 second
+samples a line, with the RTL equal to the model. In `full_memory_stall` every refill request is held for
+150 us from 80 ms; the output is back on time 0.94 lines (27.8 us) after the release in view 0 and 0.51
+lines (22.6 us) in view 1, inside the one line of the specification, and the underrun counts equal the
+substituted pixels:
+
+    view 0 frame 2: memory held 150.0 us from 80000.0 us, 8592 pixels substituted, the last 0.94 lines (27.8 us) after the release
+    view 1 frame 2: memory held 150.0 us from 80000.0 us, 2531 pixels substituted, the last 0.51 lines (22.6 us) after the release
+
+Not run on the new geometry: `full_both_views` and `full_dropped_link` after the SECOND_CAP clamp and the
+deeper queues, and the relink, outage, ground and capped scenarios (run at c376a2a with the previous
+geometry). The edge case's refill burst reached 16.6% and the panorama's 22.1% against 52.0%.

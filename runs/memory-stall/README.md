@@ -63,3 +63,16 @@ The minimum of 19 cycles is a hit through the tag check and the data banks. The 
 sizing chapter (96 cycles for a miss that meets every delay once) lies inside the 99th percentile of
 view 0. These figures feed the derivation of LATE_MARGIN in the output chapter once the new geometry's
 own latency is measured.
+
+## After the fix
+
+The new geometry (bfda7a8) restarts at the line after the raster's line when the pixel at its head is
+late, and sends a sample whose deadline passes in its output queue without a fetch. With the same
+scenario the output is back on time 2.17 short lines after the release in view 0 and 0.45 in view 1
+(CI run at bfda7a8), against 23.71 and 4.27, still above the one line of the specification in view 0. A
+short line is 240 pixels (444 clk_mem cycles), and after a restart the setup engine forms the new line's
+start terms before its first pixel, which is a large part of a short line; this was not traced further.
+At full size the same 150 us hold (`full_memory_stall`, bfda7a8) is back on time 0.94 lines after the
+release in view 0 and 0.51 in view 1, with the underrun counts equal to the substituted pixels and every
+other pixel equal to the model (`runs/frame-full`). LATE_MARGIN is still the value chosen earlier and not
+derived from these latencies.
