@@ -69,7 +69,7 @@ First review
      - A line ends 600 cycles late. Blanking absorbs 148 and the next 244 pixels are late too, and because late pixels are still fetched the underrun lasts while memory is short.
      - risk
      - The raster position is carried into clk_mem as a Gray-coded count, and geometry substitutes without a fetch any pixel whose deadline has passed.
-     - The late case of ``geometry-rtl`` passes, with late pixels skipped before the fetch and counted. The producer faults of ``tb-output`` pass, with held and late pixels substituted and counted at the line FIFO. ``memory_stall_mid_frame`` (check ``tb-top-memory-stall``) holds every refill request in ``svm_core`` for 150 us mid-frame in the short configuration: the underrun counts equal the substituted pixels, late pixels are skipped and the next frames equal the model, but the output is back on time only 23.7 lines after the release in view 0 and 4.3 lines in view 1, against one line. It is a known miss.
+     - The late case of ``geometry-rtl`` passes, with late pixels skipped before the fetch and counted. The producer faults of ``tb-output`` pass, with held and late pixels substituted and counted at the line FIFO. ``memory_stall_mid_frame`` (check ``tb-top-memory-stall``) holds every refill request in ``svm_core`` for 150 us mid-frame in the short configuration: the underrun counts equal the substituted pixels, late pixels are skipped and the next frames equal the model, but the output is back on time only 23.7 lines after the release in view 0 and 4.3 lines in view 1, against one line. It is a known miss. A probed run found the cause (late pixels walked one a cycle, ``runs/memory-stall``), and the new geometry restarts at the raster's next line. At bfda7a8 the short stall is back on time 2.17 lines after the release in view 0 (a known miss) and the full-size ``full_memory_stall`` 0.94 lines in view 0 and 0.51 in view 1, within the one line of the output chapter.
    * - R12
      - A window that misses on a 2 by 2 group gets two blocks from each channel in step, and all 16 words collide on the same banks while SDR read data cannot be held.
      - risk
@@ -144,7 +144,7 @@ The first whole-device synthesis packed at 138% of the logic cells, so the geome
      - Each camera's panorama z row is m20 cos a + m21 sin a + m22 t, and cos a is not linear in the column, so ranking four cameras costs eight products a pixel and the projected camera's rows four more, beside the projection's. The plan had said that the pixel loop only adds.
      - risk
      - The plan says which views only add and names the phase form A cos(a - phi) as a cheaper ranking. The datapath chapter counts the products and their widths for each view type against the ceiling of 44 multipliers a unit.
-     - The multiplier count per view type in the datapath chapter, and the geometry unit synthesized alone within its ceiling (``make unit-area``).
+     - The multiplier count per view type in the datapath chapter, and the geometry unit synthesized alone within its ceiling (``make unit-area``). With the table-and-multiplier geometry the datapath chapter counts 26, 27 and 40 multipliers for perspective, ground and panorama views, the unit packs 43 MULT18X18D alone (``runs/unit-area``), and ``full_panorama`` at bfda7a8 shows full-size 1080p panorama frames at one projection a cycle with no underrun.
    * - R17
      - The finding computed 40 products for a separable bicubic filter on two components and concluded that 28 multipliers cannot serve the 1080p rate.
      - wrong

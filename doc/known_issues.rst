@@ -53,7 +53,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - One of the CORDIC projection's planted faults, a vectoring y path one bit narrower than derived, was not caught. The table-and-multiplier projection replaced the CORDICs, and its eleven planted faults are all caught (34d8eb2), two of them only by an RTL assertion and two by few rays (4 of 40,000 for the gain renormalization, 7 for the window rule).
      - Closed. The check passes and is listed as such.
    * - After a memory stall the output is not back on time within a line (design review R11).
-     - ``memory_stall_mid_frame`` holds every refill request for 150 us in the middle of a short frame. A probed run at 69fc591 found the cause (``runs/memory-stall``): geometry walked every missed pixel and sent it as late, one a cycle, and so gained only 0.46 pixels a cycle on the raster. The new geometry restarts at the line after the raster's line when the pixel at its head is late, and also sends a sample late without a fetch when its deadline passes in the output queue. The output is now back on time 2.12 short lines after the release in view 0 and 0.45 in view 1 (def5b6a), against 23.7 and 4.3 before and the one line of the specification. The rest has not been traced; a restart lands only at a line start, and the latency from the restart to the FIFO is a large part of a 240-pixel short line. FULL_STALL LATE_MARGIN is still the value chosen earlier (256 at full size, 32 in the short configuration) and is not derived from the measured latency.
+     - ``memory_stall_mid_frame`` holds every refill request for 150 us in the middle of a short frame. A probed run at 69fc591 found the cause (``runs/memory-stall``): geometry walked every missed pixel and sent it as late, one a cycle, and so gained only 0.46 pixels a cycle on the raster. The new geometry restarts at the line after the raster's line when the pixel at its head is late, and also sends a sample late without a fetch when its deadline passes in the output queue. The output is now back on time 2.17 short lines after the release in view 0 and 0.45 in view 1 (bfda7a8), against 23.7 and 4.3 before and the one line of the specification. The rest has not been traced; a restart lands only at a line start, and the latency from the restart to the FIFO is a large part of a 240-pixel short line. At full size the same hold is back on time 0.94 lines after the release in view 0 and 0.51 in view 1 (``full_memory_stall``, bfda7a8). LATE_MARGIN is still the value chosen earlier (256 at full size, 32 in the short configuration) and is not derived from the measured latency.
      - Open. The check ``tb-top-memory-stall`` is a known miss.
    * - Review findings G3, G4 and G7 are not fixed.
      - G3: a camera is ranked by angle whether or not its frame covers the ray, so with cameras pitched 60 degrees the nearest camera can miss the ray while the next covers it with no weight, and 83.6 of 360 degrees of a panorama horizon are substituted. G4: the ground view's minification bound can overstate the local minification up to ten times at grazing angles, so a camera is dropped well before 2:1. G7: the arc cosine is up to 0.0078 rad off within 3 degrees of a camera axis, which moves the cut and gives a share error up to 71.2/2048 there. Each fix is in ``doc/design_review.rst``.

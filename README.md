@@ -53,7 +53,7 @@ Figures below name the commit and run that made them.
 
 | Requirement or target | State |
 |---|---|
-| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation with the table-and-multiplier geometry. The 16 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera with two-wire transfers and a LOCK loss, spliced outage, relinks at three camera frame phases, a reset of each domain alone with every port behind it checked, overlapping pixel-domain resets, writes during a pending commit) pass on a clean clone at bfda7a8 (CI run). The geometry unit equals the model at every sample of its 62 cases, including the directed points of R9, S1 and S2 (`geometry-rtl`), and the projection on 400,000 rays (`projection-rtl`). Full-size frames of the new geometry: FULL_NEW. |
+| RTL frames equal the bit-exact model on synthetic fisheye scenes | Met in simulation with the table-and-multiplier geometry. The 16 short top-level scenarios (three view types, seam cap, drift limits, falling-edge camera, dropped and relinked camera with two-wire transfers and a LOCK loss, spliced outage, relinks at three camera frame phases, a reset of each domain alone with every port behind it checked, overlapping pixel-domain resets, writes during a pending commit) pass on a clean clone at bfda7a8 (CI run). The geometry unit equals the model at every sample of its 62 cases, including the directed points of R9, S1 and S2 (`geometry-rtl`), and the projection on 400,000 rays (`projection-rtl`). Full-size frames of the new geometry equal the model bit for bit in the panorama, edge and memory stall scenarios at bfda7a8 and the seam and dropped-link scenarios at 8411ba1 (`runs/frame-full`); the first panorama and edge runs found the geometry's queues too shallow for one sample a cycle, fixed in bfda7a8. |
 | Model coordinates within 1/16 source pixel of the double-precision mapping | Met: worst 0.0105 px over 9.0 million covered samples of 64 corner and 200 random calibrations (`geometry-model`, 4e81140), with 46% of the limit kept as margin. |
 | Trace model: 1080p overfetch at most 1.8, line footprint under three quarters of the cache, channels under 70% at every peak | Met on all 23 full-size scenes at the RTL's sizing, driven by the bit-exact geometry (2eb2298, `runs/trace-sizing`): worst overfetch 0.999, 1,487 of 1,536 blocks, 0.653 of peak over a stripe period, no underrun. This relies on the SECOND_CAP clamp and the refill credit of the sizing chapter, which the trace model applies and the RTL does not have yet. |
 | Protocol models of frame rotation and the tile cache | Done: no error at 2.2 million states (frame rotation) and 17.8 million (tile cache with group stamps, e63abc5), twelve planted bugs caught (`runs/models-murphi`). |
@@ -63,7 +63,7 @@ Figures below name the commit and run that made them.
 | Whole design fits the LFE5U-85F (62,000 logic cells, 58,000 flip-flops, 204 EBR, 150 multipliers at grade 8) | Not met: packed at bfda7a8 (clean-clone CI run, `synth-pack`) the design takes 102,262 logic cells (122% of the device), 65,073 flip-flops, 232 of 208 EBR and 142 of 156 multipliers, against 115,859, 76,088, 244 and 144 at 1fc9b55, and `pack-limits` fails on the logic cells, flip-flops and EBR. The units alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers. |
 | Place and route on grade 8, every clock met | Not started for the whole design, which does not fit. With the geometry and caches replaced by stubs, the rest of the device meets every clock on seed 1 (`runs/pnr-grade8-stubs`). |
 | Grade 7 at the same rates | Not started for the whole device. Alone at grade 7: tile cache 159.69/160.26 MHz (e63abc5), projection 186.95/183.15 MHz (34d8eb2), geometry unit 98.60/97.23 MHz (def5b6a), resampler 180/176 MHz. |
-| Design review findings | Each has a row in `doc/design_review.rst`, with the review of the resource revision (R13 to R17) and of the new geometry (G1 to G8). G3, G4 and G7 are not fixed. After the memory stall of R11 the output is back on time 2.12 lines after the release in view 0 and 0.45 in view 1 (def5b6a), against one line, so `tb-top-memory-stall` stays a known miss. |
+| Design review findings | Each has a row in `doc/design_review.rst`, with the review of the resource revision (R13 to R17) and of the new geometry (G1 to G8). G3, G4 and G7 are not fixed. After the memory stall of R11 the output is back on time 0.94 lines after the release at full size (`full_memory_stall`, bfda7a8), but 2.17 short lines in view 0 of the short configuration, so `tb-top-memory-stall` stays a known miss. |
 | Pins and banks | 227 ports on their balls and I/O standards, checked against the Trellis package data in CI. |
 | External interface timing budgets | Every margin positive at both grades with the assumed figures marked (`doc/io_timing.rst`), with one SPI clock limit of 10 MHz in every chapter. |
 | Planted faults caught by CI | Not met: the pin table and tile cache refill channel rows are caught, but M18 in the capture unit's writer urgency survives, so `planted-faults` is a known miss (`tests/mutants.tsv`). |
