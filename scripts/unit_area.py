@@ -5,13 +5,13 @@ import concurrent.futures
 import csv
 import hashlib
 import pathlib
-import re
 import subprocess
 import sys
 
 root = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(root / "scripts"))
 from budgets import INPUTS  # noqa: E402
+from pack_limits import parse  # noqa: E402
 
 resources = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
@@ -39,17 +39,7 @@ def parse_module(text):
 
 
 def utilisation(log):
-    if "Device utilisation:" not in log:
-        raise ValueError("no Device utilisation section")
-    used = {}
-    for line in log.split("Device utilisation:", 1)[1].splitlines()[1:]:
-        line = line.replace("Info:", "").strip()
-        if not line:
-            break
-        match = re.fullmatch(r"(\w+):\s+(\d+)/\s*(\d+)\s+\d+%", line)
-        if not match:
-            raise ValueError(f"unparsed utilisation line {line!r}")
-        used[match.group(1)] = int(match.group(2))
+    used = parse(log)
     for name in resources:
         if name not in used:
             raise ValueError(f"no {name} line")
