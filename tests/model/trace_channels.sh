@@ -24,25 +24,7 @@ scenes() {
   scenes | while read -r scene options; do echo "line-cap $scene $options --cap-clamp off --credit off"; done
 } > "$out/jobs.txt"
 
-cat > "$out/job.sh" <<JOB
-#!/bin/sh
-set_name=\$1
-scene=\$2
-shift 2
-"$trace" --samples "$samples" --name "\$scene" "\$@" --report "$out/reports/\$set_name-\$scene.txt" \
-  --csv "$out/\$set_name.part.\$scene.csv" > /dev/null 2> "$out/reports/\$set_name-\$scene.err"
-echo "\$set_name \$scene \$?" >> "$out/exit.txt"
-JOB
-chmod +x "$out/job.sh"
-xargs -P "$jobs" -L 1 "$out/job.sh" < "$out/jobs.txt"
-
-for set_name in design line-cap; do
-  first=$(ls "$out/$set_name".part.*.csv 2> /dev/null | head -n 1)
-  [ -n "$first" ] || continue
-  head -n 1 "$first" > "$out/$set_name.csv"
-  for part in "$out/$set_name".part.*.csv; do tail -n +2 "$part"; done | sort >> "$out/$set_name.csv"
-  rm -f "$out/$set_name".part.*.csv
-done
+sh tests/model/trace_jobs.sh "$out" "$trace" "$samples" "$jobs"
 
 expected=$(wc -l < "$out/jobs.txt")
 ran=$(wc -l < "$out/exit.txt")

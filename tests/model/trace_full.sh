@@ -43,27 +43,7 @@ sweep() {
   sweep plru-w16-q128-g16 --ways 16 --replacement plru --queue-depth 128 --stamp-group 16
 } > "$out/jobs.txt"
 
-# one job: SET SCENE OPTIONS...; exit 2 (cannot run) is kept for the summary
-cat > "$out/job.sh" <<JOB
-#!/bin/sh
-set_name=\$1
-scene=\$2
-shift 2
-"$trace" --samples "$samples" --name "\$scene" "\$@" --report "$out/reports/\$set_name-\$scene.txt" \
-  --csv "$out/\$set_name.part.\$scene.csv" > /dev/null 2> "$out/reports/\$set_name-\$scene.err"
-echo "\$set_name \$scene \$?" >> "$out/exit.txt"
-JOB
-chmod +x "$out/job.sh"
-xargs -P "$jobs" -L 1 "$out/job.sh" < "$out/jobs.txt"
-
-# gather each set into one table
-for set_file in $(cut -d' ' -f1 "$out/jobs.txt" | sort -u); do
-  first=$(ls "$out/$set_file".part.*.csv 2> /dev/null | head -n 1)
-  [ -n "$first" ] || continue
-  head -n 1 "$first" > "$out/$set_file.csv"
-  for part in "$out/$set_file".part.*.csv; do tail -n +2 "$part"; done | sort >> "$out/$set_file.csv"
-  rm -f "$out/$set_file".part.*.csv
-done
+sh tests/model/trace_jobs.sh "$out" "$trace" "$samples" "$jobs"
 
 expected=$(wc -l < "$out/jobs.txt")
 ran=$(wc -l < "$out/exit.txt")
