@@ -35,7 +35,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), 159.69 and 160.26 MHz in the tile cache (e63abc5) and 98.60 and 97.23 MHz in the geometry unit (def5b6a). The resampler (180.15 and 176.15 MHz, 11796cf) and the projection (186.95 and 183.15 MHz, 34d8eb2) meet grade 7. The whole device has not been started on it.
      - Open. Grade 7 follows the grade 8 closure.
    * - The refill credit is specified but not built.
-     - The panorama at 60 degrees pitch with a 0.30 rad band touched 1,610 blocks a line against the 1,536 allowed and underran at every cache setting of the trace sizing run (11796cf). The sizing chapter clamps SECOND_CAP at 800 (1080p) and 500 (720p) and adds a refill credit per channel. With both in the trace model the scene touches at most 1,487 blocks a line, nothing underruns and both channels stay under 70% in every stripe period of active lines, and so do the stand-in scenes at the widest band (2eb2298, ``runs/trace-sizing``). The clamp is now in the bit-exact model and the geometry RTL (``geometry-model`` checks it and fails without it). The credit is not built: it needs a counter per channel beside the port arbiter, fed by the refill requests of both caches, a wait at the tag check, and an input to geometry that stops second samples while the credit is low, counted in VIEW_CAPPED. The short configuration's lines are narrower than the clamp, so only full-size runs exercise the clamp in the RTL.
+     - The panorama at 60 degrees pitch with a 0.30 rad band touched 1,610 blocks a line against the 1,536 allowed and underran at every cache setting of the trace sizing run (11796cf). The sizing chapter clamps SECOND_CAP at 800 (1080p) and 500 (720p) and adds a refill credit per channel. With both in the trace model the scene touches at most 1,487 blocks a line, nothing underruns and both channels stay under 70% in every stripe period of active lines, and so do the stand-in scenes at the widest band (2eb2298, ``runs/trace-sizing``). The clamp is now in the bit-exact model and the geometry RTL (``geometry-model`` checks it and fails without it). The credit is not built: it needs a counter per channel beside the port arbiter, fed by the refill requests of both caches, a wait at the tag check, and an input to geometry that stops second samples while the credit is low, counted in VIEW_CAPPED. The short configuration's lines are narrower than the clamp, so only full-size runs exercise the clamp in the RTL. Since the bit-exact model applies the clamp itself, the trace model's ``--cap-clamp off`` no longer lifts it in runs driven by that geometry, so the line-cap rows of ``trace-channels`` keep the clamp and drop only the credit; the record in ``runs/trace-sizing`` predates this.
      - Open. The full-size scenarios are run again once the credit is built.
    * - The refill credit drops second samples where the channels are far from their budget.
      - The credit is 64 blocks deep, so a short run of misses, for example where a seam enters another camera, takes it below the reserve of 32 blocks. In the trace sweep at the chosen sizing (70e0460) light scenes lose some second samples, for example the case generator's seam scene (channel peak 0.36). A deeper credit lets bursts through only with a lower rate, because rate times a stripe period plus depth is held to the budget. The dropped pixels depend on refill timing, so the bit-exact model cannot predict them from the registers alone.
