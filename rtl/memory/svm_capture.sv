@@ -287,11 +287,45 @@ module svm_capture #(
   logic       overflow_sync;
   logic [1:0] done_sync;
 
+  logic       alive_resolved;
+  logic [4:0] events_resolved;
+
   svm_memory_synchronizer #(.WIDTH(6)) mem_synchronizer (
     .clk(clk_mem),
     .in({alive, vsync_toggle, line_toggle, overflow_toggle, done_toggle}),
-    .out({alive_sync, vsync_sync, line_sync, overflow_sync, done_sync})
+    .out({alive_resolved, events_resolved})
   );
+
+`ifndef SYNTHESIS
+  // crossing skew for the testbench: +capture_alive_delay=N and +capture_event_delay=N
+  // hold the run-state bit or every event bit N more clk_mem cycles (0 to 3)
+  int alive_delay;
+  int event_delay;
+
+  initial begin
+    if (!$value$plusargs("capture_alive_delay=%d", alive_delay))
+      alive_delay = 0;
+    if (!$value$plusargs("capture_event_delay=%d", event_delay))
+      event_delay = 0;
+    if (alive_delay < 0 || alive_delay > 3 || event_delay < 0 || event_delay > 3)
+      $fatal(1, "capture crossing delay out of range (0 to 3)");
+  end
+
+  logic [2:0]      alive_history;
+  logic [2:0][4:0] events_history;
+
+  always_ff @(posedge clk_mem) begin
+    alive_history <= {alive_history[1:0], alive_resolved};
+    events_history <= {events_history[1:0], events_resolved};
+  end
+
+  assign alive_sync = alive_delay == 0 ? alive_resolved : alive_history[alive_delay - 1];
+  assign {vsync_sync, line_sync, overflow_sync, done_sync} =
+    event_delay == 0 ? events_resolved : events_history[event_delay - 1];
+`else
+  assign alive_sync = alive_resolved;
+  assign {vsync_sync, line_sync, overflow_sync, done_sync} = events_resolved;
+`endif
 
   typedef enum logic [1:0] {MEM_WAIT_LOW, MEM_WAIT_HIGH, MEM_RUN} mem_state_t;
 
