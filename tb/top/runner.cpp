@@ -414,6 +414,7 @@ int main(int argc, char** argv)
     }
 
     auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
     auto core = std::make_unique<Vsvm_core>(context.get());
     Vsvm_core& top = *core;
 
