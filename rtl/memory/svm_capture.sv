@@ -3,7 +3,7 @@ module svm_capture #(
   parameter int CAMERA_WIDTH = 1280,
   parameter int CAMERA_HEIGHT = 800,
   parameter int LINE_PERIOD_NOMINAL = 5000,
-  parameter int DRIFT_PPM = 100,
+  parameter int FRAME_PERIOD_NOMINAL = 4166667,
   parameter int GUARD_CYCLES = 16
 ) (
   input  logic                 cam_pclk,
@@ -20,6 +20,7 @@ module svm_capture #(
   input  logic                 clk_mem,
   input  logic                 reset,
   output logic                 vsync_event,
+  output logic                 vsync_untimed,
   input  logic                 link_up,
   input  logic                 link_event,
 
@@ -49,11 +50,10 @@ module svm_capture #(
   localparam int BYTE_COUNT_BITS = $clog2(LINE_BYTES + 2);
   localparam int LINE_BITS = $clog2(CAMERA_HEIGHT + 1);
 
-  localparam longint BODY_CYCLES = (longint'(CAMERA_HEIGHT) - 1) * longint'(LINE_PERIOD_NOMINAL);
-  localparam longint BODY_TOLERANCE = BODY_CYCLES * longint'(DRIFT_PPM) / 1000000 + longint'(GUARD_CYCLES);
-  localparam longint BODY_MIN = BODY_CYCLES - BODY_TOLERANCE;
-  localparam longint BODY_MAX = BODY_CYCLES + BODY_TOLERANCE;
-  localparam int BODY_BITS = $clog2(BODY_MAX + 2);
+  // the line timer holds more than twice the longest line that fits a frame
+  localparam int INTERVAL_BITS = $clog2(FRAME_PERIOD_NOMINAL / (CAMERA_HEIGHT - 1)) + 1;
+  localparam int LOW_CYCLES = 16;
+  localparam int RETRY_CYCLES = 256;
   localparam int STRIPE_PERIOD = 4 * LINE_PERIOD_NOMINAL;
   localparam int URGENT_CYCLES = STRIPE_PERIOD / 2;
   localparam int AGE_BITS = $clog2(STRIPE_PERIOD + 2);
@@ -122,46 +122,76 @@ module svm_capture #(
   // handshake with clk_mem after a reset of either side
   typedef enum logic [1:0] {CAM_WAIT_LOW, CAM_WAIT_HIGH, CAM_RUN} cam_state_t;
 
-  cam_state_t cam_state;
-  logic [2:0] low_count;
-  logic       alive;
+  cam_state_t                       cam_state;
+  logic [$clog2(RETRY_CYCLES)-1:0]  wait_count;
+  logic                             alive;
+  logic [1:0]                       done_toggle = '0;
 
+  // a clk_mem reset can end an ack pulse before this side has seen it, and clk_mem then
+  // waits for alive to fall. The low phase is repeated while ack stays low to end that wait
   always_ff @(posedge cam_pclk)
     if (cam_reset) begin
       cam_state <= CAM_WAIT_LOW;
-      low_count <= '0;
+      alive <= 1'b0;
+      wait_count <= '0;
     end else
       case (cam_state)
-        CAM_WAIT_LOW: begin
-          if (low_count != 3'd7)
-            low_count <= low_count + 3'd1;
-          else if (!ack_sync)
-            cam_state <= CAM_WAIT_HIGH;
-        end
-        CAM_WAIT_HIGH:
+        CAM_WAIT_LOW:
           if (ack_sync)
+            wait_count <= '0;
+          else if (wait_count != ($clog2(RETRY_CYCLES))'(LOW_CYCLES - 1))
+            wait_count <= wait_count + 1'b1;
+          else begin
+            cam_state <= CAM_WAIT_HIGH;
+            alive <= 1'b1;
+            wait_count <= '0;
+          end
+        CAM_WAIT_HIGH:
+          if (ack_sync && release_sync == done_toggle)
             cam_state <= CAM_RUN;
+          else if (!ack_sync && wait_count == ($clog2(RETRY_CYCLES))'(RETRY_CYCLES - 1)) begin
+            cam_state <= CAM_WAIT_LOW;
+            alive <= 1'b0;
+            wait_count <= '0;
+          end else if (!ack_sync)
+            wait_count <= wait_count + 1'b1;
         default:
           if (!ack_sync) begin
             cam_state <= CAM_WAIT_LOW;
-            low_count <= '0;
+            alive <= 1'b0;
+            wait_count <= '0;
           end
       endcase
-
-  assign alive = cam_state != CAM_WAIT_LOW;
 
   wire running = cam_state == CAM_RUN;
   wire vsync_start = vsync_q && !vsync_prev;
   wire line_begin = hsync_q && !hsync_prev;
+  wire config_steady = config_sync == config_last;
+  wire polarity_change = vsync_start && config_steady && config_sync[2] != config_active[2];
 
-  // frame and line state
-  logic                       vsync_toggle;
-  logic                       line_toggle;
-  logic                       overflow_toggle;
-  logic [1:0]                 done_toggle;
+  // a VSYNC before the handshake has completed starts its frame once it has, unless a
+  // line begins first
+  logic vsync_held;
+
+  always_ff @(posedge cam_pclk)
+    if (cam_reset || running)
+      vsync_held <= 1'b0;
+    else if (vsync_start)
+      vsync_held <= 1'b1;
+    else if (line_begin)
+      vsync_held <= 1'b0;
+
+  wire frame_begin = vsync_start || vsync_held;
+
+  // frame and line state, the toggles and what clk_mem reads with them from their
+  // power-up values
+  logic                       vsync_toggle = 1'b0;
+  logic                       line_toggle = 1'b0;
+  logic                       overflow_toggle = 1'b0;
   descriptor_t [1:0]          descriptor;
-  logic [1:0]                 frame_tag;
-  logic                       frame_enabled;
+  logic [1:0]                 frame_tag = '0;
+  logic                       frame_enabled = 1'b0;
+  logic                       frame_untimed = 1'b0;
   logic                       capturing;
   logic                       in_line;
   logic                       frame_clean;
@@ -176,16 +206,16 @@ module svm_capture #(
   wire line_fits = byte_count == BYTE_COUNT_BITS'(LINE_BYTES);
   wire [1:0] line_in_stripe = line_index[1:0];
   wire half_free = done_toggle[half] == release_sync[half];
-  wire line_accept = running && !vsync_start && capturing && line_begin
+  wire line_accept = running && !frame_begin && capturing && line_begin
                      && line_index < LINE_BITS'(CAMERA_HEIGHT)
                      && !(line_in_stripe == 2'd0 && !half_free);
   wire taking = (in_line || line_accept) && hsync_q;
   wire [BYTE_COUNT_BITS-1:0] byte_index = line_accept ? '0 : byte_count;
 
+  // the setting is taken in reset as well, so that the first VSYNC after a reset is
+  // sampled on the selected edge and with the selected polarity
   always_ff @(posedge cam_pclk)
-    if (cam_reset)
-      config_active <= '0;
-    else if (vsync_start && config_sync == config_last)
+    if ((cam_reset || vsync_start) && config_steady)
       config_active <= config_sync[2:0];
 
   always_ff @(posedge cam_pclk)
@@ -194,23 +224,21 @@ module svm_capture #(
   always_ff @(posedge cam_pclk) begin
     ram_write <= 1'b0;
 
+    // the event toggles are never cleared, because a clear that reached clk_mem while it
+    // still follows them would read as an event. clk_mem takes their values as its own
+    // when the handshake completes
     if (cam_reset || !running) begin
-      vsync_toggle <= 1'b0;
-      line_toggle <= 1'b0;
-      overflow_toggle <= 1'b0;
-      done_toggle <= '0;
-      frame_tag <= '0;
-      frame_enabled <= 1'b0;
       capturing <= 1'b0;
       in_line <= 1'b0;
       frame_clean <= 1'b0;
       half <= 1'b0;
       line_index <= '0;
       byte_count <= '0;
-    end else if (vsync_start) begin
+    end else if (frame_begin) begin
       vsync_toggle <= !vsync_toggle;
       frame_tag <= frame_tag + 2'd1;
       frame_enabled <= config_sync[3];
+      frame_untimed <= vsync_held || polarity_change;
       capturing <= config_sync[3];
       in_line <= 1'b0;
       frame_clean <= 1'b1;
@@ -338,10 +366,11 @@ module svm_capture #(
   logic       writer_busy;
 
   logic mem_running;
-  wire [1:0] arrival_now = mem_running && alive_sync ? done_sync ^ done_seen : 2'b00;
+  wire [1:0] arrival_now = mem_running ? done_sync ^ done_seen : 2'b00;
   logic [1:0] arrival;
   logic line_event;
-  wire overflow_event = mem_running && alive_sync && (overflow_sync != overflow_seen);
+  wire overflow_event = mem_running && (overflow_sync != overflow_seen);
+  wire restart = mem_state == MEM_WAIT_HIGH && alive_sync && half_ready == 2'b00 && !writer_busy;
   assign ack = mem_running;
 
   // the camera can drop and raise alive while clk_mem is still in reset, so the low phase
@@ -358,10 +387,10 @@ module svm_capture #(
         MEM_WAIT_LOW:
           if (!alive_sync)
             mem_state <= MEM_WAIT_HIGH;
-        // the release toggles are cleared a cycle before ack rises, so the camera never
-        // runs with a stale release
+        // the release toggles are set equal to the stripe toggles as ack rises, and the
+        // camera runs only once it sees both
         MEM_WAIT_HIGH:
-          if (alive_sync && half_ready == 2'b00 && !writer_busy && release_toggle == 2'b00) begin
+          if (restart) begin
             mem_state <= MEM_RUN;
             mem_running <= 1'b1;
           end
@@ -372,27 +401,23 @@ module svm_capture #(
           end
       endcase
 
-  always_ff @(posedge clk_mem)
-    if (reset || !mem_running) begin
-      vsync_seen <= 1'b0;
-      line_seen <= 1'b0;
-      overflow_seen <= 1'b0;
-      done_seen <= '0;
-    end else begin
-      vsync_seen <= vsync_sync;
-      line_seen <= line_sync;
-      overflow_seen <= overflow_sync;
-      done_seen <= done_sync;
-    end
+  // the toggles change only while both sides run, so the values seen when ack rises are
+  // the reference for the events that follow
+  always_ff @(posedge clk_mem) begin
+    vsync_seen <= vsync_sync;
+    line_seen <= line_sync;
+    overflow_seen <= overflow_sync;
+    done_seen <= done_sync;
+  end
 
-  assign vsync_event = mem_running && alive_sync && (vsync_sync != vsync_seen);
+  assign vsync_event = mem_running && (vsync_sync != vsync_seen);
 
   // line starts are counted one cycle after the edge, which shifts every line alike
   always_ff @(posedge clk_mem)
     if (reset)
       line_event <= 1'b0;
     else
-      line_event <= mem_running && alive_sync && (line_sync != line_seen);
+      line_event <= mem_running && (line_sync != line_seen);
 
   // frame checks
   logic                   vsync_event_q;
@@ -401,8 +426,10 @@ module svm_capture #(
   svm_pkg::slot_t                  active_slot;
   svm_pkg::block_index_t           next_row;
   logic [LINE_BITS-1:0]   line_count;
-  logic [BODY_BITS-1:0]   body_timer;
-  logic                   body_ok;
+  logic [INTERVAL_BITS-1:0] line_timer;
+  logic [INTERVAL_BITS:0]   interval_low;
+  logic [INTERVAL_BITS:0]   interval_high;
+  logic                     interval_bad;
   logic [1:0]             write_flag;
   svm_pkg::slot_t [1:0]            write_slot;
   logic [1:0]             write_last;
@@ -417,9 +444,9 @@ module svm_capture #(
   logic        arrived_fits_new;
   logic        arrived_fits_held;
   logic        lines_first;
+  logic        lines_second;
   logic        lines_last;
   logic        lines_done;
-  logic        body_in_window;
   logic        invalidate;
   logic        start_now;
   logic        open_now;
@@ -427,7 +454,7 @@ module svm_capture #(
 
   wire any_arrival = |arrival;
   wire arrived_belongs = frame_active && (frame_started ? arrived_fits_new : arrived_fits_held);
-  wire arrived_completes = arrived_belongs && arrived_last && lines_done && body_ok && frame_granted;
+  wire arrived_completes = arrived_belongs && arrived_last && lines_done && frame_granted;
   wire line_counted = line_event && frame_active;
 
   // tag and row are checked as the descriptor is taken, for both outcomes of a start in
@@ -462,27 +489,43 @@ module svm_capture #(
           else $error("registered descriptor check differs");
       // a frame is never active when the delayed VSYNC event of an open arrives
       assert (!vsync_event_q) else $error("frame active at an open");
-      assert (lines_first == (line_count == '0) && lines_last == (line_count == LINE_BITS'(CAMERA_HEIGHT - 1))
+      assert (lines_first == (line_count == '0) && lines_second == (line_count == LINE_BITS'(1))
+              && lines_last == (line_count == LINE_BITS'(CAMERA_HEIGHT - 1))
               && lines_done == (line_count == LINE_BITS'(CAMERA_HEIGHT)))
         else $error("registered line count check differs");
-      assert (body_in_window == (body_timer >= BODY_BITS'(BODY_MIN) && body_timer <= BODY_BITS'(BODY_MAX)))
-        else $error("registered body window differs");
     end
 `endif
 
-  // line count and body timer compares, registered from their next values
-  always_ff @(posedge clk_mem) begin
+  // line count compares, registered from their next values
+  always_ff @(posedge clk_mem)
     if (start_now) begin
       lines_first <= 1'b1;
+      lines_second <= 1'b0;
       lines_last <= CAMERA_HEIGHT == 1;
       lines_done <= 1'b0;
     end else if (line_counted) begin
       lines_first <= line_count == '1;
+      lines_second <= lines_first;
       lines_last <= line_count == LINE_BITS'(CAMERA_HEIGHT - 2);
       lines_done <= lines_last;
     end
-    body_in_window <= !(line_counted && lines_first) && body_timer != '1
-                      && body_timer >= BODY_BITS'(BODY_MIN - 1) && body_timer <= BODY_BITS'(BODY_MAX - 1);
+
+  // line timing: every interval between two line starts of a frame must match its first
+  // interval within GUARD_CYCLES. A first interval that fills the timer is never valid
+  always_ff @(posedge clk_mem) begin
+    interval_bad <= 1'b0;
+    if (line_timer != '1)
+      line_timer <= line_timer + 1'b1;
+
+    if (line_counted) begin
+      line_timer <= '0;
+      if (lines_second) begin
+        interval_low <= {1'b0, line_timer} - (INTERVAL_BITS + 1)'(GUARD_CYCLES);
+        interval_high <= {1'b0, line_timer} + (INTERVAL_BITS + 1)'(GUARD_CYCLES);
+        interval_bad <= line_timer == '1;
+      end else if (!lines_first)
+        interval_bad <= {1'b0, line_timer} < interval_low || {1'b0, line_timer} > interval_high;
+    end
   end
 
   // a start that finds no free slot waits for one (the drain after a frame boundary) and
@@ -495,11 +538,12 @@ module svm_capture #(
         invalidate = 1'b1;
       if (any_arrival && !arrived_completes && !(arrived_belongs && !arrived_last))
         invalidate = 1'b1;
-      if (line_event && lines_last && !body_in_window)
+      if (interval_bad)
         invalidate = 1'b1;
     end
 
     start_now = vsync_event_q && mem_running && frame_enabled && link_up;
+    vsync_untimed = vsync_event_q && frame_untimed;
     open_now = start_now && free_available;
     late_grant = frame_active && !frame_granted && free_available;
   end
@@ -520,16 +564,8 @@ module svm_capture #(
       write_waiting <= '0;
       vsync_event_q <= 1'b0;
     end else begin
-      if (body_timer != '1)
-        body_timer <= body_timer + 1'b1;
-
-      if (line_counted) begin
+      if (line_counted)
         line_count <= line_count + 1'b1;
-        if (lines_first)
-          body_timer <= '0;
-        if (lines_last)
-          body_ok <= body_in_window;
-      end
 
       // halves held for a grant take the granted slot, or are released unwritten when
       // their frame ends without one
@@ -577,7 +613,6 @@ module svm_capture #(
         active_slot <= free_slot;
         next_row <= '0;
         line_count <= '0;
-        body_ok <= 1'b0;
       end
     end
   end
@@ -646,8 +681,8 @@ module svm_capture #(
             block_channel_now <= descriptor[read_half].row[0];
             writer_state <= write_flag[read_half] ? WRITER_WAIT : WRITER_RELEASE;
           end
-          else if (!mem_running && mem_state != MEM_WAIT_LOW && half_ready == 2'b00)
-            release_toggle_q <= '0;
+          else if (restart)
+            release_toggle_q <= done_seen;
 
         WRITER_WAIT:
           if (buffer_empty[block_channel_now] && !filling[block_channel_now]) begin

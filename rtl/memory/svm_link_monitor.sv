@@ -1,5 +1,6 @@
 module svm_link_monitor #(
   parameter int FRAME_PERIOD_NOMINAL = 4166667,
+  parameter int CAMERA_HEIGHT = 800,
   parameter int DRIFT_PPM = 100,
   parameter int GUARD_CYCLES = 16,
   parameter int ACTIVITY_TIMEOUT = 64
@@ -9,15 +10,21 @@ module svm_link_monitor #(
   input  logic        cam_activity,
   input  logic        cam_lock,
   input  logic        vsync_event,
+  input  logic        vsync_untimed,
   output logic        link_up,
   output logic        link_event,
   output logic [31:0] period
 );
 
-  localparam longint FRAME_TOLERANCE = longint'(FRAME_PERIOD_NOMINAL) * longint'(DRIFT_PPM) / 1000000
-                                       + longint'(GUARD_CYCLES);
+  // a camera frame of whole lines is off the nominal period by up to half a line, and a
+  // line is at most a frame over CAMERA_HEIGHT
+  localparam longint DRIFT_CYCLES = (longint'(FRAME_PERIOD_NOMINAL) * longint'(DRIFT_PPM) + 999999) / 1000000;
+  localparam longint ROUNDING_CYCLES = (longint'(FRAME_PERIOD_NOMINAL) + 2 * longint'(CAMERA_HEIGHT) - 1)
+                                       / (2 * longint'(CAMERA_HEIGHT));
+  localparam longint FRAME_TOLERANCE = DRIFT_CYCLES + ROUNDING_CYCLES + longint'(GUARD_CYCLES);
   localparam longint PERIOD_MIN = longint'(FRAME_PERIOD_NOMINAL) - FRAME_TOLERANCE;
   localparam longint PERIOD_MAX = longint'(FRAME_PERIOD_NOMINAL) + FRAME_TOLERANCE;
+  localparam longint UNTIMED_MAX = 2 * PERIOD_MAX;
   localparam int ACTIVITY_BITS = $clog2(ACTIVITY_TIMEOUT + 1);
 
   logic activity_sync;
@@ -47,17 +54,22 @@ module svm_link_monitor #(
         quiet_cycles <= quiet_cycles + 1'b1;
     end
 
-  // frame period
+  // frame period. The interval after a VSYNC that applied a new polarity, or that waited
+  // for the capture handshake, is not a camera period and is not judged
   logic [31:0] period_timer;
   logic        period_valid;
+  logic        period_skip;
 
   wire period_in_window = period_timer >= 32'(PERIOD_MIN) && period_timer <= 32'(PERIOD_MAX);
+  wire period_judged = period_valid && !period_skip;
+  wire period_late = period_skip ? period_timer > 32'(UNTIMED_MAX) : period_timer > 32'(PERIOD_MAX);
   wire healthy = lock_sync && clock_active;
 
   always_ff @(posedge clk_mem)
     if (reset) begin
       period_timer <= '0;
       period_valid <= 1'b0;
+      period_skip <= 1'b0;
       period <= '0;
     end else begin
       if (period_timer != '1)
@@ -67,9 +79,12 @@ module svm_link_monitor #(
       if (vsync_event) begin
         period_timer <= '0;
         period_valid <= clock_active;
-        if (period_valid && clock_active)
+        period_skip <= 1'b0;
+        if (period_judged && clock_active)
           period <= period_timer;
       end
+      if (vsync_untimed)
+        period_skip <= 1'b1;
     end
 
   // link state
@@ -80,14 +95,20 @@ module svm_link_monitor #(
     end else begin
       link_event <= 1'b0;
       if (link_up) begin
-        if (!healthy
-            || (vsync_event && !period_in_window)
-            || period_timer > 32'(PERIOD_MAX)) begin
+        if (!healthy || (vsync_event && period_judged && !period_in_window) || period_late) begin
           link_up <= 1'b0;
           link_event <= 1'b1;
         end
       end else if (vsync_event && healthy)
         link_up <= 1'b1;
     end
+
+`ifndef SYNTHESIS
+  // the link comes up only at a VSYNC seen with the clock active, so a period is measured
+  // whenever it is up
+  always_ff @(posedge clk_mem)
+    if (!reset && link_up)
+      assert (period_valid) else $error("link up without a measured period");
+`endif
 
 endmodule

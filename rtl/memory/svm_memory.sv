@@ -68,6 +68,7 @@ module svm_memory #(
 
   logic [3:0]                         cam_activity;
   logic [3:0]                         vsync_event;
+  logic [3:0]                         vsync_untimed;
   logic [3:0]                         link_event;
   svm_pkg::slot_t [3:0]               free_slot;
   logic [3:0]                         free_available;
@@ -90,7 +91,7 @@ module svm_memory #(
       .CAMERA_WIDTH(CAMERA_WIDTH),
       .CAMERA_HEIGHT(CAMERA_HEIGHT),
       .LINE_PERIOD_NOMINAL(LINE_PERIOD_NOMINAL),
-      .DRIFT_PPM(DRIFT_PPM),
+      .FRAME_PERIOD_NOMINAL(FRAME_PERIOD_NOMINAL),
       .GUARD_CYCLES(GUARD_CYCLES)
     ) capture (
       .cam_pclk(cam_pclk[c]),
@@ -106,6 +107,7 @@ module svm_memory #(
       .clk_mem(clk_mem),
       .reset(reset),
       .vsync_event(vsync_event[c]),
+      .vsync_untimed(vsync_untimed[c]),
       .link_up(link_up[c]),
       .link_event(link_event[c]),
       .free_slot(free_slot[c]),
@@ -126,6 +128,7 @@ module svm_memory #(
 
     svm_link_monitor #(
       .FRAME_PERIOD_NOMINAL(FRAME_PERIOD_NOMINAL),
+      .CAMERA_HEIGHT(CAMERA_HEIGHT),
       .DRIFT_PPM(DRIFT_PPM),
       .GUARD_CYCLES(GUARD_CYCLES)
     ) link_monitor (
@@ -134,6 +137,7 @@ module svm_memory #(
       .cam_activity(cam_activity[c]),
       .cam_lock(cam_lock[c]),
       .vsync_event(vsync_event[c]),
+      .vsync_untimed(vsync_untimed[c]),
       .link_up(link_up[c]),
       .link_event(link_event[c]),
       .period(cam_period[c])
