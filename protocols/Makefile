@@ -6,13 +6,14 @@ RUMUR_FLAGS = --colour off --deadlock-detection stuttering
 CC = cc
 MODEL_CFLAGS = -O2 -mcx16
 
-MODELS = frame_rotation tile_cache
+MODELS = frame_rotation tile_cache capture_handshake
 
 # planted bugs, each an edit of one model and the report that must follow
 SELFTESTS = release_before_drain relock_releases_lock grant_ignores_release \
             fresh_limit_nominal fresh_limit_late read_start_ignores_failure \
             replace_pinned_way flush_with_queued_samples present_on_first_word \
-            miss_request_dropped pin_skips_issue_group pin_when_empty
+            miss_request_dropped pin_skips_issue_group pin_when_empty \
+            toggles_cleared low_phase_once short_low_phase
 
 release_before_drain.model = frame_rotation
 release_before_drain.edit = s/RELEASE_AFTER_DRAIN: true/RELEASE_AFTER_DRAIN: false/
@@ -63,6 +64,20 @@ pin_when_empty.edit = s/UNPIN_WHEN_EMPTY: true/UNPIN_WHEN_EMPTY: false/
 pin_when_empty.expect = deadlock
 # one thread had found no deadlock after 8 million states and 1,358 s, two threads find one
 pin_when_empty.threads = 2
+
+toggles_cleared.model = capture_handshake
+toggles_cleared.edit = s/TOGGLES_KEPT: true/TOGGLES_KEPT: false/
+toggles_cleared.expect = clk_mem takes an event that the camera never sent
+
+# one reset is enough to cut an ack pulse short, and one thread needs 1,960 s for it
+low_phase_once.model = capture_handshake
+low_phase_once.edit = s/LOW_PHASE_REPEATED: true/LOW_PHASE_REPEATED: false/;s/RESETS: 2;/RESETS: 1;/
+low_phase_once.expect = handshake does not complete after the last reset
+low_phase_once.threads = 4
+
+short_low_phase.model = capture_handshake
+short_low_phase.edit = s/LOW_CYCLES: 6;/LOW_CYCLES: 3;/
+short_low_phase.expect = clk_mem writes a half that the camera owns|camera fills a half that clk_mem holds
 
 .PHONY: all check selftest clean
 .SECONDARY:
