@@ -208,13 +208,19 @@ or sees a stable bus.
 Crossing             From / to               Synchronizer                          Bound
 ==================== ======================= ===================================== ==============================================
 stripe data          cam_pclk n / clk_mem    dual-clock stripe RAM (10 EBR)        data written one stripe before it is read
-stripe complete      cam_pclk n / clk_mem    toggle per stripe, two flops          seen in 2 to 3 cycles, deadline one stripe
-                                                                                   period (at least 142 us)
-stripe release       clk_mem / cam_pclk n    toggle per stripe, two flops          seen in 2 to 3 cycles, the third stripe
-                                                                                   would overwrite the first
-frame events         cam_pclk n / clk_mem    toggles for frame start, line end     2 to 3 cycles against a 40 us line
-                                             and frame end, two flops, times
-                                             taken in clk_mem
+stripe complete      cam_pclk n / clk_mem    toggle per stripe, two flops, never   seen in 2 to 3 cycles, deadline one stripe
+                                             cleared                               period (at least 142 us)
+stripe release       clk_mem / cam_pclk n    toggle per stripe, two flops, set     seen in 2 to 3 cycles, the third stripe
+                                             equal to stripe complete as ack       would overwrite the first
+                                             rises
+frame events         cam_pclk n / clk_mem    toggles for frame start, line start   2 to 3 cycles, line starts compared with
+                                             and overflow, two flops, never        each other within the guard
+                                             cleared, times taken in clk_mem
+capture run state    cam_pclk n / clk_mem    alive and ack, two flops each,        low phase of 16 camera cycles, longer than
+                     and back                four-phase handshake                  a stale ack takes to arrive (74 ns)
+capture held bus     cam_pclk n / clk_mem    descriptors, frame tag, enable and    routed delay under 8 ns
+                                             untimed flag held while a toggle
+                                             crosses
 clock activity       cam_pclk n / clk_mem    divided toggle, two flops             activity window counted in clk_mem cycles
 lock inputs          ball / clk_mem          two flops (camera and serializer      microseconds, set by the link monitor
                                              lock)

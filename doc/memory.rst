@@ -131,13 +131,14 @@ Parameters
      - Camera frame in pixels. The width must be a multiple of 8 and the height a multiple of 8
    * - ``LINE_PERIOD_NOMINAL``
      - 5000
-     - Camera line period in clk_mem cycles (40.0 us, assumed)
+     - Camera line period in clk_mem cycles (40.0 us, assumed), used for the writer urgency and the
+       write time-out only
    * - ``FRAME_PERIOD_NOMINAL``
      - 4166667
      - Camera frame period in clk_mem cycles (33.33 ms)
    * - ``DRIFT_PPM``
-     - 200
-     - Largest difference between a camera clock and clk_mem, in ppm (assumed, the specification gives the figure)
+     - 100
+     - Largest difference between a camera clock and clk_mem, in ppm (assumed in the sizing chapter)
    * - ``GUARD_CYCLES``
      - 16
      - Guard added to every period and time window
@@ -157,11 +158,14 @@ Parameters
      - 3, 3, 6, 8, 2, 2, 9, 2
      - SDRAM timing in clk_mem cycles, from the assumed figures in the SDRAM section
 
-The short configuration of the unit tests uses ``CAMERA_WIDTH`` 128,
-``CAMERA_HEIGHT`` 80, ``LINE_PERIOD_NOMINAL`` 635 and ``FRAME_PERIOD_NOMINAL``
-53375 (366 byte clocks a line, 84 lines a frame, at 72 MHz against 125 MHz).
-The true line period is 635.4 cycles there, so ``GUARD_CYCLES`` must be at
-least 40 in that configuration to absorb the rounding over 79 lines.
+The short configuration of the simulations (``SHORT`` of ``svm_core``) uses
+``CAMERA_WIDTH`` 128, ``CAMERA_HEIGHT`` 80, ``LINE_PERIOD_NOMINAL`` 635,
+``FRAME_PERIOD_NOMINAL`` 53375 (366 byte clocks a line, 84 lines a frame, at
+72 MHz against 125 MHz), ``GUARD_CYCLES`` 48 and ``INIT_CYCLES`` 2,000.
+``REFRESH_INTERVAL``, the register file's ``TWI_QUARTER`` and ``DRIFT_PPM``
+keep their full-size values, and the geometry's ``LATE_MARGIN`` is 32. The
+memory unit test builds ``svm_memory`` with the same figures except
+``INIT_CYCLES`` 1,000. The full-size build of that test sets no parameter.
 
 Camera capture
 --------------
@@ -175,9 +179,15 @@ takes data and syncs from the rising-edge (Q0) or falling-edge (Q1) outputs as
 before use.
 
 The CAM_CONFIG fields are synchronized into cam_pclk and are applied together
-at the leading edge of VSYNC, so every frame is captured with one setting. The
-edge that applies a new ``vsync_low`` is still detected with the old one.
-A frame starts only while ``enable`` is set.
+at the leading edge of VSYNC, so every frame is captured with one setting. A
+value is applied only after it has been equal for two cycles. The fields are
+also applied in every cycle of a reset of the camera domain, so the first
+VSYNC after a reset is taken on the selected edge and with the selected
+polarity. The edge that applies a new ``vsync_low`` is still detected with
+the old one, so the time from that VSYNC to the next is not a camera period.
+The capture unit marks such a VSYNC as untimed, and the link monitor does not
+judge the interval that it starts. A frame starts only while ``enable`` is
+set.
 
 Bytes are packed four to a word in arrival order (bits 7:0 first), which gives
 the YUYV word of the memory map. Each line is written into the stripe RAM,
@@ -195,16 +205,65 @@ writing that frame and raises an overflow toggle, and clk_mem makes the frame
 invalid.
 
 A reset of one domain alone is recovered by a four-phase handshake between the
-two sides (``alive`` from cam_pclk and ``ack`` from clk_mem). The camera side
-holds ``alive`` low in reset and for eight cycles after it, raises it once it
-sees ``ack`` low and runs once it sees ``ack`` high. It drops ``alive`` again
-whenever ``ack`` falls. The clk_mem side holds ``ack`` low in reset, waits for
-``alive`` to fall and then to rise, and raises ``ack`` only when no stripe is
-left to write and its release toggles are cleared. While either side is in
-reset or has not finished the handshake, no toggle is followed, the frame in
-progress is made invalid and both halves are released. Capture resumes at the
-first VSYNC after the handshake. The section Resets gives the sequence for
-each domain.
+two sides, ``alive`` from a register in cam_pclk and ``ack`` from a register
+in clk_mem. The constants of the camera side are given in the table below.
+
+* The camera side drops ``alive`` in reset and whenever it sees ``ack`` fall.
+  It raises ``alive`` once it has seen ``ack`` low for ``LOW_CYCLES``
+  consecutive cycles. It runs once it sees ``ack`` high and each release
+  toggle equal to its completion toggle. While it waits for ``ack`` to rise,
+  it repeats the low phase every ``RETRY_CYCLES`` cycles.
+* The clk_mem side drops ``ack`` in reset and when it sees ``alive`` low. It
+  waits for ``alive`` to fall and then to rise, and raises ``ack`` only when
+  no stripe is left to write. In the cycle that it raises ``ack`` it sets its
+  release toggles equal to the completion toggles that it sees, which
+  releases both halves.
+
+While either side is in reset or has not finished the handshake, no event is
+taken and the frame in progress is made invalid. Capture resumes at the first
+VSYNC after the handshake, or at a VSYNC held over it as described below. The
+section Resets gives the sequence for each domain.
+
+The VSYNC, line, overflow and completion toggles change only while the camera
+side runs, and they are never cleared. clk_mem compares each with the value it
+saw one cycle earlier and takes a change as an event only while ``ack`` is
+high. The values that it sees when it raises ``ack`` are therefore the
+reference for the run that follows, and no reset of either side is taken as
+an event, whatever cycle each synchronized bit resolves in. The toggles stop
+at the latest in the cycle that ``alive`` falls, and clk_mem takes the
+reference no sooner than it sees ``alive`` rise ``LOW_CYCLES`` cycles later,
+when every toggle has long reached it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Constant
+     - Value
+     - Reason
+   * - ``LOW_CYCLES``
+     - 16
+     - An ``ack`` pulse that clk_mem raised for an earlier ``alive`` pulse
+       reaches the camera side at most 74 ns (5.3 cycles) after ``alive``
+       falls: 3 clk_mem cycles to see the fall, 1 to act and 3 camera cycles
+       to see ``ack``. The low phase restarts while ``ack`` is seen high and
+       lasts 222 ns, so the camera side never runs on such a pulse, also
+       with the 3 clk_mem cycles of skew that a testbench can add.
+   * - ``RETRY_CYCLES``
+     - 256
+     - A clk_mem reset can end an ``ack`` pulse before the camera side has
+       seen it, and clk_mem then waits for ``alive`` to fall. The repeat
+       ends that wait after 3.6 us. It is far longer than the round trip of
+       the handshake (about 10 camera cycles), so clk_mem always finds
+       ``alive`` high for long enough when it is ready to raise ``ack``.
+
+A VSYNC that arrives after a reset but before the handshake has completed is
+held, and its frame starts in the first cycle that the camera side runs,
+unless a line begins first. After a reset of the camera domain alone, with no
+stripe left to write, the handshake takes about 21 camera cycles
+(``LOW_CYCLES``, 2 to 3 clk_mem cycles to see ``alive`` and 2 to 3 camera
+cycles to see ``ack``), far less than the blank lines between VSYNC and the
+first active line. A held VSYNC reaches clk_mem late and is marked untimed.
 
 Tile writer
 -----------
@@ -242,17 +301,27 @@ soon as one is (see Grant wait below). The frame is valid and published, with on
 
 * every one of its ``CAMERA_HEIGHT`` lines carried exactly ``2 * CAMERA_WIDTH`` bytes,
 * its stripes arrived in order with block rows 0 to ``CAMERA_HEIGHT / 4 - 1``,
-* the time from the start of its first line to the start of its last line is
-  ``(CAMERA_HEIGHT - 1) * LINE_PERIOD_NOMINAL`` within the line tolerance,
+* every interval between the starts of two consecutive lines is within
+  ``GUARD_CYCLES`` of its first interval (from the start of line 0 to the
+  start of line 1),
 * the link monitor reported no event since the VSYNC,
 * no stripe missed its deadline.
 
-The architecture measures from the VSYNC to the last line. The number of
-blank lines between VSYNC and the first active line is a camera setting that
-the design does not know, so the window is taken from the first active line
-instead. The line tolerance is
-``(CAMERA_HEIGHT - 1) * LINE_PERIOD_NOMINAL * DRIFT_PPM / 10^6 + GUARD_CYCLES``
-cycles.
+The line check needs no line period, so a camera may use any whole line that
+its sensor allows. Line starts are taken in clk_mem from the line toggle,
+each at a clk_mem edge and possibly one cycle late in its synchronizer, so two
+intervals of a steady camera differ by at most 3 cycles. The drift of the
+camera clock moves a 40 us line by less than 0.001 cycle. A stall of more
+than ``GUARD_CYCLES`` + 3 cycles between two line starts makes the frame
+invalid, and so do a missing or extra line, a VSYNC within the frame and any
+link event. A torn, short or stalled camera frame is therefore never
+published. The interval timer holds more than twice
+``FRAME_PERIOD_NOMINAL / (CAMERA_HEIGHT - 1)`` cycles (14 bits at full size,
+longer than three of the longest lines with which a frame of 800 lines fits
+the frame period), and a first interval that fills it makes the frame
+invalid. The architecture measures from the VSYNC to the last line instead,
+which needs both the line period and the number of blank lines after VSYNC,
+and neither is known for a camera with whole lines.
 
 A frame that fails any test is made invalid at the first cycle the failure is
 known, with one ``frame_invalid_event`` pulse, and its buffer is returned free. It is never published. A VSYNC that arrives
@@ -298,16 +367,64 @@ Each link monitor in clk_mem watches:
   lost when no edge of it is seen for 64 cycles),
 * the LOCK pin, synchronized by two registers,
 * the VSYNC period, which must be ``FRAME_PERIOD_NOMINAL`` within the frame
-  tolerance ``FRAME_PERIOD_NOMINAL * DRIFT_PPM / 10^6 + GUARD_CYCLES``,
+  tolerance,
 * a VSYNC time-out, when no VSYNC arrives within the nominal period plus the
   frame tolerance.
+
+A camera sends frames of whole lines, so its frame period differs from the
+requirements' 2,400,000 byte clocks (4,166,667 cycles at 30 frames a second)
+by up to half a line as well as by the drift. A frame holds
+``CAMERA_HEIGHT`` lines, so a line is at most ``FRAME_PERIOD_NOMINAL /
+CAMERA_HEIGHT`` cycles (3,000 byte clocks at full size). The frame tolerance
+is the sum of the terms below, each rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Term
+     - Cycles
+     - Full size
+     - Short
+   * - Drift
+     - ``FRAME_PERIOD_NOMINAL * DRIFT_PPM / 10^6``
+     - 417
+     - 6
+   * - Whole-line rounding
+     - ``FRAME_PERIOD_NOMINAL / (2 * CAMERA_HEIGHT)``
+     - 2,605
+     - 334
+   * - Guard
+     - ``GUARD_CYCLES``
+     - 16
+     - 48
+   * - Frame tolerance
+     - sum
+     - 3,038
+     - 388
+   * - Period window
+     - nominal minus to plus the tolerance
+     - 4,163,629 to 4,169,705
+     - 52,987 to 53,763
+
+The sizing chapter's camera (833 lines of 2,880 byte clocks, 4,165,000
+cycles) and a camera of 833 lines of 2,881 byte clocks (4,166,446 cycles) are
+inside the window at either drift limit.
 
 Loss of the clock, LOCK low, a period outside the window and the time-out are
 link events. An event takes ``link_up`` low in the next cycle and makes the
 frame in progress invalid. ``link_up`` returns high at the first VSYNC seen
 with LOCK high and the clock active, without a new period measurement, and
-the frame that starts at that VSYNC can be shown. CAM_PERIOD holds the last
-interval between two VSYNCs seen with the clock active, in clk_mem cycles.
+the frame that starts at that VSYNC can be shown. A period is judged only
+when it was measured from a VSYNC seen with the clock active, which is always
+the case while the link is up (a simulation assertion checks this).
+
+The interval that starts at an untimed VSYNC (a new ``vsync_low`` or a VSYNC
+held over the capture handshake) is not judged, its time-out is twice the
+longest period, and it does not update CAM_PERIOD. The capture unit sends the
+untimed flag one cycle after the VSYNC event. CAM_PERIOD holds the last
+judged interval between two VSYNCs seen with the clock active, in clk_mem
+cycles.
 
 Camera events
 -------------
@@ -501,14 +618,17 @@ state. Every slot becomes free, no camera is shown, no event pulse is sent
 and ``refill_request_ready`` stays low. Each SDRAM controller restarts its
 power-up sequence with CKE low and DQM high, and the SDRAM contents are
 not relied on afterwards. ``ack`` is low in reset, so every capture unit drops
-``alive``, stops its frame and clears its toggles. The clk_mem side follows
+``alive`` and stops its frame. The clk_mem side follows
 ``alive`` during its reset as well, because in a reset of more than a few
 camera cycles the camera side can finish its low phase and raise ``alive``
 again before clk_mem leaves reset. It therefore leaves reset waiting for
 ``alive`` to fall when the camera side has not yet answered, and waiting for
 it to rise when it has, and the handshake completes by itself in either case.
-Capture resumes at the first VSYNC after it, and a camera is shown again at
-the first boundary after a frame has completed and been written.
+A reset that ends an ``ack`` pulse before the camera side has seen it leaves
+clk_mem waiting for ``alive`` to fall, and the camera side's repeated low
+phase ends that wait. Capture resumes at the first VSYNC after the handshake,
+or at a VSYNC held over it, and a camera is shown again at the first boundary
+after a frame has completed and been written.
 
 A reset of one camera domain alone takes ``alive`` low. The clk_mem side
 drops ``ack``, makes the frame in progress invalid (counted once), still
@@ -517,24 +637,10 @@ written and ``alive`` has risen. The pixel clock activity stops while the
 camera domain is in reset, so the link monitor takes the link down after 64
 cycles. The camera is shown as dropped until a frame that started at a VSYNC
 seen with the link up has been written. The other cameras, the views and
-the SDRAM traffic continue.
-
-The camera side clears its VSYNC, line, overflow and stripe toggles in the
-cycle that it drops ``alive``, so a toggle can fall from 1 in the same
-clk_mem cycle that shows ``alive`` low. The clk_mem side therefore takes no
-event while ``alive_sync`` is low, even in the cycle before ``mem_running``
-falls. A completion toggle taken in that cycle was a half that never arrived.
-When it was not the half the writer expected, the writer waited for the
-other half for good, the handshake never completed and the camera stayed
-dropped until a clk_mem reset. The fix relies on ``alive`` and the toggles
-leaving one synchronizer in the same cycle.
-
-A VSYNC that reaches the capture unit before the handshake after a camera
-reset has completed, within the first 11 camera cycles after the release in
-the unit test, starts no frame and does not bring the link up. The camera is then
-shown one camera frame later. This departs from the clock and reset plan,
-which serves an access in the first cycle after a reset as in normal
-operation, and is a known issue.
+the SDRAM traffic continue. A VSYNC in the first cycle after the camera reset
+ends is held over the handshake, brings the link up and starts a frame that
+is shown at the first boundary after it has been written, as the clock and
+reset plan asks for an access in the first cycle after a reset.
 
 Where requests meet
 -------------------
@@ -652,21 +758,26 @@ Clock crossings
    * - ``cam_config``
      - clk_ctrl to cam_pclk
      - Two registers, used only when equal for two cycles, applied at VSYNC
+       and in reset. The bits of one write resolve at most one cycle apart,
+       so a mixed value never lasts two cycles
    * - ``alive``, ``ack``
      - both ways
-     - Two registers, four-phase handshake, ``alive`` followed in clk_mem
-       reset
+     - Two registers, each driven from a register, four-phase handshake
+       under Camera capture, ``alive`` followed in clk_mem reset
    * - VSYNC, line, overflow and stripe completion toggles
      - cam_pclk to clk_mem
-     - Two registers, one toggle per event
-   * - Stripe descriptors, frame tag, frame enable
+     - Two registers, one toggle per event, never cleared, taken only while
+       ``ack`` is high
+   * - Stripe descriptors, frame tag, frame enable, untimed flag
      - cam_pclk to clk_mem
-     - Held stable from the toggle until released, read at least one clk_mem
-       cycle after the toggle is seen. Their routed delay must stay below
-       one clk_mem period
+     - Held stable from the toggle until released or until the next VSYNC,
+       read at least one clk_mem cycle after the toggle is seen. Their
+       routed delay must stay below one clk_mem period
    * - Release toggles
      - clk_mem to cam_pclk
-     - Two registers
+     - Two registers, set equal to the completion toggles as ``ack`` rises.
+       The camera side runs only when it sees them equal, so they may arrive
+       before or after ``ack``
    * - Pixel clock activity
      - cam_pclk to clk_mem
      - Two registers on a toggle at one eighth of cam_pclk
@@ -676,6 +787,12 @@ Clock crossings
    * - Stripe RAM
      - cam_pclk to clk_mem
      - Dual-clock EBR, a half is read only while clk_mem owns it
+
+Where related bits cross through separate flops (``alive`` and the toggles,
+``ack`` and the release toggles, the CAM_CONFIG fields), the result is the
+same for every order in which they resolve. The capture handshake model of
+the chapter Frame rotation and tile cache protocols checks this for the first
+two. Pixel clock activity and LOCK are independent levels.
 
 Resources
 ---------
@@ -793,9 +910,9 @@ The testbench then places its own frame boundaries for directed cases:
    * - Camera 0 reset in mid-frame
      - 625 cycles of camera reset. The cut frame is counted invalid, camera 0
        is shown again within four frames and the other cameras count no
-       invalid frame. A single reset time does not meet the lost half
-       described under Resets. The memory unit test's ``camera-reset-phases``
-       does.
+       invalid frame. A single reset time meets the stripe toggles in one
+       state only. The memory unit test's ``camera-reset-phases`` meets
+       them in each.
    * - SDRAM power-up pins
      - CKE low, DQM high and RAS_N, CAS_N and WE_N high before the first
        clock edge, and DQM high whenever CKE is low.
@@ -819,21 +936,34 @@ instead of two, with a wrong line count flag and with the reader's hold
 left out of the free slot. The testbench prints, per channel, the bursts, the
 activates and the cycles a command waited at the controller.
 
+In simulation every capture unit reads two plusargs at time 0,
+``+capture_alive_delay=N`` and ``+capture_event_delay=N`` (N from 0 to 3,
+default 0). They delay the synchronized ``alive`` bit, or every synchronized
+event bit, by N more clk_mem cycles, so that a testbench can make the bits of
+the crossing arrive in either order. The hook does not exist under
+``SYNTHESIS``, and a Verilator testbench of a unit that contains it must pass
+its command line to ``commandArgs``.
+
 Open points
 -----------
 
 * The writer deadline has little margin with the assumed line period and no
   margin at the 36.0 us line, as derived above.
-* The frame time check runs from the first active line, not from the VSYNC.
+* Frame validity does not check the time from VSYNC to the first line.
 * Lines after the ``CAMERA_HEIGHT``-th before the next VSYNC are ignored, not
   treated as a link event.
-* A polarity change through CAM_CONFIG can cost one frame, because the VSYNC
-  edge that applies it is detected with the old polarity.
-* The event gating after a camera reset holds only while ``alive`` and the
-  toggles leave their synchronizer in the same clk_mem cycle. A toggle that
-  resolves one cycle before ``alive`` would bring back the lost half. Moving
-  the toggle clear one camera cycle after the fall of ``alive`` would remove
-  this dependence and was not done.
+* A polarity change through CAM_CONFIG can cost the frame that starts at the
+  VSYNC that applies it, because that edge is detected with the old
+  polarity.
+* The freshness limit of frame rotation (4,167,099 cycles) lies below the
+  longest period that the link monitor accepts (4,169,705 cycles). A camera
+  whose whole-line period lies between the two is marked dropped at each
+  boundary that finds its newest frame older than the limit, about once in
+  P / (P - 4,167,099) output frames for a period of P cycles (once in 1,600
+  at the longest period).
+* ``LOW_CYCLES`` and ``RETRY_CYCLES`` of the capture handshake rest on the
+  crossing delays derived under Camera capture. The model checks the protocol
+  with smaller constants at one or two clk_mem cycles a camera cycle.
 * The grant that falls in the cycle its frame is made invalid, and so is
   cancelled by frame rotation, is not reached by any test.
 * frame_go waits for ``cache_idle`` with no time-out, so a cache that never

@@ -4,12 +4,15 @@ Frame rotation and tile cache protocols
 Two protocols decide whether a view ever shows a torn, stale or foreign
 picture: the ownership of the camera frame buffers between the tile writers
 and the two views, and the tag, refill and replacement loop of each tile
-cache. This chapter gives the rules of both protocols, in the form that the
-Murphi (rumur) models ``protocols/frame_rotation.m`` and
-``protocols/tile_cache.m`` check. The units that implement them are
-described in the chapters Memory side (section Frame rotation) and Tile
-cache and prefetcher, which say where their mechanisms differ in form from
-the models.
+cache. A third, the reset handshake and event toggles between each camera's
+capture front end and clk_mem, decides whether a camera recovers from a
+reset and whether a reset can pass for a camera event. This chapter gives
+the rules of the three protocols, in the form that the Murphi (rumur) models
+``protocols/frame_rotation.m``, ``protocols/tile_cache.m`` and
+``protocols/capture_handshake.m`` check. The units that implement them are
+described in the chapters Memory side (sections Camera capture and Frame
+rotation) and Tile cache and prefetcher, which say where their mechanisms
+differ in form from the models.
 
 Frame rotation
 --------------
@@ -346,6 +349,41 @@ next cycle. The model shows that an empty queue implies an idle refill
 path, because every pending way is pinned by a queued sample. The RTL still
 waits for both and asserts the implication in simulation.
 
+Capture handshake
+-----------------
+
+Each capture unit hands events to clk_mem as toggles (VSYNC, line, overflow
+and one completion toggle per stripe RAM half) and gets the halves back as
+release toggles. ``alive`` and ``ack`` carry the run state of the two sides.
+Every bit passes its own two-flop synchronizer, so bits that change in one
+source cycle can resolve in different destination cycles.
+
+CH-1
+   An event toggle changes only while the camera side runs and is never
+   cleared. clk_mem takes a change as an event only while ``ack`` is high,
+   and the values that it sees when ``ack`` rises are the reference for the
+   run that follows. A reset of either side therefore changes no toggle and
+   is never taken as an event.
+
+CH-2
+   clk_mem raises ``ack`` only after it has seen ``alive`` fall and rise,
+   with no half left to write, and it sets each release toggle equal to its
+   completion toggle in that cycle. The camera side runs only when it sees
+   ``ack`` high and every release toggle equal to its completion toggle, so
+   ``ack`` and the release toggles may arrive in either order.
+
+CH-3
+   The camera side raises ``alive`` only after ``ack`` has been seen low for
+   a low phase that restarts whenever ``ack`` is seen high. The low phase is
+   longer than an ``ack`` pulse for an earlier ``alive`` pulse takes to
+   arrive, so the camera side never runs on such a pulse.
+
+CH-4
+   While the camera side waits for ``ack`` to rise it repeats its low phase
+   after a fixed wait, because a clk_mem reset can end an ``ack`` pulse that
+   the camera side never saw, after which clk_mem waits for ``alive`` to
+   fall. The wait is longer than the round trip of the handshake.
+
 Model checking
 --------------
 
@@ -442,6 +480,47 @@ channel returns to a bank no sooner than a block length later. A start
 delay of zero or one cycle per request gives every relative phase of the
 two channels.
 
+.. list-table:: Capture handshake model
+   :header-rows: 1
+
+   * - Parameter
+     - Model
+     - Design
+   * - clock edges
+     - one or two clk_mem edges per cam_pclk edge, in any sequence
+     - 125 MHz against 72 MHz (1.74)
+   * - synchronizer
+     - two flops, the first may take a change one edge late
+     - two flops
+   * - event toggles
+     - one (VSYNC, line and overflow alike) and two completion toggles
+     - three and two
+   * - ``LOW_CYCLES``
+     - 6
+     - 16
+   * - ``RETRY_CYCLES``
+     - 10
+     - 256
+   * - writer per half
+     - 1 to 3 clk_mem cycles
+     - one stripe of blocks
+   * - resets
+     - both sides at power-up, then two more of either side, each of any
+       length and at any edge
+     - any
+   * - toggles at power-up
+     - any value
+     - any value
+
+The late first flop lets every set of bits that change in one source cycle
+arrive in every order. One or two clk_mem edges per camera edge cover the
+real ratio and its drift and give both sides every relative phase. In the
+model an ``ack`` pulse for an earlier ``alive`` pulse reaches the camera side
+at most 4 camera cycles after ``alive`` falls, so a low phase of 6 cycles
+meets CH-3, and a repeat after 10 cycles is longer than the round trip of
+CH-4. The camera side may raise an event on any cycle that it runs, but a
+toggle changes again only after clk_mem has seen its previous change.
+
 The checks are listed below. An error in a message handler and a cover
 that is never reached also fail a run. Every cover was reached.
 
@@ -490,6 +569,15 @@ that is never reached also fail a run. Every cover was reached.
    * - tile cache
      - no state from which no input changes anything, and an empty queue has an idle refill path
      - deadlock
+   * - capture handshake
+     - every change that clk_mem takes as an event was sent as one by the camera side and not taken before
+     - events
+   * - capture handshake
+     - the camera side fills only a half that clk_mem does not hold, and clk_mem writes only a half that the camera side handed over
+     - ownership
+   * - capture handshake
+     - both sides run within 64 camera cycles after the last reset has ended
+     - progress
 
 The tile cache has no liveness property. Each channel starts its head
 request within one cycle and a refill is delivered in a fixed number of
@@ -539,6 +627,15 @@ progress counter, had explored more than 15 million states after 285 s and
 was cut down to the size above. The frame
 rotation model spends most of its time on the two liveness properties.
 
+The capture handshake model was run alone with ``make model``'s rule
+(``check-capture_handshake``) on four threads while other jobs shared the
+machine. It explored 18,754,244 states and fired 981,772,614 rules in
+1,459 s with no error, and every cover was hit: a camera reset while both
+sides run, a clk_mem reset with ``ack`` high before the camera side has seen
+it, the camera side running on an ``ack`` pulse that a clk_mem reset ends,
+and a stripe arriving while clk_mem sees ``alive`` low. The same model with
+one reset instead of two explored 7,234,792 states in 519 s.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -564,6 +661,16 @@ sixteen, and TC-6 for sixteen words rests on the argument given there.
 Refill data of a channel returns in request order, and the SDRAM
 controller and arbiter are abstracted into a start delay of zero or one
 cycle. Geometry may offer any sample in any cycle.
+
+The capture handshake model leaves out the frame checks, the stripe RAM,
+the descriptors, the held VSYNC and the untimed flag, which cross as held
+buses and not through synchronizers, and the link monitor. The register
+stage between a completion toggle and the writer's ready flag is left out,
+because clk_mem cannot raise ``ack`` within a low phase of leaving its run
+state, so that stage is empty whenever ``ack`` rises. Skew between
+synchronizers beyond one edge is not modelled, and the design's
+``LOW_CYCLES`` and ``RETRY_CYCLES`` rest on the delays derived in the
+chapter Memory side, section Camera capture.
 
 Self-test
 ~~~~~~~~~
@@ -618,6 +725,17 @@ and 1,358 s, so that fault is checked with two threads.
    * - pin_when_empty: ways stay pinned by their stamps while the queue is empty
      - tile cache
      - deadlock
+   * - toggles_cleared: the toggles are cleared when the camera side stops, and
+       clk_mem follows them only while it sees ``alive`` high (the design
+       before CH-1 and CH-2)
+     - capture handshake
+     - clk_mem takes an event that the camera never sent
+   * - low_phase_once: no repeat of the low phase (CH-4), one reset
+     - capture handshake
+     - handshake does not complete after the last reset
+   * - short_low_phase: a low phase of 3 cycles (CH-3)
+     - capture handshake
+     - clk_mem writes a half that the camera owns
 
 Directed tests
 --------------
