@@ -33,7 +33,8 @@ tb-cache: tb-cache-2048 tb-cache-1024 tb-cache-512
 # memory side against the SDRAM device and camera models
 tb_memory_parameters = -GCAMERA_WIDTH=128 -GCAMERA_HEIGHT=80 -GLINE_PERIOD_NOMINAL=635 \
   -GFRAME_PERIOD_NOMINAL=53375 -GDRIFT_PPM=100 -GGUARD_CYCLES=48 -GINIT_CYCLES=1000
-tb_memory_scenarios = steady flood splice splice-short splice-long splice-noise camera-reset camera-reset-phases memory-reset
+tb_memory_scenarios = steady flood splice splice-short splice-long splice-noise camera-reset camera-reset-phases memory-reset \
+  polarity-change camera-reset-vsync
 
 $(BUILD)/memory/memory_test: $(tb_memory_sources) tb/unit/memory/memory_test.cpp $(tb_model_headers) tb/top/clocks.h
 	@mkdir -p $(BUILD)/memory
@@ -47,12 +48,46 @@ tb-memory-$(1): $(BUILD)/memory/memory_test
 endef
 $(foreach scenario,$(tb_memory_scenarios),$(eval $(call tb_memory_run,$(scenario))))
 
-.PHONY: tb-memory $(addprefix tb-memory-,$(tb_memory_scenarios))
-tb-memory: $(addprefix tb-memory-,$(tb_memory_scenarios))
+# the camera resets with the alive bit or the event bits of the capture crossing later by 1 or 2 clk_mem
+# cycles, through the simulation-only skew of svm_capture, which must be there
+tb_memory_skews = alive-1 alive-2 event-1 event-2
 
-# a camera reset released at the edge of a VSYNC, a known miss kept apart from tb-memory
-$(eval $(call tb_memory_run,camera-reset-vsync))
-.PHONY: tb-memory-camera-reset-vsync
+define tb_memory_skew_run
+tb-memory-camera-reset-$(1)-$(2): $(BUILD)/memory/memory_test
+	@grep -q 'capture_$(1)_delay' rtl/memory/svm_capture.sv || { echo "FAIL svm_capture reads no +capture_$(1)_delay"; exit 1; }
+	$(BUILD)/memory/memory_test --scenario camera-reset-phases --seed 1 +capture_$(1)_delay=$(2)
+endef
+$(foreach skew,$(tb_memory_skews),$(eval $(call tb_memory_skew_run,$(word 1,$(subst -, ,$(skew))),$(word 2,$(subst -, ,$(skew))))))
+
+.PHONY: tb-memory tb-memory-skew $(addprefix tb-memory-,$(tb_memory_scenarios)) \
+  $(addprefix tb-memory-camera-reset-,$(tb_memory_skews))
+tb-memory-skew: $(addprefix tb-memory-camera-reset-,$(tb_memory_skews))
+tb-memory: $(addprefix tb-memory-,$(tb_memory_scenarios)) tb-memory-skew
+
+# full size with the parameter defaults, camera 0 alone with whole lines at both drift limits, and a line
+# held back that must still make its frame invalid
+$(BUILD)/memory_full/memory_test: $(tb_memory_sources) tb/unit/memory/memory_test.cpp $(tb_model_headers) tb/top/clocks.h
+	@mkdir -p $(BUILD)/memory_full
+	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_memory -CFLAGS "$(TB_CXXFLAGS) -DMEMORY_FULL_SIZE" \
+	  -Mdir $(BUILD)/memory_full -o memory_test $(tb_memory_sources) tb/unit/memory/memory_test.cpp \
+	  > $(BUILD)/memory_full/build.log 2>&1 || { tail -n 30 $(BUILD)/memory_full/build.log; exit 1; }
+
+tb_memory_lines = 2880x833 2881x833 2857x840
+tb_memory_whole = $(foreach lines,$(tb_memory_lines),whole-$(lines)-fast whole-$(lines)-slow) held-line
+
+define tb_memory_whole_run
+tb-memory-whole-$(1)-$(2): $(BUILD)/memory_full/memory_test
+	$(BUILD)/memory_full/memory_test --scenario whole-lines --line-clocks $(word 1,$(subst x, ,$(1))) \
+	  --frame-lines $(word 2,$(subst x, ,$(1))) --ppm $(3) --seed 1
+endef
+$(foreach lines,$(tb_memory_lines),$(eval $(call tb_memory_whole_run,$(lines),fast,100)) \
+  $(eval $(call tb_memory_whole_run,$(lines),slow,-100)))
+
+tb-memory-held-line: $(BUILD)/memory_full/memory_test
+	$(BUILD)/memory_full/memory_test --scenario held-line --ppm 100 --seed 1
+
+.PHONY: tb-memory-whole $(addprefix tb-memory-,$(tb_memory_whole))
+tb-memory-whole: $(addprefix tb-memory-,$(tb_memory_whole))
 
 # planted faults, each run must fail or the checks are blind to it
 tb_plant_cache = $(BUILD)/plant_cache

@@ -1,3 +1,5 @@
+#include <algorithm>
+#include <chrono>
 #include <cstdio>
 #include <cstring>
 #include <deque>
@@ -21,21 +23,32 @@
 
 namespace {
 
+#ifdef MEMORY_FULL_SIZE
+// parameter defaults of svm_memory
+constexpr int WIDTH = 1280;
+constexpr int HEIGHT = 800;
+constexpr int LINE_PERIOD = 5000;
+constexpr int FRAME_PERIOD = 4166667;
+constexpr int GUARD = 16;
+constexpr int INIT_CYCLES = 25000;
+constexpr uint64_t OUTPUT_FRAME_PS = 33333333333;  // 2,250,000 clk_pix0 cycles
+#else
 // short configuration of the unit document
 constexpr int WIDTH = 128;
 constexpr int HEIGHT = 80;
-constexpr int BLOCKS_X = WIDTH / 8;
-constexpr int BLOCKS_Y = HEIGHT / 4;
 constexpr int LINE_PERIOD = 635;
 constexpr int FRAME_PERIOD = 53375;
-constexpr int DRIFT_PPM = 200;
 constexpr int GUARD = 48;
-constexpr int OUTSTANDING = 8;
 constexpr int INIT_CYCLES = 1000;
+constexpr uint64_t OUTPUT_FRAME_PS = 426666667;  // 28,800 clk_pix0 cycles
+#endif
+constexpr int BLOCKS_X = WIDTH / 8;
+constexpr int BLOCKS_Y = HEIGHT / 4;
+constexpr int DRIFT_PPM = 200;
+constexpr int OUTSTANDING = 8;
 // READ_LATENCY of the memory document, the edge four cycles after the READ launch
 constexpr int READ_LATENCY = 4;
 constexpr uint64_t MEM_PS = 8000;
-constexpr uint64_t OUTPUT_FRAME_PS = 426666667;  // 28,800 clk_pix0 cycles
 constexpr uint64_t FRESH_LIMIT_PS = (FRAME_PERIOD + FRAME_PERIOD * DRIFT_PPM / 1000000 + GUARD) * MEM_PS;
 // a frame may still be on its way into SDRAM this long after its last byte
 constexpr uint64_t COMPLETION_MARGIN_PS = 4 * LINE_PERIOD * MEM_PS;
@@ -82,15 +95,38 @@ struct Scenario {
     uint64_t drop_at_frame = 3;
     int reset_camera = -1;
     uint64_t reset_camera_at_ps = 0;
+    uint64_t reset_camera_length_ps = 5000000;
     // further resets of the same camera, each this far after the previous
     int reset_camera_count = 1;
     uint64_t reset_camera_spacing_ps = 0;
-    // the release waits until the edge that brings the camera's VSYNC is release_lead edges away
-    bool release_at_vsync = false;
-    unsigned release_lead = 0;
+    // camera 0 reset once per lead, released that many edges before a VSYNC, three camera frames apart,
+    // every other reset held reset_camera_long_ps
+    std::vector<unsigned> release_leads;
+    uint64_t reset_camera_long_ps = 0;
     bool noisy_drop = false;
     bool reset_memory = false;
     uint64_t reset_memory_at_ps = 0;
+
+    // cameras with a clock, the others have none and LOCK low
+    unsigned cameras = 0xF;
+    int ppm[4] = {100, -100, 100, -100};
+    CameraFormat format;
+    // camera 0 starts this far before its first VSYNC (0 for a random phase)
+    uint64_t first_vsync_ps = 0;
+    uint64_t end_ps = 0;
+    // frames whose VSYNC comes earlier are not judged (0 for three output frames)
+    uint64_t judge_after_ps = 0;
+    // cameras judged by the directed checks of their scenario instead of the frame counts
+    unsigned directed = 0;
+    // camera 0 frames after its first: every one published and shown, no link event
+    bool whole_frames = false;
+    // camera 0 holds one line of this frame back and makes the time up in the blanking
+    uint64_t hold_frame = 0;
+    unsigned hold_line = 0;
+    unsigned hold_clocks = 0;
+    // camera 0 keeps CAM_CONFIG at its reset value until a write in line 40 after this time
+    uint64_t config_write_ps = 0;
+    bool inverted_vsync = false;
 };
 
 struct Disturbance {
@@ -109,20 +145,27 @@ public:
         timing.read_latency = read_latency;
         for (int channel = 0; channel < 2; channel++)
             sdram[channel] = std::make_unique<SdramDevice>(std::string("sdram ") + char('a' + channel), timing);
-        int ppm[4] = {100, -100, 100, -100};
         scheduler.add(clk_mem);
         for (unsigned camera = 0; camera < 4; camera++) {
-            camera_clocks[camera] =
-                std::make_unique<Clock>("cam_pclk", camera_frequency(ppm[camera]), 1000 + random.below(13000));
-            scheduler.add(*camera_clocks[camera]);
-            CameraFormat format;
-            uint64_t start = 30744 / 2 + random.below(30744 / 2);
+            camera_clocks[camera] = std::make_unique<Clock>("cam_pclk", camera_frequency(scenario.ppm[camera]),
+                                                            1000 + random.below(13000));
+            const CameraFormat& format = scenario.format;
+            uint64_t frame = uint64_t(format.line_clocks) * format.frame_lines + format.tail_clocks;
+            uint64_t start = frame / 2 + random.below(unsigned(frame / 2));
+            if (scenario.first_vsync_ps)
+                start = frame - scenario.first_vsync_ps * camera_clocks[camera]->frequency_hz / 1000000000000ull;
             cameras[camera] =
                 std::make_unique<CameraPort>(camera, format, hashed_camera_byte, start, seed * 17 + camera);
+            // a camera without a clock costs no evaluation
+            if ((scenario.cameras >> camera) & 1u)
+                scheduler.add(*camera_clocks[camera]);
+            else
+                cameras[camera]->link_up = false;
         }
         cameras[1]->falling_edge = true;
         cameras[2]->hsync_low = true;
         cameras[2]->vsync_low = true;
+        cameras[0]->vsync_low = scenario.inverted_vsync;
         views[0].flush_latency = 65;
         views[1].flush_latency = 33;
         views[0].flood = views[1].flood = scenario.flood;
@@ -174,6 +217,13 @@ public:
     unsigned events_previous = 0;
     long words_unmatched = 0;
     unsigned previous_ready = 0;
+    std::map<uint64_t, uint64_t> published[4];
+    struct LinkChange {
+        uint64_t time_ps;
+        bool up;
+    };
+    std::vector<LinkChange> link_changes[4];
+    unsigned link_previous = 0;
 
     bool disturbed_during(unsigned camera, uint64_t start_ps, uint64_t end_ps) const
     {
@@ -183,27 +233,42 @@ public:
         return false;
     }
 
+    // every clock's next edge is kept and recomputed only when it toggles
     void run(uint64_t until_ps)
     {
+        std::vector<Clock*>& clocks = scheduler.clocks;
+        std::vector<uint64_t> next(clocks.size());
+        std::vector<int> owner(clocks.size(), -1);
+        for (size_t index = 0; index < clocks.size(); index++) {
+            next[index] = clocks[index]->next_edge_ps();
+            for (int camera = 0; camera < 4; camera++)
+                if (clocks[index] == camera_clocks[camera].get())
+                    owner[index] = camera;
+        }
         while (scheduler.now_ps < until_ps) {
-            auto edged = scheduler.advance();
-            bool memory_rise = false;
-            for (Clock* clock : edged) {
-                if (clock == &clk_mem) {
-                    if (clk_mem.level)
-                        memory_rise = true;
+            uint64_t now = *std::min_element(next.begin(), next.end());
+            scheduler.now_ps = now;
+            bool memory_rise = false, memory_fall = false, camera_rise = false;
+            for (size_t index = 0; index < clocks.size(); index++) {
+                if (next[index] != now)
+                    continue;
+                Clock& clock = *clocks[index];
+                clock.half_index++;
+                clock.level = !clock.level;
+                next[index] = clock.next_edge_ps();
+                if (owner[index] < 0) {
+                    memory_rise = clock.level;
+                    memory_fall = !clock.level;
                     continue;
                 }
-                unsigned camera = 0;
-                while (camera_clocks[camera].get() != clock)
-                    camera++;
-                camera_edge(camera, clock->level);
+                camera_edge(unsigned(owner[index]), clock.level);
+                camera_rise |= clock.level;
             }
             if (memory_rise)
                 memory_edge();
-            else {
+            else if (memory_fall || camera_rise) {
                 dut->clk_mem = clk_mem.level;
-                dut->eval();
+                evaluate();
             }
 #ifdef TB_TRACE
             if (trace && scheduler.now_ps < trace_until_ps)
@@ -213,14 +278,27 @@ public:
         }
     }
 
+    // A falling camera clock is not evaluated alone, because no logic uses that edge. The model must still
+    // see the low level before the next rising edge, which a clk_mem edge between them nearly always gives.
+    unsigned falls_unseen = 0;
+
+    void evaluate()
+    {
+        dut->eval();
+        falls_unseen = 0;
+    }
+
     void camera_edge(unsigned camera, bool rising)
     {
         CameraPort& port = *cameras[camera];
         unsigned bit = 1u << camera;
         if (!rising) {
             dut->cam_pclk &= ~bit;
+            falls_unseen |= bit;
             return;
         }
+        if (falls_unseen & bit)
+            evaluate();
         if (!port.link_up) {
             port.tick_hidden(scheduler.now_ps);
             if (!scenario.noisy_drop)
@@ -235,7 +313,9 @@ public:
             dut->cam_pclk |= bit;
             return;
         }
-        auto sample = port.rising_edge(scheduler.now_ps);
+        CameraPort::Sample sample;
+        if (camera != 0 || !scenario.hold_clocks || !held(port, sample))
+            sample = port.rising_edge(scheduler.now_ps);
         dut->cam_data_rise = uint32_t(put_field(dut->cam_data_rise, 8 * camera, 8, sample.data_rise));
         dut->cam_data_fall = uint32_t(put_field(dut->cam_data_fall, 8 * camera, 8, sample.data_fall));
         dut->cam_hsync_rise = uint8_t(put_field(dut->cam_hsync_rise, camera, 1, sample.hsync_rise));
@@ -243,6 +323,42 @@ public:
         dut->cam_vsync_rise = uint8_t(put_field(dut->cam_vsync_rise, camera, 1, sample.vsync_rise));
         dut->cam_vsync_fall = uint8_t(put_field(dut->cam_vsync_fall, camera, 1, sample.vsync_fall));
         dut->cam_pclk |= bit;
+    }
+
+    // the camera idles before one of its lines and later skips as many clocks of its blanking, so only
+    // that line and the ones after it come late
+    unsigned hold_left = 0;
+    bool hold_started = false;
+    bool hold_repaid = false;
+
+    bool held(CameraPort& port, CameraPort::Sample& sample)
+    {
+        const CameraFormat& format = port.format;
+        uint64_t offset = port.byte_count % port.frame_clocks();
+        uint64_t line_start = uint64_t(format.first_active_line + scenario.hold_line) * format.line_clocks;
+        uint64_t blank_start = uint64_t(format.first_active_line + format.height + 1) * format.line_clocks;
+        if (!hold_started && port.current_frame() == scenario.hold_frame && offset == line_start) {
+            hold_started = true;
+            hold_left = scenario.hold_clocks;
+            disturbed[0].push_back({scheduler.now_ps, scheduler.now_ps});
+            std::printf("  camera 0 frame %lu: line %u held back by %u byte clocks at %.3f ms\n",
+                        (unsigned long)scenario.hold_frame, scenario.hold_line, scenario.hold_clocks,
+                        scheduler.now_ps * 1e-9);
+        }
+        if (hold_left) {
+            hold_left--;
+            CameraPort::Pins idle{0x00, port.hsync_low, port.vsync_low};
+            CameraPort::Pins noise{uint8_t(random.next()), random.chance(50), random.chance(50)};
+            CameraPort::Pins rise = port.falling_edge ? noise : idle;
+            CameraPort::Pins fall = port.falling_edge ? idle : noise;
+            sample = {rise.data, fall.data, rise.hsync, fall.hsync, rise.vsync, fall.vsync};
+            return true;
+        }
+        if (hold_started && !hold_repaid && offset == blank_start) {
+            hold_repaid = true;
+            port.byte_count += scenario.hold_clocks;
+        }
+        return false;
     }
 
     // scenario events on the time line
@@ -285,37 +401,28 @@ public:
             camera_resets++;
             unsigned camera = unsigned(scenario.reset_camera);
             camera_reset |= 1u << camera;
-            uint64_t end = now + 5000000;
+            uint64_t end = now + scenario.reset_camera_length_ps;
             disturbed[camera].push_back({now, end + FRAME_PERIOD * MEM_PS / 8});
             camera_reset_end_ps = end;
-            std::printf("  camera %u reset at %.3f ms for 5 us, line %u\n", camera, now * 1e-9,
-                        cameras[camera]->current_line());
+            std::printf("  camera %u reset at %.3f ms for %.0f us, line %u\n", camera, now * 1e-9,
+                        scenario.reset_camera_length_ps * 1e-6, cameras[camera]->current_line());
         }
         if (camera_reset_done && camera_reset && now >= camera_reset_end_ps) {
-            CameraPort& port = *cameras[scenario.reset_camera];
-            if (!scenario.release_at_vsync) {
-                camera_reset = 0;
-                camera_releases.push_back(now);
-            } else if ((port.byte_count + scenario.release_lead) % port.frame_clocks() == 0) {
-                // the next rising edge samples the reset low, and with no lead it carries the first VSYNC byte
-                camera_reset = 0;
-                dut->cam_reset = 0;
-                vsync_frame = (port.byte_count + scenario.release_lead) / port.frame_clocks();
-                vsync_valid_before = frames_valid[scenario.reset_camera];
-                std::printf("  camera %d reset released for the edge of the VSYNC of its frame %lu\n",
-                            scenario.reset_camera, (unsigned long)vsync_frame);
-            }
+            camera_reset = 0;
+            camera_releases.push_back(now);
         }
-        // that frame is published once its last stripe is written, four lines into the next frame
-        if (vsync_frame && !vsync_judged) {
-            CameraPort& port = *cameras[scenario.reset_camera];
-            if (port.current_frame() > vsync_frame && port.current_line() >= 6) {
-                vsync_judged = true;
-                uint32_t published = frames_valid[scenario.reset_camera] - vsync_valid_before;
-                check.expect(published == 1, "camera %d: the frame whose VSYNC came in the first cycle after the "
-                             "reset was not published (%u frames counted valid since)", scenario.reset_camera,
-                             published);
-            }
+        if (!scenario.release_leads.empty())
+            lead_sweep(now);
+        if (scenario.config_write_ps && !config_written && now >= scenario.config_write_ps &&
+            cameras[0]->current_line() == 40) {
+            config_written = true;
+            config_write_at_ps = now;
+            // the frame in progress and the next one are left to the directed checks
+            CameraPort& port = *cameras[0];
+            uint64_t clocks = 2 * port.frame_clocks() - port.byte_count % port.frame_clocks() - port.format.line_clocks;
+            disturbed[0].push_back({now, now + clocks * 1000000000000ull / camera_clocks[0]->frequency_hz});
+            std::printf("  camera 0 CAM_CONFIG written at %.3f ms, line 40: vsync_low %d, enable 1\n", now * 1e-9,
+                        int(cameras[0]->vsync_low));
         }
         if (scenario.reset_memory && !memory_reset_done && now >= scenario.reset_memory_at_ps) {
             memory_reset_done = true;
@@ -333,9 +440,52 @@ public:
         }
     }
     uint64_t camera_reset_end_ps = 0;
-    uint64_t vsync_frame = 0;
-    uint32_t vsync_valid_before = 0;
-    bool vsync_judged = false;
+    bool config_written = false;
+    uint64_t config_write_at_ps = 0;
+
+    // camera 0 resets of the lead sweep, each released a set number of edges before a VSYNC
+    struct LeadRelease {
+        unsigned lead;
+        uint64_t frame;
+        uint64_t release_ps;
+    };
+    std::vector<LeadRelease> lead_releases;
+    bool lead_in_reset = false;
+    uint64_t lead_reset_ps = 0;
+    uint64_t lead_armed_frame = 0;
+
+    void lead_sweep(uint64_t now)
+    {
+        CameraPort& port = *cameras[0];
+        size_t index = lead_releases.size();
+        if (index == scenario.release_leads.size() || now < scenario.reset_camera_at_ps)
+            return;
+        unsigned lead = scenario.release_leads[index];
+        uint64_t length = index % 2 && scenario.reset_camera_long_ps ? scenario.reset_camera_long_ps
+                                                                      : scenario.reset_camera_length_ps;
+        uint64_t hold = length * camera_clocks[0]->frequency_hz / 1000000000000ull;
+        if (!lead_in_reset) {
+            if (port.current_frame() < lead_armed_frame || (port.byte_count + lead + hold) % port.frame_clocks())
+                return;
+            lead_in_reset = true;
+            lead_reset_ps = now;
+            camera_reset |= 1u;
+            dut->cam_reset |= 1u;
+            return;
+        }
+        if ((port.byte_count + lead) % port.frame_clocks())
+            return;
+        // the next rising edge is the first out of reset, and lead edges later comes the first VSYNC byte
+        lead_in_reset = false;
+        camera_reset &= ~1u;
+        dut->cam_reset &= ~1u;
+        uint64_t frame = (port.byte_count + lead) / port.frame_clocks();
+        lead_releases.push_back({lead, frame, now});
+        disturbed[0].push_back({lead_reset_ps, now});
+        lead_armed_frame = frame + 2;
+        std::printf("  camera 0 reset at %.3f ms for %.1f us, released at lead %u to the VSYNC of its frame %lu\n",
+                    lead_reset_ps * 1e-9, (now - lead_reset_ps) * 1e-6, lead, (unsigned long)frame);
+    }
     bool first_cycle_after_reset = false;
     bool in_reset_seen = false;
 
@@ -381,14 +531,22 @@ public:
                 frames_valid[camera] = frames_invalid[camera] = dropped[camera] = 0;
                 continue;
             }
+            if ((top.frame_valid_event >> camera) & 1u)
+                publish(camera);
             frames_valid[camera] += (top.frame_valid_event >> camera) & 1u;
             frames_invalid[camera] += (top.frame_invalid_event >> camera) & 1u;
             dropped[camera] += (top.camera_dropped_event >> camera) & 1u;
         }
 
         top.clk_mem = 1;
-        top.eval();
+        evaluate();
         cycle++;
+
+        unsigned link = top.link_up;
+        for (unsigned camera = 0; camera < 4; camera++)
+            if (((link ^ link_previous) >> camera) & 1u)
+                link_changes[camera].push_back({scheduler.now_ps, bool((link >> camera) & 1u)});
+        link_previous = link;
 
         // the controller restarts its power-up sequence, the device keeps its rows and contents
         if (was_reset && memory_reset_done)
@@ -449,8 +607,19 @@ public:
             waiting_go = false;
         }
 
+        // the inputs settle at the next evaluation, at the latest with the falling clk_mem edge
         drive_inputs();
-        top.eval();
+    }
+
+    // a published frame is the newest one whose last byte the camera has sent
+    void publish(unsigned camera)
+    {
+        const CameraFrameRecord* newest = nullptr;
+        for (auto& record : cameras[camera]->frames)
+            if (record.ended && record.end_ps < scheduler.now_ps)
+                newest = &record;
+        if (newest)
+            published[camera][newest->frame] = scheduler.now_ps;
     }
 
     void finish_request(const Request& request)
@@ -563,6 +732,8 @@ public:
         for (unsigned camera = 0; camera < 4; camera++) {
             const CameraPort& port = *cameras[camera];
             unsigned value = (port.falling_edge ? 1u : 0u) | (port.hsync_low ? 2u : 0u) | (port.vsync_low ? 4u : 0u) | 8u;
+            if (camera == 0 && scenario.config_write_ps && !config_written)
+                value = 0;
             config |= value << (4 * camera);
         }
         top.cam_config = uint16_t(config);
@@ -703,7 +874,7 @@ public:
                                  frame, camera, used, newest ? newest->frame : 0);
                     check.expect(record->link_whole, "output frame %lu camera %u: camera frame %lu was cut by a link drop",
                                  frame, camera, used);
-                } else if (newest && port.link_up) {
+                } else if (newest && port.link_up && !disturbed_during(camera, newest->end_ps, boundary_ps_value)) {
                     uint64_t age = boundary_ps_value - newest->end_ps;
                     bool fresh = age + COMPLETION_MARGIN_PS < FRESH_LIMIT_PS && age > COMPLETION_MARGIN_PS;
                     check.expect(!fresh,
@@ -722,6 +893,31 @@ Scenario pick(const std::string& name)
 {
     Scenario scenario;
     scenario.name = name;
+#ifdef MEMORY_FULL_SIZE
+    if (name == "whole-lines" || name == "held-line") {
+        // camera 0 alone from 0.6 ms before its first VSYNC to just after its third, so that frame 2, two
+        // measured periods and the boundary after frame 2 are judged
+        scenario.frames = 2;
+        scenario.cameras = 1;
+        scenario.directed = 1;
+        scenario.whole_frames = true;
+        scenario.format = {1280, 800, 2880, 833, 1, 8, 160, 0};
+        scenario.ppm[0] = 0;
+        scenario.first_vsync_ps = 600000000;
+        scenario.judge_after_ps = 1600000000;
+        scenario.end_ps = 2 * OUTPUT_FRAME_PS + 850000000;
+        if (name == "held-line") {
+            // line 400 of frame 2 three line periods late, the frame period unchanged
+            scenario.format.tail_clocks = 960;
+            scenario.hold_frame = 2;
+            scenario.hold_line = 400;
+            scenario.hold_clocks = 3 * 2880;
+        }
+        return scenario;
+    }
+    std::fprintf(stderr, "scenario %s is not one of the full-size build\n", name.c_str());
+    std::exit(2);
+#endif
     if (name == "steady") {
         scenario.frames = 12;
     } else if (name == "flood") {
@@ -762,10 +958,18 @@ Scenario pick(const std::string& name)
         scenario.reset_camera_count = 6;
         scenario.reset_camera_spacing_ps = 2 * OUTPUT_FRAME_PS + 20333333;  // and four lines of 366 byte clocks
     } else if (name == "camera-reset-vsync") {
-        scenario.frames = 10;
-        scenario.reset_camera = 0;
-        scenario.reset_camera_at_ps = 4 * OUTPUT_FRAME_PS + 150000000;
-        scenario.release_at_vsync = true;
+        scenario.reset_camera_at_ps = 4 * OUTPUT_FRAME_PS;
+        scenario.reset_camera_length_ps = 20000000;
+        scenario.reset_camera_long_ps = 200000000;
+        for (unsigned lead = 0; lead <= 12; lead++)
+            scenario.release_leads.push_back(lead);
+        scenario.directed = 1;
+    } else if (name == "polarity-change") {
+        // VSYNC active low for one whole line while CAM_CONFIG still says active high
+        scenario.frames = 9;
+        scenario.config_write_ps = 3 * OUTPUT_FRAME_PS + 300000000;
+        scenario.inverted_vsync = true;
+        scenario.directed = 1;
     } else if (name == "memory-reset") {
         scenario.frames = 10;
         scenario.flood = true;
@@ -778,6 +982,121 @@ Scenario pick(const std::string& name)
     return scenario;
 }
 
+// the first boundary after the frame was published, as 1 shown, 0 dropped, -1 none reached. frame_go
+// waits until the locked frame is written, so the boundary must show it.
+int shown_after(Bench& bench, unsigned camera, uint64_t frame)
+{
+    auto published = bench.published[camera].find(frame);
+    if (published == bench.published[camera].end())
+        return -1;
+    for (auto& [output, time] : bench.boundary_times)
+        if (time > published->second && bench.shown_at.count(output))
+            return int((bench.shown_at[output] >> camera) & 1u);
+    return -1;
+}
+
+unsigned link_falls(const Bench& bench, unsigned camera, uint64_t from_ps)
+{
+    unsigned falls = 0;
+    for (auto& change : bench.link_changes[camera])
+        falls += !change.up && change.time_ps >= from_ps;
+    return falls;
+}
+
+void expect_published(Bench& bench, unsigned camera, uint64_t frame, const char* what)
+{
+    Checker& check = bench.check;
+    const CameraFrameRecord* record = bench.cameras[camera]->record(frame);
+    double vsync_ms = record ? record->vsync_ps * 1e-9 : 0.0;
+    if (!check.expect(bench.published[camera].count(frame), "camera %u frame %lu (VSYNC at %.3f ms, %s): not published",
+                      camera, (unsigned long)frame, vsync_ms, what))
+        return;
+    int shown = shown_after(bench, camera, frame);
+    check.expect(shown == 1, "camera %u frame %lu (VSYNC at %.3f ms, %s): %s at the first boundary after it",
+                 camera, (unsigned long)frame, vsync_ms, what, shown ? "no frame_go" : "dropped");
+}
+
+void directed_checks(Bench& bench, uint64_t end_ps)
+{
+    const Scenario& scenario = bench.scenario;
+    Checker& check = bench.check;
+    const CameraPort& port = *bench.cameras[0];
+
+    if (scenario.whole_frames && check.expect(!port.frames.empty(), "camera 0 sent no VSYNC")) {
+        uint64_t first_vsync = port.frames.front().vsync_ps;
+        uint64_t rise = 0;
+        for (auto& change : bench.link_changes[0])
+            if (change.up) {
+                rise = change.time_ps;
+                break;
+            }
+        check.expect(rise && rise < first_vsync + 2000000, "camera 0: link not up at its first VSYNC (%.3f ms)",
+                     first_vsync * 1e-9);
+        unsigned falls = link_falls(bench, 0, 0);
+        uint64_t first_fall = 0;
+        for (auto& change : bench.link_changes[0])
+            if (!change.up && !first_fall)
+                first_fall = change.time_ps;
+        check.expect(falls == 0, "camera 0: link lost %u times after it came up, first at %.3f ms", falls,
+                     first_fall * 1e-9);
+        unsigned judged = 0;
+        for (auto& record : port.frames) {
+            if (record.frame < 2 || !record.ended || record.end_ps + COMPLETION_MARGIN_PS > end_ps)
+                continue;
+            judged++;
+            if (record.frame == scenario.hold_frame)
+                check.expect(!bench.published[0].count(record.frame),
+                             "camera 0 frame %lu: published although line %u came %u byte clocks late",
+                             (unsigned long)record.frame, scenario.hold_line, scenario.hold_clocks);
+            else
+                expect_published(bench, 0, record.frame, "whole lines");
+        }
+        uint32_t invalid = scenario.hold_clocks ? 1 : 0;
+        const CameraFrameRecord* third = port.record(3);
+        check.expect(judged >= 1 && third && third->vsync_ps + 2000000 < end_ps,
+                     "camera 0: frame 2 and the VSYNC after it not reached");
+        check.expect(bench.frames_invalid[0] == invalid, "camera 0: %u frames invalid, %u expected",
+                     bench.frames_invalid[0], invalid);
+        std::printf("  camera 0, %u lines of %u byte clocks: frames judged %u, published %zu, link losses %u\n",
+                    port.format.frame_lines, port.format.line_clocks, judged, bench.published[0].size(), falls);
+    }
+
+    if (scenario.config_write_ps && check.expect(bench.config_written, "camera 0: CAM_CONFIG never written")) {
+        // the VSYNC that applies the setting comes with the frame after the write
+        uint64_t applying = port.frames.back().frame;
+        for (auto& record : port.frames)
+            if (record.vsync_ps > bench.config_write_at_ps) {
+                applying = record.frame;
+                break;
+            }
+        const CameraFrameRecord* second = port.record(applying + 1);
+        if (check.expect(second, "camera 0: no second VSYNC after the CAM_CONFIG write")) {
+            unsigned falls = link_falls(bench, 0, bench.config_write_at_ps);
+            check.expect(falls == 0, "camera 0: link lost %u times after the polarity change", falls);
+            bool up = false;
+            for (auto& change : bench.link_changes[0])
+                if (change.time_ps < second->vsync_ps + 2000000)
+                    up = change.up;
+            check.expect(up, "camera 0: link not up at the second VSYNC after the polarity change (%.3f ms)",
+                         second->vsync_ps * 1e-9);
+        }
+        expect_published(bench, 0, applying + 1, "second after the polarity change");
+        expect_published(bench, 0, applying + 2, "third after the polarity change");
+        check.expect(bench.frames_invalid[0] <= 1, "camera 0: %u frames invalid, at most the first may be lost",
+                     bench.frames_invalid[0]);
+    }
+
+    if (!scenario.release_leads.empty()) {
+        check.expect(bench.lead_releases.size() == scenario.release_leads.size(),
+                     "camera 0: %zu of %zu resets released", bench.lead_releases.size(), scenario.release_leads.size());
+        for (auto& release : bench.lead_releases) {
+            char what[64];
+            std::snprintf(what, sizeof what, "reset released at lead %u", release.lead);
+            expect_published(bench, 0, release.frame, what);
+        }
+    }
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -785,8 +1104,12 @@ int main(int argc, char** argv)
     std::string name = "steady";
     uint64_t seed = 1;
     uint64_t release_gap_ps = 0;
-    unsigned release_lead = 0;
+    int release_lead = -1;
     uint64_t camera_reset_ps = 0;
+    uint64_t reset_length_ps = 0;
+    unsigned line_clocks = 0, frame_lines = 0;
+    int tail_clocks = -1, ppm = 0;
+    bool ppm_given = false;
     int read_latency = READ_LATENCY;
     for (int index = 1; index < argc; index++) {
         if (!std::strcmp(argv[index], "--seed") && index + 1 < argc)
@@ -798,17 +1121,47 @@ int main(int argc, char** argv)
         else if (!std::strcmp(argv[index], "--release-gap-ns") && index + 1 < argc)
             release_gap_ps = std::strtoull(argv[++index], nullptr, 0) * 1000;
         else if (!std::strcmp(argv[index], "--release-lead") && index + 1 < argc)
-            release_lead = unsigned(std::atoi(argv[++index]));
+            release_lead = std::atoi(argv[++index]);
         else if (!std::strcmp(argv[index], "--camera-reset-ns") && index + 1 < argc)
             camera_reset_ps = std::strtoull(argv[++index], nullptr, 0) * 1000;
+        else if (!std::strcmp(argv[index], "--camera-reset-us") && index + 1 < argc)
+            reset_length_ps = std::strtoull(argv[++index], nullptr, 0) * 1000000;
+        else if (!std::strcmp(argv[index], "--line-clocks") && index + 1 < argc)
+            line_clocks = unsigned(std::atoi(argv[++index]));
+        else if (!std::strcmp(argv[index], "--frame-lines") && index + 1 < argc)
+            frame_lines = unsigned(std::atoi(argv[++index]));
+        else if (!std::strcmp(argv[index], "--tail-clocks") && index + 1 < argc)
+            tail_clocks = std::atoi(argv[++index]);
+        else if (!std::strcmp(argv[index], "--ppm") && index + 1 < argc) {
+            ppm = std::atoi(argv[++index]);
+            ppm_given = true;
+        } else if (argv[index][0] != '+') {
+            std::fprintf(stderr, "unknown option %s\n", argv[index]);
+            return 2;
+        }
     }
     Scenario scenario = pick(name);
-    scenario.release_lead = release_lead;
+    if (release_lead >= 0 && !scenario.release_leads.empty())
+        scenario.release_leads = {unsigned(release_lead)};
+    if (reset_length_ps)
+        scenario.reset_camera_length_ps = scenario.reset_camera_long_ps = reset_length_ps;
     if (camera_reset_ps && scenario.reset_camera >= 0)
         scenario.reset_camera_at_ps = camera_reset_ps;
+    if (line_clocks)
+        scenario.format.line_clocks = line_clocks;
+    if (frame_lines)
+        scenario.format.frame_lines = frame_lines;
+    if (tail_clocks >= 0)
+        scenario.format.tail_clocks = unsigned(tail_clocks);
+    if (ppm_given)
+        scenario.ppm[0] = ppm;
+    if (!scenario.release_leads.empty())
+        scenario.frames = 7 + 3 * int(scenario.release_leads.size());
     std::printf("memory side, scenario %s, seed %lu, SDRAM read data %d cycles after READ\n", name.c_str(), seed,
                 read_latency);
+    auto started = std::chrono::steady_clock::now();
     Bench bench(scenario, seed, read_latency);
+    bench.context->commandArgs(argc, argv);
 #ifdef TB_TRACE
     Verilated::traceEverOn(true);
     bench.trace = new VerilatedVcdC;
@@ -825,8 +1178,12 @@ int main(int argc, char** argv)
     bench.camera_reset = 0;
     // the first frames after reset can lose their VSYNC to the reset value of CAM_CONFIG
     bench.ready_ps = bench.scheduler.now_ps + 3 * OUTPUT_FRAME_PS;
+    if (scenario.judge_after_ps)
+        bench.ready_ps = scenario.judge_after_ps;
 
     uint64_t end_ps = OUTPUT_FRAME_PS * uint64_t(scenario.frames) + OUTPUT_FRAME_PS / 2;
+    if (scenario.end_ps)
+        end_ps = scenario.end_ps;
     uint64_t step_ps = OUTPUT_FRAME_PS;
     for (uint64_t time = step_ps; time <= end_ps; time += step_ps) {
         bench.run(std::min(time, end_ps));
@@ -849,8 +1206,7 @@ int main(int argc, char** argv)
     Vsvm_memory& top = *bench.dut;
     Checker& check = bench.check;
     check.expect(bench.boundaries >= uint64_t(scenario.frames) - 1, "only %lu boundaries", bench.boundaries);
-    if (scenario.release_at_vsync)
-        check.expect(bench.vsync_judged, "camera %d: the release at a VSYNC was not reached", scenario.reset_camera);
+    directed_checks(bench, end_ps);
 
     // after each camera reset: a VSYNC within a frame, that frame written, then the next boundary
     for (uint64_t release : bench.camera_releases) {
@@ -867,6 +1223,16 @@ int main(int argc, char** argv)
                      "ended at %.3f ms", camera, release * 1e-9);
     }
     for (unsigned camera = 0; camera < 4; camera++) {
+        if (!((scenario.cameras >> camera) & 1u))
+            continue;
+        // the frame period that the camera model sends, in clk_mem cycles
+        double expected = double(bench.cameras[camera]->frame_clocks()) * 125e6 /
+                          double(bench.camera_clocks[camera]->frequency_hz);
+        double period = double(top.cam_period[camera]);
+        check.expect(period >= expected - 15 && period <= expected + 15,
+                     "camera %u: CAM_PERIOD %.0f, expected %.0f within 15 cycles", camera, period, expected);
+        if ((scenario.directed >> camera) & 1u)
+            continue;
         bool affected = int(camera) == scenario.drop_camera || int(camera) == scenario.reset_camera ||
                         scenario.reset_memory;
         if (!affected)
@@ -899,9 +1265,6 @@ int main(int argc, char** argv)
                      bench.frames_valid[camera], bench.frames_invalid[camera], ended);
         check.expect(bench.dropped[camera] <= bench.boundaries, "camera %u: %u drops counted at %lu boundaries",
                      camera, bench.dropped[camera], bench.boundaries);
-        uint32_t period = top.cam_period[camera];
-        check.expect(period >= FRAME_PERIOD - 15 && period <= FRAME_PERIOD + 15,
-                     "camera %u: CAM_PERIOD %u, expected %d within the drift", camera, period, FRAME_PERIOD);
     }
     if (scenario.drop_camera >= 0) {
         // shown again within two output frames of the first VSYNC with the link up
@@ -941,6 +1304,8 @@ int main(int argc, char** argv)
 #ifdef TB_TRACE
     bench.trace->close();
 #endif
+    std::chrono::duration<double> elapsed = std::chrono::steady_clock::now() - started;
+    std::printf("  simulated %.1f ms in %.1f s\n", bench.scheduler.now_ps * 1e-9, elapsed.count());
     int result = check.finish();
     return result;
 }
