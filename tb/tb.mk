@@ -33,8 +33,7 @@ tb-cache: tb-cache-2048 tb-cache-1024 tb-cache-512
 # memory side against the SDRAM device and camera models
 tb_memory_parameters = -GCAMERA_WIDTH=128 -GCAMERA_HEIGHT=80 -GLINE_PERIOD_NOMINAL=635 \
   -GFRAME_PERIOD_NOMINAL=53375 -GDRIFT_PPM=100 -GGUARD_CYCLES=48 -GINIT_CYCLES=1000
-tb_memory_scenarios = steady flood splice splice-short splice-long splice-noise camera-reset camera-reset-phases memory-reset \
-  polarity-change camera-reset-vsync
+tb_memory_scenarios = steady flood splice splice-short splice-long splice-noise camera-reset camera-reset-phases memory-reset
 
 $(BUILD)/memory/memory_test: $(tb_memory_sources) tb/unit/memory/memory_test.cpp $(tb_model_headers) tb/top/clocks.h
 	@mkdir -p $(BUILD)/memory
@@ -48,21 +47,31 @@ tb-memory-$(1): $(BUILD)/memory/memory_test
 endef
 $(foreach scenario,$(tb_memory_scenarios),$(eval $(call tb_memory_run,$(scenario))))
 
+.PHONY: tb-memory $(addprefix tb-memory-,$(tb_memory_scenarios))
+tb-memory: $(addprefix tb-memory-,$(tb_memory_scenarios))
+
+# a camera reset released 0 to 12 cycles before a VSYNC, and a VSYNC polarity change
+$(eval $(call tb_memory_run,camera-reset-vsync))
+$(eval $(call tb_memory_run,polarity-change))
+.PHONY: tb-memory-camera-reset-vsync tb-memory-polarity-change
+
 # the camera resets with the alive bit or the event bits of the capture crossing later by 1 or 2 clk_mem
 # cycles, through the simulation-only skew of svm_capture, which must be there
 tb_memory_skews = alive-1 alive-2 event-1 event-2
 
 define tb_memory_skew_run
 tb-memory-camera-reset-$(1)-$(2): $(BUILD)/memory/memory_test
-	@grep -q 'capture_$(1)_delay' rtl/memory/svm_capture.sv || { echo "FAIL svm_capture reads no +capture_$(1)_delay"; exit 1; }
+	@grep -q 'capture_$(1)_delay' rtl/memory/svm_capture.sv \
+	  || { echo "FAIL svm_capture reads no +capture_$(1)_delay"; exit 1; }
 	$(BUILD)/memory/memory_test --scenario camera-reset-phases --seed 1 +capture_$(1)_delay=$(2)
 endef
-$(foreach skew,$(tb_memory_skews),$(eval $(call tb_memory_skew_run,$(word 1,$(subst -, ,$(skew))),$(word 2,$(subst -, ,$(skew))))))
+$(eval $(call tb_memory_skew_run,alive,1))
+$(eval $(call tb_memory_skew_run,alive,2))
+$(eval $(call tb_memory_skew_run,event,1))
+$(eval $(call tb_memory_skew_run,event,2))
 
-.PHONY: tb-memory tb-memory-skew $(addprefix tb-memory-,$(tb_memory_scenarios)) \
-  $(addprefix tb-memory-camera-reset-,$(tb_memory_skews))
+.PHONY: tb-memory-skew $(addprefix tb-memory-camera-reset-,$(tb_memory_skews))
 tb-memory-skew: $(addprefix tb-memory-camera-reset-,$(tb_memory_skews))
-tb-memory: $(addprefix tb-memory-,$(tb_memory_scenarios)) tb-memory-skew
 
 # full size with the parameter defaults, camera 0 alone with whole lines at both drift limits, and a line
 # held back that must still make its frame invalid

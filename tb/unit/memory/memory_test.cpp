@@ -1157,8 +1157,17 @@ int main(int argc, char** argv)
         scenario.ppm[0] = ppm;
     if (!scenario.release_leads.empty())
         scenario.frames = 7 + 3 * int(scenario.release_leads.size());
-    std::printf("memory side, scenario %s, seed %lu, SDRAM read data %d cycles after READ\n", name.c_str(), seed,
-                read_latency);
+    for (int index = 1; index < argc; index++)
+        if (argv[index][0] == '+')
+            scenario.name += std::string(" ") + argv[index];
+    if (scenario.whole_frames) {
+        char label[96];
+        std::snprintf(label, sizeof label, "%s %ux%u%s %+d ppm", name.c_str(), scenario.format.line_clocks,
+                      scenario.format.frame_lines, scenario.format.tail_clocks ? "+tail" : "", scenario.ppm[0]);
+        scenario.name = label;
+    }
+    std::printf("memory side, scenario %s, seed %lu, SDRAM read data %d cycles after READ\n", scenario.name.c_str(),
+                seed, read_latency);
     auto started = std::chrono::steady_clock::now();
     Bench bench(scenario, seed, read_latency);
     bench.context->commandArgs(argc, argv);
@@ -1221,13 +1230,23 @@ int main(int argc, char** argv)
         }
         check.expect(back || boundaries_after < 3, "camera %u: not shown at the three boundaries after its reset "
                      "ended at %.3f ms", camera, release * 1e-9);
+        for (auto& record : bench.cameras[camera]->frames)
+            if (record.vsync_ps > release) {
+                if (record.ended && record.end_ps + COMPLETION_MARGIN_PS < end_ps)
+                    check.expect(bench.published[camera].count(record.frame),
+                                 "camera %u: frame %lu, the first after the reset that ended at %.3f ms, not published",
+                                 camera, (unsigned long)record.frame, release * 1e-9);
+                break;
+            }
     }
     for (unsigned camera = 0; camera < 4; camera++) {
         if (!((scenario.cameras >> camera) & 1u))
             continue;
-        // the frame period that the camera model sends, in clk_mem cycles
-        double expected = double(bench.cameras[camera]->frame_clocks()) * 125e6 /
-                          double(bench.camera_clocks[camera]->frequency_hz);
+        // the nominal period, or the one that a whole-line camera sends
+        double expected = FRAME_PERIOD;
+        if (scenario.whole_frames)
+            expected = double(bench.cameras[camera]->frame_clocks()) * 125e6 /
+                       double(bench.camera_clocks[camera]->frequency_hz);
         double period = double(top.cam_period[camera]);
         check.expect(period >= expected - 15 && period <= expected + 15,
                      "camera %u: CAM_PERIOD %.0f, expected %.0f within 15 cycles", camera, period, expected);
