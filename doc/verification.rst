@@ -266,13 +266,39 @@ camera frame it came from.
    * - ``camera-reset-phases``
      - cam 1 domain reset six times for 5 us, each two output frames and four camera lines after the
        previous, so that the reset meets the stripe toggles in each of their states
-     - As ``camera-reset``, and camera 1 shown again at one of the three boundaries after each reset.
-       Fails on the capture unit before 7a80d05
+     - As ``camera-reset``, the frame at the first VSYNC after each reset published, and camera 1 shown
+       again at one of the three boundaries after each reset. Fails on the capture unit before 7a80d05
+     -
+   * - ``camera-reset-phases`` with ``+capture_alive_delay=N`` or ``+capture_event_delay=N``, N 1 or 2
+     - As ``camera-reset-phases``, with the synchronized ``alive`` bit or every synchronized event bit of
+       the capture crossing held N more clk_mem cycles by the simulation-only skew of ``svm_capture``
+     - As ``camera-reset-phases``, whatever the order in which the bits arrive
      -
    * - ``camera-reset-vsync``
-     - cam 0 domain reset for at least 5 us, released so that the first edge sampling it low carries
-       the first byte of a VSYNC (``--release-lead N`` moves the release N edges earlier)
-     - The frame that begins at that VSYNC is published. Kept out of ``tb-memory`` as a known miss
+     - cam 0 domain reset 13 times, three camera frames apart, held 20 us and 200 us in turn, and
+       released so that 0 to 12 camera cycles (the lead) run before the first byte of the next VSYNC.
+       ``--release-lead N`` runs one lead
+     - The frame that begins at that VSYNC published, and shown at the first boundary after it
+     -
+   * - ``polarity-change``
+     - Camera 0 sends VSYNC active low and one line (366 byte clocks) wide on the rising-edge lane.
+       Its CAM_CONFIG keeps the reset value until line 40 of a frame after 1.58 ms, where
+       ``vsync_low`` and ``enable`` are set
+     - At most the first frame after the write lost or invalid. The link up from the second VSYNC
+       and never lost after the write, and the frames at the second and third VSYNC published and
+       shown at the first boundary after each
+     -
+   * - ``whole-lines`` (full-size build)
+     - Camera 0 alone in the build with the parameter defaults, in six runs: 833 lines of 2,880 byte
+       clocks, 833 of 2,881 and 840 of 2,857, each at +100 and -100 ppm. Its first VSYNC comes at
+       0.6 ms, and the run ends at 67.5 ms, past the third VSYNC
+     - The link up from the first VSYNC and never lost, no frame invalid, frame 2 published and shown
+       at the first boundary after it, CAM_PERIOD within 15 cycles of the period the camera sends
+     -
+   * - ``held-line`` (full-size build)
+     - Camera 0 as in ``whole-lines`` with 833 lines of 2,880 byte clocks and 960 more, +100 ppm.
+       Line 400 of frame 2 comes three line periods late, and the blanking is shortened to match
+     - Frame 2 counted invalid once and never published, the link kept
      -
 
 Checked in every scenario: every SDRAM rule above, ready only with valid and
