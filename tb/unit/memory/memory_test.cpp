@@ -218,6 +218,8 @@ public:
     long words_unmatched = 0;
     unsigned previous_ready = 0;
     std::map<uint64_t, uint64_t> published[4];
+    // frames that a view need not show, though it may
+    std::set<uint64_t> optional[4];
     struct LinkChange {
         uint64_t time_ps;
         bool up;
@@ -417,10 +419,9 @@ public:
             cameras[0]->current_line() == 40) {
             config_written = true;
             config_write_at_ps = now;
-            // the frame in progress and the next one are left to the directed checks
-            CameraPort& port = *cameras[0];
-            uint64_t clocks = 2 * port.frame_clocks() - port.byte_count % port.frame_clocks() - port.format.line_clocks;
-            disturbed[0].push_back({now, now + clocks * 1000000000000ull / camera_clocks[0]->frequency_hz});
+            // the frame in progress and the next one may be shown or lost
+            optional[0].insert(cameras[0]->current_frame());
+            optional[0].insert(cameras[0]->current_frame() + 1);
             std::printf("  camera 0 CAM_CONFIG written at %.3f ms, line 40: vsync_low %d, enable 1\n", now * 1e-9,
                         int(cameras[0]->vsync_low));
         }
@@ -843,7 +844,8 @@ public:
                 for (auto& record : port.frames) {
                     if (!record.ended || !record.link_whole || record.end_ps >= boundary_ps_value)
                         continue;
-                    if (record.vsync_ps < ready_ps || disturbed_during(camera, record.vsync_ps, record.end_ps))
+                    if (record.vsync_ps < ready_ps || disturbed_during(camera, record.vsync_ps, record.end_ps) ||
+                        optional[camera].count(record.frame))
                         continue;
                     previous = newest;
                     newest = &record;
@@ -869,7 +871,8 @@ public:
                     bool newest_ok = newest && used == newest->frame;
                     bool late_ok = newest && previous && used == previous->frame &&
                                    boundary_ps_value - newest->end_ps < COMPLETION_MARGIN_PS;
-                    check.expect(newest_ok || late_ok || !newest,
+                    bool optional_ok = optional[camera].count(used) && (!newest || used > newest->frame);
+                    check.expect(newest_ok || late_ok || optional_ok || !newest,
                                  "output frame %lu camera %u: shows camera frame %lu, newest complete frame is %lu",
                                  frame, camera, used, newest ? newest->frame : 0);
                     check.expect(record->link_whole, "output frame %lu camera %u: camera frame %lu was cut by a link drop",
