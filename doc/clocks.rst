@@ -164,8 +164,9 @@ clk_mem      SDRAM controllers, arbiter, frame rotation, geometry, caches and li
              monitors return to their reset state. Every buffer becomes free, so no
              camera frame is shown until a new complete frame has been written. The
              line FIFO write sides accept nothing, and the rasters keep their timing
-             and send substitute pixels, counted. The active register set is kept.
-             A pending commit stays pending with busy set until clk_mem leaves reset.
+             and send substitute pixels, which are not counted. The active register
+             set is kept. A pending commit stays pending with busy set until clk_mem
+             leaves reset.
 clk_ctrl     The SPI slave, shadow registers and two-wire masters return to reset.
              SPI transfers are ignored while it lasts. A commit copy in progress is
              abandoned and the active set is left untouched. CAM_CONFIG and

@@ -108,8 +108,8 @@ Four further cases were worked through the plan after the first review. Each cas
    * - S4
      - Reset clk_pix0, release it, then reset and release clk_pix1 before raster 0 has joined. Both rasters wait for each other's frame start, no boundary occurs and a pending commit never applies.
      - safety defect
-     - Raster 0 starts by itself whenever raster 1 is not running, raster 1 starts by itself only while raster 0 is in reset, and otherwise a raster joins the other at its next frame start. Both decisions are taken in one place in clk_mem.
-     - ``budgets.py`` state search (no stuck state, no unaligned state). ``reset_pix0_then_pix1`` in ``tb-top`` passes at 372a708. ``tb-output`` passes with single and overlapping resets of the two pixel domains.
+     - Raster 0 starts by itself once it has seen raster 1 not running for ``SETTLE`` = 10 cycles, raster 1 starts by itself once it has seen raster 0 in reset for ``SETTLE`` cycles, and otherwise a raster joins the other at its next frame start. Each raster takes its own decision in its own pixel clock, on the other raster's ``running``, ``in_reset`` and frame start toggle seen through two flops. The wait covers the two to three cycles by which each raster sees the other late, and its margin rests on the fixed ratio of the two pixel clocks (output chapter, section "Raster").
+     - ``reset_pix0_then_pix1`` in ``tb-top`` passes at 372a708. ``tb-output`` passes with single and overlapping resets of the two pixel domains, and the output bench of ``control_smoke`` checks that raster 1 joins raster 0 within 12 clk_pix0 cycles. The ``budgets.py`` state search (no stuck state, no unaligned state) covers a rule decided in one place on current views, which is not the structure that is built. The same search on delayed views without the wait finds unaligned states, so the built rule rests on simulation and on the derivation of ``SETTLE``, not on a search.
 
 Review of the geometry and resource revision
 --------------------------------------------

@@ -33,8 +33,9 @@ Read       0x03, address[15:0], eight turnaround bits, then MISO carries data wo
 =========  ==========================================================================
 
 The address increments after every data word while CS_N stays low, so a whole
-calibration is loaded in one frame. MISO changes after the falling SCK edge and
-is high impedance while CS_N is high. A read of an unmapped address returns 0
+calibration is loaded in one frame. MISO changes after the rising SCK edge that
+sampled the previous bit, with the delay that the control chapter gives, and is
+high impedance while CS_N is high. CS_N stays high at least 50 ns between frames. A read of an unmapped address returns 0
 and a write to one is ignored. A frame cut short by CS_N rising discards the
 partial word.
 
@@ -101,6 +102,24 @@ Vertical back porch         lines 9 to 44         lines 8 to 29
 Active lines                45 to 1,124           30 to 749
 ==========================  ====================  ====================
 
+The short configuration of the simulations (``SHORT = 1``) keeps the pixel
+clocks and the sync polarities and uses the rasters below.
+
+==========================  ====================  ====================
+Short raster                View 0                View 1
+==========================  ====================  ====================
+Columns per line            240                   160
+Active columns              0 to 191              0 to 127
+Horizontal front porch      8                     8
+Horizontal sync             16 (200 to 215)       8 (136 to 143)
+Horizontal back porch       24                    16
+Lines per frame             120                   90
+Vertical front porch        lines 0 to 1          lines 0 to 1
+Vertical sync               lines 2 to 3          lines 2 to 3
+Vertical back porch         lines 4 to 11         lines 4 to 17
+Active lines                12 to 119             18 to 89
+==========================  ====================  ====================
+
 A raster frame starts at the first line of vertical blanking. Both rasters
 last exactly 2,250,000 clk_pix0 cycles and their frame starts coincide, so the
 frame boundary is the frame start of whichever raster is running. Output line
@@ -143,7 +162,7 @@ Requests                                   Outcome
 =========================================  ====================================================================
 Shadow write while a commit is pending     Refused, the shadow is unchanged and STICKY.write_refused is set.
 COMMIT in the cycle of a frame boundary    The set applies at the following boundary.
-Two COMMIT writes before a boundary        The second finds the shadow frozen and is refused like any write.
+Two COMMIT writes before a boundary        The second has no effect and sets no STICKY bit.
 W1C write in the cycle a cause is raised   The new cause stays set.
 clk_ctrl reset during the staging copy     The copy is abandoned and the active set is untouched.
 TWI_CONTROL start while that master is     Ignored. The six masters share one engine and are served lowest

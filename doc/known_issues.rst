@@ -127,9 +127,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Ground-plane ranking by z over ray length and the third camera's angle in a_cut.
      - Both are in the model and the RTL. ``geometry-model`` ranks the front camera nearest in the S2 case (29de7c0), and ``geometry-rtl`` matches the model on the short ground view. Their multipliers are counted in the multiplier row.
      - Closed.
-   * - Raster start decisions are taken in one place.
-     - Decisions on delayed views of the other raster can start both rasters alone and unaligned (9 states in the search). The rule is built in clk_mem, and ``tb-output`` and ``reset_pix0_then_pix1`` in ``tb-top`` (372a708) pass with single and overlapping pixel-domain resets.
-     - Closed.
+   * - Raster start decisions are taken on delayed views of the other raster.
+     - Without a wait, such decisions can start both rasters alone and unaligned (9 states in the ``budgets.py`` search). Each raster decides in its own pixel clock on the other's ``running``, ``in_reset`` and frame start toggle seen through two flops, and starts alone only after ``SETTLE`` = 10 of its cycles, which covers the two to three cycles of delay (output chapter, section "Raster"). That margin rests on the fixed ratio of the two pixel clocks. ``tb-output``, the output bench of ``control_smoke`` and ``reset_pix0_then_pix1`` in ``tb-top`` (372a708) pass with single and overlapping pixel-domain resets. The state search covers a rule decided in one place on current views, not the built one.
+     - Closed by simulation. No state search covers the built rule.
    * - Frame boundary lead.
      - The boundary is the raster frame start, so the lead is the whole vertical blanking, 45 lines at 1080p and 30 at 720p, both 1,333.3 us against the 571.3 us needed. The first-line fill in that figure takes 1,260 blocks a line, and the trace sizing found up to 1,306, which the margin of 133% absorbs. ``tb-output`` checks the boundary against the frame start.
      - Closed.
