@@ -164,7 +164,7 @@ tb-top-$(1): $(BUILD)/top_full/svm_runner $(TB_MODEL_BUILD)/svm_model \
 	rm -rf $(BUILD)/runs/$(1) && mkdir -p $(BUILD)/runs/$(1)
 	SCENES_FULL=$(abspath $(BUILD)/scenes_full) $(BUILD)/top_full/svm_runner tb/scenarios/$(1).scn \
 	  $(TB_MODEL_BUILD)/svm_model $(BUILD)/runs/$(1) > $(BUILD)/runs/$(1).log 2>&1; status=$$$$?; \
-	  grep -E "^(FAIL|PASS)|frames compared|totals|camera [0-9]:|worst|simulated in" $(BUILD)/runs/$(1).log | \
+	  grep -E "^(FAIL|PASS|miss:)|frames compared|totals|camera [0-9]:|worst|simulated in" $(BUILD)/runs/$(1).log | \
 	  sed "s/^/$(1): /"; test $$$$status = 0 && grep -q "^PASS" $(BUILD)/runs/$(1).log
 endef
 $(foreach scenario,$(tb_full_scenarios),$(eval $(call tb_full_run,$(scenario))))
@@ -177,12 +177,12 @@ tb-top-limits-$(1): $(BUILD)/top_short/svm_runner $(TB_MODEL_BUILD)/svm_model $(
 	  $(TB_MODEL_BUILD)/svm_model $(BUILD)/runs/limits_$(1) > $(BUILD)/runs/limits_$(1).log 2>&1
 	grep "$(2)" $(BUILD)/runs/limits_$(1).log
 endef
-$(eval $(call tb_limit_run,budget_below_load,^FAIL.*of peak from .* budget 20%))
-$(eval $(call tb_limit_run,underrun_after_reset,^FAIL.*pixels underran))
+$(eval $(call tb_limit_run,budget_below_load,^miss:.*of peak from .* budget 20%))
+$(eval $(call tb_limit_run,underrun_after_reset,^miss:.*pixels underran))
 
 # the same run must also fail the stripe-period window in active lines
 tb-top-limits-window: tb-top-limits-budget_below_load
-	grep "^FAIL.*of peak over a stripe period before .* budget 20%" $(BUILD)/runs/limits_budget_below_load.log
+	grep "^miss:.*of peak over a stripe period before .* budget 20%" $(BUILD)/runs/limits_budget_below_load.log
 
 .PHONY: tb-top-limits tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset tb-top-limits-window \
   $(addprefix tb-top-,$(tb_full_scenarios))

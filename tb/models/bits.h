@@ -45,7 +45,7 @@ inline int64_t sign_extend(uint64_t value, int width)
     return int64_t(value ^ sign) - int64_t(sign);
 }
 
-// failures are counted and printed, the first few in full
+// failures are counted and the first few printed as miss lines, which the check list compares
 struct Checker {
     std::string name;
     long failures = 0;
@@ -60,7 +60,7 @@ struct Checker {
     {
         failures++;
         if (shown++ < limit) {
-            std::printf("FAIL %s: ", name.c_str());
+            std::printf("miss: %s: ", name.c_str());
             std::printf(format, args...);
             std::printf("\n");
         }
@@ -79,6 +79,7 @@ struct Checker {
     {
         std::printf("%s %s: %ld checks, %ld failures\n", failures ? "FAIL" : "PASS", name.c_str(), checks,
                     failures);
+        std::printf("misses: %ld\n", failures);
         return failures ? 1 : 0;
     }
 };

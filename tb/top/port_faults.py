@@ -73,7 +73,7 @@ def run(runner, model, folder, jobs):
             continue
         text = (folder / f"{scenario}.log").read_text()
         found = codes[scenario] != 0 and any(re.search(message, line) for line in text.splitlines()
-                                             if line.startswith("FAIL"))
+                                             if line.startswith("miss:"))
         print(f"{'caught' if found else 'MISSED'} {scenario}: {message}")
         missed += not found
     print(f"{len([f for f in FAULTS if f[3]]) - missed} caught, {missed} missed")

@@ -27,7 +27,7 @@ plant() {
     echo "FAIL: plant $name was not caught"
     status=1
   else
-    echo "caught: plant $name ($(tail -n 1 "$folder/run.log"))"
+    echo "caught: plant $name ($(grep "^FAIL" "$folder/run.log" | tail -n 1))"
   fi
 }
 

@@ -80,7 +80,7 @@ run_case() {
         --registers "$scene/registers.txt" --samples "$output/samples.txt" --model-output "$output" \
         > "$bench/$name-$size-$dropped.log" 2>&1
     local status=$?
-    grep -h "^view\|^latency\|^PASS\|^FAIL" "$bench/$name-$size-$dropped.log" | head -n 12 | sed "s/^/    /"
+    grep -h "^view\|^latency\|^PASS\|^FAIL\|^miss:" "$bench/$name-$size-$dropped.log" | head -n 12 | sed "s/^/    /"
     if [ -n "${expect_failure:-}" ]; then
         [ $status -ne 0 ] && grep -q "^FAIL" "$bench/$name-$size-$dropped.log"
         result $? "planted fault $expect_failure caught on $name $size dropped $dropped"
