@@ -162,8 +162,8 @@ def main():
         save(rows)
     if args.check:
         active = [row for row in rows if row["status"] not in ("gone", "equivalent")]
-        caught = missed = 0
-        planted = []
+        caught = 0
+        planted, misses = [], []
         for row in active:
             verdict, detail = check_row(row, args.work)
             print(f"{row['id']} {row['file']}:{row['line']} {row['operator']}: {verdict} ({detail})", flush=True)
@@ -173,12 +173,14 @@ def main():
             if verdict == "caught":
                 caught += 1
             else:
-                missed += 1
+                misses.append(f"{row['id']} {verdict}: {row['file']}:{row['line']} {row['operator']}")
         if len(planted) < 3 or not any(row["file"].startswith("constraints/") for row in planted):
-            print("fewer than three planted faults, or none in the constraints: draw more rows")
-            missed += 1
-        print(f"{caught} passed, {missed} failed")
-        sys.exit(1 if missed else 0)
+            misses.append("fewer than three planted faults, or none in the constraints: draw more rows")
+        print(f"{caught} passed, {len(misses)} failed")
+        for text in misses:
+            print(f"miss: {text}")
+        print(f"misses: {len(misses)}")
+        sys.exit(1 if misses else 0)
 
 if __name__ == "__main__":
     main()

@@ -43,30 +43,48 @@ def judge(text, grade):
     return rows, misses
 
 
+def report(text, grade):
+    rows, misses = judge(text, grade)
+    lines = [f"Pack limits of speed grade {grade}", "", "| Resource | Used | Limit | Result |", "|---|---|---|---|"]
+    lines += rows
+    lines += ["", "Result: " + ("within every limit" if not misses else f"{len(misses)} over the limit")]
+    lines += [f"miss: {miss}" for miss in misses] + [f"misses: {len(misses)}"]
+    return lines, misses
+
+
 def selftest():
     good = ("Info: Device utilisation:\nInfo: \t          DP16KD:     180/    208    86%\n"
             "Info: \t      MULT18X18D:     120/    156    76%\n"
             "Info: \t      TRELLIS_FF:   50000/  83640    59%\n"
             "Info: \t    TRELLIS_COMB:   61000/  83640    72%\n\nInfo: Program finished normally.\n")
     cases = [
-        ("within limits", good, "8", "pass"),
-        ("logic over the grade 8 limit", good.replace("61000", "62001"), "8", "fail"),
-        ("same logic within the grade 7 limit", good.replace("61000", "62001"), "7", "pass"),
-        ("block RAM over", good.replace("180/", "205/"), "8", "fail"),
-        ("multiplier line missing", good.replace("MULT18X18D", "MULT9X9D"), "8", "error"),
-        ("no utilisation section", "Info: Program finished normally.\n", "8", "error"),
-        ("unparsed line", good.replace("50000/  83640    59%", "fifty thousand"), "8", "error"),
+        ("within limits", good, "8", []),
+        ("logic over the grade 8 limit", good.replace("61000", "62001"), "8", ["TRELLIS_COMB 62001 over 62000"]),
+        ("same logic within the grade 7 limit", good.replace("61000", "62001"), "7", []),
+        ("block RAM over", good.replace("180/", "205/"), "8", ["DP16KD 205 over 204"]),
+        ("logic and flip-flops over", good.replace("61000", "70000").replace("50000", "58001"), "7",
+         ["TRELLIS_COMB 70000 over 68000", "TRELLIS_FF 58001 over 58000"]),
+        ("multiplier line missing", good.replace("MULT18X18D", "MULT9X9D"), "8", None),
+        ("no utilisation section", "Info: Program finished normally.\n", "8", None),
+        ("unparsed line", good.replace("50000/  83640    59%", "fifty thousand"), "8", None),
     ]
     failures = 0
     for name, text, grade, expected in cases:
+        # an error ends without the closing line, so that the check list cannot take it for a known miss
         try:
-            _, misses = judge(text, grade)
+            lines, misses = report(text, grade)
             outcome = "fail" if misses else "pass"
-        except ValueError:
-            outcome = "error"
-        ok = outcome == expected
+        except ValueError as error:
+            lines, outcome = [f"FAIL: {error}"], "error"
+        shown = [line for line in lines if line.startswith(("miss:", "misses:", "FAIL:"))]
+        if expected is None:
+            ok = outcome == "error"
+        else:
+            ok = shown == [f"miss: {miss}" for miss in expected] + [f"misses: {len(expected)}"]
         failures += not ok
-        print(f"{'ok  ' if ok else 'FAIL'} {name}: {outcome}, expected {expected}")
+        wanted = "error" if expected is None else "fail" if expected else "pass"
+        print(f"{'ok  ' if ok else 'FAIL'} {name}: {outcome}, expected {wanted}")
+        print("\n".join("    " + line for line in shown))
     print(f"{failures} self-test failures")
     return 1 if failures else 0
 
@@ -83,13 +101,11 @@ def main():
         print(f"FAIL: no pack log {args.log}")
         return 1
     try:
-        rows, misses = judge(args.log.read_text(errors="replace"), args.grade)
+        lines, misses = report(args.log.read_text(errors="replace"), args.grade)
     except ValueError as error:
         print(f"FAIL: {args.log}: {error}")
         return 1
-    print(f"Pack limits of speed grade {args.grade}\n\n| Resource | Used | Limit | Result |\n|---|---|---|---|")
-    print("\n".join(rows))
-    print("\nResult: " + ("within every limit" if not misses else "; ".join(misses)))
+    print("\n".join(lines))
     return 1 if misses else 0
 
 
