@@ -1206,12 +1206,91 @@ to 1.9 times as fast as one and four threads 1.5 times, so four
 single-thread runs side by side finish soonest within six cores. The short
 build has no threads.
 
+Check list
+----------
+
+``make test`` runs the check list ``tests/checks.tsv`` with
+``scripts/run_checks.py``. Each row gives a check name, a group, a time-out in
+seconds, the expected outcome and a shell command, which runs from the
+repository root with its output in ``build/checks/<name>.log``. The
+``device`` group (synthesis and packing) runs in a lane of its own beside the
+others. A check that expects ``pass`` passes when its command exits 0 within
+the time-out. The run ends with the number of known misses and a line
+``N passed, N failed``, and it fails if any check failed.
+
+A check that expects ``known-fail`` is a known miss, a failing test kept in
+the list while its reason stands in the known issues. Each known miss has
+one or more rows in ``tests/known_misses.tsv``, a check name and the text of
+one expected miss, so that a changed figure is a change of one row. The lists
+are refused when a known miss has no row there or a row names a check that
+is not a known miss. The commands of the known misses print one line
+``miss: <text>`` for each failed condition and, as their last output,
+``misses: <N>``, where N counts every failed condition, including those not
+printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Miss text
+   * - C++ testbenches (``Checker`` in ``tb/models/bits.h``)
+     - ``<unit>: <message>`` for the first 20 failures. ``misses`` follows
+       the ``PASS`` or ``FAIL`` line.
+   * - ``scripts/mutate.py --check``
+     - ``<row> survived: <file>:<line> <operator>`` for each planted fault
+       that its check does not catch (``error`` in place of ``survived``
+       when the operator does not apply to the line), and one line when
+       fewer than three faults are planted or none is in the constraints
+   * - ``scripts/pack_limits.py``
+     - ``<resource> <used> over <limit>`` for each resource over the limit
+       of the grade
+
+A known miss is reported as ``known miss`` only when its command stopped
+within the time-out with a non-zero exit status, its log has exactly one
+``misses`` line, N equals the number of ``miss`` lines and the miss texts are
+exactly those listed for it. Any other outcome fails the check on one line
+that gives the reason, followed by the last 25 lines of its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Reason printed
+   * - Time-out
+     - ``time-out after <T> s``
+   * - Exit status 0
+     - ``exit 0, listed as a known miss but passed``
+   * - No ``misses`` line (a crash, an assertion stop, a build error)
+     - ``exit <S>, no closing line``
+   * - More than one ``misses`` line, or one that does not parse
+     - ``exit <S>, <K> closing lines`` or ``exit <S>, closing line unparsed``
+   * - N differs from the number of ``miss`` lines
+     - ``exit <S>, count <N> differs from <M> miss lines``
+   * - A miss that is not listed
+     - ``unexpected miss "<text>"``
+   * - A listed miss that is not printed
+     - ``expected miss "<text>" absent``
+
+The last three can stand together on one line. Programs that fail before
+their end print no ``misses`` line, so a known miss that can't run fails.
+A device model inside a testbench (SDRAM device, video sink) keeps a checker
+of its own and prints its miss lines, while the closing count of the test
+counts the model's rule breaks as one summary failure. Such a run fails on
+the count and on the unexpected texts. The pack log is taken only when it is
+newer than the stamp of the last successful synthesis, to avoid judging a
+log left by an earlier run.
+
+``scripts/run_checks.py --list <file> --known-misses <file>`` runs any other
+check list, and ``--only`` and ``--group`` select checks after both lists
+have been loaded.
+
 Results
 -------
 
 The results below come from the check list, and the full-size rows from
 ``tb-top-full``, at the commits named. Each failing test stays in the list as
-a known miss until the RTL is fixed.
+a known miss until the RTL is fixed, judged against its listed misses as
+described under the check list.
 
 .. list-table::
    :header-rows: 1
@@ -1296,12 +1375,13 @@ a known miss until the RTL is fixed.
        the third, 6 frames of each view equal to the model, no underrun
    * - ``tb-top-memory-stall``
      - known miss
-     - 538804b
-     - Counts match (10,366 and 2,337 underruns, each a substituted pixel),
-       late pixels are skipped (9,763 and 1,870) and every other pixel and
-       the next frames equal the model, but the output is back on time only
-       23.7 lines (84.3 us) after the release in view 0 and 4.3 lines
-       (20.2 us) in view 1, against one line
+     - 07079f0
+     - Counts match (6,252 and 1,854 underruns, each a substituted pixel),
+       late pixels are skipped (5,804 and 1,728) and every other pixel and
+       the next frames equal the model. View 1 is back on time 0.45 lines
+       (2.1 us) after the release, and view 0 only 2.17 lines (7.7 us)
+       after it, against one line, which is the one listed miss. 82.6 s
+       after the build
    * - ``tb-top``, all 15 short scenarios with the port probes
      - pass
      - 77066c0
@@ -1340,9 +1420,9 @@ a known miss until the RTL is fixed.
        c5f83b2 the seven runs of ``tb-memory`` took 5.5 s with three jobs
    * - ``tb-memory-camera-first-cycle``
      - known miss
-     - c5f83b2
+     - 07079f0
      - The frame whose VSYNC comes in the first camera cycle after the reset is not
-       published. 1.3 s
+       published, the one listed miss. 3.0 s after the build
    * - ``tb-output``, short seeds 1 and 2, full size seed 1
      - pass
      - 266ea03
@@ -1350,8 +1430,14 @@ a known miss until the RTL is fixed.
        each release and joined 2 to 3 cycles after it. 22.8 s in all
    * - ``planted-faults``
      - known miss
-     - 78a361c, 270dcdc
-     - M3 and M17 caught, M18 survives (70.3 s, and 83.5 s at 270dcdc)
+     - 07079f0
+     - M3 and M17 caught, M18 survives, the one listed miss. 160.3 s
+   * - ``pack-limits``
+     - known miss
+     - 6b4cdb6 (pack), 07079f0
+     - 102,262 logic cells, 65,073 flip-flops and 232 DP16KD over the grade 8
+       limits of 62,000, 58,000 and 204, the three listed misses, and 142
+       multipliers within 150. ``make pack`` took 20 min 29 s beside other runs
    * - ``geometry-rtl``, 60 checks
      - pass
      - f4f06e1
