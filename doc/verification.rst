@@ -1213,8 +1213,9 @@ Check list
 ``scripts/run_checks.py``. Each row gives a check name, a group, a time-out in
 seconds, the expected outcome and a shell command, which runs from the
 repository root with its output in ``build/checks/<name>.log``. The
-``device`` group (synthesis and packing) runs in a lane of its own beside the
-others. A check that expects ``pass`` passes when its command exits 0 within
+``device`` (synthesis and packing), ``unit`` and ``top`` groups each run in a
+lane of their own beside the others, and a lane keeps the order of the list.
+No two lanes share a build folder. A check that expects ``pass`` passes when its command exits 0 within
 the time-out. The run ends with the number of known misses and a line
 ``N passed, N failed``, and it fails if any check failed.
 

@@ -121,10 +121,10 @@ def main():
     parser.add_argument("--only", action="append", help="run only these checks")
     parser.add_argument("--log-dir", default=root / "build/checks", type=pathlib.Path)
     parser.add_argument("--side-group", action="append", default=None,
-                        help="run this group in a lane of its own beside the others (default: device)")
+                        help="run this group in a lane of its own beside the others (default: device, unit, top)")
     args = parser.parse_args()
     if args.side_group is None:
-        args.side_group = ["device"]
+        args.side_group = ["device", "unit", "top"]
 
     checks = load(args.list)
     misses = load_misses(args.known_misses, checks)
