@@ -195,6 +195,15 @@ relies on ``svm_projection_pkg::LATENCY`` being the exact latency of the
 projection, and a simulation assertion checks that every result meets a
 slot that was projected.
 
+The slot ring has no reset, so a reset shorter than the ring would leave
+the slots written before it in flight. The back part therefore ignores the
+ring's output for ``LATENCY + 2`` cycles after a reset, as the projection
+ignores its own pipeline for ``LATENCY`` cycles. Every other ring of the
+unit carries data only, and the valid bits travel in flip-flops that the
+reset clears. After a reset of any length the front part, both queues and
+the back part are empty, and the setup engine stays idle until the next
+``frame_go``.
+
 Every product of the unit outside the projection runs on a MULT18X18D with
 its input and output registers (``svm_resampler_multiplier``), except the
 table interpolations of the key roots, the arc cosines and the reciprocals,

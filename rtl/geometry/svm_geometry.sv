@@ -510,6 +510,7 @@ module svm_geometry #(
       loop_state <= LOOP_IDLE;
       front_ready <= 1'b0;
       issue_ready <= 1'b0;
+      setup_done <= 1'b0;
       limit_probing <= 1'b0;
     end else if (restart && !frame_go) begin
       step <= STEP_IDLE;
@@ -1948,14 +1949,26 @@ module svm_geometry #(
   );
 
   // the slot waits for its result in a ring of the projection's latency
+  localparam int SIDE_DEPTH = svm_projection_pkg::LATENCY + 2;
+
   slot_t side;
   logic  side_valid;
 
-  svm_geometry_delay #(.WIDTH($bits(slot_t) + 1), .DEPTH(svm_projection_pkg::LATENCY + 2)) side_delay (
+  svm_geometry_delay #(.WIDTH($bits(slot_t) + 1), .DEPTH(SIDE_DEPTH)) side_delay (
     .clk(clk),
     .in_data({slot_valid_2 && !reset, slot_2}),
     .out_data({side_valid, side})
   );
+
+  // The ring has no reset, so a reset shorter than the ring leaves slots from before it in
+  // flight. Its output is held off until every entry written before the reset has left.
+  logic [$clog2(SIDE_DEPTH+1)-1:0] side_blank;
+
+  always_ff @(posedge clk)
+    if (reset)
+      side_blank <= ($clog2(SIDE_DEPTH+1))'(SIDE_DEPTH);
+    else if (side_blank != '0)
+      side_blank <= side_blank - 1'b1;
 
   // weights
 
@@ -1979,7 +1992,7 @@ module svm_geometry #(
   logic [17:0] lens_s;
 
   always_ff @(posedge clk) begin
-    back_valid_s[1] <= side_valid && !reset;
+    back_valid_s[1] <= side_valid && side_blank == '0 && !reset;
     back_1.slot <= side;
     back_1.u <= result_u;
     back_1.v <= result_v;
@@ -1991,7 +2004,7 @@ module svm_geometry #(
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!reset && result_valid)
-      assert (side_valid && side.project) else $error("svm_geometry: projection result without its slot");
+      assert (side_valid && side_blank == '0 && side.project) else $error("svm_geometry: projection result without its slot");
 `endif
 
   svm_geometry_delay #(.WIDTH(18), .DEPTH(BACK_PER)) lens_delay (

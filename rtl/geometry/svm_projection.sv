@@ -435,8 +435,8 @@ module svm_projection #(
   logic [STAGE_GAIN_SUM:1] checked;
 
   always_ff @(posedge clk) begin
-    checked <= {checked[STAGE_GAIN_SUM-1:1], in_valid && (in_q[0] != '0 || in_q[1] != '0 || in_q[2] != '0)};
-    if (checked[STAGE_GAIN_SUM]) assert (gain_sum[35:33] != '0) else $error("svm_projection: gain below 2^51");
+    checked <= reset ? '0 : {checked[STAGE_GAIN_SUM-1:1], in_valid && (in_q[0] != '0 || in_q[1] != '0 || in_q[2] != '0)};
+    if (!reset && checked[STAGE_GAIN_SUM]) assert (gain_sum[35:33] != '0) else $error("svm_projection: gain below 2^51");
   end
 `endif
 
