@@ -187,8 +187,17 @@ IRQ_STATUS bit      Set by
 
 A counter read while clk_mem is in reset returns the value last mirrored. The
 request toggle and the snapshot bus are not reset, so a clk_mem reset neither
-sends a snapshot nor changes one that clk_ctrl has yet to take. After a
-clk_ctrl reset the mirror keeps its contents and is refreshed within one round.
+sends a snapshot nor changes one that clk_ctrl has yet to take. While clk_ctrl
+is in reset, its acknowledge follows the request that it sees, so a snapshot
+that it has not taken when the reset begins, or that arrives during the reset,
+is dropped, and none is taken twice. This holds for the board reset, the lock of
+PLL A and DOMAIN_RESET.ctrl, whatever state the toggles held. ``STICKY`` and
+``IRQ_STATUS`` therefore read 0 after the reset until a snapshot that clk_ctrl
+sees after it carries a cause. A reset of clk_ctrl alone does not clear the
+causes that clk_mem has gathered for its next snapshot, so an event in the last
+snapshot period before that reset can still set a ``STICKY`` bit after it.
+After a clk_ctrl reset the mirror keeps its contents and is refreshed within
+one round.
 
 Two-wire masters
 ----------------

@@ -215,7 +215,7 @@ module svm_registers #(
   logic [31:0] mirror_data;
   logic [9:0]  levels;
 
-  assign snapshot_take = snapshot_seen != snapshot_acknowledge;
+  assign snapshot_take = !reset_ctrl && snapshot_seen != snapshot_acknowledge;
 
   // the snapshot bus has been stable since before its toggle left clk_mem
   always_ff @(posedge clk_ctrl) begin
@@ -296,7 +296,9 @@ module svm_registers #(
     twi_start <= '0;
     if (reset_ctrl) begin
       commit_state <= COMMIT_IDLE;
-      snapshot_acknowledge <= 1'b0;
+      // The request toggle is not reset, so the acknowledge follows it through a reset. A cleared
+      // acknowledge would take the last snapshot again whenever the toggle stands at 1.
+      snapshot_acknowledge <= snapshot_seen;
       sticky <= '0;
       irq_enable <= '0;
       irq_status <= '0;
