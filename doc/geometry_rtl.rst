@@ -279,15 +279,16 @@ rotation element and the few wide terms of its row.
      - composed rows ``m`` of the column and line terms and of the depth, then the start ``A``
      - ``VCX^2 + VF^2``
    * - Ground
-     - column, line and start terms, then ``|D|^2``, ``2 D . R`` and ``2 D . C + |C|^2``
-     - ``|R|^2``, ``2 R . C``, ``2 |C|^2`` and the step length ``S``
+     - column, line and start terms, then ``D_z^2``
+     - ``|R|^2``, ``2 |C|^2`` and the step length ``S``
    * - Panorama
      - none
      - ``rnd(|PAS| two_pi_q16, 20)``
 
-The start and line terms of the rows and the ground length terms are kept
-in distributed RAM by camera, and the column terms in registers, because
-every accumulator adds its own column term each pixel. The ground step
+The start and line terms of the rows and the length base (``D_z^2`` of a
+ground camera) are kept in distributed RAM by camera, and the column terms
+in registers, because every accumulator adds its own column term each
+pixel. The ground step
 length is a bit-serial square root of 24 steps. The reciprocals of the four
 field limits pass reciprocal unit 0 before the first pixel.
 
@@ -297,43 +298,52 @@ accumulators load at the line change:
 
 - the front line: the z rows ``A + y C`` of every camera (``R_i2 T`` in
   panorama views), the squared length and its first difference at the
-  line start (``K0 + y K1 + y^2 K2`` and ``J0 + y J1`` per camera in ground
-  views, ``K0 + (256 y - VCY)^2`` in perspective views, ``2^40 + T^2`` in
-  panorama views) and in panorama views the line pitch, for which the
-  line's length is rooted through root unit 3;
+  line start (``|G_i(y)|^2`` and ``2 G_i(y) . (GC_x, GC_y, 0) + |GC|^2``
+  per camera in ground views, ``K0 + (256 y - VCY)^2`` in perspective
+  views, ``2^40 + T^2`` in panorama views) and in panorama views the line
+  pitch, for which the line's length is rooted through root unit 3;
 - the issue line: the x, y and z rows of every camera for the issue part.
 
 The last pixel of a line is issued only once the next front line is
 ready, and the issue part pops the last pixel of a line only once the next
-issue line is ready. ``y^2`` of the front line is a register stepped with
-the line number. With the unit testbench's registers the first pixel is
-issued 1,429 cycles after ``frame_go`` in perspective views, 1,646 in
+issue line is ready. ``y GR`` of the front line is a pair of registers
+stepped with the line number, and after a restart it is formed one bit of
+the line a cycle. The ground point ``G_i(y) = sat(D_i + y GR, 25)`` of the
+camera in setup is registered from its offsets and ``y GR``, in the cycle
+before the operands are chosen, and both length terms take it as their
+serial operand. With the unit testbench's registers the first pixel is
+issued 1,429 cycles after ``frame_go`` in perspective views, 1,302 in
 ground views and 389 in panorama views. A term takes its bits plus five
 cycles (the copy of the camera's registers, its offsets, the shared choice
 and the operands are registered in turn, then the load), so the line jobs
-take about 105 (perspective), 310 (ground) and 220 (panorama) cycles for the
-front line and 76 or 119 cycles for the issue line. In the short
-configuration a line of view 0 lasts about 444 clk_mem cycles, so a ground
-view keeps the engine busy for about 86% of it.
+take about 105 (perspective), 325 (ground) and 220 (panorama) cycles for the
+front line and 76 or 119 cycles for the issue line. A front line can start
+only once the line before has reached the z accumulators, so the unit
+testbench, whose raster never holds the unit back, runs a ground view 0 at
+417 cycles a line (45,064 a frame). A line of view 0 in the short
+configuration lasts about 444 clk_mem cycles, so the engine keeps up with
+6% to spare.
 
 Widths
 ------
 
 Rows are 40-bit two's complement and wrap, as the datapath chapter defines.
-The lanes are 48 bits wide. The composed rotation ``m`` needs 37 bits before
-its rounding, the panorama slope ``PS + y PSS`` 36 bits before its
-saturation, and every other engine result is needed only modulo ``2^48``:
-the rows are taken modulo ``2^40`` after a rounding of at most 8 bits and
-the squared lengths are 48 bits. The ground length terms reach ``2^60`` in
-the product ``y^2 K2`` and wrap in the lane like the length they form.
+The lanes are 51 bits wide. The ground line terms need all of them, because
+``|G_i(y)|^2`` reaches ``2^49 + 2^46`` and the first difference lies within
+``+-(2^49 + 2^47)``. The composed rotation ``m`` needs 37 bits before its
+rounding and the panorama slope ``PS + y PSS`` 36 bits before its
+saturation. Every other engine result is needed only modulo ``2^48``,
+because the rows are taken modulo ``2^40`` after a rounding of at most 8
+bits.
 
-The model saturates the ground line point ``D + y GR`` to 25 bits and the
-ground length at ``2^48 - 1``. The unit forms the ground length exactly
-modulo ``2^48`` from ``K0 + y K1 + y^2 K2``, which equals the model wherever
-each component of ``D + y GR`` stays within 25 bits and the length below
-``2^48``, and so for every register value inside the supported ranges. For a
-row step far outside them the two differ. The unit does not follow the
-saturation yet, and no run covers such register values.
+The squared lengths step in accumulators of 50 bits with differences of 51
+bits (signed), as the datapath chapter, section "Lengths", requires. A
+length that has reached ``2^48`` with a difference of zero or more holds,
+with its difference, to the end of the line, and the roots read it as
+``2^48 - 1``. The ground length therefore equals the model's saturated
+length for every register value. A flag kept beside each accumulator marks
+a length of ``2^48`` or more, and the first stage of the roots reads the
+capped length from it.
 
 Late rule
 ---------

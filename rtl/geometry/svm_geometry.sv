@@ -36,8 +36,9 @@ module svm_geometry #(
 
   localparam int CAMERA_COUNT = svm_pkg::CAMERAS;
   localparam int ROW_BITS = 40;
-  localparam int LENGTH_BITS = 48;
-  localparam int LANE_BITS = 48;
+  localparam int LENGTH_BITS = 50;
+  localparam int DIFFERENCE_BITS = 51;
+  localparam int LANE_BITS = 51;
   localparam int SERIAL_BITS = 26;
   localparam int PIXEL_DEPTH = 64;
   localparam int OUTPUT_DEPTH = 128;
@@ -55,6 +56,7 @@ module svm_geometry #(
 
   typedef logic signed [ROW_BITS-1:0] row_t;
   typedef logic [LENGTH_BITS-1:0] length_t;
+  typedef logic signed [DIFFERENCE_BITS-1:0] difference_t;
   typedef logic signed [LANE_BITS-1:0] lane_t;
 
   logic view_active;
@@ -137,12 +139,10 @@ module svm_geometry #(
   row_t    depth_term [3];
   row_t    start_read [3];
   row_t    line_read [3];
-  lane_t   length_read [3];
-  logic [23:0] front_square;
-  lane_t   length_square;
-  lane_t   step_line;
-  length_t step_step;
-  length_t step_first;
+  lane_t   length_read;
+  logic [47:0] length_square;
+  difference_t step_step;
+  difference_t step_first;
   logic signed [24:0] slope_value;
   logic [22:0] azimuth_pitch;
   logic [23:0] ground_step;
@@ -151,7 +151,7 @@ module svm_geometry #(
   // line results, waiting for the accumulators to load them
   row_t    front_next [CAMERA_COUNT];
   length_t length_next [CAMERA_COUNT];
-  length_t step_next [CAMERA_COUNT];
+  difference_t step_next [CAMERA_COUNT];
   row_t    issue_next [3][CAMERA_COUNT];
   logic [17:0] line_pitch_next;
   logic        front_ready;
@@ -183,6 +183,22 @@ module svm_geometry #(
     offset[2] <= -(25'($signed(setup_position[2])) <<< 8);
   end
 
+  // ground point of the front line seen from the camera in setup, sat(D + y GR, 25)
+  logic signed [35:0] ground_line [2];
+  logic signed [24:0] ground_point [2];
+
+  always_ff @(posedge clk)
+    for (int axis = 0; axis < 2; axis++) begin
+      logic signed [36:0] sum;
+      sum = 37'(offset[axis]) + 37'(ground_line[axis]);
+      if (sum > 37'sd16777215)
+        ground_point[axis] <= 25'sd16777215;
+      else if (sum < -37'sd16777216)
+        ground_point[axis] <= -25'sd16777216;
+      else
+        ground_point[axis] <= 25'(sum);
+    end
+
   // line root and pitch of a panorama line, from the root unit of camera 3
   logic [17:0] probe_inverse;
   logic [5:0]  probe_half;
@@ -195,13 +211,11 @@ module svm_geometry #(
   // passing through a negation.
   typedef enum logic [2:0] {
     A_SHARED,
-    A_TWICE_ROW,
     A_TWICE_COLUMN,
-    A_COLUMN,
     A_DEPTH,
     A_COLUMN_TERM,
     A_LINE_TERM,
-    A_WIDE
+    A_POINT
   } a_choice_t;
 
   typedef enum logic [2:0] {
@@ -209,7 +223,8 @@ module svm_geometry #(
     B_ROTATION,
     B_ROTATION_DEPTH,
     B_COLUMN_STEP,
-    B_ROW_STEP
+    B_ROW_STEP,
+    B_POINT
   } b_choice_t;
 
   typedef enum logic [1:0] {
@@ -227,7 +242,6 @@ module svm_geometry #(
   base_choice_t       base_choice [3];
   logic [2:0]         term_negate;
   logic [2:0]         lane_negate;
-  lane_t              wide_a [3];
 
   always_comb begin
     logic [11:0]        line;
@@ -245,9 +259,6 @@ module svm_geometry #(
     b_choice = '{default: B_SHARED};
     base_choice = '{default: BASE_ZERO};
     term_negate = '0;
-    wide_a[0] = '0;
-    wide_a[1] = '0;
-    wide_a[2] = '0;
     unique case (step)
       STEP_PERSPECTIVE_COLUMN, STEP_PERSPECTIVE_LINE, STEP_PERSPECTIVE_DEPTH: begin
         last_term = 2'd2;
@@ -281,23 +292,18 @@ module svm_geometry #(
         b_choice = '{default: B_ROTATION};
       end
       STEP_GROUND_LENGTH: begin
-        // |D|^2, 2 D . R and 2 D . C + |C|^2 of the camera
+        // D_z^2 of the camera
         operand_bits = 5'd25;
-        last_term = 2'd3;
-        shared_a = term == 2'd3 ? '0 : 26'(offset[term]);
-        shared_b = term == 2'd3 ? '0 : 26'(offset[term]);
-        a_choice[1] = term[1] ? A_WIDE : A_TWICE_ROW;
-        a_choice[2] = term[1] ? A_COLUMN : A_TWICE_COLUMN;
-        b_choice[2] = term[1] ? B_COLUMN_STEP : B_SHARED;
+        shared_a = 26'(offset[2]);
+        shared_b = 26'(offset[2]);
       end
       STEP_GROUND_SHARED: begin
-        // |R|^2, 2 R . C and 2 |C|^2
+        // |R|^2 and 2 |C|^2
         operand_bits = 5'd24;
         last_term = 2'd1;
         shared_a = 26'($signed(view.ground_row_step[term[0]]));
-        a_choice[1] = A_TWICE_ROW;
         a_choice[2] = A_TWICE_COLUMN;
-        b_choice = '{B_ROW_STEP, B_COLUMN_STEP, B_COLUMN_STEP};
+        b_choice = '{B_ROW_STEP, B_SHARED, B_COLUMN_STEP};
       end
       STEP_AZIMUTH_PITCH: begin
         operand_bits = 5'd21;
@@ -330,15 +336,16 @@ module svm_geometry #(
           shared_base = LANE_BITS'(1) <<< 40;
           base_choice[0] = BASE_SHARED;
         end else if (ground) begin
-          operand_bits = 5'd23;
+          // |G|^2 onto D_z^2 and 2 G . C onto |C|^2, G the line's ground point
+          operand_bits = 5'd25;
           last_term = 2'd1;
-          shared_b = term == 2'd0 ? 26'(line) : 26'(front_square);
-          a_choice[0] = A_WIDE;
-          a_choice[1] = A_WIDE;
-          wide_a[0] = term == 2'd0 ? length_read[1] : length_square;
-          wide_a[1] = term == 2'd0 ? step_line : '0;
+          shared_base = LANE_BITS'(step_step >>> 1);
+          a_choice[0] = A_POINT;
+          a_choice[1] = A_TWICE_COLUMN;
+          b_choice[0] = B_POINT;
+          b_choice[1] = B_POINT;
           base_choice[0] = BASE_LENGTH;
-          base_choice[1] = BASE_LENGTH;
+          base_choice[1] = BASE_SHARED;
         end else begin
           operand_bits = 5'd22;
           shared_a = 26'(centred);
@@ -369,7 +376,6 @@ module svm_geometry #(
   base_choice_t       base_choice_r [3];
   logic [2:0]         term_negate_r;
   logic [4:0]         operand_bits_r;
-  lane_t              wide_a_r [3];
 
   always_ff @(posedge clk) begin
     shared_a_r <= shared_a;
@@ -380,22 +386,17 @@ module svm_geometry #(
     base_choice_r <= base_choice;
     term_negate_r <= term_negate;
     operand_bits_r <= operand_bits;
-    wide_a_r <= wide_a;
   end
 
   // lane choices among their few sources
   always_comb
     for (int lane = 0; lane < 3; lane++) begin
-      lane_t base_length;
-      base_length = lane == 0 ? length_read[0] : length_read[2];
       unique case (a_choice_r[lane])
-        A_TWICE_ROW: operand_a[lane] = LANE_BITS'($signed(view.ground_row_step[term[0]])) <<< 1;
         A_TWICE_COLUMN: operand_a[lane] = LANE_BITS'($signed(view.ground_column_step[term[0]])) <<< 1;
-        A_COLUMN: operand_a[lane] = LANE_BITS'($signed(view.ground_column_step[term[0]]));
         A_DEPTH: operand_a[lane] = LANE_BITS'(depth_term[lane]);
         A_COLUMN_TERM: operand_a[lane] = LANE_BITS'(column_term[lane]);
         A_LINE_TERM: operand_a[lane] = LANE_BITS'(line_read[lane]);
-        A_WIDE: operand_a[lane] = wide_a_r[lane];
+        A_POINT: operand_a[lane] = LANE_BITS'(ground_point[term[0]]);
         default: operand_a[lane] = LANE_BITS'(shared_a_r);
       endcase
       unique case (b_choice_r[lane])
@@ -403,11 +404,12 @@ module svm_geometry #(
         B_ROTATION_DEPTH: operand_b[lane] = SERIAL_BITS'($signed(setup_rotation[3 * lane + 2]));
         B_COLUMN_STEP: operand_b[lane] = SERIAL_BITS'($signed(view.ground_column_step[term[0]]));
         B_ROW_STEP: operand_b[lane] = SERIAL_BITS'($signed(view.ground_row_step[term[0]]));
+        B_POINT: operand_b[lane] = SERIAL_BITS'(ground_point[term[0]]);
         default: operand_b[lane] = SERIAL_BITS'(shared_b_r);
       endcase
       unique case (base_choice_r[lane])
         BASE_START: operand_base[lane] = LANE_BITS'(start_read[lane]);
-        BASE_LENGTH: operand_base[lane] = base_length;
+        BASE_LENGTH: operand_base[lane] = length_read;
         BASE_SHARED: operand_base[lane] = shared_base_r;
         default: operand_base[lane] = '0;
       endcase
@@ -437,9 +439,9 @@ module svm_geometry #(
   endfunction
 
   function automatic row_t saturate_slope(input lane_t value);
-    if (value > 48'sd8388607)
+    if (value > LANE_BITS'(8388607))
       return 40'sd8388607;
-    if (value < -48'sd8388608)
+    if (value < -LANE_BITS'(8388608))
       return -40'sd8388608;
     return ROW_BITS'(value);
   endfunction
@@ -462,8 +464,8 @@ module svm_geometry #(
   logic        restart;
   logic [11:0] restart_line;
   logic        restart_end;
-  logic [4:0]  square_count;
-  logic [11:0] square_line;
+  logic [3:0]  multiply_count;
+  logic [11:0] multiply_line;
 
   // pixel loop state
   position_t issue_x;
@@ -612,7 +614,7 @@ module svm_geometry #(
             end
             STEP_GROUND_SHARED: begin
               step <= STEP_GROUND_ROOT;
-              root_radicand <= 48'(length_square) > 48'(step_step >> 1) ? 48'(length_square) : 48'(step_step >> 1);
+              root_radicand <= length_square > 48'(step_step >> 1) ? length_square : 48'(step_step >> 1);
               root_remainder <= '0;
               root_value <= '0;
               bit_count <= 5'd24;
@@ -732,16 +734,15 @@ module svm_geometry #(
           for (int lane = 0; lane < 3; lane++)
             depth_term[lane] <= ROW_BITS'(round_lane(lane_result[lane], 8));
         STEP_PERSPECTIVE_LENGTH: begin
-          step_first <= LENGTH_BITS'(65536) - (LENGTH_BITS'(view.center_x) << 9);
-          step_step <= LENGTH_BITS'(131072);
+          step_first <= DIFFERENCE_BITS'(65536) - (DIFFERENCE_BITS'(view.center_x) <<< 9);
+          step_step <= DIFFERENCE_BITS'(131072);
         end
         STEP_GROUND_COLUMN:
           for (int lane = 0; lane < 3; lane++)
             row_column[lane][step_camera] <= ROW_BITS'(round_lane(lane_result[lane], 2));
         STEP_GROUND_SHARED: begin
-          length_square <= lane_result[0];
-          step_line <= lane_result[1];
-          step_step <= LENGTH_BITS'(lane_result[2]);
+          length_square <= 48'(lane_result[0]);
+          step_step <= DIFFERENCE_BITS'(lane_result[2]);
         end
         STEP_AZIMUTH_PITCH: begin
           azimuth_pitch <= 23'(round_lane(lane_result[0], 20));
@@ -762,7 +763,7 @@ module svm_geometry #(
         STEP_LENGTH: begin
           length_next[step_camera] <= LENGTH_BITS'(lane_result[0]);
           if (ground)
-            step_next[step_camera] <= LENGTH_BITS'(lane_result[1]);
+            step_next[step_camera] <= DIFFERENCE_BITS'(lane_result[1]);
           else if (panorama)
             step_next[0] <= '0;
           else
@@ -779,11 +780,10 @@ module svm_geometry #(
   assign ground_step = root_value;
 
   // frame terms read by camera in the line jobs, in distributed RAM: start and line terms of each
-  // row, and the ground length terms (lane 0 |D|^2, lane 1 2 D . R, lane 2 2 D . C + |C|^2)
+  // row, and the length base (D_z^2 of a ground camera)
   for (genvar lane = 0; lane < 3; lane++) begin : lane_terms
     row_t  starts [CAMERA_COUNT];
     row_t  lines [CAMERA_COUNT];
-    lane_t lengths [CAMERA_COUNT];
     row_t  rounded;
 
     assign rounded = ROW_BITS'(ground ? round_lane(lane_result[lane], 2) : round_lane(lane_result[lane], 8));
@@ -794,35 +794,39 @@ module svm_geometry #(
           starts[step_camera] <= rounded;
         if (step == STEP_PERSPECTIVE_LINE || step == STEP_GROUND_LINE)
           lines[step_camera] <= rounded;
-        if (step == STEP_GROUND_LENGTH || step == STEP_PERSPECTIVE_LENGTH)
-          lengths[step_camera] <= lane_result[lane];
       end
 
     assign start_read[lane] = starts[step_camera];
     assign line_read[lane] = lines[step_camera];
-    assign length_read[lane] = lengths[step_camera];
   end
 
-  // y^2 of the front line for the ground lengths
-  logic [23:0] square_addend;
+  lane_t length_bases [CAMERA_COUNT];
 
   always_ff @(posedge clk)
+    if (phase == PHASE_STORE && (step == STEP_GROUND_LENGTH || step == STEP_PERSPECTIVE_LENGTH))
+      length_bases[step_camera] <= lane_result[0];
+
+  assign length_read = length_bases[step_camera];
+
+  // y GR of the front line for the ground points, stepped with the line number; after a restart
+  // the line times the row step, one bit of the line a cycle from the top
+  always_ff @(posedge clk)
     if (frame_go) begin
-      front_square <= '0;
-      square_count <= '0;
+      ground_line <= '{default: '0};
+      multiply_count <= '0;
     end else if (restart) begin
-      front_square <= '0;
-      square_line <= restart_line;
-      square_addend <= {1'b0, restart_line, 11'd0};
-      square_count <= 5'd12;
-    end else if (square_count != '0) begin
-      square_count <= square_count - 1'b1;
-      square_line <= square_line << 1;
-      square_addend <= square_addend >> 1;
-      if (square_line[11])
-        front_square <= front_square + square_addend;
+      ground_line <= '{default: '0};
+      multiply_line <= restart_line;
+      multiply_count <= 4'd12;
+    end else if (multiply_count != '0) begin
+      multiply_count <= multiply_count - 1'b1;
+      multiply_line <= multiply_line << 1;
+      for (int axis = 0; axis < 2; axis++)
+        ground_line[axis] <= (ground_line[axis] <<< 1) +
+                             (multiply_line[11] ? 36'($signed(view.ground_row_step[axis])) : 36'sd0);
     end else if (front_taken) begin
-      front_square <= front_square + {11'd0, front_line, 1'b0} + 24'd1;
+      for (int axis = 0; axis < 2; axis++)
+        ground_line[axis] <= ground_line[axis] + 36'($signed(view.ground_row_step[axis]));
     end
 
   // cosine of the panorama slope from the probe root, rnd(root, e/2 - 20)
@@ -1078,20 +1082,29 @@ module svm_geometry #(
       z_full[camera] <= panorama ? add_turned(z_row[camera], z_turned[camera], across_negative_s[STAGE_Z][0])
                                  : z_row[camera];
 
-  // squared lengths by forward differences; camera 3's also takes the panorama line length
-  length_t length [CAMERA_COUNT];
-  length_t length_step [CAMERA_COUNT];
+  // Squared lengths by forward differences; camera 3's also takes the panorama line length. A
+  // length that has reached 2^48 with a difference of zero or more only grows to the end of the
+  // line, so both hold there and the roots read 2^48 - 1.
+  length_t                 length [CAMERA_COUNT];
+  difference_t             length_step [CAMERA_COUNT];
+  logic [CAMERA_COUNT-1:0] length_over;
 
   always_ff @(posedge clk)
     for (int camera = 0; camera < CAMERA_COUNT; camera++)
       if (camera == 3 && panorama) begin
-        if (step == STEP_LENGTH && phase == PHASE_STORE)
+        if (step == STEP_LENGTH && phase == PHASE_STORE) begin
           length[camera] <= LENGTH_BITS'(lane_result[0]);
+          length_over[camera] <= |lane_result[0][LENGTH_BITS-1:48];
+        end
       end else if (prime_s[STAGE_LENGTH] || (valid_s[STAGE_LENGTH] && line_end_s[STAGE_LENGTH])) begin
         length[camera] <= length_next[camera];
         length_step[camera] <= step_next[camera];
-      end else if (valid_s[STAGE_LENGTH]) begin
-        length[camera] <= length[camera] + length_step[camera];
+        length_over[camera] <= |length_next[camera][LENGTH_BITS-1:48];
+      end else if (valid_s[STAGE_LENGTH] && !(length_over[camera] && !length_step[camera][DIFFERENCE_BITS-1])) begin
+        length_t sum;
+        sum = length[camera] + LENGTH_BITS'(length_step[camera]);
+        length[camera] <= sum;
+        length_over[camera] <= |sum[LENGTH_BITS-1:48];
         length_step[camera] <= length_step[camera] + step_step;
       end
 
@@ -1104,20 +1117,20 @@ module svm_geometry #(
 
   // the bit length from the set bits and lengths of 8-bit groups over two stages
   for (genvar camera = 0; camera < CAMERA_COUNT; camera++) begin : roots
-    logic [LENGTH_BITS-1:0] length_1;
-    logic [LENGTH_BITS-1:0] length_2;
-    logic [5:0]             group_set_1;
-    logic [3:0]             group_length_1 [6];
-    logic [5:0]             pairs_2;
-    logic [25:7]            mantissa_3;
-    logic [5:0]             pairs_3;
+    logic [47:0] length_1;
+    logic [47:0] length_2;
+    logic [5:0]  group_set_1;
+    logic [3:0]  group_length_1 [6];
+    logic [5:0]  pairs_2;
+    logic [25:7] mantissa_3;
+    logic [5:0]  pairs_3;
 
     always_ff @(posedge clk) begin
       logic [6:0] bits;
-      length_1 <= length[camera];
+      length_1 <= length_over[camera] ? '1 : length[camera][47:0];
       for (int group = 0; group < 6; group++) begin
-        group_set_1[group] <= |length[camera][8 * group +: 8];
-        group_length_1[group] <= 4'(bit_length(64'(length[camera][8 * group +: 8])));
+        group_set_1[group] <= length_over[camera] || |length[camera][8 * group +: 8];
+        group_length_1[group] <= length_over[camera] ? 4'd8 : 4'(bit_length(64'(length[camera][8 * group +: 8])));
       end
       bits = '0;
       for (int group = 0; group < 6; group++)
