@@ -750,13 +750,16 @@ camera pictures from the scene renderer in ``tests/cases/``. It loads the
 register set over SPI and commits it, drives the cameras, both SDRAM devices,
 six two-wire devices and both video sinks, and applies timed events: a link
 drop, a LOCK loss with the clock running (``lock_drop``), a DOMAIN_RESET bit
-held for a time, a register load with COMMIT, of the scenario's set or of
+held for a time, a board reset (``board_reset``, RESET_N low for a number of
+clk_mem cycles a given time after a VSYNC of view 0, with both PLLs locked), a
+register load with COMMIT, of the scenario's set or of
 another one, a COMMIT alone (``commit_again``), a STATUS read of
 ``commit_busy`` (``commit_busy``), and a two-wire write, read or transfer to
 an absent device (``twi_write``, ``twi_read``, ``twi_absent``) with its
-TWI_STATUS read after the given time. Bus writes go out in the order they
-are queued, so an event takes effect when the frames queued before it have
-left the bus. The runner takes the time of every write from the rise of its
+TWI_STATUS read after the given time. A board reset waits for an idle bus,
+and an RTL assertion ends the run with a failure that gives its time. Bus
+writes go out in the order they are queued, so an event takes effect when the
+frames queued before it have left the bus. The runner takes the time of every write from the rise of its
 CS_N and bases its expectations on those times.
 
 Host actions
@@ -789,6 +792,12 @@ The runner writes what a host would write around the register sets.
      - IRQ_ENABLE written in a frame whose CS_N falls at the first clk_ctrl edge after the reset,
        without the 10 us of idle bus, then read back with the words listed under resets of one domain
      - Clock and reset plan, reset of one domain
+   * - End of a board reset
+     - As for a clk_ctrl reset, but CAM_CONFIG and LINK_CONTROL.pdb must read 0. Then LINK_CONTROL.pdb
+       (with ``pdb``), the four CAM_CONFIG words and the whole register set are written again and
+       committed
+     - Control chapter, commit and apply: only the board reset returns CAM_CONFIG, LINK_CONTROL.pdb
+       and the active set to their reset values
 
 Expected frames
 ~~~~~~~~~~~~~~~
@@ -835,6 +844,10 @@ VSYNC after the relink, at which the link monitor raises ``link_up`` again.
        and reset plan, clk_mem row). A VSYNC from 1 us before to 2 us after it is not compared.
    * - Boundary within 2 us of a link loss or of the first VSYNC after a relink
      - Not compared, because the link monitor decides within a few cycles
+   * - Boundary after a board reset
+     - Every pixel is the reset SUBSTITUTE_COLOR until the COMMIT of the set-up applies. From then on
+       only camera frames whose VSYNC comes at least 2 us after the CAM_CONFIG write are in memory,
+       and a VSYNC within 2 us of that write is not compared
    * - Any other frame
      - Equal to the model bit for bit
 
@@ -860,7 +873,10 @@ fails. After the run the runner checks that:
   chapter places a joining raster three of its own cycles after the other.
 
 Frame starts are placed from VSYNC by the vertical front porch and the three
-cycles from the raster counter to the port.
+cycles from the raster counter to the port. A board reset of a few cycles
+restarts raster 0 too soon for the sink to see a stop, so both sinks start
+afresh 150 ns after RESET_N rises, keeping their frames, and each counts one
+stop for it.
 
 SDRAM devices
 ~~~~~~~~~~~~~
@@ -1081,7 +1097,9 @@ prints, per view, VIEW_UNDERRUN, VIEW_LATE_SKIPPED, VIEW_LATE_DISCARDED,
 VIEW_SUBSTITUTED, VIEW_CAPPED and VIEW_GRAY, and per camera
 CAM_FRAMES_VALID, CAM_FRAMES_INVALID and CAM_DROPPED. The totals count from
 the last clk_mem reset. The video sinks capture nothing after the end, so the
-read adds no frame to the comparison.
+read adds no frame to the comparison. After a board reset FRAME_COUNT must
+be within one of the boundaries seen since it, because the read ends after
+the sinks stop and its mirror word may be a boundary old.
 
 In full-size runs the block is also read at every VSYNC of view 0, and the
 read ends inside the vertical blanking. The difference of two reads gives the
@@ -1158,7 +1176,11 @@ checks that the VIEW_UNDERRUN total equals the substituted pixels, that
 VIEW_LATE_SKIPPED is above zero (late pixels skipped before their fetch) and
 that the last substituted pixel is at most one line after the release. The
 scenario is kept out of ``tb-top`` and runs as the check
-``tb-top-memory-stall``, which is a known miss (see results).
+``tb-top-memory-stall``, which is a known miss (see results). The underrun
+count must equal the substituted pixels for every hold, but substitution and
+late skips are required only of a hold longer than the view's line FIFO ring
+(12 and 18 lines in the short configuration, 1.5 and 2 lines at full size,
+output chapter).
 
 Running
 -------

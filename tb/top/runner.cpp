@@ -120,6 +120,10 @@ Scenario load(const std::string& path)
                 fields >> event.phase;
             else
                 fields >> event.registers;
+            // a board reset gives the RESET_N pulse in clk_mem cycles as its target, and its length is the
+            // time from the first VSYNC of view 0 after the event to the pulse
+            if (event.kind == "board_reset")
+                ok = ok && event.target > 0;
             scenario.events.push_back(event);
         } else
             ok = false;
@@ -195,6 +199,17 @@ struct DomainReset {
     uint64_t clear_ps = 0;
 };
 
+// RESET_N low with both PLLs locked, a set time after a VSYNC of view 0, and the host's set-up after it
+struct BoardReset {
+    uint64_t after_ps = 0, delay_ps = 0, due_ps = 0;
+    uint64_t length_ps = 0;
+    uint64_t start_ps = 0, end_ps = 0;
+    bool sinks_restarted = false;
+    bool set_up = false;
+    size_t config_sequence = 0, commit_index = 0;
+    uint64_t config_ps = 0;
+};
+
 struct SetChange {
     uint64_t at_ps;
     std::string registers;
@@ -262,11 +277,13 @@ struct ReadExpect {
     bool done = false;
 };
 
+// the gray and recovery bounds hold for link losses, not for a board reset, after which the host sets up again
 struct LinkOutage {
     unsigned camera;
     uint64_t down_ps;
     uint64_t relink_ps = UINT64_MAX;
     std::string phase;
+    bool bounded = true;
 };
 
 // a link change that waits for a point of the camera's own frame: a line gap, the middle of an active
@@ -413,7 +430,9 @@ int main(int argc, char** argv)
             return check.finish();
     }
 
+    // an RTL assertion ends the run with a failure of its own rather than an abort
     auto context = std::make_unique<VerilatedContext>();
+    context->fatalOnError(false);
     auto core = std::make_unique<Vsvm_core>(context.get());
     Vsvm_core& top = *core;
 
@@ -499,6 +518,44 @@ int main(int argc, char** argv)
     VideoSink sink0("view 0", raster0), sink1("view 1", raster1);
     VideoSink* sinks[2] = {&sink0, &sink1};
 
+    // a board reset restarts both rasters at a frame start within a few cycles, sooner than the sinks
+    // can see a stop, so each sink starts afresh with its frames, failures and one stop more
+    std::vector<BoardReset> board_resets;
+    int stops_before_board[2] = {0, 0};
+    auto restart_sink = [](VideoSink& sink, int stops) {
+        VideoSink fresh(sink.name, sink.raster);
+        fresh.frames = std::move(sink.frames);
+        fresh.frame_start_ps = std::move(sink.frame_start_ps);
+        fresh.vsync_ps = std::move(sink.vsync_ps);
+        fresh.blank_cycles = sink.blank_cycles;
+        fresh.check = sink.check;
+        fresh.stops = stops;
+        sink = std::move(fresh);
+    };
+    auto board_reset_near = [&board_resets](uint64_t time) {
+        for (auto& board : board_resets)
+            if (board.start_ps && board.start_ps <= time && (!board.end_ps || time < board.end_ps + US))
+                return true;
+        return false;
+    };
+
+    // after a board reset the host powers the links, enables capture and loads the whole set again
+    auto set_up_again = [&](BoardReset& board) {
+        board.set_up = true;
+        for (uint16_t link = 0; scenario.pdb && link < 6; link++)
+            spi.write(uint16_t(0x042 + 4 * link), {1});
+        std::vector<uint32_t> config;
+        for (uint16_t camera = 0; camera < 4; camera++)
+            config.push_back(host_fields(uint16_t(0x060 + camera),
+                                         register_value(camera_settings, uint16_t(0x060 + camera), 0)));
+        board.config_sequence = spi.write(0x060, config);
+        spi.load_register_set(camera_settings, 0x001, host_fields);
+        shadow = camera_settings;
+        board.commit_index = commits.size();
+        commits.push_back({spi.queued, 0, shadow});
+    };
+    size_t first_cycle_board = SIZE_MAX;
+
     // reset and power-up
     top.reset_n = 0;
     top.pll_mem_locked = 0;
@@ -569,6 +626,44 @@ int main(int argc, char** argv)
             top.reset_n = 1;
             top.pll_mem_locked = 1;
             top.pll_pixel_locked = 1;
+        }
+
+        // board reset: RESET_N low once the bus is idle, so that no frame is cut, and high again after its length
+        for (auto& board : board_resets) {
+            if (!board.due_ps)
+                for (uint64_t vsync : sink0.vsync_ps)
+                    if (vsync >= board.after_ps) {
+                        board.due_ps = vsync + board.delay_ps;
+                        break;
+                    }
+            if (!board.start_ps && board.due_ps && now >= board.due_ps && spi.idle()) {
+                board.start_ps = now;
+                for (auto* device : sdram)
+                    device->expect_controller_reset();
+                held = 0;
+                for (int view = 0; view < 2; view++) {
+                    stops_before_board[view] = sinks[view]->stops;
+                    sinks[view]->stop_allowed = true;
+                }
+                bus_quiet_until = now + board.length_ps + 10 * US;
+                std::printf("RESET_N low for %.0f clk_mem cycles (%.0f ns) from %.3f us, %.3f us after a VSYNC of "
+                            "view 0\n", double(board.length_ps) / 8000.0, double(board.length_ps) / 1000.0,
+                            double(now) / 1e6, double(now - board.due_ps + board.delay_ps) / 1e6);
+            }
+            if (board.start_ps && !board.end_ps) {
+                if (now >= board.start_ps + board.length_ps)
+                    board.end_ps = now;
+                else
+                    top.reset_n = 0;
+            }
+            if (board.end_ps && !board.sinks_restarted && now >= board.end_ps + 150 * US / 1000) {
+                for (int view = 0; view < 2; view++)
+                    restart_sink(*sinks[view], stops_before_board[view] + 1);
+                board.sinks_restarted = true;
+            }
+            // without probes there is no first-cycle access, and the set-up waits for the shadow sweep
+            if (!probes.present && board.end_ps && !board.set_up && now >= board.end_ps + 10 * US)
+                set_up_again(board);
         }
 
         // link changes waiting for a point of the camera frame
@@ -699,6 +794,12 @@ int main(int argc, char** argv)
                 for (auto& reset : resets)
                     if (reset.bit == event.target && !reset.clear_sequence)
                         reset.clear_sequence = sequence;
+            } else if (event.kind == "board_reset") {
+                BoardReset board;
+                board.after_ps = now;
+                board.delay_ps = uint64_t(event.length_us * 1e6);
+                board.length_ps = uint64_t(event.target) * 8000;
+                board_resets.push_back(board);
             } else if (event.kind == "commit") {
                 spi.load_register_set(event.registers, 0x001, host_fields);
                 shadow = event.registers;
@@ -721,6 +822,10 @@ int main(int argc, char** argv)
                 if (rise && before.present)
                     ctrl_reset_previous = ctrl_reset;
                 if (first_cycle) {
+                    first_cycle_board = SIZE_MAX;
+                    for (size_t index = 0; index < board_resets.size(); index++)
+                        if (board_resets[index].end_ps && !board_resets[index].set_up)
+                            first_cycle_board = index;
                     if (check.expect(spi.idle(), "the bus was busy when the clk_ctrl reset ended, no first-cycle "
                                                  "access was made")) {
                         first_cycle_sequence = spi.write(0x004, {0x5});
@@ -744,7 +849,23 @@ int main(int argc, char** argv)
                                              expect.what.c_str(), expect.address, value, expect.value, expect.mask);
                             }
                         // what the reset left: the written word, the shadow swept, the capture and link settings
-                        if (first_cycle_sequence && spi.finished == first_cycle_sequence) {
+                        if (first_cycle_sequence && spi.finished == first_cycle_sequence &&
+                            first_cycle_board != SIZE_MAX) {
+                            // the board reset clears CAM_CONFIG and LINK_CONTROL, which the host then writes again
+                            auto expect_read = [&](uint16_t address, uint32_t mask, uint32_t value, std::string what) {
+                                expects.push_back({spi.read(address, 1), address, mask, value, std::move(what)});
+                            };
+                            expect_read(0x004, 0xF, 0x5, "IRQ_ENABLE written in the first cycle after the board reset");
+                            expect_read(0x200, 0xFFFFFFFF, 0, "VIEW_MODE 0 after the board reset");
+                            for (uint16_t camera = 0; camera < 4; camera++)
+                                expect_read(uint16_t(0x060 + camera), 0xF, 0,
+                                            "CAM_CONFIG " + std::to_string(camera) + " cleared by the board reset");
+                            for (uint16_t link = 0; link < 6; link++)
+                                expect_read(uint16_t(0x042 + 4 * link), 0x1, 0,
+                                            "LINK_CONTROL.pdb " + std::to_string(link) + " cleared by the board reset");
+                            set_up_again(board_resets[first_cycle_board]);
+                            first_cycle_board = SIZE_MAX;
+                        } else if (first_cycle_sequence && spi.finished == first_cycle_sequence) {
                             auto expect_read = [&](uint16_t address, uint32_t mask, uint32_t value, std::string what) {
                                 expects.push_back({spi.read(address, 1), address, mask, value, std::move(what)});
                             };
@@ -767,6 +888,9 @@ int main(int argc, char** argv)
                         for (auto& commit : commits)
                             if (commit.sequence == spi.finished)
                                 commit.done_ps = now;
+                        for (auto& board : board_resets)
+                            if (board.config_sequence == spi.finished)
+                                board.config_ps = now;
                         for (auto& reset : resets) {
                             if (reset.set_sequence == spi.finished) {
                                 reset.set_ps = now;
@@ -785,6 +909,8 @@ int main(int argc, char** argv)
                             if (reset.bit == view + 1 && spi.finished + 1 >= reset.set_sequence &&
                                 (!reset.clear_ps || now < reset.clear_ps + US))
                                 allowed = true;
+                        for (auto& board : board_resets)
+                            allowed |= board.start_ps && !board.sinks_restarted;
                         sinks[view]->stop_allowed = allowed;
                     }
 
@@ -835,6 +961,10 @@ int main(int argc, char** argv)
             }
         }
         top.eval();
+        if (context->gotError()) {
+            check.fail("%.3f us: the RTL stopped on an assertion", double(now) / 1e6);
+            return check.finish();
+        }
 
         // no port takes a transfer while the logic behind it is in reset: handshakes are judged on the
         // levels sampled at the edge, registered outputs after it
@@ -894,6 +1024,10 @@ int main(int argc, char** argv)
                 // LINK_CONTROL.pdb follows the board reset only
                 for (unsigned link = 0; scenario.pdb && link < 6; link++) {
                     bool pin = link < 4 ? (top.cam_pdb >> link) & 1u : (top.ser_pdb >> (link - 4)) & 1u;
+                    if (board_reset_near(now)) {
+                        pdb_seen[link] = false;
+                        continue;
+                    }
                     if (pdb_seen[link] && !pin) {
                         check.fail("%.3f us: PDB of link %u fell", double(now) / 1e6, link);
                         pdb_seen[link] = false;
@@ -1025,7 +1159,7 @@ int main(int argc, char** argv)
         if (span.bit < RESET_CAM0 || span.fall_ps == UINT64_MAX)
             continue;
         unsigned camera = span.bit - RESET_CAM0;
-        outages.push_back({camera, span.rise_ps, span.fall_ps});
+        outages.push_back({camera, span.rise_ps, span.fall_ps, "", !board_reset_near(span.rise_ps)});
         const CameraFrameRecord* next = nullptr;
         for (auto& record : cameras[camera]->frames)
             if (record.vsync_ps > span.fall_ps) {
@@ -1118,8 +1252,22 @@ int main(int argc, char** argv)
                          "view %d: no frame start within a frame of the release at %.3f us", view,
                          double(reset.clear_ps) / US);
         }
-        check.expect(sinks[view]->stops == expected, "view %d: raster stopped %d times for %d domain resets", view,
-                     sinks[view]->stops, expected);
+        for (auto& board : board_resets) {
+            if (!board.end_ps)
+                continue;
+            expected++;
+            uint64_t first = 0;
+            for (uint64_t start : starts[view])
+                if (start > board.start_ps) {
+                    first = start;
+                    break;
+                }
+            check.expect(first && first <= board.end_ps + output_period_ps + 2 * US,
+                         "view %d: no frame start within a frame of the board reset at %.3f us", view,
+                         double(board.end_ps) / US);
+        }
+        check.expect(sinks[view]->stops == expected, "view %d: raster stopped %d times for %d domain and board resets",
+                     view, sinks[view]->stops, expected);
     }
 
     // boundaries
@@ -1161,9 +1309,20 @@ int main(int argc, char** argv)
                 if (reset.set_ps + US >= apply)
                     changes.push_back({apply, commit.registers, true});
             }
+        for (auto& board : board_resets)
+            if (board.start_ps > commit.done_ps && board.start_ps < apply + US) {
+                abandoned |= board.start_ps + US < apply;
+                pending_until = std::min(pending_until, board.start_ps);
+                if (board.start_ps + US >= apply)
+                    changes.push_back({apply, commit.registers, true});
+            }
         if (!abandoned && apply != UINT64_MAX)
             changes.push_back({apply, commit.registers, false});
     }
+    // a board reset returns the active set to its reset values
+    for (auto& board : board_resets)
+        if (board.start_ps)
+            changes.push_back({board.start_ps, "", false});
     std::stable_sort(changes.begin(), changes.end(),
                      [](const SetChange& a, const SetChange& b) { return a.at_ps < b.at_ps; });
 
@@ -1213,6 +1372,9 @@ int main(int argc, char** argv)
                 }
 
             if (in_force->registers.empty()) {
+                bool frame_after_board_reset = false;
+                for (auto& board : board_resets)
+                    frame_after_board_reset |= board.start_ps && board.start_ps < boundary;
                 size_t wrong = 0;
                 for (size_t index = 0; index + 1 < actual.size(); index += 2) {
                     int x = int(index / 2) % sink.width();
@@ -1223,6 +1385,10 @@ int main(int argc, char** argv)
                 }
                 check.expect(wrong == 0, "view %d frame %zu: %zu pixels differ from the substitute while the active "
                              "set holds its reset values", view, frame, wrong);
+                if (frame_after_board_reset)
+                    std::printf("view %d frame %zu: active set at its reset values after the board reset, %zu of %zu "
+                                "pixels the reset substitute\n", view, frame, actual.size() / 2 - wrong,
+                                actual.size() / 2);
                 continue;
             }
 
@@ -1249,6 +1415,18 @@ int main(int argc, char** argv)
                     if (chosen->vsync_ps > load_start_ps)
                         uncertain = true;
                     chosen = nullptr;
+                }
+
+                // a board reset frees every buffer and clears CAM_CONFIG, so capture starts again at the first
+                // VSYNC after the host writes it
+                for (auto& board : board_resets) {
+                    if (!chosen || !board.start_ps || boundary < board.start_ps)
+                        continue;
+                    if (!board.config_ps || chosen->vsync_ps < board.config_ps + 2 * US) {
+                        if (board.config_ps && chosen->vsync_ps + 2 * US > board.config_ps)
+                            uncertain = true;
+                        chosen = nullptr;
+                    }
                 }
 
                 // a clk_mem reset frees every buffer, capture starts again at the first VSYNC after it
@@ -1371,7 +1549,8 @@ int main(int argc, char** argv)
     // a lost camera is gray within two output frames, and shown again within two frames of its first VSYNC
     // with the link up; the bound counted from the relink itself is three frames
     for (auto& outage : outages) {
-        if (outage.relink_ps == UINT64_MAX || outage.relink_ps < outage.down_ps + 2 * output_period_ps / 10)
+        if (!outage.bounded || outage.relink_ps == UINT64_MAX ||
+            outage.relink_ps < outage.down_ps + 2 * output_period_ps / 10)
             continue;
         uint64_t up_ps = UINT64_MAX;
         for (auto& record : cameras[outage.camera]->frames)
@@ -1458,19 +1637,35 @@ int main(int argc, char** argv)
     if (!done.empty() && done.back() == &counter_reads.back()) {
         const CounterRead& last = counter_reads.back();
         std::printf("frame boundaries since the clk_mem reset: %u\n", last.at(0x008));
+        // the read ends up to a frame after the sinks stop, and its mirror word may be a boundary behind
+        if (!board_resets.empty() && board_resets.back().end_ps) {
+            long seen = 0;
+            for (uint64_t boundary : boundaries)
+                seen += boundary > board_resets.back().end_ps;
+            long count = long(last.at(0x008));
+            check.expect(count + 1 >= seen && count <= seen + 1, "FRAME_COUNT reads %ld, %ld boundaries seen after "
+                         "the last board reset", count, seen);
+        }
         for (int view = 0; view < 2; view++) {
             ViewCounts counts = view_counts(last, view);
             std::printf("view %d totals: underrun %u, late skipped %u, late discarded %u, substituted %u, capped %u, "
                         "gray %u\n",
                         view, counts.underrun, counts.late_skipped, counts.late_discarded, counts.substituted,
                         counts.capped, counts.gray);
-            // held memory: every substituted pixel is an underrun, and late pixels are skipped before their fetch
-            if (!holds.empty()) {
+            // held memory: every substituted pixel is an underrun, and a hold longer than the line FIFO ring of
+            // the output chapter must reach the raster, with late pixels skipped before their fetch
+            const double ring_lines = view == 0 ? (scenario.full ? 1.5 : 12.0) : (scenario.full ? 2.0 : 18.0);
+            bool outlasts_ring = false;
+            for (auto& hold : holds)
+                outlasts_ring |= double(hold.end_ps - hold.start_ps) >
+                                 ring_lines * double(pixel_time(view, uint64_t(rasters[view]->h_total)));
+            if (outlasts_ring) {
                 check.expect(held_pixels[view] > 0, "view %d: memory was held and no pixel was substituted", view);
-                check.expect(counts.underrun == held_pixels[view], "view %d: %u underruns counted, %zu pixels "
-                             "substituted while memory was held", view, counts.underrun, held_pixels[view]);
                 check.expect(counts.late_skipped > 0, "view %d: memory was held and no late pixel was skipped", view);
             }
+            if (!holds.empty())
+                check.expect(counts.underrun == held_pixels[view], "view %d: %u underruns counted, %zu pixels "
+                             "substituted while memory was held", view, counts.underrun, held_pixels[view]);
             if (scenario.no_underrun) {
                 check.expect(counts.underrun == 0, "view %d: %u pixels underran", view, counts.underrun);
                 check.expect(counts.late_skipped == 0, "view %d: %u pixels skipped as late", view, counts.late_skipped);
