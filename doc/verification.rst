@@ -1182,6 +1182,12 @@ late skips are required only of a hold longer than the view's line FIFO ring
 (12 and 18 lines in the short configuration, 1.5 and 2 lines at full size,
 output chapter).
 
+With ``SVM_RUNNER_PLANT=compare`` in its environment the runner sets the
+expected luma of pixel (0,0) of the first frame it compares one step away from
+the RTL's value, and no substitute rule excuses that pixel, so the comparison
+must report it. This is the check list's own fault for the frame comparison.
+Any other value of the variable stops the runner before the run.
+
 Running
 -------
 

@@ -411,6 +411,17 @@ int main(int argc, char** argv)
     std::string directory = argv[3];
     Checker check("top " + scenario.name);
 
+    // the check list's self-test breaks the frame comparison of a real scenario through this switch
+    bool plant_compare = false;
+    if (const char* plant = std::getenv("SVM_RUNNER_PLANT"); plant && *plant) {
+        if (std::string(plant) != "compare") {
+            std::fprintf(stderr, "SVM_RUNNER_PLANT=%s is not a plant of the runner (compare)\n", plant);
+            return 2;
+        }
+        plant_compare = true;
+        std::printf("SVM_RUNNER_PLANT=compare: one expected pixel of the first compared frame will be altered\n");
+    }
+
     CameraFormat format;
     if (scenario.full) {
         // 833 lines of 40 us leave 960 byte clocks short of the 2,400,000 of a nominal frame
@@ -1484,6 +1495,14 @@ int main(int argc, char** argv)
             if (!check.expect(expected.size() == actual.size(), "view %d frame %zu: model frame has %zu bytes, RTL %zu",
                               view, frame, expected.size(), actual.size()))
                 continue;
+            size_t planted = SIZE_MAX;
+            if (plant_compare && !actual.empty()) {
+                planted = 0;
+                expected[0] = uint8_t(actual[0] ^ 0x01);
+                plant_compare = false;
+                std::printf("SVM_RUNNER_PLANT=compare: expected luma of pixel (0,0) of view %d frame %zu set to %02x\n",
+                            view, frame, expected[0]);
+            }
             // from the start of a hold a pixel may be substituted; how long after the release is judged below
             uint64_t line_ps = pixel_time(view, uint64_t(rasters[view]->h_total));
             uint64_t frame_end_ps = sink.frame_start_ps[frame] + pixel_time(view, uint64_t(sink.height()) *
@@ -1501,13 +1520,13 @@ int main(int argc, char** argv)
                 bool substitute = false;
                 for (uint32_t color : substitutes[view])
                     substitute |= is_substitute(color, x, actual[index], actual[index + 1]);
-                if (cut && substitute) {
+                if (cut && substitute && index != planted) {
                     substituted++;
                     continue;
                 }
                 uint64_t shown_ps = sink.frame_start_ps[frame] +
                                     pixel_time(view, uint64_t(y) * rasters[view]->h_total + uint64_t(x));
-                if (hold && substitute && shown_ps >= hold->start_ps) {
+                if (hold && substitute && shown_ps >= hold->start_ps && index != planted) {
                     held++;
                     last_held_ps = std::max(last_held_ps, shown_ps);
                     continue;
