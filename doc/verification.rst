@@ -1019,6 +1019,13 @@ Scenarios
    * - ``memory_stall_mid_frame``
      - Every refill request held for 150 us mid-frame (kept out of ``tb-top``)
      - R11
+   * - ``reset_board_short_pulses``
+     - Panorama set with ``pdb``. RESET_N low for 10 clk_mem cycles 14 us after a VSYNC of view 0,
+       while both views compute the first lines of their frame, and for 45 cycles four frames later.
+       After each the host sets up again, and 10 us holds of memory once the cameras are shown again
+       fill the geometry output queues, so that a queue count that the reset left wrong ends in a
+       write to a full queue. The longest short run, 12 frames
+     -
 
 A DOMAIN_RESET write takes 56 SCK periods (6.7 us), longer than the 2.1 us
 staging copy, so no reset sent over the bus can land inside the copy itself.
@@ -1180,7 +1187,8 @@ scenario is kept out of ``tb-top`` and runs as the check
 count must equal the substituted pixels for every hold, but substitution and
 late skips are required only of a hold longer than the view's line FIFO ring
 (12 and 18 lines in the short configuration, 1.5 and 2 lines at full size,
-output chapter).
+output chapter). The 10 us holds of ``reset_board_short_pulses`` are shorter
+and serve to fill the geometry output queues.
 
 With ``SVM_RUNNER_PLANT=compare`` in its environment the runner sets the
 expected luma of pixel (0,0) of the first frame it compares one step away from
