@@ -1026,6 +1026,11 @@ Scenarios
        fill the geometry output queues, so that a queue count that the reset left wrong ends in a
        write to a full queue. The longest short run, 12 frames
      -
+   * - ``ground_far``
+     - Ground views in both views from GROUND_ORIGIN (-30, -30) m, columns stepping 105 m / W along x
+       and rows 40 m / H along y, so that ground points reach 75 m and the squared length passes
+       2^48 (datapath chapter, section Lengths). BLEND_BAND 15 degrees, cameras 2 and 3 without link
+     -
 
 A DOMAIN_RESET write takes 56 SCK periods (6.7 us), longer than the 2.1 us
 staging copy, so no reset sent over the bus can land inside the copy itself.

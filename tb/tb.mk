@@ -108,8 +108,8 @@ TB_HOOKS ?= -DTB_REFILL_HOLD
 tb_top_scenarios = reset_board_short_pulses seam_both_views ground panorama seam_cap_exceeded drift_limits_no_gray \
   falling_edge_camera dropped_and_relink link_outage_splice reset_mem_mid_traffic reset_ctrl_during_copy \
   reset_pix0_mid_frame reset_pix1_mid_frame reset_pix0_then_pix1 reset_camera_mid_frame commit_pending_writes \
-  relink_phases
-tb_scene_cases = seam ground panorama capped
+  relink_phases ground_far
+tb_scene_cases = seam ground panorama capped ground_far
 
 $(BUILD)/svm_scene: tests/cases/svm_scene.cpp
 	@mkdir -p $(BUILD)

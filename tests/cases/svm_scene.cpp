@@ -382,6 +382,20 @@ View ground_view(int width, int height, double centre_x, double centre_y, double
     return view;
 }
 
+// image right is vehicle forward and image down vehicle left, from a corner of the plane
+View ground_field(int width, int height, double origin_x, double origin_y, double length, double breadth)
+{
+    View view;
+    view.width = width;
+    view.height = height;
+    view.mode = GROUND;
+    view.origin[0] = origin_x;
+    view.origin[1] = origin_y;
+    view.column_step[0] = length / width;
+    view.row_step[1] = breadth / height;
+    return view;
+}
+
 View panorama(int width, int height, double top_slope, double bottom_slope)
 {
     // column 0 looks backwards, azimuth falls so that the picture runs clockwise
@@ -429,6 +443,11 @@ Scene make_scene(const std::string& name, bool full, Registers& registers)
     } else if (name == "ground") {
         first = ground_view(width0, height0, 0, 0, 32000);
         second = ground_view(width1, height1, 8500, 0, 12000);
+    } else if (name == "ground_far") {
+        // ground points out to 75 m ahead, where the squared ray length passes 2^48 in 2^-16 mm^2
+        first = ground_field(width0, height0, -30000, -30000, 105000, 40000);
+        second = ground_field(width1, height1, -30000, -30000, 105000, 40000);
+        first.blend_band = second.blend_band = 15 * PI / 180;
     } else if (name == "edge") {
         // axes 65 degrees above the front and rear camera axes, corners past the field limit
         first = perspective(width0, height0, POSES[0].yaw, POSES[0].pitch - 65, 130);
@@ -721,7 +740,7 @@ int usage()
 {
     std::fprintf(stderr,
                  "usage: svm_scene CASE DIRECTORY [--full] [--drop MASK] [--no-cameras] [--no-reference]\n"
-                 "cases: seam ground panorama capped edge\n");
+                 "cases: seam ground panorama capped edge ground_far\n");
     return 2;
 }
 
