@@ -380,12 +380,27 @@ as they would at the top level.
        first clk_ctrl cycle after the reset, to IRQ_ENABLE and to a shadow word
      - No transfer from the frame in reset, both first-cycle writes stored
      -
+   * - Reset after a snapshot with a cause (``--only reset-snapshot``)
+     - One cycle of underrun and camera_dropped pulses, then RESET_N with both domains in the clk_ctrl
+       cycle in which IRQ_N falls on the sticky error, 8 trials. One cycle of underrun and
+       frame_invalid pulses 60 to 405 ns before the data word of a DOMAIN_RESET.ctrl write completes,
+       24 trials, each judged only if IRQ_N fell before the reset
+     - STICKY and IRQ_STATUS read 0 before any new event, and IRQ_N stays high once every cause is
+       enabled. The request toggle is not visible at the ports, so the trials step the phase
+     -
+   * - Power-up from random flops (``--only power-up``)
+     - Build with ``--x-initial unique``, seeds 1 to 4, both domains out of reset and no event for
+       30 us
+     - As above
+     -
 
 Checked on every clk_ctrl cycle: ``spi_miso_oe`` changes 40 to 60 ns after a
 CS_N edge and is low whenever CS_N has been high for longer, MISO changes only
 40 to 60 ns after a rising SCK edge while driven and is low during the header
 and turnaround, no two-wire line is pulled by an unselected master, and no
-output is driven while clk_ctrl is in reset. Checked on every clk_mem cycle:
+output is driven while clk_ctrl is in reset. These pin checks start at the
+fourth clk_ctrl cycle, by which flops that start at random values have
+taken their reset. Checked on every clk_mem cycle:
 the whole active set (``camera_registers`` and ``view_registers``) equals the
 set before the swap in every cycle up to a boundary and the committed set from
 then on, changes only in a cycle with ``frame_boundary`` or ``reset_mem``, and
@@ -1218,6 +1233,7 @@ root::
 The register file and output timing tests have their own fragment::
 
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control              # two seeds
+    make -f tb/unit/control_output.mk BUILD=build/tb tb-control-reset-snapshot  # resets after a cause, random power-up
     make -f tb/unit/control_output.mk BUILD=build/tb tb-output               # short build two seeds, full size one
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control-output-plant # planted faults
 

@@ -28,13 +28,22 @@ $(BUILD)/$(1)/$(1)_test: $(3) $(4) $(co_headers)
 endef
 
 $(eval $(call co_build,control,svm_registers,$(co_control_sources),tb/unit/control/control_test.cpp,,))
+$(eval $(call co_build,control_random,svm_registers,$(co_control_sources),tb/unit/control/control_test.cpp,\
+  --x-initial unique --x-assign unique,))
 $(eval $(call co_build,output,svm_output,$(co_output_sources),tb/unit/output/output_test.cpp,$(co_short),))
 $(eval $(call co_build,output_full,svm_output,$(co_output_sources),tb/unit/output/output_test.cpp,,-DFULL_SIZE))
 
-.PHONY: tb-control tb-output tb-control-output-plant
+.PHONY: tb-control tb-control-reset-snapshot tb-output tb-control-output-plant
 
 tb-control: $(BUILD)/control/control_test
 	status=0; for seed in 1 2; do $(BUILD)/control/control_test --seed $$seed --registers doc/registers.csv || status=1; done; exit $$status
+
+# STICKY and IRQ_STATUS after a reset that follows a snapshot with a cause, and after power-up from random flops
+tb-control-reset-snapshot: $(BUILD)/control/control_test $(BUILD)/control_random/control_random_test
+	status=0; for seed in 1 2; do $(BUILD)/control/control_test --seed $$seed --registers doc/registers.csv \
+	  --only reset-snapshot || status=1; done; \
+	  for seed in 1 2 3 4; do $(BUILD)/control_random/control_random_test --seed $$seed --registers doc/registers.csv \
+	  --only power-up +verilator+rand+reset+2 +verilator+seed+$$seed || status=1; done; exit $$status
 
 tb-output: $(BUILD)/output/output_test $(BUILD)/output_full/output_full_test
 	status=0; for seed in 1 2; do $(BUILD)/output/output_test --seed $$seed || status=1; done; \

@@ -225,6 +225,13 @@ public:
     uint32_t sticky_causes = 0;
     bool first_cycle_event = false;
 
+    // one cycle of chosen causes, and the times the interrupt and the clk_ctrl reset were last seen to assert
+    bool cause_pending = false;
+    uint16_t cause_view_bits = 0;
+    uint8_t cause_invalid = 0, cause_dropped = 0;
+    bool irq_n_previous = true, reset_ctrl_previous = true;
+    uint64_t irq_fall_ps = 0, reset_ctrl_rise_ps = 0;
+
     // two-wire buses
     std::vector<TwiSlave> slaves;
     bool stretch_request = false;
@@ -327,6 +334,9 @@ public:
         ctrl_cycles++;
         domain_ctrl_cycles += dut->domain_reset_ctrl;
         bool reset_sampled = dut->reset_ctrl;
+        if (irq_n_previous && !dut->irq_n)
+            irq_fall_ps = now;
+        irq_n_previous = dut->irq_n;
         bool source = reset_ctrl_external || dut->domain_reset_ctrl;
         if (source)
             reset_ctrl_release = 3;
@@ -334,9 +344,14 @@ public:
             reset_ctrl_release--;
         dut->reset_ctrl = source || reset_ctrl_release > 0;
         dut->reset_ctrl_board = reset_ctrl_external;
+        if (dut->reset_ctrl && !reset_ctrl_previous)
+            reset_ctrl_rise_ps = now;
+        reset_ctrl_previous = dut->reset_ctrl;
 
+        // flops that start at random values settle in the first cycles of the power-up reset
+        bool settled = ctrl_cycles >= 3;
         bool miso = dut->spi_miso, oe = dut->spi_miso_oe;
-        if (oe != previous_miso_oe && !(reset_sampled && !oe)) {
+        if (settled && oe != previous_miso_oe && !(reset_sampled && !oe)) {
             uint64_t delay = now - cs_n_edge_ps;
             check.expect(delay >= 40 * NS && delay <= 60 * NS && oe == !spi_cs_n,
                          "spi_miso_oe %s %.1f ns after CS_N %s, expected 40 to 60 ns", oe ? "rose" : "fell",
@@ -384,14 +399,14 @@ public:
             previous_scl[bus] = scl_level;
             scl |= uint8_t(scl_level) << bus;
             sda |= uint8_t(sda_level) << bus;
-            if (bus != active_twi)
+            if (settled && bus != active_twi)
                 check.expect(!((dut->twi_scl_oe >> bus) & 1) && !((dut->twi_sda_oe >> bus) & 1),
                              "two-wire master %d drives its lines while master %d is selected", bus, active_twi);
         }
         dut->twi_scl_in = scl;
         dut->twi_sda_in = sda;
         if (reset_sampled)
-            check.expect((dut->twi_scl_oe == 0 && dut->twi_sda_oe == 0 && !dut->spi_miso_oe) || ctrl_cycles < 3,
+            check.expect((dut->twi_scl_oe == 0 && dut->twi_sda_oe == 0 && !dut->spi_miso_oe) || !settled,
                          "a two-wire or SPI output is driven while clk_ctrl is in reset");
     }
 
@@ -469,6 +484,12 @@ public:
             view_bits = 0xFFF;
             valid = invalid = dropped = 0xF;
             first_cycle_event = false;
+        }
+        if (cause_pending && !next_reset) {
+            view_bits |= cause_view_bits;
+            invalid |= cause_invalid;
+            dropped |= cause_dropped;
+            cause_pending = false;
         }
         if (!next_reset) {
             for (int view = 0; view < 2; view++)
@@ -1206,18 +1227,136 @@ void test_ctrl_reset_access(Bench& bench)
     }
 }
 
+// what the host sees once a reset has ended and before any new event
+struct AfterReset {
+    uint32_t sticky = 0, irq = 0;
+    bool irq_n_high = false;
+};
+
+AfterReset read_after_reset(Bench& bench)
+{
+    while (bench.dut->reset_ctrl)
+        bench.step();
+    bench.run_for(2 * US);
+    uint64_t from = bench.now;
+    bench.write(0x004, {0xF});
+    AfterReset after;
+    after.sticky = bench.read(0x003);
+    after.irq = bench.read(0x005);
+    bench.run_for(1 * US);
+    after.irq_n_high = bench.dut->irq_n && bench.irq_fall_ps < from;
+    bench.write(0x004, {0});
+    return after;
+}
+
+// no cause in flight, STICKY and IRQ_STATUS clear and IRQ_N armed on the sticky error alone
+void quiet_causes(Bench& bench)
+{
+    bench.events_on = false;
+    bench.run_for(2 * US);
+    bench.write(0x003, {0xFFF});
+    bench.write(0x005, {0xF});
+    bench.write(0x004, {0x8});
+    bench.run_for(1 * US);
+    check.expect(bench.dut->irq_n && bench.read(0x003) == 0, "causes still set before a reset trial");
+}
+
+// a board reset and a DOMAIN_RESET.ctrl write, each just after the snapshot that carried a cause. Whether the
+// request toggle then stands at 1 is not visible at the ports, so each kind runs trials at stepped phases.
+void test_reset_snapshot(Bench& bench)
+{
+    bench.link_up = bench.camera_shown = bench.view_running = 0;
+    const int board_trials = 8, ctrl_trials = 24;
+    int failed[2] = {0, 0}, placed = 0;
+    for (int trial = 0; trial < board_trials; trial++) {
+        quiet_causes(bench);
+        bench.run_for(uint64_t(37 * trial) * NS);
+        bench.cause_view_bits = 0x800;
+        bench.cause_dropped = 0xF;
+        bench.cause_invalid = 0;
+        bench.cause_pending = true;
+        uint64_t start = bench.now;
+        while (bench.dut->irq_n && bench.now < start + 2 * US)
+            bench.step();
+        if (!check.expect(!bench.dut->irq_n, "board reset trial %d: the cause did not reach IRQ_N", trial))
+            continue;
+
+        // RESET_N in the clk_ctrl cycle after IRQ_N fell, before the next snapshot can cross
+        bench.reset_board = bench.reset_ctrl_external = bench.reset_mem_external = true;
+        bench.run_for(1 * US);
+        bench.reset_board = bench.reset_ctrl_external = bench.reset_mem_external = false;
+        AfterReset after = read_after_reset(bench);
+        bool clean = after.sticky == 0 && after.irq == 0 && after.irq_n_high;
+        failed[0] += !clean;
+        check.expect(clean, "board reset trial %d: STICKY reads %03x and IRQ_STATUS %x before any new event, IRQ_N "
+                     "%s, expected 0, 0 and high", trial, after.sticky, after.irq, after.irq_n_high ? "high" : "fell");
+    }
+
+    // the write's reset lands about 40 ns after its data word, and the snapshot takes 50 to 350 ns to cross
+    for (int trial = 0; trial < ctrl_trials; trial++) {
+        quiet_causes(bench);
+        bench.cause_view_bits = 0x020;
+        bench.cause_invalid = 0xF;
+        bench.cause_dropped = 0;
+        SpiFrame frame = bench.spi_frame(false, 0x006, {0x100}, 0);
+        uint64_t lead = uint64_t(60 + 15 * trial) * NS;
+        bench.at(frame.word_done_ps[0] - lead, [&bench] { bench.cause_pending = true; });
+        bench.irq_fall_ps = 0;
+        bench.finish_frame();
+
+        // the snapshot with the cause was the last one taken if IRQ_N fell less than a handshake before the reset.
+        // A cause still crossing at the reset is not judged, because it arrives after it.
+        bool taken = bench.irq_fall_ps && bench.irq_fall_ps <= bench.reset_ctrl_rise_ps;
+        double before = taken ? double(bench.reset_ctrl_rise_ps - bench.irq_fall_ps) / 1e3 : -1.0;
+        placed += taken && before <= 100.0;
+        AfterReset after = read_after_reset(bench);
+        if (!taken) {
+            std::printf("DOMAIN_RESET.ctrl trial %d: the cause had not crossed when the reset fell, not judged\n",
+                        trial);
+            continue;
+        }
+        bool clean = after.sticky == 0 && after.irq == 0 && after.irq_n_high;
+        failed[1] += !clean;
+        check.expect(clean, "DOMAIN_RESET.ctrl trial %d (cause seen %.0f ns before the reset): STICKY reads %03x and "
+                     "IRQ_STATUS %x before any new event, IRQ_N %s, expected 0, 0 and high", trial, before,
+                     after.sticky, after.irq, after.irq_n_high ? "high" : "fell");
+    }
+    check.expect(placed >= 2, "only %d of %d DOMAIN_RESET.ctrl trials placed the cause in the last snapshot", placed,
+                 ctrl_trials);
+    std::printf("reset after a snapshot with a cause: %d of %d board resets and %d of %d DOMAIN_RESET.ctrl writes "
+                "left a cause (%d of the latter with the cause seen within 100 ns before the reset)\n", failed[0],
+                board_trials, failed[1], ctrl_trials, placed);
+}
+
+// from power-up with no event, as the random-initial build runs it
+void test_power_up(Bench& bench)
+{
+    bench.run_for(30 * US);
+    AfterReset after = read_after_reset(bench);
+    check.expect(after.sticky == 0 && after.irq == 0 && after.irq_n_high, "after power-up STICKY reads %03x and "
+                 "IRQ_STATUS %x with no event, IRQ_N %s, expected 0, 0 and high", after.sticky, after.irq,
+                 after.irq_n_high ? "high" : "fell");
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
 {
     Verilated::commandArgs(argc, argv);
     std::string table = "doc/registers.csv";
+    std::string only;
     uint64_t seed = 1;
     for (int index = 1; index + 1 < argc; index++) {
         if (std::string(argv[index]) == "--seed")
             seed = std::stoull(argv[index + 1]);
         if (std::string(argv[index]) == "--registers")
             table = argv[index + 1];
+        if (std::string(argv[index]) == "--only")
+            only = argv[index + 1];
+    }
+    if (!only.empty() && only != "reset-snapshot" && only != "power-up") {
+        std::printf("FAIL control: --only takes reset-snapshot or power-up, not %s\n", only.c_str());
+        return 1;
     }
     if (!load_register_table(table)) {
         std::printf("FAIL control: register table %s not read\n", table.c_str());
@@ -1230,6 +1369,18 @@ int main(int argc, char** argv)
     bench.reset_mem_external = false;
     bench.reset_board = false;
     bench.run_for(10 * US);
+
+    // the reset tests of the status snapshot run alone, the power-up one in a build whose flops start at random
+    // values
+    if (!only.empty()) {
+        if (only == "reset-snapshot")
+            test_reset_snapshot(bench);
+        else
+            test_power_up(bench);
+        std::printf("seed %llu, %.3f ms simulated\n", (unsigned long long)seed, bench.now / 1e9);
+        bench.dut->final();
+        return check.finish();
+    }
 
     std::map<uint32_t, uint32_t> shadow;
     test_bus(bench);
