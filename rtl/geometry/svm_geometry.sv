@@ -122,6 +122,7 @@ module svm_geometry #(
   lane_t                       lane_result [3];
   lane_t                       operand_a [3];
   logic [2:0]                  lane_term_negate;
+  logic [2:0]                  lane_subtract;
   logic [2:0]                  load_armed;
   lane_t                       a_held [3];
   logic signed [SERIAL_BITS-1:0] b_held [3];
@@ -424,14 +425,13 @@ module svm_geometry #(
     negate_held <= lane_negate;
   end
 
-  // one serial bit a cycle; the top bit of the operand is its sign
+  // one serial bit a cycle; the top bit of the operand is its sign, and lane_subtract is registered
+  // for the bit in hand because it fans out over the whole adder
   always_comb
     for (int lane = 0; lane < 3; lane++) begin
       lane_t addend;
-      logic  negate;
-      negate = (bit_count == 5'd1) ^ lane_term_negate[lane];
       addend = lane_b[lane][0] ? lane_a[lane] : '0;
-      lane_sum[lane] = lane_result[lane] + (addend ^ {LANE_BITS{negate}}) + LANE_BITS'(negate);
+      lane_sum[lane] = lane_result[lane] + (addend ^ {LANE_BITS{lane_subtract[lane]}}) + LANE_BITS'(lane_subtract[lane]);
     end
 
   function automatic lane_t round_lane(input lane_t value, input int shift);
@@ -559,6 +559,7 @@ module svm_geometry #(
             load_armed <= load_armed == 3'd4 ? '0 : load_armed + 1'b1;
             if (load_armed == 3'd4) begin
               lane_term_negate <= negate_held;
+              lane_subtract <= {3{bits_held == 5'd1}} ^ negate_held;
               for (int lane = 0; lane < 3; lane++) begin
                 lane_a[lane] <= a_held[lane];
                 lane_b[lane] <= b_held[lane];
@@ -578,6 +579,7 @@ module svm_geometry #(
             lane_b[lane] <= lane_b[lane] >>> 1;
           end
           bit_count <= bit_count - 1'b1;
+          lane_subtract <= {3{bit_count == 5'd2}} ^ lane_term_negate;
           if (bit_count == 5'd1) begin
             if (term == last_term) begin
               phase <= PHASE_STORE;
