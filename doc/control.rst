@@ -269,7 +269,8 @@ Verification status
 
 Verilator lint (``--lint-only -Wall`` with ``rtl/control/lint.vlt``) is clean.
 The register file unit test of the verification chapter passes with seeds 1
-and 2.
+and 2, and so do its trials of a reset after a snapshot with a cause and of
+power-up from random flops (``tb-control-reset-snapshot``).
 
 The smoke testbench ``tb/unit/control_smoke`` (bench ``control``) checks ID and
 unmapped reads, CAM_CONFIG and LINK_CONTROL, a three-word write and read with

@@ -429,6 +429,12 @@ becomes late while it waits, and the late rule at the output queue's exit
 is not exercised by the unit harness. The top-level scenario
 ``memory_stall_mid_frame`` exercises it.
 
+The harness resets the unit only before its frame, and every register set
+keeps the ground lengths below ``2^48``. A reset in the middle of a frame,
+shorter than the slot ring, runs in the top-level scenario
+``reset_board_short_pulses`` (RESET_N low for 10 and 45 clk_mem cycles while
+both views compute), and ground lengths past ``2^48`` run in ``ground_far``.
+
 Resources
 ---------
 
