@@ -34,14 +34,14 @@ def absent(text):
 
 def read_table(path, columns):
     if not path.is_file():
-        sys.exit(f"{path}: no such file")
+        raise ValueError(f"{path}: no such file")
     rows = []
     for line in path.read_text().splitlines():
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         fields = line.split("\t")
         if len(fields) != columns:
-            sys.exit(f"{path}: expected {columns} tab-separated fields in {line!r}")
+            raise ValueError(f"{path}: expected {columns} tab-separated fields in {line!r}")
         rows.append(fields)
     return rows
 
@@ -353,14 +353,18 @@ def main():
     shutil.rmtree(judge.work, ignore_errors=True)
     judge.work.mkdir(parents=True)
 
-    checks = read_table(root / "tests/checks.tsv", 5)
-    misses = read_table(root / "tests/known_misses.tsv", 2)
+    try:
+        checks = read_table(root / "tests/checks.tsv", 5)
+        misses = read_table(root / "tests/known_misses.tsv", 2)
+    except ValueError as error:
+        judge.record("check list", [str(error)], "not read", 0)
+        checks, misses = [], []
     known_fail = {fields[0]: fields for fields in checks if fields[3] == "known-fail"}
     for name in known_fail:
         if name not in cases:
             judge.record(f"{name}: known-fail row", ["no case here shows it failing on another outcome"], "unread", 0)
     for name in cases:
-        if name not in known_fail:
+        if checks and name not in known_fail:
             print(f"skip {name}: not a known-fail row of the check list")
     runs = [(cases[name], known_fail[name], [miss for miss in misses if miss[0] == name])
             for name in cases if name in known_fail]
@@ -369,16 +373,16 @@ def main():
     def guarded(case, fields, rows):
         try:
             case(judge, fields, rows)
-        except Exception as error:
+        except (OSError, ValueError, subprocess.CalledProcessError) as error:
             judge.record(f"{fields[0]}: case", [f"{type(error).__name__}: {error}"], "did not run", 0)
 
     beside = [threading.Thread(target=guarded, args=run) for run in runs if run[0] is memory_stall]
     for thread in beside:
         thread.start()
     generic(judge)
-    for case, fields, rows in runs:
-        if case is not memory_stall:
-            case(judge, fields, rows)
+    for run in runs:
+        if run[0] is not memory_stall:
+            guarded(*run)
     for thread in beside:
         thread.join()
 
