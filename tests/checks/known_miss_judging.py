@@ -21,7 +21,7 @@ third = "probe: figure 3 over 0"
 timeout_reason = r"time-?out|timed out"
 exit_zero_reason = r"\bexit 0\b|but passed"
 closing_reason = r"no closing line"
-count_reason = r"count differs"
+count_reason = r"count\b[^\n]*differs"
 
 
 def unexpected(text):
@@ -295,8 +295,11 @@ def pack_limits(judge, fields, misses):
     resources += [name for name in listed if name not in resources]
     tree = scratch(judge.work / "pack-tree", links=["scripts"])
     (tree / "build/synth").mkdir(parents=True)
+    (tree / "build/stamps").mkdir(parents=True)
+    stamp = tree / "build/stamps/synth.sha256"
+    stamp.write_text("synthesis stamp\n")
 
-    def pack_log(title, used, reasons=None):
+    def pack_log(title, used, reasons=None, stale=False):
         log = tree / "build/synth/pack.log"
         log.unlink(missing_ok=True)
         if used is not None:
@@ -305,6 +308,8 @@ def pack_limits(judge, fields, misses):
                 total = max(2 * used[name], 100000)
                 lines.append(f"Info: \t{name:>16}: {used[name]:>7}/{total:>7}   {100 * used[name] // total:>3}%")
             log.write_text("\n".join(lines + ["", "Info: Program finished normally.", ""]))
+        now = time.time()
+        os.utime(stamp, (now - 60, now - 60) if not stale else (now + 60, now + 60))
         moved = in_tree(fields, tree)
         if reasons is None:
             judge.expect(title, [moved], misses, {fields[0]: ("known", [])}, (1, 0, 0))
@@ -323,6 +328,8 @@ def pack_limits(judge, fields, misses):
         pack_log(f"{fields[0]}: {others[0]} over as well", dict(figures, **{others[0]: 10 ** 6}),
                  [r"unexpected miss\W+[^\n]*" + others[0]])
     pack_log(f"{fields[0]}: every resource within", {other: 1 for other in resources}, [exit_zero_reason])
+    if "synth.sha256" in fields[4]:
+        pack_log(f"{fields[0]}: the listed figures in a log older than the synthesis", figures, [], stale=True)
     pack_log(f"{fields[0]}: no pack log", None, [])
 
 
