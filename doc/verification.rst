@@ -380,12 +380,27 @@ as they would at the top level.
        first clk_ctrl cycle after the reset, to IRQ_ENABLE and to a shadow word
      - No transfer from the frame in reset, both first-cycle writes stored
      -
+   * - Reset after a snapshot with a cause (``--only reset-snapshot``)
+     - One cycle of underrun and camera_dropped pulses, then RESET_N with both domains in the clk_ctrl
+       cycle in which IRQ_N falls on the sticky error, 8 trials. One cycle of underrun and
+       frame_invalid pulses 60 to 405 ns before the data word of a DOMAIN_RESET.ctrl write completes,
+       24 trials, each judged only if IRQ_N fell before the reset
+     - STICKY and IRQ_STATUS read 0 before any new event, and IRQ_N stays high once every cause is
+       enabled. The request toggle is not visible at the ports, so the trials step the phase
+     -
+   * - Power-up from random flops (``--only power-up``)
+     - Build with ``--x-initial unique``, seeds 1 to 4, both domains out of reset and no event for
+       30 us
+     - As above
+     -
 
 Checked on every clk_ctrl cycle: ``spi_miso_oe`` changes 40 to 60 ns after a
 CS_N edge and is low whenever CS_N has been high for longer, MISO changes only
 40 to 60 ns after a rising SCK edge while driven and is low during the header
 and turnaround, no two-wire line is pulled by an unselected master, and no
-output is driven while clk_ctrl is in reset. Checked on every clk_mem cycle:
+output is driven while clk_ctrl is in reset. These pin checks start at the
+fourth clk_ctrl cycle, by which flops that start at random values have
+taken their reset. Checked on every clk_mem cycle:
 the whole active set (``camera_registers`` and ``view_registers``) equals the
 set before the swap in every cycle up to a boundary and the committed set from
 then on, changes only in a cycle with ``frame_boundary`` or ``reset_mem``, and
@@ -750,13 +765,16 @@ camera pictures from the scene renderer in ``tests/cases/``. It loads the
 register set over SPI and commits it, drives the cameras, both SDRAM devices,
 six two-wire devices and both video sinks, and applies timed events: a link
 drop, a LOCK loss with the clock running (``lock_drop``), a DOMAIN_RESET bit
-held for a time, a register load with COMMIT, of the scenario's set or of
+held for a time, a board reset (``board_reset``, RESET_N low for a number of
+clk_mem cycles a given time after a VSYNC of view 0, with both PLLs locked), a
+register load with COMMIT, of the scenario's set or of
 another one, a COMMIT alone (``commit_again``), a STATUS read of
 ``commit_busy`` (``commit_busy``), and a two-wire write, read or transfer to
 an absent device (``twi_write``, ``twi_read``, ``twi_absent``) with its
-TWI_STATUS read after the given time. Bus writes go out in the order they
-are queued, so an event takes effect when the frames queued before it have
-left the bus. The runner takes the time of every write from the rise of its
+TWI_STATUS read after the given time. A board reset waits for an idle bus,
+and an RTL assertion ends the run with a failure that gives its time. Bus
+writes go out in the order they are queued, so an event takes effect when the
+frames queued before it have left the bus. The runner takes the time of every write from the rise of its
 CS_N and bases its expectations on those times.
 
 Host actions
@@ -789,6 +807,12 @@ The runner writes what a host would write around the register sets.
      - IRQ_ENABLE written in a frame whose CS_N falls at the first clk_ctrl edge after the reset,
        without the 10 us of idle bus, then read back with the words listed under resets of one domain
      - Clock and reset plan, reset of one domain
+   * - End of a board reset
+     - As for a clk_ctrl reset, but CAM_CONFIG and LINK_CONTROL.pdb must read 0. Then LINK_CONTROL.pdb
+       (with ``pdb``), the four CAM_CONFIG words and the whole register set are written again and
+       committed
+     - Control chapter, commit and apply: only the board reset returns CAM_CONFIG, LINK_CONTROL.pdb
+       and the active set to their reset values
 
 Expected frames
 ~~~~~~~~~~~~~~~
@@ -835,6 +859,10 @@ VSYNC after the relink, at which the link monitor raises ``link_up`` again.
        and reset plan, clk_mem row). A VSYNC from 1 us before to 2 us after it is not compared.
    * - Boundary within 2 us of a link loss or of the first VSYNC after a relink
      - Not compared, because the link monitor decides within a few cycles
+   * - Boundary after a board reset
+     - Every pixel is the reset SUBSTITUTE_COLOR until the COMMIT of the set-up applies. From then on
+       only camera frames whose VSYNC comes at least 2 us after the CAM_CONFIG write are in memory,
+       and a VSYNC within 2 us of that write is not compared
    * - Any other frame
      - Equal to the model bit for bit
 
@@ -860,7 +888,10 @@ fails. After the run the runner checks that:
   chapter places a joining raster three of its own cycles after the other.
 
 Frame starts are placed from VSYNC by the vertical front porch and the three
-cycles from the raster counter to the port.
+cycles from the raster counter to the port. A board reset of a few cycles
+restarts raster 0 too soon for the sink to see a stop, so both sinks start
+afresh 150 ns after RESET_N rises, keeping their frames, and each counts one
+stop for it.
 
 SDRAM devices
 ~~~~~~~~~~~~~
@@ -1003,6 +1034,18 @@ Scenarios
    * - ``memory_stall_mid_frame``
      - Every refill request held for 150 us mid-frame (kept out of ``tb-top``)
      - R11
+   * - ``reset_board_short_pulses``
+     - Panorama set with ``pdb``. RESET_N low for 10 clk_mem cycles 14 us after a VSYNC of view 0,
+       while both views compute the first lines of their frame, and for 45 cycles four frames later.
+       After each the host sets up again, and 10 us holds of memory once the cameras are shown again
+       fill the geometry output queues, so that a queue count that the reset left wrong ends in a
+       write to a full queue. The longest short run, 12 frames
+     -
+   * - ``ground_far``
+     - Ground views in both views from GROUND_ORIGIN (-30, -30) m, columns stepping 105 m / W along x
+       and rows 40 m / H along y, so that ground points reach 75 m and the squared length passes
+       2^48 (datapath chapter, section Lengths). BLEND_BAND 15 degrees, cameras 2 and 3 without link
+     -
 
 A DOMAIN_RESET write takes 56 SCK periods (6.7 us), longer than the 2.1 us
 staging copy, so no reset sent over the bus can land inside the copy itself.
@@ -1081,7 +1124,9 @@ prints, per view, VIEW_UNDERRUN, VIEW_LATE_SKIPPED, VIEW_LATE_DISCARDED,
 VIEW_SUBSTITUTED, VIEW_CAPPED and VIEW_GRAY, and per camera
 CAM_FRAMES_VALID, CAM_FRAMES_INVALID and CAM_DROPPED. The totals count from
 the last clk_mem reset. The video sinks capture nothing after the end, so the
-read adds no frame to the comparison.
+read adds no frame to the comparison. After a board reset FRAME_COUNT must
+be within one of the boundaries seen since it, because the read ends after
+the sinks stop and its mirror word may be a boundary old.
 
 In full-size runs the block is also read at every VSYNC of view 0, and the
 read ends inside the vertical blanking. The difference of two reads gives the
@@ -1158,7 +1203,18 @@ checks that the VIEW_UNDERRUN total equals the substituted pixels, that
 VIEW_LATE_SKIPPED is above zero (late pixels skipped before their fetch) and
 that the last substituted pixel is at most one line after the release. The
 scenario is kept out of ``tb-top`` and runs as the check
-``tb-top-memory-stall``, which is a known miss (see results).
+``tb-top-memory-stall``, which is a known miss (see results). The underrun
+count must equal the substituted pixels for every hold, but substitution and
+late skips are required only of a hold longer than the view's line FIFO ring
+(12 and 18 lines in the short configuration, 1.5 and 2 lines at full size,
+output chapter). The 10 us holds of ``reset_board_short_pulses`` are shorter
+and serve to fill the geometry output queues.
+
+With ``SVM_RUNNER_PLANT=compare`` in its environment the runner sets the
+expected luma of pixel (0,0) of the first frame it compares one step away from
+the RTL's value, and no substitute rule excuses that pixel, so the comparison
+must report it. This is the check list's own fault for the frame comparison.
+Any other value of the variable stops the runner before the run.
 
 Running
 -------
@@ -1177,6 +1233,7 @@ root::
 The register file and output timing tests have their own fragment::
 
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control              # two seeds
+    make -f tb/unit/control_output.mk BUILD=build/tb tb-control-reset-snapshot  # resets after a cause, random power-up
     make -f tb/unit/control_output.mk BUILD=build/tb tb-output               # short build two seeds, full size one
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control-output-plant # planted faults
 
