@@ -1501,6 +1501,20 @@ described under the check list.
      - Every sample of the 24 scene runs and the 34 review runs equal to the
        model, every directed expectation met, the 14 runs that must miss one
        missing it, and the review register sets equal to their generator's
+   * - ``known-miss-judging``
+     - 32 of 32 as expected
+     - 8736469
+     - Fifteen synthetic check lists judged with the reason and the closing
+       counts given under the check list, and five refused by the loader.
+       ``planted-faults`` fails with M3 or M17 made to survive and with M18
+       caught, ``pack-limits`` on a changed figure, a fourth resource over,
+       a pack within every limit, a log older than the synthesis and no log,
+       ``tb-memory-camera-first-cycle`` on RTL that does not parse and
+       ``tb-top-memory-stall`` with ``SVM_RUNNER_PLANT=compare``, each
+       against its rows of ``tests/known_misses.tsv``. 70.6 s after the build
+       of ``tb-top-memory-stall``, 70.1 s of it the stall scenario. The
+       ``run_checks.py`` of 6b4cdb6, given an ignored ``--known-misses``,
+       judges 25 of the 32 cases wrongly
 
 The full-size runs first failed because the camera model's frame was 1,667
 clk_mem cycles shorter than the link monitor's nominal period, and the
@@ -1613,3 +1627,11 @@ Not yet covered
   counts pixels with two samples, which excludes a second projection whose
   weight came out 0, and it compares the capped count of the whole view with
   the model, not line by line.
+* ``known-miss-judging`` makes a planted fault survive or be caught through
+  stand-in commands for the checks named in ``tests/mutants.tsv``, which
+  ``mutate.py --check`` runs in a small repository made of the mutant table
+  and its files. It shows how the survivors are judged, not that ``pins`` or
+  ``cache-smoke`` can miss a fault. It shows
+  ``tb-memory-camera-first-cycle`` failing on a build error only, not on
+  another failed condition of its scenario, and ``tb-top-memory-stall`` on
+  one wrong pixel only.
