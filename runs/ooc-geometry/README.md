@@ -43,6 +43,9 @@ top-level scenarios (`tb-top`) passed at C, D, E, F and G.
 | E | 0e36c1f | registered copy of the camera in setup, `y^2` by a shifted addend | 100.19 MHz | 105.36 MHz | 91.37 MHz | 94.33 MHz | camera copy through the ground offsets and the operand choice |
 | F | 44c9077 | ground offsets and the shared operand choice registered | 115.58 MHz | 103.69 MHz | 102.67 MHz | 93.91 MHz | bit length of a squared length (seed 1), quotient through the choice of samples (seed 2) |
 | G | def5b6a | bit length from 8-bit groups, samples from the registered quotient | 117.14 MHz | 116.04 MHz | 98.60 MHz | 97.23 MHz | issue-ready flag through the slot issue into the credit (seed 1), pitch shift of the back part (seed 2) |
+| G2 | 6b4cdb6 | queues deepened (bfda7a8), the SECOND_CAP clamp, baseline for H and I | 107.93 MHz | 112.50 MHz | not run | not run | slot ring block output into `fetch_1` |
+| H | 8691bcf | slot ring held off after a reset, ground length in 50 bits with a 51-bit difference | 105.81 MHz | 107.16 MHz | not run | not run | bit count through the sign decode into a 51-bit lane adder |
+| I | bdac425 | lane subtract flag registered | 108.97 MHz | 122.38 MHz | not run | not run | issue-ready through the slot issue into the pixel queue read pointer (seed 1), pixel queue read pointer into the decision fields (seed 2) |
 
 | Run | LUT4 | CCU2C | DPR16X4 | Logic cells | Flip-flops | Blocks | MULT18X18D |
 |---|---|---|---|---|---|---|---|
@@ -53,6 +56,9 @@ top-level scenarios (`tb-top`) passed at C, D, E, F and G.
 | E | 16,587 | 3,817 | 528 | 28,973 | 16,869 | 21 | 43 |
 | F | 16,675 | 3,817 | 528 | 29,061 | 17,145 | 21 | 43 |
 | G | 16,799 | 3,809 | 528 | 29,153 | 17,590 | 21 | 43 |
+| G2 | 17,198 | 3,813 | 582 | 29,888 | 17,735 | 25 | 43 |
+| H | not kept | not kept | not kept | 30,361 | 17,749 | 25 | 43 |
+| I | 17,379 | 3,996 | 559 | 30,331 | 17,750 | 25 | 43 |
 
 LUT4, CCU2C and DPR16X4 come from yosys `stat`; logic cells
 (TRELLIS_COMB), flip-flops, blocks (DP16KD and PDPW16KD together) and
@@ -144,6 +150,16 @@ from the flag that the next issue line is ready through the slot issue into
 the credit register (6.59 ns of routing), and on seed 2 on the pitch shift of
 the back part, the amount's subtraction and the overflow test in one stage.
 These were not fixed.
+
+Run G2 (6b4cdb6) is the baseline for the two mends that follow, on the
+same flow: its worst path leaves the slot ring's block output into
+`fetch_1`. Run H (8691bcf) holds the slot ring's output off for
+`LATENCY + 2` cycles after a reset and widens the ground lanes to 51 bits,
+and lost a few MHz: the sign decode of the bit count sat in front of a
+51-bit adder (9.45 ns, 6.47 ns of it routing). From bdac425 that decode is
+a registered flag per lane, and run I (bdac425) is back at or above G2 on
+both seeds, with 443 more logic cells than G2. Grade 7 was not run for G2,
+H or I.
 
 ### Area
 
