@@ -58,9 +58,21 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Review findings G3, G4 and G7 are not fixed.
      - G3: a camera is ranked by angle whether or not its frame covers the ray, so with cameras pitched 60 degrees the nearest camera can miss the ray while the next covers it with no weight, and 83.6 of 360 degrees of a panorama horizon are substituted. G4: the ground view's minification bound can overstate the local minification up to ten times at grazing angles, so a camera is dropped well before 2:1. G7: the arc cosine is up to 0.0078 rad off within 3 degrees of a camera axis, which moves the cut and gives a share error up to 71.2/2048 there. Each fix is in ``doc/design_review.rst``.
      - Open.
-   * - The geometry RTL wraps the ground length where the model saturates it.
-     - For register values outside the supported ranges the model saturates the ground line point to 25 bits and the squared ground length to 2^48 - 1 (review finding G8). The RTL keeps the 48-bit length modulo 2^48, which gives the same result for every value inside the supported ranges, but not outside them, so a legal register value far outside the supported ground range can give a result that differs from the model.
-     - Open. Following the model lengthens the ground line job to about 94% of a short line by estimate.
+   * - The geometry RTL wrapped the ground length where the model saturates it.
+     - For register values outside the supported ranges the model saturates the ground line point to 25 bits and the squared ground length to 2^48 - 1 (review finding G8), while the RTL kept a 48-bit length modulo 2^48. ``ground_far`` in ``tb-top`` (ground points out to 75 m) had 492 pixels of view 0 and 312 of view 1 differing from the model. From 8691bcf the RTL forms the line terms from the saturated line point and steps the length in 50 bits with a 51-bit signed difference, held at 2^48 (datapath chapter, section "Lengths"), and ``ground_far`` passes. The ground front-line job now takes about 325 cycles, and the geometry unit test runs ground view 0 at 417 cycles a line against the 444 of a short line, 6% of margin.
+     - Closed in simulation. The short-line margin of the ground view is small.
+   * - A short reset left stale slots in the geometry unit.
+     - The slot ring ``side_delay`` (``LATENCY + 2`` entries of distributed RAM without reset) kept the slots written before a reset shorter than its depth, and they reached the output queue after it, so the queue's credit count was wrong until the next reset. ``reset_board_short_pulses`` in ``tb-top`` (RESET_N low for 10 and then 45 clk_mem cycles while both views compute) stopped on a write to a full output queue. From 1ae94b8 the back part ignores the ring for ``LATENCY + 2`` cycles after any reset, and the scenario passes. The other rings, queues and delay lines of every unit were read for the same fault, and each is cleared by reset or qualified by a valid bit that reset clears. The scenario needs a 10 us refill hold after the set-up to fill the output queues; a wrong credit count that never meets a full queue is not detected.
+     - Closed in simulation.
+   * - A reset took the last status snapshot again into STICKY and IRQ_STATUS.
+     - ``svm_registers`` cleared its snapshot acknowledge in reset while the request toggle of ``svm_status_counters`` kept its value, so a reset after a snapshot with a cause raised that cause again. ``tb-control-reset-snapshot`` failed 4 of 8 board resets and 3 DOMAIN_RESET.ctrl writes on seed 1. From d7574d4 the acknowledge follows the synchronized request while clk_ctrl is in reset, and the test passes on two seeds of reset trials and four seeds of power-up from random flop values. The random-value power-up case passed before the fix too, so the STICKY value 0x0fc4 seen at the top level with random start values is not reproduced by a test. Causes that clk_mem has gathered but not yet sent when clk_ctrl alone is reset can still set STICKY after it, within one snapshot period (control chapter), and whether they must is not specified.
+     - Closed in simulation.
+   * - A clk_ctrl reset that ends while CS_N is low restarts the SPI slave inside the host's frame.
+     - Found by reading ``svm_spi_slave``: the slave leaves reset expecting a header, so the rest of a frame that continues through the reset is decoded as a new frame and can write a register, for example after a DOMAIN_RESET.ctrl write inside a burst that goes on. The control unit test finishes each frame during the reset and does not cover this.
+     - Open. Not run.
+   * - VIEW_UNDERRUN can count one or two pixels too many after a pixel-domain reset.
+     - Found by reading the line FIFO: a pixel counted missing at the first edge of a pixel-domain reset is never shown, because the port drives blanking in reset.
+     - Open. Not run.
    * - Each table read takes a block RAM of its own.
      - An ECP5 block gives a 36-bit base-and-step word on one port only, so the twelve table lookups and the projection's three take 15 EBR and the queues the rest of the geometry unit's 25 at bfda7a8 (review finding G5).
      - Open, with the area of the geometry.
