@@ -444,6 +444,7 @@ int main(int argc, char** argv)
     // an RTL assertion ends the run with a failure of its own rather than an abort
     auto context = std::make_unique<VerilatedContext>();
     context->fatalOnError(false);
+    context->commandArgs(argc, argv);
     auto core = std::make_unique<Vsvm_core>(context.get());
     Vsvm_core& top = *core;
 
