@@ -406,12 +406,27 @@ as they would at the top level.
        first clk_ctrl cycle after the reset, to IRQ_ENABLE and to a shadow word
      - No transfer from the frame in reset, both first-cycle writes stored
      -
+   * - Reset after a snapshot with a cause (``--only reset-snapshot``)
+     - One cycle of underrun and camera_dropped pulses, then RESET_N with both domains in the clk_ctrl
+       cycle in which IRQ_N falls on the sticky error, 8 trials. One cycle of underrun and
+       frame_invalid pulses 60 to 405 ns before the data word of a DOMAIN_RESET.ctrl write completes,
+       24 trials, each judged only if IRQ_N fell before the reset
+     - STICKY and IRQ_STATUS read 0 before any new event, and IRQ_N stays high once every cause is
+       enabled. The request toggle is not visible at the ports, so the trials step the phase
+     -
+   * - Power-up from random flops (``--only power-up``)
+     - Build with ``--x-initial unique``, seeds 1 to 4, both domains out of reset and no event for
+       30 us
+     - As above
+     -
 
 Checked on every clk_ctrl cycle: ``spi_miso_oe`` changes 40 to 60 ns after a
 CS_N edge and is low whenever CS_N has been high for longer, MISO changes only
 40 to 60 ns after a rising SCK edge while driven and is low during the header
 and turnaround, no two-wire line is pulled by an unselected master, and no
-output is driven while clk_ctrl is in reset. Checked on every clk_mem cycle:
+output is driven while clk_ctrl is in reset. These pin checks start at the
+fourth clk_ctrl cycle, by which flops that start at random values have
+taken their reset. Checked on every clk_mem cycle:
 the whole active set (``camera_registers`` and ``view_registers``) equals the
 set before the swap in every cycle up to a boundary and the committed set from
 then on, changes only in a cycle with ``frame_boundary`` or ``reset_mem``, and
@@ -776,13 +791,16 @@ camera pictures from the scene renderer in ``tests/cases/``. It loads the
 register set over SPI and commits it, drives the cameras, both SDRAM devices,
 six two-wire devices and both video sinks, and applies timed events: a link
 drop, a LOCK loss with the clock running (``lock_drop``), a DOMAIN_RESET bit
-held for a time, a register load with COMMIT, of the scenario's set or of
+held for a time, a board reset (``board_reset``, RESET_N low for a number of
+clk_mem cycles a given time after a VSYNC of view 0, with both PLLs locked), a
+register load with COMMIT, of the scenario's set or of
 another one, a COMMIT alone (``commit_again``), a STATUS read of
 ``commit_busy`` (``commit_busy``), and a two-wire write, read or transfer to
 an absent device (``twi_write``, ``twi_read``, ``twi_absent``) with its
-TWI_STATUS read after the given time. Bus writes go out in the order they
-are queued, so an event takes effect when the frames queued before it have
-left the bus. The runner takes the time of every write from the rise of its
+TWI_STATUS read after the given time. A board reset waits for an idle bus,
+and an RTL assertion ends the run with a failure that gives its time. Bus
+writes go out in the order they are queued, so an event takes effect when the
+frames queued before it have left the bus. The runner takes the time of every write from the rise of its
 CS_N and bases its expectations on those times.
 
 Host actions
@@ -815,6 +833,12 @@ The runner writes what a host would write around the register sets.
      - IRQ_ENABLE written in a frame whose CS_N falls at the first clk_ctrl edge after the reset,
        without the 10 us of idle bus, then read back with the words listed under resets of one domain
      - Clock and reset plan, reset of one domain
+   * - End of a board reset
+     - As for a clk_ctrl reset, but CAM_CONFIG and LINK_CONTROL.pdb must read 0. Then LINK_CONTROL.pdb
+       (with ``pdb``), the four CAM_CONFIG words and the whole register set are written again and
+       committed
+     - Control chapter, commit and apply: only the board reset returns CAM_CONFIG, LINK_CONTROL.pdb
+       and the active set to their reset values
 
 Expected frames
 ~~~~~~~~~~~~~~~
@@ -861,6 +885,10 @@ VSYNC after the relink, at which the link monitor raises ``link_up`` again.
        and reset plan, clk_mem row). A VSYNC from 1 us before to 2 us after it is not compared.
    * - Boundary within 2 us of a link loss or of the first VSYNC after a relink
      - Not compared, because the link monitor decides within a few cycles
+   * - Boundary after a board reset
+     - Every pixel is the reset SUBSTITUTE_COLOR until the COMMIT of the set-up applies. From then on
+       only camera frames whose VSYNC comes at least 2 us after the CAM_CONFIG write are in memory,
+       and a VSYNC within 2 us of that write is not compared
    * - Any other frame
      - Equal to the model bit for bit
 
@@ -886,7 +914,10 @@ fails. After the run the runner checks that:
   chapter places a joining raster three of its own cycles after the other.
 
 Frame starts are placed from VSYNC by the vertical front porch and the three
-cycles from the raster counter to the port.
+cycles from the raster counter to the port. A board reset of a few cycles
+restarts raster 0 too soon for the sink to see a stop, so both sinks start
+afresh 150 ns after RESET_N rises, keeping their frames, and each counts one
+stop for it.
 
 SDRAM devices
 ~~~~~~~~~~~~~
@@ -1029,6 +1060,18 @@ Scenarios
    * - ``memory_stall_mid_frame``
      - Every refill request held for 150 us mid-frame (kept out of ``tb-top``)
      - R11
+   * - ``reset_board_short_pulses``
+     - Panorama set with ``pdb``. RESET_N low for 10 clk_mem cycles 14 us after a VSYNC of view 0,
+       while both views compute the first lines of their frame, and for 45 cycles four frames later.
+       After each the host sets up again, and 10 us holds of memory once the cameras are shown again
+       fill the geometry output queues, so that a queue count that the reset left wrong ends in a
+       write to a full queue. The longest short run, 12 frames
+     -
+   * - ``ground_far``
+     - Ground views in both views from GROUND_ORIGIN (-30, -30) m, columns stepping 105 m / W along x
+       and rows 40 m / H along y, so that ground points reach 75 m and the squared length passes
+       2^48 (datapath chapter, section Lengths). BLEND_BAND 15 degrees, cameras 2 and 3 without link
+     -
 
 A DOMAIN_RESET write takes 56 SCK periods (6.7 us), longer than the 2.1 us
 staging copy, so no reset sent over the bus can land inside the copy itself.
@@ -1107,7 +1150,9 @@ prints, per view, VIEW_UNDERRUN, VIEW_LATE_SKIPPED, VIEW_LATE_DISCARDED,
 VIEW_SUBSTITUTED, VIEW_CAPPED and VIEW_GRAY, and per camera
 CAM_FRAMES_VALID, CAM_FRAMES_INVALID and CAM_DROPPED. The totals count from
 the last clk_mem reset. The video sinks capture nothing after the end, so the
-read adds no frame to the comparison.
+read adds no frame to the comparison. After a board reset FRAME_COUNT must
+be within one of the boundaries seen since it, because the read ends after
+the sinks stop and its mirror word may be a boundary old.
 
 In full-size runs the block is also read at every VSYNC of view 0, and the
 read ends inside the vertical blanking. The difference of two reads gives the
@@ -1184,7 +1229,18 @@ checks that the VIEW_UNDERRUN total equals the substituted pixels, that
 VIEW_LATE_SKIPPED is above zero (late pixels skipped before their fetch) and
 that the last substituted pixel is at most one line after the release. The
 scenario is kept out of ``tb-top`` and runs as the check
-``tb-top-memory-stall``, which is a known miss (see results).
+``tb-top-memory-stall``, which is a known miss (see results). The underrun
+count must equal the substituted pixels for every hold, but substitution and
+late skips are required only of a hold longer than the view's line FIFO ring
+(12 and 18 lines in the short configuration, 1.5 and 2 lines at full size,
+output chapter). The 10 us holds of ``reset_board_short_pulses`` are shorter
+and serve to fill the geometry output queues.
+
+With ``SVM_RUNNER_PLANT=compare`` in its environment the runner sets the
+expected luma of pixel (0,0) of the first frame it compares one step away from
+the RTL's value, and no substitute rule excuses that pixel, so the comparison
+must report it. This is the check list's own fault for the frame comparison.
+Any other value of the variable stops the runner before the run.
 
 Running
 -------
@@ -1203,6 +1259,7 @@ root::
 The register file and output timing tests have their own fragment::
 
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control              # two seeds
+    make -f tb/unit/control_output.mk BUILD=build/tb tb-control-reset-snapshot  # resets after a cause, random power-up
     make -f tb/unit/control_output.mk BUILD=build/tb tb-output               # short build two seeds, full size one
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control-output-plant # planted faults
 
@@ -1232,12 +1289,92 @@ to 1.9 times as fast as one and four threads 1.5 times, so four
 single-thread runs side by side finish soonest within six cores. The short
 build has no threads.
 
+Check list
+----------
+
+``make test`` runs the check list ``tests/checks.tsv`` with
+``scripts/run_checks.py``. Each row gives a check name, a group, a time-out in
+seconds, the expected outcome and a shell command, which runs from the
+repository root with its output in ``build/checks/<name>.log``. The
+``device`` (synthesis and packing), ``unit`` and ``top`` groups each run in a
+lane of their own beside the others, and a lane keeps the order of the list.
+No two lanes share a build folder. A check that expects ``pass`` passes when its command exits 0 within
+the time-out. The run ends with the number of known misses and a line
+``N passed, N failed``, and it fails if any check failed.
+
+A check that expects ``known-fail`` is a known miss, a failing test kept in
+the list while its reason stands in the known issues. Each known miss has
+one or more rows in ``tests/known_misses.tsv``, a check name and the text of
+one expected miss, so that a changed figure is a change of one row. The lists
+are refused when a known miss has no row there or a row names a check that
+is not a known miss. The commands of the known misses print one line
+``miss: <text>`` for each failed condition and, as their last output,
+``misses: <N>``, where N counts every failed condition, including those not
+printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Miss text
+   * - C++ testbenches (``Checker`` in ``tb/models/bits.h``)
+     - ``<unit>: <message>`` for the first 20 failures. ``misses`` follows
+       the ``PASS`` or ``FAIL`` line.
+   * - ``scripts/mutate.py --check``
+     - ``<row> survived: <file>:<line> <operator>`` for each planted fault
+       that its check does not catch (``error`` in place of ``survived``
+       when the operator does not apply to the line), and one line when
+       fewer than three faults are planted or none is in the constraints
+   * - ``scripts/pack_limits.py``
+     - ``<resource> <used> over <limit>`` for each resource over the limit
+       of the grade
+
+A known miss is reported as ``known miss`` only when its command stopped
+within the time-out with a non-zero exit status, its log has exactly one
+``misses`` line, N equals the number of ``miss`` lines and the miss texts are
+exactly those listed for it. Any other outcome fails the check on one line
+that gives the reason, followed by the last 25 lines of its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Reason printed
+   * - Time-out
+     - ``time-out after <T> s``
+   * - Exit status 0
+     - ``exit 0, listed as a known miss but passed``
+   * - No ``misses`` line (a crash, an assertion stop, a build error)
+     - ``exit <S>, no closing line``
+   * - More than one ``misses`` line, or one that does not parse
+     - ``exit <S>, <K> closing lines`` or ``exit <S>, closing line unparsed``
+   * - N differs from the number of ``miss`` lines
+     - ``exit <S>, count <N> differs from <M> miss lines``
+   * - A miss that is not listed
+     - ``unexpected miss "<text>"``
+   * - A listed miss that is not printed
+     - ``expected miss "<text>" absent``
+
+The last three can stand together on one line. Programs that fail before
+their end print no ``misses`` line, so a known miss that can't run fails.
+A device model inside a testbench (SDRAM device, video sink) keeps a checker
+of its own and prints its miss lines, while the closing count of the test
+counts the model's rule breaks as one summary failure. Such a run fails on
+the count and on the unexpected texts. The pack log is taken only when it is
+newer than the stamp of the last successful synthesis, to avoid judging a
+log left by an earlier run.
+
+``scripts/run_checks.py --list <file> --known-misses <file>`` runs any other
+check list, and ``--only`` and ``--group`` select checks after both lists
+have been loaded.
+
 Results
 -------
 
 The results below come from the check list, and the full-size rows from
 ``tb-top-full``, at the commits named. Each failing test stays in the list as
-a known miss until the RTL is fixed.
+a known miss until the RTL is fixed, judged against its listed misses as
+described under the check list.
 
 .. list-table::
    :header-rows: 1
@@ -1322,12 +1459,13 @@ a known miss until the RTL is fixed.
        the third, 6 frames of each view equal to the model, no underrun
    * - ``tb-top-memory-stall``
      - known miss
-     - 538804b
-     - Counts match (10,366 and 2,337 underruns, each a substituted pixel),
-       late pixels are skipped (9,763 and 1,870) and every other pixel and
-       the next frames equal the model, but the output is back on time only
-       23.7 lines (84.3 us) after the release in view 0 and 4.3 lines
-       (20.2 us) in view 1, against one line
+     - 07079f0
+     - Counts match (6,252 and 1,854 underruns, each a substituted pixel),
+       late pixels are skipped (5,804 and 1,728) and every other pixel and
+       the next frames equal the model. View 1 is back on time 0.45 lines
+       (2.1 us) after the release, and view 0 only 2.17 lines (7.7 us)
+       after it, against one line, which is the one listed miss. 82.6 s
+       after the build
    * - ``tb-top``, all 15 short scenarios with the port probes
      - pass
      - 77066c0
@@ -1366,9 +1504,9 @@ a known miss until the RTL is fixed.
        c5f83b2 the seven runs of ``tb-memory`` took 5.5 s with three jobs
    * - ``tb-memory-camera-first-cycle``
      - known miss
-     - c5f83b2
+     - 07079f0
      - The frame whose VSYNC comes in the first camera cycle after the reset is not
-       published. 1.3 s
+       published, the one listed miss. 3.0 s after the build
    * - ``tb-output``, short seeds 1 and 2, full size seed 1
      - pass
      - 266ea03
@@ -1376,14 +1514,34 @@ a known miss until the RTL is fixed.
        each release and joined 2 to 3 cycles after it. 22.8 s in all
    * - ``planted-faults``
      - known miss
-     - 78a361c, 270dcdc
-     - M3 and M17 caught, M18 survives (70.3 s, and 83.5 s at 270dcdc)
+     - 07079f0
+     - M3 and M17 caught, M18 survives, the one listed miss. 160.3 s
+   * - ``pack-limits``
+     - known miss
+     - 6b4cdb6 (pack), 07079f0
+     - 102,262 logic cells, 65,073 flip-flops and 232 DP16KD over the grade 8
+       limits of 62,000, 58,000 and 204, the three listed misses, and 142
+       multipliers within 150. ``make pack`` took 20 min 29 s beside other runs
    * - ``geometry-rtl``, 60 checks
      - pass
      - f4f06e1
      - Every sample of the 24 scene runs and the 34 review runs equal to the
        model, every directed expectation met, the 14 runs that must miss one
        missing it, and the review register sets equal to their generator's
+   * - ``known-miss-judging``
+     - 32 of 32 as expected
+     - 8736469
+     - Fifteen synthetic check lists judged with the reason and the closing
+       counts given under the check list, and five refused by the loader.
+       ``planted-faults`` fails with M3 or M17 made to survive and with M18
+       caught, ``pack-limits`` on a changed figure, a fourth resource over,
+       a pack within every limit, a log older than the synthesis and no log,
+       ``tb-memory-camera-first-cycle`` on RTL that does not parse and
+       ``tb-top-memory-stall`` with ``SVM_RUNNER_PLANT=compare``, each
+       against its rows of ``tests/known_misses.tsv``. 70.6 s after the build
+       of ``tb-top-memory-stall``, 70.1 s of it the stall scenario. The
+       ``run_checks.py`` of 6b4cdb6, given an ignored ``--known-misses``,
+       judges 25 of the 32 cases wrongly
 
 The full-size runs first failed because the camera model's frame was 1,667
 clk_mem cycles shorter than the link monitor's nominal period, and the
@@ -1496,3 +1654,11 @@ Not yet covered
   counts pixels with two samples, which excludes a second projection whose
   weight came out 0, and it compares the capped count of the whole view with
   the model, not line by line.
+* ``known-miss-judging`` makes a planted fault survive or be caught through
+  stand-in commands for the checks named in ``tests/mutants.tsv``, which
+  ``mutate.py --check`` runs in a small repository made of the mutant table
+  and its files. It shows how the survivors are judged, not that ``pins`` or
+  ``cache-smoke`` can miss a fault. It shows
+  ``tb-memory-camera-first-cycle`` failing on a build error only, not on
+  another failed condition of its scenario, and ``tb-top-memory-stall`` on
+  one wrong pixel only.

@@ -148,10 +148,12 @@ TB_MODEL_BUILD ?= build/pixel
 TB_FULL_THREADS ?= 1
 # the RTL build lets the runner hold the refill requests; a netlist build has no such signal
 TB_HOOKS ?= -DTB_REFILL_HOLD
-tb_top_scenarios = seam_both_views ground panorama seam_cap_exceeded drift_limits_no_gray falling_edge_camera \
-  dropped_and_relink link_outage_splice reset_mem_mid_traffic reset_ctrl_during_copy reset_pix0_mid_frame \
-  reset_pix1_mid_frame reset_pix0_then_pix1 reset_camera_mid_frame commit_pending_writes relink_phases
-tb_scene_cases = seam ground panorama capped
+# the longest run first, so that it does not trail the others
+tb_top_scenarios = reset_board_short_pulses seam_both_views ground panorama seam_cap_exceeded drift_limits_no_gray \
+  falling_edge_camera dropped_and_relink link_outage_splice reset_mem_mid_traffic reset_ctrl_during_copy \
+  reset_pix0_mid_frame reset_pix1_mid_frame reset_pix0_then_pix1 reset_camera_mid_frame commit_pending_writes \
+  relink_phases ground_far
+tb_scene_cases = seam ground panorama capped ground_far
 
 $(BUILD)/svm_scene: tests/cases/svm_scene.cpp
 	@mkdir -p $(BUILD)
@@ -208,7 +210,7 @@ tb-top-$(1): $(BUILD)/top_full/svm_runner $(TB_MODEL_BUILD)/svm_model \
 	rm -rf $(BUILD)/runs/$(1) && mkdir -p $(BUILD)/runs/$(1)
 	SCENES_FULL=$(abspath $(BUILD)/scenes_full) $(BUILD)/top_full/svm_runner tb/scenarios/$(1).scn \
 	  $(TB_MODEL_BUILD)/svm_model $(BUILD)/runs/$(1) > $(BUILD)/runs/$(1).log 2>&1; status=$$$$?; \
-	  grep -E "^(FAIL|PASS)|frames compared|totals|camera [0-9]:|worst|simulated in" $(BUILD)/runs/$(1).log | \
+	  grep -E "^(FAIL|PASS|miss:)|frames compared|totals|camera [0-9]:|worst|simulated in" $(BUILD)/runs/$(1).log | \
 	  sed "s/^/$(1): /"; test $$$$status = 0 && grep -q "^PASS" $(BUILD)/runs/$(1).log
 endef
 $(foreach scenario,$(tb_full_scenarios),$(eval $(call tb_full_run,$(scenario))))
@@ -221,12 +223,12 @@ tb-top-limits-$(1): $(BUILD)/top_short/svm_runner $(TB_MODEL_BUILD)/svm_model $(
 	  $(TB_MODEL_BUILD)/svm_model $(BUILD)/runs/limits_$(1) > $(BUILD)/runs/limits_$(1).log 2>&1
 	grep "$(2)" $(BUILD)/runs/limits_$(1).log
 endef
-$(eval $(call tb_limit_run,budget_below_load,^FAIL.*of peak from .* budget 20%))
-$(eval $(call tb_limit_run,underrun_after_reset,^FAIL.*pixels underran))
+$(eval $(call tb_limit_run,budget_below_load,^miss:.*of peak from .* budget 20%))
+$(eval $(call tb_limit_run,underrun_after_reset,^miss:.*pixels underran))
 
 # the same run must also fail the stripe-period window in active lines
 tb-top-limits-window: tb-top-limits-budget_below_load
-	grep "^FAIL.*of peak over a stripe period before .* budget 20%" $(BUILD)/runs/limits_budget_below_load.log
+	grep "^miss:.*of peak over a stripe period before .* budget 20%" $(BUILD)/runs/limits_budget_below_load.log
 
 .PHONY: tb-top-limits tb-top-limits-budget_below_load tb-top-limits-underrun_after_reset tb-top-limits-window \
   $(addprefix tb-top-,$(tb_full_scenarios))
