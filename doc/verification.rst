@@ -1502,11 +1502,34 @@ described under the check list.
      - With the event pulses counted by the bench and ``camera-reset-phases`` added,
        14.7 s for the nine runs with two jobs (``camera-reset-phases`` alone 4.4 s). At
        c5f83b2 the seven runs of ``tb-memory`` took 5.5 s with three jobs
-   * - ``tb-memory-camera-first-cycle``
-     - known miss
-     - 07079f0
-     - The frame whose VSYNC comes in the first camera cycle after the reset is not
-       published, the one listed miss. 3.0 s after the build
+   * - ``tb-memory-camera-reset-vsync``
+     - pass
+     - 1d40ec4
+     - The frame at the VSYNC published and shown at every lead from 0 to 12, 6.8 s. At
+       9f2f759, before the capture handshake was rebuilt, the frame was lost at leads 0 to 10
+   * - ``tb-memory-camera-reset-skew``
+     - pass
+     - 1d40ec4
+     - Camera 1 shown again after each of the six resets with ``alive`` or the event bits 1
+       or 2 cycles late, 4.2 s with four jobs. At 9f2f759 both ``alive`` delays lost camera 1
+       from the fourth reset on (its next frame never published, never shown again), and
+       both event delays passed
+   * - ``tb-memory-polarity-change``
+     - pass
+     - 1d40ec4
+     - Link kept from the CAM_CONFIG write on, frames at the second and third VSYNC published
+       and shown, 1.4 s. At 9f2f759 the link fell at the second VSYNC (2.573 ms) and its
+       frame was not published
+   * - ``tb-memory-whole-lines``, six whole-line runs and ``held-line``
+     - pass
+     - 1d40ec4
+     - Frame 2 published and shown, link never lost and no frame invalid in every whole-line
+       run, frame 2 of ``held-line`` invalid. 50.4 s with four jobs, of which the full-size
+       build took 16.6 s and each run 16.1 to 17.2 s. At 9f2f759 every whole-line run
+       failed. The link fell at the second VSYNC (33.92 ms) for 2,880 byte clocks at both
+       limits and for 2,881 and 2,857 at +100 ppm, and frame 2 was invalid for 2,881 and
+       2,857 at -100 ppm. ``held-line`` passed there, and failed there in a build with
+       ``GUARD_CYCLES`` 20,000, which widens the line window past the three held lines
    * - ``tb-output``, short seeds 1 and 2, full size seed 1
      - pass
      - 266ea03
