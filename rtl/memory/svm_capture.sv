@@ -369,7 +369,6 @@ module svm_capture #(
   wire [1:0] arrival_now = mem_running ? done_sync ^ done_seen : 2'b00;
   logic [1:0] arrival;
   logic line_event;
-  wire overflow_event = mem_running && (overflow_sync != overflow_seen);
   wire restart = mem_state == MEM_WAIT_HIGH && alive_sync && half_ready == 2'b00 && !writer_busy;
   assign ack = mem_running;
 
@@ -422,6 +421,7 @@ module svm_capture #(
   // frame checks
   logic                   vsync_event_q;
   logic                   frame_active;
+  logic                   frame_stopped;
   logic [1:0]             active_tag;
   svm_pkg::slot_t                  active_slot;
   svm_pkg::block_index_t           next_row;
@@ -529,12 +529,15 @@ module svm_capture #(
   end
 
   // a start that finds no free slot waits for one (the drain after a frame boundary) and
-  // its stripes stay in the stripe RAM until the grant
+  // its stripes stay in the stripe RAM until the grant. A frame still active when clk_mem
+  // stops following the camera is made invalid one cycle later, to keep mem_running and
+  // its fanout out of this logic. The toggle compares need no gate for the same reason,
+  // because a frame is active only while clk_mem runs and in that one cycle
   always_comb begin
     invalidate = 1'b0;
 
     if (frame_active) begin
-      if (vsync_event || link_event || overflow_event || !mem_running)
+      if (frame_stopped || link_event || vsync_sync != vsync_seen || overflow_sync != overflow_seen)
         invalidate = 1'b1;
       if (any_arrival && !arrived_completes && !(arrived_belongs && !arrived_last))
         invalidate = 1'b1;
@@ -556,6 +559,7 @@ module svm_capture #(
     frame_started <= 1'b0;
     drop_waiting <= 1'b0;
     vsync_event_q <= vsync_event;
+    frame_stopped <= !reset && frame_active && !mem_running;
 
     if (reset) begin
       frame_active <= 1'b0;
@@ -681,7 +685,7 @@ module svm_capture #(
             block_channel_now <= descriptor[read_half].row[0];
             writer_state <= write_flag[read_half] ? WRITER_WAIT : WRITER_RELEASE;
           end
-          else if (restart)
+          else if (mem_state == MEM_WAIT_HIGH && alive_sync && half_ready == 2'b00)
             release_toggle_q <= done_seen;
 
         WRITER_WAIT:

@@ -59,11 +59,17 @@ module svm_link_monitor #(
   logic [31:0] period_timer;
   logic        period_valid;
   logic        period_skip;
+  logic        period_in_window;
+  logic        period_late;
 
-  wire period_in_window = period_timer >= 32'(PERIOD_MIN) && period_timer <= 32'(PERIOD_MAX);
   wire period_judged = period_valid && !period_skip;
-  wire period_late = period_skip ? period_timer > 32'(UNTIMED_MAX) : period_timer > 32'(PERIOD_MAX);
   wire healthy = lock_sync && clock_active;
+
+  // window compares, registered from the next timer value
+  always_ff @(posedge clk_mem) begin
+    period_in_window <= period_timer >= 32'(PERIOD_MIN - 1) && period_timer <= 32'(PERIOD_MAX - 1);
+    period_late <= !vsync_event && period_timer >= (period_skip ? 32'(UNTIMED_MAX) : 32'(PERIOD_MAX));
+  end
 
   always_ff @(posedge clk_mem)
     if (reset) begin
@@ -109,6 +115,17 @@ module svm_link_monitor #(
   always_ff @(posedge clk_mem)
     if (!reset && link_up)
       assert (period_valid) else $error("link up without a measured period");
+
+  // the registered compares must equal the plain ones wherever they are used
+  always_ff @(posedge clk_mem)
+    if (!reset) begin
+      if (vsync_event && period_judged)
+        assert (period_in_window == (period_timer >= 32'(PERIOD_MIN) && period_timer <= 32'(PERIOD_MAX)))
+          else $error("registered period window differs");
+      if (link_up)
+        assert (period_late == (period_timer > (period_skip ? 32'(UNTIMED_MAX) : 32'(PERIOD_MAX))))
+          else $error("registered period time-out differs");
+    end
 `endif
 
 endmodule
