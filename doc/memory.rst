@@ -220,7 +220,8 @@ in clk_mem. The constants of the camera side are given in the table below.
   releases both halves.
 
 While either side is in reset or has not finished the handshake, no event is
-taken and the frame in progress is made invalid. Capture resumes at the first
+taken, and the frame in progress is made invalid in the cycle after clk_mem
+stops following the toggles. Capture resumes at the first
 VSYNC after the handshake, or at a VSYNC held over it as described below. The
 section Resets gives the sequence for each domain.
 
@@ -813,11 +814,11 @@ per TRELLIS_DPR16X4.
      - EBR
      - Budget (LUTs, EBR)
    * - ``svm_capture``
-     - 467
-     - 124
+     - 471
+     - 99
      - 16
-     - 747
-     - 483
+     - 701
+     - 448
      - 10
      - 700, 10
    * - ``svm_sdram_controller``
@@ -846,26 +847,26 @@ per TRELLIS_DPR16X4.
      - two arbiters and rotation 1,800, 4
    * - ``svm_link_monitor``
      - 36
-     - 50
+     - 65
      - 0
-     - 136
-     - 80
+     - 166
+     - 83
      - 0
      - in the register unit's 2,000
    * - ``svm_memory``
-     - 3,592
-     - 1,001
+     - 3,652
+     - 889
      - 64
-     - 5,722
-     - 3,527
+     - 5,558
+     - 3,271
      - 40
      - 7,600 and the link monitors, 50
 
-The capture unit is 47 LUTs (6.7%) over its budget, 27 of them for the
-grant wait and the handshake. The link monitor and arbiter rows come from
-earlier runs and were not repeated, because their RTL did not change. The
-other rows were synthesized after the functional fixes recorded in
-``runs/ooc-memory/README.md``, with the DP16KD port list read first.
+The capture unit is 1 LUT (0.1%) over its budget. The capture, link monitor
+and ``svm_memory`` rows were synthesized at c11c043, the other rows after the
+functional fixes recorded in ``runs/ooc-memory/README.md`` (the arbiter row
+in an earlier run), each with the DP16KD port list read first. Their RTL did
+not change since.
 
 Verification
 ------------
@@ -976,9 +977,11 @@ Open points
 * The descriptor crossing needs a maximum delay constraint of one clk_mem
   period in the device top.
 * All I/O figures are assumed.
-* clk_mem meets 167 MHz out of context at grade 8 (170.68 MHz on the worse
-  of seeds 1 and 2 after the functional fixes) but not at grade 7 (150.49 MHz
-  on seed 1, before them), as recorded in ``runs/ooc-memory/README.md``.
+* clk_mem meets 167 MHz out of context at grade 8 on 6 of seeds 1 to 8
+  (168.89 MHz on seed 1, 159.62 MHz on seed 6 at worst, c11c043), as the
+  unit did before the capture handshake mend, and not at grade 7 (150.49 MHz
+  on seed 1, before the functional fixes), as recorded in
+  ``runs/ooc-memory/README.md``.
 * The capture unit is over its LUT budget, as given under Resources.
 * A synthesis run without the ``SYNTHESIS`` macro infers the stripe RAM
   without output registers. That structure limited clk_mem to 160.26 MHz in

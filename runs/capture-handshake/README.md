@@ -78,6 +78,45 @@ The full-size runs also fail the working copy's own check that CAM_PERIOD is
 within 15 cycles of the nominal period, because these cameras are not at the
 nominal period. That check belongs to the short configuration.
 
+The memory unit test of the test branch (merged at 21099ab) was then run
+against the RTL before the mend (a193d19) and against c11c043:
+
+| Target | Before | After |
+|---|---|---|
+| `tb-memory` (9 scenarios), `tb-memory-memory-reset` | pass | pass |
+| `tb-memory-camera-reset-alive-1`, `-alive-2` | fail, 7 failures each | pass |
+| `tb-memory-camera-reset-event-1`, `-event-2` | pass | pass |
+| `tb-memory-camera-reset-vsync` (leads 0 to 12) | leads 0 to 10 not published | pass |
+| `tb-memory-polarity-change` | link lost, frame 7 not published (3 failures) | 1 failure, see below |
+| `tb-memory-whole` (three formats at both drift limits) | all 6 fail, link lost or no frame published | 6 pass |
+| `tb-memory-held-line` | not run | pass |
+| `tb-plant` | not run | 3 caught |
+
+`tb-memory-polarity-change` still fails once after the mend:
+
+```
+FAIL memory polarity-change: output frame 7 camera 0: shows camera frame 6, newest complete frame is 4
+```
+
+Frame 6 starts at the VSYNC that applies the new polarity. It is captured
+whole, its blocks match camera frame 6 and it is shown at the next boundary.
+The scenario leaves frames 5 and 6 to its directed checks, which pass, but
+the general judgement of the testbench does not count them as candidates and
+so takes frame 4 as the newest complete frame. The directed checks (no link
+loss, the link up at the second VSYNC, frames 7 and 8 published, at most one
+frame invalid) pass.
+
+A first timing change of c11c043 registered the link monitor's time-out from
+the current timer value. `splice` and `splice-long` then failed, because the
+stale time-out dropped the link again in the cycle after a relink:
+
+```
+FAIL memory splice: camera 2: shown again 3 output frames after the first VSYNC with link up
+```
+
+The time-out is now registered from the next timer value and both pass.
+The timing of the memory unit is recorded in `runs/ooc-memory`.
+
 The protocol model passed with 18,754,244 states in 1,459 s on four
 threads. Its planted faults were caught: the toggles cleared as before
 (98,894 states, 17 s), a low phase of 3 cycles (391,664 states, 61 s),

@@ -211,3 +211,47 @@ simulated, because the smoke test runs the behavioural model of the stripe
 RAM. A synthesis run without `SYNTHESIS` infers the stripe RAM without
 output registers, the structure of step 3, whose EBR path limited clk_mem to
 160.26 MHz.
+
+## Capture handshake mend (c11c043)
+
+The capture unit's reset handshake, held VSYNC, line interval check and the
+link monitor's wider VSYNC window (`runs/capture-handshake`) changed the
+capture and link monitor logic. Seeds 1 to 8 at grade 8 were placed for the
+RTL before the mend (a193d19, whose extra lines exist only in simulation),
+for the first mended netlist (cbffc94) and for the final one (c11c043),
+with `runs/ooc-memory/run.sh` in four seeds at a time.
+
+| Seed | Before (a193d19) | cbffc94 | c11c043 |
+|---|---|---|---|
+| 1 | 171.73 PASS | 171.56 PASS | 168.89 PASS |
+| 2 | 172.24 PASS | 160.64 FAIL | 164.37 FAIL |
+| 3 | 168.49 PASS | 170.68 PASS | 167.31 PASS |
+| 4 | 168.18 PASS | 159.85 FAIL | 169.87 PASS |
+| 5 | 173.67 PASS | 166.39 FAIL | 168.95 PASS |
+| 6 | 174.67 PASS | not run | 159.62 FAIL |
+| 7 | 162.84 FAIL | not run | 177.37 PASS |
+| 8 | 158.78 FAIL | not run | 167.50 PASS |
+
+Figures are clk_mem in MHz. The cbffc94 netlist failed on seed 2 through the
+invalidation of a frame (mem_running and interval_bad to the reset of
+frame_abort and drop_waiting, 6.22 ns) and on seed 4 in the SDRAM
+controller. c11c043 makes the frame invalid from a register one cycle after
+clk_mem stops, drops the mem_running gate from the toggle compares of the
+invalidation and registers the link monitor's period compares. Its two
+failing seeds fail in the tile writer:
+
+```
+seed 2: writer_state to block_column LSR, 6.08 ns (1.76 ns logic, 4.32 ns routing)
+seed 6: buffer_full to copy_word LSR, 6.26 ns (1.76 ns logic, 4.50 ns routing)
+```
+
+Before the mend the failing seeds were the writer's buffer_full to the
+arbiter's grant (seed 7) and a stripe RAM output to the block buffer
+(seed 8). The unit is at the edge of 167 MHz on either netlist, with the
+worst of eight seeds at 158.78 MHz before and 159.62 MHz after.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | LUTs | FF | EBR |
+|---|---|---|---|---|---|---|
+| c11c043 | 3,652 | 889 | 64 | 5,558 | 3,271 | 40 |
+
+Grade 7 was not placed in this round.
