@@ -937,13 +937,15 @@ instead of two, with a wrong line count flag and with the reader's hold
 left out of the free slot. The testbench prints, per channel, the bursts, the
 activates and the cycles a command waited at the controller.
 
-In simulation every capture unit reads two plusargs at time 0,
+In Verilator simulations every capture unit reads two plusargs at time 0,
 ``+capture_alive_delay=N`` and ``+capture_event_delay=N`` (N from 0 to 3,
 default 0). They delay the synchronized ``alive`` bit, or every synchronized
 event bit, by N more clk_mem cycles, so that a testbench can make the bits of
-the crossing arrive in either order. The hook does not exist under
-``SYNTHESIS``, and a Verilator testbench of a unit that contains it must pass
-its command line to ``commandArgs``.
+the crossing arrive in either order. A Verilator testbench of a unit that
+contains the capture unit must therefore pass its command line to
+``commandArgs``. The hook does not exist under ``SYNTHESIS`` or in other
+simulators, where the Yosys elaborations of the release flow would refuse
+the plusargs.
 
 Open points
 -----------

@@ -324,9 +324,13 @@ module svm_capture #(
     .out({alive_resolved, events_resolved})
   );
 
-`ifndef SYNTHESIS
+`ifdef SYNTHESIS
+  assign alive_sync = alive_resolved;
+  assign {vsync_sync, line_sync, overflow_sync, done_sync} = events_resolved;
+`elsif VERILATOR
   // crossing skew for the testbench: +capture_alive_delay=N and +capture_event_delay=N
-  // hold the run-state bit or every event bit N more clk_mem cycles (0 to 3)
+  // hold the run-state bit or every event bit N more clk_mem cycles (0 to 3). Other
+  // simulators and the elaborations of the release flow read no plusargs here
   int alive_delay;
   int event_delay;
 
