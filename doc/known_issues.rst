@@ -11,8 +11,8 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Reason
      - Status
    * - The design does not fit the LFE5U-85F.
-     - The whole device must pack within 62,000 logic cells, 58,000 flip-flops, 204 EBR and 150 multipliers at grade 8 before place and route is tried (sizing chapter, "Area budget"). Packed at bfda7a8 (clean-clone CI run) it takes 102,262 logic cells, 65,073 flip-flops, 232 DP16KD and 142 MULT18X18D, so ``pack-limits`` fails on the first three. The units synthesized alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers (``runs/unit-area``). The two geometry units take 58,185 logic cells and 42 EBR of that and the two tile caches 27,478 logic cells. Earlier figures: 115,859 logic cells at 1fc9b55 with the earlier geometry (``runs/synth-full``).
-     - Open. ``pack-limits`` is a known miss in CI. The geometry needs a smaller structure (``runs/ooc-geometry``) and the cache a further change (``runs/ooc-tile-cache``).
+     - The whole device must pack within 62,000 logic cells, 58,000 flip-flops, 204 EBR and 150 multipliers at grade 8 before place and route is tried (sizing chapter, "Area budget"). Packed at 7b70094 (clean-clone CI run) it takes 103,525 logic cells, 65,231 flip-flops, 232 DP16KD and 142 MULT18X18D (102,262, 65,073, 232 and 142 at bfda7a8), so ``pack-limits`` fails on the first three. The units synthesized alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers (``runs/unit-area``). The two geometry units take 58,185 logic cells and 42 EBR of that and the two tile caches 27,478 logic cells. Earlier figures: 115,859 logic cells at 1fc9b55 with the earlier geometry (``runs/synth-full``).
+     - Open. ``pack-limits`` is a known miss in CI that stands only with these three figures. The geometry needs a smaller structure (``runs/ooc-geometry``) and the cache a further change (``runs/ooc-tile-cache``).
    * - LUTs: 44,800 in the requirements' table, 51,712 estimated.
      - The table gives 4 x 700 + 2 x 1,500 + 1,800 + 2 x 7,500 + 2 x 5,500 + 2 x 4,000 + 2 x 600 + 2,000 = 44,800. The estimate adds 6,912 LUT sites for the tag arrays of both caches in LUT RAM, because tags read for every way in one cycle would need 16 EBR per cache (230 EBR in all, over the device). The synthesized design is above both figures (first row).
      - Open. The requirements' figure is kept.
@@ -54,7 +54,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Closed. The check passes and is listed as such.
    * - After a memory stall the output is not back on time within a line (design review R11).
      - ``memory_stall_mid_frame`` holds every refill request for 150 us in the middle of a short frame. A probed run at 69fc591 found the cause (``runs/memory-stall``): geometry walked every missed pixel and sent it as late, one a cycle, and so gained only 0.46 pixels a cycle on the raster. The new geometry restarts at the line after the raster's line when the pixel at its head is late, and also sends a sample late without a fetch when its deadline passes in the output queue. The output is now back on time 2.17 short lines after the release in view 0 and 0.45 in view 1 (bfda7a8), against 23.7 and 4.3 before and the one line of the specification. The rest has not been traced; a restart lands only at a line start, and the latency from the restart to the FIFO is a large part of a 240-pixel short line. At full size the same hold is back on time 0.94 lines after the release in view 0 and 0.51 in view 1 (``full_memory_stall``, bfda7a8). LATE_MARGIN is still the value chosen earlier (256 at full size, 32 in the short configuration) and is not derived from the measured latency.
-     - Open. The check ``tb-top-memory-stall`` is a known miss.
+     - Open. ``tb-top-memory-stall`` is a known miss only with view 0 back on time 2.17 lines after the release and no other failure. A wrong pixel or any other failure fails CI.
    * - Review findings G3, G4 and G7 are not fixed.
      - G3: a camera is ranked by angle whether or not its frame covers the ray, so with cameras pitched 60 degrees the nearest camera can miss the ray while the next covers it with no weight, and 83.6 of 360 degrees of a panorama horizon are substituted. G4: the ground view's minification bound can overstate the local minification up to ten times at grazing angles, so a camera is dropped well before 2:1. G7: the arc cosine is up to 0.0078 rad off within 3 degrees of a camera axis, which moves the cut and gives a share error up to 71.2/2048 there. Each fix is in ``doc/design_review.rst``.
      - Open.
@@ -91,18 +91,39 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Whole-device place and route does not complete.
      - The first grade 8 run (``runs/pnr-grade8-first``) started the static placer at 145.57% of the logic cells and 119.23% of the block RAM and could not legalise the last 793 cells. No clock, hold or seed figure exists for the whole device, and grade 7 has not been started.
      - Open. It waits for a design that fits.
-   * - A VSYNC in the first camera cycles after a camera reset is lost.
-     - The clock and reset plan serves an access in the first cycle after a reset as in normal operation. After a reset of one camera domain the capture unit first repeats its handshake with clk_mem, and a VSYNC that reaches the capture unit before the handshake ends starts no frame and does not bring the link up. ``tb-memory-camera-reset-vsync`` releases camera 0 at the edge of a VSYNC and finds that frame not published. With ``--release-lead`` the frame is lost for a release up to 10 edges before the VSYNC and published from 11 edges on. The camera is then shown one camera frame later than the rule allows. A fix needs the handshake to finish before the first VSYNC can arrive, or the VSYNC to be held until it has, which is a change to the capture unit and its protocol model, not made here.
-     - Open. The check ``tb-memory-camera-first-cycle`` is a known miss.
+   * - A VSYNC in the first camera cycles after a camera reset was lost.
+     - The capture unit repeated its handshake with clk_mem after a reset of its camera domain, and a VSYNC that reached it before the handshake ended started no frame and did not bring the link up, so the camera was shown one camera frame later than the clock and reset plan allows. ``tb-memory-camera-reset-vsync`` releases the reset 0 to 12 camera cycles before a VSYNC after holds of 20 and 200 us and failed for leads 0 to 10. From cbffc94 a VSYNC seen before the handshake completes is held and starts its frame once it has, unless a line begins first, and the check passes for every lead.
+     - Closed in simulation.
    * - A camera reset could lose the camera until a clk_mem reset.
-     - Found by ``reset_camera_mid_frame`` once it reset each camera in turn: camera 1 stayed gray for the rest of the run. The memory unit test, swept over 60 reset times in 0.47 ms, lost the camera for 12 of them. clk_mem took a stripe toggle that the camera side cleared with its reset as the arrival of a half, and the writer then waited for good for the other half. From 7a80d05 the capture unit takes no event while ``alive`` is seen low, all 60 reset times pass and ``tb-memory`` runs six resets at stepped phases (``camera-reset-phases``). The fix assumes that ``alive`` and the toggles leave their synchronizer in the same cycle (memory chapter, Open points).
-     - Closed in simulation, with the synchronizer assumption open.
+     - Found by ``reset_camera_mid_frame`` once it reset each camera in turn: camera 1 stayed gray for the rest of the run. The camera side cleared its event toggles in the cycle ``alive`` fell, and clk_mem took a cleared stripe toggle as the arrival of a half whenever the toggle resolved at clk_mem before ``alive``, so the writer waited for good for the other half. The gating added in 7a80d05 held only while both bits resolved in the same cycle. From cbffc94 the toggles are never cleared, clk_mem follows them only while ``ack`` is high and takes their values as its reference when it rises, and the camera side runs only once it sees ``ack`` high and its completion toggles released (memory chapter, "Camera capture"). ``tb-memory-camera-reset-skew`` delays ``alive`` or the event bits at clk_mem by one or two cycles over the six reset phases and lost camera 1 before the mend. The Murphi model of the handshake (``protocols/capture_handshake.m``) lets each bit arrive in any order and catches three planted faults (``runs/capture-handshake``). It checks the protocol with smaller constants than the RTL's ``LOW_CYCLES`` and ``RETRY_CYCLES``.
+     - Closed in simulation and in the protocol model.
+   * - A polarity change raised a link event and lost a second frame.
+     - The VSYNC that applies a new ``vsync_low`` is detected with the old polarity, and the link monitor judged the interval from it to the next VSYNC as a camera period, short by the width of the VSYNC pulse. ``tb-memory-polarity-change`` (VSYNC one line wide and active low) lost the link at the second VSYNC. From cbffc94 such a VSYNC, and one held through the handshake after a camera reset, is marked untimed and the link monitor does not judge the interval it starts, and the check passes with no link event and no frame lost.
+     - Closed in simulation.
+   * - Frame validity and the link monitor accepted only a camera with a partial line in every frame.
+     - Frame validity compared the body of a frame with ``(CAMERA_HEIGHT - 1) * LINE_PERIOD_NOMINAL`` and the link monitor the VSYNC period with ``FRAME_PERIOD_NOMINAL``, both within about 104 ppm, and no camera of whole lines at 30 frames a second meets both. From cbffc94 every line interval of a frame is compared with the frame's first interval within ``GUARD_CYCLES``, and the VSYNC window is widened by half of the longest line that fits a frame (2,605 cycles at full size, memory chapter, "Link monitor"). ``tb-memory-whole-lines`` runs full-size cameras of 833 lines of 2,880 and 2,881 byte clocks and 840 lines of 2,857 at both drift limits and failed every case before the mend. A line held back three line periods still makes its frame invalid (``held-line``). The whole-line runs judge one frame and two periods each, to keep CI short.
+     - Closed in simulation.
+   * - The freshness limit of frame rotation is shorter than the longest camera period that the link monitor accepts.
+     - The limit is the nominal frame period plus drift and guard, 4,167,099 cycles, while the link monitor accepts periods up to 4,169,705 cycles. A camera of whole lines whose period lies between the two, for example 832 lines of 2,885 byte clocks at the slow drift limit, is marked dropped at a boundary that finds its newest frame older than the limit, about once in P / (P - 4,167,099) output frames for a period of P cycles. The whole-line cases of ``tb-memory-whole-lines`` lie below the limit. Found by reading the mended link window against frame rotation; not run.
+     - Open. The limit would follow the link window, with the sizing chapter and the frame rotation model.
    * - Planted fault M18 survives.
      - M6 left the active rows when the frame rotation counters were removed, and M18 was drawn in its place: ``buffer_half[0] == h[0]`` turned into ``!=`` in the urgency of the capture unit's tile writer. ``memory-smoke`` passes with it, and so do ``tb-memory`` ``steady`` and ``flood`` (run by hand). The fault changes only when the last block of a half stops counting towards urgency, and no test loads the writers until a half's timer reaches two line periods, so none can see it. It is not shown to be equivalent.
-     - Open. ``planted-faults`` fails and is listed as a known miss until a loaded writer test catches M18 or it is shown equivalent.
+     - Open. ``planted-faults`` is a known miss that stands only while M18 alone survives (``tests/known_misses.tsv``). Any other planted fault that is not caught fails CI. The capture mend moved M18's line, unchanged, to line 821, and its row follows it.
    * - A CI run takes about 22 minutes.
      - On a clean clone at bfda7a8 ``.ci/run`` took 22 min 26 s (1472d28: 22 min 5 s), with the whole-device synthesis and packing in a lane of their own (10 min 4 s). The main lane is the longer one now: ``tb-top`` (16 scenarios, 276 s with four jobs), ``geometry-rtl`` (214 s) and the unit tests. A run is two minutes over the 20 it aims at and well inside its limit.
      - Accepted. The geometry harness and the short scenarios are the candidates for a shorter run.
+   * - A planted fault counts as caught on any failure of its check.
+     - ``mutate.py --check`` takes any failure of the planted copy's check as caught, including a build error or a time-out of that copy, so a planted line that does not build would count as caught.
+     - Open.
+   * - A check that times out leaves its child processes running.
+     - ``run_checks.py`` kills only the shell of a check that times out, so its builds and simulations run on and write into its log. The check is still judged FAIL.
+     - Open.
+   * - The self-test of known-miss judging uses stand-in checks for the planted faults.
+     - ``known-miss-judging`` shows ``planted-faults`` failing when M3 or M17 survives or M18 is caught, with stand-in checks that pass or fail on chosen ids. It does not show that ``pins`` or ``cache-smoke`` can miss a real fault. It breaks the frame comparison of the stall scenario in one pixel only.
+     - Open.
+   * - The crossing-skew check finds its hook by name.
+     - ``tb-memory-camera-reset-skew`` makes sure the simulation-only skew of the capture crossing exists by searching ``svm_capture.sv`` for the plusarg name, so a comment with that name would satisfy the guard. The memory unit test's general rule that a complete frame must be shown fires only for frames that ended 20 to 407 us before a boundary; the new scenarios check the frames they expect explicitly.
+     - Open.
    * - The I/O timing budget rests on assumed figures.
      - ``io-budget`` gives a positive margin on every interface at grades 8 and 7 with the figures marked assumed in the I/O timing budget chapter (section "Assumed figures"), among them the SDRAM tAC and the clock network delay of the camera ports. The smallest margin is the SDRAM read setup at grade 7, 0.369 ns. SPI reads miss the master's setup at 12.5 MHz, so SCK is limited to 10 MHz in the interface and control chapters and the clock and reset plan, which ``io-budget`` compares with the budget.
      - Assumption, to be replaced by the figures of the chosen parts and board.
@@ -122,7 +143,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - The requirements give no drift figure. The freshness limit (4,167,092 cycles), the shortest line and the writer deadline depend on it.
      - Assumption, to be confirmed with the camera supplier's figure.
    * - Camera line period of 40.0 us is assumed.
-     - The requirements give no camera blanking. The two-frame recovery needs line 800 to end at least 0.15 ms before the next VSYNC. Deadlines use the active line alone and do not depend on it.
+     - The requirements give no camera blanking. The two-frame recovery needs line 800 to end at least 0.15 ms before the next VSYNC. Deadlines use the active line alone and do not depend on it, and neither do frame validity and the link state, which judge each frame's lines against its own first line interval and the VSYNC period within half of the longest line.
      - Assumption.
    * - SDRAM timing other than CAS is assumed (tRP and tRCD 3 cycles, tRFC 9 cycles, 4,096 refreshes in 64 ms).
      - No SDRAM part is named. The refill latency (96 cycles) and the refresh share (0.46%) depend on it.
