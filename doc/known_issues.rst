@@ -31,6 +31,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - The geometry unit is over its area ceiling and misses its clock alone.
      - With the table-and-multiplier arithmetic each unit takes 29,153 logic cells, 17,590 flip-flops, 21 EBR and 43 multipliers (def5b6a) and reaches 117.14 and 116.04 MHz alone at grade 8, against 35,109, 22,616, 31, 44 and 124.22/101.01 MHz before. Its worst paths are the issue-ready and credit loop and the back part's pitch shift. The measured split of its logic puts about 4,600 logic cells in the three bit-serial lanes of the setup engine and their operand choice and about 5,000 in the four per-camera keys, roots and z roundings (``runs/ooc-geometry``). Trims that keep every result save 3,000 to 4,000. The projection alone meets 167 MHz (217.39 and 208.25 MHz, 34d8eb2).
      - Open. A setup engine on a multiplier and fewer per-camera lanes are the next change.
+   * - The memory side misses 167 MHz alone on two of eight seeds.
+     - After the capture mend clk_mem reaches 168.89 MHz on seed 1 and 164.37 MHz on seed 2 at grade 8, with 6 of seeds 1 to 8 at 167 MHz or better and the worst at 159.62 MHz (c11c043, ``runs/ooc-memory``). The two failing seeds fail in the tile writer, which the mend did not change. The RTL before the mend also met 6 of the 8 seeds in the same flow, failing seeds 7 and 8.
+     - Open.
    * - Grade 7 misses in several units.
      - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), 159.69 and 160.26 MHz in the tile cache (e63abc5) and 98.60 and 97.23 MHz in the geometry unit (def5b6a). The resampler (180.15 and 176.15 MHz, 11796cf) and the projection (186.95 and 183.15 MHz, 34d8eb2) meet grade 7. The whole device has not been started on it.
      - Open. Grade 7 follows the grade 8 closure.
@@ -95,7 +98,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - The capture unit repeated its handshake with clk_mem after a reset of its camera domain, and a VSYNC that reached it before the handshake ended started no frame and did not bring the link up, so the camera was shown one camera frame later than the clock and reset plan allows. ``tb-memory-camera-reset-vsync`` releases the reset 0 to 12 camera cycles before a VSYNC after holds of 20 and 200 us and failed for leads 0 to 10. From cbffc94 a VSYNC seen before the handshake completes is held and starts its frame once it has, unless a line begins first, and the check passes for every lead.
      - Closed in simulation.
    * - A camera reset could lose the camera until a clk_mem reset.
-     - Found by ``reset_camera_mid_frame`` once it reset each camera in turn: camera 1 stayed gray for the rest of the run. The camera side cleared its event toggles in the cycle ``alive`` fell, and clk_mem took a cleared stripe toggle as the arrival of a half whenever the toggle resolved at clk_mem before ``alive``, so the writer waited for good for the other half. The gating added in 7a80d05 held only while both bits resolved in the same cycle. From cbffc94 the toggles are never cleared, clk_mem follows them only while ``ack`` is high and takes their values as its reference when it rises, and the camera side runs only once it sees ``ack`` high and its completion toggles released (memory chapter, "Camera capture"). ``tb-memory-camera-reset-skew`` delays ``alive`` or the event bits at clk_mem by one or two cycles over the six reset phases and lost camera 1 before the mend. The Murphi model of the handshake (``protocols/capture_handshake.m``) lets each bit arrive in any order and catches three planted faults (``runs/capture-handshake``). It checks the protocol with smaller constants than the RTL's ``LOW_CYCLES`` and ``RETRY_CYCLES``.
+     - Found by ``reset_camera_mid_frame`` once it reset each camera in turn: camera 1 stayed gray for the rest of the run. The camera side cleared its event toggles in the cycle ``alive`` fell, and clk_mem took a cleared stripe toggle as the arrival of a half whenever the toggle resolved at clk_mem before ``alive``, so the writer waited for good for the other half. The gating added in 7a80d05 held only while both bits resolved in the same cycle. From cbffc94 the toggles are never cleared, clk_mem follows them only while ``ack`` is high and takes their values as its reference when it rises, and the camera side runs only once it sees ``ack`` high and its completion toggles released (memory chapter, "Camera capture"). ``tb-memory-camera-reset-skew`` delays ``alive`` or the event bits at clk_mem by one or two cycles over the six reset phases and lost camera 1 before the mend. The Murphi model of the handshake (``protocols/capture_handshake.m``) lets each bit arrive in any order and catches three planted faults (``runs/capture-handshake``). It checks the protocol with smaller constants than the RTL's ``LOW_CYCLES`` (16) and ``RETRY_CYCLES`` (256), which rest on the crossing delays derived in the memory chapter and not on routed figures, with skew within one clock edge, and it leaves out the held VSYNC, the untimed flag, the frame checks and the link monitor.
      - Closed in simulation and in the protocol model.
    * - A polarity change raised a link event and lost a second frame.
      - The VSYNC that applies a new ``vsync_low`` is detected with the old polarity, and the link monitor judged the interval from it to the next VSYNC as a camera period, short by the width of the VSYNC pulse. ``tb-memory-polarity-change`` (VSYNC one line wide and active low) lost the link at the second VSYNC. From cbffc94 such a VSYNC, and one held through the handshake after a camera reset, is marked untimed and the link monitor does not judge the interval it starts, and the check passes with no link event and no frame lost.

@@ -1253,7 +1253,8 @@ root::
     make -f tb/tb.mk BUILD=build/tb tb-plant     # planted faults
     make -f tb/tb.mk BUILD=build/tb tb-top       # top-level scenarios, short configuration
     make -f tb/tb.mk BUILD=build/tb tb-top-port-plant            # faults of the port checks, outside CI
-    make -f tb/tb.mk BUILD=build/tb tb-memory-camera-reset-vsync # known miss, kept out of tb-memory
+    make -f tb/tb.mk BUILD=build/tb tb-memory-camera-reset-vsync # VSYNC leads after a camera reset
+    make -f tb/tb.mk BUILD=build/tb tb-memory-skew tb-memory-polarity-change tb-memory-whole
     make -f tb/tb.mk BUILD=build/tb tb-top-full  # four full-size scenarios, release only
 
 The register file and output timing tests have their own fragment::
@@ -1681,7 +1682,6 @@ Not yet covered
   stand-in commands for the checks named in ``tests/mutants.tsv``, which
   ``mutate.py --check`` runs in a small repository made of the mutant table
   and its files. It shows how the survivors are judged, not that ``pins`` or
-  ``cache-smoke`` can miss a fault. It shows
-  ``tb-memory-camera-first-cycle`` failing on a build error only, not on
-  another failed condition of its scenario, and ``tb-top-memory-stall`` on
-  one wrong pixel only.
+  ``cache-smoke`` can miss a fault. It shows ``tb-top-memory-stall``
+  failing on one wrong pixel only. Its case for the first-cycle VSYNC check
+  is skipped since that check passes and left the known misses.
