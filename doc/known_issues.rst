@@ -112,9 +112,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Planted fault M18 survives.
      - M6 left the active rows when the frame rotation counters were removed, and M18 was drawn in its place: ``buffer_half[0] == h[0]`` turned into ``!=`` in the urgency of the capture unit's tile writer. ``memory-smoke`` passes with it, and so do ``tb-memory`` ``steady`` and ``flood`` (run by hand). The fault changes only when the last block of a half stops counting towards urgency, and no test loads the writers until a half's timer reaches two line periods, so none can see it. It is not shown to be equivalent.
      - Open. ``planted-faults`` is a known miss that stands only while M18 alone survives (``tests/known_misses.tsv``). Any other planted fault that is not caught fails CI. The capture mend moved M18's line, unchanged, to line 821, and its row follows it.
-   * - A CI run takes about 22 minutes.
-     - On a clean clone at bfda7a8 ``.ci/run`` took 22 min 26 s (1472d28: 22 min 5 s), with the whole-device synthesis and packing in a lane of their own (10 min 4 s). The main lane is the longer one now: ``tb-top`` (16 scenarios, 276 s with four jobs), ``geometry-rtl`` (214 s) and the unit tests. A run is two minutes over the 20 it aims at and well inside its limit.
-     - Accepted. The geometry harness and the short scenarios are the candidates for a shorter run.
+   * - The unit lane sets the length of a CI run.
+     - On a clean clone at d67ebc4 ``.ci/run`` took 17 min 47 s, with the unit tests, the top-level scenarios and the whole-device synthesis and packing each in a lane of its own. The unit lane took 17 min 46 s, ``geometry-rtl`` (272 s) its longest check, the synthesis and packing lane 15 min 3 s (``synth-pack`` 903 s) and the top-level lane 8 min 43 s. The run began beside the end of another CI run on the same machine. Before the lanes a run took 22 min 26 s (bfda7a8).
+     - Accepted. Within the 20 minutes that CI aims at. The geometry and projection checks (452 s) could take a lane of their own.
    * - A planted fault counts as caught on any failure of its check.
      - ``mutate.py --check`` takes any failure of the planted copy's check as caught, including a build error or a time-out of that copy, so a planted line that does not build would count as caught.
      - Open.
