@@ -43,6 +43,23 @@ closing `misses: N`, and any other outcome fails.
 | `tb-control-reset-snapshot`, seed 1 | 4 of 8 board resets and 3 DOMAIN_RESET.ctrl writes leave STICKY set (0xf04, 0x0f2) | pass, seeds 1 and 2 |
 | `known-miss-judging` (32 cases) | 25 judged wrongly by the runner of 6b4cdb6 given an ignored `--known-misses` | 32 of 32 at 8736469 |
 
+## Places read for the stale-slot fault
+
+| Unit | Place | Outcome |
+|---|---|---|
+| Geometry | `side_delay` slot ring | fault, mended |
+| Geometry | other rings (position, line pitch, root, camera, rank), `lens_delay`, `back_delay`, `raw_delay`, divider tags | data only, or qualified by valid flops that reset clears |
+| Geometry | pixel and output queues, credits, restart, late count, events, accumulators | reset |
+| Geometry | `setup_done` | now reset, so the setup engine waits for `frame_go` |
+| Projection | valid chain without reset | covered by its `blank` counter over the full depth |
+| Projection | simulation-only gain check chain | now cleared by reset |
+| Tile cache | tag, stamp and tree RAMs | the clear sweep restarts on every reset cycle and issue waits for it |
+| Tile cache | input buffer, request store, queues, response buffer, pipeline valid flags | pointers, counts and valid bits reset |
+| Resampler | all stages | every valid stage gated by reset |
+| Output | line FIFO write pipeline and ring, underrun Gray count, position sync, boundary, raster delays | reset, swept by a pixel reset, or Gray coded; frame toggles are never reset on either side |
+| Control | counter RAM, pending counts, apply copy, two-wire start pulses, commit handshake | cleared by the first lap, reset, or four-phase on levels that both resets clear |
+| Control | snapshot handshake | fault, mended |
+
 ## Not checked
 
 The board-reset scenario covers one phase of the frame, and it needs a 10 us
