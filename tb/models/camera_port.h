@@ -44,6 +44,9 @@ public:
     bool link_up = true;
     // LOCK low while the pixel clock and data run on
     bool lock_lost = false;
+    // one line of one frame sent without HSYNC, its timing unchanged
+    uint64_t blank_frame = UINT64_MAX;
+    unsigned blank_line = 0;
 
     uint64_t byte_count;
     Random random;
@@ -65,7 +68,8 @@ public:
         unsigned line = offset / format.line_clocks;
         unsigned column = offset % format.line_clocks;
         Pins pins{0x00, false, line < format.vsync_lines};
-        bool active_line = line >= format.first_active_line && line < format.first_active_line + format.height;
+        bool active_line = line >= format.first_active_line && line < format.first_active_line + format.height &&
+                           !(frame == blank_frame && line == blank_line);
         if (active_line && column >= format.hsync_start && column < format.hsync_start + 2 * format.width) {
             pins.hsync = true;
             pins.data = content(camera, frame, line - format.first_active_line, column - format.hsync_start);

@@ -44,12 +44,20 @@ constexpr uint64_t OUTPUT_FRAME_PS = 426666667;  // 28,800 clk_pix0 cycles
 #endif
 constexpr int BLOCKS_X = WIDTH / 8;
 constexpr int BLOCKS_Y = HEIGHT / 4;
-constexpr int DRIFT_PPM = 200;
 constexpr int OUTSTANDING = 8;
 // READ_LATENCY of the memory document, the edge four cycles after the READ launch
 constexpr int READ_LATENCY = 4;
 constexpr uint64_t MEM_PS = 8000;
-constexpr uint64_t FRESH_LIMIT_PS = (FRAME_PERIOD + FRAME_PERIOD * DRIFT_PPM / 1000000 + GUARD) * MEM_PS;
+constexpr double BOUNDARY_CYCLES = double(OUTPUT_FRAME_PS) / MEM_PS;
+// A frame completes in clk_mem up to this many cycles after the model logs its last byte, and the
+// measured period is quantized to a cycle, so ages this close to a limit are judged either way.
+constexpr int CROSSING_CYCLES = 16;
+// the limit of a nominal period with 100 ppm of drift, and the top of the link monitor's window
+constexpr double NOMINAL_LIMIT = FRAME_PERIOD + FRAME_PERIOD * 100 / 1000000 + GUARD;
+constexpr double WINDOW_TOP = FRAME_PERIOD + (FRAME_PERIOD * 100 + 999999) / 1000000 +
+                              (FRAME_PERIOD + 2 * HEIGHT - 1) / (2 * HEIGHT) + GUARD;
+// model frame number of the frame placed against a boundary
+constexpr uint64_t PLACED_FRAME = 12;
 // a frame may still be on its way into SDRAM this long after its last byte
 constexpr uint64_t COMPLETION_MARGIN_PS = 4 * LINE_PERIOD * MEM_PS;
 
@@ -127,7 +135,48 @@ struct Scenario {
     // camera 0 keeps CAM_CONFIG at its reset value until a write in line 40 after this time
     uint64_t config_write_ps = 0;
     bool inverted_vsync = false;
+
+    // Whole-line cameras of their own line length, judged at every boundary against their own period.
+    // Frame PLACED_FRAME of each ends frame_lead cycles before boundary placed_boundary, and the
+    // newest valid frame's age at boundary aimed_boundary must fall in the aimed band.
+    bool placed = false;
+    unsigned line_clocks[4] = {0, 0, 0, 0};
+    uint64_t placed_boundary = 0;
+    double frame_lead[4] = {0, 0, 0, 0};
+    uint64_t aimed_boundary[4] = {0, 0, 0, 0};
+    double aimed_low[4] = {0, 0, 0, 0};
+    double aimed_high[4] = {0, 0, 0, 0};
+    // cameras whose frame after the placed one has a line without HSYNC, so it is invalid
+    unsigned spoiled = 0;
 };
+
+CameraFormat camera_format(const Scenario& scenario, unsigned camera)
+{
+    CameraFormat format = scenario.format;
+    if (scenario.line_clocks[camera])
+        format.line_clocks = scenario.line_clocks[camera];
+    return format;
+}
+
+double camera_period(const Scenario& scenario, unsigned camera)
+{
+    CameraFormat format = camera_format(scenario, camera);
+    double clocks = double(format.line_clocks) * format.frame_lines + format.tail_clocks;
+    return clocks * 1e12 / double(camera_frequency(scenario.ppm[camera])) / MEM_PS;
+}
+
+// the camera model logs a frame's end at its last active byte
+uint64_t last_active_clock(const CameraFormat& format)
+{
+    return uint64_t(format.first_active_line + format.height - 1) * format.line_clocks + format.hsync_start +
+           2 * format.width - 1;
+}
+
+// the clk_mem edge that samples frame_boundary k
+uint64_t boundary_edge_ps(uint64_t boundary)
+{
+    return (boundary * OUTPUT_FRAME_PS + MEM_PS - 1) / MEM_PS * MEM_PS;
+}
 
 struct Disturbance {
     uint64_t start_ps, end_ps;
@@ -149,13 +198,28 @@ public:
         for (unsigned camera = 0; camera < 4; camera++) {
             camera_clocks[camera] = std::make_unique<Clock>("cam_pclk", camera_frequency(scenario.ppm[camera]),
                                                             1000 + random.below(13000));
-            const CameraFormat& format = scenario.format;
+            CameraFormat format = camera_format(scenario, camera);
             uint64_t frame = uint64_t(format.line_clocks) * format.frame_lines + format.tail_clocks;
             uint64_t start = frame / 2 + random.below(unsigned(frame / 2));
             if (scenario.first_vsync_ps)
                 start = frame - scenario.first_vsync_ps * camera_clocks[camera]->frequency_hz / 1000000000000ull;
+
+            // rising edge n sends byte start + n at phase + floor(n 10^12 / f)
+            if (scenario.placed) {
+                const Clock& clock = *camera_clocks[camera];
+                uint64_t lead_ps = uint64_t(scenario.frame_lead[camera] * MEM_PS + 0.5);
+                uint64_t end_ps = boundary_edge_ps(scenario.placed_boundary) - lead_ps - clock.phase_ps;
+                uint64_t edges = uint64_t(((unsigned __int128)end_ps * clock.frequency_hz + 500000000000ull) /
+                                          1000000000000ull);
+                start = PLACED_FRAME * frame + last_active_clock(format) - edges;
+            }
             cameras[camera] =
                 std::make_unique<CameraPort>(camera, format, hashed_camera_byte, start, seed * 17 + camera);
+            if ((scenario.spoiled >> camera) & 1u) {
+                cameras[camera]->blank_frame = PLACED_FRAME + 1;
+                cameras[camera]->blank_line = format.first_active_line + format.height / 2;
+                spoiled[camera].insert(PLACED_FRAME + 1);
+            }
             // a camera without a clock costs no evaluation
             if ((scenario.cameras >> camera) & 1u)
                 scheduler.add(*camera_clocks[camera]);
@@ -218,6 +282,8 @@ public:
     long words_unmatched = 0;
     unsigned previous_ready = 0;
     std::map<uint64_t, uint64_t> published[4];
+    // frames the camera sends invalid on purpose
+    std::set<uint64_t> spoiled[4];
     // frames that a view need not show, though it may
     std::set<uint64_t> optional[4];
     struct LinkChange {
@@ -826,6 +892,24 @@ public:
         top.cache_idle = idle;
     }
 
+    // the camera's period from its last two VSYNCs before the time, as the link monitor measures it
+    double period_cycles(unsigned camera, uint64_t time_ps) const
+    {
+        const CameraPort& port = *cameras[camera];
+        const std::vector<CameraFrameRecord>& frames = port.frames;
+        size_t index = 1;
+        while (index + 1 < frames.size() && frames[index + 1].vsync_ps < time_ps)
+            index++;
+        if (index < frames.size())
+            return double(frames[index].vsync_ps - frames[index - 1].vsync_ps) / MEM_PS;
+        return double(port.frame_clocks()) * 1e12 / double(camera_clocks[camera]->frequency_hz) / MEM_PS;
+    }
+
+    uint64_t fresh_limit_ps(unsigned camera, uint64_t time_ps) const
+    {
+        return uint64_t((period_cycles(camera, time_ps) + GUARD + CROSSING_CYCLES) * MEM_PS);
+    }
+
     // output frame k must show, per camera, the newest complete frame that ended within one camera period
     void judge()
     {
@@ -842,7 +926,8 @@ public:
                 const CameraFrameRecord* newest = nullptr;
                 const CameraFrameRecord* previous = nullptr;
                 for (auto& record : port.frames) {
-                    if (!record.ended || !record.link_whole || record.end_ps >= boundary_ps_value)
+                    if (!record.ended || !record.link_whole || record.end_ps >= boundary_ps_value ||
+                        spoiled[camera].count(record.frame))
                         continue;
                     if (record.vsync_ps < ready_ps || disturbed_during(camera, record.vsync_ps, record.end_ps) ||
                         optional[camera].count(record.frame))
@@ -864,9 +949,9 @@ public:
                                       frame, camera, used))
                         continue;
                     uint64_t age = boundary_ps_value - record->end_ps;
-                    check.expect(age <= FRESH_LIMIT_PS,
+                    check.expect(age <= fresh_limit_ps(camera, boundary_ps_value),
                                  "output frame %lu camera %u: camera frame %lu ended %.1f us before the boundary, "
-                                 "over one camera period",
+                                 "over its period and the guard",
                                  frame, camera, used, age * 1e-6);
                     bool newest_ok = newest && used == newest->frame;
                     bool late_ok = newest && previous && used == previous->frame &&
@@ -879,13 +964,102 @@ public:
                                  frame, camera, used);
                 } else if (newest && port.link_up && !disturbed_during(camera, newest->end_ps, boundary_ps_value)) {
                     uint64_t age = boundary_ps_value - newest->end_ps;
-                    bool fresh = age + COMPLETION_MARGIN_PS < FRESH_LIMIT_PS && age > COMPLETION_MARGIN_PS;
+                    bool fresh = age + COMPLETION_MARGIN_PS < fresh_limit_ps(camera, boundary_ps_value) &&
+                                 age > COMPLETION_MARGIN_PS;
                     check.expect(!fresh,
                                  "output frame %lu camera %u: dropped although camera frame %lu ended %.1f us before "
                                  "the boundary",
                                  frame, camera, newest->frame, age * 1e-6);
                 }
             }
+        }
+    }
+
+    // A camera must be shown at a boundary while its newest valid frame ended no more than its own period
+    // plus GUARD cycles before it, and dropped once that frame is older. Frames count from the one that
+    // brought the link up.
+    void judge_freshness()
+    {
+        for (unsigned camera = 0; camera < 4; camera++) {
+            const CameraPort& port = *cameras[camera];
+            uint64_t rise = 0;
+            for (auto& change : link_changes[camera])
+                if (change.up) {
+                    rise = change.time_ps;
+                    break;
+                }
+            const CameraFrameRecord* first = nullptr;
+            for (auto& record : port.frames)
+                if (record.vsync_ps <= rise)
+                    first = &record;
+            if (!check.expect(rise && first && rise - first->vsync_ps < 2000000,
+                              "camera %u: link up at %.3f ms, not within 2 us of a VSYNC", camera, rise * 1e-9))
+                continue;
+            unsigned falls = 0;
+            for (auto& change : link_changes[camera])
+                falls += !change.up;
+            check.expect(falls == 0, "camera %u: link lost %u times after it came up", camera, falls);
+
+            unsigned judged = 0, waited = 0;
+            bool shown_once = false;
+            double oldest_shown = 0, youngest_dropped = 1e18;
+            for (auto& [boundary, time] : boundary_times) {
+                if (!shown_at.count(boundary))
+                    continue;
+                bool shown = (shown_at[boundary] >> camera) & 1u;
+                if (time > rise && !shown_once)
+                    waited++;
+                shown_once |= shown;
+
+                // the newest valid frame, and the newest that surely completed before the boundary
+                const CameraFrameRecord* newest = nullptr;
+                const CameraFrameRecord* arrived = nullptr;
+                for (auto& record : port.frames) {
+                    if (record.frame < first->frame || !record.ended || record.end_ps >= time ||
+                        spoiled[camera].count(record.frame))
+                        continue;
+                    newest = &record;
+                    if (time - record.end_ps >= uint64_t(CROSSING_CYCLES) * MEM_PS)
+                        arrived = &record;
+                }
+                if (!newest) {
+                    check.expect(!shown, "camera %u shown at boundary %lu (%.1f us) before its first complete frame",
+                                 camera, boundary, time * 1e-6);
+                    continue;
+                }
+                judged++;
+                double period = period_cycles(camera, time);
+                double limit = period + GUARD;
+                double age = double(time - newest->end_ps) / MEM_PS;
+                if (arrived) {
+                    double settled = double(time - arrived->end_ps) / MEM_PS;
+                    if (settled <= limit - CROSSING_CYCLES)
+                        check.expect(shown,
+                                     "camera %u dropped at boundary %lu (%.1f us), newest frame %lu ended %.0f cycles "
+                                     "before, period %.0f",
+                                     camera, boundary, time * 1e-6, arrived->frame, settled, period);
+                }
+                if (age > limit + CROSSING_CYCLES)
+                    check.expect(!shown,
+                                 "camera %u shown at boundary %lu (%.1f us), newest frame %lu ended %.0f cycles "
+                                 "before, over its period %.0f and the guard of %d",
+                                 camera, boundary, time * 1e-6, newest->frame, age, period, GUARD);
+                if (shown)
+                    oldest_shown = std::max(oldest_shown, age);
+                else
+                    youngest_dropped = std::min(youngest_dropped, age);
+            }
+            // recovery within two output frames of the VSYNC that brought the link up
+            check.expect(shown_once && waited <= 2,
+                         "camera %u: first shown %u boundaries after the link came up at %.3f ms", camera, waited,
+                         rise * 1e-9);
+            char dropped_text[48] = "none dropped";
+            if (youngest_dropped < 1e18)
+                std::snprintf(dropped_text, sizeof dropped_text, "dropped from %.0f", youngest_dropped);
+            std::printf("  camera %u: period %.1f cycles, link up at %.3f ms, %u boundaries judged, shown up to %.0f "
+                        "cycles old, %s\n",
+                        camera, period_cycles(camera, UINT64_MAX), rise * 1e-9, judged, oldest_shown,
+                        dropped_text);
         }
     }
 
@@ -978,11 +1152,78 @@ Scenario pick(const std::string& name)
         scenario.flood = true;
         scenario.reset_memory = true;
         scenario.reset_memory_at_ps = 4 * OUTPUT_FRAME_PS + 100000000;
+    } else if (name == "fresh-whole" || name == "fresh-invalid-slow" || name == "fresh-invalid-fast") {
+        // 84 lines of 368 byte clocks (slow) or 364 (fast), HSYNC over lines 2 to 81
+        scenario.frames = 12;
+        scenario.placed = true;
+        scenario.format = {128, 80, 368, 84, 1, 2, 60, 0};
+        scenario.placed_boundary = 4;
+        if (name != "fresh-whole") {
+            // cameras 0 and 1 spoiled, cameras 2 and 3 run the other way
+            unsigned fast = name == "fresh-invalid-fast" ? 0 : 2;
+            scenario.placed_boundary = 5;
+            scenario.spoiled = 0x3;
+            scenario.line_clocks[fast] = scenario.line_clocks[fast + 1] = 364;
+        }
     } else {
         std::fprintf(stderr, "unknown scenario %s\n", name.c_str());
         std::exit(2);
     }
     return scenario;
+}
+
+// Drifts and leads of the placed scenarios, drawn from the seed. Each band keeps CROSSING_CYCLES clear
+// of the limits it lies between.
+void draw_placement(Scenario& scenario, uint64_t seed)
+{
+    Random random(seed * 7919 + 3);
+    for (unsigned camera = 0; camera < 4; camera++) {
+        scenario.ppm[camera] = int(random.below(201)) - 100;
+        double period = camera_period(scenario, camera);
+        double limit = period + GUARD;
+        uint64_t placed = scenario.placed_boundary;
+        bool spoiled = (scenario.spoiled >> camera) & 1u;
+        bool slow = period > BOUNDARY_CYCLES;
+
+        // a frame ends 40 to 180 cycles after the boundary 2 to 4 frames on
+        if (scenario.name == "fresh-whole") {
+            unsigned frames = 2 + random.below(3);
+            double after = 40 + random.below(141);
+            scenario.frame_lead[camera] = frames * (period - BOUNDARY_CYCLES) - after;
+            scenario.aimed_boundary[camera] = placed + frames;
+            scenario.aimed_low[camera] = NOMINAL_LIMIT + CROSSING_CYCLES;
+            scenario.aimed_high[camera] = limit - CROSSING_CYCLES;
+            continue;
+        }
+        scenario.aimed_boundary[camera] = placed + 1;
+        if (!spoiled) {
+            scenario.frame_lead[camera] = random.below(unsigned(BOUNDARY_CYCLES));
+            scenario.aimed_boundary[camera] = 0;
+        } else if (slow && camera == 0) {
+            // older than the nominal limit, within its own
+            scenario.frame_lead[camera] = 150 + random.below(181);
+            scenario.aimed_low[camera] = NOMINAL_LIMIT + CROSSING_CYCLES;
+            scenario.aimed_high[camera] = limit - CROSSING_CYCLES;
+        } else if (slow) {
+            // older than its own limit, within the window top plus the guard
+            double low = limit + CROSSING_CYCLES + 8 - BOUNDARY_CYCLES;
+            double high = WINDOW_TOP + GUARD - 8 - BOUNDARY_CYCLES;
+            scenario.frame_lead[camera] = low + random.below(unsigned(high - low) + 1);
+            scenario.aimed_low[camera] = limit + CROSSING_CYCLES;
+            scenario.aimed_high[camera] = WINDOW_TOP + GUARD;
+        } else if (camera == 0) {
+            // older than its own limit, within the nominal one
+            scenario.frame_lead[camera] = 30 + random.below(41);
+            scenario.aimed_low[camera] = limit + CROSSING_CYCLES;
+            scenario.aimed_high[camera] = NOMINAL_LIMIT;
+        } else {
+            // older than its period, within its limit, at the placed boundary itself
+            scenario.frame_lead[camera] = period + 4 + random.below(GUARD - CROSSING_CYCLES - 8);
+            scenario.aimed_boundary[camera] = placed;
+            scenario.aimed_low[camera] = period;
+            scenario.aimed_high[camera] = limit - CROSSING_CYCLES;
+        }
+    }
 }
 
 // the first boundary after the frame was published, as 1 shown, 0 dropped, -1 none reached. frame_go
@@ -1089,6 +1330,52 @@ void directed_checks(Bench& bench, uint64_t end_ps)
                      bench.frames_invalid[0]);
     }
 
+    if (scenario.placed) {
+        for (unsigned camera = 0; camera < 4; camera++) {
+            const CameraPort& placed = *bench.cameras[camera];
+
+            // the set-up reached the aimed age
+            uint64_t aimed = scenario.aimed_boundary[camera];
+            if (aimed && check.expect(bench.boundary_times.count(aimed), "camera %u: boundary %lu not reached",
+                                      camera, (unsigned long)aimed)) {
+                uint64_t time = bench.boundary_times[aimed];
+                const CameraFrameRecord* newest = nullptr;
+                for (auto& record : placed.frames)
+                    if (record.ended && record.end_ps < time && !bench.spoiled[camera].count(record.frame))
+                        newest = &record;
+                double age = newest ? double(time - newest->end_ps) / MEM_PS : 0;
+                check.expect(newest && age >= scenario.aimed_low[camera] && age <= scenario.aimed_high[camera],
+                             "camera %u: newest frame %.0f cycles old at boundary %lu, outside the aimed %.0f to %.0f",
+                             camera, age, (unsigned long)aimed, scenario.aimed_low[camera],
+                             scenario.aimed_high[camera]);
+                std::printf("  camera %u: newest frame %lu ended %.0f cycles before boundary %lu (aimed %.0f to %.0f)\n",
+                            camera, newest ? (unsigned long)newest->frame : 0ul, age, (unsigned long)aimed,
+                            scenario.aimed_low[camera], scenario.aimed_high[camera]);
+            }
+            if ((scenario.spoiled >> camera) & 1u)
+                check.expect(!bench.published[camera].count(PLACED_FRAME + 1),
+                             "camera %u frame %lu: published although line %u had no HSYNC", camera,
+                             (unsigned long)(PLACED_FRAME + 1), placed.blank_line);
+
+            // the crossing tolerance holds for every frame published
+            double slowest = 0;
+            for (auto& [frame, time] : bench.published[camera]) {
+                const CameraFrameRecord* record = placed.record(frame);
+                if (!record)
+                    continue;
+                double delay = (double(time) - double(record->end_ps)) / MEM_PS;
+                slowest = std::max(slowest, delay);
+                check.expect(delay >= 0 && delay <= CROSSING_CYCLES,
+                             "camera %u frame %lu: published %.0f cycles after its last byte, past the %d of the "
+                             "crossing tolerance",
+                             camera, (unsigned long)frame, delay, CROSSING_CYCLES);
+            }
+            std::printf("  camera %u: frames published at most %.1f cycles after their last byte\n", camera,
+                        slowest);
+        }
+        bench.judge_freshness();
+    }
+
     if (!scenario.release_leads.empty()) {
         check.expect(bench.lead_releases.size() == scenario.release_leads.size(),
                      "camera 0: %zu of %zu resets released", bench.lead_releases.size(), scenario.release_leads.size());
@@ -1144,6 +1431,8 @@ int main(int argc, char** argv)
         }
     }
     Scenario scenario = pick(name);
+    if (scenario.placed)
+        draw_placement(scenario, seed);
     if (release_lead >= 0 && !scenario.release_leads.empty())
         scenario.release_leads = {unsigned(release_lead)};
     if (reset_length_ps)
@@ -1171,6 +1460,14 @@ int main(int argc, char** argv)
     }
     std::printf("memory side, scenario %s, seed %lu, SDRAM read data %d cycles after READ\n", scenario.name.c_str(),
                 seed, read_latency);
+    if (scenario.placed)
+        for (unsigned camera = 0; camera < 4; camera++)
+            std::printf("  camera %u: %u byte clocks a line, %+d ppm, period %.1f cycles, frame %lu ends %.0f cycles "
+                        "before boundary %lu%s\n",
+                        camera, camera_format(scenario, camera).line_clocks, scenario.ppm[camera],
+                        camera_period(scenario, camera), (unsigned long)PLACED_FRAME, scenario.frame_lead[camera],
+                        (unsigned long)scenario.placed_boundary,
+                        (scenario.spoiled >> camera) & 1u ? ", the next with one line without HSYNC" : "");
     auto started = std::chrono::steady_clock::now();
     Bench bench(scenario, seed, read_latency);
     bench.context->commandArgs(argc, argv);
@@ -1245,18 +1542,16 @@ int main(int argc, char** argv)
     for (unsigned camera = 0; camera < 4; camera++) {
         if (!((scenario.cameras >> camera) & 1u))
             continue;
-        // the nominal period, or the one that a whole-line camera sends
-        double expected = FRAME_PERIOD;
-        if (scenario.whole_frames)
-            expected = double(bench.cameras[camera]->frame_clocks()) * 125e6 /
-                       double(bench.camera_clocks[camera]->frequency_hz);
+        double expected = double(bench.cameras[camera]->frame_clocks()) * 125e6 /
+                          double(bench.camera_clocks[camera]->frequency_hz);
         double period = double(top.cam_period[camera]);
         check.expect(period >= expected - 15 && period <= expected + 15,
                      "camera %u: CAM_PERIOD %.0f, expected %.0f within 15 cycles", camera, period, expected);
         if ((scenario.directed >> camera) & 1u)
             continue;
+        bool spoiled = (scenario.spoiled >> camera) & 1u;
         bool affected = int(camera) == scenario.drop_camera || int(camera) == scenario.reset_camera ||
-                        scenario.reset_memory;
+                        scenario.reset_memory || spoiled;
         if (!affected)
             check.expect(bench.frames_invalid[camera] == 0, "camera %u: %u frames invalid in undisturbed traffic",
                          camera, bench.frames_invalid[camera]);
@@ -1268,6 +1563,8 @@ int main(int argc, char** argv)
         uint32_t required = uint32_t(scenario.frames) - 4;
         if (int(camera) == scenario.reset_camera)
             required -= uint32_t(2 * scenario.reset_camera_count);
+        if (spoiled)
+            required--;
         if (scenario.reset_memory) {
             uint64_t restart_ps = scenario.reset_memory_at_ps + 2000000 + uint64_t(INIT_CYCLES) * MEM_PS;
             uint32_t after = 0;
