@@ -55,6 +55,20 @@ $(eval $(call tb_memory_run,camera-reset-vsync))
 $(eval $(call tb_memory_run,polarity-change))
 .PHONY: tb-memory-camera-reset-vsync tb-memory-polarity-change
 
+# whole-line cameras slower and faster than the boundaries, judged at every boundary against their own
+# period, with frame ends placed just around boundaries and a frame made invalid, eight seeds each
+tb_memory_fresh = fresh-whole fresh-invalid-slow fresh-invalid-fast
+
+define tb_memory_fresh_run
+tb-memory-$(1): $(BUILD)/memory/memory_test
+	status=0; for seed in 1 2 3 4 5 6 7 8; do $(BUILD)/memory/memory_test --scenario $(1) --seed $$$$seed || status=1; \
+	  done; exit $$$$status
+endef
+$(foreach scenario,$(tb_memory_fresh),$(eval $(call tb_memory_fresh_run,$(scenario))))
+
+.PHONY: tb-memory-fresh $(addprefix tb-memory-,$(tb_memory_fresh))
+tb-memory-fresh: $(addprefix tb-memory-,$(tb_memory_fresh))
+
 # the camera resets with the alive bit or the event bits of the capture crossing later by 1 or 2 clk_mem
 # cycles, through the simulation-only skew of svm_capture, which must be there
 tb_memory_skews = alive-1 alive-2 event-1 event-2
