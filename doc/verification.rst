@@ -107,7 +107,8 @@ random values, so a capture that uses the wrong edge fails. While the link is
 down LOCK is low and the pixel clock stops at the pin, or, in the noisy
 variant, keeps running with random data and syncs. The model logs every frame
 with its VSYNC time, the time of its last active byte and whether the link was
-up for all of it.
+up for all of it. One line of one frame can be sent without HSYNC at
+unchanged timing, which makes that frame invalid.
 
 Camera content is either a hash of (camera, frame, row, word), which makes
 every stored word name its frame, or a scene renderer file modified per frame
@@ -300,6 +301,34 @@ camera frame it came from.
        Line 400 of frame 2 comes three line periods late, and the blanking is shortened to match
      - Frame 2 counted invalid once and never published, the link kept
      -
+   * - ``fresh-whole``, seeds 1 to 8
+     - Four cameras of 84 lines of 368 byte clocks (HSYNC over the 256 bytes of lines 2 to 81), each
+       at its own drift drawn from -100 to +100 ppm, so the period is 53,663 to 53,672 cycles and
+       the frame ends move about 334 cycles later against the boundaries every frame. Frame 12 of
+       each is placed a few microseconds before boundary 4, so that frame 14, 15 or 16 ends 40 to 180
+       cycles after a boundary
+     - The freshness rule below at every boundary. At the boundary just before that late frame the
+       newest frame is more than 53,444 cycles old (the nominal period with 100 ppm and the guard,
+       53,428, plus 16) and less than the camera's period plus the guard less 16, and the camera must
+       be shown there
+     - R10, R4
+   * - ``fresh-invalid-slow``, seeds 1 to 8
+     - Cameras 0 and 1 as in ``fresh-whole``, cameras 2 and 3 of 84 lines of 364 byte clocks (53,078
+       to 53,089 cycles) at random phases. Frame 12 of camera 0 ends 150 to 330 cycles before
+       boundary 5, and frame 12 of camera 1 is placed so that at boundary 6 it is 24 to about 90
+       cycles older than the camera's period plus the guard. Frame 13 of both has no HSYNC on line 42
+     - The freshness rule at every boundary. Frame 13 of cameras 0 and 1 counted invalid and never
+       published. At boundary 6 camera 0 is shown with frame 12 older than 53,444 cycles, and camera
+       1 is dropped with frame 12 younger than the top of the link window plus the guard (53,811)
+     - R10, R4
+   * - ``fresh-invalid-fast``, seeds 1 to 8
+     - Cameras 0 and 1 of 84 lines of 364 byte clocks, cameras 2 and 3 of 368 at random phases. Frame
+       12 of camera 0 ends 30 to 70 cycles before boundary 5, and frame 12 of camera 1 its period
+       plus 4 to 27 cycles before it. Frame 13 of both has no HSYNC on line 42
+     - The freshness rule at every boundary. Frame 13 of cameras 0 and 1 counted invalid and never
+       published. Camera 1 is shown at boundary 5 with frame 12 older than its period, and camera 0
+       is dropped at boundary 6 with frame 12 at most 53,428 cycles old
+     - R10, R4
 
 Checked in every scenario: every SDRAM rule above, ready only with valid and
 never during reset, 16 words with ``last`` on the sixteenth and no word
@@ -313,14 +342,38 @@ count no more valid and invalid frames than the camera model sent plus one,
 and no more drops than there were boundaries. For
 each output frame and shown camera every block must come from one camera
 frame that ended before the boundary and no more than the freshness limit
-(``FRAME_PERIOD_NOMINAL`` plus the drift and guard) before it. That frame
+(the camera's own period, as its last two VSYNCs before the boundary give it,
+plus ``GUARD_CYCLES`` and 16 cycles) before it. That frame
 must be the newest complete one, or the one before it when the newest ended
 less than four line periods before the boundary and may still be in transit.
 A camera whose newest frame is fresh by more than that margin and whose link
-is up must be shown. CAM_PERIOD must lie within 15 cycles of 53,375. Frames
+is up must be shown. CAM_PERIOD must lie within 15 cycles of the period the
+camera sends (53,375 for 366 byte clocks a line). Frames
 whose VSYNC lies in the first three output frames are not judged, because
 the reset value of CAM_CONFIG can cost the first VSYNC of a camera with
 inverted syncs, which the memory chapter allows.
+
+The ``fresh`` scenarios judge every boundary by the freshness rule. A camera
+whose link is up is shown when its newest valid frame ended no more than its
+own period plus ``GUARD_CYCLES`` before the boundary, and dropped otherwise.
+Frames count from the one whose VSYNC brought the link up, and a frame with
+a line sent without HSYNC is not valid. All times come from the bench, never from
+the design. The age runs from the last active byte that the camera model
+logs to the clk_mem edge that samples ``frame_boundary``, and the period is
+the interval between the camera's last two VSYNCs before the boundary, as
+the link monitor measures it. The judging tolerance is 16 cycles, because a
+frame completes in clk_mem about 10 cycles after its last byte (the bench
+fails any frame published more than 16 cycles after it) and the measured
+period is rounded to a cycle. A camera must therefore be shown when its
+newest valid frame that ended at least 16 cycles before the boundary is at
+most its period plus ``GUARD_CYCLES`` less 16 cycles old, and it must be
+dropped when its newest valid frame is more than its period plus
+``GUARD_CYCLES`` plus 16 cycles old. Before its first valid frame has ended a
+camera must be dropped, and it must be shown from the second boundary after
+the link came up at the latest, which is the two-frame recovery of R4. The
+link must come up within 2 us of a VSYNC and never fall. Each scenario also
+checks that the placement reached the age it aims at, so a drawn seed cannot
+leave the interesting boundary out.
 
 Register file unit test
 -----------------------
@@ -1255,6 +1308,7 @@ root::
     make -f tb/tb.mk BUILD=build/tb tb-top-port-plant            # faults of the port checks, outside CI
     make -f tb/tb.mk BUILD=build/tb tb-memory-camera-reset-vsync # VSYNC leads after a camera reset
     make -f tb/tb.mk BUILD=build/tb tb-memory-skew tb-memory-polarity-change tb-memory-whole
+    make -f tb/tb.mk BUILD=build/tb tb-memory-fresh  # three freshness scenarios, eight seeds each
     make -f tb/tb.mk BUILD=build/tb tb-top-full  # four full-size scenarios, release only
 
 The register file and output timing tests have their own fragment::
