@@ -498,6 +498,15 @@ substituted and are counted as uncertain.
      - Rasters keep their timing, no wrong value shown, no count for the first-cycle pixel, no
        clk_mem output active in reset
      -
+   * - Pixel domain reset in the active area (``--only reset-underrun``)
+     - Each pixel domain reset for 2 us from a position in a middle active line. With nothing sent, so
+       that the line FIFO is empty, the reset comes at columns 0 to 3, the middle column, the last
+       active column and the three after it. With one pixel of column 0, the middle or the last active
+       column left out, it comes from one cycle before that pixel's position to four cycles after it.
+       Sent pixels have an odd luma and the substitute value an even one
+     - ``underrun`` pulses equal to the active pixels that the port sent with the substitute value,
+       both counted from the VSYNC of the frame to the VSYNC of the frame that the raster rejoins
+     -
 
 Checked on every clk_pix cycle of each port: from the first VSYNC of a frame
 the frame start is placed three cycles plus the front porch earlier, every
@@ -1262,6 +1271,7 @@ The register file and output timing tests have their own fragment::
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control              # two seeds
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control-reset-snapshot  # resets after a cause, random power-up
     make -f tb/unit/control_output.mk BUILD=build/tb tb-output               # short build two seeds, full size one
+    make -f tb/unit/control_output.mk BUILD=build/tb tb-output-reset-underrun  # short build two seeds
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control-output-plant # planted faults
 
 The geometry unit test is a script, run from the repository root::
@@ -1272,7 +1282,7 @@ Its 60 runs take about a minute and a half after the two Verilator builds.
 
 The control test reads ``doc/registers.csv`` from the repository root, so these
 targets run from there. ``tb-control`` takes about 40 seconds a seed,
-``tb-output`` under a minute in all.
+``tb-output`` under a minute in all and ``tb-output-reset-underrun`` about 5 seconds a seed.
 
 CI runs ``tb-cache``, ``tb-memory``, ``tb-plant`` and ``tb-top``. The unit
 tests take about a minute to build and seconds to run each. The top-level

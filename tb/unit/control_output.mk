@@ -33,7 +33,7 @@ $(eval $(call co_build,control_random,svm_registers,$(co_control_sources),tb/uni
 $(eval $(call co_build,output,svm_output,$(co_output_sources),tb/unit/output/output_test.cpp,$(co_short),))
 $(eval $(call co_build,output_full,svm_output,$(co_output_sources),tb/unit/output/output_test.cpp,,-DFULL_SIZE))
 
-.PHONY: tb-control tb-control-reset-snapshot tb-output tb-control-output-plant
+.PHONY: tb-control tb-control-reset-snapshot tb-output tb-output-reset-underrun tb-control-output-plant
 
 tb-control: $(BUILD)/control/control_test
 	status=0; for seed in 1 2; do $(BUILD)/control/control_test --seed $$seed --registers doc/registers.csv || status=1; done; exit $$status
@@ -48,6 +48,11 @@ tb-control-reset-snapshot: $(BUILD)/control/control_test $(BUILD)/control_random
 tb-output: $(BUILD)/output/output_test $(BUILD)/output_full/output_full_test
 	status=0; for seed in 1 2; do $(BUILD)/output/output_test --seed $$seed || status=1; done; \
 	  $(BUILD)/output_full/output_full_test --seed 1 || status=1; exit $$status
+
+# underrun pulses against the pixels substituted at the port, each pixel domain reset in the active area
+tb-output-reset-underrun: $(BUILD)/output/output_test
+	status=0; for seed in 1 2; do $(BUILD)/output/output_test --seed $$seed --only reset-underrun || status=1; done; \
+	  exit $$status
 
 # planted faults, each must make its test fail with the named message
 co_plant = $(BUILD)/plant

@@ -33,9 +33,13 @@ Checker check("output");
 Checker pixel_check("output");
 Random rng(1);
 
+// with odd luma on every pixel and even luma in every substitute, the port shows which of the two it sent
+bool odd_luma = false;
+
 uint16_t pixel_value(int view, int x, int y)
 {
-    return uint16_t(mix32(uint32_t(view) << 24 ^ uint32_t(y) << 12 ^ uint32_t(x)));
+    uint16_t value = uint16_t(mix32(uint32_t(view) << 24 ^ uint32_t(y) << 12 ^ uint32_t(x)));
+    return odd_luma ? uint16_t(value | 0x100) : value;
 }
 
 // one video port, checked against its raster table
@@ -52,6 +56,7 @@ struct Port {
     std::vector<uint64_t> good_send;    // time of the last good send per index
     std::vector<std::pair<uint64_t, uint32_t>> colors;
     long substitutes = 0, shown = 0, complete_frames = 0, substitutes_in_window = 0;
+    long substitutes_seen = 0;          // active pixels that carried the substitute value
     std::vector<std::pair<uint64_t, uint64_t>> uncounted;  // times where underruns need not be counted
     long active_lines = 0, checked = 0, ambiguous = 0;
     std::vector<uint64_t> maybe_send;
@@ -172,6 +177,7 @@ struct Port {
             counted = true;
         }
         shown += data == good && !counted;
+        substitutes_seen += counted && data == substitute;
         if (counted) {
             substitutes++;
             for (auto& [from, to] : uncounted)
@@ -188,6 +194,7 @@ struct Producer {
     long pixels = 0;             // active pixels per frame
     long sent = 0, discards_expected = 0, discards_uncertain = 0;
     int mode = 0;                // 0 normal, 1 stall, 2 late, 3 missing
+    long omit = -1;              // active index never sent
     long late_held = -1;
     std::vector<std::pair<uint64_t, uint64_t>> uncertain;  // around reset edges
 };
@@ -223,6 +230,7 @@ public:
         scheduler.add(pix0);
         scheduler.add(pix1);
         for (int view = 0; view < 2; view++) {
+            colors[view] &= odd_luma ? 0xFEFFFF : 0xFFFFFF;
             ports[view].view = view;
             ports[view].raster = rasters[view];
             ports[view].frame_cycles = long(rasters[view].h_total) * rasters[view].v_total;
@@ -292,7 +300,7 @@ public:
         if (dut->frame_boundary) {
             boundaries.push_back(now);
             for (int view = 0; view < 2; view++) {
-                colors[view] = mix32(uint32_t(now / NS) + view) & 0xFFFFFF;
+                colors[view] = mix32(uint32_t(now / NS) + view) & (odd_luma ? 0xFEFFFF : 0xFFFFFF);
                 ports[view].colors.push_back({now, colors[view]});
             }
             dut->substitute_color = uint64_t(colors[1]) << 24 | colors[0];
@@ -405,7 +413,7 @@ public:
             if (producer.mode == 1 || (producer.mode == 2 && y % 7 == 3 && slack > -200))
                 return 0;
             producer.next = (p + 1) % producer.pixels;
-            if (producer.mode == 3 && (p % 53) == 7)
+            if ((producer.mode == 3 && (p % 53) == 7) || p == producer.omit)
                 return 0;
 
             // a few pixels beyond the window or outside the active area, to be dropped and counted
@@ -584,15 +592,93 @@ void check_positions(Bench& bench)
     }
 }
 
+// The reset is first sampled at the edge that ends the counter's cycle at the position, an index from line 0,
+// column 0. Both counts are taken at a VSYNC, in vertical blanking, where no pixel is in flight.
+void reset_trial(Bench& bench, int view, long position, const char* what)
+{
+    const Raster& raster = rasters[view];
+    Port& port = bench.ports[view];
+    uint64_t frame = bench.frame_ps();
+    int line = int(position / raster.h_total), column = int(position % raster.h_total);
+    if (!check.expect(bench.next_start(view, 2 * frame) != 0, "view %d: no frame start before the reset at line %d "
+                      "column %d", view, line, column))
+        return;
+    long start = port.frame_starts.back();
+    long pulses = bench.underrun_pulses[view], seen = port.substitutes_seen, unclear = port.ambiguous;
+
+    while (long(port.cycle_time.size()) < start + position)
+        bench.step();
+    bench.set_reset(view, true);
+    bench.run_for(2 * US);
+    bench.set_reset(view, false);
+    if (!check.expect(bench.next_start(view, 2 * frame) != 0, "view %d: raster did not rejoin after the reset at "
+                      "line %d column %d", view, line, column))
+        return;
+
+    long counted = bench.underrun_pulses[view] - pulses, substituted = port.substitutes_seen - seen;
+    std::printf("view %d, reset from raster line %d column %d, %s: underrun count %ld, %ld pixels substituted at "
+                "the port\n", view, line, column, what, counted, substituted);
+    check.expect(port.ambiguous == unclear, "view %d, reset from raster line %d column %d: a sent pixel equal to "
+                 "the substitute", view, line, column);
+    check.expect(counted == substituted, "view %d, reset from raster line %d column %d, %s: underrun count %ld, %ld "
+                 "pixels substituted at the port", view, line, column, what, counted, substituted);
+}
+
+// pixel domain resets in the active area, with the line FIFO empty and with one pixel missing
+void reset_underrun(Bench& bench)
+{
+    uint64_t frame = bench.frame_ps();
+    for (int view = 0; view < 2; view++) {
+        const Raster& raster = rasters[view];
+        int line = raster.v_active_start + (raster.v_total - raster.v_active_start) / 2;
+        long line_start = long(line) * raster.h_total;
+
+        // nothing sent, so every active pixel is substituted
+        bench.traffic = false;
+        bench.run_for(frame);
+        int end = raster.h_active;
+        for (int column : {0, 1, 2, 3, end / 2, end - 1, end, end + 1, end + 2, end + 3})
+            reset_trial(bench, view, line_start + column, "line FIFO empty");
+
+        // one pixel left out, the reset from one cycle before its position to four after it
+        bench.traffic = true;
+        bench.run_for(frame);
+        Producer& producer = bench.producers[view];
+        for (int column : {0, raster.h_active / 2, raster.h_active - 1}) {
+            producer.omit = long(line - raster.v_active_start) * raster.h_active + column;
+            for (int delay = -1; delay <= 4; delay++) {
+                char what[64];
+                std::snprintf(what, sizeof what, "pixel of column %d missing", column);
+                reset_trial(bench, view, line_start + column + delay, what);
+            }
+        }
+        producer.omit = -1;
+    }
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
 {
     Verilated::commandArgs(argc, argv);
     uint64_t seed = 1;
-    for (int index = 1; index + 1 < argc; index++)
+    std::string only;
+    for (int index = 1; index + 1 < argc; index++) {
         if (std::string(argv[index]) == "--seed")
             seed = std::stoull(argv[index + 1]);
+        if (std::string(argv[index]) == "--only")
+            only = argv[index + 1];
+    }
+    if (!only.empty() && only != "reset-underrun") {
+        std::printf("FAIL output: --only takes reset-underrun, not %s\n", only.c_str());
+        std::printf("misses: 1\n");
+        return 1;
+    }
+    if (!only.empty()) {
+        check.name = pixel_check.name = "output " + only;
+        check.limit = 60;
+        odd_luma = true;
+    }
     rng = Random(seed);
     Bench bench(1 + rng.below(7999), 1 + rng.below(7000));
     uint64_t frame = bench.frame_ps();
@@ -609,6 +695,16 @@ int main(int argc, char** argv)
     bench.run_for(2 * frame + frame / 3);
     check_alone(bench, 0, release, "both released");
     check_join(bench, 1, release, "both released");
+
+    if (only == "reset-underrun") {
+        reset_underrun(bench);
+        std::printf("seed %llu, %.3f ms simulated, %ld pixel checks, %ld pixel failures\n", (unsigned long long)seed,
+                    bench.now / 1e9, pixel_check.checks, pixel_check.failures);
+        check.checks += pixel_check.checks;
+        check.failures += pixel_check.failures;
+        bench.dut->final();
+        return check.finish();
+    }
 
 #ifndef FULL_SIZE
     // stalls, late and missing pixels, pixels beyond the window or outside the area
