@@ -26,7 +26,7 @@ Testbench structure
    * - ``tb/models/camera_port.h``
      - Deserializer port with its own clock, link state and frame log
    * - ``tb/models/spi_master.h``
-     - Register bus master, register-set files and COMMIT
+     - Register bus master, register-set files, COMMIT and raw frames
    * - ``tb/models/twi_slave.h``
      - Two-wire device with one register byte per address
    * - ``tb/models/video_sink.h``
@@ -812,6 +812,23 @@ writes go out in the order they are queued, so an event takes effect when the
 frames queued before it have left the bus. The runner takes the time of every write from the rise of its
 CS_N and bases its expectations on those times.
 
+Two further events drive the bus directly. ``spi_frame`` sends one frame of raw MOSI bits, command and
+address included, at its own SCK period, and it can pulse RESET_N inside the frame while the frame goes
+on. ``register_check`` reads words from an address in one frame and compares each with a value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event line
+     - Meaning
+   * - ``event T spi_frame P N H ... reset_n H ...``
+     - At T us, one frame of the hex groups H, four bits a digit and most significant first, with an SCK
+       period of P ns rounded to whole clk_ctrl cycles. Where ``reset_n`` stands, RESET_N is low for N
+       clk_mem cycles from the falling SCK edge after the bits before it. Without ``reset_n`` N is 0. A frame
+       that opens with a write of DOMAIN_RESET.ctrl counts as a clk_ctrl reset in the expected frames
+   * - ``event T register_check N 0 A V``
+     - At T us, N words from address A read in one frame, each of which must read V (A and V in hex)
+
 Host actions
 ~~~~~~~~~~~~
 
@@ -848,6 +865,10 @@ The runner writes what a host would write around the register sets.
        committed
      - Control chapter, commit and apply: only the board reset returns CAM_CONFIG, LINK_CONTROL.pdb
        and the active set to their reset values
+   * - End of either reset inside a raw frame
+     - No first-cycle write, because the frame goes on. After a board reset the set-up is queued behind
+       the reads that follow the frame
+     - Interface chapter, register bus
 
 Expected frames
 ~~~~~~~~~~~~~~~

@@ -8,7 +8,8 @@
 #include <string>
 #include <vector>
 
-// SPI mode 0, MSB first, stepped once per clk_ctrl cycle; SCK toggles every HALF cycles
+// SPI mode 0, MSB first, stepped once per clk_ctrl cycle; SCK toggles every HALF cycles unless a raw frame
+// gives its own half period
 class SpiMaster {
 public:
     static constexpr int HALF = 3;
@@ -23,11 +24,17 @@ public:
         std::vector<uint32_t> data;
         size_t read_words = 0;
         int abort_after_bits = -1;
+        std::vector<bool> raw;       // MOSI bits of a raw frame, command and address included
+        int half = HALF;
+        int mark_after_bits = -1;
     };
 
     Pins pins;
     std::deque<Transfer> queue;
     std::vector<std::vector<uint32_t>> read_results;
+
+    // set at the falling SCK edge after mark_after_bits bits of a raw frame, cleared by the user
+    bool marked = false;
 
     // frames numbered from 1 in queue order, finished counts the frames whose CS_N has risen
     size_t queued = 0;
@@ -42,6 +49,16 @@ public:
     size_t read(uint16_t address, size_t words)
     {
         queue.push_back({true, address, {}, words});
+        return ++queued;
+    }
+
+    size_t raw_frame(std::vector<bool> bits, int half, int mark_after_bits)
+    {
+        Transfer transfer;
+        transfer.raw = std::move(bits);
+        transfer.half = half;
+        transfer.mark_after_bits = mark_after_bits;
+        queue.push_back(std::move(transfer));
         return ++queued;
     }
 
@@ -84,6 +101,8 @@ public:
 
     bool idle() const { return queue.empty() && !active; }
 
+    bool in_raw_frame() const { return active && !current.raw.empty(); }
+
     // the next frame starts at the next step, without the gap after the last one
     void skip_gap() { gap = 0; }
 
@@ -96,7 +115,7 @@ public:
             start();
             return;
         }
-        if (++divider < HALF)
+        if (++divider < current.half)
             return;
         divider = 0;
         if (!pins.sck) {
@@ -115,6 +134,8 @@ public:
             return;
         }
         pins.sck = false;
+        if (bit_index == current.mark_after_bits)
+            marked = true;
         if (size_t(bit_index) >= bits.size() || bit_index == current.abort_after_bits) {
             pins.cs_n = true;
             active = false;
@@ -155,16 +176,20 @@ private:
         bits.clear();
         received.clear();
         read_word = 0;
-        push(current.read ? 0x03 : 0x02, 8);
-        push(current.address, 16);
         capture_from = -1;
-        if (current.read) {
-            push(0, 8);
-            capture_from = int(bits.size());
-            push(0, int(32 * current.read_words));
+        if (!current.raw.empty()) {
+            bits = current.raw;
         } else {
-            for (uint32_t word : current.data)
-                push(word, 32);
+            push(current.read ? 0x03 : 0x02, 8);
+            push(current.address, 16);
+            if (current.read) {
+                push(0, 8);
+                capture_from = int(bits.size());
+                push(0, int(32 * current.read_words));
+            } else {
+                for (uint32_t word : current.data)
+                    push(word, 32);
+            }
         }
         active = true;
         pins.cs_n = false;

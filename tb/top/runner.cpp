@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <chrono>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -34,6 +35,7 @@ struct Event {
     double length_us = 0;
     std::string registers;
     std::string phase;
+    std::vector<std::string> words;
 };
 
 // scenario file: one "key value..." a line, '#' starts a comment
@@ -118,12 +120,30 @@ Scenario load(const std::string& path)
             ok = bool(fields >> event.at_us >> event.kind >> event.target >> event.length_us);
             if (event.kind == "link_drop" || event.kind == "link_relink")
                 fields >> event.phase;
+            else if (event.kind == "spi_frame" || event.kind == "register_check")
+                for (std::string word; fields >> word;)
+                    event.words.push_back(word);
             else
                 fields >> event.registers;
             // a board reset gives the RESET_N pulse in clk_mem cycles as its target, and its length is the
             // time from the first VSYNC of view 0 after the event to the pulse
             if (event.kind == "board_reset")
                 ok = ok && event.target > 0;
+            auto hex = [](const std::string& word) {
+                return !word.empty() && word.size() <= 8 && word.find_first_not_of("0123456789abcdefABCDEF") ==
+                                                                std::string::npos;
+            };
+            // a raw frame gives its SCK period in ns as its target and the RESET_N pulse in clk_mem cycles as
+            // its length, and the pulse falls where the word reset_n stands among the hex digits
+            if (event.kind == "spi_frame") {
+                long markers = std::count(event.words.begin(), event.words.end(), "reset_n");
+                ok = ok && event.target >= 100 && !event.words.empty() && markers == (event.length_us > 0 ? 1 : 0);
+                for (auto& word : event.words)
+                    ok = ok && (word == "reset_n" || hex(word));
+            }
+            // words from an address, read in one frame, each compared with one value
+            if (event.kind == "register_check")
+                ok = ok && event.target > 0 && event.words.size() == 2 && hex(event.words[0]) && hex(event.words[1]);
             scenario.events.push_back(event);
         } else
             ok = false;
@@ -203,6 +223,7 @@ struct DomainReset {
 struct BoardReset {
     uint64_t after_ps = 0, delay_ps = 0, due_ps = 0;
     uint64_t length_ps = 0;
+    bool in_frame = false;
     uint64_t start_ps = 0, end_ps = 0;
     bool sinks_restarted = false;
     bool set_up = false;
@@ -275,6 +296,7 @@ struct ReadExpect {
     uint32_t mask, value;
     std::string what;
     bool done = false;
+    size_t word = 0;
 };
 
 // the gray and recovery bounds hold for link losses, not for a board reset, after which the host sets up again
@@ -640,15 +662,16 @@ int main(int argc, char** argv)
             top.pll_pixel_locked = 1;
         }
 
-        // board reset: RESET_N low once the bus is idle, so that no frame is cut, and high again after its length
+        // board reset: RESET_N low once the bus is idle, so that no frame is cut, or at the marked bit of a raw
+        // frame, and high again after its length
         for (auto& board : board_resets) {
-            if (!board.due_ps)
+            if (!board.due_ps && !board.in_frame)
                 for (uint64_t vsync : sink0.vsync_ps)
                     if (vsync >= board.after_ps) {
                         board.due_ps = vsync + board.delay_ps;
                         break;
                     }
-            if (!board.start_ps && board.due_ps && now >= board.due_ps && spi.idle()) {
+            if (!board.start_ps && board.due_ps && now >= board.due_ps && (spi.idle() || board.in_frame)) {
                 board.start_ps = now;
                 for (auto* device : sdram)
                     device->expect_controller_reset();
@@ -657,10 +680,16 @@ int main(int argc, char** argv)
                     stops_before_board[view] = sinks[view]->stops;
                     sinks[view]->stop_allowed = true;
                 }
-                bus_quiet_until = now + board.length_ps + 10 * US;
-                std::printf("RESET_N low for %.0f clk_mem cycles (%.0f ns) from %.3f us, %.3f us after a VSYNC of "
-                            "view 0\n", double(board.length_ps) / 8000.0, double(board.length_ps) / 1000.0,
-                            double(now) / 1e6, double(now - board.due_ps + board.delay_ps) / 1e6);
+                if (board.in_frame) {
+                    std::printf("RESET_N low for %.0f clk_mem cycles (%.0f ns) from %.3f us, inside an SPI frame "
+                                "that goes on\n", double(board.length_ps) / 8000.0, double(board.length_ps) / 1000.0,
+                                double(now) / 1e6);
+                } else {
+                    bus_quiet_until = now + board.length_ps + 10 * US;
+                    std::printf("RESET_N low for %.0f clk_mem cycles (%.0f ns) from %.3f us, %.3f us after a VSYNC "
+                                "of view 0\n", double(board.length_ps) / 8000.0, double(board.length_ps) / 1000.0,
+                                double(now) / 1e6, double(now - board.due_ps + board.delay_ps) / 1e6);
+                }
             }
             if (board.start_ps && !board.end_ps) {
                 if (now >= board.start_ps + board.length_ps)
@@ -812,6 +841,56 @@ int main(int argc, char** argv)
                 board.delay_ps = uint64_t(event.length_us * 1e6);
                 board.length_ps = uint64_t(event.target) * 8000;
                 board_resets.push_back(board);
+            } else if (event.kind == "spi_frame") {
+                std::vector<bool> bits;
+                int mark = -1;
+                for (auto& word : event.words) {
+                    if (word == "reset_n") {
+                        mark = int(bits.size());
+                        continue;
+                    }
+                    for (char digit : word) {
+                        unsigned value = unsigned(std::stoul(std::string(1, digit), nullptr, 16));
+                        for (int bit = 3; bit >= 0; bit--)
+                            bits.push_back((value >> bit) & 1u);
+                    }
+                }
+                auto bits_value = [&bits](size_t from, size_t width) {
+                    uint32_t value = 0;
+                    for (size_t bit = from; bit < from + width && bit < bits.size(); bit++)
+                        value = value << 1 | uint32_t(bits[bit]);
+                    return value;
+                };
+                // half SCK periods in clk_ctrl cycles of 20 ns
+                int half = std::max(1, int(std::lround(double(event.target) / 40.0)));
+                size_t sequence = spi.raw_frame(bits, half, mark);
+                std::printf("raw SPI frame of %zu bits queued at %.3f us, SCK period %d ns%s\n", bits.size(),
+                            double(now) / 1e6, 40 * half, mark >= 0 ? ", RESET_N pulsed inside it" : "");
+                if (mark >= 0) {
+                    BoardReset board;
+                    board.in_frame = true;
+                    board.length_ps = uint64_t(event.length_us) * 8000;
+                    board_resets.push_back(board);
+                }
+                // a frame that opens with a write of DOMAIN_RESET.ctrl resets clk_ctrl as that event would
+                if (bits.size() >= 56 && bits_value(0, 8) == 0x02 && bits_value(8, 16) == 0x006 &&
+                    (bits_value(24, 32) & 0x100u)) {
+                    DomainReset reset;
+                    reset.bit = 8;
+                    reset.set_sequence = sequence;
+                    held = 0;
+                    shadow.clear();
+                    resets.push_back(reset);
+                }
+            } else if (event.kind == "register_check") {
+                uint16_t address = uint16_t(std::stoul(event.words[0], nullptr, 16));
+                uint32_t value = uint32_t(std::stoul(event.words[1], nullptr, 16));
+                size_t sequence = spi.read(address, size_t(event.target));
+                for (size_t word = 0; word < size_t(event.target); word++) {
+                    char what[64];
+                    std::snprintf(what, sizeof what, "register check queued at %.0f us", event.at_us);
+                    expects.push_back({sequence, uint16_t(address + word), 0xFFFFFFFFu, value, what, false, word});
+                }
             } else if (event.kind == "commit") {
                 spi.load_register_set(event.registers, 0x001, host_fields);
                 shadow = event.registers;
@@ -838,8 +917,16 @@ int main(int argc, char** argv)
                     for (size_t index = 0; index < board_resets.size(); index++)
                         if (board_resets[index].end_ps && !board_resets[index].set_up)
                             first_cycle_board = index;
-                    if (check.expect(spi.idle(), "the bus was busy when the clk_ctrl reset ended, no first-cycle "
-                                                 "access was made")) {
+                    if (spi.in_raw_frame()) {
+                        // the frame goes on through the reset, and a board reset's set-up follows the reads
+                        // queued behind it
+                        std::printf("clk_ctrl reset ended at %.3f us inside a raw SPI frame, which goes on\n",
+                                    double(now) / 1e6);
+                        if (first_cycle_board != SIZE_MAX)
+                            set_up_again(board_resets[first_cycle_board]);
+                        first_cycle_board = SIZE_MAX;
+                    } else if (check.expect(spi.idle(), "the bus was busy when the clk_ctrl reset ended, no "
+                                                        "first-cycle access was made")) {
                         first_cycle_sequence = spi.write(0x004, {0x5});
                         spi.skip_gap();
                         std::printf("clk_ctrl reset ended at %.3f us, IRQ_ENABLE written with CS_N falling at the "
@@ -851,10 +938,18 @@ int main(int argc, char** argv)
                     if (now >= bus_quiet_until || first_cycle || (first_cycle_sequence && spi.finished + 1 ==
                                                                   first_cycle_sequence))
                         spi.step(top.spi_miso_oe ? top.spi_miso : true);
+                    if (spi.marked) {
+                        spi.marked = false;
+                        for (auto& board : board_resets)
+                            if (board.in_frame && !board.due_ps) {
+                                board.due_ps = now;
+                                break;
+                            }
+                    }
                     if (spi.finished != finished) {
                         for (auto& expect : expects)
                             if (expect.sequence == spi.finished) {
-                                uint32_t value = spi.read_results.back().at(0);
+                                uint32_t value = spi.read_results.back().at(expect.word);
                                 expect.done = true;
                                 check.expect((value & expect.mask) == expect.value,
                                              "%s: register 0x%03x read %08x, expected %08x under mask %08x",
