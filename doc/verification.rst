@@ -1102,6 +1102,19 @@ Scenarios
        and rows 40 m / H along y, so that ground points reach 75 m and the squared length passes
        2^48 (datapath chapter, section Lengths). BLEND_BAND 15 degrees, cameras 2 and 3 without link
      -
+   * - ``reset_ctrl_in_spi_frame``
+     - Seam set, applied before 890 us (STATUS.commit_busy reads 0). At 900 us one frame at 1 MHz
+       writes DOMAIN_RESET.ctrl and goes on with 0x02021800 and 0x12345600, which read as a write of
+       0x123456 to GRAY_COLOR of view 0 if a header is taken after the reset. Then the shadow of view 0
+       (0x200 to 0x21B), DOMAIN_RESET, 0x007 and 0x1800 must read their reset values and CAM_CONFIG
+       what the set wrote. One frame, kept out of ``tb-top``
+     -
+   * - ``reset_board_in_spi_frame``
+     - As ``reset_ctrl_in_spi_frame``, but the frame writes GRAY_COLOR of view 0 and RESET_N is low for
+       10 clk_mem cycles after its 40th bit, in the middle of the data word, before the same two words.
+       The same registers must then read their reset values, CAM_CONFIG included. Two frames, kept out
+       of ``tb-top``
+     -
 
 A DOMAIN_RESET write takes 56 SCK periods (6.7 us), longer than the 2.1 us
 staging copy, so no reset sent over the bus can land inside the copy itself.
@@ -1283,6 +1296,7 @@ root::
     make -f tb/tb.mk BUILD=build/tb tb-plant     # planted faults
     make -f tb/tb.mk BUILD=build/tb tb-top       # top-level scenarios, short configuration
     make -f tb/tb.mk BUILD=build/tb tb-top-port-plant            # faults of the port checks, outside CI
+    make -f tb/tb.mk BUILD=build/tb tb-top-spi-frame-resets      # resets inside an SPI frame
     make -f tb/tb.mk BUILD=build/tb tb-memory-camera-reset-vsync # VSYNC leads after a camera reset
     make -f tb/tb.mk BUILD=build/tb tb-memory-skew tb-memory-polarity-change tb-memory-whole
     make -f tb/tb.mk BUILD=build/tb tb-top-full  # four full-size scenarios, release only
@@ -1672,8 +1686,11 @@ Not yet covered
   first-cycle cases run in the unit tests (``tb-memory-reset``, ``tb-output``
   and ``tb-memory-camera-reset-vsync``), and the top level checks the pixel
   in the first camera cycle and the SPI frame in the first clk_ctrl cycle.
-* An SPI frame cut by the clk_ctrl reset is checked in the register file test
-  only.
+* An SPI frame cut by the clk_ctrl reset and ended by CS_N is checked in the register file test
+  only. A frame that goes on through the reset runs at the top level at 1 MHz, with the reset at one
+  point of the frame (``reset_ctrl_in_spi_frame`` and ``reset_board_in_spi_frame``). Both runs end
+  before the first frame whose cameras began after the register load, so they compare no frame with
+  the model, and a loss of PLL lock inside a frame is not run.
 * Camera resets at the top level come at one phase each. The stepped phases
   run in the memory unit test only.
 * The new raster, alignment and SDRAM re-initialization checks have no

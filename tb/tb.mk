@@ -197,6 +197,12 @@ tb-top: $(addprefix tb-top-,$(tb_top_scenarios))
 $(eval $(call tb_top_run,memory_stall_mid_frame))
 .PHONY: tb-top-memory_stall_mid_frame
 
+# resets inside an SPI frame that goes on, kept apart from tb-top
+tb_spi_reset_scenarios = reset_ctrl_in_spi_frame reset_board_in_spi_frame
+$(foreach scenario,$(tb_spi_reset_scenarios),$(eval $(call tb_top_run,$(scenario))))
+.PHONY: tb-top-spi-frame-resets $(addprefix tb-top-,$(tb_spi_reset_scenarios))
+tb-top-spi-frame-resets: $(addprefix tb-top-,$(tb_spi_reset_scenarios))
+
 # full-size frames of both views, outside CI. Each run keeps its log and prints its summary lines at the
 # end, so that parallel runs do not interleave, and a missing PASS line fails the run.
 TB_FULL_JOBS ?= 4
