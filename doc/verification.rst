@@ -26,7 +26,7 @@ Testbench structure
    * - ``tb/models/camera_port.h``
      - Deserializer port with its own clock, link state and frame log
    * - ``tb/models/spi_master.h``
-     - Register bus master, register-set files and COMMIT
+     - Register bus master, register-set files, COMMIT and raw frames
    * - ``tb/models/twi_slave.h``
      - Two-wire device with one register byte per address
    * - ``tb/models/video_sink.h``
@@ -551,6 +551,15 @@ substituted and are counted as uncertain.
      - Rasters keep their timing, no wrong value shown, no count for the first-cycle pixel, no
        clk_mem output active in reset
      -
+   * - Pixel domain reset in the active area (``--only reset-underrun``)
+     - Each pixel domain reset for 2 us from a position in a middle active line. With nothing sent, so
+       that the line FIFO is empty, the reset comes at columns 0 to 3, the middle column, the last
+       active column and the three after it. With one pixel of column 0, the middle or the last active
+       column left out, it comes from one cycle before that pixel's position to four cycles after it.
+       Sent pixels have an odd luma and the substitute value an even one
+     - ``underrun`` pulses equal to the active pixels that the port sent with the substitute value,
+       both counted from the VSYNC of the frame to the VSYNC of the frame that the raster rejoins
+     -
 
 Checked on every clk_pix cycle of each port: from the first VSYNC of a frame
 the frame start is placed three cycles plus the front porch earlier, every
@@ -856,6 +865,23 @@ writes go out in the order they are queued, so an event takes effect when the
 frames queued before it have left the bus. The runner takes the time of every write from the rise of its
 CS_N and bases its expectations on those times.
 
+Two further events drive the bus directly. ``spi_frame`` sends one frame of raw MOSI bits, command and
+address included, at its own SCK period, and it can pulse RESET_N inside the frame while the frame goes
+on. ``register_check`` reads words from an address in one frame and compares each with a value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event line
+     - Meaning
+   * - ``event T spi_frame P N H ... reset_n H ...``
+     - At T us, one frame of the hex groups H, four bits a digit and most significant first, with an SCK
+       period of P ns rounded to whole clk_ctrl cycles. Where ``reset_n`` stands, RESET_N is low for N
+       clk_mem cycles from the falling SCK edge after the bits before it. Without ``reset_n`` N is 0. A frame
+       that opens with a write of DOMAIN_RESET.ctrl counts as a clk_ctrl reset in the expected frames
+   * - ``event T register_check N 0 A V``
+     - At T us, N words from address A read in one frame, each of which must read V (A and V in hex)
+
 Host actions
 ~~~~~~~~~~~~
 
@@ -892,6 +918,10 @@ The runner writes what a host would write around the register sets.
        committed
      - Control chapter, commit and apply: only the board reset returns CAM_CONFIG, LINK_CONTROL.pdb
        and the active set to their reset values
+   * - End of either reset inside a raw frame
+     - No first-cycle write, because the frame goes on. After a board reset the set-up is queued behind
+       the reads that follow the frame
+     - Interface chapter, register bus
 
 Expected frames
 ~~~~~~~~~~~~~~~
@@ -1125,6 +1155,19 @@ Scenarios
        and rows 40 m / H along y, so that ground points reach 75 m and the squared length passes
        2^48 (datapath chapter, section Lengths). BLEND_BAND 15 degrees, cameras 2 and 3 without link
      -
+   * - ``reset_ctrl_in_spi_frame``
+     - Seam set, applied before 890 us (STATUS.commit_busy reads 0). At 900 us one frame at 1 MHz
+       writes DOMAIN_RESET.ctrl and goes on with 0x02021800 and 0x12345600, which read as a write of
+       0x123456 to GRAY_COLOR of view 0 if a header is taken after the reset. Then the shadow of view 0
+       (0x200 to 0x21B), DOMAIN_RESET, 0x007 and 0x1800 must read their reset values and CAM_CONFIG
+       what the set wrote. One frame, kept out of ``tb-top``
+     -
+   * - ``reset_board_in_spi_frame``
+     - As ``reset_ctrl_in_spi_frame``, but the frame writes GRAY_COLOR of view 0 and RESET_N is low for
+       10 clk_mem cycles after its 40th bit, in the middle of the data word, before the same two words.
+       The same registers must then read their reset values, CAM_CONFIG included. Two frames, kept out
+       of ``tb-top``
+     -
 
 A DOMAIN_RESET write takes 56 SCK periods (6.7 us), longer than the 2.1 us
 staging copy, so no reset sent over the bus can land inside the copy itself.
@@ -1306,6 +1349,7 @@ root::
     make -f tb/tb.mk BUILD=build/tb tb-plant     # planted faults
     make -f tb/tb.mk BUILD=build/tb tb-top       # top-level scenarios, short configuration
     make -f tb/tb.mk BUILD=build/tb tb-top-port-plant            # faults of the port checks, outside CI
+    make -f tb/tb.mk BUILD=build/tb tb-top-spi-frame-resets      # resets inside an SPI frame
     make -f tb/tb.mk BUILD=build/tb tb-memory-camera-reset-vsync # VSYNC leads after a camera reset
     make -f tb/tb.mk BUILD=build/tb tb-memory-skew tb-memory-polarity-change tb-memory-whole
     make -f tb/tb.mk BUILD=build/tb tb-memory-fresh  # three freshness scenarios, eight seeds each
@@ -1316,6 +1360,7 @@ The register file and output timing tests have their own fragment::
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control              # two seeds
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control-reset-snapshot  # resets after a cause, random power-up
     make -f tb/unit/control_output.mk BUILD=build/tb tb-output               # short build two seeds, full size one
+    make -f tb/unit/control_output.mk BUILD=build/tb tb-output-reset-underrun  # short build two seeds
     make -f tb/unit/control_output.mk BUILD=build/tb tb-control-output-plant # planted faults
 
 The geometry unit test is a script, run from the repository root::
@@ -1326,7 +1371,7 @@ Its 60 runs take about a minute and a half after the two Verilator builds.
 
 The control test reads ``doc/registers.csv`` from the repository root, so these
 targets run from there. ``tb-control`` takes about 40 seconds a seed,
-``tb-output`` under a minute in all.
+``tb-output`` under a minute in all and ``tb-output-reset-underrun`` about 5 seconds a seed.
 
 CI runs ``tb-cache``, ``tb-memory``, ``tb-plant`` and ``tb-top``. The unit
 tests take about a minute to build and seconds to run each. The top-level
@@ -1695,8 +1740,11 @@ Not yet covered
   first-cycle cases run in the unit tests (``tb-memory-reset``, ``tb-output``
   and ``tb-memory-camera-reset-vsync``), and the top level checks the pixel
   in the first camera cycle and the SPI frame in the first clk_ctrl cycle.
-* An SPI frame cut by the clk_ctrl reset is checked in the register file test
-  only.
+* An SPI frame cut by the clk_ctrl reset and ended by CS_N is checked in the register file test
+  only. A frame that goes on through the reset runs at the top level at 1 MHz, with the reset at one
+  point of the frame (``reset_ctrl_in_spi_frame`` and ``reset_board_in_spi_frame``). Both runs end
+  before the first frame whose cameras began after the register load, so they compare no frame with
+  the model, and a loss of PLL lock inside a frame is not run.
 * Camera resets at the top level come at one phase each. The stepped phases
   run in the memory unit test only.
 * The new raster, alignment and SDRAM re-initialization checks have no
