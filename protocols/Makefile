@@ -10,7 +10,8 @@ MODELS = frame_rotation tile_cache capture_handshake
 
 # planted bugs, each an edit of one model and the report that must follow
 SELFTESTS = release_before_drain relock_releases_lock grant_ignores_release \
-            fresh_limit_nominal fresh_limit_late read_start_ignores_failure \
+            fresh_limit_nominal fresh_limit_late period_kept_at_link_loss \
+            age_kept_at_link_loss read_start_ignores_failure \
             replace_pinned_way flush_with_queued_samples present_on_first_word \
             miss_request_dropped pin_skips_issue_group pin_when_empty \
             toggles_cleared low_phase_once short_low_phase
@@ -28,12 +29,20 @@ grant_ignores_release.edit = s/GRANT_WAITS_FOR_RELEASE: true/GRANT_WAITS_FOR_REL
 grant_ignores_release.expect = no free buffer at frame start
 
 fresh_limit_nominal.model = frame_rotation
-fresh_limit_nominal.edit = s/FRESH_LIMIT: PERIOD_MAX;/FRESH_LIMIT: PERIOD_NOMINAL;/
+fresh_limit_nominal.edit = s/return PERIOD_MAX;/return PERIOD_NOMINAL;/;s/return monitor.measured + GUARD_TICKS;/return PERIOD_NOMINAL;/
 fresh_limit_nominal.expect = healthy camera marked dropped
 
 fresh_limit_late.model = frame_rotation
-fresh_limit_late.edit = s/FRESH_LIMIT: PERIOD_MAX;/FRESH_LIMIT: PERIOD_MAX + 1;/
+fresh_limit_late.edit = s/return monitor.measured + GUARD_TICKS;/return PERIOD_MAX;/
 fresh_limit_late.expect = shown frame ended too long ago
+
+period_kept_at_link_loss.model = frame_rotation
+period_kept_at_link_loss.edit = s/MEASURE_PER_LINK: true/MEASURE_PER_LINK: false/
+period_kept_at_link_loss.expect = healthy camera marked dropped|shown frame ended too long ago
+
+age_kept_at_link_loss.model = frame_rotation
+age_kept_at_link_loss.edit = s/AGE_SATURATES_WHILE_DOWN: true/AGE_SATURATES_WHILE_DOWN: false/
+age_kept_at_link_loss.expect = shown frame ended too long ago
 
 read_start_ignores_failure.model = frame_rotation
 read_start_ignores_failure.edit = s/       | rotation.state\[rotation.locked\] = FAILED)/)/

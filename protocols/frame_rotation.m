@@ -6,21 +6,27 @@ const
   PERIOD_NOMINAL: 3;
   PERIOD_MAX: 4;
   OUTPUT_PERIOD: 3;
-  FRESH_LIMIT: PERIOD_MAX;
+  -- the design's guard is a few cycles of crossing and rounding, far below a
+  -- tick, and here every frame ends exactly one tick after its vsync
+  GUARD_TICKS: 0;
+  STALE_AGE: PERIOD_MAX + 1;
   RANK_CAP: 2;
   CAMERA_QUEUE: 3;
   RELEASE_AFTER_DRAIN: true;
   RELOCK_KEEPS_BUFFER: true;
   GRANT_WAITS_FOR_RELEASE: true;
+  MEASURE_PER_LINK: true;
+  AGE_SATURATES_WHILE_DOWN: true;
 
 type
   buffer_id: 0..BUFFERS-1;
   view_id: 0..VIEWS-1;
-  tick_age: 0..FRESH_LIMIT+1;
+  tick_age: 0..STALE_AGE;
+  camera_period: PERIOD_MIN..PERIOD_MAX;
   frame_rank: 0..RANK_CAP;
 
   buffer_state: enum { FREE, WRITING, COMPLETE, WRITTEN, FAILED };
-  capture_state: enum { LINK_DOWN, SEARCH, ACTIVE_LINES, BLANKING };
+  capture_state: enum { LINK_DOWN, ACTIVE_LINES, BLANKING };
   writer_state: enum { WRITER_IDLE, WAIT_GRANT, WRITE_LINES };
   view_state: enum { READING, DRAINING, WAITING };
 
@@ -42,6 +48,10 @@ var
   capture: record
     state: capture_state;
     phase: 0..PERIOD_MAX;
+    period: camera_period;
+  end;
+  monitor: record
+    measured: camera_period;
   end;
   writer: record
     state: writer_state;
@@ -89,7 +99,7 @@ var
     rank: array[buffer_id] of frame_rank;
     shown_rank: array[view_id] of frame_rank;
     newest_failed: boolean;
-    clean: boolean;
+    unbroken: array[buffer_id] of boolean;
     healthy: boolean;
     invalid_count: 0..1;
   end;
@@ -114,7 +124,7 @@ begin
        & writer.state != WAIT_GRANT
        & isundefined(writer.last_stripe)
        & !(capture.state = ACTIVE_LINES & capture.phase = ACTIVE_TICKS)
-       & !(capture.state = BLANKING & capture.phase = PERIOD_MAX)
+       & !(capture.state = BLANKING & capture.phase = capture.period)
        & isundefined(rotation.releasing)
        & !rotation.grant_wait
        & forall v: view_id do
@@ -147,11 +157,20 @@ begin
   view_mail[v].kind := kind;
 end;
 
+procedure break_run();
+begin
+  for b: buffer_id do
+    if !isundefined(ghost.unbroken[b]) then
+      ghost.unbroken[b] := false;
+    end;
+  end;
+  ghost.healthy := false;
+end;
+
 procedure count_invalid_frame();
 begin
   ghost.invalid_count := 1 - ghost.invalid_count;
-  ghost.clean := false;
-  ghost.healthy := false;
+  break_run();
 end;
 
 procedure free_buffer(b: buffer_id);
@@ -159,6 +178,7 @@ begin
   rotation.state[b] := FREE;
   undefine ghost.full[b];
   undefine ghost.rank[b];
+  undefine ghost.unbroken[b];
 end;
 
 procedure copy_buffer(var target: buffer_id; var source: buffer_id);
@@ -172,10 +192,25 @@ end;
 
 function age_up(a: tick_age): tick_age;
 begin
-  if a = FRESH_LIMIT + 1 then
+  if a = STALE_AGE then
     return a;
   end;
   return a + 1;
+end;
+
+function link_up(): boolean;
+begin
+  return capture.state != LINK_DOWN;
+end;
+
+-- the first period is measured at the second vsync after link up, and until
+-- then the top of the link window stands in for it
+function fresh_limit(): tick_age;
+begin
+  if isundefined(monitor.measured) then
+    return PERIOD_MAX;
+  end;
+  return monitor.measured + GUARD_TICKS;
 end;
 
 -- rotation handlers
@@ -228,7 +263,11 @@ begin
   rotation.state[b] := COMPLETE;
   copy_buffer(previous, rotation.newest);
   rotation.newest := b;
-  rotation.newest_age := 0;
+  if link_up() | !AGE_SATURATES_WHILE_DOWN then
+    rotation.newest_age := 0;
+  else
+    rotation.newest_age := STALE_AGE;
+  end;
 
   if !isundefined(previous)
    & !same(previous, rotation.locked)
@@ -269,7 +308,8 @@ begin
     error "last stripe for a buffer that is not complete";
   end;
   rotation.state[b] := WRITTEN;
-  ghost.healthy := ghost.clean;
+  ghost.healthy := ghost.unbroken[b];
+  undefine ghost.unbroken[b];
 end;
 
 procedure stripe_late(b: buffer_id);
@@ -278,6 +318,7 @@ begin
     error "late stripe for a buffer that is not complete";
   end;
   rotation.invalid_count := 1 - rotation.invalid_count;
+  undefine ghost.unbroken[b];
   if same(b, rotation.newest) then
     undefine rotation.newest;
     undefine rotation.newest_age;
@@ -309,12 +350,19 @@ begin
   if isundefined(rotation.locked) then
     rotation.show := false;
   else
-    rotation.show := rotation.newest_age <= FRESH_LIMIT
-                   & capture.state != LINK_DOWN;
+    rotation.show := link_up() & rotation.newest_age <= fresh_limit();
     cover "lock waits for the last stripe" rotation.state[rotation.locked] = COMPLETE;
     cover "same frame locked twice" same(previous, rotation.locked);
-    cover "frame shown at the freshness limit"
-      rotation.show & rotation.newest_age = FRESH_LIMIT;
+    cover "frame shown at its measured period"
+      rotation.show & !isundefined(monitor.measured)
+      & rotation.newest_age = monitor.measured;
+    cover "frame shown before the first measurement"
+      rotation.show & isundefined(monitor.measured);
+    cover "frame older than its period dropped with the link up"
+      link_up() & !isundefined(monitor.measured)
+      & rotation.newest_age > monitor.measured & rotation.newest_age < STALE_AGE;
+    cover "frame from before a link loss held back"
+      link_up() & isundefined(monitor.measured) & !rotation.show;
   end;
 
   -- newest complete at this instant
@@ -329,9 +377,10 @@ begin
 
   -- freshness
   if rotation.show then
-    assert rotation.newest_age <= PERIOD_MAX "shown frame ended too long ago";
+    assert rotation.newest_age <= capture.period + GUARD_TICKS
+      "shown frame ended too long ago";
   end;
-  if ghost.healthy & capture.state != LINK_DOWN then
+  if ghost.healthy & link_up() then
     assert rotation.show "healthy camera marked dropped";
   end;
 
@@ -373,6 +422,8 @@ startstate "reset"
 begin
   capture.state := LINK_DOWN;
   undefine capture.phase;
+  undefine capture.period;
+  undefine monitor.measured;
   writer.state := WRITER_IDLE;
   undefine writer.buffer;
   undefine writer.last_stripe;
@@ -414,7 +465,7 @@ begin
   undefine ghost.rank;
   undefine ghost.shown_rank;
   ghost.newest_failed := false;
-  ghost.clean := false;
+  undefine ghost.unbroken;
   ghost.healthy := false;
   ghost.invalid_count := 0;
 end;
@@ -445,17 +496,23 @@ end;
 
 -- camera capture and link monitor
 
-rule "vsync"
-  (capture.state = SEARCH
-   | capture.state = BLANKING & capture.phase >= PERIOD_MIN)
-  & writer.state = WRITER_IDLE
-==>
+procedure open_frame();
 begin
   capture.state := ACTIVE_LINES;
   capture.phase := 0;
   writer.state := WAIT_GRANT;
-  ghost.clean := true;
   push_camera(FRAME_START);
+end;
+
+-- the period is fixed while the link is up, so the window check of the link
+-- monitor never fires, and a camera that stops sending is a link drop
+rule "vsync"
+  capture.state = BLANKING & capture.phase = capture.period
+  & writer.state = WRITER_IDLE
+==>
+begin
+  monitor.measured := capture.phase;
+  open_frame();
 end;
 
 rule "last line"
@@ -483,13 +540,21 @@ begin
 end;
 
 rule "link drop"
-  capture.state != LINK_DOWN
+  link_up()
 ==>
 begin
   capture.state := LINK_DOWN;
   undefine capture.phase;
-  ghost.clean := false;
-  ghost.healthy := false;
+  undefine capture.period;
+  if MEASURE_PER_LINK then
+    undefine monitor.measured;
+  end;
+  -- a frame from before the loss is never shown again, because the window top
+  -- that stands in for the first period would let it pass
+  if AGE_SATURATES_WHILE_DOWN & !isundefined(rotation.newest_age) then
+    rotation.newest_age := STALE_AGE;
+  end;
+  break_run();
   if writer.state = WRITE_LINES then
     writer.state := WRITER_IDLE;
     count_invalid_frame();
@@ -498,11 +563,16 @@ begin
   end;
 end;
 
-rule "link up"
-  capture.state = LINK_DOWN
-==>
-begin
-  capture.state := SEARCH;
+-- the link returns at the first vsync after a loss, which may come at any
+-- moment, and the camera may return with another period
+ruleset period: camera_period do
+  rule "link up"
+    capture.state = LINK_DOWN & writer.state = WRITER_IDLE
+  ==>
+  begin
+    capture.period := period;
+    open_frame();
+  end;
 end;
 
 -- tile writer
@@ -518,6 +588,7 @@ begin
   ghost.full[writer.buffer] := false;
   if capture.state = ACTIVE_LINES then
     writer.state := WRITE_LINES;
+    ghost.unbroken[writer.buffer] := true;
   else
     writer.state := WRITER_IDLE;
     count_invalid_frame();
