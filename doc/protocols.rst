@@ -19,7 +19,8 @@ Frame rotation
 
 Each camera owns three frame buffers in SDRAM (slots 0 to 2). Frame
 rotation keeps the state of each buffer, one lock register per camera that
-both views read, and the end time of the newest complete frame.
+both views read, and the age of the newest complete frame. The link monitor
+gives it the link state and the camera's measured period.
 
 .. list-table:: Buffer states
    :header-rows: 1
@@ -134,11 +135,17 @@ read start as soon as it has drained and the locked frame is written (or
 failed), so both views read the same frame of every camera.
 
 A camera is shown for an output frame when the lock names a frame, the link
-monitor reports the link up at the boundary, the frame's end time lies
-within the freshness limit before the boundary, and its last stripe was
-written. The freshness limit is the nominal camera period plus the
-specified drift plus a guard of a few cycles. Otherwise the view gets read
-start with the camera marked dropped.
+monitor reports the link up at the boundary, the frame ended no more than
+the freshness limit before the boundary, and its last stripe was written.
+Otherwise the view gets read start with the camera marked dropped. The
+freshness limit is the camera's measured period plus a guard of a few
+cycles. The measured period is the last VSYNC-to-VSYNC interval that the
+link monitor judged since the link came up (CAM_PERIOD). The link comes up
+at a VSYNC, so the first period is known at the second VSYNC, and until
+then the top of the link window is the limit. A camera of whole lines at a
+drifting clock keeps its period while the link is up, and consecutive
+periods differ by far less than the guard, so the measured period equals
+the time from the end of the newest frame to the end of the next one.
 
 Ownership rules
 ~~~~~~~~~~~~~~~
@@ -201,13 +208,22 @@ FR-8
    stripe is ever lost.
 
 FR-9
-   A link loss after the last line does not invalidate the complete frame.
-   The link test at the boundary still marks the camera dropped while the
-   link is down.
+   A link loss after the last line does not invalidate the complete frame,
+   which can still be locked, but it is never shown again. The age of the
+   newest frame saturates when the link goes down and stays saturated while
+   it is down, because the window top that stands in for the first period
+   of the new link would let the frame pass even when it ended more than
+   the camera's period before the boundary (a camera that returns at
+   another phase).
 
 FR-10
    A VSYNC may arrive while the last stripe of the previous frame is still
    being written. The tile writer then holds two buffers.
+
+FR-11
+   A period measured before a link loss is never used after the link
+   returns. With the period of the previous link, a camera that returns
+   with a longer period is marked dropped while its first frame is fresh.
 
 Tile cache
 ----------
@@ -412,14 +428,20 @@ requests collide.
      - 3 ticks
      - 33.3 ms
    * - camera frame
-     - 2 to 4 ticks, nominal 3
-     - 33.3 ms with drift
+     - 2, 3 or 4 ticks, fixed while the link is up
+     - any period in the link window, steady while the link is up
    * - VSYNC to last line
      - 1 tick
      - 800 lines
+   * - measured period
+     - the last VSYNC interval of the link, unknown until its second VSYNC
+     - the same (CAM_PERIOD)
    * - freshness limit
-     - 4 ticks
-     - nominal plus drift plus guard
+     - measured period plus guard, 4 ticks until measured
+     - measured period plus guard, window top until measured
+   * - guard
+     - 0 ticks
+     - ``GUARD_CYCLES``
    * - camera event FIFO
      - 3
      - 3 or more
@@ -431,11 +453,17 @@ delays in every order against the first camera's events.
 
 Time is abstracted into ticks of a third of an output frame. Every message
 is delivered before the next tick, because crossings, the last stripe and
-the cache drain take microseconds against a frame. The camera period varies
-from frame to frame between two and four ticks, far more than the real
-drift, so output frames with no new camera frame and with two new camera
-frames are both reached. After a relink the first VSYNC may come at any
-moment, so a short first frame is reached too.
+the cache drain take microseconds against a frame. The camera period is
+chosen from two, three and four ticks when the link comes up and stays
+fixed until the link is lost. A period of four ticks gives output frames
+with no new camera frame and a period of two ticks output frames with two.
+The link is up from the first VSYNC after a loss, which may come at any
+moment, so a camera can return at another phase and with another period.
+The guard is zero ticks. In the design it covers a few cycles of crossing
+delay and measurement rounding, far below a tick, and in the model every
+frame ends exactly one tick after its VSYNC, so the time between two frame
+ends equals the measured period. A guard of one tick would pass a frame a
+third of a period older than its period.
 
 .. list-table:: Tile cache model
    :header-rows: 1
@@ -546,7 +574,7 @@ that is never reached also fail a run. Every cover was reached.
      - a view never shows an older frame after a newer one
      - order
    * - frame rotation
-     - a shown frame ended within the longest camera period before the boundary, and a camera with unbroken valid frames is always shown
+     - a shown frame ended within its camera's period plus the guard before the boundary, and a camera with unbroken valid frames is always shown
      - freshness
    * - frame rotation
      - a frame start finds a buffer, every invalid frame is counted once
@@ -579,6 +607,11 @@ that is never reached also fail a run. Every cover was reached.
      - both sides run within 64 camera cycles after the last reset has ended
      - progress
 
+A camera has unbroken valid frames when its last written frame was written
+on time and, from that frame's VSYNC on, no frame was made invalid and the
+link stayed up. The period in the freshness property is the one that the
+camera sends, not the measured one.
+
 The tile cache has no liveness property. Each channel starts its head
 request within one cycle and a refill is delivered in a fixed number of
 cycles, so while no sample leaves, every table that can change does so a
@@ -594,10 +627,15 @@ counter because the data check only compares with the current frame.
 Results
 ~~~~~~~
 
-Run on 2026-12-20 with ``make model`` at the top of the checkout, on the
-15-core machine, with rumur v2025.02.02 and 15 threads, while other jobs
-shared the machine. The whole run, compilation and the ten self-test models
-included, took 3 min 38 s.
+Every run below used rumur v2025.02.02 on the 15-core machine while other
+jobs shared it. The frame rotation row was run on 2026-12-22 at 5ba554b with
+the model's own rule and four threads
+(``make -C protocols check-frame_rotation`` with ``--threads 4`` added to
+``RUMUR_FLAGS``). It found no error and hit every cover, among them a frame
+shown at its measured period, a frame shown before the first measurement, a
+frame older than its period dropped with the link up, and a frame from
+before a link loss held back. The tile cache row comes from ``make model``
+at the top of the checkout on 2026-12-20 with 15 threads.
 
 .. list-table::
    :header-rows: 1
@@ -607,9 +645,9 @@ included, took 3 min 38 s.
      - Rules fired
      - Time
    * - frame rotation
-     - 2,228,298
-     - 8,846,736
-     - 22 s
+     - 3,824,290
+     - 14,879,672
+     - 37 s
    * - tile cache
      - 2,412,674
      - 8,311,587
@@ -624,8 +662,9 @@ that growth ``make model`` allows each model 1,800 s. Other runs of the
 tile cache without stamps took 39 s to 115 s as the load changed. Its first
 version, with a start delay of up to two cycles, a liveness property and a
 progress counter, had explored more than 15 million states after 285 s and
-was cut down to the size above. The frame
-rotation model spends most of its time on the two liveness properties.
+was cut down to the size above. The frame rotation model spends most of
+its time on the two liveness properties. Without them the same states are
+explored in 9 s.
 
 The capture handshake model was run alone with ``make model``'s rule
 (``check-capture_handshake``) on four threads while other jobs shared the
@@ -644,7 +683,22 @@ the size of the drift, the stripes before the last one (a missed deadline
 during the frame is an abandon), the boundary lead in vertical blanking,
 register apply, the switch of the boundary source at a pixel domain reset,
 and the bounds of two frames for a dropped camera to turn gray and to
-recover. Its freshness check uses the end time that frame rotation records.
+recover. Its freshness check uses the age that frame rotation keeps.
+
+The link monitor is reduced to the measured period. Its window check never
+fires because the period is fixed while the link is up, and a camera that
+stops sending is a link loss at any moment up to its next VSYNC. In the
+design the time-out comes at the window top, when the newest frame is still
+younger than the shortest period, because its active lines take most of the
+frame. The untimed VSYNC is left out. An interval that starts at one is not
+measured, so the design learns the first period one VSYNC later, with the
+window top as the limit until then. In the model a frame of the current
+link is at most three ticks old before the first measurement, so a limit of
+three ticks in place of the window top also passes (two ticks fail). The
+model therefore shows that the limit before the first measurement must be
+at least the longest period less the active lines, not that it must be the
+window top. Jitter between a VSYNC and the end of its frame is left out,
+and the guard that covers it in the design is not checked.
 
 The tile cache model leaves out two quadrants and every set but one, the
 set index, ways beyond two, the replacement policy (any unpinned way may be
@@ -678,10 +732,13 @@ Self-test
 ``make selftest`` plants one fault at a time into a copy of a model and
 fails unless rumur reports the expected violation. Each copy is checked
 with one thread, so its counterexample is the shortest, unless the fault
-names its own count. The first ten were caught in the 2026-12-20 run, and
-the two stamp faults with the tile cache model with stamps. One thread
-had not reached the deadlock of ``pin_when_empty`` after 8.3 million states
-and 1,358 s, so that fault is checked with two threads.
+names its own count. The eight frame rotation faults were caught on
+2026-12-22 at 5ba554b (``make -C protocols -j4`` with their ``selftest-``
+rules), in 1 s to 3 s each and 51 s for ``read_start_ignores_failure``. The
+four tile cache faults without stamps were caught in the 2026-12-20 run of
+``make model``, and the two stamp faults with the tile cache model with
+stamps. One thread had not reached the deadlock of ``pin_when_empty`` after
+8.3 million states and 1,358 s, so that fault is checked with two threads.
 
 .. list-table::
    :header-rows: 1
@@ -698,10 +755,18 @@ and 1,358 s, so that fault is checked with two threads.
    * - grant_ignores_release: no wait for the draining lock
      - frame rotation
      - no free buffer at frame start
-   * - fresh_limit_nominal: freshness limit of the nominal period
+   * - fresh_limit_nominal: freshness limit fixed at the nominal period
      - frame rotation
      - healthy camera marked dropped
-   * - fresh_limit_late: freshness limit beyond the longest period
+   * - fresh_limit_late: freshness limit fixed at the longest period
+     - frame rotation
+     - shown frame ended too long ago
+   * - period_kept_at_link_loss: the period measured before a link loss is
+       used after the link returns (FR-11)
+     - frame rotation
+     - healthy camera marked dropped
+   * - age_kept_at_link_loss: the age of the newest frame runs on while the
+       link is down (FR-9)
      - frame rotation
      - shown frame ended too long ago
    * - read_start_ignores_failure: reads wait for a failed frame
