@@ -168,10 +168,11 @@ clk_mem      SDRAM controllers, arbiter, frame rotation, geometry, caches and li
              set is kept. A pending commit stays pending with busy set until clk_mem
              leaves reset.
 clk_ctrl     The SPI slave, shadow registers and two-wire masters return to reset.
-             SPI transfers are ignored while it lasts. A commit copy in progress is
-             abandoned and the active set is left untouched. CAM_CONFIG and
-             LINK_CONTROL.pdb keep their values, so capture and the links run on,
-             and the other domains run on with their active settings.
+             SPI transfers are ignored while it lasts and until CS_N next rises.
+             A commit copy in progress is abandoned and the active set is left
+             untouched. CAM_CONFIG and LINK_CONTROL.pdb keep their values, so
+             capture and the links run on, and the other domains run on with their
+             active settings.
 clk_pix0     Raster 0 stops and video port 0 drives blanking (DE low, syncs
              inactive) while vid0_clk keeps running. Line FIFO 0 is emptied and its
              write side accepts nothing. The frame boundary is taken from raster 1.

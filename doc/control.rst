@@ -59,7 +59,9 @@ SCK, CS_N and MOSI pass through two-flop synchronizers. A rising SCK edge is see
 two to three clk_ctrl cycles after it happens, and MOSI is taken at that point
 from its own synchronizer, so MOSI needs only the usual half period of setup.
 While CS_N is high the slave returns to the start of a frame, and a partial word
-is dropped.
+is dropped. A reset leaves the slave ignoring the bus instead, so it takes a
+header only after CS_N has been high and never decodes the rest of a frame that
+the reset cut.
 
 In a read frame the slave fetches the first word when the 24th header bit has
 arrived and every following word when the previous one starts to shift out, so

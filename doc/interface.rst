@@ -39,6 +39,13 @@ high impedance while CS_N is high. CS_N stays high at least 50 ns between frames
 and a write to one is ignored. A frame cut short by CS_N rising discards the
 partial word.
 
+A clk_ctrl reset (DOMAIN_RESET.ctrl, RESET_N or a loss of PLL lock) ends the
+frame in progress. The words of that frame already taken act as usual,
+including a write to DOMAIN_RESET itself, and every bit that follows the reset
+is ignored until CS_N rises. MISO is high impedance while the reset lasts and
+low for the rest of the frame. The next header is taken after CS_N has been high, so a
+frame that starts while the reset lasts is ignored as a whole.
+
 Apply rules
 -----------
 

@@ -64,8 +64,10 @@ module svm_spi_slave (
     if (bus_read_valid)
       read_buffer <= bus_read_data;
 
+    // a reset ends in IGNORE, so the rest of a frame that it cut is dropped and the next
+    // header is taken only after CS_N has been high
     if (reset || cs_n) begin
-      state <= HEADER;
+      state <= reset ? IGNORE : HEADER;
       bit_count <= '0;
       transmit <= '0;
       spi_miso <= 1'b0;
