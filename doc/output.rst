@@ -216,7 +216,9 @@ Domain       Effect on the output unit
 ============ ===========================================================================
 clk_pix n    Raster n stops and its port sends blanking. The ring of view n is emptied
              after the reset, and its FIFO stays closed until then. The other raster runs
-             on and provides the boundary. Raster n rejoins by the start rule.
+             on and provides the boundary. Raster n rejoins by the start rule. An
+             underrun is counted as the port takes the substitute, so a pixel that the
+             reset keeps off the port is not counted.
 clk_mem      The FIFO write sides, position trackers, the boundary pulse and the underrun
              pulses stop. The rasters keep their timing. Slots already written are shown
              at their time and the rest are substituted. The underruns of the reset time

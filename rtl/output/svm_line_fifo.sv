@@ -155,6 +155,11 @@ module svm_line_fifo #(
                 ? COLUMN_BITS'(pixel_1.x - svm_pkg::position_t'(SEGMENT)) : COLUMN_BITS'(pixel_1.x);
   end
 
+  // room left in the window after whole lines ahead, as a constant table
+  function automatic logic signed [GAP_BITS-1:0] room(input int lines);
+    return GAP_BITS'(LIMIT - lines * H_ACTIVE);
+  endfunction
+
   // stage 3: distances wrapped over the frame, segment of the pixel
   logic                          valid_3;
   logic                          open_3;
@@ -164,7 +169,7 @@ module svm_line_fifo #(
   logic [LINE_BITS+1:0]          lines_ahead_3;
   logic [LINE_BITS+1:0]          rows_ahead_3;
   logic signed [COLUMN_BITS+1:0] column_gap_3;
-  logic signed [GAP_BITS-1:0]    x_gap_3;
+  logic [AHEAD_LINES:0]          room_left_3;
   logic [SEGMENT_BITS-1:0]       segment_3;
   logic [COLUMN_BITS-1:0]        offset_3;
   logic [SEGMENT_BITS+1:0]       segment_sum;
@@ -180,7 +185,8 @@ module svm_line_fifo #(
     lines_ahead_3 <= (line_gap_2 < 0) ? (LINE_BITS+2)'(line_gap_2 + (LINE_BITS+2)'(V_TOTAL)) : line_gap_2;
     rows_ahead_3 <= (row_gap_2 < 0) ? (LINE_BITS+2)'(row_gap_2 + (LINE_BITS+2)'(V_ACTIVE)) : row_gap_2;
     column_gap_3 <= column_gap_2;
-    x_gap_3 <= x_gap_2;
+    for (int lines = 0; lines <= AHEAD_LINES; lines++)
+      room_left_3[lines] <= x_gap_2 < room(lines);
     if (segment_sum >= (SEGMENT_BITS+2)'(2 * SEGMENTS))
       segment_3 <= SEGMENT_BITS'(segment_sum - (SEGMENT_BITS+2)'(2 * SEGMENTS));
     else if (segment_sum >= (SEGMENT_BITS+2)'(SEGMENTS))
@@ -189,11 +195,6 @@ module svm_line_fifo #(
       segment_3 <= SEGMENT_BITS'(segment_sum);
     offset_3 <= offset_2;
   end
-
-  // room left in the window after whole lines ahead, as a constant table
-  function automatic logic signed [GAP_BITS-1:0] room(input int lines);
-    return GAP_BITS'(LIMIT - lines * H_ACTIVE);
-  endfunction
 
   function automatic logic [ADDRESS_BITS-1:0] segment_base(input logic [SEGMENT_BITS-1:0] index);
     logic [ADDRESS_BITS-1:0] base;
@@ -223,7 +224,7 @@ module svm_line_fifo #(
                  (lines_ahead_3 >= (LINE_BITS+2)'(2) && lines_ahead_3 < (LINE_BITS+2)'(V_TOTAL / 2));
     in_window_4 <= 1'b0;
     for (int lines = 0; lines <= AHEAD_LINES; lines++)
-      if (inside_3 && rows_ahead_3 == (LINE_BITS+2)'(lines) && x_gap_3 < room(lines))
+      if (inside_3 && rows_ahead_3 == (LINE_BITS+2)'(lines) && room_left_3[lines])
         in_window_4 <= 1'b1;
     address_4 <= segment_base(segment_3) + ADDRESS_BITS'(offset_3);
   end
@@ -346,13 +347,20 @@ module svm_line_fifo #(
       fetch_data <= {substitute[23:16], odd_column ? substitute[7:0] : substitute[15:8]};
   end
 
+  // a substitute is counted as the port takes it, so a pixel that a reset keeps off the
+  // port is not counted. The flag starts low for the same reason as fetched.
+  logic substituted = 1'b0;
+
+  always_ff @(posedge clk_pix)
+    substituted <= missing && !reset_pix;
+
   // underruns cross as a Gray count. The count is never reset, because a jump back to zero
   // would read as a burst of underruns in clk_mem.
   logic [3:0] missing_count = '0;
   logic [3:0] missing_gray = '0;
 
   always_ff @(posedge clk_pix) begin
-    if (missing)
+    if (substituted && !reset_pix)
       missing_count <= missing_count + 4'd1;
     missing_gray <= missing_count ^ (missing_count >> 1);
   end
