@@ -422,7 +422,8 @@ the case while the link is up (a simulation assertion checks this).
 
 The interval that starts at an untimed VSYNC (a new ``vsync_low`` or a VSYNC
 held over the capture handshake) is not judged, its time-out is twice the
-longest period, and it does not update CAM_PERIOD. The capture unit sends the
+longest period, and it updates neither CAM_PERIOD nor the period that frame
+rotation judges freshness by. The capture unit sends the
 untimed flag one cycle after the VSYNC event. CAM_PERIOD holds the last
 judged interval between two VSYNCs seen with the clock active, in clk_mem
 cycles.
@@ -458,11 +459,24 @@ executes in order, so a later read of the same block returns the new data.
 At ``frame_boundary`` the unit locks, for every camera, the newest complete
 frame (or keeps its previous lock when there is none) and decides
 ``camera_shown``. A camera is shown when the link is up and the newest frame
-ended no more than
-``FRAME_PERIOD_NOMINAL + FRAME_PERIOD_NOMINAL * DRIFT_PPM / 10^6 + GUARD_CYCLES``
-cycles before the boundary. The age is measured by a saturating counter from
-the cycle the frame became complete. A camera that is not shown gets one
-``camera_dropped_event`` pulse.
+ended no more than the camera's own period plus ``GUARD_CYCLES`` cycles before
+the boundary. The period is the last interval that the link monitor judged
+inside its window since the link came up, and the top of the window (4,169,705
+cycles at full size) until one has been judged. The age is measured by a
+saturating counter from the cycle the frame became complete, and the guard
+covers the variation of the crossing delay from the camera's last line to
+that cycle. A camera that is not shown gets one ``camera_dropped_event``
+pulse.
+
+A camera of steady format sends frames of equal length, so the end of the
+next frame follows the end of the newest one by the measured period. A
+boundary that finds the newest frame older than the period plus the guard
+therefore means that the next frame was invalid or never came, and the
+camera is dropped. Until a period has been judged after the link comes up, a
+shown frame is at most the longest accepted period plus the guard old. A
+camera whose format changes while its link stays up can be shown once with
+a frame up to the difference of the two periods older than its new period,
+or dropped once.
 
 After the boundary the unit waits until both ``cache_idle`` inputs are high
 and every newly locked slot is written. It then pulses ``cache_flush`` to both
@@ -958,12 +972,6 @@ Open points
 * A polarity change through CAM_CONFIG can cost the frame that starts at the
   VSYNC that applies it, because that edge is detected with the old
   polarity.
-* The freshness limit of frame rotation (4,167,099 cycles) lies below the
-  longest period that the link monitor accepts (4,169,705 cycles). A camera
-  whose whole-line period lies between the two is marked dropped at each
-  boundary that finds its newest frame older than the limit, about once in
-  P / (P - 4,167,099) output frames for a period of P cycles (once in 1,600
-  at the longest period).
 * ``LOW_CYCLES`` and ``RETRY_CYCLES`` of the capture handshake rest on the
   crossing delays derived under Camera capture. The model checks the protocol
   with smaller constants at one or two clk_mem cycles a camera cycle.

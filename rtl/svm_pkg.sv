@@ -145,4 +145,13 @@ package svm_pkg;
     return result;
   endfunction
 
+  // largest distance of a camera period from the nominal one that the link monitor accepts.
+  // A frame of whole lines is off by up to half a line, and a line is at most a frame over
+  // the camera height.
+  function automatic longint camera_period_tolerance(input int nominal, input int height, input int drift_ppm,
+                                                     input int guard);
+    return (longint'(nominal) * longint'(drift_ppm) + 999999) / 1000000
+           + (longint'(nominal) + 2 * longint'(height) - 1) / (2 * longint'(height)) + longint'(guard);
+  endfunction
+
 endpackage

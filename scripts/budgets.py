@@ -22,7 +22,8 @@ INPUTS = {
     "frame_rate": 30,
     "drift_ppm": 100,
     "camera_line_us": 40.0,
-    "freshness_guard": 8,
+    "freshness_guard": 16,
+    "frame_end_jitter": 3,
 
     # rasters: total width, total height, active width, active height, pixel clock
     "rasters": {
@@ -266,13 +267,23 @@ def derive(p):
     b.add(group, "period_cycles_range", "Frame period range",
           f"{math.floor(period_cycles / (1 + drift)):,} to {math.ceil(period_cycles * (1 + drift)):,}",
           "clk_mem cycles")
-    freshness = math.ceil(period_cycles * (1 + drift)) + p["freshness_guard"]
-    b.add(group, "freshness_limit", "Freshness limit (slow limit plus guard)", freshness, "clk_mem cycles")
-    b.check("freshness", "Slowest camera frame passes the freshness test",
-            period_cycles * (1 + drift), freshness)
-    b.add(group, "slip_frames", "Output frames between repeated or skipped camera frames",
-          1.0 / drift if drift else float("inf"), "frames", 0)
-    b.add(group, "slip_minutes", "Same, as time", frame_s / drift / 60 if drift else float("inf"), "min", 1)
+    nominal = round(period_cycles)
+    tolerance = (math.ceil(nominal * drift) + math.ceil(nominal / (2 * p["camera_height"]))
+                 + p["freshness_guard"])
+    b.add(group, "period_window", "Period window of the link monitor",
+          f"{nominal - tolerance:,} to {nominal + tolerance:,}", "clk_mem cycles")
+    sizing_camera = 833 * 2880 / byte_hz * mem_hz
+    b.check("window_slow", "Camera of 833 lines of 2,880 byte clocks at the slow limit inside the window",
+            sizing_camera * (1 + drift), nominal + tolerance)
+    b.check("window_fast", "Same camera at the fast limit inside the window",
+            sizing_camera / (1 + drift), nominal - tolerance, ">=")
+    b.add(group, "freshness_limit", "Freshness limit, top (longest accepted period plus guard)",
+          nominal + tolerance + p["freshness_guard"], "clk_mem cycles")
+    b.check("freshness", "Variation of the frame end crossing within the freshness guard",
+            p["frame_end_jitter"], p["freshness_guard"])
+    b.add(group, "slip_frames", "Output frames between repeated or skipped camera frames, window edge",
+          nominal / tolerance, "frames", 0)
+    b.add(group, "slip_seconds", "Same, as time", frame_s * nominal / tolerance, "s", 1)
     camera_rate = p["camera_width"] * p["camera_height"] * p["bytes_per_pixel"] * p["frame_rate"]
     b.add(group, "camera_rate", "Write rate per camera", camera_rate / 1e6, "MB/s", 2)
     b.write_rate = camera_rate * p["cameras"]

@@ -135,7 +135,7 @@ tb-plant-cache-slot:
 tb-plant-memory-fresh:
 	rm -rf $(tb_plant_memory)_fresh && mkdir -p $(tb_plant_memory)_fresh/rtl
 	cp rtl/memory/*.sv $(tb_plant_memory)_fresh/rtl/
-	sed -i "s/AGE_BITS'(FRESH_LIMIT)/AGE_BITS'(FRESH_LIMIT \/ 2)/g" $(tb_plant_memory)_fresh/rtl/svm_frame_rotation.sv
+	sed -i "s/AGE_BITS'(fresh_limit\[c\])/AGE_BITS'(fresh_limit[c] \/ 2)/" $(tb_plant_memory)_fresh/rtl/svm_frame_rotation.sv
 	! cmp -s rtl/memory/svm_frame_rotation.sv $(tb_plant_memory)_fresh/rtl/svm_frame_rotation.sv
 	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_memory $(tb_memory_parameters) -CFLAGS "$(TB_CXXFLAGS)" \
 	  -Mdir $(tb_plant_memory)_fresh/obj -o memory_test rtl/svm_pkg.sv \

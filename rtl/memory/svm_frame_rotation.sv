@@ -1,6 +1,7 @@
 module svm_frame_rotation #(
   parameter int LINE_PERIOD_NOMINAL = 5000,
   parameter int FRAME_PERIOD_NOMINAL = 4166667,
+  parameter int CAMERA_HEIGHT = 800,
   parameter int DRIFT_PPM = 100,
   parameter int GUARD_CYCLES = 16
 ) (
@@ -15,6 +16,7 @@ module svm_frame_rotation #(
   output svm_pkg::slot_t [3:0]       free_slot,
   output logic [3:0]                 free_available,
   input  logic [3:0]                 link_up,
+  input  logic [3:0][31:0]           fresh_limit,
 
   input  logic                       frame_boundary,
   input  logic [1:0]                 cache_idle,
@@ -27,10 +29,12 @@ module svm_frame_rotation #(
   output logic [3:0]                 camera_dropped_event
 );
 
-  localparam longint FRESH_LIMIT = longint'(FRAME_PERIOD_NOMINAL)
-                                   + longint'(FRAME_PERIOD_NOMINAL) * longint'(DRIFT_PPM) / 1000000
-                                   + longint'(GUARD_CYCLES);
-  localparam int AGE_BITS = $clog2(FRESH_LIMIT + 2);
+  // a frame is fresh while it is no older than its camera's period plus the guard, which covers
+  // the crossing delay of the frame end. The link monitor keeps that limit inside its window.
+  localparam longint PERIOD_MAX = longint'(FRAME_PERIOD_NOMINAL)
+                                  + svm_pkg::camera_period_tolerance(FRAME_PERIOD_NOMINAL, CAMERA_HEIGHT,
+                                                                     DRIFT_PPM, GUARD_CYCLES);
+  localparam int AGE_BITS = $clog2(PERIOD_MAX + longint'(GUARD_CYCLES) + 2);
 
   // a locked frame completed before the boundary, so its last stripe is written within one
   // writer deadline (a stripe period) of the boundary
@@ -130,12 +134,48 @@ module svm_frame_rotation #(
           newest_age[c] <= '0;
         end
 
+        // a frame from before a link loss is never shown again, because the window top that
+        // stands in for the first period of the new link could pass it although it ended
+        // more than the camera's period before the boundary
+        if (!link_up[c])
+          newest_age[c] <= '1;
+
         if (frame_open[c] && !frame_abort[c]) begin
           slot_state[c][offered_slot[c]] <= SLOT_WRITING;
           slot_written[c][offered_slot[c]] <= 1'b0;
           writing_slot[c] <= offered_slot[c];
         end
       end
+
+  // the age compare is registered a cycle ahead against the age of the next cycle, to keep
+  // its carry chain off the boundary logic. The limit changes only at a VSYNC.
+  logic [3:0] young;
+  logic [3:0] fresh;
+
+  always_ff @(posedge clk_mem)
+    for (int c = 0; c < 4; c++)
+      young[c] <= link_up[c] && (frame_complete[c] || newest_age[c] < AGE_BITS'(fresh_limit[c]));
+
+  always_comb
+    for (int c = 0; c < 4; c++)
+      fresh[c] = link_up[c] && newest_valid[c] && young[c];
+
+`ifndef SYNTHESIS
+  logic [3:0][31:0] limit_previous;
+  logic [3:0]       link_previous;
+  logic             reset_previous;
+
+  always_ff @(posedge clk_mem) begin
+    limit_previous <= fresh_limit;
+    link_previous <= link_up;
+    reset_previous <= reset;
+    if (!reset && !reset_previous)
+      for (int c = 0; c < 4; c++)
+        if (link_previous[c] && fresh_limit[c] == limit_previous[c])
+          assert (young[c] == (newest_age[c] <= AGE_BITS'(fresh_limit[c])))
+            else $error("camera %0d: registered age compare differs", c);
+  end
+`endif
 
   // locks at the frame boundary
   logic [3:0] locks_written;
@@ -172,8 +212,8 @@ module svm_frame_rotation #(
               next_slot[c] <= newest_slot[c];
               next_valid[c] <= newest_valid[c];
               held_next[c] <= newest_valid[c] ? 3'(1 << newest_slot[c]) : 3'b000;
-              next_shown[c] <= link_up[c] && newest_valid[c] && newest_age[c] <= AGE_BITS'(FRESH_LIMIT);
-              if (!(link_up[c] && newest_valid[c] && newest_age[c] <= AGE_BITS'(FRESH_LIMIT)))
+              next_shown[c] <= fresh[c];
+              if (!fresh[c])
                 camera_dropped_event[c] <= 1'b1;
             end
             sequence_state <= SEQUENCE_WAIT;

@@ -13,15 +13,12 @@ module svm_link_monitor #(
   input  logic        vsync_untimed,
   output logic        link_up,
   output logic        link_event,
-  output logic [31:0] period
+  output logic [31:0] period,
+  output logic [31:0] fresh_limit
 );
 
-  // a camera frame of whole lines is off the nominal period by up to half a line, and a
-  // line is at most a frame over CAMERA_HEIGHT
-  localparam longint DRIFT_CYCLES = (longint'(FRAME_PERIOD_NOMINAL) * longint'(DRIFT_PPM) + 999999) / 1000000;
-  localparam longint ROUNDING_CYCLES = (longint'(FRAME_PERIOD_NOMINAL) + 2 * longint'(CAMERA_HEIGHT) - 1)
-                                       / (2 * longint'(CAMERA_HEIGHT));
-  localparam longint FRAME_TOLERANCE = DRIFT_CYCLES + ROUNDING_CYCLES + longint'(GUARD_CYCLES);
+  localparam longint FRAME_TOLERANCE = svm_pkg::camera_period_tolerance(FRAME_PERIOD_NOMINAL, CAMERA_HEIGHT,
+                                                                        DRIFT_PPM, GUARD_CYCLES);
   localparam longint PERIOD_MIN = longint'(FRAME_PERIOD_NOMINAL) - FRAME_TOLERANCE;
   localparam longint PERIOD_MAX = longint'(FRAME_PERIOD_NOMINAL) + FRAME_TOLERANCE;
   localparam longint UNTIMED_MAX = 2 * PERIOD_MAX;
@@ -93,17 +90,24 @@ module svm_link_monitor #(
         period_skip <= 1'b1;
     end
 
-  // link state
+  // link state. Frame rotation judges freshness by the last period judged in the window
+  // since the link came up, or the top of the window before that, plus the guard.
+  wire link_drop = !healthy || (vsync_event && period_judged && !period_in_window) || period_late;
+
   always_ff @(posedge clk_mem)
     if (reset) begin
       link_up <= 1'b0;
       link_event <= 1'b0;
+      fresh_limit <= 32'(PERIOD_MAX + GUARD_CYCLES);
     end else begin
       link_event <= 1'b0;
       if (link_up) begin
-        if (!healthy || (vsync_event && period_judged && !period_in_window) || period_late) begin
+        if (link_drop) begin
           link_up <= 1'b0;
           link_event <= 1'b1;
+          fresh_limit <= 32'(PERIOD_MAX + GUARD_CYCLES);
+        end else if (vsync_event && period_judged) begin
+          fresh_limit <= period_timer + 32'(GUARD_CYCLES);
         end
       end else if (vsync_event && healthy)
         link_up <= 1'b1;
@@ -125,6 +129,8 @@ module svm_link_monitor #(
       if (link_up)
         assert (period_late == (period_timer > (period_skip ? 32'(UNTIMED_MAX) : 32'(PERIOD_MAX))))
           else $error("registered period time-out differs");
+      assert (fresh_limit >= 32'(PERIOD_MIN + GUARD_CYCLES) && fresh_limit <= 32'(PERIOD_MAX + GUARD_CYCLES))
+        else $error("freshness limit %0d outside the window", fresh_limit);
     end
 `endif
 

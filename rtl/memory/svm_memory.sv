@@ -70,6 +70,7 @@ module svm_memory #(
   logic [3:0]                         vsync_event;
   logic [3:0]                         vsync_untimed;
   logic [3:0]                         link_event;
+  logic [3:0][31:0]                   fresh_limit;
   svm_pkg::slot_t [3:0]               free_slot;
   logic [3:0]                         free_available;
   logic [3:0]                         frame_open;
@@ -140,13 +141,15 @@ module svm_memory #(
       .vsync_untimed(vsync_untimed[c]),
       .link_up(link_up[c]),
       .link_event(link_event[c]),
-      .period(cam_period[c])
+      .period(cam_period[c]),
+      .fresh_limit(fresh_limit[c])
     );
   end
 
   svm_frame_rotation #(
     .LINE_PERIOD_NOMINAL(LINE_PERIOD_NOMINAL),
     .FRAME_PERIOD_NOMINAL(FRAME_PERIOD_NOMINAL),
+    .CAMERA_HEIGHT(CAMERA_HEIGHT),
     .DRIFT_PPM(DRIFT_PPM),
     .GUARD_CYCLES(GUARD_CYCLES)
   ) frame_rotation (
@@ -160,6 +163,7 @@ module svm_memory #(
     .free_slot(free_slot),
     .free_available(free_available),
     .link_up(link_up),
+    .fresh_limit(fresh_limit),
     .frame_boundary(frame_boundary),
     .cache_idle(cache_idle),
     .cache_flush(cache_flush),
