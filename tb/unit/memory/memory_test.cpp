@@ -148,6 +148,17 @@ struct Scenario {
     double aimed_high[4] = {0, 0, 0, 0};
     // cameras whose frame after the placed one has a line without HSYNC, so it is invalid
     unsigned spoiled = 0;
+
+    // Cameras that lose their link relink_blank byte clocks after the last byte of the placed frame and
+    // come back at another phase, with relink_line_clocks a line. Their next VSYNC comes relink_lead cycles
+    // before the placed boundary. A camera in clock_stopped loses its pixel clock until two lines before
+    // that VSYNC, the others lose LOCK alone for lock_low_ps.
+    unsigned relinked = 0;
+    unsigned clock_stopped = 0;
+    unsigned relink_line_clocks[4] = {0, 0, 0, 0};
+    unsigned relink_blank[4] = {0, 0, 0, 0};
+    double relink_lead[4] = {0, 0, 0, 0};
+    uint64_t lock_low_ps[4] = {0, 0, 0, 0};
 };
 
 CameraFormat camera_format(const Scenario& scenario, unsigned camera)
@@ -158,9 +169,11 @@ CameraFormat camera_format(const Scenario& scenario, unsigned camera)
     return format;
 }
 
-double camera_period(const Scenario& scenario, unsigned camera)
+double camera_period(const Scenario& scenario, unsigned camera, unsigned line_clocks = 0)
 {
     CameraFormat format = camera_format(scenario, camera);
+    if (line_clocks)
+        format.line_clocks = line_clocks;
     double clocks = double(format.line_clocks) * format.frame_lines + format.tail_clocks;
     return clocks * 1e12 / double(camera_frequency(scenario.ppm[camera])) / MEM_PS;
 }
@@ -481,6 +494,9 @@ public:
         }
         if (!scenario.release_leads.empty())
             lead_sweep(now);
+        for (unsigned camera = 0; camera < 4; camera++)
+            if ((scenario.relinked >> camera) & 1u)
+                relink(camera, now);
         if (scenario.config_write_ps && !config_written && now >= scenario.config_write_ps &&
             cameras[0]->current_line() == 40) {
             config_written = true;
@@ -553,6 +569,67 @@ public:
         std::printf("  camera 0 reset at %.3f ms for %.1f us, released at lead %u to the VSYNC of its frame %lu\n",
                     lead_reset_ps * 1e-9, (now - lead_reset_ps) * 1e-6, lead, (unsigned long)frame);
     }
+
+    // link losses of the relink scenario
+    struct Relink {
+        bool lost = false;
+        bool back = false;
+        uint64_t loss_ps = 0;
+        uint64_t return_ps = 0;
+        uint64_t vsync_ps = 0;
+        uint64_t frame = 0;
+    };
+    Relink relinks[4];
+
+    void relink(unsigned camera, uint64_t now)
+    {
+        CameraPort& port = *cameras[camera];
+        Relink& state = relinks[camera];
+        bool stopped = (scenario.clock_stopped >> camera) & 1u;
+        if (!state.lost) {
+            uint64_t offset = last_active_clock(port.format) + scenario.relink_blank[camera];
+            if (port.current_frame() != PLACED_FRAME || port.byte_count % port.frame_clocks() != offset)
+                return;
+            state.lost = true;
+            state.loss_ps = now;
+            state.vsync_ps =
+                boundary_edge_ps(scenario.placed_boundary) - uint64_t(scenario.relink_lead[camera] * MEM_PS);
+
+            // the frame timing starts afresh, the first VSYNC at the planned time
+            if (scenario.relink_line_clocks[camera])
+                port.format.line_clocks = scenario.relink_line_clocks[camera];
+            uint64_t frequency = camera_clocks[camera]->frequency_hz;
+            uint64_t edges =
+                uint64_t((unsigned __int128)(state.vsync_ps - now) * frequency / 1000000000000ull);
+            check.expect(edges < port.frame_clocks(), "camera %u: next VSYNC %lu byte clocks after the loss, past a "
+                         "whole frame", camera, (unsigned long)edges);
+            state.frame = PLACED_FRAME + 3;
+            port.byte_count = state.frame * port.frame_clocks() - edges;
+            disturbed[camera].push_back({now, state.vsync_ps - MEM_PS});
+
+            if (stopped) {
+                port.link_up = false;
+                state.return_ps = state.vsync_ps - uint64_t(2 * port.format.line_clocks) * 1000000000000ull /
+                                                        frequency;
+            } else {
+                port.lock_lost = true;
+                state.return_ps = now + scenario.lock_low_ps[camera];
+            }
+            std::printf("  camera %u %s at %.3f ms, %u byte clocks after the last byte of frame %lu\n", camera,
+                        stopped ? "pixel clock stopped" : "LOCK low", now * 1e-9, scenario.relink_blank[camera],
+                        (unsigned long)PLACED_FRAME);
+            return;
+        }
+        if (!state.back && now >= state.return_ps) {
+            state.back = true;
+            port.link_up = true;
+            port.lock_lost = false;
+            std::printf("  camera %u %s at %.3f ms, %u byte clocks a line, frame %lu due at %.3f ms\n", camera,
+                        stopped ? "pixel clock running" : "LOCK high", now * 1e-9, port.format.line_clocks,
+                        (unsigned long)state.frame, state.vsync_ps * 1e-9);
+        }
+    }
+
     bool first_cycle_after_reset = false;
     bool in_reset_seen = false;
 
@@ -792,7 +869,7 @@ public:
         top.cam_reset = camera_reset;
         unsigned lock = 0;
         for (unsigned camera = 0; camera < 4; camera++)
-            if (cameras[camera]->link_up)
+            if (cameras[camera]->link_up && !cameras[camera]->lock_lost)
                 lock |= 1u << camera;
         top.cam_lock = lock;
         unsigned config = 0;
@@ -975,60 +1052,105 @@ public:
         }
     }
 
-    // A camera must be shown at a boundary while its newest valid frame ended no more than its own period
-    // plus GUARD cycles before it, and dropped once that frame is older. Frames count from the one that
-    // brought the link up.
+    // A camera must be shown at a boundary while its link is up and its newest valid frame ended no more than
+    // its own period plus GUARD cycles before it, and dropped once that frame is older or the link is down.
+    // Frames count from the one whose VSYNC last brought the link up, and the top of the link window stands
+    // in for the period until two VSYNCs have come since.
     void judge_freshness()
     {
         for (unsigned camera = 0; camera < 4; camera++) {
             const CameraPort& port = *cameras[camera];
-            uint64_t rise = 0;
-            for (auto& change : link_changes[camera])
-                if (change.up) {
-                    rise = change.time_ps;
-                    break;
-                }
-            const CameraFrameRecord* first = nullptr;
-            for (auto& record : port.frames)
-                if (record.vsync_ps <= rise)
-                    first = &record;
-            if (!check.expect(rise && first && rise - first->vsync_ps < 2000000,
-                              "camera %u: link up at %.3f ms, not within 2 us of a VSYNC", camera, rise * 1e-9))
-                continue;
+            const std::vector<LinkChange>& changes = link_changes[camera];
+
+            // every rise with a VSYNC, and no fall but the scenario's own
             unsigned falls = 0;
-            for (auto& change : link_changes[camera])
-                falls += !change.up;
-            check.expect(falls == 0, "camera %u: link lost %u times after it came up", camera, falls);
+            std::string rises;
+            for (auto& change : changes) {
+                if (!change.up) {
+                    falls++;
+                    continue;
+                }
+                const CameraFrameRecord* raising = nullptr;
+                for (auto& record : port.frames)
+                    if (record.vsync_ps <= change.time_ps)
+                        raising = &record;
+                check.expect(raising && change.time_ps - raising->vsync_ps < 2000000,
+                             "camera %u: link up at %.3f ms, not within 2 us of a VSYNC", camera,
+                             change.time_ps * 1e-9);
+                char text[24];
+                std::snprintf(text, sizeof text, "%s%.3f", rises.empty() ? "" : " and ", change.time_ps * 1e-9);
+                rises += text;
+            }
+            unsigned expected_falls = (scenario.relinked >> camera) & 1u;
+            check.expect(falls == expected_falls, "camera %u: link lost %u times after it came up, %u expected",
+                         camera, falls, expected_falls);
 
             unsigned judged = 0, waited = 0;
-            bool shown_once = false;
+            uint64_t counted_rise = 0;
+            bool shown_since = false;
             double oldest_shown = 0, youngest_dropped = 1e18;
             for (auto& [boundary, time] : boundary_times) {
                 if (!shown_at.count(boundary))
                     continue;
                 bool shown = (shown_at[boundary] >> camera) & 1u;
-                if (time > rise && !shown_once)
-                    waited++;
-                shown_once |= shown;
 
-                // the newest valid frame, and the newest that surely completed before the boundary
+                // the link as the boundary edge samples it
+                bool up = false;
+                uint64_t rise = 0;
+                for (auto& change : changes)
+                    if (change.time_ps < time) {
+                        up = change.up;
+                        rise = up ? change.time_ps : 0;
+                    }
+                if (!up) {
+                    check.expect(!shown, "camera %u shown at boundary %lu (%.1f us) while its link was down", camera,
+                                 boundary, time * 1e-6);
+                    continue;
+                }
+
+                // recovery within two output frames of each rise
+                if (rise != counted_rise) {
+                    if (counted_rise)
+                        check.expect(shown_since && waited <= 2,
+                                     "camera %u: first shown %u boundaries after the link came up at %.3f ms",
+                                     camera, waited, counted_rise * 1e-9);
+                    counted_rise = rise;
+                    waited = 0;
+                    shown_since = false;
+                }
+                if (!shown_since)
+                    waited++;
+                shown_since |= shown;
+
+                // the newest valid frame since the rise, and the newest that surely completed before the boundary
+                const CameraFrameRecord* first = nullptr;
+                for (auto& record : port.frames)
+                    if (record.vsync_ps <= rise)
+                        first = &record;
+                if (!first)
+                    continue;
                 const CameraFrameRecord* newest = nullptr;
                 const CameraFrameRecord* arrived = nullptr;
+                unsigned vsyncs = 0;
                 for (auto& record : port.frames) {
-                    if (record.frame < first->frame || !record.ended || record.end_ps >= time ||
-                        spoiled[camera].count(record.frame))
+                    if (record.frame < first->frame)
+                        continue;
+                    vsyncs += record.vsync_ps < time;
+                    if (!record.ended || record.end_ps >= time || spoiled[camera].count(record.frame))
                         continue;
                     newest = &record;
                     if (time - record.end_ps >= uint64_t(CROSSING_CYCLES) * MEM_PS)
                         arrived = &record;
                 }
                 if (!newest) {
-                    check.expect(!shown, "camera %u shown at boundary %lu (%.1f us) before its first complete frame",
-                                 camera, boundary, time * 1e-6);
+                    check.expect(!shown,
+                                 "camera %u shown at boundary %lu (%.1f us) before its first complete frame since "
+                                 "the link came up at %.3f ms",
+                                 camera, boundary, time * 1e-6, rise * 1e-9);
                     continue;
                 }
                 judged++;
-                double period = period_cycles(camera, time);
+                double period = vsyncs >= 2 ? period_cycles(camera, time) : WINDOW_TOP;
                 double limit = period + GUARD;
                 double age = double(time - newest->end_ps) / MEM_PS;
                 if (arrived) {
@@ -1049,17 +1171,16 @@ public:
                 else
                     youngest_dropped = std::min(youngest_dropped, age);
             }
-            // recovery within two output frames of the VSYNC that brought the link up
-            check.expect(shown_once && waited <= 2,
+            check.expect(counted_rise && shown_since && waited <= 2,
                          "camera %u: first shown %u boundaries after the link came up at %.3f ms", camera, waited,
-                         rise * 1e-9);
+                         counted_rise * 1e-9);
             char dropped_text[48] = "none dropped";
             if (youngest_dropped < 1e18)
                 std::snprintf(dropped_text, sizeof dropped_text, "dropped from %.0f", youngest_dropped);
-            std::printf("  camera %u: period %.1f cycles, link up at %.3f ms, %u boundaries judged, shown up to %.0f "
+            std::printf("  camera %u: period %.1f cycles, link up at %s ms, %u boundaries judged, shown up to %.0f "
                         "cycles old, %s\n",
-                        camera, period_cycles(camera, UINT64_MAX), rise * 1e-9, judged, oldest_shown,
-                        dropped_text);
+                        camera, period_cycles(camera, UINT64_MAX), rises.empty() ? "no" : rises.c_str(), judged,
+                        oldest_shown, dropped_text);
         }
     }
 
@@ -1165,6 +1286,17 @@ Scenario pick(const std::string& name)
             scenario.spoiled = 0x3;
             scenario.line_clocks[fast] = scenario.line_clocks[fast + 1] = 364;
         }
+    } else if (name == "fresh-relink") {
+        // camera 0 of 364 byte clocks a line loses LOCK, camera 1 of 368 loses its pixel clock and comes
+        // back with 364, camera 2 of 368 and camera 3 of 364 run undisturbed
+        scenario.frames = 12;
+        scenario.placed = true;
+        scenario.format = {128, 80, 368, 84, 1, 2, 60, 0};
+        scenario.placed_boundary = 5;
+        scenario.line_clocks[0] = scenario.line_clocks[3] = 364;
+        scenario.relinked = 0x3;
+        scenario.clock_stopped = 0x2;
+        scenario.relink_line_clocks[0] = scenario.relink_line_clocks[1] = 364;
     } else {
         std::fprintf(stderr, "unknown scenario %s\n", name.c_str());
         std::exit(2);
@@ -1195,6 +1327,22 @@ void draw_placement(Scenario& scenario, uint64_t seed)
             scenario.aimed_high[camera] = limit - CROSSING_CYCLES;
             continue;
         }
+        // the frame before the loss older than the new period plus the guard at the placed boundary, and
+        // younger than the top of the link window plus the guard
+        if ((scenario.relinked >> camera) & 1u) {
+            double relinked = camera_period(scenario, camera, scenario.relink_line_clocks[camera]);
+            double low = relinked + GUARD + CROSSING_CYCLES + 8;
+            double high = WINDOW_TOP + GUARD - CROSSING_CYCLES - 8;
+            scenario.frame_lead[camera] = low + random.below(unsigned(high - low) + 1);
+            scenario.aimed_boundary[camera] = placed;
+            scenario.aimed_low[camera] = relinked + GUARD + CROSSING_CYCLES;
+            scenario.aimed_high[camera] = WINDOW_TOP + GUARD - CROSSING_CYCLES;
+            scenario.relink_blank[camera] = 100 + random.below(501);
+            scenario.relink_lead[camera] = 1500 + random.below(38501);
+            scenario.lock_low_ps[camera] = uint64_t(1000 + random.below(4001)) * 1000;
+            continue;
+        }
+
         scenario.aimed_boundary[camera] = placed + 1;
         if (!spoiled) {
             scenario.frame_lead[camera] = random.below(unsigned(BOUNDARY_CYCLES));
@@ -1258,6 +1406,85 @@ void expect_published(Bench& bench, unsigned camera, uint64_t frame, const char*
     int shown = shown_after(bench, camera, frame);
     check.expect(shown == 1, "camera %u frame %lu (VSYNC at %.3f ms, %s): %s at the first boundary after it",
                  camera, (unsigned long)frame, vsync_ms, what, shown ? "no frame_go" : "dropped");
+}
+
+// A relinked camera is never shown with a frame from before its link loss. It is shown from the first
+// boundary after the frame that began at the VSYNC raising the link was published, and at every boundary
+// after that.
+void relink_checks(Bench& bench)
+{
+    const Scenario& scenario = bench.scenario;
+    Checker& check = bench.check;
+    for (unsigned camera = 0; camera < 4; camera++) {
+        if (!((scenario.relinked >> camera) & 1u))
+            continue;
+        const Bench::Relink& state = bench.relinks[camera];
+        const CameraPort& port = *bench.cameras[camera];
+        if (!check.expect(state.lost && state.back, "camera %u: link not lost and restored", camera))
+            continue;
+
+        // the link fell with the loss and rose with the first VSYNC after it
+        uint64_t fall = 0, rise = 0;
+        for (auto& change : bench.link_changes[camera]) {
+            if (!change.up && !fall)
+                fall = change.time_ps;
+            if (change.up && fall && !rise)
+                rise = change.time_ps;
+        }
+        const CameraFrameRecord* old = port.record(PLACED_FRAME);
+        const CameraFrameRecord* renewed = port.record(state.frame);
+        if (!check.expect(old && old->ended && renewed, "camera %u: frame %lu or %lu not sent", camera,
+                          (unsigned long)PLACED_FRAME, (unsigned long)state.frame))
+            continue;
+        check.expect(fall > old->end_ps && fall >= state.loss_ps && fall < state.loss_ps + 2000000,
+                     "camera %u: link fell at %.3f ms, not within 2 us of the loss at %.3f ms", camera, fall * 1e-9,
+                     state.loss_ps * 1e-9);
+        check.expect(rise >= renewed->vsync_ps && rise < renewed->vsync_ps + 2000000,
+                     "camera %u: link up at %.3f ms, not with the VSYNC of frame %lu at %.3f ms", camera, rise * 1e-9,
+                     (unsigned long)state.frame, renewed->vsync_ps * 1e-9);
+
+        // at the aimed boundary the link is up again and the new frame still incomplete
+        uint64_t aimed = scenario.aimed_boundary[camera];
+        if (bench.boundary_times.count(aimed)) {
+            uint64_t time = bench.boundary_times[aimed];
+            check.expect(rise && rise < time && (!renewed->ended || renewed->end_ps > time),
+                         "camera %u: link not up at boundary %lu, or frame %lu complete before it", camera,
+                         (unsigned long)aimed, (unsigned long)state.frame);
+        }
+
+        // nothing from before the loss once the link has fallen
+        auto published = bench.published[camera].find(state.frame);
+        uint64_t published_ps = published == bench.published[camera].end() ? UINT64_MAX : published->second;
+        uint64_t back_at = 0;
+        for (auto& [boundary, time] : bench.boundary_times) {
+            if (time <= fall || !bench.shown_at.count(boundary))
+                continue;
+            bool shown = (bench.shown_at[boundary] >> camera) & 1u;
+            if (time > published_ps) {
+                back_at = back_at ? back_at : boundary;
+                check.expect(shown, "camera %u dropped at boundary %lu (%.1f us), after frame %lu brought it back",
+                             camera, (unsigned long)boundary, time * 1e-6, (unsigned long)state.frame);
+            }
+            if (!shown)
+                continue;
+            check.expect(time > published_ps,
+                         "camera %u shown at boundary %lu (%.1f us) before frame %lu, the first since its link loss, "
+                         "was complete",
+                         camera, (unsigned long)boundary, time * 1e-6, (unsigned long)state.frame);
+            for (uint64_t used : bench.seen[boundary][camera])
+                check.expect(used >= state.frame,
+                             "camera %u shown at boundary %lu (%.1f us) with frame %lu, which ended before its link "
+                             "loss at %.3f ms",
+                             camera, (unsigned long)boundary, time * 1e-6, (unsigned long)used,
+                             state.loss_ps * 1e-9);
+        }
+        expect_published(bench, camera, state.frame, "first after the relink");
+        std::printf("  camera %u: link down from %.3f to %.3f ms, frame %lu ended %.0f cycles before boundary %lu, "
+                    "frame %lu shown from boundary %lu\n",
+                    camera, fall * 1e-9, rise * 1e-9, (unsigned long)PLACED_FRAME,
+                    bench.boundary_times.count(aimed) ? double(bench.boundary_times[aimed] - old->end_ps) / MEM_PS : 0,
+                    (unsigned long)aimed, (unsigned long)state.frame, (unsigned long)back_at);
+    }
 }
 
 void directed_checks(Bench& bench, uint64_t end_ps)
@@ -1373,6 +1600,7 @@ void directed_checks(Bench& bench, uint64_t end_ps)
             std::printf("  camera %u: frames published at most %.1f cycles after their last byte\n", camera,
                         slowest);
         }
+        relink_checks(bench);
         bench.judge_freshness();
     }
 
@@ -1468,6 +1696,12 @@ int main(int argc, char** argv)
                         camera_period(scenario, camera), (unsigned long)PLACED_FRAME, scenario.frame_lead[camera],
                         (unsigned long)scenario.placed_boundary,
                         (scenario.spoiled >> camera) & 1u ? ", the next with one line without HSYNC" : "");
+    for (unsigned camera = 0; camera < 4; camera++)
+        if ((scenario.relinked >> camera) & 1u)
+            std::printf("  camera %u: link lost %u byte clocks after that frame, back with %u byte clocks a line, "
+                        "next VSYNC %.0f cycles before boundary %lu\n",
+                        camera, scenario.relink_blank[camera], scenario.relink_line_clocks[camera],
+                        scenario.relink_lead[camera], (unsigned long)scenario.placed_boundary);
     auto started = std::chrono::steady_clock::now();
     Bench bench(scenario, seed, read_latency);
     bench.context->commandArgs(argc, argv);
@@ -1565,6 +1799,8 @@ int main(int argc, char** argv)
             required -= uint32_t(2 * scenario.reset_camera_count);
         if (spoiled)
             required--;
+        if ((scenario.relinked >> camera) & 1u)
+            required -= 2;
         if (scenario.reset_memory) {
             uint64_t restart_ps = scenario.reset_memory_at_ps + 2000000 + uint64_t(INIT_CYCLES) * MEM_PS;
             uint32_t after = 0;
