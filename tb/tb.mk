@@ -56,8 +56,9 @@ $(eval $(call tb_memory_run,polarity-change))
 .PHONY: tb-memory-camera-reset-vsync tb-memory-polarity-change
 
 # whole-line cameras slower and faster than the boundaries, judged at every boundary against their own
-# period, with frame ends placed just around boundaries and a frame made invalid, eight seeds each
-tb_memory_fresh = fresh-whole fresh-invalid-slow fresh-invalid-fast
+# period, with frame ends placed just around boundaries, a frame made invalid and a link lost and restored
+# at another phase, eight seeds each
+tb_memory_fresh = fresh-whole fresh-invalid-slow fresh-invalid-fast fresh-relink
 
 define tb_memory_fresh_run
 tb-memory-$(1): $(BUILD)/memory/memory_test
@@ -116,8 +117,8 @@ tb-memory-whole: $(addprefix tb-memory-,$(tb_memory_whole))
 tb_plant_cache = $(BUILD)/plant_cache
 tb_plant_memory = $(BUILD)/plant_memory
 
-.PHONY: tb-plant tb-plant-cache-slot tb-plant-memory-fresh tb-plant-memory-refresh
-tb-plant: tb-plant-cache-slot tb-plant-memory-fresh tb-plant-memory-refresh
+.PHONY: tb-plant tb-plant-cache-slot tb-plant-memory-fresh tb-plant-memory-relink tb-plant-memory-refresh
+tb-plant: tb-plant-cache-slot tb-plant-memory-fresh tb-plant-memory-relink tb-plant-memory-refresh
 
 tb-plant-cache-slot:
 	rm -rf $(tb_plant_cache) && mkdir -p $(tb_plant_cache)/rtl
@@ -144,6 +145,27 @@ tb-plant-memory-fresh:
 	! $(tb_plant_memory)_fresh/obj/memory_test --scenario steady > $(tb_plant_memory)_fresh/run.log 2>&1
 	grep -q "dropped although" $(tb_plant_memory)_fresh/run.log
 	@echo "planted freshness fault caught"
+
+# the age of the newest frame runs on while the link is down, so the window top passes a frame from
+# before the loss. Every seed must catch it
+tb-plant-memory-relink:
+	rm -rf $(tb_plant_memory)_relink && mkdir -p $(tb_plant_memory)_relink/rtl
+	cp rtl/memory/*.sv $(tb_plant_memory)_relink/rtl/
+	sed -i "/if (!link_up\[c\])/,+1d" $(tb_plant_memory)_relink/rtl/svm_frame_rotation.sv
+	! cmp -s rtl/memory/svm_frame_rotation.sv $(tb_plant_memory)_relink/rtl/svm_frame_rotation.sv
+	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_memory $(tb_memory_parameters) -CFLAGS "$(TB_CXXFLAGS)" \
+	  -Mdir $(tb_plant_memory)_relink/obj -o memory_test rtl/svm_pkg.sv \
+	  $(patsubst rtl/memory/%,$(tb_plant_memory)_relink/rtl/%,$(filter rtl/memory/%,$(tb_memory_sources))) \
+	  $(CURDIR)/tb/unit/memory/memory_test.cpp > $(tb_plant_memory)_relink/build.log 2>&1
+	for seed in 1 2 3 4 5 6 7 8; do \
+	  $(tb_plant_memory)_relink/obj/memory_test --scenario fresh-relink --seed $$seed \
+	    > $(tb_plant_memory)_relink/run_$$seed.log 2>&1 && { echo "FAIL seed $$seed passed"; exit 1; }; \
+	  for camera in 0 1; do \
+	    grep -q "camera $$camera shown .* which ended before its link loss" $(tb_plant_memory)_relink/run_$$seed.log \
+	      || { echo "FAIL seed $$seed: camera $$camera not reported with a frame from before its loss"; exit 1; }; \
+	  done; \
+	done
+	@echo "planted relink fault caught"
 
 # a setting fault: refresh requested every 2,400 cycles, past the 1,953 that 64 ms over 4,096 rows allow
 tb-plant-memory-refresh:
