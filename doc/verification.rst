@@ -329,6 +329,21 @@ camera frame it came from.
        published. Camera 1 is shown at boundary 5 with frame 12 older than its period, and camera 0
        is dropped at boundary 6 with frame 12 at most 53,428 cycles old
      - R10, R4
+   * - ``fresh-relink``, seeds 1 to 8
+     - Camera 0 of 84 lines of 364 byte clocks, camera 1 of 368, camera 2 of 368 and camera 3 of
+       364 at random phases. Frame 12 of cameras 0 and 1 is placed so that at boundary 5 it is older
+       than the camera's period after the relink (364 byte clocks a line) plus the guard plus 16
+       cycles, and younger than 53,795 cycles. In the vertical blanking, 100 to 600 byte clocks after
+       the last byte of frame 12, camera 0 loses LOCK for 1 to 5 us with its pixel clock running,
+       and camera 1 loses its pixel clock and LOCK until two lines before its next VSYNC and returns
+       with lines of 364 byte clocks. The frame timing of both restarts with that VSYNC 1,500 to
+       40,000 cycles before boundary 5, so frames 13 and 14 never come
+     - The freshness rule at every boundary, with the link down from the loss to that VSYNC. At
+       boundary 5 the link is up again and frame 15 not yet complete, so frame 12 would pass against
+       the top of the link window, and neither camera may be shown there. No block of a frame from
+       before the loss is read after it. Frame 15 is published and shown at the first boundary
+       after it, and at every boundary after that. No frame counted invalid
+     - R10, R4
 
 Checked in every scenario: every SDRAM rule above, ready only with valid and
 never during reset, 16 words with ``last`` on the sixteenth and no word
@@ -356,12 +371,13 @@ inverted syncs, which the memory chapter allows.
 The ``fresh`` scenarios judge every boundary by the freshness rule. A camera
 whose link is up is shown when its newest valid frame ended no more than its
 own period plus ``GUARD_CYCLES`` before the boundary, and dropped otherwise.
-Frames count from the one whose VSYNC brought the link up, and a frame with
+Frames count from the one whose VSYNC last brought the link up, and a frame with
 a line sent without HSYNC is not valid. All times come from the bench, never from
 the design. The age runs from the last active byte that the camera model
 logs to the clk_mem edge that samples ``frame_boundary``, and the period is
 the interval between the camera's last two VSYNCs before the boundary, as
-the link monitor measures it. The judging tolerance is 16 cycles, because a
+the link monitor measures it. Until two VSYNCs have come since the link came
+up, the top of the link window (53,763 cycles) stands in for it. The judging tolerance is 16 cycles, because a
 frame completes in clk_mem about 10 cycles after its last byte (the bench
 fails any frame published more than 16 cycles after it) and the measured
 period is rounded to a cycle. A camera must therefore be shown when its
@@ -370,8 +386,10 @@ most its period plus ``GUARD_CYCLES`` less 16 cycles old, and it must be
 dropped when its newest valid frame is more than its period plus
 ``GUARD_CYCLES`` plus 16 cycles old. Before its first valid frame has ended a
 camera must be dropped, and it must be shown from the second boundary after
-the link came up at the latest, which is the two-frame recovery of R4. The
-link must come up within 2 us of a VSYNC and never fall. Each scenario also
+the link came up at the latest, which is the two-frame recovery of R4. A
+camera whose link is down at a boundary must be dropped. The link must come
+up within 2 us of a VSYNC and never fall, except where ``fresh-relink`` takes
+it down once. Each scenario also
 checks that the placement reached the age it aims at, so a drawn seed cannot
 leave the interesting boundary out.
 
@@ -785,6 +803,10 @@ matching test fails on it.
    * - ``tb-plant-memory-fresh``
      - Freshness limit halved in frame rotation
      - False drop check (R10)
+   * - ``tb-plant-memory-relink``
+     - The age of the newest frame runs on while the link is down (FR-9 removed), run on
+       ``fresh-relink`` with seeds 1 to 8
+     - Relink check, cameras 0 and 1 shown at boundary 5 with frame 12 from before the loss
    * - ``tb-plant-memory-refresh``
      - Controller built with ``REFRESH_INTERVAL`` 2,400 (a setting fault)
      - SDRAM device refresh check
@@ -1352,7 +1374,7 @@ root::
     make -f tb/tb.mk BUILD=build/tb tb-top-spi-frame-resets      # resets inside an SPI frame
     make -f tb/tb.mk BUILD=build/tb tb-memory-camera-reset-vsync # VSYNC leads after a camera reset
     make -f tb/tb.mk BUILD=build/tb tb-memory-skew tb-memory-polarity-change tb-memory-whole
-    make -f tb/tb.mk BUILD=build/tb tb-memory-fresh  # three freshness scenarios, eight seeds each
+    make -f tb/tb.mk BUILD=build/tb tb-memory-fresh  # four freshness scenarios, eight seeds each
     make -f tb/tb.mk BUILD=build/tb tb-top-full  # four full-size scenarios, release only
 
 The register file and output timing tests have their own fragment::
