@@ -406,7 +406,7 @@ Model checking
 ``make model`` translates each model with rumur (Debian package rumur),
 compiles it with ``cc -O2 -mcx16`` and runs it, outside CI. It fails when a
 model reports an error, when rumur's summary is missing, or when a model
-runs past 300 s. Each model is checked at the smallest size at which
+runs past its time limit (1,800 s under ``make model``). Each model is checked at the smallest size at which
 requests collide.
 
 .. list-table:: Frame rotation model
@@ -805,11 +805,14 @@ stamps. One thread had not reached the deadlock of ``pin_when_empty`` after
 Directed tests
 --------------
 
-Each counterexample became a test for the RTL testbench. The first three
-frame rotation tests come from counterexamples of the first frame rotation
-model, which led to FR-1, FR-2 and FR-6. The other tests come from the
-planted faults and from the collisions that the covers reach. The tile
-cache model found no violation of the rules above.
+Each counterexample is written down below as a directed test for the RTL
+testbench. The first three frame rotation tests come from counterexamples
+of the first frame rotation model, which led to FR-1, FR-2 and FR-6. The
+other tests come from the planted faults and from the collisions that the
+covers reach. The tile cache model found no violation of the rules above.
+None of these tests is built under its name in the testbench. The memory
+unit test's scenarios reach some of the same cases with random timing, and
+which of them each one reaches has not been traced.
 
 .. list-table:: Frame rotation
    :header-rows: 1

@@ -57,3 +57,48 @@ the model before the run above. The six tile cache self-tests were run on the ex
 and was stopped, so it now runs on two threads. The frame rotation model and its six self-tests did
 not change and were not run again. The model still leaves out the cache's tag pipeline and replay,
 the one-cycle-old counts of stage m and the retire at the bank read rather than at the queue exit.
+
+## Frame rotation against the measured period (2026-12-22)
+
+Frame rotation now judges freshness by the camera's own period as the link monitor last judged it,
+plus the guard, and by the top of the link window until the first period of a link is judged. The
+model was changed to match: a camera picks a period of 2, 3 or 4 ticks when its link comes up and
+keeps it while the link is up, the link is up from the first VSYNC, the measured period is the
+VSYNC-to-VSYNC interval, unknown until the second VSYNC and cleared at a link loss, and the
+property compares a shown frame's age with the period the camera sends. The guard is zero ticks,
+because in the model a frame ends exactly one tick after its VSYNC.
+
+The first run with the rule as first written failed the freshness property: a frame from before a
+link loss was shown after the link returned at another phase, older than the camera's period,
+because the window top stood in for the unknown period. In cycles that frame can be up to the window
+width plus the guard (about 6,092 cycles at full size) past its period. The rule FR-9 was added,
+in the model and in `svm_frame_rotation`: the age of the newest frame is held saturated while the
+link is down. The rule as first written stays as the planted fault `age_kept_at_link_loss`.
+
+    make -C protocols OUT=$PWD/build/model \
+      RUMUR_FLAGS="--colour off --deadlock-detection stuttering --threads 4" check-frame_rotation
+
+| Model | States | Rules fired | Time |
+|---|---|---|---|
+| frame rotation before (f410115) | 2,228,298 | 8,846,736 | 22 s |
+| frame rotation after (5ba554b) | 3,824,290 | 14,879,672 | 37 s |
+
+No error, and every cover was hit. The eight frame rotation self-tests were run one by one
+(`make -C protocols OUT=$PWD/build/model selftest-<fault>`):
+
+| Fault | Report | States |
+|---|---|---|
+| fresh_limit_nominal | healthy camera marked dropped | 107,991 |
+| fresh_limit_late | shown frame ended too long ago | 127,718 |
+| period_kept_at_link_loss (new) | healthy camera marked dropped | 351,522 |
+| age_kept_at_link_loss (new) | shown frame ended too long ago | 86,010 |
+| release_before_drain | view reads a buffer that is not fully written | 127,639 |
+| relock_releases_lock | view reads a buffer that is not fully written | 165,051 |
+| grant_ignores_release | no free buffer at frame start | 298,733 |
+| read_start_ignores_failure | liveness "time advances" violated | 2,609,294 |
+
+Not run: the tile cache and capture handshake models and their self-tests, which this change does
+not touch. Left open: the model does not show that the limit before the first measurement must be
+the window top (a limit of 3 ticks passes as well), the guard and the jitter between VSYNC and frame
+end are not modelled, and the link window check and time-out are left out, so a camera that stops
+sending is modelled as a link loss.
