@@ -11,7 +11,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Reason
      - Status
    * - The design does not fit the LFE5U-85F.
-     - The whole device must pack within 62,000 logic cells, 58,000 flip-flops, 204 EBR and 150 multipliers at grade 8 before place and route is tried (sizing chapter, "Area budget"). Packed at 7b70094 (clean-clone CI run) it takes 103,525 logic cells, 65,231 flip-flops, 232 DP16KD and 142 MULT18X18D (102,262, 65,073, 232 and 142 at bfda7a8), so ``pack-limits`` fails on the first three. The units synthesized alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers (``runs/unit-area``). The two geometry units take 58,185 logic cells and 42 EBR of that and the two tile caches 27,478 logic cells. Earlier figures: 115,859 logic cells at 1fc9b55 with the earlier geometry (``runs/synth-full``).
+     - The whole device must pack within 62,000 logic cells, 58,000 flip-flops, 204 EBR and 150 multipliers at grade 8 before place and route is tried (sizing chapter, "Area budget"). Packed at d78a926 it takes 103,684 logic cells, 65,315 flip-flops, 232 DP16KD and 142 MULT18X18D (103,525, 65,231, 232 and 142 at 7b70094), so ``pack-limits`` fails on the first three. The units synthesized alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers (``runs/unit-area``). The two geometry units take 58,185 logic cells and 42 EBR of that and the two tile caches 27,478 logic cells. Earlier figures: 115,859 logic cells at 1fc9b55 with the earlier geometry (``runs/synth-full``).
      - Open. ``pack-limits`` is a known miss in CI that stands only with these three figures. The geometry needs a smaller structure (``runs/ooc-geometry``) and the cache a further change (``runs/ooc-tile-cache``).
    * - LUTs: 44,800 in the requirements' table, 51,712 estimated.
      - The table gives 4 x 700 + 2 x 1,500 + 1,800 + 2 x 7,500 + 2 x 5,500 + 2 x 4,000 + 2 x 600 + 2,000 = 44,800. The estimate adds 6,912 LUT sites for the tag arrays of both caches in LUT RAM, because tags read for every way in one cycle would need 16 EBR per cache (230 EBR in all, over the device). The synthesized design is above both figures (first row).
@@ -70,12 +70,6 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - A reset took the last status snapshot again into STICKY and IRQ_STATUS.
      - ``svm_registers`` cleared its snapshot acknowledge in reset while the request toggle of ``svm_status_counters`` kept its value, so a reset after a snapshot with a cause raised that cause again. ``tb-control-reset-snapshot`` failed 4 of 8 board resets and 3 DOMAIN_RESET.ctrl writes on seed 1. From d7574d4 the acknowledge follows the synchronized request while clk_ctrl is in reset, and the test passes on two seeds of reset trials and four seeds of power-up from random flop values. The random-value power-up case passed before the fix too, so the STICKY value 0x0fc4 seen at the top level with random start values is not reproduced by a test. Causes that clk_mem has gathered but not yet sent when clk_ctrl alone is reset can still set STICKY after it, within one snapshot period (control chapter), and whether they must is not specified.
      - Closed in simulation.
-   * - A clk_ctrl reset that ends while CS_N is low restarts the SPI slave inside the host's frame.
-     - Found by reading ``svm_spi_slave``: the slave leaves reset expecting a header, so the rest of a frame that continues through the reset is decoded as a new frame and can write a register, for example after a DOMAIN_RESET.ctrl write inside a burst that goes on. The control unit test finishes each frame during the reset and does not cover this.
-     - Open. Not run.
-   * - VIEW_UNDERRUN can count one or two pixels too many after a pixel-domain reset.
-     - Found by reading the line FIFO: a pixel counted missing at the first edge of a pixel-domain reset is never shown, because the port drives blanking in reset.
-     - Open. Not run.
    * - Each table read takes a block RAM of its own.
      - An ECP5 block gives a 36-bit base-and-step word on one port only, so the twelve table lookups and the projection's three take 15 EBR and the queues the rest of the geometry unit's 25 at bfda7a8 (review finding G5).
      - Open, with the area of the geometry.
@@ -106,9 +100,21 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - Frame validity and the link monitor accepted only a camera with a partial line in every frame.
      - Frame validity compared the body of a frame with ``(CAMERA_HEIGHT - 1) * LINE_PERIOD_NOMINAL`` and the link monitor the VSYNC period with ``FRAME_PERIOD_NOMINAL``, both within about 104 ppm, and no camera of whole lines at 30 frames a second meets both. From cbffc94 every line interval of a frame is compared with the frame's first interval within ``GUARD_CYCLES``, and the VSYNC window is widened by half of the longest line that fits a frame (2,605 cycles at full size, memory chapter, "Link monitor"). ``tb-memory-whole-lines`` runs full-size cameras of 833 lines of 2,880 and 2,881 byte clocks and 840 lines of 2,857 at both drift limits and failed every case before the mend. A line held back three line periods still makes its frame invalid (``held-line``). The whole-line runs judge one frame and two periods each, to keep CI short.
      - Closed in simulation.
-   * - The freshness limit of frame rotation is shorter than the longest camera period that the link monitor accepts.
-     - The limit is the nominal frame period plus drift and guard, 4,167,099 cycles, while the link monitor accepts periods up to 4,169,705 cycles. A camera of whole lines whose period lies between the two, for example 832 lines of 2,885 byte clocks at the slow drift limit, is marked dropped at a boundary that finds its newest frame older than the limit, about once in P / (P - 4,167,099) output frames for a period of P cycles. The whole-line cases of ``tb-memory-whole-lines`` lie below the limit. Found by reading the mended link window against frame rotation; not run.
-     - Open. The limit would follow the link window, with the sizing chapter and the frame rotation model.
+   * - A camera that changes its format while its link stays up can be judged once against the wrong period.
+     - Frame rotation judges freshness by the last period that the link monitor judged, which equals the time from one frame end to the next only while the format is steady. At the first boundary after a change that stays inside the link window, the camera can be shown with a frame older than its new period or dropped once (memory chapter, "Frame rotation"). Found by reasoning, not run.
+     - Open.
+   * - A link that drops and returns between a boundary and its ``frame_go`` can show a frame from before the loss.
+     - Frame rotation decides ``camera_shown`` at the boundary and applies it at ``frame_go``, up to the write time-out later (about 160 us at full size). A frame that was fresh at the boundary stays shown for that output frame even if the link was lost and regained meanwhile, so the requirement holds, but the rule that such a frame is never shown after the link returns does not. Found by reading, not run.
+     - Open.
+   * - The tests of the freshness rule and of the reset mends cover few points.
+     - ``tb-memory-fresh`` judges ages within 16 cycles of a limit either way, relinks only in the vertical blanking at a new phase and with a shorter period, and never loses a link in the cycle a frame completes. ``tb-output-reset-underrun`` runs the short rasters on one line of each view. ``tb-top-spi-frame-resets`` runs SCK at 1 MHz with each reset at one point of the frame, does not lose PLL lock inside a frame, and runs too short to compare a frame with the model.
+     - Open.
+   * - A two-wire master reset during a transfer leaves a bus that a slave holds low.
+     - ``svm_twi_master`` returns to idle with both lines released, but a slave that was driving SDA (an acknowledge or a read bit) keeps it low until SCL moves, so the next START is not seen and the slave takes the following bits as the rest of its transfer. The master has no bus clear (nine SCL pulses and a STOP). Found by reading, not run.
+     - Open.
+   * - The directed tests of the protocol chapter are not built.
+     - Each counterexample and planted fault of the protocol models is written down as a directed test for the RTL testbench (protocol chapter, "Directed tests"), but none is built under its name, and which of them the memory unit test's random scenarios reach has not been traced.
+     - Open.
    * - Planted fault M18 survives.
      - M6 left the active rows when the frame rotation counters were removed, and M18 was drawn in its place: ``buffer_half[0] == h[0]`` turned into ``!=`` in the urgency of the capture unit's tile writer. ``memory-smoke`` passes with it, and so do ``tb-memory`` ``steady`` and ``flood`` (run by hand). The fault changes only when the last block of a half stops counting towards urgency, and no test loads the writers until a half's timer reaches two line periods, so none can see it. It is not shown to be equivalent.
      - Open. ``planted-faults`` is a known miss that stands only while M18 alone survives (``tests/known_misses.tsv``). Any other planted fault that is not caught fails CI. The capture mend moved M18's line, unchanged, to line 821, and its row follows it.
@@ -143,7 +149,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - The 1/16 pixel check takes the register values as exact, so it is not affected. A calibration given in real numbers cannot be represented that closely.
      - Open. A per-coefficient format would need a change to the register map.
    * - Camera clock drift of +-100 ppm is assumed.
-     - The requirements give no drift figure. The freshness limit (4,167,092 cycles), the shortest line and the writer deadline depend on it.
+     - The requirements give no drift figure. The link window (4,163,629 to 4,169,705 cycles), the shortest line and the writer deadline depend on it.
      - Assumption, to be confirmed with the camera supplier's figure.
    * - Camera line period of 40.0 us is assumed.
      - The requirements give no camera blanking. The two-frame recovery needs line 800 to end at least 0.15 ms before the next VSYNC. Deadlines use the active line alone and do not depend on it, and neither do frame validity and the link state, which judge each frame's lines against its own first line interval and the VSYNC period within half of the longest line.
