@@ -31,8 +31,8 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - The geometry unit is over its area ceiling and misses its clock alone.
      - With the table-and-multiplier arithmetic each unit takes 29,153 logic cells, 17,590 flip-flops, 21 EBR and 43 multipliers (def5b6a) and reaches 117.14 and 116.04 MHz alone at grade 8, against 35,109, 22,616, 31, 44 and 124.22/101.01 MHz before. Its worst paths are the issue-ready and credit loop and the back part's pitch shift. The measured split of its logic puts about 4,600 logic cells in the three bit-serial lanes of the setup engine and their operand choice and about 5,000 in the four per-camera keys, roots and z roundings (``runs/ooc-geometry``). Trims that keep every result save 3,000 to 4,000. The projection alone meets 167 MHz (217.39 and 208.25 MHz, 34d8eb2).
      - Open. A setup engine on a multiplier and fewer per-camera lanes are the next change.
-   * - The memory side misses 167 MHz alone on two of eight seeds.
-     - After the capture mend clk_mem reaches 168.89 MHz on seed 1 and 164.37 MHz on seed 2 at grade 8, with 6 of seeds 1 to 8 at 167 MHz or better and the worst at 159.62 MHz (c11c043, ``runs/ooc-memory``). The two failing seeds fail in the tile writer, which the mend did not change. The RTL before the mend also met 6 of the 8 seeds in the same flow, failing seeds 7 and 8.
+   * - The memory side and the register file miss 167 MHz alone on some seeds.
+     - At d78a926 clk_mem reaches 165.70 MHz on seed 1 and 157.43 MHz on seed 2 at grade 8, with 5 of seeds 1 to 8 at 167 MHz or better, failing in the SDRAM controller's refresh decision and the capture unit's interval check (``runs/freshness-and-frame-resets``). At f410115 the same flow met seeds 1, 3 and 4 and missed seed 2 (164.37 MHz), and after the capture mend (c11c043) 6 of the 8 seeds, failing in the tile writer (``runs/ooc-memory``). The register file's clk_mem misses on seeds 1 and 2 at 9335176 (159.85 and 163.72 MHz) in the status counters, as it did on seed 2 at f410115 (162.60 MHz).
      - Open.
    * - Grade 7 misses in several units.
      - Alone at grade 7, clk_mem reaches 150.49 MHz in the memory side (seed 1, d5aa373, not placed again after c6ad182), 158.88 MHz in the register file and 146.35 MHz in the output unit (8c3659b), 159.69 and 160.26 MHz in the tile cache (e63abc5) and 98.60 and 97.23 MHz in the geometry unit (def5b6a). The resampler (180.15 and 176.15 MHz, 11796cf) and the projection (186.95 and 183.15 MHz, 34d8eb2) meet grade 7. The whole device has not been started on it.

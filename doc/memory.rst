@@ -852,32 +852,33 @@ per TRELLIS_DPR16X4.
      - 0
      - with frame rotation
    * - ``svm_frame_rotation``
-     - 332
-     - 167
+     - 385
+     - 103
      - 0
-     - 666
-     - 371
+     - 591
+     - 247
      - 0
      - two arbiters and rotation 1,800, 4
    * - ``svm_link_monitor``
-     - 36
-     - 65
+     - 71
+     - 79
      - 0
-     - 166
-     - 83
+     - 229
+     - 115
      - 0
      - in the register unit's 2,000
    * - ``svm_memory``
-     - 3,652
-     - 889
+     - 3,834
+     - 925
      - 64
-     - 5,558
-     - 3,271
+     - 5,812
+     - 3,363
      - 40
      - 7,600 and the link monitors, 50
 
-The capture unit is 1 LUT (0.1%) over its budget. The capture, link monitor
-and ``svm_memory`` rows were synthesized at c11c043, the other rows after the
+The capture unit is 1 LUT (0.1%) over its budget. The frame rotation, link
+monitor and ``svm_memory`` rows were synthesized at d78a926, the capture row
+at c11c043, and the other rows after the
 functional fixes recorded in ``runs/ooc-memory/README.md`` (the arbiter row
 in an earlier run), each with the DP16KD port list read first. Their RTL did
 not change since.
@@ -987,11 +988,11 @@ Open points
 * The descriptor crossing needs a maximum delay constraint of one clk_mem
   period in the device top.
 * All I/O figures are assumed.
-* clk_mem meets 167 MHz out of context at grade 8 on 6 of seeds 1 to 8
-  (168.89 MHz on seed 1, 159.62 MHz on seed 6 at worst, c11c043), as the
-  unit did before the capture handshake mend, and not at grade 7 (150.49 MHz
-  on seed 1, before the functional fixes), as recorded in
-  ``runs/ooc-memory/README.md``.
+* clk_mem meets 167 MHz out of context at grade 8 on 5 of seeds 1 to 8
+  (165.70 MHz on seed 1, 157.43 MHz on seed 2 at worst, d78a926,
+  ``runs/freshness-and-frame-resets``), failing in the SDRAM controller and
+  the capture unit, and not at grade 7 (150.49 MHz on seed 1, before the
+  functional fixes, ``runs/ooc-memory/README.md``).
 * The capture unit is over its LUT budget, as given under Resources.
 * A synthesis run without the ``SYNTHESIS`` macro infers the stripe RAM
   without output registers. That structure limited clk_mem to 160.26 MHz in
