@@ -66,8 +66,13 @@ module svm_spi_slave (
 
     // a reset ends in IGNORE, so the rest of a frame that it cut is dropped and the next
     // header is taken only after CS_N has been high
-    if (reset || cs_n) begin
-      state <= reset ? IGNORE : HEADER;
+    if (reset) begin
+      state <= IGNORE;
+      bit_count <= '0;
+      transmit <= '0;
+      spi_miso <= 1'b0;
+    end else if (cs_n) begin
+      state <= HEADER;
       bit_count <= '0;
       transmit <= '0;
       spi_miso <= 1'b0;

@@ -7,3 +7,5 @@ lint_off -rule PROCASSINIT -file "*/svm_sdram_controller.sv"
 // the capture toggles are never reset and start from their power-up values
 lint_off -rule PROCASSINIT -file "*/svm_capture.sv" -match "*_toggle*"
 lint_off -rule PROCASSINIT -file "*/svm_capture.sv" -match "*frame_*"
+// the clk_mem handshake state follows the camera in reset and starts from its power-up value
+lint_off -rule PROCASSINIT -file "*/svm_capture.sv" -match "*mem_state*"

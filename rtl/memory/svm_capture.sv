@@ -361,7 +361,9 @@ module svm_capture #(
 
   typedef enum logic [1:0] {MEM_WAIT_LOW, MEM_WAIT_HIGH, MEM_RUN} mem_state_t;
 
-  mem_state_t mem_state;
+  // the state starts from a power-up value, because its reset branch depends on the state,
+  // so synthesis finds no reset state and a recoded state register would start invalid
+  mem_state_t mem_state = MEM_WAIT_LOW;
   logic       vsync_seen;
   logic       line_seen;
   logic       overflow_seen;
