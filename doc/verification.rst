@@ -1424,6 +1424,14 @@ No two lanes share a build folder. A check that expects ``pass`` passes when its
 the time-out. The run ends with the number of known misses and a line
 ``N passed, N failed``, and it fails if any check failed.
 
+``fsm-reset-states`` reads the log of the whole-device synthesis and fails
+when Yosys extracted a state machine for which it found no reset state.
+Such a machine is recoded, usually one-hot, and its flip-flops power up at
+zero, which is no state of the new code, so the machine never leaves it.
+RTL simulation does not show this, because there the zero code is a state.
+The check fails when the log has no FSM extraction pass or no extracted
+machine, and ``fsm-reset-check-selftest`` shows each of these cases.
+
 A check that expects ``known-fail`` is a known miss, a failing test kept in
 the list while its reason stands in the known issues. Each known miss has
 one or more rows in ``tests/known_misses.tsv``, a check name and the text of
