@@ -65,14 +65,14 @@ Figures below name the commit and run that made them.
 | Full frames of edge, seam and panorama views in RTL with drifting clocks and a dropped link, no underrun, channels under budget | Met in simulation on the runs made with the previous geometry (`runs/frame-full`): edge (d56ec8a), seam, panorama and dropped link (2d5d0ee), panorama again with the stripe-period window judged (47.7% of peak in active lines against 70%), and ground and capped seam views in both views with drifting cameras (c376a2a): every compared frame equals the model, no underrun. Relinks at three worst phases and outages of 5 and 34 ms from a line gap and mid-line pass at c376a2a, each camera gray within 0.90 frames and shown again within 1.60 frames of its first VSYNC with the link up (2.59 after a relink just after a VSYNC, inside the three-frame bound). |
 | Every unit timed alone a third above its clock (167 MHz for clk_mem) at grade 8 | Not met by the memory side on seeds 1 and 2 (165.70 and 157.43 MHz) at d78a926, with 5 of seeds 1 to 8 at 167 MHz or better, and by the register file's clk_mem on seeds 1 and 2 (159.85 and 163.72 MHz, 2 of 4 seeds at 9335176, and 1 of 3 seeds at f410115), each failing in logic that the last change did not touch (`runs/freshness-and-frame-resets`). Met by the output unit (178.54 to 182.58 MHz on four seeds, 3ac167e), resampler (206/207 MHz, 11796cf), tile cache (177.34/181.42 MHz, e63abc5) and projection (217.39/208.25 MHz, 34d8eb2). Missed by the geometry unit as a whole (108.97/122.38 MHz, bdac425, `runs/ooc-geometry`). |
 | Every unit within its area ceiling (sizing chapter, "Area budget") | Met by every unit but two (`make unit-area`, `runs/unit-area`): the geometry takes 29,888 logic cells, 17,735 flip-flops, 25 EBR and 43 multipliers against 11,000, 9,000, 8 and 44 (bfda7a8; 30,331 logic cells alone at bdac425), and the tile cache 13,739 logic cells against 10,000. |
-| Whole design fits the LFE5U-85F (62,000 logic cells, 58,000 flip-flops, 204 EBR, 150 multipliers at grade 8) | Not met: packed at 6086911 (clean-clone CI run, `synth-pack`) the design takes 103,684 logic cells (124% of the device), 65,315 flip-flops, 232 of 208 EBR and 142 of 156 multipliers, against 103,525, 65,231, 232 and 142 at 7b70094, and `pack-limits` fails on the logic cells, flip-flops and EBR. It is a known miss that stands only with these figures. The units alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers. |
+| Whole design fits the LFE5U-85F (62,000 logic cells, 58,000 flip-flops, 204 EBR, 150 multipliers at grade 8) | Not met: packed at ab4df1b (`synth-pack` of `make test`) the design takes 103,564 logic cells (124% of the device), 65,311 flip-flops, 232 of 208 EBR and 142 of 156 multipliers, against 103,525, 65,231, 232 and 142 at 7b70094, and `pack-limits` fails on the logic cells, flip-flops and EBR. It is a known miss that stands only with these figures. The units alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers. |
 | Place and route on grade 8, every clock met | Not started for the whole design, which does not fit. With the geometry and caches replaced by stubs, the rest of the device meets every clock on seed 1 (`runs/pnr-grade8-stubs`). |
 | Grade 7 at the same rates | Not started for the whole device. Alone at grade 7: tile cache 159.69/160.26 MHz (e63abc5), projection 186.95/183.15 MHz (34d8eb2), geometry unit 98.60/97.23 MHz (def5b6a), resampler 180/176 MHz. |
 | Design review findings | Each has a row in `doc/design_review.rst`, with the review of the resource revision (R13 to R17) and of the new geometry (G1 to G8). G3, G4 and G7 are not fixed. After the memory stall of R11 the output is back on time 0.94 lines after the release at full size (`full_memory_stall`, bfda7a8), but 2.17 short lines in view 0 of the short configuration, so `tb-top-memory-stall` stays a known miss. |
 | Pins and banks | 227 ports on their balls and I/O standards, checked against the Trellis package data in CI. |
 | External interface timing budgets | Every margin positive at both grades with the assumed figures marked (`doc/io_timing.rst`), with one SPI clock limit of 10 MHz in every chapter. |
 | Planted faults caught by CI | Not met: the pin table and tile cache refill channel rows are caught, but M18 in the capture unit's writer urgency survives, so `planted-faults` is a known miss (`tests/mutants.tsv`). The known miss stands only while M18 alone survives, and any other planted fault not caught fails CI (`known-miss-judging` shows it with M3 and M17). |
-| Release checks (crossings, four-state run, netlist smoke test, line coverage, four seeds) | Built (`make release`). Line coverage 91.1% and the netlist smoke test passed at a07e41e and were not rerun on the new geometry. The four-state run passed again at 3478a4e (run by hand, every control output known after reset, 642 s). The routed crossing check and the four seeds wait for a design that fits. |
+| Release checks (crossings, four-state run, netlist smoke test, line coverage, four seeds) | Built (`make release`). Run by hand at fc6f85c: line coverage 94.4% of 3,792 lines over the 21 short scenarios, and the four-state run passed (every control output known after reset, 3 min 27 s). The netlist smoke test failed there and at f410115 with no camera captured, because synthesis recoded the capture handshake state without a reset state, and passes with the fix of ab4df1b (`runs/fsm-power-up`); `fsm-reset-states` now checks every recoded state machine in CI. The routed crossing check and the four seeds wait for a design that fits. |
 
 ## Known issues
 
