@@ -64,7 +64,7 @@ First review
      - Against a measured period, a healthy camera whose measurement rounds down by one cycle turns gray for a frame, about every nine hours at 1 ppm.
      - risk
      - The plan's fixed limit of the nominal period plus the drift cannot serve a camera of whole lines, whose period the link monitor accepts up to 3,038 cycles from the nominal, so the limit is the camera's period as the link monitor last judged it plus a guard of 16 cycles (``GUARD_CYCLES``), which covers a measurement that is off by the 3 cycles of the two crossings (sizing chapter, section "Camera timing").
-     - ``budgets.py`` freshness and window checks. ``tb-memory-fresh`` passes on a clean clone at 6086911: whole-line cameras from 53,078 to 53,672 cycles are shown at every boundary while their newest frame is within their period plus the guard and dropped once it is older, also after a relink at another phase, at eight seeds each. ``drift_limits_no_gray`` in ``tb-top`` (cameras at +100 and -100 ppm for 8 frames) passes in the same run. ``steady`` in ``tb-memory`` passes with no false drop over 12 output frames.
+     - ``budgets.py`` freshness and window checks. ``tb-memory-fresh`` passes on a clean clone at 5cd8356: whole-line cameras from 53,078 to 53,672 cycles are shown at every boundary while their newest frame is within their period plus the guard and dropped once it is older, also after a relink at another phase, at eight seeds each. ``drift_limits_no_gray`` in ``tb-top`` (cameras at +100 and -100 ppm for 8 frames) passes in the same run. ``steady`` in ``tb-memory`` passes with no false drop over 12 output frames.
    * - R11
      - A line ends 600 cycles late. Blanking absorbs 148 and the next 244 pixels are late too, and because late pixels are still fetched the underrun lasts while memory is short.
      - risk

@@ -323,3 +323,33 @@ substituted pixels:
 Not run on the new geometry: `full_both_views` and `full_dropped_link` after the SECOND_CAP clamp and the
 deeper queues, and the relink, outage, ground and capped scenarios (run at c376a2a with the previous
 geometry). The edge case's refill burst reached 16.6% and the panorama's 22.1% against 52.0%.
+
+## Relinks and outages with freshness by the camera's own period (fc6f85c)
+
+Frame rotation now judges freshness by each camera's measured period and holds the age of a frame from
+before a link loss saturated while the link is down (`runs/freshness-and-frame-resets`). The three
+full-size scenarios with link losses were run side by side at fc6f85c to see that the new rule costs no
+recovery time:
+
+    make -k -j3 -f tb/tb.mk BUILD=build/full3 TB_MODEL_BUILD=build/full3_model tb-top-full_relink_phases \
+      tb-top-full_outages tb-top-full_dropped_link
+
+| Scenario | Frames compared | Differing pixels | Result |
+|---|---|---|---|
+| `full_relink_phases` | 9 + 9 | 0 | pass |
+| `full_outages` | 9 + 9 | 0 | pass |
+| `full_dropped_link` | 6 + 6 | 0 | pass |
+
+Recovery figures, identical in both views and equal to those at c376a2a, in output frames:
+
+| Outage | Gray after the loss | Shown again after the first VSYNC with the link up | Shown again after the relink |
+|---|---|---|---|
+| camera 0, back just after a VSYNC | 0.90 | 1.60 | 2.59 |
+| camera 1, back just before a VSYNC | 0.90 | 1.21 | 1.21 |
+| camera 2, back mid-frame | 0.90 | 1.39 | 1.89 |
+| camera 2, 34 ms from a line gap | 0.10 | 1.39 | 2.08 |
+| camera 3, 34 ms from mid-line | 0.10 | 1.56 | 2.08 |
+| camera 2 of `full_dropped_link`, back at a set time | 0.90 | 1.39 | 2.00 |
+
+No pixel underran or was late in any of the three runs. The 335 ms runs took 72 minutes of wall time on
+one core each. The other six full-size scenarios were not run again.
