@@ -133,15 +133,24 @@ tb-plant-cache-slot:
 	grep -q "carries slot" $(tb_plant_cache)/run.log
 	@echo "planted slot fault caught"
 
-tb-plant-memory-fresh:
-	rm -rf $(tb_plant_memory)_fresh && mkdir -p $(tb_plant_memory)_fresh/rtl
-	cp rtl/memory/*.sv $(tb_plant_memory)_fresh/rtl/
-	sed -i "s/AGE_BITS'(fresh_limit\[c\])/AGE_BITS'(fresh_limit[c] \/ 2)/" $(tb_plant_memory)_fresh/rtl/svm_frame_rotation.sv
-	! cmp -s rtl/memory/svm_frame_rotation.sv $(tb_plant_memory)_fresh/rtl/svm_frame_rotation.sv
+# a copy of the memory side with one sed edit of frame rotation, which must change the file, built
+# into $(tb_plant_memory)_NAME/obj. An edit can carry a comma, so each is passed by the name of its variable
+tb_plant_fresh_edit = s/AGE_BITS'(fresh_limit\[c\])/AGE_BITS'(fresh_limit[c] \/ 2)/
+tb_plant_relink_edit = /if (!link_up\[c\])/,+1d
+
+define tb_plant_rotation_build
+	rm -rf $(tb_plant_memory)_$(1) && mkdir -p $(tb_plant_memory)_$(1)/rtl
+	cp rtl/memory/*.sv $(tb_plant_memory)_$(1)/rtl/
+	sed -i "$(tb_plant_$(1)_edit)" $(tb_plant_memory)_$(1)/rtl/svm_frame_rotation.sv
+	! cmp -s rtl/memory/svm_frame_rotation.sv $(tb_plant_memory)_$(1)/rtl/svm_frame_rotation.sv
 	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_memory $(tb_memory_parameters) -CFLAGS "$(TB_CXXFLAGS)" \
-	  -Mdir $(tb_plant_memory)_fresh/obj -o memory_test rtl/svm_pkg.sv \
-	  $(patsubst rtl/memory/%,$(tb_plant_memory)_fresh/rtl/%,$(filter rtl/memory/%,$(tb_memory_sources))) \
-	  $(CURDIR)/tb/unit/memory/memory_test.cpp > $(tb_plant_memory)_fresh/build.log 2>&1
+	  -Mdir $(tb_plant_memory)_$(1)/obj -o memory_test rtl/svm_pkg.sv \
+	  $(patsubst rtl/memory/%,$(tb_plant_memory)_$(1)/rtl/%,$(filter rtl/memory/%,$(tb_memory_sources))) \
+	  $(CURDIR)/tb/unit/memory/memory_test.cpp > $(tb_plant_memory)_$(1)/build.log 2>&1
+endef
+
+tb-plant-memory-fresh:
+	$(call tb_plant_rotation_build,fresh)
 	! $(tb_plant_memory)_fresh/obj/memory_test --scenario steady > $(tb_plant_memory)_fresh/run.log 2>&1
 	grep -q "dropped although" $(tb_plant_memory)_fresh/run.log
 	@echo "planted freshness fault caught"
@@ -149,14 +158,7 @@ tb-plant-memory-fresh:
 # the age of the newest frame runs on while the link is down, so the window top passes a frame from
 # before the loss. Every seed must catch it
 tb-plant-memory-relink:
-	rm -rf $(tb_plant_memory)_relink && mkdir -p $(tb_plant_memory)_relink/rtl
-	cp rtl/memory/*.sv $(tb_plant_memory)_relink/rtl/
-	sed -i "/if (!link_up\[c\])/,+1d" $(tb_plant_memory)_relink/rtl/svm_frame_rotation.sv
-	! cmp -s rtl/memory/svm_frame_rotation.sv $(tb_plant_memory)_relink/rtl/svm_frame_rotation.sv
-	$(TB_VERILATOR) $(TB_VFLAGS) --top-module svm_memory $(tb_memory_parameters) -CFLAGS "$(TB_CXXFLAGS)" \
-	  -Mdir $(tb_plant_memory)_relink/obj -o memory_test rtl/svm_pkg.sv \
-	  $(patsubst rtl/memory/%,$(tb_plant_memory)_relink/rtl/%,$(filter rtl/memory/%,$(tb_memory_sources))) \
-	  $(CURDIR)/tb/unit/memory/memory_test.cpp > $(tb_plant_memory)_relink/build.log 2>&1
+	$(call tb_plant_rotation_build,relink)
 	for seed in 1 2 3 4 5 6 7 8; do \
 	  $(tb_plant_memory)_relink/obj/memory_test --scenario fresh-relink --seed $$seed \
 	    > $(tb_plant_memory)_relink/run_$$seed.log 2>&1 && { echo "FAIL seed $$seed passed"; exit 1; }; \

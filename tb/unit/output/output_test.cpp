@@ -656,6 +656,17 @@ void reset_underrun(Bench& bench)
     }
 }
 
+// the pixel checks join the unit's count at the end of a run
+int end_run(Bench& bench, uint64_t seed)
+{
+    std::printf("seed %llu, %.3f ms simulated, %ld pixel checks, %ld pixel failures\n", (unsigned long long)seed,
+                bench.now / 1e9, pixel_check.checks, pixel_check.failures);
+    check.checks += pixel_check.checks;
+    check.failures += pixel_check.failures;
+    bench.dut->final();
+    return check.finish();
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -698,12 +709,7 @@ int main(int argc, char** argv)
 
     if (only == "reset-underrun") {
         reset_underrun(bench);
-        std::printf("seed %llu, %.3f ms simulated, %ld pixel checks, %ld pixel failures\n", (unsigned long long)seed,
-                    bench.now / 1e9, pixel_check.checks, pixel_check.failures);
-        check.checks += pixel_check.checks;
-        check.failures += pixel_check.failures;
-        bench.dut->final();
-        return check.finish();
+        return end_run(bench, seed);
     }
 
 #ifndef FULL_SIZE
@@ -898,10 +904,5 @@ int main(int argc, char** argv)
     check_boundaries(bench, mem_resets);
     check_positions(bench);
 
-    std::printf("seed %llu, %.3f ms simulated, %ld pixel checks, %ld pixel failures\n", (unsigned long long)seed,
-                bench.now / 1e9, pixel_check.checks, pixel_check.failures);
-    check.checks += pixel_check.checks;
-    check.failures += pixel_check.failures;
-    bench.dut->final();
-    return check.finish();
+    return end_run(bench, seed);
 }
