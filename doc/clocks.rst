@@ -168,7 +168,8 @@ clk_mem      SDRAM controllers, arbiter, frame rotation, geometry, caches and li
              set is kept. A pending commit stays pending with busy set until clk_mem
              leaves reset.
 clk_ctrl     The SPI slave, shadow registers and two-wire masters return to reset.
-             SPI transfers are ignored while it lasts and until CS_N next rises.
+             SPI transfers are ignored while it lasts, and so is the rest of a frame
+             that it cuts.
              A commit copy in progress is abandoned and the active set is left
              untouched. CAM_CONFIG and LINK_CONTROL.pdb keep their values, so
              capture and the links run on, and the other domains run on with their

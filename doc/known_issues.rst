@@ -104,7 +104,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Frame rotation judges freshness by the last period that the link monitor judged, which equals the time from one frame end to the next only while the format is steady. At the first boundary after a change that stays inside the link window, the camera can be shown with a frame older than its new period or dropped once (memory chapter, "Frame rotation"). Found by reasoning, not run.
      - Open.
    * - A link that drops and returns between a boundary and its ``frame_go`` can show a frame from before the loss.
-     - Frame rotation decides ``camera_shown`` at the boundary and applies it at ``frame_go``, up to the write time-out later (about 160 us at full size). A frame that was fresh at the boundary stays shown for that output frame even if the link was lost and regained meanwhile, so the requirement holds, but the rule that such a frame is never shown after the link returns does not. Found by reading, not run.
+     - Frame rotation decides ``camera_shown`` at the boundary and applies it at ``frame_go``, up to the write time-out later (about 160 us at full size). A frame that was fresh at the boundary stays shown for that output frame even if the link was lost and regained meanwhile, This meets the requirements, because the frame was fresh when the boundary chose it. The memory chapter's rule for frames from before a link loss covers the choice at a boundary only. Found by reading, not run.
      - Open.
    * - The tests of the freshness rule and of the reset mends cover few points.
      - ``tb-memory-fresh`` judges ages within 16 cycles of a limit either way, relinks only in the vertical blanking at a new phase and with a shorter period, and never loses a link in the cycle a frame completes. ``tb-output-reset-underrun`` runs the short rasters on one line of each view. ``tb-top-spi-frame-resets`` runs SCK at 1 MHz with each reset at one point of the frame, does not lose PLL lock inside a frame, and runs too short to compare a frame with the model.

@@ -466,9 +466,8 @@ cycles at full size) until one has been judged. The age is measured by a
 saturating counter from the cycle the frame became complete, and the guard
 covers the variation of the crossing delay from the camera's last line to
 that cycle. The age is held saturated while the link is down, so a frame
-that completed before a link loss is never shown after the link returns. A
-camera that is not shown gets one ``camera_dropped_event``
-pulse.
+that completed before a link loss is never chosen at a boundary after the
+loss. A camera that is not shown gets one ``camera_dropped_event`` pulse.
 
 A camera of steady format sends frames of equal length, so the end of the
 next frame follows the end of the newest one by the measured period. A

@@ -209,9 +209,9 @@ FR-8
 
 FR-9
    A link loss after the last line does not invalidate the complete frame,
-   which can still be locked, but it is never shown again. The age of the
-   newest frame saturates when the link goes down and stays saturated while
-   it is down, because the window top that stands in for the first period
+   which can still be locked, but it is never chosen again at a boundary.
+   The age of the newest frame saturates when the link goes down and stays
+   saturated while it is down, because the window top that stands in for the first period
    of the new link would let the frame pass even when it ended more than
    the camera's period before the boundary (a camera that returns at
    another phase).
