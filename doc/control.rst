@@ -226,6 +226,13 @@ quarter. START and repeated START hold SDA low with SCL high for two quarters,
 the repeated START and STOP have two quarters of setup, and STOP is followed by
 two quarters of bus free time, three before the next START.
 
+A reset of clk_ctrl releases both lines at once, and a slave that was driving
+SDA low then (an acknowledge or a read bit of 0) keeps it low until SCL moves.
+Before every START the master therefore reads SDA once SCL has been high for a
+quarter, and while SDA is low it sends STOP conditions, at most nine. A bus
+still held low after the ninth ends the transfer without a START and sets
+``TWI_STATUS.nack``.
+
 The wait for SCL to be seen high adds four clk_ctrl cycles (80 ns) to every
 high phase, for the output register and the two-flop synchronizer, plus the rise
 time of the bus. Unstretched and with a fast rise, SCL is low for 5 us and high

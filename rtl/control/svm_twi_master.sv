@@ -58,6 +58,7 @@ module svm_twi_master #(
   logic [7:0]  register_latched;
   logic [7:0]  data_latched;
   logic [2:0]  last_quarter;
+  logic [3:0]  clear_count;
 
   assign busy = segment != IDLE;
   assign transmit_bit = (bit_index == 4'd8 || reading) ? 1'b1 : shift[7];
@@ -113,6 +114,7 @@ module svm_twi_master #(
         quarter <= '0;
         timer <= TIMER_BITS'(QUARTER - 1);
         nack <= 1'b0;
+        clear_count <= '0;
         read_transfer <= read;
         device_latched <= device;
         register_latched <= register_address;
@@ -163,6 +165,19 @@ module svm_twi_master #(
           end
         end
 
+        // bus clear: a slave cut off by a reset of this master can still hold sda low, and would take
+        // the next start as data, so send stop conditions until it lets go
+        if (segment == START && quarter == 3'd0 && !sda) begin
+          quarter <= '0;
+          if (clear_count == 4'd9) begin
+            nack <= 1'b1;
+            segment <= IDLE;
+          end else begin
+            clear_count <= clear_count + 4'd1;
+            segment <= STOP;
+          end
+        end
+
         if (quarter == last_quarter) begin
           quarter <= '0;
           if (segment == BYTE && bit_index != 4'd8) begin
@@ -173,7 +188,7 @@ module svm_twi_master #(
             segment <= STOP;
             bit_index <= '0;
           end else if (segment == STOP) begin
-            segment <= IDLE;
+            segment <= (step == '0) ? START : IDLE;
           end else begin
             if (segment == BYTE && reading)
               read_data <= shift;
