@@ -241,6 +241,12 @@ $(foreach scenario,$(tb_spi_reset_scenarios),$(eval $(call tb_top_run,$(scenario
 .PHONY: tb-top-spi-frame-resets $(addprefix tb-top-,$(tb_spi_reset_scenarios))
 tb-top-spi-frame-resets: $(addprefix tb-top-,$(tb_spi_reset_scenarios))
 
+# two-wire transfers cut by a clk_ctrl reset in a bit that the device drives, kept apart from tb-top
+tb_twi_reset_scenarios = twi_reset_device_ack twi_reset_register_ack twi_reset_read_bit
+$(foreach scenario,$(tb_twi_reset_scenarios),$(eval $(call tb_top_run,$(scenario))))
+.PHONY: tb-top-twi-bus-clear $(addprefix tb-top-,$(tb_twi_reset_scenarios))
+tb-top-twi-bus-clear: $(addprefix tb-top-,$(tb_twi_reset_scenarios))
+
 # full-size frames of both views, outside CI. Each run keeps its log and prints its summary lines at the
 # end, so that parallel runs do not interleave, and a missing PASS line fails the run.
 TB_FULL_JOBS ?= 4

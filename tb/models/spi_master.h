@@ -9,7 +9,7 @@
 #include <vector>
 
 // SPI mode 0, MSB first, stepped once per clk_ctrl cycle; SCK toggles every HALF cycles unless a raw frame
-// gives its own half period
+// gives its own low and high phases
 class SpiMaster {
 public:
     static constexpr int HALF = 3;
@@ -26,6 +26,7 @@ public:
         int abort_after_bits = -1;
         std::vector<bool> raw;       // MOSI bits of a raw frame, command and address included
         int half = HALF;
+        int high = HALF;
         int mark_after_bits = -1;
     };
 
@@ -52,11 +53,13 @@ public:
         return ++queued;
     }
 
-    size_t raw_frame(std::vector<bool> bits, int half, int mark_after_bits)
+    // high is the SCK high phase in cycles where it differs from the low phase
+    size_t raw_frame(std::vector<bool> bits, int half, int mark_after_bits, int high = 0)
     {
         Transfer transfer;
         transfer.raw = std::move(bits);
         transfer.half = half;
+        transfer.high = high > 0 ? high : half;
         transfer.mark_after_bits = mark_after_bits;
         queue.push_back(std::move(transfer));
         return ++queued;
@@ -115,7 +118,7 @@ public:
             start();
             return;
         }
-        if (++divider < current.half)
+        if (++divider < (pins.sck ? current.high : current.half))
             return;
         divider = 0;
         if (!pins.sck) {

@@ -21,30 +21,35 @@ public:
                               START_HOLD_MIN = 4000000, START_SETUP_MIN = 4700000, STOP_SETUP_MIN = 4000000,
                               BUS_FREE_MIN = 4700000;
 
-    // open-drain lines after the master's pull-downs, returns whether the slave pulls SDA low
-    bool step(bool scl, bool sda, uint64_t now_ps = 0)
+    // the master's SDA after its pull-down, returns whether the slave pulls SDA low. The slave sees the
+    // wired line with its own pull of the previous step, so it cannot see a START while it holds SDA.
+    bool step(bool scl, bool sda_master, uint64_t now_ps = 0)
     {
+        bool sda = sda_master && !pull;
         bool start = previous_scl && scl && previous_sda && !sda;
         bool stop = previous_scl && scl && !previous_sda && sda;
         bool rising = !previous_scl && scl;
         bool falling = previous_scl && !scl;
         if (now_ps)
             check_timing(start, stop, rising, falling, sda != previous_sda, now_ps);
-        // a START or STOP follows the first SCL rise after an acknowledge, so bit 1 is allowed
-        if ((start || stop) && state != IDLE && bit_count > 1 && bit_count < 8 && !acking)
+        untimed = false;
+
+        // a START or STOP follows the first SCL rise after an acknowledge, so bit 1 is allowed. After the
+        // master was reset the first one may come anywhere in a byte.
+        if ((start || stop) && state != IDLE && bit_count > 1 && bit_count < 8 && !acking && !released)
             error(now_ps, "START or STOP after bit %d of a byte", bit_count);
         previous_scl = scl;
         previous_sda = sda;
-        if (start) {
-            state = ADDRESS;
+        if (start || stop) {
+            state = start ? ADDRESS : IDLE;
             bit_count = 0;
             shift = 0;
             pull = false;
-            return pull;
-        }
-        if (stop) {
-            state = IDLE;
-            pull = false;
+            acking = false;
+            driving_read = false;
+            master_ack_pending = false;
+            data_taken = false;
+            released = false;
             return pull;
         }
         if (state == IDLE)
@@ -83,9 +88,35 @@ public:
         return pull;
     }
 
+    // the master let its lines go in a reset. Edges in this step are not timed, and the next START or
+    // STOP ends the transfer wherever it comes.
+    void master_reset()
+    {
+        untimed = true;
+        released = true;
+    }
+
+    // where the device is in a transfer: idle, device, device_ack, register, register_ack, data,
+    // data_ack, read_ack or read_bit
+    std::string phase() const
+    {
+        if (state == IDLE)
+            return "idle";
+        if (driving_read)
+            return acking ? "read_ack" : "read_bit";
+        if (acking)
+            return state == REGISTER ? "device_ack" : data_taken ? "data_ack" : "register_ack";
+        return state == ADDRESS ? "device" : state == REGISTER ? "register" : "data";
+    }
+
+    // SCL rises seen in the byte, which is also the read bit being driven
+    int bit() const { return bit_count; }
+    bool pulling() const { return pull; }
+    bool clock_high() const { return previous_scl; }
+
 private:
     uint64_t scl_rise_ps = 0, scl_fall_ps = 0, sda_change_ps = 0, start_ps = 0, stop_ps = 0;
-    bool timed = false;
+    bool timed = false, untimed = false, released = false;
 
     template <typename... Args>
     void error(uint64_t now_ps, const char* format, Args... args)
@@ -102,7 +133,7 @@ private:
     void check_timing(bool start, bool stop, bool rising, bool falling, bool sda_changed, uint64_t now_ps)
     {
         // the first edges after power-up have no earlier edge to measure from
-        if (timed && state != IDLE) {
+        if (timed && !untimed && state != IDLE) {
             if (rising && now_ps - scl_fall_ps < LOW_MIN)
                 error(now_ps, "SCL low for %.3f us", double(now_ps - scl_fall_ps) / 1e6);
             if (rising && sda_change_ps > scl_fall_ps && now_ps - sda_change_ps < DATA_SETUP_MIN)
@@ -116,7 +147,7 @@ private:
             if (start && now_ps - scl_rise_ps < START_SETUP_MIN)
                 error(now_ps, "repeated START set up for %.3f us", double(now_ps - scl_rise_ps) / 1e6);
         }
-        if (timed && start && state == IDLE && stop_ps && now_ps - stop_ps < BUS_FREE_MIN)
+        if (timed && !untimed && start && state == IDLE && stop_ps && now_ps - stop_ps < BUS_FREE_MIN)
             error(now_ps, "bus free for %.3f us before START", double(now_ps - stop_ps) / 1e6);
         timed = true;
         if (rising)
@@ -133,7 +164,7 @@ private:
 
     enum State { IDLE, ADDRESS, REGISTER, DATA } state = IDLE;
     bool previous_scl = true, previous_sda = true;
-    bool pull = false, acking = false, driving_read = false, master_ack_pending = false;
+    bool pull = false, acking = false, driving_read = false, master_ack_pending = false, data_taken = false;
     int bit_count = 0;
     uint8_t shift = 0, pointer = 0, value = 0;
 
@@ -164,6 +195,7 @@ private:
         } else {
             registers[pointer++] = byte;
             writes++;
+            data_taken = true;
         }
         acking = true;
         pull = true;

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <array>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
@@ -51,7 +52,35 @@ struct Scenario {
     double channel_budget = 0;
     bool no_underrun = false;
     bool pdb = false;
+    std::vector<std::pair<int, uint8_t>> twi_devices;
+    std::vector<std::array<int, 3>> twi_registers;
 };
+
+bool hex_byte(const std::string& word)
+{
+    return !word.empty() && word.size() <= 2 && word.find_first_not_of("0123456789abcdefABCDEF") == std::string::npos;
+}
+
+// a two-wire cut: the reset source, the device state that places it, the device, the transfer that the reset
+// cuts (w REGISTER DATA or r REGISTER) and the write that follows (w REGISTER DATA)
+bool twi_cut_words(const std::vector<std::string>& words, double pulse_ns)
+{
+    if (words.size() != 8 && words.size() != 9)
+        return false;
+    bool read = words[3] == "r";
+    size_t second = read ? 5 : 6;
+    if ((words[3] != "w" && !read) || words.size() != second + 3 || words[second] != "w")
+        return false;
+    for (size_t index = 2; index < words.size(); index++)
+        if (index != 3 && index != second && !hex_byte(words[index]))
+            return false;
+    bool pulse = words[0] == "reset_n" || words[0] == "pll_lock";
+    if (!(pulse ? pulse_ns > 0 : words[0] == "ctrl_bit" && pulse_ns == 0))
+        return false;
+    if (words[1] == "read_low")
+        return read;
+    return words[1] == "device_ack" || (words[1] == "register_ack" && !read);
+}
 
 // $SCENES and $SCENES_FULL name the folders the scene renderer wrote
 std::string expand(const std::string& value)
@@ -114,13 +143,27 @@ Scenario load(const std::string& path)
             scenario.no_underrun = true;
         } else if (key == "pdb") {
             scenario.pdb = true;
+        } else if (key == "twi_device") {
+            int master;
+            std::string device;
+            ok = bool(fields >> master >> device) && master >= 0 && master < 6 && hex_byte(device);
+            if (ok)
+                scenario.twi_devices.push_back({master, uint8_t(std::stoul(device, nullptr, 16))});
+        } else if (key == "twi_register") {
+            int master;
+            std::string address, value;
+            ok = bool(fields >> master >> address >> value) && master >= 0 && master < 6 && hex_byte(address) &&
+                 hex_byte(value);
+            if (ok)
+                scenario.twi_registers.push_back(
+                    {master, int(std::stoul(address, nullptr, 16)), int(std::stoul(value, nullptr, 16))});
 
         } else if (key == "event") {
             Event event;
             ok = bool(fields >> event.at_us >> event.kind >> event.target >> event.length_us);
             if (event.kind == "link_drop" || event.kind == "link_relink")
                 fields >> event.phase;
-            else if (event.kind == "spi_frame" || event.kind == "register_check")
+            else if (event.kind == "spi_frame" || event.kind == "register_check" || event.kind == "twi_cut")
                 for (std::string word; fields >> word;)
                     event.words.push_back(word);
             else
@@ -144,6 +187,9 @@ Scenario load(const std::string& path)
             // words from an address, read in one frame, each compared with one value
             if (event.kind == "register_check")
                 ok = ok && event.target > 0 && event.words.size() == 2 && hex(event.words[0]) && hex(event.words[1]);
+            // the length is the RESET_N or lock pulse in ns, 0 for a DOMAIN_RESET.ctrl write
+            if (event.kind == "twi_cut")
+                ok = ok && event.target >= 0 && event.target < 6 && twi_cut_words(event.words, event.length_us);
             scenario.events.push_back(event);
         } else
             ok = false;
@@ -220,16 +266,65 @@ struct DomainReset {
 };
 
 // RESET_N low with both PLLs locked, a set time after a VSYNC of view 0, and the host's set-up after it
+// The lock of PLL A resets clk_ctrl and clk_mem as RESET_N does, but not the pixel and camera domains, so the
+// rasters run on through it.
 struct BoardReset {
     uint64_t after_ps = 0, delay_ps = 0, due_ps = 0;
     uint64_t length_ps = 0;
     bool in_frame = false;
+    bool lock = false, placed = false;
     uint64_t start_ps = 0, end_ps = 0;
     bool sinks_restarted = false;
     bool set_up = false;
     size_t config_sequence = 0, commit_index = 0;
     uint64_t config_ps = 0;
 };
+
+// a two-wire transfer cut by a clk_ctrl reset that a state of the device places, then a write from the host
+struct TwiCut {
+    unsigned master;
+    std::string source, phase;
+    uint64_t pulse_ps;
+    uint8_t device;
+    bool read;
+    uint8_t first_register, first_data, second_register, second_data;
+    std::map<uint8_t, uint8_t> before;
+    size_t first_sequence = 0, second_sequence = 0, poll_sequence = 0;
+    uint64_t trigger_ps = 0, reset_ps = 0, reset_end_ps = 0;
+    std::string phase_at_reset;
+    int bit_at_reset = 0;
+    bool pulling_at_reset = false, scl_high_at_reset = false;
+    uint64_t second_done_ps = 0, next_poll_ps = 0, idle_ps = 0;
+    uint32_t status = 0;
+    int polls = 0;
+
+    uint64_t deadline(uint64_t end_ps) const
+    {
+        constexpr uint64_t ms = 1000000000;
+        return second_done_ps ? second_done_ps + 2 * ms : reset_end_ps ? reset_end_ps + 2 * ms
+               : trigger_ps   ? trigger_ps + ms / 10 : end_ps;
+    }
+};
+
+// the fill of a two-wire device's registers, a different value at every address
+uint8_t twi_fill(unsigned address) { return uint8_t(0x5A ^ (address * 0x1D)); }
+
+const char* twi_phase_name(const std::string& phase)
+{
+    if (phase == "device_ack")
+        return "acknowledge of the device address";
+    if (phase == "register_ack")
+        return "acknowledge of the register address";
+    if (phase == "data_ack")
+        return "acknowledge of the data";
+    if (phase == "read_ack")
+        return "acknowledge of the device address for the read";
+    if (phase == "read_bit" || phase == "read_low")
+        return "read byte";
+    if (phase == "device" || phase == "register" || phase == "data")
+        return phase == "device" ? "device address" : phase == "register" ? "register address" : "data byte";
+    return "idle state";
+}
 
 struct SetChange {
     uint64_t at_ps;
@@ -434,14 +529,20 @@ int main(int argc, char** argv)
     Checker check("top " + scenario.name);
 
     // the check list's self-test breaks the frame comparison of a real scenario through this switch
-    bool plant_compare = false;
+    bool plant_compare = false, plant_twi = false;
     if (const char* plant = std::getenv("SVM_RUNNER_PLANT"); plant && *plant) {
-        if (std::string(plant) != "compare") {
-            std::fprintf(stderr, "SVM_RUNNER_PLANT=%s is not a plant of the runner (compare)\n", plant);
+        if (std::string(plant) != "compare" && std::string(plant) != "twi_register") {
+            std::fprintf(stderr, "SVM_RUNNER_PLANT=%s is not a plant of the runner (compare, twi_register)\n",
+                         plant);
             return 2;
         }
-        plant_compare = true;
-        std::printf("SVM_RUNNER_PLANT=compare: one expected pixel of the first compared frame will be altered\n");
+        plant_compare = std::string(plant) == "compare";
+        plant_twi = !plant_compare;
+        if (plant_compare)
+            std::printf("SVM_RUNNER_PLANT=compare: one expected pixel of the first compared frame will be altered\n");
+        else
+            std::printf("SVM_RUNNER_PLANT=twi_register: the expected value of the second write of the first two-wire "
+                        "cut will be altered\n");
     }
 
     CameraFormat format;
@@ -532,6 +633,17 @@ int main(int argc, char** argv)
         bool write;
     };
     std::vector<TwiExpect> twi_expects;
+    std::vector<TwiCut> twi_cuts;
+
+    // register devices of the scenario, every register filled before the run
+    for (auto& [master, device] : scenario.twi_devices) {
+        twi[size_t(master)].address = device;
+        for (unsigned address = 0; address < 256; address++)
+            twi[size_t(master)].registers[uint8_t(address)] = twi_fill(address);
+        std::printf("two-wire device %02x on master %d, register r filled with 0x5a ^ (r * 0x1d)\n", device, master);
+    }
+    for (auto& setting : scenario.twi_registers)
+        twi[size_t(setting[0])].registers[uint8_t(setting[1])] = uint8_t(setting[2]);
 
     // links powered and locked as the scenario and the PDB pins say
     bool link_wanted[4] = {true, true, true, true};
@@ -641,7 +753,10 @@ int main(int argc, char** argv)
             counter_reads.push_back({spi.read(COUNTER_FIRST, COUNTER_WORDS), scheduler.now_ps});
             final_read_queued = true;
         }
-        if (scheduler.now_ps >= end_ps && counter_reads.back().done_ps)
+        bool twi_open = false;
+        for (auto& cut : twi_cuts)
+            twi_open |= !cut.idle_ps && scheduler.now_ps < cut.deadline(end_ps);
+        if (scheduler.now_ps >= end_ps && counter_reads.back().done_ps && !twi_open)
             break;
         if (scheduler.now_ps >= give_up_ps) {
             check.fail("counter read did not finish %.0f us after the end", double(give_up_ps - end_ps) / US);
@@ -676,11 +791,16 @@ int main(int argc, char** argv)
                 for (auto* device : sdram)
                     device->expect_controller_reset();
                 held = 0;
-                for (int view = 0; view < 2; view++) {
+                for (int view = 0; view < 2 && !board.lock; view++) {
                     stops_before_board[view] = sinks[view]->stops;
                     sinks[view]->stop_allowed = true;
                 }
-                if (board.in_frame) {
+                if (board.placed) {
+                    bus_quiet_until = now + board.length_ps + 10 * US;
+                    std::printf("%s low for %.0f ns from %.3f us, placed in a two-wire transfer\n",
+                                board.lock ? "lock of PLL A" : "RESET_N", double(board.length_ps) / 1000.0,
+                                double(now) / 1e6);
+                } else if (board.in_frame) {
                     std::printf("RESET_N low for %.0f clk_mem cycles (%.0f ns) from %.3f us, inside an SPI frame "
                                 "that goes on\n", double(board.length_ps) / 8000.0, double(board.length_ps) / 1000.0,
                                 double(now) / 1e6);
@@ -694,11 +814,13 @@ int main(int argc, char** argv)
             if (board.start_ps && !board.end_ps) {
                 if (now >= board.start_ps + board.length_ps)
                     board.end_ps = now;
+                else if (board.lock)
+                    top.pll_mem_locked = 0;
                 else
                     top.reset_n = 0;
             }
             if (board.end_ps && !board.sinks_restarted && now >= board.end_ps + 150 * US / 1000) {
-                for (int view = 0; view < 2; view++)
+                for (int view = 0; view < 2 && !board.lock; view++)
                     restart_sink(*sinks[view], stops_before_board[view] + 1);
                 board.sinks_restarted = true;
             }
@@ -790,6 +912,40 @@ int main(int argc, char** argv)
                 uint32_t value = event.kind == "twi_absent" ? 0x200u : read ? uint32_t(0x3C + master) : 0u;
                 scenario.events.push_back({event.at_us + event.length_us, "twi_status", event.target, 0,
                                            std::to_string(value)});
+            } else if (event.kind == "twi_cut") {
+                auto byte = [&event](size_t index) { return uint8_t(std::stoul(event.words[index], nullptr, 16)); };
+                TwiCut cut;
+                cut.master = unsigned(event.target);
+                cut.source = event.words[0];
+                cut.phase = event.words[1];
+                cut.pulse_ps = uint64_t(event.length_us * 1000);
+                cut.device = byte(2);
+                cut.read = event.words[3] == "r";
+                cut.first_register = byte(4);
+                cut.first_data = cut.read ? 0 : byte(5);
+                cut.second_register = byte(cut.read ? 6 : 7);
+                cut.second_data = byte(cut.read ? 7 : 8);
+                TwiSlave& device = twi[cut.master];
+                cut.before = device.registers;
+                check.expect(probes.present, "twi_cut needs the port probes of the RTL build");
+                check.expect(device.address == cut.device && device.registers.size() == 256,
+                             "two-wire master %u: no register device at %02x (twi_device)", cut.master, cut.device);
+                check.expect(cut.second_register != cut.first_register &&
+                                 cut.before[cut.second_register] != cut.second_data &&
+                                 (cut.read || cut.before[cut.first_register] != cut.first_data),
+                             "two-wire master %u: the writes would leave their registers as they are", cut.master);
+                cut.first_sequence = spi.write(uint16_t(0x040 + 4 * cut.master),
+                                               {0x80000000u | uint32_t(cut.first_data) << 16 |
+                                                uint32_t(cut.first_register) << 8 | (cut.read ? 0x80u : 0u) |
+                                                cut.device});
+                if (cut.read)
+                    std::printf("two-wire master %u: read of register %02x (holds %02x) queued at %.3f us\n",
+                                cut.master, cut.first_register, cut.before[cut.first_register], double(now) / 1e6);
+                else
+                    std::printf("two-wire master %u: write of %02x to register %02x (holds %02x) queued at %.3f us\n",
+                                cut.master, cut.first_data, cut.first_register, cut.before[cut.first_register],
+                                double(now) / 1e6);
+                twi_cuts.push_back(cut);
             } else if (event.kind == "twi_status") {
                 unsigned master = unsigned(event.target);
                 uint32_t value = uint32_t(std::stoul(event.registers));
@@ -1007,6 +1163,37 @@ int main(int argc, char** argv)
                             if (reset.clear_sequence == spi.finished)
                                 reset.clear_ps = now;
                         }
+                        for (auto& cut : twi_cuts) {
+                            if (cut.second_sequence == spi.finished) {
+                                cut.second_done_ps = now;
+                                cut.next_poll_ps = now + 20 * US;
+                            }
+                            if (cut.poll_sequence && cut.poll_sequence == spi.finished) {
+                                uint32_t status = spi.read_results.back().at(0);
+                                cut.poll_sequence = 0;
+                                cut.polls++;
+                                if ((status >> 8) & 1u) {
+                                    cut.next_poll_ps = now + 20 * US;
+                                } else {
+                                    cut.status = status;
+                                    cut.idle_ps = now;
+                                }
+                            }
+                        }
+                    }
+
+                    // a cut transfer: the reset source at the device state, the write after the reset ends and
+                    // TWI_STATUS polled every 20 us until busy clears
+                    for (auto& cut : twi_cuts) {
+                        if (first_cycle && cut.reset_ps && !cut.reset_end_ps)
+                            cut.reset_end_ps = now;
+                        if (cut.reset_end_ps && !cut.second_sequence && now >= cut.reset_end_ps + 5 * US)
+                            cut.second_sequence = spi.write(uint16_t(0x040 + 4 * cut.master),
+                                                            {0x80000000u | uint32_t(cut.second_data) << 16 |
+                                                             uint32_t(cut.second_register) << 8 | cut.device});
+                        if (cut.second_done_ps && !cut.idle_ps && !cut.poll_sequence && now >= cut.next_poll_ps &&
+                            now < cut.deadline(end_ps))
+                            cut.poll_sequence = spi.read(uint16_t(0x041 + 4 * cut.master), 1);
                     }
 
                     // a pixel domain may stop from the frame that sets its bit until just after the one that clears it
@@ -1017,13 +1204,30 @@ int main(int argc, char** argv)
                                 (!reset.clear_ps || now < reset.clear_ps + US))
                                 allowed = true;
                         for (auto& board : board_resets)
-                            allowed |= board.start_ps && !board.sinks_restarted;
+                            allowed |= board.start_ps && !board.sinks_restarted && !board.lock;
                         sinks[view]->stop_allowed = allowed;
                     }
 
                     top.spi_sck = spi.pins.sck;
                     top.spi_cs_n = spi.pins.cs_n;
                     top.spi_mosi = spi.pins.mosi;
+
+                    // the master lets its lines go at a clk_ctrl edge inside the reset, so every edge in the
+                    // reset is its own and not timed against the standard-mode limits
+                    if (before.present && ((before.resets >> RESET_CTRL) & 1u)) {
+                        for (auto& cut : twi_cuts)
+                            if (cut.trigger_ps && !cut.reset_ps) {
+                                const TwiSlave& device = twi[cut.master];
+                                cut.reset_ps = now;
+                                cut.phase_at_reset = device.phase();
+                                cut.bit_at_reset = device.bit();
+                                cut.pulling_at_reset = device.pulling();
+                                cut.scl_high_at_reset = device.clock_high();
+                            }
+                        for (auto& device : twi)
+                            device.master_reset();
+                    }
+
                     unsigned sda_in = 0, scl_in = 0;
                     for (int index = 0; index < 6; index++) {
                         bool scl = !((top.twi_scl_oe >> index) & 1u);
@@ -1034,6 +1238,48 @@ int main(int argc, char** argv)
                     }
                     top.twi_scl_in = uint8_t(scl_in);
                     top.twi_sda_in = uint8_t(sda_in);
+
+                    // a DOMAIN_RESET.ctrl write at SCK 10 MHz (60 ns low, 40 ns high) starts as the device enters
+                    // its bit and lands in the SCL high phase about 5.7 us later. RESET_N and the lock fall 2.5 us
+                    // after it, in the SCL low phase.
+                    for (auto& cut : twi_cuts) {
+                        if (cut.trigger_ps || !cut.first_sequence || spi.finished < cut.first_sequence)
+                            continue;
+                        const TwiSlave& device = twi[cut.master];
+                        bool reached = cut.phase == "read_low" ? device.phase() == "read_bit" && device.pulling()
+                                                               : device.phase() == cut.phase;
+                        if (!reached)
+                            continue;
+                        cut.trigger_ps = now;
+                        if (cut.source == "ctrl_bit") {
+                            std::vector<bool> bits;
+                            auto push = [&bits](uint32_t value, int width) {
+                                for (int bit = width - 1; bit >= 0; bit--)
+                                    bits.push_back((value >> bit) & 1u);
+                            };
+                            push(0x02, 8);
+                            push(0x006, 16);
+                            push(0x100, 32);
+                            DomainReset reset;
+                            reset.bit = 8;
+                            reset.set_sequence = spi.raw_frame(bits, 3, -1, 2);
+                            held = 0;
+                            shadow.clear();
+                            resets.push_back(reset);
+                        } else {
+                            BoardReset board;
+                            board.due_ps = now + 5 * US / 2;
+                            board.length_ps = cut.pulse_ps;
+                            board.lock = cut.source == "pll_lock";
+                            board.placed = true;
+                            board_resets.push_back(board);
+                        }
+                        std::printf("two-wire master %u: device %02x in the %s at %.3f us, %s\n", cut.master,
+                                    cut.device, twi_phase_name(cut.phase), double(now) / 1e6,
+                                    cut.source == "ctrl_bit" ? "DOMAIN_RESET.ctrl write queued"
+                                    : cut.source == "reset_n" ? "RESET_N due 2.5 us later"
+                                                              : "lock of PLL A due to fall 2.5 us later");
+                    }
                     top.ser_lock = uint8_t(scenario.pdb ? top.ser_pdb : 0x3);
                 }
                 top.clk_ctrl = rise;
@@ -1299,6 +1545,69 @@ int main(int argc, char** argv)
             check.expect(device.reads == 1, "two-wire master %u: %ld reads, expected one", expect.master,
                          device.reads);
     }
+    // cut transfers: the reset inside the device's own bit, then the write as a transfer of its own
+    for (auto& cut : twi_cuts) {
+        TwiSlave& device = twi[cut.master];
+        const char* source = cut.source == "ctrl_bit" ? "DOMAIN_RESET.ctrl" : cut.source == "reset_n" ? "RESET_N"
+                                                                                                     : "the lock of PLL A";
+        if (!check.expect(cut.trigger_ps, "two-wire master %u: device %02x never reached the %s", cut.master,
+                          cut.device, twi_phase_name(cut.phase)))
+            continue;
+        if (!check.expect(cut.reset_ps && cut.reset_end_ps, "two-wire master %u: no clk_ctrl reset followed the "
+                          "device state at %.3f us", cut.master, double(cut.trigger_ps) / 1e6))
+            continue;
+        bool placed = cut.phase == "read_low" ? cut.phase_at_reset == "read_bit" && cut.pulling_at_reset
+                                              : cut.phase_at_reset == cut.phase;
+        std::printf("two-wire master %u: clk_ctrl reset by %s from %.3f to %.3f us, %.2f us into the device's bit, "
+                    "device %02x in the %s%s, SCL %s, SDA %s by the device\n",
+                    cut.master, source, double(cut.reset_ps) / 1e6, double(cut.reset_end_ps) / 1e6,
+                    double(cut.reset_ps - cut.trigger_ps) / 1e6, cut.device, twi_phase_name(cut.phase_at_reset),
+                    cut.phase_at_reset == "read_bit" ? (" bit " + std::to_string(cut.bit_at_reset)).c_str() : "",
+                    cut.scl_high_at_reset ? "high" : "low", cut.pulling_at_reset ? "held low" : "released");
+        check.expect(placed, "two-wire master %u: clk_ctrl reset with device %02x in the %s, expected the %s%s",
+                     cut.master, cut.device, twi_phase_name(cut.phase_at_reset), twi_phase_name(cut.phase),
+                     cut.phase == "read_low" ? " with SDA held low" : "");
+        if (!check.expect(cut.second_done_ps, "two-wire master %u: the write after the reset did not leave the bus",
+                          cut.master))
+            continue;
+        std::printf("two-wire master %u: write of %02x to register %02x (held %02x) written %.1f us after the reset "
+                    "ended, %d TWI_STATUS reads, busy clear by %.3f us\n",
+                    cut.master, cut.second_data, cut.second_register, cut.before[cut.second_register],
+                    double(cut.second_done_ps - cut.reset_end_ps) / 1e6, cut.polls, double(cut.idle_ps) / 1e6);
+        if (!check.expect(cut.idle_ps, "two-wire master %u: TWI_STATUS.busy still set 2 ms after the write that "
+                          "followed the reset", cut.master))
+            continue;
+        check.expect(!((cut.status >> 9) & 1u), "two-wire master %u: TWI_STATUS.nack set after the write that "
+                     "followed the reset (TWI_STATUS %03x)", cut.master, cut.status & 0x3FFu);
+
+        // the cut write may have completed, the write after the reset must have, nothing else changes
+        long unchanged = 0;
+        for (unsigned address = 0; address < 256; address++) {
+            uint8_t old = cut.before[uint8_t(address)];
+            uint8_t expected = address == cut.second_register ? cut.second_data : old;
+            bool either = !cut.read && address == cut.first_register;
+            if (plant_twi && address == cut.second_register) {
+                expected ^= 0x01;
+                plant_twi = false;
+            }
+            uint8_t value = device.registers[uint8_t(address)];
+            bool good = value == expected || (either && value == cut.first_data);
+            unchanged += good && value == old;
+            if (either)
+                check.expect(good, "two-wire master %u: device %02x register %02x holds %02x, expected %02x or the "
+                             "cut write's %02x", cut.master, cut.device, address, value, expected, cut.first_data);
+            else
+                check.expect(good, "two-wire master %u: device %02x register %02x holds %02x, expected %02x",
+                             cut.master, cut.device, address, value, expected);
+        }
+        std::printf("two-wire master %u: device %02x registers compared, %ld kept, register %02x holds %02x\n",
+                    cut.master, cut.device, unchanged, cut.second_register,
+                    device.registers[cut.second_register]);
+        if (!cut.read)
+            std::printf("two-wire master %u: register %02x of the cut write holds %02x (before %02x, cut write %02x)\n",
+                        cut.master, cut.first_register, device.registers[cut.first_register],
+                        cut.before[cut.first_register], cut.first_data);
+    }
     for (auto& device : twi) {
         for (auto& error : device.errors)
             check.fail("two-wire protocol: %s", error.c_str());
@@ -1362,7 +1671,7 @@ int main(int argc, char** argv)
         for (auto& board : board_resets) {
             if (!board.end_ps)
                 continue;
-            expected++;
+            expected += !board.lock;
             uint64_t first = 0;
             for (uint64_t start : starts[view])
                 if (start > board.start_ps) {
