@@ -293,3 +293,6 @@ shortest SCL high and low phases (``TWI_QUARTER`` of 8). It passes, and it fails
 against a master's setup and hold, the held write during the shadow sweep, a
 clk_mem reset, or any crossing under randomized clock phases. These are left to
 the unit tests.
+
+A two-wire transfer cut by a clk_ctrl reset, with the bus clear that follows,
+runs at the top level only (``tb-top-twi-bus-clear``, verification chapter).

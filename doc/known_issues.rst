@@ -109,9 +109,9 @@ Every missed target, failing test, part not yet built and assumption stands in t
    * - The tests of the freshness rule and of the reset mends cover few points.
      - ``tb-memory-fresh`` judges ages within 16 cycles of a limit either way, relinks only in the vertical blanking at a new phase and with a shorter period, and never loses a link in the cycle a frame completes. ``tb-output-reset-underrun`` runs the short rasters on one line of each view. ``tb-top-spi-frame-resets`` runs SCK at 1 MHz with each reset at one point of the frame, does not lose PLL lock inside a frame, and runs too short to compare a frame with the model.
      - Open.
-   * - A two-wire master reset during a transfer leaves a bus that a slave holds low.
-     - ``svm_twi_master`` returns to idle with both lines released, but a slave that was driving SDA (an acknowledge or a read bit) keeps it low until SCL moves, so the next START is not seen and the slave takes the following bits as the rest of its transfer. The master has no bus clear (nine SCL pulses and a STOP). Found by reading, not run.
-     - Open.
+   * - A two-wire master reset during a transfer left a bus that a slave holds low.
+     - A slave that was driving SDA low when the master was reset (an acknowledge or a read bit) kept it low, so the next START was not seen and the slave took the next transfer's bytes as data of the cut one. The master now sends STOP conditions before a START while SDA is low (control chapter, "Two-wire masters"). ``tb-top-twi-bus-clear`` cuts a write in the acknowledge of the device address and of the register address and a read in a bit driven low, with a DOMAIN_RESET.ctrl write, a RESET_N pulse and a loss of PLL A lock. All three failed before the mend as found by reading (the next write landed in the cut write's registers) and pass after it. The register file's line enables also followed the reset a cycle late, which the same scenarios found, and are now cleared with it. The test covers three points only (verification chapter, "Not yet covered").
+     - Closed in simulation.
    * - The directed tests of the protocol chapter are not built.
      - Each counterexample and planted fault of the protocol models is written down as a directed test for the RTL testbench (protocol chapter, "Directed tests"), but none is built under its name, and which of them the memory unit test's random scenarios reach has not been traced.
      - Open.

@@ -887,6 +887,10 @@ writes go out in the order they are queued, so an event takes effect when the
 frames queued before it have left the bus. The runner takes the time of every write from the rise of its
 CS_N and bases its expectations on those times.
 
+A scenario line ``twi_device M D`` places a register device at address D on master M with every
+register filled (register r holds 0x5a ^ (r * 0x1d)), and ``twi_register M R V`` sets one register.
+The device model sees the wired SDA line, so a device holding SDA low cannot see a START.
+
 Two further events drive the bus directly. ``spi_frame`` sends one frame of raw MOSI bits, command and
 address included, at its own SCK period, and it can pulse RESET_N inside the frame while the frame goes
 on. ``register_check`` reads words from an address in one frame and compares each with a value.
@@ -903,6 +907,13 @@ on. ``register_check`` reads words from an address in one frame and compares eac
        that opens with a write of DOMAIN_RESET.ctrl counts as a clk_ctrl reset in the expected frames
    * - ``event T register_check N 0 A V``
      - At T us, N words from address A read in one frame, each of which must read V (A and V in hex)
+   * - ``event T twi_cut M P S B D w R V w R2 V2``
+     - At T us, a write of V to register R of device D on master M (``r R`` for a read), cut by a clk_ctrl
+       reset once the device is in bit B: ``device_ack``, ``register_ack`` or ``read_low`` (a read bit it
+       drives low). S is ``ctrl_bit`` (DOMAIN_RESET.ctrl written at SCK 10 MHz, P is 0), ``reset_n`` or
+       ``pll_lock`` (RESET_N or the lock of PLL A low for P ns). 5 us after the reset ends the host
+       writes V2 to R2 and polls TWI_STATUS every 20 us until busy clears. Then nack must read 0, R2 must
+       hold V2, R its old value or the cut write's, and every other register its old value
 
 Host actions
 ~~~~~~~~~~~~
@@ -1191,6 +1202,27 @@ Scenarios
        of ``tb-top``
      -
 
+Three scenarios cut a two-wire transfer with a clk_ctrl reset, each with the seam set, a device at
+0x3a and the reset placed from the device's own state. They are kept out of ``tb-top``
+(``tb-top-twi-bus-clear``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - What it runs
+   * - ``twi_reset_device_ack``
+     - Master 1 writes 0x5c to register 0xbf. DOMAIN_RESET.ctrl is written as the device starts its
+       acknowledge of the device address and lands in the SCL high phase, with SDA held low. Then 0x33
+       is written to register 0x7a. One frame
+   * - ``twi_reset_register_ack``
+     - Master 5 writes 0xc6 to register 0x29, and RESET_N is low for 200 ns in the SCL low phase of the
+       acknowledge of the register address. Then the same second write. One frame
+   * - ``twi_reset_read_bit``
+     - Master 2 reads register 0x64 (0x96), and the lock of PLL A is lost for 400 ns in read bit 1,
+       which the device drives low. Then the same second write. Three frames, so that frame starts
+       after the reset fall inside the run
+
 A DOMAIN_RESET write takes 56 SCK periods (6.7 us), longer than the 2.1 us
 staging copy, so no reset sent over the bus can land inside the copy itself.
 ``reset_ctrl_during_copy`` therefore covers the wait for the boundary, and
@@ -1372,6 +1404,7 @@ root::
     make -f tb/tb.mk BUILD=build/tb tb-top       # top-level scenarios, short configuration
     make -f tb/tb.mk BUILD=build/tb tb-top-port-plant            # faults of the port checks, outside CI
     make -f tb/tb.mk BUILD=build/tb tb-top-spi-frame-resets      # resets inside an SPI frame
+    make -f tb/tb.mk BUILD=build/tb tb-top-twi-bus-clear         # resets inside a two-wire transfer
     make -f tb/tb.mk BUILD=build/tb tb-memory-camera-reset-vsync # VSYNC leads after a camera reset
     make -f tb/tb.mk BUILD=build/tb tb-memory-skew tb-memory-polarity-change tb-memory-whole
     make -f tb/tb.mk BUILD=build/tb tb-memory-fresh  # four freshness scenarios, eight seeds each
@@ -1775,6 +1808,10 @@ Not yet covered
   point of the frame (``reset_ctrl_in_spi_frame`` and ``reset_board_in_spi_frame``). Both runs end
   before the first frame whose cameras began after the register load, so they compare no frame with
   the model, and a loss of PLL lock inside a frame is not run.
+* A two-wire transfer is cut at three points, each with one reset source, one register fill and
+  one master. A reset in the middle of a byte that the device receives, a device that stretches
+  the clock through a reset, a device that holds SDA low through all nine STOP conditions and a
+  second transfer that is a read are not run.
 * Camera resets at the top level come at one phase each. The stepped phases
   run in the memory unit test only.
 * The new raster, alignment and SDRAM re-initialization checks have no

@@ -436,8 +436,8 @@ module svm_registers #(
 
   always_ff @(posedge clk_ctrl)
     for (int m = 0; m < MASTERS; m++) begin
-      twi_scl_oe[m] <= int'(twi_selected) == m && engine_scl_oe;
-      twi_sda_oe[m] <= int'(twi_selected) == m && engine_sda_oe;
+      twi_scl_oe[m] <= !reset_ctrl && int'(twi_selected) == m && engine_scl_oe;
+      twi_sda_oe[m] <= !reset_ctrl && int'(twi_selected) == m && engine_sda_oe;
     end
 
   // read path, two cycles: RAM and mirror, then the final select
