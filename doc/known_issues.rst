@@ -11,7 +11,7 @@ Every missed target, failing test, part not yet built and assumption stands in t
      - Reason
      - Status
    * - The design does not fit the LFE5U-85F.
-     - The whole device must pack within 62,000 logic cells, 58,000 flip-flops, 204 EBR and 150 multipliers at grade 8 before place and route is tried (sizing chapter, "Area budget"). Packed at ab4df1b it takes 103,564 logic cells, 65,311 flip-flops, 232 DP16KD and 142 MULT18X18D (103,525, 65,231, 232 and 142 at 7b70094), so ``pack-limits`` fails on the first three. The units synthesized alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers (``runs/unit-area``). The two geometry units take 58,185 logic cells and 42 EBR of that and the two tile caches 27,478 logic cells. Earlier figures: 115,859 logic cells at 1fc9b55 with the earlier geometry (``runs/synth-full``).
+     - The whole device must pack within 62,000 logic cells, 58,000 flip-flops, 204 EBR and 150 multipliers at grade 8 before place and route is tried (sizing chapter, "Area budget"). Packed at 1aba219 it takes 103,682 logic cells, 65,315 flip-flops, 232 DP16KD and 142 MULT18X18D (103,564, 65,311, 232 and 142 at ab4df1b), so ``pack-limits`` fails on the first three. The units synthesized alone sum to 101,883 logic cells, 65,727 flip-flops, 224 EBR and 142 multipliers (``runs/unit-area``). The two geometry units take 58,185 logic cells and 42 EBR of that and the two tile caches 27,478 logic cells. Earlier figures: 115,859 logic cells at 1fc9b55 with the earlier geometry (``runs/synth-full``).
      - Open. ``pack-limits`` is a known miss in CI that stands only with these three figures. The geometry needs a smaller structure (``runs/ooc-geometry``) and the cache a further change (``runs/ooc-tile-cache``).
    * - LUTs: 44,800 in the requirements' table, 51,712 estimated.
      - The table gives 4 x 700 + 2 x 1,500 + 1,800 + 2 x 7,500 + 2 x 5,500 + 2 x 4,000 + 2 x 600 + 2,000 = 44,800. The estimate adds 6,912 LUT sites for the tag arrays of both caches in LUT RAM, because tags read for every way in one cycle would need 16 EBR per cache (230 EBR in all, over the device). The synthesized design is above both figures (first row).
